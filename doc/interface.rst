@@ -1,0 +1,328 @@
+Interface
+=========
+
+Tremolite-PGD takes four 32-bit payload lanes from the deframer, finds POS and GFP-F frames in every path of every lane, checks them, and delivers the confirmed frames as one 128-bit valid/ready packet stream. This document gives everything that can be seen at the block's ports and registers. A testbench that follows it needs nothing else.
+
+The two clocks are ``core_clk`` (116.64 MHz, 8.573 ns in the constraints) and ``hclk`` (100 MHz). They are asynchronous. All ports are sampled or driven on the rising edge of their clock. Cycle counts below are in ``core_clk`` cycles unless they say otherwise.
+
+``PATHS`` is the number of paths per lane (4 in this release). It is read back in the ``STATUS`` register and in each slice's ``INFO`` register.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 10 54
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     -
+     - Core clock from the deframer
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low, asserted asynchronously
+   * - ``laneK_data[31:0]``
+     - in
+     - core
+     - Lane K payload word, K = 0 to 3. Bits [31:24] hold the first byte in time
+   * - ``laneK_path[2:0]``
+     - in
+     - core
+     - Path tag of the word
+   * - ``laneK_valid``
+     - in
+     - core
+     - The word is present. There is no ready: every valid word is taken
+   * - ``pkt_valid``
+     - out
+     - core
+     - A beat is offered
+   * - ``pkt_ready``
+     - in
+     - core
+     - The beat is taken when ``pkt_valid`` and ``pkt_ready`` are both high
+   * - ``pkt_data[127:0]``
+     - out
+     - core
+     - Up to 16 bytes. Bits [127:120] hold the first byte
+   * - ``pkt_path[4:0]``
+     - out
+     - core
+     - Output path: lane number in [4:3], path tag in [2:0]
+   * - ``pkt_sop``
+     - out
+     - core
+     - First beat of a frame
+   * - ``pkt_eop``
+     - out
+     - core
+     - Last beat of a frame
+   * - ``pkt_bytes[4:0]``
+     - out
+     - core
+     - Valid bytes of the beat, 1 to 16, counted from ``pkt_data[127:120]``. Always 16 when ``pkt_eop`` is low
+   * - ``pkt_error``
+     - out
+     - core
+     - The frame is errored. Meaningful on the EOP beat, low on every other beat
+   * - ``hclk``
+     - in
+     -
+     - Fabric clock
+   * - ``hresetn``
+     - in
+     - async
+     - Fabric reset, active low, asserted asynchronously
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - fabric
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     - fabric
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     - Scan shift enable and test mode. Both are low in functional operation
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - in, out
+     - shift
+     - Scan chains. ``scan_out`` carries no meaning in functional operation
+
+Lanes
+-----
+
+Every word with ``laneK_valid`` high is taken. Its four bytes belong to the path ``laneK_path`` of lane K, in the order ``[31:24]``, ``[23:16]``, ``[15:8]``, ``[7:0]``. The bytes of one path, in the order of its words, form that path's byte stream. Consecutive words may belong to the same path or to different paths, in any pattern.
+
+A word whose tag is ``PATHS`` or more is dropped and counted in the slice's ``BADTAG`` register. A word of a disabled path is dropped without a count.
+
+Each path is either POS or GFP, as its ``CFG`` register says. Both use the x^43 + 1 self-synchronous descrambler, with its own 43 bits of state for each path. The descrambler's output bit is the input bit exclusive-or the input bit 43 positions earlier in the same path's descrambled stream, taking bytes most significant bit first. Its state starts at zero after a reset or a configuration write, so the first 43 output bits of a path can be wrong.
+
+POS paths
+~~~~~~~~~
+
+POS follows RFC 1662 with the changes of RFC 2615.
+
+- With ``CFG.scramble`` set, every byte of the path is descrambled, flags included, and framing runs on the descrambled bytes.
+- ``0x7E`` is the flag. The bytes between two flags, after escape removal, form one frame. Two flags with nothing between them are fill and are ignored. One flag may close a frame and open the next.
+- ``0x7D`` escapes the next byte, which is taken exclusive-or ``0x20``. An escape may be split across two words.
+- ``0x7D`` followed by ``0x7E`` aborts the frame. The frame is discarded and counted as ``ABORT``, and the ``0x7E`` is taken as a flag.
+- After a reset or a configuration write the path is out of frame, and it drops bytes until the first flag.
+- A frame is L bytes long after escape removal, its 4-byte FCS included. A frame with L < 8 is a runt: it is discarded and counted as ``RUNT``.
+- The FCS is FCS-32 of RFC 1662: the reflected CRC-32 (polynomial 0x04C11DB7), starting at all ones, over all L bytes, least significant bit first. The frame passes when the residue is 0xDEBB20E3. A frame that fails is discarded and counted as ``FCS``.
+- The delivered frame is the first L - 4 bytes. The FCS is never delivered.
+
+GFP paths
+~~~~~~~~~
+
+GFP follows ITU-T G.7041 for frame-mapped client data, with the core header's default delta of 1.
+
+- Every core header (PLI and cHEC, 4 bytes) is taken exclusive-or ``0xB6AB31E0`` before it is checked. cHEC is the CRC-16 of G.7041 (x^16 + x^12 + x^5 + 1, starting at zero, most significant bit first) over the two PLI bytes.
+- Delineation has three states. In ``HUNT`` every byte position is tried, and the first position in the path's byte stream whose cHEC matches with no error takes the path to ``PRESYNC``. In ``PRESYNC`` the next core header, 4 + PLI bytes later, must match with no error. If it does, the path enters ``SYNC``, and otherwise it returns to ``HUNT``. In ``SYNC`` a core header with one bit in error (among its 32 bits) is corrected and counted in ``CORRECT``, and a header with more errors returns the path to ``HUNT`` and is counted in ``LOSS``.
+- After a return to ``HUNT`` from a header that ends in word w of the path, the hunt tries headers that end in the path's next word or later.
+- A payload area is used only when its core header was accepted in ``SYNC``, or was the header that took the path from ``PRESYNC`` to ``SYNC``. Payload areas after a header accepted in ``HUNT`` are skipped.
+- With ``CFG.scramble`` set, payload areas (and only they) are descrambled: every payload area whose core header was accepted, in any state. Core headers and bytes searched in ``HUNT`` do not advance the descrambler, so its state carries across them.
+- PLI = 0 is an idle frame: the next core header follows directly. Idle frames are dropped without a count.
+- PLI = 1, 2 or 3 is a control frame: its payload area is skipped and counted as ``HEADER``.
+- Otherwise the payload area begins with the 4-byte type header: PTI, PFI, EXI and UPI in the first two bytes and tHEC, the same CRC-16 over those two bytes, in the next two. A tHEC mismatch (no correction is tried), EXI other than 0, or PTI other than 000 and 100 makes the frame a ``HEADER`` discard. PTI = 100 (client management) is dropped without a count. PTI = 000 is client data.
+- The client data frame is the payload area after the type header: PLI - 4 bytes, L in this document. With PFI = 1 its last 4 bytes are the pFCS, the CRC-32 of G.7041 (polynomial 0x04C11DB7, starting at all ones, most significant bit first, complemented), over the other L - 4 bytes. The frame passes when the residue over all L bytes is 0xC704DD7B. A frame that fails is discarded and counted as ``FCS``.
+- The delivered frame is L - 4 bytes with PFI = 1 and L bytes with PFI = 0. A frame that would deliver no byte is a runt, discarded and counted as ``RUNT``.
+
+Lengths, hold space and cut-through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each path has its own region of the frame buffer, ``512 / PATHS`` lines of 16 bytes (128 lines, 2,048 bytes at ``PATHS`` = 4), and a queue of ``64 / PATHS`` frame descriptors (16 at ``PATHS`` = 4). A frame starts on a line boundary and takes ceil(L / 16) lines, FCS included. A frame is held in its region until it ends and is confirmed, and only then can it be delivered. At most ``64 / PATHS`` confirmed frames of a path wait for delivery at once.
+
+- A frame that needs a new line while every line of its region holds frames that wait for delivery, or bytes of earlier frames, is discarded and counted as ``REGION``. Its remaining bytes are dropped.
+- A frame that ends while its path's descriptor queue is full is discarded and counted as ``QUEUE``.
+- A frame longer than its region (L > 2,048 at ``PATHS`` = 4) cuts through. When it needs a line beyond its region and the region holds nothing else, its lines are released for delivery before it ends. A line is released once at least 5 more bytes of the frame have been stored after it, so FCS bytes are never delivered and the last beat carries at least one byte. The frame goes on storing bytes into lines as they are read out. If the line that it needs is still unread when a byte must be stored, the frame is truncated: it is closed with every byte stored so far, the rest is dropped, and it is counted as ``TRUNCATED``. A cut-through frame that finds its descriptor queue full when it starts to cut through is discarded as ``QUEUE`` instead.
+- A frame longer than 16,383 bytes, FCS included, is closed as soon as its 16,384th byte arrives, with its first 16,383 bytes, and counted as ``OVERSIZE``. The rest of it is dropped.
+- Every frame that cut through is delivered with ``pkt_error`` set on its EOP beat, whatever its FCS. A cut-through frame that then fails its FCS, aborts, or loses its bytes is still delivered and counted only by its reason. One that ends normally delivers L - 4 bytes (L bytes with GFP PFI = 0). One that is truncated, aborted or oversize delivers every byte that it stored.
+- Every other delivered frame has ``pkt_error`` low. Frames that fail a check before they cut through are never delivered.
+
+Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. It is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
+
+Each frame is committed no more than 9 cycles after its last byte (the closing flag for POS, the last byte of the payload area for GFP) is sampled at the lane.
+
+Packet output
+-------------
+
+The output is a valid/ready stream. While ``pkt_valid`` is high and ``pkt_ready`` is low, every ``pkt_*`` output holds its value. ``pkt_ready`` may change in any cycle, and ``pkt_valid`` does not wait for it. Every ``pkt_*`` output comes straight from a flop, and ``pkt_ready`` drives only flops.
+
+A frame is delivered as consecutive beats of its output path, SOP on the first, EOP on the last. A one-beat frame has both. Every beat but the last carries 16 bytes. Bytes past ``pkt_bytes`` in the last beat carry no meaning.
+
+Frames of one output path are delivered in the order in which they were received, and their beats in order. Frames of different paths are interleaved at burst boundaries: a burst is 1 to 4 beats of one path and ends at an EOP. The merge grants the four lanes in round robin, one burst at a time, and passes over lanes with nothing to send. The order of bursts of different paths is therefore free, and a checker must compare each output path on its own.
+
+Throughput
+~~~~~~~~~~
+
+Each lane accepts one word in every cycle. The output can send one beat in every cycle. While ``pkt_ready`` is high and every lane has a committed line waiting in the merge, the output sends a beat in at least 99 of every 100 cycles. A beat may be missed for the counter engine, which can make the merge wait one cycle when four counter events are queued. That happens only when EOP beats leave in almost every cycle while counters are read.
+
+Registers
+---------
+
+The AHB-Lite slave answers 32-bit accesses (``hsize`` = 2) at word-aligned addresses. Any other size or alignment gets an ERROR response. IDLE and BUSY transfers get OKAY with no wait. ERROR is the usual two-cycle response: ``hreadyout`` low with ``hresp`` high, then both high. Reads of unmapped addresses return zero and writes to them are ignored, with OKAY. ``hrdata`` is zero on writes and errors.
+
+Addresses below ``0x0100`` are fabric registers on ``hclk``. They answer with no wait state, also while the core is in reset. All other addresses are core registers. An access to a core register crosses to ``core_clk`` by a four-phase handshake and takes wait states, about 6 ``hclk`` and 4 ``core_clk`` cycles.
+
+.. list-table:: Fabric registers
+   :header-rows: 1
+   :widths: 12 14 8 66
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x50470100``
+   * - ``0x0004``
+     - ``STATUS``
+     - RO
+     - [0] the core is in reset, as the fabric sees it. [1] the core is ready: out of reset and the counter sweep done. [7:4] ``PATHS``
+   * - ``0x0008``
+     - ``SCRATCH``
+     - RW
+     - 32 bits, reset to zero by ``hresetn`` only
+
+.. list-table:: Core registers
+   :header-rows: 1
+   :widths: 24 16 8 52
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - ``0x0100``
+     - ``CORE_SCRATCH``
+     - RW
+     - 32 bits, reset to zero by ``core_rst_n`` only
+   * - ``0x0104``
+     - ``CORE_STATUS``
+     - RO
+     - [0] the counter sweep is done
+   * - ``0x1000 + 0x400 s + 4 a``
+     - slice s, register a
+     - per register
+     - The 16-bit register ``a`` of lane s (s = 0 to 3, a = 0 to 255) in bits [15:0]. Bits [31:16] read zero
+   * - ``0x2000 + 16 n``
+     - ``FRAMES_GOOD[n]``
+     - RO
+     - Frames of output path n (n = 0 to 31) delivered with ``pkt_error`` low
+   * - ``0x2004 + 16 n``
+     - ``FRAMES_ERR[n]``
+     - RO
+     - Frames of path n delivered with ``pkt_error`` high
+   * - ``0x2008 + 16 n``
+     - ``BYTES_GOOD[n]``
+     - RO
+     - Bytes of those good frames (sum of ``pkt_bytes``)
+   * - ``0x200C + 16 n``
+     - ``BYTES_ERR[n]``
+     - RO
+     - Bytes of those errored frames
+
+.. list-table:: Slice registers (16 bits, a = register number)
+   :header-rows: 1
+   :widths: 14 14 8 64
+
+   * - a
+     - Name
+     - Access
+     - Content
+   * - ``0x00``
+     - ``INFO``
+     - RO
+     - [3:0] ``PATHS``
+   * - ``0x01``
+     - ``BADTAG``
+     - RC
+     - Words dropped for a tag of ``PATHS`` or more
+   * - ``0x08 + p``
+     - ``CFG[p]``
+     - RW
+     - [0] enable, [1] GFP (else POS), [2] scramble. Reset value ``0x0005``: enabled, POS, scrambled. Reads zero for p >= ``PATHS``
+   * - ``0x10 + p``
+     - ``PSTATUS[p]``
+     - RO
+     - [1:0] GFP state (0 ``HUNT``, 1 ``PRESYNC``, 2 ``SYNC``), [2] POS in frame
+   * - ``0x18 + p``
+     - ``CORRECT[p]``
+     - RC
+     - GFP core headers corrected in ``SYNC``
+   * - ``0x20 + p``
+     - ``LOSS[p]``
+     - RC
+     - GFP returns from ``SYNC`` to ``HUNT``
+   * - ``0x40 + 8 p + r``
+     - ``DISCARD[p][r]``
+     - RC
+     - Frames of path p counted under reason r
+
+The reasons r are 0 ``FCS``, 1 ``ABORT``, 2 ``RUNT``, 3 ``REGION``, 4 ``QUEUE``, 5 ``HEADER``, 6 ``TRUNCATED`` and 7 ``OVERSIZE``.
+
+Slice counters (RC above) are 16 bits and saturate at ``0xFFFF``. A write of any value clears one. A count that arrives in the cycle of the write leaves it at 1, so no count is lost. Unlisted slice registers read zero.
+
+The output counters are 32 bits and wrap. They count at the EOP beat, when it is taken by ``pkt_ready``, one frame and that frame's bytes. Writes to them are ignored.
+
+Writing ``CFG[p]`` restarts path p: a frame in progress is closed as an abort (discarded, or closed with ``pkt_error`` if it already cut through), a GFP path returns to ``HUNT``, a POS path waits for a flag, and the descrambler state is cleared. Frames already confirmed are still delivered. Write a path's ``CFG`` only while its lane carries no word of that path: words that reach the lane within 16 cycles of the write's AHB completion may be taken under either configuration.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Counter read and an increment of the same counter
+     - The read returns the counter's value at one instant during the access. It includes every frame whose EOP beat was taken at least 12 cycles before the address phase of the access, and no frame whose EOP beat was taken after the access completed. No increment is lost.
+   * - Counter read while EOP beats leave in every cycle
+     - The read takes the counter engine's next read slot, ahead of queued events. Up to four events wait. A fifth makes the merge hold its next EOP beat for a cycle.
+   * - Slice counter read and a count in the same cycle
+     - The read returns the value before that count.
+   * - Slice counter write and a count in the same cycle
+     - The counter becomes 1.
+   * - Frame buffer write and read of one line
+     - Not visible: a line is read only in a cycle after all its bytes were written, and written again only in a cycle after it was read.
+   * - Two lanes' frames complete in one cycle
+     - Both are committed. Their order at the output is free.
+   * - Access to a core register while the core is in reset
+     - ERROR, with no wait beyond the ERROR response. The access has no effect.
+   * - Core reset asserted during an access to a core register
+     - OKAY if the core side finished first, else ERROR once the fabric sees the reset. A write may or may not have taken effect before the reset cleared the register.
+   * - Access to a core register during the counter sweep
+     - Waits until the sweep is done (up to 256 core cycles), then completes with OKAY.
+   * - Fabric reset during an access to a core register
+     - The bus sees no response, since the slave is in reset. The core side performs the access once or not at all, and finishes its half of the handshake. The first core access after the fabric reset waits until it has.
+
+Resets
+------
+
+Each domain has an asynchronous active-low reset that is released inside the block through a two-flop synchronizer. A domain's logic leaves reset at the second rising edge of its clock after its reset pin rises. The other domain goes on working throughout.
+
+Core reset (``core_rst_n`` low):
+
+- The slices, the merge, the FIFOs and the counter engine are cleared, and every ``CFG`` register returns to its reset value. Frames in progress and frames waiting for delivery are lost.
+- ``pkt_valid`` is low. ``pkt_ready`` is ignored. Lane words are ignored, including those sampled at the first and second rising ``core_clk`` edges after ``core_rst_n`` rises. The word sampled at the third edge is the first that is taken.
+- After the reset the counter engine clears every counter in a sweep of 256 cycles. Frames are received and stored during the sweep, but the merge grants nothing until it ends, so no frame is delivered during it. ``pkt_valid`` can rise in the cycle after the sweep ends at the earliest.
+- The fabric registers keep working. The fabric sees the core reset through a two-flop synchronizer, so ``STATUS[0]`` follows ``core_rst_n`` two or three ``hclk`` edges late, in both directions. An access to a core register whose address phase is sampled while ``STATUS[0]`` is set gets ERROR. So an access in the first ``hclk`` cycle after ``core_rst_n`` rises gets ERROR, and one made once ``STATUS[0]`` has cleared waits for the sweep and completes with OKAY.
+
+Fabric reset (``hresetn`` low):
+
+- The AHB-Lite slave and ``SCRATCH`` are cleared. ``hreadyout`` is high, ``hresp`` is OKAY and ``hrdata`` is zero, and transfers are ignored.
+- Traffic goes on with its configuration, since every configuration and counter register is in the core domain.
+- Transfers whose address phase is sampled at the first or second rising ``hclk`` edge after ``hresetn`` rises are ignored, like IDLE. The slave answers transfers from the third edge on.
+
+Scan
+----
+
+With ``test_mode`` high the reset synchronizers pass their reset pins straight through, so both reset ports control every flop directly. With ``scan_en`` high the chains shift on ``core_clk`` and ``hclk`` at 25 MHz. ``scan_in[4K]`` to ``scan_in[4K+3]`` enter the chains of lane K's slice, ``scan_in[16]`` to ``scan_in[20]`` the top's ``core_clk`` chains and ``scan_in[21]`` the top's ``hclk`` chain, and ``scan_out[i]`` ends the chain of ``scan_in[i]``. Each chain holds one clock domain.

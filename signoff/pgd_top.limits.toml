@@ -1,0 +1,74 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 28000                  # twice the top's own estimate of 14,000
+
+[timing]
+max_delay_ns = 8.5             # crossings between core_clk and hclk, asynchronous resets
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0               # scan shift at 25 MHz on both clocks
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 8.573              # 116.64 MHz from the deframer
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 10.0               # fabric clock
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 8.573
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[timing.port]]
+name = ["lane*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]          # deframer lanes
+
+[[timing.port]]
+name = ["pkt_*"]
+modes = ["func"]
+input_ns = [0.0, 3.9]          # packet output and its ready
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp"]
+modes = ["func"]
+input_ns = [0.0, 5.0]          # AHB-Lite
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.9]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[limits]
+ir_drop_pct = 1.0              # the top's share of the 3% per rail
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[[goal]]
+figure = "bench_out_beats_per_cycle"
+min = 0.99                     # one 128-bit beat per cycle while backlogged
