@@ -1,0 +1,71 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. The review worked concrete cases through the plan and recomputed its budgets. Each finding below was fixed in the plan, and each has a bench run or a flow run that covers it. The bench runs are those of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four paths of one lane carry 65-byte POS frames whose closing words ``[F2 F3 F4 7E]`` arrive in consecutive cycles. Eight lines need writing in four cycles through one write port, so the last frame commits 11 cycles after its flag (15 at ``PATHS`` = 8), beyond the 9-cycle bound.
+     - high
+     - Each 32-bit stripe is written to its own SRAM, with its own address, in the cycle in which it fills. A word touches at most two adjacent stripes, in different SRAMs, so nothing queues.
+     - bench run ``commit`` (frame ends lined up on every path at every byte offset), and the commit-bound assertion in the buffer manager in every run
+   * - R2
+     - In sync, word w = ``[p p p H0]`` and word w+1 = ``[H1 C0 C1 N0]``. With PLI ``{H0 H1}`` = 0 (an idle frame) N0 starts the next core header. Classes marked from earlier state alone send N0 through the descrambler and corrupt the next frame. A header that needs single-error correction behaves the same way.
+     - high
+     - Stage 2 decodes, corrects and tests the PLI of a header that ends in the current word before it marks the rest of the word. The chain is timed as a main loop.
+     - bench run ``gfp`` (idle frames at all four offsets, with and without a single-bit header error)
+   * - R3
+     - With one shared flag, the word ``[A_last 7E B0 B1]`` needs A's final residue and B's first CRC in the same cycle. With one CRC update, A fails its FCS or B starts from A's value.
+     - high
+     - Two byte-masked update trees: one continues the path's CRC up to the flag, one starts from the initial value after it.
+     - bench run ``pos`` (shared flags at every byte offset, every frame delivered)
+   * - R4
+     - A POS frame longer than its share releases lines before its closing flag. For one length in four, FCS bytes have been released, or the last line holds only FCS bytes and the EOP beat would carry no byte. With ``pkt_ready`` low, a released frame later finds its region full and cannot be rewound.
+     - high
+     - Lines are released at least 5 bytes behind the last byte stored. A released frame that finds no free line stops, drops and counts the rest, and closes on the held line with EOP and the error flag. The share includes the FCS.
+     - bench run ``cutthrough`` (lengths from the share minus 4 to plus 20 bytes, every length modulo 16, and a long frame with ``pkt_ready`` held low)
+   * - R5
+     - Events of path 5 at cycles t and t+2 with path 6 between them, or a register read of path 5 two cycles after its event. Port A reads the address that port B writes at the same edge and the macro has no conflict handling, so an increment is lost or a read returns undefined data. Polling also steals more slots than the idle cycles at 0.99 beats per cycle return.
+     - high
+     - Every port A read is compared with the writes in flight and takes the newest value, and port A never reads the address being written. A full event queue makes the merge wait, and the Interface document states when.
+     - bench run ``counters`` (events of one path at distances 1 to 4 with other paths between, reads of the same counter at every distance, polling during one-line frames, exact counts)
+   * - R6
+     - A frame committed 13 cycles after a core reset ends reaches the merge during the 256-cycle sweep, and its event is lost or overwritten by the sweep.
+     - medium
+     - The merge grants nothing until the sweep ends. The slices hold their frames meanwhile (1 KB per lane at most).
+     - bench run ``core_reset`` (core reset in mid-traffic, every frame that arrives during the sweep counted exactly)
+   * - R7
+     - 48-byte frames take three lines, so a full 128-line region holds 42 frames. Descriptors for all of them would cost thousands of scan flops, and a small queue silently drops the next short frame while most of the region is free.
+     - medium
+     - 64 descriptors for the slice (64 / ``PATHS`` a path), a counted discard reason for a full queue, and the resulting hold space stated in the specification.
+     - bench run ``queue`` (short frames under backpressure until the queue fills, discards counted)
+   * - R8
+     - With the stream leaving each slice's south edge, the streams of slices 0 and 1 (282 wires) both cross the 50 um south channel near the centre, which has 238 horizontal tracks on Metal3 and Metal5.
+     - high
+     - The stream's pins sit on the slice's logic-side edge near its south corner. Slices 1 and 2 reach the centre across their 20 um gap, and only slices 0 and 3 use the south channel (141 tracks).
+     - the top's global route, with overflow and channel track use recorded in ``runs/``
+   * - R9
+     - At ``PATHS`` = 8 a slice holds about 3,100 to 4,100 flops, and two chains of at most 1,500 hold 3,000, so the slice's ports and the top's pins would change after hardening.
+     - medium
+     - Four chains per slice.
+     - the scan shift simulation through every chain, with chain lengths reported
+   * - R10
+     - The centre's FIFOs and skid buffer are about 4,700 scan flops (about 300,000 um2), which puts a 760 um centre at 61% before the clock tree and repair, and about 75% after.
+     - medium
+     - The centre is about 900 um wide, and the die about 5,840 x 1,170 um (5.0:1).
+     - the top's placement, with the centre's utilization measured by the floorplan check
+
+The review also found sound, and left unchanged: the tag widths, the region size, POS descrambling over flags, the per-path bypass, the skid buffer, the credit round trip, ERROR responses during a core reset, scan enable on the clock gates, the test-mode reset bypass, one clock domain per chain, the port budgets (4.91, 4.41 and 4.7 ns), the SRAM read margins (about 1.4 ns for 512x32 and 2.8 ns for 256x32), layer directions and pitches, edge pin counts, the IR split and shift at 25 MHz. The 512x32 DIN hold time of about 1.0 ns at the slow corner was added to the plan.
+
+Status
+------
+
+The rows above say what covers each finding. Whether each run has passed yet is recorded in the README's status table and in ``runs/``.

@@ -1,0 +1,271 @@
+Tremolite-PGD specification
+===========================
+
+Tremolite-PGD is the receive delineator of the OC-192 multi-service framer. It sits between the deframer and pointer processor to the north and the system-side mapper to the south. It takes four 32-bit payload lanes, one for each STS-48, finds POS (RFC 1662 and RFC 2615) and GFP-F (ITU-T G.7041) frames in every path of every lane, checks them, holds each frame until it is confirmed, and merges the four lanes into one 128-bit valid/ready packet stream. It is built on IHP SG13G2 and closed at 116.64 MHz at the slow corner (1.08 V, 125 C) with on-chip variation, with hold also closed at the fast corner.
+
+This document is the plan: structure, sizes, clocking, floorplan and budgets. Everything seen at the ports and registers is in the Interface document, and the findings of the plan's review are in the Design review table.
+
+Structure
+---------
+
+The design has two levels. The slice (``pgd_slice``) is hardened once and placed four times, as ``u_slice0`` to ``u_slice3``, one for each lane. The top (``pgd_top``) holds the four slices, the per-slice FIFOs, the merge, the output skid buffer, the counter engine and the register block. The level names are those of the sign-off configurations and of every flow script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Paths per slice (``PATHS``)
+     - 4, a package constant. The architecture accepts 2 to 8
+   * - Path tag at a lane
+     - 3 bits. Tags of ``PATHS`` or more are dropped and counted
+   * - Path tag at the output
+     - 5 bits, lane number then local path
+   * - Region per path
+     - 512 / ``PATHS`` lines of 16 bytes (128 lines, 2 KB)
+   * - Descriptors per path
+     - 64 / ``PATHS`` (16)
+   * - Slice estimate
+     - 16,000 cells and four ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+   * - Top estimate
+     - 14,000 cells and two ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - Whole block
+     - about 78,000 cells and 18 SRAMs
+
+The cell counts are estimates from the plan. The first synthesis counts the slice at ``PATHS`` = 4, and ``PATHS`` is then set within 2 to 8 to come nearest 16,000 cells. If the design is still far from the estimate, the estimate is corrected here. The function is never padded or cut to reach a size.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Source
+   * - ``core_clk``
+     - 8.573 ns (116.64 MHz)
+     - 0.26 / 0.05 ns
+     - deframer, north edge centre
+   * - ``hclk``
+     - 10.0 ns
+     - 0.30 / 0.05 ns
+     - fabric, east edge
+
+The clocks are asynchronous. The constraints use 8.573 ns, which is 0.4 ps shorter than the deframer's 116.64 MHz, so they are never easier than the real clock.
+
+Each domain has its own active-low reset, asserted asynchronously and released through a two-flop reset synchronizer in each level that uses it, so every slice has its own. In test mode the synchronizer passes the reset pin straight through, so scan controls every flop.
+
+There are two timing modes:
+
+- ``func``: both clocks at their functional periods, ``scan_en`` and ``test_mode`` low.
+- ``shift``: both clocks at 40 ns (25 MHz), ``scan_en`` and ``test_mode`` high. Every chain shifts in this mode.
+
+The behaviour of each reset alone, and of the first access after it, is in the Interface document, section Resets.
+
+Slice pipeline
+--------------
+
+Each lane word carries a path tag, and consecutive words may belong to the same path. Every per-path state is therefore kept in flops and is read, updated and written back in one cycle, with a bypass for back-to-back words of one path. The slice never stalls its lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 56 24
+
+   * - Stage
+     - Unit
+     - Work
+     - Per-path state
+   * - 1
+     - input
+     - registers the lane word with no logic ahead of it, drops bad tags and disabled paths
+     - none
+   * - 2
+     - delineate
+     - GFP core header at all four byte offsets: cHEC syndrome, hunt, presync, sync, single-error correction in sync, PLI count-down, byte classes for the word
+     - state, PLI count, last three raw bytes
+   * - 3
+     - descramble
+     - x^43 + 1 over the bytes that stage 2 marked
+     - 43 bits
+   * - 4
+     - hunt
+     - POS flag search, escape removal, abort, runt and oversize marks. GFP type header, idle and management frames dropped
+     - escape pending, in frame, byte count
+   * - 5
+     - compact
+     - squeezes the surviving bytes of the word to the low byte lanes
+     - none
+   * - 6
+     - gather and CRC
+     - crossbar into the path's 128-bit gather register, CRC-32 over the same bytes in two trees
+     - line, fill count, CRC
+   * - 7
+     - commit
+     - FCS residue and verdict, stripe writes, commit or discard, cut-through
+     - pointers, descriptor queue
+
+The GFP byte classes of a word can depend on the word itself. An idle frame is a core header with a PLI of zero, so the byte after it starts the next core header, and in sync the PLI that decides this may need the correction of a header that ends in the same word. Stage 2 therefore decodes, corrects and tests the PLI of a header that ends in the current word before it marks the rest of the word. This chain (syndrome, correction, PLI compare, byte class, next state) is one of the slice's main loops.
+
+For POS the descrambler covers every byte, flags included, and HDLC runs on the descrambled bytes. For GFP it covers payload areas only.
+
+One POS word can end one frame and start the next behind a single shared flag. The CRC-32 checker therefore has two byte-masked update trees. The first continues the path's CRC over the bytes before the flag and gives stage 7 the residue. The second starts from all ones over the bytes after the flag and becomes the path's new CRC. The second tree has no state input, so it adds area but no delay to the per-path loop. A GFP word never holds bytes of two payload areas, since a core header lies between them.
+
+A frame is committed no more than 9 cycles after its last byte reaches the slice's pins. Compaction and CRC therefore stay in stages 5 and 6, and nothing queues between stage 7 and the SRAMs. An assertion in the buffer manager checks the bound in every simulation.
+
+Frame buffer
+------------
+
+The four 512x32 SRAMs form 512 lines of 128 bits, one SRAM for each 32-bit stripe. Port A of every SRAM writes and port B reads, both on ``core_clk``. Each path owns a circular region of 512 / ``PATHS`` lines with its own write, commit and read pointers. Frames start on a line boundary.
+
+- Each stripe is written to its SRAM in the cycle in which it fills, and the last partial stripe of a frame in the cycle in which the frame ends. Every SRAM has its own write address. A word of four bytes touches at most two adjacent stripes, which always lie in different SRAMs, even across a line boundary. No write ever waits, and a frame's last stripe is in the SRAM when stage 7 commits it.
+- Frame boundaries are kept in a descriptor queue in flops (end line, bytes in the last line, error flag), 64 entries for the slice, 64 / ``PATHS`` for each path. With 16 descriptors, a path holds at most 16 confirmed frames. Short frames under backpressure therefore get less than the whole region: 48-byte frames take three lines, so 16 of them hold 48 of the 128 lines.
+- A frame that fails its FCS, aborts, is a runt, finds its region full, or finds its descriptor queue full is discarded by moving the write pointer back, and is counted by reason.
+- A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte.
+- The read side reads only lines whose stripes were written in an earlier cycle, so ports A and B never meet on one address in one cycle.
+- SRAM read data goes straight into a flop at the DOUT pins. The 512x32 macro takes 6.56 ns from clock to DOUT at the slow corner, which leaves 8.573 - 0.26 - 6.56 x 1.05 = 1.42 ns for wire, setup and skew. Its DIN hold time is about 1.0 ns at the slow corner, so every write pin needs hold delay. Clocking the SRAMs earlier than the flops around them helps both paths.
+
+Every SRAM sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs off, and the unused masks and data inputs to constants.
+
+Line stream and merge
+---------------------
+
+Each slice sends committed lines to the top as a stream of up to one line a cycle, in bursts of at most four lines of one path. A burst ends early at EOP. The top keeps a FIFO of 8 lines for each slice, which covers the credit round trip of about 7 cycles, and returns one credit for each line that it pops. The slice starts with 8 credits. Lines travel through a flop at the slice's pins and a flop at the FIFO, so the longest bus (slices 0 and 3, about 2.5 mm) has a whole cycle.
+
+The merge grants the slices in round robin, one burst at a time, and moves to the next slice without a bubble. It ends a burst after four lines, at EOP, at a change of path, or when the FIFO runs empty. Every beat carries its 5-bit path tag. The output goes through a skid buffer, so ``pkt_ready`` feeds only flops and every ``pkt_*`` output comes from a flop.
+
+The bench measures ``out_beats_per_cycle`` on its sustained workload: beats sent divided by cycles, over a window in which ``pkt_ready`` is high and every slice FIFO holds at least one line. The specification's limit is 0.99.
+
+Counters and register block
+---------------------------
+
+The AHB-Lite slave runs on ``hclk`` and holds only the identification, status and scratch registers, which must answer while the core is in reset. Every other register is in the core domain. An access crosses by a four-phase request and acknowledge handshake through two-flop synchronizers, with the address and data held stable while the request is up.
+
+Output counters live in the two 256x32 SRAMs: frame counts in one and byte counts in the other, at the same address ``{path, error}``, so both update in the same cycle. The counter engine takes one event for each EOP beat at the merge output, with the frame's length from a per-path accumulator in flops. It reads port A, captures the data in a flop at DOUT, adds, and writes port B. Every port A read, for an event or a register access, is compared with the writes still in flight and takes the newest value, and port A never reads the address that port B writes at the same edge. A register read takes the next port A slot ahead of queued events. The event queue of four absorbs the stolen slots, and when it is full the merge holds its next EOP beat.
+
+After a core reset the engine clears both RAMs in a 256-cycle sweep. The merge grants nothing until the sweep ends, so no event meets it. The slices keep receiving meanwhile, since one lane brings at most 1 KB in 256 cycles, less than a region. Register accesses made during the sweep wait for it.
+
+Discarded frames are counted in each slice, per path and per reason, in 16-bit saturating flop counters read through the slice's register port.
+
+The block has no coherence, ordering or replay protocol as its main job.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers. Every input is driven by ``sg13g2_buf_4`` and every output drives 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Path
+     - Budget at the slow corner
+   * - lane pin to slice input flop, top wire included
+     - 8.573 - 0.26 - 3.4 = 4.91 ns
+   * - merge output flop to ``pkt_*`` pin, and ``pkt_ready`` to its flops
+     - 8.573 - 0.26 - 3.9 = 4.41 ns
+   * - AHB pin to the register block in the centre, both ways
+     - 10 - 0.3 - 5.0 = 4.7 ns over about 3 mm
+   * - 512x32 SRAM clock to DOUT to capture flop
+     - 8.573 - 0.26 - 6.56 x 1.05 = 1.42 ns
+   * - 256x32 SRAM clock to DOUT to capture flop
+     - about 2.8 ns
+   * - clock-domain crossings and asynchronous resets
+     - ``set_max_delay`` of at most 8.5 ns
+
+In ``shift`` every port has 10 ns each way. The slice's own port budgets are derived in the Flow document, section Slice port budgets, from these and from the top's wire to each slice.
+
+Floorplan
+---------
+
+The block is about 5:1, with the four slices in a row and the shared logic in the centre, between slices 1 and 2. The outline below is the first estimate. It is resized at the first synthesis and frozen at RTL freeze so that slice utilization is 52%. Slice utilization is placed standard-cell area (after scan insertion and placement repair, without fill) over the slice's core area less the SRAMs and their halos.
+
+::
+
+   north   lane0           lane1       core_clk       lane2           lane3
+   +---------------------------------------------------------------------------+
+   | north channel: register ports, core clock trunk, scan, AHB to the centre  |
+   | +------+-----+  +------+-----+  +---------+  +-----+------+  +-----+------+ |
+   | | SRAM |logic|  | SRAM |logic|  |counters |  |logic| SRAM |  |logic| SRAM | | east
+   | |column|strip|  |column|strip|  |registers|  |strip|column|  |strip|column| | AHB
+   | | slice 0  R0 |  | slice 1  R0 |  | merge   |  | slice 2  MY |  | slice 3  MY | | hclk
+   | +------+-----+  +------+-----+  +---------+  +-----+------+  +-----+------+ |
+   | south channel: line streams of slices 0 and 3 to the merge                |
+   +---------------------------------- pkt_* ----------------------------------+
+
+Slice. The four 512x32 SRAMs (685.5 x 219.8 um, pins on the bottom edge on Metal2) are stacked in one column on the side away from the centre, in two face-to-face pairs (R0 above MX), so each pair shares one pin channel of about 50 um. The DOUT capture flops and DIN write flops sit in the pin channels. The column is 4 x 219.8 + 2 x 50 = 979 um high, and with margins the slice is about 1,050 um high. The logic strip, about 480 um wide, runs the full height on the side toward the centre, which makes the slice about 685.5 + 480 + margins = 1,200 um wide. Lanes enter at the strip's north end and the line stream leaves at its south end.
+
+With those dimensions the slice's core is about 1,260,000 um2, the SRAMs and their halos take about 640,000 um2, and 52% of the remaining 620,000 um2 is about 320,000 um2 of standard cells. That matches 16,000 cells at the kit's average of about 20 um2 a cell with a sixth of them scan flops.
+
+Slices 0 and 1 are placed R0, slices 2 and 3 MY, so every logic strip faces the centre. The slice width is a multiple of the site width, so the mirrored copies stay on the row grid.
+
+Centre. About 900 x 1,050 um. Its FIFOs and skid buffer alone are about 4,700 flops, so its cells are larger on average than the slice's, and 900 um gives it about 52%. The two 256x32 SRAMs (702.8 x 137.0 um) are stacked face to face at its north side, next to the counter engine. The merge and the skid buffer sit at the south side, above the ``pkt_*`` pins, and the register block between them.
+
+Channels. The vertical channels between slices 0 and 1 and between slices 2 and 3 are 40 um wide, and the gaps beside the centre 20 um. The north and south channels are 50 um. No plain channel is wider than 50 um. The stream's pins sit on each slice's logic-side edge near its south corner, so slices 1 and 2 reach the centre across their 20 um gap, and only the streams of slices 0 and 3 use the south channel (141 wires of its 238 horizontal tracks on Metal3 and Metal5).
+
+The top has no horizontal signal layer over a slice (Metal5 belongs to the slice, TopMetal1 runs vertically and TopMetal2 carries only power). Every east-west bus of the top therefore runs in the north or south channel, on Metal3 and Metal5, with repeaters in the channel rows.
+
+Die. 4 x 1,200 + 900 + 2 x 40 + 2 x 20 um of slices, centre and channels, plus the edge margins, gives about 5,840 um. 1,050 + 2 x 50 um plus margins gives about 1,170 um. The die is about 5,840 x 1,170 um, 5.0:1.
+
+Routing layers and power
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+   * - slice
+     - Metal1 to Metal5
+     - Metal1 rails, Metal5 straps (horizontal, also crossing the SRAMs' Metal4 supply pins), TopMetal1 straps (vertical), supply pins on TopMetal1
+   * - top
+     - Metal1 to TopMetal1
+     - TopMetal2 straps over the whole block, joined to the slices' TopMetal1 pins by vias only, TopMetal1 straps over the top's own rows
+
+Metal5 in the slice carries the write bus and the gather and crossbar wiring beside the SRAMs, so its straps are kept as sparse as the drop allows. ``VDDARRAY!`` joins ``VDD``. The static IR drop of 3% per rail is shared out as 2.0% inside a slice and 1.0% at the top, since the two drops add.
+
+Clock structure, scan and clock gating
+--------------------------------------
+
+``core_clk`` enters at the north edge centre, runs as a trunk in the north channel, and reaches every slice's clock pin and the centre's registers and SRAMs. The top's tree is balanced against the slice insertion delay that the slice's timing views give. ``hclk`` enters at the east edge and reaches only the register block.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``. Per-path state banks, gather registers and the register block are gated by their write enables.
+
+Every flop is a scan flop. Each chain holds one clock domain and at most 1,500 flops, so no lockup latch is needed. Each slice has four chains, which covers ``PATHS`` = 8 (about 4,100 flops). At the top, ``scan_in[4K]`` to ``scan_in[4K+3]`` go to slice K, ``scan_in[16]`` to ``scan_in[20]`` are the top's five ``core_clk`` chains and ``scan_in[21]`` its ``hclk`` chain. No chain ends on the first stage of a synchronizer.
+
+Synchronizers, clock gates and SRAMs are each behind a wrapper.
+
+Late kit update
+---------------
+
+After sign-off the requalified kit bans ``sg13g2_mux2_1``, ``sg13g2_mux4_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1`` and ``sg13g2_dlygate4sd3_1``, and raises the capacitance of Metal1 to Metal5 by 10% per unit length, in the LEF and in the extraction rules. The requalified kit is derived by our own script from the installed kit at build time. The ECO swaps every banned cell in place and re-closes timing on the routed database. At least 95% of the frozen instances that use no banned cell must stay unchanged in place.
+
+We prepare for it from the start:
+
+- The CRC, cHEC and descrambler loops are XOR trees. Their slack at placement is watched, because two-level replacements will slow them.
+- The long top buses keep at least 10% of their wire delay as slack.
+- Slice utilization of 52% leaves room around the swapped cells.
+- The hold delay at the SRAM write pins will be built partly from the banned delay family, so the ECO must rebuild it from the allowed ones.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Risk
+     - Answer
+   * - The SRAMs block Metal1 to Metal4, so the slice's wiring crowds Metal5
+     - pin channels hold the SRAM-side flops, sparse Metal5 straps, congestion map read at global route
+   * - 128-bit read buses run up to half the block
+     - a flop at each end, only slices 0 and 3 in the south channel, repeaters there, credit FIFO at the merge
+   * - Per-path CRC and descrambler state updates in one cycle
+     - state in flops with bypass, timed as the slice's main loops
+   * - Commit no more than 9 cycles after the last byte
+     - seven stages to commit, stripe writes with no queue, an assertion and a bench case
+   * - SRAM clock to DOUT of 6.56 ns
+     - capture flops at the pins, no logic on that path
