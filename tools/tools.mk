@@ -1,0 +1,17 @@
+# SYNTHESIS
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1)
+synthesize = gatesyn tools/synth.tcl $(1) $(2)
+
+# PLACE AND ROUTE
+ROUTER_VERSION := $(shell laypnr --version 2>&1)
+route = LEVEL=$(1) $(3) laypnr -threads 4 -no_init -no_splash -exit $(2)
+
+# SIMULATION
+SIMULATOR_VERSION := $(shell poppy --version 2>&1)
+simulate = poppy sim -f $(1) --top $(2)
+
+# EQUIVALENCE
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
+check_equivalence = eqcheck --config $(1)
+
+TOOL_VERSIONS := $(SYNTHESIS_VERSION) $(ROUTER_VERSION) $(SIMULATOR_VERSION) $(EQUIVALENCE_VERSION)
