@@ -1,0 +1,265 @@
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from pgd_model import (  # noqa: E402
+    CFG_ENABLE, CFG_GFP, CFG_SCRAMBLE, CORE_HEADER_MASK, Descrambler, ESCAPE, Expected, FCS_RESIDUE,
+    FLAG, GfpSender, HUNT, PFCS_RESIDUE, PosSender, PRESYNC, R_ABORT, R_FCS, R_HEADER, R_OVERSIZE,
+    R_QUEUE, R_REGION, R_RUNT, Receiver, Scrambler, SINGLE_ERRORS, SYNC, core_header, crc16,
+    fcs32, fcs32_bytes, header_syndrome, pfcs32, pfcs32_bytes, word_bytes,
+)
+
+results = {"passed": 0, "failed": 0}
+
+
+def check(name, condition):
+    if condition:
+        results["passed"] += 1
+    else:
+        results["failed"] += 1
+        print("FAIL", name)
+
+
+def feed(receiver, lane, path, line, start=0):
+    assert len(line) % 4 == 0
+    for index in range(0, len(line), 4):
+        receiver.word(lane, 1, path, int.from_bytes(bytes(line[index:index + 4]), "big"), start + index // 4)
+
+
+def delivered(receiver, lane=0, path=0):
+    return [item for item in receiver.expected if item.lane == lane and item.path == path]
+
+
+# KNOWN ANSWERS
+check_string = b"123456789"
+check("fcs32 check value", fcs32(check_string) ^ 0xFFFFFFFF == 0xCBF43926)
+check("pfcs32 check value", pfcs32(check_string) ^ 0xFFFFFFFF == 0xFC891918)
+check("crc16 check value", crc16(check_string) == 0x31C3)
+check("idle core header", core_header(0) == CORE_HEADER_MASK)
+check("idle core header bytes", word_bytes(core_header(0)) == [0xB6, 0xAB, 0x31, 0xE0])
+
+random.seed(1)
+for length in (1, 4, 61, 300):
+    data = [random.randrange(256) for _ in range(length)]
+    check("fcs32 residue %d" % length, fcs32(data + fcs32_bytes(data)) == FCS_RESIDUE)
+    check("pfcs32 residue %d" % length, pfcs32(data + pfcs32_bytes(data)) == PFCS_RESIDUE)
+
+# single-error correction covers all 32 bits, and no double error looks like a single one
+check("single syndromes distinct", len(SINGLE_ERRORS) == 32 and 0 not in SINGLE_ERRORS)
+doubles = [header_syndrome((1 << a) | (1 << b)) for a in range(32) for b in range(a + 1, 32)]
+check("double errors detected", all(value and value not in SINGLE_ERRORS for value in doubles))
+
+# SCRAMBLING
+scrambler = Scrambler()
+out = [scrambler.byte(value) for value in [0x80] + [0] * 15]
+bits = "".join(format(value, "08b") for value in out)
+check("scrambler taps at 43", [i for i, bit in enumerate(bits) if bit == "1"] == [0, 43, 86])
+scrambler = Scrambler()
+descrambler = Descrambler()
+data = [random.randrange(256) for _ in range(200)]
+check("scramble round trip", [descrambler.byte(scrambler.byte(v)) for v in data] == data)
+scrambler = Scrambler()
+for _ in range(9):
+    scrambler.byte(random.randrange(256))
+descrambler = Descrambler()
+recovered = [descrambler.byte(scrambler.byte(v)) for v in data]
+check("descrambler resynchronizes after 43 bits", recovered[6:] == data[6:] and recovered[:5] != data[:5])
+
+# POS
+receiver = Receiver()
+sender = PosSender(scramble=True)
+sender.raw([0x11, 0x22, 0x33])
+sender.flags(3)
+payloads = [[random.randrange(256) for _ in range(n)] for n in (4, 17, 60)]
+payloads.append([FLAG, ESCAPE, 0x00, FLAG, 0x20, 0x5E])
+for payload in payloads:
+    sender.frame(payload)
+sender.frame([1, 2, 3, 4, 5], abort_at=6)
+sender.flags()
+sender.frame([9, 9])
+sender.frame([7] * 20, bad_fcs=True)
+sender.frame([5] * 12, extra_escapes=(0, 3, 15))
+sender.pad_to_word()
+feed(receiver, 0, 0, sender.line)
+got = [item.data for item in delivered(receiver)]
+check("pos frames delivered", got == payloads + [[5] * 12])
+check("pos abort count", receiver.discards[0][0][R_ABORT] == 1)
+check("pos runt count", receiver.discards[0][0][R_RUNT] == 1)
+check("pos fcs count", receiver.discards[0][0][R_FCS] == 1)
+check("pos in frame", receiver.status(0, 0) == 4)
+
+# shared flags at every offset: with unscrambled bytes the flag sits where the frame ends
+for offset in range(4):
+    receiver = Receiver()
+    receiver.write_cfg(0, 1, CFG_ENABLE)
+    sender = PosSender(scramble=False)
+    sender.flags(4)
+    sizes = [8 + offset + 4 * k for k in range(4)]
+    for size in sizes:
+        sender.frame([0x40 + size] * (size - 4))
+    sender.pad_to_word()
+    feed(receiver, 0, 1, sender.line)
+    check("shared flag offset %d" % offset, [len(item.data) for item in delivered(receiver, 0, 1)] == [s - 4 for s in sizes])
+
+# BADTAG and a disabled path
+receiver = Receiver()
+receiver.write_cfg(1, 2, CFG_SCRAMBLE)
+receiver.word(1, 1, 5, 0x7E7E7E7E, 0)
+receiver.word(1, 1, 7, 0x7E7E7E7E, 1)
+receiver.word(1, 0, 6, 0x7E7E7E7E, 2)
+sender = PosSender()
+sender.flags()
+sender.frame([1] * 30)
+sender.pad_to_word()
+feed(receiver, 1, 2, sender.line)
+check("badtag", receiver.badtag == [0, 2, 0, 0])
+check("disabled path drops", receiver.expected == [] and receiver.status(1, 2) == 0)
+
+# GFP
+receiver = Receiver()
+receiver.write_cfg(0, 0, CFG_ENABLE | CFG_GFP | CFG_SCRAMBLE)
+sender = GfpSender(scramble=True)
+sender.raw([0x00, 0x01, 0x02])
+sender.idle()
+client_first = [random.randrange(256) for _ in range(20)]
+sender.frame(client_first)
+sender.idle()
+client_a = [random.randrange(256) for _ in range(33)]
+client_b = [random.randrange(256) for _ in range(9)]
+sender.frame(client_a, pfi=1)
+sender.idle(flip=(3,))
+sender.frame(client_b, pfi=0, flip=(20,))
+sender.control(2)
+sender.frame([1] * 10, bad_thec=True)
+sender.frame([1] * 10, exi=1)
+sender.frame([1] * 10, pti=2)
+sender.frame([1] * 10, pti=4)
+sender.frame([2] * 10, bad_pfcs=True)
+sender.frame([], pfi=1)
+sender.frame([], pfi=0)
+sender.pad_to_word()
+feed(receiver, 0, 0, sender.line)
+got = [item.data for item in delivered(receiver)]
+check("gfp frames delivered", got == [client_first, client_a, client_b])
+check("gfp header discards", receiver.discards[0][0][R_HEADER] == 4)
+check("gfp fcs discard", receiver.discards[0][0][R_FCS] == 1)
+check("gfp runts", receiver.discards[0][0][R_RUNT] == 2)
+check("gfp corrections", receiver.counts(0, 0) == (2, 0))
+check("gfp in sync", receiver.status(0, 0) == SYNC)
+
+# loss of sync, then a decoy header that ends in the failed header's word must be skipped
+receiver = Receiver()
+receiver.write_cfg(0, 0, CFG_ENABLE | CFG_GFP)
+sender = GfpSender(scramble=False)
+sender.idle()
+sender.idle()
+sender.frame([2] * 5, pfi=0)
+failed = word_bytes(core_header(40))[:3] + [0xB6]
+syndrome = header_syndrome(int.from_bytes(bytes(failed), "big") ^ CORE_HEADER_MASK)
+check("failed header uncorrectable", syndrome != 0 and syndrome not in SINGLE_ERRORS)
+sender.raw(failed)
+check("failed header ends a word", len(sender.line) % 4 == 1)
+sender.raw(word_bytes(core_header(8))[1:])
+sender.raw([0x55] * 8)
+sender.frame([3] * 12, pfi=0)
+sender.frame([4] * 12, pfi=0)
+sender.frame([5] * 12, pfi=0)
+sender.pad_to_word()
+feed(receiver, 0, 0, sender.line)
+check("loss counted", receiver.counts(0, 0) == (0, 1))
+check("hunt skips the decoy", [item.data for item in delivered(receiver)] == [[2] * 5, [4] * 12, [5] * 12])
+
+# presync failure returns to hunt
+receiver = Receiver()
+receiver.write_cfg(0, 0, CFG_ENABLE | CFG_GFP)
+sender = GfpSender(scramble=False)
+sender.idle()
+sender.idle(flip=(4,))
+assert receiver.status(0, 0) == HUNT
+feed(receiver, 0, 0, sender.line)
+check("presync failure", receiver.status(0, 0) == HUNT and receiver.counts(0, 0) == (0, 0))
+receiver = Receiver()
+receiver.write_cfg(0, 0, CFG_ENABLE | CFG_GFP)
+feed(receiver, 0, 0, word_bytes(core_header(0)))
+check("presync state", receiver.status(0, 0) == PRESYNC)
+
+# CUT-THROUGH AND HOLD SPACE
+receiver = Receiver()
+sender = PosSender()
+sender.flags()
+for size in (2044, 2048, 2049, 2068, 3000):
+    sender.frame([random.randrange(256) for _ in range(size - 4)])
+sender.pad_to_word()
+feed(receiver, 0, 0, sender.line)
+kinds = [(item.kind, len(item.data), item.deliver) for item in delivered(receiver)]
+check("cut-through kinds", kinds == [(0, 2040, 2040), (0, 2044, 2044), (1, 2049, 2045),
+                                     (1, 2068, 2064), (1, 3000, 2996)])
+check("truncation lengths", delivered(receiver)[3].truncations() == [2048, 2064])
+
+receiver = Receiver()
+sender = PosSender()
+sender.flags()
+sender.frame([random.randrange(256) for _ in range(16500)])
+sender.pad_to_word()
+feed(receiver, 0, 0, sender.line)
+item = delivered(receiver)[0]
+check("oversize", item.kind == Expected.CUT and len(item.data) == 16383 and item.reason == R_OVERSIZE)
+
+receiver = Receiver()
+receiver.hold = True
+sender = PosSender()
+sender.flags()
+for _ in range(20):
+    sender.frame([random.randrange(256) for _ in range(12)])
+sender.pad_to_word()
+feed(receiver, 0, 0, sender.line)
+check("queue fills at 16", len(delivered(receiver)) == 16 and receiver.discards[0][0][R_QUEUE] == 4)
+
+receiver = Receiver()
+receiver.hold = True
+sender = PosSender()
+sender.flags()
+for _ in range(3):
+    sender.frame([random.randrange(256) for _ in range(996)])
+sender.pad_to_word()
+feed(receiver, 0, 1, sender.line)
+check("region full", len(delivered(receiver, 0, 1)) == 2 and receiver.discards[0][1][R_REGION] == 1)
+
+receiver = Receiver()
+receiver.hold = True
+sender = PosSender()
+sender.flags()
+for _ in range(2):
+    sender.frame([random.randrange(256) for _ in range(1080)])
+sender.pad_to_word()
+try:
+    feed(receiver, 0, 1, sender.line)
+    check("region slack refused", False)
+except ValueError:
+    check("region slack refused", True)
+
+# restart closes a frame in progress as an abort
+receiver = Receiver()
+sender = PosSender()
+sender.flags()
+sender.frame([1] * 40)
+sender.raw([2] * (4 + (-len(sender.line)) % 4))
+feed(receiver, 0, 3, sender.line)
+receiver.write_cfg(0, 3, CFG_ENABLE | CFG_SCRAMBLE)
+check("restart abort", receiver.discards[0][3][R_ABORT] == 1 and receiver.status(0, 3) == 0)
+
+# scrambled GFP descrambles payload areas only
+receiver = Receiver()
+receiver.write_cfg(2, 1, CFG_ENABLE | CFG_GFP | CFG_SCRAMBLE)
+sender = GfpSender(scramble=True)
+sender.raw([0xAA] * 5)
+for _ in range(3):
+    sender.frame([6] * 30, pfi=1)
+sender.pad_to_word()
+feed(receiver, 2, 1, sender.line)
+check("gfp scrambled payloads", [item.data for item in delivered(receiver, 2, 1)] == [[6] * 30] * 2)
+
+print("%d passed, %d failed" % (results["passed"], results["failed"]))
+sys.exit(1 if results["failed"] else 0)
