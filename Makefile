@@ -1,0 +1,101 @@
+include tools/tools.mk
+
+BUILD := build
+RTL := $(sort $(wildcard rtl/*.sv))
+STAGES := floorplan macros pins grid scan place stitch repair
+FLOW_COMMON := flow/setup.tcl
+
+.PHONY: all FORCE
+all: pgd_slice-check pgd_slice-check-spoiled pgd_top-check
+
+FORCE:
+
+# SYNTHESIS
+# Each level is synthesized from the whole RTL; the top keeps the slice as a black box timed by
+# the slice's views.
+SLICE_VIEWS := $(BUILD)/pgd_slice/views/pgd_slice.lef $(BUILD)/pgd_slice/views/pgd_slice_slow.lib \
+               $(BUILD)/pgd_slice/views/pgd_slice_fast.lib
+level_inputs = $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/views.stamp)
+
+define synthesis
+$(BUILD)/$(1)/synth.stamp: $(call level_inputs,$(1)) FORCE
+	@scripts/stamp.sh $$@ '$$(SYNTHESIS_VERSION)' tools/synth.tcl constraints/$(1)/func.sdc $(RTL) $(call level_inputs,$(1))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp $(if $(filter pgd_top,$(1)),$(SLICE_VIEWS))
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call synthesize,$(1),$(BUILD)/$(1)) > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/synth.log; false; }
+
+.PHONY: $(1)-synth
+$(1)-synth: $(BUILD)/$(1)/synth.v
+endef
+
+# LAYOUT STAGES
+# Each stage reads the previous checkpoint and writes its own; its stamp hashes its script, the
+# level's settings, the constraints and the previous stamp. A level's own script wins over the
+# shared one of the same stage.
+previous_floorplan := synth
+previous_macros := floorplan
+previous_pins := macros
+previous_grid := pins
+previous_scan := grid
+previous_place := scan
+previous_stitch := place
+previous_repair := stitch
+checkpoint = $(BUILD)/$(1)/$(call stage_index,$(2))_$(2).odb
+stage_index = $(strip $(foreach position,1 2 3 4 5 6 7 8,$(if $(filter $(1),$(word $(position),$(STAGES))),$(position))))
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+stage_input = $(if $(filter floorplan,$(2)),$(BUILD)/$(1)/synth.v,$(call checkpoint,$(1),$(previous_$(2))))
+
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(previous_$(2)).stamp $(if $(filter floorplan,$(2)),$(call level_inputs,$(1))) FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' $(call stage_script,$(1),$(2)) $(FLOW_COMMON) \
+	    flow/$(1)/settings.tcl constraints/$(1)/func.sdc $$(filter %.stamp,$$^)
+
+$(call checkpoint,$(1),$(2)): $(BUILD)/$(1)/$(2).stamp $(call stage_input,$(1),$(2))
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call route,$(1),$(call stage_script,$(1),$(2))) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/$(2).log; false; }
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(call checkpoint,$(1),$(2))
+endef
+
+$(foreach level,pgd_slice pgd_top,$(eval $(call synthesis,$(level))))
+$(foreach level,pgd_slice pgd_top,$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+
+# SLICE VIEWS
+# The top places the slice from its abstract and times it by its Liberty views, written from
+# the repaired placement before the slice has a clock tree.
+$(BUILD)/pgd_slice/views.stamp: $(BUILD)/pgd_slice/repair.stamp FORCE
+	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) flow/pgd_slice/settings.tcl \
+	    constraints/pgd_slice/func.sdc $(BUILD)/pgd_slice/repair.stamp
+
+$(SLICE_VIEWS) &: $(BUILD)/pgd_slice/views.stamp $(call checkpoint,pgd_slice,repair)
+	@mkdir -p $(BUILD)/pgd_slice/logs $(BUILD)/pgd_slice/views
+	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=slow) > $(BUILD)/pgd_slice/logs/views_slow.log 2>&1
+	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=fast) > $(BUILD)/pgd_slice/logs/views_fast.log 2>&1
+
+.PHONY: pgd_slice-views
+pgd_slice-views: $(SLICE_VIEWS)
+
+# FLOORPLAN CHECK
+# The placed design is held to the floorplan and scan targets. The check must also fail on a
+# copy of the slice with a turned SRAM, a pin on the wrong edge and a cell on an SRAM.
+.PHONY: pgd_slice-check pgd_top-check pgd_slice-check-spoiled
+pgd_slice-check pgd_top-check: %-check: $(BUILD)/%/8_repair.odb
+	python3 scripts/check_floorplan.py --level $* --def $(BUILD)/$*/8_repair.def
+
+pgd_slice-check-spoiled: $(BUILD)/pgd_slice/8_repair.odb
+	@mkdir -p $(BUILD)/pgd_slice/check
+	python3 scripts/spoil_floorplan.py $(BUILD)/pgd_slice/8_repair.def $(BUILD)/pgd_slice/check/spoiled.def
+	! python3 scripts/check_floorplan.py --level pgd_slice --def $(BUILD)/pgd_slice/check/spoiled.def \
+	    > $(BUILD)/pgd_slice/check/spoiled.log
+	grep -q "^FAIL macros: orientations" $(BUILD)/pgd_slice/check/spoiled.log
+	grep -q "^FAIL pins: 1 pins off their side, such as lane_data\[0\]" $(BUILD)/pgd_slice/check/spoiled.log
+	grep -q "^FAIL keep-outs: 1 cells inside a macro" $(BUILD)/pgd_slice/check/spoiled.log
+	@echo "the floorplan check failed the spoiled slice as it must"
+
+# STAGES OF BOTH LEVELS
+.PHONY: synth $(STAGES)
+synth: pgd_slice-synth pgd_top-synth
+$(foreach stage,$(STAGES),$(eval $(stage): pgd_slice-$(stage) pgd_top-$(stage)))

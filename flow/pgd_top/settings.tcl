@@ -1,0 +1,49 @@
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist}
+set blocks {pgd_slice}
+
+# FLOORPLAN
+# Slices, channels and the centre are whole numbers of sites, so that the mirrored slices stay
+# on the row grid. The north and south channels are whole rows.
+set edge_margin 9.60
+set slice_pitch_gap 40.32
+set centre_gap 20.16
+set centre_width 900.00
+set channel_rows 13
+set slice_width 1200.00
+set slice_height 1050.84
+set die_width [expr {2 * $edge_margin + 4 * $slice_width + 2 * $slice_pitch_gap + 2 * $centre_gap + $centre_width}]
+set die_height [expr {$slice_height + 2 * $channel_rows * 3.78}]
+set core_margin_x 0
+set core_margin_y 0
+
+# MACROS
+set macro_halo 2.0
+set sram_channel 40.32
+set sram_halo 5.0
+
+# PINS
+set vertical_layer Metal4
+set horizontal_layer Metal3
+
+# GRID
+set rail_width 0.44
+set metal5_width 2.0
+set metal5_pitch 30.24
+set topmetal1_width 3.0
+set topmetal1_pitch 60.0
+set topmetal2_width 4.0
+set topmetal2_pitch 60.0
+
+# PLACEMENT
+set place_density 0.70
+
+# REPAIR
+set setup_margin 0.05
+
+# SCAN
+# Slice chains pass through the slices; the top's own chains follow them.
+set chain_ports {core_clk {16 17 18 19 20} hclk {21}}
+set chain_limit 1500
+
+# ROUTING
+set signal_layers Metal1-TopMetal1
