@@ -26,7 +26,7 @@ set_load 0.020 [all_outputs]
 set core [at_mean_arrival core_clk]
 
 # lanes and north-edge controls
-set north_inputs [get_ports {lane_data[*] lane_path[*] lane_valid scan_en test_mode scan_in[*] core_rst_n}]
+set north_inputs [get_ports {lane_data[*] lane_path[*] lane_valid scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 3.7 $north_inputs
 set_input_delay {*}$core -min 0.0 $north_inputs
 set_output_delay {*}$core -max 4.2 [get_ports {scan_out[*]}]
@@ -47,6 +47,11 @@ set_input_delay {*}$core -max 6.8 [get_ports line_credit]
 set_input_delay {*}$core -min 0.0 [get_ports line_credit]
 
 # ASYNCHRONOUS RESET
+# The reset has no timing relation to a clock edge outside, so its input delay is zero and
+# the bound below is the pin-to-flop delay alone.
+set_input_delay {*}$core -max 0.0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+
 # The reset is asserted asynchronously and released through the reset synchronizer, so its
 # pin-to-flop path is bounded in length only.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports core_rst_n]

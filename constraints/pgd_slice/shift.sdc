@@ -24,12 +24,17 @@ set_load 0.020 [all_outputs]
 
 # PORT BUDGETS
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 10.0 [delete_from_list [all_inputs] [get_ports core_clk]]
-set_input_delay {*}$core -min 0.0 [delete_from_list [all_inputs] [get_ports core_clk]]
+set_input_delay {*}$core -max 10.0 [delete_from_list [all_inputs] [get_ports {core_clk core_rst_n}]]
+set_input_delay {*}$core -min 0.0 [delete_from_list [all_inputs] [get_ports {core_clk core_rst_n}]]
 set_output_delay {*}$core -max 10.0 [all_outputs]
 set_output_delay {*}$core -min 0.0 [all_outputs]
 
 # ASYNCHRONOUS RESET
+# The reset has no timing relation to a clock edge outside, so its input delay is zero and
+# the bound below is the pin-to-flop delay alone.
+set_input_delay {*}$core -max 0.0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+
 # The reset is asserted asynchronously and, in test mode, reaches every flop from the pin, so
 # its path is bounded in length only.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports core_rst_n]

@@ -41,12 +41,12 @@ set_output_delay {*}$core -min 0.0 $packet_outputs
 set_input_delay {*}$core -max 3.9 [get_ports pkt_ready]
 set_input_delay {*}$core -min 0.0 [get_ports pkt_ready]
 
-# reset, test controls and the core chains
+# test controls and the core chains
 set core_scan_in [get_ports {scan_in[*]}]
 set core_scan_in [delete_from_list $core_scan_in [get_ports {scan_in[21]}]]
 set core_scan_out [get_ports {scan_out[*]}]
 set core_scan_out [delete_from_list $core_scan_out [get_ports {scan_out[21]}]]
-set core_inputs [concat [get_ports {core_rst_n scan_en test_mode}] $core_scan_in]
+set core_inputs [concat [get_ports {scan_en test_mode}] $core_scan_in]
 set_input_delay {*}$core -max 3.4 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 3.9 $core_scan_out
@@ -63,9 +63,9 @@ set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
 set_output_delay {*}$fabric -max 5.0 $ahb_outputs
 set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
-# reset and the fabric chain
-set_input_delay {*}$fabric -max 3.4 [get_ports {hresetn scan_in[21]}]
-set_input_delay {*}$fabric -min 0.0 [get_ports {hresetn scan_in[21]}]
+# fabric chain
+set_input_delay {*}$fabric -max 3.4 [get_ports {scan_in[21]}]
+set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[21]}]
 set_output_delay {*}$fabric -max 3.9 [get_ports {scan_out[21]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[21]}]
 
@@ -79,6 +79,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # ASYNCHRONOUS RESETS
+# The resets have no timing relation to a clock edge outside, so their input delays are zero
+# and the bound below is the pin-to-flop delay alone.
+set_input_delay {*}$core -max 0.0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$fabric -max 0.0 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+
 # Both resets are asserted asynchronously and released through reset synchronizers, so their
 # pin-to-flop paths are bounded in length only.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]

@@ -30,7 +30,7 @@ set_load 0.020 [all_outputs]
 set core [at_mean_arrival core_clk]
 set fabric_ports [get_ports {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
                               hreadyout hrdata[*] hresp scan_in[21] scan_out[21]}]
-set core_inputs [delete_from_list [all_inputs] [concat [get_ports core_clk] $fabric_ports]]
+set core_inputs [delete_from_list [all_inputs] [concat [get_ports {core_clk core_rst_n}] $fabric_ports]]
 set core_outputs [delete_from_list [all_outputs] $fabric_ports]
 set_input_delay {*}$core -max 10.0 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
@@ -39,7 +39,7 @@ set_output_delay {*}$core -min 0.0 $core_outputs
 
 # FABRIC CLOCK PORTS
 set fabric [at_mean_arrival hclk]
-set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[21]}]
+set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_in[21]}]
 set fabric_outputs [get_ports {hreadyout hrdata[*] hresp scan_out[21]}]
 set_input_delay {*}$fabric -max 10.0 $fabric_inputs
 set_input_delay {*}$fabric -min 0.0 $fabric_inputs
@@ -56,6 +56,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 # ASYNCHRONOUS RESETS
+# The resets have no timing relation to a clock edge outside, so their input delays are zero
+# and the bound below is the pin-to-flop delay alone.
+set_input_delay {*}$core -max 0.0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0.0 [get_ports core_rst_n]
+set_input_delay {*}$fabric -max 0.0 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
+
 # Both resets are asserted asynchronously and, in test mode, reach every flop from their pins,
 # so their paths are bounded in length only.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
