@@ -1,0 +1,204 @@
+Implementation flow
+===================
+
+The block is built in two levels. The slice (``pgd_slice``) is hardened once and placed four
+times, and the top (``pgd_top``) places the four slices, the centre logic and the two counter
+SRAMs. Each level runs the same sequence of stages, each stage a make target that reads the
+previous stage's checkpoint and writes its own under ``build/LEVEL/``. The tools behind each
+stage, and their versions, are listed in ``tools/README.rst``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Checkpoint
+     - Work
+   * - ``LEVEL-synth``
+     - ``tools/synth.tcl``
+     - ``synth.v``
+     - synthesis of the whole RTL at the slow corner, registers kept one for one
+   * - ``LEVEL-floorplan``
+     - ``flow/floorplan.tcl``
+     - ``1_floorplan``
+     - die, core, rows and routing tracks
+   * - ``LEVEL-macros``
+     - ``flow/LEVEL/macros.tcl``
+     - ``2_macros``
+     - SRAMs (and at the top, the slices), rows cut round them
+   * - ``LEVEL-pins``
+     - ``flow/LEVEL/pins.tcl``
+     - ``3_pins``
+     - pins on their edges, by port group
+   * - ``LEVEL-grid``
+     - ``flow/LEVEL/grid.tcl``
+     - ``4_grid``
+     - power grid
+   * - ``LEVEL-scan``
+     - ``flow/scan.tcl``
+     - ``5_scan``
+     - every flop replaced by its scan twin, scan enable joined
+   * - ``LEVEL-place``
+     - ``flow/place.tcl``
+     - ``6_place``
+     - timing- and routability-driven global placement
+   * - ``LEVEL-stitch``
+     - ``flow/stitch.tcl``
+     - ``7_stitch``
+     - scan chains joined by location
+   * - ``LEVEL-repair``
+     - ``flow/repair.tcl``
+     - ``8_repair``
+     - design-rule buffering, setup repair and legal placement
+   * - ``pgd_slice-views``
+     - ``flow/views.tcl``
+     - ``views/``
+     - the slice's abstract and its slow and fast Liberty views for the top
+   * - ``LEVEL-check``
+     - ``scripts/check_floorplan.py``
+     -
+     - the placed level against its floorplan and scan targets
+
+Every checkpoint is written twice: as the router's own database (``.odb``), which the next
+stage reads, and as DEF for the open tools and the sign-off. ``make`` alone builds both levels
+through the check. The targets ``floorplan``, ``place`` and the other stage names build that
+stage for both levels, and ``synth`` synthesizes both.
+
+A stage reruns when the content of one of its inputs changes: its script, the shared setup,
+the level's settings, the functional constraints, the tool's version or the previous stage's
+stamp. Each stage keeps a stamp file with the hash of these, and the stamp is rewritten only
+when the hash changes, so a fresh checkout with new file dates rebuilds nothing. Logs are in
+``build/LEVEL/logs/``.
+
+The settings of a level are in ``flow/LEVEL/settings.tcl``, grouped by stage. The slice's
+settings give the outline, the SRAM halo and channel, the pin layers, the strap sizes, the
+placement density, the setup margin of repair, the scan chains and the routing layers. The
+top's settings derive its outline from the slice's size and the channels.
+
+Constraints
+-----------
+
+Each level has one SDC for each mode, ``constraints/LEVEL/func.sdc`` and ``shift.sdc``, read
+alike by synthesis, the router and the sign-off. The flow repairs against ``func.sdc``.
+Every port has ``sg13g2_buf_4`` as its driver and 20 fF of load, and every port budget counts
+from the mean clock arrival at the registers, through the sign-off's ``at_mean_arrival``.
+Derates are 5% early and late on cells and nets. The two clocks cross only under a delay
+bound of 8.5 ns without hold checks, and the asynchronous resets have the same bound with a
+zero input delay. In ``shift``, both clocks run at 40 ns and every port has 10 ns each way.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice's budgets follow from the top's and from the top's wiring between its pins and the
+slice's.
+
+* Lanes. The top receives a lane 3.4 ns after the clock. Its pins stand straight above the
+  slice's lane pins, so the lane crosses only the 50 um north channel and the top's port
+  buffer. We allow 0.3 ns for that, so the slice's lane inputs have 3.7 ns of input delay
+  and 4.61 ns inside the slice, where the lane register takes the word with no logic ahead.
+* Line stream and register port. Both are registered at the slice's pins and at the far end,
+  and the longest run (slices 0 and 3 to the centre) is about 2.5 mm of buffered top wire.
+  We give the slice 1.5 ns inside its pins, so its outputs have 6.8 ns of output delay and
+  its inputs 6.8 ns of input delay (8.573 - 0.26 - 6.8 = 1.51 ns). The top is left 6.8 ns
+  for the clock-to-output of the launching flop, the 2.5 mm of wire and the receiving side.
+* Scan and test controls. They cross the north channel like the lanes: 3.7 ns in, and the
+  scan outputs 3.9 + 0.3 = 4.2 ns out.
+
+These figures assume that the top's clock tree brings the slice's registers to the same mean
+arrival as its own, which the top's tree is balanced for.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The four 512x32 SRAMs (685.49 x 219.77 um, pins on the bottom edge) are stacked in one column
+on the slice's west edge, which lies away from the centre in every slice once slices 2 and 3
+are mirrored. Each pair faces its pins into one channel, the lower
+SRAM mirrored (MX) and the upper one R0. The macro script finds the SRAMs by their master and
+places them in name order.
+
+* Height. Four SRAMs, two 50 um pin channels and a 10 um gap between the pairs' backs make a
+  column of 989.1 um. The core has 276 rows (1043.28 um), which leaves about 27 um of rows
+  above and below the column, and the die is 278 rows (1050.84 um).
+* Width. The die is 2500 sites (1200.00 um): a 4.8 um core margin, the SRAM column with its
+  halo, and a logic strip of about 504 um.
+* Halo. Rows are cut 5 um round every SRAM, and the 10 um gap between the pairs keeps no row.
+* Utilization. The core is 1190.40 x 1043.28 um (1,241,921 um2). Less the SRAMs with their
+  halos (4 x 695.49 x 229.77 um), 602,711 um2 is free for cells, so 52% needs about
+  313,000 um2 of placed cells after scan insertion and repair. The width is set again at
+  the first synthesis of the complete slice, and the check below holds it to 52%.
+
+Pins on the north edge (``lane_*``, ``core_clk``, ``core_rst_n``, ``reg_*``, ``scan_*``,
+``test_mode``) stand over the logic strip, on Metal4, in that order from west to east. The
+line stream and ``line_credit`` leave on the east edge, on Metal3, between 20 and 320 um from
+the south corner.
+
+The slice's grid has Metal1 rails joined straight to vertical TopMetal1 straps (3 um at a
+60 um pitch), which are the slice's supply pins. Metal5 runs parallel to the rails, so it
+cannot join them, and over the logic strip it is left to the write bus and gather wiring.
+Horizontal Metal5 straps (2 um at 60.48 um) run over the SRAMs, where they cross the SRAMs'
+Metal4 supply pins and join the TopMetal1 straps. ``VDDARRAY!`` is joined to ``VDD``.
+
+Top
+~~~
+
+The top's outline is derived from the slice's: two 9.6 um edge margins, four slices of
+1200.00 um, two 40.32 um channels between slices 0 and 1 and between 2 and 3, two 20.16 um
+gaps beside the centre and a 900 um centre make 5840.16 um. The height is the slice's
+1050.84 um and 13 rows (49.14 um) of channel to the north and south, 1149.12 um in all, so
+the outline is 5.08:1. Every figure is a whole number of sites or rows, so the mirrored slices
+stay on the row grid. Slices 0 and 1 are placed R0 and slices 2 and 3 MY, found by their
+master and placed in name order. The two 256x32 SRAMs sit face to face at the centre's north
+side, 5 um below the slices' top edge, with a 40.32 um pin channel.
+
+Each lane's pins, and the four chains of its slice, are placed on the north edge within 40 um
+of the slice's own lane pins, which the pin script reads from the placed slice. The packet
+output is centred on the south edge, ``core_clk`` and ``core_rst_n`` at the middle of the
+north edge, and the AHB-Lite port, ``hclk``, ``hresetn``, the test controls and the top's own
+chains on the east edge.
+
+The top's grid has TopMetal2 straps (4 um at 60 um) over the whole block as its supply pins,
+joined to the slices' TopMetal1 pins by vias alone. Its own rows get Metal1 rails and
+TopMetal1 straps, which stop at the slices, and the counter SRAMs get Metal5 straps as in
+the slice.
+
+Scan
+----
+
+Every flop is replaced by its scan twin after the grid, with ``scan_en`` on its enable.
+After global placement the flops of each clock domain are ordered in a serpentine of 20 um
+bands from the north edge down, and the order is cut into the domain's chains: four on
+``core_clk`` in each slice, and at the top five on ``core_clk`` (``scan_in[16]`` to
+``scan_in[20]``) and one on ``hclk`` (``scan_in[21]``). A chain never ends on the first stage
+of a synchronizer; such a flop changes place with the last flop of another kind. Each chain's
+last flop drives its ``scan_out`` through a buffer of its own, which replaces the tie cell of
+the RTL.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the repaired DEF, the level's settings and the LEF views,
+and fails on any of these:
+
+* slice utilization (placed cell area, without fill and decap, over the core less the SRAMs
+  and their halos) outside 52% +/- 2 points; the centre's utilization at the top is printed;
+* a cell inside a macro's halo or outside the core, or an unplaced instance;
+* a pin off its edge or outside its span;
+* SRAMs not in one west column as MX, R0, MX, R0 with pin channels of 45 to 55 um, slices not
+  R0, R0, MY, MY, or counter SRAMs not face to face at the centre's north side;
+* a channel at the top wider than 50 um;
+* a flop without scan, a chain that does not run from its ``scan_in`` to its ``scan_out``, a
+  chain over 1,500 flops or on two clocks, a chain ending on a synchronizer's first stage, a
+  scan flop on no chain, or a chain count other than four per slice and five plus one at the
+  top;
+* signal routing layers other than Metal1 to Metal5 (slice) or Metal1 to TopMetal1 (top), a
+  signal pin or wire above them, or a supply wire above TopMetal1 (slice) or TopMetal2 (top).
+
+``make pgd_slice-check-spoiled`` writes a copy of the repaired slice with its lowest SRAM
+turned R0, ``lane_data[0]`` on the south edge and one cell on an SRAM, and passes only if the
+check fails on each of the three.
