@@ -125,13 +125,15 @@ places them in name order.
 * Height. Four SRAMs, two 50 um pin channels and a 10 um gap between the pairs' backs make a
   column of 989.1 um. The core has 276 rows (1043.28 um), which leaves about 27 um of rows
   above and below the column, and the die is 278 rows (1050.84 um).
-* Width. The die is 2500 sites (1200.00 um): a 4.8 um core margin, the SRAM column with its
-  halo, and a logic strip of about 504 um.
+* Width. The die is 2600 sites (1248.00 um): a 4.8 um core margin, the SRAM column with its
+  halo, and a logic strip of about 552 um.
 * Halo. Rows are cut 5 um round every SRAM, and the 10 um gap between the pairs keeps no row.
-* Utilization. The core is 1190.40 x 1043.28 um (1,241,921 um2). Less the SRAMs with their
-  halos (4 x 695.49 x 229.77 um), 602,711 um2 is free for cells, so 52% needs about
-  313,000 um2 of placed cells after scan insertion and repair. The width is set again at
-  the first synthesis of the complete slice, and the check below holds it to 52%.
+* Utilization. The core is 1238.40 x 1043.28 um (1,292,000 um2). Less the SRAMs with their
+  halos (4 x 695.49 x 229.77 um), 652,787 um2 is free for cells. The plan's first width of
+  1200 um left 602,711 um2, and the slice's units (front end, back end and registers, about
+  14,400 cells) placed and repaired at 338,800 um2 there, which is 56.2%. For 52% the free
+  area must be 651,500 um2, so the die grew by 48 um to 1248 um, where the same units read
+  51.7%. The check below holds the slice to 52%.
 
 Pins on the north edge (``lane_*``, ``core_clk``, ``core_rst_n``, ``reg_*``, ``scan_*``,
 ``test_mode``) stand over the logic strip, on Metal4, in that order from west to east. The
@@ -148,10 +150,10 @@ Top
 ~~~
 
 The top's outline is derived from the slice's: two 9.6 um edge margins, four slices of
-1200.00 um, two 40.32 um channels between slices 0 and 1 and between 2 and 3, two 20.16 um
-gaps beside the centre and a 900 um centre make 5840.16 um. The height is the slice's
+1248.00 um, two 40.32 um channels between slices 0 and 1 and between 2 and 3, two 20.16 um
+gaps beside the centre and a 900 um centre make 6032.16 um. The height is the slice's
 1050.84 um and 13 rows (49.14 um) of channel to the north and south, 1149.12 um in all, so
-the outline is 5.08:1. Every figure is a whole number of sites or rows, so the mirrored slices
+the outline is 5.25:1. Every figure is a whole number of sites or rows, so the mirrored slices
 stay on the row grid. Slices 0 and 1 are placed R0 and slices 2 and 3 MY, found by their
 master and placed in name order. The two 256x32 SRAMs sit face to face at the centre's north
 side, 5 um below the slices' top edge, with a 40.32 um pin channel.

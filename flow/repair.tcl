@@ -25,8 +25,10 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
+puts "instances [llength [[ord::get_db_block] getInsts]]"
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
 
 write_db $build/8_repair.odb
 write_def $build/8_repair.def
+write_verilog $build/8_repair.v

@@ -386,7 +386,7 @@ def check_slice_floorplan(die, macros, pins, sizes, failures):
                        f"pin channel of SRAMs {lower} and {upper} is {channel:.1f} um")
     strip_left = max(b[2] for b in boxes)
     strip = die[2] - strip_left
-    failures.check("macros", 440.0 <= strip <= 540.0, f"logic strip {strip:.0f} um wide")
+    failures.check("macros", 400.0 <= strip <= 600.0, f"logic strip {strip:.0f} um wide")
 
     north = re.compile(r"^(lane_|reg_|scan_|core_clk|core_rst_n|test_mode)")
     stream = re.compile(r"^line_")
