@@ -39,9 +39,11 @@ foreach package $packages {
 read_rtl -top $level {*}$packages {*}$modules
 
 # REGISTERS
-# Registers stay one for one with the RTL, so the sign-off's RTL check can pair them.
+# Registers stay one for one with the RTL, and hold its polarity wherever the library has
+# the flop for it, so that the sign-off's RTL check and the equivalence check can pair them.
 set_register_policy keep
 set_keep_registers
+set_design_rules -same_polarity
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/$level/func.sdc

@@ -12,6 +12,6 @@ simulate = poppy sim -f $(1) --top $(2)
 
 # EQUIVALENCE
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
-check_equivalence = eqcheck --config $(1)
+check_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4)
 
 TOOL_VERSIONS := $(SYNTHESIS_VERSION) $(ROUTER_VERSION) $(SIMULATOR_VERSION) $(EQUIVALENCE_VERSION)
