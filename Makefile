@@ -95,6 +95,13 @@ pgd_slice-check-spoiled: $(BUILD)/pgd_slice/8_repair.odb
 	grep -q "^FAIL keep-outs: 1 cells inside a macro" $(BUILD)/pgd_slice/check/spoiled.log
 	@echo "the floorplan check failed the spoiled slice as it must"
 
+# EQUIVALENCE
+# The repaired netlist, scan chains included, against the RTL with scan and test mode off.
+.PHONY: pgd_slice-equivalence pgd_top-equivalence
+pgd_slice-equivalence pgd_top-equivalence: %-equivalence: $(BUILD)/%/8_repair.odb
+	$(call check_equivalence,$*,$(BUILD)/$*/8_repair.v,$(BUILD)/$*/stages,$(BUILD)/$*/equivalence) \
+	    > $(BUILD)/$*/logs/equivalence.log 2>&1 || { tail -5 $(BUILD)/$*/logs/equivalence.log; false; }
+
 # STAGES OF BOTH LEVELS
 .PHONY: synth $(STAGES)
 synth: pgd_slice-synth pgd_top-synth
