@@ -1,8 +1,10 @@
 source flow/setup.tcl
 
 # DESIGN
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The technology and cell views are the flow platform's, which the sign-off reads too; its
+# via rules are named otherwise than the kit's own copy.
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $srams {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
