@@ -55,6 +55,8 @@ package pgd_pkg;
     logic              gfp;                          // pFCS bit order, else POS FCS-32
     logic              drop;                         // a frame dropped inside hunt, counted only
     reason_t           drop_reason;
+    logic              drop_second;                  // a second such frame of the same path
+    reason_t           second_reason;
   } hunt_word_t;
 
   // SLICE REGISTER ADDRESSES (16-bit registers)
