@@ -14,7 +14,7 @@ FORCE:
 # Each level is synthesized from the whole RTL; the top keeps the slice as a black box timed by
 # the slice's views.
 SLICE_VIEWS := $(BUILD)/pgd_slice/views/pgd_slice.lef $(BUILD)/pgd_slice/views/pgd_slice_slow.lib \
-               $(BUILD)/pgd_slice/views/pgd_slice_fast.lib
+               $(BUILD)/pgd_slice/views/pgd_slice_fast.lib $(BUILD)/pgd_slice/views/pgd_slice_typ.lib
 level_inputs = $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/views.stamp)
 
 define synthesis
@@ -64,8 +64,9 @@ $(foreach level,pgd_slice pgd_top,$(eval $(call synthesis,$(level))))
 $(foreach level,pgd_slice pgd_top,$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
 # SLICE VIEWS
-# The top places the slice from its abstract and times it by its Liberty views, written from
-# the repaired placement before the slice has a clock tree.
+# The top places the slice from its abstract and times it by its Liberty views at the slow,
+# fast and typical corners, written from the repaired placement before the slice has a clock
+# tree.
 $(BUILD)/pgd_slice/views.stamp: $(BUILD)/pgd_slice/repair.stamp FORCE
 	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) flow/pgd_slice/settings.tcl \
 	    constraints/pgd_slice/func.sdc $(BUILD)/pgd_slice/repair.stamp
@@ -74,6 +75,7 @@ $(SLICE_VIEWS) &: $(BUILD)/pgd_slice/views.stamp $(call checkpoint,pgd_slice,rep
 	@mkdir -p $(BUILD)/pgd_slice/logs $(BUILD)/pgd_slice/views
 	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=slow) > $(BUILD)/pgd_slice/logs/views_slow.log 2>&1
 	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=fast) > $(BUILD)/pgd_slice/logs/views_fast.log 2>&1
+	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=typ) > $(BUILD)/pgd_slice/logs/views_typ.log 2>&1
 
 .PHONY: pgd_slice-views
 pgd_slice-views: $(SLICE_VIEWS)

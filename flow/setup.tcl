@@ -15,6 +15,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 set corner_files {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
 }
 define_corners {*}$corners
 foreach corner $corners {
