@@ -211,6 +211,8 @@ class GfpSender:
 
     def pad_to_word(self):
         """Aligns the stream with a client management frame, which is dropped without a count."""
+        if len(self.line) % 4 == 0:
+            return
         need = (-(len(self.line) + 8)) % 4
         self.header(4 + need)
         self.payload(type_header(pti=4) + [random.randrange(256) for _ in range(need)])
