@@ -1,0 +1,1548 @@
+`timescale 1ns / 1ps
+
+module pgd_tb;
+
+  // SIZES AND CODES
+  localparam int LANE_RECORDS   = 16384;
+  localparam int EXPECT_RECORDS = 16384;
+  localparam int CHECK_RECORDS  = 2048;
+  localparam int FRAMES         = 4096;
+  localparam int HISTORY        = 128;
+  localparam int LOG_CYCLES     = 65536;
+  localparam int OUT_PATHS      = 32;
+
+  localparam logic [3:0] REC_WORDS   = 4'd0;
+  localparam logic [3:0] REC_IDLE    = 4'd1;
+  localparam logic [3:0] REC_SEGMENT = 4'd2;
+  localparam logic [3:0] REC_END     = 4'd3;
+
+  localparam int OP_READ     = 1;
+  localparam int OP_WRITE    = 2;
+  localparam int OP_DISCARD  = 3;
+  localparam int OP_OUTCOUNT = 4;
+  localparam int OP_ERROR    = 5;
+  localparam int OP_WAIT     = 6;
+  localparam int OP_WINDOW   = 16;
+  localparam int OP_END      = 255;
+
+  localparam int KIND_NORMAL   = 0;
+  localparam int KIND_CUT      = 1;
+  localparam int KIND_CUT_HELD = 2;
+
+  localparam int PATHS        = 4;
+  localparam int REGION_BYTES = 2048;
+  localparam int R_TRUNCATED  = 6;
+  localparam int SWEEP_CYCLES = 256;
+
+  // The specification bounds the commit at 9 cycles after the last byte. From commit to the
+  // EOP beat we allow 8 more with an idle output: line request, SRAM read, DOUT capture,
+  // slice output flop, top FIFO flop, merge, skid buffer and output flop.
+  localparam int COMMIT_CYCLES  = 9;
+  localparam int READOUT_CYCLES = 8;
+
+  // CLOCKS AND RESETS
+  real   core_period;
+  real   fabric_period;
+  logic  core_clk;
+  logic  hclk;
+  logic  core_rst_n;
+  logic  hresetn;
+  int    cycle;                     // rising core_clk edges so far
+  int    fabric_cycle;
+  real   last_hclk_rise;
+
+  // DUT PORTS
+  logic [31:0]  lane_data [4];
+  logic [2:0]   lane_path [4];
+  logic         lane_valid [4];
+  logic         pkt_valid;
+  logic [127:0] pkt_data;
+  logic [4:0]   pkt_path;
+  logic         pkt_sop;
+  logic         pkt_eop;
+  logic [4:0]   pkt_bytes;
+  logic         pkt_error;
+  logic         pkt_ready;
+  logic         hsel;
+  logic [15:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic [21:0]  scan_out;
+  logic         other_slave;        // another slave holds the bus in its data phase
+
+  assign hready = other_slave ? 1'b0 : hreadyout;
+
+  pgd_top dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .lane0_data  (lane_data[0]),
+    .lane0_path  (lane_path[0]),
+    .lane0_valid (lane_valid[0]),
+    .lane1_data  (lane_data[1]),
+    .lane1_path  (lane_path[1]),
+    .lane1_valid (lane_valid[1]),
+    .lane2_data  (lane_data[2]),
+    .lane2_path  (lane_path[2]),
+    .lane2_valid (lane_valid[2]),
+    .lane3_data  (lane_data[3]),
+    .lane3_path  (lane_path[3]),
+    .lane3_valid (lane_valid[3]),
+    .pkt_valid   (pkt_valid),
+    .pkt_data    (pkt_data),
+    .pkt_path    (pkt_path),
+    .pkt_sop     (pkt_sop),
+    .pkt_eop     (pkt_eop),
+    .pkt_bytes   (pkt_bytes),
+    .pkt_error   (pkt_error),
+    .pkt_ready   (pkt_ready),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hrdata      (hrdata),
+    .hresp       (hresp),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (22'd0),
+    .scan_out    (scan_out)
+  );
+
+  // RESULTS
+  string test;
+  int    errors;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL %s: %s at %0.3f ns, core cycle %0d", test, message, $realtime, cycle);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %s: too many failures", test);
+      $finish;
+    end
+  endtask
+
+  // DATA FILES
+  logic [147:0] lane_memory   [LANE_RECORDS];
+  logic [135:0] expect_memory [EXPECT_RECORDS];
+  logic [95:0]  check_memory  [CHECK_RECORDS];
+  int           record_cycle  [LANE_RECORDS];
+  int           lane_pointer;
+  int           check_pointer;
+  int           frame_position [FRAMES];
+  int           frame_total;
+  int           first_frame [OUT_PATHS];
+  int           end_frame   [OUT_PATHS];
+
+  task automatic load_files();
+    int position;
+    int frame_path;
+    $readmemh($sformatf("tests/cases/%s.lanes.hex", test), lane_memory);
+    $readmemh($sformatf("tests/cases/%s.expect.hex", test), expect_memory);
+    $readmemh($sformatf("tests/cases/%s.checks.hex", test), check_memory);
+    for (int path = 0; path < OUT_PATHS; path++) begin
+      first_frame[path] = 0;
+      end_frame[path] = 0;
+    end
+    frame_total = 0;
+    position = 0;
+    while (expect_memory[position][135:128] != 8'hFF) begin
+      if (expect_memory[position][135:128] === 8'h01) begin
+        frame_path = int'(expect_memory[position][4:0]);
+        if (end_frame[frame_path] == 0 || first_frame[frame_path] == end_frame[frame_path])
+          first_frame[frame_path] = frame_total;
+        frame_position[frame_total] = position;
+        frame_total++;
+        end_frame[frame_path] = frame_total;
+      end else if (expect_memory[position][135:128] !== 8'h02) begin
+        fail($sformatf("bad expect record %0d", position));
+        return;
+      end
+      position++;
+      if (position >= EXPECT_RECORDS) begin
+        fail("expect file has no end record");
+        return;
+      end
+    end
+    for (int path = 0; path < OUT_PATHS; path++)
+      if (end_frame[path] == 0)
+        first_frame[path] = 0;
+    if (lane_memory[0] === 'x || check_memory[0] === 'x)
+      fail("data files missing");
+  endtask
+
+  // CLOCK GENERATION
+  initial begin
+    core_clk = 1'b0;
+    hclk = 1'b0;
+    cycle = 0;
+    fabric_cycle = 0;
+    core_period = 8.573;
+    fabric_period = 10.0;
+    last_hclk_rise = 0.0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.573;
+    fork
+      forever begin
+        #(core_period / 2.0) core_clk = ~core_clk;
+      end
+      begin
+        #3.217;
+        forever begin
+          #(fabric_period / 2.0) hclk = ~hclk;
+        end
+      end
+    join
+  end
+
+  real edge_time [LOG_CYCLES];
+
+  always @(posedge core_clk) begin
+    edge_time[(cycle + 1) % LOG_CYCLES] = $realtime;
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge hclk) begin
+    fabric_cycle <= fabric_cycle + 1;
+    last_hclk_rise = $realtime;
+  end
+
+  // LANE DRIVER
+  logic lane_junk;                  // random valid words, sent while the core is in reset
+
+  task automatic drive_idle();
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_valid[lane] = 1'b0;
+      lane_path[lane] = 3'($urandom);
+      lane_data[lane] = $urandom;
+    end
+  endtask
+
+  task automatic drive_record(input logic [147:0] record);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_valid[lane] = record[36 * lane + 35];
+      lane_path[lane] = record[36 * lane + 32 +: 3];
+      lane_data[lane] = record[36 * lane +: 32];
+    end
+  endtask
+
+  // Plays lane records up to the next segment mark, one record per core cycle.
+  task automatic play_segment_body();
+    logic [147:0] record;
+    forever begin
+      record = lane_memory[lane_pointer];
+      if (record[147:144] == REC_SEGMENT) begin
+        lane_pointer++;
+        break;
+      end
+      if (record[147:144] != REC_WORDS && record[147:144] != REC_IDLE) begin
+        fail($sformatf("lane record %0d is not a word", lane_pointer));
+        break;
+      end
+      @(posedge core_clk);
+      #1;
+      record_cycle[lane_pointer] = cycle + 1;
+      if (record[147:144] == REC_WORDS) begin
+        drive_record(record);
+      end else begin
+        drive_idle();
+        for (int count = 1; count < int'(record[31:0]); count++) begin
+          @(posedge core_clk);
+          #1;
+          drive_idle();
+        end
+      end
+      lane_pointer++;
+    end
+    @(posedge core_clk);
+    #1;
+    drive_idle();
+  endtask
+
+  // The long tasks run in one process each, so that the simulator builds their code once.
+  logic play_request;
+
+  always begin
+    wait (play_request === 1'b1);
+    play_segment_body();
+    play_request = 1'b0;
+  end
+
+  task automatic play_segment();
+    play_request = 1'b1;
+    wait (play_request === 1'b0);
+  endtask
+
+  always @(posedge core_clk) begin
+    if (lane_junk) begin
+      #1;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_valid[lane] = 1'b1;
+        lane_path[lane] = 3'($urandom);
+        lane_data[lane] = $urandom;
+      end
+    end
+  end
+
+  // PKT_READY DRIVER
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  int ready_mode;
+  int ready_run;
+
+  always @(posedge core_clk) begin
+    #1;
+    case (ready_mode)
+      READY_HIGH: pkt_ready = 1'b1;
+      READY_LOW: pkt_ready = 1'b0;
+      default: begin
+        if (ready_run > 0) begin
+          ready_run--;
+        end else begin
+          pkt_ready = ($urandom % 100) < 55;
+          ready_run = ($urandom % 4 == 0) ? int'($urandom % 30) : 0;
+        end
+      end
+    endcase
+  end
+
+  // OUTPUT SCOREBOARD
+  logic         monitor_on;
+  int           reset_segment;      // frames of earlier segments may be lost to a core reset
+  int           quiet_until;        // pkt_valid stays low up to this core cycle
+  logic         held;
+  logic [127:0] held_data;
+  logic [4:0]   held_path;
+  logic         held_sop;
+  logic         held_eop;
+  logic [4:0]   held_bytes;
+  logic         held_error;
+  logic         in_frame   [OUT_PATHS];
+  int           next_frame [OUT_PATHS];
+  int           delivered  [OUT_PATHS];
+  int           frame_beats [OUT_PATHS];
+  logic         burst_open;
+  int           burst_path;
+  int           burst_beats;
+  logic         beat_log [LOG_CYCLES];
+  logic [5:0]   eop_log  [LOG_CYCLES];
+  int           beats_taken;
+  int           adjust    [4][PATHS][8];
+  int           ambiguous [4][PATHS];
+  int           latency_max;
+  int           last_eop_cycle [OUT_PATHS];
+  logic         distance_seen [5];
+
+  // output counters as the bench sees them
+  logic [31:0]  tally [OUT_PATHS][4];
+  real          history_time  [OUT_PATHS][HISTORY];
+  logic [31:0]  history_value [OUT_PATHS][HISTORY][4];
+  int           history_count [OUT_PATHS];
+  logic [31:0]  history_before [OUT_PATHS][4];
+
+  task automatic clear_scoreboard();
+    held = 1'b0;
+    burst_open = 1'b0;
+    for (int path = 0; path < OUT_PATHS; path++) begin
+      in_frame[path] = 1'b0;
+      delivered[path] = 0;
+      frame_beats[path] = 0;
+      history_count[path] = 0;
+      last_eop_cycle[path] = -100;
+      for (int register = 0; register < 4; register++) begin
+        tally[path][register] = 32'd0;
+        history_before[path][register] = 32'd0;
+      end
+    end
+  endtask
+
+  function automatic logic [135:0] frame_header(input int path);
+    return expect_memory[frame_position[next_frame[path]]];
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (monitor_on)
+      monitor_output();
+  end
+
+  task automatic monitor_output();
+    if (core_rst_n !== 1'b1) begin
+      if (pkt_valid !== 1'b0)
+        fail("pkt_valid high in core reset");
+      held = 1'b0;
+      return;
+    end
+    if (held && (pkt_valid !== 1'b1 || pkt_data !== held_data || pkt_path !== held_path || pkt_sop !== held_sop
+                 || pkt_eop !== held_eop || pkt_bytes !== held_bytes || pkt_error !== held_error))
+      fail("pkt outputs changed while pkt_ready was low");
+    if (pkt_valid !== 1'b0 && pkt_valid !== 1'b1)
+      fail("pkt_valid unknown");
+    if (cycle <= quiet_until && pkt_valid !== 1'b0)
+      fail("pkt_valid high before the counter sweep ended");
+    beat_log[(cycle + 1) % LOG_CYCLES] = 1'b0;
+    eop_log[(cycle + 1) % LOG_CYCLES] = 6'd0;
+    if (pkt_valid === 1'b1 && pkt_ready === 1'b1)
+      take_beat(cycle + 1);
+    held = pkt_valid === 1'b1 && pkt_ready === 1'b0;
+    held_data = pkt_data;
+    held_path = pkt_path;
+    held_sop = pkt_sop;
+    held_eop = pkt_eop;
+    held_bytes = pkt_bytes;
+    held_error = pkt_error;
+  endtask
+
+  task automatic take_beat(input int beat_cycle);
+    int path;
+    int lane;
+    int position;
+    int bytes;
+    int expected_bytes;
+    int remaining;
+    int total;
+    int kind;
+    int reason;
+    int stored;
+    int normal;
+    logic [135:0] header;
+    logic [127:0] expected;
+    path = int'(pkt_path);
+    lane = path / 8;
+    bytes = int'(pkt_bytes);
+    beat_log[beat_cycle % LOG_CYCLES] = 1'b1;
+    beats_taken++;
+    if ($isunknown({pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error})) begin
+      fail("pkt control outputs unknown in a beat");
+      return;
+    end
+    if (path % 8 >= PATHS) begin
+      fail($sformatf("beat on path %0d, whose tag is not a path", path));
+      return;
+    end
+    if (bytes < 1 || bytes > 16)
+      fail($sformatf("pkt_bytes %0d", bytes));
+    if (!pkt_eop && bytes != 16)
+      fail($sformatf("pkt_bytes %0d without EOP", bytes));
+    if (!pkt_eop && pkt_error)
+      fail("pkt_error high without EOP");
+
+    // bursts of one path end at EOP or after four beats
+    if (burst_open && burst_path != path)
+      fail($sformatf("path %0d interleaved inside a burst of path %0d", path, burst_path));
+    if (!burst_open) begin
+      burst_open = 1'b1;
+      burst_path = path;
+      burst_beats = 0;
+    end
+    burst_beats++;
+    if (pkt_eop || burst_beats == 4)
+      burst_open = 1'b0;
+
+    if (!in_frame[path]) begin
+      if (!pkt_sop) begin
+        fail($sformatf("path %0d beat without SOP", path));
+        return;
+      end
+      if (next_frame[path] >= end_frame[path]) begin
+        fail($sformatf("path %0d unexpected frame", path));
+        return;
+      end
+      in_frame[path] = 1'b1;
+      delivered[path] = 0;
+      frame_beats[path] = 0;
+    end else if (pkt_sop) begin
+      fail($sformatf("path %0d SOP inside a frame", path));
+    end
+    header = frame_header(path);
+    kind = int'(header[17:16]);
+    reason = int'(header[23:20]);
+    stored = int'(header[39:24]);
+    normal = int'(header[55:40]);
+    position = frame_position[next_frame[path]] + 1 + delivered[path] / 16;
+    frame_beats[path]++;
+
+    // frame length and flags
+    if (kind == KIND_NORMAL) begin
+      remaining = stored - delivered[path];
+      expected_bytes = remaining > 16 ? 16 : remaining;
+      if (pkt_eop !== (remaining <= 16) || bytes != expected_bytes)
+        fail($sformatf("path %0d frame %0d: %0d bytes, EOP %0d, expected %0d bytes, EOP %0d", path,
+                       next_frame[path] - first_frame[path], bytes, pkt_eop, expected_bytes, remaining <= 16));
+      if (pkt_eop && pkt_error)
+        fail($sformatf("path %0d frame %0d: pkt_error on a good frame", path, next_frame[path] - first_frame[path]));
+    end else begin
+      if (delivered[path] + bytes > stored)
+        fail($sformatf("path %0d cut-through frame longer than stored", path));
+      if (pkt_eop) begin
+        total = delivered[path] + bytes;
+        if (!pkt_error)
+          fail($sformatf("path %0d cut-through frame without pkt_error", path));
+        if (total % 16 == 0 && total >= REGION_BYTES && total < stored && kind == KIND_CUT && total == normal) begin
+          ambiguous[lane][path % 8]++;
+        end else if (total % 16 == 0 && total >= REGION_BYTES && total < stored) begin
+          adjust[lane][path % 8][R_TRUNCATED]++;
+        end else if (kind == KIND_CUT && total == normal) begin
+          if (reason != 15)
+            adjust[lane][path % 8][reason]++;
+        end else begin
+          fail($sformatf("path %0d cut-through frame of %0d bytes delivered %0d, allowed %0d or a multiple of 16 from %0d",
+                         path, stored, total, kind == KIND_CUT ? normal : -1, REGION_BYTES));
+        end
+        $display("cut-through frame on path %0d: stored %0d, delivered %0d", path, stored, total);
+      end
+    end
+
+    // data bytes
+    expected = expect_memory[position][127:0];
+    for (int index = 0; index < 16; index++)
+      if (index < bytes && pkt_data[127 - 8 * index -: 8] !== expected[127 - 8 * index -: 8]) begin
+        fail($sformatf("path %0d frame %0d byte %0d: %02x, expected %02x", path, next_frame[path] - first_frame[path],
+                       delivered[path] + index, pkt_data[127 - 8 * index -: 8], expected[127 - 8 * index -: 8]));
+        break;
+      end
+    delivered[path] += bytes;
+
+    if (pkt_eop)
+      finish_frame(path, header, beat_cycle);
+  endtask
+
+  task automatic finish_frame(input int path, input logic [135:0] header, input int beat_cycle);
+    int end_cycle;
+    int busy;
+    int idle;
+    int previous;
+    logic others;
+    // counters
+    if (pkt_error) begin
+      tally[path][1]++;
+      tally[path][3] += delivered[path];
+    end else begin
+      tally[path][0]++;
+      tally[path][2] += delivered[path];
+    end
+    if (history_count[path] >= HISTORY)
+      for (int register = 0; register < 4; register++)
+        history_before[path][register] = history_value[path][history_count[path] % HISTORY][register];
+    history_time[path][history_count[path] % HISTORY] = $realtime + core_period / 2.0;
+    for (int register = 0; register < 4; register++)
+      history_value[path][history_count[path] % HISTORY][register] = tally[path][register];
+    history_count[path]++;
+
+    // commit latency: cycles from the last byte to the EOP beat in which the output sent nothing
+    if (header[18]) begin
+      end_cycle = record_cycle[int'(header[87:56])];
+      busy = 0;
+      for (int past = end_cycle + 1; past < beat_cycle; past++)
+        if (beat_log[past % LOG_CYCLES])
+          busy++;
+      idle = beat_cycle - end_cycle - busy;
+      if (idle > latency_max)
+        latency_max = idle;
+      if (idle > COMMIT_CYCLES + READOUT_CYCLES)
+        fail($sformatf("path %0d frame %0d: EOP %0d idle output cycles after its last byte, bound %0d", path,
+                       next_frame[path] - first_frame[path], idle, COMMIT_CYCLES + READOUT_CYCLES));
+    end
+
+    // counter event distances of one path with other paths between
+    eop_log[beat_cycle % LOG_CYCLES] = 6'(path + 1);
+    previous = last_eop_cycle[path];
+    if (beat_cycle - previous >= 1 && beat_cycle - previous <= 4) begin
+      others = 1'b1;
+      for (int past = previous + 1; past < beat_cycle; past++)
+        if (eop_log[past % LOG_CYCLES] == 6'd0 || eop_log[past % LOG_CYCLES] == 6'(path + 1))
+          others = 1'b0;
+      if (others)
+        distance_seen[beat_cycle - previous] = 1'b1;
+    end
+    last_eop_cycle[path] = beat_cycle;
+
+    in_frame[path] = 1'b0;
+    next_frame[path]++;
+  endtask
+
+  // frames of segments up to the given one that have not left
+  function automatic int outstanding(input int segment);
+    int count;
+    count = 0;
+    for (int path = 0; path < OUT_PATHS; path++) begin
+      if (in_frame[path])
+        count++;
+      for (int frame = next_frame[path]; frame < end_frame[path]; frame++)
+        if (int'(expect_memory[frame_position[frame]][15:8]) <= segment)
+          count++;
+    end
+    return count;
+  endfunction
+
+  logic drain_request;
+  int   drain_segment;
+  int   drain_limit;
+
+  always begin
+    wait (drain_request === 1'b1);
+    drain_body(drain_segment, drain_limit);
+    drain_request = 1'b0;
+  end
+
+  task automatic drain(input int segment, input int limit = 20000);
+    drain_segment = segment;
+    drain_limit = limit;
+    drain_request = 1'b1;
+    wait (drain_request === 1'b0);
+  endtask
+
+  task automatic drain_body(input int segment, input int limit);
+    int start;
+    start = cycle;
+    while (outstanding(segment) > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d frames of segment %0d not delivered", outstanding(segment), segment));
+        report_missing(segment);
+        return;
+      end
+    end
+    repeat (40) @(posedge core_clk);
+  endtask
+
+  task automatic report_missing(input int segment);
+    for (int path = 0; path < OUT_PATHS; path++)
+      if (next_frame[path] < end_frame[path] || in_frame[path])
+        $display("  path %0d: frame %0d of %0d next, %0d bytes into it", path, next_frame[path] - first_frame[path],
+                 end_frame[path] - first_frame[path], delivered[path]);
+  endtask
+
+  // A core reset loses every frame of earlier segments that has not left.
+  task automatic scoreboard_core_reset(input int segment);
+    reset_segment = segment;
+    for (int path = 0; path < OUT_PATHS; path++) begin
+      in_frame[path] = 1'b0;
+      while (next_frame[path] < end_frame[path]
+             && int'(expect_memory[frame_position[next_frame[path]]][15:8]) < segment)
+        next_frame[path]++;
+      history_count[path] = 0;
+      for (int register = 0; register < 4; register++) begin
+        tally[path][register] = 32'd0;
+        history_before[path][register] = 32'd0;
+      end
+    end
+    burst_open = 1'b0;
+    held = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int path = 0; path < PATHS; path++) begin
+        ambiguous[lane][path] = 0;
+        for (int reason = 0; reason < 8; reason++)
+          adjust[lane][path][reason] = 0;
+      end
+  endtask
+
+  // A counter read returns the value at one instant between 12 cycles before its address
+  // phase and its completion.
+  function automatic logic counter_allowed(input int path, input int register, input logic [31:0] value,
+                                           input real address_time, input real done_time);
+    real limit;
+    int oldest;
+    logic [31:0] base;
+    limit = address_time - 12.0 * core_period;
+    oldest = history_count[path] > HISTORY ? history_count[path] - HISTORY : 0;
+    base = history_before[path][register];
+    for (int entry = oldest; entry < history_count[path]; entry++) begin
+      if (history_time[path][entry % HISTORY] <= limit)
+        base = history_value[path][entry % HISTORY][register];
+      else if (history_time[path][entry % HISTORY] <= done_time && history_value[path][entry % HISTORY][register] == value)
+        return 1'b1;
+    end
+    if (oldest > 0 && history_time[path][oldest % HISTORY] > limit)
+      return 1'b0;
+    return value == base;
+  endfunction
+
+  // AHB-LITE MASTER
+  logic ahb_active;                 // a data phase is open
+  logic ahb_aborted;
+
+  logic        ahb_request;
+  logic        request_write;
+  logic [15:0] request_address;
+  logic [2:0]  request_size;
+  logic [31:0] request_data;
+  logic [31:0] response_data;
+  logic        response_error;
+  int          response_waits;
+  real         response_address_time;
+  real         response_done_time;
+
+  always begin
+    wait (ahb_request === 1'b1);
+    ahb_transfer_body(request_write, request_address, request_size, request_data, response_data, response_error,
+                      response_waits, response_address_time, response_done_time);
+    ahb_request = 1'b0;
+  end
+
+  task automatic ahb_transfer(input logic write, input logic [15:0] address, input logic [2:0] size,
+                              input logic [31:0] write_data, output logic [31:0] read_data, output logic error,
+                              output int waits, output real address_time, output real done_time);
+    request_write = write;
+    request_address = address;
+    request_size = size;
+    request_data = write_data;
+    ahb_request = 1'b1;
+    wait (ahb_request === 1'b0);
+    read_data = response_data;
+    error = response_error;
+    waits = response_waits;
+    address_time = response_address_time;
+    done_time = response_done_time;
+  endtask
+
+  task automatic ahb_transfer_body(input logic write, input logic [15:0] address, input logic [2:0] size,
+                                   input logic [31:0] write_data, output logic [31:0] read_data, output logic error,
+                                   output int waits, output real address_time, output real done_time);
+    logic ready;
+    logic response;
+    logic [31:0] data;
+    logic error_cycle;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    @(posedge hclk);
+    address_time = $realtime;
+    ahb_active = 1'b1;
+    ahb_aborted = 1'b0;
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 16'($urandom);
+    hwrite = 1'($urandom);
+    hsize = 3'($urandom);
+    hwdata = write ? write_data : 32'($urandom);
+    waits = 0;
+    error_cycle = 1'b0;
+    forever begin
+      @(negedge hclk);
+      ready = hreadyout;
+      response = hresp;
+      data = hrdata;
+      if (hresetn !== 1'b1) begin
+        ahb_aborted = 1'b1;
+        ahb_active = 1'b0;
+        error = 1'b0;
+        read_data = 32'd0;
+        done_time = $realtime;
+        return;
+      end
+      if ($isunknown({ready, response}))
+        fail($sformatf("hreadyout or hresp unknown, address %04x", address));
+      if (error_cycle && !(ready && response))
+        fail($sformatf("ERROR response not completed in its second cycle, address %04x", address));
+      if (ready && response && !error_cycle)
+        fail($sformatf("ERROR response without its first cycle, address %04x", address));
+      if (response && data !== 32'd0)
+        fail($sformatf("hrdata %08x during an ERROR response, address %04x", data, address));
+      @(posedge hclk);
+      if (ready)
+        break;
+      error_cycle = response;
+      waits++;
+      if (waits > 500) begin
+        fail($sformatf("no response from address %04x", address));
+        break;
+      end
+    end
+    done_time = $realtime;
+    ahb_active = 1'b0;
+    error = response;
+    read_data = data;
+    if (write && !response && data !== 32'd0)
+      fail($sformatf("hrdata %08x on a write to %04x", data, address));
+    if (address < 16'h0100 && waits != (response ? 1 : 0))
+      fail($sformatf("fabric address %04x took %0d wait states", address, waits));
+  endtask
+
+  task automatic ahb_read(input logic [15:0] address, output logic [31:0] data);
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    ahb_transfer(1'b0, address, 3'd2, 32'd0, data, error, waits, address_time, done_time);
+    if (error)
+      fail($sformatf("ERROR on a read of %04x", address));
+  endtask
+
+  task automatic ahb_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    ahb_transfer(1'b1, address, 3'd2, data, read_data, error, waits, address_time, done_time);
+    if (error)
+      fail($sformatf("ERROR on a write of %04x", address));
+  endtask
+
+  task automatic check_read(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("read %04x: %08x, expected %08x under mask %08x", address, data, expected, mask));
+  endtask
+
+  task automatic check_error(input logic write, input logic [15:0] address, input logic [2:0] size,
+                             input logic [31:0] data, input int max_waits);
+    logic [31:0] read_data;
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    ahb_transfer(write, address, size, data, read_data, error, waits, address_time, done_time);
+    if (!error)
+      fail($sformatf("no ERROR for size %0d at %04x", size, address));
+    if (waits > max_waits)
+      fail($sformatf("ERROR at %04x after %0d wait states", address, waits));
+  endtask
+
+  // Reads the four counters of an output path and checks each against the frames seen.
+  task automatic check_output_counters(input int path);
+    logic [31:0] data;
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    for (int register = 0; register < 4; register++) begin
+      ahb_transfer(1'b0, 16'(16'h2000 + 16 * path + 4 * register), 3'd2, 32'd0, data, error, waits,
+                   address_time, done_time);
+      if (error)
+        fail($sformatf("ERROR on output counter %0d of path %0d", register, path));
+      else if (!counter_allowed(path, register, data, address_time, done_time))
+        fail($sformatf("output counter %0d of path %0d reads %0d, bench counts %0d", register, path, data,
+                       tally[path][register]));
+    end
+  endtask
+
+  // Bus monitor: with no data phase open the slave shows OKAY and ready.
+  always @(negedge hclk) begin
+    if (monitor_on && !ahb_active) begin
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("slave not idle: hreadyout %b hresp %b", hreadyout, hresp));
+      if (hresetn !== 1'b1 && hrdata !== 32'd0)
+        fail("hrdata not zero in fabric reset");
+    end
+  end
+
+  // CHECK RECORDS
+  real window_beats;
+  real window_cycles;
+
+  logic checks_request;
+  int   checks_segment;
+
+  always begin
+    wait (checks_request === 1'b1);
+    run_checks_body(checks_segment);
+    checks_request = 1'b0;
+  end
+
+  task automatic run_checks(input int segment);
+    checks_segment = segment;
+    checks_request = 1'b1;
+    wait (checks_request === 1'b0);
+  endtask
+
+  task automatic run_checks_body(input int segment);
+    logic [95:0] record;
+    int op;
+    int lane;
+    int register;
+    int path;
+    int reason;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] data;
+    int expected;
+    forever begin
+      record = check_memory[check_pointer];
+      op = int'(record[95:88]);
+      if (op == OP_END || int'(record[87:80]) != segment)
+        break;
+      check_pointer++;
+      address = record[79:64];
+      value = record[63:32];
+      mask = record[31:0];
+      case (op)
+        OP_READ: check_read(address, value, mask);
+        OP_WRITE: ahb_write(address, value);
+        OP_ERROR: check_error(mask[8], address, mask[2:0], value, address < 16'h0100 ? 1 : 100);
+        OP_WAIT: repeat (int'(value)) @(posedge core_clk);
+        OP_OUTCOUNT: check_output_counters(int'(address));
+        OP_DISCARD: begin
+          ahb_read(address, data);
+          lane = (int'(address) - 'h1000) >> 10;
+          register = (int'(address) >> 2) & 'hFF;
+          expected = int'(value);
+          if (register >= 'h40) begin
+            path = (register - 'h40) >> 3;
+            reason = register & 7;
+            expected += adjust[lane][path][reason];
+            if (reason == R_TRUNCATED && int'(data) > expected && int'(data) <= expected + ambiguous[lane][path])
+              expected = int'(data);
+          end
+          if (data !== 32'(expected))
+            fail($sformatf("slice %0d register %02x reads %0d, expected %0d", lane, register, data, expected));
+        end
+        OP_WINDOW: measure_window(record_cycle[int'(value)] + 24, int'(mask));
+        default: fail($sformatf("bad check record %0d", check_pointer - 1));
+      endcase
+    end
+  endtask
+
+  // Beats over a window in which every lane is backlogged, and the worst 100 cycles in it.
+  task automatic measure_window(input int start, input int length);
+    int beats;
+    int worst;
+    int run;
+    beats = 0;
+    worst = 100;
+    for (int past = start; past < start + length; past++) begin
+      if (beat_log[past % LOG_CYCLES])
+        beats++;
+      if (past >= start + 99) begin
+        run = 0;
+        for (int inner = past - 99; inner <= past; inner++)
+          if (beat_log[inner % LOG_CYCLES])
+            run++;
+        if (run < worst)
+          worst = run;
+      end
+    end
+    window_beats += beats;
+    window_cycles += length;
+    $display("window from cycle %0d: %0d beats in %0d cycles, worst 100 cycles %0d", start, beats, length, worst);
+    if (worst < 99)
+      fail($sformatf("only %0d beats in 100 cycles with every lane backlogged", worst));
+  endtask
+
+  task automatic run_segment(input int segment);
+    play_segment();
+    drain(segment);
+    run_checks(segment);
+  endtask
+
+  // RESETS
+  task automatic assert_core_reset(input int next_segment);
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b0;
+    scoreboard_core_reset(next_segment);
+  endtask
+
+  task automatic power_on();
+    logic [31:0] data;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    ready_mode = READY_HIGH;
+    pkt_ready = 1'b1;
+    drive_idle();
+    repeat (8) @(posedge core_clk);
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    @(posedge core_clk);
+    #1;
+    core_rst_n = 1'b1;
+    quiet_until = cycle + SWEEP_CYCLES;
+    repeat (3) @(posedge hclk);
+    monitor_on = 1'b1;
+    data = 32'd0;
+    for (int poll = 0; poll < 200 && data != 32'h42; poll++)
+      ahb_read(16'h0004, data);
+    if (data !== 32'h42)
+      fail($sformatf("STATUS %08x after power-on", data));
+  endtask
+
+  // RUNS
+  task automatic run_generic(input int segments);
+    for (int segment = 0; segment <= segments; segment++)
+      run_segment(segment);
+  endtask
+
+  task automatic run_workload();
+    window_beats = 0.0;
+    window_cycles = 0.0;
+    run_generic(2);
+    if (window_cycles > 0.0) begin
+      $display("FIGURE out_beats_per_cycle %0.4f", window_beats / window_cycles);
+      if (window_beats / window_cycles < 0.99)
+        fail("output below 0.99 beats per cycle");
+    end else begin
+      fail("no throughput window");
+    end
+  endtask
+
+  task automatic run_commit();
+    latency_max = 0;
+    run_generic(5);
+    $display("FIGURE commit_latency_cycles %0d", latency_max);
+  endtask
+
+  task automatic run_cutthrough();
+    run_generic(2);
+    ready_mode = READY_LOW;
+    play_segment();
+    repeat (300) @(posedge core_clk);
+    ready_mode = READY_HIGH;
+    drain(3);
+    run_checks(3);
+    run_segment(4);
+    run_segment(5);
+  endtask
+
+  task automatic run_queue();
+    run_generic(1);
+    ready_mode = READY_LOW;
+    play_segment();
+    repeat (200) @(posedge core_clk);
+    ready_mode = READY_HIGH;
+    drain(2);
+    run_checks(2);
+    run_segment(3);
+    run_segment(4);
+  endtask
+
+  // counters polled while EOP beats leave
+  logic polling;
+  int   poll_paths [16];
+  int   poll_count;
+  logic read_distance_seen [16];
+
+  task automatic poll_counters();
+    logic [31:0] data;
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    int path;
+    int register;
+    int distance;
+    int turn;
+    turn = 0;
+    while (polling) begin
+      path = poll_paths[turn % poll_count];
+      register = (turn / poll_count) % 2 == 0 ? 0 : 2;
+      turn++;
+      ahb_transfer(1'b0, 16'(16'h2000 + 16 * path + 4 * register), 3'd2, 32'd0, data, error, waits, address_time,
+                   done_time);
+      if (error)
+        fail($sformatf("ERROR on a counter poll of path %0d", path));
+      else if (!counter_allowed(path, register, data, address_time, done_time))
+        fail($sformatf("poll of counter %0d of path %0d reads %0d, bench counts %0d", register, path, data,
+                       tally[path][register]));
+      if (history_count[path] > 0) begin
+        distance = int'((address_time - history_time[path][(history_count[path] - 1) % HISTORY]) / core_period);
+        if (distance >= 0 && distance < 16)
+          read_distance_seen[distance] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic set_poll_paths(input int segment);
+    poll_count = 0;
+    for (int path = 0; path < OUT_PATHS; path++)
+      if (next_frame[path] < end_frame[path] && int'(expect_memory[frame_position[next_frame[path]]][15:8]) == segment) begin
+        poll_paths[poll_count] = path;
+        poll_count++;
+      end
+    if (poll_count == 0)
+      fail($sformatf("segment %0d has no frames to poll", segment));
+  endtask
+
+  task automatic run_counters();
+    run_generic(1);
+    for (int phase = 0; phase < 6; phase++) begin
+      ready_mode = READY_LOW;
+      play_segment();
+      repeat (30) @(posedge core_clk);
+      set_poll_paths(2 + 2 * phase);
+      polling = 1'b1;
+      ready_mode = READY_HIGH;
+      fork
+        poll_counters();
+        begin
+          drain(2 + 2 * phase);
+          polling = 1'b0;
+        end
+      join
+      run_checks(2 + 2 * phase);
+      run_segment(3 + 2 * phase);
+    end
+    set_poll_paths(14);
+    polling = 1'b1;
+    fork
+      poll_counters();
+      begin
+        play_segment();
+        drain(14);
+        polling = 1'b0;
+      end
+    join
+    run_checks(14);
+    run_segment(15);
+    // The merge order is the design's, so these distances are reported and not required.
+    for (int distance = 1; distance <= 4; distance++)
+      $display("EOP events of one path %0d cycles apart with other paths between: %s", distance,
+               distance_seen[distance] ? "seen" : "not seen");
+    for (int distance = 0; distance < 12; distance++)
+      $display("counter read %0d cycles after an event of its path: %s", distance,
+               read_distance_seen[distance] ? "seen" : "not seen");
+  endtask
+
+  task automatic run_stall();
+    run_segment(0);
+    ready_mode = READY_RANDOM;
+    play_segment();
+    drain(1, 40000);
+    run_checks(1);
+    ready_mode = READY_HIGH;
+    run_segment(2);
+  endtask
+
+  // Releases core_rst_n just after a rising hclk edge, with a core register read presented
+  // for the first hclk edge after the release, and lane words for the first two core edges.
+  task automatic release_core_reset(input logic play_ignored, output real release_time);
+    real next_core;
+    logic [31:0] data;
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    @(posedge core_clk);
+    #2;
+    lane_junk = 1'b0;
+    // find an hclk edge that leaves the next core edge at least 2 ns after the release
+    forever begin
+      @(posedge core_clk);
+      next_core = $realtime + core_period;
+      if (last_hclk_rise + fabric_period + 1.0 < next_core - 2.0 && last_hclk_rise + fabric_period > $realtime + 1.0)
+        break;
+    end
+    #1;
+    if (play_ignored)
+      drive_record(lane_memory[lane_pointer]);
+    else
+      drive_idle();
+    @(posedge hclk);
+    #1;
+    core_rst_n = 1'b1;
+    release_time = $realtime;
+    quiet_until = cycle + SWEEP_CYCLES;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = 16'h0100;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    @(posedge hclk);
+    ahb_active = 1'b1;
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    @(negedge hclk);
+    if (!(hreadyout === 1'b0 && hresp === 1'b1))
+      fail("core register access in the first hclk cycle after the core reset was not ERROR");
+    @(negedge hclk);
+    if (!(hreadyout === 1'b1 && hresp === 1'b1))
+      fail("ERROR response did not complete in two cycles");
+    @(posedge hclk);
+    ahb_active = 1'b0;
+  endtask
+
+  task automatic run_core_reset();
+    real release_time;
+    real address_time;
+    real done_time;
+    logic [31:0] data;
+    logic error;
+    int waits;
+    int polls;
+    run_segment(0);
+
+    // reset in mid-traffic
+    play_segment();
+    assert_core_reset(2);
+    lane_junk = 1'b1;
+    repeat (4) @(posedge hclk);
+    check_read(16'h0004, 32'h41);
+    check_error(1'b0, 16'h0100, 3'd2, 32'd0, 1);
+    check_error(1'b1, 16'h2000, 3'd2, 32'd5, 1);
+    check_error(1'b0, 16'h1020, 3'd2, 32'd0, 1);
+    check_read(16'h0008, 32'hCAFEF00D);
+    repeat (20) @(posedge core_clk);
+
+    // release: the access at the first hclk edge gets ERROR, lane words at edges 1 and 2 are
+    // ignored, and the word at edge 3 is the first of the next segment
+    fork
+      begin
+        @(posedge core_rst_n);
+        @(posedge core_clk);
+        #1;
+        drive_record(lane_memory[lane_pointer + 1]);
+        lane_pointer += 2;
+        play_segment();
+      end
+      begin
+        release_core_reset(1'b1, release_time);
+        // STATUS[0] follows the release within a few hclk edges, then a core access waits for the sweep
+        polls = 0;
+        data = 32'h1;
+        while (data[0] && polls < 10) begin
+          ahb_read(16'h0004, data);
+          polls++;
+        end
+        if (data[0])
+          fail("STATUS[0] still set 10 reads after the core reset");
+        if (data[1])
+          fail("STATUS[1] set before the counter sweep");
+        ahb_transfer(1'b0, 16'h0104, 3'd2, 32'd0, data, error, waits, address_time, done_time);
+        if (error || data !== 32'd1)
+          fail($sformatf("CORE_STATUS after the sweep: %08x, error %b", data, error));
+        if (done_time < release_time + SWEEP_CYCLES * core_period)
+          fail($sformatf("core access finished %0.1f ns after the release, before the sweep", done_time - release_time));
+        if (done_time > release_time + (SWEEP_CYCLES + 40) * core_period)
+          fail($sformatf("core access finished %0.1f ns after the release", done_time - release_time));
+        check_read(16'h0004, 32'h42);
+        check_read(16'h0100, 32'd0);
+        check_read(16'h1000 + 4 * 'h0B, 32'h5);
+      end
+    join
+    drain(2);
+    run_checks(2);
+    run_segment(3);
+
+    // reset during a core register write, in mid-traffic
+    play_segment();
+    fork
+      begin
+        ahb_transfer(1'b1, 16'h0100, 3'd2, 32'h5A5AA5A5, data, error, waits, address_time, done_time);
+        if (waits > 60)
+          fail("write met by a core reset never finished");
+        $display("write met by a core reset: %s after %0d wait states", error ? "ERROR" : "OKAY", waits);
+      end
+      begin
+        repeat (3) @(posedge hclk);
+        assert_core_reset(5);
+        lane_junk = 1'b1;
+      end
+    join
+    repeat (12) @(posedge core_clk);
+    release_core_reset(1'b0, release_time);
+    play_segment();
+    drain(5);
+    run_checks(5);
+    run_segment(6);
+  endtask
+
+  task automatic fabric_reset_release(input logic [15:0] ignored_first, input logic [15:0] ignored_second);
+    // transfers sampled at the first two hclk edges after hresetn rises are ignored
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = ignored_first;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(posedge hclk);
+    #1;
+    hwdata = 32'h11111111;
+    haddr = ignored_second;
+    @(posedge hclk);
+    #1;
+    hwdata = 32'h22222222;
+    haddr = 16'h0008;
+    hwrite = 1'b0;
+    @(posedge hclk);
+    ahb_active = 1'b1;
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    @(negedge hclk);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'd0)
+      fail($sformatf("read at the third hclk edge after the fabric reset: ready %b resp %b data %08x", hreadyout, hresp,
+                     hrdata));
+    @(posedge hclk);
+    ahb_active = 1'b0;
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] data;
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    run_segment(0);
+    fork
+      play_segment();
+      begin
+        repeat (300) @(posedge core_clk);
+        ahb_write(16'h0008, 32'h600DCAFE);
+        ahb_write(16'h0100, 32'h0000BEEF);
+
+        // reset during a core register write
+        fork
+          ahb_transfer(1'b1, 16'h0100, 3'd2, 32'h600DF00D, data, error, waits, address_time, done_time);
+          begin
+            repeat (3) @(posedge hclk);
+            #1;
+            hresetn = 1'b0;
+          end
+        join
+        if (!ahb_aborted)
+          fail("core register write finished before the fabric reset");
+        repeat (2) @(posedge hclk);
+        #1;
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = 16'h0008;
+        hwrite = 1'b1;
+        hsize = 3'd2;
+        repeat (3) @(posedge hclk);
+        #1;
+        hwdata = 32'hBAD0BAD0;
+        fabric_reset_release(16'h0008, 16'h0008);
+        ahb_transfer(1'b0, 16'h0100, 3'd2, 32'd0, data, error, waits, address_time, done_time);
+        if (error || (data !== 32'h0000BEEF && data !== 32'h600DF00D))
+          fail($sformatf("CORE_SCRATCH after a fabric reset in its write: %08x", data));
+        ahb_write(16'h0100, 32'h0A0B0C0D);
+        check_read(16'h0100, 32'h0A0B0C0D);
+        check_read(16'h0008, 32'd0);
+
+        // reset with no access open, then the first access after it
+        repeat (200) @(posedge core_clk);
+        @(posedge hclk);
+        #1;
+        hresetn = 1'b0;
+        repeat (4) @(posedge hclk);
+        fabric_reset_release(16'h0100, 16'h2000);
+        check_read(16'h0100, 32'h0A0B0C0D);
+        check_read(16'h0000, 32'h50470100);
+        check_read(16'h0004, 32'h42);
+      end
+    join
+    drain(1);
+    run_checks(1);
+    run_segment(2);
+  endtask
+
+  // AHB cases that the check records cannot express
+  task automatic regs_protocol();
+    logic [31:0] data;
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    int start;
+    int least;
+    int most;
+
+    // IDLE and BUSY with hsel high, a NONSEQ without hsel, and one while another slave holds hready low
+    for (int kind = 0; kind < 4; kind++) begin
+      @(posedge hclk);
+      #1;
+      hsel = kind != 2;
+      htrans = kind == 0 ? 2'b00 : (kind == 1 ? 2'b01 : 2'b10);
+      haddr = 16'h0008;
+      hwrite = 1'b1;
+      hsize = 3'd2;
+      other_slave = kind == 3;
+      @(posedge hclk);
+      #1;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwdata = 32'hFFFF0000;
+      other_slave = 1'b0;
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("transfer kind %0d was answered", kind));
+    end
+    check_read(16'h0008, 32'h13572468);
+
+    // back-to-back fabric reads
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    haddr = 16'h0000;
+    @(posedge hclk);
+    ahb_active = 1'b1;
+    #1;
+    haddr = 16'h0004;
+    for (int index = 0; index < 3; index++) begin
+      @(negedge hclk);
+      data = hrdata;
+      if (hreadyout !== 1'b1 || hresp !== 1'b0 || data !== (index == 0 ? 32'h50470100 : (index == 1 ? 32'h42 : 32'h13572468)))
+        fail($sformatf("pipelined read %0d: %08x", index, data));
+      @(posedge hclk);
+      #1;
+      haddr = 16'h0008;
+      if (index == 1) begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
+    end
+    ahb_active = 1'b0;
+
+    // A BADTAG clear that meets counts keeps the words counted after it. We take the count to
+    // follow the word's sampling edge by less than 16 cycles, so the result lies between the
+    // words sampled after the completion and those sampled from 16 cycles before the address phase.
+    fork
+      begin
+        @(posedge core_clk);
+        #1;
+        start = cycle + 1;
+        for (int count = 0; count < 240; count++) begin
+          lane_valid[2] = 1'b1;
+          lane_path[2] = 3'(4 + count % 4);
+          lane_data[2] = $urandom;
+          @(posedge core_clk);
+          #1;
+        end
+        drive_idle();
+      end
+      begin
+        repeat (80) @(posedge core_clk);
+        ahb_transfer(1'b1, 16'(16'h1000 + 16'h800 + 4), 3'd2, 32'h0, data, error, waits, address_time, done_time);
+        if (error)
+          fail("ERROR on a BADTAG clear");
+      end
+    join
+    repeat (20) @(posedge core_clk);
+    least = 0;
+    most = 0;
+    for (int sample = start; sample < start + 240; sample++) begin
+      if (edge_time[sample % LOG_CYCLES] > done_time)
+        least++;
+      if (edge_time[sample % LOG_CYCLES] >= address_time - 16.0 * core_period)
+        most++;
+    end
+    ahb_read(16'(16'h1000 + 16'h800 + 4), data);
+    if (int'(data) < least || int'(data) > most)
+      fail($sformatf("BADTAG cleared among counts reads %0d, allowed %0d to %0d", data, least, most));
+    ahb_write(16'(16'h1000 + 16'h800 + 4), 32'hFFFF);
+    check_read(16'(16'h1000 + 16'h800 + 4), 32'd0);
+  endtask
+
+  task automatic run_regs();
+    run_segment(0);
+    regs_protocol();
+    for (int segment = 1; segment <= 5; segment++)
+      run_segment(segment);
+  endtask
+
+  // MAIN
+  initial begin
+    play_request = 1'b0;
+    drain_request = 1'b0;
+    ahb_request = 1'b0;
+    checks_request = 1'b0;
+    errors = 0;
+    monitor_on = 1'b0;
+    ahb_active = 1'b0;
+    ahb_aborted = 1'b0;
+    lane_junk = 1'b0;
+    polling = 1'b0;
+    other_slave = 1'b0;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 16'd0;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = 32'd0;
+    pkt_ready = 1'b1;
+    ready_mode = READY_HIGH;
+    ready_run = 0;
+    beats_taken = 0;
+    latency_max = 0;
+    reset_segment = 0;
+    quiet_until = 0;
+    lane_pointer = 0;
+    check_pointer = 0;
+    window_beats = 0.0;
+    window_cycles = 0.0;
+    for (int index = 0; index < LOG_CYCLES; index++) begin
+      beat_log[index] = 1'b0;
+      eop_log[index] = 6'd0;
+    end
+    for (int index = 0; index < 5; index++)
+      distance_seen[index] = 1'b0;
+    for (int index = 0; index < 16; index++)
+      read_distance_seen[index] = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int path = 0; path < PATHS; path++) begin
+        ambiguous[lane][path] = 0;
+        for (int reason = 0; reason < 8; reason++)
+          adjust[lane][path][reason] = 0;
+      end
+    clear_scoreboard();
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    load_files();
+    for (int path = 0; path < OUT_PATHS; path++)
+      next_frame[path] = first_frame[path];
+    power_on();
+
+    case (test)
+      "workload": run_workload();
+      "pos": run_generic(3);
+      "gfp": run_generic(4);
+      "commit": run_commit();
+      "cutthrough": run_cutthrough();
+      "counters": run_counters();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "queue": run_queue();
+      "regs": run_regs();
+      "stall": run_stall();
+      default: fail("unknown test");
+    endcase
+
+    if (lane_memory[lane_pointer][147:144] != REC_END)
+      fail($sformatf("lane records left at %0d", lane_pointer));
+    if (check_memory[check_pointer][95:88] != 8'(OP_END))
+      fail($sformatf("check records left at %0d", check_pointer));
+    if (outstanding(255) > 0) begin
+      fail("frames left undelivered");
+      report_missing(255);
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures", test, errors);
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #3ms;
+    fail("watchdog");
+    $display("BENCH FAIL %s: watchdog", test);
+    $finish;
+  end
+
+endmodule
