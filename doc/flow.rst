@@ -195,7 +195,8 @@ and fails on any of these:
   R0, R0, MY, MY, or counter SRAMs not face to face at the centre's north side;
 * a channel at the top wider than 50 um;
 * a flop without scan, a chain that does not run from its ``scan_in`` to its ``scan_out``, a
-  chain over 1,500 flops or on two clocks, a chain ending on a synchronizer's first stage, a
+  chain over 1,500 flops or on two clocks, a chain whose flops lie over 60 um apart on
+  average, a chain ending on a synchronizer's first stage, a
   scan flop on no chain, or a chain count other than four per slice and five plus one at the
   top;
 * signal routing layers other than Metal1 to Metal5 (slice) or Metal1 to TopMetal1 (top), a

@@ -76,7 +76,7 @@ foreach {clock ports} $chain_ports {
         lappend ranked [list $row $along $inst]
     }
     set order {}
-    foreach entry [lsort -real -index 1 [lsort -integer -index 0 $ranked]] {
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $ranked]] {
         lappend order [lindex $entry 2]
     }
 

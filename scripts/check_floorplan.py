@@ -10,6 +10,7 @@ UTILIZATION_TOLERANCE = 2.0     # percentage points either way
 SRAM_PIN_CHANNEL = (45.0, 55.0) # um between the two SRAMs of a face-to-face pair
 CHANNEL_LIMIT = 50.0            # um, widest plain channel at the top
 CHAIN_LIMIT = 1500
+MEAN_HOP_LIMIT = 60.0           # um between neighbours on a chain, on average
 SLICE_CHAINS = {"core_clk": 4}
 TOP_CHAINS = {"core_clk": 5, "hclk": 1}
 SIGNAL_LAYERS = {"pgd_slice": "Metal1-Metal5", "pgd_top": "Metal1-TopMetal1"}
@@ -344,6 +345,11 @@ def check_level(level, def_path, failures):
             failures.check("scan", domains == {clock}, f"chain {index} is clocked by {sorted(map(str, domains))}")
             failures.check("scan", not SYNCHRONIZER_FIRST_STAGE.search(last),
                            f"chain {index} ends at {last}")
+            placed = [components[flop] for flop in chain if flop]
+            hops = [abs(a["x"] - b["x"]) + abs(a["y"] - b["y"]) for a, b in zip(placed, placed[1:])]
+            mean_hop = sum(hops) / len(hops) if hops else 0.0
+            failures.check("scan", mean_hop <= MEAN_HOP_LIMIT,
+                           f"chain {index} hops {mean_hop:.1f} um on average, limit {MEAN_HOP_LIMIT:.0f}")
             chained.update(flop for flop in chain if flop)
     failures.check("scan", not set(flops) - chained,
                    f"{len(set(flops) - chained)} of {len(flops)} scan flops on no chain")
