@@ -371,7 +371,19 @@ module pgd_tb;
     return expect_memory[frame_position[next_frame[path]]];
   endfunction
 
+  // Every pkt_* output comes from a flop: what shows just after a rising edge, and after the
+  // bench has changed pkt_ready and the lanes, still shows at the falling edge.
+  logic [140:0] settled;
+
+  always @(posedge core_clk) begin
+    #2;
+    settled = {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error};
+  end
+
   always @(negedge core_clk) begin
+    if (monitor_on && core_rst_n === 1'b1
+        && settled !== {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error})
+      fail("pkt outputs changed between clock edges");
     if (monitor_on)
       monitor_output();
   end

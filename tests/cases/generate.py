@@ -485,9 +485,10 @@ def case_commit():
     # one lane at a time, then all lanes, every offset, closing words in consecutive cycles
     for lanes in [[lane] for lane in range(LANES)] + [list(range(LANES))]:
         for offset in range(4):
+            length = random.choice((65, 81, 66, 97, 20))
             for lane in lanes:
                 for path in range(PATHS):
-                    pos_commit_frame(case.sender(lane, path), random.choice((65, 81, 66, 97, 20)), offset)
+                    pos_commit_frame(case.sender(lane, path), length, offset)
             case.lane_traffic(order="round", lanes=lanes)
             case.idle(70)
     case.next_segment()
@@ -514,10 +515,10 @@ def case_commit():
     case.lane_traffic(order="round", lanes=(2, 3))
     case.idle(40)
     for offset in range(4):
+        size = random.choice((57, 61, 16))
         for lane in (2, 3):
             for path in range(PATHS):
                 sender = case.sender(lane, path)
-                size = random.choice((57, 61, 16))
                 need = (offset - (len(sender.line) + 8 + size + 4 - 1)) % 4
                 sender.frame(rand_bytes(size + need))
         case.lane_traffic(order="round", lanes=(2, 3))
@@ -802,6 +803,7 @@ def case_regs():
     case.next_segment()
     case.expect_counters(everything=True)
     case.write_cfg(0, 2, POS_SCRAMBLED)
+    case.write_cfg(1, 2, GFP_SCRAMBLED)
     case.settle()
     case.next_segment()
     case.expect_counters()
