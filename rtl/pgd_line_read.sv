@@ -1,0 +1,222 @@
+// Frame buffer read side: picks committed lines by bursts in round robin and sends them to the top.
+module pgd_line_read
+  import pgd_pkg::*;
+#(
+  localparam int PATH_BITS   = $clog2(PATHS),
+  localparam int REGION_W    = $clog2(REGION),
+  localparam int PTR_W       = REGION_W + 1,
+  localparam int ENTRY_W     = REGION_W + 6,
+  localparam int CREDIT_W    = $clog2(CREDITS + 1),
+  localparam int BURST_BITS  = $clog2(BURST)
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // DESCRIPTORS
+  input  logic [PATHS-1:0]     empty,
+  input  logic [ENTRY_W-1:0]   head_entry [PATHS],
+  output logic [PATHS-1:0]     pop,
+
+  // CUT-THROUGH FRAMES
+  input  logic [PATHS-1:0]     through,
+  input  logic [PTR_W-1:0]     release_line [PATHS],
+  output logic [PTR_W-1:0]     read_line [PATHS],
+
+  // FRAME BUFFER READ PORT
+  output logic                 ram_read,
+  output logic [LINE_W-1:0]    ram_addr,
+  input  logic [127:0]         ram_data,
+
+  // LINE STREAM
+  output logic                 line_valid,
+  output logic [127:0]         line_data,
+  output logic [2:0]           line_path,
+  output logic                 line_sop,
+  output logic                 line_eop,
+  output logic [4:0]           line_bytes,
+  output logic                 line_error,
+  input  logic                 line_credit
+);
+
+  // PATH STATE
+  logic [PATHS-1:0] sop_q;
+
+  // BURST STATE
+  logic                  in_burst;
+  logic [PATH_BITS-1:0]  burst_path;
+  logic [BURST_BITS-1:0] burst_count;
+  logic [PATH_BITS-1:0]  last_path;
+  logic [CREDIT_W-1:0]   credit;
+  logic                  credit_return;
+
+  // READY PATHS
+  // An open cut-through frame starts a burst only with a whole burst released, so that
+  // a burst never waits for the writer.
+  logic [PATHS-1:0] ready;
+
+  for (genvar p = 0; p < PATHS; p++) begin : gen_ready
+    logic [PTR_W-1:0] released;
+
+    assign released = release_line[p] - read_line[p];
+    assign ready[p] = !empty[p] || (through[p] && released >= PTR_W'(BURST));
+  end
+
+  // ROUND ROBIN
+  logic [PATH_BITS-1:0] pick;
+  logic                 found;
+
+  always_comb begin
+    pick = last_path;
+    found = 1'b0;
+    for (int i = 1; i <= PATHS; i++) begin
+      if (!found && ready[PATH_BITS'(32'(last_path) + i)]) begin
+        pick = PATH_BITS'(32'(last_path) + i);
+        found = 1'b1;
+      end
+    end
+  end
+
+  // LINE CHOICE
+  logic [PATH_BITS-1:0] sel;
+  logic                 go;
+  logic [ENTRY_W-1:0]   entry;
+  logic [REGION_W-1:0]  end_line;
+  logic [3:0]           end_bytes;
+  logic                 end_error;
+  logic                 end_skip;
+  logic [PTR_W-1:0]     line;
+  logic                 eop;
+  logic                 burst_done;
+
+  assign sel        = in_burst ? burst_path : pick;
+  assign go         = credit != '0 && (in_burst || found);
+  assign entry      = head_entry[sel];
+  assign end_line   = entry[ENTRY_W-1 -: REGION_W];
+  assign end_bytes  = entry[5:2];
+  assign end_error  = entry[1];
+  assign end_skip   = entry[0];
+  assign line       = read_line[sel];
+  assign eop        = !empty[sel] && line[REGION_W-1:0] == end_line;
+  assign burst_done = eop || burst_count == BURST_BITS'(BURST - 1);
+
+  // READ POINTERS
+  for (genvar p = 0; p < PATHS; p++) begin : gen_path
+    logic take;
+    logic path_clk;
+
+    assign take   = go && sel == PATH_BITS'(p);
+    assign pop[p] = take && eop;
+
+    pgd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take),
+      .test_enable (scan_en),
+      .gated_clk   (path_clk)
+    );
+
+    logic [PTR_W-1:0] bank_line;
+    logic             bank_sop;
+
+    always_ff @(posedge path_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_line <= '0;
+        bank_sop  <= 1'b1;
+      end else begin
+        bank_line <= line + PTR_W'(1) + PTR_W'(eop && end_skip);
+        bank_sop  <= eop;
+      end
+    end
+
+    assign read_line[p] = bank_line;
+    assign sop_q[p]     = bank_sop;
+  end
+
+  // BURSTS AND CREDITS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_burst      <= 1'b0;
+      burst_path    <= '0;
+      burst_count   <= '0;
+      last_path     <= PATH_BITS'(PATHS - 1);
+      credit        <= CREDIT_W'(CREDITS);
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= line_credit;
+      credit        <= credit - CREDIT_W'(go) + CREDIT_W'(credit_return);
+      if (go) begin
+        in_burst    <= !burst_done;
+        burst_path  <= sel;
+        burst_count <= burst_done ? '0 : burst_count + 1'b1;
+        last_path   <= sel;
+      end
+    end
+  end
+
+  // READ PIPELINE
+  // The macro's DOUT feeds the line_data flops with no gate between, because its clock
+  // to DOUT leaves little over a nanosecond of the cycle.
+  logic                 issue_valid;
+  logic [PATH_BITS-1:0] issue_path;
+  logic                 issue_sop;
+  logic                 issue_eop;
+  logic [4:0]           issue_bytes;
+  logic                 issue_error;
+  logic                 fetch_valid;
+  logic [PATH_BITS-1:0] fetch_path;
+  logic                 fetch_sop;
+  logic                 fetch_eop;
+  logic [4:0]           fetch_bytes;
+  logic                 fetch_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_read    <= 1'b0;
+      ram_addr    <= '0;
+      issue_valid <= 1'b0;
+      issue_path  <= '0;
+      issue_sop   <= 1'b0;
+      issue_eop   <= 1'b0;
+      issue_bytes <= '0;
+      issue_error <= 1'b0;
+      fetch_valid <= 1'b0;
+      fetch_path  <= '0;
+      fetch_sop   <= 1'b0;
+      fetch_eop   <= 1'b0;
+      fetch_bytes <= '0;
+      fetch_error <= 1'b0;
+      line_valid  <= 1'b0;
+      line_data   <= '0;
+      line_path   <= '0;
+      line_sop    <= 1'b0;
+      line_eop    <= 1'b0;
+      line_bytes  <= '0;
+      line_error  <= 1'b0;
+    end else begin
+      ram_read    <= go;
+      ram_addr    <= {sel, line[REGION_W-1:0]};
+      issue_valid <= go;
+      issue_path  <= sel;
+      issue_sop   <= sop_q[sel];
+      issue_eop   <= eop;
+      issue_bytes <= (eop && end_bytes != 4'd0) ? {1'b0, end_bytes} : 5'd16;
+      issue_error <= eop && end_error;
+      fetch_valid <= issue_valid;
+      fetch_path  <= issue_path;
+      fetch_sop   <= issue_sop;
+      fetch_eop   <= issue_eop;
+      fetch_bytes <= issue_bytes;
+      fetch_error <= issue_error;
+      line_valid  <= fetch_valid;
+      line_data   <= ram_data;
+      line_path   <= 3'(fetch_path);
+      line_sop    <= fetch_sop;
+      line_eop    <= fetch_eop;
+      line_bytes  <= fetch_bytes;
+      line_error  <= fetch_error;
+    end
+  end
+
+  credit_bound: assert property (@(posedge clk) disable iff (!rst_n) 32'(credit) <= CREDITS);
+
+endmodule
