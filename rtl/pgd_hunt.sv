@@ -80,13 +80,15 @@ module pgd_hunt
   logic [3:0]       client;
   logic             type_here;
   logic [55:0]      window;
-  logic [31:0]      type_header;
-  logic             type_good;
-  logic             type_management;
+  logic [3:0]       check_client;
+  logic [3:0]       check_management;
+  logic [3:0]       check_pfi;
   logic             type_client;
+  logic             type_management;
+  logic             type_pfi;
+  logic [2:0]       new_count;
+  logic             new_runt;
   logic             alive;
-  logic             pfi;
-  logic [13:0]      base;
   logic [3:0]       client_over;
   logic [3:0]       client_keep;
   logic [2:0]       client_count;
@@ -96,7 +98,7 @@ module pgd_hunt
   logic [2:0]       end_position;
   logic             frame_end;
   logic             runt;
-  logic             header_drop;
+  logic             gfp_fcs;
 
   logic [3:0]       gfp_keep;
   logic [3:0]       gfp_tail;
@@ -278,32 +280,46 @@ module pgd_hunt
   end
 
   // GFP TYPE HEADER
+  // One check is built for each byte at which the type header can end, so the choice by
+  // position is made after the CRC and not ahead of it.
   assign type_here = type_end != '0;
   assign window    = {current.history, word_in.data};
 
-  always_comb begin
-    type_header = '0;
-    for (int t = 0; t < 4; t++) begin
-      if (type_end[t]) begin
-        type_header = window[55-8*t -: 32];
-      end
-    end
+  for (genvar t = 0; t < 4; t++) begin : g_type
+    logic [31:0] header;
+    logic        good;
+
+    assign header              = window[55-8*t -: 32];
+    assign good                = hec16(header[31:16]) == header[15:0] && header[27:24] == 4'd0;
+    assign check_client[t]     = good && header[31:29] == 3'b000;
+    assign check_management[t] = good && header[31:29] == 3'b100;
+    assign check_pfi[t]        = header[28];
   end
 
   // tHEC is never corrected. PTI 100 is client management, dropped without a count.
-  assign type_good       = hec16(type_header[31:16]) == type_header[15:0] && type_header[27:24] == 4'd0;
-  assign type_management = type_good && type_header[31:29] == 3'b100;
-  assign type_client     = type_good && type_header[31:29] == 3'b000;
+  assign type_client     = (type_end & check_client) != '0;
+  assign type_management = (type_end & check_management) != '0;
+  assign type_pfi        = (type_end & check_pfi) != '0;
 
-  assign alive = type_here ? type_client : current.type_count == 3'd4 && !current.dropping;
-  assign pfi   = type_here ? type_header[28] : current.pfi;
-  assign base  = type_here ? '0 : current.count;
+  // A frame whose type header ends in this word has passed no byte on, and one that also
+  // ends here holds at most 3 bytes.
+  always_comb begin
+    new_count = '0;
+    for (int j = 0; j < 4; j++) begin
+      new_count = new_count + 3'(client[j]);
+    end
+  end
+
+  assign new_runt = type_pfi || client == '0;
+
+  // GFP OPEN FRAME
+  assign alive = current.type_count == 3'd4 && !current.dropping;
 
   always_comb begin
     int ahead;
     ahead = 0;
     for (int j = 0; j < 4; j++) begin
-      client_over[j] = alive && client[j] && !type_here && near[ahead];
+      client_over[j] = alive && client[j] && near[ahead];
       if (client[j]) begin
         ahead = ahead + 1;
       end
@@ -331,11 +347,10 @@ module pgd_hunt
   end
 
   assign gfp_oversize = client_over != '0;
-  assign client_total = base + 14'(client_count);
+  assign client_total = current.count + 14'(client_count);
   assign area_end     = last != '0;
-  assign frame_end    = area_end && end_position >= 3'd3 && alive && !gfp_oversize;
-  assign runt         = pfi ? client_total <= 14'd4 : client_total == '0;
-  assign header_drop  = (type_here && !type_management && !type_client) || (area_end && end_position < 3'd3);
+  assign frame_end    = area_end && end_position == 3'd4 && alive && !gfp_oversize;
+  assign runt         = current.pfi ? client_total <= 14'd4 : client_total == '0;
 
   // GFP EVENTS
   always_comb begin
@@ -345,13 +360,19 @@ module pgd_hunt
     gfp_kind   = CLOSE_END;
     gfp_drop   = 1'b0;
     gfp_reason = R_HEADER;
-    if (header_drop) begin
+    if (type_here) begin
+      gfp_keep   = type_client && !(area_end && new_runt) ? client : '0;
+      gfp_close  = type_client && area_end && !new_runt;
+      gfp_tail   = gfp_close ? client : '0;
+      gfp_drop   = type_client ? area_end && new_runt : !type_management;
+      gfp_reason = type_client ? R_RUNT : R_HEADER;
+    end else if (area_end && end_position < 3'd3) begin
       gfp_drop = 1'b1;
     end else if (gfp_oversize) begin
       gfp_close = 1'b1;
       gfp_kind  = CLOSE_OVERSIZE;
       gfp_tail  = client_keep;
-    end else if (frame_end && runt && base == '0) begin
+    end else if (frame_end && runt && current.count == '0) begin
       gfp_keep   = '0;
       gfp_drop   = 1'b1;
       gfp_reason = R_RUNT;
@@ -362,14 +383,16 @@ module pgd_hunt
     end
   end
 
+  assign gfp_fcs = type_here ? type_pfi : current.pfi;
+
   // GFP NEXT STATE
   always_comb begin
     gfp_next            = current;
     gfp_next.history    = word_in.data[23:0];
     gfp_next.type_count = position_next;
-    gfp_next.count      = client_total;
-    gfp_next.pfi        = pfi;
-    gfp_next.dropping   = type_here ? !type_client || gfp_oversize : current.dropping || gfp_oversize;
+    gfp_next.count      = type_here ? 14'(new_count) : client_total;
+    gfp_next.pfi        = gfp_fcs;
+    gfp_next.dropping   = type_here ? !type_client : current.dropping || gfp_oversize;
   end
 
   assign next = word_in.gfp ? gfp_next : pos_next;
@@ -416,7 +439,7 @@ module pgd_hunt
       hunt_word.tail          <= reversed(word_in.gfp ? gfp_tail : pos_tail);
       hunt_word.close         <= word_in.gfp ? gfp_close : pos_close;
       hunt_word.kind          <= word_in.gfp ? gfp_kind : pos_kind;
-      hunt_word.has_fcs       <= word_in.gfp ? pfi : 1'b1;
+      hunt_word.has_fcs       <= word_in.gfp ? gfp_fcs : 1'b1;
       hunt_word.gfp           <= word_in.gfp;
       hunt_word.drop          <= word_in.gfp ? gfp_drop : pos_drop || middle;
       hunt_word.drop_reason   <= word_in.gfp ? gfp_reason : pos_drop ? pos_reason : middle_abort ? R_ABORT : R_RUNT;
