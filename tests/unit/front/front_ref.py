@@ -55,45 +55,54 @@ class Scrambler:
 class PosPath:
     """RFC 1662 framing on the descrambled bytes of a POS path."""
 
-    def __init__(self, events):
+    def __init__(self, events, coverage):
         self.events = events
+        self.coverage = coverage
         self.in_frame = False
         self.escape = False
         self.dropping = False
         self.frame = []
+        self.closed_at = None
 
     def _add(self, value):
         if not self.in_frame or self.dropping:
             return
         if len(self.frame) == MAX_FRAME:
             self.events.append(("oversize", bytes(self.frame)))
+            self.coverage.add("pos_oversize")
             self.dropping = True
             return
         self.frame.append(value)
 
-    def _flag(self, aborted):
+    def _flag(self, aborted, offset):
         if self.in_frame and not self.dropping:
             if aborted:
                 self.events.append(("drop", R_ABORT))
+                self.coverage.add("pos_abort")
             elif len(self.frame) == 0:
                 pass
             elif len(self.frame) < RUNT_POS:
                 self.events.append(("drop", R_RUNT))
+                self.coverage.add("pos_runt")
             else:
                 self.events.append(("frame", bytes(self.frame), 1))
+                self.closed_at = offset
         self.in_frame = True
         self.dropping = False
         self.frame = []
 
-    def byte(self, value):
+    def byte(self, value, offset):
+        closed_at, self.closed_at = self.closed_at, None
+        if closed_at is not None and value != 0x7E:
+            self.coverage.add(f"pos_shared_flag_{closed_at}")
         if self.escape:
             self.escape = False
             if value == 0x7E:
-                self._flag(True)
+                self._flag(True, offset)
             else:
                 self._add(value ^ 0x20)
         elif value == 0x7E:
-            self._flag(False)
+            self._flag(False, offset)
         elif value == 0x7D:
             self.escape = True
         else:
@@ -108,8 +117,9 @@ class PosPath:
 class GfpArea:
     """Type header and client data of one used GFP payload area."""
 
-    def __init__(self, events):
+    def __init__(self, events, coverage):
         self.events = events
+        self.coverage = coverage
         self.header = []
         self.status = "type"
         self.pfi = 0
@@ -125,8 +135,10 @@ class GfpArea:
                 exi = first & 0xF
                 if not good or exi != 0 or pti not in (0, 4):
                     self.events.append(("drop", R_HEADER))
+                    self.coverage.add("gfp_thec_error" if not good else "gfp_exi" if exi else "gfp_pti_other")
                     self.status = "discard"
                 elif pti == 4:
+                    self.coverage.add("gfp_management")
                     self.status = "discard"
                 else:
                     self.status = "client"
@@ -134,6 +146,7 @@ class GfpArea:
         elif self.status == "client":
             if len(self.frame) == MAX_FRAME:
                 self.events.append(("oversize", bytes(self.frame)))
+                self.coverage.add("gfp_oversize")
                 self.status = "discard"
             else:
                 self.frame.append(value)
@@ -141,10 +154,12 @@ class GfpArea:
     def end(self):
         if self.status == "type":
             self.events.append(("drop", R_HEADER))
+            self.coverage.add("gfp_control")
         elif self.status == "client":
             length = len(self.frame)
             if (self.pfi and length <= 4) or length == 0:
                 self.events.append(("drop", R_RUNT))
+                self.coverage.add("gfp_runt")
             else:
                 self.events.append(("frame", bytes(self.frame), self.pfi))
 
@@ -157,8 +172,9 @@ class GfpArea:
 class GfpPath:
     """G.7041 core-header delineation with delta 1, on the raw bytes of a GFP path."""
 
-    def __init__(self, events, descrambler, scramble):
+    def __init__(self, events, coverage, descrambler, scramble):
         self.events = events
+        self.coverage = coverage
         self.descrambler = descrambler
         self.scramble = scramble
         self.mode = HUNT
@@ -185,7 +201,7 @@ class GfpPath:
     def _open(self, n, pli, used):
         self.next_end = n + pli + 4
         self.area = (n + 1, n + pli, used) if pli > 0 else None
-        self.client = GfpArea(self.events) if used and pli > 0 else None
+        self.client = GfpArea(self.events, self.coverage) if used and pli > 0 else None
 
     def word(self, data):
         """Takes one word of the path; returns the bytes that the descrambler stage marks."""
@@ -199,9 +215,15 @@ class GfpPath:
                     if errors == 0:
                         self.mode = PRESYNC
                         self._open(n, pli, False)
+                        self.coverage.add(f"gfp_hunt_{i}")
                 continue
             if n == self.next_end:
                 pli, errors = self._check(n)
+                if self.mode == SYNC:
+                    kind = "idle" if pli == 0 else "control" if pli < 4 else "frame"
+                    self.coverage.add(f"gfp_{kind}_{i}_{('clean', 'corrected', 'lost')[errors]}")
+                elif errors:
+                    self.coverage.add("gfp_presync_fail")
                 if errors == 0 or (errors == 1 and self.mode == SYNC):
                     if errors == 1:
                         self.corrected += 1
@@ -238,6 +260,7 @@ class FrontReference:
         self.gfp = [False] * paths
         self.scramble = [True] * paths
         self.state = [None] * paths
+        self.coverage = set()
         for p in range(paths):
             self.restart(p, False, True)
 
@@ -246,9 +269,9 @@ class FrontReference:
         self.scramble[path] = scramble
         descrambler = Scrambler()
         if gfp:
-            self.state[path] = GfpPath(self.events[path], descrambler, scramble)
+            self.state[path] = GfpPath(self.events[path], self.coverage, descrambler, scramble)
         else:
-            self.state[path] = (PosPath(self.events[path]), descrambler)
+            self.state[path] = (PosPath(self.events[path], self.coverage), descrambler)
 
     def word(self, path, data):
         """Returns (gfp mode after the word, corrected, lost, POS in frame after the word)."""
@@ -258,8 +281,10 @@ class FrontReference:
             gfp.word(data)
             return gfp.mode, gfp.corrected - corrected, gfp.lost - lost, False
         pos, descrambler = self.state[path]
-        for value in data:
-            pos.byte(descrambler.descramble(value) if self.scramble[path] else value)
+        for offset, value in enumerate(data):
+            pos.byte(descrambler.descramble(value) if self.scramble[path] else value, offset)
+        if pos.escape:
+            self.coverage.add("pos_escape_split")
         return HUNT, 0, 0, pos.in_frame
 
     def open_bytes(self, path):

@@ -240,6 +240,7 @@ def expect(lines):
         "restarts": restarts,
         "events": model.events,
         "open": [model.open_bytes(p) for p in range(PATHS)],
+        "coverage": model.coverage,
     }
 
 
@@ -335,6 +336,9 @@ def compare(expected, rows, lines):
             events[p].append(("drop", row["drop_reason"]))
         if row["drop_second"]:
             events[p].append(("drop", row["second_reason"]))
+            expected["coverage"].add("word_two_drops")
+        if row["drop"] and row["close"]:
+            expected["coverage"].add("word_close_and_drop")
 
     for p in range(PATHS):
         want = expected["events"][p]
@@ -381,6 +385,11 @@ def case_pos_framing(rng):
             stream.frame(length)
         else:
             stream.frame(length, special=0.25)
+    for _ in range(40):
+        if rng.random() < 0.3:
+            stream.abort(rng.randrange(0, 2))
+        else:
+            stream.frame(rng.randint(1, 2))
     stream.raw([0x7D, 0x7E, 0x7D, 0x7E, 0x7E])
     stream.frame(3)
     stream.raw([0x55, 0x7D, 0x7E, 0x66, 0x7E])
@@ -579,6 +588,23 @@ def case_mixed(rng):
     return segments, {"idle": 0.05, "burst": 4}
 
 
+OFFSETS = range(4)
+REQUIRED = {
+    "pos_framing": ["pos_escape_split", "pos_abort", "pos_runt", "word_two_drops", "word_close_and_drop"]
+                   + [f"pos_shared_flag_{k}" for k in OFFSETS],
+    "pos_interleaved": ["pos_escape_split", "pos_abort", "pos_runt"] + [f"pos_shared_flag_{k}" for k in OFFSETS],
+    "pos_oversize": ["pos_oversize"],
+    "gfp_hunt": ["gfp_control"] + [f"gfp_hunt_{k}" for k in OFFSETS] + [f"gfp_idle_{k}_clean" for k in OFFSETS],
+    "gfp_idle_errors": [f"gfp_idle_{k}_corrected" for k in OFFSETS] + [f"gfp_idle_{k}_clean" for k in OFFSETS]
+                       + [f"gfp_frame_{k}_corrected" for k in OFFSETS],
+    "gfp_fresh": [],
+    "gfp_errors": ["gfp_thec_error", "gfp_exi", "gfp_pti_other", "gfp_management", "gfp_runt", "gfp_control"]
+                  + [f"gfp_frame_{k}_lost" for k in OFFSETS],
+    "gfp_oversize": ["gfp_oversize"],
+    "restart": ["pos_runt", "gfp_control"],
+    "mixed": [],
+}
+
 CASES = {
     "pos_framing": case_pos_framing,
     "pos_interleaved": case_pos_interleaved,
@@ -621,7 +647,11 @@ def run_case(binary, work, name, seed):
     if result.returncode != 0:
         return [f"simulator exit {result.returncode}: {result.stdout[-800:]} {result.stderr[-800:]}"], expected, lines
     rows = parse_record(record)
-    return compare(expected, rows, lines), expected, lines
+    errors = compare(expected, rows, lines)
+    missed = [bin_name for bin_name in REQUIRED[name] if bin_name not in expected["coverage"]]
+    if missed:
+        errors.append(f"case missed its coverage: {' '.join(missed)}")
+    return errors, expected, lines
 
 
 def self_check(binary, work):
