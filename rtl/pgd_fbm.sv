@@ -91,22 +91,33 @@ module pgd_fbm
   logic [PTR_W-1:0] line_high;
   logic [PTR_W-1:0] wr_step;
   logic             alone;
+  logic [PTR_W-1:0] wr_plus;
+  logic             unread_region;
+  logic             unread_short;
+  logic             length_region;
+  logic             length_short;
 
   assign line_low  = wr;
   assign line_high = wr + PTR_W'(in_stripe == 2'd3);
   assign wr_step   = wr + PTR_W'(in_step);
   assign alone     = start == rd;
 
+  // A distance of a whole region between two pointers is the same line index on the other lap,
+  // so the region tests are equalities on the state with no subtractor ahead of them.
+  assign wr_plus       = wr + 1'b1;
+  assign unread_region = wr[REGION_W-1:0] == rd[REGION_W-1:0] && wr[REGION_W] != rd[REGION_W];
+  assign unread_short  = wr_plus[REGION_W-1:0] == rd[REGION_W-1:0] && wr_plus[REGION_W] != rd[REGION_W];
+  assign length_region = wr[REGION_W-1:0] == start[REGION_W-1:0] && wr[REGION_W] != start[REGION_W];
+  assign length_short  = wr_plus[REGION_W-1:0] == start[REGION_W-1:0] && wr_plus[REGION_W] != start[REGION_W];
+
   // CUT-THROUGH
   // A frame alone in its region starts to cut through when a byte for its next line arrives,
   // one or more cycles before that line's first stripe is due, so its first line can be read first.
-  logic [PTR_W-1:0] arrive_line;
   logic             enter;
   logic             through_now;
 
-  assign arrive_line = in_arrive_next ? line_high : line_low;
-  assign enter       = alive && !through_cur && (in_arrive || in_arrive_next)
-                       && arrive_line - start == PTR_W'(REGION) && alone;
+  assign enter       = alive && !through_cur && alone
+                       && ((in_arrive && length_region) || (in_arrive_next && length_short));
   assign through_now = through_cur || enter;
 
   // LINE CLAIMS
@@ -120,8 +131,8 @@ module pgd_fbm
   logic             write_low_ok;
   logic             write_high_ok;
 
-  assign block_low     = in_write_low && in_stripe == 2'd0 && line_low - rd == PTR_W'(REGION);
-  assign block_high    = in_write_high && in_stripe == 2'd3 && line_high - rd == PTR_W'(REGION);
+  assign block_low     = in_write_low && in_stripe == 2'd0 && unread_region;
+  assign block_high    = in_write_high && in_stripe == 2'd3 && unread_short;
   assign blocked       = alive && (block_low || block_high);
   assign truncate      = blocked && (through_now || alone);
   assign region_full   = blocked && !(through_now || alone);
@@ -262,7 +273,8 @@ module pgd_fbm
   logic [PTR_W-1:0]   mid_start;
   logic               mid_through;
   logic               mid_live;
-  logic [PTR_W-1:0]   restart_end;
+  logic [PTR_W-1:0]   restart_next;
+  logic [REGION_W-1:0] restart_end;
   logic [PTR_W-1:0]   restart_line;
   logic               restart_push;
   logic [ENTRY_W-1:0] restart_entry;
@@ -271,14 +283,15 @@ module pgd_fbm
   assign mid_wr        = restart_same ? wr_next : wr_q[in_restart_path];
   assign mid_start     = restart_same ? start_next : start_q[in_restart_path];
   assign mid_through   = restart_same ? through_next : through_q[in_restart_path];
+  assign restart_next  = mid_wr + PTR_W'(in_restart_stripes != 2'd0);
   assign mid_live      = restart_same ? busy_next && !dead_next : busy_q[in_restart_path] && !dead_q[in_restart_path];
-  assign restart_end   = in_restart_stripes != 2'd0 ? mid_wr : mid_wr - 1'b1;
+  assign restart_end   = restart_next[REGION_W-1:0] - 1'b1;
   assign restart_push  = in_restart && mid_live && mid_through;
-  assign restart_entry = {restart_end[REGION_W-1:0], in_restart_stripes, 2'b00, 1'b1, 1'b0};
+  assign restart_entry = {restart_end, in_restart_stripes, 2'b00, 1'b1, 1'b0};
 
   always_comb begin
     if (mid_live && mid_through) begin
-      restart_line = restart_end + 1'b1;
+      restart_line = restart_next;
     end else if (mid_live) begin
       restart_line = mid_start;
     end else begin

@@ -112,6 +112,21 @@ module pgd_gather
     endcase
   end
 
+  // FCS VERDICT
+  // Each tree output is compared on its own and the verdicts are selected, to keep the
+  // byte count selection off the compare.
+  logic fcs_ok;
+
+  always_comb begin
+    case (open_count)
+      3'd1:    fcs_ok = crc_one == RESIDUE;
+      3'd2:    fcs_ok = crc_two == RESIDUE;
+      3'd3:    fcs_ok = crc_three == RESIDUE;
+      3'd4:    fcs_ok = crc_four == RESIDUE;
+      default: fcs_ok = crc == RESIDUE;
+    endcase
+  end
+
   // FRESH TREE
   // The bytes after a shared flag start the next frame from all ones and never see the path state.
   logic [31:0] fresh_one;
@@ -260,7 +275,7 @@ module pgd_gather
       out_close        <= in_valid && in_close;
       out_kind         <= in_kind;
       out_has_fcs      <= in_has_fcs;
-      out_fcs_ok       <= crc_cont == RESIDUE;
+      out_fcs_ok       <= fcs_ok;
       out_next_bytes   <= in_valid && in_close && next_count != 3'd0;
       out_restart      <= in_restart;
       out_restart_path <= in_restart_path;
