@@ -217,14 +217,15 @@ module pgd_delineate
   end
 
   // INVARIANTS
+  // The stage register resets to an invalid word, so these need no reset condition.
   // Payload areas are separated by 4-byte core headers, so a word holds one run of payload bytes.
-  a_advance_run : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_advance_run : assert property (@(posedge core_clk)
     word_out.valid |-> !(word_out.advance inside {4'b1010, 4'b0101, 4'b1001, 4'b1011, 4'b1101}));
-  a_one_first : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_one_first : assert property (@(posedge core_clk)
     word_out.valid |-> (word_out.first & (word_out.first - 4'd1)) == '0);
-  a_one_last : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_one_last : assert property (@(posedge core_clk)
     word_out.valid |-> (word_out.last & (word_out.last - 4'd1)) == '0);
-  a_marks_used : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_marks_used : assert property (@(posedge core_clk)
     word_out.valid |-> ((word_out.first | word_out.last) & ~word_out.used) == '0);
 
 endmodule

@@ -449,11 +449,12 @@ module pgd_hunt
   end
 
   // INVARIANTS
-  a_tail_kept : assert property (@(posedge core_clk) disable iff (!rst_n)
+  // The hunt word resets to an invalid word, so these need no reset condition.
+  a_tail_kept : assert property (@(posedge core_clk)
     hunt_word.valid |-> (hunt_word.tail & ~hunt_word.keep) == '0);
-  a_tail_closes : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_tail_closes : assert property (@(posedge core_clk)
     hunt_word.valid && hunt_word.tail != '0 |-> hunt_word.close);
-  a_second_after_first : assert property (@(posedge core_clk) disable iff (!rst_n)
+  a_second_after_first : assert property (@(posedge core_clk)
     hunt_word.drop_second |-> hunt_word.drop && !hunt_word.close);
 
 endmodule

@@ -666,7 +666,9 @@ def self_check(binary, work):
             handle.write(f"{valid:x} {path:x} {data:08x} {enable:02x} {gfp:02x} {scramble:02x} {restart:02x}\n")
         for _ in range(DRAIN):
             handle.write("0 0 00000000 0f 00 00 00\n")
-    subprocess.run([binary, f"+stimulus={stimulus}", f"+record={record}"], check=True, capture_output=True)
+    result = subprocess.run([binary, f"+stimulus={stimulus}", f"+record={record}"], capture_output=True)
+    if result.returncode != 0:
+        return False
     rows = parse_record(record)
     expected = expect(lines)
     clean = compare(expected, rows, lines)
