@@ -168,8 +168,8 @@ module pgd_delineate
 
   // PATH STATE BANKS
   for (genvar p = 0; p < PATHS; p++) begin : g_bank
-    logic write;
-    logic bank_clk;
+    logic        write;
+    logic        bank_clk;
     path_state_t held;
 
     assign write = (word_in.valid && path_gfp && path_hot[p]) || cfg_restart[p];

@@ -58,8 +58,8 @@ module pgd_descramble
 
   // PATH STATE BANKS
   for (genvar p = 0; p < PATHS; p++) begin : g_bank
-    logic write;
-    logic bank_clk;
+    logic        write;
+    logic        bank_clk;
     logic [42:0] held;
 
     assign write = (word_in.valid && path_scramble && path_hot[p] && advance != '0) || cfg_restart[p];
