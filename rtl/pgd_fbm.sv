@@ -158,22 +158,37 @@ module pgd_fbm
                       && (strip ? in_fill <= 4'd4 : !partial);
 
   // The FCS is stored but not delivered, so a last line holding only FCS bytes is skipped.
+  // The last line is the write line after the word or the one before it, both taken from
+  // candidates made straight from the state.
+  logic [REGION_W-1:0] wr_minus;
+  logic                end_on_step;
+
+  assign wr_minus = wr[REGION_W-1:0] - 1'b1;
+
   always_comb begin
     end_skip = 1'b0;
     if (strip && in_fill >= 4'd5) begin
-      end_line  = wr_step[REGION_W-1:0];
-      end_bytes = in_fill - 4'd4;
+      end_on_step = 1'b1;
+      end_bytes   = in_fill - 4'd4;
     end else if (strip) begin
-      end_line  = wr_step[REGION_W-1:0] - 1'b1;
-      end_bytes = partial ? in_fill + 4'd12 : 4'd12;
-      end_skip  = partial;
+      end_on_step = 1'b0;
+      end_bytes   = partial ? in_fill + 4'd12 : 4'd12;
+      end_skip    = partial;
     end else if (partial) begin
-      end_line  = wr_step[REGION_W-1:0];
-      end_bytes = in_fill;
+      end_on_step = 1'b1;
+      end_bytes   = in_fill;
     end else begin
-      end_line  = wr_step[REGION_W-1:0] - 1'b1;
-      end_bytes = 4'd0;
+      end_on_step = 1'b0;
+      end_bytes   = 4'd0;
     end
+  end
+
+  always_comb begin
+    case ({end_on_step, in_step})
+      2'b00:   end_line = wr_minus;
+      2'b11:   end_line = wr_plus[REGION_W-1:0];
+      default: end_line = wr[REGION_W-1:0];
+    endcase
   end
 
   // VERDICT
@@ -242,7 +257,7 @@ module pgd_fbm
       dead_next   = 1'b1;
     end else if (truncate) begin
       word_push    = 1'b1;
-      word_entry   = {cut_line[REGION_W-1:0] - 1'b1, 4'd0, 1'b1, 1'b0};
+      word_entry   = {block_low ? wr_minus : wr[REGION_W-1:0], 4'd0, 1'b1, 1'b0};
       word_event   = 1'b1;
       word_reason  = R_TRUNCATED;
       wr_next      = cut_line;

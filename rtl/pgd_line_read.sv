@@ -80,33 +80,35 @@ module pgd_line_read
   // LINE CHOICE
   logic [PATH_BITS-1:0] sel;
   logic                 go;
-  logic [ENTRY_W-1:0]   entry;
+  logic [ENTRY_W-1:1]   entry;
   logic [REGION_W-1:0]  end_line;
   logic [3:0]           end_bytes;
   logic                 end_error;
-  logic                 end_skip;
-  logic [PTR_W-1:0]     line;
+  logic [REGION_W-1:0]  line;
   logic                 eop;
   logic                 burst_done;
 
   assign sel        = in_burst ? burst_path : pick;
   assign go         = credit != '0 && (in_burst || found);
-  assign entry      = head_entry[sel];
+  assign entry      = head_entry[sel][ENTRY_W-1:1];
   assign end_line   = entry[ENTRY_W-1 -: REGION_W];
   assign end_bytes  = entry[5:2];
   assign end_error  = entry[1];
-  assign end_skip   = entry[0];
-  assign line       = read_line[sel];
-  assign eop        = !empty[sel] && line[REGION_W-1:0] == end_line;
+  assign line       = read_line[sel][REGION_W-1:0];
+  assign eop        = !empty[sel] && line == end_line;
   assign burst_done = eop || burst_count == BURST_BITS'(BURST - 1);
 
   // READ POINTERS
+  // Each path steps its own pointer from its own descriptor, so the choice of path only
+  // reaches the clock gate's enable.
   for (genvar p = 0; p < PATHS; p++) begin : gen_path
     logic take;
+    logic path_eop;
     logic path_clk;
 
-    assign take   = go && sel == PATH_BITS'(p);
-    assign pop[p] = take && eop;
+    assign path_eop = !empty[p] && read_line[p][REGION_W-1:0] == head_entry[p][ENTRY_W-1 -: REGION_W];
+    assign take     = go && sel == PATH_BITS'(p);
+    assign pop[p]   = take && eop;
 
     pgd_clock_gate u_gate (
       .clk         (clk),
@@ -123,8 +125,8 @@ module pgd_line_read
         bank_line <= '0;
         bank_sop  <= 1'b1;
       end else begin
-        bank_line <= line + PTR_W'(1) + PTR_W'(eop && end_skip);
-        bank_sop  <= eop;
+        bank_line <= read_line[p] + PTR_W'(1) + PTR_W'(path_eop && head_entry[p][0]);
+        bank_sop  <= path_eop;
       end
     end
 
@@ -194,7 +196,7 @@ module pgd_line_read
       line_error  <= 1'b0;
     end else begin
       ram_read    <= go;
-      ram_addr    <= {sel, line[REGION_W-1:0]};
+      ram_addr    <= {sel, line};
       issue_valid <= go;
       issue_path  <= sel;
       issue_sop   <= sop_q[sel];
