@@ -122,11 +122,13 @@ module pgd_tb;
   // RESULTS
   string test;
   int    errors;
+  logic  trace;                     // +trace prints every beat
+  int    failure_limit;             // +failures=N stops the run after N failures
 
   task automatic fail(input string message);
     errors++;
     $display("BENCH FAIL %s: %s at %0.3f ns, core cycle %0d", test, message, $realtime, cycle);
-    if (errors >= 20) begin
+    if (errors >= failure_limit) begin
       $display("BENCH FAIL %s: too many failures", test);
       $finish;
     end
@@ -373,7 +375,7 @@ module pgd_tb;
 
   // Every pkt_* output comes from a flop: what shows just after a rising edge, and after the
   // bench has changed pkt_ready and the lanes, still shows at the falling edge.
-  logic [140:0] settled;
+  logic [141:0] settled;
 
   always @(posedge core_clk) begin
     #2;
@@ -383,7 +385,7 @@ module pgd_tb;
   always @(negedge core_clk) begin
     if (monitor_on && core_rst_n === 1'b1
         && settled !== {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error})
-      fail("pkt outputs changed between clock edges");
+      fail($sformatf("pkt outputs changed between clock edges: %h now %h", settled, {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error}));
     if (monitor_on)
       monitor_output();
   end
@@ -432,6 +434,9 @@ module pgd_tb;
     path = int'(pkt_path);
     lane = path / 8;
     bytes = int'(pkt_bytes);
+    if (trace)
+      $display("beat cycle %0d path %0d sop %b eop %b bytes %0d error %b data %h", beat_cycle, path, pkt_sop, pkt_eop,
+               bytes, pkt_error, pkt_data);
     beat_log[beat_cycle % LOG_CYCLES] = 1'b1;
     beats_taken++;
     if ($isunknown({pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error})) begin
@@ -1468,6 +1473,7 @@ module pgd_tb;
 
   // MAIN
   initial begin
+    failure_limit = 20;
     play_request = 1'b0;
     drain_request = 1'b0;
     ahb_request = 1'b0;
@@ -1513,6 +1519,9 @@ module pgd_tb;
     clear_scoreboard();
     if (!$value$plusargs("test=%s", test))
       test = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("failures=%d", failure_limit))
+      failure_limit = 20;
     load_files();
     for (int path = 0; path < OUT_PATHS; path++)
       next_frame[path] = first_frame[path];
