@@ -156,8 +156,6 @@ module pgd_line_read
   end
 
   // READ PIPELINE
-  // The macro's DOUT feeds the line_data flops with no gate between, because its clock
-  // to DOUT leaves little over a nanosecond of the cycle.
   logic                 issue_valid;
   logic [PATH_BITS-1:0] issue_path;
   logic                 issue_sop;
@@ -187,13 +185,6 @@ module pgd_line_read
       fetch_eop   <= 1'b0;
       fetch_bytes <= '0;
       fetch_error <= 1'b0;
-      line_valid  <= 1'b0;
-      line_data   <= '0;
-      line_path   <= '0;
-      line_sop    <= 1'b0;
-      line_eop    <= 1'b0;
-      line_bytes  <= '0;
-      line_error  <= 1'b0;
     end else begin
       ram_read    <= go;
       ram_addr    <= {sel, line};
@@ -209,16 +200,66 @@ module pgd_line_read
       fetch_eop   <= issue_eop;
       fetch_bytes <= issue_bytes;
       fetch_error <= issue_error;
-      line_valid  <= fetch_valid;
-      line_data   <= ram_data;
-      line_path   <= 3'(fetch_path);
-      line_sop    <= fetch_sop;
-      line_eop    <= fetch_eop;
-      line_bytes  <= fetch_bytes;
-      line_error  <= fetch_error;
     end
   end
 
+  // CAPTURE
+  // DOUT feeds only these flops, placed at the SRAM pins, because the macro's clock to DOUT
+  // leaves little over a nanosecond of the cycle. The line stream pins are about 1 mm away.
+  logic                 capture_valid;
+  logic [127:0]         capture_data;
+  logic [PATH_BITS-1:0] capture_path;
+  logic                 capture_sop;
+  logic                 capture_eop;
+  logic [4:0]           capture_bytes;
+  logic                 capture_error;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      capture_data  <= '0;
+      capture_path  <= '0;
+      capture_sop   <= 1'b0;
+      capture_eop   <= 1'b0;
+      capture_bytes <= '0;
+      capture_error <= 1'b0;
+    end else begin
+      capture_valid <= fetch_valid;
+      capture_data  <= ram_data;
+      capture_path  <= fetch_path;
+      capture_sop   <= fetch_sop;
+      capture_eop   <= fetch_eop;
+      capture_bytes <= fetch_bytes;
+      capture_error <= fetch_error;
+    end
+  end
+
+  // LINE OUTPUTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_valid <= 1'b0;
+      line_data  <= '0;
+      line_path  <= '0;
+      line_sop   <= 1'b0;
+      line_eop   <= 1'b0;
+      line_bytes <= '0;
+      line_error <= 1'b0;
+    end else begin
+      line_valid <= capture_valid;
+      line_data  <= capture_data;
+      line_path  <= 3'(capture_path);
+      line_sop   <= capture_sop;
+      line_eop   <= capture_eop;
+      line_bytes <= capture_bytes;
+      line_error <= capture_error;
+    end
+  end
+
+  // CHECKS
+  // A line is on the stream READ_EDGES edges after the cycle that spends its credit.
+  localparam int READ_EDGES = 4;
+
   credit_bound: assert property (@(posedge clk) disable iff (!rst_n) 32'(credit) <= CREDITS);
+  read_latency: assert property (@(posedge clk) disable iff (!rst_n) line_valid == $past(go && rst_n, READ_EDGES));
 
 endmodule
