@@ -247,6 +247,8 @@ module pgd_tb;
         lane_pointer++;
         break;
       end
+      if (record[147:144] == REC_END)
+        break;
       if (record[147:144] != REC_WORDS && record[147:144] != REC_IDLE) begin
         fail($sformatf("lane record %0d is not a word", lane_pointer));
         break;
@@ -1018,15 +1020,15 @@ module pgd_tb;
   endtask
 
   task automatic run_cutthrough();
-    run_generic(2);
+    run_generic(3);
     ready_mode = READY_LOW;
     play_segment();
     repeat (300) @(posedge core_clk);
     ready_mode = READY_HIGH;
-    drain(3);
-    run_checks(3);
-    run_segment(4);
+    drain(4);
+    run_checks(4);
     run_segment(5);
+    run_segment(6);
   endtask
 
   task automatic run_queue();

@@ -546,34 +546,34 @@ def case_cutthrough():
         sender = case.sender(3, path)
         sender.idle()
         sender.idle()
-    # every length from the region less 4 to the region plus 20, the ambiguous ones with good FCS
-    for segment in range(2):
+    # Every length from the region less 4 to the region plus 20, the ambiguous ones with good FCS.
+    # A truncated frame leaves its region full until it is read out, so each path carries one
+    # long frame in a segment, and whatever follows it waits for the next segment.
+    for segment in range(3):
         for lane in range(LANES):
             for path in range(PATHS):
                 sender = case.sender(lane, path)
                 if lane == 3:
+                    if segment == 2:
+                        continue
                     size = random.randint(2040, 2060)
                     bad = path == 3 and segment == 1 and size % 16 != 0
                     sender.frame(rand_bytes(size), pfi=path // 2, bad_pfcs=bad)
                     sender.idle()
                     continue
-                if segment == 1 and lane == 0:
+                if segment == 2 and (lane, path) in ((0, 0), (1, 1)):
                     continue
-                for _ in range(1 + segment):
-                    if not pos_lengths:
-                        break
-                    length = pos_lengths.pop()
-                    bad = (length - 4) % 16 != 0 and random.random() < 0.3
-                    sender.flags(2)
-                    sender.frame(rand_bytes(length - 4), bad_fcs=bad)
-        if segment == 1:
-            sender = case.sender(0, 0)
-            sender.frame(rand_bytes(16500))
-            sender.frame(rand_bytes(30))
+                if not pos_lengths:
+                    continue
+                length = pos_lengths.pop()
+                bad = (length - 4) % 16 != 0 and random.random() < 0.3
+                sender.flags(2)
+                sender.frame(rand_bytes(length - 4), bad_fcs=bad)
+        if segment == 2:
+            case.sender(0, 0).frame(rand_bytes(16500))
             sender = case.sender(1, 1)
             sender.frame(rand_bytes(2300), abort_at=2200)
             sender.flags()
-            sender.frame(rand_bytes(40))
         case.lane_traffic(order="round")
         case.idle(60)
         case.expect_counters()
@@ -586,8 +586,10 @@ def case_cutthrough():
     case.idle(40)
     case.next_segment()
     case.model.release_hold()
+    case.sender(0, 0).frame(rand_bytes(30))
+    case.sender(1, 1).frame(rand_bytes(40))
     case.sender(1, 2).frame(rand_bytes(100))
-    case.lane_traffic(lanes=[1])
+    case.lane_traffic(lanes=[0, 1])
     case.idle(40)
     case.next_segment()
     case.expect_counters(everything=True)
