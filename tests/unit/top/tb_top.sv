@@ -279,7 +279,7 @@ module tb_top;
     end
   end
 
-  // REGISTER HELPERS
+  // REGISTER TASKS
   function automatic logic [15:0] counter_addr(input int path, input int kind);
     return 16'h2000 + 16'(16 * path + 4 * kind);
   endfunction
