@@ -1076,6 +1076,7 @@ module pgd_tb;
         if (distance >= 0 && distance < 16)
           read_distance_seen[distance] = 1'b1;
       end
+      repeat ($urandom % 4) @(posedge hclk);
     end
   endtask
 
