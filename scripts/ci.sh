@@ -1,0 +1,56 @@
+#!/bin/bash
+# Runs the checks of every landing and ends with a count of passed and failed steps.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# a signoff run passes when it ends in PARTIAL, OPEN or PASS with exit 0
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff run "$@"
+}
+
+# MODEL
+step model python3 model/test_model.py
+
+# FUNCTION
+signoff_step signoff-top-function signoff/pgd_top.toml --only lock,design,bench,mutants --out build/ci/signoff-top
+signoff_step signoff-slice-function signoff/pgd_slice.toml --only lock,design,bench --out build/ci/signoff-slice
+
+# FLOW THROUGH PLACEMENT
+step slice-place make pgd_slice-repair
+step slice-floorplan-check make pgd_slice-check
+step floorplan-check-fails make pgd_slice-check-spoiled
+step slice-equivalence make pgd_slice-equivalence
+step slice-early signoff run signoff/pgd_slice.toml --early build/pgd_slice/8_repair.def --out build/ci/early-slice
+step top-synth make pgd_top-synth
+step top-early signoff run signoff/pgd_top.toml --early build/pgd_top/synth.v --out build/ci/early-top
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
