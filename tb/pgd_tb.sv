@@ -566,6 +566,9 @@ module pgd_tb;
         if (beat_log[past % LOG_CYCLES])
           busy++;
       idle = beat_cycle - end_cycle - busy;
+      if (trace)
+        $display("latency path %0d frame %0d: last byte cycle %0d, EOP cycle %0d, %0d idle", path,
+                 next_frame[path] - first_frame[path], end_cycle, beat_cycle, idle);
       if (idle > latency_max)
         latency_max = idle;
       if (idle > COMMIT_CYCLES + READOUT_CYCLES)
