@@ -137,7 +137,7 @@ GFP follows ITU-T G.7041 for frame-mapped client data, with the core header's de
 Lengths, hold space and cut-through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each path has its own region of the frame buffer, ``512 / PATHS`` lines of 16 bytes (128 lines, 2,048 bytes at ``PATHS`` = 4), and a queue of ``64 / PATHS`` frame descriptors (16 at ``PATHS`` = 4). A frame starts on a line boundary and takes ceil(L / 16) lines, FCS included. A frame is held in its region until it ends and is confirmed, and only then can it be delivered. At most ``64 / PATHS`` confirmed frames of a path wait for delivery at once.
+Each path has its own region of the frame buffer, ``512 / PATHS`` lines of 16 bytes (128 lines, 2,048 bytes at ``PATHS`` = 4), and a queue of ``64 / PATHS`` frame descriptors (16 at ``PATHS`` = 4). A frame starts on a line boundary and takes ceil(L / 16) lines, FCS included. A frame is held in its region until it ends and is confirmed, and only then can it be delivered. At most ``64 / PATHS`` confirmed frames of a path wait in its region at once. A frame's descriptor is freed when its last line is read out of the region into the line stream. Read-out needs a credit of the lane's FIFO at the merge, which holds 8 lines, and the merge moves lines on into the output buffer, which holds 2 beats. So while ``pkt_ready`` is held low and only one path sends, 10 of its lines leave the region (8 in the FIFO and 2 in the output buffer) before its region and descriptors start to fill.
 
 - A frame that needs a new line while every line of its region holds frames that wait for delivery, or bytes of earlier frames, is discarded and counted as ``REGION``. Its remaining bytes are dropped.
 - A frame that ends while its path's descriptor queue is full is discarded and counted as ``QUEUE``.
@@ -157,7 +157,9 @@ The output is a valid/ready stream. While ``pkt_valid`` is high and ``pkt_ready`
 
 A frame is delivered as consecutive beats of its output path, SOP on the first, EOP on the last. A one-beat frame has both. Every beat but the last carries 16 bytes. Bytes past ``pkt_bytes`` in the last beat carry no meaning.
 
-Frames of one output path are delivered in the order in which they were received, and their beats in order. Frames of different paths are interleaved at burst boundaries: a burst is 1 to 4 beats of one path and ends at an EOP. The merge grants the four lanes in round robin, one burst at a time, and passes over lanes with nothing to send. The order of bursts of different paths is therefore free, and a checker must compare each output path on its own.
+Frames of one output path are delivered in the order in which they were received, and their beats in order. Frames of different paths are interleaved at burst boundaries. A burst is 1 to 4 beats of one path. It ends after its fourth beat, at an EOP, or when its lane has no further line of that path ready, so a long frame can be split into several bursts with beats of other paths between them. The merge grants the four lanes in round robin, one burst at a time, and passes over lanes with nothing to send. The order of bursts of different paths is therefore free, and a checker must compare each output path on its own.
+
+When the output is idle and no other line of the lane waits in its slice, at the merge or in the output buffer, the first beat of a frame is offered no more than 17 cycles after its last byte is sampled at the lane, and its other beats follow in consecutive cycles while ``pkt_ready`` is high. Lines of the same lane that are ahead of it delay it by one cycle each.
 
 Throughput
 ~~~~~~~~~~

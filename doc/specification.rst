@@ -121,7 +121,7 @@ Frame buffer
 The four 512x32 SRAMs form 512 lines of 128 bits, one SRAM for each 32-bit stripe. Port A of every SRAM writes and port B reads, both on ``core_clk``. Each path owns a circular region of 512 / ``PATHS`` lines with its own write, commit and read pointers. Frames start on a line boundary.
 
 - Each stripe is written to its SRAM in the cycle in which it fills, and the last partial stripe of a frame in the cycle in which the frame ends. Every SRAM has its own write address. A word of four bytes touches at most two adjacent stripes, which always lie in different SRAMs, even across a line boundary. No write ever waits, and a frame's last stripe is in the SRAM when stage 7 commits it.
-- Frame boundaries are kept in a descriptor queue in flops (end line, bytes in the last line, error flag), 64 entries for the slice, 64 / ``PATHS`` for each path. With 16 descriptors, a path holds at most 16 confirmed frames. Short frames under backpressure therefore get less than the whole region: 48-byte frames take three lines, so 16 of them hold 48 of the 128 lines.
+- Frame boundaries are kept in a descriptor queue in flops (end line, bytes in the last line, error flag), 64 entries for the slice, 64 / ``PATHS`` for each path. A descriptor is freed when the frame's last line is read out. With 16 descriptors, a path holds at most 16 confirmed frames. Short frames under backpressure therefore get less than the whole region: 48-byte frames take three lines, so 16 of them hold 48 of the 128 lines.
 - A frame that fails its FCS, aborts, is a runt, finds its region full, or finds its descriptor queue full is discarded by moving the write pointer back, and is counted by reason.
 - A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte.
 - The read side reads only lines whose stripes were written in an earlier cycle, so ports A and B never meet on one address in one cycle.
@@ -132,9 +132,9 @@ Every SRAM sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1, the BIS
 Line stream and merge
 ---------------------
 
-Each slice sends committed lines to the top as a stream of up to one line a cycle, in bursts of at most four lines of one path. A burst ends early at EOP. The top keeps a FIFO of 8 lines for each slice, which covers the credit round trip of about 7 cycles, and returns one credit for each line that it pops. The slice starts with 8 credits. Lines travel through a flop at the slice's pins and a flop at the FIFO, so the longest bus (slices 0 and 3, about 2.5 mm) has a whole cycle.
+Each slice sends committed lines to the top as a stream of up to one line a cycle, in bursts of at most four lines of one path. A burst ends early at EOP. The top keeps a FIFO of 8 lines for each slice and returns one credit for each line that it pops. The slice starts with 8 credits. The credit round trip is 9 cycles (read issue, SRAM read, capture at DOUT, slice output flop, FIFO input flop, FIFO, merge, credit flop), so one slice alone can send at most 8 lines in 9 cycles. That is enough, since a lane brings at most one line in 4 cycles and the four lanes share one output. Lines travel through a flop at the slice's pins and a flop at the FIFO, so the longest bus (slices 0 and 3, about 2.5 mm) has a whole cycle.
 
-The merge grants the slices in round robin, one burst at a time, and moves to the next slice without a bubble. It ends a burst after four lines, at EOP, at a change of path, or when the FIFO runs empty. Every beat carries its 5-bit path tag. The output goes through a skid buffer, so ``pkt_ready`` feeds only flops and every ``pkt_*`` output comes from a flop.
+The merge grants the slices in round robin, one burst at a time, and moves to the next slice without a bubble. It ends a burst after four lines, at EOP, at a change of path, or when the FIFO runs empty, so that it never waits for a line while another slice has one. Every beat carries its 5-bit path tag. The output goes through a skid buffer, so ``pkt_ready`` feeds only flops and every ``pkt_*`` output comes from a flop.
 
 The bench measures ``out_beats_per_cycle`` on its sustained workload: beats sent divided by cycles, over a window in which ``pkt_ready`` is high and every slice FIFO holds at least one line. The specification's limit is 0.99.
 

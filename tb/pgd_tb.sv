@@ -975,11 +975,26 @@ module pgd_tb;
 
   task automatic power_on();
     logic [31:0] data;
-    core_rst_n = 1'b0;
-    hresetn = 1'b0;
+    // Both resets start high for two edges of their clocks, so that the reset synchronizers
+    // hold a one and their outputs fall when the pins fall. Asynchronous clears act in
+    // simulation only on that falling edge, whatever the start state.
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
     ready_mode = READY_HIGH;
     pkt_ready = 1'b1;
     drive_idle();
+    fork
+      begin
+        repeat (2) @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b0;
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        #1;
+        hresetn = 1'b0;
+      end
+    join
     repeat (8) @(posedge core_clk);
     @(posedge hclk);
     #1;
