@@ -2,7 +2,7 @@ set srams {RM_IHPSG13_2P_512x32_c2_bm_bist}
 set blocks {}
 
 # FLOORPLAN
-set die_width 1248.00
+set die_width 1284.48
 set die_height 1050.84
 set core_margin_x 4.80
 set core_margin_y 3.78
