@@ -108,3 +108,13 @@ pgd_slice-equivalence pgd_top-equivalence: %-equivalence: $(BUILD)/%/8_repair.od
 .PHONY: synth $(STAGES)
 synth: pgd_slice-synth pgd_top-synth
 $(foreach stage,$(STAGES),$(eval $(stage): pgd_slice-$(stage) pgd_top-$(stage)))
+
+# PICTURES
+# The README's picture of the placed top, drawn without the supply grid.
+doc/images/pgd_top_placed.png: $(BUILD)/pgd_top/8_repair.odb scripts/layout_image.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEVEL=pgd_top DEF=$(BUILD)/pgd_top/8_repair.def IMAGE=$@ \
+	    openroad -exit scripts/layout_image.tcl > $(BUILD)/pgd_top/logs/image.log 2>&1
+
+.PHONY: images
+images: doc/images/pgd_top_placed.png

@@ -1,0 +1,25 @@
+# Draws a placed or routed level to a PNG: openroad -exit scripts/layout_image.tcl
+# with LEVEL, DEF and IMAGE in the environment.
+set level $::env(LEVEL)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# VIEWS
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_2P_*x32_c2_bm_bist.lef] {
+    read_lef $lef
+}
+if {$level eq "pgd_top"} {
+    read_lef build/pgd_slice/views/pgd_slice.lef
+}
+read_def $::env(DEF)
+
+# PICTURE
+# Power, ground and the two top metals are left out, so that the cells and macros show.
+set hidden {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2 Layers/Metal5}
+set options {}
+foreach control $hidden {
+    lappend options -display_option [list $control false]
+}
+save_image -width 1600 {*}$options {*}[expr {[info exists ::env(AREA)] ? [list -area $::env(AREA)] : {}}] $::env(IMAGE)
