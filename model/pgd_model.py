@@ -7,6 +7,8 @@ LINE_BYTES = 16
 REGION_LINES = 512 // PATHS
 REGION_BYTES = REGION_LINES * LINE_BYTES
 QUEUE_DEPTH = 64 // PATHS
+FIFO_LINES = 8
+BUFFER_LINES = 2
 MAX_FRAME = 16383
 RUNT_POS = 8
 
@@ -460,26 +462,43 @@ class Receiver:
     """The delineator seen at its ports: lanes in, frames and counters out.
 
     hold selects how the frame buffer is modelled. False means every committed frame
-    leaves before its region or queue matters. True means pkt_ready is low, so frames
-    wait, and a region decision is only accepted when read-out slack cannot change it.
+    leaves before its region or queue matters. True means pkt_ready is low: each lane's
+    FIFO at the merge takes 8 lines and the output buffer 2, and every other line waits
+    in its region. Lines leave in the order of their lane, as soon as their frame commits.
     """
 
-    def __init__(self, slack_lines=24):
+    def __init__(self):
         self.cfg = [[CFG_RESET] * PATHS for _ in range(LANES)]
-        self.slack_lines = slack_lines
         self.segment = 0
-        self.hold = False
         self.expected = []
         self.discards = [[[0] * 8 for _ in range(PATHS)] for _ in range(LANES)]
         self.badtag = [0] * LANES
         self.gfp_counts = [[[0, 0] for _ in range(PATHS)] for _ in range(LANES)]
+        self.hold = False
         self.reset_state()
 
     def reset_state(self):
         self.paths = [[self.make_path(lane, path) for path in range(PATHS)] for lane in range(LANES)]
         self.byte_count = [[0] * PATHS for _ in range(LANES)]
-        self.held_lines = [[0] * PATHS for _ in range(LANES)]
-        self.held_frames = [[0] * PATHS for _ in range(LANES)]
+        self.clear_hold()
+
+    @property
+    def hold(self):
+        return self._hold
+
+    @hold.setter
+    def hold(self, value):
+        if value and not getattr(self, "_hold", False):
+            self.clear_hold()
+        self._hold = value
+
+    def clear_hold(self):
+        self.held = [[[] for _ in range(PATHS)] for _ in range(LANES)]
+        self.fifo_free = [FIFO_LINES] * LANES
+        self.buffer_free = BUFFER_LINES
+        self.lane_users = [set() for _ in range(LANES)]
+        self.buffer_users = set()
+        self.uncertain = [False] * LANES
 
     def make_path(self, lane, path):
         cfg = self.cfg[lane][path]
@@ -515,8 +534,7 @@ class Receiver:
 
     def release_hold(self):
         self.hold = False
-        self.held_lines = [[0] * PATHS for _ in range(LANES)]
-        self.held_frames = [[0] * PATHS for _ in range(LANES)]
+        self.clear_hold()
 
     # lanes
 
@@ -544,37 +562,71 @@ class Receiver:
         if stored > REGION_BYTES and frame.reason != R_RUNT:
             self.cut_through(frame)
             return
-        if self.hold:
-            lines = lines_of(stored)
-            used = self.held_lines[lane][path]
-            if used + lines > REGION_LINES:
-                if used + lines <= REGION_LINES + self.slack_lines:
-                    raise ValueError("region outcome of lane %d path %d depends on read-out" % (lane, path))
-                self.discard(lane, path, R_REGION, frame.end)
-                return
+        if self.hold and self.decide(lane, path, lines_of(stored), REGION_LINES, "region",
+                                     lambda held: sum(held)):
+            self.discard(lane, path, R_REGION, frame.end)
+            return
         if frame.reason is not None:
             self.discard(lane, path, frame.reason, frame.end)
             return
         if self.hold:
-            if self.held_frames[lane][path] >= QUEUE_DEPTH:
+            if self.decide(lane, path, 1, QUEUE_DEPTH, "queue", lambda held: sum(1 for lines in held if lines)):
                 self.discard(lane, path, R_QUEUE, frame.end)
                 return
-            self.held_lines[lane][path] += lines_of(stored)
-            self.held_frames[lane][path] += 1
+            self.held[lane][path].append([lines_of(stored)] * 2)
+            self.read_out(lane, path)
         self.expected.append(Expected(lane, path, Expected.NORMAL, frame.stored[:frame.deliver],
                                       frame.deliver, None, frame.end, self.segment))
+
+    def decide(self, lane, path, need, limit, name, used):
+        """True when need more lines or descriptors overflow what the path holds.
+
+        Where two paths or lanes have shared the FIFO or output buffer, the split is a
+        matter of timing, so the answer must hold for any number of lines left, 0 to 10.
+        """
+        held = self.held[lane][path]
+        full = used([remaining for _, remaining in held]) + need > limit
+        if self.uncertain[lane]:
+            for lines in (0, FIFO_LINES + BUFFER_LINES):
+                other = []
+                for total, _ in held:
+                    take = min(total, lines)
+                    lines -= take
+                    other.append(total - take)
+                if (used(other) + need > limit) != full:
+                    raise ValueError("%s outcome of lane %d path %d depends on read-out" % (name, lane, path))
+        return full
+
+    def read_out(self, lane, path):
+        """Moves the path's lines out of its region while the FIFO or output buffer has room."""
+        for frame in self.held[lane][path]:
+            while frame[1] and (self.buffer_free or self.fifo_free[lane]):
+                if self.buffer_free:
+                    self.buffer_free -= 1
+                    self.buffer_users.add(lane)
+                    if len(self.buffer_users) > 1:
+                        for user in self.buffer_users:
+                            self.uncertain[user] = True
+                else:
+                    self.fifo_free[lane] -= 1
+                self.lane_users[lane].add(path)
+                if len(self.lane_users[lane]) > 1:
+                    self.uncertain[lane] = True
+                frame[1] -= 1
 
     def cut_through(self, frame):
         lane, path = frame.lane, frame.path
         if self.hold:
-            if self.held_lines[lane][path]:
+            if any(remaining for _, remaining in self.held[lane][path]):
                 raise ValueError("cut-through behind held frames on lane %d path %d" % (lane, path))
-            if self.held_frames[lane][path] >= QUEUE_DEPTH:
+            if self.decide(lane, path, 1, QUEUE_DEPTH, "queue", lambda held: sum(1 for lines in held if lines)):
                 self.discard(lane, path, R_QUEUE, frame.end)
                 return
             kind = Expected.CUT_HELD
-            self.held_frames[lane][path] += 1
-            self.held_lines[lane][path] = REGION_LINES
+            # its lines fill the FIFO and output buffer as they are released, and the region after them
+            self.held[lane][path].append([REGION_LINES] * 2)
+            self.fifo_free[lane] = 0
+            self.buffer_free = 0
         else:
             kind = Expected.CUT
         deliver = len(frame.stored) if frame.reason in (R_ABORT, R_OVERSIZE) else frame.deliver

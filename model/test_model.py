@@ -207,15 +207,27 @@ feed(receiver, 0, 0, sender.line)
 item = delivered(receiver)[0]
 check("oversize", item.kind == Expected.CUT and len(item.data) == 16383 and item.reason == R_OVERSIZE)
 
+# with pkt_ready low, 10 lines of a lone path leave its region (8 in the FIFO, 2 in the output buffer)
+receiver = Receiver()
+receiver.hold = True
+sender = PosSender()
+sender.flags()
+for _ in range(30):
+    sender.frame([random.randrange(256) for _ in range(12)])
+sender.pad_to_word()
+feed(receiver, 0, 0, sender.line)
+check("queue fills at 10 out and 16 held", len(delivered(receiver)) == 26 and receiver.discards[0][0][R_QUEUE] == 4)
+
+# a descriptor is freed only when its frame's last line has left
 receiver = Receiver()
 receiver.hold = True
 sender = PosSender()
 sender.flags()
 for _ in range(20):
-    sender.frame([random.randrange(256) for _ in range(12)])
+    sender.frame([random.randrange(256) for _ in range(44)])
 sender.pad_to_word()
 feed(receiver, 0, 0, sender.line)
-check("queue fills at 16", len(delivered(receiver)) == 16 and receiver.discards[0][0][R_QUEUE] == 4)
+check("queue counts partly read frames", len(delivered(receiver)) == 19 and receiver.discards[0][0][R_QUEUE] == 1)
 
 receiver = Receiver()
 receiver.hold = True
@@ -227,18 +239,48 @@ sender.pad_to_word()
 feed(receiver, 0, 1, sender.line)
 check("region full", len(delivered(receiver, 0, 1)) == 2 and receiver.discards[0][1][R_REGION] == 1)
 
+# two 63-line frames leave 116 lines held, then 7, 3 and 2 lines fit exactly and one more does not
 receiver = Receiver()
 receiver.hold = True
 sender = PosSender()
 sender.flags()
-for _ in range(2):
-    sender.frame([random.randrange(256) for _ in range(1080)])
+for size in (1000, 1000, 112, 48, 32, 16):
+    sender.frame([random.randrange(256) for _ in range(size - 4)])
+sender.pad_to_word()
+feed(receiver, 0, 2, sender.line)
+check("region boundary", [len(item.data) for item in delivered(receiver, 0, 2)] == [996, 996, 108, 44, 28]
+      and receiver.discards[0][2][R_REGION] == 1)
+
+# a second path of the lane shares the FIFO, so a decision at the boundary is refused
+receiver = Receiver()
+receiver.hold = True
+first = PosSender()
+first.flags()
+first.frame([random.randrange(256) for _ in range(12)])
+first.pad_to_word()
+feed(receiver, 0, 0, first.line)
+sender = PosSender()
+sender.flags()
+for _ in range(20):
+    sender.frame([random.randrange(256) for _ in range(12)])
 sender.pad_to_word()
 try:
     feed(receiver, 0, 1, sender.line)
-    check("region slack refused", False)
+    check("shared read-out refused", False)
 except ValueError:
-    check("region slack refused", True)
+    check("shared read-out refused", True)
+
+# a second lane finds the output buffer full: 8 lines leave
+receiver = Receiver()
+receiver.hold = True
+for lane in (0, 1):
+    sender = PosSender()
+    sender.flags()
+    for _ in range(30):
+        sender.frame([random.randrange(256) for _ in range(12)])
+    sender.pad_to_word()
+    feed(receiver, lane, 3, sender.line)
+check("second lane keeps 24", len(delivered(receiver, 1, 3)) == 24 and receiver.discards[1][3][R_QUEUE] == 6)
 
 # restart closes a frame in progress as an abort
 receiver = Receiver()

@@ -732,26 +732,45 @@ def case_queue():
     case.idle(40)
     case.next_segment()
     case.model.hold = True
+
+    def send(lane, path, size):
+        case.sender(lane, path).frame(rand_bytes(size - 4))
+
+    # With pkt_ready low, one path of each lane sends alone first and fills its lane's FIFO,
+    # and lane 0 goes first of all to fill the output buffer. Every other path then finds
+    # both full, so which lines leave their regions does not depend on read-out timing.
+    for _ in range(30):
+        send(0, 0, random.randint(9, 16))
+    case.lane_traffic(lanes=[0])
+    case.idle(40)
+    for _ in range(21):
+        send(1, 1, 48)
+    for size in (1000, 1000, 112, 48, 32, 16, 16):
+        send(2, 3, size)
+    for _ in range(26):
+        send(3, 2, random.randint(9, 16))
+    case.lane_traffic(lanes=[1, 2, 3])
+    case.idle(40)
+    owners = {(0, 0), (1, 1), (2, 3), (3, 2)}
     for lane in range(LANES):
         for path in range(PATHS):
-            sender = case.sender(lane, path)
-            send = (lambda size: sender.frame(rand_bytes(size - 4))) if lane == 3 else \
-                (lambda size: sender.frame(rand_bytes(size - 4)))
+            if (lane, path) in owners:
+                continue
             kind = (path + lane) % 4
             if kind == 0:
                 for _ in range(20):
-                    send(random.randint(9, 16))
+                    send(lane, path, random.randint(9, 16))
             elif kind == 1:
                 for _ in range(3):
-                    send(1000)
+                    send(lane, path, 1000)
             elif kind == 2:
                 for _ in range(18):
-                    send(48)
+                    send(lane, path, 48)
             else:
                 for _ in range(8):
-                    send(192)
-                send(960)
-                send(30)
+                    send(lane, path, 192)
+                send(lane, path, 960)
+                send(lane, path, 30)
     case.lane_traffic()
     case.idle(40)
     case.expect_counters()
