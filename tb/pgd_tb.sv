@@ -34,11 +34,7 @@ module pgd_tb;
   localparam int R_TRUNCATED  = 6;
   localparam int SWEEP_CYCLES = 256;
 
-  // The specification bounds the commit at 9 cycles after the last byte. From commit to the
-  // EOP beat we allow 8 more with an idle output: line request, SRAM read, DOUT capture,
-  // slice output flop, top FIFO flop, merge, skid buffer and output flop.
-  localparam int COMMIT_CYCLES  = 9;
-  localparam int READOUT_CYCLES = 8;
+  localparam int OFFER_CYCLES = 17;          // last byte to first beat, idle output
 
   // CLOCKS AND RESETS
   real   core_period;
@@ -336,15 +332,29 @@ module pgd_tb;
   int           next_frame [OUT_PATHS];
   int           delivered  [OUT_PATHS];
   int           frame_beats [OUT_PATHS];
-  logic         burst_open;
-  int           burst_path;
-  int           burst_beats;
   logic         beat_log [LOG_CYCLES];
+  logic [2:0]   slot_log  [LOG_CYCLES];   // lane + 1 of the beat shown after an edge, 0 for none
+  logic         ready_log [LOG_CYCLES];   // pkt_ready at the next edge
+  logic         new_log   [LOG_CYCLES];   // the beat was first shown after that edge
+  int           slot_end_log [LOG_CYCLES];  // cycle of the last byte of the beat's frame
+  int           offer_count [4][LOG_CYCLES];
+  int           offers [4];               // beats of each lane offered so far
+  int           offer_edge;               // edge after which the current beat was first shown
+  int           last_take [OUT_PATHS];
+  int           beat_number;
+  int           run_start;                // first beat after the latest burst boundary of a lane run
+  int           take_history [8];
+  int           lane_history [8];
+  int           path_history [8];
+  logic         eop_history [8];
+  int           turn_checks;              // burst boundaries inside a lane run
+  int           turn_pending;             // of those, with a frame of another lane not yet sent
   logic [5:0]   eop_log  [LOG_CYCLES];
   int           beats_taken;
   int           adjust    [4][PATHS][8];
   int           ambiguous [4][PATHS];
   int           latency_max;
+  int           gap_misses;               // frames whose later beats were late, the first few reported
   int           last_eop_cycle [OUT_PATHS];
   logic         distance_seen [5];
 
@@ -357,9 +367,13 @@ module pgd_tb;
 
   task automatic clear_scoreboard();
     held = 1'b0;
-    burst_open = 1'b0;
+    beat_number = 0;
+    run_start = 0;
+    for (int lane = 0; lane < 4; lane++)
+      offers[lane] = 0;
     for (int path = 0; path < OUT_PATHS; path++) begin
       in_frame[path] = 1'b0;
+      last_take[path] = 0;
       delivered[path] = 0;
       frame_beats[path] = 0;
       history_count[path] = 0;
@@ -393,6 +407,26 @@ module pgd_tb;
   end
 
   task automatic monitor_output();
+    int lane;
+    int path;
+    logic [135:0] header;
+    lane = $isunknown(pkt_path) ? 0 : int'(pkt_path[4:3]);
+    path = $isunknown(pkt_path) ? 0 : int'(pkt_path);
+    new_log[cycle % LOG_CYCLES] = 1'b0;
+    slot_end_log[cycle % LOG_CYCLES] = 0;
+    if (pkt_valid === 1'b1 && core_rst_n === 1'b1 && next_frame[path] < end_frame[path]) begin
+      header = frame_header(path);
+      slot_end_log[cycle % LOG_CYCLES] = record_cycle[int'(header[87:56])];
+    end
+    if (pkt_valid === 1'b1 && !held && core_rst_n === 1'b1) begin
+      offer_edge = cycle;
+      offers[lane]++;
+      new_log[cycle % LOG_CYCLES] = 1'b1;
+    end
+    for (int index = 0; index < 4; index++)
+      offer_count[index][cycle % LOG_CYCLES] = offers[index];
+    slot_log[cycle % LOG_CYCLES] = pkt_valid === 1'b1 && core_rst_n === 1'b1 ? 3'(lane + 1) : 3'd0;
+    ready_log[cycle % LOG_CYCLES] = pkt_ready === 1'b1;
     if (core_rst_n !== 1'b1) begin
       if (pkt_valid !== 1'b0)
         fail("pkt_valid high in core reset");
@@ -456,17 +490,7 @@ module pgd_tb;
     if (!pkt_eop && pkt_error)
       fail("pkt_error high without EOP");
 
-    // bursts of one path end at EOP or after four beats
-    if (burst_open && burst_path != path)
-      fail($sformatf("path %0d interleaved inside a burst of path %0d", path, burst_path));
-    if (!burst_open) begin
-      burst_open = 1'b1;
-      burst_path = path;
-      burst_beats = 0;
-    end
-    burst_beats++;
-    if (pkt_eop || burst_beats == 4)
-      burst_open = 1'b0;
+    check_turns(path, lane, beat_cycle);
 
     if (!in_frame[path]) begin
       if (!pkt_sop) begin
@@ -490,6 +514,9 @@ module pgd_tb;
     normal = int'(header[55:40]);
     position = frame_position[next_frame[path]] + 1 + delivered[path] / 16;
     frame_beats[path]++;
+    if (header[18])
+      check_offer(path, lane, header);
+    last_take[path] = beat_cycle;
 
     // frame length and flags
     if (kind == KIND_NORMAL) begin
@@ -537,9 +564,6 @@ module pgd_tb;
   endtask
 
   task automatic finish_frame(input int path, input logic [135:0] header, input int beat_cycle);
-    int end_cycle;
-    int busy;
-    int idle;
     int previous;
     logic others;
     // counters
@@ -558,23 +582,6 @@ module pgd_tb;
       history_value[path][history_count[path] % HISTORY][register] = tally[path][register];
     history_count[path]++;
 
-    // commit latency: cycles from the last byte to the EOP beat in which the output sent nothing
-    if (header[18]) begin
-      end_cycle = record_cycle[int'(header[87:56])];
-      busy = 0;
-      for (int past = end_cycle + 1; past < beat_cycle; past++)
-        if (beat_log[past % LOG_CYCLES])
-          busy++;
-      idle = beat_cycle - end_cycle - busy;
-      if (trace)
-        $display("latency path %0d frame %0d: last byte cycle %0d, EOP cycle %0d, %0d idle", path,
-                 next_frame[path] - first_frame[path], end_cycle, beat_cycle, idle);
-      if (idle > latency_max)
-        latency_max = idle;
-      if (idle > COMMIT_CYCLES + READOUT_CYCLES)
-        fail($sformatf("path %0d frame %0d: EOP %0d idle output cycles after its last byte, bound %0d", path,
-                       next_frame[path] - first_frame[path], idle, COMMIT_CYCLES + READOUT_CYCLES));
-    end
 
     // counter event distances of one path with other paths between
     eop_log[beat_cycle % LOG_CYCLES] = 6'(path + 1);
@@ -591,6 +598,160 @@ module pgd_tb;
 
     in_frame[path] = 1'b0;
     next_frame[path]++;
+  endtask
+
+  // beats of a lane first offered after edge first and up to edge last
+  function automatic int offers_between(input int lane, input int first, input int last);
+    if (last <= first || last - first >= LOG_CYCLES)
+      return 0;
+    return offer_count[lane][last % LOG_CYCLES] - offer_count[lane][first % LOG_CYCLES];
+  endfunction
+
+  // READ-OUT LATENCY
+  // With an idle output the first beat is offered at most 17 cycles after the last byte, one
+  // more for each line of its lane ahead of it, from frames that ended before it. A beat of
+  // another lane in that interval is counted the same way, since the output carries one beat
+  // a cycle. While pkt_ready is high the later beats follow in consecutive cycles, with only
+  // beats of other lanes or of lines ahead between. Lines of later frames of the lane and idle
+  // cycles are misses.
+  task automatic check_offer(input int path, input int lane, input logic [135:0] header);
+    int end_cycle;
+    int ahead;
+    int others;
+    int behind;
+    int latency;
+    int idle;
+    int slot;
+    logic stalled;
+    int frame;
+    frame = next_frame[path] - first_frame[path];
+    end_cycle = record_cycle[int'(header[87:56])];
+    ahead = 0;
+    others = 0;
+    behind = 0;
+    if (pkt_sop) begin
+      for (int edge_number = end_cycle + 1; edge_number < offer_edge; edge_number++) begin
+        slot = edge_number % LOG_CYCLES;
+        if (!new_log[slot])
+          continue;
+        if (slot_log[slot] != 3'(lane + 1))
+          others++;
+        else if (slot_end_log[slot] < end_cycle)
+          ahead++;
+        else
+          behind++;
+      end
+      latency = offer_edge - end_cycle;
+      if (trace)
+        $display("latency path %0d frame %0d: last byte cycle %0d, first beat offered %0d cycles later after %0d lines ahead, %0d behind and %0d beats of other lanes",
+                 path, frame, end_cycle, latency, ahead, behind, others);
+      if (ahead + behind + others == 0 && latency > latency_max)
+        latency_max = latency;
+      if (latency > OFFER_CYCLES + ahead + others)
+        fail($sformatf("path %0d frame %0d: first beat offered %0d cycles after its last byte at cycle %0d, bound %0d with %0d lines ahead and %0d beats of other lanes (%0d lines of later frames of its lane before it)",
+                       path, frame, latency, end_cycle, OFFER_CYCLES + ahead + others, ahead, others, behind));
+    end else begin
+      idle = 0;
+      stalled = 1'b0;
+      for (int edge_number = last_take[path]; edge_number < offer_edge; edge_number++) begin
+        slot = edge_number % LOG_CYCLES;
+        if (!ready_log[slot])
+          stalled = 1'b1;
+        if (slot_log[slot] == 3'd0)
+          idle++;
+        else if (slot_log[slot] != 3'(lane + 1))
+          others++;
+        else if (slot_end_log[slot] < end_cycle)
+          ahead++;
+        else
+          behind++;
+      end
+      if (!stalled && (idle > 0 || behind > 0))
+        gap_misses++;
+      if (!stalled && (idle > 0 || behind > 0) && gap_misses <= 4)
+        fail($sformatf("path %0d frame %0d: beat %0d offered %0d cycles after beat %0d was taken at cycle %0d, with %0d idle cycles, %0d lines of later frames of lane %0d, %0d lines ahead and %0d beats of other lanes between",
+                       path, frame, frame_beats[path], offer_edge - last_take[path], frame_beats[path] - 1,
+                       last_take[path], idle, behind, lane, ahead, others));
+    end
+  endtask
+
+  // BURSTS AND ROUND ROBIN
+  // A burst ends after four beats, at an EOP, or when its lane has no next line of its path, so
+  // the path may change at any beat. What the ports show is the round robin: where a lane
+  // follows itself across a burst boundary, no other lane may have had a line waiting at the
+  // merge. A boundary is certain after an EOP or a change of path, and lies within any five
+  // beats of one path. The merge may choose the next burst as soon as the last beat of the
+  // one before has entered the 2-beat output buffer, so no earlier than when the beat two
+  // ahead of that one was taken, less a cycle for a registered grant.
+  task automatic check_turns(input int path, input int lane, input int beat_cycle);
+    int previous;
+    previous = (beat_number + 7) % 8;
+    if (beat_number > 0 && lane_history[previous] == lane) begin
+      if (eop_history[previous] || path_history[previous] != path) begin
+        if (beat_number >= 3)
+          check_waiting(lane, path, take_history[(beat_number + 5) % 8] - 2);
+        run_start = beat_number;
+      end else if (beat_number - run_start >= 4) begin
+        if (run_start >= 2)
+          check_waiting(lane, path, take_history[(run_start + 6) % 8] - 2);
+        run_start = beat_number;
+      end
+    end else begin
+      run_start = beat_number;
+    end
+    take_history[beat_number % 8] = beat_cycle;
+    lane_history[beat_number % 8] = lane;
+    path_history[beat_number % 8] = path;
+    eop_history[beat_number % 8] = pkt_eop;
+    beat_number++;
+  endtask
+
+  // Another lane has certainly had a line at the merge since the grant edge when its oldest
+  // frame would have been offered by then with an idle output: 17 cycles after its last byte,
+  // one more for each beat of that lane offered since. Lanes with a frame part sent, or with a
+  // cut-through frame next, whose lines leave before it ends, are passed over.
+  task automatic check_waiting(input int lane, input int path, input int grant);
+    int oldest;
+    int oldest_path;
+    int end_cycle;
+    int ahead;
+    int out_path;
+    logic [135:0] header;
+    logic skip;
+    logic pending;
+    turn_checks++;
+    pending = 1'b0;
+    for (int other = 0; other < 4; other++) begin
+      if (other == lane)
+        continue;
+      oldest = -1;
+      oldest_path = 0;
+      skip = 1'b0;
+      for (int tag = 0; tag < PATHS; tag++) begin
+        out_path = 8 * other + tag;
+        if (in_frame[out_path])
+          skip = 1'b1;
+        if (next_frame[out_path] < end_frame[out_path]) begin
+          header = frame_header(out_path);
+          if (int'(header[17:16]) != KIND_NORMAL)
+            skip = 1'b1;
+          end_cycle = record_cycle[int'(header[87:56])];
+          if (end_cycle > 0 && (oldest < 0 || end_cycle < oldest)) begin
+            oldest = end_cycle;
+            oldest_path = out_path;
+          end
+        end
+      end
+      if (skip || oldest < 0 || grant - oldest >= LOG_CYCLES)
+        continue;
+      ahead = offers_between(other, oldest, grant);
+      pending = 1'b1;
+      if (oldest + OFFER_CYCLES + ahead <= grant)
+        fail($sformatf("path %0d of lane %0d followed its own lane across a burst boundary while path %0d had waited since its last byte at cycle %0d (%0d beats of its lane since, grant no earlier than cycle %0d)",
+                       path, lane, oldest_path, oldest, ahead, grant));
+    end
+    if (pending)
+      turn_pending++;
   endtask
 
   // frames of segments up to the given one that have not left
@@ -659,7 +820,7 @@ module pgd_tb;
         history_before[path][register] = 32'd0;
       end
     end
-    burst_open = 1'b0;
+    beat_number = 0;
     held = 1'b0;
     for (int lane = 0; lane < 4; lane++)
       for (int path = 0; path < PATHS; path++) begin
@@ -1035,6 +1196,8 @@ module pgd_tb;
     latency_max = 0;
     run_generic(5);
     $display("FIGURE commit_latency_cycles %0d", latency_max);
+    if (gap_misses > 0)
+      fail($sformatf("%0d beats left later than the cycle after the beat before them", gap_misses));
   endtask
 
   task automatic run_cutthrough();
@@ -1516,6 +1679,9 @@ module pgd_tb;
     ready_mode = READY_HIGH;
     ready_run = 0;
     beats_taken = 0;
+    turn_checks = 0;
+    gap_misses = 0;
+    turn_pending = 0;
     latency_max = 0;
     reset_segment = 0;
     quiet_until = 0;
@@ -1571,6 +1737,8 @@ module pgd_tb;
       fail("frames left undelivered");
       report_missing(255);
     end
+    $display("round robin: %0d burst boundaries inside a lane run, %0d with another lane's frame pending", turn_checks,
+             turn_pending);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");
