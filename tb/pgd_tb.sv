@@ -852,8 +852,21 @@ module pgd_tb;
   endfunction
 
   // AHB-LITE MASTER
+  // The specification puts a core access at about 6 hclk and 4 core_clk cycles, some 9.4 hclk
+  // cycles, once the core is out of reset and its sweep is done.
+  localparam int CORE_WAITS_MIN = 4;
+  localparam int CORE_WAITS_MAX = 12;
+
   logic ahb_active;                 // a data phase is open
   logic ahb_aborted;
+  logic fabric_fresh;               // no core access has finished since the last fabric reset
+  int   core_resets;
+
+  always @(negedge hresetn)
+    fabric_fresh = 1'b1;
+
+  always @(negedge core_rst_n)
+    core_resets++;
 
   logic        ahb_request;
   logic        request_write;
@@ -896,6 +909,8 @@ module pgd_tb;
     logic response;
     logic [31:0] data;
     logic error_cycle;
+    logic settled;
+    int resets;
     @(posedge hclk);
     #1;
     hsel = 1'b1;
@@ -905,6 +920,8 @@ module pgd_tb;
     hsize = size;
     @(posedge hclk);
     address_time = $realtime;
+    settled = core_rst_n === 1'b1 && cycle > quiet_until + 8;
+    resets = core_resets;
     ahb_active = 1'b1;
     ahb_aborted = 1'b0;
     #1;
@@ -953,6 +970,12 @@ module pgd_tb;
     read_data = data;
     if (write && !response && data !== 32'd0)
       fail($sformatf("hrdata %08x on a write to %04x", data, address));
+    if (address >= 16'h0100 && !response && settled && !fabric_fresh && resets == core_resets
+        && (waits < CORE_WAITS_MIN || waits > CORE_WAITS_MAX))
+      fail($sformatf("core address %04x took %0d wait states, expected %0d to %0d", address, waits, CORE_WAITS_MIN,
+                     CORE_WAITS_MAX));
+    if (address >= 16'h0100)
+      fabric_fresh = 1'b0;
     if (address < 16'h0100 && waits != (response ? 1 : 0))
       fail($sformatf("fabric address %04x took %0d wait states", address, waits));
   endtask
@@ -1646,6 +1669,50 @@ module pgd_tb;
       fail($sformatf("BADTAG cleared among counts reads %0d, allowed %0d to %0d", data, least, most));
     ahb_write(16'(16'h1000 + 16'h800 + 4), 32'hFFFF);
     check_read(16'(16'h1000 + 16'h800 + 4), 32'd0);
+
+    // Bad-tag words on every lane in every cycle saturate the four BADTAG counters. Reads of
+    // lane 1 meet its counts, and must lie between the words sampled 16 cycles before the
+    // address phase and those sampled before the completion.
+    fork
+      begin
+        @(posedge core_clk);
+        #1;
+        start = cycle + 1;
+        for (int count = 0; count < 65540; count++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            lane_valid[lane] = 1'b1;
+            lane_path[lane] = 3'(PATHS + (count + lane) % (8 - PATHS));
+            lane_data[lane] = $urandom;
+          end
+          @(posedge core_clk);
+          #1;
+        end
+        drive_idle();
+      end
+      begin
+        repeat (200) @(posedge core_clk);
+        for (int read = 0; read < 6; read++) begin
+          ahb_transfer(1'b0, 16'(16'h1000 + 16'h400 + 4), 3'd2, 32'h0, data, error, waits, address_time, done_time);
+          least = 0;
+          most = 0;
+          for (int sample = start; sample <= cycle; sample++) begin
+            if (edge_time[sample % LOG_CYCLES] < address_time - 16.0 * core_period)
+              least++;
+            if (edge_time[sample % LOG_CYCLES] < done_time)
+              most++;
+          end
+          if (error || int'(data) < least || int'(data) > most)
+            fail($sformatf("BADTAG read among counts: %0d, error %b, allowed %0d to %0d", data, error, least, most));
+          repeat ($urandom % 40) @(posedge core_clk);
+        end
+      end
+    join
+    repeat (20) @(posedge core_clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_read(16'(16'h1000 + 16'h400 * lane + 4), 32'hFFFF);
+      ahb_write(16'(16'h1000 + 16'h400 * lane + 4), 32'($urandom));
+      check_read(16'(16'h1000 + 16'h400 * lane + 4), 32'h0);
+    end
   endtask
 
   task automatic run_regs();
@@ -1666,6 +1733,8 @@ module pgd_tb;
     monitor_on = 1'b0;
     ahb_active = 1'b0;
     ahb_aborted = 1'b0;
+    fabric_fresh = 1'b0;
+    core_resets = 0;
     lane_junk = 1'b0;
     polling = 1'b0;
     other_slave = 1'b0;

@@ -791,10 +791,11 @@ def case_queue():
 def case_regs():
     case = Case("regs", 20)
     ahb_register_checks(case)
-    case.write_cfg(0, 1, POS_PLAIN)
-    case.write_cfg(1, 2, GFP_SCRAMBLED)
-    case.write_cfg(2, 3, CFG_SCRAMBLE | CFG_GFP)
-    case.write_cfg(3, 0, GFP_PLAIN)
+    # bits above [2:0] are written and must read back as zero
+    case.write_cfg(0, 1, POS_PLAIN | 0xFFF8)
+    case.write_cfg(1, 2, GFP_SCRAMBLED | 0xFFFFFFF8)
+    case.write_cfg(2, 3, CFG_SCRAMBLE | CFG_GFP | 0x8)
+    case.write_cfg(3, 0, GFP_PLAIN | 0x5A50)
     case.check(OP_READ, slice_address(0, 0x09), POS_PLAIN)
     case.check(OP_READ, slice_address(1, 0x0A), GFP_SCRAMBLED)
     case.check(OP_READ, slice_address(2, 0x0B), CFG_SCRAMBLE | CFG_GFP)
