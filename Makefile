@@ -2,7 +2,7 @@ include tools/tools.mk
 
 BUILD := build
 RTL := $(sort $(wildcard rtl/*.sv))
-STAGES := floorplan macros pins grid scan place stitch repair
+STAGES := floorplan macros pins grid scan place stitch repair cts groute droute
 FLOW_COMMON := flow/setup.tcl
 
 .PHONY: all FORCE
@@ -14,7 +14,8 @@ FORCE:
 # Each level is synthesized from the whole RTL; the top keeps the slice as a black box timed by
 # the slice's views.
 SLICE_VIEWS := $(BUILD)/pgd_slice/views/pgd_slice.lef $(BUILD)/pgd_slice/views/pgd_slice_slow.lib \
-               $(BUILD)/pgd_slice/views/pgd_slice_fast.lib $(BUILD)/pgd_slice/views/pgd_slice_typ.lib
+               $(BUILD)/pgd_slice/views/pgd_slice_fast.lib $(BUILD)/pgd_slice/views/pgd_slice_typ.lib \
+               $(BUILD)/pgd_slice/views/pgd_slice.pins
 level_inputs = $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/views.stamp)
 
 define synthesis
@@ -41,8 +42,11 @@ previous_scan := grid
 previous_place := scan
 previous_stitch := place
 previous_repair := stitch
+previous_cts := repair
+previous_groute := cts
+previous_droute := groute
 checkpoint = $(BUILD)/$(1)/$(call stage_index,$(2))_$(2).odb
-stage_index = $(strip $(foreach position,1 2 3 4 5 6 7 8,$(if $(filter $(1),$(word $(position),$(STAGES))),$(position))))
+stage_index = $(strip $(foreach position,$(shell seq $(words $(STAGES))),$(if $(filter $(1),$(word $(position),$(STAGES))),$(position))))
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 stage_input = $(if $(filter floorplan,$(2)),$(BUILD)/$(1)/synth.v,$(call checkpoint,$(1),$(previous_$(2))))
 
@@ -63,15 +67,43 @@ endef
 $(foreach level,pgd_slice pgd_top,$(eval $(call synthesis,$(level))))
 $(foreach level,pgd_slice pgd_top,$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
 
+# GDS
+# The routed DEF is merged with the kit's cell and SRAM layouts, and at the top with the
+# slice's own GDS.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MERGE_VERSION := $(shell $(PYTHON_EXE) -c "import klayout; print(klayout.__version__)" 2>&1)
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+level_srams = $(if $(filter pgd_top,$(1)),RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHPSG13_2P_512x32_c2_bm_bist)
+level_lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(KIT)/sg13g2_sram/lef/$(call level_srams,$(1)).lef \
+    $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/views/pgd_slice.lef)
+level_gds = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(call level_srams,$(1)).gds \
+    $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/pgd_slice.gds)
+
+define gds_stage
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/droute.stamp $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/gds.stamp) FORCE
+	@scripts/stamp.sh $$@ '$$(MERGE_VERSION)' flow/gds.py \
+	    $$(filter %.stamp,$$^)
+
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/gds.stamp $(call checkpoint,$(1),droute) $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/pgd_slice.gds)
+	$$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/11_droute.def --top $(1) --map $(PLATFORM)/sg13g2.map \
+	    --lef $(call level_lefs,$(1)) --gds $(call level_gds,$(1)) --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/gds.log; false; }
+
+.PHONY: $(1)-gds
+$(1)-gds: $(BUILD)/$(1)/$(1).gds
+endef
+
+$(foreach level,pgd_slice pgd_top,$(eval $(call gds_stage,$(level))))
+
 # SLICE VIEWS
 # The top places the slice from its abstract and times it by its Liberty views at the slow,
-# fast and typical corners, written from the repaired placement before the slice has a clock
-# tree.
-$(BUILD)/pgd_slice/views.stamp: $(BUILD)/pgd_slice/repair.stamp FORCE
+# fast and typical corners, each written in a session of its own from the routed slice.
+$(BUILD)/pgd_slice/views.stamp: $(BUILD)/pgd_slice/droute.stamp FORCE
 	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) flow/pgd_slice/settings.tcl \
-	    constraints/pgd_slice/func.sdc $(BUILD)/pgd_slice/repair.stamp
+	    constraints/pgd_slice/func.sdc $(BUILD)/pgd_slice/droute.stamp
 
-$(SLICE_VIEWS) &: $(BUILD)/pgd_slice/views.stamp $(call checkpoint,pgd_slice,repair)
+$(SLICE_VIEWS) &: $(BUILD)/pgd_slice/views.stamp $(call checkpoint,pgd_slice,droute)
 	@mkdir -p $(BUILD)/pgd_slice/logs $(BUILD)/pgd_slice/views
 	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=slow) > $(BUILD)/pgd_slice/logs/views_slow.log 2>&1
 	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=fast) > $(BUILD)/pgd_slice/logs/views_fast.log 2>&1
@@ -105,8 +137,9 @@ pgd_slice-equivalence pgd_top-equivalence: %-equivalence: $(BUILD)/%/8_repair.od
 	    > $(BUILD)/$*/logs/equivalence.log 2>&1 || { tail -5 $(BUILD)/$*/logs/equivalence.log; false; }
 
 # STAGES OF BOTH LEVELS
-.PHONY: synth $(STAGES)
+.PHONY: synth gds $(STAGES)
 synth: pgd_slice-synth pgd_top-synth
+gds: pgd_slice-gds pgd_top-gds
 $(foreach stage,$(STAGES),$(eval $(stage): pgd_slice-$(stage) pgd_top-$(stage)))
 
 # PICTURES

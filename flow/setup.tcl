@@ -3,6 +3,8 @@ set build build/$level
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sdc constraints/$level/func.sdc
+set shift_sdc constraints/$level/shift.sdc
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 source flow/$level/settings.tcl
 
 # CORNERS
@@ -18,13 +20,43 @@ set corner_files {
     typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
 }
 define_corners {*}$corners
+set corner_libraries {}
 foreach corner $corners {
     lassign [dict get $corner_files $corner] cells sram_corner
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/$cells.lib
+    set files [list $kit/sg13g2_stdcell/lib/$cells.lib]
     foreach macro $srams {
-        read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
+        lappend files $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
     }
     foreach block $blocks {
-        read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+        lappend files build/$block/views/${block}_$corner.lib
+    }
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
+    dict set corner_libraries $corner $files
+}
+
+# MODES
+# The stages from the clock tree on time the shift mode beside the functional one, each at
+# every corner, so that hold along the chains is repaired too.
+proc read_modes {} {
+    read_sdc -mode func $::sdc
+    read_sdc -mode shift $::shift_sdc
+    foreach corner $::corners {
+        if {"shift_$corner" ni [lmap scene [sta::scenes] {$scene name}]} {
+            define_scene shift_$corner -mode shift -liberty [dict get $::corner_libraries $corner]
+        }
+    }
+}
+
+# Worst setup and hold slack and total negative slack of every scene, in ns.
+proc report_scenes {} {
+    foreach scene [sta::scenes] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+        }
+        puts [format "scene %-10s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" [$scene name] {*}$figures]
     }
 }

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/8_repair.odb
+read_db $build/11_droute.odb
 
 # CONSTRAINTS
 # The view's constraints leave out the ports' driving cell, which would otherwise be counted
@@ -14,13 +14,47 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $view_sdc
+set ::clock_tree_built 1
 read_sdc $build/views/${level}_$corners.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $extraction_rules
 
 # VIEWS
-# The views are written before the clock tree, so their figures are estimates.
 write_timing_model -corner $corners -library_name ${level}_$corners $build/views/${level}_$corners.lib
+# The abstract and the pin order are written once, with the slow view.
 if {$corners eq "slow"} {
     write_abstract_lef $build/views/$level.lef
+
+    # PIN ORDER
+    # Every signal pin with its edge, layer and centre in microns, in order along each edge.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set distances [list north [expr {[$die yMax] - $y}] east [expr {[$die xMax] - $x}] \
+                                   south [expr {$y - [$die yMin]}] west [expr {$x - [$die xMin]}]]
+                set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+                set along [expr {$edge in {north south} ? $x : $y}]
+                lappend pins [list $edge $along [$bterm getName] [[$box getTechLayer] getName] \
+                                  [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+        }
+    }
+    set order [open $build/views/$level.pins w]
+    puts $order "# pin edge layer x_um y_um"
+    foreach edge {north east south west} {
+        foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+            lassign $pin edge along name layer x y
+            puts $order [format "%s %s %s %.3f %.3f" $name $edge $layer $x $y]
+        }
+    }
+    close $order
 }

@@ -31,11 +31,23 @@ set site 0.48
 set x [expr {ceil(($core_left + $sram_halo) / $site) * $site}]
 set y [expr {$core_bottom + round(($core_height - $stack) / 2 / $row) * $row}]
 
+set channels {}
 foreach {lower upper} $stripes {
     place_macro -macro_name $lower -location [list $x $y] -orientation MX -exact
     set y [expr {$y + $sram_height + $pin_channel}]
+    lappend channels [expr {$y - $pin_channel}] $y
     place_macro -macro_name $upper -location [list $x $y] -orientation R0 -exact
     set y [expr {$y + $sram_height + $pair_gap}]
+}
+
+# CHANNEL MOUTHS
+# Every wire of a pin channel leaves it at its east end, so the cells on either side of the
+# mouth are thinned out to leave the wires room there.
+set column_right [expr {$x + [$master getWidth] / double($dbu) + $sram_halo}]
+foreach {bottom top} $channels {
+    create_blockage -max_density $mouth_density \
+        -region [list [expr {$column_right - $mouth_depth}] [expr {$bottom - $mouth_margin}] \
+                     [expr {$column_right + $mouth_depth}] [expr {$top + $mouth_margin}]]
 }
 
 # ROWS

@@ -11,6 +11,9 @@ set core_margin_y 3.78
 set sram_halo 5.0
 set pin_channel 50.0
 set pair_gap 10.0
+set mouth_depth 100.0
+set mouth_margin 20.0
+set mouth_density 50
 
 # PINS
 set north_layer Metal4
@@ -34,5 +37,24 @@ set setup_margin 0.05
 set chain_ports {core_clk {0 1 2 3}}
 set chain_limit 1500
 
-# ROUTING
+# CLOCK TREE
+# The tree's leaves drive eight pins at most, the cells' fanout limit. The SRAMs are clocked
+# ahead of the registers' mean by the advance, through one buffer for each pin channel.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_advance 0.9
+set sram_buffer_delay 0.25
+set sram_clock_buffer sg13g2_buf_8
+set sram_channel_span 100.0
+set hold_margin 0.1
+
+# GLOBAL ROUTE
 set signal_layers Metal1-Metal5
+# Metal5 keeps its whole capacity, since over the SRAMs it is the only layer that the pin
+# channels' wires can leave by, and Metal3 is cut as little as where no Metal5 is free.
+set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# DETAILED ROUTE
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -45,5 +45,22 @@ set setup_margin 0.05
 set chain_ports {core_clk {16 17 18 19 20} hclk {21}}
 set chain_limit 1500
 
-# ROUTING
+# CLOCK TREE
+# The tree's leaves drive eight pins at most, the cells' fanout limit. The counter SRAMs are
+# clocked ahead of the registers' mean by the advance, through one buffer for their channel.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_advance 0.9
+set sram_buffer_delay 0.25
+set sram_clock_buffer sg13g2_buf_8
+set sram_channel_span 100.0
+set hold_margin 0.1
+
+# GLOBAL ROUTE
 set signal_layers Metal1-TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# DETAILED ROUTE
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,0 +1,184 @@
+source flow/setup.tcl
+read_db $build/8_repair.odb
+read_modes
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SRAM CLOCK PINS
+# The SRAMs leave the tree while it is built, and are hung on it afterwards at an earlier
+# point of their own.
+set sram_clock_pins {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set net [[$block findBTerm [get_full_name $source]] getNet]
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] in $srams} {
+                lappend sram_clock_pins [list $iterm $net]
+            }
+        }
+    }
+}
+foreach entry $sram_clock_pins {
+    [lindex $entry 0] disconnect
+}
+
+# CLOCK TREES
+# Leaves drive at most eight pins, as the cells' fanout limit of 8 binds clock nets too.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The tree's nets from a clock port down through buffers, with the arrival at each driver.
+proc tree_nets {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set driver [$net getFirstOutput]
+        set arrival 0.0
+        if {$driver ne "NULL"} {
+            set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        }
+        lappend found [list $net $arrival]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || ![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc register_mean_latency {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string match -nocase *inf* $arrival] || [get_property [get_cells -of_objects $pin] is_macro]} {
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+# SRAM CLOCK
+# The SRAM's DIN hold time is about 1 ns at the slow corner, and its DOUT comes late, so the
+# SRAMs of each pin channel are clocked through a buffer of their own from the tree net that
+# arrives the advance (and the buffer) ahead of the registers' mean. Write data then meets
+# hold with little padding, and the read path gains the same time.
+set mean [register_mean_latency]
+set target [expr {$mean - $sram_clock_advance - $sram_buffer_delay}]
+puts [format "register mean latency %.3f ns, SRAM tap aimed at %.3f ns" $mean $target]
+
+set channels {}
+foreach entry [lsort -real -index 2 [lmap entry $sram_clock_pins {
+        list {*}$entry [[[lindex $entry 0] getBBox] yCenter]}]] {
+    lassign $entry iterm net y
+    set last [lindex $channels end]
+    if {[llength $last] && abs($y - [lindex $last end 2]) < $sram_channel_span * $dbu} {
+        lset channels end [concat $last [list $entry]]
+    } else {
+        lappend channels [list $entry]
+    }
+}
+
+set index 0
+foreach channel $channels {
+    set root [lindex $channel 0 1]
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $channel {[[lindex $entry 0] getBBox] xCenter}]] / [llength $channel])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $channel {lindex $entry 2}]] / [llength $channel])}]
+
+    # The nearest tree net that arrives from 0.3 ns before the aim to 0.1 ns after it, else
+    # the nearest one that is early enough.
+    set best ""
+    foreach window {{-0.3 0.1} {-Inf 0.1}} {
+        lassign $window early late
+        set best_cost Inf
+        foreach candidate [tree_nets $root] {
+            lassign $candidate net arrival
+            if {$arrival < $target + $early || $arrival > $target + $late} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
+            } else {
+                lassign [$driver getAvgXY] found dx dy
+            }
+            set cost [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        if {$best ne ""} {
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "no clock net arrives by $target ns for the SRAMs' channel $index"
+    }
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
+    set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $sram_net
+    foreach entry $channel {
+        [lindex $entry 0] connect $sram_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM channel %d: %d clock pins from %s, %.0f um away" $index [llength $channel] \
+              [$best getName] [expr {$best_cost / double($dbu)}]]
+    incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+foreach entry $sram_clock_pins {
+    set pin [get_pins [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]]
+    puts [format "%s arrives at %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+# PORT BUDGETS
+# Port delays count from the registers' mean clock arrival once the tree exists.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# TIMING AND HOLD
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_cts
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_scenes
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -fields {fanout cap slew} -digits 3
+
+write_db $build/9_cts.odb
+write_def $build/9_cts.def

@@ -1,0 +1,90 @@
+source flow/setup.tcl
+read_db $build/9_cts.odb
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# LAYERS
+# The lower layers lose more capacity than the upper ones, which keeps crowding off Metal2
+# and Metal3 where detailed routing is slowest.
+set_routing_layers -signal $signal_layers
+foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# BLOCK ANTENNAS
+# A hardened block's abstract has no antenna values, so each of its inputs and each gate that
+# it drives gets a diode beside it before routing.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set guarded {}
+        if {[$iterm isInputSignal]} {
+            lappend guarded $iterm
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [$load getInst] ne $inst} {
+                    lappend guarded $load
+                }
+            }
+        }
+        foreach pin $guarded {
+            set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
+            [$diode findITerm A] connect $net
+            lassign [$pin getAvgXY] found x y
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr diodes
+        }
+    }
+}
+if {$diodes > 0} {
+    global_connect
+    detailed_placement
+    puts "diodes at block pins: $diodes"
+}
+
+# GLOBAL ROUTE
+global_route
+
+# TIMING AND HOLD
+estimate_parasitics -global_routing
+report_scenes
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# The repaired design is routed again from scratch, which clears the overflow that the new
+# buffers leave behind an incremental route.
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_antennas -report_file $build/reports/antenna_groute.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_scenes
+report_clock_skew
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+
+write_db $build/10_groute.odb
+write_def $build/10_groute.def
