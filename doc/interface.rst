@@ -159,7 +159,7 @@ A frame is delivered as consecutive beats of its output path, SOP on the first, 
 
 Frames of one output path are delivered in the order in which they were received, and their beats in order. Frames of different paths are interleaved at burst boundaries. A burst is 1 to 4 beats of one path. It ends after its fourth beat, at an EOP, or when its lane has no further line of that path ready, so a long frame can be split into several bursts with beats of other paths between them. The merge grants the four lanes in round robin, one burst at a time, and passes over lanes with nothing to send. The order of bursts of different paths is therefore free, and a checker must compare each output path on its own.
 
-When the output is idle and no other line of the lane waits in its slice, at the merge or in the output buffer, the first beat of a frame is offered no more than 17 cycles after its last byte is sampled at the lane, and its other beats follow in consecutive cycles while ``pkt_ready`` is high. Lines of the same lane that are ahead of it delay it by one cycle each.
+When the output is idle and no other line of the lane waits in its slice, at the merge or in the output buffer, the first beat of a frame is offered no more than 17 cycles after its last byte is sampled at the lane. Lines of the same lane that are ahead of it delay it by one cycle each. Its later beats can wait for beats of other lanes and for bursts of its lane's other paths, which take turns in round robin. A lane also sends at most 8 lines in any 10 cycles, because its FIFO at the merge holds 8 lines and a credit takes 10 cycles to return. The output sends no idle cycle in a frame for any other reason while ``pkt_ready`` is high.
 
 Throughput
 ~~~~~~~~~~

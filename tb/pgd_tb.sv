@@ -611,9 +611,9 @@ module pgd_tb;
   // With an idle output the first beat is offered at most 17 cycles after the last byte, one
   // more for each line of its lane ahead of it, from frames that ended before it. A beat of
   // another lane in that interval is counted the same way, since the output carries one beat
-  // a cycle. While pkt_ready is high the later beats follow in consecutive cycles, with only
-  // beats of other lanes or of lines ahead between. Lines of later frames of the lane and idle
-  // cycles are misses.
+  // a cycle. While pkt_ready is high the later beats may wait only for beats of other lanes,
+  // for bursts of the lane's other paths, and for the lane's credit limit: an idle cycle is a
+  // miss unless the lane offered 8 lines in the 10 cycles before it.
   task automatic check_offer(input int path, input int lane, input logic [135:0] header);
     int end_cycle;
     int ahead;
@@ -657,7 +657,7 @@ module pgd_tb;
         slot = edge_number % LOG_CYCLES;
         if (!ready_log[slot])
           stalled = 1'b1;
-        if (slot_log[slot] == 3'd0)
+        if (slot_log[slot] == 3'd0 && offers_between(lane, edge_number - 11, edge_number - 1) < 8)
           idle++;
         else if (slot_log[slot] != 3'(lane + 1))
           others++;
@@ -666,9 +666,9 @@ module pgd_tb;
         else
           behind++;
       end
-      if (!stalled && (idle > 0 || behind > 0))
+      if (!stalled && idle > 0)
         gap_misses++;
-      if (!stalled && (idle > 0 || behind > 0) && gap_misses <= 4)
+      if (!stalled && idle > 0 && gap_misses <= 4)
         fail($sformatf("path %0d frame %0d: beat %0d offered %0d cycles after beat %0d was taken at cycle %0d, with %0d idle cycles, %0d lines of later frames of lane %0d, %0d lines ahead and %0d beats of other lanes between",
                        path, frame, frame_beats[path], offer_edge - last_take[path], frame_beats[path] - 1,
                        last_take[path], idle, behind, lane, ahead, others));

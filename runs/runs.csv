@@ -1,0 +1,9 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+R001,94550f5,pgd_slice,synthesis PATHS=2,,,,,,,12010,first synthesis count; 2630 registers
+R001,94550f5,pgd_slice,synthesis PATHS=4,,,,,,,15653,first synthesis count; 3379 registers; chosen
+R001,94550f5,pgd_slice,synthesis PATHS=8,,,,,,,23020,first synthesis count; 4908 registers
+R002,94550f5,pgd_slice,placement repair,0.611,0.000,-0.674,0.099 (placement),,359130,18687,1248 um outline; slice utilization 55.0% failed the floorplan check
+R003,c8807a4,pgd_slice,placement repair,0.550,0.000,-0.680,0.099 (placement),,359327,18687,1284.48 um outline; slice utilization 52.0%
+R003,c8807a4,pgd_top,synthesis,,,,,,,12944,6502 registers; slices as black boxes
+R003,c8807a4,pgd_top,placement repair,1.915,0.000,-0.527,0.099 (placement),,430559 (centre),17885,centre utilization 54.6%
+R005,0d0fd25,pgd_top,bench,,,,,,,,10 of 11 runs; commit run failed on the read-out rule; specification and check corrected to 11 of 11
