@@ -1,0 +1,39 @@
+Integration notes
+=================
+
+These notes are for the chip team that places Tremolite-PGD in the framer. The behaviour at the ports and the register map are in the Interface document, and the plan, floorplan and budgets in the Specification.
+
+Placement in the chip
+---------------------
+
+- The block is a hard macro of about 6,180 x 1,150 um (5.4:1). Its lanes enter on the north edge, above the slice that serves each lane, with ``core_clk`` and ``core_rst_n`` at the north edge centre. The packet output is centred on the south edge. AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode`` and the top's own scan chains are on the east edge. The outline is an estimate until RTL freeze.
+- The block routes signals up to TopMetal1. TopMetal2 carries only its power straps, which the chip's grid joins by vias.
+- ``VDD`` and ``VSS`` are the only supplies. The SRAMs' array supply is tied to ``VDD`` inside the block.
+- The static IR drop inside the block is budgeted at 3% per rail (2.0% in a slice and 1.0% at the top). The chip's own drop comes on top.
+
+Clocks and resets
+-----------------
+
+- ``core_clk`` comes from the deframer at 116.64 MHz. The block is constrained at 8.573 ns with 0.26 ns of setup and 0.05 ns of hold uncertainty. ``hclk`` is the fabric clock at 100 MHz, asynchronous to ``core_clk``.
+- The port budgets count from the mean clock arrival at the block's port registers. The deframer's lanes must arrive within 3.4 ns of the clock edge at the pins, the packet outputs are valid 3.9 ns before the edge at the mapper, and the AHB-Lite signals have 5.0 ns each way. Every input is timed with an ``sg13g2_buf_4`` driver and every output with a 20 fF load.
+- Both resets are asynchronous and active low, and each is synchronized inside the block. A reset of one domain alone leaves the other working, as the Interface document describes. Hold each reset low for at least two cycles of its clock with the clock running.
+
+Test
+----
+
+- In functional operation ``scan_en`` and ``test_mode`` must be low. In scan shift both are high and both clocks run at 25 MHz.
+- There are 22 chains. ``scan_in[4K]`` to ``scan_in[4K+3]`` feed the four chains of lane K's slice, ``scan_in[16]`` to ``scan_in[20]`` the top's ``core_clk`` chains, and ``scan_in[21]`` its ``hclk`` chain. Each chain holds one clock domain and at most 1,500 flops.
+- With ``test_mode`` high the reset synchronizers are bypassed, so the reset ports control every flop.
+- The SRAMs have no BIST connection. Their BIST inputs are tied off inside their wrappers.
+
+Known limitations
+-----------------
+
+- A frame longer than its path's region (2,048 bytes at ``PATHS`` = 4) is delivered with ``pkt_error`` set. Whether it arrives whole or truncated to a multiple of 16 bytes depends on how fast its lines are read out. On a lane whose one path carries words in every cycle, the first line beyond the region is needed before the first line can be read out, so such a frame is truncated at 2,048 bytes.
+- At most 16 confirmed frames of a path wait in its region. Short frames under backpressure are discarded and counted as ``QUEUE`` before the region fills.
+- Counter reads over AHB-Lite take a few ``hclk`` cycles of wait states, and wait up to 256 ``core_clk`` cycles after a core reset.
+
+Hand-off views
+--------------
+
+The hand-off is the GDS, the LEF abstract, Liberty timing models at the slow, typical and fast corners, the pin order, the final netlist, the SPEF and the SDC of each mode. The Makefile builds them. They are not built yet for this release, which reaches placement only.
