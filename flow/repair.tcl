@@ -3,6 +3,10 @@ read_db $build/7_stitch.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own, so that the port sees one known load or driver.
+buffer_ports -inputs -outputs
+
 # DESIGN RULES
 # The scan enable is held by case analysis in the functional mode, so its net is buffered
 # explicitly, as are the other ports under case analysis.
