@@ -14,6 +14,14 @@ check_placement
 # DETAILED ROUTE
 file mkdir $build/reports
 detailed_route -output_drc $build/reports/droute_drc.rpt -verbose 1
+
+# ANTENNAS
+# Faults that the route leaves are repaired with diodes and the touched nets routed again.
+if {[check_antennas] > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    global_connect
+    detailed_route -output_drc $build/reports/droute_drc.rpt -verbose 1
+}
 check_antennas -report_file $build/reports/antenna_droute.rpt
 global_connect
 
