@@ -12,9 +12,13 @@ sdc = ["constraints/pgd_slice/shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 [files]
 synth = "build/pgd_slice/synth.v"
-def = "build/pgd_slice/8_repair.def"
+def = "build/pgd_slice/11_droute.def"
+gds = "build/pgd_slice/pgd_slice.gds"
 
 [[timing.port]]
 name = ["*"]
