@@ -100,31 +100,27 @@ foreach channel $channels {
     set x [expr {round([tcl::mathop::+ {*}[lmap entry $channel {[[lindex $entry 0] getBBox] xCenter}]] / [llength $channel])}]
     set y [expr {round([tcl::mathop::+ {*}[lmap entry $channel {lindex $entry 2}]] / [llength $channel])}]
 
-    # The nearest tree net that arrives from 0.3 ns before the aim to 0.1 ns after it, else
-    # the nearest one that is early enough.
+    # The tree net that is early enough and best trades nearness against time: 0.1 ns off
+    # the aim counts as much as 100 um of wire.
     set best ""
-    foreach window {{-0.3 0.1} {-Inf 0.1}} {
-        lassign $window early late
-        set best_cost Inf
-        foreach candidate [tree_nets $root] {
-            lassign $candidate net arrival
-            if {$arrival < $target + $early || $arrival > $target + $late} {
-                continue
-            }
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} {
-                lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
-            } else {
-                lassign [$driver getAvgXY] found dx dy
-            }
-            set cost [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
+    set best_cost Inf
+    foreach candidate [tree_nets $root] {
+        lassign $candidate net arrival
+        if {$arrival > $target + 0.1} {
+            continue
         }
-        if {$best ne ""} {
-            break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found dx dy
+        } else {
+            lassign [$driver getAvgXY] found dx dy
+        }
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        set cost [expr {$distance + 1000.0 * abs($arrival - $target)}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+            set best_distance $distance
         }
     }
     if {$best eq ""} {
@@ -142,7 +138,7 @@ foreach channel $channels {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "SRAM channel %d: %d clock pins from %s, %.0f um away" $index [llength $channel] \
-              [$best getName] [expr {$best_cost / double($dbu)}]]
+              [$best getName] $best_distance]
     incr index
 }
 global_connect
