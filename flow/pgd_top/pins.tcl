@@ -57,22 +57,41 @@ set centre_middle [expr {$centre_left + $centre_width / 2}]
 set_io_pin_constraint -pin_names [port_names {core_clk core_rst_n}] \
     -region [format "top:%.2f-%.2f" [expr {$centre_middle - 20}] [expr {$centre_middle + 20}]]
 set packet_ports [port_names {pkt_valid pkt_data[*] pkt_path[*] pkt_sop pkt_eop pkt_bytes[*] pkt_error pkt_ready}]
-set_io_pin_constraint -pin_names $packet_ports -group -order \
+set_io_pin_constraint -pin_names $packet_ports \
     -region [format "bottom:%.2f-%.2f" [expr {$centre_left + 50}] [expr {$centre_left + $centre_width - 50}]]
 
 # EAST EDGE
-# The fabric side, the test controls and the top's own chains.
+# The fabric side, the test controls and the top's own chains enter beside the north and south
+# channels only, since the strip east of slice 3 has room for few upright wires. The inputs
+# take the north channel and the outputs and chains the south one.
 set top_chains {}
 foreach {clock chains} $chain_ports {
     foreach chain $chains {
         lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
     }
 }
-set east_ports [concat [port_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
-                                    hreadyout hrdata[*] hresp scan_en test_mode}] $top_chains]
-set_io_pin_constraint -pin_names $east_ports -region right:*
+set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
+set channel_height [expr {$channel_rows * 3.78}]
+set north_ports [port_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_en test_mode}]
+set_io_pin_constraint -pin_names $north_ports \
+    -region [format "right:%.2f-%.2f" [expr {$die_height - $channel_height}] $die_height]
+set south_ports [concat [port_names {hreadyout hrdata[*] hresp}] $top_chains]
+set_io_pin_constraint -pin_names $south_ports -region [format "right:0-%.2f" $channel_height]
 
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -corner_avoidance 20 -min_distance 2
+# STRAPS
+# The pins on the north and south edges keep clear of the TopMetal1 straps, whose via stacks
+# reach down to Metal4 at the edge.
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set excluded {}
+for {set x [expr {$topmetal1_pitch / 4}]} {$x < $die_width} {set x [expr {$x + $topmetal1_pitch}]} {
+    foreach edge {top bottom} {
+        lappend excluded -exclude [format "%s:%.2f-%.2f" $edge [expr {$x - $strap_clearance}] \
+                                       [expr {$x + $topmetal1_width + $strap_clearance}]]
+    }
+}
+
+place_pins -hor_layers $horizontal_layers -ver_layers $vertical_layer -corner_avoidance 5 \
+    -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 write_db $build/3_pins.odb
 write_def $build/3_pins.def

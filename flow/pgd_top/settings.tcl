@@ -22,8 +22,12 @@ set sram_channel 40.32
 set sram_halo 5.0
 
 # PINS
+# The east pins share the north channel's height on two layers, and the north and south pins
+# keep clear of the TopMetal1 straps' via stacks.
 set vertical_layer Metal4
-set horizontal_layer Metal3
+set horizontal_layers {Metal3 Metal5}
+set east_pin_spacing 0.84
+set strap_clearance 4.0
 
 # GRID
 set rail_width 0.44
@@ -58,7 +62,10 @@ set hold_margin 0.1
 
 # GLOBAL ROUTE
 set signal_layers Metal1-TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+# Metal3 and Metal5 keep their whole capacity, because they carry every east-west bus in the
+# north and south channels, and Metal4 and TopMetal1 too, for the line streams of slices 0
+# and 3 down the 40 um channels beside them.
+set layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
