@@ -53,19 +53,38 @@ Stages
      - ``flow/repair.tcl``
      - ``8_repair``
      - design-rule buffering, setup repair and legal placement
+   * - ``LEVEL-cts``
+     - ``flow/cts.tcl``
+     - ``9_cts``
+     - clock trees, the SRAMs' early clock, setup and hold repair in both modes
+   * - ``LEVEL-groute``
+     - ``flow/groute.tcl``
+     - ``10_groute``
+     - diodes at the slices' pins (top), global route, repair, antenna repair
+   * - ``LEVEL-droute``
+     - ``flow/droute.tcl``
+     - ``11_droute``
+     - fill, detailed route, antenna repair, the final database, DEF and netlist
+   * - ``LEVEL-gds``
+     - ``flow/gds.py``
+     - ``LEVEL.gds``
+     - the routed DEF merged with the cells' and SRAMs' layouts (and the slice's at the top)
    * - ``pgd_slice-views``
      - ``flow/views.tcl``
      - ``views/``
-     - the slice's abstract and its slow and fast Liberty views for the top
+     - the routed slice's abstract, pin order and slow, typical and fast Liberty views
    * - ``LEVEL-check``
      - ``scripts/check_floorplan.py``
      -
      - the placed level against its floorplan and scan targets
 
 Every checkpoint is written twice: as the router's own database (``.odb``), which the next
-stage reads, and as DEF for the open tools and the sign-off. ``make`` alone builds both levels
-through the check. The targets ``floorplan``, ``place`` and the other stage names build that
-stage for both levels, and ``synth`` synthesizes both.
+stage reads, and as DEF for the open tools and the sign-off, which cannot read the router's
+database. The sign-off therefore reads ``11_droute.def`` and ``LEVEL.gds``. ``make`` alone
+builds both levels through the check. The targets ``floorplan``, ``place`` and the other stage
+names build that stage for both levels, ``synth`` synthesizes both and ``gds`` streams both.
+The top is synthesized and placed against the views of the routed slice, so any change of the
+slice rebuilds the top from synthesis.
 
 A stage reruns when the content of one of its inputs changes: its script, the shared setup,
 the level's settings, the functional constraints, the tool's version or the previous stage's
@@ -75,8 +94,9 @@ when the hash changes, so a fresh checkout with new file dates rebuilds nothing.
 
 The settings of a level are in ``flow/LEVEL/settings.tcl``, grouped by stage. The slice's
 settings give the outline, the SRAM halo and channel, the pin layers, the strap sizes, the
-placement density, the setup margin of repair, the scan chains and the routing layers. The
-top's settings derive its outline from the slice's size and the channels.
+placement density, the setup margin of repair, the scan chains, the clock tree, the routing
+layers and their global-route adjustments, and the fill cells. The top's settings derive its
+outline from the slice's size and the channels.
 
 Constraints
 -----------
@@ -168,6 +188,81 @@ The top's grid has TopMetal2 straps (4 um at 60 um) over the whole block as its 
 joined to the slices' TopMetal1 pins by vias alone. Its own rows get Metal1 rails and
 TopMetal1 straps, which stop at the slices, and the counter SRAMs get Metal5 straps as in
 the slice.
+
+Clock tree
+----------
+
+The tree builder takes every clock at once. Its leaves drive at most eight pins, the cells'
+fanout limit, and skew is bounded at 0.15 ns. No distance between buffers is given: the
+router's builder made deeper and later trees with one (``tools/README.rst``). At the top the
+builder balances ``core_clk`` at the slices' clock pins against the insertion delay in the
+slice's Liberty views, and ``hclk`` reaches only the register block. The scan enable has its
+own buffer tree from the repair stage, where ports under case analysis are buffered too.
+
+SRAM clock
+~~~~~~~~~~
+
+The SRAMs' clock pins leave the clock net before the tree is built. The DIN hold time of the
+512x32 SRAM is about 1 ns at the slow corner, while the write flops' clock-to-output is about
+0.35 ns, so an SRAM clocked with its flops needs about 0.7 ns of delay on every write pin.
+Instead each pin channel's SRAMs get one buffer of their own (``sram_clock_buffer``), placed
+at the middle of their clock pins and fed from the tree net nearest to them that arrives
+``sram_clock_advance`` plus ``sram_buffer_delay`` ahead of the registers' mean latency; the
+choice weighs 0.1 ns off that aim as much as 100 um of wire. On the slice the SRAMs are then
+clocked about 0.75 ns before the registers, which also gives the DOUT capture path that much
+more time. Write address and data lose the same amount, which
+their short paths from flops in the channel can spare.
+
+Repair after the tree
+~~~~~~~~~~~~~~~~~~~~~
+
+From the tree on, every stage reads both modes: ``func.sdc`` and ``shift.sdc``, each at the
+slow and fast corners (four scenes in one session), so that the chains get hold repair in
+the shift mode. The constraints are read again once the tree exists, with
+``::clock_tree_built`` set, so that the port budgets count from the registers' mean clock
+arrival. Hold is repaired to a margin of 0.1 ns, which the SRAMs' write pins need.
+
+Routing
+-------
+
+Global routing lowers the capacity of Metal2 to Metal4 to keep crowding off the lower layers,
+where detailed routing is slowest. In the slice, Metal5 keeps its whole capacity, because
+over the SRAMs it is the only layer by which the wires of the pin channels can leave, and
+Metal3 is cut by 15%. Every pin channel's wires also leave at its east end, where they met
+the XOR logic of the CRC and descrambler, so a partial placement blockage of 50% density
+covers 100 um either side of each channel's mouth and 20 um above and below it. Together
+these took the slice's global overflow from 806 tracks to 3. At the top, Metal3 to TopMetal1
+keep their whole capacity, for the east-west buses of the north and south channels and for
+the line streams of slices 0 and 3 down the 40 um channels, and Metal2 is cut by 30%. The
+top's east pins (AHB-Lite, test controls and the top's chains) enter beside the north channel
+(inputs) and the south channel (outputs and chains), on Metal3 and Metal5, and the north and
+south pins keep 4 um clear of the TopMetal1 straps, whose via stacks reach Metal4 at the
+edge.
+
+The congestion report is ``build/LEVEL/reports/congestion.rpt``. Antennas are repaired with
+``sg13g2_antennanp`` diodes after global routing, and again after detailed routing where
+faults remain. At the top, the slice's abstract has no antenna values, so before global
+routing a diode is placed beside each slice input and each gate that a slice drives.
+
+Fill is ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only, placed before detailed routing: the
+kit's decap cells break a Metal1 rule. The database, DEF, netlist and SDC are written before
+extraction, which would drop the router's patches, and the stage then reports setup and hold
+of every scene on extracted parasitics (nominal extraction rules).
+
+GDS and views
+-------------
+
+``flow/gds.py`` reads the routed DEF by the kit's layer map, so pin shapes land on the pin
+datatype (2) beside the drawing and their names on the text datatype (25), which the kit's
+DRC and LVS read. It then takes every placed cell's layout from the kit's standard-cell and
+SRAM GDS files, and at the top the slice's own GDS, and fails on any placed cell left empty.
+
+The slice's views are written from the routed slice in three sessions, one corner each,
+because a session with several corners gives the fast view the slow clock-to-output delays.
+They read the functional constraints without the ``set_driving_cell`` lines, which would
+otherwise be counted into every arc, and extracted parasitics. The slow session also writes
+the abstract (``pgd_slice.lef``) and the pin order (``pgd_slice.pins``: each signal pin with
+its edge, layer and centre, in order along each edge).
 
 Scan
 ----
