@@ -29,13 +29,25 @@ module pgd_compact
   logic [PATH_BITS-1:0] restart_path;
 
   // PACKING
+  // Each output lane selects the input byte whose rank among the kept bytes is that lane, so
+  // every part-select has a constant index.
+  logic [2:0] rank [4];
+
   always_comb begin
-    packed_data = '0;
     kept = '0;
     for (int i = 0; i < 4; i++) begin
-      if (hunt_word.keep[3 - i]) begin
-        packed_data[31 - 8 * kept -: 8] = hunt_word.data[31 - 8 * i -: 8];
-        kept = kept + 3'd1;
+      rank[i] = kept;
+      kept = kept + {2'b00, hunt_word.keep[3 - i]};
+    end
+  end
+
+  always_comb begin
+    packed_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int i = k; i < 4; i++) begin
+        if (hunt_word.keep[3 - i] && rank[i] == 3'(k)) begin
+          packed_data[31 - 8 * k -: 8] = hunt_word.data[31 - 8 * i -: 8];
+        end
       end
     end
   end
