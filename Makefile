@@ -1,4 +1,5 @@
 include tools/tools.mk
+-include checks.mk
 
 BUILD := build
 RTL := $(sort $(wildcard rtl/*.sv))
