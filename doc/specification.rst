@@ -33,7 +33,7 @@ The design has two levels. The slice (``pgd_slice``) is hardened once and placed
    * - Whole block
      - about 78,000 cells and 18 SRAMs
 
-The cell counts are estimates from the plan. The first synthesis counts the slice at ``PATHS`` = 4, and ``PATHS`` is then set within 2 to 8 to come nearest 16,000 cells. If the design is still far from the estimate, the estimate is corrected here. The function is never padded or cut to reach a size.
+The cell counts are the plan's estimates. At the first synthesis the slice came to 12,010 cells at ``PATHS`` = 2, 15,653 at 4 and 23,020 at 8 (run R001), so ``PATHS`` stays at 4, the count nearest 16,000. Only 2, 4 and 8 divide both the 512 lines and the 64 descriptors evenly. The top's own logic came to 12,944 cells, and the whole block to 75,556 synthesized cells, close enough to the estimate of 78,000 that the estimate stands. The function is never padded or cut to reach a size.
 
 Clocks, resets and modes
 ------------------------
@@ -100,8 +100,8 @@ Each lane word carries a path tag, and consecutive words may belong to the same 
      - none
    * - 6
      - gather and CRC
-     - crossbar into the path's 128-bit gather register, CRC-32 over the same bytes in two trees
-     - line, fill count, CRC
+     - crossbar into the path's open stripe, CRC-32 over the same bytes in two trees
+     - open stripe (up to 3 bytes), fill count, CRC
    * - 7
      - commit
      - FCS residue and verdict, stripe writes, commit or discard, cut-through
@@ -113,7 +113,9 @@ For POS the descrambler covers every byte, flags included, and HDLC runs on the 
 
 One POS word can end one frame and start the next behind a single shared flag. The CRC-32 checker therefore has two byte-masked update trees. The first continues the path's CRC over the bytes before the flag and gives stage 7 the residue. The second starts from all ones over the bytes after the flag and becomes the path's new CRC. The second tree has no state input, so it adds area but no delay to the per-path loop. A GFP word never holds bytes of two payload areas, since a core header lies between them.
 
-A frame is committed no more than 9 cycles after its last byte reaches the slice's pins. Compaction and CRC therefore stay in stages 5 and 6, and nothing queues between stage 7 and the SRAMs. An assertion in the buffer manager checks the bound in every simulation.
+The plan's 128-bit gather register shrinks to the open stripe. Every stripe is written to its SRAM in the cycle in which it fills, so only the bytes of a stripe that is still open (at most 3) are held between words.
+
+A frame is committed no more than 9 cycles after its last byte reaches the slice's pins. The pipeline commits it 7 cycles after (4 cycles from the pins to stage 4, then 3 more to the descriptor push and the last stripe write). Compaction and CRC therefore stay in stages 5 and 6, and nothing queues between stage 7 and the SRAMs. An assertion in the buffer manager checks the bound in every simulation.
 
 Frame buffer
 ------------
@@ -123,7 +125,7 @@ The four 512x32 SRAMs form 512 lines of 128 bits, one SRAM for each 32-bit strip
 - Each stripe is written to its SRAM in the cycle in which it fills, and the last partial stripe of a frame in the cycle in which the frame ends. Every SRAM has its own write address. A word of four bytes touches at most two adjacent stripes, which always lie in different SRAMs, even across a line boundary. No write ever waits, and a frame's last stripe is in the SRAM when stage 7 commits it.
 - Frame boundaries are kept in a descriptor queue in flops (end line, bytes in the last line, error flag), 64 entries for the slice, 64 / ``PATHS`` for each path. A descriptor is freed when the frame's last line is read out. With 16 descriptors, a path holds at most 16 confirmed frames. Short frames under backpressure therefore get less than the whole region: 48-byte frames take three lines, so 16 of them hold 48 of the 128 lines.
 - A frame that fails its FCS, aborts, is a runt, finds its region full, or finds its descriptor queue full is discarded by moving the write pointer back, and is counted by reason.
-- A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte.
+- A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte. The frame needs its first line beyond the region about two cycles before the read side can have freed the region's first line. So on a lane whose one path carries a word in every cycle, a cut-through frame is always truncated at the region size. With several paths sharing the lane, it usually survives.
 - The read side reads only lines whose stripes were written in an earlier cycle, so ports A and B never meet on one address in one cycle.
 - SRAM read data goes straight into a flop at the DOUT pins. The 512x32 macro takes 6.56 ns from clock to DOUT at the slow corner, which leaves 8.573 - 0.26 - 6.56 x 1.05 = 1.42 ns for wire, setup and skew. Its DIN hold time is about 1.0 ns at the slow corner, so every write pin needs hold delay. Clocking the SRAMs earlier than the flops around them helps both paths.
 
