@@ -9,6 +9,7 @@ route = LEVEL=$(1) $(3) laypnr -threads 4 -no_init -no_splash -exit $(2)
 # SIMULATION
 SIMULATOR_VERSION := $(shell poppy --version 2>&1)
 simulate = poppy sim -f $(1) --top $(2)
+simulate_check = tools/check_sim.sh $(1) $(2) $(3) $(4)
 
 # EQUIVALENCE
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
