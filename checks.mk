@@ -3,6 +3,7 @@
 # of CHECK_STAGE and never rebuild a layout stage.
 CHECKS := build/checks
 CHECK_STAGE ?= 11_droute
+CHECK_RTL := $(wildcard rtl/*.sv)
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SLICE_NETLIST := build/pgd_slice/$(CHECK_STAGE).v
@@ -13,8 +14,8 @@ NETLIST_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 file_list = printf '%s\n' +define+FUNCTIONAL $(1) > $(2)
 
 .PHONY: checks checks-spoiled
-checks: scan-shift
-checks-spoiled: scan-shift-spoiled
+checks: scan-shift reset-sim
+checks-spoiled: scan-shift-spoiled reset-sim-spoiled
 
 # SCAN SHIFT
 # The chains are traced in the netlist first, and the testbench must see each one shift with
@@ -55,3 +56,40 @@ scan-shift-spoiled: pgd_slice-scan-shift tests/scan/cut_chain.py
 	test $$(grep -c '^chain [013]: pass' $(CHECKS)/scan/spoiled.log) -eq 3
 	grep -q '^SCAN FAIL: 1 of 4 chains' $(CHECKS)/scan/spoiled.log
 	@echo "the scan shift failed the cut chain as it must"
+
+# RESET
+# Both resets are applied to the top from an unknown start, in the RTL and in the netlist with
+# the slice's netlist in every copy.
+RESET_MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+RTL_ORDER = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: reset-sim reset-sim-rtl reset-sim-netlist reset-sim-spoiled
+reset-sim: reset-sim-rtl reset-sim-netlist
+
+reset-sim-rtl: $(CHECK_RTL) tests/reset/reset_tb.sv
+	@mkdir -p $(CHECKS)/reset
+	$(call file_list,$(RTL_ORDER) $(RESET_MODELS) tb/sg13g2_slgcp_1.v tests/reset/reset_tb.sv,$(CHECKS)/reset/rtl.f)
+	$(call simulate_check,$(CHECKS)/reset/rtl.f,reset_tb,$(CHECKS)/reset/rtl.log) || { tail -12 $(CHECKS)/reset/rtl.log; false; }
+	grep -E 'RESET|unknown' $(CHECKS)/reset/rtl.log
+	grep -q '^RESET PASS' $(CHECKS)/reset/rtl.log
+
+reset-sim-netlist: $(TOP_NETLIST) $(SLICE_NETLIST) tests/reset/reset_tb.sv
+	@mkdir -p $(CHECKS)/reset
+	$(call file_list,$(NETLIST_MODELS) $(TOP_NETLIST) $(SLICE_NETLIST) tests/reset/reset_tb.sv,$(CHECKS)/reset/netlist.f)
+	$(call simulate_check,$(CHECKS)/reset/netlist.f,reset_tb,$(CHECKS)/reset/netlist.log) || { tail -12 $(CHECKS)/reset/netlist.log; false; }
+	grep -E 'RESET|unknown' $(CHECKS)/reset/netlist.log
+	grep -q '^RESET PASS' $(CHECKS)/reset/netlist.log
+
+# A copy of the RTL whose output beat register has lost its reset must fail on the beat's
+# control outputs and on nothing else.
+reset-sim-spoiled: $(CHECK_RTL) tests/reset/reset_tb.sv tests/reset/drop_reset.py
+	@mkdir -p $(CHECKS)/reset
+	python3 tests/reset/drop_reset.py rtl $(CHECKS)/reset/spoiled_rtl
+	$(call file_list,$(patsubst rtl/%,$(CHECKS)/reset/spoiled_rtl/%,$(RTL_ORDER)) $(RESET_MODELS) tb/sg13g2_slgcp_1.v tests/reset/reset_tb.sv,$(CHECKS)/reset/spoiled.f)
+	! $(call simulate_check,$(CHECKS)/reset/spoiled.f,reset_tb,$(CHECKS)/reset/spoiled.log)
+	grep -E 'RESET|unknown' $(CHECKS)/reset/spoiled.log
+	grep -q '^RESET FAIL: 5 outputs unknown' $(CHECKS)/reset/spoiled.log
+	for output in pkt_sop pkt_eop pkt_error pkt_bytes pkt_path; do \
+	    grep -q "^$$output: unknown" $(CHECKS)/reset/spoiled.log || exit 1; done
+	@echo "the reset simulation failed the spoiled RTL as it must"
