@@ -90,6 +90,14 @@ check("pos runt count", receiver.discards[0][0][R_RUNT] == 1)
 check("pos fcs count", receiver.discards[0][0][R_FCS] == 1)
 check("pos in frame", receiver.status(0, 0) == 4)
 
+# two drops in one word, and an abort split across words
+receiver = Receiver()
+receiver.write_cfg(0, 0, CFG_ENABLE)
+feed(receiver, 0, 0, [FLAG, FLAG, FLAG, FLAG, ESCAPE, FLAG, ESCAPE, FLAG, 0x31, FLAG, 0x32, FLAG,
+                      0x33, FLAG, ESCAPE, FLAG, FLAG, FLAG, 0x34, ESCAPE, FLAG, FLAG, FLAG, FLAG])
+check("two aborts, two runts, runt and abort in words", receiver.discards[0][0][R_ABORT] == 4
+      and receiver.discards[0][0][R_RUNT] == 3 and receiver.expected == [])
+
 # shared flags at every offset: with unscrambled bytes the flag sits where the frame ends
 for offset in range(4):
     receiver = Receiver()
