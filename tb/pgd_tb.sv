@@ -1785,7 +1785,7 @@ module pgd_tb;
 
     case (test)
       "workload": run_workload();
-      "pos": run_generic(3);
+      "pos": run_generic(4);
       "gfp": run_generic(4);
       "commit": run_commit();
       "cutthrough": run_cutthrough();

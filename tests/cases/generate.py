@@ -8,8 +8,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from pgd_model import (  # noqa: E402
     CFG_ENABLE, CFG_GFP, CFG_RESET, CFG_SCRAMBLE, CORE_HEADER_MASK, ESCAPE, Expected, FLAG,
-    GfpSender, LANES, LINE_BYTES, PATHS, PosSender, QUEUE_DEPTH, R_FCS, REGION_LINES, Receiver,
-    SYNC, core_header, fcs32_bytes, lines_of, word_bytes,
+    GfpSender, LANES, LINE_BYTES, PATHS, PosPath, PosSender, QUEUE_DEPTH, R_ABORT, R_FCS, R_RUNT,
+    REGION_LINES, Receiver, SYNC, core_header, fcs32_bytes, lines_of, word_bytes,
 )
 
 COMMAND = "python3 tests/cases/generate.py"
@@ -348,6 +348,48 @@ def pos_commit_frame(sender, length, offset):
     sender.pad_to_word()
 
 
+def pos_short_items():
+    """Short POS items in the descrambled stream, each closed by its own flag."""
+    data = lambda count: rand_bytes(count, avoid=(FLAG, ESCAPE))
+    items = [
+        [ESCAPE, FLAG],
+        [ESCAPE, FLAG, ESCAPE, FLAG],
+        data(1) + [FLAG] + data(1) + [FLAG],
+        data(1) + [FLAG, ESCAPE, FLAG],
+        [ESCAPE, FLAG] + data(1) + [FLAG],
+        data(2) + [FLAG, ESCAPE, FLAG],
+        [ESCAPE, FLAG] + data(2) + [FLAG],
+        [ESCAPE, FLAG ^ 0x20, FLAG],
+        [ESCAPE, ESCAPE ^ 0x20, ESCAPE, FLAG],
+        [ESCAPE, FLAG ^ 0x20, ESCAPE, ESCAPE ^ 0x20, FLAG],
+        data(1) + [ESCAPE, FLAG ^ 0x20] + data(1) + [FLAG],
+    ]
+    items += [data(count) + [FLAG] for count in range(1, 8)]
+    items += [data(count) + [ESCAPE, FLAG] for count in range(1, 10)]
+    return items
+
+
+def pos_corners(sender):
+    """Runts, aborts and escapes that start at every offset of a word, then the same items run together."""
+    for item in pos_short_items():
+        for offset in range(4):
+            sender.flags(1 + (offset - len(sender.line) - 1) % 4)
+            sender.raw(item)
+        sender.frame(rand_bytes(4))
+    items = pos_short_items()
+    for _ in range(120):
+        pick = random.random()
+        if pick < 0.6:
+            sender.raw(random.choice(items))
+        elif pick < 0.75:
+            sender.frame(pos_payload(random.randint(4, 8)))
+        elif pick < 0.85:
+            sender.frame(pos_payload(random.randint(1, 6)), abort_at=random.randint(0, 3))
+        else:
+            sender.flags(random.randint(1, 3))
+    sender.flags()
+
+
 # RUNS
 
 def case_workload():
@@ -396,6 +438,15 @@ def case_pos():
         case.lane_traffic(valid=0.55, badtag=0.03)
         case.idle(40)
         case.expect_counters()
+    # short items on every enabled path, so that every lane counts two drops in a word
+    case.next_segment()
+    for lane in range(LANES):
+        for path in range(PATHS):
+            if case.model.cfg[lane][path] & CFG_ENABLE:
+                pos_corners(case.sender(lane, path))
+    case.lane_traffic(valid=0.8)
+    case.idle(40)
+    case.expect_counters()
     case.next_segment()
     case.expect_counters(everything=True)
     case.check_flow(0.9)
@@ -421,6 +472,35 @@ def check_pos_coverage(case):
                     split_escape = True
     if shared != {0, 1, 2, 3} or not split_escape or not split_abort:
         raise ValueError("pos coverage: shared %s, split escape %s, split abort %s" % (shared, split_escape, split_abort))
+    # runts and aborts end at every offset on every lane, and each lane has words with two of them
+    for lane in range(LANES):
+        ends = {R_ABORT: set(), R_RUNT: set()}
+        pairs = set()
+        for (owner, path), sender in case.senders.items():
+            if owner != lane or not isinstance(sender, PosSender) or not case.model.cfg[lane][path] & CFG_ENABLE:
+                continue
+            drops = DropLog()
+            framer = PosPath(lane, path, False)
+            for index, value in enumerate(sender.plain):
+                framer.byte(value, index, index, drops)
+            words = {}
+            for index, reason in drops.ends:
+                ends[reason].add(index % 4)
+                words.setdefault(index // 4, []).append(reason)
+            pairs |= {tuple(reasons) for reasons in words.values() if len(reasons) == 2}
+        if any(offsets != {0, 1, 2, 3} for offsets in ends.values()) or len(pairs) < 4:
+            raise ValueError("pos coverage: lane %d drop offsets %s, pairs in a word %s" % (lane, ends, pairs))
+
+
+class DropLog:
+    """Byte positions of the runts and aborts that a path closes."""
+
+    def __init__(self):
+        self.ends = []
+
+    def close(self, frame):
+        if frame.reason in (R_ABORT, R_RUNT):
+            self.ends.append((frame.end, frame.reason))
 
 
 def case_gfp():
