@@ -1786,7 +1786,7 @@ module pgd_tb;
     case (test)
       "workload": run_workload();
       "pos": run_generic(4);
-      "gfp": run_generic(4);
+      "gfp": run_generic(6);
       "commit": run_commit();
       "cutthrough": run_cutthrough();
       "counters": run_counters();

@@ -390,6 +390,20 @@ def pos_corners(sender):
     sender.flags()
 
 
+def gfp_offsets(sender):
+    """Payload areas that start and end at every offset of a word, shifted by control frames."""
+    for start in range(4):
+        for end in range(4):
+            shift = (start - len(sender.line)) % 4
+            if shift:
+                sender.control(shift)
+            sender.frame(rand_bytes((end - start + 1) % 4 + 4 * random.randint(1, 6)))
+            assert (len(sender.line) - 1) % 4 == end
+    for _ in range(8):
+        sender.control(random.randint(1, 3))
+        sender.frame(rand_bytes(random.randint(1, 12)), pfi=random.randint(0, 1))
+
+
 # RUNS
 
 def case_workload():
@@ -538,6 +552,23 @@ def case_gfp():
         case.lane_traffic(valid=0.6, order="random")
         case.idle(40)
         case.expect_counters(everything=(segment == 2))
+    # the other scrambling setting on every path, with payload areas at every offset
+    case.next_segment()
+    for lane in range(LANES):
+        for path in range(PATHS):
+            case.write_cfg(lane, path, GFP_PLAIN if (lane + path) % 2 else GFP_SCRAMBLED)
+    case.settle()
+    case.next_segment()
+    for lane in range(LANES):
+        for path in range(PATHS):
+            sender = case.sender(lane, path)
+            sender.idle()
+            sender.idle()
+            gfp_offsets(sender)
+            gfp_mix(sender, 6)
+    case.lane_traffic(valid=0.8)
+    case.idle(40)
+    case.expect_counters(everything=True)
     case.next_segment()
     case.check_flow(0.9)
     return case
