@@ -1224,15 +1224,15 @@ module pgd_tb;
   endtask
 
   task automatic run_cutthrough();
-    run_generic(3);
+    run_generic(4);
     ready_mode = READY_LOW;
     play_segment();
     repeat (300) @(posedge core_clk);
     ready_mode = READY_HIGH;
-    drain(4);
-    run_checks(4);
-    run_segment(5);
+    drain(5);
+    run_checks(5);
     run_segment(6);
+    run_segment(7);
   endtask
 
   task automatic run_queue();

@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from pgd_model import (  # noqa: E402
     CFG_ENABLE, CFG_GFP, CFG_RESET, CFG_SCRAMBLE, CORE_HEADER_MASK, ESCAPE, Expected, FLAG,
-    GfpSender, LANES, LINE_BYTES, PATHS, PosPath, PosSender, QUEUE_DEPTH, R_ABORT, R_FCS, R_RUNT,
+    GfpSender, LANES, LINE_BYTES, PATHS, PosPath, PosSender, QUEUE_DEPTH, R_ABORT, R_FCS, R_RUNT, REGION_BYTES,
     REGION_LINES, Receiver, SYNC, core_header, fcs32_bytes, lines_of, word_bytes,
 )
 
@@ -404,6 +404,16 @@ def gfp_offsets(sender):
         sender.frame(rand_bytes(random.randint(1, 12)), pfi=random.randint(0, 1))
 
 
+def gfp_frame_ending(sender, client, pfi, offset):
+    """A client frame whose payload area ends at offset of its word."""
+    length = len(client) + 4 * pfi
+    shift = (offset - 3 - length - len(sender.line)) % 4
+    if shift:
+        sender.control(shift)
+    sender.frame(client, pfi=pfi)
+    assert (len(sender.line) - 1) % 4 == offset
+
+
 # RUNS
 
 def case_workload():
@@ -689,6 +699,18 @@ def case_cutthrough():
         case.idle(60)
         case.expect_counters()
         case.next_segment()
+    # frames of exactly the region, ending at every offset: none of them may cut through
+    for lane in range(LANES):
+        for path in range(PATHS):
+            sender = case.sender(lane, path)
+            if lane == 3:
+                gfp_frame_ending(sender, rand_bytes(REGION_BYTES - 4 * (path // 2)), path // 2, path)
+            else:
+                pos_commit_frame(sender, REGION_BYTES, path)
+    case.lane_traffic(order="round")
+    case.idle(60)
+    case.expect_counters()
+    case.next_segment()
     # a long frame while pkt_ready is held low: it must be truncated
     case.model.hold = True
     sender = case.sender(1, 2)
