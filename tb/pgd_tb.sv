@@ -23,6 +23,7 @@ module pgd_tb;
   localparam int OP_ERROR    = 5;
   localparam int OP_WAIT     = 6;
   localparam int OP_WINDOW   = 16;
+  localparam int OP_STEADY   = 17;
   localparam int OP_END      = 255;
 
   localparam int KIND_NORMAL   = 0;
@@ -300,9 +301,12 @@ module pgd_tb;
   localparam int READY_RANDOM = 2;
   int ready_mode;
   int ready_run;
+  int ready_rise;                   // first edge that samples pkt_ready high after it was low
 
   always @(posedge core_clk) begin
     #1;
+    if (ready_mode == READY_HIGH && pkt_ready !== 1'b1)
+      ready_rise = cycle + 1;
     case (ready_mode)
       READY_HIGH: pkt_ready = 1'b1;
       READY_LOW: pkt_ready = 1'b0;
@@ -1112,6 +1116,7 @@ module pgd_tb;
             fail($sformatf("slice %0d register %02x reads %0d, expected %0d", lane, register, data, expected));
         end
         OP_WINDOW: measure_window(record_cycle[int'(value)] + 24, int'(mask));
+        OP_STEADY: check_steady(ready_rise, int'(value));
         default: fail($sformatf("bad check record %0d", check_pointer - 1));
       endcase
     end
@@ -1141,6 +1146,22 @@ module pgd_tb;
     $display("window from cycle %0d: %0d beats in %0d cycles, worst 100 cycles %0d", start, beats, length, worst);
     if (worst < 99)
       fail($sformatf("only %0d beats in 100 cycles with every lane backlogged", worst));
+  endtask
+
+  // A beat in every cycle from the first beat taken at or after edge start, for length cycles.
+  task automatic check_steady(input int start, input int length);
+    int first;
+    int missed;
+    first = start;
+    while (first < start + 100 && !beat_log[first % LOG_CYCLES])
+      first++;
+    missed = 0;
+    for (int past = first; past < first + length; past++)
+      if (!beat_log[past % LOG_CYCLES])
+        missed++;
+    $display("steady output from cycle %0d: %0d of %0d cycles without a beat", first, missed, length);
+    if (first >= start + 100 || missed > 0)
+      fail($sformatf("%0d of %0d cycles without a beat from cycle %0d, with no counter read", missed, length, first));
   endtask
 
   task automatic run_segment(input int segment);
@@ -1247,8 +1268,9 @@ module pgd_tb;
     run_segment(4);
   endtask
 
-  // counters polled while EOP beats leave
+  // counters polled while EOP beats leave, or only written
   logic polling;
+  logic poll_writes;
   int   poll_paths [16];
   int   poll_count;
   logic read_distance_seen [16];
@@ -1266,8 +1288,16 @@ module pgd_tb;
     turn = 0;
     while (polling) begin
       path = poll_paths[turn % poll_count];
-      register = (turn / poll_count) % 2 == 0 ? 0 : 2;
+      register = poll_writes ? turn % 4 : ((turn / poll_count) % 2 == 0 ? 0 : 2);
       turn++;
+      if (poll_writes) begin
+        ahb_transfer(1'b1, 16'(16'h2000 + 16 * path + 4 * register), 3'd2, $urandom, data, error, waits,
+                     address_time, done_time);
+        if (error)
+          fail($sformatf("ERROR on a counter write of path %0d", path));
+        repeat ($urandom % 2) @(posedge hclk);
+        continue;
+      end
       ahb_transfer(1'b0, 16'(16'h2000 + 16 * path + 4 * register), 3'd2, 32'd0, data, error, waits, address_time,
                    done_time);
       if (error)
@@ -1295,18 +1325,22 @@ module pgd_tb;
       fail($sformatf("segment %0d has no frames to poll", segment));
   endtask
 
+  // The last held burst is met by counter writes only.
   task automatic run_counters();
     run_generic(1);
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 7; phase++) begin
       ready_mode = READY_LOW;
       play_segment();
       repeat (30) @(posedge core_clk);
       set_poll_paths(2 + 2 * phase);
+      poll_writes = phase == 6;
       polling = 1'b1;
-      ready_mode = READY_HIGH;
       fork
         poll_counters();
         begin
+          if (poll_writes)
+            repeat (20) @(posedge core_clk);
+          ready_mode = READY_HIGH;
           drain(2 + 2 * phase);
           polling = 1'b0;
         end
@@ -1314,18 +1348,19 @@ module pgd_tb;
       run_checks(2 + 2 * phase);
       run_segment(3 + 2 * phase);
     end
-    set_poll_paths(14);
+    set_poll_paths(16);
+    poll_writes = 1'b0;
     polling = 1'b1;
     fork
       poll_counters();
       begin
         play_segment();
-        drain(14);
+        drain(16);
         polling = 1'b0;
       end
     join
-    run_checks(14);
-    run_segment(15);
+    run_checks(16);
+    run_segment(17);
     // The merge order is the design's, so these distances are reported and not required.
     for (int distance = 1; distance <= 4; distance++)
       $display("EOP events of one path %0d cycles apart with other paths between: %s", distance,
@@ -1737,6 +1772,8 @@ module pgd_tb;
     core_resets = 0;
     lane_junk = 1'b0;
     polling = 1'b0;
+    poll_writes = 1'b0;
+    ready_rise = 0;
     other_slave = 1'b0;
     hsel = 1'b0;
     htrans = 2'b00;
