@@ -1,5 +1,6 @@
 # CHECKS OF THE PROJECT'S OWN
-# Each check has a target that must fail on a spoiled input. They read the level's netlist
+# Scan shift through every chain, the four-state reset simulation and flat timing across the
+# hierarchy, each with a target that must fail on a spoiled input. They read the level's netlist
 # of CHECK_STAGE and never rebuild a layout stage.
 CHECKS := build/checks
 CHECK_STAGE ?= 11_droute
@@ -14,8 +15,8 @@ NETLIST_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 file_list = printf '%s\n' +define+FUNCTIONAL $(1) > $(2)
 
 .PHONY: checks checks-spoiled
-checks: scan-shift reset-sim
-checks-spoiled: scan-shift-spoiled reset-sim-spoiled
+checks: scan-shift reset-sim flat-timing
+checks-spoiled: scan-shift-spoiled reset-sim-spoiled flat-timing-spoiled
 
 # SCAN SHIFT
 # The chains are traced in the netlist first, and the testbench must see each one shift with
@@ -93,3 +94,42 @@ reset-sim-spoiled: $(CHECK_RTL) tests/reset/reset_tb.sv tests/reset/drop_reset.p
 	for output in pkt_sop pkt_eop pkt_error pkt_bytes pkt_path; do \
 	    grep -q "^$$output: unknown" $(CHECKS)/reset/spoiled.log || exit 1; done
 	@echo "the reset simulation failed the spoiled RTL as it must"
+
+# FLAT TIMING
+# Each level is extracted from its routed DEF, and the top is timed flat with the slice's
+# netlist and parasitics in every copy, one mode and corner per session.
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+flat_timing = CORNER=$(2) MODE=$(1) SPEF_FOLDER=$(CHECKS)/flat $(3) sta -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-spoiled
+flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).log)
+	grep -h '^FLAT' $^
+	test $$(cat $^ | grep -c '^FLAT PASS') -eq $(words $(FLAT_RUNS))
+
+$(CHECKS)/flat/%.spef: build/%/11_droute.def scripts/extract_spef.tcl
+	@mkdir -p $(CHECKS)/flat
+	LEVEL=$* DEF=$< SPEF=$@.part openroad -threads 4 -no_init -no_splash -exit scripts/extract_spef.tcl \
+	    > $(CHECKS)/flat/extract_$*.log 2>&1 || { tail -5 $(CHECKS)/flat/extract_$*.log; false; }
+	mv $@.part $@
+
+$(CHECKS)/flat/%.log: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef $(TOP_NETLIST) $(SLICE_NETLIST) \
+        scripts/flat_timing.tcl constraints/pgd_top/func.sdc constraints/pgd_top/shift.sdc
+	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) > $@.part 2>&1 || { tail -3 $@.part; false; }
+	mv $@.part $@
+
+# A clock 1 ns shorter must fail setup, a missing slice SPEF must stop the run, and a slice SPEF
+# without one internal net and without the reset port's net must fail annotation in every copy.
+flat-timing-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
+	@mkdir -p $(CHECKS)/flat/spoiled/constraints $(CHECKS)/flat/spoiled/parasitics
+	sed 's/-period 8.573/-period 7.573/' constraints/pgd_top/func.sdc > $(CHECKS)/flat/spoiled/constraints/func.sdc
+	! grep -q 'period 8.573' $(CHECKS)/flat/spoiled/constraints/func.sdc
+	! $(call flat_timing,func,slow,CONSTRAINTS=$(CHECKS)/flat/spoiled/constraints) > $(CHECKS)/flat/spoiled/tight.log 2>&1
+	grep '^FLAT FAIL func slow: negative slack' $(CHECKS)/flat/spoiled/tight.log
+	cp $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/spoiled/parasitics/
+	! $(call flat_timing,func,slow,SPEF_FOLDER=$(CHECKS)/flat/spoiled/parasitics) > $(CHECKS)/flat/spoiled/missing.log 2>&1
+	grep '^FLAT FAIL func slow: missing .*/pgd_slice.spef' $(CHECKS)/flat/spoiled/missing.log
+	python3 scripts/spoil_spef.py $(CHECKS)/flat/pgd_slice.spef $(CHECKS)/flat/spoiled/parasitics/pgd_slice.spef \
+	    internal core_rst_n
+	! $(call flat_timing,func,slow,SPEF_FOLDER=$(CHECKS)/flat/spoiled/parasitics) > $(CHECKS)/flat/spoiled/unannotated.log 2>&1
+	grep '^FLAT FAIL func slow: 4 nets without parasitics and 4 with parts missing' $(CHECKS)/flat/spoiled/unannotated.log
+	@echo "flat timing failed the tightened clock, the missing SPEF and the unannotated nets as it must"
