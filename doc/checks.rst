@@ -1,0 +1,201 @@
+Scan, reset and flat timing checks
+==================================
+
+Tremolite-PGD is signed off level by level: the slice alone, then the top, which times each
+slice copy by the slice's Liberty views. Three checks of our own cover what that leaves open.
+They shift every scan chain, simulate both resets from an unknown start, and time the top flat
+with the slice's routed netlist and parasitics in all four copies. Each has a target that must
+fail on a spoiled input. The targets are in ``checks.mk``. They read the layouts in ``build/``
+as they stand and never run a layout stage, and they write to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``scan-shift``
+     - the slice's netlist, and the top's with the slice's netlist in every copy
+     - every chain shifts the pattern with exactly its traced length and no unknown bit
+   * - ``reset-sim``
+     - the RTL, and the top's netlist with the slice's netlist in every copy
+     - no control output is unknown from the second clock edge of reset on
+   * - ``flat-timing``
+     - both routed netlists and DEFs, the top's SDC of each mode
+     - setup and hold slack are positive in both modes at both corners, and every loaded net
+       has parasitics
+   * - ``checks``, ``checks-spoiled``
+     -
+     - all three checks pass, and all three spoiled cases fail as stated below
+
+The simulations read ``build/LEVEL/11_droute.v`` unless ``CHECK_STAGE`` names another stage
+(``CHECK_STAGE=8_repair`` gives the repaired netlists). Flat timing always reads the routed
+level, because it extracts the routed DEF. The simulator runs through the hook named in
+``tools/README.rst``.
+
+Scan shift
+----------
+
+``tests/scan/chains.py`` first traces every chain in the netlist, from ``scan_out[i]`` back
+through buffers, delay cells, inverters, scan flops (by their ``SCD`` pin) and, at the top, into
+each slice copy and out again, until it reaches ``scan_in[i]``. It fails on a chain that ends
+anywhere else, and on a scan flop that no chain holds. The lengths and the chains' polarity go
+to the testbench as plusargs.
+
+The testbench (``tests/scan/scan_shift.sv``, with ``scan_slice_tb`` and ``scan_top_tb`` around
+it) holds ``test_mode`` and ``scan_en`` high and both resets high, and clocks ``core_clk`` and
+``hclk`` together at 25 MHz. It drives a random bit into every chain each cycle for the longest
+chain's length plus 264 cycles, with every flop starting unknown. A chain passes only if its
+output equals its input delayed by exactly the traced length, in every cycle from then on, with
+no unknown bit, and if the delay at which the output follows the input, searched from one
+cycle up, is that length too. A chain that loses a flop through a race in the zero-delay clock
+tree would therefore fail as a shorter chain.
+
+.. list-table:: Chain lengths (flops), routed netlists
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Lengths
+   * - ``scan_in[4K]`` to ``scan_in[4K+3]`` (slice alone and each copy, K = 0 to 3)
+     - ``core_clk``
+     - 844, 845, 845, 845
+   * - ``scan_in[16]`` to ``scan_in[20]``
+     - ``core_clk``
+     - 1271, 1271, 1272, 1271, 1272
+   * - ``scan_in[21]``
+     - ``hclk``
+     - 145
+
+The slice holds 3,379 scan flops and the top 20,018 (its own 6,502 and four slices), every one
+on a chain. No chain is inverted. All 4 slice chains and all 22 top chains passed, in 1,109 and
+1,536 shift cycles.
+
+Reset
+-----
+
+``tests/reset/reset_tb.sv`` starts with every input unknown and both clocks running
+(``hclk`` a third of a period behind ``core_clk``). After four core cycles the controls take
+their functional idle values (``test_mode``, ``scan_en``, the lane valids, ``hsel`` and
+``htrans`` low, ``hready`` and ``pkt_ready`` high), while the lane data and path tags,
+``haddr``, ``hwdata`` and ``scan_in`` stay unknown throughout. Each reset pin then falls between
+clock edges, is held low for four cycles of its clock (the Integration notes ask for two), and
+rises between edges. From the second edge after each pin falls until at least 400 cycles after
+it rises, past the counter sweep, ``pkt_valid``, ``pkt_sop``, ``pkt_eop``, ``pkt_error``,
+``pkt_bytes`` and ``pkt_path`` are sampled at every falling ``core_clk`` edge, and
+``hreadyout`` and ``hresp`` at every falling ``hclk`` edge. Any unknown or floating bit fails. The run also fails if those outputs were all
+known before the resets, since the check would then prove nothing.
+
+The RTL's assertions are off until both domains have left reset, because their operands are
+unknown before it by design. They are on for the rest of the run.
+
+.. list-table:: Reset runs
+   :header-rows: 1
+
+   * - Design
+     - Unknown before reset
+     - Samples (core, fabric)
+     - Result
+   * - RTL
+     - 16 of 16 bits
+     - 469, 402
+     - pass
+   * - Routed netlists
+     - 16 of 16 bits
+     - 469, 402
+     - pass
+
+Flat timing
+-----------
+
+``scripts/extract_spef.tcl`` extracts each level's routed DEF in OpenROAD with the platform's
+rules (``rcx_patterns.rules``). ``scripts/flat_timing.tcl`` then runs in OpenSTA, one session
+for each mode and corner. It reads the cells' and both SRAMs' Liberty for the corner, the
+slice's and the top's routed netlists, links ``pgd_top``, reads the top's SPEF and the slice's
+SPEF once for each of ``u_slice0`` to ``u_slice3``, and reads ``constraints/pgd_top/MODE.sdc``
+with the clocks propagated. Paths inside the slices, and across their pins, are so timed on the
+top's own clock tree, and the port budgets count from the mean arrival of every register of
+the block, slices included.
+
+It fails on a missing file, on fewer or other slice copies, on negative setup or hold slack,
+and on any driver whose net has a load but no parasitics or only some of them. A driver
+without a load has no wire to extract. There are 599 such drivers in every run: 512
+``A_DOUT`` pins of the frame buffer SRAMs, 64 ``B_DOUT`` pins of the counter SRAMs, 22 buffers
+whose outputs connect to nothing (four in each slice copy and six at the top), and
+``htrans[0]``.
+
+.. list-table:: Flat worst slack (ns), routed top with four routed slices
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - slow
+     - +0.661
+     - +0.256
+   * - func
+     - fast
+     - +3.469
+     - +0.081
+   * - shift
+     - slow
+     - +0.298
+     - +0.256
+   * - shift
+     - fast
+     - +4.875
+     - +0.081
+
+The worst functional setup path at the slow corner runs inside each slice, from
+``u_front.u_lane_in.path_q[1]`` to ``u_front.u_delineate.word_out[1]`` (+0.661 ns in every
+copy). The worst hold paths are the write data into the frame buffer SRAMs (``A_DIN[12]``,
++0.256 ns, slow) and a FIFO entry to another at the top (``g_fifo[0]``, +0.081 ns, fast). In
+shift mode the worst setup figure is the 8.5 ns bound of ``core_rst_n`` to a slice flop, which
+test mode connects directly. The sessions took about a minute and 1.2 GB each, and the two
+extractions 11 and 17 seconds.
+
+Spoiled inputs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Spoiled input
+     - Seen
+   * - ``scan-shift-spoiled``
+     - a copy of the slice's netlist made by ``tests/scan/cut_chain.py``, with the ``SCD`` pin
+       of the middle flop of chain 2 (flop 423 of 845) left open, simulated against the
+       lengths traced in the intact slice
+     - chain 2 fails with no length measured and 265 unknown bits, chains 0, 1 and 3 pass
+   * - ``reset-sim-spoiled``
+     - a copy of the RTL made by ``tests/reset/drop_reset.py``, whose output beat register in
+       ``pgd_skid`` has lost its asynchronous reset
+     - ``pkt_sop``, ``pkt_eop``, ``pkt_error``, ``pkt_bytes`` and ``pkt_path`` unknown in all
+       469 samples, ``pkt_valid`` and the AHB-Lite outputs known
+   * - ``flat-timing-spoiled``
+     - ``func.sdc`` with ``core_clk`` at 7.573 ns, then a folder without the slice's SPEF,
+       then a slice SPEF made by ``scripts/spoil_spef.py`` without one internal net and without
+       the net of ``core_rst_n``
+     - setup WNS -0.339 ns, then ``missing ... pgd_slice.spef``, then 4 nets without
+       parasitics and 4 with parts missing (one of each in every slice copy)
+
+Not checked
+-----------
+
+- The scan check shifts only. No capture cycle, fault coverage or pattern set is simulated,
+  and the chains' limit of 1,500 flops is the floorplan check's.
+- Cells switch in zero time in both simulations, so hold along the chains and reset release
+  timing are left to the timing checks.
+- The reset run applies both resets together. Each reset alone, in mid-traffic, and an access
+  in the first cycle after it are tested by the top-level testbench. Data outputs
+  (``pkt_data``, ``hrdata``, ``scan_out``) are not watched.
+- Flat timing uses one extraction, with the platform's nominal rules, at both corners, and no
+  crosstalk. It reports worst slack only: slew, capacitance and fanout are judged level by level
+  by the sign-off. The typical corner is not timed.
+- The SRAMs are timed by their Liberty models and simulated by the kit's behavioural models.
+
+The figures above come from the checks as of commit ``82ba0b1``, run on the routed slice and
+top then in ``build/``.
