@@ -133,3 +133,6 @@ flat-timing-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 	! $(call flat_timing,func,slow,SPEF_FOLDER=$(CHECKS)/flat/spoiled/parasitics) > $(CHECKS)/flat/spoiled/unannotated.log 2>&1
 	grep '^FLAT FAIL func slow: 4 nets without parasitics and 4 with parts missing' $(CHECKS)/flat/spoiled/unannotated.log
 	@echo "flat timing failed the tightened clock, the missing SPEF and the unannotated nets as it must"
+
+# The fragment is read ahead of the Makefile's own targets, so it hands the default goal back.
+.DEFAULT_GOAL :=
