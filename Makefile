@@ -1,5 +1,5 @@
 include tools/tools.mk
--include checks.mk
+include checks.mk
 
 BUILD := build
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -7,7 +7,7 @@ STAGES := floorplan macros pins grid scan place stitch repair cts groute droute
 FLOW_COMMON := flow/setup.tcl
 
 .PHONY: all FORCE
-all: pgd_slice-check pgd_slice-check-spoiled pgd_top-check
+all: gds pgd_slice-views pgd_slice-check pgd_slice-check-spoiled pgd_top-check
 
 FORCE:
 
@@ -97,21 +97,66 @@ endef
 
 $(foreach level,pgd_slice pgd_top,$(eval $(call gds_stage,$(level))))
 
-# SLICE VIEWS
-# The top places the slice from its abstract and times it by its Liberty views at the slow,
-# fast and typical corners, each written in a session of its own from the routed slice.
-$(BUILD)/pgd_slice/views.stamp: $(BUILD)/pgd_slice/droute.stamp FORCE
-	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) flow/pgd_slice/settings.tcl \
-	    constraints/pgd_slice/func.sdc $(BUILD)/pgd_slice/droute.stamp
+# VIEWS
+# A level is placed in the next one from its abstract and timed by its Liberty views at the
+# slow, fast and typical corners, each written in a session of its own from the routed level.
+# The top places the slice from these; the top's own serve the hand-off.
+VIEW_CORNERS := slow fast typ
+level_views = $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).pins \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+SLICE_VIEWS := $(call level_views,pgd_slice)
 
-$(SLICE_VIEWS) &: $(BUILD)/pgd_slice/views.stamp $(call checkpoint,pgd_slice,droute)
-	@mkdir -p $(BUILD)/pgd_slice/logs $(BUILD)/pgd_slice/views
-	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=slow) > $(BUILD)/pgd_slice/logs/views_slow.log 2>&1
-	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=fast) > $(BUILD)/pgd_slice/logs/views_fast.log 2>&1
-	$(call route,pgd_slice,flow/views.tcl,VIEW_CORNER=typ) > $(BUILD)/pgd_slice/logs/views_typ.log 2>&1
+define views_stage
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/droute.stamp FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl \
+	    constraints/$(1)/func.sdc $(BUILD)/$(1)/droute.stamp
 
-.PHONY: pgd_slice-views
-pgd_slice-views: $(SLICE_VIEWS)
+$(call level_views,$(1)) &: $(BUILD)/$(1)/views.stamp $(call checkpoint,$(1),droute)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/views
+	$(foreach corner,$(VIEW_CORNERS),$$(call route,$(1),flow/views.tcl,VIEW_CORNER=$(corner)) \
+	    > $(BUILD)/$(1)/logs/views_$(corner).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/views_$(corner).log; false; }
+	)
+
+.PHONY: $(1)-views
+$(1)-views: $(call level_views,$(1))
+endef
+
+$(foreach level,pgd_slice pgd_top,$(eval $(call views_stage,$(level))))
+
+# HAND-OFF
+# Each level's GDS, abstract, Liberty views, pin order and final netlist, with parasitics
+# extracted at each corner and each mode's constraints as the routed level reads them.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+level_handoff = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/handoff/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/handoff/$(1)_$(mode).sdc)
+
+define handoff_stage
+$(BUILD)/$(1)/handoff.stamp: $(BUILD)/$(1)/droute.stamp FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/handoff.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl \
+	    $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc) $(BUILD)/$(1)/droute.stamp
+
+$(call level_handoff,$(1)) &: $(BUILD)/$(1)/handoff.stamp $(call checkpoint,$(1),droute)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/handoff
+	$(foreach corner,$(VIEW_CORNERS),$$(call route,$(1),flow/handoff.tcl,VIEW_CORNER=$(corner)) \
+	    > $(BUILD)/$(1)/logs/handoff_$(corner).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/handoff_$(corner).log; false; }
+	)
+	$(foreach mode,$(HANDOFF_MODES),$$(call route,$(1),flow/handoff.tcl,HANDOFF_MODE=$(mode)) \
+	    > $(BUILD)/$(1)/logs/handoff_$(mode).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/handoff_$(mode).log; false; }
+	)
+
+.PHONY: $(1)-handoff
+$(1)-handoff: $(BUILD)/$(1)/$(1).gds $(call level_views,$(1)) $(call level_handoff,$(1))
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/$(1).gds $(call level_views,$(1)) $(call level_handoff,$(1)) $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/11_droute.v $(HANDOFF)/$(1)/$(1).v
+endef
+
+$(foreach level,pgd_slice pgd_top,$(eval $(call handoff_stage,$(level))))
+
+.PHONY: handoff
+handoff: pgd_slice-handoff pgd_top-handoff
 
 # FLOORPLAN CHECK
 # The placed design is held to the floorplan and scan targets. The check must also fail on a
@@ -152,3 +197,18 @@ doc/images/pgd_top_placed.png: $(BUILD)/pgd_top/8_repair.odb scripts/layout_imag
 
 .PHONY: images
 images: doc/images/pgd_top_placed.png
+
+# SIGN-OFF
+# Both levels are built and handed off, then signed off whole, the slice first, since the top
+# takes the slice's drc and lvs from its run. The checks of the project's own follow where
+# their make fragment is present. Every step runs, and the target fails if any one did.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CHECKS := $(if $(wildcard checks.mk),scan-shift reset-sim flat-timing)
+
+.PHONY: signoff
+signoff: all handoff
+	@failed=; \
+	signoff run -j 4 signoff/pgd_slice.toml --out $(SIGNOFF_OUT)/pgd_slice || failed="$$failed pgd_slice"; \
+	signoff run -j 4 signoff/pgd_top.toml --out $(SIGNOFF_OUT)/pgd_top || failed="$$failed pgd_top"; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || failed="$$failed checks";) \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
