@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
                 }
             }
         }
+        # The held ports' trees are dont_touch, which forbids any new connection.
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         foreach pin $guarded {
             set diode [odb::dbInst_create $block $diode_master "block_diode_$diodes"]
             [$diode findITerm A] connect $net
@@ -46,6 +49,7 @@ foreach inst [$block getInsts] {
             $diode setPlacementStatus PLACED
             incr diodes
         }
+        $net setDoNotTouch $held
     }
 }
 if {$diodes > 0} {

@@ -7,11 +7,107 @@ source $platform/setRC.tcl
 # Every switching port gets a buffer of its own, so that the port sees one known load or driver.
 buffer_ports -inputs -outputs
 
+# HELD PORTS
+# The scan enable and test mode are held by case analysis in both modes, so no repair sees
+# their nets. Each gets a tree of its own here: leaves of at most eight loads close together,
+# trunks of at most four branches, and a repeater every few hundred microns of a long branch.
+# The tree is marked dont_touch, since timing repair would otherwise thin it to the weakest
+# buffers, whose slew it cannot see.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set held {}
+set repeaters 0
+
+# Loads split in halves across their longer extent until each group has at most the given
+# number of loads and lies within the given extent in microns.
+proc split_loads {loads size extent} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $::dbu}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
+    if {[llength $loads] <= $size && ($width + $height <= $extent || [llength $loads] == 1)} {
+        return [list $loads]
+    }
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size $extent] \
+                [split_loads [lrange $sorted $half end] $size $extent]]
+}
+
+# A new buffer at x y on the net, which returns the buffer's output net. The net's name differs
+# from the buffer's, since a netlist reader may refuse a wire and a cell of one name.
+proc held_buffer {master name net x y} {
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::held $buffer $output
+    return $output
+}
+
+# The load is moved onto the net, through repeaters where it lies far from the net's driver.
+proc feed {iterm net from_x from_y x y} {
+    $iterm disconnect
+    set distance [expr {(abs($x - $from_x) + abs($y - $from_y)) / $::dbu}]
+    set steps [expr {int(ceil($distance / $::held_reach)) - 1}]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set share [expr {double($step) / ($steps + 1)}]
+        set net [held_buffer $::held_trunk_buffer "held_repeater_$::repeaters" $net \
+                     [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]]
+        incr ::repeaters
+    }
+    $iterm connect $net
+}
+
+foreach port $held_ports {
+    set root [[$block findBTerm $port] getNet]
+    $root setDoNotTouch 0
+    set loads {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set level 0
+    while {[llength $loads] > 1 || $level == 0} {
+        if {$level == 0} {
+            set groups [split_loads $loads $held_fanout $held_span]
+            set master $held_leaf_buffer
+        } else {
+            set groups [split_loads $loads $held_trunk_fanout Inf]
+            set master $held_trunk_buffer
+        }
+        set drivers {}
+        foreach group $groups {
+            set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group])}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
+            set name "${port}_tree_${level}_[llength $drivers]"
+            set net [held_buffer $master $name $root $x $y]
+            foreach load $group {
+                feed [lindex $load 0] $net $x $y {*}[lrange $load 1 2]
+            }
+            lappend drivers [list [[$block findInst $name] findITerm A] $x $y]
+        }
+        set loads $drivers
+        incr level
+    }
+    lassign [[lindex [$root getBTerms] 0] getFirstPinLocation] found x y
+    feed [lindex $loads 0 0] $root $x $y {*}[lrange [lindex $loads 0] 1 2]
+    lappend held $root
+    puts "$port: $level levels"
+}
+foreach object $held {
+    $object setDoNotTouch 1
+}
+global_connect
+puts "held port buffers: [expr {([llength $held] - [llength $held_ports]) / 2}], of which repeaters: $repeaters"
+
 # DESIGN RULES
-# The scan enable is held by case analysis in the functional mode, so its net is buffered
-# explicitly, as are the other ports under case analysis.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 

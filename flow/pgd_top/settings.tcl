@@ -39,10 +39,18 @@ set topmetal2_width 4.0
 set topmetal2_pitch 60.0
 
 # PLACEMENT
+# The scan enable and test mode are held by case analysis in both modes.
+set held_ports {scan_en test_mode}
 set place_density 0.70
 
 # REPAIR
 set setup_margin 0.05
+set held_fanout 8
+set held_span 150.0
+set held_trunk_fanout 4
+set held_reach 500.0
+set held_leaf_buffer sg13g2_buf_2
+set held_trunk_buffer sg13g2_buf_4
 
 # SCAN
 # Slice chains pass through the slices; the top's own chains follow them.
