@@ -53,7 +53,41 @@ place_macro -macro_name [lindex $counters 0] -location [list $x $lower] -orienta
 place_macro -macro_name [lindex $counters 1] -location [list $x $upper] -orientation R0 -exact
 
 # ROWS
+# The vertical channels between slices 0 and 1 and between 2 and 3, and the edge strips
+# beside slices 0 and 3, keep no rows. Their only traffic is wiring (the line streams of
+# slices 0 and 3, and the east pins), and rows there would bring rails whose via stacks to
+# the supply straps close a vertical track every few microns.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set die [$block getDieArea]
+set edges [list [$die xMin]]
+foreach name $slices {
+    set box [[$block findInst $name] getBBox]
+    lappend edges [$box xMin] [$box xMax]
+    set slice_bottom [$box yMin]
+    set slice_top [$box yMax]
+}
+lappend edges [$die xMax]
+set wiring {}
+foreach {left right} $edges position {0 1 2 3 4} {
+    if {$position != 2} {
+        lappend wiring [list $left $right]
+    }
+}
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach gap $wiring {
+        lassign $gap left right
+        if {[$box xMin] >= $left && [$box xMax] <= $right
+            && [$box yMin] >= $slice_bottom && [$box yMax] <= $slice_top} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "rows removed from the channels and edge strips: $removed"
 
 write_db $build/2_macros.odb
 write_def $build/2_macros.def

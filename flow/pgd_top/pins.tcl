@@ -61,9 +61,9 @@ set_io_pin_constraint -pin_names $packet_ports \
     -region [format "bottom:%.2f-%.2f" [expr {$centre_left + 50}] [expr {$centre_left + $centre_width - 50}]]
 
 # EAST EDGE
-# The fabric side, the test controls and the top's own chains enter beside the north and south
-# channels only, since the strip east of slice 3 has room for few upright wires. The inputs
-# take the north channel and the outputs and chains the south one.
+# The fabric side, the test controls and the top's own chains enter beside the north channel,
+# where the register block and the top's chains begin, so that no wire climbs the strip east
+# of slice 3. The port count needs pins on every track of both layers there.
 set top_chains {}
 foreach {clock chains} $chain_ports {
     foreach chain $chains {
@@ -72,11 +72,10 @@ foreach {clock chains} $chain_ports {
 }
 set die_height [expr {[[$block getDieArea] dy] / double($dbu)}]
 set channel_height [expr {$channel_rows * 3.78}]
-set north_ports [port_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready scan_en test_mode}]
-set_io_pin_constraint -pin_names $north_ports \
+set east_ports [concat [port_names {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
+                                    hreadyout hrdata[*] hresp scan_en test_mode}] $top_chains]
+set_io_pin_constraint -pin_names $east_ports \
     -region [format "right:%.2f-%.2f" [expr {$die_height - $channel_height}] $die_height]
-set south_ports [concat [port_names {hreadyout hrdata[*] hresp}] $top_chains]
-set_io_pin_constraint -pin_names $south_ports -region [format "right:0-%.2f" $channel_height]
 
 # STRAPS
 # The pins on the north and south edges keep clear of the TopMetal1 straps, whose via stacks
@@ -91,7 +90,7 @@ for {set x [expr {$topmetal1_pitch / 4}]} {$x < $die_width} {set x [expr {$x + $
 }
 
 place_pins -hor_layers $horizontal_layers -ver_layers $vertical_layer -corner_avoidance 5 \
-    -min_distance 2 -min_distance_in_tracks {*}$excluded
+    -min_distance $pin_tracks -min_distance_in_tracks {*}$excluded
 
 write_db $build/3_pins.odb
 write_def $build/3_pins.def

@@ -22,11 +22,11 @@ set sram_channel 40.32
 set sram_halo 5.0
 
 # PINS
-# The east pins share the north channel's height on two layers, and the north and south pins
-# keep clear of the TopMetal1 straps' via stacks.
+# The east pins share the north channel's height on two layers, one track apart, and the
+# north and south pins keep clear of the TopMetal1 straps' via stacks.
 set vertical_layer Metal4
 set horizontal_layers {Metal3 Metal5}
-set east_pin_spacing 0.84
+set pin_tracks 1
 set strap_clearance 4.0
 
 # GRID
