@@ -15,7 +15,7 @@ foreach clock [all_clocks] {
         set net [[$block findBTerm [get_full_name $source]] getNet]
         foreach iterm [$net getITerms] {
             if {[[[$iterm getInst] getMaster] getName] in $srams} {
-                lappend sram_clock_pins [list $iterm $net]
+                lappend sram_clock_pins [list $iterm $net [get_name $clock]]
             }
         }
     }
@@ -59,10 +59,10 @@ proc tree_nets {net} {
     return $found
 }
 
-proc register_mean_latency {} {
+proc register_mean_latency {clock} {
     set total 0.0
     set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {[string match -nocase *inf* $arrival] || [get_property [get_cells -of_objects $pin] is_macro]} {
             continue
@@ -75,38 +75,51 @@ proc register_mean_latency {} {
 
 # SRAM CLOCK
 # The SRAM's DIN hold time is about 1 ns at the slow corner, and its DOUT comes late, so the
-# SRAMs of each pin channel are clocked through a buffer of their own from the tree net that
-# arrives the advance (and the buffer) ahead of the registers' mean. Write data then meets
-# hold with little padding, and the read path gains the same time.
-set mean [register_mean_latency]
-set target [expr {$mean - $sram_clock_advance - $sram_buffer_delay}]
-puts [format "register mean latency %.3f ns, SRAM tap aimed at %.3f ns" $mean $target]
-
+# SRAMs of each pin channel are clocked through a buffer of their own, the advance ahead of
+# the mean of their clock's registers. Write data then meets hold with little padding, and the
+# read path gains the same time.
 set channels {}
-foreach entry [lsort -real -index 2 [lmap entry $sram_clock_pins {
+foreach entry [lsort -real -index 3 [lmap entry $sram_clock_pins {
         list {*}$entry [[[lindex $entry 0] getBBox] yCenter]}]] {
-    lassign $entry iterm net y
+    lassign $entry iterm net clock y
     set last [lindex $channels end]
-    if {[llength $last] && abs($y - [lindex $last end 2]) < $sram_channel_span * $dbu} {
+    if {[llength $last] && abs($y - [lindex $last end 3]) < $sram_channel_span * $dbu} {
         lset channels end [concat $last [list $entry]]
     } else {
         lappend channels [list $entry]
     }
 }
 
+# The registers' mean is taken before any SRAM is hung on the tree.
+set means {}
+foreach channel $channels {
+    set clock [lindex $channel 0 2]
+    if {![dict exists $means $clock]} {
+        dict set means $clock [register_mean_latency [get_clocks $clock]]
+    }
+}
+
+set sram_nets {}
 set index 0
 foreach channel $channels {
     set root [lindex $channel 0 1]
+    set clock [lindex $channel 0 2]
+    set mean [dict get $means $clock]
+    set aim [expr {$mean - $sram_clock_advance}]
+    set target [expr {$aim - $sram_buffer_delay}]
+    puts [format "%s register mean latency %.3f ns, SRAM channel %d aimed at %.3f ns" \
+              $clock $mean $index $aim]
     set x [expr {round([tcl::mathop::+ {*}[lmap entry $channel {[[lindex $entry 0] getBBox] xCenter}]] / [llength $channel])}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap entry $channel {lindex $entry 2}]] / [llength $channel])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $channel {lindex $entry 3}]] / [llength $channel])}]
 
-    # The tree net that is early enough and best trades nearness against time: 0.1 ns off
-    # the aim counts as much as 100 um of wire.
+    # The nearest tree net that is not later than the aim. A net that is early costs 100 um
+    # for each nanosecond of delay that must be added behind it, and a late one 100 um for
+    # each 0.1 ns.
     set best ""
     set best_cost Inf
     foreach candidate [tree_nets $root] {
         lassign $candidate net arrival
-        if {$arrival > $target + 0.1} {
+        if {$arrival > $target + 0.1 || $net in $sram_nets} {
             continue
         }
         set driver [$net getFirstOutput]
@@ -116,11 +129,13 @@ foreach channel $channels {
             lassign [$driver getAvgXY] found dx dy
         }
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-        set cost [expr {$distance + 1000.0 * abs($arrival - $target)}]
+        set cost [expr {$distance + ($arrival > $target ? 1000.0 : 100.0) * abs($arrival - $target)}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
             set best_distance $distance
+            set best_x $dx
+            set best_y $dy
         }
     }
     if {$best eq ""} {
@@ -137,8 +152,51 @@ foreach channel $channels {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend sram_nets $sram_net
     puts [format "SRAM channel %d: %d clock pins from %s, %.0f um away" $index [llength $channel] \
               [$best getName] $best_distance]
+
+    # A far tap gets a buffer of its own beside it, so that the long wire to the SRAMs loads the
+    # tree no more than one buffer input does.
+    if {$best_distance > $sram_tap_reach} {
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_tap_$index"]
+        set tap_net [odb::dbNet_create $block "sram_clock_tap_${index}_out"]
+        $tap_net setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$tap findITerm A] connect $best
+        [$tap findITerm X] connect $tap_net
+        [$buffer findITerm A] connect $tap_net
+        $tap setLocation $best_x $best_y
+        $tap setPlacementStatus PLACED
+        set best $tap_net
+        lappend sram_nets $tap_net
+    }
+
+    # DELAY
+    # Buffers go in ahead of the SRAMs' own buffer, beside it, until the SRAMs' clock reaches
+    # the aim within half a buffer's delay.
+    set sram_pin [get_pins [[[lindex $channel 0 0] getInst] getName]/[[[lindex $channel 0 0] getMTerm] getName]]
+    set delay_master [[ord::get_db] findMaster $sram_delay_buffer]
+    set delays 0
+    estimate_parasitics -placement
+    while {[get_property $sram_pin arrival_max_rise] < $aim - $sram_delay_step / 2
+           && $delays < $sram_delay_limit} {
+        set delay [odb::dbInst_create $block $delay_master "sram_clock_delay_${index}_$delays"]
+        set delay_net [odb::dbNet_create $block "sram_clock_delay_${index}_${delays}_out"]
+        $delay_net setSigType CLOCK
+        [$buffer findITerm A] disconnect
+        [$delay findITerm A] connect $best
+        [$delay findITerm X] connect $delay_net
+        [$buffer findITerm A] connect $delay_net
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set best $delay_net
+        lappend sram_nets $delay_net
+        incr delays
+        estimate_parasitics -placement
+    }
+    puts [format "SRAM channel %d: %d delay buffers, clock at %.3f ns" $index $delays \
+              [get_property $sram_pin arrival_max_rise]]
     incr index
 }
 global_connect
@@ -156,7 +214,7 @@ read_modes
 estimate_parasitics -placement
 
 # TIMING AND HOLD
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -65,7 +65,11 @@ set cts_max_skew 0.15
 set sram_clock_advance 0.9
 set sram_buffer_delay 0.25
 set sram_clock_buffer sg13g2_buf_8
+set sram_delay_buffer sg13g2_buf_2
+set sram_delay_step 0.1
+set sram_delay_limit 16
 set sram_channel_span 100.0
+set sram_tap_reach 200.0
 set hold_margin 0.1
 
 # GLOBAL ROUTE
