@@ -36,7 +36,7 @@ signoff_step() {
 step model python3 model/test_model.py
 
 # FUNCTION
-signoff_step signoff-top-function signoff/pgd_top.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff-top
+signoff_step signoff-top-function signoff/pgd_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-top
 signoff_step signoff-slice-function signoff/pgd_slice.toml --only lock,design,bench --out build/ci/signoff-slice
 
 # FLOW THROUGH PLACEMENT
