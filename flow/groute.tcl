@@ -72,7 +72,9 @@ check_placement
 
 # The repaired design is routed again from scratch, which clears the overflow that the new
 # buffers leave behind an incremental route.
+# The congestion report is written only when there is congestion, so an old one goes first.
 file mkdir $build/reports
+file delete $build/reports/congestion.rpt
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # ANTENNAS

@@ -63,8 +63,10 @@ set hold_margin 0.1
 # GLOBAL ROUTE
 set signal_layers Metal1-Metal5
 # Metal5 keeps its whole capacity, since over the SRAMs it is the only layer that the pin
-# channels' wires can leave by, and Metal3 is cut as little as where no Metal5 is free.
-set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15 Metal5 0.0}
+# channels' wires can leave by. Metal3 keeps its whole capacity too, because with Metal5 it is
+# the only horizontal layer where the channels' wires leave them, and Metal2 is cut by half
+# for the wires between the two channels, which pass upright beside the SRAM column.
+set layer_adjustments {Metal2 0.5 Metal3 0.0 Metal4 0.15 Metal5 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
