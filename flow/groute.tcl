@@ -64,7 +64,7 @@ global_route
 # TIMING AND HOLD
 estimate_parasitics -global_routing
 report_scenes
-repair_design
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
