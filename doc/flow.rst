@@ -5,7 +5,7 @@ The block is built in two levels. The slice (``pgd_slice``) is hardened once and
 times, and the top (``pgd_top``) places the four slices, the centre logic and the two counter
 SRAMs. Each level runs the same sequence of stages, each stage a make target that reads the
 previous stage's checkpoint and writes its own under ``build/LEVEL/``. The tools behind each
-stage, and their versions, are listed in ``tools/README.rst``.
+stage, and their versions, are listed in the Tools document of ``tools/``.
 
 Stages
 ------
@@ -69,10 +69,14 @@ Stages
      - ``flow/gds.py``
      - ``LEVEL.gds``
      - the routed DEF merged with the cells' and SRAMs' layouts (and the slice's at the top)
-   * - ``pgd_slice-views``
+   * - ``LEVEL-views``
      - ``flow/views.tcl``
      - ``views/``
-     - the routed slice's abstract, pin order and slow, typical and fast Liberty views
+     - the routed level's abstract, pin order and slow, typical and fast Liberty views
+   * - ``LEVEL-handoff``
+     - ``flow/handoff.tcl``
+     - ``handoff/``
+     - parasitics at each corner and the constraints of each mode, and the hand-off folder
    * - ``LEVEL-check``
      - ``scripts/check_floorplan.py``
      -
@@ -81,8 +85,9 @@ Stages
 Every checkpoint is written twice: as the router's own database (``.odb``), which the next
 stage reads, and as DEF for the open tools and the sign-off, which cannot read the router's
 database. The sign-off therefore reads ``11_droute.def`` and ``LEVEL.gds``. ``make`` alone
-builds both levels through the check. The targets ``floorplan``, ``place`` and the other stage
-names build that stage for both levels, ``synth`` synthesizes both and ``gds`` streams both.
+builds both levels to GDS, the slice's views and the floorplan checks. The targets
+``floorplan``, ``place`` and the other stage names build that stage for both levels, ``synth``
+synthesizes both, ``gds`` streams both and ``handoff`` fills the hand-off folders.
 The top is synthesized and placed against the views of the routed slice, so any change of the
 slice rebuilds the top from synthesis.
 
@@ -145,15 +150,14 @@ places them in name order.
 * Height. Four SRAMs, two 50 um pin channels and a 10 um gap between the pairs' backs make a
   column of 989.1 um. The core has 276 rows (1043.28 um), which leaves about 27 um of rows
   above and below the column, and the die is 278 rows (1050.84 um).
-* Width. The die is 2600 sites (1248.00 um): a 4.8 um core margin, the SRAM column with its
-  halo, and a logic strip of about 552 um.
+* Width. The die is 2676 sites (1284.48 um): a 4.8 um core margin, the SRAM column with its
+  halo, and a logic strip of about 579 um.
 * Halo. Rows are cut 5 um round every SRAM, and the 10 um gap between the pairs keeps no row.
-* Utilization. The core is 1238.40 x 1043.28 um (1,292,000 um2). Less the SRAMs with their
-  halos (4 x 695.49 x 229.77 um), 652,787 um2 is free for cells. The plan's first width of
-  1200 um left 602,711 um2, and the slice's units (front end, back end and registers, about
-  14,400 cells) placed and repaired at 338,800 um2 there, which is 56.2%. For 52% the free
-  area must be 651,500 um2, so the die grew by 48 um to 1248 um, where the same units read
-  51.7%. The check below holds the slice to 52%.
+* Utilization. The core is 1274.88 x 1043.28 um (1,330,057 um2). Less the SRAMs with their
+  halos (4 x 695.49 x 229.77 um), 690,846 um2 is free for cells. With every unit of the slice
+  placed, 359,130 um2 of cells read 55.0% of the 1248 um outline's free area, so the die grew
+  by 36.48 um to 1284.48 um, where the same cells read 52.0%. The check below holds the slice
+  to 52% +/- 2 points.
 
 Pins on the north edge (``lane_*``, ``core_clk``, ``core_rst_n``, ``reg_*``, ``scan_*``,
 ``test_mode``) stand over the logic strip, on Metal4, in that order from west to east. The
@@ -170,19 +174,28 @@ Top
 ~~~
 
 The top's outline is derived from the slice's: two 9.6 um edge margins, four slices of
-1248.00 um, two 40.32 um channels between slices 0 and 1 and between 2 and 3, two 20.16 um
-gaps beside the centre and a 900 um centre make 6032.16 um. The height is the slice's
+1284.48 um, two 40.32 um channels between slices 0 and 1 and between 2 and 3, two 20.16 um
+gaps beside the centre and a 900 um centre make 6178.08 um. The height is the slice's
 1050.84 um and 13 rows (49.14 um) of channel to the north and south, 1149.12 um in all, so
-the outline is 5.25:1. Every figure is a whole number of sites or rows, so the mirrored slices
+the outline is 5.38:1. Every figure is a whole number of sites or rows, so the mirrored slices
 stay on the row grid. Slices 0 and 1 are placed R0 and slices 2 and 3 MY, found by their
 master and placed in name order. The two 256x32 SRAMs sit face to face at the centre's north
 side, 5 um below the slices' top edge, with a 40.32 um pin channel.
+
+The 40 um channels between slices 0 and 1 and between 2 and 3, and the edge strips beside
+slices 0 and 3, keep no rows. They carry only wires (the line streams of slices 0 and 3 down
+to the south channel), and rows there would bring rails whose via stacks to the supply straps
+close the upright tracks every few microns. With rows, the 40 um channels overflowed by up to
+three tracks on most of their lower 250 um.
 
 Each lane's pins, and the four chains of its slice, are placed on the north edge within 40 um
 of the slice's own lane pins, which the pin script reads from the placed slice. The packet
 output is centred on the south edge, ``core_clk`` and ``core_rst_n`` at the middle of the
 north edge, and the AHB-Lite port, ``hclk``, ``hresetn``, the test controls and the top's own
-chains on the east edge.
+chains on the east edge beside the north channel. The register block and the start of the
+top's chains lie there, and no wire has to climb the 9.6 um strip east of slice 3. The 108
+east pins do not fit those 49 um on Metal3 and Metal5 at two tracks apart, so the pins keep
+one track apart.
 
 The top's grid has TopMetal2 straps (4 um at 60 um) over the whole block as its supply pins,
 joined to the slices' TopMetal1 pins by vias alone. Its own rows get Metal1 rails and
@@ -194,10 +207,23 @@ Clock tree
 
 The tree builder takes every clock at once. Its leaves drive at most eight pins, the cells'
 fanout limit, and skew is bounded at 0.15 ns. No distance between buffers is given: the
-router's builder made deeper and later trees with one (``tools/README.rst``). At the top the
+router's builder made deeper and later trees with one (Tools document of ``tools/``). At the top the
 builder balances ``core_clk`` at the slices' clock pins against the insertion delay in the
-slice's Liberty views, and ``hclk`` reaches only the register block. The scan enable has its
-own buffer tree from the repair stage, where ports under case analysis are buffered too.
+slice's Liberty views, and ``hclk`` reaches only the register block.
+
+Held ports
+~~~~~~~~~~
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no repair of the
+router sees their nets: timing repair once put an ``sg13g2_buf_1`` on nine scan enables across
+1 mm of the top, whose slew of 3.48 ns broke the 2.507 ns limit at sign-off. Their nets are
+kept from the placer's buffering, and the repair stage builds each a tree by location.
+
+* Leaves drive at most eight loads within 150 um (half-perimeter) through ``sg13g2_buf_2``.
+* Trunks drive at most four branches through ``sg13g2_buf_4``, with a repeater every 500 um
+  of a longer branch, and one buffer takes the port.
+* Every net and buffer of the tree is ``dont_touch``, so later repairs leave it as built. The
+  diodes at the slices' pins are the one exception.
 
 SRAM clock
 ~~~~~~~~~~
@@ -206,12 +232,26 @@ The SRAMs' clock pins leave the clock net before the tree is built. The DIN hold
 512x32 SRAM is about 1 ns at the slow corner, while the write flops' clock-to-output is about
 0.35 ns, so an SRAM clocked with its flops needs about 0.7 ns of delay on every write pin.
 Instead each pin channel's SRAMs get one buffer of their own (``sram_clock_buffer``), placed
-at the middle of their clock pins and fed from the tree net nearest to them that arrives
-``sram_clock_advance`` plus ``sram_buffer_delay`` ahead of the registers' mean latency; the
-choice weighs 0.1 ns off that aim as much as 100 um of wire. On the slice the SRAMs are then
-clocked about 0.75 ns before the registers, which also gives the DOUT capture path that much
-more time. Write address and data lose the same amount, which
-their short paths from flops in the channel can spare.
+at the middle of their clock pins, and are aimed ``sram_clock_advance`` (0.9 ns) ahead of the
+mean latency of their clock's registers. The buffer is fed from the nearest tree net that
+arrives no later than the aim less ``sram_buffer_delay``. A net that arrives later counts
+100 um of distance for every 0.1 ns, and an earlier one 100 um for every nanosecond. Where
+that net is early, ``sg13g2_buf_2`` buffers go in ahead of the SRAMs' buffer until the SRAMs'
+clock is within half a buffer's delay of the aim. A tap more than ``sram_tap_reach`` (200 um)
+from the SRAMs gets a buffer of its own beside it, so that the long wire to the SRAMs loads
+the tree no more than one buffer input does. Without it, the slice's 1.4 mm branch from the
+clock port to the lower channel made every register 0.29 ns later. The registers' mean is
+taken once, before any SRAM is hung on the tree, and no SRAM's own nets are offered as taps.
+
+* Slice. Only the clock port's net is early enough, so both channels are fed from it through
+  a tap buffer at the port, and the SRAMs are clocked about 0.85 ns ahead of the registers.
+  The read path gains that time.
+* Top. No tree net near the counter SRAMs arrives between 0.45 and 1.7 ns, so before the
+  delay buffers the SRAMs took the port net and were clocked 1.8 ns ahead of the registers.
+  With the buffers the lead is 0.9 ns.
+
+Write address and data lose the same amount, which their short paths from flops in the
+channel can spare.
 
 Repair after the tree
 ~~~~~~~~~~~~~~~~~~~~~
@@ -220,26 +260,35 @@ From the tree on, every stage reads both modes: ``func.sdc`` and ``shift.sdc``, 
 slow and fast corners (four scenes in one session), so that the chains get hold repair in
 the shift mode. The constraints are read again once the tree exists, with
 ``::clock_tree_built`` set, so that the port budgets count from the registers' mean clock
-arrival. Hold is repaired to a margin of 0.1 ns, which the SRAMs' write pins need.
+arrival. Hold is repaired to a margin of 0.1 ns, which the SRAMs' write pins need. The
+design-rule repairs from the tree on keep 15% of every slew and capacitance limit in hand,
+because the sign-off extracts its slow corner with 12% more wire capacitance than the
+nominal rules that the flow's estimates follow. Without that margin a counter SRAM's write
+data pin read 0.736 ns of slew at sign-off against its limit of 0.595 ns.
 
 Routing
 -------
 
 Global routing lowers the capacity of Metal2 to Metal4 to keep crowding off the lower layers,
 where detailed routing is slowest. In the slice, Metal5 keeps its whole capacity, because
-over the SRAMs it is the only layer by which the wires of the pin channels can leave, and
-Metal3 is cut by 15%. Every pin channel's wires also leave at its east end, where they met
+over the SRAMs it is the only layer by which the wires of the pin channels can leave, and so
+does Metal3, the only other horizontal layer where they leave the channels. Metal2 is cut by
+half and Metal4 by 15%. Every pin channel's wires also leave at its east end, where they met
 the XOR logic of the CRC and descrambler, so a partial placement blockage of 50% density
-covers 100 um either side of each channel's mouth and 20 um above and below it. Together
-these took the slice's global overflow from 806 tracks to 3. At the top, Metal3 to TopMetal1
-keep their whole capacity, for the east-west buses of the north and south channels and for
-the line streams of slices 0 and 3 down the 40 um channels, and Metal2 is cut by 30%. The
-top's east pins (AHB-Lite, test controls and the top's chains) enter beside the north channel
-(inputs) and the south channel (outputs and chains), on Metal3 and Metal5, and the north and
-south pins keep 4 um clear of the TopMetal1 straps, whose via stacks reach Metal4 at the
-edge.
+covers 100 um either side of each channel's mouth and 20 um above and below it. With Metal3
+cut by 15% and Metal2 by 65%, the slice overflowed by 13 to 19 tracks, horizontally at the
+lower channel's exit and upright beside the SRAM column, where the wires between the two
+channels pass. One or two tracks are left, in the 10 um gap west of the column beside the
+lower channel. At the top, Metal3 to TopMetal1 keep their whole capacity, for the east-west
+buses of the north and south channels and for the line streams of slices 0 and 3 down the
+40 um channels, and Metal2 is cut by 30%. The north and south pins keep 4 um clear of the
+TopMetal1 straps, whose via stacks reach Metal4 at the edge. With the east pins beside the
+north channel and no rows in the wiring channels, the top's overflow fell from 328 tracks to
+none or to a single net of slice 0's line stream, which some runs lead across slice 1 for
+want of one track in the south channel. Detailed routing finds that net a legal path.
 
-The congestion report is ``build/LEVEL/reports/congestion.rpt``. Antennas are repaired with
+The congestion report is ``build/LEVEL/reports/congestion.rpt``. It is written only where
+global routing ends with congestion, so the stage removes an old one first. Antennas are repaired with
 ``sg13g2_antennanp`` diodes after global routing, and again after detailed routing where
 faults remain. At the top, the slice's abstract has no antenna values, so before global
 routing a diode is placed beside each slice input and each gate that a slice drives.
@@ -257,12 +306,55 @@ datatype (2) beside the drawing and their names on the text datatype (25), which
 DRC and LVS read. It then takes every placed cell's layout from the kit's standard-cell and
 SRAM GDS files, and at the top the slice's own GDS, and fails on any placed cell left empty.
 
-The slice's views are written from the routed slice in three sessions, one corner each,
+Each level's views are written from the routed level in three sessions, one corner each,
 because a session with several corners gives the fast view the slow clock-to-output delays.
 They read the functional constraints without the ``set_driving_cell`` lines, which would
 otherwise be counted into every arc, and extracted parasitics. The slow session also writes
-the abstract (``pgd_slice.lef``) and the pin order (``pgd_slice.pins``: each signal pin with
-its edge, layer and centre, in order along each edge).
+the abstract (``LEVEL.lef``) and the pin order (``LEVEL.pins``: each signal pin with its edge,
+layer and centre, in order along each edge). The top is placed and timed against the slice's
+views, and the top's own views go into the hand-off.
+
+Hand-off
+--------
+
+``make handoff`` fills ``build/handoff/LEVEL/`` for both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the merged layout
+   * - ``LEVEL.lef``
+     - the abstract
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - the Liberty views
+   * - ``LEVEL.pins``
+     - the pin order
+   * - ``LEVEL.v``
+     - the final netlist, fill and diodes included
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - parasitics of the routed level
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode
+
+The parasitics are extracted in one session for each corner with the platform's extraction
+rules. Those rules hold a single, nominal model, so the three files carry the same values:
+the corners differ only in the cells, and a reader who wants the RC spread must derate the
+wires. Each mode's constraints are read as the routed level reads them, with propagated
+clocks and the port budgets counted from the registers' mean clock arrival, and written out
+with the reference pins that this resolves to. They therefore stand without the sign-off's
+helper, which the project's own constraints source.
+
+Sign-off
+--------
+
+``make signoff`` builds everything, fills the hand-off, and runs the sign-off of the slice and
+then of the top, whole and with four cores each, into ``build/signoff/LEVEL``. The slice comes
+first because the top takes the slice's drc and lvs from that run. Where the checks' make
+fragment is present, its scan shift, reset simulation and flat timing follow. Every step runs,
+and the target fails if any one of them did.
 
 Scan
 ----

@@ -63,7 +63,7 @@ set_io_pin_constraint -pin_names $packet_ports \
 # EAST EDGE
 # The fabric side, the test controls and the top's own chains enter beside the north channel,
 # where the register block and the top's chains begin, so that no wire climbs the strip east
-# of slice 3. The port count needs pins on every track of both layers there.
+# of slice 3. The ports fit there on both layers only one track apart.
 set top_chains {}
 foreach {clock chains} $chain_ports {
     foreach chain $chains {
