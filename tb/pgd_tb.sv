@@ -44,6 +44,7 @@ module pgd_tb;
   logic  hclk;
   logic  core_rst_n;
   logic  hresetn;
+  logic  test_mode;
   int    cycle;                     // rising core_clk edges so far
   int    fabric_cycle;
   real   last_hclk_rise;
@@ -111,7 +112,7 @@ module pgd_tb;
     .hrdata      (hrdata),
     .hresp       (hresp),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (22'd0),
     .scan_out    (scan_out)
   );
@@ -1180,26 +1181,22 @@ module pgd_tb;
 
   task automatic power_on();
     logic [31:0] data;
-    // Both resets start high for two edges of their clocks, so that the reset synchronizers
-    // hold a one and their outputs fall when the pins fall. Asynchronous clears act in
-    // simulation only on that falling edge, whatever the start state.
+    // Test mode passes both reset pins straight to every flop, so the falling pins clear the
+    // whole design before the first clock edge, whatever the start state. Asynchronous
+    // clears act in simulation only on a falling edge, which a synchronizer that starts at
+    // zero never gives. The release is then taken through the synchronizers in functional
+    // mode.
+    test_mode = 1'b1;
     core_rst_n = 1'b1;
     hresetn = 1'b1;
     ready_mode = READY_HIGH;
     pkt_ready = 1'b1;
     drive_idle();
-    fork
-      begin
-        repeat (2) @(posedge core_clk);
-        #1;
-        core_rst_n = 1'b0;
-      end
-      begin
-        repeat (2) @(posedge hclk);
-        #1;
-        hresetn = 1'b0;
-      end
-    join
+    #1;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    #1;
+    test_mode = 1'b0;
     repeat (8) @(posedge core_clk);
     @(posedge hclk);
     #1;
