@@ -30,8 +30,8 @@ as they stand and never run a layout stage, and they write to ``build/checks/``.
 
 The simulations read ``build/LEVEL/11_droute.v`` unless ``CHECK_STAGE`` names another stage
 (``CHECK_STAGE=8_repair`` gives the repaired netlists). Flat timing always reads the routed
-level, because it extracts the routed DEF. The simulator runs through the hook named in
-``tools/README.rst``.
+level, because it extracts the routed DEF. The simulator runs through the hook listed in the
+Tools document of ``tools/``.
 
 Scan shift
 ----------

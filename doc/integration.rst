@@ -6,7 +6,7 @@ These notes are for the chip team that places Tremolite-PGD in the framer. The b
 Placement in the chip
 ---------------------
 
-- The block is a hard macro of about 6,180 x 1,150 um (5.4:1). Its lanes enter on the north edge, above the slice that serves each lane, with ``core_clk`` and ``core_rst_n`` at the north edge centre. The packet output is centred on the south edge. AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode`` and the top's own scan chains are on the east edge. The outline is an estimate until RTL freeze.
+- The block is a hard macro of about 6,180 x 1,150 um (5.4:1). Its lanes enter on the north edge, above the slice that serves each lane, with ``core_clk`` and ``core_rst_n`` at the north edge centre. The packet output is centred on the south edge. AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode`` and the top's own scan chains are on the east edge. The outline is fixed by slice utilization and is frozen at RTL freeze.
 - The block routes signals up to TopMetal1. TopMetal2 carries only its power straps, which the chip's grid joins by vias.
 - ``VDD`` and ``VSS`` are the only supplies. The SRAMs' array supply is tied to ``VDD`` inside the block.
 - The static IR drop inside the block is budgeted at 3% per rail (2.0% in a slice and 1.0% at the top). The chip's own drop comes on top.
@@ -36,4 +36,8 @@ Known limitations
 Hand-off views
 --------------
 
-The hand-off is the GDS, the LEF abstract, Liberty timing models at the slow, typical and fast corners, the pin order, the final netlist, the SPEF and the SDC of each mode. The Makefile builds them. They are not built yet for this release, which reaches placement only.
+The hand-off of each level is its GDS, LEF abstract, Liberty timing models at the slow, typical and fast corners, pin order, final netlist, SPEF and the SDC of each mode. ``make handoff`` builds them from a clean checkout into ``build/handoff/LEVEL/``. They are generated files and are not committed.
+
+- The Liberty models are written from the routed level, one corner in a session of its own, from constraints without a driving cell, so that the fast model does not carry slow clock-to-output delays.
+- The extraction rules of the kit's flow hold one nominal model, so the three SPEF files of a level are the same. The sign-off scales wire capacitance at the slow and fast corners itself, and a user of the SPEF must do the same.
+- The scan chains of the netlist are stitched. Their order follows placement.
