@@ -7,3 +7,8 @@ R003,c8807a4,pgd_slice,placement repair,0.550,0.000,-0.680,0.099 (placement),,35
 R003,c8807a4,pgd_top,synthesis,,,,,,,12944,6502 registers; slices as black boxes
 R003,c8807a4,pgd_top,placement repair,1.915,0.000,-0.527,0.099 (placement),,430559 (centre),17885,centre utilization 54.6%
 R005,0d0fd25,pgd_top,bench,,,,,,,,10 of 11 runs; commit run failed on the read-out rule; specification and check corrected to 11 of 11
+R006,632ef99,pgd_slice,detailed route,0.428,0.000,0.084,3,0,372860,,first route; timing and layout checks 15 of 15
+R006,632ef99,pgd_top,detailed route,1.707,0.000,0.088,55,4,567550,,first route; electrical failed on scan_en slew
+R007,8a32c50,pgd_slice,detailed route,0.297,0.000,0.057,1,0,,,scan_en tree by location; Metal2 and Metal3 adjustments
+R007,8a32c50,pgd_top,detailed route,1.573,0.000,0.077,10,0,,,channel rows removed; east pins beside the north channel; timing and layout 15 of 15
+R008,3a6bf22,pgd_top,mutants,,,,,,,,stage 5 rewritten with constant part-selects; 23 of 30 then 28 of 30 all; 17 of 20 control
