@@ -55,7 +55,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pos",
+      "+test=gfp",
+      "+test=commit",
+      "+test=cutthrough",
+      "+test=counters",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=queue",
+      "+test=regs",
+      "+test=stall"
     ],
     "timescale": "1ns/1ps"
   },

@@ -60,3 +60,23 @@ proc report_scenes {} {
         puts [format "scene %-10s setup WNS %7.3f TNS %9.3f  hold WNS %7.3f TNS %9.3f" [$scene name] {*}$figures]
     }
 }
+
+# Metal1 keep-out round every macro. The SRAMs are Metal1 obstruction to their edges, and the
+# deck's spacing to a wide Metal1 line (0.22 um, rule M1.e) is more than the router keeps to an
+# obstruction, so Metal1 wires are held a little further off.
+proc keep_metal1_off_macros {margin} {
+    set block [ord::get_db_block]
+    set metal1 [[ord::get_db_tech] findLayer Metal1]
+    set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+        incr count
+    }
+    puts "Metal1 keep-outs round $count macros"
+}

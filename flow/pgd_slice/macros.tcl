@@ -53,5 +53,8 @@ foreach {bottom top} $channels {
 # ROWS
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# METAL1 KEEP-OUT
+keep_metal1_off_macros 0.3
+
 write_db $build/2_macros.odb
 write_def $build/2_macros.def

@@ -89,5 +89,8 @@ foreach row [$block getRows] {
 }
 puts "rows removed from the channels and edge strips: $removed"
 
+# METAL1 KEEP-OUT
+keep_metal1_off_macros 0.3
+
 write_db $build/2_macros.odb
 write_def $build/2_macros.def
