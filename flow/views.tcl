@@ -25,6 +25,17 @@ write_timing_model -corner $corners -library_name ${level}_$corners $build/views
 if {$corners eq "slow"} {
     write_abstract_lef $build/views/$level.lef
 
+    # The abstract states no symmetry, and the GDS merge then mirrors the slices of the top's
+    # east half about their origin instead of their width. The slice is placed R0 and MY, so
+    # the abstract is given both symmetries.
+    set lef_file [open $build/views/$level.lef]
+    set lef [read $lef_file]
+    close $lef_file
+    set lef [string map [list "  CLASS BLOCK ;\n" "  CLASS BLOCK ;\n  SYMMETRY X Y ;\n"] $lef]
+    set lef_file [open $build/views/$level.lef w]
+    puts -nonewline $lef_file $lef
+    close $lef_file
+
     # PIN ORDER
     # Every signal pin with its edge, layer and centre in microns, in order along each edge.
     set block [ord::get_db_block]
