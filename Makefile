@@ -203,13 +203,14 @@ images: doc/images/pgd_top_placed.png
 # takes the slice's drc and lvs from its run. The checks of the project's own follow where
 # their make fragment is present. Every step runs, and the target fails if any one did.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS := $(if $(wildcard checks.mk),scan-shift reset-sim flat-timing)
 
 .PHONY: signoff
 signoff: all handoff
 	@failed=; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/pgd_slice.toml --out $(SIGNOFF_OUT)/pgd_slice || failed="$$failed pgd_slice"; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/pgd_top.toml --out $(SIGNOFF_OUT)/pgd_top || failed="$$failed pgd_top"; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pgd_slice.toml --out $(SIGNOFF_OUT)/pgd_slice || failed="$$failed pgd_slice"; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pgd_top.toml --out $(SIGNOFF_OUT)/pgd_top || failed="$$failed pgd_top"; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || failed="$$failed checks";) \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
