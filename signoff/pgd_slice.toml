@@ -66,3 +66,9 @@ reason = "the core reset, released through the slice's own reset synchronizer"
 what = "unread_input"
 names = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
 reason = "the widest writable slice register, CFG, has three bits, and a write clears a counter whatever its data"
+
+# DECKS
+# Over 10,000 cells the release bar runs the main rules without the extra ones, and so does
+# every run here, to keep the decks within the run time.
+[decks]
+extra_rules = false

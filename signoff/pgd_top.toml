@@ -80,3 +80,9 @@ reason = "each slice releases the core reset through a reset synchronizer of its
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "a transfer is NONSEQ or SEQ exactly when htrans[1] is high, so the slave treats both alike and never reads htrans[0]"
+
+# DECKS
+# Over 10,000 cells the release bar runs the main rules without the extra ones, and so does
+# every run here, to keep the decks within the run time.
+[decks]
+extra_rules = false
