@@ -211,6 +211,28 @@ The top has no horizontal signal layer over a slice (Metal5 belongs to the slice
 
 Die. 4 x 1,200 + 900 + 2 x 40 + 2 x 20 um of slices, centre and channels, plus the edge margins, gives about 5,840 um. 1,050 + 2 x 50 um plus margins gives about 1,170 um. The die is about 5,840 x 1,170 um, 5.0:1.
 
+RTL freeze and the frozen outline
+---------------------------------
+
+The RTL is frozen at commit 3a6bf22, the last change to ``rtl/``. Every later change to it needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+
+The outline is frozen with it. The slice was widened from the first estimate until its utilization, as defined above, came to 52% on the full RTL (run R003), and every other size follows from the plan's channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline
+     - Area
+   * - slice
+     - 1,284.48 x 1,050.84 um (2,676 site widths by 278 row heights)
+     - 1.350 mm2
+   * - top
+     - 6,178.08 x 1,149.12 um, 5.4:1
+     - 7.099 mm2
+
+The top's width is 2 x 9.6 um of edge margin, four slices, two 40.32 um channels, two 20.16 um gaps and the 900 um centre. Its height is the slice's and two channels of 13 rows (49.1 um). The block is 5.4:1 rather than the plan's 5.0:1, because the slice came out 84.48 um wider than its estimate to hold 52%.
+
 Routing layers and power
 ------------------------
 
