@@ -78,6 +78,7 @@ level_srams = $(if $(filter pgd_top,$(1)),RM_IHPSG13_2P_256x32_c2_bm_bist,RM_IHP
 level_lefs = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
     $(KIT)/sg13g2_sram/lef/$(call level_srams,$(1)).lef \
     $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/views/pgd_slice.lef)
+level_macros = $(call level_srams,$(1)) $(if $(filter pgd_top,$(1)),pgd_slice)
 level_gds = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(call level_srams,$(1)).gds \
     $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/pgd_slice.gds)
 
@@ -88,7 +89,7 @@ $(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/droute.stamp $(if $(filter pgd_top,$(1)),
 
 $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/gds.stamp $(call checkpoint,$(1),droute) $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/pgd_slice.gds)
 	$$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/11_droute.def --top $(1) --map $(PLATFORM)/sg13g2.map \
-	    --lef $(call level_lefs,$(1)) --gds $(call level_gds,$(1)) --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	    --lef $(call level_lefs,$(1)) --gds $(call level_gds,$(1)) --macros $(call level_macros,$(1)) --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/gds.log; false; }
 
 .PHONY: $(1)-gds

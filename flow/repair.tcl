@@ -7,6 +7,26 @@ source $platform/setRC.tcl
 # Every switching port gets a buffer of its own, so that the port sees one known load or driver.
 buffer_ports -inputs -outputs
 
+# A later repair may take a port buffer out again and leave the port on logic, so the net
+# between each port and its buffer is kept as it is. The buffer can still be resized.
+set kept_ports 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[string match sg13g2_buf* [$master getName]]} {
+        set_dont_touch [get_nets [$net getName]]
+        incr kept_ports
+    }
+}
+puts "port nets kept with their buffers: $kept_ports"
+
 # HELD PORTS
 # The scan enable and test mode are held by case analysis in both modes, so no repair sees
 # their nets. Each gets a tree of its own here: leaves of at most eight loads close together,
