@@ -12,3 +12,5 @@ R006,632ef99,pgd_top,detailed route,1.707,0.000,0.088,55,4,567550,,first route; 
 R007,8a32c50,pgd_slice,detailed route,0.297,0.000,0.057,1,0,,,scan_en tree by location; Metal2 and Metal3 adjustments
 R007,8a32c50,pgd_top,detailed route,1.573,0.000,0.077,10,0,,,channel rows removed; east pins beside the north channel; timing and layout 15 of 15
 R008,3a6bf22,pgd_top,mutants,,,,,,,,stage 5 rewritten with constant part-selects; 23 of 30 then 28 of 30 all; 17 of 20 control
+R009,128cd27,pgd_slice,signoff,0.297,0.000,0.057,,0,375466,15674,SIGNOFF PASS (whole run; extra DRC rules off as at release)
+R009,128cd27,pgd_top,signoff,,,,,,,,FAIL: lvs (GDS placement of mirrored slices) and electrical (5 port buffers)
