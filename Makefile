@@ -190,14 +190,14 @@ gds: pgd_slice-gds pgd_top-gds
 $(foreach stage,$(STAGES),$(eval $(stage): pgd_slice-$(stage) pgd_top-$(stage)))
 
 # PICTURES
-# The README's picture of the placed top, drawn without the supply grid.
-doc/images/pgd_top_placed.png: $(BUILD)/pgd_top/8_repair.odb scripts/layout_image.tcl
+# The README's picture of the routed top, drawn without the supply grid.
+doc/images/pgd_top_routed.png: $(call checkpoint,pgd_top,droute) scripts/layout_image.tcl
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LEVEL=pgd_top DEF=$(BUILD)/pgd_top/8_repair.def IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen LEVEL=pgd_top DEF=$(BUILD)/pgd_top/11_droute.def IMAGE=$@ \
 	    openroad -exit scripts/layout_image.tcl > $(BUILD)/pgd_top/logs/image.log 2>&1
 
 .PHONY: images
-images: doc/images/pgd_top_placed.png
+images: doc/images/pgd_top_routed.png
 
 # SIGN-OFF
 # Both levels are built and handed off, then signed off whole, the slice first, since the top

@@ -13,6 +13,48 @@ foreach port $held_ports {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# CAPTURE FLOPS
+# SRAM read data goes straight into a flop with little time to spare. A flop that a DOUT pin
+# drives alone and that the placer left beyond reach of the SRAM's pin edge is moved to the
+# pin, into the pin channel, and the repair stage legalizes it there. Only a level whose
+# settings give a reach does this: at the top the placer had pulled a counter SRAM's capture
+# flop round the SRAM (R010), and the slice places them well unaided.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved_flops 0
+foreach macro [expr {[info exists capture_reach] ? [$block getInsts] : {}}] {
+    if {![[$macro getMaster] isBlock] || [[$macro getMaster] getName] ni $srams} {
+        continue
+    }
+    set reach [expr {round($capture_reach * $dbu)}]
+    set box [$macro getBBox]
+    set below [expr {[$macro getOrient] in {R0 MY}}]
+    set edge [expr {$below ? [$box yMin] : [$box yMax]}]
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set flop [[lindex $loads 0] getInst]
+        if {[$flop isBlock] || ![[$flop getMaster] isSequential]} {
+            continue
+        }
+        lassign [$flop getLocation] x y
+        set inside [expr {$below ? ($y <= $edge && $y >= $edge - $reach) : ($y >= $edge && $y <= $edge + $reach)}]
+        if {$inside && $x >= [$box xMin] && $x <= [$box xMax]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set target [expr {$below ? $edge - $reach / 2 : $edge + $reach / 2}]
+        $flop setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $target
+        incr moved_flops
+    }
+}
+puts "capture flops moved to their SRAMs' pin edges: $moved_flops"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_design_area

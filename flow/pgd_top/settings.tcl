@@ -39,6 +39,9 @@ set topmetal2_width 4.0
 set topmetal2_pitch 60.0
 
 # PLACEMENT
+# The DOUT capture flops stay within this distance of their SRAM's pin edge, half the pin
+# channel, so that each SRAM of a facing pair keeps its own half.
+set capture_reach 20.0
 # The scan enable and test mode are held by case analysis in both modes.
 set held_ports {scan_en test_mode}
 set place_density 0.70
