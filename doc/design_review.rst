@@ -68,4 +68,4 @@ The review also found sound, and left unchanged: the tag widths, the region size
 Status
 ------
 
-The rows above say what covers each finding. Whether each run has passed yet is recorded in the README's status table and in ``runs/``.
+Every bench run named above passes on the RTL (run R005 and later), in Verilator and in the four-state simulator, and on the synthesized and routed netlists from random starts (the sign-off's gate-level check, run R009 and later). The commit-bound assertion has held in every run. R8 is covered by the top's global route: the line streams of slices 1 and 2 cross their 20 um gaps, and the south channel carries those of slices 0 and 3 with 0 to 12 tracks of overflow left over the whole top, which detailed routing clears (runs R007 and R010). R9 is covered by the scan shift check, which found four chains of 844 to 845 flops in each slice. R10 is covered by the floorplan check, which measured the centre at 55.3%.
