@@ -14,3 +14,5 @@ R007,8a32c50,pgd_top,detailed route,1.573,0.000,0.077,10,0,,,channel rows remove
 R008,3a6bf22,pgd_top,mutants,,,,,,,,stage 5 rewritten with constant part-selects; 23 of 30 then 28 of 30 all; 17 of 20 control
 R009,128cd27,pgd_slice,signoff,0.297,0.000,0.057,,0,375466,15674,SIGNOFF PASS (whole run; extra DRC rules off as at release)
 R009,128cd27,pgd_top,signoff,,,,,,,,FAIL: lvs (GDS placement of mirrored slices) and electrical (5 port buffers)
+R010,59f7caf,pgd_slice,signoff,0.297,0.000,0.057,1,0,375466,15674,SIGNOFF PASS
+R010,59f7caf,pgd_top,signoff,1.141,0.000,0.102,12,0,575054,12905,SIGNOFF PASS; flat timing fails shift slow by 0.213 ns on the reset bound
