@@ -2,41 +2,52 @@
 
 Tremolite-PGD is the POS/GFP receive delineator of an OC-192 multi-service framer. It takes four 32-bit payload lanes from the deframer, one STS-48 each, finds POS (RFC 1662/2615) and GFP-F (G.7041) frames in every path, checks their FCS, holds each frame until it is confirmed, and merges the four lanes into one 128-bit valid/ready packet stream with path tag, SOP, EOP, byte count and error flag. Counters and configuration are reached over AHB-Lite. It is implemented on IHP SG13G2 for 116.64 MHz at the slow corner, as four hardened slices (`pgd_slice`, each with four 512x32 SRAMs) in a top level (`pgd_top`, with two 256x32 SRAMs).
 
-![Placed top: four slices with their SRAM columns facing outward, the centre with the counter SRAMs](doc/images/pgd_top_placed.png)
+![Routed top: four slices with their SRAM columns facing outward, the centre with the counter SRAMs between slices 1 and 2](doc/images/pgd_top_routed.png)
 
-*The placed top (run R003), supply grid hidden. The slices are drawn as their abstracts.*
+*The routed top of run R010, supply grid hidden, slices drawn as their abstracts.*
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow through placement are in place for both levels. Clock tree, routing, GDS and the full sign-off have not been run, so **nothing is signed off yet**. RTL freeze has not been declared, and the outline is not frozen.
+Both levels give **SIGNOFF PASS** in one `make signoff` run from a clean checkout (run R010, commit 59f7caf). The design is **not yet signed off**, because one of the project's own checks, flat timing across the hierarchy, fails in shift mode by 0.213 ns (see below). RTL freeze is declared at commit 3a6bf22, and the outline is frozen with it. The late kit update and its ECO have not been started.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 8.573 ns, setup at slow with OCV | slice +0.550 ns, top +1.915 ns worst slack after placement repair (ideal clocks, estimated wires) | R003 |
-| Hold 50 ps at slow and fast | slice -0.680 ns, top -0.527 ns after placement; SRAM write pins, repaired after the clock tree (open) | R003 |
-| Fabric clock 10 ns | met at top placement, inside the top's worst slack | R003 |
-| Scan shift at 25 MHz, every chain | constraints pass the early sign-off check; shift not yet timed or simulated (open) | CI |
-| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns) | constraints pass the early sign-off check at both levels | CI |
-| Throughput, 0.99 beats per cycle | 1.000 on the bench's workload run | bench |
-| Commit within 9 cycles of the last byte | 7 cycles by construction, assertion in every bench run | bench |
-| About 78,000 cells, 18 SRAMs | 75,556 synthesized cells (4 x 15,653 + 12,944), 18 SRAMs | R001, R003 |
-| Slice utilization 52% | 52.0% | R003 |
-| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178 x 1,149 um, 5.4:1 | R003 |
-| Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | R003 |
-| Pin edges and layers | pass the floorplan check at both levels | R003 |
-| Static IR drop 3% per rail (2.0% slice, 1.0% top) | not measured (open) | |
-| ECO on the late kit update | not started (open) | |
+| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.297 ns, top +1.141 ns worst slack, extracted | R010 |
+| Hold with 50 ps uncertainty, slow and fast | slice +0.057 ns, top +0.102 ns | R010 |
+| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | R010 |
+| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation (844 to 1,272 flops, one of 145) | R010 |
+| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.079 ns (slice), 0.051 ns (top) | R010 |
+| Flat timing across the hierarchy | func passes (setup +0.636 ns, hold +0.057 ns); **shift at slow fails by 0.213 ns** on the 8.5 ns reset bound to slice 3 | R010 |
+| Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | bench |
+| Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | bench |
+| About 78,000 cells and 18 SRAMs | 75,525 synthesized (4 x 15,674 + 12,905), 18 SRAMs | R010 |
+| Slice utilization 52% | 52.6% after scan, repair and the scan-enable tree | R007 |
+| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,149.12 um, 5.4:1 | R003 |
+| Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | R010 |
+| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | R010 |
+| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.04% slice, 0.05% top, with ideal supplies at each level's pins | R010 |
+| Bench, coverage (90%), mutants (85% and 70%) | 11 runs pass; coverage passes; 28 of 30 and 17 of 20 mutants caught | R008, R010 |
+| ECO on the late kit update | not started | |
 
-The figures come from commit c8807a4 (flow and RTL) and are recorded in `runs/`.
+The figures come from commit 59f7caf and are recorded in `runs/` (the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`).
 
-Open items stand in `signoff/pending` and `tb/pending`.
+Open items:
+
+- Flat timing, shift mode, slow corner: -0.213 ns from `core_rst_n` through the top to slice 3, in `signoff/pending`. Each level meets the 8.5 ns reset bound alone, and their sum does not. The fix is to split the bound between the levels.
+- The kit's extra DRC rules are left out at both levels, as the release bar does over 10,000 cells, and metal density is not checked.
+- The IR figures feed each level at all its supply pins, so they show the grid and not the chip's bumps.
+- A frame longer than its 2 KB region is delivered with its error flag, and on a lane whose one path sends a word every cycle it is truncated at 2 KB (see the Integration notes).
+- The late kit update and the ECO.
 
 ## Building and testing
 
-The project needs the machine's tools: the `signoff` command (the project's sign-off), OpenROAD, KLayout, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, place-and-route, simulation and equivalence tools described in [tools/](tools/README.rst). Nothing else is downloaded.
+The project needs the machine's tools: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, KLayout, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, place-and-route, simulation and equivalence tools that [tools/](tools/README.rst) lists with their versions. Nothing else is downloaded.
 
-- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the sign-off command's lock, design, bench and mutant checks, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, and the early sign-off check of both levels. Its last line counts passed and failed steps.
-- `make pgd_slice-repair`, `make pgd_top-repair`: one level through placement repair. Every stage is a target (`LEVEL-synth`, `-floorplan`, `-macros`, `-pins`, `-grid`, `-scan`, `-place`, `-stitch`, `-repair`) and reruns only when the content of its inputs changes.
+- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at the top and the lock, design and bench checks at the slice, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, and the early sign-off check of both levels. Its last line counts passed and failed steps. It takes about 13 minutes.
+- `make`: both levels to GDS, the slice's views, and the floorplan checks, in about 3 minutes. Every stage is a target (`LEVEL-synth`, `-floorplan`, `-macros`, `-pins`, `-grid`, `-scan`, `-place`, `-stitch`, `-repair`, `-cts`, `-groute`, `-droute`, `-gds`, `-views`) and reruns only when the content of its inputs changes.
+- `make signoff`: everything above, the hand-off views, the whole sign-off of the slice and then the top, and the project's own checks (scan shift, four-state reset simulation, flat timing). About 30 minutes.
+- `make handoff`: GDS, LEF, Liberty (slow, typical, fast), pin order, netlist, SPEF and SDC of each level in `build/handoff/`.
+- `make checks`, `make checks-spoiled`: the project's own checks, and the spoiled inputs on which each must fail.
 - `make images`: the picture above.
 - `python3 model/test_model.py`: the reference model's self-test. `python3 tests/cases/generate.py`: the bench's cases from the model.
 
@@ -51,10 +62,11 @@ The project needs the machine's tools: the `signoff` command (the project's sign
 | `model/` | the reference model and its self-test |
 | `tests/cases/` | bench stimulus and expected results, generated by the model |
 | `tests/unit/` | unit benches of the slice front end, back end and top |
+| `tests/scan/`, `tests/reset/` | the scan shift and four-state reset checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the layout scripts, one for each stage, and each level's settings |
-| `tools/` | the tool layer: synthesis script, make macros, tool versions |
-| `scripts/` | the floorplan check, the CI script and the layout picture |
+| `tools/` | the tool layer: synthesis script, make macros, hooks, tool versions |
+| `scripts/` | the floorplan check, flat timing, CI script and the layout picture |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | specification, interface, design review, flow notes |
-| `runs/` | the run table and the records of runs that decided something |
+| `doc/` | specification, interface, design review, integration notes, flow and checks |
+| `runs/` | the run table, the sign-off record and the records of runs that decided something |
