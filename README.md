@@ -20,7 +20,7 @@ Both levels give **SIGNOFF PASS** in one `make signoff` run from a clean checkou
 | Flat timing across the hierarchy | func passes (setup +0.636 ns, hold +0.057 ns); **shift at slow fails by 0.213 ns** on the 8.5 ns reset bound to slice 3 | R010 |
 | Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | bench |
 | Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | bench |
-| About 78,000 cells and 18 SRAMs | 75,525 synthesized (4 x 15,674 + 12,905), 18 SRAMs | R010 |
+| About 78,000 cells and 18 SRAMs | 75,601 synthesized (4 x 15,674 + 12,905), 18 SRAMs | R010 |
 | Slice utilization 52% | 52.6% after scan, repair and the scan-enable tree | R007 |
 | Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,149.12 um, 5.4:1 | R003 |
 | Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | R010 |
