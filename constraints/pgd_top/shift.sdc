@@ -66,5 +66,8 @@ set_input_delay {*}$fabric -min 0.0 [get_ports hresetn]
 # Both resets are asserted asynchronously and, in test mode, reach every flop from their pins,
 # so their paths are bounded in length only.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+# Each slice bounds the core reset from its own pin to its flops, and in test mode the two
+# paths add, so the top's share, from the pin to each slice's reset pin, is bounded apart.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_slice*/core_rst_n}]
 # The resets have no hold relation to a clock, because the tester releases them between shifts.
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
