@@ -16,3 +16,5 @@ R009,128cd27,pgd_slice,signoff,0.297,0.000,0.057,,0,375466,15674,SIGNOFF PASS (w
 R009,128cd27,pgd_top,signoff,,,,,,,,FAIL: lvs (GDS placement of mirrored slices) and electrical (5 port buffers)
 R010,59f7caf,pgd_slice,signoff,0.297,0.000,0.057,1,0,375466,15674,SIGNOFF PASS
 R010,59f7caf,pgd_top,signoff,1.141,0.000,0.102,12,0,575054,12905,SIGNOFF PASS; flat timing fails shift slow by 0.213 ns on the reset bound
+R011,b2f8313,pgd_slice,signoff,0.297,0.000,0.057,1,0,375466,15674,SIGNOFF PASS; slice unchanged
+R011,b2f8313,pgd_top,signoff,0.819,0.000,0.087,,0,579020,12905,SIGNOFF PASS; top reset share bounded at 4.0 ns; flat timing passes in both modes

@@ -18,16 +18,16 @@ pgd_slice,wire_length_um,1.25264e+06
 pgd_top,bench_commit_latency_cycles,14
 pgd_top,bench_cycles,7351
 pgd_top,bench_out_beats_per_cycle,1
-pgd_top,cell_area_um2,575054
+pgd_top,cell_area_um2,579020
 pgd_top,core_area_um2,7.09936e+06
 pgd_top,die_area_um2,7.09936e+06
-pgd_top,excepted_endpoints,13478
-pgd_top,exceptions,16
-pgd_top,hold_slack_ns,0.102273
-pgd_top,max_delays_ns,8.5
+pgd_top,excepted_endpoints,13486
+pgd_top,exceptions,18
+pgd_top,hold_slack_ns,0.086822
+pgd_top,max_delays_ns,12.5
 pgd_top,period_ns,8.573
-pgd_top,power_mw,53.0706
-pgd_top,setup_slack_ns,1.14055
+pgd_top,power_mw,53.2485
+pgd_top,setup_slack_ns,0.818458
 pgd_top,synth_cells,12905
 pgd_top,timed_endpoints,40050
-pgd_top,wire_length_um,2.51656e+06
+pgd_top,wire_length_um,2.49659e+06

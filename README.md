@@ -4,36 +4,35 @@ Tremolite-PGD is the POS/GFP receive delineator of an OC-192 multi-service frame
 
 ![Routed top: four slices with their SRAM columns facing outward, the centre with the counter SRAMs between slices 1 and 2](doc/images/pgd_top_routed.png)
 
-*The routed top of run R010, supply grid hidden, slices drawn as their abstracts.*
+*The routed top of run R011, supply grid hidden, slices drawn as their abstracts.*
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in one `make signoff` run from a clean checkout (run R010, commit 59f7caf). The design is **not yet signed off**, because one of the project's own checks, flat timing across the hierarchy, fails in shift mode by 0.213 ns (see below). RTL freeze is declared at commit 3a6bf22, and the outline is frozen with it. The late kit update and its ECO have not been started.
+The frozen design is **signed off**: one `make signoff` run from a clean checkout of commit b2f8313 (run R011) gave SIGNOFF PASS at both levels, and the project's own checks (scan shift, four-state reset simulation, flat timing) passed after it. RTL freeze is declared at commit 3a6bf22, and the outline is frozen with it. The late kit update and its ECO have not been started.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.297 ns, top +1.141 ns worst slack, extracted | R010 |
-| Hold with 50 ps uncertainty, slow and fast | slice +0.057 ns, top +0.102 ns | R010 |
-| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | R010 |
-| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation (844 to 1,272 flops, one of 145) | R010 |
-| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.079 ns (slice), 0.051 ns (top) | R010 |
-| Flat timing across the hierarchy | func passes (setup +0.636 ns, hold +0.057 ns); **shift at slow fails by 0.213 ns** on the 8.5 ns reset bound to slice 3 | R010 |
+| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.297 ns, top +0.819 ns worst slack, extracted | R011 |
+| Hold with 50 ps uncertainty, slow and fast | slice +0.057 ns, top +0.087 ns | R011 |
+| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | R011 |
+| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation (844 to 1,272 flops, one of 145) | R011 |
+| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.079 ns (slice), 0.098 ns (top) | R011 |
+| Flat timing across the hierarchy | setup +0.636 ns (func) and +0.995 ns (shift) at slow, hold +0.059 ns at fast | R011 |
 | Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | bench |
 | Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | bench |
-| About 78,000 cells and 18 SRAMs | 75,601 synthesized (4 x 15,674 + 12,905), 18 SRAMs | R010 |
+| About 78,000 cells and 18 SRAMs | 75,601 synthesized (4 x 15,674 + 12,905), 18 SRAMs | R011 |
 | Slice utilization 52% | 52.6% after scan, repair and the scan-enable tree | R007 |
 | Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,149.12 um, 5.4:1 | R003 |
-| Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | R010 |
-| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | R010 |
-| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.04% slice, 0.05% top, with ideal supplies at each level's pins | R010 |
-| Bench, coverage (90%), mutants (85% and 70%) | 11 runs pass; coverage passes; 28 of 30 and 17 of 20 mutants caught | R008, R010 |
+| Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | R011 |
+| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | R011 |
+| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.04% slice, 0.07% top, with ideal supplies at each level's pins | R011 |
+| Bench, coverage (90%), mutants (85% and 70%) | 11 runs pass; coverage passes; 28 of 30 and 17 of 20 mutants caught at the top | R008, R011 |
 | ECO on the late kit update | not started | |
 
-The figures come from commit 59f7caf and are recorded in `runs/` (the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`).
+The figures come from commit b2f8313 and are recorded in `runs/` (the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`).
 
-Open items:
+Open items (none is a sign-off miss, so there is no `signoff/pending`):
 
-- Flat timing, shift mode, slow corner: -0.213 ns from `core_rst_n` through the top to slice 3, in `signoff/pending`. Each level meets the 8.5 ns reset bound alone, and their sum does not. The fix is to split the bound between the levels.
 - The kit's extra DRC rules are left out at both levels, as the release bar does over 10,000 cells, and metal density is not checked.
 - The IR figures feed each level at all its supply pins, so they show the grid and not the chip's bumps.
 - A frame longer than its 2 KB region is delivered with its error flag, and on a lane whose one path sends a word every cycle it is truncated at 2 KB (see the Integration notes).
