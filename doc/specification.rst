@@ -176,6 +176,8 @@ Port budgets count from the mean clock arrival at the registers. Every input is 
      - about 2.8 ns
    * - clock-domain crossings and asynchronous resets
      - ``set_max_delay`` of at most 8.5 ns
+   * - core reset pin to each slice's reset pin, at the top
+     - 4.0 ns of the 8.5 ns, since in test mode the pin reaches every flop through both levels (run R011)
 
 In ``shift`` every port has 10 ns each way. The slice's own port budgets are derived in the Flow document, section Slice port budgets, from these and from the top's wire to each slice.
 
