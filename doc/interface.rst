@@ -139,14 +139,14 @@ Lengths, hold space and cut-through
 
 Each path has its own region of the frame buffer, ``512 / PATHS`` lines of 16 bytes (128 lines, 2,048 bytes at ``PATHS`` = 4), and a queue of ``64 / PATHS`` frame descriptors (16 at ``PATHS`` = 4). A frame starts on a line boundary and takes ceil(L / 16) lines, FCS included. A frame is held in its region until it ends and is confirmed, and only then can it be delivered. At most ``64 / PATHS`` confirmed frames of a path wait in its region at once. A frame's descriptor is freed when its last line is read out of the region into the line stream. Read-out needs a credit of the lane's FIFO at the merge, which holds 8 lines, and the merge moves lines on into the output buffer, which holds 2 beats. So while ``pkt_ready`` is held low and only one path sends, 10 of its lines leave the region (8 in the FIFO and 2 in the output buffer) before its region and descriptors start to fill.
 
-- A frame that needs a new line while every line of its region holds frames that wait for delivery, or bytes of earlier frames, is discarded and counted as ``REGION``. Its remaining bytes are dropped.
+- A frame that needs a new line while every line of its region holds frames that wait for delivery, or bytes of earlier frames, is discarded and counted as ``REGION``. Its remaining bytes are dropped. A line whose bytes were read ahead into the holding line (see below) is free. While ``pkt_ready`` is low, whether a frame of 2,033 to 2,048 bytes was read ahead before it ended depends on timing, so whether the frames behind it get that one line is free.
 - A frame that ends while its path's descriptor queue is full is discarded and counted as ``QUEUE``.
-- A frame longer than its region (L > 2,048 at ``PATHS`` = 4) cuts through. When it needs a line beyond its region and the region holds nothing else, its lines are released for delivery before it ends. A line is released once at least 5 more bytes of the frame have been stored after it, so FCS bytes are never delivered and the last beat carries at least one byte. The frame goes on storing bytes into lines as they are read out. If the line that it needs is still unread when a byte must be stored, the frame is truncated: it is closed with every byte stored so far, the rest is dropped, and it is counted as ``TRUNCATED``. A cut-through frame that finds its descriptor queue full when it starts to cut through is discarded as ``QUEUE`` instead.
+- A frame longer than its region (L > 2,048 at ``PATHS`` = 4) cuts through. When it needs a line beyond its region and the region holds nothing else, its lines are released for delivery before it ends. A line is released once at least 5 more bytes of the frame have been stored after it, so FCS bytes are never delivered and the last beat carries at least one byte. The frame goes on storing bytes into lines as they are read out. Each path has a holding line outside its region: once a frame that is alone in its region has filled 127 lines (2,032 bytes stored), its first line is read ahead into the holding line, which frees that line of the region. The read-ahead needs no credit. The holding line is delivered as the frame's first beat, and is dropped if the frame is discarded. If the line that a cut-through frame needs is still unread when a byte must be stored, the frame is truncated: it is closed with every byte stored so far, the rest is dropped, and it is counted as ``TRUNCATED``. A cut-through frame that finds its descriptor queue full when it starts to cut through is discarded as ``QUEUE`` instead.
 - A frame longer than 16,383 bytes, FCS included, is closed as soon as its 16,384th byte arrives, with its first 16,383 bytes, and counted as ``OVERSIZE``. The rest of it is dropped.
 - Every frame that cut through is delivered with ``pkt_error`` set on its EOP beat, whatever its FCS. A cut-through frame that then fails its FCS, aborts, or loses its bytes is still delivered and counted only by its reason. One that ends normally delivers L - 4 bytes (L bytes with GFP PFI = 0). One that is truncated, aborted or oversize delivers every byte that it stored.
 - Every other delivered frame has ``pkt_error`` low. Frames that fail a check before they cut through are never delivered.
 
-Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. It is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
+Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. While ``pkt_ready`` is high and the other lanes are idle, no frame is truncated, even on a path that takes every word of its lane, and the frame that follows a frame of 2,048 bytes is stored like any other. A truncated frame is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
 
 Each frame is committed no more than 9 cycles after its last byte (the closing flag for POS, the last byte of the payload area for GFP) is sampled at the lane.
 
@@ -157,7 +157,7 @@ The output is a valid/ready stream. While ``pkt_valid`` is high and ``pkt_ready`
 
 A frame is delivered as consecutive beats of its output path, SOP on the first, EOP on the last. A one-beat frame has both. Every beat but the last carries 16 bytes. Bytes past ``pkt_bytes`` in the last beat carry no meaning.
 
-Frames of one output path are delivered in the order in which they were received, and their beats in order. Frames of different paths are interleaved at burst boundaries. A burst is 1 to 4 beats of one path. It ends after its fourth beat, at an EOP, or when its lane has no further line of that path ready, so a long frame can be split into several bursts with beats of other paths between them. The merge grants the four lanes in round robin, one burst at a time, and passes over lanes with nothing to send. The order of bursts of different paths is therefore free, and a checker must compare each output path on its own.
+Frames of one output path are delivered in the order in which they were received, and their beats in order. The merge grants the four lanes in round robin and passes over lanes with nothing to send. Each grant passes 1 to 4 beats of its lane, which can belong to several frames and paths, and ends after its fourth beat or when the lane has no further line ready. Frames of different paths are therefore interleaved beat by beat, the order of beats of different paths is free, and a checker must compare each output path on its own. While every lane has lines waiting, each lane gets four of every 16 beats.
 
 When the output is idle and no other line of the lane waits in its slice, at the merge or in the output buffer, the first beat of a frame is offered no more than 17 cycles after its last byte is sampled at the lane. Lines of the same lane that are ahead of it delay it by one cycle each. Its later beats can wait for beats of other lanes and for bursts of its lane's other paths, which take turns in round robin. A lane also sends at most 8 lines in any 10 cycles, because its FIFO at the merge holds 8 lines and a credit takes 10 cycles to return. The output sends no idle cycle in a frame for any other reason while ``pkt_ready`` is high.
 
@@ -188,7 +188,7 @@ Addresses below ``0x0100`` are fabric registers on ``hclk``. They answer with no
    * - ``0x0004``
      - ``STATUS``
      - RO
-     - [0] the core is in reset, as the fabric sees it. [1] the core is ready: out of reset and the counter sweep done. [7:4] ``PATHS``
+     - [0] the core is in reset, as the fabric sees it. [1] the core is ready: out of reset. [7:4] ``PATHS``
    * - ``0x0008``
      - ``SCRATCH``
      - RW
@@ -209,7 +209,7 @@ Addresses below ``0x0100`` are fabric registers on ``hclk``. They answer with no
    * - ``0x0104``
      - ``CORE_STATUS``
      - RO
-     - [0] the counter sweep is done
+     - [0] the counters are ready. It reads 1, since the counters need no clearing after a core reset
    * - ``0x1000 + 0x400 s + 4 a``
      - slice s, register a
      - per register
@@ -300,11 +300,9 @@ Requests that meet
    * - Access to a core register while the core is in reset
      - ERROR, with no wait beyond the ERROR response. The access has no effect.
    * - Core reset asserted during an access to a core register
-     - OKAY if the core side finished first, else ERROR once the fabric sees the reset. A write may or may not have taken effect before the reset cleared the register.
-   * - Access to a core register during the counter sweep
-     - Waits until the sweep is done (up to 256 core cycles), then completes with OKAY.
+     - OKAY if the core side finished first, else ERROR once the fabric sees the reset. A write may or may not have taken effect before the reset cleared the register. A read that completes with OKAY returns the register's value from before the reset.
    * - Fabric reset during an access to a core register
-     - The bus sees no response, since the slave is in reset. The core side performs the access once or not at all, and finishes its half of the handshake. The first core access after the fabric reset waits until it has.
+     - The bus sees no response, since the slave is in reset. The core side performs the access once or not at all, with the address and data of the access, and finishes its half of the handshake. No other register and no other value is written. The first core access after the fabric reset waits until it has.
 
 Resets
 ------
@@ -315,8 +313,8 @@ Core reset (``core_rst_n`` low):
 
 - The slices, the merge, the FIFOs and the counter engine are cleared, and every ``CFG`` register returns to its reset value. Frames in progress and frames waiting for delivery are lost.
 - ``pkt_valid`` is low. ``pkt_ready`` is ignored. Lane words are ignored, including those sampled at the first and second rising ``core_clk`` edges after ``core_rst_n`` rises. The word sampled at the third edge is the first that is taken.
-- After the reset the counter engine clears every counter in a sweep of 256 cycles. Frames are received and stored during the sweep, but the merge grants nothing until it ends, so no frame is delivered during it. ``pkt_valid`` can rise in the cycle after the sweep ends at the earliest.
-- The fabric registers keep working. The fabric sees the core reset through a two-flop synchronizer, so ``STATUS[0]`` follows ``core_rst_n`` two or three ``hclk`` edges late, in both directions. An access to a core register whose address phase is sampled while ``STATUS[0]`` is set gets ERROR. So an access in the first ``hclk`` cycle after ``core_rst_n`` rises gets ERROR, and one made once ``STATUS[0]`` has cleared waits for the sweep and completes with OKAY.
+- Every counter reads zero after the reset, and the merge takes lines from the first cycle after it, so frames are delivered as soon as they are committed.
+- The fabric registers keep working. The fabric sees the core reset through a two-flop synchronizer, so ``STATUS[0]`` follows ``core_rst_n`` two or three ``hclk`` edges late, in both directions. An access to a core register whose address phase is sampled while ``STATUS[0]`` is set gets ERROR. So an access in the first ``hclk`` cycle after ``core_rst_n`` rises gets ERROR, and one made once ``STATUS[0]`` has cleared completes with OKAY.
 
 Fabric reset (``hresetn`` low):
 

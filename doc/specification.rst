@@ -125,7 +125,9 @@ The four 512x32 SRAMs form 512 lines of 128 bits, one SRAM for each 32-bit strip
 - Each stripe is written to its SRAM in the cycle in which it fills, and the last partial stripe of a frame in the cycle in which the frame ends. Every SRAM has its own write address. A word of four bytes touches at most two adjacent stripes, which always lie in different SRAMs, even across a line boundary. No write ever waits, and a frame's last stripe is in the SRAM when stage 7 commits it.
 - Frame boundaries are kept in a descriptor queue in flops (end line, bytes in the last line, error flag), 64 entries for the slice, 64 / ``PATHS`` for each path. A descriptor is freed when the frame's last line is read out. With 16 descriptors, a path holds at most 16 confirmed frames. Short frames under backpressure therefore get less than the whole region: 48-byte frames take three lines, so 16 of them hold 48 of the 128 lines.
 - A frame that fails its FCS, aborts, is a runt, finds its region full, or finds its descriptor queue full is discarded by moving the write pointer back, and is counted by reason.
-- A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte. The frame needs its first line beyond the region about two cycles before the read side can have freed the region's first line. So on a lane whose one path carries a word in every cycle, a cut-through frame is always truncated at the region size. With several paths sharing the lane, it usually survives.
+- A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte. For example, a POS frame of 2,068 bytes ends its payload exactly at the end of line 129. Its last four bytes fill stripe 0 of line 130, so line 129 is only 4 bytes behind and stays held until the closing flag shows that those bytes were the FCS. Line 129 then goes out with EOP and the error flag.
+- A frame only learns that it cuts through when its first byte beyond the region arrives, and that byte can need the region's first line in the same cycle, before any read could have freed it. Each path therefore has a holding line of 128 flops. When a frame that is alone in its region has filled 127 lines, the read side reads the frame's first line into the path's holding line. This read-ahead needs no credit and goes ahead of every other read, so it is done within a cycle or two, long before the frame can need that SRAM line again. The holding line is delivered first when the frame is delivered, after its commit or as soon as it cuts through. It is dropped when the frame is discarded, and the path's next frame then starts one line later. The frame after one that filled its whole region finds its first line free in the same way.
+- With the read-ahead, a cut-through frame is truncated only when its lines cannot leave the slice as fast as its lane brings them, that is, when ``pkt_ready`` or the other lanes hold its lane's FIFO at the merge. With ``pkt_ready`` high and the other lanes idle, a path that takes every word of its lane passes frames of any length up to 16,383 bytes whole.
 - The read side reads only lines whose stripes were written in an earlier cycle, so ports A and B never meet on one address in one cycle.
 - SRAM read data goes straight into a flop at the DOUT pins. The 512x32 macro takes 6.56 ns from clock to DOUT at the slow corner, which leaves 8.573 - 0.26 - 6.56 x 1.05 = 1.42 ns for wire, setup and skew. Its DIN hold time is about 1.0 ns at the slow corner, so every write pin needs hold delay. Clocking the SRAMs earlier than the flops around them helps both paths.
 
@@ -136,7 +138,7 @@ Line stream and merge
 
 Each slice sends committed lines to the top as a stream of up to one line a cycle, in bursts of at most four lines of one path. A burst ends early at EOP. The top keeps a FIFO of 8 lines for each slice and returns one credit for each line that it pops. The slice starts with 8 credits. The credit round trip is 10 cycles (read issue, SRAM read, capture at DOUT, slice output flop, FIFO input flop, FIFO, merge, credit flops at both ends), so one slice alone can send at most 8 lines in 10 cycles. That is enough, since a lane brings at most one line in 4 cycles and the four lanes share one output. Lines travel through a flop at the slice's pins and a flop at the FIFO, so the longest bus (slices 0 and 3, about 2.5 mm) has a whole cycle.
 
-The merge grants the slices in round robin, one burst at a time, and moves to the next slice without a bubble. It ends a burst after four lines, at EOP, at a change of path, or when the FIFO runs empty, so that it never waits for a line while another slice has one. Every beat carries its 5-bit path tag. The output goes through a skid buffer, so ``pkt_ready`` feeds only flops and every ``pkt_*`` output comes from a flop.
+The merge grants the slices in round robin and moves to the next slice without a bubble. Each grant passes up to four lines from the slice's FIFO, across EOPs and changes of path, and ends early only when the FIFO runs empty, so that it never waits for a line while another slice has one. Every slice with lines waiting therefore gets at least four beats in every 16, which is as fast as a lane can bring lines. Grants that ended at EOP were not enough: a slice of 2-line frames behind three slices of long frames got 2 beats in a round of 14, one frame in 14 cycles while its lane brought one in 9.25, and its descriptor queue overflowed. Every beat carries its 5-bit path tag. The output goes through a skid buffer, so ``pkt_ready`` feeds only flops and every ``pkt_*`` output comes from a flop.
 
 The bench measures ``out_beats_per_cycle`` on its sustained workload: beats sent divided by cycles, over a window in which ``pkt_ready`` is high and every slice FIFO holds at least one line. The specification's limit is 0.99.
 
@@ -147,7 +149,7 @@ The AHB-Lite slave runs on ``hclk`` and holds only the identification, status an
 
 Output counters live in the two 256x32 SRAMs: frame counts in one and byte counts in the other, at the same address ``{path, error}``, so both update in the same cycle. The counter engine takes one event for each EOP beat at the merge output, with the frame's length from a per-path accumulator in flops. It reads port A, captures the data in a flop at DOUT, adds, and writes port B. Every port A read, for an event or a register access, is compared with the writes still in flight and takes the newest value, and port A never reads the address that port B writes at the same edge. A register read takes the next port A slot ahead of queued events. The event queue of four absorbs the stolen slots, and when it is full the merge holds its next EOP beat.
 
-After a core reset the engine clears both RAMs in a 256-cycle sweep. The merge grants nothing until the sweep ends, so no event meets it. The slices keep receiving meanwhile, since one lane brings at most 1 KB in 256 cycles, less than a region. Register accesses made during the sweep wait for it.
+The counter RAMs are not cleared after a core reset. Instead each of the 64 counter addresses has a valid flop, cleared by the reset. A read of an address whose flop is clear gives zero in place of the RAM's data, and the first write of that address sets its flop. So every counter reads zero after the reset, and neither the merge nor a register access waits. A sweep of the RAMs would have made the merge wait 256 cycles, while a path of short frames can fill its 16 descriptors in less: a lane of 32-byte POS frames brings 27 frames in 256 cycles.
 
 Discarded frames are counted in each slice, per path and per reason, in 16-bit saturating flop counters read through the slice's register port.
 
