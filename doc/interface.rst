@@ -300,7 +300,7 @@ Requests that meet
    * - Access to a core register while the core is in reset
      - ERROR, with no wait beyond the ERROR response. The access has no effect.
    * - Core reset asserted during an access to a core register
-     - OKAY if the core side finished first, else ERROR once the fabric sees the reset. A write may or may not have taken effect before the reset cleared the register. A read that completes with OKAY returns the register's value from before the reset.
+     - OKAY if the core side finished first, else ERROR once the fabric sees the reset. A write may or may not have taken effect before the reset cleared the register. A read that completes with OKAY returns the register's value from before the reset. This holds for a reset that lasts at least two ``hclk`` cycles, which the fabric always sees.
    * - Fabric reset during an access to a core register
      - The bus sees no response, since the slave is in reset. The core side performs the access once or not at all, with the address and data of the access, and finishes its half of the handshake. No other register and no other value is written. The first core access after the fabric reset waits until it has.
 
