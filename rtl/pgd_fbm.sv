@@ -73,6 +73,10 @@ module pgd_fbm
   logic [PATHS-1:0]   push;
   logic [ENTRY_W-1:0] push_entry [PATHS];
   logic [PTR_W-1:0]   read_line  [PATHS];
+  logic [PATHS-1:0]   held;
+  logic [PATHS-1:0]   drop;
+  logic               ahead;
+  logic [PATH_BITS-1:0] ahead_path;
 
   // SELECTED PATH
   logic [PTR_W-1:0] wr;
@@ -100,7 +104,21 @@ module pgd_fbm
   assign line_low  = wr;
   assign line_high = wr + PTR_W'(in_stripe == 2'd3);
   assign wr_step   = wr + PTR_W'(in_step);
-  assign alone     = start == rd;
+
+  // HOLDING LINE
+  // A path's holding line keeps the first line of its oldest unread frame once that line has been
+  // read ahead, so the read pointer then stands one line past that frame's start. own marks the
+  // open frame as that frame, also in the cycle of its read-ahead.
+  logic             held_cur;
+  logic [PTR_W-1:0] start_plus;
+  logic             own;
+  logic [PTR_W-1:0] base;
+
+  assign held_cur   = held[in_path];
+  assign start_plus = start + 1'b1;
+  assign own        = (held_cur && start_plus == rd) || (ahead && ahead_path == in_path && start == rd);
+  assign alone      = start == rd || (held_cur && start_plus == rd);
+  assign base       = own ? start_plus : start;
 
   // A distance of a whole region between two pointers is the same line index on the other lap,
   // so the region tests are equalities on the state with no subtractor ahead of them.
@@ -238,9 +256,11 @@ module pgd_fbm
   logic               through_next;
   logic               dead_next;
   logic               busy_next;
+  logic               word_drop;
 
   always_comb begin
     word_push    = 1'b0;
+    word_drop    = 1'b0;
     word_entry   = {end_line, end_bytes, through_now, end_skip};
     word_event   = 1'b0;
     word_reason  = close_reason;
@@ -270,8 +290,9 @@ module pgd_fbm
       if (in_close) begin
         word_push  = commit;
         word_event = close_event;
-        wr_next    = commit ? next_start : start;
-        start_next = commit ? next_start : start;
+        word_drop  = !commit && own;
+        wr_next    = commit ? next_start : base;
+        start_next = commit ? next_start : base;
       end
     end
     if (in_close) begin
@@ -288,6 +309,8 @@ module pgd_fbm
   logic [PTR_W-1:0]   mid_start;
   logic               mid_through;
   logic               mid_live;
+  logic               mid_own;
+  logic               restart_drop;
   logic [PTR_W-1:0]   restart_next;
   logic [REGION_W-1:0] restart_end;
   logic [PTR_W-1:0]   restart_line;
@@ -302,13 +325,20 @@ module pgd_fbm
   assign mid_live      = restart_same ? busy_next && !dead_next : busy_q[in_restart_path] && !dead_q[in_restart_path];
   assign restart_end   = restart_next[REGION_W-1:0] - 1'b1;
   assign restart_push  = in_restart && mid_live && mid_through;
+
+  // A frame that is discarded by the restart after its first line was read ahead gives up that
+  // line, and the path starts again behind it.
+  assign mid_own      = restart_same ? own && !in_close
+                                     : (held[in_restart_path] && mid_start + 1'b1 == read_line[in_restart_path])
+                                       || (ahead && ahead_path == in_restart_path && mid_start == read_line[in_restart_path]);
+  assign restart_drop = in_restart && mid_live && !mid_through && mid_own;
   assign restart_entry = {restart_end, in_restart_stripes, 2'b00, 1'b1, 1'b0};
 
   always_comb begin
     if (mid_live && mid_through) begin
       restart_line = restart_next;
     end else if (mid_live) begin
-      restart_line = mid_start;
+      restart_line = mid_own ? mid_start + 1'b1 : mid_start;
     end else begin
       restart_line = mid_wr;
     end
@@ -368,8 +398,35 @@ module pgd_fbm
     assign dead_q[p]    = bank_dead;
     assign busy_q[p]    = bank_busy;
 
+    assign drop[p]       = (word_drop && word_here) || (restart_drop && in_restart_path == PATH_BITS'(p));
     assign push[p]       = (word_push && word_here) || (restart_push && in_restart_path == PATH_BITS'(p));
     assign push_entry[p] = (restart_push && in_restart_path == PATH_BITS'(p)) ? restart_entry : word_entry;
+  end
+
+  // READ-AHEAD
+  // An open frame alone in its region has its first line read into the holding line once it has
+  // filled 127 lines. Its first byte past the region can need that line in the cycle in which the
+  // frame learns that it cuts through, so the line must already be free then.
+  logic [PATHS-1:0] want;
+
+  for (genvar p = 0; p < PATHS; p++) begin : gen_want
+    logic [PTR_W-1:0] length;
+    logic             near;
+
+    assign length  = wr_q[p] - start_q[p];
+    assign near    = length == PTR_W'(REGION - 1) || length == PTR_W'(REGION);
+    assign want[p] = near && busy_q[p] && !dead_q[p] && !through_q[p] && !held[p] && start_q[p] == read_line[p];
+  end
+
+  always_comb begin
+    ahead      = 1'b0;
+    ahead_path = '0;
+    for (int p = PATHS - 1; p >= 0; p--) begin
+      if (want[p]) begin
+        ahead      = 1'b1;
+        ahead_path = PATH_BITS'(p);
+      end
+    end
   end
 
   // DISCARD EVENTS
@@ -491,6 +548,10 @@ module pgd_fbm
     .through      (through_q),
     .release_line (rel_q),
     .read_line    (read_line),
+    .ahead        (ahead),
+    .ahead_path   (ahead_path),
+    .drop         (drop),
+    .held         (held),
     .ram_read     (ram_read),
     .ram_addr     (ram_read_addr),
     .ram_data     ({ram_read_data[0], ram_read_data[1], ram_read_data[2], ram_read_data[3]}),

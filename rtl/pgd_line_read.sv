@@ -23,6 +23,12 @@ module pgd_line_read
   input  logic [PTR_W-1:0]     release_line [PATHS],
   output logic [PTR_W-1:0]     read_line [PATHS],
 
+  // HOLDING LINES
+  input  logic                 ahead,                  // read the path's next line into its holding line
+  input  logic [PATH_BITS-1:0] ahead_path,
+  input  logic [PATHS-1:0]     drop,                   // the held line's frame was discarded
+  output logic [PATHS-1:0]     held,
+
   // FRAME BUFFER READ PORT
   output logic                 ram_read,
   output logic [LINE_W-1:0]    ram_addr,
@@ -88,14 +94,15 @@ module pgd_line_read
   logic                 eop;
   logic                 burst_done;
 
+  // A read-ahead takes the read port ahead of the line stream and spends no credit.
   assign sel        = in_burst ? burst_path : pick;
-  assign go         = credit != '0 && (in_burst || found);
+  assign go         = credit != '0 && (in_burst || found) && !ahead;
   assign entry      = head_entry[sel][ENTRY_W-1:1];
   assign end_line   = entry[ENTRY_W-1 -: REGION_W];
   assign end_bytes  = entry[5:2];
   assign end_error  = entry[1];
   assign line       = read_line[sel][REGION_W-1:0];
-  assign eop        = !empty[sel] && line == end_line;
+  assign eop        = !held[sel] && !empty[sel] && line == end_line;
   assign burst_done = eop || burst_count == BURST_BITS'(BURST - 1);
 
   // READ POINTERS
@@ -103,35 +110,48 @@ module pgd_line_read
   // reaches the clock gate's enable.
   for (genvar p = 0; p < PATHS; p++) begin : gen_path
     logic take;
+    logic take_ahead;
+    logic from_hold;
     logic path_eop;
     logic path_clk;
 
-    assign path_eop = !empty[p] && read_line[p][REGION_W-1:0] == head_entry[p][ENTRY_W-1 -: REGION_W];
-    assign take     = go && sel == PATH_BITS'(p);
-    assign pop[p]   = take && eop;
+    assign path_eop   = !held[p] && !empty[p] && read_line[p][REGION_W-1:0] == head_entry[p][ENTRY_W-1 -: REGION_W];
+    assign take       = go && sel == PATH_BITS'(p);
+    assign take_ahead = ahead && ahead_path == PATH_BITS'(p);
+    assign from_hold  = take && held[p];
+    assign pop[p]     = take && eop;
 
     pgd_clock_gate u_gate (
       .clk         (clk),
-      .enable      (take),
+      .enable      (take || take_ahead || drop[p]),
       .test_enable (scan_en),
       .gated_clk   (path_clk)
     );
 
     logic [PTR_W-1:0] bank_line;
     logic             bank_sop;
+    logic             bank_held;
 
+    // The holding line goes out as the frame's first line and leaves the read pointer alone.
     always_ff @(posedge path_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_line <= '0;
         bank_sop  <= 1'b1;
+        bank_held <= 1'b0;
       end else begin
-        bank_line <= read_line[p] + PTR_W'(1) + PTR_W'(path_eop && head_entry[p][0]);
-        bank_sop  <= path_eop;
+        if (take || take_ahead) begin
+          bank_line <= read_line[p] + PTR_W'(!from_hold) + PTR_W'(path_eop && head_entry[p][0]);
+        end
+        if (take) begin
+          bank_sop <= path_eop;
+        end
+        bank_held <= (bank_held || take_ahead) && !from_hold && !drop[p];
       end
     end
 
     assign read_line[p] = bank_line;
     assign sop_q[p]     = bank_sop;
+    assign held[p]      = bank_held;
   end
 
   // BURSTS AND CREDITS
@@ -157,6 +177,10 @@ module pgd_line_read
 
   // READ PIPELINE
   logic                 issue_valid;
+  logic                 issue_ahead;
+  logic                 issue_hold;
+  logic                 fetch_ahead;
+  logic                 fetch_hold;
   logic [PATH_BITS-1:0] issue_path;
   logic                 issue_sop;
   logic                 issue_eop;
@@ -174,6 +198,10 @@ module pgd_line_read
       ram_read    <= 1'b0;
       ram_addr    <= '0;
       issue_valid <= 1'b0;
+      issue_ahead <= 1'b0;
+      issue_hold  <= 1'b0;
+      fetch_ahead <= 1'b0;
+      fetch_hold  <= 1'b0;
       issue_path  <= '0;
       issue_sop   <= 1'b0;
       issue_eop   <= 1'b0;
@@ -186,10 +214,14 @@ module pgd_line_read
       fetch_bytes <= '0;
       fetch_error <= 1'b0;
     end else begin
-      ram_read    <= go;
-      ram_addr    <= {sel, line};
+      ram_read    <= ahead || (go && !held[sel]);
+      ram_addr    <= ahead ? {ahead_path, read_line[ahead_path][REGION_W-1:0]} : {sel, line};
       issue_valid <= go;
-      issue_path  <= sel;
+      issue_ahead <= ahead;
+      issue_hold  <= go && held[sel];
+      issue_path  <= ahead ? ahead_path : sel;
+      fetch_ahead <= issue_ahead;
+      fetch_hold  <= issue_hold;
       issue_sop   <= sop_q[sel];
       issue_eop   <= eop;
       issue_bytes <= (eop && end_bytes != 4'd0) ? {1'b0, end_bytes} : 5'd16;
@@ -207,6 +239,8 @@ module pgd_line_read
   // DOUT feeds only these flops, placed at the SRAM pins, because the macro's clock to DOUT
   // leaves little over a nanosecond of the cycle. The line stream pins are about 1 mm away.
   logic                 capture_valid;
+  logic                 capture_ahead;
+  logic                 capture_hold;
   logic [127:0]         capture_data;
   logic [PATH_BITS-1:0] capture_path;
   logic                 capture_sop;
@@ -217,6 +251,8 @@ module pgd_line_read
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      capture_ahead <= 1'b0;
+      capture_hold  <= 1'b0;
       capture_data  <= '0;
       capture_path  <= '0;
       capture_sop   <= 1'b0;
@@ -225,12 +261,38 @@ module pgd_line_read
       capture_error <= 1'b0;
     end else begin
       capture_valid <= fetch_valid;
+      capture_ahead <= fetch_ahead;
+      capture_hold  <= fetch_hold;
       capture_data  <= ram_data;
       capture_path  <= fetch_path;
       capture_sop   <= fetch_sop;
       capture_eop   <= fetch_eop;
       capture_bytes <= fetch_bytes;
       capture_error <= fetch_error;
+    end
+  end
+
+  // HOLDING LINE STORAGE
+  // A read-ahead line reaches here in the same number of edges as a line sent to the stream, so a
+  // holding line is always loaded before the edge that sends it.
+  logic [127:0] hold_data [PATHS];
+
+  for (genvar p = 0; p < PATHS; p++) begin : gen_hold
+    logic hold_clk;
+
+    pgd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_ahead && capture_path == PATH_BITS'(p)),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_data[p] <= '0;
+      end else begin
+        hold_data[p] <= capture_data;
+      end
     end
   end
 
@@ -246,7 +308,7 @@ module pgd_line_read
       line_error <= 1'b0;
     end else begin
       line_valid <= capture_valid;
-      line_data  <= capture_data;
+      line_data  <= capture_hold ? hold_data[capture_path] : capture_data;
       line_path  <= 3'(capture_path);
       line_sop   <= capture_sop;
       line_eop   <= capture_eop;
@@ -261,5 +323,7 @@ module pgd_line_read
 
   credit_bound: assert property (@(posedge clk) disable iff (!rst_n) 32'(credit) <= CREDITS);
   read_latency: assert property (@(posedge clk) disable iff (!rst_n) line_valid == $past(go && rst_n, READ_EDGES));
+  hold_first:   assert property (@(posedge clk) disable iff (!rst_n) go && held[sel] |-> sop_q[sel] && !(!empty[sel] && line == end_line));
+  ahead_alone:  assert property (@(posedge clk) disable iff (!rst_n) ahead |-> !held[ahead_path] && empty[ahead_path] && !through[ahead_path]);
 
 endmodule

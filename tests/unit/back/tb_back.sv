@@ -450,6 +450,7 @@ module tb_back;
   // close plus the event delay. The outcome must be one that the specification allows.
   int count_delivered;
   int count_full_through;
+  int count_behind_short;
   int count_reason [REASONS];
   bit allow_region;
   bit allow_queue;
@@ -484,8 +485,10 @@ module tb_back;
     for (int p = 0; p < PATHS; p++) begin
       int di;
       int ei;
+      bit behind_short;
       di = 0;
       ei = 0;
+      behind_short = 1'b0;
       foreach (expected[p][n]) begin
         Frame    f;
         Delivery d;
@@ -510,13 +513,20 @@ module tb_back;
         stored = f.restarted ? f.sent : f.data.size();
         through = stored > REGION_BYTES;
         nominal = (f.kind == CLOSE_END && f.has_fcs && !f.restarted) ? stored - 4 : stored;
+        // A frame right behind a cut-through frame that ends in its region's second lap can need
+        // that frame's second line before the read side has freed it, and is then discarded.
         if (has_event && reason == R_REGION) begin
-          if (!allow_region || d != null) begin
+          if (!(allow_region || behind_short) || d != null) begin
             fail_frame(f, "unexpected REGION discard");
           end
+          if (!allow_region) begin
+            count_behind_short++;
+          end
           count_reason[R_REGION]++;
+          behind_short = 1'b0;
           continue;
         end
+        behind_short = through && stored <= REGION_BYTES + 16;
         if (has_event && reason == R_QUEUE) begin
           if (!allow_queue || d != null || through) begin
             fail_frame(f, "unexpected QUEUE discard");
@@ -645,6 +655,7 @@ module tb_back;
     failures = 0;
     count_delivered = 0;
     count_full_through = 0;
+    count_behind_short = 0;
     for (int r = 0; r < REASONS; r++) begin
       count_reason[r] = 0;
     end
@@ -701,6 +712,9 @@ module tb_back;
              failures == 0 ? "PASS" : "FAIL", name, count_delivered, count_full_through,
              count_reason[R_FCS], count_reason[R_ABORT], count_reason[R_RUNT], count_reason[R_REGION],
              count_reason[R_QUEUE], count_reason[R_TRUNCATED], count_reason[R_OVERSIZE], worst_commit);
+    if (count_behind_short != 0) begin
+      $display("  %0d REGION discards of frames right behind a cut-through frame of one line past the region", count_behind_short);
+    end
     if (failures == 0) begin
       passed++;
     end else begin

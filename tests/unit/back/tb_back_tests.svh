@@ -69,12 +69,10 @@
   endtask
 
   // LENGTHS ROUND THE REGION, OUTPUT FLOWING
-  // A gap now and then moves the frame against the word grid. The word that completes the first
-  // stripe of the line past the region must come at least two cycles after the word that brought
-  // its first byte, or the frame is truncated.
+  // A gap now and then moves the frame against the word grid. With the output flowing, the
+  // read-ahead frees the region's first line in time, so no frame may be truncated.
   task automatic t_lengths_flowing(bit gfp);
     start_test();
-    allow_truncate = 1'b1;
     pop_percent = 100;
     gap_percent = 10;
     for (int length = REGION_BYTES - 4; length <= REGION_BYTES + 20; length += PATHS) begin
@@ -87,9 +85,33 @@
     finish_test(gfp ? "lengths_flowing_gfp" : "lengths_flowing_pos");
   endtask
 
+  // LONG FRAMES ON ONE PATH AT FULL RATE
+  // One path takes a word in every cycle. Frames longer than the region, and the frame behind one
+  // that fills the region exactly, must pass whole while the output flows.
+  task automatic t_long(bit gfp);
+    start_test();
+    schedule = ONE_PATH;
+    turn = 0;
+    pop_percent = 100;
+    for (int length = REGION_BYTES - 2; length <= REGION_BYTES + 40; length++) begin
+      add(0, length, gfp, 1'b1, 1'b1, CLOSE_END);
+    end
+    add(0, REGION_BYTES, gfp, 1'b1, 1'b1, CLOSE_END);
+    add(0, 40, gfp, 1'b1, 1'b1, CLOSE_END);
+    add(0, 3000, gfp, 1'b1, 1'b1, CLOSE_END);
+    add(0, 3000, gfp, 1'b1, 1'b0, CLOSE_END);
+    add(0, 6000, gfp, 1'b1, 1'b1, CLOSE_END);
+    add(0, REGION_BYTES, gfp, 1'b1, 1'b1, CLOSE_END);
+    add(0, REGION_BYTES + 1, gfp, 1'b1, 1'b1, CLOSE_END);
+    wait_source(200000);
+    drain(20000);
+    finish_test(gfp ? "long_full_rate_gfp" : "long_full_rate_pos");
+  endtask
+
   // LENGTHS ROUND THE REGION, OUTPUT STALLED
-  // Eight one-line frames of another path take every credit first, so a frame longer than its
-  // region finds its first line unread and must be truncated to exactly the region.
+  // Eight one-line frames of another path take every credit first. The read-ahead needs no
+  // credit, so a frame longer than its region still finds its first line free, fills it, and is
+  // truncated only when it needs the region's second line, at the region plus one line.
   task automatic t_lengths_stalled(bit gfp);
     int longer;
     start_test();
@@ -106,11 +128,11 @@
       repeat (20) @(posedge clk);
       stall = 1'b0;
       drain(20000);
-      longer += length > REGION_BYTES ? 1 : 0;
+      longer += length > REGION_BYTES + 16 ? 1 : 0;
     end
     reconcile();
     foreach (delivered[0][i]) begin
-      if (expected[0][i].data.size() > REGION_BYTES && delivered[0][i].data.size() != REGION_BYTES) begin
+      if (expected[0][i].data.size() > REGION_BYTES + 16 && delivered[0][i].data.size() != REGION_BYTES + 16) begin
         $display("FAIL stalled: frame of %0d bytes delivered %0d", expected[0][i].data.size(), delivered[0][i].data.size());
         failures++;
       end
@@ -271,6 +293,8 @@
     if (selected("shared")) t_shared();
     if (selected("lengths_flowing")) t_lengths_flowing(1'b0);
     if (selected("lengths_flowing")) t_lengths_flowing(1'b1);
+    if (selected("long")) t_long(1'b0);
+    if (selected("long")) t_long(1'b1);
     if (selected("lengths_stalled")) t_lengths_stalled(1'b0);
     if (selected("lengths_stalled")) t_lengths_stalled(1'b1);
     if (selected("queue")) t_queue(20, 40, 24);
