@@ -126,7 +126,7 @@ The four 512x32 SRAMs form 512 lines of 128 bits, one SRAM for each 32-bit strip
 - Frame boundaries are kept in a descriptor queue in flops (end line, bytes in the last line, error flag), 64 entries for the slice, 64 / ``PATHS`` for each path. A descriptor is freed when the frame's last line is read out. With 16 descriptors, a path holds at most 16 confirmed frames. Short frames under backpressure therefore get less than the whole region: 48-byte frames take three lines, so 16 of them hold 48 of the 128 lines.
 - A frame that fails its FCS, aborts, is a runt, finds its region full, or finds its descriptor queue full is discarded by moving the write pointer back, and is counted by reason.
 - A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte. For example, a POS frame of 2,068 bytes ends its payload exactly at the end of line 129. Its last four bytes fill stripe 0 of line 130, so line 129 is only 4 bytes behind and stays held until the closing flag shows that those bytes were the FCS. Line 129 then goes out with EOP and the error flag.
-- A frame only learns that it cuts through when its first byte beyond the region arrives, and that byte can need the region's first line in the same cycle, before any read could have freed it. Each path therefore has a holding line of 128 flops. When a frame that is alone in its region has filled 127 lines, the read side reads the frame's first line into the path's holding line. This read-ahead needs no credit and goes ahead of every other read, so it is done within a cycle or two, long before the frame can need that SRAM line again. The holding line is delivered first when the frame is delivered, after its commit or as soon as it cuts through. It is dropped when the frame is discarded, and the path's next frame then starts one line later. The frame after one that filled its whole region finds its first line free in the same way.
+- A frame only learns that it cuts through when its first byte beyond the region arrives, and that byte can need the region's first line in the same cycle, before any read could have freed it. Each path therefore has a holding line of 128 flops. When a frame that is alone in its region has filled 127 lines, the read side reads the frame's first line into the path's holding line. This read-ahead needs no credit and goes ahead of every other read, so it is done within a cycle or two, long before the frame can need that SRAM line again. The holding line is delivered first when the frame is delivered, after its commit or as soon as it cuts through. It is dropped when the frame is discarded, and the path's next frame then starts one line later. The frame after one that filled its whole region finds its first line free in the same way. The frame after a cut-through frame of 129 lines does not: it starts in that frame's second line, which the read side reads only two cycles after the cut-through starts, so it is discarded as ``REGION`` when it follows at full rate. A second holding line for each path would cover that case for another 512 flops a slice, and we left it open.
 - With the read-ahead, a cut-through frame is truncated only when its lines cannot leave the slice as fast as its lane brings them, that is, when ``pkt_ready`` or the other lanes hold its lane's FIFO at the merge. With ``pkt_ready`` high and the other lanes idle, a path that takes every word of its lane passes frames of any length up to 16,383 bytes whole.
 - The read side reads only lines whose stripes were written in an earlier cycle, so ports A and B never meet on one address in one cycle.
 - SRAM read data goes straight into a flop at the DOUT pins. The 512x32 macro takes 6.56 ns from clock to DOUT at the slow corner, which leaves 8.573 - 0.26 - 6.56 x 1.05 = 1.42 ns for wire, setup and skew. Its DIN hold time is about 1.0 ns at the slow corner, so every write pin needs hold delay. Clocking the SRAMs earlier than the flops around them helps both paths.
@@ -218,9 +218,9 @@ Die. 4 x 1,200 + 900 + 2 x 40 + 2 x 20 um of slices, centre and channels, plus t
 RTL freeze and the frozen outline
 ---------------------------------
 
-The RTL is frozen at commit 3a6bf22, the last change to ``rtl/``. Every later change to it needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
+The RTL was first frozen at commit 3a6bf22. Every later change to it needs a reason from a report, a review or a failing test, and is recorded in ``runs/``.
 
-The outline is frozen with it. The slice was widened from the first estimate until its utilization, as defined above, came to 52% on the full RTL (run R003), and every other size follows from the plan's channels.
+The second review of the plan (rows R11 to R15 of the design review) changed the RTL after that freeze. The holding lines of the read-ahead add about 520 flops to a slice and 12% to its cell area, which would have put the slice at about 58%. The outline was therefore derived again at the same 52%, this time by adding 20 rows to the slice's height, which also brings the block nearer to 5:1 (run R012). The RTL and the outline are frozen again with that change, and the ECO starts from this design.
 
 .. list-table::
    :header-rows: 1
@@ -229,13 +229,13 @@ The outline is frozen with it. The slice was widened from the first estimate unt
      - Outline
      - Area
    * - slice
-     - 1,284.48 x 1,050.84 um (2,676 site widths by 278 row heights)
-     - 1.350 mm2
+     - 1,284.48 x 1,126.44 um (2,676 site widths by 298 row heights)
+     - 1.447 mm2
    * - top
-     - 6,178.08 x 1,149.12 um, 5.4:1
-     - 7.099 mm2
+     - 6,178.08 x 1,224.72 um, 5.0:1
+     - 7.566 mm2
 
-The top's width is 2 x 9.6 um of edge margin, four slices, two 40.32 um channels, two 20.16 um gaps and the 900 um centre. Its height is the slice's and two channels of 13 rows (49.1 um). The block is 5.4:1 rather than the plan's 5.0:1, because the slice came out 84.48 um wider than its estimate to hold 52%.
+The slice was first widened from the plan's estimate until its utilization, as defined above, came to 52% on the full RTL (run R003), and at the second freeze made taller by 75.6 um. Every other size follows from the plan's channels. The top's width is 2 x 9.6 um of edge margin, four slices, two 40.32 um channels, two 20.16 um gaps and the 900 um centre. Its height is the slice's and two channels of 13 rows (49.1 um).
 
 Routing layers and power
 ------------------------

@@ -3,7 +3,7 @@ set blocks {}
 
 # FLOORPLAN
 set die_width 1284.48
-set die_height 1050.84
+set die_height 1126.44
 set core_margin_x 4.80
 set core_margin_y 3.78
 

@@ -10,7 +10,7 @@ set centre_gap 20.16
 set centre_width 900.00
 set channel_rows 13
 set slice_width 1284.48
-set slice_height 1050.84
+set slice_height 1126.44
 set die_width [expr {2 * $edge_margin + 4 * $slice_width + 2 * $slice_pitch_gap + 2 * $centre_gap + $centre_width}]
 set die_height [expr {$slice_height + 2 * $channel_rows * 3.78}]
 set core_margin_x 0
