@@ -81,7 +81,7 @@ their functional idle values (``test_mode``, ``scan_en``, the lane valids, ``hse
 ``haddr``, ``hwdata`` and ``scan_in`` stay unknown throughout. Each reset pin then falls between
 clock edges, is held low for four cycles of its clock (the Integration notes ask for two), and
 rises between edges. From the second edge after each pin falls until at least 400 cycles after
-it rises, past the counter sweep, ``pkt_valid``, ``pkt_sop``, ``pkt_eop``, ``pkt_error``,
+it rises, ``pkt_valid``, ``pkt_sop``, ``pkt_eop``, ``pkt_error``,
 ``pkt_bytes`` and ``pkt_path`` are sampled at every falling ``core_clk`` edge, and
 ``hreadyout`` and ``hresp`` at every falling ``hclk`` edge. Any unknown or floating bit fails. The run also fails if those outputs were all
 known before the resets, since the check would then prove nothing.

@@ -18,9 +18,8 @@ module pgd_ahb_slave
   output logic [31:0]   hrdata,
   output logic          hresp,
 
-  // CORE STATUS, ASYNCHRONOUS
+  // CORE RESET, ASYNCHRONOUS
   input  logic          core_rst_n,
-  input  logic          core_ready,
 
   // HANDSHAKE WITH THE CORE
   output logic          request,
@@ -38,7 +37,6 @@ module pgd_ahb_slave
 
   // SYNCHRONIZERS
   logic core_in_reset;
-  logic core_is_ready;
   logic acknowledged;
 
   pgd_sync u_core_reset_sync (
@@ -46,13 +44,6 @@ module pgd_ahb_slave
     .rst_n (rst_n),
     .d     (!core_rst_n),
     .q     (core_in_reset)
-  );
-
-  pgd_sync u_core_ready_sync (
-    .clk   (hclk),
-    .rst_n (rst_n),
-    .d     (core_ready),
-    .q     (core_is_ready)
   );
 
   pgd_sync u_acknowledge_sync (
@@ -92,7 +83,7 @@ module pgd_ahb_slave
   assign bad_form     = (hsize != 3'b010) || (haddr[1:0] != 2'b00);
   assign fabric_space = (haddr[15:8] == 8'h00);
   assign fabric_read  = transfer && !bad_form && fabric_space && !hwrite;
-  assign status_value = {24'd0, 4'(PATHS), 2'b00, core_is_ready && !core_in_reset, core_in_reset};
+  assign status_value = {24'd0, 4'(PATHS), 2'b00, !core_in_reset, core_in_reset};
 
   // A read of SCRATCH right behind a write to it takes the data of that write.
   logic        scratch_write;

@@ -17,7 +17,6 @@ module pgd_core_regs
   output logic [31:0]             response,
 
   // COUNTERS
-  input  logic                    sweep_done,
   output logic                    counter_read,
   output logic [7:0]              counter_addr,
   output logic                    counter_bytes,
@@ -71,8 +70,7 @@ module pgd_core_regs
   logic [1:0] wait_count;
   logic [$clog2(SLICES)-1:0] slice_selected;
 
-  // Accesses wait for the counter sweep, so none of them meets it.
-  assign start = (state == IDLE) && request_seen && sweep_done;
+  assign start = (state == IDLE) && request_seen;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,7 +181,7 @@ module pgd_core_regs
       if (hit_scratch) begin
         response_next = scratch;
       end else if (hit_status) begin
-        response_next = {31'd0, sweep_done};
+        response_next = 32'd1;                        // counters ready
       end
     end
     if ((state == SLICE) && (wait_count == 2'd0)) begin

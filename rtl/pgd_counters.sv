@@ -17,10 +17,9 @@ module pgd_counters
   // MERGE
   input  logic         eop_taken,
   output logic         events_full,
-  output logic         sweep_done,
 
   // REGISTER READ
-  input  logic         read_request,                  // one-cycle pulse, never during the sweep
+  input  logic         read_request,                  // one-cycle pulse
   input  logic [7:0]   read_addr,                     // {2'b00, path, errored}
   input  logic         read_bytes,                    // byte counter, else frame counter
   output logic         read_valid,
@@ -29,6 +28,7 @@ module pgd_counters
 
   localparam int OUT_PATHS = SLICES * 8;
   localparam int QUEUE     = 4;
+  localparam int COUNTERS  = OUT_PATHS * 2;
 
   // BEAT CAPTURE
   // pkt_ready may only feed flops, so the taken beat is registered first.
@@ -159,24 +159,6 @@ module pgd_counters
     end
   end
 
-  // SWEEP
-  logic       sweeping;
-  logic [7:0] sweep_addr;
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sweeping   <= 1'b1;
-      sweep_addr <= '0;
-    end else if (sweeping) begin
-      sweep_addr <= sweep_addr + 1'b1;
-      if (sweep_addr == 8'hFF) begin
-        sweeping <= 1'b0;
-      end
-    end
-  end
-
-  assign sweep_done = !sweeping;
-
   // PORT A ISSUE
   // A register read takes the slot ahead of a queued event.
   logic        write_valid;
@@ -197,26 +179,44 @@ module pgd_counters
   // value then comes from the write history below.
   assign ram_read = issue && !(write_valid && (write_addr == issue_addr));
 
+  // VALID FLAGS
+  // The RAMs are not cleared after a core reset. A counter whose flag is
+  // clear reads zero, and its first write sets the flag. The flag is sampled
+  // with the RAM read, so it covers exactly the writes that the read sees,
+  // and the later ones are forwarded below.
+  logic [COUNTERS-1:0] written;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else if (write_valid) begin
+      written[write_addr[5:0]] <= 1'b1;
+    end
+  end
+
   // READ STAGE
   logic             read_stage;
   logic             read_stage_event;
   logic [7:0]       read_stage_addr;
   logic [LEN_W-1:0] read_stage_length;
   logic             read_stage_bytes;
+  logic             read_stage_written;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_stage        <= 1'b0;
-      read_stage_event  <= 1'b0;
-      read_stage_addr   <= '0;
-      read_stage_length <= '0;
-      read_stage_bytes  <= 1'b0;
+      read_stage         <= 1'b0;
+      read_stage_event   <= 1'b0;
+      read_stage_addr    <= '0;
+      read_stage_length  <= '0;
+      read_stage_bytes   <= 1'b0;
+      read_stage_written <= 1'b0;
     end else begin
-      read_stage        <= issue;
-      read_stage_event  <= issue_event;
-      read_stage_addr   <= issue_addr;
-      read_stage_length <= head_event.bytes;
-      read_stage_bytes  <= read_bytes;
+      read_stage         <= issue;
+      read_stage_event   <= issue_event;
+      read_stage_addr    <= issue_addr;
+      read_stage_length  <= head_event.bytes;
+      read_stage_bytes   <= read_bytes;
+      read_stage_written <= written[issue_addr[5:0]];
     end
   end
 
@@ -255,6 +255,7 @@ module pgd_counters
   logic [7:0]       add_stage_addr;
   logic [LEN_W-1:0] add_stage_length;
   logic             add_stage_bytes;
+  logic             add_stage_written;
   logic [31:0]      frames_read;
   logic [31:0]      bytes_read;
 
@@ -262,8 +263,6 @@ module pgd_counters
   // A read at edge i misses the writes at edges i, i+1 and i+2. In the add
   // stage these are the two history entries and the pending write. Their
   // addresses are compared here, a cycle ahead, to keep the compare out of the add.
-  logic        write_valid_next;
-  logic [7:0]  write_addr_next;
   logic        older_valid;
   logic [7:0]  older_addr;
   logic [31:0] older_frames;
@@ -271,32 +270,31 @@ module pgd_counters
   logic [31:0] oldest_frames;
   logic [31:0] oldest_bytes;
 
-  assign write_valid_next = sweeping || add_stage_event;
-  assign write_addr_next  = sweeping ? sweep_addr : add_stage_addr;
-
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      add_stage        <= 1'b0;
-      add_stage_event  <= 1'b0;
-      add_stage_addr   <= '0;
-      add_stage_length <= '0;
-      add_stage_bytes  <= 1'b0;
-      frames_read      <= '0;
-      bytes_read       <= '0;
-      hit_pending      <= 1'b0;
-      hit_older        <= 1'b0;
-      hit_oldest       <= 1'b0;
+      add_stage         <= 1'b0;
+      add_stage_event   <= 1'b0;
+      add_stage_addr    <= '0;
+      add_stage_length  <= '0;
+      add_stage_bytes   <= 1'b0;
+      add_stage_written <= 1'b0;
+      frames_read       <= '0;
+      bytes_read        <= '0;
+      hit_pending       <= 1'b0;
+      hit_older         <= 1'b0;
+      hit_oldest        <= 1'b0;
     end else begin
-      hit_pending      <= write_valid_next && (write_addr_next == read_stage_addr);
-      hit_older        <= write_valid && (write_addr == read_stage_addr);
-      hit_oldest       <= older_valid && (older_addr == read_stage_addr);
-      add_stage        <= read_stage;
-      add_stage_event  <= read_stage_event;
-      add_stage_addr   <= read_stage_addr;
-      add_stage_length <= read_stage_length;
-      add_stage_bytes  <= read_stage_bytes;
-      frames_read      <= frames_dout;
-      bytes_read       <= bytes_dout;
+      hit_pending       <= add_stage_event && (add_stage_addr == read_stage_addr);
+      hit_older         <= write_valid && (write_addr == read_stage_addr);
+      hit_oldest        <= older_valid && (older_addr == read_stage_addr);
+      add_stage         <= read_stage;
+      add_stage_event   <= read_stage_event;
+      add_stage_addr    <= read_stage_addr;
+      add_stage_length  <= read_stage_length;
+      add_stage_bytes   <= read_stage_bytes;
+      add_stage_written <= read_stage_written;
+      frames_read       <= frames_dout;
+      bytes_read        <= bytes_dout;
     end
   end
 
@@ -324,8 +322,12 @@ module pgd_counters
   logic [31:0] bytes_now;
 
   always_comb begin
-    frames_now = frames_read;
-    bytes_now  = bytes_read;
+    frames_now = '0;
+    bytes_now  = '0;
+    if (add_stage_written) begin
+      frames_now = frames_read;
+      bytes_now  = bytes_read;
+    end
     if (hit_oldest) begin
       frames_now = oldest_frames;
       bytes_now  = oldest_bytes;
@@ -351,14 +353,9 @@ module pgd_counters
       write_frames <= '0;
       write_bytes  <= '0;
     end else begin
-      write_valid <= write_valid_next;
-      if (write_valid_next) begin
-        write_addr <= write_addr_next;
-      end
-      if (sweeping) begin
-        write_frames <= '0;
-        write_bytes  <= '0;
-      end else if (add_stage_event) begin
+      write_valid <= add_stage_event;
+      if (add_stage_event) begin
+        write_addr   <= add_stage_addr;
         write_frames <= frames_now + 32'd1;
         write_bytes  <= bytes_now + 32'(add_stage_length);
       end
@@ -368,8 +365,8 @@ module pgd_counters
   // CHECKS
   assert property (@(posedge core_clk) !(push && !issue_event && (queue_count == 3'(QUEUE))))
     else $error("counter event queue overflow");
-  assert property (@(posedge core_clk) !(sweeping && (issue || beat_valid)))
-    else $error("counter access during the sweep");
+  assert property (@(posedge core_clk) !(issue && (issue_addr[7:6] != 2'b00)))
+    else $error("counter address beyond the valid flags");
   assert property (@(posedge core_clk) !(beat_valid && (total < LEN_W'(beat_bytes))))
     else $error("frame longer than the length accumulator");
 

@@ -19,7 +19,6 @@ module pgd_line_fifo
   // HEAD TO THE MERGE
   output logic               head_valid,
   output logic               head_last,              // no line behind the head in the next cycle
-  output logic [PATH_W-1:0]  next_path,              // path of the line behind the head
   output logic [127:0]       head_data,
   output logic [PATH_W-1:0]  head_path,
   output logic               head_sop,
@@ -111,14 +110,11 @@ module pgd_line_fifo
 
   // HEAD
   logic [ENTRY_W-1:0] head;
-  logic [PATH_W-1:0]  behind_path;
 
-  assign head   = entry[read_ptr];
-  assign behind_path = entry[read_ptr + 1'b1][128 +: PATH_W];
+  assign head = entry[read_ptr];
 
   assign head_valid = (count != '0);
   assign head_last  = (count == (PTR_W+1)'(1)) && !in_valid;
-  assign next_path  = (count == (PTR_W+1)'(1)) ? in_line[128 +: PATH_W] : behind_path;
   assign {head_error, head_bytes, head_eop, head_sop, head_path, head_data} = head;
 
   // CREDIT

@@ -1,4 +1,4 @@
-// Burst round-robin merge of the four slice FIFOs into one line stream.
+// Round-robin merge of the four slice FIFOs into one line stream, up to four lines a grant.
 module pgd_merge
   import pgd_pkg::*;
 (
@@ -8,7 +8,6 @@ module pgd_merge
   // FIFO HEADS
   input  logic [SLICES-1:0]                 head_valid,
   input  logic [SLICES-1:0]                 head_last,
-  input  logic [SLICES-1:0][PATH_W-1:0]     next_path,
   input  logic [SLICES-1:0][127:0]          head_data,
   input  logic [SLICES-1:0][PATH_W-1:0]     head_path,
   input  logic [SLICES-1:0]                 head_sop,
@@ -18,7 +17,6 @@ module pgd_merge
   output logic [SLICES-1:0]                 pop,
 
   // COUNTER ENGINE
-  input  logic                              sweep_done,
   input  logic                              events_full,
   output logic                              eop_taken,
 
@@ -38,21 +36,18 @@ module pgd_merge
   // GRANT STATE
   logic               granted;
   logic [SLICE_W-1:0] grant;
-  logic [1:0]         beats;                          // beats already sent in this burst
+  logic [1:0]         beats;                          // beats already sent in this grant
 
   // CURRENT HEAD
-  logic              take;
-  logic              burst_end;
-  logic              hold;
-  logic [SLICES-1:0] ends_burst;                      // the head would end a burst of its slice
-
-  for (genvar k = 0; k < SLICES; k++) begin : g_end
-    assign ends_burst[k] = head_eop[k] || head_last[k] || (next_path[k] != head_path[k]);
-  end
+  // A grant runs across EOPs and changes of path. It ends after its fourth
+  // beat, or early when the granted FIFO runs empty.
+  logic take;
+  logic grant_end;
+  logic hold;
 
   assign hold      = head_eop[grant] && events_full;
   assign take      = granted && out_ready && !hold;
-  assign burst_end = ends_burst[grant] || (beats == 2'(BURST - 1));
+  assign grant_end = head_last[grant] || (beats == 2'(BURST - 1));
 
   always_comb begin
     pop        = '0;
@@ -70,8 +65,8 @@ module pgd_merge
   assign out_error = head_error[grant];
 
   // NEXT GRANT
-  // The next burst is chosen in the cycle of the last beat, from the slice
-  // after the current one, so that bursts follow each other with no gap.
+  // The next grant is chosen in the cycle of the last beat, from the slice
+  // after the current one, so that grants follow each other with no gap.
   logic [SLICES-1:0]  waiting;
   logic [SLICE_W-1:0] start;
   logic               found;
@@ -81,9 +76,6 @@ module pgd_merge
     waiting = head_valid;
     if (granted) begin
       waiting[grant] = !head_last[grant];
-    end
-    if (!sweep_done) begin
-      waiting = '0;
     end
   end
 
@@ -105,7 +97,7 @@ module pgd_merge
       granted <= 1'b0;
       grant   <= SLICE_W'(SLICES - 1);
       beats   <= '0;
-    end else if (!granted || (take && burst_end)) begin
+    end else if (!granted || (take && grant_end)) begin
       granted <= found;
       beats   <= '0;
       if (found) begin
@@ -119,7 +111,5 @@ module pgd_merge
   // CHECKS
   assert property (@(posedge core_clk) !granted || head_valid[grant])
     else $error("merge granted an empty FIFO");
-  assert property (@(posedge core_clk) !(granted && !sweep_done))
-    else $error("merge granted during the counter sweep");
 
 endmodule

@@ -201,7 +201,6 @@ module pgd_top
   // LINE FIFOS
   logic [SLICES-1:0]             head_valid;
   logic [SLICES-1:0]             head_last;
-  logic [SLICES-1:0][PATH_W-1:0] next_path;
   logic [SLICES-1:0][127:0]      head_data;
   logic [SLICES-1:0][PATH_W-1:0] head_path;
   logic [SLICES-1:0]             head_sop;
@@ -225,7 +224,6 @@ module pgd_top
       .line_credit (line_credit[k]),
       .head_valid  (head_valid[k]),
       .head_last   (head_last[k]),
-      .next_path   (next_path[k]),
       .head_data   (head_data[k]),
       .head_path   (head_path[k]),
       .head_sop    (head_sop[k]),
@@ -237,7 +235,6 @@ module pgd_top
   end
 
   // MERGE
-  logic          sweep_done;
   logic          events_full;
   logic          eop_taken;
   logic          merge_valid;
@@ -254,7 +251,6 @@ module pgd_top
     .rst_n       (core_reset_n),
     .head_valid  (head_valid),
     .head_last   (head_last),
-    .next_path   (next_path),
     .head_data   (head_data),
     .head_path   (head_path),
     .head_sop    (head_sop),
@@ -262,7 +258,6 @@ module pgd_top
     .head_bytes  (head_bytes),
     .head_error  (head_error),
     .pop         (pop),
-    .sweep_done  (sweep_done),
     .events_full (events_full),
     .eop_taken   (eop_taken),
     .out_ready   (merge_ready),
@@ -317,7 +312,6 @@ module pgd_top
     .pkt_error    (pkt_error),
     .eop_taken    (eop_taken),
     .events_full  (events_full),
-    .sweep_done   (sweep_done),
     .read_request (counter_read),
     .read_addr    (counter_addr),
     .read_bytes   (counter_bytes),
@@ -348,7 +342,6 @@ module pgd_top
     .hrdata        (hrdata),
     .hresp         (hresp),
     .core_rst_n    (core_rst_n),
-    .core_ready    (sweep_done),
     .request       (request),
     .request_addr  (request_addr),
     .request_write (request_write),
@@ -367,7 +360,6 @@ module pgd_top
     .request_wdata (request_wdata),
     .acknowledge   (acknowledge),
     .response      (response),
-    .sweep_done    (sweep_done),
     .counter_read  (counter_read),
     .counter_addr  (counter_addr),
     .counter_bytes (counter_bytes),

@@ -35,8 +35,8 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.request", "u_core_regs.acknowledge", "u_counters.sweeping"]
-reason = "the four-phase request and acknowledge of the register handshake, and the end of the counter sweep, each through a two-flop synchronizer"
+from = ["u_ahb_slave.request", "u_core_regs.acknowledge"]
+reason = "the four-phase request and acknowledge of the register handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

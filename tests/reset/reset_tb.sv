@@ -6,7 +6,7 @@ module reset_tb;
   localparam real CORE_PERIOD_NS = 8.573;
   localparam real FABRIC_PERIOD_NS = 10.0;
   localparam int HOLD_CYCLES = 4;
-  localparam int WATCH_CYCLES = 400;  // past the counter sweep of 256 core cycles
+  localparam int WATCH_CYCLES = 400;
 
   logic          core_clk;
   logic          core_rst_n;

@@ -6,7 +6,9 @@ BUILD=${BUILD:-/var/cache/pgd/top-scratch/unit}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 COMMON="$RTL/pgd_pkg.sv $RTL/pgd_clock_gate.sv $RTL/pgd_sync.sv $RTL/pgd_reset_sync.sv $HERE/models/sg13g2_slgcp_1.v"
 RAMS="$RTL/pgd_sram_256x32.sv $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-FLAGS="--binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --assert +define+FUNCTIONAL --x-assign unique --x-initial unique"
+# Functions are not split, because Verilator 5.046 then loses the join of a
+# fork in the long initial block of tb_top and the C++ does not compile.
+FLAGS="--binary --timing --output-split-cfuncs 0 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --assert +define+FUNCTIONAL --x-assign unique --x-initial unique"
 
 build() {
   name=$1
@@ -15,6 +17,7 @@ build() {
 }
 
 mkdir -p $BUILD
+status=0
 tests=${*:-"tb_slice_regs tb_counters tb_top"}
 for t in $tests; do
   case $t in
@@ -31,4 +34,10 @@ for t in $tests; do
   [ $t = tb_top ] && seed=0
   $BUILD/$t/$t +verilator+rand+reset+$seed > $BUILD/$t.log 2>&1 || true
   grep -E "PASS|FAIL|Error|error|Assert" $BUILD/$t.log | head -40
+  # A test passes only on its own PASS line with no assertion message.
+  if ! grep -q "^PASS $t\$" $BUILD/$t.log || grep -qE "%Error|Assertion failed" $BUILD/$t.log; then
+    echo "$t did not pass"
+    status=1
+  fi
 done
+exit $status

@@ -1,4 +1,4 @@
-// Unit test of the counter engine: sweep, forwarding at every distance, and exact counts.
+// Unit test of the counter engine: valid flags after reset, forwarding at every distance, and exact counts.
 `timescale 1ns/1ps
 module tb_counters;
 
@@ -12,7 +12,6 @@ module tb_counters;
   logic        pkt_error = 1'b0;
   logic        eop_taken = 1'b0;
   logic        events_full;
-  logic        sweep_done;
   logic        read_request = 1'b0;
   logic [7:0]  read_addr = '0;
   logic        read_bytes = 1'b0;
@@ -33,7 +32,6 @@ module tb_counters;
     .pkt_error    (pkt_error),
     .eop_taken    (eop_taken),
     .events_full  (events_full),
-    .sweep_done   (sweep_done),
     .read_request (read_request),
     .read_addr    (read_addr),
     .read_bytes   (read_bytes),
@@ -58,9 +56,12 @@ module tb_counters;
   int              last_issue [64];
   int              distance [10];
   int              now = 0;
+  int              stale_before_reset = 0;
+  int              masked = 0;                       // flag clear, RAM data non-zero, no write in flight
+  int              first_forwarded = 0;              // flag clear, a write in flight forwarded
 
   always @(posedge clk) begin
-    if (rst_n && sweep_done) begin
+    if (rst_n) begin
       // beats taken at this edge
       if (pkt_valid && pkt_ready) begin
         length[pkt_path] += pkt_bytes;
@@ -93,6 +94,8 @@ module tb_counters;
         else if (dut.hit_older) forwarded[2]++;
         else if (dut.hit_oldest) forwarded[3]++;
         else forwarded[0]++;
+        if (!dut.add_stage_written && (dut.hit_pending || dut.hit_older || dut.hit_oldest)) first_forwarded++;
+        else if (!dut.add_stage_written && dut.frames_read != 0) masked++;
       end
       if (read_valid) begin
         automatic logic [31:0] e = expected.pop_front();
@@ -140,7 +143,8 @@ module tb_counters;
   endtask
 
   // Runs the planned frames. gap_pct leaves idle cycles, read_every issues a
-  // read of read_path every so many cycles, ready_pct drops pkt_ready.
+  // read of read_path every so many cycles (of every counter in turn when
+  // read_path is negative), ready_pct drops pkt_ready.
   task automatic run_plan(input int gap_pct, input int read_every, input int read_path, input int ready_pct);
     logic pending;
     logic [4:0] p_path;
@@ -152,8 +156,13 @@ module tb_counters;
       @(negedge clk);
       cycle++;
       read_request = (read_every != 0) && (cycle % read_every == 0);
-      read_addr    = 8'({5'(read_path), 1'(0)});
-      read_bytes   = (cycle / read_every / 2) % 2 == 1;
+      if (read_every != 0 && read_path < 0) begin
+        read_addr  = 8'((cycle / read_every) % 64);
+        read_bytes = (cycle / read_every / 64) % 2 == 1;
+      end else if (read_every != 0) begin
+        read_addr  = 8'({5'(read_path), 1'(0)});
+        read_bytes = (cycle / read_every / 2) % 2 == 1;
+      end
       eop_taken    = 1'b0;
       // output stage: the beat stays until taken
       if (!(pkt_valid && !pkt_ready)) begin
@@ -201,11 +210,36 @@ module tb_counters;
     repeat (6) @(negedge clk);
   endtask
 
-  int sweep_cycles;
+  // RESET
+  // The RAMs keep their contents through a core reset, so every counter that
+  // counted before it holds a stale value that the valid flags must hide.
+  task automatic core_reset;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    for (int a = 0; a < 64; a++) begin
+      frames[a] = 0;
+      bytes[a] = 0;
+      last_issue[a] = -100;
+    end
+    for (int p = 0; p < 32; p++) length[p] = 0;
+    event_addr.delete();
+    event_len.delete();
+    expected.delete();
+  endtask
+
+  function automatic int stale_counters;
+    int n = 0;
+    for (int a = 0; a < 64; a++) begin
+      if (dut.u_frames_ram.u_ram.i_SRAM_2P_behavioral_bm_bist.mem_arr[a] != 0) n++;
+    end
+    return n;
+  endfunction
 
   initial begin
     #2ms;
-    $display("FAIL tb_counters: time-out at %0d events, sweep address %0d", issued, dut.sweep_addr);
+    $display("FAIL tb_counters: time-out at %0d events", issued);
     $finish;
   end
 
@@ -218,18 +252,20 @@ module tb_counters;
     for (int i = 0; i < 4; i++) forwarded[i] = 0;
     for (int i = 0; i < 10; i++) distance[i] = 0;
     for (int a = 0; a < 64; a++) last_issue[a] = -100;
+    // RAMs full of non-zero data before the first reset
+    for (int a = 0; a < 256; a++) begin
+      dut.u_frames_ram.u_ram.i_SRAM_2P_behavioral_bm_bist.mem_arr[a] = 32'h5A00_0001 + 32'(a);
+      dut.u_bytes_ram.u_ram.i_SRAM_2P_behavioral_bm_bist.mem_arr[a] = 32'hA500_0001 + 32'(a);
+    end
     #1 rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    sweep_cycles = 0;
-    while (!sweep_done) begin
-      @(negedge clk);
-      sweep_cycles++;
-    end
-    $display("sweep done %0d cycles after reset", sweep_cycles);
-    if (sweep_cycles != 256) errors++;
 
-    // counters read zero after the sweep, whatever the RAMs held
+    // every counter reads zero from the first cycle after reset
+    for (int a = 0; a < 64; a++) begin
+      issue_read(a, a % 2);
+    end
+    repeat (4) @(negedge clk);
     check_all();
 
     // one path at distances 1 to 4 with other paths between, one-beat and longer frames
@@ -260,11 +296,35 @@ module tb_counters;
     run_plan(20, 11, 12, 70);
     check_all();
 
+    // A reset with every counter in the RAMs non-zero, then events right away.
+    // The first write of each address is in flight while later events and
+    // reads of it are issued, so the flags meet the forwarding at every distance.
+    stale_before_reset = stale_counters();
+    core_reset();
+    for (int d = 1; d <= 4; d++) begin
+      for (int k = 0; k < 6; k++) begin
+        add_frame(8 * d + (k % 2), 1, 1 + k, k % 3 == 2);
+        for (int o = 1; o < d; o++) add_frame(30, 1, 5, 0);
+      end
+    end
+    for (int k = 0; k < 400; k++) add_frame($urandom_range(31), 1, $urandom_range(1, 16), $urandom_range(1));
+    run_plan(0, 3, 17, 100);
+    check_all();
+
+    // the same with reads of every counter in turn from the first cycle
+    core_reset();
+    for (int k = 0; k < 600; k++) add_frame($urandom_range(31), $urandom_range(1, 2), $urandom_range(1, 16), $urandom_range(1));
+    run_plan(10, 2, -1, 90);
+    check_all();
+
     $display("counters: %0d events, %0d reads checked, %0d errors, %0d merge holds, forwarded from pending/older/oldest write %0d/%0d/%0d, RAM %0d",
              issued, reads_checked, errors, holds, forwarded[1], forwarded[2], forwarded[3], forwarded[0]);
     $display("reads by cycles since the counter's last event: %0d %0d %0d %0d %0d %0d %0d %0d %0d",
              distance[1], distance[2], distance[3], distance[4], distance[5], distance[6], distance[7], distance[8], distance[9]);
     for (int i = 1; i < 10; i++) if (distance[i] == 0) errors++;
+    $display("counters non-zero in the RAMs before the last resets: %0d of 64", stale_before_reset);
+    $display("reads with the flag clear: %0d of non-zero RAM data masked, %0d forwarded from a first write", masked, first_forwarded);
+    if (stale_before_reset < 60 || masked == 0 || first_forwarded == 0) errors++;
     if (errors == 0 && expected.size() == 0 && forwarded[1] > 0 && forwarded[2] > 0 && forwarded[3] > 0 && holds > 0)
       $display("PASS tb_counters");
     else

@@ -183,8 +183,6 @@ module tb_top;
 
   // OUTPUT MONITOR
   int          beat_in_frame [32];
-  int          burst_beats;
-  logic [4:0]  burst_path;
   logic        held_valid;
   logic [144:0] held_beat;
   longint      beats_total;
@@ -237,33 +235,69 @@ module tb_top;
   end
 
   // MERGE RULES
-  // A burst is 1 to 4 beats of one path and ends at EOP. With every FIFO
-  // holding lines, the next burst goes to the next slice.
-  int bursts = 0;
+  // A grant is 1 to 4 beats of one slice, across EOPs and changes of path. It
+  // ends early only when the slice's FIFO runs empty, and the next grant
+  // follows in the next cycle when another FIFO holds a line. With every FIFO
+  // holding lines, the next grant goes to the next slice.
+  int grants = 0;
+  int grants_full = 0;
+  int grants_across_eop = 0;
+  int grants_across_path = 0;
   int rotations_checked = 0;
-  int previous_grant = -1;
   int merge_beats;
+  int grant_eops;
+  int grant_slice;
+  logic [4:0] grant_path;
+  bit grant_paths_differ;
+  bit grant_crossed_eop;
+  bit expect_grant = 1'b0;
+  int slice_beats [4];
+  longint shared_beats = 0;
+  bit     share_on = 1'b0;
 
   always @(posedge core_clk) begin
+    if (expect_grant) begin
+      check(dut.u_merge.granted, "the next grant follows the last beat with no gap");
+      expect_grant = 1'b0;
+    end
     if (dut.core_reset_n && dut.u_merge.take) begin
+      automatic int slice = dut.u_merge.out_path[4:3];
       if (merge_beats == 0) begin
-        burst_path = dut.u_merge.out_path;
-        bursts++;
+        grant_slice = slice;
+        grant_path = dut.u_merge.out_path;
+        grant_eops = 0;
+        grant_paths_differ = 1'b0;
+        grant_crossed_eop = 1'b0;
+        grants++;
       end
-      check(dut.u_merge.out_path == burst_path, "a burst keeps one path");
+      check(slice == grant_slice, "a grant keeps one slice");
+      if (dut.u_merge.out_path != grant_path) grant_paths_differ = 1'b1;
+      if (grant_eops > 0) grant_crossed_eop = 1'b1;
+      if (dut.u_merge.out_eop) grant_eops++;
       merge_beats++;
-      check(merge_beats <= BURST, "a burst has at most four beats");
-      if (dut.u_merge.burst_end) begin
+      check(merge_beats <= BURST, "a grant has at most four beats");
+      if (share_on && dut.u_merge.head_valid == 4'hF) begin
+        slice_beats[slice]++;
+        shared_beats++;
+      end
+      if (dut.u_merge.grant_end) begin
+        check(merge_beats == BURST || dut.u_merge.head_last[slice],
+              $sformatf("a grant of %0d beats ends early only when its FIFO runs empty", merge_beats));
+        if (merge_beats == BURST) grants_full++;
+        if (grant_paths_differ) grants_across_path++;
+        if (grant_crossed_eop) grants_across_eop++;
         if (dut.u_merge.head_valid == 4'hF && dut.u_merge.head_last == 4'h0) begin
           check(dut.u_merge.choice == dut.u_merge.grant + 2'd1, "round robin moves to the next slice");
           rotations_checked++;
         end
+        expect_grant = ((dut.u_merge.head_valid & ~(4'b1 << slice)) != 0) || !dut.u_merge.head_last[slice];
         merge_beats = 0;
-      end else begin
-        check(!dut.u_merge.out_eop, "a burst ends at EOP");
       end
     end
-    if (!dut.core_reset_n) merge_beats = 0;
+    if (!dut.core_reset_n) begin
+      merge_beats = 0;
+      expect_grant = 1'b0;
+    end
   end
 
   // THROUGHPUT
@@ -326,6 +360,74 @@ module tb_top;
       good_bytes[p] = 0;
       bad_bytes[p] = 0;
     end
+  endtask
+
+  // SHORT FRAMES BEHIND LONG ONES
+  // Slices 0 to 2 send frames of 15 lines and slice 3 frames of 2 lines on
+  // every path. Each grant of slice 3 then spans two frames, and slice 3
+  // must still get a quarter of the beats while every FIFO holds a line.
+  task automatic short_frames_behind_long;
+    int full_before = grants_full;
+    int across_eop_before = grants_across_eop;
+    int across_path_before = grants_across_path;
+    for (int k = 0; k < 4; k++) slice_beats[k] = 0;
+    shared_beats = 0;
+    share_on = 1'b1;
+    for (int c = 0; c < 400; c++) begin
+      @(negedge core_clk);
+      for (int k = 0; k < 3; k++) begin
+        if (c % 10 == 0) send(k, $urandom_range(7), $urandom_range(225, 240), 0);
+        else lane_valid[k] = 1'b0;
+      end
+      send(3, $urandom_range(7), $urandom_range(17, 32), $urandom_range(99) < 10);
+    end
+    @(negedge core_clk);
+    lanes_idle();
+    drain(20000);
+    share_on = 1'b0;
+    $display("short frames behind long ones: %0d beats with every FIFO busy, by slice %0d %0d %0d %0d",
+             shared_beats, slice_beats[0], slice_beats[1], slice_beats[2], slice_beats[3]);
+    $display("grants: %0d of four beats, %0d across an EOP, %0d across a change of path",
+             grants_full - full_before, grants_across_eop - across_eop_before, grants_across_path - across_path_before);
+    check(shared_beats > 1000, "every FIFO busy for over 1000 beats");
+    for (int k = 0; k < 4; k++) begin
+      check(real'(slice_beats[k]) >= 0.24 * real'(shared_beats),
+            $sformatf("slice %0d gets its quarter of the beats (%0d of %0d)", k, slice_beats[k], shared_beats));
+    end
+    check(grants_across_eop - across_eop_before > 100, "grants of slice 3 run across EOPs");
+    check(grants_across_path - across_path_before > 100, "grants of slice 3 run across changes of path");
+    check(grants_full - full_before > 100, "grants of four beats");
+    check_counters("after short frames behind long ones");
+  endtask
+
+  // FIRST CYCLES AFTER A CORE RESET
+  task automatic first_frame_after_reset;
+    repeat (3) @(negedge core_clk);
+    send(1, 2, 40, 0);
+    @(negedge core_clk);
+    lanes_idle();
+  endtask
+
+  task automatic first_beat_after_reset(input real release_time);
+    int gap_cycles;
+    while (!pkt_valid) @(posedge core_clk);
+    gap_cycles = int'(($realtime - release_time) / CORE_PERIOD);
+    $display("first beat %0d cycles after core reset", gap_cycles);
+    check(gap_cycles < 20, $sformatf("first beat %0d cycles after core reset", gap_cycles));
+  endtask
+
+  // The first access after release still sees STATUS[0] and gets ERROR.
+  task automatic first_accesses_after_reset;
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    expect_error(0, 16'h0100, 3'b010, "core read in the first hclk cycle after core reset");
+    do ahb_read(16'h0004, value, error, waits); while (value[0]);
+    check(value == 32'h0000_0042, $sformatf("STATUS[1] set as STATUS[0] clears (%h)", value));
+    ahb_read(16'h0104, value, error, waits);
+    $display("first core access after core reset: %0d wait states", waits);
+    check(value == 1 && !error && waits <= 10, $sformatf("first core access after reset, OKAY with no wait for the counters (%0d waits)", waits));
+    check_counters("right after core reset");
   endtask
 
   // TESTS
@@ -429,7 +531,7 @@ module tb_top;
 
     // CORE REGISTERS
     ahb_read(16'h0104, value, error, core_waits);
-    check(value == 1 && !error, "CORE_STATUS sweep done");
+    check(value == 1 && !error, "CORE_STATUS reads counters ready");
     ahb_write(16'h0100, 32'h1357_9BDF, error, waits);
     ahb_read(16'h0100, value, error, waits);
     check(value == 32'h1357_9BDF && !error, "CORE_SCRATCH read back");
@@ -468,11 +570,13 @@ module tb_top;
     repeat (2000) @(posedge core_clk);
     measure = 1'b0;
     drain(20000);
-    $display("throughput: %0d beats in %0d cycles = %f beats per cycle, %0d bursts, %0d rotations checked",
-             window_beats, window_cycles, real'(window_beats) / real'(window_cycles), bursts, rotations_checked);
+    $display("throughput: %0d beats in %0d cycles = %f beats per cycle, %0d grants, %0d rotations checked",
+             window_beats, window_cycles, real'(window_beats) / real'(window_cycles), grants, rotations_checked);
     check(window_cycles > 1000 && real'(window_beats) / real'(window_cycles) >= 0.99, "output throughput at least 0.99 beats per cycle");
     check(rotations_checked > 100, "round robin seen with every FIFO busy");
     check_counters("after the throughput run");
+
+    short_frames_behind_long();
 
     // pkt_ready stalls
     fork
@@ -528,7 +632,6 @@ module tb_top;
     // CORE RESET IN MID-TRAFFIC
     begin
       real release_time;
-      int  gap_cycles;
       fork
         fill(100, 17, 300, 10);
         begin
@@ -547,28 +650,21 @@ module tb_top;
       @(posedge hclk);
       #2 core_rst_n = 1'b1;
       release_time = $realtime;
-      // the first access after release still sees STATUS[0] and gets ERROR
-      expect_error(0, 16'h0100, 3'b010, "core read in the first hclk cycle after core reset");
-      do ahb_read(16'h0004, value, error, waits); while (value[0]);
-      // frames sent during the sweep are held and delivered after it
+      // The RAMs still hold the counts from before the reset. A frame sent on
+      // the first lane word taken is delivered at once, and every counter
+      // reads zero, or that one frame, from the first access on.
       fork
-        fill(50, 1, 100, 10);
-        begin
-          ahb_read(16'h0104, value, error, waits);
-          check(value == 1 && !error, $sformatf("access after STATUS[0] clears waits for the sweep, then OKAY (%0d waits)", waits));
-        end
-        begin
-          while (!pkt_valid) @(posedge core_clk);
-          gap_cycles = int'(($realtime - release_time) / CORE_PERIOD);
-          check(gap_cycles > 256, $sformatf("pkt_valid stays low through the sweep (first beat %0d cycles after reset)", gap_cycles));
-        end
+        first_frame_after_reset();
+        first_beat_after_reset(release_time);
+        first_accesses_after_reset();
       join
+      fill(50, 1, 100, 10);
       drain(20000);
       ahb_read(16'h0100, value, error, waits);
       check(value == 0, "CORE_SCRATCH cleared by core reset");
       ahb_read(16'h0008, value, error, waits);
       check(value == 32'h0BAD_CAFE, "SCRATCH kept through core reset");
-      check_counters("after core reset and sweep");
+      check_counters("after core reset");
     end
 
     // CORE RESET DURING A CORE ACCESS
