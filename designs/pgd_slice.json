@@ -62,10 +62,11 @@
       "+test=cutthrough",
       "+test=counters",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset,reset_sweep",
       "+test=queue",
       "+test=regs",
-      "+test=stall"
+      "+test=stall",
+      "+test=release,fairness,long_frames,reset_short"
     ],
     "timescale": "1ns/1ps"
   },

@@ -10,6 +10,7 @@ QUEUE_DEPTH = 64 // PATHS
 FIFO_LINES = 8
 BUFFER_LINES = 2
 MAX_FRAME = 16383
+READ_AHEAD_BYTES = (REGION_LINES - 1) * LINE_BYTES
 RUNT_POS = 8
 
 # CODES
@@ -426,7 +427,7 @@ class GfpPath:
 class Expected:
     """A frame at the packet output, or the set of outcomes that a cut-through frame allows."""
 
-    NORMAL, CUT, CUT_HELD = 0, 1, 2
+    NORMAL, CUT, CUT_HELD, CUT_WHOLE = 0, 1, 2, 3
 
     def __init__(self, lane, path, kind, data, deliver, reason, end, segment):
         self.lane = lane
@@ -448,12 +449,14 @@ class Expected:
 
     def truncations(self):
         """Lengths that a truncation may leave: a multiple of 16, at least the region, short of the end."""
+        if self.kind == Expected.CUT_WHOLE:
+            return []
         return [length for length in range(REGION_BYTES, len(self.data), LINE_BYTES)]
 
     def outcomes(self):
         """(delivered length, reason counted) pairs that the specification allows."""
         result = [(length, R_TRUNCATED) for length in self.truncations()]
-        if self.kind == Expected.CUT:
+        if self.kind in (Expected.CUT, Expected.CUT_WHOLE):
             result.append((self.deliver, self.reason))
         return result
 
@@ -465,6 +468,9 @@ class Receiver:
     leaves before its region or queue matters. True means pkt_ready is low: each lane's
     FIFO at the merge takes 8 lines and the output buffer 2, and every other line waits
     in its region. Lines leave in the order of their lane, as soon as their frame commits.
+
+    lone names the only lane that carries words while pkt_ready is high, so that its
+    cut-through frames must leave whole. It is None when other lanes may be busy.
     """
 
     def __init__(self):
@@ -475,6 +481,7 @@ class Receiver:
         self.badtag = [0] * LANES
         self.gfp_counts = [[[0, 0] for _ in range(PATHS)] for _ in range(LANES)]
         self.hold = False
+        self.lone = None
         self.reset_state()
 
     def reset_state(self):
@@ -541,6 +548,8 @@ class Receiver:
     def word(self, lane, valid, path, data, index):
         if not valid:
             return
+        if self.lone is not None and lane != self.lone:
+            raise ValueError("lane %d carries a word while lane %d is meant to be alone" % (lane, self.lone))
         if path >= PATHS:
             self.badtag[lane] += 1
             return
@@ -562,40 +571,59 @@ class Receiver:
         if stored > REGION_BYTES and frame.reason != R_RUNT:
             self.cut_through(frame)
             return
-        if self.hold and self.decide(lane, path, lines_of(stored), REGION_LINES, "region",
-                                     lambda held: sum(held)):
+        if self.hold and self.decide(lane, path, lines_of(stored), REGION_LINES, "region"):
             self.discard(lane, path, R_REGION, frame.end)
             return
         if frame.reason is not None:
             self.discard(lane, path, frame.reason, frame.end)
             return
         if self.hold:
-            if self.decide(lane, path, 1, QUEUE_DEPTH, "queue", lambda held: sum(1 for lines in held if lines)):
+            if self.decide(lane, path, 1, QUEUE_DEPTH, "queue"):
                 self.discard(lane, path, R_QUEUE, frame.end)
                 return
-            self.held[lane][path].append([lines_of(stored)] * 2)
+            # A frame alone in its region that reached the read-ahead point may or may not
+            # have had its first line moved to the holding line before it ended.
+            alone = not any(left for _, left, _ in self.held[lane][path])
+            ahead = None if alone and stored >= READ_AHEAD_BYTES else False
+            self.held[lane][path].append([lines_of(stored), lines_of(stored), ahead])
             self.read_out(lane, path)
         self.expected.append(Expected(lane, path, Expected.NORMAL, frame.stored[:frame.deliver],
                                       frame.deliver, None, frame.end, self.segment))
 
-    def decide(self, lane, path, need, limit, name, used):
+    @staticmethod
+    def usage(frames, name, ahead):
+        """Region lines or descriptors that the path's held frames take."""
+        if name == "queue":
+            return sum(1 for _, left, _ in frames if left)
+        total = 0
+        for lines, left, early in frames:
+            total += left
+            if left and left == lines and (ahead if early is None else early):
+                total -= 1
+        return total
+
+    def decide(self, lane, path, need, limit, name):
         """True when need more lines or descriptors overflow what the path holds.
 
         Where two paths or lanes have shared the FIFO or output buffer, the split is a
         matter of timing, so the answer must hold for any number of lines left, 0 to 10.
+        The same goes for a first line that may or may not sit in the holding line.
         """
         held = self.held[lane][path]
-        full = used([remaining for _, remaining in held]) + need > limit
+        variants = [held]
         if self.uncertain[lane]:
+            variants = []
             for lines in (0, FIFO_LINES + BUFFER_LINES):
                 other = []
-                for total, _ in held:
+                for total, _, early in held:
                     take = min(total, lines)
                     lines -= take
-                    other.append(total - take)
-                if (used(other) + need > limit) != full:
-                    raise ValueError("%s outcome of lane %d path %d depends on read-out" % (name, lane, path))
-        return full
+                    other.append((total, total - take, early))
+                variants.append(other)
+        answers = {self.usage(frames, name, ahead) + need > limit for frames in variants for ahead in (False, True)}
+        if len(answers) > 1:
+            raise ValueError("%s outcome of lane %d path %d depends on read-out" % (name, lane, path))
+        return answers.pop()
 
     def read_out(self, lane, path):
         """Moves the path's lines out of its region while the FIFO or output buffer has room."""
@@ -617,16 +645,18 @@ class Receiver:
     def cut_through(self, frame):
         lane, path = frame.lane, frame.path
         if self.hold:
-            if any(remaining for _, remaining in self.held[lane][path]):
+            if any(left for _, left, _ in self.held[lane][path]):
                 raise ValueError("cut-through behind held frames on lane %d path %d" % (lane, path))
-            if self.decide(lane, path, 1, QUEUE_DEPTH, "queue", lambda held: sum(1 for lines in held if lines)):
+            if self.decide(lane, path, 1, QUEUE_DEPTH, "queue"):
                 self.discard(lane, path, R_QUEUE, frame.end)
                 return
             kind = Expected.CUT_HELD
             # its lines fill the FIFO and output buffer as they are released, and the region after them
-            self.held[lane][path].append([REGION_LINES] * 2)
+            self.held[lane][path].append([REGION_LINES, REGION_LINES, False])
             self.fifo_free[lane] = 0
             self.buffer_free = 0
+        elif self.lone == lane:
+            kind = Expected.CUT_WHOLE
         else:
             kind = Expected.CUT
         deliver = len(frame.stored) if frame.reason in (R_ABORT, R_OVERSIZE) else frame.deliver

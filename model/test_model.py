@@ -290,6 +290,74 @@ for lane in (0, 1):
     feed(receiver, lane, 3, sender.line)
 check("second lane keeps 24", len(delivered(receiver, 1, 3)) == 24 and receiver.discards[1][3][R_QUEUE] == 6)
 
+# READ-AHEAD WITH PKT_READY LOW
+def held_region(sizes, lane=0, path=0):
+    """Ten one-line frames fill the FIFO and output buffer, then frames of the given sizes."""
+    receiver = Receiver()
+    receiver.hold = True
+    sender = PosSender()
+    sender.flags()
+    for _ in range(10):
+        sender.frame([random.randrange(256) for _ in range(12)])
+    for size in sizes:
+        sender.frame([random.randrange(256) for _ in range(size - 4)])
+    sender.pad_to_word()
+    feed(receiver, lane, path, sender.line)
+    return receiver
+
+
+# a frame short of the read-ahead point leaves exactly one line for the frames behind it
+receiver = held_region([2024, 16, 16])
+check("no read-ahead below 127 lines", len(delivered(receiver)) == 12 and receiver.discards[0][0][R_REGION] == 1)
+
+# from 2,032 bytes the holding line may or may not have the first line, so the line it frees is refused
+for sizes in ([2032, 16, 16], [2033, 16], [2040, 16], [2048, 16]):
+    try:
+        held_region(sizes)
+        check("read-ahead of %d bytes refused" % sizes[0], False)
+    except ValueError:
+        check("read-ahead of %d bytes refused" % sizes[0], True)
+
+# two more lines are too many either way, so the outcome is certain
+receiver = held_region([2040, 32])
+check("read-ahead cannot free two lines", len(delivered(receiver)) == 11 and receiver.discards[0][0][R_REGION] == 1)
+
+# a frame that shares its region is never read ahead
+receiver = held_region([16, 2032, 16])
+check("shared region not read ahead", len(delivered(receiver)) == 12 and receiver.discards[0][0][R_REGION] == 1)
+
+# with room at the merge the first line leaves anyway, so the read-ahead does not matter
+receiver = Receiver()
+receiver.hold = True
+sender = PosSender()
+sender.flags()
+for size in (2040, 160, 16):
+    sender.frame([random.randrange(256) for _ in range(size - 4)])
+sender.pad_to_word()
+feed(receiver, 0, 0, sender.line)
+check("read-ahead hidden by read-out", len(delivered(receiver)) == 2 and receiver.discards[0][0][R_REGION] == 1)
+
+# a lone lane delivers its cut-through frames whole, and refuses words on other lanes
+receiver = Receiver()
+receiver.lone = 2
+sender = PosSender()
+sender.flags()
+for size in (2049, 3000):
+    sender.frame([random.randrange(256) for _ in range(size - 4)])
+sender.frame([random.randrange(256) for _ in range(2600)], abort_at=2500)
+sender.flags()
+sender.pad_to_word()
+feed(receiver, 2, 1, sender.line)
+items = delivered(receiver, 2, 1)
+check("lone lane cuts through whole", [item.kind for item in items] == [Expected.CUT_WHOLE] * 3
+      and [item.outcomes() for item in items] == [[(2045, None)], [(2996, None)], [(2500, R_ABORT)]]
+      and all(item.truncations() == [] for item in items))
+try:
+    receiver.word(0, 1, 0, 0x7E7E7E7E, 0)
+    check("lone lane refuses other lanes", False)
+except ValueError:
+    check("lone lane refuses other lanes", True)
+
 # restart closes a frame in progress as an abort
 receiver = Receiver()
 sender = PosSender()

@@ -3,7 +3,7 @@
 module pgd_tb;
 
   // SIZES AND CODES
-  localparam int LANE_RECORDS   = 16384;
+  localparam int LANE_RECORDS   = 32768;
   localparam int EXPECT_RECORDS = 16384;
   localparam int CHECK_RECORDS  = 2048;
   localparam int FRAMES         = 4096;
@@ -29,11 +29,11 @@ module pgd_tb;
   localparam int KIND_NORMAL   = 0;
   localparam int KIND_CUT      = 1;
   localparam int KIND_CUT_HELD = 2;
+  localparam int KIND_CUT_WHOLE = 3;         // cut-through on a lane alone with pkt_ready high
 
   localparam int PATHS        = 4;
   localparam int REGION_BYTES = 2048;
   localparam int R_TRUNCATED  = 6;
-  localparam int SWEEP_CYCLES = 256;
 
   localparam int OFFER_CYCLES = 17;          // last byte to first beat, idle output
 
@@ -325,7 +325,6 @@ module pgd_tb;
   // OUTPUT SCOREBOARD
   logic         monitor_on;
   int           reset_segment;      // frames of earlier segments may be lost to a core reset
-  int           quiet_until;        // pkt_valid stays low up to this core cycle
   logic         held;
   logic [127:0] held_data;
   logic [4:0]   held_path;
@@ -347,12 +346,10 @@ module pgd_tb;
   int           offer_edge;               // edge after which the current beat was first shown
   int           last_take [OUT_PATHS];
   int           beat_number;
-  int           run_start;                // first beat after the latest burst boundary of a lane run
+  int           run_start;                // first beat after the latest grant boundary of a lane run
   int           take_history [8];
   int           lane_history [8];
-  int           path_history [8];
-  logic         eop_history [8];
-  int           turn_checks;              // burst boundaries inside a lane run
+  int           turn_checks;              // grant boundaries inside a lane run
   int           turn_pending;             // of those, with a frame of another lane not yet sent
   logic [5:0]   eop_log  [LOG_CYCLES];
   int           beats_taken;
@@ -443,8 +440,6 @@ module pgd_tb;
       fail("pkt outputs changed while pkt_ready was low");
     if (pkt_valid !== 1'b0 && pkt_valid !== 1'b1)
       fail("pkt_valid unknown");
-    if (cycle <= quiet_until && pkt_valid !== 1'b0)
-      fail("pkt_valid high before the counter sweep ended");
     beat_log[(cycle + 1) % LOG_CYCLES] = 1'b0;
     eop_log[(cycle + 1) % LOG_CYCLES] = 6'd0;
     if (pkt_valid === 1'b1 && pkt_ready === 1'b1)
@@ -506,6 +501,7 @@ module pgd_tb;
         fail($sformatf("path %0d unexpected frame", path));
         return;
       end
+      skip_lost(path, bytes);
       in_frame[path] = 1'b1;
       delivered[path] = 0;
       frame_beats[path] = 0;
@@ -532,6 +528,23 @@ module pgd_tb;
                        next_frame[path] - first_frame[path], bytes, pkt_eop, expected_bytes, remaining <= 16));
       if (pkt_eop && pkt_error)
         fail($sformatf("path %0d frame %0d: pkt_error on a good frame", path, next_frame[path] - first_frame[path]));
+    end else if (kind == KIND_CUT_WHOLE) begin
+      remaining = normal - delivered[path];
+      expected_bytes = remaining > 16 ? 16 : remaining;
+      if (pkt_eop && remaining > 16)
+        fail($sformatf("path %0d frame %0d: cut-through frame of %0d bytes stored ended after %0d bytes, expected all %0d",
+                       path, next_frame[path] - first_frame[path], stored, delivered[path] + bytes, normal));
+      else if (pkt_eop !== (remaining <= 16) || bytes != expected_bytes)
+        fail($sformatf("path %0d frame %0d: cut-through beat of %0d bytes, EOP %0d, expected %0d bytes, EOP %0d", path,
+                       next_frame[path] - first_frame[path], bytes, pkt_eop, expected_bytes, remaining <= 16));
+      if (pkt_eop) begin
+        if (!pkt_error)
+          fail($sformatf("path %0d cut-through frame without pkt_error", path));
+        if (reason != 15)
+          adjust[lane][path % 8][reason]++;
+        $display("cut-through frame on path %0d: stored %0d, delivered %0d of %0d", path, stored,
+                 delivered[path] + bytes, normal);
+      end
     end else begin
       if (delivered[path] + bytes > stored)
         fail($sformatf("path %0d cut-through frame longer than stored", path));
@@ -566,6 +579,30 @@ module pgd_tb;
 
     if (pkt_eop)
       finish_frame(path, header, beat_cycle);
+  endtask
+
+  function automatic logic first_line_matches(input int frame, input int bytes);
+    logic [127:0] expected;
+    expected = expect_memory[frame_position[frame] + 1][127:0];
+    for (int index = 0; index < bytes; index++)
+      if (pkt_data[127 - 8 * index -: 8] !== expected[127 - 8 * index -: 8])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // A first beat that is not the next frame's but a later one's means that the frames between
+  // were lost. They are reported once, and the scoreboard goes on from the frame seen.
+  task automatic skip_lost(input int path, input int bytes);
+    if (first_line_matches(next_frame[path], bytes))
+      return;
+    for (int frame = next_frame[path] + 1; frame < end_frame[path]; frame++)
+      if (first_line_matches(frame, bytes)) begin
+        fail($sformatf("path %0d frames %0d to %0d not delivered (%0d bytes stored in the first), frame %0d came next",
+                       path, next_frame[path] - first_frame[path], frame - 1 - first_frame[path],
+                       int'(expect_memory[frame_position[next_frame[path]]][39:24]), frame - first_frame[path]));
+        next_frame[path] = frame;
+        return;
+      end
   endtask
 
   task automatic finish_frame(input int path, input logic [135:0] header, input int beat_cycle);
@@ -681,22 +718,17 @@ module pgd_tb;
   endtask
 
   // BURSTS AND ROUND ROBIN
-  // A burst ends after four beats, at an EOP, or when its lane has no next line of its path, so
-  // the path may change at any beat. What the ports show is the round robin: where a lane
-  // follows itself across a burst boundary, no other lane may have had a line waiting at the
-  // merge. A boundary is certain after an EOP or a change of path, and lies within any five
-  // beats of one path. The merge may choose the next burst as soon as the last beat of the
-  // one before has entered the 2-beat output buffer, so no earlier than when the beat two
-  // ahead of that one was taken, less a cycle for a registered grant.
+  // A grant passes 1 to 4 beats of one lane, across EOPs and changes of path, so the ports show
+  // no grant boundary except that any five beats of one lane in a row hold one. Where a lane
+  // follows itself across a boundary, no other lane may have had a line waiting at the merge.
+  // The merge may choose the next grant as soon as the last beat of the one before has entered
+  // the 2-beat output buffer, so no earlier than when the beat two ahead of that one was taken,
+  // less a cycle for a registered grant.
   task automatic check_turns(input int path, input int lane, input int beat_cycle);
     int previous;
     previous = (beat_number + 7) % 8;
     if (beat_number > 0 && lane_history[previous] == lane) begin
-      if (eop_history[previous] || path_history[previous] != path) begin
-        if (beat_number >= 3)
-          check_waiting(lane, path, take_history[(beat_number + 5) % 8] - 2);
-        run_start = beat_number;
-      end else if (beat_number - run_start >= 4) begin
+      if (beat_number - run_start >= 4) begin
         if (run_start >= 2)
           check_waiting(lane, path, take_history[(run_start + 6) % 8] - 2);
         run_start = beat_number;
@@ -706,8 +738,6 @@ module pgd_tb;
     end
     take_history[beat_number % 8] = beat_cycle;
     lane_history[beat_number % 8] = lane;
-    path_history[beat_number % 8] = path;
-    eop_history[beat_number % 8] = pkt_eop;
     beat_number++;
   endtask
 
@@ -858,7 +888,7 @@ module pgd_tb;
 
   // AHB-LITE MASTER
   // The specification puts a core access at about 6 hclk and 4 core_clk cycles, some 9.4 hclk
-  // cycles, once the core is out of reset and its sweep is done.
+  // cycles, once the fabric sees the core out of reset, which takes it three hclk edges at most.
   localparam int CORE_WAITS_MIN = 4;
   localparam int CORE_WAITS_MAX = 12;
 
@@ -866,12 +896,18 @@ module pgd_tb;
   logic ahb_aborted;
   logic fabric_fresh;               // no core access has finished since the last fabric reset
   int   core_resets;
+  real  core_release_time;
+  int   address_drives;             // address phases driven so far
+  real  drive_time;                 // when the latest address phase was driven
 
   always @(negedge hresetn)
     fabric_fresh = 1'b1;
 
   always @(negedge core_rst_n)
     core_resets++;
+
+  always @(posedge core_rst_n)
+    core_release_time = $realtime;
 
   logic        ahb_request;
   logic        request_write;
@@ -923,9 +959,11 @@ module pgd_tb;
     haddr = address;
     hwrite = write;
     hsize = size;
+    drive_time = $realtime;
+    address_drives++;
     @(posedge hclk);
     address_time = $realtime;
-    settled = core_rst_n === 1'b1 && cycle > quiet_until + 8;
+    settled = core_rst_n === 1'b1 && address_time > core_release_time + 4.0 * fabric_period;
     resets = core_resets;
     ahb_active = 1'b1;
     ahb_aborted = 1'b0;
@@ -960,6 +998,15 @@ module pgd_tb;
       if (response && data !== 32'd0)
         fail($sformatf("hrdata %08x during an ERROR response, address %04x", data, address));
       @(posedge hclk);
+      if (ready && hresetn !== 1'b1) begin
+        // the fabric reset fell between the ready phase and the edge that would complete it
+        ahb_aborted = 1'b1;
+        ahb_active = 1'b0;
+        error = 1'b0;
+        read_data = 32'd0;
+        done_time = $realtime;
+        return;
+      end
       if (ready)
         break;
       error_cycle = response;
@@ -1204,7 +1251,6 @@ module pgd_tb;
     @(posedge core_clk);
     #1;
     core_rst_n = 1'b1;
-    quiet_until = cycle + SWEEP_CYCLES;
     repeat (3) @(posedge hclk);
     monitor_on = 1'b1;
     data = 32'd0;
@@ -1405,7 +1451,6 @@ module pgd_tb;
     #1;
     core_rst_n = 1'b1;
     release_time = $realtime;
-    quiet_until = cycle + SWEEP_CYCLES;
     hsel = 1'b1;
     htrans = 2'b10;
     haddr = 16'h0100;
@@ -1426,6 +1471,54 @@ module pgd_tb;
     ahb_active = 1'b0;
   endtask
 
+  // an output path whose good-frame counter has counted
+  task automatic counted_path(output int path);
+    path = -1;
+    for (int index = OUT_PATHS - 1; index >= 0; index--)
+      if (tally[index][0] != 32'd0)
+        path = index;
+    if (path < 0) begin
+      fail("no frame counted before the core reset");
+      path = 0;
+    end
+  endtask
+
+  // The fabric sees the core out of reset within a few hclk edges of the release, and then
+  // every counter reads zero and every core access completes with no extra wait. STATUS[1] is
+  // taken as the inverse of STATUS[0], as both give the fabric's view of the core reset.
+  task automatic check_after_release(input int path);
+    logic [31:0] data;
+    logic error;
+    int waits;
+    int polls;
+    real address_time;
+    real done_time;
+    polls = 0;
+    data = 32'h1;
+    while (data[0] && polls < 10) begin
+      ahb_read(16'h0004, data);
+      if (data[1] === data[0])
+        fail($sformatf("STATUS %08x after the core reset: [1] is not the inverse of [0]", data));
+      polls++;
+    end
+    if (data[0])
+      fail("STATUS[0] still set 10 reads after the core reset");
+    for (int register = 0; register < 4; register++) begin
+      ahb_transfer(1'b0, 16'(16'h2000 + 16 * path + 4 * register), 3'd2, 32'd0, data, error, waits, address_time,
+                   done_time);
+      if (error)
+        fail($sformatf("ERROR on output counter %0d of path %0d after the core reset", register, path));
+      else if (!counter_allowed(path, register, data, address_time, done_time))
+        fail($sformatf("output counter %0d of path %0d reads %0d right after the core reset, bench counts %0d", register,
+                       path, data, tally[path][register]));
+      if (waits > CORE_WAITS_MAX)
+        fail($sformatf("output counter read took %0d wait states right after the core reset", waits));
+    end
+    ahb_transfer(1'b0, 16'h0104, 3'd2, 32'd0, data, error, waits, address_time, done_time);
+    if (error || data !== 32'd1 || waits > CORE_WAITS_MAX)
+      fail($sformatf("CORE_STATUS right after the core reset: %08x, error %b, %0d wait states", data, error, waits));
+  endtask
+
   task automatic run_core_reset();
     real release_time;
     real address_time;
@@ -1433,11 +1526,12 @@ module pgd_tb;
     logic [31:0] data;
     logic error;
     int waits;
-    int polls;
+    int counted;
     run_segment(0);
 
     // reset in mid-traffic
     play_segment();
+    counted_path(counted);
     assert_core_reset(2);
     lane_junk = 1'b1;
     repeat (4) @(posedge hclk);
@@ -1461,24 +1555,7 @@ module pgd_tb;
       end
       begin
         release_core_reset(1'b1, release_time);
-        // STATUS[0] follows the release within a few hclk edges, then a core access waits for the sweep
-        polls = 0;
-        data = 32'h1;
-        while (data[0] && polls < 10) begin
-          ahb_read(16'h0004, data);
-          polls++;
-        end
-        if (data[0])
-          fail("STATUS[0] still set 10 reads after the core reset");
-        if (data[1])
-          fail("STATUS[1] set before the counter sweep");
-        ahb_transfer(1'b0, 16'h0104, 3'd2, 32'd0, data, error, waits, address_time, done_time);
-        if (error || data !== 32'd1)
-          fail($sformatf("CORE_STATUS after the sweep: %08x, error %b", data, error));
-        if (done_time < release_time + SWEEP_CYCLES * core_period)
-          fail($sformatf("core access finished %0.1f ns after the release, before the sweep", done_time - release_time));
-        if (done_time > release_time + (SWEEP_CYCLES + 40) * core_period)
-          fail($sformatf("core access finished %0.1f ns after the release", done_time - release_time));
+        check_after_release(counted);
         check_read(16'h0004, 32'h42);
         check_read(16'h0100, 32'd0);
         check_read(16'h1000 + 4 * 'h0B, 32'h5);
@@ -1754,19 +1831,215 @@ module pgd_tb;
       run_segment(segment);
   endtask
 
+  // SHORT FRAMES ACROSS A CORE RESET
+  // Lane 0 brings a 32-byte frame every 9.25 cycles from the first word taken after the
+  // release, so its 16 descriptors last about 150 cycles unless the merge takes its lines at once.
+  task automatic run_reset_short();
+    real release_time;
+    int counted;
+    logic [31:0] data;
+    run_segment(0);
+    ahb_read(16'h2000 + 16 * 8, data);
+    if (data == 32'd0)
+      fail("path 8 counted no frame before the core reset");
+
+    play_segment();
+    counted_path(counted);
+    if (tally[8][0] != 32'd0)
+      counted = 8;
+    assert_core_reset(2);
+    lane_junk = 1'b1;
+    repeat (20) @(posedge core_clk);
+    fork
+      begin
+        @(posedge core_rst_n);
+        @(posedge core_clk);
+        #1;
+        drive_record(lane_memory[lane_pointer + 1]);
+        lane_pointer += 2;
+        play_segment();
+      end
+      begin
+        release_core_reset(1'b1, release_time);
+        check_after_release(counted);
+      end
+    join
+    drain(2);
+    run_checks(2);
+    run_segment(3);
+  endtask
+
+  // REGISTER ACCESSES MET BY RESETS
+  // The resets are swept in 1 ns steps from the driven address phase to 10 ns past the end of
+  // a plain access, half a step off the hclk edges, since an edge and a reset at one instant
+  // race in simulation.
+  localparam logic [15:0] SWEEP_CFG = 16'h1000 + 16'h400 * 3 + 4 * (8 + 3);   // lane 3 path 3, no traffic
+
+  logic [31:0] sweep_scratch;       // CORE_SCRATCH as the bench knows it
+  logic [31:0] sweep_cfg;           // CFG of lane 3 path 3
+
+  // every writable core register, and the slice counters through the segment's checks
+  task automatic check_writable();
+    check_read(16'h0100, sweep_scratch);
+    for (int lane = 0; lane < 4; lane++)
+      for (int path = 0; path < PATHS; path++)
+        check_read(16'(16'h1000 + 16'h400 * lane + 4 * (8 + path)),
+                   16'(16'h1000 + 16'h400 * lane + 4 * (8 + path)) == SWEEP_CFG ? sweep_cfg : 32'h5);
+  endtask
+
+  task automatic access_window(input logic write, input logic [15:0] address, input logic [31:0] value,
+                               output int window);
+    logic [31:0] data;
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    ahb_transfer(write, address, 3'd2, value, data, error, waits, address_time, done_time);
+    if (error)
+      fail($sformatf("ERROR on a plain access to %04x", address));
+    window = int'(done_time - drive_time) + 10;
+  endtask
+
+  task automatic sweep_fabric_reset(input logic [15:0] address, input logic [31:0] flip);
+    logic [31:0] value;
+    logic [31:0] next;
+    logic [31:0] data;
+    logic error;
+    logic done;
+    int waits;
+    int window;
+    int drives;
+    int olds;
+    int news;
+    real address_time;
+    real done_time;
+    value = address == 16'h0100 ? sweep_scratch : sweep_cfg;
+    access_window(1'b0, address, 32'd0, window);
+    olds = 0;
+    news = 0;
+    for (int step = 0; step <= window; step++) begin
+      next = value ^ flip;
+      drives = address_drives;
+      fork
+        ahb_transfer(1'b1, address, 3'd2, next, data, error, waits, address_time, done_time);
+        begin
+          wait (address_drives != drives);
+          #(real'(step) + 0.5);
+          hresetn = 1'b0;
+        end
+      join
+      done = !ahb_aborted;
+      if (trace)
+        $display("fabric reset %0d.5 ns after the address phase of a write of %04x: %s after %0d wait states", step,
+                 address, done ? "completed" : "cut off", waits);
+      if (error)
+        fail($sformatf("ERROR on a write of %04x met by a fabric reset %0d.5 ns after its address phase", address, step));
+      repeat (2) @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      repeat (3) @(posedge hclk);
+      ahb_read(address, data);
+      if (data === next) begin
+        news++;
+        value = next;
+      end else if (data === value && !done) begin
+        olds++;
+      end else begin
+        fail($sformatf("%04x reads %08x after a fabric reset %0d.5 ns into a write of %08x over %08x, completed %b", address,
+                       data, step, next, value, done));
+        value = data;
+      end
+      if (address == 16'h0100)
+        sweep_scratch = value;
+      else
+        sweep_cfg = value;
+      check_read(address == 16'h0100 ? SWEEP_CFG : 16'h0100, address == 16'h0100 ? sweep_cfg : sweep_scratch);
+      check_read(16'h0008, 32'd0);
+      if (step % 16 == 15)
+        check_writable();
+    end
+    check_writable();
+    $display("fabric reset across writes of %04x: %0d offsets to %0d ns, %0d left the old value, %0d wrote the new",
+             address, window + 1, window, olds, news);
+    if (olds == 0 || news == 0)
+      fail($sformatf("fabric reset sweep of %04x did not span the write", address));
+  endtask
+
+  task automatic sweep_core_reset();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    int waits;
+    int window;
+    int drives;
+    int okays;
+    int refused;
+    real address_time;
+    real done_time;
+    access_window(1'b0, 16'h0100, 32'd0, window);
+    okays = 0;
+    refused = 0;
+    for (int step = 0; step <= window; step++) begin
+      value = 32'hC0DE0000 ^ (32'(step) * 32'h01010101) ^ 32'h00005A5A;
+      ahb_write(16'h0100, value);
+      drives = address_drives;
+      fork
+        ahb_transfer(1'b0, 16'h0100, 3'd2, 32'd0, data, error, waits, address_time, done_time);
+        begin
+          wait (address_drives != drives);
+          #(real'(step) + 0.5);
+          core_rst_n = 1'b0;
+          scoreboard_core_reset(2);
+          #(2.0 * fabric_period + 0.5);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (error) begin
+        refused++;
+      end else begin
+        okays++;
+        if (data !== value)
+          fail($sformatf("read of CORE_SCRATCH met by a core reset %0d.5 ns after its address phase: OKAY with %08x, before the reset %08x",
+                         step, data, value));
+      end
+      repeat (4) @(posedge hclk);
+      data = 32'h1;
+      for (int poll = 0; poll < 10 && data[0]; poll++)
+        ahb_read(16'h0004, data);
+      if (data[0])
+        fail("STATUS[0] still set 10 reads after the core reset");
+    end
+    $display("core reset across reads of CORE_SCRATCH: %0d offsets to %0d ns, %0d OKAY, %0d ERROR", window + 1, window,
+             okays, refused);
+    if (okays == 0 || refused == 0)
+      fail("core reset sweep did not span the read");
+    sweep_scratch = 32'd0;
+    sweep_cfg = 32'h5;
+    check_writable();
+  endtask
+
+  task automatic run_reset_sweep();
+    run_segment(0);
+    sweep_scratch = 32'h0F1E2D3C;
+    sweep_cfg = 32'h5;
+    ahb_write(16'h0100, sweep_scratch);
+    sweep_fabric_reset(16'h0100, 32'hFFFFFFFF);
+    sweep_fabric_reset(SWEEP_CFG, 32'h7);
+    ahb_write(SWEEP_CFG, 32'h5);
+    sweep_cfg = 32'h5;
+    run_segment(1);
+    sweep_core_reset();
+    run_segment(2);
+  endtask
+
   // MAIN
-  initial begin
-    failure_limit = 20;
-    play_request = 1'b0;
-    drain_request = 1'b0;
-    ahb_request = 1'b0;
-    checks_request = 1'b0;
-    errors = 0;
+  string tests;                     // +test=NAME, or names separated by commas, each run in turn
+
+  task automatic start_part();
     monitor_on = 1'b0;
     ahb_active = 1'b0;
     ahb_aborted = 1'b0;
     fabric_fresh = 1'b0;
-    core_resets = 0;
     lane_junk = 1'b0;
     polling = 1'b0;
     poll_writes = 1'b0;
@@ -1781,13 +2054,11 @@ module pgd_tb;
     pkt_ready = 1'b1;
     ready_mode = READY_HIGH;
     ready_run = 0;
-    beats_taken = 0;
     turn_checks = 0;
     gap_misses = 0;
     turn_pending = 0;
     latency_max = 0;
     reset_segment = 0;
-    quiet_until = 0;
     lane_pointer = 0;
     check_pointer = 0;
     window_beats = 0.0;
@@ -1796,10 +2067,14 @@ module pgd_tb;
       beat_log[index] = 1'b0;
       eop_log[index] = 6'd0;
     end
-    for (int index = 0; index < 5; index++)
-      distance_seen[index] = 1'b0;
-    for (int index = 0; index < 16; index++)
-      read_distance_seen[index] = 1'b0;
+    for (int index = 0; index < LANE_RECORDS; index++) begin
+      lane_memory[index] = 'x;
+      record_cycle[index] = 0;
+    end
+    for (int index = 0; index < EXPECT_RECORDS; index++)
+      expect_memory[index] = 'x;
+    for (int index = 0; index < CHECK_RECORDS; index++)
+      check_memory[index] = 'x;
     for (int lane = 0; lane < 4; lane++)
       for (int path = 0; path < PATHS; path++) begin
         ambiguous[lane][path] = 0;
@@ -1807,16 +2082,14 @@ module pgd_tb;
           adjust[lane][path][reason] = 0;
       end
     clear_scoreboard();
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("failures=%d", failure_limit))
-      failure_limit = 20;
     load_files();
     for (int path = 0; path < OUT_PATHS; path++)
       next_frame[path] = first_frame[path];
     power_on();
+  endtask
 
+  task automatic run_part();
+    start_part();
     case (test)
       "workload": run_workload();
       "pos": run_generic(4);
@@ -1829,9 +2102,13 @@ module pgd_tb;
       "queue": run_queue();
       "regs": run_regs();
       "stall": run_stall();
+      "release": run_generic(1);
+      "long_frames": run_generic(1);
+      "fairness": run_generic(2);
+      "reset_short": run_reset_short();
+      "reset_sweep": run_reset_sweep();
       default: fail("unknown test");
     endcase
-
     if (lane_memory[lane_pointer][147:144] != REC_END)
       fail($sformatf("lane records left at %0d", lane_pointer));
     if (check_memory[check_pointer][95:88] != 8'(OP_END))
@@ -1840,8 +2117,44 @@ module pgd_tb;
       fail("frames left undelivered");
       report_missing(255);
     end
-    $display("round robin: %0d burst boundaries inside a lane run, %0d with another lane's frame pending", turn_checks,
-             turn_pending);
+    $display("%s: round robin: %0d grant boundaries inside a lane run, %0d with another lane's frame pending", test,
+             turn_checks, turn_pending);
+  endtask
+
+  initial begin
+    failure_limit = 20;
+    play_request = 1'b0;
+    drain_request = 1'b0;
+    ahb_request = 1'b0;
+    checks_request = 1'b0;
+    errors = 0;
+    core_resets = 0;
+    core_release_time = 0.0;
+    address_drives = 0;
+    drive_time = 0.0;
+    beats_taken = 0;
+    for (int index = 0; index < 5; index++)
+      distance_seen[index] = 1'b0;
+    for (int index = 0; index < 16; index++)
+      read_distance_seen[index] = 1'b0;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("failures=%d", failure_limit))
+      failure_limit = 20;
+
+    begin
+      int first;
+      first = 0;
+      for (int index = 0; index <= tests.len(); index++)
+        if (index == tests.len() || tests[index] == ",") begin
+          test = tests.substr(first, index - 1);
+          run_part();
+          first = index + 1;
+        end
+    end
+
+    test = tests;
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
       $display("BENCH PASS");

@@ -434,7 +434,7 @@ def case_workload():
     case.lane_traffic(order="round")
     # Each wave of sixteen 41-beat frames ends within a few cycles and leaves 164 lines on
     # every lane. A window opened after the wave's last end and closed after 500 cycles sees
-    # every lane backlogged, since round robin takes about 125 lines from each.
+    # every lane backlogged, since each lane gets four of every 16 beats, 125 in the window.
     cycles = case.record_cycles()
     ends = sorted(item.end for item in case.model.expected)
     for wave in range(4):
@@ -1079,8 +1079,175 @@ def case_stall():
     return case
 
 
+# DIRECTED PARTS
+
+def clean_payload(length):
+    """Payload whose frame needs no escape, so its length on the lane is known."""
+    payload = rand_bytes(length, avoid=(FLAG, ESCAPE))
+    while set(fcs32_bytes(payload)) & {FLAG, ESCAPE}:
+        payload = rand_bytes(length, avoid=(FLAG, ESCAPE))
+    return payload
+
+
+def require_whole(case, count):
+    """Every cut-through frame of the case must be one that the bench requires whole."""
+    cut = [item for item in case.model.expected if item.kind != Expected.NORMAL]
+    if len(cut) != count or any(item.kind != Expected.CUT_WHOLE for item in cut):
+        raise ValueError("%s: %d cut-through frames, %d expected, all to be delivered whole" % (case.name, len(cut), count))
+
+
+def case_release():
+    case = Case("release", 22)
+    case.model.lone = 2
+    lengths = list(range(2049, 2069))
+    random.shuffle(lengths)
+    lengths += [2069, 2084, 2100, 2500]
+    if {length % 16 for length in lengths} != set(range(16)) or 2068 not in lengths:
+        raise ValueError("release: lengths miss a residue")
+    # One path of lane 2 alone, with idle cycles between its words. Each frame ends in its own
+    # word, with the flag of the next frame after it, so that every residue reaches the release rule.
+    sender = case.sender(2, 1)
+    sender.flags(2)
+    for length in lengths:
+        sender.frame(rand_bytes(length - 4))
+        sender.pad_to_word()
+    case.lane_traffic(valid=0.8, lanes=[2])
+    case.idle(60)
+    case.next_segment()
+    case.expect_counters(everything=True)
+    require_whole(case, len(lengths))
+    return case
+
+
+def case_fairness():
+    case = Case("fairness", 24)
+    for lane in range(LANES):
+        for path in range(PATHS if lane else 1):
+            case.sender(lane, path).flags(4)
+    case.lane_traffic(order="round")
+    case.idle(40)
+    case.next_segment()
+    # Four periods of 1,504-byte frames on four paths of each of lanes 1 to 3, every word
+    # taken, and lane 0 full of 32-byte frames of one path, 37 bytes each on the lane.
+    for lane in range(1, LANES):
+        for path in range(PATHS):
+            sender = case.sender(lane, path)
+            for _ in range(4):
+                sender.frame(clean_payload(1504))
+    long_words = len(case.sender(1, 0).line) - case.sent[(1, 0)]
+    sender = case.sender(0, 0)
+    for _ in range(long_words * PATHS // 37):
+        sender.frame(clean_payload(32))
+    case.lane_traffic(order="round")
+    case.idle(60)
+    case.next_segment()
+    case.expect_counters(everything=True)
+    short = [item for item in case.model.expected if item.lane == 0 and item.segment == 1]
+    if len(short) < 600 or any(len(item.data) != 32 for item in short):
+        raise ValueError("fairness: %d short frames" % len(short))
+    return case
+
+
+def case_reset_sweep():
+    case = Case("reset_sweep", 26)
+    # discard counts on lanes 0 to 2 that a stray register write would clear
+    for lane in range(3):
+        for path in range(PATHS):
+            sender = case.sender(lane, path)
+            sender.flags()
+            pos_mix(sender, 8)
+            sender.frame(rand_bytes(20), bad_fcs=True)
+            sender.frame(rand_bytes(2))
+    case.lane_traffic(valid=0.6, lanes=range(3))
+    case.idle(40)
+    case.expect_counters(everything=True)
+    if sum(case.model.discards[lane][path][reason] for lane in range(3) for path in range(PATHS)
+           for reason in range(8)) < 24:
+        raise ValueError("reset_sweep: too few discard counts")
+    # the bench sweeps a fabric reset across register writes here, and restores CFG[3] of lane 3
+    case.next_segment()
+    case.expect_counters(everything=True)
+    # and a core reset across register reads here
+    case.next_segment()
+    case.model.core_reset()
+    case.expect_counters(everything=True)
+    return case
+
+
+def case_long_frames():
+    case = Case("long_frames", 23)
+    case.model.lone = 0
+    sender = case.sender(0, 0)
+    sender.flags(2)
+    # back to back behind one shared flag, one path taking every word of lane 0
+    for length in (3000, 2049, 4100, 2048, 64, 6000, 2060, 2048, 3000):
+        sender.frame(rand_bytes(length - 4))
+    sender.frame(rand_bytes(2596), bad_fcs=True)
+    sender.frame(rand_bytes(3000), abort_at=2500)
+    sender.flags()
+    sender.frame(rand_bytes(2044))
+    sender.frame(rand_bytes(100))
+    case.lane_traffic(lanes=[0])
+    case.idle(60)
+    case.next_segment()
+    case.expect_counters(everything=True)
+    require_whole(case, 8)
+    if sum(1 for item in case.model.expected if item.kind == Expected.NORMAL and len(item.data) == 2044) != 3:
+        raise ValueError("long_frames: three 2,048-byte frames must be stored whole")
+    return case
+
+
+def case_reset_short():
+    case = Case("reset_short", 25)
+    for lane in range(LANES):
+        for path in range(PATHS):
+            sender = case.sender(lane, path)
+            sender.flags(2)
+            for _ in range(4):
+                sender.frame(rand_bytes(random.randint(20, 60)))
+    case.lane_traffic(valid=0.9)
+    case.idle(40)
+    case.expect_counters()
+    if not case.model.expected or not any(item.out_path == 8 for item in case.model.expected):
+        raise ValueError("reset_short: output path 8 has no frame before the reset")
+    case.next_segment()
+    # traffic in mid-frame when the reset lands
+    for lane in range(LANES):
+        for path in range(PATHS):
+            sender = case.sender(lane, path)
+            pos_mix(sender, 4)
+            sender.raw(rand_bytes(40, avoid=(FLAG, ESCAPE)))
+    case.lane_traffic(valid=0.9)
+    case.next_segment()
+    case.model.core_reset()
+    case.senders = {}
+    ignored = []
+    for lane in range(LANES):
+        junk = PosSender()
+        junk.raw([FLAG] + rand_bytes(7, avoid=(FLAG, ESCAPE)))
+        ignored.append([(0, word) for word in to_words(junk.line)])
+    case.play(ignored, feed=False)
+    # from the first word taken, 32-byte frames in every word of lane 0
+    sender = case.sender(0, 0)
+    sender.flags()
+    for _ in range(40):
+        sender.frame(clean_payload(32))
+    case.lane_traffic(lanes=[0])
+    case.idle(60)
+    for item in case.model.expected:
+        item.measure = item.segment == 2
+    short = [item for item in case.model.expected if item.segment == 2]
+    cycles = case.record_cycles()
+    if len(short) != 40 or cycles[short[-1].end] - cycles[short[0].end] < 300 - 10:
+        raise ValueError("reset_short: short frames cover too few cycles")
+    case.next_segment()
+    case.expect_counters(everything=True)
+    return case
+
+
 BUILDERS = [case_workload, case_pos, case_gfp, case_commit, case_cutthrough, case_counters,
-            case_core_reset, case_fabric_reset, case_queue, case_regs, case_stall]
+            case_core_reset, case_fabric_reset, case_queue, case_regs, case_stall,
+            case_release, case_fairness, case_reset_sweep, case_long_frames, case_reset_short]
 
 if __name__ == "__main__":
     wanted = sys.argv[1:]
