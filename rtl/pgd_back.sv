@@ -146,6 +146,8 @@ module pgd_back
     .in_restart      (s6_restart),
     .in_restart_path (s6_restart_path),
     .in_restart_stripes (s6_restart_stripes),
+    .early_valid     (hunt_word.valid && hunt_word.past_region),
+    .early_path      (hunt_word.path[PATH_BITS-1:0]),
     .settle_valid    (settle_valid),
     .settle_path     (settle_path),
     .ev0_valid       (ev0_valid),

@@ -32,6 +32,10 @@ module pgd_fbm
   input  logic [PATH_BITS-1:0] in_restart_path,
   input  logic [1:0]           in_restart_stripes,
 
+  // FROM STAGE 4
+  input  logic                 early_valid,            // a word two cycles behind takes its frame past the region
+  input  logic [PATH_BITS-1:0] early_path,
+
   // SETTLED CLOSES
   output logic                 settle_valid,
   output logic [PATH_BITS-1:0] settle_path,
@@ -64,6 +68,7 @@ module pgd_fbm
   logic [PATHS-1:0] through_q;
   logic [PATHS-1:0] dead_q;
   logic [PATHS-1:0] busy_q;
+  logic [PATHS-1:0] sure_q;
 
   // READ SIDE AND QUEUES
   logic [PATHS-1:0]   empty;
@@ -134,7 +139,7 @@ module pgd_fbm
   logic             enter;
   logic             through_now;
 
-  assign enter       = alive && !through_cur && alone
+  assign enter       = alive && !through_cur && (alone || sure_q[in_path])
                        && ((in_arrive && length_region) || (in_arrive_next && length_short));
   assign through_now = through_cur || enter;
 
@@ -415,7 +420,33 @@ module pgd_fbm
 
     assign length  = wr_q[p] - start_q[p];
     assign near    = length == PTR_W'(REGION - 1) || length == PTR_W'(REGION);
-    assign want[p] = near && busy_q[p] && !dead_q[p] && !through_q[p] && !held[p] && start_q[p] == read_line[p];
+    assign want[p] = near && busy_q[p] && !dead_q[p] && !through_q[p] && !sure_q[p] && !held[p]
+                     && start_q[p] == read_line[p];
+  end
+
+  // EARLY CUT-THROUGH
+  // A frame alone in its region whose byte past the region is two stages away will cut through
+  // whatever comes next, so its lines may be read out from now on. That gains the two cycles that
+  // the frame behind it needs when that frame starts in this one's second line.
+  for (genvar p = 0; p < PATHS; p++) begin : gen_sure
+    logic alone_here;
+    logic set;
+    logic clear;
+
+    assign alone_here = start_q[p] == read_line[p] || (held[p] && start_q[p] + 1'b1 == read_line[p]);
+    assign set        = early_valid && early_path == PATH_BITS'(p) && !dead_q[p] && !through_q[p] && alone_here;
+    assign clear      = (in_valid && in_path == PATH_BITS'(p) && (in_close || truncate))
+                        || (in_restart && in_restart_path == PATH_BITS'(p));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sure_q[p] <= 1'b0;
+      end else if (clear) begin
+        sure_q[p] <= 1'b0;
+      end else if (set) begin
+        sure_q[p] <= 1'b1;
+      end
+    end
   end
 
   always_comb begin
@@ -545,7 +576,7 @@ module pgd_fbm
     .empty        (empty),
     .head_entry   (head_entry),
     .pop          (pop),
-    .through      (through_q),
+    .through      (through_q | sure_q),
     .release_line (rel_q),
     .read_line    (read_line),
     .ahead        (ahead),
@@ -569,6 +600,13 @@ module pgd_fbm
   // A cut-through frame starts only once every earlier frame of its path has been read.
   through_starts_alone: assert property (@(posedge clk) disable iff (!rst_n)
     in_valid && enter |-> empty[in_path]);
+  // A frame marked early closes only once it cuts through, and a restart that reaches stage 7
+  // behind the marking word finds it cutting through. Stage 4 applies a restart before any later
+  // word, so the marking word itself never follows a restart of its path.
+  sure_closes_through: assert property (@(posedge clk) disable iff (!rst_n)
+    in_valid && sure_q[in_path] && (in_close || truncate) |-> through_now);
+  sure_restarts_through: assert property (@(posedge clk) disable iff (!rst_n)
+    in_restart && sure_q[in_restart_path] |-> mid_through);
   for (genvar k = 0; k < 4; k++) begin : gen_port_check
     ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
       ram_write[k] && ram_read |-> ram_write_addr[k] != ram_read_addr);

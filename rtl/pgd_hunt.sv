@@ -262,6 +262,15 @@ module pgd_hunt
     end
   end
 
+  // REGION CROSSING
+  // The buffer manager learns here, two cycles ahead of the word, that the frame will cut through.
+  localparam logic [13:0] REGION_BYTES = 14'(REGION * 16);
+
+  logic pos_past;
+  logic gfp_past;
+
+  assign pos_past = current.count <= REGION_BYTES && head_total > REGION_BYTES;
+
   // GFP AREA POSITIONS
   assign used  = reversed(word_in.used);
   assign first = reversed(word_in.first);
@@ -351,6 +360,7 @@ module pgd_hunt
   assign area_end     = last != '0;
   assign frame_end    = area_end && end_position == 3'd4 && alive && !gfp_oversize;
   assign runt         = current.pfi ? client_total <= 14'd4 : client_total == '0;
+  assign gfp_past     = !type_here && current.count <= REGION_BYTES && client_total > REGION_BYTES;
 
   // GFP EVENTS
   always_comb begin
@@ -445,6 +455,7 @@ module pgd_hunt
       hunt_word.drop_reason   <= word_in.gfp ? gfp_reason : pos_drop ? pos_reason : middle_abort ? R_ABORT : R_RUNT;
       hunt_word.drop_second   <= !word_in.gfp && pos_drop && middle;
       hunt_word.second_reason <= middle_abort ? R_ABORT : R_RUNT;
+      hunt_word.past_region   <= word_in.gfp ? gfp_past : pos_past;
     end
   end
 

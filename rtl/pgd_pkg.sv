@@ -57,6 +57,7 @@ package pgd_pkg;
     reason_t           drop_reason;
     logic              drop_second;                  // a second such frame of the same path
     reason_t           second_reason;
+    logic              past_region;                  // the word takes its open frame past the region
   } hunt_word_t;
 
   // SLICE REGISTER ADDRESSES (16-bit registers)

@@ -180,6 +180,8 @@ module tb_back;
   function automatic hunt_word_t build_word(int p);
     hunt_word_t w;
     bit closed;
+    Frame first;
+    int first_sent;
     w = '0;
     w.valid = 1'b1;
     w.path = 3'(p);
@@ -187,6 +189,8 @@ module tb_back;
     if (current[p] == null && pending[p].size() != 0) begin
       current[p] = pending[p].pop_front();
     end
+    first = current[p];
+    first_sent = first != null ? first.sent : 0;
     for (int slot = 0; slot < 4; slot++) begin
       Frame f;
       f = current[p];
@@ -231,6 +235,8 @@ module tb_back;
     if (!closed && current[p] != null) begin
       w.gfp = current[p].gfp;
     end
+    // The word that takes the open frame past its region is marked, as stage 4 marks it.
+    w.past_region = first != null && first_sent <= REGION_BYTES && first.sent > REGION_BYTES;
     return w;
   endfunction
 
@@ -450,7 +456,6 @@ module tb_back;
   // close plus the event delay. The outcome must be one that the specification allows.
   int count_delivered;
   int count_full_through;
-  int count_behind_short;
   int count_reason [REASONS];
   bit allow_region;
   bit allow_queue;
@@ -485,10 +490,8 @@ module tb_back;
     for (int p = 0; p < PATHS; p++) begin
       int di;
       int ei;
-      bit behind_short;
       di = 0;
       ei = 0;
-      behind_short = 1'b0;
       foreach (expected[p][n]) begin
         Frame    f;
         Delivery d;
@@ -513,20 +516,13 @@ module tb_back;
         stored = f.restarted ? f.sent : f.data.size();
         through = stored > REGION_BYTES;
         nominal = (f.kind == CLOSE_END && f.has_fcs && !f.restarted) ? stored - 4 : stored;
-        // A frame right behind a cut-through frame that ends in its region's second lap can need
-        // that frame's second line before the read side has freed it, and is then discarded.
         if (has_event && reason == R_REGION) begin
-          if (!(allow_region || behind_short) || d != null) begin
+          if (!allow_region || d != null) begin
             fail_frame(f, "unexpected REGION discard");
           end
-          if (!allow_region) begin
-            count_behind_short++;
-          end
           count_reason[R_REGION]++;
-          behind_short = 1'b0;
           continue;
         end
-        behind_short = through && stored <= REGION_BYTES + 16;
         if (has_event && reason == R_QUEUE) begin
           if (!allow_queue || d != null || through) begin
             fail_frame(f, "unexpected QUEUE discard");
@@ -655,7 +651,6 @@ module tb_back;
     failures = 0;
     count_delivered = 0;
     count_full_through = 0;
-    count_behind_short = 0;
     for (int r = 0; r < REASONS; r++) begin
       count_reason[r] = 0;
     end
@@ -712,9 +707,6 @@ module tb_back;
              failures == 0 ? "PASS" : "FAIL", name, count_delivered, count_full_through,
              count_reason[R_FCS], count_reason[R_ABORT], count_reason[R_RUNT], count_reason[R_REGION],
              count_reason[R_QUEUE], count_reason[R_TRUNCATED], count_reason[R_OVERSIZE], worst_commit);
-    if (count_behind_short != 0) begin
-      $display("  %0d REGION discards of frames right behind a cut-through frame of one line past the region", count_behind_short);
-    end
     if (failures == 0) begin
       passed++;
     end else begin
