@@ -65,6 +65,48 @@ The plan was reviewed against the requirements before design work started. The r
 
 The review also found sound, and left unchanged: the tag widths, the region size, POS descrambling over flags, the per-path bypass, the skid buffer, the credit round trip, ERROR responses during a core reset, scan enable on the clock gates, the test-mode reset bypass, one clock domain per chain, the port budgets (4.91, 4.41 and 4.7 ns), the SRAM read margins (about 1.4 ns for 512x32 and 2.8 ns for 256x32), layer directions and pitches, edge pin counts, the IR split and shift at 25 MHz. The 512x32 DIN hold time of about 1.0 ns at the slow corner was added to the plan.
 
+Second review
+-------------
+
+A second review of the plan, by reading only, gave five more cases. Each was turned into a bench part (``+test=NAME``, run in the combined runs of the bench list) and run on the design as it stood before any fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A POS frame of 2,068 bytes ends its payload exactly at the end of line 129, and its FCS fills stripe 0 of line 130. A release rule of 4 bytes behind the last byte written would release line 129 without EOP, and no byte would be left for the EOP beat.
+     - high
+     - None needed. The specification already releases a line only once 5 later bytes are stored (R4), so line 129 waits for the closing flag and carries EOP and the error flag.
+     - bench part ``release`` (lengths 2,049 to 2,068 and more, every length modulo 16, with idle cycles between words). On the design as it stood the part failed only because every frame was truncated at 2,048 bytes (R14). It passes now.
+   * - R12
+     - Slice 0 carries 2-line frames on one path while slices 1 to 3 each carry four paths of 1,504-byte payloads. With merge grants that end at EOP, a round is 4 + 4 + 4 + 2 beats, slice 0 gets one frame in 14 cycles while its lane brings one in 9.25, and its descriptor queue overflows.
+     - high
+     - Each merge grant passes up to four lines across EOPs and changes of path, and ends early only when the slice's FIFO runs empty.
+     - bench part ``fairness``; the top's unit bench (each slice's share of the beats, grants across EOPs)
+   * - R13
+     - A fabric reset between the core's capture of a register write and the write itself clears the request's address and data, while the synchronized request still completes the write, so zero or a mixture is written.
+     - high
+     - None needed. The request's address and data flops, and the core's response flop, have no reset, and the fabric raises no new request until 16 cycles after its reset and until the acknowledge has cleared.
+     - bench part ``reset_sweep`` (fabric reset in 1 ns steps across writes of a core and a slice register, core reset across core reads). On the design as it stood every write left the old or the new value (23 and 67 of 90 offsets, 24 and 96 of 120), and the part failed only on the sweep's wait states (R15). It fails when the held data are given a reset.
+   * - R14
+     - A POS path that takes every word of its lane gets a 3,000-byte frame. It learns that it cuts through only when its 2,049th byte arrives, and that byte needs the region's first line in the same cycle, before any read can free it. Every such frame is truncated at 2 KB, and the frame right after a 2,048-byte frame is lost.
+     - high
+     - A holding line for each path: the first line of a frame alone in its region is read ahead once the frame fills 127 lines. Stage 4 also marks the word that takes a frame past its region, so the read side starts two cycles early and the frame behind a 129-line frame finds its first line free.
+     - bench part ``long_frames`` (3,000 to 6,000 bytes and 2,048 then 64 bytes, back to back at full rate); bench part ``release``; the back end's unit tests ``long`` and ``lengths_flowing``
+   * - R15
+     - After a core reset the merge waits for the 256-cycle counter sweep. A lane of 32-byte POS frames brings 27 frames in that time, more than a path's 16 descriptors and the FIFO at the merge can hold, so good frames are discarded.
+     - medium
+     - No sweep. Each counter address has a valid flop cleared by the reset, and a counter whose flop is clear reads zero. Nothing waits after the reset.
+     - bench part ``reset_short``, bench run ``core_reset``; the top's unit bench (every counter read straight after reset)
+
+R6 above is superseded by R15, since there is no sweep left for an event to meet.
+
 Status
 ------
 

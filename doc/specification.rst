@@ -126,7 +126,7 @@ The four 512x32 SRAMs form 512 lines of 128 bits, one SRAM for each 32-bit strip
 - Frame boundaries are kept in a descriptor queue in flops (end line, bytes in the last line, error flag), 64 entries for the slice, 64 / ``PATHS`` for each path. A descriptor is freed when the frame's last line is read out. With 16 descriptors, a path holds at most 16 confirmed frames. Short frames under backpressure therefore get less than the whole region: 48-byte frames take three lines, so 16 of them hold 48 of the 128 lines.
 - A frame that fails its FCS, aborts, is a runt, finds its region full, or finds its descriptor queue full is discarded by moving the write pointer back, and is counted by reason.
 - A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte. For example, a POS frame of 2,068 bytes ends its payload exactly at the end of line 129. Its last four bytes fill stripe 0 of line 130, so line 129 is only 4 bytes behind and stays held until the closing flag shows that those bytes were the FCS. Line 129 then goes out with EOP and the error flag.
-- A frame only learns that it cuts through when its first byte beyond the region arrives, and that byte can need the region's first line in the same cycle, before any read could have freed it. Each path therefore has a holding line of 128 flops. When a frame that is alone in its region has filled 127 lines, the read side reads the frame's first line into the path's holding line. This read-ahead needs no credit and goes ahead of every other read, so it is done within a cycle or two, long before the frame can need that SRAM line again. The holding line is delivered first when the frame is delivered, after its commit or as soon as it cuts through. It is dropped when the frame is discarded, and the path's next frame then starts one line later. The frame after one that filled its whole region finds its first line free in the same way. The frame after a cut-through frame of 129 lines does not: it starts in that frame's second line, which the read side reads only two cycles after the cut-through starts, so it is discarded as ``REGION`` when it follows at full rate. A second holding line for each path would cover that case for another 512 flops a slice, and we left it open.
+- A frame only learns that it cuts through when its first byte beyond the region arrives, and that byte can need the region's first line in the same cycle, before any read could have freed it. Each path therefore has a holding line of 128 flops. When a frame that is alone in its region has filled 127 lines, the read side reads the frame's first line into the path's holding line. This read-ahead needs no credit and goes ahead of every other read, so it is done within a cycle or two, long before the frame can need that SRAM line again. The holding line is delivered first when the frame is delivered, after its commit or as soon as it cuts through. It is dropped when the frame is discarded, and the path's next frame then starts one line later. The frame after one that filled its whole region finds its first line free in the same way. The frame after a cut-through frame of 129 lines starts in that frame's second line, which the read side would reach only two cycles after the cut-through starts, too late when the frames follow each other at full rate. Stage 4 therefore marks the word that takes its open frame past the region, and the buffer manager sees the mark two cycles before the word itself. From then on the read side treats the frame, if it is alone in its region, as cutting through: it sends the holding line and reads on. Nothing can discard the frame in those two cycles, because stage 4 applies a restart of its path before any later word, and a restart that comes with or behind the word finds the frame cutting through. Two assertions check both points.
 - With the read-ahead, a cut-through frame is truncated only when its lines cannot leave the slice as fast as its lane brings them, that is, when ``pkt_ready`` or the other lanes hold its lane's FIFO at the merge. With ``pkt_ready`` high and the other lanes idle, a path that takes every word of its lane passes frames of any length up to 16,383 bytes whole.
 - The read side reads only lines whose stripes were written in an earlier cycle, so ports A and B never meet on one address in one cycle.
 - SRAM read data goes straight into a flop at the DOUT pins. The 512x32 macro takes 6.56 ns from clock to DOUT at the slow corner, which leaves 8.573 - 0.26 - 6.56 x 1.05 = 1.42 ns for wire, setup and skew. Its DIN hold time is about 1.0 ns at the slow corner, so every write pin needs hold delay. Clocking the SRAMs earlier than the flops around them helps both paths.
@@ -207,7 +207,7 @@ With those dimensions the slice's core is about 1,260,000 um2, the SRAMs and the
 
 Slices 0 and 1 are placed R0, slices 2 and 3 MY, so every logic strip faces the centre. The slice width is a multiple of the site width, so the mirrored copies stay on the row grid.
 
-Centre. About 900 x 1,050 um. Its FIFOs and skid buffer alone are about 4,700 flops, so its cells are larger on average than the slice's, and 900 um gives it about 52%. The two 256x32 SRAMs (702.8 x 137.0 um) are stacked face to face at its north side, next to the counter engine. The merge and the skid buffer sit at the south side, above the ``pkt_*`` pins, and the register block between them.
+Centre. About 900 x 1,050 um. Its FIFOs and skid buffer alone are about 4,700 flops, so its cells are larger on average than the slice's, and 900 um gives it about 52%. The two 256x32 SRAMs (702.8 x 137.0 um) are stacked face to face at its north side, next to the counter engine, with a 60.48 um pin channel between them that holds the DOUT and DIN flops and the counter's adders. A 40 um channel left no room for the adders once the valid flags joined them, and half of each adder was placed beyond the lower SRAM, 3.6 ns short of the cycle (run R012). The merge and the skid buffer sit at the south side, above the ``pkt_*`` pins, and the register block between them.
 
 Channels. The vertical channels between slices 0 and 1 and between slices 2 and 3 are 40 um wide, and the gaps beside the centre 20 um. The north and south channels are 50 um. No plain channel is wider than 50 um. The stream's pins sit on each slice's logic-side edge near its south corner, so slices 1 and 2 reach the centre across their 20 um gap, and only the streams of slices 0 and 3 use the south channel (141 wires of its 238 horizontal tracks on Metal3 and Metal5).
 

@@ -18,7 +18,7 @@ set core_margin_y 0
 
 # MACROS
 set macro_halo 2.0
-set sram_channel 40.32
+set sram_channel 60.48
 set sram_halo 5.0
 
 # PINS
