@@ -29,9 +29,9 @@ Test
 Known limitations
 -----------------
 
-- A frame longer than its path's region (2,048 bytes at ``PATHS`` = 4) is delivered with ``pkt_error`` set. Whether it arrives whole or truncated to a multiple of 16 bytes depends on how fast its lines are read out. On a lane whose one path carries words in every cycle, the first line beyond the region is needed before the first line can be read out, so such a frame is truncated at 2,048 bytes.
+- A frame longer than its path's region (2,048 bytes at ``PATHS`` = 4) is delivered with ``pkt_error`` set. It arrives whole as long as its lines leave the slice as fast as its lane brings them, for example with ``pkt_ready`` high and the other lanes idle, even when its path takes every word of the lane. Under backpressure it can be truncated to a multiple of 16 bytes, at least 2,048.
 - At most 16 confirmed frames of a path wait in its region. Short frames under backpressure are discarded and counted as ``QUEUE`` before the region fills.
-- Counter reads over AHB-Lite take a few ``hclk`` cycles of wait states, and wait up to 256 ``core_clk`` cycles after a core reset.
+- Counter reads over AHB-Lite take a few ``hclk`` cycles of wait states. Counters read zero after a core reset with no extra wait.
 
 Hand-off views
 --------------
