@@ -220,6 +220,32 @@
     restart_with_word = 1'b0;
   endtask
 
+  // RESTARTS ROUND THE REGION AT FULL RATE
+  // A restart just before or just after the word that takes the frame past its region: the frame
+  // is discarded before it and cuts through after it, whatever the read side began early.
+  task automatic t_restart_region(bit with_word);
+    Frame f;
+    start_test();
+    restart_with_word = with_word;
+    schedule = ONE_PATH;
+    turn = 2;
+    for (int point = REGION_BYTES - 8; point <= REGION_BYTES + 12; point++) begin
+      f = make_frame(2, REGION_BYTES + 200, 1'b0, 1'b1, 1'b1, CLOSE_END);
+      f.restart_after = point;
+      queue_frame(f);
+      add(2, 40, 1'b0, 1'b1, 1'b1, CLOSE_END);
+    end
+    wait_source(200000);
+    drain(40000);
+    reconcile();
+    if (count_reason[R_ABORT] == 0 || count_full_through == 0) begin
+      $display("FAIL restart round the region: %0d ABORT, %0d cut through", count_reason[R_ABORT], count_full_through);
+      failures++;
+    end
+    report(with_word ? "restart_region_with_word" : "restart_region_after_word");
+    restart_with_word = 1'b0;
+  endtask
+
   // CLOSE KINDS AND SHORT FRAMES
   task automatic t_kinds();
     start_test();
@@ -302,6 +328,8 @@
     if (selected("region")) t_region();
     if (selected("restart")) t_restart(1'b0);
     if (selected("restart")) t_restart(1'b1);
+    if (selected("restart_region")) t_restart_region(1'b0);
+    if (selected("restart_region")) t_restart_region(1'b1);
     if (selected("kinds")) t_kinds();
     if (selected("random")) t_random(3000);
     $display("%0d passed, %0d failed", passed, failed);
