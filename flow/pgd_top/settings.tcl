@@ -48,10 +48,10 @@ set place_density 0.70
 
 # REPAIR
 set setup_margin 0.05
-# The sign-off extracts its slow corner with 12% more wire capacitance than the nominal rules
-# that the flow's estimates follow, so the repairs from the tree on keep 15% of every slew and
-# capacitance limit in hand.
-set limit_margin 15
+# The sign-off extracts its slow corner with 12% more wire capacitance than the nominal rules,
+# and routed wires came out up to 10% longer than global route's estimate, so the repairs from
+# the tree on keep 25% of every slew and capacitance limit in hand.
+set limit_margin 25
 set held_fanout 8
 set held_span 150.0
 set held_trunk_fanout 4
