@@ -139,14 +139,14 @@ Lengths, hold space and cut-through
 
 Each path has its own region of the frame buffer, ``512 / PATHS`` lines of 16 bytes (128 lines, 2,048 bytes at ``PATHS`` = 4), and a queue of ``64 / PATHS`` frame descriptors (16 at ``PATHS`` = 4). A frame starts on a line boundary and takes ceil(L / 16) lines, FCS included. A frame is held in its region until it ends and is confirmed, and only then can it be delivered. At most ``64 / PATHS`` confirmed frames of a path wait in its region at once. A frame's descriptor is freed when its last line is read out of the region into the line stream. Read-out needs a credit of the lane's FIFO at the merge, which holds 8 lines, and the merge moves lines on into the output buffer, which holds 2 beats. So while ``pkt_ready`` is held low and only one path sends, 10 of its lines leave the region (8 in the FIFO and 2 in the output buffer) before its region and descriptors start to fill.
 
-- A frame that needs a new line while every line of its region holds frames that wait for delivery, or bytes of earlier frames, is discarded and counted as ``REGION``. Its remaining bytes are dropped. A line whose bytes were read ahead into the holding line (see below) is free. While ``pkt_ready`` is low, whether a frame of 2,033 to 2,048 bytes was read ahead before it ended depends on timing, so whether the frames behind it get that one line is free.
+- A frame that needs a new line while every line of its region holds frames that wait for delivery, or bytes of earlier frames, is discarded and counted as ``REGION``. Its remaining bytes are dropped. A line whose bytes were read ahead into the holding line (see below) is free. While ``pkt_ready`` is low, whether a frame of 2,032 to 2,048 bytes was read ahead before it ended depends on timing, so whether the frames behind it get that one line is free.
 - A frame that ends while its path's descriptor queue is full is discarded and counted as ``QUEUE``.
 - A frame longer than its region (L > 2,048 at ``PATHS`` = 4) cuts through. When it needs a line beyond its region and the region holds nothing else, its lines are released for delivery before it ends. A line is released once at least 5 more bytes of the frame have been stored after it, so FCS bytes are never delivered and the last beat carries at least one byte. The frame goes on storing bytes into lines as they are read out. Each path has a holding line outside its region: once a frame that is alone in its region has filled 127 lines (2,032 bytes stored), its first line is read ahead into the holding line, which frees that line of the region. The read-ahead needs no credit. The holding line is delivered as the frame's first beat, and is dropped if the frame is discarded. If the line that a cut-through frame needs is still unread when a byte must be stored, the frame is truncated: it is closed with every byte stored so far, the rest is dropped, and it is counted as ``TRUNCATED``. A cut-through frame that finds its descriptor queue full when it starts to cut through is discarded as ``QUEUE`` instead.
 - A frame longer than 16,383 bytes, FCS included, is closed as soon as its 16,384th byte arrives, with its first 16,383 bytes, and counted as ``OVERSIZE``. The rest of it is dropped.
 - Every frame that cut through is delivered with ``pkt_error`` set on its EOP beat, whatever its FCS. A cut-through frame that then fails its FCS, aborts, or loses its bytes is still delivered and counted only by its reason. One that ends normally delivers L - 4 bytes (L bytes with GFP PFI = 0). One that is truncated, aborted or oversize delivers every byte that it stored.
 - Every other delivered frame has ``pkt_error`` low. Frames that fail a check before they cut through are never delivered.
 
-Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. While ``pkt_ready`` is high and the other lanes are idle, no frame is truncated, even on a path that takes every word of its lane, and the frame that follows a frame of 2,048 bytes is stored like any other. So is the frame that starts right behind a cut-through frame of 2,049 to 2,064 bytes, in that frame's second line. A truncated frame is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
+Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. While ``pkt_ready`` is high and the other lanes are idle, no frame is truncated or discarded for want of a line (``TRUNCATED`` or ``REGION``), even on a path that takes every word of its lane, and the frame that follows a frame of 2,048 bytes is stored like any other. So is the frame that starts right behind a cut-through frame of 2,049 to 2,064 bytes, in that frame's second line. A truncated frame is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
 
 Each frame is committed no more than 9 cycles after its last byte (the closing flag for POS, the last byte of the payload area for GFP) is sampled at the lane.
 
@@ -188,7 +188,7 @@ Addresses below ``0x0100`` are fabric registers on ``hclk``. They answer with no
    * - ``0x0004``
      - ``STATUS``
      - RO
-     - [0] the core is in reset, as the fabric sees it. [1] the core is ready: out of reset. [7:4] ``PATHS``
+     - [0] the core is in reset, as the fabric sees it. [1] the core is ready: out of reset. It is the inverse of [0] and changes at the same edge. [7:4] ``PATHS``
    * - ``0x0008``
      - ``SCRATCH``
      - RW
@@ -302,7 +302,7 @@ Requests that meet
    * - Core reset asserted during an access to a core register
      - OKAY if the core side finished first, else ERROR once the fabric sees the reset. A write may or may not have taken effect before the reset cleared the register. A read that completes with OKAY returns the register's value from before the reset. This holds for a reset that lasts at least two ``hclk`` cycles, which the fabric always sees.
    * - Fabric reset during an access to a core register
-     - The bus sees no response, since the slave is in reset. The core side performs the access once or not at all, with the address and data of the access, and finishes its half of the handshake. No other register and no other value is written. The first core access after the fabric reset waits until it has.
+     - The bus sees no response, since the slave is in reset. The core side performs the access once or not at all, with the address and data of the access, and finishes its half of the handshake. No other register and no other value is written. A transfer counts as completed only at a rising ``hclk`` edge with ``hreadyout`` high, so a reset that arrives after ``hreadyout`` rises but before that edge cuts the transfer off like any other. The first core access after the fabric reset waits until it has.
 
 Resets
 ------

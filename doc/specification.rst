@@ -136,7 +136,7 @@ Every SRAM sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1, the BIS
 Line stream and merge
 ---------------------
 
-Each slice sends committed lines to the top as a stream of up to one line a cycle, in bursts of at most four lines of one path. A burst ends early at EOP. The top keeps a FIFO of 8 lines for each slice and returns one credit for each line that it pops. The slice starts with 8 credits. The credit round trip is 10 cycles (read issue, SRAM read, capture at DOUT, slice output flop, FIFO input flop, FIFO, merge, credit flops at both ends), so one slice alone can send at most 8 lines in 10 cycles. That is enough, since a lane brings at most one line in 4 cycles and the four lanes share one output. Lines travel through a flop at the slice's pins and a flop at the FIFO, so the longest bus (slices 0 and 3, about 2.5 mm) has a whole cycle.
+Each slice sends committed lines to the top as a stream of up to one line a cycle. Its read side takes the paths in turn, in bursts of at most four lines of one path that end early at EOP. The merge's grants at the top do not follow these bursts. The top keeps a FIFO of 8 lines for each slice and returns one credit for each line that it pops. The slice starts with 8 credits. The credit round trip is 10 cycles (read issue, SRAM read, capture at DOUT, slice output flop, FIFO input flop, FIFO, merge, credit flops at both ends), so one slice alone can send at most 8 lines in 10 cycles. That is enough, since a lane brings at most one line in 4 cycles and the four lanes share one output. Lines travel through a flop at the slice's pins and a flop at the FIFO, so the longest bus (slices 0 and 3, about 2.5 mm) has a whole cycle.
 
 The merge grants the slices in round robin and moves to the next slice without a bubble. Each grant passes up to four lines from the slice's FIFO, across EOPs and changes of path, and ends early only when the FIFO runs empty, so that it never waits for a line while another slice has one. Every slice with lines waiting therefore gets at least four beats in every 16, which is as fast as a lane can bring lines. Grants that ended at EOP were not enough: a slice of 2-line frames behind three slices of long frames got 2 beats in a round of 14, one frame in 14 cycles while its lane brought one in 9.25, and its descriptor queue overflowed. Every beat carries its 5-bit path tag. The output goes through a skid buffer, so ``pkt_ready`` feeds only flops and every ``pkt_*`` output comes from a flop.
 
