@@ -18,3 +18,10 @@ R010,59f7caf,pgd_slice,signoff,0.297,0.000,0.057,1,0,375466,15674,SIGNOFF PASS
 R010,59f7caf,pgd_top,signoff,1.141,0.000,0.102,12,0,575054,12905,SIGNOFF PASS; flat timing fails shift slow by 0.213 ns on the reset bound
 R011,b2f8313,pgd_slice,signoff,0.297,0.000,0.057,1,0,375466,15674,SIGNOFF PASS; slice unchanged
 R011,b2f8313,pgd_top,signoff,0.819,0.000,0.087,,0,579020,12905,SIGNOFF PASS; top reset share bounded at 4.0 ns; flat timing passes in both modes
+R012,a3b5325,pgd_slice,synthesis,,,,,,,15678,before the second review's fixes; 3379 registers
+R012,375a340,pgd_slice,synthesis,,,,,,,17261,holding lines; 3901 registers
+R012,72f2029,pgd_slice,repair,0.692,0.000,,,,407777,,outline 1284.48 x 1126.44 um; utilization 51.8%
+R012,7fcd9bd,pgd_top,droute,-3.598,,,18,,,,counter adders split across the lower counter SRAM; 40.32 um pin channel
+R012,f2cc485,pgd_top,droute,0.852,,0.082,145,1,,,60.48 um pin channel; 1 router spacing fault at slice 3's line_valid pin
+R013,1c07820,pgd_slice,signoff,0.261,0.000,0.073,,0,425880,17363,SIGNOFF FAIL: electrical (3 nets 301 to 308 fF over 300 fF); utilization 52.1%
+R013,1c07820,pgd_top,signoff,1.066,0.000,0.108,145,0,572130,13025,SIGNOFF FAIL: electrical (1 net 301 fF) and levels (slice failed); drc passes
