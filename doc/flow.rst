@@ -148,8 +148,9 @@ SRAM mirrored (MX) and the upper one R0. The macro script finds the SRAMs by the
 places them in name order.
 
 * Height. Four SRAMs, two 50 um pin channels and a 10 um gap between the pairs' backs make a
-  column of 989.1 um. The core has 276 rows (1043.28 um), which leaves about 27 um of rows
-  above and below the column, and the die is 278 rows (1050.84 um).
+  column of 989.1 um. The core has 296 rows (1118.88 um), which leaves about 65 um of rows
+  above and below the column, and the die is 298 rows (1126.44 um). It was 278 rows until
+  the holding lines of the read-ahead came in (run R012).
 * Width. The die is 2676 sites (1284.48 um): a 4.8 um core margin, the SRAM column with its
   halo, and a logic strip of about 579 um.
 * Halo. Rows are cut 5 um round every SRAM, and the 10 um gap between the pairs keeps no row.
@@ -176,11 +177,12 @@ Top
 The top's outline is derived from the slice's: two 9.6 um edge margins, four slices of
 1284.48 um, two 40.32 um channels between slices 0 and 1 and between 2 and 3, two 20.16 um
 gaps beside the centre and a 900 um centre make 6178.08 um. The height is the slice's
-1050.84 um and 13 rows (49.14 um) of channel to the north and south, 1149.12 um in all, so
-the outline is 5.38:1. Every figure is a whole number of sites or rows, so the mirrored slices
+1126.44 um and 13 rows (49.14 um) of channel to the north and south, 1224.72 um in all, so
+the outline is 5.04:1. Every figure is a whole number of sites or rows, so the mirrored slices
 stay on the row grid. Slices 0 and 1 are placed R0 and slices 2 and 3 MY, found by their
 master and placed in name order. The two 256x32 SRAMs sit face to face at the centre's north
-side, 5 um below the slices' top edge, with a 40.32 um pin channel.
+side, 5 um below the slices' top edge, with a 60.48 um pin channel that holds the counter
+adders as well as the flops at the pins (run R012).
 
 The 40 um channels between slices 0 and 1 and between 2 and 3, and the edge strips beside
 slices 0 and 3, keep no rows. They carry only wires (the line streams of slices 0 and 3 down
@@ -261,10 +263,12 @@ slow and fast corners (four scenes in one session), so that the chains get hold 
 the shift mode. The constraints are read again once the tree exists, with
 ``::clock_tree_built`` set, so that the port budgets count from the registers' mean clock
 arrival. Hold is repaired to a margin of 0.1 ns, which the SRAMs' write pins need. The
-design-rule repairs from the tree on keep 15% of every slew and capacitance limit in hand,
+design-rule repairs from the tree on keep 25% of every slew and capacitance limit in hand,
 because the sign-off extracts its slow corner with 12% more wire capacitance than the
-nominal rules that the flow's estimates follow. Without that margin a counter SRAM's write
-data pin read 0.736 ns of slew at sign-off against its limit of 0.595 ns.
+nominal rules that the flow's estimates follow, and routed wires come out up to 10% longer
+than global route's estimate. Without a margin a counter SRAM's write data pin read 0.736 ns
+of slew at sign-off against its limit of 0.595 ns, and with 15% three slice nets and one top
+net still read 301 to 308 fF against 300 fF (run R013).
 
 Routing
 -------

@@ -6,7 +6,7 @@ These notes are for the chip team that places Tremolite-PGD in the framer. The b
 Placement in the chip
 ---------------------
 
-- The block is a hard macro of about 6,180 x 1,150 um (5.4:1). Its lanes enter on the north edge, above the slice that serves each lane, with ``core_clk`` and ``core_rst_n`` at the north edge centre. The packet output is centred on the south edge. AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode`` and the top's own scan chains are on the east edge. The outline is fixed by slice utilization and is frozen at RTL freeze.
+- The block is a hard macro of about 6,180 x 1,225 um (5.0:1). Its lanes enter on the north edge, above the slice that serves each lane, with ``core_clk`` and ``core_rst_n`` at the north edge centre. The packet output is centred on the south edge. AHB-Lite, ``hclk``, ``hresetn``, ``scan_en``, ``test_mode`` and the top's own scan chains are on the east edge. The outline is fixed by slice utilization and is frozen at RTL freeze.
 - The block routes signals up to TopMetal1. TopMetal2 carries only its power straps, which the chip's grid joins by vias.
 - ``VDD`` and ``VSS`` are the only supplies. The SRAMs' array supply is tied to ``VDD`` inside the block.
 - The static IR drop inside the block is budgeted at 3% per rail (2.0% in a slice and 1.0% at the top). The chip's own drop comes on top.
