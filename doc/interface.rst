@@ -146,7 +146,7 @@ Each path has its own region of the frame buffer, ``512 / PATHS`` lines of 16 by
 - Every frame that cut through is delivered with ``pkt_error`` set on its EOP beat, whatever its FCS. A cut-through frame that then fails its FCS, aborts, or loses its bytes is still delivered and counted only by its reason. One that ends normally delivers L - 4 bytes (L bytes with GFP PFI = 0). One that is truncated, aborted or oversize delivers every byte that it stored.
 - Every other delivered frame has ``pkt_error`` low. Frames that fail a check before they cut through are never delivered.
 
-Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. While ``pkt_ready`` is high and the other lanes are idle, no frame is truncated or discarded for want of a line (``TRUNCATED`` or ``REGION``), even on a path that takes every word of its lane, and the frame that follows a frame of 2,048 bytes is stored like any other. So is the frame that starts right behind a cut-through frame of 2,049 to 2,064 bytes, in that frame's second line. A truncated frame is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
+Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. While ``pkt_ready`` is high, the other lanes are idle and the lane carries one path, no frame is truncated or discarded for want of a line (``TRUNCATED`` or ``REGION``), even when the path takes every word of the lane. The frame that follows a frame of 2,048 bytes is stored like any other, and so is the frame that starts right behind a cut-through frame of 2,049 to 2,064 bytes, in that frame's second line. With several paths on the lane, the slice reads them out in turn, and whether a long frame or the frame right behind it finds its line in time also depends on the other paths' bursts. A truncated frame is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
 
 Each frame is committed no more than 9 cycles after its last byte (the closing flag for POS, the last byte of the payload area for GFP) is sampled at the lane.
 

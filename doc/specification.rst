@@ -127,7 +127,7 @@ The four 512x32 SRAMs form 512 lines of 128 bits, one SRAM for each 32-bit strip
 - A frame that fails its FCS, aborts, is a runt, finds its region full, or finds its descriptor queue full is discarded by moving the write pointer back, and is counted by reason.
 - A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte. For example, a POS frame of 2,068 bytes ends its payload exactly at the end of line 129. Its last four bytes fill stripe 0 of line 130, so line 129 is only 4 bytes behind and stays held until the closing flag shows that those bytes were the FCS. Line 129 then goes out with EOP and the error flag.
 - A frame only learns that it cuts through when its first byte beyond the region arrives, and that byte can need the region's first line in the same cycle, before any read could have freed it. Each path therefore has a holding line of 128 flops. When a frame that is alone in its region has filled 127 lines, the read side reads the frame's first line into the path's holding line. This read-ahead needs no credit and goes ahead of every other read, so it is done within a cycle or two, long before the frame can need that SRAM line again. The holding line is delivered first when the frame is delivered, after its commit or as soon as it cuts through. It is dropped when the frame is discarded, and the path's next frame then starts one line later. The frame after one that filled its whole region finds its first line free in the same way. The frame after a cut-through frame of 129 lines starts in that frame's second line, which the read side would reach only two cycles after the cut-through starts, too late when the frames follow each other at full rate. Stage 4 therefore marks the word that takes its open frame past the region, and the buffer manager sees the mark two cycles before the word itself. From then on the read side treats the frame, if it is alone in its region, as cutting through: it sends the holding line and reads on. Nothing can discard the frame in those two cycles, because stage 4 applies a restart of its path before any later word, and a restart that comes with or behind the word finds the frame cutting through. Two assertions check both points.
-- With the read-ahead, a cut-through frame is truncated only when its lines cannot leave the slice as fast as its lane brings them, that is, when ``pkt_ready`` or the other lanes hold its lane's FIFO at the merge. With ``pkt_ready`` high and the other lanes idle, a path that takes every word of its lane passes frames of any length up to 16,383 bytes whole.
+- With the read-ahead, a cut-through frame is truncated when its lines cannot leave the slice as fast as its lane brings them, because ``pkt_ready`` or the other lanes hold its lane's FIFO at the merge, or because the read side is serving another path of the lane at the moment the frame needs its next line. With ``pkt_ready`` high, the other lanes idle and one path on the lane, that path passes frames of any length up to 16,383 bytes whole, even when it takes every word of the lane. With several paths on the lane, the other paths' bursts can delay the read side by up to four cycles, which the holding line and the early mark do not always cover.
 - The read side reads only lines whose stripes were written in an earlier cycle, so ports A and B never meet on one address in one cycle.
 - SRAM read data goes straight into a flop at the DOUT pins. The 512x32 macro takes 6.56 ns from clock to DOUT at the slow corner, which leaves 8.573 - 0.26 - 6.56 x 1.05 = 1.42 ns for wire, setup and skew. Its DIN hold time is about 1.0 ns at the slow corner, so every write pin needs hold delay. Clocking the SRAMs earlier than the flops around them helps both paths.
 
