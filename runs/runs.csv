@@ -25,3 +25,5 @@ R012,7fcd9bd,pgd_top,droute,-3.598,,,18,,,,counter adders split across the lower
 R012,f2cc485,pgd_top,droute,0.852,,0.082,145,1,,,60.48 um pin channel; 1 router spacing fault at slice 3's line_valid pin
 R013,1c07820,pgd_slice,signoff,0.261,0.000,0.073,,0,425880,17363,SIGNOFF FAIL: electrical (3 nets 301 to 308 fF over 300 fF); utilization 52.1%
 R013,1c07820,pgd_top,signoff,1.066,0.000,0.108,145,0,572130,13025,SIGNOFF FAIL: electrical (1 net 301 fF) and levels (slice failed); drc passes
+R014,ab0395b,pgd_slice,signoff,0.274,0.000,0.064,881,0,424390,17363,SIGNOFF PASS; repair margin 25%; global route over the adjusted capacity only (all edges have free tracks); utilization 52.1%
+R014,ab0395b,pgd_top,signoff,0.750,0.000,0.098,49,0,584730,13080,SIGNOFF PASS; flat timing passes (func slow setup +0.420 ns, hold +0.059 ns)
