@@ -63,9 +63,9 @@
       "+test=counters",
       "+test=core_reset",
       "+test=fabric_reset,reset_sweep",
-      "+test=queue",
+      "+test=queue,restarts",
       "+test=regs",
-      "+test=stall",
+      "+test=stall,long_pairs",
       "+test=release,fairness,long_frames,reset_short"
     ],
     "timescale": "1ns/1ps"

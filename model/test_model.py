@@ -368,6 +368,24 @@ feed(receiver, 0, 3, sender.line)
 receiver.write_cfg(0, 3, CFG_ENABLE | CFG_SCRAMBLE)
 check("restart abort", receiver.discards[0][3][R_ABORT] == 1 and receiver.status(0, 3) == 0)
 
+# a restart discards an open frame of 127 lines, and closes one that cuts through with every byte stored
+receiver = Receiver()
+receiver.lone = 1
+sender = PosSender()
+sender.flags(4)
+sender.raw([0x11] * 2040)
+feed(receiver, 1, 2, sender.line)
+receiver.write_cfg(1, 2, CFG_ENABLE | CFG_SCRAMBLE)
+sender = PosSender()
+sender.flags(4)
+sender.raw([0x22] * 2100)
+feed(receiver, 1, 0, sender.line)
+receiver.write_cfg(1, 0, CFG_ENABLE | CFG_SCRAMBLE)
+items = delivered(receiver, 1, 0)
+check("restart before the region", receiver.discards[1][2][R_ABORT] == 1 and delivered(receiver, 1, 2) == [])
+check("restart of a cut-through frame", len(items) == 1 and items[0].kind == Expected.CUT_WHOLE
+      and items[0].outcomes() == [(2100, R_ABORT)] and receiver.discards[1][0][R_ABORT] == 0)
+
 # scrambled GFP descrambles payload areas only
 receiver = Receiver()
 receiver.write_cfg(2, 1, CFG_ENABLE | CFG_GFP | CFG_SCRAMBLE)

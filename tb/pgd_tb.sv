@@ -1266,6 +1266,26 @@ module pgd_tb;
       run_segment(segment);
   endtask
 
+  // Each segment leaves its frames open for a while before its checks, which may restart them,
+  // and only then waits for its frames. In the pause the idle lanes step through every tag with
+  // random data, which the open frames must ignore.
+  localparam int PAUSE_CYCLES = 40;
+
+  task automatic run_paused(input int segments);
+    for (int segment = 0; segment <= segments; segment++) begin
+      play_segment();
+      for (int count = 0; count < PAUSE_CYCLES; count++) begin
+        @(posedge core_clk);
+        #1;
+        drive_idle();
+        for (int lane = 0; lane < 4; lane++)
+          lane_path[lane] = 3'(count + lane);
+      end
+      run_checks(segment);
+      drain(segment);
+    end
+  endtask
+
   task automatic run_workload();
     window_beats = 0.0;
     window_cycles = 0.0;
@@ -2107,6 +2127,8 @@ module pgd_tb;
       "fairness": run_generic(2);
       "reset_short": run_reset_short();
       "reset_sweep": run_reset_sweep();
+      "long_pairs": run_generic(16);
+      "restarts": run_paused(16);
       default: fail("unknown test");
     endcase
     if (lane_memory[lane_pointer][147:144] != REC_END)
