@@ -274,7 +274,7 @@ Slice counters (RC above) are 16 bits and saturate at ``0xFFFF``. A write of any
 
 The output counters are 32 bits and wrap. They count at the EOP beat, when it is taken by ``pkt_ready``, one frame and that frame's bytes. Writes to them are ignored.
 
-Writing ``CFG[p]`` restarts path p: a frame in progress is closed as an abort (discarded, or closed with ``pkt_error`` if it already cut through), a GFP path returns to ``HUNT``, a POS path waits for a flag, and the descrambler state is cleared. Frames already confirmed are still delivered. Write a path's ``CFG`` only while its lane carries no word of that path: words that reach the lane within 16 cycles of the write's AHB completion may be taken under either configuration.
+Writing ``CFG[p]`` restarts path p: a frame in progress is closed as an abort (discarded, or closed with ``pkt_error`` if it already cut through, in which case it delivers its bytes up to its last whole group of four, since the up to 3 bytes after that group are not yet in the frame buffer), a GFP path returns to ``HUNT``, a POS path waits for a flag, and the descrambler state is cleared. Frames already confirmed are still delivered. Write a path's ``CFG`` only while its lane carries no word of that path: words that reach the lane within 16 cycles of the write's AHB completion may be taken under either configuration.
 
 Requests that meet
 ------------------

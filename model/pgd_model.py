@@ -226,7 +226,7 @@ class GfpSender:
 class Close:
     """A frame as its path ends it, before the frame buffer decides."""
 
-    def __init__(self, lane, path, stored, deliver, reason, end, hold=False):
+    def __init__(self, lane, path, stored, deliver, reason, end, hold=False, restarted=False):
         self.lane = lane
         self.path = path
         self.stored = stored          # bytes written to the buffer, FCS included
@@ -234,6 +234,7 @@ class Close:
         self.reason = reason          # None when it passes its checks
         self.end = end                # record index of its last byte
         self.hold = hold
+        self.restarted = restarted    # closed by a restart of its path
 
 
 class PosPath:
@@ -255,7 +256,7 @@ class PosPath:
 
     def restart(self, sink, end):
         if self.in_progress():
-            sink.close(Close(self.lane, self.path, self.frame, 0, R_ABORT, end))
+            sink.close(Close(self.lane, self.path, self.frame, 0, R_ABORT, end, restarted=True))
         self.__init__(self.lane, self.path, self.scramble)
 
     def byte(self, value, byte_index, end, sink):
@@ -331,7 +332,7 @@ class GfpPath:
 
     def restart(self, sink, end):
         if self.in_progress():
-            sink.close(Close(self.lane, self.path, self.client, 0, R_ABORT, end))
+            sink.close(Close(self.lane, self.path, self.client, 0, R_ABORT, end, restarted=True))
         self.__init__(self.lane, self.path, self.scramble, self.counts)
 
     def byte(self, value, byte_index, end, sink):
@@ -660,6 +661,9 @@ class Receiver:
         else:
             kind = Expected.CUT
         deliver = len(frame.stored) if frame.reason in (R_ABORT, R_OVERSIZE) else frame.deliver
+        if frame.restarted:
+            # a restart closes the frame after its last whole group of four bytes
+            deliver = len(frame.stored) // 4 * 4
         self.expected.append(Expected(lane, path, kind, frame.stored, deliver, frame.reason,
                                       frame.end, self.segment))
 
