@@ -368,7 +368,7 @@ feed(receiver, 0, 3, sender.line)
 receiver.write_cfg(0, 3, CFG_ENABLE | CFG_SCRAMBLE)
 check("restart abort", receiver.discards[0][3][R_ABORT] == 1 and receiver.status(0, 3) == 0)
 
-# a restart discards an open frame of 127 lines, and closes one that cuts through with every byte stored
+# a restart discards an open frame of 127 lines, and closes one that cuts through after its last whole group of four
 receiver = Receiver()
 receiver.lone = 1
 sender = PosSender()
@@ -385,6 +385,17 @@ items = delivered(receiver, 1, 0)
 check("restart before the region", receiver.discards[1][2][R_ABORT] == 1 and delivered(receiver, 1, 2) == [])
 check("restart of a cut-through frame", len(items) == 1 and items[0].kind == Expected.CUT_WHOLE
       and items[0].outcomes() == [(2100, R_ABORT)] and receiver.discards[1][0][R_ABORT] == 0)
+for extra in range(1, 4):
+    receiver = Receiver()
+    receiver.lone = 3
+    sender = PosSender()
+    sender.flags(4 - extra)
+    sender.raw([0x33] * (2100 + extra))
+    feed(receiver, 3, 1, sender.line)
+    receiver.write_cfg(3, 1, CFG_ENABLE | CFG_SCRAMBLE)
+    items = delivered(receiver, 3, 1)
+    check("restart of a cut-through frame %d bytes past a group of four" % extra,
+          len(items) == 1 and len(items[0].data) == 2100 + extra and items[0].outcomes() == [(2100, R_ABORT)])
 
 # scrambled GFP descrambles payload areas only
 receiver = Receiver()

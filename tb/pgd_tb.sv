@@ -1121,6 +1121,15 @@ module pgd_tb;
     wait (checks_request === 1'b0);
   endtask
 
+  // idle lanes while frames drain and checks run
+  always @(posedge core_clk) begin
+    if (drain_request === 1'b1 || checks_request === 1'b1) begin
+      #1;
+      if (play_request !== 1'b1 && lane_junk !== 1'b1)
+        drive_idle();
+    end
+  end
+
   task automatic run_checks_body(input int segment);
     logic [95:0] record;
     int op;

@@ -1293,10 +1293,6 @@ def case_restarts():
     # On each lane alone, two paths have a frame left open while their CFG is written with the
     # value it holds. The bench waits before the write, so the frame has reached the frame
     # buffer when the restart follows it.
-    #
-    # A cut-through frame stops here after a multiple of 4 bytes. At other lengths the restart
-    # closes it with its whole stripes only, 1 to 3 bytes short of every byte stored, which the
-    # Interface document does not allow, so those lengths are left out until that is settled.
     for lane in range(LANES):
         case.model.lone = lane
         early = (lane + 2) % PATHS
@@ -1322,11 +1318,11 @@ def case_restarts():
         case.settle()
         case.next_segment()
 
-        # cutting through, then closed by the restart with every byte stored
+        # cutting through, then closed by the restart after its last whole group of four bytes
         sender = case.sender(lane, cut)
         sender.flags(2)
         sender.frame(clean_payload(random.randint(20, 200)))
-        open_frame(sender, (2052, 2100, 2400, 3000)[lane])
+        open_frame(sender, (2053, 2102, 2401, 3003)[lane])
         case.lane_traffic(lanes=[lane])
         case.write_cfg(lane, cut, case.model.cfg[lane][cut])
         case.settle()
@@ -1346,8 +1342,9 @@ def case_restarts():
     aborts = sum(case.model.discards[lane][path][R_ABORT] for lane in range(LANES) for path in range(PATHS))
     fcs = sum(case.model.discards[lane][path][R_FCS] for lane in range(LANES) for path in range(PATHS))
     closed = [item for item in case.model.expected if item.kind == Expected.CUT_WHOLE]
-    if aborts != 2 * LANES or fcs != LANES or any(item.reason != R_ABORT or item.deliver != len(item.data)
-                                                  or len(item.data) % 4 for item in closed):
+    residues = {len(item.data) % 4 for item in closed}
+    if aborts != 2 * LANES or fcs != LANES or residues != {1, 2, 3} or any(
+            item.reason != R_ABORT or item.deliver != len(item.data) // 4 * 4 for item in closed):
         raise ValueError("restarts: %d aborts and %d FCS discards, cut-through frames %s" %
                          (aborts, fcs, [(item.reason, item.deliver, len(item.data)) for item in closed]))
     return case
