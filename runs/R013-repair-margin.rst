@@ -14,7 +14,7 @@ The first sign-off after the second review (``make signoff`` from a clean checko
 
 Everything else passed, the top's DRC included, and so did the project's own checks. The router's one spacing fault at slice 3's ``line_valid`` pin (run R012) is therefore against the slice's abstract only, and is not in the merged GDS.
 
-The flow's own report after detailed routing had the gather output at 0.28 pF, already inside the 15% that the repairs keep in hand from the tree on (0.255 pF). Global route had estimated it lower, and the sign-off's slow extraction adds 12%. The taller slice stretches the SRAM column's pin channels further apart, and the stripe data nets that reach all four channels grew with it. Both levels now keep 25% of every slew and capacitance limit in hand (commit fee4cea).
+The flow's own report after detailed routing had the gather output at 0.28 pF, already inside the 15% that the repairs keep in hand from the tree on (0.255 pF). Global route had estimated it lower, and the sign-off's slow extraction adds 12%. The gather output feeds the write data of all four SRAMs, so its net runs the height of the SRAM column. We did not find out why it grew from R011, where it passed. Both levels now keep 25% of every slew and capacitance limit in hand (commit fee4cea).
 
 .. list-table::
    :header-rows: 1
