@@ -27,3 +27,5 @@ R013,1c07820,pgd_slice,signoff,0.261,0.000,0.073,,0,425880,17363,SIGNOFF FAIL: e
 R013,1c07820,pgd_top,signoff,1.066,0.000,0.108,145,0,572130,13025,SIGNOFF FAIL: electrical (1 net 301 fF) and levels (slice failed); drc passes
 R014,ab0395b,pgd_slice,signoff,0.274,0.000,0.064,881,0,424390,17363,SIGNOFF PASS; repair margin 25%; global route over the adjusted capacity only (all edges have free tracks); utilization 52.1%
 R014,ab0395b,pgd_top,signoff,0.750,0.000,0.098,49,0,584730,13080,SIGNOFF PASS; flat timing passes (func slow setup +0.420 ns, hold +0.059 ns)
+R015,a5f50d2,pgd_slice,signoff,0.274,0.000,0.064,881,0,424390,17363,SIGNOFF PASS; mutants 30 of 30 and 18 of 20; bench 12 runs with the second review's parts
+R015,a5f50d2,pgd_top,signoff,0.750,0.000,0.098,49,0,584730,13080,SIGNOFF PASS; mutants 28 of 30 and 17 of 20; flat timing passes; 1 router spacing fault against slice 3's abstract, none in the merged GDS
