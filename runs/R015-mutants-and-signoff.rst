@@ -36,7 +36,7 @@ The bench's long frames had run on one path of lane 0 only, and no bench part re
      - 26 of 30 / 17 of 20
      - 28 of 30 / 17 of 20
 
-Seven survivors are left. For each, the bench's author worked out why no port or register can show it within a run, and we read the arguments against the RTL:
+Seven survivors are left. For each, the bench's author gave the reason why no port or register can show it within a run. The first two were examined in run R008. The other five are the author's arguments, which we read but did not prove:
 
 - Bit 22 of a forwarded frame count stuck at 0 (top): a counter must pass 2^22 frames, about 9.4 million cycles of one path.
 - One line FIFO entry clocked on the falling clock edge (top): the entry takes the same line half a cycle early, and the credit count keeps it from being read while it is written.
