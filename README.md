@@ -44,7 +44,7 @@ Open items (none is a sign-off miss, so there is no `signoff/pending`):
 
 The project needs the machine's tools: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, KLayout, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, place-and-route, simulation and equivalence tools that [tools/](tools/README.rst) lists with their versions. Nothing else is downloaded.
 
-- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at the top and the lock, design and bench checks at the slice, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, and the early sign-off check of both levels. Its last line counts passed and failed steps. It takes about 13 minutes.
+- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at the top and the lock, design and bench checks at the slice, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, and the early sign-off check of both levels. Its last line counts passed and failed steps. It takes about 15 minutes.
 - `make`: both levels to GDS, the slice's views, and the floorplan checks, in about 3 minutes. Every stage is a target (`LEVEL-synth`, `-floorplan`, `-macros`, `-pins`, `-grid`, `-scan`, `-place`, `-stitch`, `-repair`, `-cts`, `-groute`, `-droute`, `-gds`, `-views`) and reruns only when the content of its inputs changes.
 - `make signoff`: everything above, the hand-off views, the whole sign-off of the slice and then the top, and the project's own checks (scan shift, four-state reset simulation, flat timing). About 30 minutes.
 - `make handoff`: GDS, LEF, Liberty (slow, typical, fast), pin order, netlist, SPEF and SDC of each level in `build/handoff/`.
