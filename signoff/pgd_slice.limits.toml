@@ -29,3 +29,8 @@ ir_drop_pct = 2.0              # the slice's share of the 3% per rail
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"
+min = 1445000                  # outline frozen at RTL freeze for 52% slice utilization,
+max = 1448000                  # 1,284.48 x 1,126.44 um

@@ -72,3 +72,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_out_beats_per_cycle"
 min = 0.99                     # one 128-bit beat per cycle while backlogged
+
+[[goal]]
+figure = "die_area_um2"
+min = 7559000                  # outline frozen at RTL freeze from the slice's,
+max = 7574000                  # 6,178.08 x 1,224.72 um
