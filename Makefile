@@ -148,16 +148,112 @@ $(call level_handoff,$(1)) &: $(BUILD)/$(1)/handoff.stamp $(call checkpoint,$(1)
 
 .PHONY: $(1)-handoff
 $(1)-handoff: $(BUILD)/$(1)/$(1).gds $(call level_views,$(1)) $(call level_handoff,$(1))
-	@rm -rf $(HANDOFF)/$(1)
-	@mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/$(1).gds $(call level_views,$(1)) $(call level_handoff,$(1)) $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/11_droute.v $(HANDOFF)/$(1)/$(1).v
+	@rm -rf $(HANDOFF)/frozen/$(1)
+	@mkdir -p $(HANDOFF)/frozen/$(1)
+	cp $(BUILD)/$(1)/$(1).gds $(call level_views,$(1)) $(call level_handoff,$(1)) $(HANDOFF)/frozen/$(1)/
+	cp $(BUILD)/$(1)/11_droute.v $(HANDOFF)/frozen/$(1)/$(1).v
 endef
 
 $(foreach level,pgd_slice pgd_top,$(eval $(call handoff_stage,$(level))))
 
 .PHONY: handoff
-handoff: pgd_slice-handoff pgd_top-handoff
+handoff: pgd_slice-handoff pgd_top-handoff pgd_slice-eco-handoff pgd_top-eco-handoff
+
+# ECO
+# The ECO on the requalified kit starts from each level's frozen routed database: the banned
+# cells are replaced and routed (swap), timing and limits are repaired on extracted wires
+# (repair), and the fill goes in (finish). The top's ECO times its slices by the ECO slice's
+# views and merges the ECO slice's GDS.
+KIT_STAMP := $(BUILD)/kit.stamp
+ECO_STAGES := swap repair finish
+eco_checkpoint_swap := 12_swap.odb
+eco_checkpoint_repair := 13_repair.odb
+eco_checkpoint_finish := 14_eco.odb
+eco_previous_repair := swap
+eco_previous_finish := repair
+eco_checkpoint = $(BUILD)/$(1)/eco/$(eco_checkpoint_$(2))
+eco_inputs = $(if $(eco_previous_$(2)),$(BUILD)/$(1)/eco/$(eco_previous_$(2)).stamp,$(BUILD)/$(1)/droute.stamp $(KIT_STAMP) \
+    $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/views.stamp))
+eco_input = $(if $(eco_previous_$(2)),$(call eco_checkpoint,$(1),$(eco_previous_$(2))),$(call checkpoint,$(1),droute))
+ECO_RESULTS = $(foreach suffix,odb def v sdc,$(BUILD)/$(1)/eco/14_eco.$(suffix))
+
+eco_lefs = $(BUILD)/kit/sg13g2_tech.lef $(BUILD)/kit/sg13g2_stdcell.lef \
+    $(KIT)/sg13g2_sram/lef/$(call level_srams,$(1)).lef \
+    $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/views/pgd_slice.lef)
+eco_gds = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(call level_srams,$(1)).gds \
+    $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/pgd_slice.gds)
+eco_views = $(BUILD)/$(1)/eco/views/$(1).lef $(BUILD)/$(1)/eco/views/$(1).pins \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/eco/views/$(1)_$(corner).lib)
+eco_handoff = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/eco/handoff/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/eco/handoff/$(1)_$(mode).sdc)
+
+define eco_stage
+$(BUILD)/$(1)/eco/$(2).stamp: $(call eco_inputs,$(1),$(2)) FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/eco/$(2).tcl flow/eco/settings.tcl $(FLOW_COMMON) \
+	    flow/$(1)/settings.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $$(filter %.stamp,$$^)
+
+$(if $(filter finish,$(2)),$(call ECO_RESULTS,$(1)) &,$(call eco_checkpoint,$(1),$(2))): $(BUILD)/$(1)/eco/$(2).stamp $(call eco_input,$(1),$(2)) \
+        $(if $(filter pgd_top-swap,$(1)-$(2)),$(call eco_views,pgd_slice))
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco $(BUILD)/$(1)/reports
+	$$(call route,$(1),flow/eco/$(2).tcl,ECO=1) > $(BUILD)/$(1)/logs/eco_$(2).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/eco_$(2).log; false; }
+
+.PHONY: $(1)-eco-$(2)
+$(1)-eco-$(2): $(call eco_checkpoint,$(1),$(2))
+endef
+
+$(foreach level,pgd_slice pgd_top,$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(level),$(stage)))))
+
+# ECO GDS AND VIEWS
+# The ECO's GDS is merged with the requalified kit's LEFs. Its views and hand-off files are
+# written by the frozen design's scripts, on the ECO database and the requalified kit.
+define eco_outputs
+$(BUILD)/$(1)/eco/gds.stamp: $(BUILD)/$(1)/eco/finish.stamp $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/gds.stamp) FORCE
+	@scripts/stamp.sh $$@ '$$(MERGE_VERSION)' flow/gds.py $$(filter %.stamp,$$^)
+
+$(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/gds.stamp $(call ECO_RESULTS,$(1)) $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/pgd_slice.gds)
+	$$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/eco/14_eco.def --top $(1) --map $(PLATFORM)/sg13g2.map \
+	    --lef $(call eco_lefs,$(1)) --gds $(call eco_gds,$(1)) --macros $(call level_macros,$(1)) --out $$@ > $(BUILD)/$(1)/logs/eco_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/eco_gds.log; false; }
+
+$(BUILD)/$(1)/eco/views.stamp: $(BUILD)/$(1)/eco/finish.stamp FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl \
+	    constraints/$(1)/func.sdc $(BUILD)/$(1)/eco/finish.stamp
+
+$(call eco_views,$(1)) &: $(BUILD)/$(1)/eco/views.stamp $(call ECO_RESULTS,$(1))
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco/views
+	$(foreach corner,$(VIEW_CORNERS),$$(call route,$(1),flow/views.tcl,ECO=1 VIEW_CORNER=$(corner)) \
+	    > $(BUILD)/$(1)/logs/eco_views_$(corner).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_views_$(corner).log; false; }
+	)
+
+$(BUILD)/$(1)/eco/handoff.stamp: $(BUILD)/$(1)/eco/finish.stamp FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/handoff.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl \
+	    $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc) $(BUILD)/$(1)/eco/finish.stamp
+
+$(call eco_handoff,$(1)) &: $(BUILD)/$(1)/eco/handoff.stamp $(call ECO_RESULTS,$(1))
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco/handoff
+	$(foreach corner,$(VIEW_CORNERS),$$(call route,$(1),flow/handoff.tcl,ECO=1 VIEW_CORNER=$(corner)) \
+	    > $(BUILD)/$(1)/logs/eco_handoff_$(corner).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_handoff_$(corner).log; false; }
+	)
+	$(foreach mode,$(HANDOFF_MODES),$$(call route,$(1),flow/handoff.tcl,ECO=1 HANDOFF_MODE=$(mode)) \
+	    > $(BUILD)/$(1)/logs/eco_handoff_$(mode).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_handoff_$(mode).log; false; }
+	)
+
+.PHONY: $(1)-eco $(1)-eco-gds $(1)-eco-views $(1)-eco-handoff
+$(1)-eco: $(BUILD)/$(1)/eco/$(1).gds
+$(1)-eco-gds: $(BUILD)/$(1)/eco/$(1).gds
+$(1)-eco-views: $(call eco_views,$(1))
+$(1)-eco-handoff: $(BUILD)/$(1)/eco/$(1).gds $(call eco_views,$(1)) $(call eco_handoff,$(1))
+	@rm -rf $(HANDOFF)/eco/$(1)
+	@mkdir -p $(HANDOFF)/eco/$(1)
+	cp $(BUILD)/$(1)/eco/$(1).gds $(call eco_views,$(1)) $(call eco_handoff,$(1)) $(HANDOFF)/eco/$(1)/
+	cp $(BUILD)/$(1)/eco/14_eco.v $(HANDOFF)/eco/$(1)/$(1).v
+endef
+
+$(foreach level,pgd_slice pgd_top,$(eval $(call eco_outputs,$(level))))
+
+.PHONY: eco
+eco: pgd_slice-eco pgd_top-eco pgd_slice-eco-views
 
 # FLOORPLAN CHECK
 # The placed design is held to the floorplan and scan targets. The check must also fail on a

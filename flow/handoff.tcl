@@ -1,6 +1,7 @@
 source flow/setup.tcl
-read_db $build/11_droute.odb
-file mkdir $build/handoff
+read_db $routed
+set handoff [file dirname $views]/handoff
+file mkdir $handoff
 
 # CONSTRAINTS
 # A mode's constraints as the routed design reads them: clocks propagated, and the port budgets
@@ -11,13 +12,13 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     set ::clock_tree_built 1
     read_sdc constraints/$level/$mode.sdc
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-    write_sdc $build/handoff/${level}_$mode.sdc
+    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    write_sdc $handoff/${level}_$mode.sdc
     exit
 }
 
 # PARASITICS
 # The platform's rules hold one model, which every corner's session extracts.
 define_process_corner -ext_model_index 0 $corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/handoff/${level}_$corners.spef
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $handoff/${level}_$corners.spef

@@ -5,7 +5,24 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sdc constraints/$level/func.sdc
 set shift_sdc constraints/$level/shift.sdc
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set cell_liberty $kit/sg13g2_stdcell/lib
+set layer_rc $platform/setRC.tcl
+set routed $build/11_droute.odb
+set views $build/views
+set block_views views
 source flow/$level/settings.tcl
+
+# REQUALIFIED KIT
+# The ECO stages read the kit that build/kit holds, derived from the installed one, and time a
+# hardened block by its ECO views.
+if {[info exists ::env(ECO)]} {
+    set cell_liberty build/kit
+    set extraction_rules build/kit/IHP_rcx_patterns.rules
+    set layer_rc build/kit/setRC.tcl
+    set routed $build/eco/14_eco.odb
+    set views $build/eco/views
+    set block_views eco/views
+}
 
 # CORNERS
 # A timing view is written in a session with its corner alone, because a session with both
@@ -23,12 +40,12 @@ define_corners {*}$corners
 set corner_libraries {}
 foreach corner $corners {
     lassign [dict get $corner_files $corner] cells sram_corner
-    set files [list $kit/sg13g2_stdcell/lib/$cells.lib]
+    set files [list $cell_liberty/$cells.lib]
     foreach macro $srams {
         lappend files $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
     }
     foreach block $blocks {
-        lappend files build/$block/views/${block}_$corner.lib
+        lappend files build/$block/$block_views/${block}_$corner.lib
     }
     foreach file $files {
         read_liberty -corner $corner $file

@@ -1,12 +1,12 @@
 source flow/setup.tcl
-read_db $build/11_droute.odb
+read_db $routed
 
 # CONSTRAINTS
 # The view's constraints leave out the ports' driving cell, which would otherwise be counted
 # into every arc of the view and again by the top's own drivers.
-file mkdir $build/views
+file mkdir $views
 set source [open $sdc]
-set view_sdc [open $build/views/${level}_$corners.sdc w]
+set view_sdc [open $views/${level}_$corners.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* $line]} {
         puts $view_sdc $line
@@ -15,24 +15,24 @@ foreach line [split [read $source] \n] {
 close $source
 close $view_sdc
 set ::clock_tree_built 1
-read_sdc $build/views/${level}_$corners.sdc
+read_sdc $views/${level}_$corners.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 
 # VIEWS
-write_timing_model -corner $corners -library_name ${level}_$corners $build/views/${level}_$corners.lib
+write_timing_model -corner $corners -library_name ${level}_$corners $views/${level}_$corners.lib
 # The abstract and the pin order are written once, with the slow view.
 if {$corners eq "slow"} {
-    write_abstract_lef $build/views/$level.lef
+    write_abstract_lef $views/$level.lef
 
     # The abstract states no symmetry, and the GDS merge then mirrors the slices of the top's
     # east half about their origin instead of their width. The slice is placed R0 and MY, so
     # the abstract is given both symmetries.
-    set lef_file [open $build/views/$level.lef]
+    set lef_file [open $views/$level.lef]
     set lef [read $lef_file]
     close $lef_file
     set lef [string map [list "  CLASS BLOCK ;\n" "  CLASS BLOCK ;\n  SYMMETRY X Y ;\n"] $lef]
-    set lef_file [open $build/views/$level.lef w]
+    set lef_file [open $views/$level.lef w]
     puts -nonewline $lef_file $lef
     close $lef_file
 
@@ -59,7 +59,7 @@ if {$corners eq "slow"} {
             }
         }
     }
-    set order [open $build/views/$level.pins w]
+    set order [open $views/$level.pins w]
     puts $order "# pin edge layer x_um y_um"
     foreach edge {north east south west} {
         foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
