@@ -1,0 +1,14 @@
+include = ["signoff/pgd_slice.limits.toml", "signoff/pgd_slice.design.toml", "signoff/requalified_kit.toml"]
+
+[files]
+synth = "build/pgd_slice/synth.v"
+def = "build/pgd_slice/eco/14_eco.def"
+gds = "build/pgd_slice/eco/pgd_slice.gds"
+
+# FROZEN DESIGN
+# The ECO replaces each banned cell by cells of other functions and reroutes their nets, so the
+# netlist, logic, placement and base layers differ from the frozen design by design.
+[frozen]
+start = "build/pgd_slice/11_droute.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ports, pin shapes and order, outline and clock tree are what the top and the chip build on"

@@ -1,0 +1,20 @@
+include = ["signoff/pgd_top.limits.toml", "signoff/pgd_top.design.toml", "signoff/requalified_kit.toml"]
+
+[[macro]]
+name = "pgd_slice"
+lef = "build/pgd_slice/eco/views/pgd_slice.lef"
+gds = "build/pgd_slice/eco/pgd_slice.gds"
+lib = { slow = "build/pgd_slice/eco/views/pgd_slice_slow.lib", fast = "build/pgd_slice/eco/views/pgd_slice_fast.lib", typical = "build/pgd_slice/eco/views/pgd_slice_typ.lib" }
+
+[files]
+synth = "build/pgd_top/synth.v"
+def = "build/pgd_top/eco/14_eco.def"
+gds = "build/pgd_top/eco/pgd_top.gds"
+
+# FROZEN DESIGN
+# The ECO replaces each banned cell by cells of other functions and reroutes their nets, so the
+# netlist, logic, placement and base layers differ from the frozen design by design.
+[frozen]
+start = "build/pgd_top/11_droute.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ports, pin shapes and order, outline and clock tree are what the chip builds on"

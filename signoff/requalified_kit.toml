@@ -1,0 +1,21 @@
+# REQUALIFIED KIT
+# The kit that build/kit holds, derived from the installed one at build time: the banned cells
+# are left out of the cell LEF and marked dont_use in Liberty, and Metal1 to Metal5 carry 10%
+# more capacitance in the technology LEF and the extraction rules.
+[platform]
+lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+rcx = "build/kit/IHP_rcx_patterns.rules"
