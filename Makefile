@@ -279,6 +279,23 @@ pgd_slice-equivalence pgd_top-equivalence: %-equivalence: $(BUILD)/%/8_repair.od
 	$(call check_equivalence,$*,$(BUILD)/$*/8_repair.v,$(BUILD)/$*/stages,$(BUILD)/$*/equivalence) \
 	    > $(BUILD)/$*/logs/equivalence.log 2>&1 || { tail -5 $(BUILD)/$*/logs/equivalence.log; false; }
 
+# REQUALIFIED KIT
+# Derived from the installed kit, so its stamp hashes the installed files beside the script.
+KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+KIT_SOURCES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
+    $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+    $(foreach corner,$(KIT_CORNERS),$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+
+$(BUILD)/kit.stamp: FORCE
+	@scripts/stamp.sh $@ "$$(python3 --version 2>&1)" scripts/requalify_kit.py $(KIT_SOURCES)
+
+$(BUILD)/kit/manifest.txt: $(BUILD)/kit.stamp
+	rm -rf $(BUILD)/kit
+	python3 scripts/requalify_kit.py --out $(BUILD)/kit
+
+.PHONY: kit
+kit: $(BUILD)/kit/manifest.txt
+
 # STAGES OF BOTH LEVELS
 .PHONY: synth gds $(STAGES)
 synth: pgd_slice-synth pgd_top-synth
