@@ -281,10 +281,13 @@ pgd_slice-equivalence pgd_top-equivalence: %-equivalence: $(BUILD)/%/8_repair.od
 
 # REQUALIFIED KIT
 # Derived from the installed kit, so its stamp hashes the installed files beside the script.
+# The check must also fail on a copy with one Metal3 capacitance at 1.2, an unmarked banned
+# cell, a changed resistance and a banned cell back in the LEF.
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_SOURCES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
     $(foreach corner,$(KIT_CORNERS),$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+read_kit = KIT=$(1) openroad -threads 4 -no_init -no_splash -exit tests/kit/read_kit.tcl
 
 $(BUILD)/kit.stamp: FORCE
 	@scripts/stamp.sh $@ "$$(python3 --version 2>&1)" scripts/requalify_kit.py $(KIT_SOURCES)
@@ -293,8 +296,31 @@ $(BUILD)/kit/manifest.txt: $(BUILD)/kit.stamp
 	rm -rf $(BUILD)/kit
 	python3 scripts/requalify_kit.py --out $(BUILD)/kit
 
-.PHONY: kit
+.PHONY: kit kit-check kit-check-spoiled
 kit: $(BUILD)/kit/manifest.txt
+
+kit-check: $(BUILD)/kit/manifest.txt tests/kit/check_kit.py tests/kit/read_kit.tcl
+	python3 tests/kit/check_kit.py --kit $(BUILD)/kit
+	$(call read_kit,$(BUILD)/kit) > $(BUILD)/kit-read.log 2>&1 || { tail -5 $(BUILD)/kit-read.log; false; }
+	grep -E '^(LEF|Liberty|READ)' $(BUILD)/kit-read.log
+	! grep -E 'ERROR|WARNING' $(BUILD)/kit-read.log
+	grep -q '^READ PASS' $(BUILD)/kit-read.log
+
+kit-check-spoiled: $(BUILD)/kit/manifest.txt tests/kit/check_kit.py tests/kit/read_kit.tcl tests/kit/spoil_kit.py
+	python3 tests/kit/spoil_kit.py $(BUILD)/kit $(BUILD)/kit-spoiled
+	! python3 tests/kit/check_kit.py --kit $(BUILD)/kit-spoiled > $(BUILD)/kit-spoiled.log
+	cat $(BUILD)/kit-spoiled.log
+	grep -q '^FAIL IHP_rcx_patterns.rules: line [0-9]* (Metal 3 OVER 0) column 2: .*, ratio 1.2000000$$' $(BUILD)/kit-spoiled.log
+	grep -q '^FAIL sg13g2_stdcell_slow_1p08V_125C.lib: sg13g2_xor2_1 not marked dont_use$$' $(BUILD)/kit-spoiled.log
+	grep -q "^FAIL setRC.tcl: line [0-9]* (Metal4): -resistance '6.31424E-04' changed to" $(BUILD)/kit-spoiled.log
+	grep -q '^FAIL sg13g2_stdcell.lef: banned cells still in the LEF: sg13g2_mux4_1$$' $(BUILD)/kit-spoiled.log
+	test $$(grep -c '^PASS' $(BUILD)/kit-spoiled.log) -eq 4
+	grep -q '^KIT FAIL: 4 of 8 files pass' $(BUILD)/kit-spoiled.log
+	! $(call read_kit,$(BUILD)/kit-spoiled) > $(BUILD)/kit-spoiled-read.log 2>&1
+	grep -q '^  sg13g2_mux4_1 is in the cell LEF' $(BUILD)/kit-spoiled-read.log
+	grep -q '^  sg13g2_xor2_1 is not dont_use in sg13g2_stdcell_slow_1p08V_125C' $(BUILD)/kit-spoiled-read.log
+	grep -q '^READ FAIL: 2 problems' $(BUILD)/kit-spoiled-read.log
+	@echo "the kit check failed the spoiled kit as it must"
 
 # STAGES OF BOTH LEVELS
 .PHONY: synth gds $(STAGES)

@@ -35,6 +35,10 @@ signoff_step() {
 # MODEL
 step model python3 model/test_model.py
 
+# REQUALIFIED KIT
+step kit-check make kit-check
+step kit-check-fails make kit-check-spoiled
+
 # FUNCTION
 signoff_step signoff-top-function signoff/pgd_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-top
 signoff_step signoff-slice-function signoff/pgd_slice.toml --only lock,design,bench --out build/ci/signoff-slice
