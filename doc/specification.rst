@@ -278,6 +278,51 @@ We prepare for it from the start:
 - Slice utilization of 52% leaves room around the swapped cells.
 - The hold delay at the SRAM write pins will be built partly from the banned delay family, so the ECO must rebuild it from the allowed ones.
 
+Requalified kit
+---------------
+
+The requalified kit is not committed. ``make kit`` derives it from the installed kit with ``scripts/requalify_kit.py`` and writes it to ``build/kit/``, together with a manifest that names each installed source, its SHA-256 and what was changed. The target reruns when the script or any installed source changes in content. Until the ECO starts, the flow and the sign-off still read the installed kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derived file
+     - Installed source
+     - Difference
+   * - ``sg13g2_tech.lef``
+     - the platform's technology LEF
+     - ``CAPACITANCE CPERSQDIST`` and ``EDGECAPACITANCE`` of Metal1 to Metal5 x 1.1
+   * - ``sg13g2_stdcell.lef``
+     - the platform's standard-cell LEF
+     - the five banned MACROs removed, each with the blank line after it
+   * - ``sg13g2_stdcell_slow_1p08V_125C.lib``, ``sg13g2_stdcell_typ_1p20V_25C.lib``, ``sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - the kit's standard-cell Liberty files
+     - ``dont_use : true ;`` added as the first attribute of each banned cell
+   * - ``IHP_rcx_patterns.rules``
+     - the kit's OpenRCX pattern rules
+     - coupling and fringe capacitance of the Metal1 to Metal5 wire tables x 1.1
+   * - ``setRC.tcl``
+     - the platform's layer RC
+     - ``set_layer_rc`` capacitance of Metal1 to Metal5 x 1.1
+
+Every other byte is the installed one. A scaled value is the exact decimal product of the installed text and 1.1, written in the installed notation (``4.50E-05`` becomes ``4.950E-05``). The script stops with an error when a layer, a table, a banned cell or a line of the rules is not where it expects.
+
+In the extraction rules, each row of an OVER, UNDER, OVERUNDER or DIAGUNDER table holds the spacing to the neighbour, the coupling capacitance, the fringe capacitance and the resistance. Columns 2 and 3 are scaled. The RESOVER tables hold only resistance (two neighbour spacings and a distance ahead of it) and are kept whole. A table belongs to the wire on the layer that opens its header, so ``Metal 5 UNDER 6`` (Metal5 under TopMetal1) and ``Metal 3 OVER 1 UNDER 7`` are scaled, while ``Metal 6 OVER 3`` (TopMetal1 over Metal3) is not. Layers 6 and 7 of the rules are TopMetal1 and TopMetal2. The installed DIAGUNDER tables of Metal1 to Metal5 hold only zeros, so they come out unchanged.
+
+Two points of the layer RC need care in the ECO:
+
+- Metal1's capacitance in the installed file is a placeholder of 1e-10, forced positive by the platform, so its 10% changes nothing.
+- The ``set_wire_rc`` lines for signal and clock name no layer and are kept as installed. The placement estimates of the placement, repair and clock tree stages use these average values, so they do not see the increase.
+
+The ban is enforced at several points:
+
+- The derived LEF has no abstract for a banned cell, so no tool can place one or read one into a new design.
+- The derived Liberty files keep the banned cells with their timing, so that the frozen design, which still holds them, can be timed with the new kit before the ECO. The ``dont_use`` mark keeps synthesis and every repair from choosing them. OpenSTA reads the mark (see the read check below), but neither synthesis nor repair has yet run on the derived kit. Synthesis reads the kit's LEF and Liberty files directly, so the ECO must point it at the derived ones.
+- The ECO's own target check must count the banned instances and pass only at zero.
+- Given the derived LEF as its platform LEF, the sign-off's platform check rejects a cell that is missing from it. The sign-off has not yet been run with the derived kit.
+
+``make kit-check`` compares each derived file with its installed source in code of its own (``tests/kit/check_kit.py``). Every line must be identical except the intended values, which must be 1.1 times the installed ones to a relative 1e-6. The banned MACROs must be absent and every other MACRO identical, and each Liberty file may differ only by one ``dont_use`` line in each banned cell. It prints one line for each file and a verdict. OpenROAD then reads the derived LEF and Liberty files (``tests/kit/read_kit.tcl``), with no error or warning allowed, and confirms that the banned cells are absent from the LEF and ``dont_use`` in each library. ``make kit-check-spoiled`` writes a copy with four faults and passes only if the comparison fails on each of them and the OpenROAD read fails on the two cell faults. The faults are one Metal3 coupling capacitance at 1.2 times the installed value, ``sg13g2_xor2_1`` unmarked in the slow Liberty file, the Metal4 layer resistance raised by 10%, and ``sg13g2_mux4_1`` back in the LEF. Both targets run in CI.
+
 Risks
 -----
 
