@@ -303,21 +303,18 @@ The requalified kit is not committed. ``make kit`` derives it from the installed
      - coupling and fringe capacitance of the Metal1 to Metal5 wire tables x 1.1
    * - ``setRC.tcl``
      - the platform's layer RC
-     - ``set_layer_rc`` capacitance of Metal1 to Metal5 x 1.1
+     - capacitance of Metal1 to Metal5 (``set_layer_rc``) and of the average signal and clock wire (``set_wire_rc``) x 1.1
 
 Every other byte is the installed one. A scaled value is the exact decimal product of the installed text and 1.1, written in the installed notation (``4.50E-05`` becomes ``4.950E-05``). The script stops with an error when a layer, a table, a banned cell or a line of the rules is not where it expects.
 
 In the extraction rules, each row of an OVER, UNDER, OVERUNDER or DIAGUNDER table holds the spacing to the neighbour, the coupling capacitance, the fringe capacitance and the resistance. Columns 2 and 3 are scaled. The RESOVER tables hold only resistance (two neighbour spacings and a distance ahead of it) and are kept whole. A table belongs to the wire on the layer that opens its header, so ``Metal 5 UNDER 6`` (Metal5 under TopMetal1) and ``Metal 3 OVER 1 UNDER 7`` are scaled, while ``Metal 6 OVER 3`` (TopMetal1 over Metal3) is not. Layers 6 and 7 of the rules are TopMetal1 and TopMetal2. The installed DIAGUNDER tables of Metal1 to Metal5 hold only zeros, so they come out unchanged.
 
-Two points of the layer RC need care in the ECO:
-
-- Metal1's capacitance in the installed file is a placeholder of 1e-10, forced positive by the platform, so its 10% changes nothing.
-- The ``set_wire_rc`` lines for signal and clock name no layer and are kept as installed. The placement estimates of the placement, repair and clock tree stages use these average values, so they do not see the increase.
+Metal1's capacitance in the installed layer RC is a placeholder of 1e-10, forced positive by the platform, so its 10% changes nothing. The ``set_wire_rc`` lines give the average signal and clock wire, which lies on Metal1 to Metal5, so their capacitance is scaled too.
 
 The ban is enforced at several points:
 
 - The derived LEF has no abstract for a banned cell, so no tool can place one or read one into a new design.
-- The derived Liberty files keep the banned cells with their timing, so that the frozen design, which still holds them, can be timed with the new kit before the ECO. The ``dont_use`` mark keeps synthesis and every repair from choosing them. OpenSTA reads the mark (see the read check below), but neither synthesis nor repair has yet run on the derived kit. Synthesis reads the kit's LEF and Liberty files directly, so the ECO must point it at the derived ones.
+- The derived Liberty files keep the banned cells with their timing, so that the frozen design, which still holds them, can be timed with the new kit before the ECO. The ``dont_use`` mark keeps synthesis and every repair from choosing them. OpenSTA reads the mark (see the read check below). The ECO's repair runs on the derived kit, and the ECO is not synthesized.
 - The ECO's own target check must count the banned instances and pass only at zero.
 - Given the derived LEF as its platform LEF, the sign-off's platform check rejects a cell that is missing from it. The sign-off has not yet been run with the derived kit.
 

@@ -205,21 +205,29 @@ def requalify_rules(lines):
 
 
 # LAYER RC
-# set_wire_rc lines are scaled only where they name a Metal1 to Metal5 layer.
+# The set_wire_rc lines give the average signal and clock wire, which lies on Metal1 to Metal5,
+# so their capacitance is scaled as well.
 def requalify_layer_rc(lines):
     found = []
     result = []
     for line in lines:
         command = re.match(r"^\s*(set_layer_rc|set_wire_rc)\b", line)
         layer = re.search(r"\s-layer\s+(\S+)", line)
-        if command and layer and layer.group(1) in SCALED_METALS:
-            value = re.search(r"(\s-capacitance\s+)(\S+)", line)
-            require(value, f"layer RC: no capacitance for {layer.group(1)}: {line.strip()}")
-            line = line[:value.start(2)] + scale(value.group(2)) + line[value.end(2):]
-            found.append(layer.group(1))
+        kind = re.search(r"\s-(signal|clock)\b", line)
+        if command and command.group(1) == "set_layer_rc" and layer and layer.group(1) in SCALED_METALS:
+            name = layer.group(1)
+        elif command and command.group(1) == "set_wire_rc" and kind and not layer:
+            name = kind.group(1)
+        else:
+            result.append(line)
+            continue
+        value = re.search(r"(\s-capacitance\s+)(\S+)", line)
+        require(value, f"layer RC: no capacitance for {name}: {line.strip()}")
+        line = line[:value.start(2)] + scale(value.group(2)) + line[value.end(2):]
+        found.append(name)
         result.append(line)
-    for metal in SCALED_METALS:
-        require(found.count(metal) == 1, f"layer RC: {metal} set {found.count(metal)} times, expected once")
+    for name in SCALED_METALS + ("signal", "clock"):
+        require(found.count(name) == 1, f"layer RC: {name} set {found.count(name)} times, expected once")
     return result, len(found)
 
 
@@ -259,7 +267,7 @@ def main():
                  "coupling and fringe capacitance of the Metal1 to Metal5 wire tables x 1.1 "
                  "({} non-zero values in {} tables), resistance kept"))
     jobs.append(("setRC.tcl", os.path.join(platform, "setRC.tcl"), requalify_layer_rc,
-                 "set_layer_rc capacitance of Metal1 to Metal5 x 1.1 ({} layers), resistance kept"))
+                 "capacitance of Metal1 to Metal5 and of the average signal and clock wire x 1.1 ({} lines), resistance kept"))
 
     # DERIVED FILES
     for name, source, edit, summary in jobs:

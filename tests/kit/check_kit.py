@@ -209,14 +209,15 @@ def check_layer_rc(installed, derived):
     for number, (before, after) in enumerate(zip(installed, derived), 1):
         words = before.split()
         layer = words[words.index("-layer") + 1] if "-layer" in words[:-1] else None
-        if words[:1] in (["set_layer_rc"], ["set_wire_rc"]) and layer in METALS and "-capacitance" in words[:-1]:
+        average = words[:1] == ["set_wire_rc"] and layer is None and ("-signal" in words or "-clock" in words)
+        if "-capacitance" in words[:-1] and ((words[:1] == ["set_layer_rc"] and layer in METALS) or average):
             value = words.index("-capacitance") + 1
-            scaled += scaled_words(before, after, [value], f"line {number} ({layer})", problems)
+            scaled += scaled_words(before, after, [value], f"line {number} ({layer or words[1]})", problems)
         else:
             unchanged(number, before, after, problems)
-    if not problems and scaled != len(METALS):
-        problems.append(f"{scaled} layers scaled, expected {len(METALS)}")
-    return problems, f"{scaled} layer capacitances of Metal1 to Metal5 x 1.1, all else identical"
+    if not problems and scaled != len(METALS) + 2:
+        problems.append(f"{scaled} lines scaled, expected {len(METALS) + 2}")
+    return problems, f"{scaled} capacitances of Metal1 to Metal5 and the average wires x 1.1, all else identical"
 
 
 def main():
