@@ -322,6 +322,85 @@ kit-check-spoiled: $(BUILD)/kit/manifest.txt tests/kit/check_kit.py tests/kit/re
 	grep -q '^READ FAIL: 2 problems' $(BUILD)/kit-spoiled-read.log
 	@echo "the kit check failed the spoiled kit as it must"
 
+# ECO TARGETS
+# The banned cells of the frozen levels, counted by cell and unit, and the ECO's target check at
+# each level and over the block. The targets read the files named here as they stand and never
+# run a layout stage, so a missing file fails them.
+ECO_FROZEN ?= $(BUILD)
+FROZEN_SLICE_DEF ?= $(ECO_FROZEN)/pgd_slice/11_droute.def
+FROZEN_SLICE_NETLIST ?= $(ECO_FROZEN)/pgd_slice/11_droute.v
+FROZEN_SLICE_LEF ?= $(ECO_FROZEN)/pgd_slice/views/pgd_slice.lef
+FROZEN_TOP_DEF ?= $(ECO_FROZEN)/pgd_top/11_droute.def
+FROZEN_TOP_NETLIST ?= $(ECO_FROZEN)/pgd_top/11_droute.v
+ECO_SLICE_DEF ?= $(BUILD)/pgd_slice/eco/14_eco.def
+ECO_SLICE_NETLIST ?= $(BUILD)/pgd_slice/eco/14_eco.v
+ECO_SLICE_VIEWS ?= $(BUILD)/pgd_slice/eco/views/pgd_slice.lef \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/pgd_slice/eco/views/pgd_slice_$(corner).lib)
+ECO_TOP_DEF ?= $(BUILD)/pgd_top/eco/14_eco.def
+ECO_TOP_NETLIST ?= $(BUILD)/pgd_top/eco/14_eco.v
+ECO_CHECKS := $(BUILD)/eco
+count_lefs = $(PLATFORM)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(call level_srams,$(1)).lef \
+    $(if $(filter pgd_top,$(1)),$(FROZEN_SLICE_LEF))
+eco_count = python3 scripts/eco_targets.py count --level $(1) --def $(2) --netlist $(3) --lef $(call count_lefs,$(1)) \
+    --by-register --csv $(ECO_CHECKS)/banned_$(1).csv
+
+.PHONY: eco-count eco-targets eco-targets-spoiled
+eco-count: $(ECO_CHECKS)/banned_counts.txt
+
+$(ECO_CHECKS)/banned_counts.txt: $(FROZEN_SLICE_DEF) $(FROZEN_SLICE_NETLIST) $(FROZEN_TOP_DEF) $(FROZEN_TOP_NETLIST) \
+        scripts/eco_targets.py
+	@mkdir -p $(ECO_CHECKS)
+	$(call eco_count,pgd_slice,$(FROZEN_SLICE_DEF),$(FROZEN_SLICE_NETLIST)) > $@.part
+	echo >> $@.part
+	$(call eco_count,pgd_top,$(FROZEN_TOP_DEF),$(FROZEN_TOP_NETLIST)) >> $@.part
+	{ cat $(ECO_CHECKS)/banned_pgd_slice.csv; tail -n +2 $(ECO_CHECKS)/banned_pgd_top.csv; } > $(ECO_CHECKS)/banned_counts.csv
+	mv $@.part $@
+	cat $@
+
+# Every run goes ahead, and the target fails if any one did.
+eco-targets: scripts/eco_targets.py
+	@mkdir -p $(ECO_CHECKS)
+	@failed=; \
+	python3 scripts/eco_targets.py compare --level pgd_slice --frozen-def $(FROZEN_SLICE_DEF) \
+	    --eco-def $(ECO_SLICE_DEF) --eco-netlist $(ECO_SLICE_NETLIST) --views $(ECO_SLICE_VIEWS) \
+	    > $(ECO_CHECKS)/targets_pgd_slice.log || failed="$$failed pgd_slice"; \
+	python3 scripts/eco_targets.py compare --level pgd_top --frozen-def $(FROZEN_TOP_DEF) \
+	    --eco-def $(ECO_TOP_DEF) --eco-netlist $(ECO_TOP_NETLIST) \
+	    > $(ECO_CHECKS)/targets_pgd_top.log || failed="$$failed pgd_top"; \
+	python3 scripts/eco_targets.py block --slice-frozen-def $(FROZEN_SLICE_DEF) --slice-eco-def $(ECO_SLICE_DEF) \
+	    --slice-eco-netlist $(ECO_SLICE_NETLIST) --top-frozen-def $(FROZEN_TOP_DEF) --top-eco-def $(ECO_TOP_DEF) \
+	    --top-eco-netlist $(ECO_TOP_NETLIST) --views $(ECO_SLICE_VIEWS) \
+	    > $(ECO_CHECKS)/targets_block.log || failed="$$failed block"; \
+	cat $(ECO_CHECKS)/targets_pgd_slice.log $(ECO_CHECKS)/targets_pgd_top.log; tail -4 $(ECO_CHECKS)/targets_block.log; \
+	if [ -n "$$failed" ]; then echo "ECO targets failed:$$failed"; exit 1; fi
+
+# A copy of the slice's ECO DEF with one banned instance put back and 6% of its unchanged
+# instances moved by a site must fail both targets. The frozen netlist, given as the ECO's
+# netlist and as a view, must fail for its banned cells, and a garbled line, an empty
+# COMPONENTS section and a missing DEF must stop the check.
+ECO_SPOILED := $(ECO_CHECKS)/spoiled
+eco_compare_slice = python3 scripts/eco_targets.py compare --level pgd_slice --frozen-def $(FROZEN_SLICE_DEF) --eco-def $(1)
+
+eco-targets-spoiled: scripts/eco_targets.py scripts/spoil_eco.py
+	@mkdir -p $(ECO_SPOILED)
+	python3 scripts/spoil_eco.py $(FROZEN_SLICE_DEF) $(ECO_SLICE_DEF) $(ECO_SPOILED)/pgd_slice.def
+	! $(call eco_compare_slice,$(ECO_SPOILED)/pgd_slice.def) --eco-netlist $(FROZEN_SLICE_NETLIST) \
+	    --views $(FROZEN_SLICE_NETLIST) > $(ECO_SPOILED)/pgd_slice.log
+	grep -E '^(PASS|FAIL)' $(ECO_SPOILED)/pgd_slice.log
+	grep -q "^FAIL banned: the ECO DEF holds 1 banned instance (" $(ECO_SPOILED)/pgd_slice.log
+	grep -q "^FAIL banned: the ECO netlist holds [0-9]* banned instances" $(ECO_SPOILED)/pgd_slice.log
+	grep -q "^FAIL banned: the view $(FROZEN_SLICE_NETLIST) holds [0-9]* banned instances" $(ECO_SPOILED)/pgd_slice.log
+	grep -q "^FAIL unchanged: [0-9.]*% of [0-9]* frozen instances unchanged in place, limit 95%" $(ECO_SPOILED)/pgd_slice.log
+	sed '0,/^    - .* ) N ;$$/s/ ) N ;$$/ N ;/' $(ECO_SLICE_DEF) > $(ECO_SPOILED)/garbled.def
+	! $(call eco_compare_slice,$(ECO_SPOILED)/garbled.def) > $(ECO_SPOILED)/garbled.log
+	grep "^FAIL read: .*unparsed COMPONENTS line" $(ECO_SPOILED)/garbled.log
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/^    - /d}' $(ECO_SLICE_DEF) > $(ECO_SPOILED)/empty.def
+	! $(call eco_compare_slice,$(ECO_SPOILED)/empty.def) > $(ECO_SPOILED)/empty.log
+	grep "^FAIL read: .*the COMPONENTS section is empty" $(ECO_SPOILED)/empty.log
+	! $(call eco_compare_slice,$(ECO_SPOILED)/absent.def) > $(ECO_SPOILED)/absent.log
+	grep "^FAIL read: missing DEF" $(ECO_SPOILED)/absent.log
+	@echo "the ECO target check failed the spoiled slice and stopped on the unreadable inputs as it must"
+
 # STAGES OF BOTH LEVELS
 .PHONY: synth gds $(STAGES)
 synth: pgd_slice-synth pgd_top-synth
