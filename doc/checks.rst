@@ -199,3 +199,71 @@ Not checked
 
 The figures above come from the checks as of commit ``82ba0b1``, run on the routed slice and
 top then in ``build/``.
+
+ECO target check
+----------------
+
+The late kit update bans ``sg13g2_mux2_1``, ``sg13g2_mux4_1``, ``sg13g2_xor2_1``,
+``sg13g2_xnor2_1`` and ``sg13g2_dlygate4sd3_1``. The specification's target for the ECO is that
+no banned cell remains, and that at least 95% of the frozen instances that use no banned cell
+stay unchanged in place, at each level and over the whole block. ``scripts/eco_targets.py``
+checks both from the files alone. Its targets are in the ``Makefile``. The files that they read
+are variables at the top of their block (``FROZEN_*`` under ``ECO_FROZEN``, and ``ECO_*`` in
+``build/LEVEL/eco/``), and they never run a layout stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``eco-count``
+     - the frozen routed DEF and netlist of both levels, the cells' and SRAMs' LEF
+     - the DEF and the netlist list the same banned instances. The counts by cell and unit
+       go to ``build/eco/banned_counts.txt`` and ``.csv``
+   * - ``eco-targets``
+     - the frozen and ECO DEF of each level, the ECO netlists and the slice's ECO views
+     - no banned cell is in any of them, and the unchanged share is at least 95% for the
+       slice, the top and the block
+   * - ``eco-targets-spoiled``
+     - a spoiled copy of the slice's ECO DEF, the frozen slice netlist
+     - the check fails as stated below
+
+A frozen instance is unchanged when the ECO DEF holds its name with the same cell, location
+and orientation. Otherwise it is moved, resized (another cell, wherever it is) or removed (its
+name is gone). Fill (``sg13g2_fill_*``), decap (``sg13g2_decap_*``) and antenna diodes
+(``sg13g2_antennanp``) are left out, because they carry no logic and follow the placement and
+routing around them, and so are the frozen banned instances. The check prints how many of each it left out,
+and how many instances of the ECO DEF are new. The SRAMs, and at the top the slice copies, are
+counted. The block's share is four times the slice's unchanged instances plus the top's, over
+four times the slice's counted instances plus the top's. Banned cells are found among the
+instances of the DEF and of each netlist, and in a LEF or Liberty view by the cell's name as a
+word.
+
+Every entry of a COMPONENTS section must match the check's pattern, and their number must equal
+the section's count. A missing file, an unparsed line, an empty section or a pin without a
+direction stops the check with ``FAIL read``, and the target fails.
+
+``count`` places each banned cell in a unit by its connectivity. It searches the cell's fan-out
+level by level through combinational cells and buffers, and takes the unit that holds most of
+the nearest registers, clock gates or macros. A cell whose fan-out reaches only output ports
+takes the nearest ones of its fan-in, and a cell that reaches none either way counts under
+``ports``. A unit is a register's instance path without its generate scopes, split below a
+wrapper that holds no register of its own (``u_front.u_hunt``) and never deeper than two levels.
+
+The spoiled case is written by ``scripts/spoil_eco.py``. It puts the first banned instance of
+the frozen DEF back as it was and moves 6% of the unchanged placed cells by one site. The check
+must fail it for the banned instance and for the unchanged share, and must fail the frozen slice
+netlist given as the ECO's netlist and as a view. A copy with one garbled COMPONENTS line, a copy
+with an empty section and a missing DEF must each stop it with ``FAIL read``.
+
+Until the ECO's outputs exist, both targets were tried on a synthetic ECO made by
+``scripts/synthetic_eco.py``, in which every banned instance is replaced by two allowed cells
+with new names at its place, not legalized or routed (run R018). It passed at 100% at both
+levels and for the block, and the spoiled slice failed at 94.00% with one banned instance.
+
+Not checked by the ECO target check:
+
+- Wires, pins and a change between ``PLACED`` and ``FIXED`` are not compared, and the
+  legality of the new cells is left to the sign-off.
+- A LEF or Liberty view is searched by name, so a banned cell's name in a comment would fail it.
