@@ -418,18 +418,23 @@ doc/images/pgd_top_routed.png: $(call checkpoint,pgd_top,droute) scripts/layout_
 images: doc/images/pgd_top_routed.png
 
 # SIGN-OFF
-# Both levels are built and handed off, then signed off whole, the slice first, since the top
-# takes the slice's drc and lvs from its run. The checks of the project's own follow where
-# their make fragment is present. Every step runs, and the target fails if any one did.
+# The frozen design and the ECO are built and handed off, then each level is signed off whole,
+# the slice ahead of the top, since the top takes the slice's drc and lvs from its run. The
+# checks of the project's own follow on both designs where their make fragment is present, and
+# the ECO's own targets last. Every step runs, and the target fails if any one did.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CONFIGS := pgd_slice pgd_top pgd_slice_eco pgd_top_eco
 SIGNOFF_CHECKS := $(if $(wildcard checks.mk),scan-shift reset-sim flat-timing)
 
 .PHONY: signoff
-signoff: all handoff
+signoff: all eco handoff
 	@failed=; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pgd_slice.toml --out $(SIGNOFF_OUT)/pgd_slice || failed="$$failed pgd_slice"; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/pgd_top.toml --out $(SIGNOFF_OUT)/pgd_top || failed="$$failed pgd_top"; \
-	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || failed="$$failed checks";) \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || failed="$$failed $$config"; \
+	done; \
+	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || failed="$$failed checks"; \
+	$(MAKE) -k ECO=1 $(SIGNOFF_CHECKS) || failed="$$failed eco-checks";) \
+	$(MAKE) eco-targets || failed="$$failed eco-targets"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi

@@ -1,9 +1,11 @@
 # CHECKS OF THE PROJECT'S OWN
 # Scan shift through every chain, the four-state reset simulation and flat timing across the
 # hierarchy, each with a target that must fail on a spoiled input. They read the level's netlist
-# of CHECK_STAGE and never rebuild a layout stage.
-CHECKS := build/checks
-CHECK_STAGE ?= 11_droute
+# of CHECK_STAGE and never rebuild a layout stage. With ECO=1 they read the ECO's netlists and
+# DEFs on the requalified kit, into a folder of their own.
+ECO ?=
+CHECK_STAGE ?= $(if $(ECO),eco/14_eco,11_droute)
+CHECKS := build/checks$(if $(ECO),-eco)
 CHECK_RTL := $(wildcard rtl/*.sv)
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -99,16 +101,16 @@ reset-sim-spoiled: $(CHECK_RTL) tests/reset/reset_tb.sv tests/reset/drop_reset.p
 # Each level is extracted from its routed DEF, and the top is timed flat with the slice's
 # netlist and parasitics in every copy, one mode and corner per session.
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
-flat_timing = CORNER=$(2) MODE=$(1) SPEF_FOLDER=$(CHECKS)/flat $(3) sta -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl
+flat_timing = ECO=$(ECO) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(2) MODE=$(1) SPEF_FOLDER=$(CHECKS)/flat $(3) sta -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-spoiled
 flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).log)
 	grep -h '^FLAT' $^
 	test $$(cat $^ | grep -c '^FLAT PASS') -eq $(words $(FLAT_RUNS))
 
-$(CHECKS)/flat/%.spef: build/%/11_droute.def scripts/extract_spef.tcl
+$(CHECKS)/flat/%.spef: build/%/$(CHECK_STAGE).def scripts/extract_spef.tcl
 	@mkdir -p $(CHECKS)/flat
-	LEVEL=$* DEF=$< SPEF=$@.part openroad -threads 4 -no_init -no_splash -exit scripts/extract_spef.tcl \
+	ECO=$(ECO) LEVEL=$* DEF=$< SPEF=$@.part openroad -threads 4 -no_init -no_splash -exit scripts/extract_spef.tcl \
 	    > $(CHECKS)/flat/extract_$*.log 2>&1 || { tail -5 $(CHECKS)/flat/extract_$*.log; false; }
 	mv $@.part $@
 

@@ -18,11 +18,15 @@ if {![dict exists $corner_files $corner]} {
     fail "no corner $corner"
 }
 lassign [dict get $corner_files $corner] cells sram_corner
-set libraries [list $kit/sg13g2_stdcell/lib/$cells.lib]
+set cell_liberty $kit/sg13g2_stdcell/lib
+if {$::env(ECO) ne ""} {
+    set cell_liberty build/kit
+}
+set libraries [list $cell_liberty/$cells.lib]
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     lappend libraries $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
 }
-set netlists {build/pgd_slice/11_droute.v build/pgd_top/11_droute.v}
+set netlists $::env(NETLISTS)
 set top_spef $spef_folder/pgd_top.spef
 set slice_spef $spef_folder/pgd_slice.spef
 set sdc $constraints/$mode.sdc

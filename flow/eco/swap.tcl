@@ -164,15 +164,21 @@ dict for {inst status} $frozen_status {
 check_placement
 set dbu [$block getDbUnitsPerMicron]
 set total 0.0
-set farthest 0.0
+set distances {}
 dict for {inst origin} $origins {
     lassign [$inst getLocation] x y
     set distance [expr {(abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])) / double($dbu)}]
     set total [expr {$total + $distance}]
-    set farthest [expr {max($farthest, $distance)}]
+    lappend distances [list [$inst getName] $distance $x $y]
 }
+set distances [lsort -real -decreasing -index 1 $distances]
 puts [format "new cells moved %.2f um on average, %.2f um at most" \
-          [expr {$total / max(1, [dict size $origins])}] $farthest]
+          [expr {$total / max(1, [dict size $origins])}] [lindex $distances 0 1]]
+puts "new cells moved over 20 um: [llength [lmap item $distances {expr {[lindex $item 1] > 20 ? 1 : [continue]}}]]"
+foreach item [lrange $distances 0 4] {
+    lassign $item name distance x y
+    puts [format "  %s moved %.2f um to %.2f %.2f" $name $distance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
 # ROUTE
 # The touched nets lose their wires and are routed again, the rest keep theirs.
