@@ -174,8 +174,7 @@ eco_previous_finish := repair
 eco_checkpoint = $(BUILD)/$(1)/eco/$(eco_checkpoint_$(2))
 eco_inputs = $(if $(eco_previous_$(2)),$(BUILD)/$(1)/eco/$(eco_previous_$(2)).stamp,$(BUILD)/$(1)/droute.stamp $(KIT_STAMP) \
     $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/views.stamp))
-eco_input = $(if $(eco_previous_$(2)),$(call eco_checkpoint,$(1),$(eco_previous_$(2))),$(call checkpoint,$(1),droute))
-ECO_RESULTS = $(foreach suffix,odb def v sdc,$(BUILD)/$(1)/eco/14_eco.$(suffix))
+eco_input = $(if $(eco_previous_$(2)),$(call eco_checkpoint,$(1),$(eco_previous_$(2))),$(call checkpoint,$(1),droute) $(BUILD)/kit/manifest.txt)
 
 eco_lefs = $(BUILD)/kit/sg13g2_tech.lef $(BUILD)/kit/sg13g2_stdcell.lef \
     $(KIT)/sg13g2_sram/lef/$(call level_srams,$(1)).lef \
@@ -192,7 +191,7 @@ $(BUILD)/$(1)/eco/$(2).stamp: $(call eco_inputs,$(1),$(2)) FORCE
 	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/eco/$(2).tcl flow/eco/settings.tcl $(FLOW_COMMON) \
 	    flow/$(1)/settings.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $$(filter %.stamp,$$^)
 
-$(if $(filter finish,$(2)),$(call ECO_RESULTS,$(1)) &,$(call eco_checkpoint,$(1),$(2))): $(BUILD)/$(1)/eco/$(2).stamp $(call eco_input,$(1),$(2)) \
+$(call eco_checkpoint,$(1),$(2)): $(BUILD)/$(1)/eco/$(2).stamp $(call eco_input,$(1),$(2)) \
         $(if $(filter pgd_top-swap,$(1)-$(2)),$(call eco_views,pgd_slice))
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco $(BUILD)/$(1)/reports
 	$$(call route,$(1),flow/eco/$(2).tcl,ECO=1) > $(BUILD)/$(1)/logs/eco_$(2).log 2>&1 \
@@ -211,7 +210,7 @@ define eco_outputs
 $(BUILD)/$(1)/eco/gds.stamp: $(BUILD)/$(1)/eco/finish.stamp $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/gds.stamp) FORCE
 	@scripts/stamp.sh $$@ '$$(MERGE_VERSION)' flow/gds.py $$(filter %.stamp,$$^)
 
-$(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/gds.stamp $(call ECO_RESULTS,$(1)) $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/pgd_slice.gds)
+$(BUILD)/$(1)/eco/$(1).gds: $(BUILD)/$(1)/eco/gds.stamp $(call eco_checkpoint,$(1),finish) $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/pgd_slice.gds)
 	$$(PYTHON_EXE) flow/gds.py --def $(BUILD)/$(1)/eco/14_eco.def --top $(1) --map $(PLATFORM)/sg13g2.map \
 	    --lef $(call eco_lefs,$(1)) --gds $(call eco_gds,$(1)) --macros $(call level_macros,$(1)) --out $$@ > $(BUILD)/$(1)/logs/eco_gds.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/eco_gds.log; false; }
@@ -220,7 +219,7 @@ $(BUILD)/$(1)/eco/views.stamp: $(BUILD)/$(1)/eco/finish.stamp FORCE
 	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl \
 	    constraints/$(1)/func.sdc $(BUILD)/$(1)/eco/finish.stamp
 
-$(call eco_views,$(1)) &: $(BUILD)/$(1)/eco/views.stamp $(call ECO_RESULTS,$(1))
+$(call eco_views,$(1)) &: $(BUILD)/$(1)/eco/views.stamp $(call eco_checkpoint,$(1),finish)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco/views
 	$(foreach corner,$(VIEW_CORNERS),$$(call route,$(1),flow/views.tcl,ECO=1 VIEW_CORNER=$(corner)) \
 	    > $(BUILD)/$(1)/logs/eco_views_$(corner).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_views_$(corner).log; false; }
@@ -230,7 +229,7 @@ $(BUILD)/$(1)/eco/handoff.stamp: $(BUILD)/$(1)/eco/finish.stamp FORCE
 	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/handoff.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl \
 	    $(foreach mode,$(HANDOFF_MODES),constraints/$(1)/$(mode).sdc) $(BUILD)/$(1)/eco/finish.stamp
 
-$(call eco_handoff,$(1)) &: $(BUILD)/$(1)/eco/handoff.stamp $(call ECO_RESULTS,$(1))
+$(call eco_handoff,$(1)) &: $(BUILD)/$(1)/eco/handoff.stamp $(call eco_checkpoint,$(1),finish)
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco/handoff
 	$(foreach corner,$(VIEW_CORNERS),$$(call route,$(1),flow/handoff.tcl,ECO=1 VIEW_CORNER=$(corner)) \
 	    > $(BUILD)/$(1)/logs/eco_handoff_$(corner).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_handoff_$(corner).log; false; }

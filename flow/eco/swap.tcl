@@ -153,28 +153,78 @@ dict for {master_name count} $counts {
 puts "new cells: [llength $new_insts]"
 
 # LEGALIZATION
-# Every frozen cell is locked while the new ones find free sites beside their place.
-foreach inst [dict keys $frozen_status] {
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-dict for {inst status} $frozen_status {
-    $inst setPlacementStatus $status
-}
-check_placement
+# Every frozen cell is locked while the new ones find free sites beside their place. Where the
+# rows round a banned cell are full, its new cells land far off, so they go back to their place
+# and the frozen standard cells in a window round it may make room in a second pass.
 set dbu [$block getDbUnitsPerMicron]
+proc displacement {inst} {
+    lassign [$inst getLocation] x y
+    lassign [dict get $::origins $inst] x0 y0
+    return [expr {(abs($x - $x0) + abs($y - $y0)) / double($::dbu)}]
+}
+proc legalize {movable} {
+    dict for {inst status} $::frozen_status {
+        if {![dict exists $movable $inst]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {inst status} $::frozen_status {
+        $inst setPlacementStatus $status
+    }
+}
+legalize {}
+set far [lmap inst $new_insts {expr {[displacement $inst] > $eco_reach ? $inst : [continue]}}]
+puts "new cells beyond $eco_reach um after the first pass: [llength $far]"
+
+set window [expr {round($eco_window * $dbu)}]
+set windows [lmap inst $far {dict get $origins $inst}]
+foreach inst $far {
+    $inst setLocation {*}[dict get $origins $inst]
+}
+set movable {}
+dict for {inst status} $frozen_status {
+    if {$status ne "PLACED" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    foreach origin $windows {
+        if {abs($x - [lindex $origin 0]) <= $window && abs($y - [lindex $origin 1]) <= $window} {
+            dict set movable $inst [list $x $y]
+            break
+        }
+    }
+}
+if {[llength $far] > 0} {
+    legalize $movable
+}
+set moved_frozen 0
+dict for {inst place} $movable {
+    if {[$inst getLocation] ne $place} {
+        incr moved_frozen
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched $net 1
+            }
+        }
+    }
+}
+puts "frozen cells that made room: $moved_frozen of [dict size $movable] in the windows"
+check_placement
+
 set total 0.0
 set distances {}
-dict for {inst origin} $origins {
-    lassign [$inst getLocation] x y
-    set distance [expr {(abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])) / double($dbu)}]
+foreach inst $new_insts {
+    set distance [displacement $inst]
     set total [expr {$total + $distance}]
+    lassign [$inst getLocation] x y
     lappend distances [list [$inst getName] $distance $x $y]
 }
 set distances [lsort -real -decreasing -index 1 $distances]
 puts [format "new cells moved %.2f um on average, %.2f um at most" \
-          [expr {$total / max(1, [dict size $origins])}] [lindex $distances 0 1]]
-puts "new cells moved over 20 um: [llength [lmap item $distances {expr {[lindex $item 1] > 20 ? 1 : [continue]}}]]"
+          [expr {$total / max(1, [llength $new_insts])}] [lindex $distances 0 1]]
+puts "new cells beyond $eco_reach um: [llength [lmap item $distances {expr {[lindex $item 1] > $eco_reach ? 1 : [continue]}}]]"
 foreach item [lrange $distances 0 4] {
     lassign $item name distance x y
     puts [format "  %s moved %.2f um to %.2f %.2f" $name $distance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
