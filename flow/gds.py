@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -17,9 +18,13 @@ args = parser.parse_args()
 # DESIGN FROM DEF
 # Wires, vias and pins come from the DEF by the kit's layer map, which puts pin shapes on
 # the pin datatype beside the drawing and their names on the text datatype.
+# The reader takes relative LEF paths from the DEF's folder, so every path is made absolute.
+missing = [path for path in args.lef if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"missing LEF {', '.join(missing)}")
 config = db.LEFDEFReaderConfiguration()
 config.map_file = args.map
-config.lef_files = args.lef
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 options = db.LoadLayoutOptions()
 options.lefdef_config = config

@@ -92,6 +92,30 @@ def read_def(path):
     return components
 
 
+# Outline and pins: the die area and every PINS entry (net, direction, layer, shape, place),
+# compared as text, which also holds the pin order along each edge.
+def read_boundary(path):
+    text = read_text(path, "DEF")
+    die = re.search(r"^DIEAREA (.*) ;$", text, re.M)
+    if not die:
+        raise Unreadable(f"{path} has no DIEAREA")
+    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        raise Unreadable(f"{path} has no PINS section")
+    pins = {}
+    for statement in section.group(2).split(";\n"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        if not statement.startswith("- "):
+            raise Unreadable(f"{path}: unparsed PINS entry: {statement[:120]}")
+        pins.setdefault(statement.split()[1], []).append(statement)
+    if sum(len(entries) for entries in pins.values()) != int(section.group(1)):
+        raise Unreadable(f"{path}: PINS declares {section.group(1)} entries, "
+                         f"{sum(len(entries) for entries in pins.values())} read")
+    return " ".join(die.group(1).split()), pins
+
+
 # LEF
 def read_directions(paths):
     directions = {}
@@ -545,6 +569,14 @@ def compare_level(level, frozen_path, eco_path, netlist_path, views, failures):
     else:
         print("no ECO netlist given, so no netlist is checked for banned cells")
     banned_in_views(views, failures)
+
+    # Outline and pins
+    frozen_die, frozen_pins = read_boundary(frozen_path)
+    eco_die, eco_pins = read_boundary(eco_path)
+    failures.check("outline", frozen_die == eco_die, f"die area {eco_die}, frozen {frozen_die}")
+    changed = sorted(name for name in set(frozen_pins) | set(eco_pins) if frozen_pins.get(name) != eco_pins.get(name))
+    failures.check("pins", not changed, f"{len(changed)} of {len(frozen_pins)} pins differ from the frozen DEF"
+                   + (f", such as {changed[0]}" if changed else " in net, direction, layer, shape or place"))
 
     # Frozen instances without a banned cell
     set_aside = Counter()
