@@ -37,6 +37,7 @@ set stream_ports [port_names {line_valid line_data[*] line_path[*] line_sop line
                               line_bytes[*] line_error line_credit}]
 set_io_pin_constraint -pin_names $stream_ports -region "right:[join $stream_span -]" -group -order
 
+set_pin_length -hor_length $pin_length -ver_length $pin_length
 place_pins -hor_layers $side_layer -ver_layers $north_layer -corner_avoidance 10 -min_distance 2
 
 write_db $build/3_pins.odb

@@ -19,6 +19,10 @@ set mouth_density 50
 set north_layer Metal4
 set side_layer Metal3
 set stream_span {20 320}
+# The pins reach 1.44 um into the slice, so that the slice's own via to a pin lands on its
+# inner half and the abstract's obstruction ends 0.8 um short of the edge. With 0.72 um pins it
+# ended 0.34 um short, too close for the top's Metal3 wire to reach the pin at its spacing.
+set pin_length 1.44
 
 # GRID
 set rail_width 0.44
