@@ -46,6 +46,42 @@ proc pin_net {iterm name} {
     return $net
 }
 
+# A net that drives nothing is removed with its driver, where that is a tie cell, buffer or
+# inverter, and so on back through each net that this leaves without a load. Synthesis drives
+# the scan outputs from a tie cell through a buffer each, and the placer may have put
+# inverters in front of those buffers.
+set removed_cells 0
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        puts "removed [$inst getName] ([[$inst getMaster] getName]), which drove nothing"
+        odb::dbInst_destroy $inst
+        incr ::removed_cells
+        foreach input $inputs {
+            remove_unloaded $input
+        }
+    }
+}
+
 # FLOPS BY CLOCK DOMAIN
 set domains {}
 foreach inst [$block getInsts] {
@@ -122,23 +158,7 @@ foreach {clock ports} $chain_ports {
         set old [$scan_out getNet]
         if {$old ne "NULL"} {
             $scan_out disconnect
-            set loads 0
-            set ties {}
-            foreach iterm [$old getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    lappend ties [$iterm getInst]
-                } else {
-                    incr loads
-                }
-            }
-            if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-                foreach tie $ties {
-                    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
-                        odb::dbInst_destroy $tie
-                    }
-                }
-                odb::dbNet_destroy $old
-            }
+            remove_unloaded $old
         }
         set output_net [odb::dbNet_create $block "scan_out\[$index\]"]
         $scan_out connect $output_net
@@ -151,6 +171,8 @@ foreach {clock ports} $chain_ports {
         puts "chain $index on $clock: [llength $flops] flops, ends at [[lindex $flops end] getName]"
     }
 }
+
+puts "cells left without a load and removed: $removed_cells"
 
 write_db $build/7_stitch.odb
 write_def $build/7_stitch.def
