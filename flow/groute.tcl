@@ -9,14 +9,34 @@ source $platform/setRC.tcl
 # The lower layers lose more capacity than the upper ones, which keeps crowding off Metal2
 # and Metal3 where detailed routing is slowest.
 set_routing_layers -signal $signal_layers
-foreach {layers adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+if {$open_west_strip} {
+    # The strip west of the SRAM column has no cells, so the cut starts a halo inside the
+    # column's west edge. The router's cell that straddles that edge keeps its tracks too.
+    set column_left [$die xMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $srams} {
+            set column_left [expr {min($column_left, [[$inst getBBox] xMin])}]
+        }
+    }
+    set region [list [expr {$column_left / double($dbu) + $sram_halo}] [expr {[$die yMin] / double($dbu)}] \
+                    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+    foreach {layer adjustment} $layer_adjustments {
+        if {$adjustment > 0} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+        }
+    }
+} else {
+    foreach {layers adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
 }
 
 # BLOCK ANTENNAS
 # A hardened block's abstract has no antenna values, so each of its inputs and each gate that
 # it drives gets a diode beside it before routing.
-set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
 foreach inst [$block getInsts] {

@@ -70,11 +70,14 @@ set hold_margin 0.1
 
 # GLOBAL ROUTE
 set signal_layers Metal1-Metal5
-# Metal5 keeps its whole capacity, since over the SRAMs it is the only layer that the pin
-# channels' wires can leave by. Metal3 keeps its whole capacity too, because with Metal5 it is
-# the only horizontal layer where the channels' wires leave them, and Metal2 is cut by half
-# for the wires between the two channels, which pass upright beside the SRAM column.
+# Metal3 and Metal5 keep their whole capacity, since they are the only horizontal layers by
+# which the pin channels' wires leave them, and over the SRAMs Metal5 is the only one. Metal2
+# is cut by half and Metal4 by 15%, which keeps room for the cells' pins.
 set layer_adjustments {Metal2 0.5 Metal3 0.0 Metal4 0.15 Metal5 0.0}
+# The cuts start a halo inside the SRAM column's west edge. The strip west of the column has
+# no cells, and the wires between the two pin channels pass up it on Metal2 and Metal4, which
+# need the strip's whole capacity.
+set open_west_strip 1
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 

@@ -85,6 +85,7 @@ set signal_layers Metal1-TopMetal1
 # north and south channels, and Metal4 and TopMetal1 too, for the line streams of slices 0
 # and 3 down the 40 um channels beside them.
 set layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+set open_west_strip 0
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
