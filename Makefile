@@ -409,14 +409,23 @@ gds: pgd_slice-gds pgd_top-gds
 $(foreach stage,$(STAGES),$(eval $(stage): pgd_slice-$(stage) pgd_top-$(stage)))
 
 # PICTURES
-# The README's picture of the routed top, drawn without the supply grid.
-doc/images/pgd_top_routed.png: $(call checkpoint,pgd_top,droute) scripts/layout_image.tcl
+# The routed top for the README and the routed slice for the specification, drawn without the
+# supply grid, and the slice's global-route congestion for the flow notes.
+doc/images/%_routed.png: $(BUILD)/%/11_droute.odb scripts/layout_image.tcl scripts/palette_png.py
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen LEVEL=pgd_top DEF=$(BUILD)/pgd_top/11_droute.def IMAGE=$@ \
-	    openroad -exit scripts/layout_image.tcl > $(BUILD)/pgd_top/logs/image.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$(BUILD)/$*/11_droute.def IMAGE=$@ \
+	    openroad -exit scripts/layout_image.tcl > $(BUILD)/$*/logs/image.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/image.log; false; }
+
+doc/images/pgd_slice_congestion.png: $(call checkpoint,pgd_slice,groute) scripts/congestion_map.tcl scripts/congestion_map.py \
+    scripts/palette_png.py
+	@mkdir -p doc/images
+	$(call route,pgd_slice,scripts/congestion_map.tcl,DB=$(call checkpoint,pgd_slice,groute) TABLE=$(BUILD)/pgd_slice/reports/congestion_map.tsv) \
+	    > $(BUILD)/pgd_slice/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/pgd_slice/logs/congestion_map.log; false; }
+	python3 scripts/congestion_map.py $(BUILD)/pgd_slice/reports/congestion_map.tsv $@
 
 .PHONY: images
-images: doc/images/pgd_top_routed.png
+images: doc/images/pgd_top_routed.png doc/images/pgd_slice_routed.png doc/images/pgd_slice_congestion.png
 
 # SIGN-OFF
 # The frozen design and the ECO are built and handed off, then each level is signed off whole,

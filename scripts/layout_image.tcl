@@ -16,10 +16,22 @@ if {$level eq "pgd_top"} {
 read_def $::env(DEF)
 
 # PICTURE
-# Power, ground and the two top metals are left out, so that the cells and macros show.
+# Power, ground and the two top metals are left out, so that the cells and macros show. The
+# slice shows only its cells and its Metal2 wiring, since at 800 pixels every other layer
+# covers the pin channels and the logic strip.
 set hidden {Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2 Layers/Metal5}
+set width 1600
+if {$level eq "pgd_slice"} {
+    lappend hidden Layers/Metal1 Layers/Metal3 Layers/Metal4 {Instances/Physical/Fill cell} Misc/Instances/Pins
+    set width 800
+}
 set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-save_image -width 1600 {*}$options {*}[expr {[info exists ::env(AREA)] ? [list -area $::env(AREA)] : {}}] $::env(IMAGE)
+set rendered build/$level/image_rendered.png
+save_image -width $width {*}$options {*}[expr {[info exists ::env(AREA)] ? [list -area $::env(AREA)] : {}}] $rendered
+
+# The rendering is written again with a palette of 216 colours, at about a sixth of its size.
+exec python3 scripts/palette_png.py $rendered $::env(IMAGE)
+file delete $rendered
