@@ -165,6 +165,15 @@ Pins on the north edge (``lane_*``, ``core_clk``, ``core_rst_n``, ``reg_*``, ``s
 line stream and ``line_credit`` leave on the east edge, on Metal3, between 20 and 320 um from
 the south corner.
 
+Every pin reaches 1.44 um into the slice, twice the placer's default. The slice's own wire then
+lands on the pin's inner half, and the abstract's obstruction stops 0.8 um short of the east
+edge and at least 0.7 um short of the north edge. With 0.72 um pins the via sat at the pin's
+middle, and the obstruction came within 0.34 um (east) and 0.28 um (north) of the edge, closer
+than the top's wire could come to the pin and keep its spacing. The router then left one
+Metal3 spacing fault between the top's wire and slice 3's abstract at ``line_valid``, from run
+R012 to the first build of run R017. The merged GDS had no such fault, since the obstruction
+there was the pin's own via.
+
 The slice's grid has Metal1 rails joined straight to vertical TopMetal1 straps (3 um at a
 60 um pitch), which are the slice's supply pins. Metal5 runs parallel to the rails, so it
 cannot join them, and over the logic strip it is left to the write bus and gather wiring.
@@ -273,23 +282,40 @@ net still read 301 to 308 fF against 300 fF (run R013).
 Routing
 -------
 
-Global routing lowers the capacity of Metal2 to Metal4 to keep crowding off the lower layers,
-where detailed routing is slowest. In the slice, Metal5 keeps its whole capacity, because
-over the SRAMs it is the only layer by which the wires of the pin channels can leave, and so
-does Metal3, the only other horizontal layer where they leave the channels. Metal2 is cut by
-half and Metal4 by 15%. Every pin channel's wires also leave at its east end, where they met
-the XOR logic of the CRC and descrambler, so a partial placement blockage of 50% density
-covers 100 um either side of each channel's mouth and 20 um above and below it. With Metal3
-cut by 15% and Metal2 by 65%, the slice overflowed by 13 to 19 tracks, horizontally at the
-lower channel's exit and upright beside the SRAM column, where the wires between the two
-channels pass. One or two tracks are left, in the 10 um gap west of the column beside the
-lower channel. At the top, Metal3 to TopMetal1 keep their whole capacity, for the east-west
-buses of the north and south channels and for the line streams of slices 0 and 3 down the
-40 um channels, and Metal2 is cut by 30%. The north and south pins keep 4 um clear of the
-TopMetal1 straps, whose via stacks reach Metal4 at the edge. With the east pins beside the
-north channel and no rows in the wiring channels, the top's overflow fell from 328 tracks to
-none or to a single net of slice 0's line stream, which some runs lead across slice 1 for
-want of one track in the south channel. Detailed routing finds that net a legal path.
+Global routing lowers the capacity of Metal2 and Metal4 to keep room for the cells' pins and
+crowding off the lower layers, where detailed routing is slowest. In the slice, Metal5 keeps
+its whole capacity, because over the SRAMs it is the only layer by which the wires of the pin
+channels can leave, and so does Metal3, the only other horizontal layer where they leave the
+channels. Metal2 is cut by half and Metal4 by 15%, but only from a halo inside the SRAM
+column's west edge eastward. The 10 um strip west of the column has no rows, and the wires
+between the two pin channels pass up it. With the cuts applied there too, that strip took 870
+of the 881 tracks by which the slice's global route exceeded its adjusted capacity, and the
+global router fell back to routing Metal4 off its tracks. Without them the strip stays within
+its tracks, and the global route ends one track over, at the upper channel's mouth (run
+R017). With Metal3
+cut by 15% and Metal2 by 65% over the whole slice, it had overflowed by 13 to 19 tracks,
+horizontally at the lower channel's exit and upright beside the SRAM column.
+
+Every pin channel's wires also leave at its east end, where they met the XOR logic of the CRC
+and descrambler, so a partial placement blockage of 50% density covers 100 um either side of
+each channel's mouth and 20 um above and below it. At the top, Metal3 to TopMetal1 keep their
+whole capacity, for the east-west buses of the north and south channels and for the line
+streams of slices 0 and 3 down the 40 um channels, and Metal2 is cut by 30% over the whole
+top. The north and south pins keep 4 um clear of the TopMetal1 straps, whose via stacks reach
+Metal4 at the edge. With the east pins beside the north channel and no rows in the wiring
+channels, the top's overflow fell from 328 tracks to none or to a single net of slice 0's line
+stream, which some runs lead across slice 1 for want of one track in the south channel.
+Detailed routing finds that net a legal path.
+
+.. figure:: images/pgd_slice_congestion.png
+
+   The slice's global route in run R017, each gcell by the share of its capacity in use in its
+   fuller direction: blue under 50%, green to 80%, yellow to 100%, red over the adjusted
+   capacity. The SRAMs are outlined in white, and over them only Metal5 counts.
+
+``make images`` draws the map from ``10_groute.odb``: ``scripts/congestion_map.tcl`` writes
+each gcell's usage and capacity by direction, as the global router keeps them (the tracks that
+an adjustment holds back count as used), and ``scripts/congestion_map.py`` draws them.
 
 The congestion report is ``build/LEVEL/reports/congestion.rpt``. It is written only where
 global routing ends with congestion, so the stage removes an old one first. Antennas are repaired with
@@ -369,8 +395,9 @@ bands from the north edge down, and the order is cut into the domain's chains: f
 ``core_clk`` in each slice, and at the top five on ``core_clk`` (``scan_in[16]`` to
 ``scan_in[20]``) and one on ``hclk`` (``scan_in[21]``). A chain never ends on the first stage
 of a synchronizer; such a flop changes place with the last flop of another kind. Each chain's
-last flop drives its ``scan_out`` through a buffer of its own, which replaces the tie cell of
-the RTL.
+last flop drives its ``scan_out`` through a buffer of its own. Synthesis drives each scan
+output from a tie cell through a buffer, so the old net is removed with its driver, and so on
+back through every buffer, inverter or tie cell that this leaves without a load (run R017).
 
 Floorplan check
 ---------------

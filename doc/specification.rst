@@ -203,6 +203,10 @@ The block is about 5:1, with the four slices in a row and the shared logic in th
 
 Slice. The four 512x32 SRAMs (685.5 x 219.8 um, pins on the bottom edge on Metal2) are stacked in one column on the side away from the centre, in two face-to-face pairs (R0 above MX), so each pair shares one pin channel of about 50 um. The DOUT capture flops and DIN write flops sit in the pin channels. The column is 4 x 219.8 + 2 x 50 = 979 um high, and with margins the slice is about 1,050 um high. The logic strip, about 480 um wide, runs the full height on the side toward the centre, which makes the slice about 685.5 + 480 + margins = 1,200 um wide. Lanes enter at the strip's north end and the line stream leaves at its south end.
 
+.. figure:: images/pgd_slice_routed.png
+
+   The routed slice of run R017, cells in grey and Metal2 wiring in red: the SRAM column on the west with a pin channel inside each pair, and the logic strip on the east.
+
 With those dimensions the slice's core is about 1,260,000 um2, the SRAMs and their halos take about 640,000 um2, and 52% of the remaining 620,000 um2 is about 320,000 um2 of standard cells. That matches 16,000 cells at the kit's average of about 20 um2 a cell with a sixth of them scan flops.
 
 Slices 0 and 1 are placed R0, slices 2 and 3 MY, so every logic strip faces the centre. The slice width is a multiple of the site width, so the mirrored copies stay on the row grid.
