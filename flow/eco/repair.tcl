@@ -15,7 +15,7 @@ foreach {layers adjustment} $layer_adjustments {
 # extracted again. Frozen cells are neither moved, removed nor rebuilt, so that the repair
 # mostly adds buffers and sizes cells where a path needs it.
 set keep {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves}
-repair_routed_timing -setup_margin $setup_margin -hold_margin $eco_hold_margin \
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $extraction_rules] \
     -repair_args $keep -hold_args $keep \
     -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
