@@ -26,9 +26,9 @@ R012,f2cc485,pgd_top,droute,0.852,,0.082,145,1,,,60.48 um pin channel; 1 router 
 R013,1c07820,pgd_slice,signoff,0.261,0.000,0.073,,0,425880,17363,SIGNOFF FAIL: electrical (3 nets 301 to 308 fF over 300 fF); utilization 52.1%
 R013,1c07820,pgd_top,signoff,1.066,0.000,0.108,145,0,572130,13025,SIGNOFF FAIL: electrical (1 net 301 fF) and levels (slice failed); drc passes
 R014,ab0395b,pgd_slice,signoff,0.274,0.000,0.064,881,0,424390,17363,SIGNOFF PASS; repair margin 25%; global route over the adjusted capacity only (all edges have free tracks); utilization 52.1%
-R014,ab0395b,pgd_top,signoff,0.750,0.000,0.098,49,0,584730,13080,SIGNOFF PASS; flat timing passes (func slow setup +0.420 ns, hold +0.059 ns)
+R014,ab0395b,pgd_top,signoff,0.750,0.000,0.098,49,0,584730,13080,"SIGNOFF PASS; flat timing passes (func slow setup +0.420 ns, hold +0.059 ns)"
 R015,a5f50d2,pgd_slice,signoff,0.274,0.000,0.064,881,0,424390,17363,SIGNOFF PASS; mutants 30 of 30 and 18 of 20; bench 12 runs with the second review's parts
-R015,a5f50d2,pgd_top,signoff,0.750,0.000,0.098,49,0,584730,13080,SIGNOFF PASS; mutants 28 of 30 and 17 of 20; flat timing passes; 1 router spacing fault against slice 3's abstract, none in the merged GDS
+R015,a5f50d2,pgd_top,signoff,0.750,0.000,0.098,49,0,584730,13080,"SIGNOFF PASS; mutants 28 of 30 and 17 of 20; flat timing passes; 1 router spacing fault against slice 3's abstract, none in the merged GDS"
 R017,c390de8,pgd_slice,droute,0.263,0.000,0.040,881,0,424390,17363,baseline of the layout items; overflow all vertical and 870 tracks of it in the strip west of the SRAM column; 4 scan-out buffers without a load
 R017,c390de8,pgd_top,droute,0.891,0.000,0.071,4,1,584730,13080,baseline; 1 router spacing fault at slice 3's line_valid pin though the sign-off's routing check passes; 6 scan-out buffers without a load
 R017,9462b52,pgd_slice,signoff routing and timing,0.267,0.000,0.077,1,0,423150,17363,pins 1.44 um; Metal2 and Metal4 cuts stop at the SRAM column; no cell without a load; droute setup +0.221 ns on the register port's inputs

@@ -28,6 +28,33 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     puts [format "layer %-9s area %.6g edge %.6g" $name [$layer getCapacitance] [$layer getEdgeCapacitance]]
 }
 
+# HARDENED BLOCKS
+# The ECO block's abstract takes the place of the frozen one, whose obstructions near the pins
+# the block's own ECO changed. It is read as a library of its own, named after its copy, and
+# every net on a block pin is routed again below.
+set block_nets {}
+foreach block_name $blocks {
+    set abstract $build/eco/${block_name}_eco.lef
+    file copy -force build/$block_name/eco/views/$block_name.lef $abstract
+    read_lef $abstract
+    set master [[[ord::get_db] findLib ${block_name}_eco] findMaster $block_name]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $block_name} {
+            continue
+        }
+        if {![$inst swapMaster $master]} {
+            error "the ECO abstract of $block_name does not fit [$inst getName]"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set block_nets $net 1
+            }
+        }
+    }
+    puts "$block_name takes its ECO abstract; nets on its pins: [dict size $block_nets]"
+}
+
 # FROZEN TIMING
 # The frozen design on the requalified kit, before any change.
 extract_parasitics -for_timing -ext_model_file $extraction_rules
@@ -81,7 +108,7 @@ foreach inst [$block getInsts] {
 }
 
 set banned [dict keys $replacements]
-set touched {}
+set touched $block_nets
 set new_insts {}
 set origins {}
 set counts {}
