@@ -1,8 +1,9 @@
 # CHECKS OF THE PROJECT'S OWN
-# Scan shift through every chain, the four-state reset simulation and flat timing across the
-# hierarchy, each with a target that must fail on a spoiled input. They read the level's netlist
-# of CHECK_STAGE and never rebuild a layout stage. With ECO=1 they read the ECO's netlists and
-# DEFs on the requalified kit, into a folder of their own.
+# Scan shift through every chain, the four-state reset simulation, flat timing across the
+# hierarchy and the clock arrival at the port registers, each with a target that must fail on a
+# spoiled input. They read the level's netlist of CHECK_STAGE and never rebuild a layout stage.
+# With ECO=1 they read the ECO's netlists and DEFs on the requalified kit, into a folder of their
+# own.
 ECO ?=
 CHECK_STAGE ?= $(if $(ECO),eco/14_eco,11_droute)
 CHECKS := build/checks$(if $(ECO),-eco)
@@ -17,8 +18,8 @@ NETLIST_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 file_list = printf '%s\n' +define+FUNCTIONAL $(1) > $(2)
 
 .PHONY: checks checks-spoiled
-checks: scan-shift reset-sim flat-timing
-checks-spoiled: scan-shift-spoiled reset-sim-spoiled flat-timing-spoiled
+checks: scan-shift reset-sim flat-timing port-latency
+checks-spoiled: scan-shift-spoiled reset-sim-spoiled flat-timing-spoiled port-latency-spoiled
 
 # SCAN SHIFT
 # The chains are traced in the netlist first, and the testbench must see each one shift with
@@ -115,7 +116,7 @@ $(CHECKS)/flat/%.spef: build/%/$(CHECK_STAGE).def scripts/extract_spef.tcl
 	mv $@.part $@
 
 $(CHECKS)/flat/%.log: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef $(TOP_NETLIST) $(SLICE_NETLIST) \
-        scripts/flat_timing.tcl constraints/pgd_top/func.sdc constraints/pgd_top/shift.sdc
+        scripts/flat_timing.tcl scripts/flat_setup.tcl constraints/pgd_top/func.sdc constraints/pgd_top/shift.sdc
 	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) > $@.part 2>&1 || { tail -3 $@.part; false; }
 	mv $@.part $@
 
@@ -135,6 +136,45 @@ flat-timing-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 	! $(call flat_timing,func,slow,SPEF_FOLDER=$(CHECKS)/flat/spoiled/parasitics) > $(CHECKS)/flat/spoiled/unannotated.log 2>&1
 	grep '^FLAT FAIL func slow: 4 nets without parasitics and 4 with parts missing' $(CHECKS)/flat/spoiled/unannotated.log
 	@echo "flat timing failed the tightened clock, the missing SPEF and the unannotated nets as it must"
+
+# PORT LATENCY
+# The clock arrival at the registers behind each port group, timed flat on the flat-timing
+# SPEFs in functional mode, one corner per session.
+LATENCY_CORNERS := slow typ fast
+port_latency = ECO=$(ECO) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(1) MODE=func SPEF_FOLDER=$(CHECKS)/flat $(2) sta -threads 4 -no_init -no_splash -exit scripts/port_latency.tcl
+
+.PHONY: port-latency port-latency-spoiled
+port-latency: $(CHECKS)/latency/summary.txt
+	cat $<
+
+$(CHECKS)/latency/summary.txt: $(foreach corner,$(LATENCY_CORNERS),$(CHECKS)/latency/$(corner).txt)
+	printf '%-6s %-6s %-8s %-14s %5s %7s %7s %7s\n' design corner clock group flops min mean max > $@.part
+	grep -h '^latency ' $^ | cut -d' ' -f2- >> $@.part
+	test $$(cat $^ | grep -c '^LATENCY PASS') -eq $(words $(LATENCY_CORNERS))
+	mv $@.part $@
+
+$(CHECKS)/latency/%.txt: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef $(TOP_NETLIST) $(SLICE_NETLIST) \
+        scripts/port_latency.tcl scripts/flat_setup.tcl constraints/pgd_top/func.sdc
+	@mkdir -p $(CHECKS)/latency
+	$(call port_latency,$*) > $@.part 2>&1 || { tail -3 $@.part; false; }
+	grep -q '^LATENCY PASS $*:' $@.part || { tail -3 $@.part; false; }
+	mv $@.part $@
+
+# The constraints' clock on a port named core_clock must stop the run, a clock held at its port
+# must leave the port registers without an arrival, and a missing slice SPEF must stop the run.
+port-latency-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
+	@mkdir -p $(CHECKS)/latency/spoiled/renamed $(CHECKS)/latency/spoiled/stopped $(CHECKS)/latency/spoiled/parasitics
+	sed 's/get_ports core_clk\]/get_ports core_clock]/' constraints/pgd_top/func.sdc > $(CHECKS)/latency/spoiled/renamed/func.sdc
+	grep -q 'get_ports core_clock\]' $(CHECKS)/latency/spoiled/renamed/func.sdc
+	! $(call port_latency,slow,CONSTRAINTS=$(CHECKS)/latency/spoiled/renamed) > $(CHECKS)/latency/spoiled/renamed.log 2>&1
+	grep '^LATENCY FAIL slow: constraints not read: .*core_clk is a virtual clock' $(CHECKS)/latency/spoiled/renamed.log
+	{ cat constraints/pgd_top/func.sdc; echo 'set_case_analysis 0 [get_ports core_clk]'; } > $(CHECKS)/latency/spoiled/stopped/func.sdc
+	! $(call port_latency,slow,CONSTRAINTS=$(CHECKS)/latency/spoiled/stopped) > $(CHECKS)/latency/spoiled/stopped.log 2>&1
+	grep '^LATENCY FAIL slow: no rising clock arrival at [0-9]* port registers' $(CHECKS)/latency/spoiled/stopped.log
+	cp $(CHECKS)/flat/pgd_top.spef $(CHECKS)/latency/spoiled/parasitics/
+	! $(call port_latency,slow,SPEF_FOLDER=$(CHECKS)/latency/spoiled/parasitics) > $(CHECKS)/latency/spoiled/missing.log 2>&1
+	grep '^LATENCY FAIL slow: missing .*/pgd_slice.spef' $(CHECKS)/latency/spoiled/missing.log
+	@echo "the port latency failed the renamed clock port, the stopped clock and the missing SPEF as it must"
 
 # The fragment is read ahead of the Makefile's own targets, so it hands the default goal back.
 .DEFAULT_GOAL :=

@@ -4,8 +4,9 @@ Scan, reset and flat timing checks
 Tremolite-PGD is signed off level by level: the slice alone, then the top, which times each
 slice copy by the slice's Liberty views. Three checks of our own cover what that leaves open.
 They shift every scan chain, simulate both resets from an unknown start, and time the top flat
-with the slice's routed netlist and parasitics in all four copies. Each has a target that must
-fail on a spoiled input. The targets are in ``checks.mk``. They read the layouts in ``build/``
+with the slice's routed netlist and parasitics in all four copies. A fourth target, built on the
+flat timing session, reports the clock arrival at the port registers for the Integration notes.
+Each has a target that must fail on a spoiled input. The targets are in ``checks.mk``. They read the layouts in ``build/``
 as they stand and never run a layout stage, and they write to ``build/checks/``.
 
 .. list-table::
@@ -24,9 +25,13 @@ as they stand and never run a layout stage, and they write to ``build/checks/``.
      - both routed netlists and DEFs, the top's SDC of each mode
      - setup and hold slack are positive in both modes at both corners, and every loaded net
        has parasitics
+   * - ``port-latency``
+     - the same as ``flat-timing``, functional mode only
+     - every port group reaches at least one flop, and every such flop has a rising clock
+       arrival, at the slow, typical and fast corners
    * - ``checks``, ``checks-spoiled``
      -
-     - all three checks pass, and all three spoiled cases fail as stated below
+     - all four checks pass, and all four spoiled cases fail as stated below
 
 The simulations read ``build/LEVEL/11_droute.v`` unless ``CHECK_STAGE`` names another stage
 (``CHECK_STAGE=8_repair`` gives the repaired netlists). Flat timing always reads the routed
@@ -156,6 +161,28 @@ shift mode the worst setup figure is the 8.5 ns bound of ``core_rst_n`` to a sli
 test mode connects directly. The sessions took about a minute and 1.2 GB each, and the two
 extractions 11 and 17 seconds.
 
+Port latency
+------------
+
+``scripts/port_latency.tcl`` sets up the same session as flat timing (both scripts source
+``scripts/flat_setup.tcl``), in functional mode, at one corner per run. The typical corner reads
+``sg13g2_stdcell_typ_1p20V_25C`` and the SRAMs' ``typ_1p20V_25C`` models. The ports are split
+into lane inputs, packet outputs, AHB-Lite inputs, AHB-Lite outputs and the other ports
+(``pkt_ready``, the resets, ``scan_en``, ``test_mode`` and the scan ports). The port registers
+of a group are the edge-triggered flops that OpenSTA's ``get_fanout -flat -endpoints_only``
+finds from its inputs and ``get_fanin -flat -startpoints_only`` from its outputs. SRAMs and clock
+gates are not counted. A flop's arrival is the rising edge of each clock at its clock pin, read
+from ``report_arrival``, midway between the early and late arrival under the 5% derates, as the
+constraints' port budgets take it. The run reports the minimum, mean and maximum over the group
+for each clock, with the earliest and latest flop, in ``build/checks/latency/CORNER.txt``, and
+``summary.txt`` gathers the three corners.
+
+It fails on a missing file, on constraints that cannot be read, on a group with no flop, on a
+flop without a rising clock arrival and on an arrival line it does not understand. Three ports
+reach no flop in functional mode and are listed in each report: ``scan_en`` and ``test_mode``,
+which the constraints hold low, and ``htrans[0]``, which the design does not use. The figures
+are in the Integration notes, Clocks and resets.
+
 Spoiled inputs
 --------------
 
@@ -181,6 +208,11 @@ Spoiled inputs
        the net of ``core_rst_n``
      - setup WNS -0.339 ns, then ``missing ... pgd_slice.spef``, then 4 nets without
        parasitics and 4 with parts missing (one of each in every slice copy)
+   * - ``port-latency-spoiled``
+     - ``func.sdc`` with ``core_clk`` created on a port named ``core_clock``, then ``func.sdc``
+       with ``core_clk`` held low at its port, then a folder without the slice's SPEF
+     - the constraints are not read (``core_clk is a virtual clock``), then 340 port registers
+       without a rising clock arrival, then ``missing ... pgd_slice.spef``
 
 Not checked
 -----------
@@ -194,7 +226,8 @@ Not checked
   (``pkt_data``, ``hrdata``, ``scan_out``) are not watched.
 - Flat timing uses one extraction, with the platform's nominal rules, at both corners, and no
   crosstalk. It reports worst slack only: slew, capacitance and fanout are judged level by level
-  by the sign-off. The typical corner is not timed.
+  by the sign-off. The typical corner is not timed, and the port latency reads only clock
+arrivals there.
 - The SRAMs are timed by their Liberty models and simulated by the kit's behavioural models.
 
 The figures above come from the checks as of commit ``82ba0b1``, run on the routed slice and
