@@ -18,6 +18,109 @@ Clocks and resets
 - The port budgets count from the mean clock arrival at the block's port registers. The deframer's lanes must arrive within 3.4 ns of the clock edge at the pins, the packet outputs are valid 3.9 ns before the edge at the mapper, and the AHB-Lite signals have 5.0 ns each way. Every input is timed with an ``sg13g2_buf_4`` driver and every output with a 20 fF load.
 - Both resets are asynchronous and active low, and each is synchronized inside the block. A reset of one domain alone leaves the other working, as the Interface document describes. Hold each reset low for at least two cycles of its clock with the clock running.
 
+The table gives the clock insertion delay to the port registers, from the clock port to the clock pin of every flop that a port group feeds or is fed by, through logic and port buffers. A flop's figure is its rising-edge arrival midway between the early and late arrival under the 5% derates, which is the arrival the port budgets count from. The top is timed flat, with the slice's routed netlist and parasitics in every copy, in functional mode. SRAMs and clock gates are not counted. The other ports are ``pkt_ready``, the resets and the scan ports, and ``scan_en``, ``test_mode`` and ``htrans[0]`` reach no flop in functional operation.
+
+.. list-table:: Clock arrival at the port registers (ns, min / mean / max)
+   :header-rows: 1
+
+   * - Clock
+     - Port group (flops)
+     - Corner
+     - Frozen
+     - ECO
+   * - ``core_clk``
+     - lane inputs (144)
+     - slow
+     - 2.199 / 2.252 / 2.288
+     - 2.294 / 2.349 / 2.381
+   * - ``core_clk``
+     - lane inputs (144)
+     - typ
+     - 1.452 / 1.488 / 1.511
+     - 1.525 / 1.554 / 1.570
+   * - ``core_clk``
+     - lane inputs (144)
+     - fast
+     - 1.008 / 1.038 / 1.067
+     - 1.061 / 1.086 / 1.110
+   * - ``core_clk``
+     - packet outputs (142)
+     - slow
+     - 2.226 / 2.236 / 2.243
+     - 2.280 / 2.291 / 2.298
+   * - ``core_clk``
+     - packet outputs (142)
+     - typ
+     - 1.466 / 1.474 / 1.480
+     - 1.500 / 1.508 / 1.514
+   * - ``core_clk``
+     - packet outputs (142)
+     - fast
+     - 1.018 / 1.026 / 1.031
+     - 1.039 / 1.048 / 1.053
+   * - ``core_clk``
+     - other ports (55)
+     - slow
+     - 2.193 / 2.254 / 2.452
+     - 2.248 / 2.337 / 2.532
+   * - ``core_clk``
+     - other ports (55)
+     - typ
+     - 1.438 / 1.484 / 1.585
+     - 1.472 / 1.539 / 1.635
+   * - ``core_clk``
+     - other ports (55)
+     - fast
+     - 1.000 / 1.031 / 1.085
+     - 1.025 / 1.069 / 1.117
+   * - ``hclk``
+     - AHB-Lite inputs (117)
+     - slow
+     - 1.140 / 1.148 / 1.157
+     - 1.168 / 1.179 / 1.190
+   * - ``hclk``
+     - AHB-Lite inputs (117)
+     - typ
+     - 0.733 / 0.738 / 0.750
+     - 0.751 / 0.759 / 0.771
+   * - ``hclk``
+     - AHB-Lite inputs (117)
+     - fast
+     - 0.497 / 0.502 / 0.512
+     - 0.509 / 0.515 / 0.526
+   * - ``hclk``
+     - AHB-Lite outputs (34)
+     - slow
+     - 1.148 / 1.149 / 1.151
+     - 1.179 / 1.181 / 1.183
+   * - ``hclk``
+     - AHB-Lite outputs (34)
+     - typ
+     - 0.735 / 0.737 / 0.739
+     - 0.755 / 0.757 / 0.759
+   * - ``hclk``
+     - AHB-Lite outputs (34)
+     - fast
+     - 0.498 / 0.500 / 0.502
+     - 0.511 / 0.513 / 0.516
+   * - ``hclk``
+     - other ports (5)
+     - slow
+     - 1.150 / 1.153 / 1.157
+     - 1.181 / 1.185 / 1.189
+   * - ``hclk``
+     - other ports (5)
+     - typ
+     - 0.737 / 0.743 / 0.749
+     - 0.758 / 0.763 / 0.770
+   * - ``hclk``
+     - other ports (5)
+     - fast
+     - 0.501 / 0.506 / 0.511
+     - 0.514 / 0.519 / 0.525
+
+The figures are from a build of commit 5c860c8, measured by ``make port-latency`` and ``make ECO=1 port-latency`` at commit a3e323e. The ECO's arrivals are later by up to 0.10 ns at the slow corner (lane inputs) and 0.05 ns at the fast corner, on the requalified kit.
+
 Test
 ----
 
