@@ -32,52 +32,52 @@ The table gives the clock insertion delay to the port registers, from the clock 
      - lane inputs (144)
      - slow
      - 2.199 / 2.252 / 2.288
-     - 2.294 / 2.349 / 2.381
+     - 2.290 / 2.341 / 2.373
    * - ``core_clk``
      - lane inputs (144)
      - typ
      - 1.452 / 1.488 / 1.511
-     - 1.525 / 1.554 / 1.570
+     - 1.515 / 1.547 / 1.568
    * - ``core_clk``
      - lane inputs (144)
      - fast
      - 1.008 / 1.038 / 1.067
-     - 1.061 / 1.086 / 1.110
+     - 1.052 / 1.080 / 1.108
    * - ``core_clk``
      - packet outputs (142)
      - slow
      - 2.226 / 2.236 / 2.243
-     - 2.280 / 2.291 / 2.298
+     - 2.276 / 2.287 / 2.294
    * - ``core_clk``
      - packet outputs (142)
      - typ
      - 1.466 / 1.474 / 1.480
-     - 1.500 / 1.508 / 1.514
+     - 1.498 / 1.506 / 1.512
    * - ``core_clk``
      - packet outputs (142)
      - fast
      - 1.018 / 1.026 / 1.031
-     - 1.039 / 1.048 / 1.053
+     - 1.038 / 1.046 / 1.051
    * - ``core_clk``
      - other ports (55)
      - slow
      - 2.193 / 2.254 / 2.452
-     - 2.248 / 2.337 / 2.532
+     - 2.244 / 2.330 / 2.530
    * - ``core_clk``
      - other ports (55)
      - typ
      - 1.438 / 1.484 / 1.585
-     - 1.472 / 1.539 / 1.635
+     - 1.470 / 1.534 / 1.635
    * - ``core_clk``
      - other ports (55)
      - fast
      - 1.000 / 1.031 / 1.085
-     - 1.025 / 1.069 / 1.117
+     - 1.024 / 1.065 / 1.117
    * - ``hclk``
      - AHB-Lite inputs (117)
      - slow
      - 1.140 / 1.148 / 1.157
-     - 1.168 / 1.179 / 1.190
+     - 1.169 / 1.179 / 1.190
    * - ``hclk``
      - AHB-Lite inputs (117)
      - typ
@@ -107,19 +107,19 @@ The table gives the clock insertion delay to the port registers, from the clock 
      - other ports (5)
      - slow
      - 1.150 / 1.153 / 1.157
-     - 1.181 / 1.185 / 1.189
+     - 1.182 / 1.186 / 1.190
    * - ``hclk``
      - other ports (5)
      - typ
      - 0.737 / 0.743 / 0.749
-     - 0.758 / 0.763 / 0.770
+     - 0.758 / 0.764 / 0.770
    * - ``hclk``
      - other ports (5)
      - fast
      - 0.501 / 0.506 / 0.511
      - 0.514 / 0.519 / 0.525
 
-The figures are from a build of commit 5c860c8, measured by ``make port-latency`` and ``make ECO=1 port-latency`` at commit a3e323e. The ECO's arrivals are later by up to 0.10 ns at the slow corner (lane inputs) and 0.05 ns at the fast corner, on the requalified kit.
+The figures are from a build of commit 384db5d, measured by ``make port-latency`` and ``make ECO=1 port-latency`` at commit a3e323e. On the requalified kit the ECO's mean arrivals are 0.01 to 0.09 ns later than the frozen design's, most for the lane inputs at the slow corner.
 
 Test
 ----
