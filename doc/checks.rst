@@ -227,7 +227,7 @@ Not checked
 - Flat timing uses one extraction, with the platform's nominal rules, at both corners, and no
   crosstalk. It reports worst slack only: slew, capacitance and fanout are judged level by level
   by the sign-off. The typical corner is not timed, and the port latency reads only clock
-arrivals there.
+  arrivals there.
 - The SRAMs are timed by their Liberty models and simulated by the kit's behavioural models.
 
 The figures above come from the checks as of commit ``82ba0b1``, run on the routed slice and
