@@ -18,7 +18,7 @@ Clocks and resets
 - The port budgets count from the mean clock arrival at the block's port registers. The deframer's lanes must arrive within 3.4 ns of the clock edge at the pins, the packet outputs are valid 3.9 ns before the edge at the mapper, and the AHB-Lite signals have 5.0 ns each way. Every input is timed with an ``sg13g2_buf_4`` driver and every output with a 20 fF load.
 - Both resets are asynchronous and active low, and each is synchronized inside the block. A reset of one domain alone leaves the other working, as the Interface document describes. Hold each reset low for at least two cycles of its clock with the clock running.
 
-The table gives the clock insertion delay to the port registers, from the clock port to the clock pin of every flop that a port group feeds or is fed by, through logic and port buffers. A flop's figure is its rising-edge arrival midway between the early and late arrival under the 5% derates, which is the arrival the port budgets count from. The top is timed flat, with the slice's routed netlist and parasitics in every copy, in functional mode. SRAMs and clock gates are not counted. The other ports are ``pkt_ready``, the resets and the scan ports, and ``scan_en``, ``test_mode`` and ``htrans[0]`` reach no flop in functional operation.
+The table gives the clock insertion delay to the port registers, from the clock port to the clock pin of every flop that a port group feeds or is fed by, through logic and port buffers. A flop's figure is its rising-edge arrival midway between the early and late arrival under the 5% derates, which is the arrival the port budgets count from. The top is timed flat, with the slice's routed netlist and parasitics in every copy, in functional mode. The wires are extracted once with the nominal rules and are not scaled at the slow and fast corners as the sign-off scales them. SRAMs and clock gates are not counted. The other ports are ``pkt_ready``, the resets and the scan ports, and ``scan_en``, ``test_mode`` and ``htrans[0]`` reach no flop in functional operation.
 
 .. list-table:: Clock arrival at the port registers (ns, min / mean / max)
    :header-rows: 1
