@@ -203,6 +203,25 @@ endef
 
 $(foreach level,pgd_slice pgd_top,$(foreach stage,$(ECO_STAGES),$(eval $(call eco_stage,$(level),$(stage)))))
 
+# The frozen database of each level, with its blocks' frozen views, timed on the requalified kit
+# before any change.
+define eco_frozen_timing
+$(BUILD)/$(1)/eco/frozen.stamp: $(BUILD)/$(1)/droute.stamp $(KIT_STAMP) $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/views.stamp) FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/eco/frozen.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl \
+	    constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $$(filter %.stamp,$$^)
+
+$(BUILD)/$(1)/logs/eco_frozen.log: $(BUILD)/$(1)/eco/frozen.stamp $(call checkpoint,$(1),droute) $(BUILD)/kit/manifest.txt
+	@mkdir -p $(BUILD)/$(1)/logs
+	$$(call route,$(1),flow/eco/frozen.tcl,ECO=1 FROZEN_BLOCKS=1) > $$@.part 2>&1 || { tail -20 $$@.part; false; }
+	mv $$@.part $$@
+	grep '^scene' $$@
+
+.PHONY: $(1)-eco-frozen
+$(1)-eco-frozen: $(BUILD)/$(1)/logs/eco_frozen.log
+endef
+
+$(foreach level,pgd_slice pgd_top,$(eval $(call eco_frozen_timing,$(level))))
+
 # ECO GDS AND VIEWS
 # The ECO's GDS is merged with the requalified kit's LEFs. Its views and hand-off files are
 # written by the frozen design's scripts, on the ECO database and the requalified kit.
@@ -252,7 +271,7 @@ endef
 $(foreach level,pgd_slice pgd_top,$(eval $(call eco_outputs,$(level))))
 
 .PHONY: eco
-eco: pgd_slice-eco pgd_top-eco pgd_slice-eco-views
+eco: pgd_slice-eco pgd_top-eco pgd_slice-eco-views pgd_slice-eco-frozen pgd_top-eco-frozen
 
 # FLOORPLAN CHECK
 # The placed design is held to the floorplan and scan targets. The check must also fail on a
@@ -436,7 +455,7 @@ SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CONFIGS := pgd_slice pgd_top pgd_slice_eco pgd_top_eco
-SIGNOFF_CHECKS := $(if $(wildcard checks.mk),scan-shift reset-sim flat-timing)
+SIGNOFF_CHECKS := $(if $(wildcard checks.mk),scan-shift reset-sim flat-timing port-latency)
 
 .PHONY: signoff
 signoff: all eco handoff

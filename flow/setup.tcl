@@ -14,7 +14,7 @@ source flow/$level/settings.tcl
 
 # REQUALIFIED KIT
 # The ECO stages read the kit that build/kit holds, derived from the installed one, and time a
-# hardened block by its ECO views.
+# hardened block by its ECO views, or by its frozen ones with FROZEN_BLOCKS.
 if {[info exists ::env(ECO)]} {
     set cell_liberty build/kit
     set extraction_rules build/kit/IHP_rcx_patterns.rules
@@ -22,6 +22,9 @@ if {[info exists ::env(ECO)]} {
     set routed $build/eco/14_eco.odb
     set views $build/eco/views
     set block_views eco/views
+    if {[info exists ::env(FROZEN_BLOCKS)]} {
+        set block_views views
+    }
 }
 
 # CORNERS

@@ -55,10 +55,9 @@ foreach block_name $blocks {
     puts "$block_name takes its ECO abstract; nets on its pins: [dict size $block_nets]"
 }
 
-# FROZEN TIMING
-# The frozen design on the requalified kit, before any change.
+# TIMING BEFORE THE SWAP
 extract_parasitics -for_timing -ext_model_file $extraction_rules
-puts "frozen design on the requalified kit"
+puts "before the swap"
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout
 report_checks -path_delay max -fields {fanout cap slew} -digits 3
