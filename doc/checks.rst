@@ -6,8 +6,12 @@ slice copy by the slice's Liberty views. Three checks of our own cover what that
 They shift every scan chain, simulate both resets from an unknown start, and time the top flat
 with the slice's routed netlist and parasitics in all four copies. A fourth target, built on the
 flat timing session, reports the clock arrival at the port registers for the Integration notes.
-Each has a target that must fail on a spoiled input. The targets are in ``checks.mk``. They read the layouts in ``build/``
-as they stand and never run a layout stage, and they write to ``build/checks/``.
+Each has a target that must fail on a spoiled input. The targets are in ``checks.mk``. They
+read the layouts in ``build/`` as they stand and never run a layout stage, and they write to
+``build/checks/``. With ``ECO=1`` they read the ECO's netlists and DEFs
+(``build/LEVEL/eco/14_eco``), the requalified kit's cell Liberty, LEFs and extraction rules and
+the ECO slice's abstract, and write to ``build/checks-eco/``. ``make signoff`` runs all four on
+both designs.
 
 .. list-table::
    :header-rows: 1
@@ -256,8 +260,8 @@ are variables at the top of their block (``FROZEN_*`` under ``ECO_FROZEN``, and 
        go to ``build/eco/banned_counts.txt`` and ``.csv``
    * - ``eco-targets``
      - the frozen and ECO DEF of each level, the ECO netlists and the slice's ECO views
-     - no banned cell is in any of them, and the unchanged share is at least 95% for the
-       slice, the top and the block
+     - no banned cell is in any of them, the outline and every pin equal the frozen DEF's, and
+       the unchanged share is at least 95% for the slice, the top and the block
    * - ``eco-targets-spoiled``
      - a spoiled copy of the slice's ECO DEF, the frozen slice netlist
      - the check fails as stated below
@@ -284,19 +288,25 @@ takes the nearest ones of its fan-in, and a cell that reaches none either way co
 ``ports``. A unit is a register's instance path without its generate scopes, split below a
 wrapper that holds no register of its own (``u_front.u_hunt``) and never deeper than two levels.
 
+The outline is the DEF's ``DIEAREA``. Each entry of the ``PINS`` section (net, direction, use,
+layer, shape and place) must equal the frozen DEF's as text, which also holds the pin order
+along each edge. The sign-off's own frozen check cannot compare these on the ECO, because it
+reads its start DEF with the requalified kit's LEF, which has no banned cell (run R019).
+
 The spoiled case is written by ``scripts/spoil_eco.py``. It puts the first banned instance of
-the frozen DEF back as it was and moves 6% of the unchanged placed cells by one site. The check
-must fail it for the banned instance and for the unchanged share, and must fail the frozen slice
+the frozen DEF back as it was, moves 6% of the unchanged placed cells by one site, moves the
+first placed pin by one site and widens the die by one site. The check must fail it for the
+banned instance, the unchanged share, the outline and the pins, and must fail the frozen slice
 netlist given as the ECO's netlist and as a view. A copy with one garbled COMPONENTS line, a copy
 with an empty section and a missing DEF must each stop it with ``FAIL read``.
 
-Until the ECO's outputs exist, both targets were tried on a synthetic ECO made by
+Before the ECO's outputs existed, both targets were tried on a synthetic ECO made by
 ``scripts/synthetic_eco.py``, in which every banned instance is replaced by two allowed cells
-with new names at its place, not legalized or routed (run R018). It passed at 100% at both
-levels and for the block, and the spoiled slice failed at 94.00% with one banned instance.
+with new names at its place, not legalized or routed (run R018). The ECO's own figures are in
+run R019 and the release record.
 
 Not checked by the ECO target check:
 
-- Wires, pins and a change between ``PLACED`` and ``FIXED`` are not compared, and the
+- Wires and a change between ``PLACED`` and ``FIXED`` are not compared, and the
   legality of the new cells is left to the sign-off.
 - A LEF or Liberty view is searched by name, so a banned cell's name in a comment would fail it.

@@ -344,10 +344,24 @@ the abstract (``LEVEL.lef``) and the pin order (``LEVEL.pins``: each signal pin 
 layer and centre, in order along each edge). The top is placed and timed against the slice's
 views, and the top's own views go into the hand-off.
 
+ECO
+---
+
+``make eco`` runs the ECO on the requalified kit (``make kit``, ``build/kit/``) from each
+level's frozen routed database, the slice first: ``swap``, ``repair`` and ``finish`` in
+``flow/eco/``, with their settings in ``flow/eco/settings.tcl``, as the Specification describes.
+Each reads the previous checkpoint under ``build/LEVEL/eco/`` and writes its own, and each has a
+stamp like the frozen stages, which also hashes the kit's stamp and, at the top, the ECO
+slice's views. The setup script reads the requalified kit's Liberty, layer RC and extraction
+rules, and a hardened block's ECO views, when ``ECO`` is set. The ECO's GDS is merged with the
+requalified kit's LEFs, and its views and hand-off files are written by the frozen design's
+scripts from ``14_eco.odb`` into ``build/LEVEL/eco/views`` and ``build/LEVEL/eco/handoff``.
+
 Hand-off
 --------
 
-``make handoff`` fills ``build/handoff/LEVEL/`` for both levels.
+``make handoff`` fills ``build/handoff/frozen/LEVEL/`` with the frozen design on the installed
+kit and ``build/handoff/eco/LEVEL/`` with the ECO on the requalified kit, for both levels.
 
 .. list-table::
    :header-rows: 1
@@ -369,8 +383,8 @@ Hand-off
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode
 
-The parasitics are extracted in one session for each corner with the platform's extraction
-rules. Those rules hold a single, nominal model, so the three files carry the same values:
+The parasitics are extracted in one session for each corner with the kit's extraction rules,
+the requalified ones for the ECO. Those rules hold a single, nominal model, so the three files carry the same values:
 the corners differ only in the cells, and a reader who wants the RC spread must derate the
 wires. Each mode's constraints are read as the routed level reads them, with propagated
 clocks and the port budgets counted from the registers' mean clock arrival, and written out
@@ -380,11 +394,16 @@ helper, which the project's own constraints source.
 Sign-off
 --------
 
-``make signoff`` builds everything, fills the hand-off, and runs the sign-off of the slice and
-then of the top, whole and with four cores each, into ``build/signoff/LEVEL``. The slice comes
-first because the top takes the slice's drc and lvs from that run. Where the checks' make
-fragment is present, its scan shift, reset simulation and flat timing follow. Every step runs,
-and the target fails if any one of them did.
+``make signoff`` builds everything, the ECO included, fills both hand-off sets, and runs the
+sign-off of four configurations whole, twelve jobs each, into ``build/signoff/NAME``:
+``pgd_slice`` and ``pgd_top`` for the frozen design on the installed kit, then
+``pgd_slice_eco`` and ``pgd_top_eco`` for the ECO on the requalified kit. A slice comes ahead
+of its top because the top takes the slice's drc and lvs from that run. The ECO's
+configurations include the same locked limits and the design's part of the configuration,
+``signoff/requalified_kit.toml`` for the kit, and a ``[frozen]`` table. Where the checks' make
+fragment is present, its scan shift, reset simulation and flat timing follow on both designs
+(``ECO=1`` for the ECO), and the ECO's own targets last. Every step runs, and the target fails
+if any one of them did.
 
 Scan
 ----

@@ -285,7 +285,7 @@ We prepare for it from the start:
 Requalified kit
 ---------------
 
-The requalified kit is not committed. ``make kit`` derives it from the installed kit with ``scripts/requalify_kit.py`` and writes it to ``build/kit/``, together with a manifest that names each installed source, its SHA-256 and what was changed. The target reruns when the script or any installed source changes in content. Until the ECO starts, the flow and the sign-off still read the installed kit.
+The requalified kit is not committed. ``make kit`` derives it from the installed kit with ``scripts/requalify_kit.py`` and writes it to ``build/kit/``, together with a manifest that names each installed source, its SHA-256 and what was changed. The target reruns when the script or any installed source changes in content. The frozen design is built and signed off on the installed kit, and the ECO on the derived one.
 
 .. list-table::
    :header-rows: 1
@@ -319,10 +319,43 @@ The ban is enforced at several points:
 
 - The derived LEF has no abstract for a banned cell, so no tool can place one or read one into a new design.
 - The derived Liberty files keep the banned cells with their timing, so that the frozen design, which still holds them, can be timed with the new kit before the ECO. The ``dont_use`` mark keeps synthesis and every repair from choosing them. OpenSTA reads the mark (see the read check below). The ECO's repair runs on the derived kit, and the ECO is not synthesized.
-- The ECO's own target check must count the banned instances and pass only at zero.
-- Given the derived LEF as its platform LEF, the sign-off's platform check rejects a cell that is missing from it. The sign-off has not yet been run with the derived kit.
+- The ECO's own target check (``make eco-targets``, see the Checks document) counts the banned instances in the ECO's DEF and netlist at both levels and in the ECO slice's views, and passes only at zero.
+- The ECO's sign-off configurations give the derived LEF as the platform LEF, and the sign-off's routing check requires every cell of the DEF to be one of its cells.
 
 ``make kit-check`` compares each derived file with its installed source in code of its own (``tests/kit/check_kit.py``). Every line must be identical except the intended values, which must be 1.1 times the installed ones to a relative 1e-6. The banned MACROs must be absent and every other MACRO identical, and each Liberty file may differ only by one ``dont_use`` line in each banned cell. It prints one line for each file and a verdict. OpenROAD then reads the derived LEF and Liberty files (``tests/kit/read_kit.tcl``), with no error or warning allowed, and confirms that the banned cells are absent from the LEF and ``dont_use`` in each library. ``make kit-check-spoiled`` writes a copy with four faults and passes only if the comparison fails on each of them and the OpenROAD read fails on the two cell faults. The faults are one Metal3 coupling capacitance at 1.2 times the installed value, ``sg13g2_xor2_1`` unmarked in the slow Liberty file, the Metal4 layer resistance raised by 10%, and ``sg13g2_mux4_1`` back in the LEF. Both targets run in CI.
+
+ECO on the requalified kit
+--------------------------
+
+The ECO is a scripted stage on each level's frozen routed database (``flow/eco/``, make target ``eco``). The frozen design's RTL and scripts stay as they are, so that make rebuilds and signs off both designs. The ECO has no functional change, so it has no RTL patch and is not synthesized again. It runs in three steps, each with its own checkpoint under ``build/LEVEL/eco/``:
+
+- ``swap`` (``12_swap.odb``) times the frozen design on the requalified kit, replaces every banned instance, places the new cells and routes the nets that they touch.
+- ``repair`` (``13_repair.odb``) repairs setup, hold, slew, capacitance and fanout on extracted wires, routing and extracting again after each round.
+- ``finish`` (``14_eco.odb`` and its DEF, netlist and constraints) places the fill and checks antennas.
+
+The slice's ECO is done first. Its views are written from ``14_eco.odb`` on the requalified kit, and the top's ECO reads its frozen database with those views and merges the ECO slice's GDS.
+
+Each banned cell becomes allowed cells of the same function, side by side at its place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned cell
+     - Replacement
+   * - ``sg13g2_xor2_1`` (A, B, X)
+     - ``sg13g2_nor2_1`` on A and B into B1 of ``sg13g2_a21oi_1`` on A and B: X = !(A·B + !(A + B))
+   * - ``sg13g2_xnor2_1`` (A, B, Y)
+     - ``sg13g2_nand2_1`` on A and B into B1 of ``sg13g2_o21ai_1`` on A and B: Y = !((A + B)·!(A·B))
+   * - ``sg13g2_mux2_1``
+     - ``sg13g2_mux2_2``, same pins
+   * - ``sg13g2_mux4_1``
+     - two ``sg13g2_mux2_2`` on S0 into a third on S1 (neither level has one)
+   * - ``sg13g2_dlygate4sd3_1``
+     - two ``sg13g2_dlygate4sd2_1`` in series, 0.51 ns against 0.54 ns at the slow corner and the smallest load
+
+A replaced XOR or XNOR loads each of its inputs twice, which takes some nets past the cells' fanout limit of 8, and the repair gives those nets a buffer. The new cells are legalized with every frozen cell locked. A new cell that lands more than 20 um from its banned cell goes back to its place, and the frozen standard cells within 15 um of that place may move to make room in a second pass. The nets whose pins changed lose their wires and are routed again, and all other wires stay. The repair neither moves, removes nor rebuilds frozen cells: it adds buffers and sizes cells, and aims at 0.25 ns of setup slack in the flow's own extraction, because the frozen top read 0.11 ns less at sign-off than there. The CRC, descrambler and cHEC loops stay single-cycle, so the XOR trees are only sized, never pipelined.
+
+The ECO's own targets are checked by ``make eco-targets``: no banned cell in either level's DEF and netlist or in the ECO slice's views, the same outline and pins as the frozen DEF, and at least 95% of the frozen instances that use no banned cell unchanged in place (same name, cell, location and orientation) at each level and over the block (four slices and the top). Fill, decap and antenna diodes are left out of that count. The figures are in run R019 and in the README.
 
 Risks
 -----
