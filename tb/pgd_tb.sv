@@ -2136,7 +2136,7 @@ module pgd_tb;
       "fairness": run_generic(2);
       "reset_short": run_reset_short();
       "reset_sweep": run_reset_sweep();
-      "long_pairs": run_generic(16);
+      "long_pairs": run_generic(18);
       "restarts": run_paused(16);
       default: fail("unknown test");
     endcase

@@ -8,8 +8,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 from pgd_model import (  # noqa: E402
     CFG_ENABLE, CFG_GFP, CFG_RESET, CFG_SCRAMBLE, CORE_HEADER_MASK, ESCAPE, Expected, FLAG,
-    GfpSender, LANES, LINE_BYTES, PATHS, PosPath, PosSender, QUEUE_DEPTH, R_ABORT, R_FCS, R_RUNT, REGION_BYTES,
-    REGION_LINES, Receiver, SYNC, core_header, fcs32_bytes, lines_of, word_bytes,
+    GfpSender, LANES, LINE_BYTES, MAX_FRAME, PATHS, PosPath, PosSender, QUEUE_DEPTH, R_ABORT, R_FCS, R_OVERSIZE,
+    R_RUNT, REGION_BYTES, REGION_LINES, Receiver, SYNC, core_header, fcs32_bytes, lines_of, word_bytes,
 )
 
 COMMAND = "python3 tests/cases/generate.py"
@@ -1264,14 +1264,39 @@ def case_long_pairs():
             case.lane_traffic(lanes=[lane])
             case.idle(20)
             case.next_segment()
+    pos = list(case.model.expected)
+    # One GFP path of lane 1 alone: cut-through frames with a short frame right behind each,
+    # then a frame over 16,383 bytes whose payload area runs on past its 16,384th byte, and the
+    # frames behind it.
+    case.model.lone = 1
+    case.write_cfg(1, 1, GFP_PLAIN)
+    case.settle()
+    case.next_segment()
+    sender = case.sender(1, 1)
+    sender.idle()
+    sender.idle()
+    for length, pfi in ((REGION_BYTES + 1, 1), (REGION_BYTES + 6, 0), (REGION_BYTES + 11, 1), (REGION_BYTES + 16, 0)):
+        sender.frame(rand_bytes(length - 4 * pfi), pfi=pfi)
+        sender.frame(rand_bytes(random.randint(5, 40)), pfi=pfi)
+    sender.frame(rand_bytes(MAX_FRAME + 200))
+    for _ in range(3):
+        sender.frame(rand_bytes(random.randint(20, 200)))
+    sender.pad_to_word()
+    case.lane_traffic(lanes=[1])
+    case.idle(20)
+    case.next_segment()
     case.expect_counters(everything=True)
-    require_whole(case, LANES * PATHS)
-    lengths = sorted(len(item.data) for item in case.model.expected if item.kind == Expected.CUT_WHOLE)
-    whole = [item for item in case.model.expected if item.kind == Expected.NORMAL and len(item.data) == REGION_BYTES - 4]
+    require_whole(case, LANES * PATHS + 5)
+    lengths = sorted(len(item.data) for item in pos if item.kind == Expected.CUT_WHOLE)
+    whole = [item for item in pos if item.kind == Expected.NORMAL and len(item.data) == REGION_BYTES - 4]
     if lengths != list(range(REGION_BYTES + 1, REGION_BYTES + 17)) or len(whole) != LANES * PATHS:
         raise ValueError("long_pairs: cut-through lengths %s, %d frames of the region" % (lengths, len(whole)))
-    if len(case.model.expected) != 4 * LANES * PATHS:
-        raise ValueError("long_pairs: %d frames delivered" % len(case.model.expected))
+    if len(pos) != 4 * LANES * PATHS:
+        raise ValueError("long_pairs: %d frames delivered" % len(pos))
+    gfp = case.model.expected[len(pos):]
+    oversize = [item for item in gfp if item.reason == R_OVERSIZE and item.deliver == MAX_FRAME]
+    if len(gfp) != 12 or len(oversize) != 1:
+        raise ValueError("long_pairs: %d GFP frames, %d oversize" % (len(gfp), len(oversize)))
     return case
 
 
