@@ -176,5 +176,23 @@ port-latency-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 	grep '^LATENCY FAIL slow: missing .*/pgd_slice.spef' $(CHECKS)/latency/spoiled/missing.log
 	@echo "the port latency failed the renamed clock port, the stopped clock and the missing SPEF as it must"
 
+# MUTANT PROOFS
+# Each proof builds a miter of the RTL and a copy with one mutant patched in, at the ports of a
+# unit around the mutation, and must end with a proof. The spoiled targets run the same units on
+# a mutant of the same signal that the ports do show, and must end with a counterexample.
+FORMAL := tests/formal
+
+.PHONY: mutant-proofs mutant-proofs-spoiled
+mutant-proofs:
+	$(FORMAL)/prove.sh read_stage_event counters $(FORMAL)/mutants/read_stage_event_no_reset.patch \
+	    u_counters.read_stage_event equivalent
+	$(FORMAL)/prove.sh start_idle register $(FORMAL)/mutants/start_idle_stuck1.patch "" equivalent
+	@echo "both mutant proofs passed"
+
+mutant-proofs-spoiled:
+	$(FORMAL)/prove.sh read_stage_event_stuck counters $(FORMAL)/mutants/read_stage_event_stuck1.patch "" different
+	$(FORMAL)/prove.sh start_idle_stuck register $(FORMAL)/mutants/start_idle_stuck0.patch "" different
+	@echo "both units showed the observable mutants as they must"
+
 # The fragment is read ahead of the Makefile's own targets, so it hands the default goal back.
 .DEFAULT_GOAL :=

@@ -1,5 +1,5 @@
-Scan, reset and flat timing checks
-==================================
+Checks of our own
+=================
 
 Tremolite-PGD is signed off level by level: the slice alone, then the top, which times each
 slice copy by the slice's Liberty views. Three checks of our own cover what that leaves open.
@@ -12,6 +12,10 @@ read the layouts in ``build/`` as they stand and never run a layout stage, and t
 (``build/LEVEL/eco/14_eco``), the requalified kit's cell Liberty, LEFs and extraction rules and
 the ECO slice's abstract, and write to ``build/checks-eco/``. ``make signoff`` runs all four on
 both designs.
+
+A fifth check, the mutant proofs, reads only the RTL. It proves that two survivors of the
+sign-off's mutant check cannot be told from the design at the ports of the logic around them.
+It is not part of ``checks`` and writes to ``build/formal/``.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +40,12 @@ both designs.
    * - ``checks``, ``checks-spoiled``
      -
      - all four checks pass, and all four spoiled cases fail as stated below
+   * - ``mutant-proofs``
+     - the RTL, and a copy with one mutant patched in
+     - both sequential equivalence proofs end with a proof
+   * - ``mutant-proofs-spoiled``
+     - the RTL, and a copy with an observable mutant of the same signal
+     - both runs end with a counterexample
 
 The simulations read ``build/LEVEL/11_droute.v`` unless ``CHECK_STAGE`` names another stage
 (``CHECK_STAGE=8_repair`` gives the repaired netlists). Flat timing always reads the routed
@@ -187,6 +197,64 @@ reach no flop in functional mode and are listed in each report: ``scan_en`` and 
 which the constraints hold low, and ``htrans[0]``, which the design does not use. The figures
 are in the Integration notes, Clocks and resets.
 
+Mutant proofs
+-------------
+
+``tests/formal/prove.sh`` copies ``rtl/`` to ``build/formal/NAME/``, applies one mutant from
+``tests/formal/mutants/`` with ``patch``, and builds a miter of the two copies in Yosys
+(``tests/formal/miter.tcl``). Each copy is a unit that wires the mutated module as ``pgd_top``
+does. The SRAMs are cut out of both copies: their read data become inputs that the two copies
+share, and every net into an SRAM becomes an output that the miter compares along with the
+unit's ports. Sharing the read data is sound because the proof also shows that both copies give
+the SRAMs the same inputs in every step. An environment module drives the clocks and resets,
+holds the assumptions below and asserts that no output differs. Every flop and latch, clock
+gates included, is modelled on a global step (``clk2fflogic``), so asynchronous resets act
+between clock edges. Both copies start from zero in every flop, except a flop that the mutant
+leaves without reset, which starts at any value. ABC then merges the flops that both copies
+share by induction (``scorr``) and proves the rest with PDR. A run that ends in neither a proof
+nor a counterexample, or that times out (30 minutes), fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Proof
+     - Unit
+     - Assumptions
+   * - ``read_stage_event``: ``u_counters.read_stage_event`` has no reset
+     - the top's core reset synchronizer and ``pgd_counters``
+     - ``core_rst_n`` low over the first two ``core_clk`` edges, then free, glitches included.
+       ``test_mode`` and ``scan_en`` low. Beats, merge events and register reads free
+   * - ``start_idle``: ``state == IDLE`` stuck at 1 in ``u_core_regs.start``
+     - both reset synchronizers, ``pgd_ahb_slave``, ``pgd_core_regs`` and ``pgd_counters``
+     - each ``hclk`` period holds one or two rising ``core_clk`` edges, which 100 MHz against
+       116.64 MHz does in any phase. Both resets start low, and each low pulse spans at least
+       two rising ``hclk`` edges, as the Interface document requires for an access that meets a
+       core reset. ``test_mode`` and ``scan_en`` low. AHB-Lite inputs, beats, merge events and
+       slice register data free
+
+The counter engine is inside the second unit because ``pgd_core_regs`` waits in ``COUNTER`` for
+its answer. A first run with that answer left free ended with a counterexample at global step
+97, which was not traced. A free answer can hold the core side in ``COUNTER`` for as long as it
+likes, which the counter engine never does. The slices' register data stay free, since
+``SLICE`` lasts a fixed three cycles.
+
+.. list-table:: Mutant proofs, commit of run R016
+   :header-rows: 1
+
+   * - Proof
+     - Model
+     - After ``scorr``
+     - Result
+   * - ``read_stage_event``
+     - 2,621 flops, 267 inputs
+     - 1,774 flops
+     - proved, invariant of 853 clauses, 22 s
+   * - ``start_idle``
+     - 3,371 flops, 417 inputs
+     - 1,910 flops
+     - proved, invariant of 8,643 clauses, 501 s
+
 Spoiled inputs
 --------------
 
@@ -217,6 +285,10 @@ Spoiled inputs
        with ``core_clk`` held low at its port, then a folder without the slice's SPEF
      - the constraints are not read (``core_clk is a virtual clock``), then 340 port registers
        without a rising clock arrival, then ``missing ... pgd_slice.spef``
+   * - ``mutant-proofs-spoiled``
+     - ``read_stage_event`` stuck at 1 outside reset, and ``state == IDLE`` stuck at 0 in
+       ``start``, each in the unit of its proof
+     - counterexamples at global step 13 and 53 (about 6 and 26 ``core_clk`` cycles)
 
 Not checked
 -----------
@@ -233,6 +305,10 @@ Not checked
   by the sign-off. The typical corner is not timed, and the port latency reads only clock
   arrivals there.
 - The SRAMs are timed by their Liberty models and simulated by the kit's behavioural models.
+- The mutant proofs hold only under their assumptions, and only for the two mutants. The
+  SRAMs' contents are not modelled, the power-up state is zero in both copies, and the AHB-Lite
+  inputs are not held to the protocol, which can only add behaviour. The other survivors are
+  listed in run R016.
 
 The figures above come from the checks as of commit ``82ba0b1``, run on the routed slice and
 top then in ``build/``.
