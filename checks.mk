@@ -177,21 +177,26 @@ port-latency-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 	@echo "the port latency failed the renamed clock port, the stopped clock and the missing SPEF as it must"
 
 # MUTANT PROOFS
-# Each proof builds a miter of the RTL and a copy with one mutant patched in, at the ports of a
-# unit around the mutation, and must end with a proof. The spoiled targets run the same units on
-# a mutant of the same signal that the ports do show, and must end with a counterexample.
+# Each proof compares the RTL with a copy that has one mutant patched in, at the ports of a unit
+# around the mutation, and must end with a proof. The counter engine's proof runs in the
+# equivalence tool. The register path's needs assumptions on its clocks and resets that the tool
+# cannot take, so it runs in Yosys and ABC. The spoiled target runs the same units on mutants of
+# the same signals that the ports do show, and each must end with a counterexample.
 FORMAL := tests/formal
 
 .PHONY: mutant-proofs mutant-proofs-spoiled
 mutant-proofs:
-	$(FORMAL)/prove.sh read_stage_event counters $(FORMAL)/mutants/read_stage_event_no_reset.patch \
-	    u_counters.read_stage_event equivalent
-	$(FORMAL)/prove.sh start_idle register $(FORMAL)/mutants/start_idle_stuck1.patch "" equivalent
+	$(FORMAL)/mutate.sh read_stage_event $(FORMAL)/mutants/read_stage_event_no_reset.patch
+	$(call check_mutant,read_stage_event,counters,equivalent)
+	$(FORMAL)/mutate.sh start_idle $(FORMAL)/mutants/start_idle_stuck1.patch
+	$(FORMAL)/prove.sh start_idle register equivalent
 	@echo "both mutant proofs passed"
 
 mutant-proofs-spoiled:
-	$(FORMAL)/prove.sh read_stage_event_stuck counters $(FORMAL)/mutants/read_stage_event_stuck1.patch "" different
-	$(FORMAL)/prove.sh start_idle_stuck register $(FORMAL)/mutants/start_idle_stuck0.patch "" different
+	$(FORMAL)/mutate.sh read_stage_event_stuck $(FORMAL)/mutants/read_stage_event_stuck1.patch
+	$(call check_mutant,read_stage_event_stuck,counters,different)
+	$(FORMAL)/mutate.sh start_idle_stuck $(FORMAL)/mutants/start_idle_stuck0.patch
+	$(FORMAL)/prove.sh start_idle_stuck register different
 	@echo "both units showed the observable mutants as they must"
 
 # The fragment is read ahead of the Makefile's own targets, so it hands the default goal back.

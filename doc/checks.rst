@@ -200,60 +200,69 @@ are in the Integration notes, Clocks and resets.
 Mutant proofs
 -------------
 
-``tests/formal/prove.sh`` copies ``rtl/`` to ``build/formal/NAME/``, applies one mutant from
-``tests/formal/mutants/`` with ``patch``, and builds a miter of the two copies in Yosys
-(``tests/formal/miter.tcl``). Each copy is a unit that wires the mutated module as ``pgd_top``
-does. The SRAMs are cut out of both copies: their read data become inputs that the two copies
-share, and every net into an SRAM becomes an output that the miter compares along with the
-unit's ports. Sharing the read data is sound because the proof also shows that both copies give
-the SRAMs the same inputs in every step. An environment module drives the clocks and resets,
-holds the assumptions below and asserts that no output differs. Every flop and latch, clock
-gates included, is modelled on a global step (``clk2fflogic``), so asynchronous resets act
-between clock edges. Both copies start from zero in every flop, except a flop that the mutant
-leaves without reset, which starts at any value. ABC then merges the flops that both copies
-share by induction (``scorr``) and proves the rest with PDR. A run that ends in neither a proof
-nor a counterexample, or that times out (30 minutes), fails.
+``tests/formal/mutate.sh`` copies ``rtl/`` to ``build/formal/NAME/`` and applies one mutant from
+``tests/formal/mutants/`` with ``patch``. Each proof then compares a unit of the RTL with the
+same unit of the copy, from reset, at the unit's ports. A unit wires the mutated module as
+``pgd_top`` does, and ties ``test_mode`` and ``scan_en`` low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 24 30 46
 
    * - Proof
      - Unit
      - Assumptions
    * - ``read_stage_event``: ``u_counters.read_stage_event`` has no reset
-     - the top's core reset synchronizer and ``pgd_counters``
-     - ``core_rst_n`` low over the first two ``core_clk`` edges, then free, glitches included.
-       ``test_mode`` and ``scan_en`` low. Beats, merge events and register reads free
+     - ``counters_unit``: the top's core reset synchronizer and ``pgd_counters``
+     - ``core_rst_n`` low for two ``core_clk`` cycles, then free. Beats, merge events and
+       register reads free
    * - ``start_idle``: ``state == IDLE`` stuck at 1 in ``u_core_regs.start``
-     - both reset synchronizers, ``pgd_ahb_slave``, ``pgd_core_regs`` and ``pgd_counters``
+     - ``register_unit``: both reset synchronizers, ``pgd_ahb_slave``, ``pgd_core_regs`` and
+       ``pgd_counters``
      - each ``hclk`` period holds one or two rising ``core_clk`` edges, which 100 MHz against
        116.64 MHz does in any phase. Both resets start low, and each low pulse spans at least
        two rising ``hclk`` edges, as the Interface document requires for an access that meets a
-       core reset. ``test_mode`` and ``scan_en`` low. AHB-Lite inputs, beats, merge events and
-       slice register data free
+       core reset. AHB-Lite inputs, beats, merge events and slice register data free
 
-The counter engine is inside the second unit because ``pgd_core_regs`` waits in ``COUNTER`` for
-its answer. A first run with that answer left free ended with a counterexample at global step
-97, which was not traced. A free answer can hold the core side in ``COUNTER`` for as long as it
-likes, which the counter engine never does. The slices' register data stay free, since
-``SLICE`` lasts a fixed three cycles.
+The first proof runs in the equivalence tool, through the hook listed in the Tools document of
+``tools/``: the RTL's unit is the golden, the copy's unit is synthesized as the candidate, the
+SRAMs are compared at their pins, and registers need no partner. The second needs its
+assumptions, which the tool cannot take. Without them it found a difference at ``hrdata[0]``
+after a core reset that spanned one rising ``hclk`` edge, with ``hclk`` running three cycles
+while ``core_clk`` stood still. That proof therefore runs in Yosys and ABC.
+
+``tests/formal/miter.tcl`` builds a miter of the two units. The SRAMs are cut out of both: their
+read data become inputs that the two copies share, and every net into an SRAM becomes an output
+that the miter compares along with the unit's ports. Sharing the read data is sound because the
+proof also shows that both copies give the SRAMs the same inputs in every step.
+``tests/formal/register_env.v`` drives the clocks and resets, holds the assumptions and asserts
+that no output differs. Every flop and latch, clock gates included, is modelled on a global step
+(``clk2fflogic``), so the asynchronous resets act between clock edges. Both copies start from
+zero in every flop. ABC merges the flops that both copies share by induction (``scorr``) and
+proves the rest with PDR. The counter engine is in the unit because ``pgd_core_regs`` waits in
+``COUNTER`` for its answer. A first run with that answer left free ended with a counterexample
+at global step 97, which was not traced. A free answer can hold the core side in ``COUNTER`` for
+as long as it likes, which the counter engine never does. The slices' register data stay free,
+since ``SLICE`` lasts a fixed three cycles.
+
+A proof passes only on the tool's equivalent verdict (exit 0) or on ABC's ``Property proved``.
+A difference, a time-out (30 minutes) or any other end fails.
 
 .. list-table:: Mutant proofs, commit of run R016
    :header-rows: 1
 
    * - Proof
-     - Model
-     - After ``scorr``
+     - Engine
+     - Size
      - Result
    * - ``read_stage_event``
-     - 2,621 flops, 267 inputs
-     - 1,774 flops
-     - proved, invariant of 853 clauses, 22 s
+     - equivalence tool, mode reset, registers free
+     - 961 registers in the candidate
+     - equivalent, 157 s
    * - ``start_idle``
-     - 3,371 flops, 417 inputs
-     - 1,910 flops
-     - proved, invariant of 8,643 clauses, 501 s
+     - ``scorr`` and PDR
+     - 3,371 flops, 1,910 after ``scorr``
+     - proved, invariant of 8,643 clauses, 454 s
 
 Spoiled inputs
 --------------
@@ -287,8 +296,9 @@ Spoiled inputs
        without a rising clock arrival, then ``missing ... pgd_slice.spef``
    * - ``mutant-proofs-spoiled``
      - ``read_stage_event`` stuck at 1 outside reset, and ``state == IDLE`` stuck at 0 in
-       ``start``, each in the unit of its proof
-     - counterexamples at global step 13 and 53 (about 6 and 26 ``core_clk`` cycles)
+       ``start``, each in the unit and engine of its proof
+     - a difference at ``read_valid``, and a counterexample at global step 53 (about 26
+       ``core_clk`` cycles)
 
 Not checked
 -----------
@@ -306,9 +316,10 @@ Not checked
   arrivals there.
 - The SRAMs are timed by their Liberty models and simulated by the kit's behavioural models.
 - The mutant proofs hold only under their assumptions, and only for the two mutants. The
-  SRAMs' contents are not modelled, the power-up state is zero in both copies, and the AHB-Lite
-  inputs are not held to the protocol, which can only add behaviour. The other survivors are
-  listed in run R016.
+  SRAMs' contents are not modelled. In the second proof the power-up state is zero in both
+  copies, and the AHB-Lite inputs are not held to the protocol, which can only add behaviour.
+  The first proof rests on the synthesis of the mutated copy, whose own proof of each step
+  passed. The other survivors are listed in run R016.
 
 The figures above come from the checks as of commit ``82ba0b1``, run on the routed slice and
 top then in ``build/``.

@@ -44,14 +44,7 @@ yosys hierarchy -top ${unit}_env
 yosys proc
 yosys flatten
 yosys setundef -undriven -anyseq
-
-# Both copies start from zero in every flop and latch, except a flop that the mutant leaves
-# without reset, which starts at any value.
-if {[info exists ::env(FREE_INIT)] && $::env(FREE_INIT) ne ""} {
-  yosys setundef -zero -init w:* w:u_miter.gate.$::env(FREE_INIT) %d
-} else {
-  yosys setundef -zero -init
-}
+yosys setundef -zero -init
 yosys opt_clean
 yosys stat
 yosys write_rtlil $out.il

@@ -1,26 +1,16 @@
 #!/bin/sh
-if [ $# -ne 5 ]; then
-  echo "usage: prove.sh NAME UNIT PATCH FREE_INIT equivalent|different"
+if [ $# -ne 3 ]; then
+  echo "usage: prove.sh NAME UNIT equivalent|different"
   exit 2
 fi
 name=$1
 unit=$2
-patch_file=$3
-export FREE_INIT=$4
-expect=$5
+expect=$3
 out=build/formal/$name
 limit=${PROOF_SECONDS:-1800}
 
-# MUTATED COPY
-rm -rf $out
-mkdir -p $out
-cp -r rtl $out/rtl
-patch -s -p1 -d $out --no-backup-if-mismatch < $patch_file || {
-  echo "PROOF ERROR $name: $patch_file does not apply"
-  exit 1
-}
-if diff -rq rtl $out/rtl > /dev/null; then
-  echo "PROOF ERROR $name: $patch_file changed nothing"
+if [ ! -d $out/rtl ]; then
+  echo "PROOF ERROR $name: no mutated copy in $out"
   exit 1
 fi
 
