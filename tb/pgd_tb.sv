@@ -218,21 +218,24 @@ module pgd_tb;
   end
 
   // LANE DRIVER
+  // The lanes and pkt_ready change by nonblocking assignment at the rising edge, and so first
+  // show at the next edge. A delay after the edge would add a step to every cycle, and each
+  // step costs an evaluation of the whole design.
   logic lane_junk;                  // random valid words, sent while the core is in reset
 
   task automatic drive_idle();
     for (int lane = 0; lane < 4; lane++) begin
-      lane_valid[lane] = 1'b0;
-      lane_path[lane] = 3'($urandom);
-      lane_data[lane] = $urandom;
+      lane_valid[lane] <= 1'b0;
+      lane_path[lane] <= 3'($urandom);
+      lane_data[lane] <= $urandom;
     end
   endtask
 
   task automatic drive_record(input logic [147:0] record);
     for (int lane = 0; lane < 4; lane++) begin
-      lane_valid[lane] = record[36 * lane + 35];
-      lane_path[lane] = record[36 * lane + 32 +: 3];
-      lane_data[lane] = record[36 * lane +: 32];
+      lane_valid[lane] <= record[36 * lane + 35];
+      lane_path[lane] <= record[36 * lane + 32 +: 3];
+      lane_data[lane] <= record[36 * lane +: 32];
     end
   endtask
 
@@ -252,22 +255,19 @@ module pgd_tb;
         break;
       end
       @(posedge core_clk);
-      #1;
-      record_cycle[lane_pointer] = cycle + 1;
+      record_cycle[lane_pointer] = cycle + 2;
       if (record[147:144] == REC_WORDS) begin
         drive_record(record);
       end else begin
         drive_idle();
         for (int count = 1; count < int'(record[31:0]); count++) begin
           @(posedge core_clk);
-          #1;
           drive_idle();
         end
       end
       lane_pointer++;
     end
     @(posedge core_clk);
-    #1;
     drive_idle();
   endtask
 
@@ -287,11 +287,10 @@ module pgd_tb;
 
   always @(posedge core_clk) begin
     if (lane_junk) begin
-      #1;
       for (int lane = 0; lane < 4; lane++) begin
-        lane_valid[lane] = 1'b1;
-        lane_path[lane] = 3'($urandom);
-        lane_data[lane] = $urandom;
+        lane_valid[lane] <= 1'b1;
+        lane_path[lane] <= 3'($urandom);
+        lane_data[lane] <= $urandom;
       end
     end
   end
@@ -305,17 +304,16 @@ module pgd_tb;
   int ready_rise;                   // first edge that samples pkt_ready high after it was low
 
   always @(posedge core_clk) begin
-    #1;
     if (ready_mode == READY_HIGH && pkt_ready !== 1'b1)
-      ready_rise = cycle + 1;
+      ready_rise = cycle + 2;
     case (ready_mode)
-      READY_HIGH: pkt_ready = 1'b1;
-      READY_LOW: pkt_ready = 1'b0;
+      READY_HIGH: pkt_ready <= 1'b1;
+      READY_LOW: pkt_ready <= 1'b0;
       default: begin
         if (ready_run > 0) begin
           ready_run--;
         end else begin
-          pkt_ready = ($urandom % 100) < 55;
+          pkt_ready <= ($urandom % 100) < 55;
           ready_run = ($urandom % 4 == 0) ? int'($urandom % 30) : 0;
         end
       end
@@ -391,21 +389,22 @@ module pgd_tb;
     return expect_memory[frame_position[next_frame[path]]];
   endfunction
 
-  // Every pkt_* output comes from a flop: what shows just after a rising edge, and after the
-  // bench has changed pkt_ready and the lanes, still shows at the falling edge.
+  // Every pkt_* output comes from a flop: what shows at a falling edge still shows just before
+  // the next rising edge.
   logic [141:0] settled;
-
-  always @(posedge core_clk) begin
-    #2;
-    settled = {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error};
-  end
+  logic         settled_seen;
 
   always @(negedge core_clk) begin
-    if (monitor_on && core_rst_n === 1'b1
-        && settled !== {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error})
-      fail($sformatf("pkt outputs changed between clock edges: %h now %h", settled, {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error}));
+    settled = {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error};
+    settled_seen = monitor_on && core_rst_n === 1'b1;
     if (monitor_on)
       monitor_output();
+  end
+
+  always @(posedge core_clk) begin
+    if (settled_seen && monitor_on && core_rst_n === 1'b1
+        && settled !== {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error})
+      fail($sformatf("pkt outputs changed between clock edges: %h now %h", settled, {pkt_valid, pkt_data, pkt_path, pkt_sop, pkt_eop, pkt_bytes, pkt_error}));
   end
 
   task automatic monitor_output();
@@ -796,12 +795,19 @@ module pgd_tb;
     for (int path = 0; path < OUT_PATHS; path++) begin
       if (in_frame[path])
         count++;
-      for (int frame = next_frame[path]; frame < end_frame[path]; frame++)
-        if (int'(expect_memory[frame_position[frame]][15:8]) <= segment)
-          count++;
+      for (int frame = next_frame[path]; frame < end_frame[path]; frame++) begin
+        if (int'(expect_memory[frame_position[frame]][15:8]) > segment)
+          break;
+        count++;
+      end
     end
     return count;
   endfunction
+
+  // After its last frame has left, a segment waits long enough for a frame discarded at its end
+  // to be counted (9 cycles to commit, and the count's own register) and for the output
+  // counters to take the last EOP beat (12 cycles before a read's address phase).
+  localparam int SETTLE_CYCLES = 24;
 
   logic drain_request;
   int   drain_segment;
@@ -831,7 +837,7 @@ module pgd_tb;
         return;
       end
     end
-    repeat (40) @(posedge core_clk);
+    repeat (SETTLE_CYCLES) @(posedge core_clk);
   endtask
 
   task automatic report_missing(input int segment);
@@ -1123,11 +1129,8 @@ module pgd_tb;
 
   // idle lanes while frames drain and checks run
   always @(posedge core_clk) begin
-    if (drain_request === 1'b1 || checks_request === 1'b1) begin
-      #1;
-      if (play_request !== 1'b1 && lane_junk !== 1'b1)
-        drive_idle();
-    end
+    if ((drain_request === 1'b1 || checks_request === 1'b1) && play_request !== 1'b1 && lane_junk !== 1'b1)
+      drive_idle();
   end
 
   task automatic run_checks_body(input int segment);
@@ -1246,7 +1249,7 @@ module pgd_tb;
     core_rst_n = 1'b1;
     hresetn = 1'b1;
     ready_mode = READY_HIGH;
-    pkt_ready = 1'b1;
+    pkt_ready <= 1'b1;
     drive_idle();
     #1;
     core_rst_n = 1'b0;
@@ -1285,10 +1288,9 @@ module pgd_tb;
       play_segment();
       for (int count = 0; count < PAUSE_CYCLES; count++) begin
         @(posedge core_clk);
-        #1;
         drive_idle();
         for (int lane = 0; lane < 4; lane++)
-          lane_path[lane] = 3'(count + lane);
+          lane_path[lane] <= 3'(count + lane);
       end
       run_checks(segment);
       drain(segment);
@@ -1775,14 +1777,12 @@ module pgd_tb;
     fork
       begin
         @(posedge core_clk);
-        #1;
-        start = cycle + 1;
+        start = cycle + 2;
         for (int count = 0; count < 240; count++) begin
-          lane_valid[2] = 1'b1;
-          lane_path[2] = 3'(4 + count % 4);
-          lane_data[2] = $urandom;
+          lane_valid[2] <= 1'b1;
+          lane_path[2] <= 3'(4 + count % 4);
+          lane_data[2] <= $urandom;
           @(posedge core_clk);
-          #1;
         end
         drive_idle();
       end
@@ -1814,16 +1814,14 @@ module pgd_tb;
     fork
       begin
         @(posedge core_clk);
-        #1;
-        start = cycle + 1;
+        start = cycle + 2;
         for (int count = 0; count < 65540; count++) begin
           for (int lane = 0; lane < 4; lane++) begin
-            lane_valid[lane] = 1'b1;
-            lane_path[lane] = 3'(PATHS + (count + lane) % (8 - PATHS));
-            lane_data[lane] = $urandom;
+            lane_valid[lane] <= 1'b1;
+            lane_path[lane] <= 3'(PATHS + (count + lane) % (8 - PATHS));
+            lane_data[lane] <= $urandom;
           end
           @(posedge core_clk);
-          #1;
         end
         drive_idle();
       end
@@ -2066,6 +2064,7 @@ module pgd_tb;
 
   task automatic start_part();
     monitor_on = 1'b0;
+    settled_seen = 1'b0;
     ahb_active = 1'b0;
     ahb_aborted = 1'b0;
     fabric_fresh = 1'b0;
@@ -2080,7 +2079,7 @@ module pgd_tb;
     hwrite = 1'b0;
     hsize = 3'd2;
     hwdata = 32'd0;
-    pkt_ready = 1'b1;
+    pkt_ready <= 1'b1;
     ready_mode = READY_HIGH;
     ready_run = 0;
     turn_checks = 0;
