@@ -98,7 +98,7 @@ A second review of the plan, by reading only, gave five more cases. Each was tur
      - A POS path that takes every word of its lane gets a 3,000-byte frame. It learns that it cuts through only when its 2,049th byte arrives, and that byte needs the region's first line in the same cycle, before any read can free it. Every such frame is truncated at 2 KB, and the frame right after a 2,048-byte frame is lost.
      - high
      - A holding line for each path: the first line of a frame alone in its region is read ahead once the frame fills 127 lines. Stage 4 also marks the word that takes a frame past its region, so the read side starts two cycles early and the frame behind a 129-line frame finds its first line free.
-     - bench part ``long_frames`` (3,000 to 6,000 bytes and 2,048 then 64 bytes, back to back at full rate); bench part ``release``; the back end's unit tests ``long`` and ``lengths_flowing``
+     - bench part ``long_frames`` (3,000 to 6,000 bytes and 2,048 then 64 bytes, back to back at full rate); bench part ``release``; bench part ``long_pairs``, which also takes a GFP path of lane 1 alone through cut-through frames and a frame over 16,383 bytes (run R016); the back end's unit tests ``long`` and ``lengths_flowing``
    * - R15
      - After a core reset the merge waits for the 256-cycle counter sweep. A lane of 32-byte POS frames brings 27 frames in that time, more than a path's 16 descriptors and the FIFO at the merge can hold, so good frames are discarded.
      - medium
@@ -112,4 +112,4 @@ Status
 
 Every bench run named above passes on the RTL (run R005 and later), in Verilator and in the four-state simulator, and on the synthesized and routed netlists from random starts (the sign-off's gate-level check, run R009 and later). The commit-bound assertion has held in every run. R8 is covered by the top's global route: the line streams of slices 1 and 2 cross their 20 um gaps, and the south channel carries those of slices 0 and 3 with 0 to 12 tracks of overflow left over the whole top, which detailed routing clears (runs R007 and R010). R9 is covered by the scan shift check, which found four chains of 844 to 845 flops in each slice. R10 is covered by the floorplan check, which measured the centre at 55.3%.
 
-The second review's bench parts (R11 to R15) fail on the design as it stood and pass on the fixed RTL, in every run from R014 on, together with the back end's unit tests ``long``, ``lengths_flowing`` and ``restart_region`` and the top's unit bench. R14's fix left two gaps that the bench then covered: the frame behind a cut-through frame of 2,049 to 2,064 bytes on every path (part ``long_pairs``), and restarts of a path round its region (part ``restarts``). With several paths on one lane, the frame right behind a long frame can still be lost when another path's frame keeps the read side busy, as the Interface document allows. The fixes also moved the outline (20 more rows in the slice) and widened the counter SRAMs' pin channel at the top, which runs R012 to R015 record.
+The second review's bench parts (R11 to R15) fail on the design as it stood and pass on the fixed RTL, in every run from R014 on, together with the back end's unit tests ``long``, ``lengths_flowing`` and ``restart_region`` and the top's unit bench. R14's fix left two gaps that the bench then covered: the frame behind a cut-through frame of 2,049 to 2,064 bytes on every path (part ``long_pairs``), and restarts of a path round its region (part ``restarts``). With several paths on one lane, the frame right behind a long frame can still be lost when another path's frame keeps the read side busy, as the Interface document allows. For a GFP path the mark is not needed with one path, since the 8 header bytes between frames give the read side the same two cycles, so a GFP mark that never comes survives every bench part (run R016). The fixes also moved the outline (20 more rows in the slice) and widened the counter SRAMs' pin channel at the top, which runs R012 to R015 record.

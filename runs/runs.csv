@@ -33,3 +33,6 @@ R017,c390de8,pgd_slice,droute,0.263,0.000,0.040,881,0,424390,17363,baseline of t
 R017,c390de8,pgd_top,droute,0.891,0.000,0.071,4,1,584730,13080,baseline; 1 router spacing fault at slice 3's line_valid pin though the sign-off's routing check passes; 6 scan-out buffers without a load
 R017,9462b52,pgd_slice,signoff routing and timing,0.267,0.000,0.077,1,0,423150,17363,pins 1.44 um; Metal2 and Metal4 cuts stop at the SRAM column; no cell without a load; droute setup +0.221 ns on the register port's inputs
 R017,9462b52,pgd_top,signoff routing and timing,0.603,0.000,0.100,0,0,578860,13097,router and sign-off clean at slice 3's line_valid; no cell without a load; droute setup +0.717 ns in the counter engine
+R016,c74905e,pgd_top,mutants,,,,,,,,mutants 28 of 30 and 18 of 20; survivor 96 caught by long_pairs; 90 and 107 proved equivalent by make mutant-proofs
+R016,c74905e,pgd_slice,mutants,,,,,,,,mutants 30 of 30 and 18 of 20; survivors 99 and 103 open
+R016,c74905e,pgd_top,bench,,,,,,,,bench check 18.5 to 28.2 s against 30.1 to 37.6 s for c390de8 in the same hour; gate-level check 24 of 24 at both levels
