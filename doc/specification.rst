@@ -275,12 +275,12 @@ Late kit update
 
 After sign-off the requalified kit bans ``sg13g2_mux2_1``, ``sg13g2_mux4_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1`` and ``sg13g2_dlygate4sd3_1``, and raises the capacitance of Metal1 to Metal5 by 10% per unit length, in the LEF and in the extraction rules. The requalified kit is derived by our own script from the installed kit at build time. The ECO swaps every banned cell in place and re-closes timing on the routed database. At least 95% of the frozen instances that use no banned cell must stay unchanged in place.
 
-We prepare for it from the start:
+We prepared for it from the start, and the ECO of run R019 shows how each point came out:
 
-- The CRC, cHEC and descrambler loops are XOR trees. Their slack at placement is watched, because two-level replacements will slow them.
-- The long top buses keep at least 10% of their wire delay as slack.
-- Slice utilization of 52% leaves room around the swapped cells.
-- The hold delay at the SRAM write pins will be built partly from the banned delay family, so the ECO must rebuild it from the allowed ones.
+- The CRC, cHEC and descrambler loops are XOR trees. The slice's 1,967 XOR and XNOR cells became two-cell pairs, and its worst path fell from 0.205 to 0.076 ns before repair, which sizing alone brought back to 0.218 ns (the flow's extraction). That path runs from the frame buffer manager's read side into a queue's clock gate, not through the CRC.
+- The long top buses keep at least 10% of their wire delay as slack. The capacitance alone took the top's worst path, a wire across the centre into the register block, from 0.717 to 0.476 ns.
+- Slice utilization of 52% leaves room around the swapped cells. The new cells moved 1.7 um on average in the slice, and 15 frozen cells moved to make room.
+- The banned delay family turned out to be built at the lane and register inputs of the slice and on the top's line FIFO inputs, not at the SRAM write pins. Each such cell became two allowed ones of about the same delay.
 
 Requalified kit
 ---------------

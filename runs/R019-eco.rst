@@ -76,8 +76,9 @@ frozen design on the requalified kit is timed with its blocks' frozen views by
 
 The capacitance alone costs the slice 0.016 ns and the top 0.241 ns. The top's worst path on
 the requalified kit is the counter engine's read into ``u_core_regs.response[31]``, a wire
-across the centre. The swap costs most on the XOR chains: the slice's worst path after the swap
-runs through the CRC, and the top's through the byte counter's adder into
+across the centre. The swap costs most where XOR cells lie in series: the slice's worst path after
+the swap runs from the frame buffer manager's read side (``u_read.bank_line``) into the enable of
+a queue's clock gate, and the top's through the byte counter's adder into
 ``u_counters.write_bytes[31]``, where each XOR became a NOR and an AOI in series. Hold does not
 move, since each banned delay cell became two allowed ones of about the same delay.
 
