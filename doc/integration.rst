@@ -119,7 +119,7 @@ The table gives the clock insertion delay to the port registers, from the clock 
      - 0.501 / 0.506 / 0.511
      - 0.514 / 0.519 / 0.525
 
-The figures are from a build of commit 384db5d, measured by ``make port-latency`` and ``make ECO=1 port-latency`` at commit a3e323e. On the requalified kit the ECO's mean arrivals are 0.01 to 0.09 ns later than the frozen design's, most for the lane inputs at the slow corner.
+The figures are from run R021, where ``make signoff`` runs ``make port-latency`` and ``make ECO=1 port-latency``, and equal those first measured on a build of commit 384db5d. On the requalified kit the ECO's mean arrivals are 0.01 to 0.09 ns later than the frozen design's, most for the lane inputs at the slow corner.
 
 Test
 ----
@@ -139,8 +139,101 @@ Known limitations
 Hand-off views
 --------------
 
-The hand-off of each level is its GDS, LEF abstract, Liberty timing models at the slow, typical and fast corners, pin order, final netlist, SPEF and the SDC of each mode. ``make handoff`` builds them from a clean checkout into ``build/handoff/LEVEL/``. They are generated files and are not committed.
+There are two hand-off sets, built from a clean checkout by ``make handoff``. They are generated files and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Folder
+     - Kit
+   * - Frozen design
+     - ``build/handoff/frozen/LEVEL/``
+     - the installed IHP SG13G2 kit
+   * - ECO
+     - ``build/handoff/eco/LEVEL/``
+     - the requalified kit, which ``make kit`` derives into ``build/kit/`` (Specification, Requalified kit)
+
+Each set holds, for the slice and the top, the GDS, the LEF abstract, Liberty timing models at the slow, typical and fast corners, the pin order, the final netlist, SPEF at each corner and the SDC of each mode. The ECO set must be read with the requalified kit: its netlists use no banned cell, its Liberty models were timed with the derived cell Liberty, and its SPEF with the derived extraction rules. Ports, pins, pin order and outline are the same in both sets, so the ECO set replaces the frozen one in place.
 
 - The Liberty models are written from the routed level, one corner in a session of its own, from constraints without a driving cell, so that the fast model does not carry slow clock-to-output delays.
-- The extraction rules of the kit's flow hold one nominal model, so the three SPEF files of a level are the same. The sign-off scales wire capacitance at the slow and fast corners itself, and a user of the SPEF must do the same.
-- The scan chains of the netlist are stitched. Their order follows placement.
+- The extraction rules hold one nominal model, so the three SPEF files of a level are the same. The sign-off scales wire capacitance at the slow and fast corners itself, and a user of the SPEF must do the same.
+- The scan chains of the netlist are stitched. Their order follows placement, and the ECO keeps it.
+
+What the ECO changed (run R019) is listed below. Every banned instance was replaced by allowed cells of the same function. Every other frozen instance kept its name, and the table counts those that also kept cell, place and orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Slice
+     - Top
+   * - Banned instances replaced
+     - 2,013 (667 XOR, 1,300 XNOR, 46 delay cells) by 4,026 cells
+     - 363 (51 XOR, 61 XNOR, 251 delay cells) by 726 cells
+   * - Buffers added, cells resized by the repair
+     - 129, 59
+     - 3, 1
+   * - Frozen instances unchanged in place
+     - 19,941 of 20,015 (99.63%)
+     - 21,820 of 22,145 (98.53%)
+   * - Frozen instances moved, resized
+     - 21, 53
+     - 324, 1
+
+Over the block 99.39% of the frozen instances that use no banned cell are unchanged in place. Timing before and after is in the table below, from the release run.
+
+.. list-table:: Sign-off figures of run R021
+   :header-rows: 1
+
+   * -
+     - Frozen slice
+     - ECO slice
+     - Frozen top
+     - ECO top
+   * - Setup slack at slow (ns)
+     - +0.267
+     - +0.157
+     - +0.603
+     - +0.235
+   * - Hold slack (ns)
+     - +0.077
+     - +0.078
+     - +0.100
+     - +0.068
+   * - Port-register skew (ns)
+     - 0.044
+     - 0.040
+     - 0.216
+     - 0.246
+   * - Power at the workload, typical corner (mW)
+     - 14.4
+     - 15.2
+     - 67.9
+     - 71.1
+   * - Static IR drop, worst rail
+     - 0.042%
+     - 0.062%
+     - 0.045%
+     - 0.049%
+
+The top's power counts each slice copy with its own run's figure. Flat timing across the hierarchy gives +0.437 ns of functional setup at slow in both designs, and +0.070 ns (frozen) and +0.074 ns (ECO) of hold at fast.
+
+Fill, density and extra DRC rules
+---------------------------------
+
+The block places plain filler cells in every free site of its rows and no metal fill. Metal and Activ density are left to the chip, which fills across the block's edges to one pattern and times the block with its fill in place. The block's signed-off timing has no fill capacitance in it. The sign-off's DRC runs the kit's main rules at both levels and leaves out density.
+
+The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run once (run R020) on the GDS of each level of run R015, the slice in 34 minutes and the top in 82. Neither found a fault: the slice's run reports none, and the six minimum-area markers in the top's deck log lie inside the slices, where the merged shapes are over the limit (run R020). The pin and global-route changes of run R017 and the ECO have not been run under the extra rules.
+
+Supplies and IR drop
+--------------------
+
+The static IR drop is budgeted at 3% per rail for the block, 2.0% in a slice and 1.0% at the top, because the two drops add. The sign-off feeds each level's ``VDD`` and ``VSS`` at all of the level's supply pins on their top layer (TopMetal1 for a slice, the TopMetal2 straps for the top), as if the next level up were ideal, and draws the workload's power at the typical corner. In run R021 the worst rail drops 0.042% in the frozen slice and 0.045% at the frozen top, 0.062% and 0.049% in the ECO. The two levels together use under 0.12% of the 3%, so about 2.9% is left for the chip's grid and bumps above the block, as long as the chip feeds every TopMetal2 strap of the block, which the top's figure assumes. The drop was not computed with the chip's bumps.
+
+Power
+-----
+
+On the bench's workload (every lane carrying frames, ``pkt_ready`` high) the block draws 67.9 mW at the typical corner in the frozen design, of which each slice draws 14.4 mW, and 71.1 mW in the ECO (15.2 mW a slice). The activity comes from an RTL simulation without cell delays, so glitch power is left out, and idle lanes change tag and data every cycle, which makes the figure an upper bound for a lightly loaded framer.
+
+

@@ -36,3 +36,11 @@ R017,9462b52,pgd_top,signoff routing and timing,0.603,0.000,0.100,0,0,578860,130
 R016,c74905e,pgd_top,mutants,,,,,,,,mutants 28 of 30 and 18 of 20; survivor 96 caught by long_pairs; 90 and 107 proved equivalent by make mutant-proofs
 R016,c74905e,pgd_slice,mutants,,,,,,,,mutants 30 of 30 and 18 of 20; survivors 99 and 103 open
 R016,c74905e,pgd_top,bench,,,,,,,,bench check 18.5 to 28.2 s against 30.1 to 37.6 s for c390de8 in the same hour; gate-level check 24 of 24 at both levels
+R019,99b8517,pgd_slice,eco,0.218,0.000,0.063,,0,,17363,"flow's extraction after the ECO's repair; frozen on the requalified kit 0.205, after the swap 0.076; 2,013 banned cells replaced by 4,026; 99.63% of frozen cells unchanged"
+R019,99b8517,pgd_top,eco,0.312,0.000,0.093,,0,,13097,"flow's extraction after the ECO's repair; frozen on the requalified kit 0.476, after the swap 0.230; 363 banned cells replaced by 726; 98.53% unchanged"
+R020,a5f50d2,pgd_slice,extra drc,,,,,0,,,extra rules clean on the GDS of R015 in 34 minutes
+R020,a5f50d2,pgd_top,extra drc,,,,,0,,,"extra rules: 6 minimum-area markers, all inside the slices, where the merged shapes meet the rule; 82 minutes"
+R021,0452d9b,pgd_slice,signoff,0.267,0.000,0.077,1,0,423151,17363,SIGNOFF PASS with --record; frozen design on the installed kit
+R021,0452d9b,pgd_top,signoff,0.603,0.000,0.100,0,0,578863,13097,SIGNOFF PASS with --record; flat timing and port latency pass
+R021,0452d9b,pgd_slice_eco,signoff,0.157,0.000,0.078,,0,428289,17363,SIGNOFF PASS with --record; requalified kit; no banned cell
+R021,0452d9b,pgd_top_eco,signoff,0.235,0.000,0.068,,0,582279,13097,"SIGNOFF PASS with --record; 99.39% of the block's frozen cells unchanged"
