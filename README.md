@@ -4,52 +4,67 @@ Tremolite-PGD is the POS/GFP receive delineator of an OC-192 multi-service frame
 
 ![Routed top: four slices with their SRAM columns facing outward, the centre with the counter SRAMs between slices 1 and 2](doc/images/pgd_top_routed.png)
 
-*The routed top of run R015, supply grid hidden, slices drawn as their abstracts.*
+*The routed top of run R017, supply grid hidden, slices drawn as their abstracts.*
 
 ## Status
 
-The design is **signed off** after the second review of its plan: one `make signoff` run from a clean checkout of commit a5f50d2 (run R015) gave SIGNOFF PASS at both levels, and the project's own checks (scan shift, four-state reset simulation, flat timing) passed after it. The review's five cases are in the design review table (R11 to R15); three of them changed the RTL, which was frozen again with a re-derived outline. The late kit update and its ECO have not been started.
+**Release 1.0** is commit 80a70e5. Both designs are signed off on their kits: the frozen design on the installed IHP SG13G2 kit, and the ECO on the requalified kit that the late kit update brings (Specification, Late kit update). A whole `make signoff` from a clean checkout (run R021) gave SIGNOFF PASS at all four configurations, `pgd_slice`, `pgd_top`, `pgd_slice_eco` and `pgd_top_eco`, and wrote `runs/signoff.csv` with `--record`. The project's own checks (scan shift, four-state reset simulation, flat timing, port latency) passed on both designs, and so did the ECO's own targets. The release run, `make signoff SIGNOFF_FLAGS=--release` at 80a70e5, then passed everywhere against that record. The sign-off command refuses `--release` and `--record` in one run, so the two were run one after the other.
 
-| Target (specification) | Measured | Run |
-|---|---|---|
-| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.274 ns, top +0.750 ns worst slack, extracted | R015 |
-| Hold with 50 ps uncertainty, slow and fast | slice +0.064 ns, top +0.098 ns | R015 |
-| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | R015 |
-| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | R015 |
-| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.051 ns (slice), 0.255 ns (top) | R015 |
-| Flat timing across the hierarchy | setup +0.420 ns (func) and +1.338 ns (shift) at slow, hold +0.059 ns at fast | R015 |
-| Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | R015 |
-| Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | bench |
-| About 78,000 cells and 18 SRAMs | 82,532 synthesized (4 x 17,363 + 13,080), 18 SRAMs | R015 |
-| Slice utilization 52% | 52.1% after scan, repair and the scan-enable tree | R015 |
-| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1 | R012 |
-| Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | R015 |
-| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | R015 |
-| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.057% slice, 0.039% top, with ideal supplies at each level's pins | R015 |
-| Bench, coverage (90%), mutants (85% and 70%) | 12 runs (21 parts) pass; coverage passes; 30 of 30 and 18 of 20 mutants caught at the slice, 28 of 30 and 17 of 20 at the top | R015 |
-| ECO on the late kit update | not started | |
+| Target (specification) | Frozen design, installed kit | ECO, requalified kit | Run |
+|---|---|---|---|
+| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.267 ns, top +0.603 ns | slice +0.157 ns, top +0.235 ns | R021 |
+| Hold with 50 ps uncertainty, slow and fast | slice +0.077 ns, top +0.100 ns | slice +0.078 ns, top +0.068 ns | R021 |
+| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | met | R021 |
+| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | the same | R021 |
+| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.040 ns, 0.246 ns | R021 |
+| Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.437 ns and +0.817 ns, hold +0.074 ns | R021 |
+| Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | R021 |
+| Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | the same RTL | bench |
+| About 78,000 cells and 18 SRAMs | 82,549 synthesized (4 x 17,363 + 13,097), 18 SRAMs | the same netlists, with 4,026 cells for 2,013 in each slice and 726 for 363 at the top | R021 |
+| Slice utilization 52% | 52.1% after scan, repair and the scan-enable tree | about 52.8%, with 5,139 um2 of cells added | R021 |
+| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1, the die-area goals of both levels met | the same outline and pins | R021 |
+| Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | the same | R021 |
+| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | pins and outline equal the frozen DEF's | R021 |
+| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.042% slice, 0.045% top, ideal supplies at each level's pins | 0.062% slice, 0.049% top | R021 |
+| Power at the workload (typical corner) | slice 14.4 mW, block 67.9 mW | slice 15.2 mW, block 71.1 mW | R021 |
+| Bench, coverage (90%), mutants (85% and 70%) | 12 runs pass in 21 to 27 s of simulation (guidance 40 s); 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught at the slice, 28 of 30 and 18 of 20 at the top | the same | R021 |
+| ECO: no banned cell remains | | 0 at both levels, in the netlists, DEFs and the slice's views | R021 |
+| ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.63%, top 98.53%, block 99.39% | R021 |
 
-The figures come from commit a5f50d2 and are recorded in `runs/` (the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`).
+The figures come from the run of commit 0452d9b (runs R019 to R021) and are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`.
+
+Settled for the hand-off since run R015:
+
+- The router's spacing fault against slice 3's abstract at its `line_valid` pin: the slice's pins are 1.44 um long, so the slice's own via no longer blocks the top's wire, and the router's report at the top is clean (run R017).
+- The 22 unloaded buffers: the scan stitching now removes each old scan-out driver with its net, and no cell without a load is left (run R017).
+- The slice's global-route overflow: the Metal2 and Metal4 cuts stop at the SRAM column, which ended the 870 tracks in the strip west of it; 1 track over remains, at the upper pin channel's mouth, with free tracks on every edge. The congestion maps are in `doc/images/` and `runs/images/` (run R017).
+- Mutant survivors: one more caught by a new bench part, two proved equivalent, two open (run R016, below).
+- Bench time: 21 to 27 s of simulation against the 40 s guidance, down from 43 to 46 s, with no check or part dropped (run R016).
+- The kit's extra DRC rules: clean at both levels on the layout of run R015 (run R020, below).
+- Pictures of the routed slice and its congestion map, in the Specification's floorplan section.
+- Integration notes: clock insertion delay to the port registers at each corner, power, fill and density, the extra rules, the IR budget left for the chip, and the two hand-off sets.
 
 Open items (none is a sign-off miss, so there is no `signoff/pending`):
 
-- The kit's extra DRC rules are left out at both levels, as the release bar does over 10,000 cells, and metal density is not checked.
+- The sign-off's frozen check of the ECO reads a DEF start with the requalified kit's LEF, which has no banned cell, so it cannot read the frozen DEF. It starts from the frozen netlist and keeps ports and clock tree, and the ECO target check (`make eco-targets`) compares outline, pins and pin order with the frozen DEF instead (run R019).
+- The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run once on both levels of run R015 and found nothing (run R020). The layout of R017 and the ECO have not been run under them, and metal density is not checked at either level.
 - The IR figures feed each level at all its supply pins, so they show the grid and not the chip's bumps.
-- A frame longer than its 2 KB region is delivered with its error flag. With one path on its lane and `pkt_ready` high it arrives whole. Under backpressure, or when other paths of its lane keep the slice's read side busy, it can be truncated, and the frame right behind it can be discarded as `REGION` (seen with two GFP paths on one lane and frames of 2,049 to 2,053 bytes). The Interface document allows both (Lengths, hold space and cut-through).
-- The bench's runs take 43 to 46 s together, over the sign-off's guidance of 40 s, which slows its gate-level and mutant checks.
-- Seven mutant survivors remain that, by the reasons given in run R015, no port can show within a run: two at the top from run R008, and five in control logic, two of them the GFP form of the early cut-through mark.
-- The late kit update and the ECO.
+- A frame longer than its 2 KB region is delivered with its error flag. With one path on its lane and `pkt_ready` high it arrives whole. Under backpressure, or when other paths of its lane keep the slice's read side busy, it can be truncated, and the frame right behind it can be discarded as `REGION`. The Interface document allows both (Lengths, hold space and cut-through).
+- Four mutant survivors remain: two at the top from run R008, and at the slice the GFP form of the early cut-through mark and the reset synchronizer's second flop without reset, for which neither a test from the specification nor a proof was found (run R016). Two others are proved equivalent at the ports of the logic around them, one of them under assumptions on the clocks and reset pulses (`make mutant-proofs`).
+- The slice has no setting that holds the SRAM read-data capture flops near their SRAM. A placement that put one in the far pin channel was seen in run R017.
 
 ## Building and testing
 
 The project needs the machine's tools: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, KLayout, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, place-and-route, simulation and equivalence tools that [tools/](tools/README.rst) lists with their versions. Nothing else is downloaded.
 
-- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant checks at the top and the lock, design and bench checks at the slice, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, and the early sign-off check of both levels. Its last line counts passed and failed steps. It takes about 15 minutes.
-- `make`: both levels to GDS, the slice's views, and the floorplan checks, in about 3 minutes. Every stage is a target (`LEVEL-synth`, `-floorplan`, `-macros`, `-pins`, `-grid`, `-scan`, `-place`, `-stitch`, `-repair`, `-cts`, `-groute`, `-droute`, `-gds`, `-views`) and reruns only when the content of its inputs changes.
-- `make signoff`: everything above, the hand-off views, the whole sign-off of the slice and then the top, and the project's own checks (scan shift, four-state reset simulation, flat timing). About 30 minutes.
-- `make handoff`: GDS, LEF, Liberty (slow, typical, fast), pin order, netlist, SPEF and SDC of each level in `build/handoff/`.
-- `make checks`, `make checks-spoiled`: the project's own checks, and the spoiled inputs on which each must fail.
-- `make images`: the picture above.
+- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the requalified kit's check and its failing case, the sign-off command's lock, design, bench, coverage and mutant checks at the top and the lock, design and bench checks at the slice, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, and the early sign-off check of both levels. Its last line counts passed and failed steps. It takes about 14 minutes.
+- `make`: both levels of the frozen design to GDS, the slice's views, and the floorplan checks, in about 4 minutes. Every stage is a target (`LEVEL-synth`, `-floorplan`, `-macros`, `-pins`, `-grid`, `-scan`, `-place`, `-stitch`, `-repair`, `-cts`, `-groute`, `-droute`, `-gds`, `-views`) and reruns only when the content of its inputs changes.
+- `make kit`: the requalified kit in `build/kit/`, derived from the installed one. `make kit-check` and `make kit-check-spoiled` compare it with the installed kit.
+- `make eco`: the ECO of both levels on the requalified kit, from the frozen routed databases (`LEVEL-eco-swap`, `-eco-repair`, `-eco-finish`, `-eco-gds`, `-eco-views`), and the frozen design's timing on that kit (`LEVEL-eco-frozen`), in about 3 minutes.
+- `make handoff`: GDS, LEF, Liberty (slow, typical, fast), pin order, netlist, SPEF and SDC of each level, for the frozen design in `build/handoff/frozen/` and for the ECO in `build/handoff/eco/`.
+- `make signoff`: everything above, the whole sign-off of `pgd_slice`, `pgd_top`, `pgd_slice_eco` and `pgd_top_eco`, the project's own checks on both designs, and the ECO's own targets. About 75 minutes on 15 cores. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars against it.
+- `make checks`, `make checks-spoiled` (with `ECO=1` for the ECO): the project's own checks, and the spoiled inputs on which each must fail. `make eco-count`, `make eco-targets` and `make eco-targets-spoiled`: the banned cells of the frozen design, and the ECO's targets. `make mutant-proofs` and `make mutant-proofs-spoiled`: the two equivalence proofs of mutant survivors, about 11 minutes.
+- `make images`: the pictures of the routed top and slice and the slice's congestion map.
 - `python3 model/test_model.py`: the reference model's self-test. `python3 tests/cases/generate.py`: the bench's cases from the model.
 
 `build/` is made by the flow and is not committed.
@@ -63,11 +78,11 @@ The project needs the machine's tools: the `signoff` command (the project's sign
 | `model/` | the reference model and its self-test |
 | `tests/cases/` | bench stimulus and expected results, generated by the model |
 | `tests/unit/` | unit benches of the slice front end, back end and top |
-| `tests/scan/`, `tests/reset/` | the scan shift and four-state reset checks |
+| `tests/scan/`, `tests/reset/`, `tests/kit/`, `tests/formal/` | the scan shift and four-state reset checks, the requalified kit's check, the mutant proofs |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | the layout scripts, one for each stage, and each level's settings |
+| `flow/` | the layout scripts, one for each stage, each level's settings, and the ECO's stages in `flow/eco/` |
 | `tools/` | the tool layer: synthesis script, make macros, hooks, tool versions |
-| `scripts/` | the floorplan check, flat timing, CI script and the layout picture |
+| `scripts/` | the floorplan check, flat timing, port latency, the requalified kit's derivation, the ECO target check, CI script and the pictures |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, flow and checks |
 | `runs/` | the run table, the sign-off record and the records of runs that decided something |
