@@ -33,7 +33,7 @@ The design has two levels. The slice (``pgd_slice``) is hardened once and placed
    * - Whole block
      - about 78,000 cells and 18 SRAMs
 
-The cell counts are the plan's estimates. At the first synthesis the slice came to 12,010 cells at ``PATHS`` = 2, 15,653 at 4 and 23,020 at 8 (run R001), so ``PATHS`` stays at 4, the count nearest 16,000. Only 2, 4 and 8 divide both the 512 lines and the 64 descriptors evenly. The top's own logic came to 12,944 cells, and the whole block to 75,556 synthesized cells, close enough to the estimate of 78,000 that the estimate stands. After the second review's fixes the slice is 17,363 cells and the top 13,080, 82,532 in all (run R014). The function is never padded or cut to reach a size.
+The cell counts are the plan's estimates. At the first synthesis the slice came to 12,010 cells at ``PATHS`` = 2, 15,653 at 4 and 23,020 at 8 (run R001), so ``PATHS`` stays at 4, the count nearest 16,000. Only 2, 4 and 8 divide both the 512 lines and the 64 descriptors evenly. The top's own logic came to 12,944 cells, and the whole block to 75,556 synthesized cells, close enough to the estimate of 78,000 that the estimate stands. After the second review's fixes the slice is 17,363 cells and the top 13,080, 82,532 in all (run R014). The top came to 13,097 once it was synthesized against the slice's views with longer pins (run R017), 82,549 in all. The function is never padded or cut to reach a size.
 
 Clocks, resets and modes
 ------------------------
