@@ -188,7 +188,8 @@ eco_handoff = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/eco/handoff/$(1)_$(
 
 define eco_stage
 $(BUILD)/$(1)/eco/$(2).stamp: $(call eco_inputs,$(1),$(2)) FORCE
-	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/eco/$(2).tcl flow/eco/settings.tcl $(FLOW_COMMON) \
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/eco/$(2).tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl \
+	    $(if $(filter repair,$(2)),tools/eco_repair.tcl) $(FLOW_COMMON) \
 	    flow/$(1)/settings.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $$(filter %.stamp,$$^)
 
 $(call eco_checkpoint,$(1),$(2)): $(BUILD)/$(1)/eco/$(2).stamp $(call eco_input,$(1),$(2)) \

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/eco/settings.tcl
+source flow/eco/clock_tree.tcl
 read_db $build/eco/12_swap.odb
 set ::clock_tree_built 1
 read_modes
@@ -11,16 +12,13 @@ foreach {layers adjustment} $layer_adjustments {
 }
 
 # REPAIR
-# Timing, slew and capacitance are repaired on extracted wires, and each round is routed and
-# extracted again. Frozen cells are neither moved, removed nor rebuilt, so that the repair
-# mostly adds buffers and sizes cells where a path needs it.
-set keep {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves}
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $extraction_rules] \
-    -repair_args $keep -hold_args $keep \
-    -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin] \
-    -route_args [list -output_drc $build/reports/eco_repair_drc.rpt]
+# Timing, slew and capacitance are repaired on extracted wires by the router's own command,
+# which stands in tools/, and each round is routed and extracted again. The clock tree's cells
+# are locked, and frozen cells are neither removed nor rebuilt.
+lock_clock_tree
+source tools/eco_repair.tcl
 check_antennas -report_file $build/reports/eco_repair_antenna.rpt
+release_clock_tree
 
 write_db $build/eco/13_repair.odb
 

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/eco/settings.tcl
+source flow/eco/clock_tree.tcl
 read_db $build/11_droute.odb
 set ::clock_tree_built 1
 read_modes
@@ -101,6 +102,7 @@ foreach {layers adjustment} $layer_adjustments {
 remove_fillers
 global_route -start_incremental
 
+lock_clock_tree
 set frozen_status {}
 foreach inst [$block getInsts] {
     dict set frozen_status $inst [$inst getPlacementStatus]
@@ -181,7 +183,8 @@ puts "new cells: [llength $new_insts]"
 # LEGALIZATION
 # Every frozen cell is locked while the new ones find free sites beside their place. Where the
 # rows round a banned cell are full, its new cells land far off, so they go back to their place
-# and the frozen standard cells in a window round it may make room in a second pass.
+# and the frozen standard cells in a window round it may make room in a second pass. The clock
+# tree's cells stay locked throughout.
 set dbu [$block getDbUnitsPerMicron]
 proc displacement {inst} {
     lassign [$inst getLocation] x y
@@ -276,6 +279,7 @@ if {[check_antennas] > 0} {
 }
 check_antennas -report_file $build/reports/eco_swap_antenna.rpt
 
+release_clock_tree
 write_db $build/eco/12_swap.odb
 
 # REPORTS
