@@ -301,7 +301,7 @@ pgd_slice-equivalence pgd_top-equivalence: %-equivalence: $(BUILD)/%/8_repair.od
 # REQUALIFIED KIT
 # Derived from the installed kit, so its stamp hashes the installed files beside the script.
 # The check must also fail on a copy with one Metal3 capacitance at 1.2, an unmarked banned
-# cell, a changed resistance and a banned cell back in the LEF.
+# cell, a changed resistance, a banned cell back in the LEF and one missing from their own.
 KIT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 KIT_SOURCES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
@@ -333,8 +333,9 @@ kit-check-spoiled: $(BUILD)/kit/manifest.txt tests/kit/check_kit.py tests/kit/re
 	grep -q '^FAIL sg13g2_stdcell_slow_1p08V_125C.lib: sg13g2_xor2_1 not marked dont_use$$' $(BUILD)/kit-spoiled.log
 	grep -q "^FAIL setRC.tcl: line [0-9]* (Metal4): -resistance '6.31424E-04' changed to" $(BUILD)/kit-spoiled.log
 	grep -q '^FAIL sg13g2_stdcell.lef: banned cells still in the LEF: sg13g2_mux4_1$$' $(BUILD)/kit-spoiled.log
+	grep -q '^FAIL sg13g2_banned_cells.lef: banned cells missing: sg13g2_dlygate4sd3_1$$' $(BUILD)/kit-spoiled.log
 	test $$(grep -c '^PASS' $(BUILD)/kit-spoiled.log) -eq 4
-	grep -q '^KIT FAIL: 4 of 8 files pass' $(BUILD)/kit-spoiled.log
+	grep -q '^KIT FAIL: 4 of 9 files pass' $(BUILD)/kit-spoiled.log
 	! $(call read_kit,$(BUILD)/kit-spoiled) > $(BUILD)/kit-spoiled-read.log 2>&1
 	grep -q '^  sg13g2_mux4_1 is in the cell LEF' $(BUILD)/kit-spoiled-read.log
 	grep -q '^  sg13g2_xor2_1 is not dont_use in sg13g2_stdcell_slow_1p08V_125C' $(BUILD)/kit-spoiled-read.log

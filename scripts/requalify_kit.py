@@ -95,6 +95,7 @@ def requalify_cell_lef(lines):
             if end < len(lines) and lines[end].strip() == "":
                 end += 1
             removed.append(name)
+            REMOVED_MACROS.append(lines[index:end])
             index = end
             continue
         result.append(lines[index])
@@ -102,6 +103,19 @@ def requalify_cell_lef(lines):
     for name in BANNED_CELLS:
         require(removed.count(name) == 1, f"cell LEF: MACRO {name} found {removed.count(name)} times, expected once")
     return result, len(removed)
+
+
+# The banned cells' abstracts, removed above, make a LEF of their own with the installed
+# header and end. It serves only to read the frozen layout, which still holds them.
+REMOVED_MACROS = []
+
+
+def banned_cell_lef(lines):
+    require(len(REMOVED_MACROS) == len(BANNED_CELLS), "banned-cell LEF: the cell LEF was not requalified first")
+    first = next(index for index, line in enumerate(lines) if re.match(r"^MACRO\s", line))
+    last = max(index for index, line in enumerate(lines) if re.match(r"^END\s+LIBRARY\s*$", line))
+    result = lines[:first] + [line for macro in REMOVED_MACROS for line in macro] + lines[last:]
+    return result, len(REMOVED_MACROS)
 
 
 # LIBERTY
@@ -255,6 +269,8 @@ def main():
          "area and edge capacitance of Metal1 to Metal5 x 1.1 ({} values)"),
         ("sg13g2_stdcell.lef", os.path.join(platform, "lef", "sg13g2_stdcell.lef"), requalify_cell_lef,
          "{} banned MACROs removed: " + ", ".join(BANNED_CELLS)),
+        ("sg13g2_banned_cells.lef", os.path.join(platform, "lef", "sg13g2_stdcell.lef"), banned_cell_lef,
+         "the {} banned MACROs alone, with the installed header, for reading the frozen layout"),
     ]
     for corner in CORNERS:
         name = f"sg13g2_stdcell_{corner}.lib"

@@ -129,6 +129,32 @@ def check_cell_lef(installed, derived):
     return problems, f"{len(installed_macros) - len(kept)} banned cells absent, {len(kept)} cells identical"
 
 
+
+# The banned cells' own LEF holds the installed header and end and exactly the banned MACROs,
+# each as installed.
+def check_banned_lef(installed, derived):
+    problems = []
+    installed_head, installed_macros, installed_tail = macro_parts(installed)
+    derived_head, derived_macros, derived_tail = macro_parts(derived)
+    if derived_head != installed_head:
+        problems.append("text before the first MACRO differs")
+    if derived_tail != installed_tail:
+        problems.append("END LIBRARY and the text after it differ")
+    installed_text = dict(installed_macros)
+    names = [name for name, _ in derived_macros]
+    missing = sorted(BANNED - set(names))
+    if missing:
+        problems.append(f"banned cells missing: {', '.join(missing)}")
+    others = sorted(set(names) - BANNED)
+    if others:
+        problems.append(f"cells that are not banned: {', '.join(others)}")
+    if len(names) != len(set(names)):
+        problems.append("a cell is given twice")
+    for name, text in derived_macros:
+        if name in BANNED and installed_text.get(name) != text:
+            problems.append(f"MACRO {name} differs from the installed one")
+    return problems, f"the {len(set(names) & BANNED)} banned cells alone, each identical to the installed one"
+
 # LIBERTY
 # The derived file is the installed one with one dont_use line added inside each banned cell,
 # at the cell's own attribute level.
@@ -231,6 +257,7 @@ def main():
     files = [
         ("sg13g2_tech.lef", os.path.join(platform, "lef", "sg13g2_tech.lef"), check_tech_lef),
         ("sg13g2_stdcell.lef", os.path.join(platform, "lef", "sg13g2_stdcell.lef"), check_cell_lef),
+        ("sg13g2_banned_cells.lef", os.path.join(platform, "lef", "sg13g2_stdcell.lef"), check_banned_lef),
     ]
     for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"):
         name = f"sg13g2_stdcell_{corner}.lib"

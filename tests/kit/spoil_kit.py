@@ -5,10 +5,11 @@ import shutil
 import sys
 from decimal import Decimal
 
-# Writes a copy of the requalified kit with four faults that the kit check must find: the
+# Writes a copy of the requalified kit with five faults that the kit check must find: the
 # coupling capacitance of the first row of "Metal 3 OVER 0" at 1.2 times the installed value,
 # sg13g2_xor2_1 without its dont_use in the slow Liberty file, the Metal4 resistance of the
-# layer RC raised by 10%, and sg13g2_mux4_1 put back into the cell LEF.
+# layer RC raised by 10%, sg13g2_mux4_1 put back into the cell LEF, and sg13g2_dlygate4sd3_1
+# left out of the banned cells' own LEF.
 source, target = sys.argv[1], sys.argv[2]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 rules = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "librelane", "openrcx", "IHP_rcx_patterns.rules")
@@ -48,3 +49,7 @@ edit("setRC.tcl", lambda text: re.sub(
 with open(os.path.join(platform, "lef", "sg13g2_stdcell.lef")) as file:
     macro = re.search(r"^MACRO sg13g2_mux4_1\n.*?^END sg13g2_mux4_1\n\n", file.read(), re.M | re.S).group(0)
 edit("sg13g2_stdcell.lef", lambda text: text.replace("MACRO sg13g2_nand2_1\n", macro + "MACRO sg13g2_nand2_1\n", 1))
+
+# DELAY CELL LEFT OUT OF THE BANNED CELLS' LEF
+edit("sg13g2_banned_cells.lef", lambda text: re.sub(
+    r"^MACRO sg13g2_dlygate4sd3_1\n.*?^END sg13g2_dlygate4sd3_1\n\n?", "", text, count=1, flags=re.M | re.S))
