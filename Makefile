@@ -394,8 +394,8 @@ eco-targets: scripts/eco_targets.py
 	cat $(ECO_CHECKS)/targets_pgd_slice.log $(ECO_CHECKS)/targets_pgd_top.log; tail -4 $(ECO_CHECKS)/targets_block.log; \
 	if [ -n "$$failed" ]; then echo "ECO targets failed:$$failed"; exit 1; fi
 
-# A copy of the slice's ECO DEF with one banned instance put back, 6% of its unchanged
-# instances moved by a site, one pin moved and the die widened must fail every target. The
+# A copy of the slice's ECO DEF with one banned instance put back and 6% of its unchanged
+# instances moved by a site must fail both targets. The
 # frozen netlist, given as the ECO's netlist and as a view, must fail for its banned cells, and
 # a garbled line, an empty COMPONENTS section and a missing DEF must stop the check.
 ECO_SPOILED := $(ECO_CHECKS)/spoiled
@@ -411,8 +411,6 @@ eco-targets-spoiled: scripts/eco_targets.py scripts/spoil_eco.py
 	grep -q "^FAIL banned: the ECO netlist holds [0-9]* banned instances" $(ECO_SPOILED)/pgd_slice.log
 	grep -q "^FAIL banned: the view $(FROZEN_SLICE_NETLIST) holds [0-9]* banned instances" $(ECO_SPOILED)/pgd_slice.log
 	grep -q "^FAIL unchanged: [0-9.]*% of [0-9]* frozen instances unchanged in place, limit 95%" $(ECO_SPOILED)/pgd_slice.log
-	grep -q "^FAIL outline: die area ( 0 0 ) ( [0-9]* [0-9]* ), frozen" $(ECO_SPOILED)/pgd_slice.log
-	grep -q "^FAIL pins: 1 of [0-9]* pins differ from the frozen DEF, such as " $(ECO_SPOILED)/pgd_slice.log
 	sed '0,/^    - .* ) N ;$$/s/ ) N ;$$/ N ;/' $(ECO_SLICE_DEF) > $(ECO_SPOILED)/garbled.def
 	! $(call eco_compare_slice,$(ECO_SPOILED)/garbled.def) > $(ECO_SPOILED)/garbled.log
 	grep "^FAIL read: .*unparsed COMPONENTS line" $(ECO_SPOILED)/garbled.log

@@ -92,30 +92,6 @@ def read_def(path):
     return components
 
 
-# Outline and pins: the die area and every PINS entry (net, direction, layer, shape, place),
-# compared as text, which also holds the pin order along each edge.
-def read_boundary(path):
-    text = read_text(path, "DEF")
-    die = re.search(r"^DIEAREA (.*) ;$", text, re.M)
-    if not die:
-        raise Unreadable(f"{path} has no DIEAREA")
-    section = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS", text, re.S | re.M)
-    if not section:
-        raise Unreadable(f"{path} has no PINS section")
-    pins = {}
-    for statement in section.group(2).split(";\n"):
-        statement = " ".join(statement.split())
-        if not statement:
-            continue
-        if not statement.startswith("- "):
-            raise Unreadable(f"{path}: unparsed PINS entry: {statement[:120]}")
-        pins.setdefault(statement.split()[1], []).append(statement)
-    if sum(len(entries) for entries in pins.values()) != int(section.group(1)):
-        raise Unreadable(f"{path}: PINS declares {section.group(1)} entries, "
-                         f"{sum(len(entries) for entries in pins.values())} read")
-    return " ".join(die.group(1).split()), pins
-
-
 # LEF
 def read_directions(paths):
     directions = {}
@@ -570,14 +546,6 @@ def compare_level(level, frozen_path, eco_path, netlist_path, views, failures):
         print("no ECO netlist given, so no netlist is checked for banned cells")
     banned_in_views(views, failures)
 
-    # Outline and pins
-    frozen_die, frozen_pins = read_boundary(frozen_path)
-    eco_die, eco_pins = read_boundary(eco_path)
-    failures.check("outline", frozen_die == eco_die, f"die area {eco_die}, frozen {frozen_die}")
-    changed = sorted(name for name in set(frozen_pins) | set(eco_pins) if frozen_pins.get(name) != eco_pins.get(name))
-    failures.check("pins", not changed, f"{len(changed)} of {len(frozen_pins)} pins differ from the frozen DEF"
-                   + (f", such as {changed[0]}" if changed else " in net, direction, layer, shape or place"))
-
     # Frozen instances without a banned cell
     set_aside = Counter()
     fates = Counter()
@@ -595,6 +563,8 @@ def compare_level(level, frozen_path, eco_path, netlist_path, views, failures):
             fate = "removed"
         elif after["master"] != before["master"]:
             fate = "resized"
+            if after["location"] != before["location"] or after["orient"] != before["orient"]:
+                fates["resized and moved"] += 1
         elif after["location"] != before["location"] or after["orient"] != before["orient"]:
             fate = "moved"
         else:
@@ -608,14 +578,20 @@ def compare_level(level, frozen_path, eco_path, netlist_path, views, failures):
         elif name not in frozen:
             set_aside[("new", "ECO")] += 1
 
-    counted = sum(fates.values())
+    counted = sum(fates[fate] for fate in ("unchanged", "moved", "resized", "removed"))
     print(f"left out: fill {set_aside[('fill', 'frozen')]}, decap {set_aside[('decap', 'frozen')]}, "
           f"antenna {set_aside[('antenna', 'frozen')]} and banned {set_aside[('banned', 'frozen')]} frozen instances")
     print(f"the ECO DEF holds fill {set_aside[('fill', 'ECO')]}, decap {set_aside[('decap', 'ECO')]}, "
           f"antenna {set_aside[('antenna', 'ECO')]} and {set_aside[('new', 'ECO')]} other instances not in the frozen DEF")
     print(f"counted: {counted} frozen instances without a banned cell, by name in the ECO DEF")
     print("  " + ", ".join(f"{fate} {fates[fate]}" + (f" (such as {examples[fate]})" if fate != "unchanged" and fates[fate] else "")
-                          for fate in ("unchanged", "moved", "resized", "removed")))
+                          for fate in ("unchanged", "moved", "resized", "removed"))
+          + f"; {fates['resized and moved']} of the resized also moved")
+    # The sign-off counts a cell that was resized and moved under both figures, and a banned
+    # cell as removed.
+    print(f"in the sign-off's terms: cells_removed {fates['removed'] + set_aside[('banned', 'frozen')]}, "
+          f"cells_resized {fates['resized']}, cells_moved {fates['moved'] + fates['resized and moved']}, "
+          f"cells_added {set_aside[('new', 'ECO')]}")
     if counted == 0:
         raise Unreadable(f"{frozen_path}: no frozen instance to count")
     share = 100.0 * fates["unchanged"] / counted

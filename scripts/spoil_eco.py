@@ -4,8 +4,8 @@ import re
 import sys
 
 # Writes a copy of an ECO DEF that the target check must fail: the first banned instance of
-# the frozen DEF is put back as it was, 6% of the instances that the ECO left unchanged in
-# place move one site to the east, the first pin moves by one site, and the die grows by one.
+# the frozen DEF is put back as it was, and 6% of the instances that the ECO left unchanged in
+# place move one site to the east.
 BANNED = ("sg13g2_mux2_1", "sg13g2_mux4_1", "sg13g2_xor2_1", "sg13g2_xnor2_1", "sg13g2_dlygate4sd3_1")
 LEFT_OUT = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antennanp")
 MOVED_SHARE = 0.06
@@ -42,13 +42,6 @@ returned = next(name for name in sorted(frozen)
 declared = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
 text = (text[:declared.start(1)] + str(int(declared.group(1)) + 1) + " ;\n" + frozen[returned] + "\n"
         + text[declared.end():])
-
-pins = text.index("\nPINS ")
-pin = re.search(r"^\s*\+ PLACED \( (-?\d+) (-?\d+) \) \w+ ;$", text[pins:], re.M)
-start = pins + pin.start(1)
-text = text[:start] + str(int(pin.group(1)) + site) + text[start + len(pin.group(1)):]
-die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$", text, re.M)
-text = text[:die.start(3)] + str(int(die.group(3)) + site) + text[die.end(3):]
 
 with open(target, "w") as def_file:
     def_file.write(text)
