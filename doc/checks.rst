@@ -347,8 +347,8 @@ are variables at the top of their block (``FROZEN_*`` under ``ECO_FROZEN``, and 
        go to ``build/eco/banned_counts.txt`` and ``.csv``
    * - ``eco-targets``
      - the frozen and ECO DEF of each level, the ECO netlists and the slice's ECO views
-     - no banned cell is in any of them, the outline and every pin equal the frozen DEF's, and
-       the unchanged share is at least 95% for the slice, the top and the block
+     - no banned cell is in any of them, and the unchanged share is at least 95% for the
+       slice, the top and the block
    * - ``eco-targets-spoiled``
      - a spoiled copy of the slice's ECO DEF, the frozen slice netlist
      - the check fails as stated below
@@ -360,7 +360,39 @@ name is gone). Fill (``sg13g2_fill_*``), decap (``sg13g2_decap_*``) and antenna 
 routing around them, and so are the frozen banned instances. The check prints how many of each it left out,
 and how many instances of the ECO DEF are new. The SRAMs, and at the top the slice copies, are
 counted. The block's share is four times the slice's unchanged instances plus the top's, over
-four times the slice's counted instances plus the top's. Banned cells are found among the
+four times the slice's counted instances plus the top's.
+
+The sign-off's frozen check reports the same change as four figures, and the check prints its
+own counts in those terms, so that the two can be compared line by line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - What the sign-off counts
+     - The ECO target check's count
+   * - ``cells_removed``
+     - start cells, fill left out, whose name is gone
+     - the frozen banned instances plus those counted as removed
+   * - ``cells_resized``
+     - start cells, fill left out, whose name stands with another cell
+     - resized
+   * - ``cells_moved``
+     - start cells, fill and antenna diodes left out, whose name stands at another location
+       or orientation, resized ones included
+     - moved, plus the resized instances that also moved
+   * - ``cells_added``
+     - cells of the final layout, fill left out, whose name the start does not hold
+     - the instances of the ECO DEF that are not in the frozen DEF, fill, decap and antenna
+       diodes left out
+
+Run R022 read the sign-off's figures and the check's counts equal at both levels: at the slice
+25 moved (20 moved and 5 resized and moved), 46 resized, 2,013 removed and 4,155 added, at the
+top 307 (304 and 3), 3, 363 and 729. What the sign-off counts in each figure was read off its
+start and final cell lists, not from its documentation. A resized cell that moved is one
+instance in the unchanged share but stands in two of the sign-off's figures, so the share
+cannot be computed from the figures by subtraction. It lies between the counted instances less
+the sum of ``cells_moved`` and ``cells_resized`` and that plus the resized cells that moved. Banned cells are found among the
 instances of the DEF and of each netlist, and in a LEF or Liberty view by the cell's name as a
 word.
 
@@ -375,15 +407,14 @@ takes the nearest ones of its fan-in, and a cell that reaches none either way co
 ``ports``. A unit is a register's instance path without its generate scopes, split below a
 wrapper that holds no register of its own (``u_front.u_hunt``) and never deeper than two levels.
 
-The outline is the DEF's ``DIEAREA``. Each entry of the ``PINS`` section (net, direction, use,
-layer, shape and place) must equal the frozen DEF's as text, which also holds the pin order
-along each edge. The sign-off's own frozen check cannot compare these on the ECO, because it
-reads its start DEF with the requalified kit's LEF, which has no banned cell (run R019).
+The outline and the pins were compared by this check until release 1.0, while the sign-off's
+frozen check could not read the frozen DEF. Since the banned cells' abstracts are given to the
+sign-off (Specification, Requalified kit), its frozen check compares them and the clock tree
+itself (run R022).
 
 The spoiled case is written by ``scripts/spoil_eco.py``. It puts the first banned instance of
-the frozen DEF back as it was, moves 6% of the unchanged placed cells by one site, moves the
-first placed pin by one site and widens the die by one site. The check must fail it for the
-banned instance, the unchanged share, the outline and the pins, and must fail the frozen slice
+the frozen DEF back as it was and moves 6% of the unchanged placed cells by one site. The check
+must fail it for the banned instance and the unchanged share, and must fail the frozen slice
 netlist given as the ECO's netlist and as a view. A copy with one garbled COMPONENTS line, a copy
 with an empty section and a missing DEF must each stop it with ``FAIL read``.
 

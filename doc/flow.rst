@@ -357,6 +357,10 @@ rules, and a hardened block's ECO views, when ``ECO`` is set. The ECO's GDS is m
 requalified kit's LEFs, and its views and hand-off files are written by the frozen design's
 scripts from ``14_eco.odb`` into ``build/LEVEL/eco/views`` and ``build/LEVEL/eco/handoff``.
 
+The swap and the repair lock every clock-tree cell first (``flow/eco/clock_tree.tcl``) and stop
+with an error if one has moved or changed its cell by their end. The repair on extracted wires
+is the router's own command and stands in a hook in ``tools/``.
+
 Hand-off
 --------
 
@@ -400,7 +404,8 @@ sign-off of four configurations whole, twelve jobs each, into ``build/signoff/NA
 ``pgd_slice_eco`` and ``pgd_top_eco`` for the ECO on the requalified kit. A slice comes ahead
 of its top because the top takes the slice's drc and lvs from that run. The ECO's
 configurations include the same locked limits and the design's part of the configuration,
-``signoff/requalified_kit.toml`` for the kit, and a ``[frozen]`` table. Where the checks' make
+``signoff/requalified_kit.toml`` for the kit, with the banned cells' own LEF, and a ``[frozen]``
+table that starts from the level's frozen routed DEF. Where the checks' make
 fragment is present, its scan shift, reset simulation and flat timing follow on both designs
 (``ECO=1`` for the ECO), and the ECO's own targets last. Every step runs, and the target fails
 if any one of them did.

@@ -32,57 +32,57 @@ The table gives the clock insertion delay to the port registers, from the clock 
      - lane inputs (144)
      - slow
      - 2.199 / 2.252 / 2.288
-     - 2.290 / 2.341 / 2.373
+     - 2.283 / 2.332 / 2.366
    * - ``core_clk``
      - lane inputs (144)
      - typ
      - 1.452 / 1.488 / 1.511
-     - 1.515 / 1.547 / 1.568
+     - 1.507 / 1.542 / 1.566
    * - ``core_clk``
      - lane inputs (144)
      - fast
      - 1.008 / 1.038 / 1.067
-     - 1.052 / 1.080 / 1.108
+     - 1.046 / 1.078 / 1.110
    * - ``core_clk``
      - packet outputs (142)
      - slow
      - 2.226 / 2.236 / 2.243
-     - 2.276 / 2.287 / 2.294
+     - 2.270 / 2.281 / 2.288
    * - ``core_clk``
      - packet outputs (142)
      - typ
      - 1.466 / 1.474 / 1.480
-     - 1.498 / 1.506 / 1.512
+     - 1.496 / 1.504 / 1.509
    * - ``core_clk``
      - packet outputs (142)
      - fast
      - 1.018 / 1.026 / 1.031
-     - 1.038 / 1.046 / 1.051
+     - 1.038 / 1.046 / 1.052
    * - ``core_clk``
      - other ports (55)
      - slow
      - 2.193 / 2.254 / 2.452
-     - 2.244 / 2.330 / 2.530
+     - 2.238 / 2.323 / 2.529
    * - ``core_clk``
      - other ports (55)
      - typ
      - 1.438 / 1.484 / 1.585
-     - 1.470 / 1.534 / 1.635
+     - 1.467 / 1.531 / 1.636
    * - ``core_clk``
      - other ports (55)
      - fast
      - 1.000 / 1.031 / 1.085
-     - 1.024 / 1.065 / 1.117
+     - 1.024 / 1.064 / 1.119
    * - ``hclk``
      - AHB-Lite inputs (117)
      - slow
      - 1.140 / 1.148 / 1.157
-     - 1.169 / 1.179 / 1.190
+     - 1.169 / 1.180 / 1.191
    * - ``hclk``
      - AHB-Lite inputs (117)
      - typ
      - 0.733 / 0.738 / 0.750
-     - 0.751 / 0.759 / 0.771
+     - 0.751 / 0.759 / 0.772
    * - ``hclk``
      - AHB-Lite inputs (117)
      - fast
@@ -97,29 +97,29 @@ The table gives the clock insertion delay to the port registers, from the clock 
      - AHB-Lite outputs (34)
      - typ
      - 0.735 / 0.737 / 0.739
-     - 0.755 / 0.757 / 0.759
+     - 0.756 / 0.757 / 0.759
    * - ``hclk``
      - AHB-Lite outputs (34)
      - fast
      - 0.498 / 0.500 / 0.502
-     - 0.511 / 0.513 / 0.516
+     - 0.512 / 0.514 / 0.516
    * - ``hclk``
      - other ports (5)
      - slow
      - 1.150 / 1.153 / 1.157
-     - 1.182 / 1.186 / 1.190
+     - 1.182 / 1.186 / 1.191
    * - ``hclk``
      - other ports (5)
      - typ
      - 0.737 / 0.743 / 0.749
-     - 0.758 / 0.764 / 0.770
+     - 0.758 / 0.764 / 0.771
    * - ``hclk``
      - other ports (5)
      - fast
      - 0.501 / 0.506 / 0.511
-     - 0.514 / 0.519 / 0.525
+     - 0.514 / 0.519 / 0.526
 
-The figures are from run R021, where ``make signoff`` runs ``make port-latency`` and ``make ECO=1 port-latency``, and equal those first measured on a build of commit 384db5d. On the requalified kit the ECO's mean arrivals are 0.01 to 0.09 ns later than the frozen design's, most for the lane inputs at the slow corner.
+The frozen design's figures are from run R021 and the ECO's from run R022, where ``make signoff`` runs ``make port-latency`` and ``make ECO=1 port-latency``. Since release 1.0.1 the ECO moves no clock-tree cell, and its arrivals moved by up to 0.009 ns from those of release 1.0. On the requalified kit the ECO's mean arrivals are 0.01 to 0.08 ns later than the frozen design's, most for the lane inputs at the slow corner. The tree is the same in both, so the difference is the requalified kit's 10% more wire capacitance on the clock nets.
 
 Test
 ----
@@ -160,7 +160,7 @@ Each set holds, for the slice and the top, the GDS, the LEF abstract, Liberty ti
 - The extraction rules hold one nominal model, so the three SPEF files of a level are the same. The sign-off scales wire capacitance at the slow and fast corners itself, and a user of the SPEF must do the same.
 - The scan chains of the netlist are stitched. Their order follows placement, and the ECO keeps it.
 
-What the ECO changed (run R019) is listed below. Every banned instance was replaced by allowed cells of the same function. Every other frozen instance kept its name, and the table counts those that also kept cell, place and orientation.
+What the ECO changed (run R022) is listed below. Every banned instance was replaced by allowed cells of the same function. Every other frozen instance kept its name, and the table counts those that also kept cell, place and orientation. No cell of either clock tree moved or changed, and the sign-off's frozen check compares the tree, pins, pin order and outline with the frozen layout.
 
 .. list-table::
    :header-rows: 1
@@ -172,16 +172,19 @@ What the ECO changed (run R019) is listed below. Every banned instance was repla
      - 2,013 (667 XOR, 1,300 XNOR, 46 delay cells) by 4,026 cells
      - 363 (51 XOR, 61 XNOR, 251 delay cells) by 726 cells
    * - Buffers added, cells resized by the repair
-     - 129, 59
-     - 3, 1
+     - 129, 46
+     - 3, 3
    * - Frozen instances unchanged in place
-     - 19,941 of 20,015 (99.63%)
-     - 21,820 of 22,145 (98.53%)
-   * - Frozen instances moved, resized
-     - 21, 53
-     - 324, 1
+     - 19,949 of 20,015 (99.67%)
+     - 21,838 of 22,145 (98.61%)
+   * - Frozen instances moved, resized (of which also moved)
+     - 20, 46 (5)
+     - 304, 3 (3)
+   * - Clock-tree cells, all unchanged in place
+     - 1,076
+     - 1,410
 
-Over the block 99.39% of the frozen instances that use no banned cell are unchanged in place. Timing before and after is in the table below, from the release run.
+Over the block 99.44% of the frozen instances that use no banned cell are unchanged in place. Timing before and after is in the table below, from the release run.
 
 .. list-table:: Sign-off figures of run R021
    :header-rows: 1

@@ -279,7 +279,7 @@ We prepared for it from the start, and the ECO of run R019 shows how each point 
 
 - The CRC, cHEC and descrambler loops are XOR trees. The slice's 1,967 XOR and XNOR cells became two-cell pairs, and its worst path fell from 0.205 to 0.076 ns before repair, which sizing alone brought back to 0.218 ns (the flow's extraction). That path runs from the frame buffer manager's read side into a queue's clock gate, not through the CRC.
 - The long top buses keep at least 10% of their wire delay as slack. The capacitance alone took the top's worst path, a wire across the centre into the register block, from 0.717 to 0.476 ns.
-- Slice utilization of 52% leaves room around the swapped cells. The new cells moved 1.7 um on average in the slice, and 15 frozen cells moved to make room.
+- Slice utilization of 52% leaves room around the swapped cells. The new cells moved 1.7 um on average in the slice, and 14 frozen cells moved to make room (run R022). No cell of either clock tree moved.
 - The banned delay family turned out to be built at the lane and register inputs of the slice and on the top's line FIFO inputs, not at the SRAM write pins. Each such cell became two allowed ones of about the same delay.
 
 Requalified kit
@@ -299,6 +299,9 @@ The requalified kit is not committed. ``make kit`` derives it from the installed
    * - ``sg13g2_stdcell.lef``
      - the platform's standard-cell LEF
      - the five banned MACROs removed, each with the blank line after it
+   * - ``sg13g2_banned_cells.lef``
+     - the platform's standard-cell LEF
+     - the five banned MACROs alone, with the installed header and ``END LIBRARY``
    * - ``sg13g2_stdcell_slow_1p08V_125C.lib``, ``sg13g2_stdcell_typ_1p20V_25C.lib``, ``sg13g2_stdcell_fast_1p32V_m40C.lib``
      - the kit's standard-cell Liberty files
      - ``dont_use : true ;`` added as the first attribute of each banned cell
@@ -317,12 +320,14 @@ Metal1's capacitance in the installed layer RC is a placeholder of 1e-10, forced
 
 The ban is enforced at several points:
 
-- The derived LEF has no abstract for a banned cell, so no tool can place one or read one into a new design.
+- The derived cell LEF has no abstract for a banned cell, so no tool of the flow can place one or read one into a new design.
 - The derived Liberty files keep the banned cells with their timing, so that the frozen design, which still holds them, can be timed with the new kit before the ECO. The ``dont_use`` mark keeps synthesis and every repair from choosing them. OpenSTA reads the mark (see the read check below). The ECO's repair runs on the derived kit, and the ECO is not synthesized.
 - The ECO's own target check (``make eco-targets``, see the Checks document) counts the banned instances in the ECO's DEF and netlist at both levels and in the ECO slice's views, and passes only at zero.
-- The ECO's sign-off configurations give the derived LEF as the platform LEF, and the sign-off's routing check requires every cell of the DEF to be one of its cells.
+- The ECO's sign-off configurations give the derived LEFs as the platform LEF, and with them the banned cells' own LEF, so that the sign-off's frozen check can read the frozen layout. That LEF lets the sign-off read a banned cell in the ECO's DEF too, so the sign-off alone would not catch one. The banned-cell check above does.
 
-``make kit-check`` compares each derived file with its installed source in code of its own (``tests/kit/check_kit.py``). Every line must be identical except the intended values, which must be 1.1 times the installed ones to a relative 1e-6. The banned MACROs must be absent and every other MACRO identical, and each Liberty file may differ only by one ``dont_use`` line in each banned cell. It prints one line for each file and a verdict. OpenROAD then reads the derived LEF and Liberty files (``tests/kit/read_kit.tcl``), with no error or warning allowed, and confirms that the banned cells are absent from the LEF and ``dont_use`` in each library. ``make kit-check-spoiled`` writes a copy with four faults and passes only if the comparison fails on each of them and the OpenROAD read fails on the two cell faults. The faults are one Metal3 coupling capacitance at 1.2 times the installed value, ``sg13g2_xor2_1`` unmarked in the slow Liberty file, the Metal4 layer resistance raised by 10%, and ``sg13g2_mux4_1`` back in the LEF. Both targets run in CI.
+The banned cells' abstracts are needed only to read the frozen layout, which was built on the installed kit and still holds them. We keep them out of the derived cell LEF and give them a LEF of their own, rather than putting them back and leaving the ban to ``dont_use`` alone. The flow's ECO stages read the derived cell LEF without them, so no placement, repair or legalization can reach a banned cell, and only the sign-off's ECO configurations list the extra LEF. Each abstract is the installed one, byte for byte, which ``make kit-check`` confirms.
+
+``make kit-check`` compares each derived file with its installed source in code of its own (``tests/kit/check_kit.py``). Every line must be identical except the intended values, which must be 1.1 times the installed ones to a relative 1e-6. The banned MACROs must be absent from the cell LEF and every other MACRO identical, the banned cells' own LEF must hold exactly the banned MACROs as installed, and each Liberty file may differ only by one ``dont_use`` line in each banned cell. It prints one line for each file and a verdict. OpenROAD then reads the derived LEF and Liberty files (``tests/kit/read_kit.tcl``), with no error or warning allowed, and confirms that the banned cells are absent from the LEF and ``dont_use`` in each library. ``make kit-check-spoiled`` writes a copy with five faults and passes only if the comparison fails on each of them and the OpenROAD read fails on the two cell faults of the derived cell LEF and Liberty. The faults are one Metal3 coupling capacitance at 1.2 times the installed value, ``sg13g2_xor2_1`` unmarked in the slow Liberty file, the Metal4 layer resistance raised by 10%, ``sg13g2_mux4_1`` back in the cell LEF, and ``sg13g2_dlygate4sd3_1`` missing from the banned cells' own LEF. Both targets run in CI.
 
 ECO on the requalified kit
 --------------------------
@@ -353,9 +358,11 @@ Each banned cell becomes allowed cells of the same function, side by side at its
    * - ``sg13g2_dlygate4sd3_1``
      - two ``sg13g2_dlygate4sd2_1`` in series, 0.51 ns against 0.54 ns at the slow corner and the smallest load
 
-A replaced XOR or XNOR loads each of its inputs twice, which takes some nets past the cells' fanout limit of 8, and the repair gives those nets a buffer. The new cells are legalized with every frozen cell locked. A new cell that lands more than 20 um from its banned cell goes back to its place, and the frozen standard cells within 15 um of that place may move to make room in a second pass. The nets whose pins changed lose their wires and are routed again, and all other wires stay. The repair neither moves, removes nor rebuilds frozen cells: it adds buffers and sizes cells, and aims at 0.25 ns of setup slack in the flow's own extraction, because the frozen top read 0.11 ns less at sign-off than there. The CRC, descrambler and cHEC loops stay single-cycle, so the XOR trees are only sized, never pipelined.
+A replaced XOR or XNOR loads each of its inputs twice, which takes some nets past the cells' fanout limit of 8, and the repair gives those nets a buffer. The new cells are legalized with every frozen cell locked. A new cell that lands more than 20 um from its banned cell goes back to its place, and the frozen standard cells within 15 um of that place may move to make room in a second pass. The nets whose pins changed lose their wires and are routed again, and all other wires stay. The repair neither removes nor rebuilds frozen cells: it adds buffers and sizes cells, and aims at 0.25 ns of setup slack in the flow's own extraction, because the frozen top read 0.11 ns less at sign-off than there. Its legalization of new buffers can shift a few frozen neighbours by a site or two.
 
-The ECO's own targets are checked by ``make eco-targets``: no banned cell in either level's DEF and netlist or in the ECO slice's views, the same outline and pins as the frozen DEF, and at least 95% of the frozen instances that use no banned cell unchanged in place (same name, cell, location and orientation) at each level and over the block (four slices and the top). Fill, decap and antenna diodes are left out of that count. The figures are in run R019 and in the README.
+Every cell of both clock trees (root, branch and leaf buffers and inverters, the clock gates and the antenna diodes on the tree's nets) is locked in the swap and the repair, so neither step can move or resize one: 1,076 cells in the slice and 1,410 at the top. They are found by a walk from each clock's source port through every cell that is not a register, latch or macro. Each step compares their cells and places at its end with its start and stops with an error on any change. The new cells find their room among the other frozen cells. The sign-off's frozen check compares the clock tree, with its places, against the frozen DEF. The CRC, descrambler and cHEC loops stay single-cycle, so the XOR trees are only sized, never pipelined.
+
+The sign-off's frozen check of each ECO configuration starts from the level's frozen routed DEF and keeps its ports, clock tree, pins, pin order and outline. The ECO's own targets are checked by ``make eco-targets``: no banned cell in either level's DEF and netlist or in the ECO slice's views, and at least 95% of the frozen instances that use no banned cell unchanged in place (same name, cell, location and orientation) at each level and over the block (four slices and the top). Fill, decap and antenna diodes are left out of that count. The Checks document gives how that count meets the sign-off's figures. The figures are in run R022 and in the README.
 
 Risks
 -----
