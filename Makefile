@@ -162,15 +162,18 @@ handoff: pgd_slice-handoff pgd_top-handoff pgd_slice-eco-handoff pgd_top-eco-han
 # ECO
 # The ECO on the requalified kit starts from each level's frozen routed database: the banned
 # cells are replaced and routed (swap), timing and limits are repaired on extracted wires
-# (repair), and the fill goes in (finish). The top's ECO times its slices by the ECO slice's
-# views and merges the ECO slice's GDS.
+# (repair), spare cells are added round the placed cells (spares), and the fill goes in
+# (finish). The top's ECO times its slices by the ECO slice's views and merges the ECO slice's
+# GDS.
 KIT_STAMP := $(BUILD)/kit.stamp
-ECO_STAGES := swap repair finish
+ECO_STAGES := swap repair spares finish
 eco_checkpoint_swap := 12_swap.odb
 eco_checkpoint_repair := 13_repair.odb
+eco_checkpoint_spares := 13_spares.odb
 eco_checkpoint_finish := 14_eco.odb
 eco_previous_repair := swap
-eco_previous_finish := repair
+eco_previous_spares := repair
+eco_previous_finish := spares
 eco_checkpoint = $(BUILD)/$(1)/eco/$(eco_checkpoint_$(2))
 eco_inputs = $(if $(eco_previous_$(2)),$(BUILD)/$(1)/eco/$(eco_previous_$(2)).stamp,$(BUILD)/$(1)/droute.stamp $(KIT_STAMP) \
     $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/views.stamp))

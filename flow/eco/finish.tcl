@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/eco/settings.tcl
-read_db $build/eco/13_repair.odb
+read_db $build/eco/13_spares.odb
 set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]
