@@ -188,6 +188,7 @@ eco_views = $(BUILD)/$(1)/eco/views/$(1).lef $(BUILD)/$(1)/eco/views/$(1).pins \
     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/eco/views/$(1)_$(corner).lib)
 eco_handoff = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/eco/handoff/$(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/eco/handoff/$(1)_$(mode).sdc)
+eco_spares_list = $(BUILD)/$(1)/eco/handoff/$(1)_spares.csv
 
 define eco_stage
 $(BUILD)/$(1)/eco/$(2).stamp: $(call eco_inputs,$(1),$(2)) FORCE
@@ -261,14 +262,20 @@ $(call eco_handoff,$(1)) &: $(BUILD)/$(1)/eco/handoff.stamp $(call eco_checkpoin
 	    > $(BUILD)/$(1)/logs/eco_handoff_$(mode).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_handoff_$(mode).log; false; }
 	)
 
+# The spares list is written from the final database, so it shows the spares as they are placed.
+$(call eco_spares_list,$(1)): flow/eco/spares_list.tcl $(call eco_checkpoint,$(1),finish)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco/handoff
+	$$(call route,$(1),flow/eco/spares_list.tcl,ECO=1) > $(BUILD)/$(1)/logs/eco_spares_list.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/eco_spares_list.log; false; }
+
 .PHONY: $(1)-eco $(1)-eco-gds $(1)-eco-views $(1)-eco-handoff
 $(1)-eco: $(BUILD)/$(1)/eco/$(1).gds
 $(1)-eco-gds: $(BUILD)/$(1)/eco/$(1).gds
 $(1)-eco-views: $(call eco_views,$(1))
-$(1)-eco-handoff: $(BUILD)/$(1)/eco/$(1).gds $(call eco_views,$(1)) $(call eco_handoff,$(1))
+$(1)-eco-handoff: $(BUILD)/$(1)/eco/$(1).gds $(call eco_views,$(1)) $(call eco_handoff,$(1)) $(call eco_spares_list,$(1))
 	@rm -rf $(HANDOFF)/eco/$(1)
 	@mkdir -p $(HANDOFF)/eco/$(1)
-	cp $(BUILD)/$(1)/eco/$(1).gds $(call eco_views,$(1)) $(call eco_handoff,$(1)) $(HANDOFF)/eco/$(1)/
+	cp $(BUILD)/$(1)/eco/$(1).gds $(call eco_views,$(1)) $(call eco_handoff,$(1)) $(call eco_spares_list,$(1)) $(HANDOFF)/eco/$(1)/
 	cp $(BUILD)/$(1)/eco/14_eco.v $(HANDOFF)/eco/$(1)/$(1).v
 endef
 
