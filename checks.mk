@@ -19,7 +19,7 @@ file_list = printf '%s\n' +define+FUNCTIONAL $(1) > $(2)
 
 .PHONY: checks checks-spoiled
 checks: scan-shift reset-sim flat-timing port-latency
-checks-spoiled: scan-shift-spoiled reset-sim-spoiled flat-timing-spoiled port-latency-spoiled
+checks-spoiled: scan-shift-spoiled reset-sim-spoiled flat-timing-spoiled port-latency-spoiled $(if $(ECO),scan-spare-spoiled)
 
 # SCAN SHIFT
 # The chains are traced in the netlist first, and the testbench must see each one shift with
@@ -60,6 +60,18 @@ scan-shift-spoiled: pgd_slice-scan-shift tests/scan/cut_chain.py
 	test $$(grep -c '^chain [013]: pass' $(CHECKS)/scan/spoiled.log) -eq 3
 	grep -q '^SCAN FAIL: 1 of 4 chains' $(CHECKS)/scan/spoiled.log
 	@echo "the scan shift failed the cut chain as it must"
+
+# The ECO's spare flops are parked with a tied clock and are on no chain. A copy of the ECO slice
+# with one of them clocked like a chained flop, and still on no chain, must fail the trace.
+.PHONY: scan-spare-spoiled
+scan-spare-spoiled: build/pgd_slice/eco/14_eco.v tests/scan/chains.py tests/scan/clock_spare.py
+	@mkdir -p $(CHECKS)/scan
+	python3 tests/scan/clock_spare.py --top pgd_slice build/pgd_slice/eco/14_eco.v $(CHECKS)/scan/spare.v
+	! python3 tests/scan/chains.py --top pgd_slice $(CHECKS)/scan/spare.v > $(CHECKS)/scan/spare.chains
+	cat $(CHECKS)/scan/spare.chains
+	set -- $$(sed -n 's/^scan flops: \([0-9]*\) in the netlist, \([0-9]*\) on chains, \([0-9]*\) parked.*/\1 \2 \3/p' $(CHECKS)/scan/spare.chains); \
+	    test $$# -eq 3 && test $$(($$1 - $$2 - $$3)) -eq 1
+	@echo "the chain trace failed the clocked spare flop as it must"
 
 # RESET
 # Both resets are applied to the top from an unknown start, in the RTL and in the netlist with

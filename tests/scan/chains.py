@@ -7,6 +7,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d*'[bBhHdD][0-9a
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PASS_CELL = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+TIE_CELL = re.compile(r"^sg13g2_tie")
 
 
 class Module:
@@ -132,14 +133,22 @@ class Design:
                             loads.setdefault(net, []).append((cell, instance, name))
 
     def flops(self, module_name):
+        """Scan flops below a module: (all, parked), where a parked flop has its clock on a tie cell."""
         module = self.modules[module_name]
         count = 0
+        parked = 0
         for cell, instance, pins in module.instances:
             if SCAN_FLOP.match(cell):
                 count += 1
+                clock = self.pin_net(module_name, instance, "CLK")
+                driver = self.drivers[module_name].get(clock)
+                if driver and TIE_CELL.match(driver[0]):
+                    parked += 1
             elif cell in self.modules:
-                count += self.flops(cell)
-        return count
+                inner, inner_parked = self.flops(cell)
+                count += inner
+                parked += inner_parked
+        return count, parked
 
     def pin_net(self, module_name, instance, pin):
         module = self.modules[module_name]
@@ -213,15 +222,17 @@ def main():
             total += length
             print(f"chain {index}: {length} flops" + (", inverted" if inverted else ""))
         lengths.append((length, inverted))
-    flops = design.flops(arguments.top)
-    print(f"scan flops: {flops} in the netlist, {total} on chains")
+    # A spare flop waits with its clock tied, so it can hold no chain. Once a fix clocks it, it
+    # counts as any other flop and must be on a chain.
+    flops, parked = design.flops(arguments.top)
+    print(f"scan flops: {flops} in the netlist, {total} on chains, {parked} parked with a tied clock")
 
     if arguments.plusargs:
         with open(arguments.plusargs, "w") as out:
             out.write(f"+chains={chains}\n")
             for index, (length, inverted) in enumerate(lengths):
                 out.write(f"+length{index}={length}\n+inverted{index}={inverted}\n")
-    if broken or flops != total:
+    if broken or flops - parked != total:
         sys.exit(1)
 
 
