@@ -33,8 +33,9 @@ set spare_mix {
 set spare_tie sg13g2_tielo
 
 # Each SRAM pin channel takes one cluster at the middle of the cells in it. Each unit below
-# takes its count of clusters, found by k-means over the unit's registers, since the gates
-# carry synthesis names. The rest are found by k-means over every standard cell of the level.
+# takes its count of clusters, found by k-means over the unit's named cells, since the gates
+# carry synthesis names. The rest are found by k-means over every standard cell outside the
+# channels, with the centres above held.
 set spare_units {
     pgd_slice {
         gather  {u_back.u_gather.*}            3
