@@ -15,6 +15,7 @@ SLICE_COPIES = 4
 # NAMES
 REPAIR_NAME = re.compile(r"^(rebuffer|fanout|hold|input|output|remap|load_slew|max_cap|split|wire|clkbuf_)\d")
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
+SPARE_NAME = re.compile(r"^spare_")      # spare cells and their ties, added after the repair
 SEQUENTIAL = re.compile(r"^sg13g2_(s?df|dl[hl]|s?lgcp)")
 BANNED_WORD = re.compile(r"\b(" + "|".join(BANNED) + r")\b")
 
@@ -577,12 +578,15 @@ def compare_level(level, frozen_path, eco_path, netlist_path, views, failures):
             set_aside[(kind, "ECO")] += 1
         elif name not in frozen:
             set_aside[("new", "ECO")] += 1
+            if SPARE_NAME.match(name):
+                set_aside[("spare", "ECO")] += 1
 
     counted = sum(fates[fate] for fate in ("unchanged", "moved", "resized", "removed"))
     print(f"left out: fill {set_aside[('fill', 'frozen')]}, decap {set_aside[('decap', 'frozen')]}, "
           f"antenna {set_aside[('antenna', 'frozen')]} and banned {set_aside[('banned', 'frozen')]} frozen instances")
     print(f"the ECO DEF holds fill {set_aside[('fill', 'ECO')]}, decap {set_aside[('decap', 'ECO')]}, "
-          f"antenna {set_aside[('antenna', 'ECO')]} and {set_aside[('new', 'ECO')]} other instances not in the frozen DEF")
+          f"antenna {set_aside[('antenna', 'ECO')]} and {set_aside[('new', 'ECO')]} other instances not in the frozen DEF, "
+          f"{set_aside[('spare', 'ECO')]} of them spare and tie cells (spare_*), which count as added")
     print(f"counted: {counted} frozen instances without a banned cell, by name in the ECO DEF")
     print("  " + ", ".join(f"{fate} {fates[fate]}" + (f" (such as {examples[fate]})" if fate != "unchanged" and fates[fate] else "")
                           for fate in ("unchanged", "moved", "resized", "removed"))
