@@ -332,10 +332,11 @@ The banned cells' abstracts are needed only to read the frozen layout, which was
 ECO on the requalified kit
 --------------------------
 
-The ECO is a scripted stage on each level's frozen routed database (``flow/eco/``, make target ``eco``). The frozen design's RTL and scripts stay as they are, so that make rebuilds and signs off both designs. The ECO has no functional change, so it has no RTL patch and is not synthesized again. It runs in three steps, each with its own checkpoint under ``build/LEVEL/eco/``:
+The ECO is a scripted stage on each level's frozen routed database (``flow/eco/``, make target ``eco``). The frozen design's RTL and scripts stay as they are, so that make rebuilds and signs off both designs. The ECO has no functional change, so it has no RTL patch and is not synthesized again. It runs in four steps, each with its own checkpoint under ``build/LEVEL/eco/``:
 
 - ``swap`` (``12_swap.odb``) times the frozen design on the requalified kit, replaces every banned instance, places the new cells and routes the nets that they touch.
 - ``repair`` (``13_repair.odb``) repairs setup, hold, slew, capacitance and fanout on extracted wires, routing and extracting again after each round.
+- ``spares`` (``13_spares.odb``) adds the spare cells and their tie cells round the placed design and routes the tie nets (Spare cells, below).
 - ``finish`` (``14_eco.odb`` and its DEF, netlist and constraints) places the fill and checks antennas.
 
 The slice's ECO is done first. Its views are written from ``14_eco.odb`` on the requalified kit, and the top's ECO reads its frozen database with those views and merges the ECO slice's GDS.
@@ -363,6 +364,101 @@ A replaced XOR or XNOR loads each of its inputs twice, which takes some nets pas
 Every cell of both clock trees (root, branch and leaf buffers and inverters, the clock gates and the antenna diodes on the tree's nets) is locked in the swap and the repair, so neither step can move or resize one: 1,076 cells in the slice and 1,410 at the top. They are found by a walk from each clock's source port through every cell that is not a register, latch or macro. Each step compares their cells and places at its end with its start and stops with an error on any change. The new cells find their room among the other frozen cells. The sign-off's frozen check compares the clock tree, with its places, against the frozen DEF. The CRC, descrambler and cHEC loops stay single-cycle, so the XOR trees are only sized, never pipelined.
 
 The sign-off's frozen check of each ECO configuration starts from the level's frozen routed DEF and keeps its ports, clock tree, pins, pin order and outline. The ECO's own targets are checked by ``make eco-targets``: no banned cell in either level's DEF and netlist or in the ECO slice's views, and at least 95% of the frozen instances that use no banned cell unchanged in place (same name, cell, location and orientation) at each level and over the block (four slices and the top). Fill, decap and antenna diodes are left out of that count. The Checks document gives how that count meets the sign-off's figures. The figures are in run R022 and in the README.
+
+Spare cells
+-----------
+
+A fix after the ECO may have to change only the metal, so the ECO carries spare cells for it. They go in as the last base-layer step, after the repair and before the fill, and every cell of the ECO keeps its place.
+
+The mix follows what a metal-only fix of this design is likely to need:
+
+- A flop or two with its next-state logic, such as a sticky status bit or one more stage on a late path.
+- A gate on a control path, such as a qualifier on a valid, an enable or a clear.
+- An inversion of a select or an enable.
+- A select on a read path, such as a bypass in front of a capture flop.
+- An XOR or XNOR in a CRC, cHEC or descrambler term. The XOR cells are banned, so an XOR is built as in the ECO's own swap, from a NOR2 and an AOI21, and an XNOR from a NAND2 and an OAI21.
+- A buffer for a wire that the fix makes longer.
+
+Each cluster holds the same twelve cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - flop with reset, a scan flop like every other flop of the design
+   * - ``sg13g2_nand2_2``
+     - 2
+     - gates, half of an XNOR
+   * - ``sg13g2_nor2_2``
+     - 2
+     - gates, half of an XOR
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion
+   * - ``sg13g2_buf_2``
+     - 1
+     - buffer
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - AND-OR gate, other half of an XOR
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OR-AND gate, other half of an XNOR. The kit has no ``sg13g2_o21ai_2``
+   * - ``sg13g2_mux2_2``
+     - 1
+     - select
+
+Inverters, buffers, NAND2 and NOR2 are at drive 2. None of the banned cells is used.
+
+Each level gets about 1% of its standard cells as spares, counted in ``13_repair.odb`` without fill and antenna diodes, and rounded to whole clusters. These counts are larger than the synthesized ones (17,363 and 13,097) because the tree, the repairs and the ECO's own cells are in them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard cells
+     - Clusters
+     - Spare cells
+     - Tie cells
+   * - slice
+     - 24,166
+     - 20
+     - 240 (0.99%)
+     - 240
+   * - top
+     - 22,868
+     - 19
+     - 228 (1.00%)
+     - 228
+
+The four copies of the slice carry 960 spares between them, so the block has 1,188.
+
+Cluster places are derived from the placed design, not drawn by hand:
+
+- Each SRAM pin channel (a gap of under 80 um between two SRAMs that holds standard cells) gets one cluster, at the cell of the channel nearest the mean of its cells. The slice has two such channels and the top one.
+- Each named unit gets its own clusters, found by k-means over the unit's named cells. Only registers, their tie cells and clock gates keep the RTL's names, so these stand for the unit's logic. In the slice these are the gather unit with the crossbar and the CRC (``u_back.u_gather``, 3 clusters), the frame buffer manager (``u_back.u_fbm``, 3) and the hunt logic (``u_front.u_hunt``, 2). At the top they are the merge with the output skid buffer (``u_merge``, ``u_skid``, 2), the counter engine (``u_counters``, 2) and the register block (``u_core_regs``, ``u_ahb_slave``, 2).
+- The remaining clusters (10 in the slice, 12 at the top) come from k-means over every standard cell outside the pin channels, with the centres above held fixed. They therefore spread over the logic, more of them where the cells are dense.
+- Every centre is moved to the nearest cell of its group, so that none lands on an SRAM.
+
+The spares are legalized with every cell of the ECO locked. To avoid moving a wire, a spare may not sit under a Metal1 or Metal2 wire or a via that lands on one, nor within 0.18 um of one (the Metal1 spacing), and it stays 1 um clear of clock wires and vias on Metal1 to Metal3. Where the logic is dense a cluster therefore spreads out. Each tie cell is placed beside its spare in a second pass, in the room that the spare kept free on its right.
+
+Every input of a spare, the flop's clock, reset, scan enable and scan input included, is tied low by an ``sg13g2_tielo`` of its own, never straight to a supply net. One tie cell for each spare means that a fix frees one spare without touching another. Tied low, the flop sits in reset with Q at 0, so no spare holds an unknown value in simulation, and every gate output is at a known level. Outputs are left open. Gates, tie cells and tie nets are marked dont_touch so that a later repair leaves them alone. The flops are not, because the tree builder stops on a dont_touch flop.
+
+Spare flops do not join the clock tree. Their clock pins are tied, so the tree's cells, places, sinks and wires are those of ``13_repair.odb``.
+
+The spare flops are scan flops and are on no chain. We weighed three choices:
+
+- Scan flops on a chain would need a running clock to shift, which a tied clock does not give, so they would break the chain they sit on.
+- Plain flops would pass every scan check now, but a fix that puts one into function would leave a flop that scan can neither load nor observe, and metal cannot turn it into a scan flop.
+- Scan flops off every chain can be put on a chain by metal alone when a fix uses one, with ``SCE`` to ``scan_en`` and ``SCD`` from the flop ahead of it on a nearby chain.
+
+We chose the third. The project's scan check (Checks document, Scan shift) fails on a scan flop that no chain holds. A scan flop whose clock pin is driven by a tie cell is counted apart as parked, since it can hold no state. Once a fix connects its clock, it counts as any other flop and the check fails until the flop is on a chain, so a fix cannot leave a hole in scan unnoticed.
+
+Every spare is named ``spare_CC_KIND_N`` (cluster, cell kind, number), its tie cell ``spare_CC_KIND_N_tie`` and its tie net ``spare_CC_KIND_N_low``. No other instance or net of either level begins with ``spare_``. The stage stops with an error if a name is already taken, if any cell placed before it moved or changed its cell, if a tie net is left unrouted, or if any net loses its wire or any clock net's wire changes. Where the spares are, and how a fix uses them, is in the Integration notes (Spare cells and metal-only changes). The figures of this section are from run R022.
 
 Risks
 -----
