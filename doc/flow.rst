@@ -348,8 +348,9 @@ ECO
 ---
 
 ``make eco`` runs the ECO on the requalified kit (``make kit``, ``build/kit/``) from each
-level's frozen routed database, the slice first: ``swap``, ``repair`` and ``finish`` in
-``flow/eco/``, with their settings in ``flow/eco/settings.tcl``, as the Specification describes.
+level's frozen routed database, the slice first: ``swap``, ``repair``, ``spares`` and ``finish``
+in ``flow/eco/``, with their settings in ``flow/eco/settings.tcl``, as the Specification
+describes.
 Each reads the previous checkpoint under ``build/LEVEL/eco/`` and writes its own, and each has a
 stamp like the frozen stages, which also hashes the kit's stamp and, at the top, the ECO
 slice's views. The setup script reads the requalified kit's Liberty, layer RC and extraction
@@ -360,6 +361,17 @@ scripts from ``14_eco.odb`` into ``build/LEVEL/eco/views`` and ``build/LEVEL/eco
 The swap and the repair lock every clock-tree cell first (``flow/eco/clock_tree.tcl``) and stop
 with an error if one has moved or changed its cell by their end. The repair on extracted wires
 is the router's own command and stands in a hook in ``tools/``.
+
+The ``spares`` stage reads ``13_repair.odb`` and writes ``13_spares.odb``, which ``finish``
+reads. It derives the cluster centres, holds every placed cell locked while the legalizer
+places the spares and then their tie cells, and keeps the new cells off existing Metal1 and
+Metal2 wires with placement blockages that it removes again. Only the tie nets are new, and the
+router is run incrementally for them. The stage prints its counts, each cluster's centre and
+how far the spares and ties landed from it, and how many nets routed before have a changed
+wire. It stops with an error if a cell placed before moved or changed its cell, if a tie net is
+left unrouted, or if a net lost its wire or a clock net's wire changed. In run R024 no wire of
+the slice changed, and two signal nets of the top were rerouted by the router
+(``u_counters.g_length[24].stored[11]`` and ``u_skid.spare_beat[61]``).
 
 Hand-off
 --------
@@ -386,6 +398,8 @@ kit and ``build/handoff/eco/LEVEL/`` with the ECO on the requalified kit, for bo
      - parasitics of the routed level
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode
+   * - ``LEVEL_spares.csv``
+     - the ECO's spare cells, written by ``flow/eco/spares_list.tcl`` from ``14_eco.odb`` (ECO set only)
 
 The parasitics are extracted in one session for each corner with the kit's extraction rules,
 the requalified ones for the ECO. Those rules hold a single, nominal model, so the three files carry the same values:

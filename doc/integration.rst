@@ -222,6 +222,56 @@ Over the block 99.44% of the frozen instances that use no banned cell are unchan
 
 The top's power counts each slice copy with its own run's figure. Flat timing across the hierarchy gives +0.437 ns of functional setup at slow in both designs, and +0.070 ns (frozen) and +0.074 ns (ECO) of hold at fast.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The ECO set carries spare cells for a later fix that changes only metal: 240 in each slice and 228 at the top, 1,188 in the block (Specification, Spare cells, run R022). They are in the ECO's GDS, DEF, netlist, views and SPEF like every other cell. ``make handoff`` also writes ``LEVEL_spares.csv`` into ``build/handoff/eco/LEVEL/``, from the final ECO database, with one row for each spare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``
+     - the spare's name, ``spare_CC_KIND_N``
+   * - ``cell``
+     - its kit cell
+   * - ``x_um``, ``y_um``
+     - its lower left corner in the level, as in the DEF
+   * - ``orientation``
+     - as in the DEF (``N``, ``FS``)
+   * - ``tie_cell``
+     - the ``sg13g2_tielo`` that holds its inputs low
+   * - ``inputs``
+     - each input pin with its tie net, such as ``A=spare_03_nand2_1_low``
+   * - ``clock_leaf``, ``leaf_sinks``
+     - for a flop, the nearest leaf net of the clock tree that hangs from the clock port with no clock gate on the way and drives fewer than 8 sinks, and its sinks
+
+A slice's spares appear once in each copy, under the copy's instance name.
+
+Layers. The kit's DRC deck splits its rules into front end and back end. Its front end holds NWell, PWellBlock, nBuLay, Activ, ThickGateOx, GatPoly, pSD, Cont and ContBar, with the Activ and GatPoly fill, and its back end begins at Metal1. We take the base layers to be the front-end ones, contacts included. A metal-only change may therefore change Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, and nothing below. Every pin of every spare and tie cell is on Metal1, so no change needs a new contact. The block's own signal layers still end at Metal5 in a slice and TopMetal1 at the top.
+
+Using a spare:
+
+- Each input is cut from its tie net at the pin and wired to its new net. A tie cell whose spare has no tied input left keeps its open output and can stay.
+- The outputs are open and are wired as the fix needs.
+- An XOR is a NOR2 into B1 of an AOI21 whose A1 and A2 take the same inputs, and an XNOR a NAND2 into B1 of an OAI21. Each cluster holds one of each pair.
+
+Using a spare flop:
+
+- Its clock pin joins the leaf that the list names, or another leaf of the same clock with fewer than 8 sinks. The leaf buffer then drives one more sink (2.7 fF at the slow corner) and the wire to it, so every flop on that leaf is clocked slightly later and its skew to the rest of the tree changes. The leaf must stay within the cells' fanout limit of 8, which the tree was built to.
+- ``RESET_B`` joins the reset net of the flops round it, ``SCE`` joins ``scan_en``, and the flop is put on the nearest chain of its clock: its ``SCD`` takes the net of the chain's flop ahead of it, and the flop that followed takes the spare's ``Q``. The chain grows by one flop, which the scan patterns must allow for.
+- The project's scan check counts a spare flop with a tied clock as parked. Once its clock is connected it must be on a chain, or the check fails.
+
+After a change the chip team must re-run, on the changed level and on every level above it:
+
+- Extraction and timing at every corner and mode, with the sign-off's slack, clock and electrical checks, since a joined flop changes the leaf's load and its sinks' arrival.
+- Equivalence against the changed RTL's synthesis.
+- The frozen check, started from the ECO's final database with the base layers kept, which shows that only metal changed. Its ``except`` entry lets every ``spare_*`` cell pass the clock-tree item, so it must be narrowed to the spares still unused, or a spare flop that joins the tree is not reported.
+- DRC, LVS and antennas on the new GDS.
+- The scan check and the scan shift, with the new chain lengths.
+- At the top, the ECO top with the changed slice's views.
+
 Fill, density and extra DRC rules
 ---------------------------------
 
