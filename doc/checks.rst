@@ -39,7 +39,8 @@ It is not part of ``checks`` and writes to ``build/formal/``.
        arrival, at the slow, typical and fast corners
    * - ``checks``, ``checks-spoiled``
      -
-     - all four checks pass, and all four spoiled cases fail as stated below
+     - all four checks pass, and all four spoiled cases fail as stated below, with
+       ``scan-spare-spoiled`` as a fifth when ``ECO=1``
    * - ``mutant-proofs``
      - the RTL, and a copy with one mutant patched in
      - both sequential equivalence proofs end with a proof
@@ -58,8 +59,15 @@ Scan shift
 ``tests/scan/chains.py`` first traces every chain in the netlist, from ``scan_out[i]`` back
 through buffers, delay cells, inverters, scan flops (by their ``SCD`` pin) and, at the top, into
 each slice copy and out again, until it reaches ``scan_in[i]``. It fails on a chain that ends
-anywhere else, and on a scan flop that no chain holds. The lengths and the chains' polarity go
-to the testbench as plusargs.
+anywhere else, and on a scan flop that no chain holds. A scan flop whose clock pin is driven by
+a tie cell is counted apart as parked: the ECO's spare flops wait so, with every input tied low
+(Specification, Spare cells). It can hold no state and no chain can shift through it. Once a
+fix connects its clock it counts as any other flop. The lengths and the chains' polarity go to
+the testbench as plusargs.
+
+In the ECO of run R022 the slice holds 3,946 scan flops, 3,906 on its four chains and 40
+parked, and the top 22,379, 22,181 on its 22 chains and 198 parked (four slices of 40 and 38 of
+its own). Every chain passed, in 1,241 and 1,547 shift cycles.
 
 The testbench (``tests/scan/scan_shift.sv``, with ``scan_slice_tb`` and ``scan_top_tb`` around
 it) holds ``test_mode`` and ``scan_en`` high and both resets high, and clocks ``core_clk`` and
@@ -278,6 +286,11 @@ Spoiled inputs
        of the middle flop of chain 2 (flop 423 of 845) left open, simulated against the
        lengths traced in the intact slice
      - chain 2 fails with no length measured and 265 unknown bits, chains 0, 1 and 3 pass
+   * - ``scan-spare-spoiled`` (with ``ECO=1``)
+     - a copy of the ECO slice's netlist made by ``tests/scan/clock_spare.py``, with the clock
+       pin of the first parked spare flop (``spare_00_sdfrbp_0``) on the clock net of the flop
+       that drives chain 0's scan output, and the spare still on no chain
+     - the trace fails with 3,946 scan flops, 3,906 on chains and 39 parked (run R022)
    * - ``reset-sim-spoiled``
      - a copy of the RTL made by ``tests/reset/drop_reset.py``, whose output beat register in
        ``pgd_skid`` has lost its asynchronous reset
