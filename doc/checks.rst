@@ -65,7 +65,7 @@ a tie cell is counted apart as parked: the ECO's spare flops wait so, with every
 fix connects its clock it counts as any other flop. The lengths and the chains' polarity go to
 the testbench as plusargs.
 
-In the ECO of run R022 the slice holds 3,946 scan flops, 3,906 on its four chains and 40
+In the ECO of run R024 the slice holds 3,946 scan flops, 3,906 on its four chains and 40
 parked, and the top 22,379, 22,181 on its 22 chains and 198 parked (four slices of 40 and 38 of
 its own). Every chain passed, in 1,241 and 1,547 shift cycles.
 
@@ -290,7 +290,7 @@ Spoiled inputs
      - a copy of the ECO slice's netlist made by ``tests/scan/clock_spare.py``, with the clock
        pin of the first parked spare flop (``spare_00_sdfrbp_0``) on the clock net of the flop
        that drives chain 0's scan output, and the spare still on no chain
-     - the trace fails with 3,946 scan flops, 3,906 on chains and 39 parked (run R022)
+     - the trace fails with 3,946 scan flops, 3,906 on chains and 39 parked (run R024)
    * - ``reset-sim-spoiled``
      - a copy of the RTL made by ``tests/reset/drop_reset.py``, whose output beat register in
        ``pgd_skid`` has lost its asynchronous reset

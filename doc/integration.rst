@@ -225,7 +225,7 @@ The top's power counts each slice copy with its own run's figure. Flat timing ac
 Spare cells and metal-only changes
 ----------------------------------
 
-The ECO set carries spare cells for a later fix that changes only metal: 240 in each slice and 228 at the top, 1,188 in the block (Specification, Spare cells, run R022). They are in the ECO's GDS, DEF, netlist, views and SPEF like every other cell. ``make handoff`` also writes ``LEVEL_spares.csv`` into ``build/handoff/eco/LEVEL/``, from the final ECO database, with one row for each spare:
+The ECO set carries spare cells for a later fix that changes only metal: 240 in each slice and 228 at the top, 1,188 in the block (Specification, Spare cells, run R024). They are in the ECO's GDS, DEF, netlist, views and SPEF like every other cell. ``make handoff`` also writes ``LEVEL_spares.csv`` into ``build/handoff/eco/LEVEL/``, from the final ECO database, with one row for each spare:
 
 .. list-table::
    :header-rows: 1

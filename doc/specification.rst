@@ -458,7 +458,7 @@ The spare flops are scan flops and are on no chain. We weighed three choices:
 
 We chose the third. The project's scan check (Checks document, Scan shift) fails on a scan flop that no chain holds. A scan flop whose clock pin is driven by a tie cell is counted apart as parked, since it can hold no state. Once a fix connects its clock, it counts as any other flop and the check fails until the flop is on a chain, so a fix cannot leave a hole in scan unnoticed.
 
-Every spare is named ``spare_CC_KIND_N`` (cluster, cell kind, number), its tie cell ``spare_CC_KIND_N_tie`` and its tie net ``spare_CC_KIND_N_low``. No other instance or net of either level begins with ``spare_``. The stage stops with an error if a name is already taken, if any cell placed before it moved or changed its cell, if a tie net is left unrouted, or if any net loses its wire or any clock net's wire changes. Where the spares are, and how a fix uses them, is in the Integration notes (Spare cells and metal-only changes). The figures of this section are from run R022.
+Every spare is named ``spare_CC_KIND_N`` (cluster, cell kind, number), its tie cell ``spare_CC_KIND_N_tie`` and its tie net ``spare_CC_KIND_N_low``. No other instance or net of either level begins with ``spare_``. The stage stops with an error if a name is already taken, if any cell placed before it moved or changed its cell, if a tie net is left unrouted, or if any net loses its wire or any clock net's wire changes. Where the spares are, and how a fix uses them, is in the Integration notes (Spare cells and metal-only changes). The figures of this section are from run R024.
 
 Risks
 -----
