@@ -44,3 +44,5 @@ R021,0452d9b,pgd_slice,signoff,0.267,0.000,0.077,1,0,423151,17363,SIGNOFF PASS w
 R021,0452d9b,pgd_top,signoff,0.603,0.000,0.100,0,0,578863,13097,SIGNOFF PASS with --record; flat timing and port latency pass
 R021,0452d9b,pgd_slice_eco,signoff,0.157,0.000,0.078,,0,428289,17363,SIGNOFF PASS with --record; requalified kit; no banned cell
 R021,0452d9b,pgd_top_eco,signoff,0.235,0.000,0.068,,0,582279,13097,"SIGNOFF PASS with --record; 99.39% of the block's frozen cells unchanged"
+R022,6282b06,pgd_slice_eco,spares (signoff --only logic/timing/layout),0.156,0.000,0.078,,,435002,17363,"240 spares and 240 ties; every group run passes; drc, lvs and function not run"
+R022,6282b06,pgd_top_eco,spares (signoff --only logic/timing/layout),0.227,0.000,0.068,,,588657,13097,"228 spares and 228 ties; every group run passes; drc, lvs and function not run"
