@@ -181,6 +181,10 @@ frozen instances unchanged in place stay at 99.63% (slice), 98.53% (top) and 99.
 Checks of our own
 -----------------
 
+The stage's own guard was seen to fail once: a copy of the stage that moves one placed cell
+(``_13990_``) by a site after the legalizer stops with ``1 cells that were placed before moved
+or changed master``.
+
 ``make ECO=1 scan-shift`` passes with the spare flops parked (40 in the slice, 198 at the top),
 ``make ECO=1 scan-spare-spoiled`` fails the clocked spare as it must, and ``make ECO=1
 reset-sim`` passes. The trace from before the change fails the ECO slice with ``scan flops: 3946
