@@ -163,8 +163,8 @@ handoff: pgd_slice-handoff pgd_top-handoff pgd_slice-eco-handoff pgd_top-eco-han
 # The ECO on the requalified kit starts from each level's frozen routed database: the banned
 # cells are replaced and routed (swap), timing and limits are repaired on extracted wires
 # (repair), spare cells are added round the placed cells (spares), and the fill goes in
-# (finish). The top's ECO times its slices by the ECO slice's views and merges the ECO slice's
-# GDS.
+# (finish). The top's swap and repair time its slices by the ECO slice's views from before its
+# spares, and the rest of the top's ECO by the slice's final views, whose GDS it merges.
 KIT_STAMP := $(BUILD)/kit.stamp
 ECO_STAGES := swap repair spares finish
 eco_checkpoint_swap := 12_swap.odb
@@ -176,7 +176,8 @@ eco_previous_spares := repair
 eco_previous_finish := spares
 eco_checkpoint = $(BUILD)/$(1)/eco/$(eco_checkpoint_$(2))
 eco_inputs = $(if $(eco_previous_$(2)),$(BUILD)/$(1)/eco/$(eco_previous_$(2)).stamp,$(BUILD)/$(1)/droute.stamp $(KIT_STAMP) \
-    $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/views.stamp))
+    $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/views_repair.stamp)) \
+    $(if $(filter pgd_top-spares,$(1)-$(2)),$(BUILD)/pgd_slice/eco/views.stamp)
 eco_input = $(if $(eco_previous_$(2)),$(call eco_checkpoint,$(1),$(eco_previous_$(2))),$(call checkpoint,$(1),droute) $(BUILD)/kit/manifest.txt)
 
 eco_lefs = $(BUILD)/kit/sg13g2_tech.lef $(BUILD)/kit/sg13g2_stdcell.lef \
@@ -186,20 +187,24 @@ eco_gds = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(
     $(if $(filter pgd_top,$(1)),$(BUILD)/pgd_slice/eco/pgd_slice.gds)
 eco_views = $(BUILD)/$(1)/eco/views/$(1).lef $(BUILD)/$(1)/eco/views/$(1).pins \
     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/eco/views/$(1)_$(corner).lib)
+eco_views_repair = $(BUILD)/$(1)/eco/views_repair/$(1).lef $(BUILD)/$(1)/eco/views_repair/$(1).pins \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/eco/views_repair/$(1)_$(corner).lib)
+before_spares = $(if $(filter pgd_top-swap pgd_top-repair,$(1)-$(2)),BEFORE_SPARES=1)
 eco_handoff = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/eco/handoff/$(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/eco/handoff/$(1)_$(mode).sdc)
 eco_spares_list = $(BUILD)/$(1)/eco/handoff/$(1)_spares.csv
 
 define eco_stage
 $(BUILD)/$(1)/eco/$(2).stamp: $(call eco_inputs,$(1),$(2)) FORCE
-	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/eco/$(2).tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl \
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/eco/$(2).tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl flow/eco/blocks.tcl \
 	    $(if $(filter repair,$(2)),tools/eco_repair.tcl) $(FLOW_COMMON) \
 	    flow/$(1)/settings.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $$(filter %.stamp,$$^)
 
 $(call eco_checkpoint,$(1),$(2)): $(BUILD)/$(1)/eco/$(2).stamp $(call eco_input,$(1),$(2)) \
-        $(if $(filter pgd_top-swap,$(1)-$(2)),$(call eco_views,pgd_slice))
+        $(if $(filter pgd_top-swap,$(1)-$(2)),$(call eco_views_repair,pgd_slice)) \
+        $(if $(filter pgd_top-spares,$(1)-$(2)),$(call eco_views,pgd_slice))
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco $(BUILD)/$(1)/reports
-	$$(call route,$(1),flow/eco/$(2).tcl,ECO=1) > $(BUILD)/$(1)/logs/eco_$(2).log 2>&1 \
+	$$(call route,$(1),flow/eco/$(2).tcl,ECO=1 $(call before_spares,$(1),$(2))) > $(BUILD)/$(1)/logs/eco_$(2).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/logs/eco_$(2).log; false; }
 
 .PHONY: $(1)-eco-$(2)
@@ -247,6 +252,16 @@ $(call eco_views,$(1)) &: $(BUILD)/$(1)/eco/views.stamp $(call eco_checkpoint,$(
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco/views
 	$(foreach corner,$(VIEW_CORNERS),$$(call route,$(1),flow/views.tcl,ECO=1 VIEW_CORNER=$(corner)) \
 	    > $(BUILD)/$(1)/logs/eco_views_$(corner).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_views_$(corner).log; false; }
+	)
+
+$(BUILD)/$(1)/eco/views_repair.stamp: $(BUILD)/$(1)/eco/repair.stamp FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) flow/$(1)/settings.tcl \
+	    constraints/$(1)/func.sdc $(BUILD)/$(1)/eco/repair.stamp
+
+$(call eco_views_repair,$(1)) &: $(BUILD)/$(1)/eco/views_repair.stamp $(call eco_checkpoint,$(1),repair)
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/eco/views_repair
+	$(foreach corner,$(VIEW_CORNERS),$$(call route,$(1),flow/views.tcl,ECO=1 BEFORE_SPARES=1 VIEW_CORNER=$(corner)) \
+	    > $(BUILD)/$(1)/logs/eco_views_repair_$(corner).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_views_repair_$(corner).log; false; }
 	)
 
 $(BUILD)/$(1)/eco/handoff.stamp: $(BUILD)/$(1)/eco/finish.stamp FORCE

@@ -25,6 +25,15 @@ if {[info exists ::env(ECO)]} {
     if {[info exists ::env(FROZEN_BLOCKS)]} {
         set block_views views
     }
+
+    # A block's views from before its spare cells equal those of the ECO without spares in all
+    # but cell area. The top's swap and repair time the blocks by them, so that the spares leave
+    # everything that the ECO placed before them as it was.
+    if {[info exists ::env(BEFORE_SPARES)]} {
+        set routed $build/eco/13_repair.odb
+        set views $build/eco/views_repair
+        set block_views eco/views_repair
+    }
 }
 
 # CORNERS

@@ -9,6 +9,13 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# HARDENED BLOCKS
+# The top's swap and repair ran on its blocks' abstracts from before their spares. The blocks'
+# final abstracts, with their spares, take their place here, and the router checks the top's
+# wires against them below.
+source flow/eco/blocks.tcl
+swap_block_abstracts spares
+
 # CELLS AND WIRES BEFORE
 set before {}
 set standard {}

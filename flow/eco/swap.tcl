@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/eco/settings.tcl
 source flow/eco/clock_tree.tcl
+source flow/eco/blocks.tcl
 read_db $build/11_droute.odb
 set ::clock_tree_built 1
 read_modes
@@ -31,30 +32,8 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 
 # HARDENED BLOCKS
 # The ECO block's abstract takes the place of the frozen one, whose obstructions near the pins
-# the block's own ECO changed. It is read as a library of its own, named after its copy, and
-# every net on a block pin is routed again below.
-set block_nets {}
-foreach block_name $blocks {
-    set abstract $build/eco/${block_name}_eco.lef
-    file copy -force build/$block_name/eco/views/$block_name.lef $abstract
-    read_lef $abstract
-    set master [[[ord::get_db] findLib ${block_name}_eco] findMaster $block_name]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $block_name} {
-            continue
-        }
-        if {![$inst swapMaster $master]} {
-            error "the ECO abstract of $block_name does not fit [$inst getName]"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set block_nets $net 1
-            }
-        }
-    }
-    puts "$block_name takes its ECO abstract; nets on its pins: [dict size $block_nets]"
-}
+# the block's own ECO changed, and every net on a block pin is routed again below.
+set block_nets [swap_block_abstracts eco]
 
 # TIMING BEFORE THE SWAP
 extract_parasitics -for_timing -ext_model_file $extraction_rules
