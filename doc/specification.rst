@@ -450,6 +450,8 @@ Every input of a spare, the flop's clock, reset, scan enable and scan input incl
 
 Spare flops do not join the clock tree. Their clock pins are tied, so the tree's cells, places, sinks and wires are those of ``13_repair.odb``.
 
+The top's swap and repair time the slices by views written from the slice's ``13_repair.odb``, before its spares. Those equal the slice's views without spares in all but cell area, so the top's ECO places, moves and resizes what it did in release 1.0.1, and the spares change nothing that the ECO placed before them at either level. The top's spares stage then gives the slices their final abstract, with the spares, and the top's fill, views, GDS and sign-off read the slices' final views.
+
 The spare flops are scan flops and are on no chain. We weighed three choices:
 
 - Scan flops on a chain would need a running clock to shift, which a tied clock does not give, so they would break the chain they sit on.
