@@ -184,9 +184,9 @@ What the ECO changed (run R022) is listed below. Every banned instance was repla
      - 1,076
      - 1,410
 
-Over the block 99.44% of the frozen instances that use no banned cell are unchanged in place. Timing before and after is in the table below, from the release run.
+Over the block 99.44% of the frozen instances that use no banned cell are unchanged in place. Timing before and after is in the table below, from the record run of release 1.0.1.
 
-.. list-table:: Sign-off figures of run R021
+.. list-table:: Sign-off figures of run R022
    :header-rows: 1
 
    * -
@@ -196,22 +196,22 @@ Over the block 99.44% of the frozen instances that use no banned cell are unchan
      - ECO top
    * - Setup slack at slow (ns)
      - +0.267
-     - +0.157
+     - +0.162
      - +0.603
-     - +0.235
+     - +0.264
    * - Hold slack (ns)
      - +0.077
-     - +0.078
+     - +0.077
      - +0.100
-     - +0.068
+     - +0.069
    * - Port-register skew (ns)
      - 0.044
-     - 0.040
+     - 0.041
      - 0.216
-     - 0.246
+     - 0.252
    * - Power at the workload, typical corner (mW)
      - 14.4
-     - 15.2
+     - 15.1
      - 67.9
      - 71.1
    * - Static IR drop, worst rail
@@ -220,23 +220,23 @@ Over the block 99.44% of the frozen instances that use no banned cell are unchan
      - 0.045%
      - 0.049%
 
-The top's power counts each slice copy with its own run's figure. Flat timing across the hierarchy gives +0.437 ns of functional setup at slow in both designs, and +0.070 ns (frozen) and +0.074 ns (ECO) of hold at fast.
+The top's power counts each slice copy with its own run's figure. Flat timing across the hierarchy gives +0.437 ns (frozen) and +0.370 ns (ECO) of functional setup at slow, and +0.070 ns and +0.074 ns of hold at fast (run R022). The ECO's worst flat path is the slice's own worst path.
 
 Fill, density and extra DRC rules
 ---------------------------------
 
 The block places plain filler cells in every free site of its rows and no metal fill. Metal and Activ density are left to the chip, which fills across the block's edges to one pattern and times the block with its fill in place. The block's signed-off timing has no fill capacitance in it. The sign-off's DRC runs the kit's main rules at both levels and leaves out density.
 
-The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run once (run R020) on the GDS of each level of run R015, the slice in 34 minutes and the top in 82. Neither found a fault: the slice's run reports none, and the six minimum-area markers in the top's deck log lie inside the slices, where the merged shapes are over the limit (run R020). The pin and global-route changes of run R017 and the ECO have not been run under the extra rules.
+The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023): the frozen and the ECO slice in 16 minutes each, the frozen and the ECO top in 33 and 32. All four pass. The tops' deck logs list three and four minimum-area markers, each inside a slice, where the merged shape is over the limit and the deck saw only the clipped piece that the black box leaves. The slices' own runs report no marker.
 
 Supplies and IR drop
 --------------------
 
-The static IR drop is budgeted at 3% per rail for the block, 2.0% in a slice and 1.0% at the top, because the two drops add. The sign-off feeds each level's ``VDD`` and ``VSS`` at all of the level's supply pins on their top layer (TopMetal1 for a slice, the TopMetal2 straps for the top), as if the next level up were ideal, and draws the workload's power at the typical corner. In run R021 the worst rail drops 0.042% in the frozen slice and 0.045% at the frozen top, 0.062% and 0.049% in the ECO. The two levels together use under 0.12% of the 3%, so about 2.9% is left for the chip's grid and bumps above the block, as long as the chip feeds every TopMetal2 strap of the block, which the top's figure assumes. The drop was not computed with the chip's bumps.
+The static IR drop is budgeted at 3% per rail for the block, 2.0% in a slice and 1.0% at the top, because the two drops add. The sign-off feeds each level's ``VDD`` and ``VSS`` at all of the level's supply pins on their top layer (TopMetal1 for a slice, the TopMetal2 straps for the top), as if the next level up were ideal, and draws the workload's power at the typical corner. In run R022 the worst rail drops 0.042% in the frozen slice and 0.045% at the frozen top, 0.062% and 0.049% in the ECO. The two levels together use under 0.12% of the 3%, so about 2.9% is left for the chip's grid and bumps above the block, as long as the chip feeds every TopMetal2 strap of the block, which the top's figure assumes. The drop was not computed with the chip's bumps.
 
 Power
 -----
 
-On the bench's workload (every lane carrying frames, ``pkt_ready`` high) the block draws 67.9 mW at the typical corner in the frozen design, of which each slice draws 14.4 mW, and 71.1 mW in the ECO (15.2 mW a slice). The activity comes from an RTL simulation without cell delays, so glitch power is left out, and idle lanes change tag and data every cycle, which makes the figure an upper bound for a lightly loaded framer.
+On the bench's workload (every lane carrying frames, ``pkt_ready`` high) the block draws 67.9 mW at the typical corner in the frozen design, of which each slice draws 14.4 mW, and 71.1 mW in the ECO (15.1 mW a slice, run R022). The activity comes from an RTL simulation without cell delays, so glitch power is left out, and idle lanes change tag and data every cycle, which makes the figure an upper bound for a lightly loaded framer.
 
 

@@ -108,7 +108,9 @@ The project's own checks, as ``make signoff`` printed them:
    PASS unchanged: 98.53% of 22145 frozen instances unchanged in place, limit 95%   (top)
    PASS unchanged: 99.39% of 102205 frozen instances of the block unchanged in place (4 x 19941 + 21820), limit 95%
 
-The ECO's frozen check passed with no change to ports or clock tree at either level, and the
+The ECO's frozen check passed with no change to ports or clock tree at either level (it started
+from the frozen netlist and compared the tree's cells and sinks, not their places; run R022
+found that the ECO had moved clock-tree cells and fixed it), and the
 ECO target check found no banned cell and the frozen outline and pins at both levels. The
 die-area goals that the locked limits now carry are met at all four configurations. The
 bench's RTL simulation took 27.1 s in the slice's run and 20.9 s in the top's.

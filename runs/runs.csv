@@ -44,3 +44,9 @@ R021,0452d9b,pgd_slice,signoff,0.267,0.000,0.077,1,0,423151,17363,SIGNOFF PASS w
 R021,0452d9b,pgd_top,signoff,0.603,0.000,0.100,0,0,578863,13097,SIGNOFF PASS with --record; flat timing and port latency pass
 R021,0452d9b,pgd_slice_eco,signoff,0.157,0.000,0.078,,0,428289,17363,SIGNOFF PASS with --record; requalified kit; no banned cell
 R021,0452d9b,pgd_top_eco,signoff,0.235,0.000,0.068,,0,582279,13097,"SIGNOFF PASS with --record; 99.39% of the block's frozen cells unchanged"
+R022,df8d5e5,pgd_slice,signoff,0.267,0.000,0.077,1,0,423151,17363,SIGNOFF PASS with --record; release 1.0.1
+R022,df8d5e5,pgd_top,signoff,0.603,0.000,0.100,0,0,578863,13097,SIGNOFF PASS with --record; release 1.0.1
+R022,df8d5e5,pgd_slice_eco,signoff,0.162,0.000,0.077,,0,428253,17363,"SIGNOFF PASS with --record; frozen check from the frozen DEF; 1,076 clock-tree cells unchanged in place"
+R022,df8d5e5,pgd_top_eco,signoff,0.264,0.000,0.069,,0,582288,13097,"SIGNOFF PASS with --record; 1,410 clock-tree cells unchanged in place; 99.44% of the block's frozen cells unchanged"
+R023,df8d5e5,pgd_slice,drc extra rules,,,,,0,,,frozen and ECO slice: PASS with no marker
+R023,df8d5e5,pgd_top,drc extra rules,,,,,0,,,"frozen and ECO top: PASS; 3 and 4 min-area markers inside the slices, merged shapes over the limit"

@@ -8,30 +8,37 @@ Tremolite-PGD is the POS/GFP receive delineator of an OC-192 multi-service frame
 
 ## Status
 
-**Release 1.0** is commit 80a70e5. Both designs are signed off on their kits: the frozen design on the installed IHP SG13G2 kit, and the ECO on the requalified kit that the late kit update brings (Specification, Late kit update). A whole `make signoff` from a clean checkout (run R021) gave SIGNOFF PASS at all four configurations, `pgd_slice`, `pgd_top`, `pgd_slice_eco` and `pgd_top_eco`, and wrote `runs/signoff.csv` with `--record`. The project's own checks (scan shift, four-state reset simulation, flat timing, port latency) passed on both designs, and so did the ECO's own targets. The release run, `make signoff SIGNOFF_FLAGS=--release` at 80a70e5, then passed everywhere against that record. The sign-off command refuses `--release` and `--record` in one run, so the two were run one after the other.
+**Release 1.0.1** is commit 3771403. Both designs are signed off on their kits: the frozen design on the installed IHP SG13G2 kit, and the ECO on the requalified kit that the late kit update brings (Specification, Late kit update). A whole sign-off of the build of a clean checkout of df8d5e5 (run R022) gave SIGNOFF PASS at all four configurations, `pgd_slice`, `pgd_top`, `pgd_slice_eco` and `pgd_top_eco`, and wrote `runs/signoff.csv` with `--record`. The release run, `make signoff SIGNOFF_FLAGS=--release` at 3771403, then passed everywhere against that record, with the project's own checks (scan shift, four-state reset simulation, flat timing, port latency) on both designs and the ECO's own targets after it. The sign-off command refuses `--release` and `--record` in one run, so the two were run one after the other.
+
+What changed from release 1.0 (commit 80a70e5), and why:
+
+- The ECO moved clock-tree cells by a site or two (one in the slice, nine at the top, the top's root buffer among them), while release 1.0 said that it changed nothing in the clock tree. The ECO's swap and repair now lock all 1,076 clock-tree cells of the slice and 1,410 of the top and stop if one moves or changes; the new cells find room among the other cells (run R022).
+- The sign-off now judges what the ECO keeps. The banned cells' installed abstracts stand in a LEF of their own, which only the ECO's sign-off configurations read, so their frozen check starts from each level's frozen routed DEF and keeps ports, clock tree with its places, pins, pin order and outline. The ECO target check no longer compares outline and pins, and its counts match the sign-off's moved, resized, removed and added figures at both levels (Checks document, ECO targets).
+- The kit's extra DRC rules ran on all four GDS of this build and passed, with no fault to fix (run R023). The tops' deck logs list three (frozen) and four (ECO) minimum-area markers, each inside a slice, where the merged shape is over the limit and which the slices' own runs pass.
+- The frozen design is unchanged. The ECO's figures moved a little with the places left to the new cells (table below).
 
 | Target (specification) | Frozen design, installed kit | ECO, requalified kit | Run |
 |---|---|---|---|
-| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.267 ns, top +0.603 ns | slice +0.157 ns, top +0.235 ns | R021 |
-| Hold with 50 ps uncertainty, slow and fast | slice +0.077 ns, top +0.100 ns | slice +0.078 ns, top +0.068 ns | R021 |
-| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | met | R021 |
-| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | the same | R021 |
-| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.040 ns, 0.246 ns | R021 |
-| Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.437 ns and +0.817 ns, hold +0.074 ns | R021 |
-| Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | R021 |
+| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.267 ns, top +0.603 ns | slice +0.162 ns, top +0.264 ns | R022 |
+| Hold with 50 ps uncertainty, slow and fast | slice +0.077 ns, top +0.100 ns | slice +0.077 ns, top +0.069 ns | R022 |
+| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | met | R022 |
+| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | the same | R022 |
+| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.041 ns, 0.252 ns | R022 |
+| Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.370 ns and +0.854 ns, hold +0.074 ns | R022 |
+| Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | R022 |
 | Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | the same RTL | bench |
 | About 78,000 cells and 18 SRAMs | 82,549 synthesized (4 x 17,363 + 13,097), 18 SRAMs | the same netlists, with 4,026 cells for 2,013 in each slice and 726 for 363 at the top | R021 |
-| Slice utilization 52% | 52.1% after scan, repair and the scan-enable tree | about 52.8%, with 5,139 um2 of cells added | R021 |
-| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1, the die-area goals of both levels met | the same outline and pins | R021 |
+| Slice utilization 52% | 52.1% after scan, repair and the scan-enable tree | about 52.8%, with 5,102 um2 of cells added | R022 |
+| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1, the die-area goals of both levels met | the same outline and pins | R022 |
 | Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | the same | R021 |
-| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | pins and outline equal the frozen DEF's | R021 |
-| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.042% slice, 0.045% top, ideal supplies at each level's pins | 0.062% slice, 0.049% top | R021 |
-| Power at the workload (typical corner) | slice 14.4 mW, block 67.9 mW | slice 15.2 mW, block 71.1 mW | R021 |
+| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | ports, pins, pin order, outline and clock tree with its places equal the frozen DEF's (sign-off's frozen check) | R022 |
+| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.042% slice, 0.045% top, ideal supplies at each level's pins | 0.062% slice, 0.049% top | R022 |
+| Power at the workload (typical corner) | slice 14.4 mW, block 67.9 mW | slice 15.1 mW, block 71.1 mW | R022 |
 | Bench, coverage (90%), mutants (85% and 70%) | 12 runs pass in 21 to 27 s of simulation (guidance 40 s); 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught at the slice, 28 of 30 and 18 of 20 at the top | the same | R021 |
-| ECO: no banned cell remains | | 0 at both levels, in the netlists, DEFs and the slice's views | R021 |
-| ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.63%, top 98.53%, block 99.39% | R021 |
+| ECO: no banned cell remains | | 0 at both levels, in the netlists, DEFs and the slice's views | R022 |
+| ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.67%, top 98.61%, block 99.44% | R022 |
 
-The figures come from the run of commit 0452d9b (runs R019 to R021) and are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`.
+The figures come from the build of a clean checkout of commit df8d5e5 (runs R022 and R023). Rows marked R021 hold figures of release 1.0 that the inputs of this release leave as they were (the channel widths, the bench's run times, the cell counts of synthesis). All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`.
 
 Settled for the hand-off since run R015:
 
@@ -40,14 +47,12 @@ Settled for the hand-off since run R015:
 - The slice's global-route overflow: the Metal2 and Metal4 cuts stop at the SRAM column, which ended the 870 tracks in the strip west of it; 1 track over remains, at the upper pin channel's mouth, with free tracks on every edge. The congestion maps are in `doc/images/` and `runs/images/` (run R017).
 - Mutant survivors: one more caught by a new bench part, two proved equivalent, two open (run R016, below).
 - Bench time: 21 to 27 s of simulation against the 40 s guidance, down from 43 to 46 s, with no check or part dropped (run R016).
-- The kit's extra DRC rules: clean at both levels on the layout of run R015 (run R020, below).
 - Pictures of the routed slice and its congestion map, in the Specification's floorplan section.
 - Integration notes: clock insertion delay to the port registers at each corner, power, fill and density, the extra rules, the IR budget left for the chip, and the two hand-off sets.
 
 Open items (none is a sign-off miss, so there is no `signoff/pending`):
 
-- The sign-off's frozen check of the ECO reads a DEF start with the requalified kit's LEF, which has no banned cell, so it cannot read the frozen DEF. It starts from the frozen netlist and keeps ports and clock tree, and the ECO target check (`make eco-targets`) compares outline, pins and pin order with the frozen DEF instead (run R019).
-- The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run once on both levels of run R015 and found nothing (run R020). The layout of R017 and the ECO have not been run under them, and metal density is not checked at either level.
+- The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023) and found nothing to fix. Metal density is not checked at either level.
 - The IR figures feed each level at all its supply pins, so they show the grid and not the chip's bumps.
 - A frame longer than its 2 KB region is delivered with its error flag. With one path on its lane and `pkt_ready` high it arrives whole. Under backpressure, or when other paths of its lane keep the slice's read side busy, it can be truncated, and the frame right behind it can be discarded as `REGION`. The Interface document allows both (Lengths, hold space and cut-through).
 - Four mutant survivors remain: two at the top from run R008, and at the slice the GFP form of the early cut-through mark and the reset synchronizer's second flop without reset, for which neither a test from the specification nor a proof was found (run R016). Two others are proved equivalent at the ports of the logic around them, one of them under assumptions on the clocks and reset pulses (`make mutant-proofs`).
