@@ -1,4 +1,4 @@
-R022: spare cells in the ECO
+R024: spare cells in the ECO
 ============================
 
 The ECO gets spare cells in a stage of its own, ``spares``, between the repair and the fill

@@ -18,19 +18,19 @@ pgd_slice,wire_length_um,1.41023e+06
 pgd_slice_eco,bench_commit_latency_cycles,14
 pgd_slice_eco,bench_cycles,7049
 pgd_slice_eco,bench_out_beats_per_cycle,1
-pgd_slice_eco,cell_area_um2,428253
+pgd_slice_eco,cell_area_um2,434966
 pgd_slice_eco,core_area_um2,1.42644e+06
 pgd_slice_eco,die_area_um2,1.44689e+06
 pgd_slice_eco,excepted_endpoints,7818
 pgd_slice_eco,exceptions,8
-pgd_slice_eco,hold_slack_ns,0.077025
+pgd_slice_eco,hold_slack_ns,0.07706
 pgd_slice_eco,max_delays_ns,8.5
 pgd_slice_eco,period_ns,8.573
-pgd_slice_eco,power_mw,15.1496
-pgd_slice_eco,setup_slack_ns,0.161974
+pgd_slice_eco,power_mw,15.1508
+pgd_slice_eco,setup_slack_ns,0.157986
 pgd_slice_eco,synth_cells,17363
 pgd_slice_eco,timed_endpoints,24443
-pgd_slice_eco,wire_length_um,1.43644e+06
+pgd_slice_eco,wire_length_um,1.43957e+06
 pgd_top,bench_commit_latency_cycles,14
 pgd_top,bench_cycles,7049
 pgd_top,bench_out_beats_per_cycle,1
@@ -50,16 +50,16 @@ pgd_top,wire_length_um,2.40404e+06
 pgd_top_eco,bench_commit_latency_cycles,14
 pgd_top_eco,bench_cycles,7049
 pgd_top_eco,bench_out_beats_per_cycle,1
-pgd_top_eco,cell_area_um2,582288
+pgd_top_eco,cell_area_um2,588666
 pgd_top_eco,core_area_um2,7.56642e+06
 pgd_top_eco,die_area_um2,7.56642e+06
 pgd_top_eco,excepted_endpoints,13592
 pgd_top_eco,exceptions,18
-pgd_top_eco,hold_slack_ns,0.068536
+pgd_top_eco,hold_slack_ns,0.068546
 pgd_top_eco,max_delays_ns,12.5
 pgd_top_eco,period_ns,8.573
-pgd_top_eco,power_mw,71.1041
-pgd_top_eco,setup_slack_ns,0.264047
+pgd_top_eco,power_mw,71.1093
+pgd_top_eco,setup_slack_ns,0.264025
 pgd_top_eco,synth_cells,13097
 pgd_top_eco,timed_endpoints,40380
-pgd_top_eco,wire_length_um,2.41454e+06
+pgd_top_eco,wire_length_um,2.41749e+06
