@@ -371,7 +371,9 @@ and orientation. Otherwise it is moved, resized (another cell, wherever it is) o
 name is gone). Fill (``sg13g2_fill_*``), decap (``sg13g2_decap_*``) and antenna diodes
 (``sg13g2_antennanp``) are left out, because they carry no logic and follow the placement and
 routing around them, and so are the frozen banned instances. The check prints how many of each it left out,
-and how many instances of the ECO DEF are new. The SRAMs, and at the top the slice copies, are
+and how many instances of the ECO DEF are new. The spare cells and their tie cells (``spare_*``)
+are new instances, so they count as added and never in the unchanged share, and the check
+prints how many of the new instances they are. The SRAMs, and at the top the slice copies, are
 counted. The block's share is four times the slice's unchanged instances plus the top's, over
 four times the slice's counted instances plus the top's.
 
@@ -408,6 +410,10 @@ cannot be computed from the figures by subtraction. It lies between the counted 
 the sum of ``cells_moved`` and ``cells_resized`` and that plus the resized cells that moved. Banned cells are found among the
 instances of the DEF and of each netlist, and in a LEF or Liberty view by the cell's name as a
 word.
+
+In release 1.1 (run R024) the spares and their ties add 480 instances to the slice's
+cells_added and 456 to the top's, which the check prints as spare and tie cells among the new
+instances, and the other three figures are those of release 1.0.1.
 
 Every entry of a COMPONENTS section must match the check's pattern, and their number must equal
 the section's count. A missing file, an unparsed line, an empty section or a pin without a

@@ -367,11 +367,19 @@ reads. It derives the cluster centres, holds every placed cell locked while the 
 places the spares and then their tie cells, and keeps the new cells off existing Metal1 and
 Metal2 wires with placement blockages that it removes again. Only the tie nets are new, and the
 router is run incrementally for them. The stage prints its counts, each cluster's centre and
-how far the spares and ties landed from it, and how many nets routed before have a changed
-wire. It stops with an error if a cell placed before moved or changed its cell, if a tie net is
-left unrouted, or if a net lost its wire or a clock net's wire changed. In run R024 no wire of
-the slice changed, and two signal nets of the top were rerouted by the router
-(``u_counters.g_length[24].stored[11]`` and ``u_skid.spare_beat[61]``).
+how far the spares and ties landed from it, and how many nets routed before have a wire of
+another length. It stops with an error if a cell placed before moved or changed its cell, if a
+tie net is left unrouted, if a net lost its wire, or if a clock net's wire length changed. In
+run R024 it read no changed wire in the slice and two rerouted signal nets at the top
+(``u_counters.g_length[24].stored[11]`` and ``u_skid.spare_beat[61]``). A comparison of the
+final DEFs with release 1.0.1 found one slice net and two more top nets that the router moved
+at the same length, which a length comparison cannot see.
+
+The top's swap and repair run with ``BEFORE_SPARES`` set, which makes the setup script time the
+slices by ``build/pgd_slice/eco/views_repair``, the slice's views written from its
+``13_repair.odb``. The top's spares stage gives the slices their final abstract
+(``flow/eco/blocks.tcl``) before it adds its own spares, and the router's run at its end checks
+the top's wires against it.
 
 Hand-off
 --------

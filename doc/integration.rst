@@ -183,10 +183,13 @@ What the ECO changed (run R022) is listed below. Every banned instance was repla
    * - Clock-tree cells, all unchanged in place
      - 1,076
      - 1,410
+   * - Spare cells and their tie cells, added last (release 1.1, run R024)
+     - 240, 240
+     - 228, 228
 
-Over the block 99.44% of the frozen instances that use no banned cell are unchanged in place. Timing before and after is in the table below, from the record run of release 1.0.1.
+Over the block 99.44% of the frozen instances that use no banned cell are unchanged in place. Timing before and after is in the table below, from the record run of release 1.1.
 
-.. list-table:: Sign-off figures of run R022
+.. list-table:: Sign-off figures of run R024
    :header-rows: 1
 
    * -
@@ -196,7 +199,7 @@ Over the block 99.44% of the frozen instances that use no banned cell are unchan
      - ECO top
    * - Setup slack at slow (ns)
      - +0.267
-     - +0.162
+     - +0.158
      - +0.603
      - +0.264
    * - Hold slack (ns)
@@ -211,7 +214,7 @@ Over the block 99.44% of the frozen instances that use no banned cell are unchan
      - 0.252
    * - Power at the workload, typical corner (mW)
      - 14.4
-     - 15.1
+     - 15.2
      - 67.9
      - 71.1
    * - Static IR drop, worst rail
@@ -282,11 +285,11 @@ The kit's extra DRC rules are left out of every sign-off run, as the release bar
 Supplies and IR drop
 --------------------
 
-The static IR drop is budgeted at 3% per rail for the block, 2.0% in a slice and 1.0% at the top, because the two drops add. The sign-off feeds each level's ``VDD`` and ``VSS`` at all of the level's supply pins on their top layer (TopMetal1 for a slice, the TopMetal2 straps for the top), as if the next level up were ideal, and draws the workload's power at the typical corner. In run R022 the worst rail drops 0.042% in the frozen slice and 0.045% at the frozen top, 0.062% and 0.049% in the ECO. The two levels together use under 0.12% of the 3%, so about 2.9% is left for the chip's grid and bumps above the block, as long as the chip feeds every TopMetal2 strap of the block, which the top's figure assumes. The drop was not computed with the chip's bumps.
+The static IR drop is budgeted at 3% per rail for the block, 2.0% in a slice and 1.0% at the top, because the two drops add. The sign-off feeds each level's ``VDD`` and ``VSS`` at all of the level's supply pins on their top layer (TopMetal1 for a slice, the TopMetal2 straps for the top), as if the next level up were ideal, and draws the workload's power at the typical corner. In run R024 the worst rail drops 0.042% in the frozen slice and 0.045% at the frozen top, 0.062% and 0.049% in the ECO with its spares. The two levels together use under 0.12% of the 3%, so about 2.9% is left for the chip's grid and bumps above the block, as long as the chip feeds every TopMetal2 strap of the block, which the top's figure assumes. The drop was not computed with the chip's bumps.
 
 Power
 -----
 
-On the bench's workload (every lane carrying frames, ``pkt_ready`` high) the block draws 67.9 mW at the typical corner in the frozen design, of which each slice draws 14.4 mW, and 71.1 mW in the ECO (15.1 mW a slice, run R022). The activity comes from an RTL simulation without cell delays, so glitch power is left out, and idle lanes change tag and data every cycle, which makes the figure an upper bound for a lightly loaded framer.
+On the bench's workload (every lane carrying frames, ``pkt_ready`` high) the block draws 67.9 mW at the typical corner in the frozen design, of which each slice draws 14.4 mW, and 71.1 mW in the ECO (15.2 mW a slice, run R024). The activity comes from an RTL simulation without cell delays, so glitch power is left out, and idle lanes change tag and data every cycle, which makes the figure an upper bound for a lightly loaded framer.
 
 

@@ -1,13 +1,10 @@
-R024: spare cells in the ECO
-============================
+R024: release 1.1, spare cells in the design on the requalified kit
+===================================================================
 
 The ECO gets spare cells in a stage of its own, ``spares``, between the repair and the fill
-(Specification, Spare cells). The figures are from a build of the flow and configurations of
-commit 6282b06 by ``make all eco handoff``, against the same build without the stage, made by
-``make all eco handoff`` at commit 4429964, whose ECO settings file already held the spare
-settings, which no stage of that build reads. The sign-off was run with ``--only`` on the ECO
-configurations, one group at a time, each into a folder of its own. No whole sign-off was run,
-and drc, lvs and the function group (bench, coverage, mutants, gatesim) were not run.
+(Specification, Spare cells). Everything that the ECO placed before stays where it is. The
+figures below are from the build of a clean checkout of commit bd9eb8f and its whole sign-off,
+set against release 1.0.1 (run R022).
 
 What the stage did
 ------------------
@@ -21,172 +18,174 @@ What the stage did
    * - Standard cells in ``13_repair.odb`` (no fill, no diodes)
      - 24,166
      - 22,868
-   * - Clusters: channel, units, spread
+   * - Clusters: pin channel, units, spread
      - 20: 2, 8, 10
      - 19: 1, 6, 12
    * - Spare cells, tie cells
      - 240, 240
      - 228, 228
    * - Spares from their cluster centre, mean / furthest (um)
-     - 56.7 / 443.4
-     - 64.2 / 297.2
-   * - Tie cells from their spare's corner, mean / furthest (um)
-     - 10.6 / 40.9
-     - 10.5 / 75.6
+     - 58.4 / 443.4
+     - 61.9 / 370.2
+   * - Tie cells from their spare, mean / furthest (um)
+     - 11.4 / 51.2
+     - 11.0 / 39.2
    * - Cells placed before that moved or changed cell
      - 0
      - 0
-   * - Nets routed before whose wire changed (clock nets)
-     - 0 (0)
-     - 2 (0)
+
+Each cluster holds two ``sg13g2_sdfrbp_1``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two
+``sg13g2_inv_2`` and one each of ``sg13g2_buf_2``, ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1`` and
+``sg13g2_mux2_2``, and every spare has a ``sg13g2_tielo`` of its own.
 
 The spares keep off Metal1 and Metal2 wires and 1 um off clock wires. Earlier versions of the
 stage, run on the slice alone, kept them off Metal1 wires only. With no clock margin the router
 then changed 45 nets of the slice, five of them clock leaf nets (``clknet_leaf_17_core_clk``
-among them). With the 1 um clock margin it changed 22 nets and no clock net, and the spares
-lay 28 um from their centre on average. Keeping off Metal2 as well ended every change in the
-slice. At the top the router still rerouted two signal nets near cluster
-15 (``u_counters.g_length[24].stored[11]`` and ``u_skid.spare_beat[61]``). None lost its wire,
-and the stage's log lists them.
+among them). With the 1 um clock margin it changed 22 nets and no clock net. Keeping off Metal2
+as well left the slice with one changed net. The clusters are loose where the logic is dense:
+the slice's furthest spare belongs to cluster 02 (gather, centre 389.5, 795.7 um), whose twelve
+spares spread over about 200 x 270 um.
 
-The clusters are loose where the logic is dense. The furthest spare of the slice belongs to
-cluster 02 (gather, centre 389.5, 795.7 um), whose twelve spares spread over 200 x 270 um, and
-the pin channel clusters spread along their channel.
+The stage's own wire check compares each net's wire length before and after, and read no change
+in the slice and two at the top (``u_counters.g_length[24].stored[11]`` and
+``u_skid.spare_beat[61]``). A comparison of the routing of every net in the final DEFs of
+releases 1.0.1 and 1.1 found one more: ``net2069`` in the slice, and ``net1402`` and ``net4980``
+at the top, rerouted by the router at the same length. The sign-off's ``nets_rerouted`` agrees
+(below). The stage's check is therefore weaker than it reads, since it misses a reroute of equal
+length. No clock net's wire changed at either level.
 
-The top's ECO ran again from its swap, since the slice's ECO views changed with the spares. Its
-repair ended at 0.303 ns of setup slack in the flow's extraction, against 0.312 ns before
-(``scene slow``). Its moved, resized and unchanged counts equal the ones before.
+The top keeps its ECO of release 1.0.1
+--------------------------------------
 
-Sign-off items
---------------
+A first version let the top's ECO read the slice's final views from its swap on. The slice's
+spares change its abstract and, through the coupling of their wires, its timing views, so the
+top's swap and repair came out differently: 318 cells moved and 2 resized at the top, against
+307 and 3 in release 1.0.1. The top's swap and repair now time the slices by views written from
+the slice's ``13_repair.odb``, before its spares. Those equal the views of release 1.0.1 in all
+but the cell area (the LEF and pin order byte for byte, each Liberty file but its ``area``
+line), so the top's swap and repair repeat release 1.0.1's exactly (setup 0.337 ns in the flow's
+extraction, as before). The top's spares stage then gives the slices their final abstract, and
+the router's check of the top's wires against it reported no violation.
 
-.. list-table::
-   :header-rows: 1
+Sign-off
+--------
 
-   * - Group
-     - Slice before / after
-     - Top before / after
-   * - logic (size, structure, frozen, equiv, crossings, rtl)
-     - all pass / all pass
-     - all pass / all pass
-   * - timing (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions)
-     - all pass / all pass
-     - all pass / all pass
-   * - layout (placement, macros, grid, routing, antenna, power, ir)
-     - all pass / all pass
-     - all pass / all pass
+The four configurations with ``signoff run -j 12 --record``, 09:40 to 10:26:
 
-The first logic run after the stage failed the frozen check's clock-tree item on the spare
-flops, although their clocks are tied:
+::
+
+   SIGNOFF PASS pgd_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pgd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS pgd_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS pgd_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+``runs/signoff.csv`` was committed as 613bc1b, and ``make signoff SIGNOFF_FLAGS=--release`` ran at
+that commit in the same folder:
+
+RELEASE_RESULT
+
+The frozen check's clock-tree item counts the spare flops as added sinks, although their clocks
+are tied, and failed on them in the first trial:
 
 ::
 
    FAIL  frozen       1 of 2 items passed, 18 s
            fail clock_tree: 40 changes: spare_00_sdfrbp_0 (added), spare_00_sdfrbp_1 (added), ...
 
-The top showed the same with 38 changes. Both ECO configurations now give ``except =
-["spare_*"]`` in their frozen table, and the check passes with the note ``clock_tree:
-frozen.except allows 40 changes`` (38 at the top). The structure check did not flag the open
-outputs or tied inputs, so no ``[[allow]]`` entry was added.
+Both ECO configurations now give ``except = ["spare_*"]`` in their frozen table, with the
+reason. In the record run the check passed every item with the notes ``clock_tree:
+frozen.except allows 40 changes`` (38 at the top), and its ``listed`` item found every name of
+the list in use. The structure check did not flag the spares' open outputs or tied inputs, and
+equiv and rtl passed, so no other entry was needed.
 
-.. list-table:: Sign-off figures before and after the spares
+.. list-table:: The ECO's sign-off figures, release 1.0.1 (run R022) and 1.1
    :header-rows: 1
 
    * -
-     - Slice before
-     - Slice after
-     - Top before
-     - Top after
+     - Slice, 1.0.1
+     - Slice, 1.1
+     - Top, 1.0.1
+     - Top, 1.1
    * - Setup slack, func, slow (ns)
-     - +0.157
-     - +0.156
-     - +0.235
-     - +0.227
-   * - Setup slack, shift, slow (ns)
-     - +2.536
-     - +2.531
-     - +1.179
-     - +1.141
+     - 0.162
+     - 0.158
+     - 0.264
+     - 0.264
    * - Hold slack, fast (ns)
-     - +0.078
-     - +0.078
-     - +0.068
-     - +0.068
-   * - Clock skew (ns)
-     - 0.146
-     - 0.146
-     - 0.311
-     - 0.313
-   * - Port-register skew (ns)
-     - 0.040
-     - 0.040
-     - 0.246
-     - 0.249
-   * - cells_added, cells_removed, cells_resized
-     - 4,155, 2,013, 53
-     - 4,635, 2,013, 53
-     - 729, 363, 1
-     - 1,185, 363, 1
-   * - Placed cells, cell area (um2)
-     - 24,166, 428,289
-     - 24,646, 435,002
-     - 23,797, 582,279
-     - 24,253, 588,657
-   * - Wire length (um)
-     - 1,436,289
-     - 1,439,230
-     - 2,413,976
-     - 2,417,176
+     - 0.077
+     - 0.077
+     - 0.069
+     - 0.069
+   * - Port-register skew, core_clk, slow (ns)
+     - 0.041
+     - 0.041
+     - 0.252
+     - 0.252
    * - Power at the workload (mW)
-     - 15.150
-     - 15.152
-     - 10.504
-     - 10.506
+     - 15.15
+     - 15.15
+     - 71.10
+     - 71.11
    * - IR drop, worst rail
      - 0.062%
      - 0.062%
      - 0.049%
      - 0.049%
+   * - Cell area (um2)
+     - 428,253
+     - 434,966
+     - 582,288
+     - 588,666
+   * - cells_added
+     - 4,155
+     - 4,635
+     - 729
+     - 1,185
+   * - cells_removed, cells_resized, cells_moved
+     - 2,013, 46, 25
+     - 2,013, 46, 25
+     - 363, 3, 307
+     - 363, 3, 307
+   * - nets_rerouted
+     - 6,786
+     - 7,027
+     - 2,694
+     - 2,926
 
-cells_added grew by exactly the spares and their ties (480 and 456), and cells_removed and
-cells_resized stayed as they were. The sign-off gives no cells_moved for these configurations,
-whose frozen table keeps only the ports and the clock tree. ``make eco-targets`` counts the
-moves instead: 21 in the slice and 324 at the top, before and after. No signal wire of the slice
-moved, so its 1 ps of setup is likely the coupling of the new tie wires and cells, which add
-0.57 pF of wire capacitance at slow. The top's repair ended 9 ps lower in the flow's extraction
-when its ECO ran again, which is about the 8 ps that the sign-off shows.
+cells_added grew by exactly the spares and their ties (480 and 456), and cells_removed,
+cells_resized and cells_moved are release 1.0.1's. nets_rerouted grew by the tie nets and the
+nets that the router moved (240 + 1 and 228 + 4). The slice's worst path is the same as in
+1.0.1 (``u_back.u_gather.out_path[1]`` into ``gen_bank[2].bank_wr[4]``) and lost 4 ps. None of
+its wires changed. In the hand-off SPEF of the slow corner 1,613 of the slice's nets carry more
+capacitance than in 1.0.1, 0.104 pF in all and at most 1.9 fF on one net: the coupling to the
+spares' pins and tie wires. The top's figures moved by under 1 ps.
 
-ECO targets
------------
+ECO targets and checks of our own
+---------------------------------
 
-``make eco-targets`` passes before and after. Its line on instances that the frozen DEF does not
-have reads:
+``make eco-targets`` counts the spares and their ties among the added instances:
 
-.. list-table::
-   :header-rows: 1
+::
 
-   * - Level
-     - Before
-     - After
-   * - slice
-     - fill 34170, decap 0, antenna 0 and 4155 other instances
-     - fill 33986, decap 0, antenna 0 and 4635 other instances
-   * - top
-     - fill 67790, decap 0, antenna 929 and 729 other instances
-     - fill 67560, decap 0, antenna 929 and 1185 other instances
+   the ECO DEF holds fill 34003, decap 0, antenna 0 and 4635 other instances not in the frozen DEF, 480 of them spare and tie cells (spare_*), which count as added
+   in the sign-off's terms: cells_removed 2013, cells_resized 46, cells_moved 25, cells_added 4635
+   PASS unchanged: 99.67% of 20015 frozen instances unchanged in place, limit 95%
+   the ECO DEF holds fill 67567, decap 0, antenna 929 and 1185 other instances not in the frozen DEF, 456 of them spare and tie cells (spare_*), which count as added
+   in the sign-off's terms: cells_removed 363, cells_resized 3, cells_moved 307, cells_added 1185
+   PASS unchanged: 98.61% of 22145 frozen instances unchanged in place, limit 95%
+   PASS unchanged: 99.44% of 102205 frozen instances of the block unchanged in place (4 x 19949 + 21838), limit 95%
 
-The other instances grow by the spares and their ties, 480 in the slice and 456 at the top. The
-frozen instances unchanged in place stay at 99.63% (slice), 98.53% (top) and 99.39% (block).
-
-Checks of our own
------------------
-
-The stage's own guard was seen to fail once: a copy of the stage that moves one placed cell
+The stage's guard was seen to fail once: a copy of the stage that moves one placed cell
 (``_13990_``) by a site after the legalizer stops with ``1 cells that were placed before moved
-or changed master``.
+or changed master``. The scan trace counts the spare flops as parked (40 in the slice, 198 at
+the top), and ``make ECO=1 scan-spare-spoiled`` fails a copy with one spare flop clocked and on
+no chain.
 
-``make ECO=1 scan-shift`` passes with the spare flops parked (40 in the slice, 198 at the top),
-``make ECO=1 scan-spare-spoiled`` fails the clocked spare as it must, and ``make ECO=1
-reset-sim`` passes. The trace from before the change fails the ECO slice with ``scan flops: 3946
-in the netlist, 3906 on chains``. Flat timing and port latency were not run on the ECO with
-spares.
+The kit's extra DRC rules
+-------------------------
+
+They ran once on the ECO slice and the ECO top of this build, as in run R023:
+
+EXTRA_RESULT
+
+Not run: metal density, and IR drop from the chip's bumps.

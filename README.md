@@ -8,37 +8,40 @@ Tremolite-PGD is the POS/GFP receive delineator of an OC-192 multi-service frame
 
 ## Status
 
-**Release 1.0.1** is commit 3771403. Both designs are signed off on their kits: the frozen design on the installed IHP SG13G2 kit, and the ECO on the requalified kit that the late kit update brings (Specification, Late kit update). A whole sign-off of the build of a clean checkout of df8d5e5 (run R022) gave SIGNOFF PASS at all four configurations, `pgd_slice`, `pgd_top`, `pgd_slice_eco` and `pgd_top_eco`, and wrote `runs/signoff.csv` with `--record`. The release run, `make signoff SIGNOFF_FLAGS=--release` at 3771403, then passed everywhere against that record, with the project's own checks (scan shift, four-state reset simulation, flat timing, port latency) on both designs and the ECO's own targets after it. The sign-off command refuses `--release` and `--record` in one run, so the two were run one after the other.
+**Release 1.1** is commit 613bc1b. Both designs are signed off on their kits: the frozen design on the installed IHP SG13G2 kit, and the ECO, now with spare cells, on the requalified kit that the late kit update brings (Specification, Late kit update and Spare cells). A whole sign-off of the build of a clean checkout of bd9eb8f (run R024) gave SIGNOFF PASS at all four configurations, `pgd_slice`, `pgd_top`, `pgd_slice_eco` and `pgd_top_eco`, and wrote `runs/signoff.csv` with `--record`. The release run, `make signoff SIGNOFF_FLAGS=--release` at 613bc1b, then passed everywhere against that record, with the project's own checks (scan shift, four-state reset simulation, flat timing, port latency) on both designs and the ECO's own targets after it. The sign-off command refuses `--release` and `--record` in one run, so the two were run one after the other.
 
-What changed from release 1.0 (commit 80a70e5), and why:
+What changed from release 1.0.1 (commit 3771403), and why:
 
-- The ECO moved clock-tree cells by a site or two (one in the slice, nine at the top, the top's root buffer among them), while release 1.0 said that it changed nothing in the clock tree. The ECO's swap and repair now lock all 1,076 clock-tree cells of the slice and 1,410 of the top and stop if one moves or changes; the new cells find room among the other cells (run R022).
-- The sign-off now judges what the ECO keeps. The banned cells' installed abstracts stand in a LEF of their own, which only the ECO's sign-off configurations read, so their frozen check starts from each level's frozen routed DEF and keeps ports, clock tree with its places, pins, pin order and outline. The ECO target check no longer compares outline and pins, and its counts match the sign-off's moved, resized, removed and added figures at both levels (Checks document, ECO targets).
-- The kit's extra DRC rules ran on all four GDS of this build and passed, with no fault to fix (run R023). The tops' deck logs list three (frozen) and four (ECO) minimum-area markers, each inside a slice, where the merged shape is over the limit and which the slices' own runs pass.
-- The frozen design is unchanged. The ECO's figures moved a little with the places left to the new cells (table below).
+- The design on the requalified kit, the one that goes into the chip, held no spare cell, so no change of function could be made in metal alone once its base layers are made. The ECO now adds spare cells as its last base-layer step, after the repair and before the fill: 240 in each slice and 228 at the top (1,188 in the block, about 1% of each level's cells), in clusters of twelve at the SRAM pin channels, in the busiest units and spread over the logic, each with a tie cell of its own. The spare flops are scan flops on no chain, with their clocks tied, so they wait off the clock tree (Specification, Spare cells; run R024).
+- Nothing that the ECO placed before moved: the sign-off's cells_removed, cells_resized and cells_moved are release 1.0.1's at both levels, and cells_added grew by the spares and their ties alone. The top's swap and repair time the slices by their views from before the spares, so that the top's ECO repeats release 1.0.1's.
+- The hand-off set of the ECO lists the spares of each level (`LEVEL_spares.csv`), and the Integration notes say how a metal-only change uses them.
+- The kit's extra DRC rules ran on the ECO slice and ECO top of this build (run R024).
+
+Release 1.0.1 (commit 3771403, runs R022 and R023) locked the clock tree through the ECO, let the sign-off's frozen check start from the frozen layout, and ran the extra DRC rules on all four GDS. Release 1.0 is commit 80a70e5.
 
 | Target (specification) | Frozen design, installed kit | ECO, requalified kit | Run |
 |---|---|---|---|
-| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.267 ns, top +0.603 ns | slice +0.162 ns, top +0.264 ns | R022 |
-| Hold with 50 ps uncertainty, slow and fast | slice +0.077 ns, top +0.100 ns | slice +0.077 ns, top +0.069 ns | R022 |
-| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | met | R022 |
-| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | the same | R022 |
-| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.041 ns, 0.252 ns | R022 |
+| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.267 ns, top +0.603 ns | slice +0.158 ns, top +0.264 ns | R024 |
+| Hold with 50 ps uncertainty, slow and fast | slice +0.077 ns, top +0.100 ns | slice +0.077 ns, top +0.069 ns | R024 |
+| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | met | R024 |
+| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | the same, with the spare flops parked off the chains | R024 |
+| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.041 ns, 0.252 ns | R024 |
 | Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.370 ns and +0.854 ns, hold +0.074 ns | R022 |
-| Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | R022 |
+| Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | R024 |
 | Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | the same RTL | bench |
 | About 78,000 cells and 18 SRAMs | 82,549 synthesized (4 x 17,363 + 13,097), 18 SRAMs | the same netlists, with 4,026 cells for 2,013 in each slice and 726 for 363 at the top | R021 |
-| Slice utilization 52% | 52.1% after scan, repair and the scan-enable tree | about 52.8%, with 5,102 um2 of cells added | R022 |
-| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1, the die-area goals of both levels met | the same outline and pins | R022 |
+| Slice utilization 52% | 52.1% after scan, repair and the scan-enable tree | about 53.6%, with 11,815 um2 of cells added, 6,713 um2 of them spares and ties | R024 |
+| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1, the die-area goals of both levels met | the same outline and pins | R024 |
 | Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | the same | R021 |
-| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | ports, pins, pin order, outline and clock tree with its places equal the frozen DEF's (sign-off's frozen check) | R022 |
-| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.042% slice, 0.045% top, ideal supplies at each level's pins | 0.062% slice, 0.049% top | R022 |
-| Power at the workload (typical corner) | slice 14.4 mW, block 67.9 mW | slice 15.1 mW, block 71.1 mW | R022 |
+| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | ports, pins, pin order, outline and clock tree with its places equal the frozen DEF's (sign-off's frozen check) | R024 |
+| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.042% slice, 0.045% top, ideal supplies at each level's pins | 0.062% slice, 0.049% top | R024 |
+| Power at the workload (typical corner) | slice 14.4 mW, block 67.9 mW | slice 15.2 mW, block 71.1 mW | R024 |
 | Bench, coverage (90%), mutants (85% and 70%) | 12 runs pass in 21 to 27 s of simulation (guidance 40 s); 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught at the slice, 28 of 30 and 18 of 20 at the top | the same | R021 |
-| ECO: no banned cell remains | | 0 at both levels, in the netlists, DEFs and the slice's views | R022 |
-| ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.67%, top 98.61%, block 99.44% | R022 |
+| ECO: no banned cell remains | | 0 at both levels, in the netlists, DEFs and the slice's views | R024 |
+| ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.67%, top 98.61%, block 99.44%; the spares count as added | R024 |
+| Spare cells for a metal-only fix (about 1% of each level's cells) | | 240 a slice and 228 at the top, 1,188 in the block, each with its own tie cell; listed in the hand-off set | R024 |
 
-The figures come from the build of a clean checkout of commit df8d5e5 (runs R022 and R023). Rows marked R021 hold figures of release 1.0 that the inputs of this release leave as they were (the channel widths, the bench's run times, the cell counts of synthesis). All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`.
+The figures come from the build of a clean checkout of commit bd9eb8f (run R024). Rows marked R022 hold figures of release 1.0.1 that this release leaves as they were (flat timing of the frozen design, the frozen design's own figures), and rows marked R021 figures of release 1.0 likewise (the channel widths, the bench's run times, the cell counts of synthesis). All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`.
 
 Settled for the hand-off since run R015:
 
@@ -52,11 +55,14 @@ Settled for the hand-off since run R015:
 
 Open items (none is a sign-off miss, so there is no `signoff/pending`):
 
-- The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023) and found nothing to fix. Metal density is not checked at either level.
+- The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023) and on the ECO's two GDS of release 1.1 (run R024), and found nothing to fix. Metal density is not checked at either level.
 - The IR figures feed each level at all its supply pins, so they show the grid and not the chip's bumps.
 - A frame longer than its 2 KB region is delivered with its error flag. With one path on its lane and `pkt_ready` high it arrives whole. Under backpressure, or when other paths of its lane keep the slice's read side busy, it can be truncated, and the frame right behind it can be discarded as `REGION`. The Interface document allows both (Lengths, hold space and cut-through).
 - Four mutant survivors remain: two at the top from run R008, and at the slice the GFP form of the early cut-through mark and the reset synchronizer's second flop without reset, for which neither a test from the specification nor a proof was found (run R016). Two others are proved equivalent at the ports of the logic around them, one of them under assumptions on the clocks and reset pulses (`make mutant-proofs`).
 - The slice has no setting that holds the SRAM read-data capture flops near their SRAM. A placement that put one in the far pin channel was seen in run R017.
+- The spare clusters are loose where the logic is dense, because a spare may not sit under a Metal1 or Metal2 wire: spares lie 58 um from their cluster's centre on average in the slice and up to 443 um away (62 and 370 um at the top). The spares list gives every spare's place.
+- The spares stage compares each existing net's wire length before and after. It read one slice net and two top nets fewer than the routing comparison of run R024 found, since the router moved them at the same length.
+- The frozen check of the ECO lets every `spare_*` cell pass its clock-tree item. A later fix that puts a spare flop on the tree must narrow that list to the spares still unused, or the check does not report the change (Integration notes, Spare cells and metal-only changes).
 
 ## Building and testing
 
