@@ -468,8 +468,21 @@ doc/images/pgd_slice_congestion.png: $(call checkpoint,pgd_slice,groute) scripts
 	    > $(BUILD)/pgd_slice/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/pgd_slice/logs/congestion_map.log; false; }
 	python3 scripts/congestion_map.py $(BUILD)/pgd_slice/reports/congestion_map.tsv $@
 
+# Where the ECO's spare cells lie in each level.
+doc/images/pgd_slice_spares.png: $(BUILD)/pgd_slice/eco/14_eco.def scripts/spares_map.py scripts/palette_png.py
+	@mkdir -p doc/images
+	python3 scripts/spares_map.py --def $< --lef $(KIT)/sg13g2_sram/lef/$(call level_srams,pgd_slice).lef \
+	    --um-per-pixel 2 --out $@
+
+doc/images/pgd_top_spares.png: $(BUILD)/pgd_top/eco/14_eco.def $(BUILD)/pgd_slice/eco/views/pgd_slice.lef scripts/spares_map.py \
+        scripts/palette_png.py
+	@mkdir -p doc/images
+	python3 scripts/spares_map.py --def $< --lef $(KIT)/sg13g2_sram/lef/$(call level_srams,pgd_top).lef \
+	    $(BUILD)/pgd_slice/eco/views/pgd_slice.lef --um-per-pixel 4 --out $@
+
 .PHONY: images
-images: doc/images/pgd_top_routed.png doc/images/pgd_slice_routed.png doc/images/pgd_slice_congestion.png
+images: doc/images/pgd_top_routed.png doc/images/pgd_slice_routed.png doc/images/pgd_slice_congestion.png \
+    doc/images/pgd_slice_spares.png doc/images/pgd_top_spares.png
 
 # SIGN-OFF
 # The frozen design and the ECO are built and handed off, then each level is signed off whole,

@@ -444,6 +444,14 @@ Cluster places are derived from the placed design, not drawn by hand:
 - The remaining clusters (10 in the slice, 12 at the top) come from k-means over every standard cell outside the pin channels, with the centres above held fixed. They therefore spread over the logic, more of them where the cells are dense.
 - Every centre is moved to the nearest cell of its group, so that none lands on an SRAM.
 
+.. figure:: images/pgd_slice_spares.png
+
+   The ECO slice of run R024: standard cells shaded by how many stand in each 2 um pixel, the SRAMs grey, the 240 spares red. Drawn from the final DEF by ``scripts/spares_map.py`` (``make images``).
+
+.. figure:: images/pgd_top_spares.png
+
+   The ECO top of run R024 at 4 um a pixel: the four slices and the two counter SRAMs grey, the top's 228 spares red, most of them in the centre's logic.
+
 The spares are legalized with every cell of the ECO locked. To avoid moving a wire, a spare may not sit under a Metal1 or Metal2 wire or a via that lands on one, nor within 0.18 um of one (the Metal1 spacing), and it stays 1 um clear of clock wires and vias on Metal1 to Metal3. Where the logic is dense a cluster therefore spreads out. Each tie cell is placed beside its spare in a second pass, in the room that the spare kept free on its right.
 
 Every input of a spare, the flop's clock, reset, scan enable and scan input included, is tied low by an ``sg13g2_tielo`` of its own, never straight to a supply net. One tie cell for each spare means that a fix frees one spare without touching another. Tied low, the flop sits in reset with Q at 0, so no spare holds an unknown value in simulation, and every gate output is at a known level. Outputs are left open. Gates, tie cells and tie nets are marked dont_touch so that a later repair leaves them alone. The flops are not, because the tree builder stops on a dont_touch flop.
