@@ -50,3 +50,7 @@ R022,df8d5e5,pgd_slice_eco,signoff,0.162,0.000,0.077,,0,428253,17363,"SIGNOFF PA
 R022,df8d5e5,pgd_top_eco,signoff,0.264,0.000,0.069,,0,582288,13097,"SIGNOFF PASS with --record; 1,410 clock-tree cells unchanged in place; 99.44% of the block's frozen cells unchanged"
 R023,df8d5e5,pgd_slice,drc extra rules,,,,,0,,,frozen and ECO slice: PASS with no marker
 R023,df8d5e5,pgd_top,drc extra rules,,,,,0,,,"frozen and ECO top: PASS; 3 and 4 min-area markers inside the slices, merged shapes over the limit"
+R024,bd9eb8f,pgd_slice,signoff,0.267,0.000,0.077,1,0,423151,17363,SIGNOFF PASS with --record; release 1.1; frozen design unchanged
+R024,bd9eb8f,pgd_top,signoff,0.603,0.000,0.100,0,0,578863,13097,SIGNOFF PASS with --record; release 1.1; frozen design unchanged
+R024,bd9eb8f,pgd_slice_eco,signoff,0.158,0.000,0.077,,0,434966,17363,"SIGNOFF PASS with --record; 240 spares and 240 ties; cells moved, resized and removed as in 1.0.1"
+R024,bd9eb8f,pgd_top_eco,signoff,0.264,0.000,0.069,,0,588666,13097,"SIGNOFF PASS with --record; 228 spares and 228 ties; cells moved, resized and removed as in 1.0.1"

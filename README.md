@@ -75,7 +75,7 @@ The project needs the machine's tools: the `signoff` command (the project's sign
 - `make handoff`: GDS, LEF, Liberty (slow, typical, fast), pin order, netlist, SPEF and SDC of each level, for the frozen design in `build/handoff/frozen/` and for the ECO in `build/handoff/eco/`, which also lists the ECO's spare cells.
 - `make signoff`: everything above, the whole sign-off of `pgd_slice`, `pgd_top`, `pgd_slice_eco` and `pgd_top_eco`, the project's own checks on both designs, and the ECO's own targets. About 75 minutes on 15 cores. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars against it.
 - `make checks`, `make checks-spoiled` (with `ECO=1` for the ECO): the project's own checks, and the spoiled inputs on which each must fail. `make eco-count`, `make eco-targets` and `make eco-targets-spoiled`: the banned cells of the frozen design, and the ECO's targets. `make mutant-proofs` and `make mutant-proofs-spoiled`: the two equivalence proofs of mutant survivors, about 11 minutes.
-- `make images`: the pictures of the routed top and slice and the slice's congestion map.
+- `make images`: the pictures of the routed top and slice, the slice's congestion map, and where the ECO's spare cells lie at each level.
 - `python3 model/test_model.py`: the reference model's self-test. `python3 tests/cases/generate.py`: the bench's cases from the model.
 
 `build/` is made by the flow and is not committed.
