@@ -280,7 +280,7 @@ Fill, density and extra DRC rules
 
 The block places plain filler cells in every free site of its rows and no metal fill. Metal and Activ density are left to the chip, which fills across the block's edges to one pattern and times the block with its fill in place. The block's signed-off timing has no fill capacitance in it. The sign-off's DRC runs the kit's main rules at both levels and leaves out density.
 
-The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023): the frozen and the ECO slice in 16 minutes each, the frozen and the ECO top in 33 and 32. All four pass. The tops' deck logs list three and four minimum-area markers, each inside a slice, where the merged shape is over the limit and the deck saw only the clipped piece that the black box leaves. The slices' own runs report no marker.
+The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023): the frozen and the ECO slice in 16 minutes each, the frozen and the ECO top in 33 and 32. All four pass. The tops' deck logs list three and four minimum-area markers, each inside a slice, where the merged shape is over the limit and the deck saw only the clipped piece that the black box leaves. The slices' own runs report no marker. The ECO slice and ECO top of release 1.1, with the spares, were run once more (run R024): both pass, and the top's deck log lists six such markers, two of them new, on Metal2 at a slice's south edge by its spares' tie wires, where the merged shapes are over the limit too.
 
 Supplies and IR drop
 --------------------

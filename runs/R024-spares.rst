@@ -186,6 +186,20 @@ The kit's extra DRC rules
 
 They ran once on the ECO slice and the ECO top of this build, as in run R023:
 
-EXTRA_RESULT
+::
+
+   PASS  drc          3 of 3 items passed, 828 s      (ECO slice; no marker in the deck logs)
+   PASS  drc          3 of 3 items passed, 1891 s     (ECO top)
+   Rule M2.d: 2 error(s)    (2234.295, 54.035) and (2238.615, 54.035), slice 1
+   Rule M3.d: 1 error(s)    as in run R023
+   Rule M4.d: 1 error(s)    as in run R023
+   Rule M5.d: 2 error(s)    as in run R023
+
+The four markers of release 1.0.1 stand at the same places (run R023). The two new M2.d markers
+lie in slice 1 at (900.0, 5.2) and (904.3, 5.2) in the slice's own frame, at its south edge,
+where the slice's spares and their tie wires changed its abstract. In the merged GDS each
+Metal2 shape there is 0.1449 um2, over the rule's 0.144, and the deck, which reads the slice as
+a black box, saw only the 0.1359 um2 inside the box's edge. The slice's own run reports no
+marker. So nothing needed a fix, as at 1.0.1.
 
 Not run: metal density, and IR drop from the chip's bumps.

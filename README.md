@@ -15,7 +15,7 @@ What changed from release 1.0.1 (commit 3771403), and why:
 - The design on the requalified kit, the one that goes into the chip, held no spare cell, so no change of function could be made in metal alone once its base layers are made. The ECO now adds spare cells as its last base-layer step, after the repair and before the fill: 240 in each slice and 228 at the top (1,188 in the block, about 1% of each level's cells), in clusters of twelve at the SRAM pin channels, in the busiest units and spread over the logic, each with a tie cell of its own. The spare flops are scan flops on no chain, with their clocks tied, so they wait off the clock tree (Specification, Spare cells; run R024).
 - Nothing that the ECO placed before moved: the sign-off's cells_removed, cells_resized and cells_moved are release 1.0.1's at both levels, and cells_added grew by the spares and their ties alone. The top's swap and repair time the slices by their views from before the spares, so that the top's ECO repeats release 1.0.1's.
 - The hand-off set of the ECO lists the spares of each level (`LEVEL_spares.csv`), and the Integration notes say how a metal-only change uses them.
-- The kit's extra DRC rules ran on the ECO slice and ECO top of this build (run R024).
+- The kit's extra DRC rules ran on the ECO slice and ECO top of this build and passed, with no fault to fix (run R024). The top's deck log lists six minimum-area markers, each inside a slice, where the merged shape is over the limit; two of them are new, on Metal2 at a slice's south edge by its spares' tie wires.
 
 Release 1.0.1 (commit 3771403, runs R022 and R023) locked the clock tree through the ECO, let the sign-off's frozen check start from the frozen layout, and ran the extra DRC rules on all four GDS. Release 1.0 is commit 80a70e5.
 
