@@ -37,12 +37,12 @@ The table gives the clock insertion delay to the port registers, from the clock 
      - lane inputs (144)
      - typ
      - 1.452 / 1.488 / 1.511
-     - 1.507 / 1.542 / 1.566
+     - 1.507 / 1.543 / 1.566
    * - ``core_clk``
      - lane inputs (144)
      - fast
      - 1.008 / 1.038 / 1.067
-     - 1.046 / 1.078 / 1.110
+     - 1.047 / 1.078 / 1.110
    * - ``core_clk``
      - packet outputs (142)
      - slow
@@ -67,7 +67,7 @@ The table gives the clock insertion delay to the port registers, from the clock 
      - other ports (55)
      - typ
      - 1.438 / 1.484 / 1.585
-     - 1.467 / 1.531 / 1.636
+     - 1.468 / 1.531 / 1.636
    * - ``core_clk``
      - other ports (55)
      - fast
@@ -119,7 +119,7 @@ The table gives the clock insertion delay to the port registers, from the clock 
      - 0.501 / 0.506 / 0.511
      - 0.514 / 0.519 / 0.526
 
-The frozen design's figures are from run R021 and the ECO's from run R022, where ``make signoff`` runs ``make port-latency`` and ``make ECO=1 port-latency``. Since release 1.0.1 the ECO moves no clock-tree cell, and its arrivals moved by up to 0.009 ns from those of release 1.0. On the requalified kit the ECO's mean arrivals are 0.01 to 0.08 ns later than the frozen design's, most for the lane inputs at the slow corner. The tree is the same in both, so the difference is the requalified kit's 10% more wire capacitance on the clock nets.
+The frozen design's figures are from run R021 and the ECO's from run R024 (release 1.1), where ``make signoff`` runs ``make port-latency`` and ``make ECO=1 port-latency``. Since release 1.0.1 the ECO moves no clock-tree cell, and its arrivals moved by up to 0.009 ns from those of release 1.0. The spares of release 1.1 moved three of them by 0.001 ns. On the requalified kit the ECO's mean arrivals are 0.01 to 0.08 ns later than the frozen design's, most for the lane inputs at the slow corner. The tree is the same in both, so the difference is the requalified kit's 10% more wire capacitance on the clock nets.
 
 Test
 ----
@@ -223,7 +223,7 @@ Over the block 99.44% of the frozen instances that use no banned cell are unchan
      - 0.045%
      - 0.049%
 
-The top's power counts each slice copy with its own run's figure. Flat timing across the hierarchy gives +0.437 ns (frozen) and +0.370 ns (ECO) of functional setup at slow, and +0.070 ns and +0.074 ns of hold at fast (run R022). The ECO's worst flat path is the slice's own worst path.
+The top's power counts each slice copy with its own run's figure. Flat timing across the hierarchy gives +0.437 ns (frozen) and +0.366 ns (ECO with spares) of functional setup at slow, and +0.070 ns and +0.074 ns of hold at fast (run R024). The ECO's worst flat path is the slice's own worst path.
 
 Spare cells and metal-only changes
 ----------------------------------

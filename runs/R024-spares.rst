@@ -82,7 +82,31 @@ The four configurations with ``signoff run -j 12 --record``, 09:40 to 10:26:
 ``runs/signoff.csv`` was committed as 613bc1b, and ``make signoff SIGNOFF_FLAGS=--release`` ran at
 that commit in the same folder:
 
-RELEASE_RESULT
+::
+
+   release run, make signoff SIGNOFF_FLAGS=--release at 613bc1b, 10:26 to 11:24
+   SIGNOFF PASS pgd_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pgd_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pgd_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS pgd_top_eco: 32 passed; not applicable: rebuilt, faults
+   scan flops: 3946 in the netlist, 3906 on chains, 40 parked with a tied clock      (ECO slice)
+   scan flops: 22379 in the netlist, 22181 on chains, 198 parked with a tied clock   (ECO top)
+   SCAN PASS: 4 chains, 1241 shift cycles / SCAN PASS: 22 chains, 1547 shift cycles (both designs)
+   RESET PASS (RTL and netlists of both designs)
+   FLAT PASS flat func  slow setup WNS   0.437 ns  hold WNS   0.137 ns  unloaded drivers 577    (frozen)
+   FLAT PASS flat func  slow setup WNS   0.366 ns  hold WNS   0.171 ns  unloaded drivers 1963   (ECO)
+   FLAT PASS flat func  fast setup WNS   3.230 ns  hold WNS   0.074 ns  unloaded drivers 1963   (ECO)
+   FLAT PASS flat shift slow setup WNS   0.842 ns  hold WNS   0.171 ns  unloaded drivers 1963   (ECO)
+   PASS unchanged: 99.67% of 20015 frozen instances unchanged in place, limit 95%
+   PASS unchanged: 98.61% of 22145 frozen instances unchanged in place, limit 95%
+   PASS unchanged: 99.44% of 102205 frozen instances of the block unchanged in place (4 x 19949 + 21838), limit 95%
+
+The record check passed with 18 of 18 figures at every configuration, and make ended with exit
+status 0. The commits from bd9eb8f to 613bc1b change documents and the record only, so nothing
+was rebuilt. The flat timing's unloaded drivers grew from 577 to 1,963 by the spares' open
+outputs: one for each of the 1,188 gates and flops of the block and a second for each of the
+198 flops. The ECO's flat setup fell by 4 ps in function and 12 ps in shift, with the slice's
+own worst path as above, and three port-register arrivals moved by 0.001 ns.
 
 The frozen check's clock-tree item counts the spare flops as added sinks, although their clocks
 are tied, and failed on them in the first trial:

@@ -26,7 +26,7 @@ Release 1.0.1 (commit 3771403, runs R022 and R023) locked the clock tree through
 | Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | met | R024 |
 | Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | the same, with the spare flops parked off the chains | R024 |
 | Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.041 ns, 0.252 ns | R024 |
-| Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.370 ns and +0.854 ns, hold +0.074 ns | R022 |
+| Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.366 ns and +0.842 ns, hold +0.074 ns | R024 |
 | Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | R024 |
 | Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | the same RTL | bench |
 | About 78,000 cells and 18 SRAMs | 82,549 synthesized (4 x 17,363 + 13,097), 18 SRAMs | the same netlists, with 4,026 cells for 2,013 in each slice and 726 for 363 at the top | R021 |
@@ -41,7 +41,7 @@ Release 1.0.1 (commit 3771403, runs R022 and R023) locked the clock tree through
 | ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.67%, top 98.61%, block 99.44%; the spares count as added | R024 |
 | Spare cells for a metal-only fix (about 1% of each level's cells) | | 240 a slice and 228 at the top, 1,188 in the block, each with its own tie cell; listed in the hand-off set | R024 |
 
-The figures come from the build of a clean checkout of commit bd9eb8f (run R024). Rows marked R022 hold figures of release 1.0.1 that this release leaves as they were (flat timing of the frozen design, the frozen design's own figures), and rows marked R021 figures of release 1.0 likewise (the channel widths, the bench's run times, the cell counts of synthesis). All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`.
+The figures come from the build of a clean checkout of commit bd9eb8f (run R024). Rows marked R021 hold figures of release 1.0 that the later releases leave as they were (the channel widths, the bench's run times, the cell counts of synthesis). All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`.
 
 Settled for the hand-off since run R015:
 
