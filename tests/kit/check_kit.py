@@ -104,7 +104,8 @@ def macro_parts(lines):
     return head, macros, tail
 
 
-def check_cell_lef(installed, derived):
+# The text before the first MACRO and from END LIBRARY on must be the installed one.
+def lef_parts(installed, derived):
     problems = []
     installed_head, installed_macros, installed_tail = macro_parts(installed)
     derived_head, derived_macros, derived_tail = macro_parts(derived)
@@ -112,6 +113,11 @@ def check_cell_lef(installed, derived):
         problems.append("text before the first MACRO differs")
     if derived_tail != installed_tail:
         problems.append("END LIBRARY and the text after it differ")
+    return problems, installed_macros, derived_macros
+
+
+def check_cell_lef(installed, derived):
+    problems, installed_macros, derived_macros = lef_parts(installed, derived)
     missing = BANNED - {name for name, _ in installed_macros}
     if missing:
         problems.append(f"installed LEF lacks {sorted(missing)}, so the check cannot run")
@@ -129,17 +135,10 @@ def check_cell_lef(installed, derived):
     return problems, f"{len(installed_macros) - len(kept)} banned cells absent, {len(kept)} cells identical"
 
 
-
 # The banned cells' own LEF holds the installed header and end and exactly the banned MACROs,
 # each as installed.
 def check_banned_lef(installed, derived):
-    problems = []
-    installed_head, installed_macros, installed_tail = macro_parts(installed)
-    derived_head, derived_macros, derived_tail = macro_parts(derived)
-    if derived_head != installed_head:
-        problems.append("text before the first MACRO differs")
-    if derived_tail != installed_tail:
-        problems.append("END LIBRARY and the text after it differ")
+    problems, installed_macros, derived_macros = lef_parts(installed, derived)
     installed_text = dict(installed_macros)
     names = [name for name, _ in derived_macros]
     missing = sorted(BANNED - set(names))
