@@ -29,7 +29,7 @@ Release 1.0.1 (commit 3771403, runs R022 and R023) locked the clock tree through
 | Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.366 ns and +0.842 ns, hold +0.074 ns | R024 |
 | Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | R024 |
 | Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | the same RTL | bench |
-| About 78,000 cells and 18 SRAMs | 82,549 synthesized (4 x 17,363 + 13,097), 18 SRAMs | the same netlists, with 4,026 cells for 2,013 in each slice and 726 for 363 at the top | R021 |
+| About 78,000 cells and 18 SRAMs | 82,549 synthesized (4 x 17,363 + 13,097), 18 SRAMs | the same netlists, with 4,026 cells for 2,013 in each slice and 726 for 363 at the top, and 480 spare and tie cells in each slice and 456 at the top | R024 |
 | Slice utilization 52% | 52.1% after scan, repair and the scan-enable tree | about 53.6%, with 11,815 um2 of cells added, 6,713 um2 of them spares and ties | R024 |
 | Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1, the die-area goals of both levels met | the same outline and pins | R024 |
 | Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | the same | R021 |
@@ -41,7 +41,7 @@ Release 1.0.1 (commit 3771403, runs R022 and R023) locked the clock tree through
 | ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.67%, top 98.61%, block 99.44%; the spares count as added | R024 |
 | Spare cells for a metal-only fix (about 1% of each level's cells) | | 240 a slice and 228 at the top, 1,188 in the block, each with its own tie cell; listed in the hand-off set | R024 |
 
-The figures come from the build of a clean checkout of commit bd9eb8f (run R024). Rows marked R021 hold figures of release 1.0 that the later releases leave as they were (the channel widths, the bench's run times, the cell counts of synthesis). All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`.
+The figures come from the build of a clean checkout of commit bd9eb8f (run R024). Rows marked R021 hold figures of release 1.0 that the later releases leave as they were (the channel widths, the bench's run times). All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`.
 
 Settled for the hand-off since run R015:
 
