@@ -134,6 +134,18 @@ GFP follows ITU-T G.7041 for frame-mapped client data, with the core header's de
 - The client data frame is the payload area after the type header: PLI - 4 bytes, L in this document. With PFI = 1 its last 4 bytes are the pFCS, the CRC-32 of G.7041 (polynomial 0x04C11DB7, starting at all ones, most significant bit first, complemented), over the other L - 4 bytes. The frame passes when the residue over all L bytes is 0xC704DD7B. A frame that fails is discarded and counted as ``FCS``.
 - The delivered frame is L - 4 bytes with PFI = 1 and L bytes with PFI = 0. A frame that would deliver no byte is a runt, discarded and counted as ``RUNT``.
 
+Client signal fail
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds bit 3 of ``PSTATUS[p]``, client signal fail, so that the system side sees when a GFP client reports a loss of its signal (ITU-T G.7041, the clauses on client management frames and client signal fail). Releases 1.0 to 1.1 read the bit as zero. Nothing else that the ports or registers show has changed: the management frame is still dropped without a count.
+
+- The bit is set by a client management frame (PTI = 100) whose type header has a good tHEC, EXI = 0 and UPI 0x01 (loss of client signal) or 0x02 (loss of client character synchronization), in a payload area that the path uses. PFI may be 0 or 1.
+- A management frame with another UPI, a type header with a bad tHEC or with EXI other than 0, and any frame in a payload area that the path skips leave the bit as it is.
+- The bit is cleared by the type header of a client data frame (PTI = 000, good tHEC, EXI = 0) in a used payload area, whatever then happens to the frame. It is also cleared when the path returns from ``SYNC`` to ``HUNT``, by a write of the path's ``CFG``, and by a core reset. Only a used payload area can set the bit, so a path that has been in ``HUNT`` or ``PRESYNC`` for two cycles reads it as zero.
+- A POS path never sets the bit.
+
+The bit follows the order of the bytes of its path. Let E be the rising ``core_clk`` edge that samples, at the lane, the word that holds the last byte of the type header. A type header that sets or clears the bit does so at the fourth rising edge after E. A core header that returns the path from ``SYNC`` to ``HUNT`` clears it at the third rising edge after the edge that samples its last byte (``PSTATUS[1:0]`` reads ``HUNT`` from the first). A read of ``PSTATUS`` returns the register at one instant during the access, so it sees a type header that reached the lane at least 4 cycles before the address phase of the access, and no type header that reached the lane after the access completed. A write of ``CFG[p]`` clears the bit at the same edge at which ``PSTATUS[1:0]`` returns to ``HUNT``, before the write completes.
+
 Lengths, hold space and cut-through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -254,7 +266,7 @@ Addresses below ``0x0100`` are fabric registers on ``hclk``. They answer with no
    * - ``0x10 + p``
      - ``PSTATUS[p]``
      - RO
-     - [1:0] GFP state (0 ``HUNT``, 1 ``PRESYNC``, 2 ``SYNC``), [2] POS in frame
+     - [1:0] GFP state (0 ``HUNT``, 1 ``PRESYNC``, 2 ``SYNC``), [2] POS in frame, [3] GFP client signal fail (release 1.2, below; zero in earlier releases)
    * - ``0x18 + p``
      - ``CORRECT[p]``
      - RC
@@ -293,6 +305,8 @@ Requests that meet
      - The read returns the value before that count.
    * - Slice counter write and a count in the same cycle
      - The counter becomes 1.
+   * - Client signal fail set and cleared at the same edge (release 1.2)
+     - The bit is clear. Of the clears, only a write of the path's ``CFG`` and a return to ``HUNT`` can meet a set. A return to ``HUNT`` meets it when the failing core header ends in the path's next word, so the bit still follows the path's byte order. Two type headers of one path never take effect at the same edge.
    * - Frame buffer write and read of one line
      - Not visible: a line is read only in a cycle after all its bytes were written, and written again only in a cycle after it was read.
    * - Two lanes' frames complete in one cycle

@@ -470,6 +470,45 @@ We chose the third. The project's scan check (Checks document, Scan shift) fails
 
 Every spare is named ``spare_CC_KIND_N`` (cluster, cell kind, number), its tie cell ``spare_CC_KIND_N_tie`` and its tie net ``spare_CC_KIND_N_low``. No other instance or net of either level begins with ``spare_``. The stage stops with an error if a name is already taken, if any cell placed before it moved or changed its cell, if a tie net is left unrouted, or if any net loses its wire or any clock net's wire changes. Where the spares are, and how a fix uses them, is in the Integration notes (Spare cells and metal-only changes). The figures of this section are from run R024.
 
+Client signal fail, a metal-only change (release 1.2)
+-----------------------------------------------------
+
+Release 1.2 adds the client signal fail bit, bit 3 of ``PSTATUS[p]``, as the Interface document gives it (GFP paths, Client signal fail). It is the first functional change since the RTL freeze, and it is made in metal alone on the ECO slice of release 1.1, with the spare cells that release 1.1 placed. The frozen design and the 1.1 ECO stay as released, and make still builds both. The top's layout does not change.
+
+The RTL change is a patch in ``eco/`` that make applies to a copy of the RTL, the model and the testbench in ``build/``.
+
+Logic
+~~~~~
+
+Stage 4 (hunt) already checks a type header at each of the four byte positions at which one can end in a word, and selects the result by ``type_end``, the position at which the open payload area reaches its fourth byte. The patch adds a test of the header's second byte, UPI, at each position (0x01 or 0x02) and two flops beside the hunt word:
+
+- ``type_seen``: a type header of a GFP path ended in the word.
+- ``type_fail``: a type header of a GFP path ended in the word with UPI 0x01 or 0x02.
+
+In the next cycle the hunt word and the path's state bank tell what the header was. A management header with a good tHEC and EXI = 0 leaves the path dropping the rest of its payload area without a drop event, a client data header leaves it not dropping, and any other header leaves it dropping with a ``HEADER`` event on the hunt word. So:
+
+- set, for path p: ``type_fail``, the hunt word's path is p, the path's state bank has ``dropping`` set and the hunt word has no drop.
+- clear, for path p: ``type_seen``, the hunt word's path is p and ``dropping`` is clear.
+
+Nothing is added to the per-path next state of stage 4 or to its loop. The new logic only loads ``type_end``, the two history bytes and two data bytes that can hold UPI, and registers that already exist. The compare is made a cycle late for that reason, and the bit takes effect at the fourth edge after the lane samples the header, as the Interface document gives.
+
+The bit itself is a flop for each path in the slice register block, beside ``CFG``. It is cleared by the path's configuration restart and by the registered loss event that also counts ``LOSS``, set or cleared by the two terms above, and read as bit 3 of ``PSTATUS``. A loss event reaches it one cycle before a type-header event of the same word would, so a loss from the path's next word meets a set from the word before it at the same edge, and the clear wins, which is the order of the bytes. A set can never follow a loss of the same path so closely, because the path must pass ``HUNT`` and ``PRESYNC`` and take a header in ``SYNC`` before a payload area is used again. A return from ``PRESYNC`` to ``HUNT`` needs no clear, because the bit is already zero there. Lane tags of ``PATHS`` or more never reach stage 4 as valid words, so the path is decoded from the tag's two low bits.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The change is made by a scripted stage on ``14_eco.odb`` of the 1.1 ECO slice, fill included (``flow/csf/``, make target ``csf``). It adds, removes, moves and resizes no cell, fill included, and changes no contact or front-end shape. Its steps:
+
+- The patched RTL is synthesized as the reference of the sign-off's equivalence check. It is not laid out.
+- The signals that the new logic reads are found in the 1.1 netlist. Registers keep the RTL's names. The combinational points (``type_end`` at each position, the path's history bytes, the next value of ``reg_rdata[3]``) have none, so a script finds each one by evaluating every candidate net over the registers and ports that it depends on and comparing it with the RTL's function, exhaustively. A point that no net matches stops the stage.
+- The new logic alone (the UPI tests, the two stage-4 flops' next values, the set, clear and next value of each path's bit, and the read term) is synthesized onto the spare cells' types, with the points as its inputs.
+- Each new gate takes the nearest free spare of its type to the mean of the pins that it connects. Each new flop takes a spare flop, its clock pin joins the nearest leaf net of the ``core_clk`` tree that drives ungated registers, its reset pin the slice's core reset net, its ``SCE`` pin ``scan_en``, and it is put on the nearest ``core_clk`` chain: its ``SCD`` takes the net of the chain's flop ahead of it and its ``Q`` feeds the next one. The inputs that it uses are cut from their tie nets, and its tie cell stays in place.
+- Only the nets whose pins changed lose their wires and are routed again. The stage compares every other net's routing with the start and stops on any change.
+
+The stage stops if a gate has no free spare of its type within 300 um of its pins, or if setup or hold in the flow's own extraction misses. The miss, with the count and distance of the spares that it lacked, is then listed in ``signoff/pending`` and release 1.2 is not signed off.
+
+Sign-off configurations ``pgd_slice_csf`` and ``pgd_top_csf`` take the same locked limits on the requalified kit. The slice's frozen check starts from the 1.1 ECO slice's final DEF and keeps its base layers, ports, pins, pin order, outline and clock tree, except for the spare flops that the change puts on the tree. The top's layout is release 1.1's, so its frozen check starts from the 1.1 ECO top's final DEF and keeps everything, every metal and via layer included. It reads the 1.2 slice's GDS and views.
+
 Risks
 -----
 
