@@ -140,7 +140,7 @@ Each slice sends committed lines to the top as a stream of up to one line a cycl
 
 The merge grants the slices in round robin and moves to the next slice without a bubble. Each grant passes up to four lines from the slice's FIFO, across EOPs and changes of path, and ends early only when the FIFO runs empty, so that it never waits for a line while another slice has one. Every slice with lines waiting therefore gets at least four beats in every 16, which is as fast as a lane can bring lines. Grants that ended at EOP were not enough: a slice of 2-line frames behind three slices of long frames got 2 beats in a round of 14, one frame in 14 cycles while its lane brought one in 9.25, and its descriptor queue overflowed. Every beat carries its 5-bit path tag. The output goes through a skid buffer, so ``pkt_ready`` feeds only flops and every ``pkt_*`` output comes from a flop.
 
-The bench measures ``out_beats_per_cycle`` on its sustained workload: beats sent divided by cycles, over a window in which ``pkt_ready`` is high and every slice FIFO holds at least one line. The specification's limit is 0.99.
+The bench measures ``out_beats_per_cycle`` on its sustained workload: beats sent divided by cycles, over a window in which ``pkt_ready`` is high and every slice FIFO holds at least one line. The specification's limit is 0.99. Its commit run gives ``first_beat_latency_cycles``, the most cycles from a frame's last byte at the lane to its first beat offered while the output is idle and nothing of the lane is ahead of it, against the Interface document's bound of 17. The commit itself is not seen at the block's ports, so the bench prints no commit latency. The 9-cycle commit bound is held by the buffer manager's assertion in every simulation.
 
 Counters and register block
 ---------------------------

@@ -1313,7 +1313,9 @@ module pgd_tb;
   task automatic run_commit();
     latency_max = 0;
     run_generic(5);
-    $display("FIGURE commit_latency_cycles %0d", latency_max);
+    // Last byte at the lane to the first beat offered, output idle. The commit itself is not
+    // seen at the ports; the buffer manager asserts its 9-cycle bound in every run.
+    $display("FIGURE first_beat_latency_cycles %0d", latency_max);
     if (gap_misses > 0)
       fail($sformatf("%0d beats left later than the cycle after the beat before them", gap_misses));
   endtask
