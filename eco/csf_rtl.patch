@@ -1,0 +1,173 @@
+diff --git a/rtl/pgd_front.sv b/rtl/pgd_front.sv
+index 4b1b8ca..4d05a16 100644
+--- a/rtl/pgd_front.sv
++++ b/rtl/pgd_front.sv
+@@ -24,7 +24,9 @@ module pgd_front
+   output logic [PATHS-1:0]      correct,
+   output logic [PATHS-1:0]      loss,
+   output logic [PATHS-1:0][1:0] gfp_state,
+-  output logic [PATHS-1:0]      pos_in_frame
++  output logic [PATHS-1:0]      pos_in_frame,
++  output logic [PATHS-1:0]      csf_set,
++  output logic [PATHS-1:0]      csf_clear
+ );
+ 
+   lane_word_t  lane_word;
+@@ -72,7 +74,9 @@ module pgd_front
+     .word_in      (plain_word),
+     .cfg_restart  (cfg_restart),
+     .hunt_word    (hunt_word),
+-    .pos_in_frame (pos_in_frame)
++    .pos_in_frame (pos_in_frame),
++    .csf_set      (csf_set),
++    .csf_clear    (csf_clear)
+   );
+ 
+ endmodule
+diff --git a/rtl/pgd_hunt.sv b/rtl/pgd_hunt.sv
+index e2163af..4c89b64 100644
+--- a/rtl/pgd_hunt.sv
++++ b/rtl/pgd_hunt.sv
+@@ -11,7 +11,9 @@ module pgd_hunt
+   input  logic [PATHS-1:0] cfg_restart,
+ 
+   output hunt_word_t       hunt_word,
+-  output logic [PATHS-1:0] pos_in_frame
++  output logic [PATHS-1:0] pos_in_frame,
++  output logic [PATHS-1:0] csf_set,
++  output logic [PATHS-1:0] csf_clear
+ );
+ 
+   localparam logic [13:0] LAST_BYTE = 14'(MAX_FRAME);   // a frame's last byte before OVERSIZE
+@@ -83,6 +85,7 @@ module pgd_hunt
+   logic [3:0]       check_client;
+   logic [3:0]       check_management;
+   logic [3:0]       check_pfi;
++  logic [3:0]       check_fail;
+   logic             type_client;
+   logic             type_management;
+   logic             type_pfi;
+@@ -303,6 +306,7 @@ module pgd_hunt
+     assign check_client[t]     = good && header[31:29] == 3'b000;
+     assign check_management[t] = good && header[31:29] == 3'b100;
+     assign check_pfi[t]        = header[28];
++    assign check_fail[t]       = header[23:16] == 8'h01 || header[23:16] == 8'h02;
+   end
+ 
+   // tHEC is never corrected. PTI 100 is client management, dropped without a count.
+@@ -459,6 +463,34 @@ module pgd_hunt
+     end
+   end
+ 
++  // CLIENT SIGNAL FAIL
++  // The header's kind is read a cycle later from the path's state and the hunt word, so that
++  // nothing joins the per-path loop: a good management header leaves the path dropping with no
++  // drop event, a client data header leaves it not dropping.
++  localparam int PATH_SEL = $clog2(PATHS);
++
++  logic type_seen;
++  logic type_fail;
++
++  always_ff @(posedge core_clk or negedge rst_n) begin
++    if (!rst_n) begin
++      type_seen <= 1'b0;
++      type_fail <= 1'b0;
++    end else begin
++      type_seen <= word_in.valid && word_in.gfp && type_here;
++      type_fail <= word_in.valid && word_in.gfp && (type_end & check_fail) != '0;
++    end
++  end
++
++  // Tags of PATHS or more never arrive as valid words, so the low bits name the path.
++  for (genvar p = 0; p < PATHS; p++) begin : g_csf
++    logic mine;
++
++    assign mine         = hunt_word.path[PATH_SEL-1:0] == PATH_SEL'(p);
++    assign csf_set[p]   = type_fail && mine && state[p].dropping && !hunt_word.drop;
++    assign csf_clear[p] = type_seen && mine && !state[p].dropping;
++  end
++
+   // INVARIANTS
+   // The hunt word resets to an invalid word, so these need no reset condition.
+   a_tail_kept : assert property (@(posedge core_clk)
+diff --git a/rtl/pgd_slice.sv b/rtl/pgd_slice.sv
+index 50203e4..c3e58dc 100644
+--- a/rtl/pgd_slice.sv
++++ b/rtl/pgd_slice.sv
+@@ -47,6 +47,8 @@ module pgd_slice
+   logic [PATHS-1:0]      loss;
+   logic [PATHS-1:0][1:0] gfp_state;
+   logic [PATHS-1:0]      pos_in_frame;
++  logic [PATHS-1:0]      csf_set;
++  logic [PATHS-1:0]      csf_clear;
+ 
+   logic                  ev0_valid;
+   logic [2:0]            ev0_path;
+@@ -80,7 +82,9 @@ module pgd_slice
+     .correct      (correct),
+     .loss         (loss),
+     .gfp_state    (gfp_state),
+-    .pos_in_frame (pos_in_frame)
++    .pos_in_frame (pos_in_frame),
++    .csf_set      (csf_set),
++    .csf_clear    (csf_clear)
+   );
+ 
+   // STAGES 5 TO 7, FRAME BUFFER AND LINE STREAM
+@@ -122,6 +126,8 @@ module pgd_slice
+     .cfg_restart  (cfg_restart),
+     .gfp_state    (gfp_state),
+     .pos_in_frame (pos_in_frame),
++    .csf_set      (csf_set),
++    .csf_clear    (csf_clear),
+     .badtag       (badtag),
+     .correct      (correct),
+     .loss         (loss),
+diff --git a/rtl/pgd_slice_regs.sv b/rtl/pgd_slice_regs.sv
+index c80b977..94129c0 100644
+--- a/rtl/pgd_slice_regs.sv
++++ b/rtl/pgd_slice_regs.sv
+@@ -24,6 +24,8 @@ module pgd_slice_regs
+   // PATH STATUS
+   input  logic [PATHS-1:0][1:0] gfp_state,
+   input  logic [PATHS-1:0]      pos_in_frame,
++  input  logic [PATHS-1:0]      csf_set,
++  input  logic [PATHS-1:0]      csf_clear,
+ 
+   // EVENTS
+   input  logic                  badtag,
+@@ -142,6 +144,25 @@ module pgd_slice_regs
+     assign cfg_scramble[p] = cfg[p][2];
+   end
+ 
++  // CLIENT SIGNAL FAIL
++  // A loss reaches here a cycle ahead of a type header of the same word, so a loss from the
++  // path's next word meets a set at the same edge and wins, as the byte order asks.
++  logic [PATHS-1:0] csf;
++
++  for (genvar p = 0; p < PATHS; p++) begin : g_csf
++    always_ff @(posedge core_clk or negedge rst_n) begin
++      if (!rst_n) begin
++        csf[p] <= 1'b0;
++      end else if (cfg_restart[p] || loss_q[p]) begin
++        csf[p] <= 1'b0;
++      end else if (csf_set[p]) begin
++        csf[p] <= 1'b1;
++      end else if (csf_clear[p]) begin
++        csf[p] <= 1'b0;
++      end
++    end
++  end
++
+   // COUNTERS
+   // Index 0 is BADTAG, then CORRECT, LOSS and DISCARD by path and reason.
+   localparam int COUNTERS    = 1 + 2 * PATHS + PATHS * REASONS;
+@@ -225,7 +246,7 @@ module pgd_slice_regs
+         read_value = {13'd0, cfg[p]};
+       end
+       if (request_addr == SREG_STATUS + 8'(p)) begin
+-        read_value = {13'd0, pos_in_frame[p], gfp_state[p]};
++        read_value = {12'd0, csf[p], pos_in_frame[p], gfp_state[p]};
+       end
+     end
+     for (int c = 0; c < COUNTERS; c++) begin
