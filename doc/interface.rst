@@ -141,10 +141,12 @@ Release 1.2 adds bit 3 of ``PSTATUS[p]``, client signal fail, so that the system
 
 - The bit is set by a client management frame (PTI = 100) whose type header has a good tHEC, EXI = 0 and UPI 0x01 (loss of client signal) or 0x02 (loss of client character synchronization), in a payload area that the path uses. PFI may be 0 or 1.
 - A management frame with another UPI, a type header with a bad tHEC or with EXI other than 0, and any frame in a payload area that the path skips leave the bit as it is.
-- The bit is cleared by the type header of a client data frame (PTI = 000, good tHEC, EXI = 0) in a used payload area, whatever then happens to the frame. It is also cleared when the path returns from ``SYNC`` to ``HUNT``, by a write of the path's ``CFG``, and by a core reset. Only a used payload area can set the bit, so a path that has been in ``HUNT`` or ``PRESYNC`` for two cycles reads it as zero.
+- The bit is cleared by the type header of a client data frame (PTI = 000, good tHEC, EXI = 0) in a used payload area, whatever then happens to the frame. It is also cleared when the path returns from ``SYNC`` to ``HUNT``, by a write of the path's ``CFG``, and by a core reset. Only a used payload area can set the bit, so it is zero while the path hunts, except in the two cycles described below.
 - A POS path never sets the bit.
 
 The bit follows the order of the bytes of its path. Let E be the rising ``core_clk`` edge that samples, at the lane, the word that holds the last byte of the type header. A type header that sets or clears the bit does so at the fourth rising edge after E. A core header that returns the path from ``SYNC`` to ``HUNT`` clears it at the third rising edge after the edge that samples its last byte (``PSTATUS[1:0]`` reads ``HUNT`` from the first). A read of ``PSTATUS`` returns the register at one instant during the access, so it sees a type header that reached the lane at least 4 cycles before the address phase of the access, and no type header that reached the lane after the access completed. A write of ``CFG[p]`` clears the bit at the same edge at which ``PSTATUS[1:0]`` returns to ``HUNT``, before the write completes.
+
+A type header sets the bit only if the path is still in ``SYNC`` in the cycle before that fourth edge. A management frame whose path returns to ``HUNT`` in the meantime therefore leaves the bit clear, as the return would have cleared it. For the same reason, words of the path that the slice had already taken when its ``CFG`` was written never set the bit, and a management frame that reaches the lane within the 16 cycles after the write sets it only if the path is in ``SYNC`` again by then. After a return from ``SYNC`` to ``HUNT`` a read can find ``PSTATUS[1:0]`` at ``HUNT`` with bit 3 still set, in the two cycles before bit 3 clears.
 
 Lengths, hold space and cut-through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -492,7 +492,7 @@ In the next cycle the hunt word and the path's state bank tell what the header w
 
 Nothing is added to the per-path next state of stage 4 or to its loop. The new logic only loads ``type_end``, the two history bytes and two data bytes that can hold UPI, and registers that already exist. The compare is made a cycle late for that reason, and the bit takes effect at the fourth edge after the lane samples the header, as the Interface document gives.
 
-The bit itself is a flop for each path in the slice register block, beside ``CFG``. It is cleared by the path's configuration restart and by the registered loss event that also counts ``LOSS``, set or cleared by the two terms above, and read as bit 3 of ``PSTATUS``. A loss event reaches it one cycle before a type-header event of the same word would, so a loss from the path's next word meets a set from the word before it at the same edge, and the clear wins, which is the order of the bytes. A set can never follow a loss of the same path so closely, because the path must pass ``HUNT`` and ``PRESYNC`` and take a header in ``SYNC`` before a payload area is used again. A return from ``PRESYNC`` to ``HUNT`` needs no clear, because the bit is already zero there. Lane tags of ``PATHS`` or more never reach stage 4 as valid words, so the path is decoded from the tag's two low bits.
+The bit itself is a flop for each path in the slice register block, beside ``CFG``. It is cleared by the path's configuration restart and by the registered loss event that also counts ``LOSS``, set or cleared by the two terms above, and read as bit 3 of ``PSTATUS``. A set also needs the path in ``SYNC`` (bit 1 of its delineation state). Without that, a word that stages 2 and 3 had marked as payload before a CFG write reaches stage 4 after the restart, which has cleared the path's state there, and a payload word such as ``80 01`` followed by its tHEC reads as a management header and sets the bit after the write cleared it, on a path that may now be POS. A loss event reaches it one cycle before a type-header event of the same word would, so a loss from the path's next word meets a set from the word before it at the same edge, and the clear wins, which is the order of the bytes. A set can never follow a loss of the same path so closely, because the path must pass ``HUNT`` and ``PRESYNC`` and take a header in ``SYNC`` before a payload area is used again. A return from ``PRESYNC`` to ``HUNT`` needs no clear, because the bit is already zero there. Lane tags of ``PATHS`` or more never reach stage 4 as valid words, and both new flops take only valid words, so the path is decoded from the tag's two low bits. The RTL writes that decode out, so that the netlist and the RTL agree in every state.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

@@ -1,8 +1,6 @@
-diff --git a/rtl/pgd_front.sv b/rtl/pgd_front.sv
-index 4b1b8ca..4d05a16 100644
 --- a/rtl/pgd_front.sv
 +++ b/rtl/pgd_front.sv
-@@ -24,7 +24,9 @@ module pgd_front
+@@ -24,7 +24,9 @@
    output logic [PATHS-1:0]      correct,
    output logic [PATHS-1:0]      loss,
    output logic [PATHS-1:0][1:0] gfp_state,
@@ -13,7 +11,7 @@ index 4b1b8ca..4d05a16 100644
  );
  
    lane_word_t  lane_word;
-@@ -72,7 +74,9 @@ module pgd_front
+@@ -72,7 +74,9 @@
      .word_in      (plain_word),
      .cfg_restart  (cfg_restart),
      .hunt_word    (hunt_word),
@@ -24,11 +22,9 @@ index 4b1b8ca..4d05a16 100644
    );
  
  endmodule
-diff --git a/rtl/pgd_hunt.sv b/rtl/pgd_hunt.sv
-index e2163af..4c89b64 100644
 --- a/rtl/pgd_hunt.sv
 +++ b/rtl/pgd_hunt.sv
-@@ -11,7 +11,9 @@ module pgd_hunt
+@@ -11,7 +11,9 @@
    input  logic [PATHS-1:0] cfg_restart,
  
    output hunt_word_t       hunt_word,
@@ -39,7 +35,7 @@ index e2163af..4c89b64 100644
  );
  
    localparam logic [13:0] LAST_BYTE = 14'(MAX_FRAME);   // a frame's last byte before OVERSIZE
-@@ -83,6 +85,7 @@ module pgd_hunt
+@@ -83,6 +85,7 @@
    logic [3:0]       check_client;
    logic [3:0]       check_management;
    logic [3:0]       check_pfi;
@@ -47,7 +43,7 @@ index e2163af..4c89b64 100644
    logic             type_client;
    logic             type_management;
    logic             type_pfi;
-@@ -303,6 +306,7 @@ module pgd_hunt
+@@ -303,6 +306,7 @@
      assign check_client[t]     = good && header[31:29] == 3'b000;
      assign check_management[t] = good && header[31:29] == 3'b100;
      assign check_pfi[t]        = header[28];
@@ -55,7 +51,7 @@ index e2163af..4c89b64 100644
    end
  
    // tHEC is never corrected. PTI 100 is client management, dropped without a count.
-@@ -459,6 +463,34 @@ module pgd_hunt
+@@ -459,6 +463,34 @@
      end
    end
  
@@ -90,11 +86,9 @@ index e2163af..4c89b64 100644
    // INVARIANTS
    // The hunt word resets to an invalid word, so these need no reset condition.
    a_tail_kept : assert property (@(posedge core_clk)
-diff --git a/rtl/pgd_slice.sv b/rtl/pgd_slice.sv
-index 50203e4..c3e58dc 100644
 --- a/rtl/pgd_slice.sv
 +++ b/rtl/pgd_slice.sv
-@@ -47,6 +47,8 @@ module pgd_slice
+@@ -47,6 +47,8 @@
    logic [PATHS-1:0]      loss;
    logic [PATHS-1:0][1:0] gfp_state;
    logic [PATHS-1:0]      pos_in_frame;
@@ -103,7 +97,7 @@ index 50203e4..c3e58dc 100644
  
    logic                  ev0_valid;
    logic [2:0]            ev0_path;
-@@ -80,7 +82,9 @@ module pgd_slice
+@@ -80,7 +82,9 @@
      .correct      (correct),
      .loss         (loss),
      .gfp_state    (gfp_state),
@@ -114,7 +108,7 @@ index 50203e4..c3e58dc 100644
    );
  
    // STAGES 5 TO 7, FRAME BUFFER AND LINE STREAM
-@@ -122,6 +126,8 @@ module pgd_slice
+@@ -122,6 +126,8 @@
      .cfg_restart  (cfg_restart),
      .gfp_state    (gfp_state),
      .pos_in_frame (pos_in_frame),
@@ -123,11 +117,9 @@ index 50203e4..c3e58dc 100644
      .badtag       (badtag),
      .correct      (correct),
      .loss         (loss),
-diff --git a/rtl/pgd_slice_regs.sv b/rtl/pgd_slice_regs.sv
-index c80b977..94129c0 100644
 --- a/rtl/pgd_slice_regs.sv
 +++ b/rtl/pgd_slice_regs.sv
-@@ -24,6 +24,8 @@ module pgd_slice_regs
+@@ -24,6 +24,8 @@
    // PATH STATUS
    input  logic [PATHS-1:0][1:0] gfp_state,
    input  logic [PATHS-1:0]      pos_in_frame,
@@ -136,13 +128,15 @@ index c80b977..94129c0 100644
  
    // EVENTS
    input  logic                  badtag,
-@@ -142,6 +144,25 @@ module pgd_slice_regs
+@@ -142,6 +144,27 @@
      assign cfg_scramble[p] = cfg[p][2];
    end
  
 +  // CLIENT SIGNAL FAIL
 +  // A loss reaches here a cycle ahead of a type header of the same word, so a loss from the
-+  // path's next word meets a set at the same edge and wins, as the byte order asks.
++  // path's next word meets a set at the same edge and wins, as the byte order asks. A set needs
++  // the path in SYNC (the only state with bit 1 set), because words that stages 2 and 3 marked
++  // before a CFG write reach the hunt after its restart.
 +  logic [PATHS-1:0] csf;
 +
 +  for (genvar p = 0; p < PATHS; p++) begin : g_csf
@@ -151,7 +145,7 @@ index c80b977..94129c0 100644
 +        csf[p] <= 1'b0;
 +      end else if (cfg_restart[p] || loss_q[p]) begin
 +        csf[p] <= 1'b0;
-+      end else if (csf_set[p]) begin
++      end else if (csf_set[p] && gfp_state[p][1]) begin
 +        csf[p] <= 1'b1;
 +      end else if (csf_clear[p]) begin
 +        csf[p] <= 1'b0;
@@ -162,7 +156,7 @@ index c80b977..94129c0 100644
    // COUNTERS
    // Index 0 is BADTAG, then CORRECT, LOSS and DISCARD by path and reason.
    localparam int COUNTERS    = 1 + 2 * PATHS + PATHS * REASONS;
-@@ -225,7 +246,7 @@ module pgd_slice_regs
+@@ -225,7 +248,7 @@
          read_value = {13'd0, cfg[p]};
        end
        if (request_addr == SREG_STATUS + 8'(p)) begin
