@@ -505,3 +505,4 @@ signoff: all eco handoff
 	$(MAKE) -k ECO=1 $(SIGNOFF_CHECKS) || failed="$$failed eco-checks";) \
 	$(MAKE) eco-targets || failed="$$failed eco-targets"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+include csf.mk

@@ -77,9 +77,16 @@ function = "type_end(1, used, first, path, [type_count_0, type_count_1, type_cou
 
 [[target]]
 name = "type_end_2"
-required = true
+required = false
 support = ["used", "first", "path", "type_count_0", "type_count_1", "type_count_2", "type_count_3"]
 function = "type_end(2, used, first, path, [type_count_0, type_count_1, type_count_2, type_count_3])"
+
+# The netlist holds this one only inverted, and the new logic reads it so.
+[[target]]
+name = "type_end_2_n"
+required = true
+support = ["used", "first", "path", "type_count_0", "type_count_1", "type_count_2", "type_count_3"]
+function = "~type_end(2, used, first, path, [type_count_0, type_count_1, type_count_2, type_count_3]) & 1"
 
 [[target]]
 name = "type_end_3"
@@ -89,9 +96,16 @@ function = "type_end(3, used, first, path, [type_count_0, type_count_1, type_cou
 
 [[target]]
 name = "type_here"
-required = true
+required = false
 support = ["used", "first", "path", "type_count_0", "type_count_1", "type_count_2", "type_count_3"]
 function = "type_here(used, first, path, [type_count_0, type_count_1, type_count_2, type_count_3])"
+
+# The netlist holds this one only inverted, and the new logic reads it so.
+[[target]]
+name = "type_here_n"
+required = true
+support = ["used", "first", "path", "type_count_0", "type_count_1", "type_count_2", "type_count_3"]
+function = "~type_here(used, first, path, [type_count_0, type_count_1, type_count_2, type_count_3]) & 1"
 
 # HISTORY OF THE SELECTED PATH
 [[target]]

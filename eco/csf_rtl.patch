@@ -51,28 +51,34 @@
    end
  
    // tHEC is never corrected. PTI 100 is client management, dropped without a count.
-@@ -459,6 +463,34 @@
+@@ -459,6 +463,40 @@
      end
    end
  
 +  // CLIENT SIGNAL FAIL
 +  // The header's kind is read a cycle later from the path's state and the hunt word, so that
 +  // nothing joins the per-path loop: a good management header leaves the path dropping with no
-+  // drop event, a client data header leaves it not dropping.
++  // drop event, a client data header leaves it not dropping. Only the header's end and the UPI
++  // test at each position are registered; the hunt word holds the rest of the word.
 +  localparam int PATH_SEL = $clog2(PATHS);
 +
-+  logic type_seen;
-+  logic type_fail;
++  logic [3:0] type_end_q;
++  logic [3:0] type_fail_q;
++  logic       type_seen;
++  logic       type_fail;
 +
 +  always_ff @(posedge core_clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      type_seen <= 1'b0;
-+      type_fail <= 1'b0;
++      type_end_q  <= '0;
++      type_fail_q <= '0;
 +    end else begin
-+      type_seen <= word_in.valid && word_in.gfp && type_here;
-+      type_fail <= word_in.valid && word_in.gfp && (type_end & check_fail) != '0;
++      type_end_q  <= type_end;
++      type_fail_q <= check_fail;
 +    end
 +  end
++
++  assign type_seen = hunt_word.valid && hunt_word.gfp && type_end_q != '0;
++  assign type_fail = hunt_word.valid && hunt_word.gfp && (type_end_q & type_fail_q) != '0;
 +
 +  // Tags of PATHS or more never arrive as valid words, so the low bits name the path.
 +  for (genvar p = 0; p < PATHS; p++) begin : g_csf
