@@ -12,14 +12,14 @@ CSF_VIEWS := $(CSF)/views/pgd_slice.lef $(CSF)/views/pgd_slice.pins \
 CSF_HANDOFF := $(foreach corner,$(VIEW_CORNERS),$(CSF)/handoff/pgd_slice_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(CSF)/handoff/pgd_slice_$(mode).sdc)
 
-$(CSF)/points.json: scripts/csf_points.py eco/csf_points.toml $(BUILD)/pgd_slice/eco/14_eco.v
+$(CSF)/points.json: scripts/csf_points.py eco/csf_points.toml $(BUILD)/pgd_slice/eco/14_eco.odb
 	@mkdir -p $(CSF) $(BUILD)/pgd_slice/logs
 	python3 scripts/csf_points.py --netlist $(BUILD)/pgd_slice/eco/14_eco.v $(foreach file,$(CSF_LIBERTY),--liberty $(file)) \
 	    --targets eco/csf_points.toml --out $@ > $(BUILD)/pgd_slice/logs/csf_points.log 2>&1 \
 	    || { tail -20 $(BUILD)/pgd_slice/logs/csf_points.log; false; }
 
 $(CSF)/plan.tcl $(CSF)/touched.txt $(CSF)/plan.csv &: scripts/csf_plan.py flow/csf/settings.tcl $(CSF)/points.json \
-        $(BUILD)/pgd_slice/eco/14_eco.def
+        $(BUILD)/pgd_slice/eco/14_eco.odb
 	python3 scripts/csf_plan.py --def $(BUILD)/pgd_slice/eco/14_eco.def --points $(CSF)/points.json \
 	    --settings flow/csf/settings.tcl --tcl $(CSF)/plan.tcl --csv $(CSF)/plan.csv --touched $(CSF)/touched.txt \
 	    > $(BUILD)/pgd_slice/logs/csf_plan.log 2>&1 || { rm -f $(CSF)/plan.tcl; cat $(BUILD)/pgd_slice/logs/csf_plan.log; false; }
