@@ -1,6 +1,7 @@
 # SYNTHESIS
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>&1)
 synthesize = gatesyn tools/synth.tcl $(1) $(2)
+synthesize_in = cd $(1) && gatesyn $(CURDIR)/tools/synth.tcl $(2) $(3)
 
 # PLACE AND ROUTE
 ROUTER_VERSION := $(shell laypnr --version 2>&1)
