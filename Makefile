@@ -157,7 +157,7 @@ endef
 $(foreach level,pgd_slice pgd_top,$(eval $(call handoff_stage,$(level))))
 
 .PHONY: handoff
-handoff: pgd_slice-handoff pgd_top-handoff pgd_slice-eco-handoff pgd_top-eco-handoff
+handoff: pgd_slice-handoff pgd_top-handoff pgd_slice-eco-handoff pgd_top-eco-handoff csf-handoff
 
 # ECO
 # The ECO on the requalified kit starts from each level's frozen routed database: the banned
@@ -492,17 +492,18 @@ images: doc/images/pgd_top_routed.png doc/images/pgd_slice_routed.png doc/images
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CONFIGS := pgd_slice pgd_top pgd_slice_eco pgd_top_eco
+SIGNOFF_CONFIGS := pgd_slice pgd_top pgd_slice_eco pgd_top_eco pgd_slice_csf pgd_top_csf
 SIGNOFF_CHECKS := $(if $(wildcard checks.mk),scan-shift reset-sim flat-timing port-latency)
 
 .PHONY: signoff
-signoff: all eco handoff
+signoff: all eco csf handoff
 	@failed=; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || failed="$$failed $$config"; \
 	done; \
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || failed="$$failed checks"; \
-	$(MAKE) -k ECO=1 $(SIGNOFF_CHECKS) || failed="$$failed eco-checks";) \
+	$(MAKE) -k ECO=1 $(SIGNOFF_CHECKS) || failed="$$failed eco-checks"; \
+	$(MAKE) -k CSF=1 $(SIGNOFF_CHECKS) || failed="$$failed csf-checks";) \
 	$(MAKE) eco-targets || failed="$$failed eco-targets"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 include csf.mk

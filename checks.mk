@@ -4,13 +4,20 @@
 # spoiled input. They read the level's netlist of CHECK_STAGE and never rebuild a layout stage.
 # With ECO=1 they read the ECO's netlists and DEFs on the requalified kit, into a folder of their
 # own.
+# With CSF=1 they read release 1.2: the slice's metal-only netlist and DEF, the top's ECO, and
+# the patched RTL.
+CSF ?=
 ECO ?=
+ECO := $(if $(CSF),1,$(ECO))
 CHECK_STAGE ?= $(if $(ECO),eco/14_eco,11_droute)
-CHECKS := build/checks$(if $(ECO),-eco)
-CHECK_RTL := $(wildcard rtl/*.sv)
+SLICE_STAGE ?= $(if $(CSF),csf/15_csf,$(CHECK_STAGE))
+CHECKS := build/checks$(if $(CSF),-csf,$(if $(ECO),-eco))
+CHECK_DESIGN := $(if $(CSF),designs/pgd_top_csf.json,design.json)
+RTL_FOLDER := $(if $(CSF),build/csf/src/rtl,rtl)
+CHECK_RTL := $(if $(CSF),build/csf/src/ready,$(wildcard rtl/*.sv))
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SLICE_NETLIST := build/pgd_slice/$(CHECK_STAGE).v
+SLICE_NETLIST := build/pgd_slice/$(SLICE_STAGE).v
 TOP_NETLIST := build/pgd_top/$(CHECK_STAGE).v
 NETLIST_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
     $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -64,9 +71,9 @@ scan-shift-spoiled: pgd_slice-scan-shift tests/scan/cut_chain.py
 # The ECO's spare flops are parked with a tied clock and are on no chain. A copy of the ECO slice
 # with one of them clocked like a chained flop, and still on no chain, must fail the trace.
 .PHONY: scan-spare-spoiled
-scan-spare-spoiled: build/pgd_slice/eco/14_eco.v tests/scan/chains.py tests/scan/clock_spare.py
+scan-spare-spoiled: $(SLICE_NETLIST) tests/scan/chains.py tests/scan/clock_spare.py
 	@mkdir -p $(CHECKS)/scan
-	python3 tests/scan/clock_spare.py --top pgd_slice build/pgd_slice/eco/14_eco.v $(CHECKS)/scan/spare.v
+	python3 tests/scan/clock_spare.py --top pgd_slice $(SLICE_NETLIST) $(CHECKS)/scan/spare.v
 	! python3 tests/scan/chains.py --top pgd_slice $(CHECKS)/scan/spare.v > $(CHECKS)/scan/spare.chains
 	cat $(CHECKS)/scan/spare.chains
 	set -- $$(sed -n 's/^scan flops: \([0-9]*\) in the netlist, \([0-9]*\) on chains, \([0-9]*\) parked.*/\1 \2 \3/p' $(CHECKS)/scan/spare.chains); \
@@ -78,7 +85,7 @@ scan-spare-spoiled: build/pgd_slice/eco/14_eco.v tests/scan/chains.py tests/scan
 # the slice's netlist in every copy.
 RESET_MODELS := $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-RTL_ORDER = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_ORDER = $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 
 .PHONY: reset-sim reset-sim-rtl reset-sim-netlist reset-sim-spoiled
 reset-sim: reset-sim-rtl reset-sim-netlist
@@ -101,8 +108,8 @@ reset-sim-netlist: $(TOP_NETLIST) $(SLICE_NETLIST) tests/reset/reset_tb.sv
 # control outputs and on nothing else.
 reset-sim-spoiled: $(CHECK_RTL) tests/reset/reset_tb.sv tests/reset/drop_reset.py
 	@mkdir -p $(CHECKS)/reset
-	python3 tests/reset/drop_reset.py rtl $(CHECKS)/reset/spoiled_rtl
-	$(call file_list,$(patsubst rtl/%,$(CHECKS)/reset/spoiled_rtl/%,$(RTL_ORDER)) $(RESET_MODELS) tb/sg13g2_slgcp_1.v tests/reset/reset_tb.sv,$(CHECKS)/reset/spoiled.f)
+	python3 tests/reset/drop_reset.py $(RTL_FOLDER) $(CHECKS)/reset/spoiled_rtl
+	$(call file_list,$(patsubst $(RTL_FOLDER)/%,$(CHECKS)/reset/spoiled_rtl/%,$(RTL_ORDER)) $(RESET_MODELS) tb/sg13g2_slgcp_1.v tests/reset/reset_tb.sv,$(CHECKS)/reset/spoiled.f)
 	! $(call simulate_check,$(CHECKS)/reset/spoiled.f,reset_tb,$(CHECKS)/reset/spoiled.log)
 	grep -E 'RESET|unknown' $(CHECKS)/reset/spoiled.log
 	grep -q '^RESET FAIL: 5 outputs unknown' $(CHECKS)/reset/spoiled.log
@@ -121,9 +128,11 @@ flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).log)
 	grep -h '^FLAT' $^
 	test $$(cat $^ | grep -c '^FLAT PASS') -eq $(words $(FLAT_RUNS))
 
-$(CHECKS)/flat/%.spef: build/%/$(CHECK_STAGE).def scripts/extract_spef.tcl
+$(CHECKS)/flat/pgd_slice.spef: build/pgd_slice/$(SLICE_STAGE).def
+$(CHECKS)/flat/pgd_top.spef: build/pgd_top/$(CHECK_STAGE).def
+$(CHECKS)/flat/%.spef: scripts/extract_spef.tcl
 	@mkdir -p $(CHECKS)/flat
-	ECO=$(ECO) LEVEL=$* DEF=$< SPEF=$@.part openroad -threads 4 -no_init -no_splash -exit scripts/extract_spef.tcl \
+	ECO=$(ECO) LEVEL=$* DEF=$(filter %.def,$^) SPEF=$@.part openroad -threads 4 -no_init -no_splash -exit scripts/extract_spef.tcl \
 	    > $(CHECKS)/flat/extract_$*.log 2>&1 || { tail -5 $(CHECKS)/flat/extract_$*.log; false; }
 	mv $@.part $@
 
@@ -153,7 +162,7 @@ flat-timing-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 # The clock arrival at the registers behind each port group, timed flat on the flat-timing
 # SPEFs in functional mode, one corner per session.
 LATENCY_CORNERS := slow typ fast
-port_latency = ECO=$(ECO) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(1) MODE=func SPEF_FOLDER=$(CHECKS)/flat $(2) sta -threads 4 -no_init -no_splash -exit scripts/port_latency.tcl
+port_latency = ECO=$(ECO) DESIGN=$(if $(CSF),csf,$(if $(ECO),eco,frozen)) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(1) MODE=func SPEF_FOLDER=$(CHECKS)/flat $(2) sta -threads 4 -no_init -no_splash -exit scripts/port_latency.tcl
 
 .PHONY: port-latency port-latency-spoiled
 port-latency: $(CHECKS)/latency/summary.txt

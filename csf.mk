@@ -5,6 +5,36 @@
 # scripts, run in a folder of links where the ECO's database is the new one.
 CSF := $(BUILD)/pgd_slice/csf
 CSF_RUN := $(BUILD)/csf/run
+
+# PATCHED SOURCES
+# The change to the RTL and to the model, bench and cases is kept as two patches, applied to a
+# copy of the sources in build/csf/src. The cases are generated there by the patched model, and
+# the patched bench reads them through +cases.
+CSF_SRC := $(BUILD)/csf/src
+CSF_PATCHES := eco/csf_rtl.patch eco/csf_bench.patch
+CSF_SOURCES := $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) tests/cases/generate.py
+
+$(CSF_SRC)/ready: $(CSF_PATCHES) $(CSF_SOURCES)
+	rm -rf $(CSF_SRC)
+	mkdir -p $(CSF_SRC)/tests/cases
+	cp -r rtl tb model $(CSF_SRC)/
+	cp tests/cases/generate.py $(CSF_SRC)/tests/cases/
+	ln -s $(CURDIR)/constraints $(CSF_SRC)/constraints
+	$(foreach patch,$(CSF_PATCHES),patch -d $(CSF_SRC) -p1 -F 0 --no-backup-if-mismatch < $(patch) &&) true
+	cd $(CSF_SRC) && python3 model/test_model.py > model.log 2>&1 || { tail -20 $(CSF_SRC)/model.log; false; }
+	cd $(CSF_SRC) && python3 tests/cases/generate.py > cases.log 2>&1 || { tail -20 $(CSF_SRC)/cases.log; false; }
+	touch $@
+
+# The slice is synthesized again from the patched RTL, for the sign-off's equivalence check of
+# the metal-only netlist.
+$(BUILD)/csf/pgd_slice/synth.v: $(CSF_SRC)/ready tools/synth.tcl constraints/pgd_slice/func.sdc
+	@mkdir -p $(BUILD)/csf/pgd_slice/logs
+	$(call synthesize_in,$(CSF_SRC),pgd_slice,$(CURDIR)/$(BUILD)/csf/pgd_slice) > $(CURDIR)/$(BUILD)/csf/pgd_slice/logs/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/csf/pgd_slice/logs/synth.log; false; }
+
+.PHONY: csf-src pgd_slice-csf-synth
+csf-src: $(CSF_SRC)/ready
+pgd_slice-csf-synth: $(BUILD)/csf/pgd_slice/synth.v
 CSF_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CSF_VIEWS := $(CSF)/views/pgd_slice.lef $(CSF)/views/pgd_slice.pins \
@@ -42,36 +72,70 @@ $(CSF)/pgd_slice.gds: $(CSF)/15_csf.odb flow/gds.py
 	    --lef $(call eco_lefs,pgd_slice) --gds $(call eco_gds,pgd_slice) --macros $(call level_macros,pgd_slice) \
 	    --out $@ > $(BUILD)/pgd_slice/logs/csf_gds.log 2>&1 || { tail -20 $(BUILD)/pgd_slice/logs/csf_gds.log; false; }
 
-# The folder of links: the requalified kit, the scripts and constraints, and the new database in
-# the place of the ECO's.
-$(CSF_RUN)/ready: $(CSF)/15_csf.odb
+# The folder of links: the requalified kit, the scripts and constraints, and the new slice
+# database and views in the place of the ECO's. The top's database is release 1.1's, timed with
+# the new slice views.
+$(CSF_RUN)/ready: $(CSF)/15_csf.odb $(BUILD)/pgd_top/eco/14_eco.odb
 	rm -rf $(CSF_RUN)
-	mkdir -p $(CSF_RUN)/build/pgd_slice/eco $(CSF)/views $(CSF)/handoff
+	mkdir -p $(CSF_RUN)/build/pgd_slice/eco $(CSF_RUN)/build/pgd_top/eco
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CSF_RUN)/
 	ln -s $(CURDIR)/$(BUILD)/kit $(CSF_RUN)/build/kit
 	ln -s $(CURDIR)/$(CSF)/15_csf.odb $(CSF_RUN)/build/pgd_slice/eco/14_eco.odb
-	ln -s $(CURDIR)/$(CSF)/views $(CSF_RUN)/build/pgd_slice/eco/views
-	ln -s $(CURDIR)/$(CSF)/handoff $(CSF_RUN)/build/pgd_slice/eco/handoff
+	ln -s $(CURDIR)/$(BUILD)/pgd_top/eco/14_eco.odb $(CSF_RUN)/build/pgd_top/eco/14_eco.odb
+	$(foreach level,pgd_slice pgd_top,mkdir -p $(BUILD)/$(level)/csf/views $(BUILD)/$(level)/csf/handoff && \
+	    ln -s $(CURDIR)/$(BUILD)/$(level)/csf/views $(CSF_RUN)/build/$(level)/eco/views && \
+	    ln -s $(CURDIR)/$(BUILD)/$(level)/csf/handoff $(CSF_RUN)/build/$(level)/eco/handoff &&) true
 	touch $@
 
-$(CSF_VIEWS) &: $(CSF_RUN)/ready flow/views.tcl
-	$(foreach corner,$(VIEW_CORNERS),cd $(CSF_RUN) && $(call route,pgd_slice,flow/views.tcl,ECO=1 VIEW_CORNER=$(corner)) \
-	    > $(CURDIR)/$(BUILD)/pgd_slice/logs/csf_views_$(corner).log 2>&1 \
-	    || { tail -20 $(BUILD)/pgd_slice/logs/csf_views_$(corner).log; false; }
+csf_views = $(BUILD)/$(1)/csf/views/$(1).lef $(BUILD)/$(1)/csf/views/$(1).pins \
+    $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/csf/views/$(1)_$(corner).lib)
+csf_handoff = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/csf/handoff/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/csf/handoff/$(1)_$(mode).sdc)
+csf_netlist = $(if $(filter pgd_slice,$(1)),$(CSF)/15_csf.v,$(BUILD)/pgd_top/eco/14_eco.v)
+
+# Each view and each hand-off file is written in a session of its own.
+define csf_outputs
+$(call csf_views,$(1)) &: $(CSF_RUN)/ready flow/views.tcl $(if $(filter pgd_top,$(1)),$(call csf_views,pgd_slice))
+	$(foreach corner,$(VIEW_CORNERS),cd $(CSF_RUN) && $$(call route,$(1),flow/views.tcl,ECO=1 VIEW_CORNER=$(corner)) \
+	    > $(CURDIR)/$(BUILD)/$(1)/logs/csf_views_$(corner).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/csf_views_$(corner).log; false; }
 	)
 
-$(CSF_HANDOFF) &: $(CSF_RUN)/ready flow/handoff.tcl
-	$(foreach corner,$(VIEW_CORNERS),cd $(CSF_RUN) && $(call route,pgd_slice,flow/handoff.tcl,ECO=1 VIEW_CORNER=$(corner)) \
-	    > $(CURDIR)/$(BUILD)/pgd_slice/logs/csf_handoff_$(corner).log 2>&1 \
-	    || { tail -20 $(BUILD)/pgd_slice/logs/csf_handoff_$(corner).log; false; }
+$(call csf_handoff,$(1)) &: $(CSF_RUN)/ready flow/handoff.tcl $(if $(filter pgd_top,$(1)),$(call csf_views,pgd_slice))
+	$(foreach corner,$(VIEW_CORNERS),cd $(CSF_RUN) && $$(call route,$(1),flow/handoff.tcl,ECO=1 VIEW_CORNER=$(corner)) \
+	    > $(CURDIR)/$(BUILD)/$(1)/logs/csf_handoff_$(corner).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/csf_handoff_$(corner).log; false; }
 	)
-	$(foreach mode,$(HANDOFF_MODES),cd $(CSF_RUN) && $(call route,pgd_slice,flow/handoff.tcl,ECO=1 HANDOFF_MODE=$(mode)) \
-	    > $(CURDIR)/$(BUILD)/pgd_slice/logs/csf_handoff_$(mode).log 2>&1 \
-	    || { tail -20 $(BUILD)/pgd_slice/logs/csf_handoff_$(mode).log; false; }
+	$(foreach mode,$(HANDOFF_MODES),cd $(CSF_RUN) && $$(call route,$(1),flow/handoff.tcl,ECO=1 HANDOFF_MODE=$(mode)) \
+	    > $(CURDIR)/$(BUILD)/$(1)/logs/csf_handoff_$(mode).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/logs/csf_handoff_$(mode).log; false; }
 	)
 
-.PHONY: pgd_slice-csf pgd_slice-csf-gds pgd_slice-csf-views pgd_slice-csf-handoff-files
+$(BUILD)/$(1)/csf/$(1)_spares.csv: scripts/csf_spares.py $(CSF)/plan.csv $(call eco_spares_list,$(1))
+	python3 scripts/csf_spares.py --spares $(call eco_spares_list,$(1)) $(if $(filter pgd_slice,$(1)),--plan $(CSF)/plan.csv) --out $$@
+
+.PHONY: $(1)-csf-gds $(1)-csf-views $(1)-csf-handoff
+$(1)-csf-gds: $(BUILD)/$(1)/csf/$(1).gds
+$(1)-csf-views: $(call csf_views,$(1))
+$(1)-csf-handoff: $(BUILD)/$(1)/csf/$(1).gds $(call csf_views,$(1)) $(call csf_handoff,$(1)) $(BUILD)/$(1)/csf/$(1)_spares.csv
+	@rm -rf $(HANDOFF)/csf/$(1)
+	@mkdir -p $(HANDOFF)/csf/$(1)
+	cp $$^ $(HANDOFF)/csf/$(1)/
+	cp $(call csf_netlist,$(1)) $(HANDOFF)/csf/$(1)/$(1).v
+endef
+
+$(foreach level,pgd_slice pgd_top,$(eval $(call csf_outputs,$(level))))
+
+# The top's own layout is release 1.1's, merged with the new slice.
+$(BUILD)/pgd_top/csf/pgd_top.gds: $(BUILD)/pgd_top/eco/14_eco.odb $(CSF)/pgd_slice.gds $(call csf_views,pgd_slice) flow/gds.py
+	@mkdir -p $(BUILD)/pgd_top/csf
+	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/pgd_top/eco/14_eco.def --top pgd_top --map $(PLATFORM)/sg13g2.map \
+	    --lef $(BUILD)/kit/sg13g2_tech.lef $(BUILD)/kit/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(call level_srams,pgd_top).lef \
+	    $(CSF)/views/pgd_slice.lef --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(KIT)/sg13g2_sram/gds/$(call level_srams,pgd_top).gds $(CSF)/pgd_slice.gds --macros $(call level_macros,pgd_top) \
+	    --out $@ > $(BUILD)/pgd_top/logs/csf_gds.log 2>&1 || { tail -20 $(BUILD)/pgd_top/logs/csf_gds.log; false; }
+
+.PHONY: pgd_slice-csf csf csf-handoff
 pgd_slice-csf: $(CSF)/15_csf.odb
-pgd_slice-csf-gds: $(CSF)/pgd_slice.gds
-pgd_slice-csf-views: $(CSF_VIEWS)
-pgd_slice-csf-handoff-files: $(CSF_HANDOFF)
+csf: pgd_slice-csf-synth pgd_slice-csf-gds pgd_top-csf-gds pgd_slice-csf-views pgd_top-csf-views
+csf-handoff: pgd_slice-csf-handoff pgd_top-csf-handoff

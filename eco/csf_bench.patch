@@ -209,7 +209,7 @@ index d95752a..1e9dd52 100644
  print("%d passed, %d failed" % (results["passed"], results["failed"]))
  sys.exit(1 if results["failed"] else 0)
 diff --git a/tb/pgd_tb.sv b/tb/pgd_tb.sv
-index 9789386..fb874bf 100644
+index 9789386..9b2628a 100644
 --- a/tb/pgd_tb.sv
 +++ b/tb/pgd_tb.sv
 @@ -24,6 +24,11 @@ module pgd_tb;
@@ -232,7 +232,28 @@ index 9789386..fb874bf 100644
  
    // CLOCKS AND RESETS
    real   core_period;
-@@ -1175,6 +1181,16 @@ module pgd_tb;
+@@ -119,6 +125,7 @@ module pgd_tb;
+ 
+   // RESULTS
+   string test;
++  string cases;                     // +cases=FOLDER of the generated cases, tests/cases by default
+   int    errors;
+   logic  trace;                     // +trace prints every beat
+   int    failure_limit;             // +failures=N stops the run after N failures
+@@ -147,9 +154,9 @@ module pgd_tb;
+   task automatic load_files();
+     int position;
+     int frame_path;
+-    $readmemh($sformatf("tests/cases/%s.lanes.hex", test), lane_memory);
+-    $readmemh($sformatf("tests/cases/%s.expect.hex", test), expect_memory);
+-    $readmemh($sformatf("tests/cases/%s.checks.hex", test), check_memory);
++    $readmemh($sformatf("%s/%s.lanes.hex", cases, test), lane_memory);
++    $readmemh($sformatf("%s/%s.expect.hex", cases, test), expect_memory);
++    $readmemh($sformatf("%s/%s.checks.hex", cases, test), check_memory);
+     for (int path = 0; path < OUT_PATHS; path++) begin
+       first_frame[path] = 0;
+       end_frame[path] = 0;
+@@ -1175,6 +1182,16 @@ module pgd_tb;
            if (data !== 32'(expected))
              fail($sformatf("slice %0d register %02x reads %0d, expected %0d", lane, register, data, expected));
          end
@@ -249,7 +270,7 @@ index 9789386..fb874bf 100644
          OP_WINDOW: measure_window(record_cycle[int'(value)] + 24, int'(mask));
          OP_STEADY: check_steady(ready_rise, int'(value));
          default: fail($sformatf("bad check record %0d", check_pointer - 1));
-@@ -1458,7 +1474,8 @@ module pgd_tb;
+@@ -1458,7 +1475,8 @@ module pgd_tb;
  
    // Releases core_rst_n just after a rising hclk edge, with a core register read presented
    // for the first hclk edge after the release, and lane words for the first two core edges.
@@ -259,7 +280,7 @@ index 9789386..fb874bf 100644
      real next_core;
      logic [31:0] data;
      logic error;
-@@ -1486,7 +1503,7 @@ module pgd_tb;
+@@ -1486,7 +1504,7 @@ module pgd_tb;
      release_time = $realtime;
      hsel = 1'b1;
      htrans = 2'b10;
@@ -268,7 +289,7 @@ index 9789386..fb874bf 100644
      hwrite = 1'b0;
      hsize = 3'd2;
      @(posedge hclk);
-@@ -2061,6 +2078,241 @@ module pgd_tb;
+@@ -2061,6 +2079,241 @@ module pgd_tb;
      run_segment(2);
    endtask
  
@@ -510,7 +531,7 @@ index 9789386..fb874bf 100644
    // MAIN
    string tests;                     // +test=NAME, or names separated by commas, each run in turn
  
-@@ -2139,6 +2391,7 @@ module pgd_tb;
+@@ -2139,6 +2392,7 @@ module pgd_tb;
        "reset_sweep": run_reset_sweep();
        "long_pairs": run_generic(18);
        "restarts": run_paused(16);
@@ -518,6 +539,15 @@ index 9789386..fb874bf 100644
        default: fail("unknown test");
      endcase
      if (lane_memory[lane_pointer][147:144] != REC_END)
+@@ -2169,6 +2423,8 @@ module pgd_tb;
+       distance_seen[index] = 1'b0;
+     for (int index = 0; index < 16; index++)
+       read_distance_seen[index] = 1'b0;
++    if (!$value$plusargs("cases=%s", cases))
++      cases = "tests/cases";
+     if (!$value$plusargs("test=%s", tests))
+       tests = "workload";
+     trace = $test$plusargs("trace");
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
 index d8a355d..2cd25db 100644
 --- a/tests/cases/generate.py

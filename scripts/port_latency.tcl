@@ -8,7 +8,7 @@ source scripts/flat_setup.tcl
 # PORT GROUPS
 # Ports are grouped as the constraints time them. Every port that is neither a clock nor in a
 # named group falls into the last one.
-set design [expr {$::env(ECO) ne "" ? "eco" : "frozen"}]
+set design $::env(DESIGN)
 set group_patterns {
     lane_inputs {lane*_data[*] lane*_path[*] lane*_valid}
     packet_outputs {pkt_valid pkt_data[*] pkt_path[*] pkt_sop pkt_eop pkt_bytes[*] pkt_error}

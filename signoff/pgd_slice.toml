@@ -1,4 +1,5 @@
-include = ["signoff/pgd_slice.limits.toml", "signoff/pgd_slice.design.toml"]
+include = ["signoff/pgd_slice.limits.toml", "signoff/pgd_slice.common.toml"]
+design = "designs/pgd_slice.json"
 
 [files]
 synth = "build/pgd_slice/synth.v"

@@ -1,4 +1,5 @@
-include = ["signoff/pgd_slice.limits.toml", "signoff/pgd_slice.design.toml", "signoff/requalified_kit.toml"]
+include = ["signoff/pgd_slice.limits.toml", "signoff/pgd_slice.common.toml", "signoff/requalified_kit.toml"]
+design = "designs/pgd_slice.json"
 
 [files]
 synth = "build/pgd_slice/synth.v"

@@ -1,4 +1,5 @@
-include = ["signoff/pgd_top.limits.toml", "signoff/pgd_top.design.toml"]
+include = ["signoff/pgd_top.limits.toml", "signoff/pgd_top.common.toml"]
+design = "design.json"
 
 [[macro]]
 name = "pgd_slice"

@@ -1,4 +1,5 @@
-include = ["signoff/pgd_top.limits.toml", "signoff/pgd_top.design.toml", "signoff/requalified_kit.toml"]
+include = ["signoff/pgd_top.limits.toml", "signoff/pgd_top.common.toml", "signoff/requalified_kit.toml"]
+design = "design.json"
 
 [[macro]]
 name = "pgd_slice"

@@ -1,5 +1,3 @@
-design = "designs/pgd_slice.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/pgd_slice/func.sdc"]
