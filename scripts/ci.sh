@@ -43,6 +43,12 @@ step kit-check-fails make kit-check-spoiled
 signoff_step signoff-top-function signoff/pgd_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff-top
 signoff_step signoff-slice-function signoff/pgd_slice.toml --only lock,design,bench --out build/ci/signoff-slice
 
+# RELEASE 1.2 PATCHES
+# The change's patches must apply, and the patched model, RTL and bench must pass.
+step csf-src make csf-src
+signoff_step signoff-top-csf-function signoff/pgd_top_csf.toml --only lock,design,bench --out build/ci/signoff-top-csf
+signoff_step signoff-slice-csf-function signoff/pgd_slice_csf.toml --only lock,design,bench --out build/ci/signoff-slice-csf
+
 # FLOW THROUGH PLACEMENT
 step slice-place make pgd_slice-repair
 step slice-floorplan-check make pgd_slice-check
