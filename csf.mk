@@ -48,18 +48,29 @@ $(CSF)/points.json: scripts/csf_points.py eco/csf_points.toml $(BUILD)/pgd_slice
 	    --targets eco/csf_points.toml --out $@ > $(BUILD)/pgd_slice/logs/csf_points.log 2>&1 \
 	    || { tail -20 $(BUILD)/pgd_slice/logs/csf_points.log; false; }
 
-$(CSF)/plan.tcl $(CSF)/touched.txt $(CSF)/plan.csv &: scripts/csf_plan.py flow/csf/settings.tcl $(CSF)/points.json \
-        $(BUILD)/pgd_slice/eco/14_eco.odb
+# The slack of each net that the new logic reads decides which of them it reads through a spare
+# of their own.
+$(CSF)/reads.txt: scripts/csf_plan.py flow/csf/settings.tcl $(CSF)/points.json $(BUILD)/pgd_slice/eco/14_eco.odb
 	python3 scripts/csf_plan.py --def $(BUILD)/pgd_slice/eco/14_eco.def --points $(CSF)/points.json \
-	    --settings flow/csf/settings.tcl --tcl $(CSF)/plan.tcl --csv $(CSF)/plan.csv --touched $(CSF)/touched.txt \
-	    > $(BUILD)/pgd_slice/logs/csf_plan.log 2>&1 || { rm -f $(CSF)/plan.tcl; cat $(BUILD)/pgd_slice/logs/csf_plan.log; false; }
+	    --settings flow/csf/settings.tcl --reads $@
+
+$(CSF)/slacks.csv: $(CSF)/reads.txt flow/csf/slacks.tcl $(BUILD)/pgd_slice/eco/14_eco.odb
+	$(call route,pgd_slice,flow/csf/slacks.tcl,ECO=1) > $(BUILD)/pgd_slice/logs/csf_slacks.log 2>&1 \
+	    || { tail -20 $(BUILD)/pgd_slice/logs/csf_slacks.log; false; }
+
+$(CSF)/plan.tcl $(CSF)/touched.txt $(CSF)/plan.csv &: scripts/csf_plan.py flow/csf/settings.tcl $(CSF)/points.json \
+        $(CSF)/slacks.csv $(BUILD)/pgd_slice/eco/14_eco.odb
+	python3 scripts/csf_plan.py --def $(BUILD)/pgd_slice/eco/14_eco.def --points $(CSF)/points.json \
+	    --settings flow/csf/settings.tcl --slacks $(CSF)/slacks.csv --tcl $(CSF)/plan.tcl --csv $(CSF)/plan.csv \
+	    --touched $(CSF)/touched.txt > $(BUILD)/pgd_slice/logs/csf_plan.log 2>&1 \
+	    || { rm -f $(CSF)/plan.tcl; cat $(BUILD)/pgd_slice/logs/csf_plan.log; false; }
 	cat $(BUILD)/pgd_slice/logs/csf_plan.log
 
 $(CSF)/metal.stamp: $(BUILD)/pgd_slice/eco/finish.stamp FORCE
 	@mkdir -p $(CSF)
-	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/metal.tcl flow/csf/settings.tcl $(FLOW_COMMON) \
+	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/metal.tcl tools/csf_route.tcl flow/csf/settings.tcl $(FLOW_COMMON) \
 	    flow/eco/settings.tcl flow/pgd_slice/settings.tcl constraints/pgd_slice/func.sdc \
-	    constraints/pgd_slice/shift.sdc scripts/csf_plan.py scripts/csf_points.py eco/csf_points.toml \
+	    constraints/pgd_slice/shift.sdc flow/csf/slacks.tcl scripts/csf_plan.py scripts/csf_points.py eco/csf_points.toml \
 	    $(BUILD)/pgd_slice/eco/finish.stamp
 
 $(CSF)/15_csf.odb: $(CSF)/metal.stamp $(CSF)/plan.tcl $(BUILD)/pgd_slice/eco/14_eco.odb

@@ -480,19 +480,19 @@ The RTL change is a patch in ``eco/`` that make applies to a copy of the RTL, th
 Logic
 ~~~~~
 
-Stage 4 (hunt) already checks a type header at each of the four byte positions at which one can end in a word, and selects the result by ``type_end``, the position at which the open payload area reaches its fourth byte. The patch adds a test of the header's second byte, UPI, at each position (0x01 or 0x02) and two flops beside the hunt word:
+Stage 4 (hunt) already checks a type header at each of the four byte positions at which one can end in a word, and selects the result by ``type_end``, the position at which the open payload area reaches its fourth byte. The patch registers ``type_end`` beside the hunt word (``type_end_q``, four flops) and tests the header's second byte, UPI, for 0x01 or 0x02. At the two positions where UPI lies in the path's history bytes the test is made in stage 4 and registered (``check_fail_q``, two flops). At the other two UPI is a byte of the word itself, and the hunt word holds a GFP word's data as it came, so the test is made a cycle later on the hunt word. In that cycle they give two terms, each only for a valid word of a GFP path:
 
-- ``type_seen``: a type header of a GFP path ended in the word.
-- ``type_fail``: a type header of a GFP path ended in the word with UPI 0x01 or 0x02.
+- ``type_seen``: a type header ended in the word (any bit of ``type_end_q``).
+- ``type_fail``: a type header ended in the word with UPI 0x01 or 0x02 (any bit of ``type_end_q`` together with the UPI test of its position).
 
-In the next cycle the hunt word and the path's state bank tell what the header was. A management header with a good tHEC and EXI = 0 leaves the path dropping the rest of its payload area without a drop event, a client data header leaves it not dropping, and any other header leaves it dropping with a ``HEADER`` event on the hunt word. So:
+In that cycle the hunt word and the path's state bank tell what the header was. A management header with a good tHEC and EXI = 0 leaves the path dropping the rest of its payload area without a drop event, a client data header leaves it not dropping, and any other header leaves it dropping with a ``HEADER`` event on the hunt word. So:
 
 - set, for path p: ``type_fail``, the hunt word's path is p, the path's state bank has ``dropping`` set and the hunt word has no drop.
 - clear, for path p: ``type_seen``, the hunt word's path is p and ``dropping`` is clear.
 
-Nothing is added to the per-path next state of stage 4 or to its loop. The new logic only loads ``type_end``, the two history bytes and two data bytes that can hold UPI, and registers that already exist. The compare is made a cycle late for that reason, and the bit takes effect at the fourth edge after the lane samples the header, as the Interface document gives.
+Nothing is added to the per-path next state of stage 4 or to its loop. The new logic only loads ``type_end``, the two history bytes and two data bytes that can hold UPI, and registers that already exist. The decision is made a cycle late for that reason, and the bit takes effect at the fourth edge after the lane samples the header, as the Interface document gives. The change has 10 flops (six in stage 4 and one for each path's bit). Testing UPI of the word's own bytes on the hunt word, and not on the descrambler's output, keeps the new loads off the descrambler's output flops, several of which already drive the cells' fanout limit of 8.
 
-The bit itself is a flop for each path in the slice register block, beside ``CFG``. It is cleared by the path's configuration restart and by the registered loss event that also counts ``LOSS``, set or cleared by the two terms above, and read as bit 3 of ``PSTATUS``. A set also needs the path in ``SYNC`` (bit 1 of its delineation state). Without that, a word that stages 2 and 3 had marked as payload before a CFG write reaches stage 4 after the restart, which has cleared the path's state there, and a payload word such as ``80 01`` followed by its tHEC reads as a management header and sets the bit after the write cleared it, on a path that may now be POS. A loss event reaches it one cycle before a type-header event of the same word would, so a loss from the path's next word meets a set from the word before it at the same edge, and the clear wins, which is the order of the bytes. A set can never follow a loss of the same path so closely, because the path must pass ``HUNT`` and ``PRESYNC`` and take a header in ``SYNC`` before a payload area is used again. A return from ``PRESYNC`` to ``HUNT`` needs no clear, because the bit is already zero there. Lane tags of ``PATHS`` or more never reach stage 4 as valid words, and both new flops take only valid words, so the path is decoded from the tag's two low bits. The RTL writes that decode out, so that the netlist and the RTL agree in every state.
+The bit itself is a flop for each path in the slice register block, beside ``CFG``. It is cleared by the path's configuration restart and by the registered loss event that also counts ``LOSS``, set or cleared by the two terms above, and read as bit 3 of ``PSTATUS``. A set also needs the path in ``SYNC`` (bit 1 of its delineation state). Without that, a word that stages 2 and 3 had marked as payload before a CFG write reaches stage 4 after the restart, which has cleared the path's state there, and a payload word such as ``80 01`` followed by its tHEC reads as a management header and sets the bit after the write cleared it, on a path that may now be POS. A loss event reaches it one cycle before a type-header event of the same word would, so a loss from the path's next word meets a set from the word before it at the same edge, and the clear wins, which is the order of the bytes. A set can never follow a loss of the same path so closely, because the path must pass ``HUNT`` and ``PRESYNC`` and take a header in ``SYNC`` before a payload area is used again. A return from ``PRESYNC`` to ``HUNT`` needs no clear, because the bit is already zero there. Lane tags of ``PATHS`` or more never reach stage 4 as valid words, and both terms take only valid words, so the path is decoded from the tag's two low bits. The RTL writes that decode out, so that the netlist and the RTL agree in every state.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~

@@ -39,46 +39,47 @@
    logic [3:0]       check_client;
    logic [3:0]       check_management;
    logic [3:0]       check_pfi;
-+  logic [3:0]       check_fail;
++  logic [1:0]       check_fail;
    logic             type_client;
    logic             type_management;
    logic             type_pfi;
-@@ -303,6 +306,7 @@
-     assign check_client[t]     = good && header[31:29] == 3'b000;
-     assign check_management[t] = good && header[31:29] == 3'b100;
-     assign check_pfi[t]        = header[28];
-+    assign check_fail[t]       = header[23:16] == 8'h01 || header[23:16] == 8'h02;
-   end
- 
-   // tHEC is never corrected. PTI 100 is client management, dropped without a count.
-@@ -459,6 +463,40 @@
+@@ -459,6 +462,49 @@
      end
    end
  
 +  // CLIENT SIGNAL FAIL
 +  // The header's kind is read a cycle later from the path's state and the hunt word, so that
 +  // nothing joins the per-path loop: a good management header leaves the path dropping with no
-+  // drop event, a client data header leaves it not dropping. Only the header's end and the UPI
-+  // test at each position are registered; the hunt word holds the rest of the word.
++  // drop event, a client data header leaves it not dropping. The header's end is registered, and
++  // so is the UPI test at the two positions whose UPI lies in the path's history. At the other
++  // two the UPI is a byte of the word, which the hunt word holds as it came on a GFP path.
 +  localparam int PATH_SEL = $clog2(PATHS);
 +
 +  logic [3:0] type_end_q;
-+  logic [3:0] type_fail_q;
++  logic [1:0] check_fail_q;
++  logic [3:0] type_fail_at;
 +  logic       type_seen;
 +  logic       type_fail;
 +
++  assign check_fail[0] = window[47:40] == 8'h01 || window[47:40] == 8'h02;
++  assign check_fail[1] = window[39:32] == 8'h01 || window[39:32] == 8'h02;
++
 +  always_ff @(posedge core_clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      type_end_q  <= '0;
-+      type_fail_q <= '0;
++      type_end_q   <= '0;
++      check_fail_q <= '0;
 +    end else begin
-+      type_end_q  <= type_end;
-+      type_fail_q <= check_fail;
++      type_end_q   <= type_end;
++      check_fail_q <= check_fail;
 +    end
 +  end
 +
++  assign type_fail_at[1:0] = check_fail_q;
++  assign type_fail_at[2]   = hunt_word.data[31:24] == 8'h01 || hunt_word.data[31:24] == 8'h02;
++  assign type_fail_at[3]   = hunt_word.data[23:16] == 8'h01 || hunt_word.data[23:16] == 8'h02;
++
 +  assign type_seen = hunt_word.valid && hunt_word.gfp && type_end_q != '0;
-+  assign type_fail = hunt_word.valid && hunt_word.gfp && (type_end_q & type_fail_q) != '0;
++  assign type_fail = hunt_word.valid && hunt_word.gfp && (type_end_q & type_fail_at) != '0;
 +
 +  // Tags of PATHS or more never arrive as valid words, so the low bits name the path.
 +  for (genvar p = 0; p < PATHS; p++) begin : g_csf

@@ -11,14 +11,13 @@ import sys
 from collections import defaultdict
 
 # REGISTER BITS OF THE 1.1 SLICE
-DESCRAMBLE = "u_front.u_descramble.word_out[{}]$_DFF_PP0_"
 HUNT_WORD = "u_front.u_hunt.hunt_word[{}]$_DFF_PP0_"
 HUNT_STATE = "u_front.u_hunt.g_bank[{}].held[{}]$_DFF_PP0_"
 DELINEATE_STATE = "u_front.u_delineate.g_bank[{}].held[{}]$_DFF_PP0_"
 REGS = "u_regs.{}[{}]$_DFF_PP0_"
 READ_FLOP = "u_regs.reg_rdata[3]$_DFF_PP0_"
 
-WORD_DATA = 13
+HUNT_DATA = 22
 HUNT_VALID = 57
 HUNT_PATH = 54
 HUNT_GFP = 9
@@ -27,6 +26,19 @@ DROPPING = 42
 MODE_HIGH = 45
 
 FLOP_CELL = "sg13g2_sdfrbp_1"
+MAX_FANOUT = 8
+# A wire added to a net of the 1.1 logic loads paths that are already timed, so it costs this
+# many times a wire of the new logic.
+EXISTING_WEIGHT = 8.0
+# Cells of the 1.1 logic whose last gate a spare can copy, with their input pins in order.
+CLONES = {
+    "sg13g2_nand2_1": ("NAND2", ("A", "B")),
+    "sg13g2_nand2_2": ("NAND2", ("A", "B")),
+    "sg13g2_nor2_1": ("NOR2", ("A", "B")),
+    "sg13g2_nor2_2": ("NOR2", ("A", "B")),
+    "sg13g2_inv_1": ("INV", ("A",)),
+    "sg13g2_inv_2": ("INV", ("A",)),
+}
 LOW = "0"
 OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "GCLK", "L_LO", "L_HI"}
 
@@ -43,6 +55,8 @@ FUNCTIONS = {
             ("sg13g2_nand2_2", {"A": 0, "B": 0}, "Y"),
             ("sg13g2_nor2_2", {"A": 0, "B": 0}, "Y")],
     "AND2": [("sg13g2_mux2_2", {"S": 0, "A0": LOW, "A1": 1}, "X")],
+    "BUF": [("sg13g2_buf_2", {"A": 0}, "X"),
+            ("sg13g2_mux2_2", {"S": LOW, "A0": 0, "A1": LOW}, "X")],
     "MUX2": [("sg13g2_mux2_2", {"S": 0, "A0": 1, "A1": 2}, "X")],
     "AOI21": [("sg13g2_a21oi_2", {"A1": 0, "A2": 1, "B1": 2}, "Y")],
     "OAI21": [("sg13g2_o21ai_1", {"A1": 0, "A2": 1, "B1": 2}, "Y")],
@@ -138,11 +152,9 @@ def build(logic, signal):
 
     outputs = {}
 
-    # STAGE 4: TYPE-HEADER END AND UPI 0x01 OR 0x02 AT EACH POSITION
-    # Bits 7 to 2 low, bit 1 unlike bit 0.
-    for position, byte in enumerate(("history_w1", "history_w2", "data_d0", "data_d1")):
+    # UPI 0x01 OR 0x02: bits 7 to 2 low, bit 1 unlike bit 0
+    def upi(byte, tag):
         bit = [signal(f"{byte}_b{b}") for b in range(8)]
-        tag = f"upi{position}"
         high = nor(bit[7], bit[6], f"{tag}_z76")
         middle = nor(bit[5], bit[4], f"{tag}_z54")
         low = nor(bit[3], bit[2], f"{tag}_z32")
@@ -150,14 +162,20 @@ def build(logic, signal):
         differ = aoi(bit[1], bit[0], both_low, f"{tag}_x10")
         upper_n = nand(high, middle, f"{tag}_h")
         lower_n = nand(low, differ, f"{tag}_l")
-        outputs[f"upi_{position}"] = nor(upper_n, lower_n, f"{tag}_ok")
+        return nor(upper_n, lower_n, f"{tag}_ok")
+
+    # STAGE 4: TYPE-HEADER END AT EACH POSITION, UPI OF THE TWO POSITIONS IN THE HISTORY
+    for position in range(4):
         if position == 2:
             outputs[f"end_{position}"] = inv(signal("type_end_2_n"), "end2")
         else:
             outputs[f"end_{position}"] = signal(f"type_end_{position}")
+    outputs["upi_0"] = upi("history_w1", "upi0")
+    outputs["upi_1"] = upi("history_w2", "upi1")
 
-    # A CYCLE LATER: THE HEADER'S KIND
-    at_n = [nand(signal(f"end_{t}"), signal(f"upi_{t}"), f"at{t}_n") for t in range(4)]
+    # A CYCLE LATER: THE HEADER'S KIND, WITH THE UPI OF THE OTHER TWO POSITIONS IN THE HUNT WORD
+    fails = [signal("upi_0"), signal("upi_1"), upi("hunt_d0", "upi2"), upi("hunt_d1", "upi3")]
+    at_n = [nand(signal(f"end_{t}"), fails[t], f"at{t}_n") for t in range(4)]
     fail_low = nand(at_n[0], at_n[1], "fail01")
     fail_high = nand(at_n[2], at_n[3], "fail23")
     fail_none = nor(fail_low, fail_high, "fail_none")
@@ -221,19 +239,25 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--points", required=True)
     parser.add_argument("--settings", required=True, help="the stage's settings, for csf_reach")
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--csv", required=True)
-    parser.add_argument("--touched", required=True)
+    parser.add_argument("--tcl")
+    parser.add_argument("--csv")
+    parser.add_argument("--touched")
+    parser.add_argument("--reads", help="write the existing nets that the new logic reads, and stop")
+    parser.add_argument("--slacks", help="the setup slack of each net that the new logic reads, before the change")
     args = parser.parse_args()
 
-    reach = None
+    settings = {}
     with open(args.settings) as handle:
         for line in handle:
-            match = re.match(r"\s*set csf_reach ([0-9.]+)", line)
+            match = re.match(r"\s*set (csf_\w+) (-?[0-9.]+)", line)
             if match:
-                reach = float(match.group(1))
-    if reach is None:
-        fail(f"no csf_reach in {args.settings}")
+                settings[match.group(1)] = float(match.group(2))
+    for name in ("csf_reach", "csf_isolate_slack"):
+        if name not in settings:
+            fail(f"no {name} in {args.settings}")
+    reach = settings["csf_reach"]
+    if not args.reads and not (args.tcl and args.csv and args.touched and args.slacks):
+        fail("--tcl, --csv, --touched and --slacks are needed unless --reads is given")
 
     places, cells, nets, pin_net = read_def(args.def_path)
     dbu = 1000.0
@@ -247,7 +271,7 @@ def main():
             fail(f"no net on {inst}/Q")
         return net
 
-    flops = [f"end_{t}" for t in range(4)] + [f"upi_{t}" for t in range(4)] + [f"csf_{p}" for p in range(4)]
+    flops = [f"end_{t}" for t in range(4)] + [f"upi_{t}" for t in range(2)] + [f"csf_{p}" for p in range(4)]
     bound = {}
     for target in ["type_end_0", "type_end_1", "type_end_2_n", "type_end_3"] + \
             [f"history_w{w}_b{b}" for w in (1, 2) for b in range(8)]:
@@ -256,8 +280,8 @@ def main():
             fail(f"no net computes {target}")
         bound[target] = found
     for b in range(8):
-        bound[f"data_d0_b{b}"] = q_net(DESCRAMBLE.format(WORD_DATA + 24 + b))
-        bound[f"data_d1_b{b}"] = q_net(DESCRAMBLE.format(WORD_DATA + 16 + b))
+        bound[f"hunt_d0_b{b}"] = q_net(HUNT_WORD.format(HUNT_DATA + 24 + b))
+        bound[f"hunt_d1_b{b}"] = q_net(HUNT_WORD.format(HUNT_DATA + 16 + b))
         bound[f"request_addr_{b}"] = q_net(REGS.format("request_addr", b))
     bound["hunt_valid"] = q_net(HUNT_WORD.format(HUNT_VALID))
     bound["hunt_gfp"] = q_net(HUNT_WORD.format(HUNT_GFP))
@@ -276,7 +300,67 @@ def main():
         bound[flop] = f"csf_q_{flop}"
         bound[f"{flop}_n"] = f"csf_qn_{flop}"
 
+    # FANOUT
+    # Every net stays within the cells' fanout limit. An existing net without room for the new
+    # loads is read through a spare that copies its driver, from the driver's own inputs.
+    def sinks(net):
+        return sum(1 for inst, pin in nets.get(net, []) if pin not in OUTPUT_PINS)
+
+    reads = defaultdict(int)
+
+    def count(name):
+        if name not in bound:
+            fail(f"input {name} is not bound")
+        reads[bound[name]] += 1
+        return bound[name]
+
+    build(Logic(), count)
+    if args.reads:
+        with open(args.reads, "w") as handle:
+            for net in sorted(reads):
+                if not net.startswith("csf_"):
+                    handle.write(net + "\n")
+        return
+    slacks = {}
+    with open(args.slacks, newline="") as handle:
+        for row in csv.DictReader(handle):
+            slacks[row["net"]] = float(row["setup_slack_ns"])
+    unknown = sorted(net for net in reads if not net.startswith("csf_") and net not in slacks)
+    if unknown:
+        fail(f"{len(unknown)} nets have no slack in {args.slacks}, such as {unknown[:3]}")
+
     logic = Logic()
+    copies = {}
+    # A net with little slack is read through a spare of its own beside its driver: an inverter,
+    # whose output a second one turns back, or, where the net has no room for one more load, a copy
+    # of its driver. Spare inverters, and gates that can stand in for one, are many more than the
+    # buffers.
+    critical = {net for net in reads if not net.startswith("csf_") and slacks[net] < settings["csf_isolate_slack"]}
+    for name, net in sorted(bound.items()):
+        if net.startswith("csf_") or net in copies.values():
+            continue
+        if sinks(net) + reads[net] <= MAX_FANOUT and net not in critical:
+            continue
+        if sinks(net) < MAX_FANOUT and net in critical:
+            reads[net] = 1
+            tap = logic.gate("INV", net, role=f"tap_{name}")
+            copies[name] = logic.gate("INV", tap, role=f"untap_{name}")
+            print(f"tap: {name} ({net}, {slacks[net]:.3f} ns, {sinks(net)} loads) read through two inverters")
+            continue
+        driver = [(inst, pin) for inst, pin in nets.get(net, []) if pin in OUTPUT_PINS]
+        if len(driver) != 1 or cells.get(driver[0][0]) not in CLONES:
+            fail(f"{name} ({net}) has {sinks(net)} loads and {reads[net]} new ones, and its driver cannot be copied")
+        function, pins = CLONES[cells[driver[0][0]]]
+        inputs = [pin_net.get((driver[0][0], pin)) for pin in pins]
+        for source in inputs:
+            if source is None or sinks(source) + reads[source] + 1 > MAX_FANOUT:
+                fail(f"{name} ({net}) cannot be copied: input {source} of {driver[0][0]} has no room")
+            reads[source] += 1
+        reads[net] = 0
+        copies[name] = logic.gate(function, *inputs, role=f"copy_{name}")
+        print(f"copy: {name} ({net}, {slacks[net]:.3f} ns, {sinks(net)} loads) read through a copy of "
+              f"{driver[0][0]} ({cells[driver[0][0]]})")
+    bound.update(copies)
     outputs = build(logic, lambda name: bound[name] if name in bound else fail(f"input {name} is not bound"))
 
     # Where each existing net sits: the mean of the cells on it.
@@ -306,6 +390,33 @@ def main():
         clock = pin_net.get((inst, "CLK"), "")
         if re.fullmatch(r"clknet_leaf_\d+_core_clk", clock) and pin_net.get((inst, "SCD")):
             hosts.append(inst)
+
+    # A new flop's clock, reset and scan-enable pins each join the nearest net of their kind that
+    # drives such pins of the chained flops and has room for one more load, and it is put on the
+    # chain in front of the nearest chained flop. The reset nets are those of the reset tree, not
+    # the tie cells of flops that have no reset.
+    pin_kinds = ("CLK", "RESET_B", "SCE")
+    kind_nets = {kind: set() for kind in pin_kinds}
+    for host in hosts:
+        for kind in pin_kinds:
+            net = pin_net[(host, kind)]
+            drivers = [cells.get(inst, "") for inst, pin in nets[net] if pin in OUTPUT_PINS]
+            if not any(cell.startswith("sg13g2_tie") for cell in drivers):
+                kind_nets[kind].add(net)
+    net_pins = {net: [places[inst] for inst, _ in nets[net] if inst in places]
+                for kind in pin_kinds for net in kind_nets[kind]}
+
+    def nearest_net(kind, spot, added):
+        choices = [(min(distance(spot, pin) for pin in net_pins[net]), net) for net in sorted(kind_nets[kind])
+                   if sinks(net) + added[net] < MAX_FANOUT]
+        if not choices:
+            fail(f"no {kind} net has room for a new flop")
+        return min(choices)
+
+    def site_cost(spare):
+        spot = places[spare]
+        total = sum(nearest_net(kind, spot, defaultdict(int))[0] for kind in pin_kinds)
+        return total + min(distance(spot, places[host]) for host in hosts)
 
     # PLACES OF THE NEW LOGIC
     # Each gate and flop sits at the mean of what it joins, found by repeated averaging.
@@ -340,6 +451,32 @@ def main():
             members += [gate_place[load["role"]] for load in loads[f"csf_q_{flop}"] + loads[f"csf_qn_{flop}"]]
             flop_place[flop] = centre(members)
 
+    # A stand-in that takes one input on two pins loads that net twice, so it is used only where
+    # the net has room.
+    new_reads = defaultdict(int)
+    for gate in logic.gates:
+        for net in gate["inputs"]:
+            new_reads[net] += 1
+    for flop in flops:
+        new_reads[outputs[flop]] += 1
+    new_reads[outputs["read_bit3"]] += 1
+
+    def room(net):
+        return MAX_FANOUT - sinks(net) - new_reads[net]
+
+    role_cells = {}
+    for gate in logic.gates:
+        role_cells[gate["role"]] = []
+        for cell, pins, _ in FUNCTIONS[gate["function"]]:
+            taken = defaultdict(int)
+            for source in pins.values():
+                if source != LOW:
+                    taken[source] += 1
+            if all(room(gate["inputs"][source]) >= times - 1 for source, times in taken.items()):
+                role_cells[gate["role"]].append(cell)
+    for flop in flops:
+        role_cells[flop] = [FLOP_CELL]
+
     # ASSIGNMENT
     # Flops first, then gates from those nearest their inputs outwards, each to the nearest free
     # spare that can carry its function.
@@ -361,6 +498,8 @@ def main():
         want = gate_place[gate["role"]]
         choices = []
         for cell, pins, output in FUNCTIONS[gate["function"]]:
+            if cell not in role_cells[gate["role"]]:
+                continue
             for name in free.get(cell, ()):
                 # An exact cell is taken over a stand-in up to 20 um further away.
                 penalty = 0 if cell == FUNCTIONS[gate["function"]][0][0] else 20 * dbu
@@ -383,7 +522,8 @@ def main():
         holder[flop] = used[flop]
     # An existing net is reached at its driver.
     fixed_pins = {}
-    for net in set(bound.values()) | set(outputs.values()):
+    read_anywhere = {net for gate in logic.gates for net in gate["inputs"] if net != LOW}
+    for net in read_anywhere | set(bound.values()) | set(outputs.values()):
         if net in sources or net in flop_nets:
             continue
         drivers = [places[inst] for inst, pin in nets.get(net, []) if inst in places and pin in OUTPUT_PINS]
@@ -397,12 +537,22 @@ def main():
         for net in (outputs[flop], f"csf_q_{flop}", f"csf_qn_{flop}"):
             net_members[net].append(flop)
     net_members[outputs["read_bit3"]].append(READ_FLOP)
+    # Each flop's wires to its clock leaf, reset and scan-enable nets and its chain.
+    for flop in flops:
+        net_members[f"site:{flop}"].append(flop)
     roles_nets = defaultdict(set)
     for net, roles in net_members.items():
         for role in roles:
             roles_nets[role].add(net)
 
+    site_of = {}
+
     def wire(net):
+        if net.startswith("site:"):
+            spare = holder[net[5:]]
+            if spare not in site_of:
+                site_of[spare] = site_cost(spare)
+            return site_of[spare]
         xs = [places[holder[r]][0] if r in holder else places[r][0] for r in net_members[net]]
         ys = [places[holder[r]][1] if r in holder else places[r][1] for r in net_members[net]]
         for x, y in fixed_pins.get(net, []):
@@ -415,12 +565,11 @@ def main():
     # Long nets cost more than their length, so that the swaps shorten the longest first.
     def cost(net):
         length = wire(net)
-        return length + length * length / (400.0 * dbu)
+        weight = EXISTING_WEIGHT if net in fixed_pins or net.startswith("site:") else 1.0
+        return weight * (length + length * length / (400.0 * dbu))
 
     cell_of = {gate["role"]: gate["cell"] for gate in logic.gates} | {flop: FLOP_CELL for flop in flops}
     function_of = {gate["role"]: gate["function"] for gate in logic.gates} | {flop: "FLOP" for flop in flops}
-    carriers = {function: [cell for cell, _, _ in choices] for function, choices in FUNCTIONS.items()}
-    carriers["FLOP"] = [FLOP_CELL]
     by_gate = {gate["role"]: gate for gate in logic.gates}
     free_all = {name for names in free.values() for name in names}
     cell_name = {name: cell for cell, names in spares.items() for name in names}
@@ -429,10 +578,10 @@ def main():
     start_total = total
     rng = random.Random(1)
     temperature = 50.0 * dbu
-    steps = 60000
+    steps = 240000
     for step in range(steps):
         role = rng.choice(movable)
-        allowed = carriers[function_of[role]]
+        allowed = role_cells[role]
         if rng.random() < 0.5:
             candidates = sorted(name for name in free_all if cell_name[name] in allowed)
             if not candidates:
@@ -442,7 +591,7 @@ def main():
         else:
             other = rng.choice(movable)
             if other == role or cell_name[holder[other]] not in allowed or \
-                    cell_name[holder[role]] not in carriers[function_of[other]]:
+                    cell_name[holder[role]] not in role_cells[other]:
                 continue
             target = holder[other]
         affected = roles_nets[role] | (roles_nets[other] if other else set())
@@ -463,7 +612,7 @@ def main():
             if other:
                 holder[other] = target
         temperature *= 0.9998
-    print(f"wire estimate: {sum(wire(net) for net in net_members) / dbu:.0f} um after swaps")
+    print(f"wire estimate: {sum(wire(net) for net in net_members if not net.startswith('site:')) / dbu:.0f} um after swaps")
     report = []
     for flop in flops:
         used[flop] = holder[flop]
@@ -496,6 +645,7 @@ def main():
 
     read_nets = {net for gate in logic.gates for net in gate["inputs"]}
     taken_hosts = set()
+    added = defaultdict(int)
     for flop in flops:
         spare = used[flop]
         host = min((h for h in hosts if h not in taken_hosts), key=lambda h: distance(places[h], places[spare]))
@@ -503,9 +653,11 @@ def main():
         q = f"csf_q_{flop}"
         created.add(q)
         connect(spare, "D", outputs[flop])
-        connect(spare, "CLK", pin_net[(host, "CLK")])
-        connect(spare, "RESET_B", pin_net[(host, "RESET_B")])
-        connect(spare, "SCE", pin_net[(host, "SCE")])
+        for kind in pin_kinds:
+            far, net = nearest_net(kind, places[spare], added)
+            added[net] += 1
+            connect(spare, kind, net)
+            print(f"flop {flop} ({spare}): {kind} joins {net}, {far / dbu:.1f} um away")
         connect(spare, "SCD", pin_net[(host, "SCD")])
         connect(spare, "Q", q)
         if f"csf_qn_{flop}" in read_nets:
@@ -515,9 +667,22 @@ def main():
         report.append((host, cells[host], f"{flop} chain host", distance(places[host], places[spare]) / dbu))
     connect(READ_FLOP, "D", outputs["read_bit3"])
 
+    # FANOUT AFTER THE EDITS
+    final = dict(pin_net)
+    for inst, pin, net in edits:
+        final[(inst, pin)] = net
+    fanout = defaultdict(int)
+    for (inst, pin), net in final.items():
+        if pin not in OUTPUT_PINS and net in touched | created:
+            fanout[net] += 1
+    over = sorted(net for net, loads in fanout.items() if loads > max(MAX_FANOUT, sinks(net)))
+    if over:
+        fail(f"{len(over)} nets over the fanout limit of {MAX_FANOUT} after the edits, such as "
+             + ", ".join(f"{net} ({fanout[net]})" for net in over[:5]))
+
     # A spare pin left on its tie net keeps the tie net's wire; a tie net that loses every load
     # keeps its tie cell.
-    lengths = {net: wire(net) / dbu for net in net_members}
+    lengths = {net: wire(net) / dbu for net in net_members if not net.startswith("site:")}
     far = [(net, length) for net, length in lengths.items() if length > reach]
     with open(args.csv, "w", newline="") as handle:
         writer = csv.writer(handle)
@@ -544,6 +709,12 @@ def main():
           f"{sum(lengths.values()) / len(lengths):.1f} um on average and at most {max(lengths.values()):.1f} um "
           f"(half the bounding box of their pins)")
     print(f"nets created {len(created)}, nets touched {len(touched | created)}, edits {len(edits)}")
+    existing = sorted(((wire(net) / dbu, net) for net in net_members if net in fixed_pins), reverse=True)
+    print(f"existing nets that the new logic reads: {len(existing)}, the new wire on them "
+          f"{sum(length for length, _ in existing) / len(existing):.1f} um on average and at most {existing[0][0]:.1f} um "
+          f"({existing[0][1]})")
+    for length, net in existing:
+        print(f"  existing {net} {length:.1f} um, {sinks(net)} loads before")
     if far:
         for net, length in sorted(far, key=lambda item: -item[1]):
             print(f"far: {net} {length:.1f} um")

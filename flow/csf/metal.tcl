@@ -82,7 +82,7 @@ puts "nets touched: [llength $touched], wires cleared: $cleared"
 
 # ROUTE
 global_route -end_incremental
-detailed_route -output_drc $build/reports/csf_drc.rpt -verbose 1
+source tools/csf_route.tcl
 check_antennas -report_file $build/reports/csf_antenna.rpt
 
 set unrouted {}
