@@ -66,17 +66,42 @@ $(CSF)/plan.tcl $(CSF)/touched.txt $(CSF)/plan.csv &: scripts/csf_plan.py flow/c
 	    || { rm -f $(CSF)/plan.tcl; cat $(BUILD)/pgd_slice/logs/csf_plan.log; false; }
 	cat $(BUILD)/pgd_slice/logs/csf_plan.log
 
+# The edits are made on the ECO's database and written as DEF. The touched nets are routed in a
+# session of their own, read from that DEF, in which every other net is held as special wiring
+# so that the router cannot move it. Their wiring is spliced into the edited DEF, and a last
+# session reads the result, writes the database and times it.
 $(CSF)/metal.stamp: $(BUILD)/pgd_slice/eco/finish.stamp FORCE
 	@mkdir -p $(CSF)
-	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/metal.tcl tools/csf_route.tcl flow/csf/settings.tcl $(FLOW_COMMON) \
+	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/metal.tcl flow/csf/checks.tcl flow/csf/settings.tcl $(FLOW_COMMON) \
 	    flow/eco/settings.tcl flow/pgd_slice/settings.tcl constraints/pgd_slice/func.sdc \
 	    constraints/pgd_slice/shift.sdc flow/csf/slacks.tcl scripts/csf_plan.py scripts/csf_points.py eco/csf_points.toml \
 	    $(BUILD)/pgd_slice/eco/finish.stamp
 
-$(CSF)/15_csf.odb: $(CSF)/metal.stamp $(CSF)/plan.tcl $(BUILD)/pgd_slice/eco/14_eco.odb
+$(CSF)/15_edit.def $(CSF)/dont_touch.txt &: $(CSF)/metal.stamp $(CSF)/plan.tcl $(BUILD)/pgd_slice/eco/14_eco.odb
 	@mkdir -p $(BUILD)/pgd_slice/reports
 	$(call route,pgd_slice,flow/csf/metal.tcl,ECO=1) > $(BUILD)/pgd_slice/logs/csf_metal.log 2>&1 \
 	    || { tail -30 $(BUILD)/pgd_slice/logs/csf_metal.log; false; }
+
+$(CSF)/route.stamp: $(CSF)/metal.stamp FORCE
+	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/route.tcl flow/csf/checks.tcl tools/csf_route.tcl tools/csf_wiring.tcl \
+	    $(CSF)/metal.stamp
+
+$(CSF)/15_route.def: $(CSF)/route.stamp $(CSF)/15_edit.def $(CSF)/touched.txt
+	$(call route,pgd_slice,flow/csf/route.tcl,ECO=1) > $(BUILD)/pgd_slice/logs/csf_route.log 2>&1 \
+	    || { rm -f $@; tail -30 $(BUILD)/pgd_slice/logs/csf_route.log; false; }
+
+$(CSF)/15_csf.def: scripts/csf_splice.py $(CSF)/15_route.def $(CSF)/15_edit.def $(CSF)/touched.txt
+	python3 scripts/csf_splice.py --edited $(CSF)/15_edit.def --routed $(CSF)/15_route.def --touched $(CSF)/touched.txt \
+	    --out $@ > $(BUILD)/pgd_slice/logs/csf_splice.log 2>&1 || { rm -f $@; cat $(BUILD)/pgd_slice/logs/csf_splice.log; false; }
+	cat $(BUILD)/pgd_slice/logs/csf_splice.log
+
+$(CSF)/timing.stamp: $(CSF)/metal.stamp FORCE
+	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/timing.tcl tools/csf_wiring.tcl $(CSF)/metal.stamp
+
+$(CSF)/15_csf.odb: $(CSF)/timing.stamp $(CSF)/15_csf.def $(CSF)/dont_touch.txt
+	$(call route,pgd_slice,flow/csf/timing.tcl,ECO=1) > $(BUILD)/pgd_slice/logs/csf_timing.log 2>&1 \
+	    || { tail -30 $(BUILD)/pgd_slice/logs/csf_timing.log; false; }
+	grep '^scene' $(BUILD)/pgd_slice/logs/csf_timing.log
 
 $(CSF)/pgd_slice.gds: $(CSF)/15_csf.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(CSF)/15_csf.def --top pgd_slice --map $(PLATFORM)/sg13g2.map \

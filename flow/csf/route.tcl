@@ -1,0 +1,116 @@
+source flow/setup.tcl
+source flow/csf/checks.tcl
+source tools/csf_wiring.tcl
+read_lef build/kit/sg13g2_tech.lef
+read_lef build/kit/sg13g2_stdcell.lef
+foreach macro $srams {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+read_def $build/csf/15_edit.def
+set block [ord::get_db_block]
+
+# The touched nets are routed with timing. Without it one long new branch ran on Metal3 beside
+# held wires, and the slow corner missed setup by 0.35 ns.
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+source $layer_rc
+
+set before [cell_states $block]
+
+# HELD NETS
+# The router moves wires of nets next to the ones that it routes, and dont_touch does not stop
+# it. Every net that the change does not touch is made
+# special here, with its wire turned into the same shapes as special wiring, so the router
+# keeps off it.
+set touched [split [string trim [read [open $build/csf/touched.txt]]] "\n"]
+set touched_nets {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "touched net $name is not in the edited design"
+    }
+    dict set touched_nets $net 1
+}
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+set held {}
+set held_shapes 0
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched_nets $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+        $net setSpecial
+        lappend held $net
+        continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            set box [$shape getBox]
+            odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+        incr held_shapes
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    lappend held $net
+}
+puts "nets held: [llength $held], special wire shapes: $held_shapes"
+if {[llength $unrouted] > 0} {
+    puts "WARNING [llength $unrouted] untouched nets with several pins had no wire, such as [lrange $unrouted 0 4]"
+}
+
+# ROUTE
+set_routing_layers -signal $signal_layers
+foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -verbose
+source tools/csf_route.tcl
+
+# CHECKS
+check_cells $block $before
+
+set report [open $build/reports/csf_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+set antenna_faults [check_antennas -report_file $build/reports/csf_antenna.rpt]
+puts "router DRC violations: $violations, antenna faults: $antenna_faults"
+
+set missing {}
+dict for {net flag} $touched_nets {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend missing [$net getName]
+    }
+}
+puts "touched nets without a wire: [llength $missing]"
+check_wires $build/reports/csf_route_wiring.rpt
+
+# ROUTED NETS
+# The held nets leave the DEF, whose writer cannot give a direction to the small patches among
+# their shapes. It then holds the wiring of the touched nets alone.
+foreach net $held {
+    $net destroySWires
+    $net clearSpecial
+}
+write_def $build/csf/15_route.def
+
+if {$violations > 0 || $antenna_faults > 0 || [llength $missing] > 0} {
+    error "routing of the touched nets failed: $violations DRC violations, $antenna_faults antenna faults,\
+           [llength $missing] touched nets without a wire, such as [lrange $missing 0 4]"
+}
