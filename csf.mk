@@ -103,6 +103,25 @@ $(CSF)/15_csf.odb: $(CSF)/timing.stamp $(CSF)/15_csf.def $(CSF)/dont_touch.txt
 	    || { tail -30 $(BUILD)/pgd_slice/logs/csf_timing.log; false; }
 	grep '^scene' $(BUILD)/pgd_slice/logs/csf_timing.log
 
+# CHECK OF THE CHANGE
+# Cells, pins, blockages and supply wires as in the ECO's DEF, and only touched nets rerouted.
+# The spoiled copy has one untouched net's wire and one cell moved, and must fail.
+$(CSF)/check.csv: scripts/csf_check.py $(BUILD)/pgd_slice/eco/14_eco.def $(CSF)/15_csf.def $(CSF)/touched.txt
+	python3 scripts/csf_check.py --before $(BUILD)/pgd_slice/eco/14_eco.def --after $(CSF)/15_csf.def \
+	    --touched $(CSF)/touched.txt --report $@ || { rm -f $@; false; }
+
+$(CSF)/spoiled/check.log: scripts/csf_check.py scripts/csf_spoil.py $(BUILD)/pgd_slice/eco/14_eco.def $(CSF)/15_csf.def \
+        $(CSF)/touched.txt
+	@mkdir -p $(CSF)/spoiled
+	python3 scripts/csf_spoil.py --def $(CSF)/15_csf.def --touched $(CSF)/touched.txt --out $(CSF)/spoiled/15_csf.def
+	! python3 scripts/csf_check.py --before $(BUILD)/pgd_slice/eco/14_eco.def --after $(CSF)/spoiled/15_csf.def \
+	    --touched $(CSF)/touched.txt --report $(CSF)/spoiled/check.csv > $@.part
+	cat $@.part
+	grep -q '^FAIL COMPONENTS differs in 1 lines' $@.part
+	grep -q '^FAIL 1 nets that the plan did not touch changed' $@.part
+	grep -q '^CSF CHECK FAIL' $@.part
+	mv $@.part $@
+
 $(CSF)/pgd_slice.gds: $(CSF)/15_csf.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(CSF)/15_csf.def --top pgd_slice --map $(PLATFORM)/sg13g2.map \
 	    --lef $(call eco_lefs,pgd_slice) --gds $(call eco_gds,pgd_slice) --macros $(call level_macros,pgd_slice) \
@@ -171,7 +190,9 @@ $(BUILD)/pgd_top/csf/pgd_top.gds: $(BUILD)/pgd_top/eco/14_eco.odb $(CSF)/pgd_sli
 	    $(KIT)/sg13g2_sram/gds/$(call level_srams,pgd_top).gds $(CSF)/pgd_slice.gds --macros $(call level_macros,pgd_top) \
 	    --out $@ > $(BUILD)/pgd_top/logs/csf_gds.log 2>&1 || { tail -20 $(BUILD)/pgd_top/logs/csf_gds.log; false; }
 
-.PHONY: pgd_slice-csf csf csf-handoff
+.PHONY: pgd_slice-csf pgd_slice-csf-check pgd_slice-csf-check-spoiled csf csf-handoff
 pgd_slice-csf: $(CSF)/15_csf.odb
+pgd_slice-csf-check: $(CSF)/check.csv
+pgd_slice-csf-check-spoiled: $(CSF)/spoiled/check.log
 csf: pgd_slice-csf-synth pgd_slice-csf-gds pgd_top-csf-gds pgd_slice-csf-views pgd_top-csf-views
 csf-handoff: pgd_slice-csf-handoff pgd_top-csf-handoff
