@@ -27,9 +27,14 @@ MODE_HIGH = 45
 
 FLOP_CELL = "sg13g2_sdfrbp_1"
 MAX_FANOUT = 8
-# A wire added to a net of the 1.1 logic loads paths that are already timed, so it costs this
-# many times a wire of the new logic.
+# A wire added to a net of the 1.1 logic with little slack loads paths that are already tight,
+# so it costs this many times a wire of the new logic. So do the new flops' wires to their clock,
+# reset and scan-enable nets.
 EXISTING_WEIGHT = 8.0
+# The path from the hunt word through the decision to each path's bit is about ten gates long
+# with wires across the slice, and is the change's own worst path. Its nets cost this many
+# times the others of the new logic, whose paths, from the bits to the register read, are short.
+DECISION_WEIGHT = 3.0
 # Cells of the 1.1 logic whose last gate a spare can copy, with their input pins in order.
 CLONES = {
     "sg13g2_nand2_1": ("NAND2", ("A", "B")),
@@ -91,7 +96,7 @@ def read_def(path):
                 section = None
                 continue
             if section == "components":
-                match = re.match(r"\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                match = re.match(r"\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
                 if match:
                     name = clean(match.group(1))
                     cells[name] = match.group(2)
@@ -563,9 +568,23 @@ def main():
         return max(xs) - min(xs) + max(ys) - min(ys)
 
     # Long nets cost more than their length, so that the swaps shorten the longest first.
+    decision = set()
+    pending = [outputs[f"csf_{p}"] for p in range(4)]
+    while pending:
+        net = pending.pop()
+        if net in decision or net not in sources:
+            continue
+        decision.add(net)
+        pending.extend(sources[net]["inputs"])
+
     def cost(net):
         length = wire(net)
-        weight = EXISTING_WEIGHT if net in fixed_pins or net.startswith("site:") else 1.0
+        if net.startswith("site:") or (net in fixed_pins and slacks.get(net, 0.0) < settings["csf_isolate_slack"]):
+            weight = EXISTING_WEIGHT
+        elif net in decision:
+            weight = DECISION_WEIGHT
+        else:
+            weight = 1.0
         return weight * (length + length * length / (400.0 * dbu))
 
     cell_of = {gate["role"]: gate["cell"] for gate in logic.gates} | {flop: FLOP_CELL for flop in flops}

@@ -80,10 +80,14 @@ def main():
     edited_lines, edited_sections, edited_nets = read_def(args.edited)
     routed_lines, routed_sections, routed_nets = read_def(args.routed)
 
-    # The router may not change the rules that the nets refer to.
-    if section_lines(edited_lines, edited_sections, "NONDEFAULTRULES") != \
-            section_lines(routed_lines, routed_sections, "NONDEFAULTRULES"):
-        fail("the routed DEF's non-default rules differ from the edited DEF's")
+    # The routing session adds the new nets' spacing rule. The rules of the edited DEF must stand
+    # in the routed one unchanged, ahead of it, and the routed DEF's section then replaces them.
+    edited_rules = section_lines(edited_lines, edited_sections, "NONDEFAULTRULES")
+    routed_rules = section_lines(routed_lines, routed_sections, "NONDEFAULTRULES")
+    if routed_rules[:len(edited_rules)] != edited_rules:
+        fail("the routed DEF changes a non-default rule of the edited DEF")
+    if "NONDEFAULTRULES" not in edited_sections and routed_rules:
+        fail("the routed DEF has non-default rules and the edited DEF has no section for them")
     if section_lines(edited_lines, edited_sections, "COMPONENTS") != \
             section_lines(routed_lines, routed_sections, "COMPONENTS"):
         fail("the routed DEF's components differ from the edited DEF's")
@@ -125,6 +129,11 @@ def main():
             last, text = replaced[index]
             output.extend(text)
             index = last + 1
+            continue
+        if "NONDEFAULTRULES" in edited_sections and index == edited_sections["NONDEFAULTRULES"][0]:
+            first, last = routed_sections["NONDEFAULTRULES"]
+            output.extend(routed_lines[first:last + 1])
+            index = edited_sections["NONDEFAULTRULES"][1] + 1
             continue
         if new_vias and "VIAS" in edited_sections and index == edited_sections["VIAS"][0]:
             output.append(f"VIAS {len(known) + len(new_vias)} ;\n")

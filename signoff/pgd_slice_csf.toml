@@ -13,5 +13,5 @@ gds = "build/pgd_slice/csf/pgd_slice.gds"
 [frozen]
 start = "build/pgd_slice/eco/14_eco.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_03_sdfrbp_0", "spare_03_sdfrbp_1", "spare_04_sdfrbp_0", "spare_04_sdfrbp_1", "spare_06_sdfrbp_1", "spare_08_sdfrbp_0", "spare_11_sdfrbp_0", "spare_11_sdfrbp_1", "spare_14_sdfrbp_0", "spare_14_sdfrbp_1"]
+except = ["spare_01_sdfrbp_1", "spare_03_sdfrbp_0", "spare_03_sdfrbp_1", "spare_04_sdfrbp_0", "spare_04_sdfrbp_1", "spare_06_sdfrbp_0", "spare_06_sdfrbp_1", "spare_11_sdfrbp_0", "spare_11_sdfrbp_1", "spare_13_sdfrbp_0"]
 reason = "the base layers, ports, pins and outline are release 1.1's; the spare flops named here are the client signal fail registers, which the change puts on the clock tree"

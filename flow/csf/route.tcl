@@ -76,6 +76,18 @@ if {[llength $unrouted] > 0} {
 }
 
 # ROUTE
+# The new nets keep twice the layers' spacing, so that their coupling to the 1.1 wires that they
+# pass stays small. With the default spacing one 1.1 net that was close to its capacitance
+# limit went over it.
+create_ndr -name csf_spacing -spacing *2
+set spaced 0
+foreach name $touched {
+    if {[string match csf_* $name]} {
+        assign_ndr -ndr csf_spacing -net $name
+        incr spaced
+    }
+}
+puts "new nets at twice the spacing: $spaced"
 set_routing_layers -signal $signal_layers
 foreach {layers adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
