@@ -503,9 +503,9 @@ The change is made by a scripted stage on ``14_eco.odb`` of the 1.1 ECO slice, f
 - The signals that the new logic reads are found in the 1.1 netlist. Registers keep the RTL's names. The combinational points (``type_end`` at each position, the path's history bytes, the next value of ``reg_rdata[3]``) have none, so a script finds each one by evaluating every candidate net over the registers and ports that it depends on and comparing it with the RTL's function, exhaustively. A point that no net matches stops the stage.
 - The new logic alone (the UPI tests, the stage-4 flops' next values, the set, clear and next value of each path's bit, and the read term) is written by the plan script as gates of the spares' functions (NAND2, NOR2, inverter, AOI21, OAI21, and a mux for MUX2 and AND2), with the points as its inputs. A gate may take a spare of another function that can stand in (an OAI21 with two inputs joined is a NAND2), unless that loads a net twice that has no room.
 - The setup slack of every net that the logic reads is taken from the 1.1 slice first. A net with under 2.1 ns is read through a spare of its own beside its driver, so that the new wires stay off its paths: an inverter whose output a second one turns back, or, where the net already drives 8 loads, a copy of its driver from the driver's own inputs. Every net stays within the cells' fanout limit of 8.
-- Each gate and flop first takes the nearest free spare that can carry it. Swaps between spares, and moves to free ones, are then kept when they shorten the wires (half the bounding box of each net's pins, with long nets costing more than their length), and a wire added to a net of the 1.1 logic costs eight times one of the new logic.
+- Each gate and flop first takes the nearest free spare that can carry it. Swaps between spares, and moves to free ones, are then kept when they shorten the wires (half the bounding box of each net's pins, with long nets costing more than their length). A wire added to a net of the 1.1 logic with under 2.1 ns of slack, or to a new flop's clock, reset or scan-enable net, costs eight times one of the new logic, and a wire of the decision path from the hunt word to the bits three times. The new logic's own worst path, from the hunt word through about ten gates to a path's bit, is the one that these weights shorten.
 - Each new flop joins the nearest ``core_clk`` leaf net, reset net and scan-enable net of the chained flops that has room for one more load, and is put on the chain in front of the nearest chained flop: its ``SCD`` takes that flop's old scan input and its ``Q`` feeds that flop's ``SCD``. The inputs that a spare uses are cut from their tie nets, and its tie cell stays in place.
-- Only the nets whose pins changed are routed again. The router moves wires of other nets to make way, and holding them with ``dont_touch`` did not stop it, so the touched nets are routed in a session of their own, read from the edited DEF, in which every other net is made special with its wire shapes as special wiring. A touched net that lost a pin loses its wire, and one that only gained pins keeps its wire and gets new branches. Antenna violations are cured by metal alone. The touched nets' wiring is then spliced into the edited DEF, and a last session writes the database and times it. A check (``make pgd_slice-csf-check``) compares the final DEF with the 1.1 DEF and fails on any change to cells, pins, blockages, supply wires or a net that the change did not touch.
+- Only the nets whose pins changed are routed again. The router moves wires of other nets to make way, and holding them with ``dont_touch`` did not stop it, so the touched nets are routed in a session of their own, read from the edited DEF, in which every other net is made special with its wire shapes as special wiring. A touched net that lost a pin loses its wire, and one that only gained pins keeps its wire and gets new branches. The new nets keep twice the layers' spacing, so that their coupling to the 1.1 wires stays small. Antenna violations are cured by metal alone. The touched nets' wiring is then spliced into the edited DEF, and a last session writes the database and times it. A check (``make pgd_slice-csf-check``) compares the final DEF with the 1.1 DEF and fails on any change to cells, pins, blockages, supply wires or a net that the change did not touch.
 
 The stage stops if a net of the new logic would be longer than 1,100 um, if a cell was added, moved or changed, if a touched net is left without a wire, or if setup or hold in the flow's own extraction misses. A miss is then listed in ``signoff/pending``, with the count and distance of the spares that it lacked, and release 1.2 is not signed off.
 
