@@ -3,7 +3,7 @@
 # the logic is laid onto the spare cells (plan), and the stage makes the edits and routes the
 # nets that they touch. The slice's views and hand-off files are written by the frozen design's
 # scripts, run in a folder of links where the ECO's database is the new one.
-CSF := $(BUILD)/pgd_slice/csf
+CSF_DIR := $(BUILD)/pgd_slice/csf
 CSF_RUN := $(BUILD)/csf/run
 
 # PATCHED SOURCES
@@ -37,68 +37,75 @@ csf-src: $(CSF_SRC)/ready
 pgd_slice-csf-synth: $(BUILD)/csf/pgd_slice/synth.v
 CSF_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-CSF_VIEWS := $(CSF)/views/pgd_slice.lef $(CSF)/views/pgd_slice.pins \
-    $(foreach corner,$(VIEW_CORNERS),$(CSF)/views/pgd_slice_$(corner).lib)
-CSF_HANDOFF := $(foreach corner,$(VIEW_CORNERS),$(CSF)/handoff/pgd_slice_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(CSF)/handoff/pgd_slice_$(mode).sdc)
+CSF_VIEWS := $(CSF_DIR)/views/pgd_slice.lef $(CSF_DIR)/views/pgd_slice.pins \
+    $(foreach corner,$(VIEW_CORNERS),$(CSF_DIR)/views/pgd_slice_$(corner).lib)
+CSF_HANDOFF := $(foreach corner,$(VIEW_CORNERS),$(CSF_DIR)/handoff/pgd_slice_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(CSF_DIR)/handoff/pgd_slice_$(mode).sdc)
 
-$(CSF)/points.json: scripts/csf_points.py eco/csf_points.toml $(BUILD)/pgd_slice/eco/14_eco.odb
-	@mkdir -p $(CSF) $(BUILD)/pgd_slice/logs
+$(CSF_DIR)/points.json: scripts/csf_points.py eco/csf_points.toml $(BUILD)/pgd_slice/eco/14_eco.odb
+	@mkdir -p $(CSF_DIR) $(BUILD)/pgd_slice/logs
 	python3 scripts/csf_points.py --netlist $(BUILD)/pgd_slice/eco/14_eco.v $(foreach file,$(CSF_LIBERTY),--liberty $(file)) \
 	    --targets eco/csf_points.toml --out $@ > $(BUILD)/pgd_slice/logs/csf_points.log 2>&1 \
 	    || { tail -20 $(BUILD)/pgd_slice/logs/csf_points.log; false; }
 
 # The slack of each net that the new logic reads decides which of them it reads through a spare
 # of their own.
-$(CSF)/reads.txt: scripts/csf_plan.py flow/csf/settings.tcl $(CSF)/points.json $(BUILD)/pgd_slice/eco/14_eco.odb
-	python3 scripts/csf_plan.py --def $(BUILD)/pgd_slice/eco/14_eco.def --points $(CSF)/points.json \
+$(CSF_DIR)/reads.txt: scripts/csf_plan.py flow/csf/settings.tcl $(CSF_DIR)/points.json $(BUILD)/pgd_slice/eco/14_eco.odb
+	python3 scripts/csf_plan.py --def $(BUILD)/pgd_slice/eco/14_eco.def --points $(CSF_DIR)/points.json \
 	    --settings flow/csf/settings.tcl --reads $@
 
-$(CSF)/slacks.csv: $(CSF)/reads.txt flow/csf/slacks.tcl $(BUILD)/pgd_slice/eco/14_eco.odb
+$(CSF_DIR)/slacks.csv: $(CSF_DIR)/reads.txt flow/csf/slacks.tcl $(BUILD)/pgd_slice/eco/14_eco.odb
 	$(call route,pgd_slice,flow/csf/slacks.tcl,ECO=1) > $(BUILD)/pgd_slice/logs/csf_slacks.log 2>&1 \
 	    || { tail -20 $(BUILD)/pgd_slice/logs/csf_slacks.log; false; }
 
-$(CSF)/plan.tcl $(CSF)/touched.txt $(CSF)/plan.csv &: scripts/csf_plan.py flow/csf/settings.tcl $(CSF)/points.json \
-        $(CSF)/slacks.csv $(BUILD)/pgd_slice/eco/14_eco.odb
-	python3 scripts/csf_plan.py --def $(BUILD)/pgd_slice/eco/14_eco.def --points $(CSF)/points.json \
-	    --settings flow/csf/settings.tcl --slacks $(CSF)/slacks.csv --tcl $(CSF)/plan.tcl --csv $(CSF)/plan.csv \
-	    --touched $(CSF)/touched.txt > $(BUILD)/pgd_slice/logs/csf_plan.log 2>&1 \
-	    || { rm -f $(CSF)/plan.tcl; cat $(BUILD)/pgd_slice/logs/csf_plan.log; false; }
+$(CSF_DIR)/plan.tcl $(CSF_DIR)/touched.txt $(CSF_DIR)/plan.csv &: scripts/csf_plan.py flow/csf/settings.tcl $(CSF_DIR)/points.json \
+        $(CSF_DIR)/slacks.csv $(BUILD)/pgd_slice/eco/14_eco.odb
+	python3 scripts/csf_plan.py --def $(BUILD)/pgd_slice/eco/14_eco.def --points $(CSF_DIR)/points.json \
+	    --settings flow/csf/settings.tcl --slacks $(CSF_DIR)/slacks.csv --tcl $(CSF_DIR)/plan.tcl --csv $(CSF_DIR)/plan.csv \
+	    --touched $(CSF_DIR)/touched.txt > $(BUILD)/pgd_slice/logs/csf_plan.log 2>&1 \
+	    || { rm -f $(CSF_DIR)/plan.tcl; cat $(BUILD)/pgd_slice/logs/csf_plan.log; false; }
 	cat $(BUILD)/pgd_slice/logs/csf_plan.log
 
 # The edits are made on the ECO's database and written as DEF. The touched nets are routed in a
 # session of their own, read from that DEF, in which every other net is held as special wiring
 # so that the router cannot move it. Their wiring is spliced into the edited DEF, and a last
 # session reads the result, writes the database and times it.
-$(CSF)/metal.stamp: $(BUILD)/pgd_slice/eco/finish.stamp FORCE
-	@mkdir -p $(CSF)
+$(CSF_DIR)/metal.stamp: $(BUILD)/pgd_slice/eco/finish.stamp FORCE
+	@mkdir -p $(CSF_DIR)
 	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/metal.tcl flow/csf/checks.tcl flow/csf/settings.tcl $(FLOW_COMMON) \
 	    flow/eco/settings.tcl flow/pgd_slice/settings.tcl constraints/pgd_slice/func.sdc \
 	    constraints/pgd_slice/shift.sdc flow/csf/slacks.tcl scripts/csf_plan.py scripts/csf_points.py eco/csf_points.toml \
 	    $(BUILD)/pgd_slice/eco/finish.stamp
 
-$(CSF)/15_edit.def $(CSF)/dont_touch.txt &: $(CSF)/metal.stamp $(CSF)/plan.tcl $(BUILD)/pgd_slice/eco/14_eco.odb
+$(CSF_DIR)/15_edit.def $(CSF_DIR)/dont_touch.txt &: $(CSF_DIR)/metal.stamp $(CSF_DIR)/plan.tcl $(BUILD)/pgd_slice/eco/14_eco.odb
 	@mkdir -p $(BUILD)/pgd_slice/reports
 	$(call route,pgd_slice,flow/csf/metal.tcl,ECO=1) > $(BUILD)/pgd_slice/logs/csf_metal.log 2>&1 \
 	    || { tail -30 $(BUILD)/pgd_slice/logs/csf_metal.log; false; }
 
-$(CSF)/route.stamp: $(CSF)/metal.stamp FORCE
-	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/route.tcl flow/csf/checks.tcl tools/csf_route.tcl tools/csf_wiring.tcl \
-	    $(CSF)/metal.stamp
+# The top's wires over the slices, in the slice's coordinates, which the new wires keep off.
+$(BUILD)/pgd_top/csf/over_slice.txt: flow/csf/over_slice.tcl $(BUILD)/pgd_top/eco/14_eco.odb
+	@mkdir -p $(BUILD)/pgd_top/csf $(BUILD)/pgd_top/logs
+	$(call route,pgd_top,flow/csf/over_slice.tcl,ECO=1 OVER_SLICE=$@.part) > $(BUILD)/pgd_top/logs/csf_over_slice.log 2>&1 \
+	    || { tail -20 $(BUILD)/pgd_top/logs/csf_over_slice.log; false; }
+	mv $@.part $@
 
-$(CSF)/15_route.def: $(CSF)/route.stamp $(CSF)/15_edit.def $(CSF)/touched.txt
+$(CSF_DIR)/route.stamp: $(CSF_DIR)/metal.stamp FORCE
+	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/route.tcl flow/csf/checks.tcl flow/csf/settings.tcl \
+	    tools/csf_route.tcl tools/csf_wiring.tcl $(CSF_DIR)/metal.stamp
+
+$(CSF_DIR)/15_route.def: $(CSF_DIR)/route.stamp $(CSF_DIR)/15_edit.def $(CSF_DIR)/touched.txt $(BUILD)/pgd_top/csf/over_slice.txt
 	$(call route,pgd_slice,flow/csf/route.tcl,ECO=1) > $(BUILD)/pgd_slice/logs/csf_route.log 2>&1 \
 	    || { rm -f $@; tail -30 $(BUILD)/pgd_slice/logs/csf_route.log; false; }
 
-$(CSF)/15_csf.def: scripts/csf_splice.py $(CSF)/15_route.def $(CSF)/15_edit.def $(CSF)/touched.txt
-	python3 scripts/csf_splice.py --edited $(CSF)/15_edit.def --routed $(CSF)/15_route.def --touched $(CSF)/touched.txt \
+$(CSF_DIR)/15_csf.def: scripts/csf_splice.py $(CSF_DIR)/15_route.def $(CSF_DIR)/15_edit.def $(CSF_DIR)/touched.txt
+	python3 scripts/csf_splice.py --edited $(CSF_DIR)/15_edit.def --routed $(CSF_DIR)/15_route.def --touched $(CSF_DIR)/touched.txt \
 	    --out $@ > $(BUILD)/pgd_slice/logs/csf_splice.log 2>&1 || { rm -f $@; cat $(BUILD)/pgd_slice/logs/csf_splice.log; false; }
 	cat $(BUILD)/pgd_slice/logs/csf_splice.log
 
-$(CSF)/timing.stamp: $(CSF)/metal.stamp FORCE
-	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/timing.tcl tools/csf_wiring.tcl $(CSF)/metal.stamp
+$(CSF_DIR)/timing.stamp: $(CSF_DIR)/metal.stamp FORCE
+	@scripts/stamp.sh $@ '$(ROUTER_VERSION)' flow/csf/timing.tcl tools/csf_wiring.tcl $(CSF_DIR)/metal.stamp
 
-$(CSF)/15_csf.odb: $(CSF)/timing.stamp $(CSF)/15_csf.def $(CSF)/dont_touch.txt
+$(CSF_DIR)/15_csf.odb: $(CSF_DIR)/timing.stamp $(CSF_DIR)/15_csf.def $(CSF_DIR)/dont_touch.txt
 	$(call route,pgd_slice,flow/csf/timing.tcl,ECO=1) > $(BUILD)/pgd_slice/logs/csf_timing.log 2>&1 \
 	    || { tail -30 $(BUILD)/pgd_slice/logs/csf_timing.log; false; }
 	grep '^scene' $(BUILD)/pgd_slice/logs/csf_timing.log
@@ -106,36 +113,36 @@ $(CSF)/15_csf.odb: $(CSF)/timing.stamp $(CSF)/15_csf.def $(CSF)/dont_touch.txt
 # CHECK OF THE CHANGE
 # Cells, pins, blockages and supply wires as in the ECO's DEF, and only touched nets rerouted.
 # The spoiled copy has one untouched net's wire and one cell moved, and must fail.
-$(CSF)/check.csv: scripts/csf_check.py $(BUILD)/pgd_slice/eco/14_eco.def $(CSF)/15_csf.def $(CSF)/touched.txt
-	python3 scripts/csf_check.py --before $(BUILD)/pgd_slice/eco/14_eco.def --after $(CSF)/15_csf.def \
-	    --touched $(CSF)/touched.txt --report $@ || { rm -f $@; false; }
+$(CSF_DIR)/check.csv: scripts/csf_check.py $(BUILD)/pgd_slice/eco/14_eco.def $(CSF_DIR)/15_csf.def $(CSF_DIR)/touched.txt
+	python3 scripts/csf_check.py --before $(BUILD)/pgd_slice/eco/14_eco.def --after $(CSF_DIR)/15_csf.def \
+	    --touched $(CSF_DIR)/touched.txt --report $@ || { rm -f $@; false; }
 
-$(CSF)/spoiled/check.log: scripts/csf_check.py scripts/csf_spoil.py $(BUILD)/pgd_slice/eco/14_eco.def $(CSF)/15_csf.def \
-        $(CSF)/touched.txt
-	@mkdir -p $(CSF)/spoiled
-	python3 scripts/csf_spoil.py --def $(CSF)/15_csf.def --touched $(CSF)/touched.txt --out $(CSF)/spoiled/15_csf.def
-	! python3 scripts/csf_check.py --before $(BUILD)/pgd_slice/eco/14_eco.def --after $(CSF)/spoiled/15_csf.def \
-	    --touched $(CSF)/touched.txt --report $(CSF)/spoiled/check.csv > $@.part
+$(CSF_DIR)/spoiled/check.log: scripts/csf_check.py scripts/csf_spoil.py $(BUILD)/pgd_slice/eco/14_eco.def $(CSF_DIR)/15_csf.def \
+        $(CSF_DIR)/touched.txt
+	@mkdir -p $(CSF_DIR)/spoiled
+	python3 scripts/csf_spoil.py --def $(CSF_DIR)/15_csf.def --touched $(CSF_DIR)/touched.txt --out $(CSF_DIR)/spoiled/15_csf.def
+	! python3 scripts/csf_check.py --before $(BUILD)/pgd_slice/eco/14_eco.def --after $(CSF_DIR)/spoiled/15_csf.def \
+	    --touched $(CSF_DIR)/touched.txt --report $(CSF_DIR)/spoiled/check.csv > $@.part
 	cat $@.part
 	grep -q '^FAIL COMPONENTS differs in 1 lines' $@.part
 	grep -q '^FAIL 1 nets that the plan did not touch changed' $@.part
 	grep -q '^CSF CHECK FAIL' $@.part
 	mv $@.part $@
 
-$(CSF)/pgd_slice.gds: $(CSF)/15_csf.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py --def $(CSF)/15_csf.def --top pgd_slice --map $(PLATFORM)/sg13g2.map \
+$(CSF_DIR)/pgd_slice.gds: $(CSF_DIR)/15_csf.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(CSF_DIR)/15_csf.def --top pgd_slice --map $(PLATFORM)/sg13g2.map \
 	    --lef $(call eco_lefs,pgd_slice) --gds $(call eco_gds,pgd_slice) --macros $(call level_macros,pgd_slice) \
 	    --out $@ > $(BUILD)/pgd_slice/logs/csf_gds.log 2>&1 || { tail -20 $(BUILD)/pgd_slice/logs/csf_gds.log; false; }
 
 # The folder of links: the requalified kit, the scripts and constraints, and the new slice
 # database and views in the place of the ECO's. The top's database is release 1.1's, timed with
 # the new slice views.
-$(CSF_RUN)/ready: $(CSF)/15_csf.odb $(BUILD)/pgd_top/eco/14_eco.odb
+$(CSF_RUN)/ready: $(CSF_DIR)/15_csf.odb $(BUILD)/pgd_top/eco/14_eco.odb
 	rm -rf $(CSF_RUN)
 	mkdir -p $(CSF_RUN)/build/pgd_slice/eco $(CSF_RUN)/build/pgd_top/eco
 	ln -s $(CURDIR)/flow $(CURDIR)/constraints $(CSF_RUN)/
 	ln -s $(CURDIR)/$(BUILD)/kit $(CSF_RUN)/build/kit
-	ln -s $(CURDIR)/$(CSF)/15_csf.odb $(CSF_RUN)/build/pgd_slice/eco/14_eco.odb
+	ln -s $(CURDIR)/$(CSF_DIR)/15_csf.odb $(CSF_RUN)/build/pgd_slice/eco/14_eco.odb
 	ln -s $(CURDIR)/$(BUILD)/pgd_top/eco/14_eco.odb $(CSF_RUN)/build/pgd_top/eco/14_eco.odb
 	$(foreach level,pgd_slice pgd_top,mkdir -p $(BUILD)/$(level)/csf/views $(BUILD)/$(level)/csf/handoff && \
 	    ln -s $(CURDIR)/$(BUILD)/$(level)/csf/views $(CSF_RUN)/build/$(level)/eco/views && \
@@ -146,7 +153,7 @@ csf_views = $(BUILD)/$(1)/csf/views/$(1).lef $(BUILD)/$(1)/csf/views/$(1).pins \
     $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/csf/views/$(1)_$(corner).lib)
 csf_handoff = $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/csf/handoff/$(1)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/csf/handoff/$(1)_$(mode).sdc)
-csf_netlist = $(if $(filter pgd_slice,$(1)),$(CSF)/15_csf.v,$(BUILD)/pgd_top/eco/14_eco.v)
+csf_netlist = $(if $(filter pgd_slice,$(1)),$(CSF_DIR)/15_csf.v,$(BUILD)/pgd_top/eco/14_eco.v)
 
 # Each view and each hand-off file is written in a session of its own.
 define csf_outputs
@@ -166,8 +173,8 @@ $(call csf_handoff,$(1)) &: $(CSF_RUN)/ready flow/handoff.tcl $(if $(filter pgd_
 	    || { tail -20 $(BUILD)/$(1)/logs/csf_handoff_$(mode).log; false; }
 	)
 
-$(BUILD)/$(1)/csf/$(1)_spares.csv: scripts/csf_spares.py $(CSF)/plan.csv $(call eco_spares_list,$(1))
-	python3 scripts/csf_spares.py --spares $(call eco_spares_list,$(1)) $(if $(filter pgd_slice,$(1)),--plan $(CSF)/plan.csv) --out $$@
+$(BUILD)/$(1)/csf/$(1)_spares.csv: scripts/csf_spares.py $(CSF_DIR)/plan.csv $(call eco_spares_list,$(1))
+	python3 scripts/csf_spares.py --spares $(call eco_spares_list,$(1)) $(if $(filter pgd_slice,$(1)),--plan $(CSF_DIR)/plan.csv) --out $$@
 
 .PHONY: $(1)-csf-gds $(1)-csf-views $(1)-csf-handoff
 $(1)-csf-gds: $(BUILD)/$(1)/csf/$(1).gds
@@ -181,18 +188,25 @@ endef
 
 $(foreach level,pgd_slice pgd_top,$(eval $(call csf_outputs,$(level))))
 
-# The top's own layout is release 1.1's, merged with the new slice.
-$(BUILD)/pgd_top/csf/pgd_top.gds: $(BUILD)/pgd_top/eco/14_eco.odb $(CSF)/pgd_slice.gds $(call csf_views,pgd_slice) flow/gds.py
+# The top's own layout is release 1.1's. Its 1.2 DEF is a copy of the 1.1 DEF, which the
+# sign-off's frozen check compares with the 1.1 DEF, every layer kept, and its GDS merges the
+# new slice.
+$(BUILD)/pgd_top/csf/15_csf.def: $(BUILD)/pgd_top/eco/14_eco.odb
+	@mkdir -p $(BUILD)/pgd_top/csf
+	cp $(BUILD)/pgd_top/eco/14_eco.def $@
+
+$(BUILD)/pgd_top/csf/pgd_top.gds: $(BUILD)/pgd_top/eco/14_eco.odb $(CSF_DIR)/pgd_slice.gds $(call csf_views,pgd_slice) flow/gds.py
 	@mkdir -p $(BUILD)/pgd_top/csf
 	$(PYTHON_EXE) flow/gds.py --def $(BUILD)/pgd_top/eco/14_eco.def --top pgd_top --map $(PLATFORM)/sg13g2.map \
 	    --lef $(BUILD)/kit/sg13g2_tech.lef $(BUILD)/kit/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/$(call level_srams,pgd_top).lef \
-	    $(CSF)/views/pgd_slice.lef --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	    $(KIT)/sg13g2_sram/gds/$(call level_srams,pgd_top).gds $(CSF)/pgd_slice.gds --macros $(call level_macros,pgd_top) \
+	    $(CSF_DIR)/views/pgd_slice.lef --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    $(KIT)/sg13g2_sram/gds/$(call level_srams,pgd_top).gds $(CSF_DIR)/pgd_slice.gds --macros $(call level_macros,pgd_top) \
 	    --out $@ > $(BUILD)/pgd_top/logs/csf_gds.log 2>&1 || { tail -20 $(BUILD)/pgd_top/logs/csf_gds.log; false; }
 
 .PHONY: pgd_slice-csf pgd_slice-csf-check pgd_slice-csf-check-spoiled csf csf-handoff
-pgd_slice-csf: $(CSF)/15_csf.odb
-pgd_slice-csf-check: $(CSF)/check.csv
-pgd_slice-csf-check-spoiled: $(CSF)/spoiled/check.log
-csf: pgd_slice-csf-synth pgd_slice-csf-gds pgd_top-csf-gds pgd_slice-csf-views pgd_top-csf-views
+pgd_slice-csf: $(CSF_DIR)/15_csf.odb
+pgd_slice-csf-check: $(CSF_DIR)/check.csv
+pgd_slice-csf-check-spoiled: $(CSF_DIR)/spoiled/check.log
+csf: pgd_slice-csf-synth pgd_slice-csf-gds pgd_top-csf-gds pgd_slice-csf-views pgd_top-csf-views \
+    $(BUILD)/pgd_top/csf/15_csf.def
 csf-handoff: pgd_slice-csf-handoff pgd_top-csf-handoff

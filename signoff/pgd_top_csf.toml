@@ -9,7 +9,7 @@ lib = { slow = "build/pgd_slice/csf/views/pgd_slice_slow.lib", fast = "build/pgd
 
 [files]
 synth = "build/pgd_top/synth.v"
-def = "build/pgd_top/eco/14_eco.def"
+def = "build/pgd_top/csf/15_csf.def"
 gds = "build/pgd_top/csf/pgd_top.gds"
 
 # FROZEN DESIGN

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/csf/settings.tcl
 source flow/csf/checks.tcl
 source tools/csf_wiring.tcl
 read_lef build/kit/sg13g2_tech.lef
@@ -25,7 +26,9 @@ set before [cell_states $block]
 # keeps off it.
 set touched [split [string trim [read [open $build/csf/touched.txt]]] "\n"]
 set touched_nets {}
+set touched_names {}
 foreach name $touched {
+    dict set touched_names $name 1
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "touched net $name is not in the edited design"
@@ -75,6 +78,24 @@ if {[llength $unrouted] > 0} {
     puts "WARNING [llength $unrouted] untouched nets with several pins had no wire, such as [lrange $unrouted 0 4]"
 }
 
+# THE TOP'S WIRES OVER THE SLICE
+# The top routes across the slice in the gaps that the 1.1 slice's abstract leaves. Its wires
+# there, from every slice instance, block the new wires, with a margin.
+set margin [expr {round($csf_top_margin * [$block getDbUnitsPerMicron])}]
+set tech [[ord::get_db] getTech]
+set blocked 0
+foreach line [split [string trim [read [open build/pgd_top/csf/over_slice.txt]]] "\n"] {
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        error "no layer $layer_name"
+    }
+    odb::dbObstruction_create $block $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+        [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+    incr blocked
+}
+puts "top shapes over the slice blocked: $blocked"
+
 # ROUTE
 # The new nets keep twice the layers' spacing, so that their coupling to the 1.1 wires that they
 # pass stays small. With the default spacing one 1.1 net that was close to its capacitance
@@ -98,9 +119,34 @@ source tools/csf_route.tcl
 # CHECKS
 check_cells $block $before
 
+# A violation counts when a touched net is one of its sources. The router also reports a held
+# net of the slice beside the top's blocked wires, where the top's wire ends on the slice's pin;
+# those shapes are release 1.1's, which the top already routed to, and are counted apart.
 set report [open $build/reports/csf_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $report]]
+set violations 0
+set held_only 0
+set sources {}
+foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*violation type:} $line]} {
+        set sources {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> listed]} {
+        set sources [regexp -all -inline {net:\S+} $listed]
+    } elseif {[regexp {^\s*bbox =} $line]} {
+        set mine 0
+        foreach source $sources {
+            if {[dict exists $touched_names [string map {\\ {}} [string range $source 4 end]]]} {
+                set mine 1
+            }
+        }
+        if {$mine || [llength $sources] == 0} {
+            incr violations
+        } else {
+            incr held_only
+        }
+    }
+}
 close $report
+puts "violations of held nets beside the top's wires, not counted: $held_only"
 set antenna_faults [check_antennas -report_file $build/reports/csf_antenna.rpt]
 puts "router DRC violations: $violations, antenna faults: $antenna_faults"
 
