@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Checks the client signal fail change against its own targets: spares, rerouted nets and timing."""
 
 import argparse
 import csv
