@@ -226,7 +226,7 @@ def check_spares(args, design):
         table.append([name, row["cell"], row["role"], f"{row['distance_um']:.1f}", f"{farthest[0]:.1f}", farthest[1]])
     os.makedirs(os.path.dirname(os.path.abspath(args.spares_csv)), exist_ok=True)
     with open(args.spares_csv, "w", newline="") as handle:
-        writer = csv.writer(handle)
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["instance", "cell", "role", "planner_um", "farthest_pin_um", "farthest_pin"])
         writer.writerows(table)
     table.sort(key=lambda item: -float(item[4]))
@@ -280,7 +280,7 @@ def check_nets(args, design):
             reasons[name] = HANDED
     os.makedirs(os.path.dirname(os.path.abspath(args.nets_csv)), exist_ok=True)
     with open(args.nets_csv, "w", newline="") as handle:
-        writer = csv.writer(handle)
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["net", "reason", "fails"])
         for name, reason in sorted(reasons.items()):
             writer.writerow([name, reason, "no"])
@@ -299,6 +299,7 @@ def check_nets(args, design):
 
     # The sign-off's own count, from its frozen check.
     figure = read_figure(args.signoff_report)
+    print(f"nets rerouted: {rerouted} here, {figure} in the sign-off's frozen check")
     if figure is None:
         problems.append(f"{args.signoff_report}/report.json has no nets_rerouted figure of the frozen check")
     elif figure != rerouted:
@@ -379,7 +380,7 @@ def check_timing(args, design):
     old_rows, old_failed = read_latency(args.before_checks)
     new_rows, new_failed = read_latency(args.after_checks)
     problems += old_failed + new_failed
-    print(f"{'corner':<6} {'clock':<8} {'group':<14} {'flops':>11} {'mean 1.1':>8} {'mean 1.2':>8} "
+    print(f"{'corner':<6} {'clock':<8} {'group':<14} {'n 1.1':>5} {'n 1.2':>5} {'mean 1.1':>8} {'mean 1.2':>8} "
           f"{'max 1.1':>8} {'max 1.2':>8} {'change':>7}")
     for key in sorted(set(old_rows) | set(new_rows)):
         if key not in old_rows or key not in new_rows:
