@@ -249,6 +249,7 @@ def check_nets(args, design):
     problems = []
     reasons = {}
     stray = []
+    kept = 0
     for name in sorted(set(before) | set(after)):
         if name not in after:
             stray.append((name, "net removed"))
@@ -261,15 +262,17 @@ def check_nets(args, design):
             continue
         pins_before, wires_before = before[name]
         pins_after, wires_after = after[name]
-        if wires_before == wires_after and pins_before == pins_after:
-            continue
         gained = pins_after - pins_before
         lost = pins_before - pins_after
         unplanned = [pin for pin in gained if moved_to.get(pin) != name] + \
                     [pin for pin in lost if pin not in moved_to or moved_to[pin] == name]
         if unplanned:
-            stray.append((name, f"pins changed that the plan does not move: {sorted(unplanned)[:3]}"))
-        elif not gained and not lost:
+            problems.append(f"net {name} has pins changed that the plan does not move: {sorted(unplanned)[:3]}")
+        if wires_before == wires_after:
+            if gained or lost:
+                kept += 1
+            continue
+        if not gained and not lost:
             stray.append((name, NEIGHBOUR))
         elif not gained:
             tie = name.endswith("_low") and all(instance.startswith("spare_") for instance, _ in pins_before)
@@ -290,6 +293,7 @@ def check_nets(args, design):
     for reason in (NEW_NET, TIE_NET, GAINED, HANDED):
         print(f"{counts[reason]:5d}  {reason}")
     print(f"{len(stray):5d}  other, which fail")
+    print(f"{kept:5d}  nets whose pins the plan changed and whose wires are as in 1.1, not counted as rerouted")
     for name, reason in stray[:10]:
         print(f"  {name}: {reason}")
     if stray:
