@@ -27,7 +27,7 @@ csf-masks: scripts/compare_masks.py
 
 # A copy of the 1.2 slice with a GatPoly box and a Metal2 box in the die's lower left corner
 # must fail on GatPoly alone. A missing GDS and a layer that the kit does not list must stop the
-# comparison.
+# comparison. No spoiled copy changes a text, so the comparison of texts is not seen to fail.
 MASKS_SPOILED = $(CSF_CHECKS)/spoiled_masks
 csf-masks-spoiled: scripts/compare_masks.py scripts/spoil_gds.py
 	@mkdir -p $(MASKS_SPOILED)
