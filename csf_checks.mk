@@ -25,18 +25,19 @@ csf-masks: scripts/compare_masks.py
 	done; \
 	if [ -n "$$failed" ]; then echo "mask comparison failed:$$failed"; exit 1; fi
 
-# A copy of the 1.2 slice with a GatPoly box and a Metal2 box in the die's lower left corner
-# must fail on GatPoly alone. A missing GDS and a layer that the kit does not list must stop the
-# comparison. No spoiled copy changes a text, so the comparison of texts is not seen to fail.
+# A copy of the 1.2 slice with a GatPoly box, a Metal2 box and a Metal1 text in the die's lower
+# left corner must fail on GatPoly alone, and list the other two. A missing GDS and a layer that
+# the kit does not list must stop the comparison.
 MASKS_SPOILED = $(CSF_CHECKS)/spoiled_masks
 csf-masks-spoiled: scripts/compare_masks.py scripts/spoil_gds.py
 	@mkdir -p $(MASKS_SPOILED)
 	$(PYTHON_EXE) scripts/spoil_gds.py $(CSF_SLICE)/pgd_slice.gds $(MASKS_SPOILED)/added.gds \
-	    --add 5/0:1,1,3,1.5 --add 10/0:1,2,3,2.5
+	    --add 5/0:1,1,3,1.5 --add 10/0:1,2,3,2.5 --text 8/25:spoiled:2,3
 	status=0; $(call compare_masks,$(BUILD)/pgd_slice/eco/pgd_slice.gds,$(MASKS_SPOILED)/added.gds,$(MASKS_SPOILED)/added.csv) \
 	    > $(MASKS_SPOILED)/added.log 2>&1 || status=$$?; cat $(MASKS_SPOILED)/added.log; test $$status -eq 1
 	grep -q '^MASKS FAIL: base layers differ: GatPoly.drawing (5/0)$$' $(MASKS_SPOILED)/added.log
 	grep -q '^differs: Metal2.drawing  *10/0 metal ' $(MASKS_SPOILED)/added.log
+	grep -q '^differs: Metal1.text  *8/25 metal .* 1 texts changed' $(MASKS_SPOILED)/added.log
 	grep -q '^GatPoly.drawing,5/0,base,yes,1.0000,1,0,' $(MASKS_SPOILED)/added.csv
 	status=0; $(call compare_masks,$(BUILD)/pgd_slice/eco/pgd_slice.gds,$(MASKS_SPOILED)/absent.gds,$(MASKS_SPOILED)/absent.csv) \
 	    > $(MASKS_SPOILED)/absent.log 2>&1 || status=$$?; cat $(MASKS_SPOILED)/absent.log; test $$status -eq 2
@@ -45,7 +46,7 @@ csf-masks-spoiled: scripts/compare_masks.py scripts/spoil_gds.py
 	status=0; $(call compare_masks,$(BUILD)/pgd_slice/eco/pgd_slice.gds,$(MASKS_SPOILED)/unlisted.gds,$(MASKS_SPOILED)/unlisted.csv) \
 	    > $(MASKS_SPOILED)/unlisted.log 2>&1 || status=$$?; cat $(MASKS_SPOILED)/unlisted.log; test $$status -eq 2
 	grep -q "^MASKS ERROR: layers not in the kit's layer list: 255/7$$" $(MASKS_SPOILED)/unlisted.log
-	@echo "the mask comparison failed the added GatPoly and stopped on the missing GDS and the unlisted layer as it must"
+	@echo "the mask comparison failed the added GatPoly, listed the Metal2 box and the Metal1 text, and stopped on the missing GDS and the unlisted layer as it must"
 
 # TARGETS OF THE CHANGE
 # The spares that the plan uses, the nets that the change rerouted with the reason of each
