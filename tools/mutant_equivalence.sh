@@ -8,13 +8,14 @@ folder=$root/build/formal/$name/equivalence
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 srams=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-files="pgd_pkg.sv pgd_clock_gate.sv pgd_sync.sv pgd_reset_sync.sv pgd_sram_256x32.sv pgd_counters.sv"
+files=${4:-pgd_pkg.sv pgd_clock_gate.sv pgd_sync.sv pgd_reset_sync.sv pgd_sram_256x32.sv pgd_counters.sv}
+golden=${5:-rtl}
 rm -rf "$folder"
 mkdir -p "$folder/in"
 
 # REFERENCE AND CANDIDATE
 gatesyn ref --top ${unit}_unit --lib "$cells" --lib "$srams" --findings "$folder/in/findings.txt" \
-    -o "$folder/in/reference.v" $(for file in $files; do echo "$root/rtl/$file"; done) \
+    -o "$folder/in/reference.v" $(for file in $files; do echo "$root/$golden/$file"; done) \
     "$root/tests/formal/${unit}_unit.sv" > "$folder/reference.log" 2>&1 || {
   echo "PROOF ERROR $name: no reference, see $folder/reference.log"
   exit 1

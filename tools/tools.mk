@@ -15,6 +15,6 @@ simulate_check = tools/check_sim.sh $(1) $(2) $(3) $(4)
 # EQUIVALENCE
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>&1)
 check_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4)
-check_mutant = tools/mutant_equivalence.sh $(1) $(2) $(3)
+check_mutant = tools/mutant_equivalence.sh $(1) $(2) $(3) '$(4)' '$(5)'
 
 TOOL_VERSIONS := $(SYNTHESIS_VERSION) $(ROUTER_VERSION) $(SIMULATOR_VERSION) $(EQUIVALENCE_VERSION)
