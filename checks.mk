@@ -199,26 +199,38 @@ port-latency-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 
 # MUTANT PROOFS
 # Each proof compares the RTL with a copy that has one mutant patched in, at the ports of a unit
-# around the mutation, and must end with a proof. The counter engine's proof runs in the
-# equivalence tool. The register path's needs assumptions on its clocks and resets that the tool
-# cannot take, so it runs in Yosys and ABC. The spoiled target runs the same units on mutants of
-# the same signals that the ports do show, and each must end with a counterexample.
+# around the mutation, and must end with a proof. The proofs of the counter engine and of the
+# front end run in the equivalence tool, the front end's on both releases. The register path's
+# needs assumptions on its clocks and resets that the tool cannot take, so it runs in Yosys and
+# ABC. The spoiled target runs the same units on mutants of the same signals that the ports do
+# show, and each must end with a counterexample.
 FORMAL := tests/formal
+FRONT_FILES := pgd_pkg.sv pgd_front_pkg.sv pgd_clock_gate.sv pgd_reset_sync.sv pgd_lane_in.sv \
+    pgd_delineate.sv pgd_descramble.sv pgd_hunt.sv pgd_front.sv
+RELEASE_RTL := build/csf/src/rtl
 
 .PHONY: mutant-proofs mutant-proofs-spoiled
-mutant-proofs:
+mutant-proofs: build/csf/src/ready
 	$(FORMAL)/mutate.sh read_stage_event $(FORMAL)/mutants/read_stage_event_no_reset.patch
 	$(call check_mutant,read_stage_event,counters,equivalent)
 	$(FORMAL)/mutate.sh start_idle $(FORMAL)/mutants/start_idle_stuck1.patch
 	$(FORMAL)/prove.sh start_idle register equivalent
-	@echo "both mutant proofs passed"
+	$(FORMAL)/mutate.sh first_path_gfp $(FORMAL)/mutants/first_path_gfp_stuck1.patch
+	$(call check_mutant,first_path_gfp,front,equivalent,$(FRONT_FILES))
+	$(FORMAL)/mutate.sh first_path_gfp_csf $(FORMAL)/mutants/first_path_gfp_stuck1.patch $(RELEASE_RTL)
+	$(call check_mutant,first_path_gfp_csf,front_csf,equivalent,$(FRONT_FILES),$(RELEASE_RTL))
+	@echo "all four mutant proofs passed"
 
-mutant-proofs-spoiled:
+mutant-proofs-spoiled: build/csf/src/ready
 	$(FORMAL)/mutate.sh read_stage_event_stuck $(FORMAL)/mutants/read_stage_event_stuck1.patch
 	$(call check_mutant,read_stage_event_stuck,counters,different)
 	$(FORMAL)/mutate.sh start_idle_stuck $(FORMAL)/mutants/start_idle_stuck0.patch
 	$(FORMAL)/prove.sh start_idle_stuck register different
-	@echo "both units showed the observable mutants as they must"
+	$(FORMAL)/mutate.sh advance_path_gfp $(FORMAL)/mutants/advance_path_gfp_stuck1.patch
+	$(call check_mutant,advance_path_gfp,front,different,$(FRONT_FILES))
+	$(FORMAL)/mutate.sh advance_path_gfp_csf $(FORMAL)/mutants/advance_path_gfp_stuck1.patch $(RELEASE_RTL)
+	$(call check_mutant,advance_path_gfp_csf,front_csf,different,$(FRONT_FILES),$(RELEASE_RTL))
+	@echo "all four units showed the observable mutants as they must"
 
 # The fragment is read ahead of the Makefile's own targets, so it hands the default goal back.
 .DEFAULT_GOAL :=
