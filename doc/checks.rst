@@ -13,9 +13,9 @@ read the layouts in ``build/`` as they stand and never run a layout stage, and t
 the ECO slice's abstract, and write to ``build/checks-eco/``. ``make signoff`` runs all four on
 both designs.
 
-A fifth check, the mutant proofs, reads only the RTL. It proves that two survivors of the
-sign-off's mutant check cannot be told from the design at the ports of the logic around them.
-It is not part of ``checks`` and writes to ``build/formal/``.
+A fifth check, the mutant proofs, reads only the RTL, release 1.2's patched copy included. It
+proves that three survivors of the sign-off's mutant check cannot be told from the design at the
+ports of the logic around them. It is not part of ``checks`` and writes to ``build/formal/``.
 
 .. list-table::
    :header-rows: 1
@@ -43,10 +43,10 @@ It is not part of ``checks`` and writes to ``build/formal/``.
        ``scan-spare-spoiled`` as a fifth when ``ECO=1``
    * - ``mutant-proofs``
      - the RTL, and a copy with one mutant patched in
-     - both sequential equivalence proofs end with a proof
+     - all four sequential equivalence proofs end with a proof
    * - ``mutant-proofs-spoiled``
      - the RTL, and a copy with an observable mutant of the same signal
-     - both runs end with a counterexample
+     - all four runs end with a counterexample
 
 The simulations read ``build/LEVEL/11_droute.v`` unless ``CHECK_STAGE`` names another stage
 (``CHECK_STAGE=8_repair`` gives the repaired netlists). Flat timing always reads the routed
@@ -208,10 +208,11 @@ are in the Integration notes, Clocks and resets.
 Mutant proofs
 -------------
 
-``tests/formal/mutate.sh`` copies ``rtl/`` to ``build/formal/NAME/`` and applies one mutant from
-``tests/formal/mutants/`` with ``patch``. Each proof then compares a unit of the RTL with the
-same unit of the copy, from reset, at the unit's ports. A unit wires the mutated module as
-``pgd_top`` does, and ties ``test_mode`` and ``scan_en`` low.
+``tests/formal/mutate.sh`` copies ``rtl/``, or the folder given as its third argument, to
+``build/formal/NAME/`` and applies one mutant from ``tests/formal/mutants/`` with ``patch``.
+Each proof then compares a unit of the RTL with the same unit of the copy, from reset, at the
+unit's ports. A unit wires the mutated module as ``pgd_top`` or ``pgd_slice`` does, and ties
+``test_mode`` and ``scan_en`` low.
 
 .. list-table::
    :header-rows: 1
@@ -231,13 +232,23 @@ same unit of the copy, from reset, at the unit's ports. A unit wires the mutated
        116.64 MHz does in any phase. Both resets start low, and each low pulse spans at least
        two rising ``hclk`` edges, as the Interface document requires for an access that meets a
        core reset. AHB-Lite inputs, beats, merge events and slice register data free
+   * - ``first_path_gfp``: ``path_gfp`` stuck at 1 as the condition of ``word_out.first`` in
+       ``pgd_delineate``
+     - ``front_unit``: the slice's reset synchronizer and ``pgd_front`` (stages 1 to 4)
+     - ``core_rst_n`` low for two ``core_clk`` cycles, then free. Lane and configuration
+       inputs free, ``cfg_restart`` included
+   * - ``first_path_gfp_csf``: the same mutant in release 1.2's patched RTL
+     - ``front_csf_unit``: the same, with the client signal fail outputs ``csf_set`` and
+       ``csf_clear`` as ports
+     - as ``first_path_gfp``
 
-The first proof runs in the equivalence tool, through the hook listed in the Tools document of
-``tools/``: the RTL's unit is the golden, the copy's unit is synthesized as the candidate, the
-SRAMs are compared at their pins, and registers need no partner. The second needs its
-assumptions, which the tool cannot take. Without them it found a difference at ``hrdata[0]``
-after a core reset that spanned one rising ``hclk`` edge, with ``hclk`` running three cycles
-while ``core_clk`` stood still. That proof therefore runs in Yosys and ABC.
+The counter engine's and the front end's proofs run in the equivalence tool, through the hook
+listed in the Tools document of ``tools/``: the RTL's unit is the golden, the copy's unit is
+synthesized as the candidate, the SRAMs are compared at their pins, and registers need no
+partner. The register path's proof needs its assumptions, which the tool cannot take. Without
+them it found a difference at ``hrdata[0]`` after a core reset that spanned one rising ``hclk``
+edge, with ``hclk`` running three cycles while ``core_clk`` stood still. That proof therefore
+runs in Yosys and ABC.
 
 ``tests/formal/miter.tcl`` builds a miter of the two units. The SRAMs are cut out of both: their
 read data become inputs that the two copies share, and every net into an SRAM becomes an output
@@ -252,6 +263,17 @@ proves the rest with PDR. The counter engine is in the unit because ``pgd_core_r
 at global step 97, which was not traced. A free answer can hold the core side in ``COUNTER`` for
 as long as it likes, which the counter engine never does. The slices' register data stay free,
 since ``SLICE`` lasts a fixed three cycles.
+
+The front end's mutant is reached inside the unit. A path's delineation state is written only
+on its GFP words and on a restart, so a path turned from GFP to POS keeps the state of its last
+GFP word until the restart that the CFG write raises a cycle later. A word of that path in the
+cycle of the restart, after a GFP core header was accepted, carries a first mark in the mutant
+and none in the design. The descrambler hands the mark on unchanged, and the hunt stage reads it
+only for its GFP state and events, which it takes for a word marked GFP. In release 1.2 the
+registered type-header end is read likewise only with a GFP hunt word. The stage register that
+carries the mark carries that word's GFP bit too, so no port shows the mark. The configuration
+is left free in the unit, which can only add behaviour. The same proof is run on release 1.2's
+patched copy (``build/csf/src/rtl``, made by ``make csf-src``), against the patched RTL.
 
 A proof passes only on the tool's equivalent verdict (exit 0) or on ABC's ``Property proved``.
 A difference, a time-out (30 minutes) or any other end fails.
@@ -271,6 +293,19 @@ A difference, a time-out (30 minutes) or any other end fails.
      - ``scorr`` and PDR
      - 3,371 flops, 1,910 after ``scorr``
      - proved, invariant of 8,643 clauses, 454 s
+
+.. list-table:: Front end's mutant proofs, commit 7038e96
+   :header-rows: 1
+
+   * - Proof
+     - Engine
+     - Result
+   * - ``first_path_gfp``
+     - equivalence tool, mode reset, registers free
+     - equivalent, 70 s
+   * - ``first_path_gfp_csf``
+     - the same
+     - equivalent, 326 s
 
 Spoiled inputs
 --------------
@@ -308,10 +343,12 @@ Spoiled inputs
      - the constraints are not read (``core_clk is a virtual clock``), then 340 port registers
        without a rising clock arrival, then ``missing ... pgd_slice.spef``
    * - ``mutant-proofs-spoiled``
-     - ``read_stage_event`` stuck at 1 outside reset, and ``state == IDLE`` stuck at 0 in
-       ``start``, each in the unit and engine of its proof
-     - a difference at ``read_valid``, and a counterexample at global step 53 (about 26
-       ``core_clk`` cycles)
+     - ``read_stage_event`` stuck at 1 outside reset, ``state == IDLE`` stuck at 0 in
+       ``start``, and ``path_gfp`` stuck at 1 as the condition of ``word_out.advance`` in
+       ``pgd_delineate`` on both releases, each in the unit and engine of its proof
+     - a difference at ``read_valid``, a counterexample at global step 53 (about 26
+       ``core_clk`` cycles), and a difference at ``hunt_word[24]`` on both releases in 3 to
+       4 s
 
 Not checked
 -----------
@@ -328,11 +365,16 @@ Not checked
   by the sign-off. The typical corner is not timed, and the port latency reads only clock
   arrivals there.
 - The SRAMs are timed by their Liberty models and simulated by the kit's behavioural models.
-- The mutant proofs hold only under their assumptions, and only for the two mutants. The
-  SRAMs' contents are not modelled. In the second proof the power-up state is zero in both
-  copies, and the AHB-Lite inputs are not held to the protocol, which can only add behaviour.
-  The first proof rests on the synthesis of the mutated copy, whose own proof of each step
-  passed. The other survivors are listed in run R016.
+- The mutant proofs hold only under their assumptions, and only for the three mutants. The
+  SRAMs' contents are not modelled. In the register path's proof the power-up state is zero
+  in both copies, and the AHB-Lite inputs are not held to the protocol, which can only add
+  behaviour. The proofs in the equivalence tool rest on the synthesis of the mutated copy,
+  whose own proof of each step passed. The other survivors are listed in run R016.
+- The front end's spoiled case mutates the advance mark, whose difference shows within a few
+  words of a scrambled POS path. ``path_gfp`` stuck at 0 in the first mark's own condition
+  also ends with a difference in the release 1.1 unit (at ``hunt_word[18]``), but only after
+  1,249 s, because the trace needs a GFP path that has accepted a core header. It is not part
+  of the target.
 
 The figures above come from the checks as of commit ``82ba0b1``, run on the routed slice and
 top then in ``build/``.

@@ -58,7 +58,7 @@ Open items (none is a sign-off miss, so there is no `signoff/pending`):
 - The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023) and on the ECO's two GDS of release 1.1 (run R024), and found nothing to fix. Metal density is not checked at either level.
 - The IR figures feed each level at all its supply pins, so they show the grid and not the chip's bumps.
 - A frame longer than its 2 KB region is delivered with its error flag. With one path on its lane and `pkt_ready` high it arrives whole. Under backpressure, or when other paths of its lane keep the slice's read side busy, it can be truncated, and the frame right behind it can be discarded as `REGION`. The Interface document allows both (Lengths, hold space and cut-through).
-- Four mutant survivors remain: two at the top from run R008, and at the slice the GFP form of the early cut-through mark and the reset synchronizer's second flop without reset, for which neither a test from the specification nor a proof was found (run R016). Two others are proved equivalent at the ports of the logic around them, one of them under assumptions on the clocks and reset pulses (`make mutant-proofs`).
+- Four mutant survivors remain: two at the top from run R008, and at the slice the GFP form of the early cut-through mark and the reset synchronizer's second flop without reset, for which neither a test from the specification nor a proof was found (run R016). Two others are proved equivalent at the ports of the logic around them, one of them under assumptions on the clocks and reset pulses (`make mutant-proofs`). Release 1.2's slice draw left one more, `path_gfp` stuck at 1 as the condition of the delineator's first mark, which the same target proves equivalent at the front end's ports on both releases (Checks of our own, Mutant proofs).
 - The slice has no setting that holds the SRAM read-data capture flops near their SRAM. A placement that put one in the far pin channel was seen in run R017.
 - The spare clusters are loose where the logic is dense, because a spare may not sit under a Metal1 or Metal2 wire: spares lie 58 um from their cluster's centre on average in the slice and up to 443 um away (62 and 370 um at the top). The spares list gives every spare's place.
 - The spares stage compares each existing net's wire length before and after. It read one slice net and two top nets fewer than the routing comparison of run R024 found, since the router moved them at the same length.
@@ -74,7 +74,7 @@ The project needs the machine's tools: the `signoff` command (the project's sign
 - `make eco`: the ECO of both levels on the requalified kit, from the frozen routed databases (`LEVEL-eco-swap`, `-eco-repair`, `-eco-spares`, `-eco-finish`, `-eco-gds`, `-eco-views`), and the frozen design's timing on that kit (`LEVEL-eco-frozen`), in about 3 minutes.
 - `make handoff`: GDS, LEF, Liberty (slow, typical, fast), pin order, netlist, SPEF and SDC of each level, for the frozen design in `build/handoff/frozen/` and for the ECO in `build/handoff/eco/`, which also lists the ECO's spare cells.
 - `make signoff`: everything above, the whole sign-off of `pgd_slice`, `pgd_top`, `pgd_slice_eco` and `pgd_top_eco`, the project's own checks on both designs, and the ECO's own targets. About 75 minutes on 15 cores. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars against it.
-- `make checks`, `make checks-spoiled` (with `ECO=1` for the ECO): the project's own checks, and the spoiled inputs on which each must fail. `make eco-count`, `make eco-targets` and `make eco-targets-spoiled`: the banned cells of the frozen design, and the ECO's targets. `make mutant-proofs` and `make mutant-proofs-spoiled`: the two equivalence proofs of mutant survivors, about 11 minutes.
+- `make checks`, `make checks-spoiled` (with `ECO=1` for the ECO): the project's own checks, and the spoiled inputs on which each must fail. `make eco-count`, `make eco-targets` and `make eco-targets-spoiled`: the banned cells of the frozen design, and the ECO's targets. `make mutant-proofs` and `make mutant-proofs-spoiled`: the four equivalence proofs of mutant survivors, about 20 minutes.
 - `make images`: the pictures of the routed top and slice, the slice's congestion map, and where the ECO's spare cells lie at each level.
 - `python3 model/test_model.py`: the reference model's self-test. `python3 tests/cases/generate.py`: the bench's cases from the model.
 
