@@ -505,5 +505,7 @@ signoff: all eco csf handoff
 	$(MAKE) -k ECO=1 $(SIGNOFF_CHECKS) || failed="$$failed eco-checks"; \
 	$(MAKE) -k CSF=1 $(SIGNOFF_CHECKS) || failed="$$failed csf-checks";) \
 	$(MAKE) eco-targets || failed="$$failed eco-targets"; \
+	$(MAKE) -k csf-targets csf-masks csf-top-layout || failed="$$failed csf-targets"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 include csf.mk
+include csf_checks.mk

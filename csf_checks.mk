@@ -100,3 +100,18 @@ csf-targets-spoiled: scripts/csf_targets.py scripts/spoil_csf.py
 	    || status=$$?; grep -E '^(PASS|FAIL|CSF)' $(TARGETS_SPOILED)/absent.log; test $$status -eq 2
 	grep -q '^FAIL timing: cannot read: missing flat-timing log .*/absent/flat/func_slow.log$$' $(TARGETS_SPOILED)/absent.log
 	@echo "the change's targets failed the foreign cell, the rerouted net, the missing figure and the failed timing and stopped on the missing logs as they must"
+
+# THE TOP'S OWN LAYOUT
+# Release 1.2 keeps the top's own layout, so its DEF must equal release 1.1's byte for byte. The
+# sign-off's frozen check stops on a final layout that equals its start, so this stands in for
+# its comparison of the top (signoff/pending). The spoiled copy lacks one Metal3 segment.
+.PHONY: csf-top-layout csf-top-layout-spoiled
+csf-top-layout:
+	cmp $(BUILD)/pgd_top/eco/14_eco.def $(BUILD)/pgd_top/csf/15_csf.def
+	@echo "the top's 1.2 DEF is release 1.1's, byte for byte"
+
+csf-top-layout-spoiled:
+	@mkdir -p $(CSF_CHECKS)/spoiled_top
+	awk '!done && /NEW Metal3/ {done = 1; next} {print}' $(BUILD)/pgd_top/csf/15_csf.def > $(CSF_CHECKS)/spoiled_top/15_csf.def
+	! cmp -s $(BUILD)/pgd_top/eco/14_eco.def $(CSF_CHECKS)/spoiled_top/15_csf.def
+	@echo "the top's layout check failed the copy without one Metal3 segment as it must"

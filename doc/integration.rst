@@ -275,6 +275,66 @@ After a change the chip team must re-run, on the changed level and on every leve
 - The scan check and the scan shift, with the new chain lengths.
 - At the top, the ECO top with the changed slice's views.
 
+Release 1.2: client signal fail
+-------------------------------
+
+Release 1.2 adds the client signal fail bit, bit 3 of ``PSTATUS[p]`` (Interface, Client signal fail), as a change of the ECO slice's metal alone, made on its spare cells (Specification, Client signal fail, a metal-only change). The base layers of release 1.1 are kept as made: no cell was added, removed, moved or resized, fill included, in the slice or at the top. The top's own layout is release 1.1's, and only the slices inside it change.
+
+``make handoff`` writes the 1.2 set into ``build/handoff/csf/LEVEL/``, beside the frozen and the 1.1 sets, on the requalified kit. The chip team replaces, in each slice copy and at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Slice
+     - Top
+   * - GDS
+     - new metal and vias
+     - release 1.1's own layout, with the 1.2 slices merged
+   * - LEF abstract and pin order
+     - unchanged from 1.1
+     - unchanged from 1.1
+   * - Liberty, slow, typical and fast
+     - new, timed on the changed layout
+     - new, timed with the 1.2 slice views
+   * - Netlist
+     - new (the change's spare cells connected)
+     - unchanged from 1.1
+   * - SPEF at each corner
+     - new
+     - unchanged from 1.1
+   * - SDC of each mode
+     - unchanged
+     - unchanged
+   * - Spares list
+     - the 1.1 list with a column ``used_by``, which names the function of each spare that the change uses
+     - unchanged from 1.1, no spare used
+
+The change uses 135 of the 240 spares of each slice (10 flops and 125 gates), so 105 are left for a later change. Each new flop sits on a chain of the slice, which makes the slice's chains longer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice chain
+     - Release 1.1
+     - Release 1.2
+   * - 0 (``scan_in[4K]``)
+     - 976
+     - 976
+   * - 1 (``scan_in[4K+1]``)
+     - 977
+     - 980
+   * - 2 (``scan_in[4K+2]``)
+     - 976
+     - 982
+   * - 3 (``scan_in[4K+3]``)
+     - 977
+     - 978
+
+The top's own chains keep their lengths (1,282 to 1,283 flops on ``scan_in[16]`` to ``scan_in[20]``, 143 on ``scan_in[21]``). The lengths are those that the project's chain trace finds in the netlists of each release, and the scan shift simulation shifts every chain with them.
+
+After taking the 1.2 set the chip team must re-run the chip's timing at every corner and mode with the new slice and top Liberty (the slice's worst setup path and hold margins changed slightly), the equivalence check of the slices against the 1.2 RTL, which is the released RTL with the change's patch applied (``make csf-src``), the scan patterns with the new chain lengths, and DRC and LVS of the merged GDS. The masks that differ from release 1.1 are listed below, from a layer-by-layer comparison of the two GDS of each level.
+
 Fill, density and extra DRC rules
 ---------------------------------
 
