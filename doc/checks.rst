@@ -489,3 +489,52 @@ Not checked by the ECO target check:
 - Wires and a change between ``PLACED`` and ``FIXED`` are not compared, and the
   legality of the new cells is left to the sign-off.
 - A LEF or Liberty view is searched by name, so a banned cell's name in a comment would fail it.
+
+Release 1.2 checks
+------------------
+
+Release 1.2 changes the ECO slice in metal alone (Specification, Client signal fail, a
+metal-only change). Four checks of our own hold it to that and to its targets. They read the
+files of ``build/`` as they stand and never run a layout stage. ``make signoff`` runs
+``csf-targets``, ``csf-masks`` and ``csf-top-layout`` after the sign-off, and ``make csf`` runs
+the stage check with the stage. ``make CSF=1 checks`` runs the four checks above on release
+1.2 (the slice's ``15_csf`` netlist and DEF, the top's ECO netlist and DEF, the patched RTL)
+into ``build/checks-csf/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``pgd_slice-csf-check`` (``scripts/csf_check.py``)
+     - the 1.1 and 1.2 slice DEFs, the plan's touched nets
+     - COMPONENTS, PINS, BLOCKAGES and SPECIALNETS are unchanged, no net is gone, no net is
+       added that the plan does not name, and no net that the plan did not touch changed
+   * - ``csf-targets`` (``scripts/csf_targets.py``)
+     - the plan, the 1.1 spares list, both slice DEFs, the sign-off's report of
+       ``pgd_slice_csf``, the flat-timing and port-latency logs of 1.1 and 1.2
+     - every cell that the plan uses is a 1.1 spare, used once; every net whose wiring
+       differs between the DEFs has a reason (a new net, a tie net that lost spare pins, an
+       existing net that gained the change's load or passed a pin to it) and their count
+       equals the sign-off's ``nets_rerouted``; every flat-timing and port-latency run of 1.2
+       passed. It prints the spares used against those placed by cell, with each one's
+       farthest pin, and the timing of 1.2 beside 1.1's
+   * - ``csf-masks`` (``scripts/compare_masks.py``)
+     - each level's 1.1 and 1.2 GDS, the kit's layer list
+     - no base layer differs. The layers of the kit's metal stack (Metal1 to Metal5,
+       TopMetal1 and TopMetal2, and the vias between them, in every datatype) may differ;
+       every other layer is a base layer. The comparison is a flat XOR of each layer in tiles,
+       written to ``build/csf/masks_LEVEL.csv``
+   * - ``csf-top-layout``
+     - the top's 1.1 and 1.2 DEFs
+     - the two are equal byte for byte. It stands in for the sign-off's frozen check of the
+       top, which stops on a final layout equal to its start (``signoff/pending``)
+
+Each has a spoiled target that must fail: the stage check a DEF with one untouched net's wire
+moved by a track and one cell moved by a site; the targets a plan that lays a gate on a chained
+flop, a DEF with one more untouched net rerouted, a report without its figure, and a flat log
+with a FAIL line, each failing only its own target, and a missing checks folder, which stops
+the run; the mask comparison a slice GDS with a GatPoly box, a Metal2 box and a Metal1 text
+added, which must fail on GatPoly alone and list the other two, and a missing GDS and a layer
+that the kit does not list, which stop it; the top's check a DEF that lacks one Metal3 segment.

@@ -381,11 +381,64 @@ slices by ``build/pgd_slice/eco/views_repair``, the slice's views written from i
 (``flow/eco/blocks.tcl``) before it adds its own spares, and the router's run at its end checks
 the top's wires against it.
 
+Metal-only change (release 1.2)
+-------------------------------
+
+``make csf`` makes release 1.2's change of the ECO slice (Specification, Client signal fail, a
+metal-only change). ``make csf-src`` copies the RTL, model, bench and case generator to
+``build/csf/src``, applies the two patches of ``eco/`` with no fuzz, runs the model's self-test
+and generates the cases there. The patched slice is synthesized in that folder into
+``build/csf/pgd_slice/synth.v``, as the sign-off's reference. The stage's files are in
+``flow/csf/`` and its outputs in ``build/pgd_slice/csf/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Writes
+   * - points
+     - ``scripts/csf_points.py``, targets in ``eco/csf_points.toml``
+     - ``points.json``, the nets that compute each input of the new logic
+   * - nets read
+     - ``scripts/csf_plan.py --reads``
+     - ``reads.txt``
+   * - slack of the nets read
+     - ``flow/csf/slacks.tcl``, on ``14_eco.odb``
+     - ``slacks.csv``
+   * - plan
+     - ``scripts/csf_plan.py``, settings in ``flow/csf/settings.tcl``
+     - ``plan.tcl`` (the edits), ``plan.csv`` (spares used), ``touched.txt``
+   * - edits
+     - ``flow/csf/metal.tcl``, on ``14_eco.odb``
+     - ``15_edit.def``, with the touched nets' old wires cleared where they lost a pin
+   * - top wires over the slice
+     - ``flow/csf/over_slice.tcl``, on the top's ``14_eco.odb``
+     - ``build/pgd_top/csf/over_slice.txt``
+   * - routing
+     - ``flow/csf/route.tcl``, on ``15_edit.def``, with the hooks ``csf_route.tcl`` and ``csf_wiring.tcl`` of ``tools/``
+     - ``15_route.def``, the touched nets' wiring
+   * - splice
+     - ``scripts/csf_splice.py``
+     - ``15_csf.def``
+   * - database and timing
+     - ``flow/csf/timing.tcl``
+     - ``15_csf.odb``, ``.v``, ``.sdc``
+
+Each step has a stamp that hashes its scripts and the stamp before it. The slice's views and
+hand-off files of release 1.2 are written by the frozen design's scripts, run in
+``build/csf/run``, a folder of links in which ``15_csf.odb`` stands in the place of the ECO's
+database, so that the scripts and their stamps stay as they are. The top's views are written
+there too, from the 1.1 top's database with the 1.2 slice views. The top's GDS merges the 1.1
+top's DEF with the 1.2 slice's GDS, and its 1.2 DEF is a copy of the 1.1 DEF.
+
 Hand-off
 --------
 
 ``make handoff`` fills ``build/handoff/frozen/LEVEL/`` with the frozen design on the installed
-kit and ``build/handoff/eco/LEVEL/`` with the ECO on the requalified kit, for both levels.
+kit, ``build/handoff/eco/LEVEL/`` with the ECO on the requalified kit, and
+``build/handoff/csf/LEVEL/`` with release 1.2 on the requalified kit, for both levels. The 1.2
+spares list adds a column ``used_by`` (``scripts/csf_spares.py``).
 
 .. list-table::
    :header-rows: 1
@@ -420,17 +473,19 @@ helper, which the project's own constraints source.
 Sign-off
 --------
 
-``make signoff`` builds everything, the ECO included, fills both hand-off sets, and runs the
-sign-off of four configurations whole, twelve jobs each, into ``build/signoff/NAME``:
-``pgd_slice`` and ``pgd_top`` for the frozen design on the installed kit, then
-``pgd_slice_eco`` and ``pgd_top_eco`` for the ECO on the requalified kit. A slice comes ahead
+``make signoff`` builds everything, the ECO and release 1.2 included, fills the three hand-off
+sets, and runs the sign-off of six configurations whole, twelve jobs each, into
+``build/signoff/NAME``: ``pgd_slice`` and ``pgd_top`` for the frozen design on the installed
+kit, ``pgd_slice_eco`` and ``pgd_top_eco`` for the ECO on the requalified kit, and
+``pgd_slice_csf`` and ``pgd_top_csf`` for release 1.2 on the same kit. A slice comes ahead
 of its top because the top takes the slice's drc and lvs from that run. The ECO's
 configurations include the same locked limits and the design's part of the configuration,
 ``signoff/requalified_kit.toml`` for the kit, with the banned cells' own LEF, and a ``[frozen]``
 table that starts from the level's frozen routed DEF. Where the checks' make
 fragment is present, its scan shift, reset simulation and flat timing follow on both designs
-(``ECO=1`` for the ECO), and the ECO's own targets last. Every step runs, and the target fails
-if any one of them did.
+(``ECO=1`` for the ECO, ``CSF=1`` for release 1.2), then the ECO's own targets, and last the
+change's targets, the mask comparison and the top's layout check of release 1.2 (``csf_checks.mk``).
+Every step runs, and the target fails if any one of them did.
 
 Scan
 ----
