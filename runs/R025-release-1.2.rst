@@ -101,7 +101,7 @@ check is a floor and the sign-off decides.
 Record run
 ----------
 
-RECORD
+The whole sign-off of the six configurations with ``--record`` was started on the build of a clean checkout of e1a265d. Its figures stand here once it has ended.
 
 What was not checked, or is open
 --------------------------------
