@@ -482,7 +482,14 @@ doc/images/pgd_top_spares.png: $(BUILD)/pgd_top/eco/14_eco.def $(BUILD)/pgd_slic
 
 .PHONY: images
 images: doc/images/pgd_top_routed.png doc/images/pgd_slice_routed.png doc/images/pgd_slice_congestion.png \
-    doc/images/pgd_slice_spares.png doc/images/pgd_top_spares.png
+    doc/images/pgd_slice_spares.png doc/images/pgd_top_spares.png doc/images/pgd_slice_csf_spares.png
+
+# The spares of the 1.2 slice, those that the change uses in yellow.
+doc/images/pgd_slice_csf_spares.png: $(BUILD)/pgd_slice/csf/15_csf.def $(BUILD)/pgd_slice/csf/plan.csv scripts/spares_map.py \
+        scripts/palette_png.py
+	@mkdir -p doc/images
+	python3 scripts/spares_map.py --def $< --lef $(KIT)/sg13g2_sram/lef/$(call level_srams,pgd_slice).lef \
+	    --um-per-pixel 2 --plan $(BUILD)/pgd_slice/csf/plan.csv --out $@
 
 # SIGN-OFF
 # The frozen design and the ECO are built and handed off, then each level is signed off whole,

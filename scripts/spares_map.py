@@ -6,7 +6,8 @@ import sys
 from palette_png import write_png
 
 # Where a level's spare cells lie: standard cells shaded by how many stand in each pixel,
-# macros grey, spares red. Tie cells and fill are not drawn.
+# macros grey, spares red, and with a plan the spares that it uses yellow. Tie cells and fill
+# are not drawn.
 PALETTE = [
     (0, 0, 0),            # empty
     (255, 255, 255),      # outline
@@ -15,8 +16,9 @@ PALETTE = [
     (40, 90, 160),
     (70, 150, 200),       # many standard cells
     (230, 30, 30),        # spare
+    (250, 220, 40),       # spare that the plan uses
 ]
-EMPTY, OUTLINE, MACRO, SPARSE, MEDIUM, DENSE, SPARE = range(len(PALETTE))
+EMPTY, OUTLINE, MACRO, SPARSE, MEDIUM, DENSE, SPARE, USED = range(len(PALETTE))
 LEFT_OUT = re.compile(r"^sg13g2_(fill|decap|antennanp|tie)")
 SPARE_NAME = re.compile(r"^spare_\d+_[a-z0-9]+_\d+$")
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;", re.M)
@@ -39,7 +41,18 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--um-per-pixel", type=float, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--plan", help="a metal-only change's plan.csv, whose spares are drawn apart")
     arguments = parser.parse_args()
+
+    used = set()
+    if arguments.plan:
+        with open(arguments.plan) as handle:
+            for line in handle.readlines()[1:]:
+                instance, _, role = line.split(",")[:3]
+                if not role.endswith(" chain host"):
+                    used.add(instance)
+        if not used:
+            sys.exit(f"spares_map: {arguments.plan} uses no spare")
 
     text = open(arguments.def_path).read()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
@@ -69,7 +82,7 @@ def main():
                     pixels[row][column] = MACRO
             macros += 1
         elif SPARE_NAME.match(name.replace("\\", "")):
-            spares.append((x, y))
+            spares.append((x, y, name.replace("\\", "") in used))
         elif not LEFT_OUT.match(master):
             column, row = pixel(x, y)
             counts[row][column] += 1
@@ -83,19 +96,22 @@ def main():
             if count:
                 share = count / densest
                 pixels[row][column] = SPARSE if share < 0.25 else MEDIUM if share < 0.5 else DENSE
-    for x, y in spares:
+    for x, y, taken in sorted(spares, key=lambda spare: spare[2]):
         column, row = pixel(x, y)
         for dy in (-1, 0, 1):
             for dx in (-1, 0, 1):
                 if 0 <= row + dy < height and 0 <= column + dx < width:
-                    pixels[row + dy][column + dx] = SPARE
+                    pixels[row + dy][column + dx] = USED if taken else SPARE
     for column in range(width):
         pixels[0][column] = pixels[height - 1][column] = OUTLINE
     for row in range(height):
         pixels[row][0] = pixels[row][width - 1] = OUTLINE
 
     write_png(arguments.out, width, height, PALETTE, pixels)
-    print(f"{arguments.out}: {len(spares)} spares, {macros} macros, {width} x {height} pixels")
+    taken = sum(1 for spare in spares if spare[2])
+    if arguments.plan and taken != len(used):
+        sys.exit(f"spares_map: the plan uses {len(used)} spares and {taken} of them are in the DEF")
+    print(f"{arguments.out}: {len(spares)} spares, {taken} used, {macros} macros, {width} x {height} pixels")
 
 
 if __name__ == "__main__":
