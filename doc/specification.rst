@@ -507,6 +507,10 @@ The change is made by a scripted stage on ``14_eco.odb`` of the 1.1 ECO slice, f
 - Each new flop joins the nearest ``core_clk`` leaf net, reset net and scan-enable net of the chained flops that has room for one more load, and is put on the chain in front of the nearest chained flop: its ``SCD`` takes that flop's old scan input and its ``Q`` feeds that flop's ``SCD``. The inputs that a spare uses are cut from their tie nets, and its tie cell stays in place.
 - Only the nets whose pins changed are routed again. The router moves wires of other nets to make way, and holding them with ``dont_touch`` did not stop it, so the touched nets are routed in a session of their own, read from the edited DEF, in which every other net is made special with its wire shapes as special wiring. A touched net that lost a pin loses its wire, and one that only gained pins keeps its wire and gets new branches. The new nets keep twice the layers' spacing, so that their coupling to the 1.1 wires stays small. Antenna violations are cured by metal alone. The touched nets' wiring is then spliced into the edited DEF, and a last session writes the database and times it. A check (``make pgd_slice-csf-check``) compares the final DEF with the 1.1 DEF and fails on any change to cells, pins, blockages, supply wires or a net that the change did not touch.
 
+.. figure:: images/pgd_slice_csf_spares.png
+
+   The 1.2 slice's spares: red where unused, yellow where the change uses one (135 of 240). The SRAMs are grey, and the logic is shaded by its density (run R025).
+
 The stage stops if a net of the new logic would be longer than 1,100 um, if a cell was added, moved or changed, if a touched net is left without a wire, or if setup or hold in the flow's own extraction misses. A miss is then listed in ``signoff/pending``, with the count and distance of the spares that it lacked, and release 1.2 is not signed off.
 
 Sign-off configurations ``pgd_slice_csf`` and ``pgd_top_csf`` take the same locked limits on the requalified kit. The slice's frozen check starts from the 1.1 ECO slice's final DEF and keeps its base layers, ports, pins, pin order, outline and clock tree, except for the spare flops that the change puts on the tree. The top's layout is release 1.1's, so its frozen check starts from the 1.1 ECO top's final DEF and keeps everything, every metal and via layer included. It reads the 1.2 slice's GDS and views.
