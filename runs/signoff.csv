@@ -1,6 +1,6 @@
 name,figure,value
-pgd_slice,bench_commit_latency_cycles,14
 pgd_slice,bench_cycles,7049
+pgd_slice,bench_first_beat_latency_cycles,14
 pgd_slice,bench_out_beats_per_cycle,1
 pgd_slice,cell_area_um2,423151
 pgd_slice,core_area_um2,1.42644e+06
@@ -15,8 +15,24 @@ pgd_slice,setup_slack_ns,0.267431
 pgd_slice,synth_cells,17363
 pgd_slice,timed_endpoints,24443
 pgd_slice,wire_length_um,1.41023e+06
-pgd_slice_eco,bench_commit_latency_cycles,14
+pgd_slice_csf,bench_cycles,7049
+pgd_slice_csf,bench_first_beat_latency_cycles,14
+pgd_slice_csf,bench_out_beats_per_cycle,1
+pgd_slice_csf,cell_area_um2,434966
+pgd_slice_csf,core_area_um2,1.42644e+06
+pgd_slice_csf,die_area_um2,1.44689e+06
+pgd_slice_csf,excepted_endpoints,7838
+pgd_slice_csf,exceptions,8
+pgd_slice_csf,hold_slack_ns,0.072558
+pgd_slice_csf,max_delays_ns,8.5
+pgd_slice_csf,period_ns,8.573
+pgd_slice_csf,power_mw,15.3393
+pgd_slice_csf,setup_slack_ns,0.146064
+pgd_slice_csf,synth_cells,17445
+pgd_slice_csf,timed_endpoints,24503
+pgd_slice_csf,wire_length_um,1.50429e+06
 pgd_slice_eco,bench_cycles,7049
+pgd_slice_eco,bench_first_beat_latency_cycles,14
 pgd_slice_eco,bench_out_beats_per_cycle,1
 pgd_slice_eco,cell_area_um2,434966
 pgd_slice_eco,core_area_um2,1.42644e+06
@@ -31,8 +47,8 @@ pgd_slice_eco,setup_slack_ns,0.157986
 pgd_slice_eco,synth_cells,17363
 pgd_slice_eco,timed_endpoints,24443
 pgd_slice_eco,wire_length_um,1.43957e+06
-pgd_top,bench_commit_latency_cycles,14
 pgd_top,bench_cycles,7049
+pgd_top,bench_first_beat_latency_cycles,14
 pgd_top,bench_out_beats_per_cycle,1
 pgd_top,cell_area_um2,578863
 pgd_top,core_area_um2,7.56642e+06
@@ -47,8 +63,24 @@ pgd_top,setup_slack_ns,0.603007
 pgd_top,synth_cells,13097
 pgd_top,timed_endpoints,40380
 pgd_top,wire_length_um,2.40404e+06
-pgd_top_eco,bench_commit_latency_cycles,14
+pgd_top_csf,bench_cycles,7049
+pgd_top_csf,bench_first_beat_latency_cycles,14
+pgd_top_csf,bench_out_beats_per_cycle,1
+pgd_top_csf,cell_area_um2,588666
+pgd_top_csf,core_area_um2,7.56642e+06
+pgd_top_csf,die_area_um2,7.56642e+06
+pgd_top_csf,excepted_endpoints,13592
+pgd_top_csf,exceptions,18
+pgd_top_csf,hold_slack_ns,0.068546
+pgd_top_csf,max_delays_ns,12.5
+pgd_top_csf,period_ns,8.573
+pgd_top_csf,power_mw,71.8632
+pgd_top_csf,setup_slack_ns,0.264025
+pgd_top_csf,synth_cells,13097
+pgd_top_csf,timed_endpoints,40380
+pgd_top_csf,wire_length_um,2.41749e+06
 pgd_top_eco,bench_cycles,7049
+pgd_top_eco,bench_first_beat_latency_cycles,14
 pgd_top_eco,bench_out_beats_per_cycle,1
 pgd_top_eco,cell_area_um2,588666
 pgd_top_eco,core_area_um2,7.56642e+06
