@@ -291,7 +291,10 @@ Release 1.2 adds the client signal fail bit, bit 3 of ``PSTATUS[p]`` (Interface,
    * - GDS
      - new metal and vias
      - release 1.1's own layout, with the 1.2 slices merged
-   * - LEF abstract and pin order
+   * - LEF abstract
+     - new: pins as in 1.1, obstructions on Metal1 to Metal5 changed where the new wires run
+     - unchanged from 1.1
+   * - Pin order
      - unchanged from 1.1
      - unchanged from 1.1
    * - Liberty, slow, typical and fast
@@ -308,7 +311,7 @@ Release 1.2 adds the client signal fail bit, bit 3 of ``PSTATUS[p]`` (Interface,
      - unchanged
    * - Spares list
      - the 1.1 list with a column ``used_by``, which names the function of each spare that the change uses
-     - unchanged from 1.1, no spare used
+     - the 1.1 list with an empty ``used_by`` column, since the change uses no spare of the top
 
 The change uses 135 of the 240 spares of each slice (10 flops and 125 gates), so 105 are left for a later change. Each new flop sits on a chain of the slice, which makes the slice's chains longer:
 
@@ -335,12 +338,28 @@ The top's own chains keep their lengths (1,282 to 1,283 flops on ``scan_in[16]``
 
 After taking the 1.2 set the chip team must re-run the chip's timing at every corner and mode with the new slice and top Liberty (the slice's worst setup path and hold margins changed slightly), the equivalence check of the slices against the 1.2 RTL, which is the released RTL with the change's patch applied (``make csf-src``), the scan patterns with the new chain lengths, and DRC and LVS of the merged GDS. The masks that differ from release 1.1 are listed below, from a layer-by-layer comparison of the two GDS of each level.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers that differ from release 1.1 (GDS layer/datatype)
+     - Layers compared
+   * - Slice
+     - Metal1 (8/0), Via1 (19/0), Metal2 (10/0), Via2 (29/0), Metal3 (30/0), Via3 (49/0),
+       Metal4 (50/0), Via4 (66/0), Metal5 (67/0)
+     - 33
+   * - Top, merged with the 1.2 slices
+     - the same nine; on each the XOR area is four times the slice's (Metal1 2,872.9 um2 against 718.2), so every difference lies in the four slice copies
+     - 40
+
+No front-end layer, no TopMetal layer and no text differs at either level (``make csf-masks``, run R025). The chip team orders new masks for Metal1 to Metal5 and Via1 to Via4 alone.
+
 Fill, density and extra DRC rules
 ---------------------------------
 
 The block places plain filler cells in every free site of its rows and no metal fill. Metal and Activ density are left to the chip, which fills across the block's edges to one pattern and times the block with its fill in place. The block's signed-off timing has no fill capacitance in it. The sign-off's DRC runs the kit's main rules at both levels and leaves out density.
 
-The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023): the frozen and the ECO slice in 16 minutes each, the frozen and the ECO top in 33 and 32. All four pass. The tops' deck logs list three and four minimum-area markers, each inside a slice, where the merged shape is over the limit and the deck saw only the clipped piece that the black box leaves. The slices' own runs report no marker. The ECO slice and ECO top of release 1.1, with the spares, were run once more (run R024): both pass, and the top's deck log lists six such markers, two of them new, on Metal2 at a slice's south edge by its spares' tie wires, where the merged shapes are over the limit too.
+The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023): the frozen and the ECO slice in 16 minutes each, the frozen and the ECO top in 33 and 32. All four pass. The tops' deck logs list three and four minimum-area markers, each inside a slice, where the merged shape is over the limit and the deck saw only the clipped piece that the black box leaves. The slices' own runs report no marker. The ECO slice and ECO top of release 1.1, with the spares, were run once more (run R024): both pass, and the top's deck log lists six such markers, two of them new, on Metal2 at a slice's south edge by its spares' tie wires, where the merged shapes are over the limit too. The two GDS of release 1.2 were run once (run R025): the slice passes with no marker in 15 minutes, and the top passes in 28 minutes, with six such markers in its deck log, each inside a slice's outline.
 
 Supplies and IR drop
 --------------------

@@ -3,8 +3,8 @@ R025: release 1.2, client signal fail as a metal-only change
 
 Release 1.2 adds the client signal fail bit, bit 3 of ``PSTATUS[p]``, to the ECO slice of release
 1.1 in metal alone, on the spare cells that release 1.1 placed (Specification, Client signal
-fail, a metal-only change). The figures of the last section are from the build of a clean
-checkout of commit e1a265d and its whole sign-off with ``--record``. The trials before it ran
+fail, a metal-only change). The figures of the sections Record run and Extra DRC rules are from
+the build of a clean checkout of commit 9473fd0 and its whole sign-off with ``--record``. The trials before it ran
 on the working build of the same session, each on the layout of the commit named with it, and
 were judged by the sign-off's own checks, run with ``--only``.
 
@@ -101,7 +101,139 @@ check is a floor and the sign-off decides.
 Record run
 ----------
 
-The whole sign-off of the six configurations with ``--record`` was started on the build of a clean checkout of e1a265d. Its figures stand here once it has ended.
+The build of a clean checkout of commit 9473fd0 (the flow and the checks as at e1a265d; the commits
+after it change documents, the pictures' script and target, and the pending list's wording) took about two minutes, and ``make signoff
+SIGNOFF_FLAGS=--record`` then ran in 91 minutes on 15 cores, with 12 sign-off jobs. Make exited
+0. The sign-off wrote ``runs/signoff.csv``, committed as e6b79dd.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Power (mW)
+     - IR drop
+     - Cells added, removed, resized, moved
+     - Nets rerouted
+   * - ``pgd_slice``
+     - PASS, 28 checks
+     - +0.267
+     - +0.077
+     - 14.40
+     - 0.042%
+     -
+     -
+   * - ``pgd_top``
+     - PASS, 29 checks
+     - +0.603
+     - +0.100
+     - 67.86
+     - 0.045%
+     -
+     -
+   * - ``pgd_slice_eco``
+     - PASS, 29 checks
+     - +0.158
+     - +0.077
+     - 15.15
+     - 0.061%
+     - 4,635, 2,013, 46, 25
+     - 7,027
+   * - ``pgd_top_eco``
+     - PASS, 30 checks
+     - +0.264
+     - +0.069
+     - 71.11
+     - 0.049%
+     - 1,185, 363, 3, 307
+     - 2,926
+   * - ``pgd_slice_csf``
+     - PASS, 29 checks
+     - +0.146
+     - +0.073
+     - 15.34
+     - 0.063%
+     - 0, 0, 0, 0
+     - 371
+   * - ``pgd_top_csf``
+     - OPEN, 29 checks passed; open: frozen (tool item)
+     - +0.264
+     - +0.069
+     - 71.86
+     - 0.049%
+     - not read: the frozen check stops
+     -
+
+The four configurations of releases 1.0 to 1.1 repeat run R024's figures. The patched bench
+passed its twelve runs at both 1.2 levels, the client signal fail part among them, in 34.1 s
+of simulation at the slice and 35.4 s at the top; mutants 29 of 30 and 18 of 20 at the slice
+(survivor 28, proved equivalent by ``make mutant-proofs``), 28 of 30 and 18 of 20 at the top;
+lines and branches 100%. The equivalence checks of the 1.2 slice passed against the synthesis of
+the patched RTL (equiv, every point proved) and the patched RTL itself (rtl): 3,919 of 3,933
+registers' next states proved and 14 CRC bits of the back end left to the check's random runs,
+as release 1.1 left 17; every flop of the change is proved. LVS, DRC (main rules), antenna,
+routing and the four-state gate simulation passed at both levels.
+
+Worst paths, slice, 1.1 (``pgd_slice_eco``) against 1.2 (``pgd_slice_csf``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Release 1.2
+   * - setup, func, slow
+     - +0.158 ns, ``u_back.u_gather.out_path[1]`` to ``u_back.u_fbm.gen_bank[2].bank_wr[4]``
+     - +0.146 ns, ``u_back.u_gather.out_path[0]`` to ``u_back.u_fbm.ram_write[3]``
+   * - hold, func and shift, fast
+     - +0.077 ns, ``u_back.u_fbm.ram_write_data[3][6]`` to the SRAM's ``A_DIN[6]``
+     - +0.073 ns, ``u_back.u_gather.gen_bank[2].bank_hold[10]`` to ``spare_11_sdfrbp_1/SCD``, a
+       new flop's scan input on its chain
+   * - setup, shift, slow
+     - +2.531 ns
+     - +2.511 ns
+
+Neither setup path runs through a spare that the change uses; where the 12 ps of the worst path
+came from was not traced. The top's own worst paths and slacks are release 1.1's at every
+corner and mode.
+
+The project's checks after the sign-off (``make CSF=1 checks`` and the 1.2 targets), on this
+build:
+
+- Scan shift: all 22 chains shift, the slice's four at 976, 980, 982 and 978 flops.
+- Four-state reset simulation of the patched RTL and of the 1.2 netlists: pass.
+- Flat timing of the 1.2 slices inside the top: setup +0.355 ns (func) and +0.822 ns (shift)
+  at slow, hold +0.066 ns (func) and +0.067 ns (shift) at fast, against +0.366, +0.842 and
+  +0.074 ns for release 1.1.
+- Port latency: every port group within 0.016 ns of release 1.1 (the slow lane inputs' largest
+  arrival, 2.366 to 2.382 ns), all pass.
+- Targets (``make csf-targets``): 135 of 240 spares used, the farthest pin of each used spare
+  404 um away at the median, 419 um on average and 1,053.5 um at most (``spare_01_sdfrbp_1``,
+  whose output crosses to the multiplexer ``spare_11_mux2_0``); 36 spares have a pin over
+  500 um away, the ten flops 293 to 1,054 um. 371 nets rerouted, each with its reason, and the
+  sign-off's nets_rerouted is 371.
+- Masks (``make csf-masks``): the slice's GDS differs from release 1.1 on 9 of 33 layers and the
+  top's merged GDS on 9 of 40, in both Metal1 to Metal5 and Via1 to Via4 alone; no text changed,
+  no base layer differs. Metal4 changed most: 5,364 um2 of XOR in a slice, 21,457 um2 in the
+  top.
+- Top layout (``make csf-top-layout``): the top's 1.2 DEF equals release 1.1's byte for byte.
+
+Extra DRC rules
+---------------
+
+The kit's extra rules were run once on each 1.2 GDS of this build, from copies of the two
+configurations with ``extra_rules = true`` and ``--only drc`` (the sign-off leaves them out
+over 10,000 cells):
+
+- Slice: PASS, 862 rules, no marker, in 894 s with 3 jobs beside the record run.
+- Top, with the 1.2 slices as black boxes that passed in the record run's ``pgd_slice_csf``:
+  PASS, 862 rules, in 1,705 s with 6 jobs. Its deck log lists six minimum-area markers (two
+  M2.d, one each of M3.d, M4.d and M5.d, and one more M5.d), every one inside a slice's
+  outline within 80 um of its south edge, as release 1.1's top run listed six (run R024); the
+  sign-off counts none of them. The slice's own run above, which reads the whole slice, has
+  no marker.
 
 What was not checked, or is open
 --------------------------------

@@ -54,3 +54,11 @@ R024,bd9eb8f,pgd_slice,signoff,0.267,0.000,0.077,1,0,423151,17363,SIGNOFF PASS w
 R024,bd9eb8f,pgd_top,signoff,0.603,0.000,0.100,0,0,578863,13097,SIGNOFF PASS with --record; release 1.1; frozen design unchanged
 R024,bd9eb8f,pgd_slice_eco,signoff,0.158,0.000,0.077,,0,434966,17363,"SIGNOFF PASS with --record; 240 spares and 240 ties; cells moved, resized and removed as in 1.0.1"
 R024,bd9eb8f,pgd_top_eco,signoff,0.264,0.000,0.069,,0,588666,13097,"SIGNOFF PASS with --record; 228 spares and 228 ties; cells moved, resized and removed as in 1.0.1"
+R025,9473fd0,pgd_slice,signoff,0.267,0.000,0.077,,0,423151,17363,SIGNOFF PASS with --record; frozen design unchanged
+R025,9473fd0,pgd_top,signoff,0.603,0.000,0.100,,0,578863,13097,SIGNOFF PASS with --record; frozen design unchanged
+R025,9473fd0,pgd_slice_eco,signoff,0.158,0.000,0.077,,0,434966,17363,SIGNOFF PASS with --record; release 1.1 unchanged
+R025,9473fd0,pgd_top_eco,signoff,0.264,0.000,0.069,,0,588666,13097,SIGNOFF PASS with --record; release 1.1 unchanged
+R025,9473fd0,pgd_slice_csf,signoff,0.146,0.000,0.073,,0,434966,17445,"SIGNOFF PASS with --record; release 1.2: 135 of 240 spares used, cells added/removed/resized/moved 0/0/0/0, 371 nets rerouted"
+R025,9473fd0,pgd_top_csf,signoff,0.264,0.000,0.069,,0,588666,13097,"SIGNOFF OPEN with --record; open: frozen (tool item, final DEF equals its start); 29 checks passed"
+R025,9473fd0,pgd_slice_csf,drc extra rules,,,,,0,,,"PASS, 862 rules, no marker, 894 s"
+R025,9473fd0,pgd_top_csf,drc extra rules,,,,,0,,,"PASS, 862 rules, 1705 s; 6 min-area markers in the deck log, all inside slices"
