@@ -174,4 +174,4 @@ Every bench run named above passes on the RTL (run R005 and later), in Verilator
 
 The second review's bench parts (R11 to R15) fail on the design as it stood and pass on the fixed RTL, in every run from R014 on, together with the back end's unit tests ``long``, ``lengths_flowing`` and ``restart_region`` and the top's unit bench. R14's fix left two gaps that the bench then covered: the frame behind a cut-through frame of 2,049 to 2,064 bytes on every path (part ``long_pairs``), and restarts of a path round its region (part ``restarts``). With several paths on one lane, the frame right behind a long frame can still be lost when another path's frame keeps the read side busy, as the Interface document allows. For a GFP path the mark is not needed with one path, since the 8 header bytes between frames give the read side the same two cycles, so a GFP mark that never comes survives every bench part (run R016). The fixes also moved the outline (20 more rows in the slice) and widened the counter SRAMs' pin channel at the top, which runs R012 to R015 record.
 
-The release 1.2 review's cases (R16 to R24) are covered by the bench run ``csf`` on the patched RTL, which passes from run R025 on, with the sign-off's gate-level check running it on the synthesized and the metal-only netlists, and by the metal-only stage's own checks and the sign-off of ``pgd_slice_csf`` and ``pgd_top_csf`` in run R025. The patched bench, run on the RTL without the patch, fails its ``csf`` run on bit 3 of ``PSTATUS`` and passes its 15 other runs (run R025).
+The release 1.2 review's cases (R16 to R24) are covered by the bench run ``csf`` on the patched RTL, which passes from run R025 on, with the sign-off's gate-level check running it on the synthesized and the metal-only netlists, and by the metal-only stage's own checks and the sign-off of ``pgd_slice_csf`` and ``pgd_top_csf`` in run R025. The patched bench, run on the RTL without the patch, fails its ``csf`` run on bit 3 of ``PSTATUS`` and passes its 15 other runs (run R025). In the record run of release 1.2 (run R025, the build of a clean checkout of commit 9473fd0), every check named in R16 to R24 passed at ``pgd_slice_csf`` and ``pgd_top_csf``; the top's frozen check, which none of them names, stays open as a tool item, so release 1.2 is not signed off.

@@ -106,6 +106,12 @@ after it change documents, the pictures' script and target, and the pending list
 SIGNOFF_FLAGS=--record`` then ran in 91 minutes on 15 cores, with 12 sign-off jobs. Make exited
 0. The sign-off wrote ``runs/signoff.csv``, committed as e6b79dd.
 
+The sign-off's lock check read N/A in every configuration, since the clean checkout had no copy
+of the locked limits beside it; ``signoff lock`` run in the working checkout the same day found
+none of the locked files missing or changed. Short excerpts of the reports are in
+``runs/excerpts/R025/``, written by ``scripts/report_excerpts.py`` from the run's log and
+reports.
+
 .. list-table::
    :header-rows: 1
 
@@ -220,6 +226,25 @@ build:
   top.
 - Top layout (``make csf-top-layout``): the top's 1.2 DEF equals release 1.1's byte for byte.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran on the same build at commit e6b79dd, the commit
+that holds the record (the code equal to 9473fd0's). It gave SIGNOFF PASS at ``pgd_slice``,
+``pgd_top``, ``pgd_slice_eco``, ``pgd_top_eco`` and ``pgd_slice_csf``, with the release bars and
+the comparison with the record (``record``) passing at each, and SIGNOFF FAIL at
+``pgd_top_csf``: 30 checks passed, the record's comparison among them, and the frozen check
+failed, since a release run allows no open item and the frozen check stops as it did in the
+record run. The project's checks after it passed as in the record run: the scan shift and
+four-state reset simulations of the three designs, the ECO's targets, and release 1.2's
+targets, mask comparison and top layout comparison ran again; flat timing and port latency,
+whose inputs had not changed, were read from the record run's results. Make exited 2 with
+"sign-off failed: pgd_top_csf", after 77 minutes.
+
+Release 1.2 is therefore not released. The five configurations of releases 1.0 to 1.1 and the
+1.2 slice meet the release bars; the 1.2 top meets every bar but the frozen check, which cannot
+run on it.
+
 Extra DRC rules
 ---------------
 
@@ -251,4 +276,5 @@ What was not checked, or is open
   wires, where a top wire ends on a slice pin (4,833 such reports). They are release 1.1's
   shapes, which the top already routed to, and the session counts only violations that involve
   a touched net, of which there are none.
-- The release run (``--release``) has not been made.
+- The release run (``--release``) fails at ``pgd_top_csf`` on the frozen check alone, as above, so
+  release 1.2 is not released.

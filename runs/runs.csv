@@ -62,3 +62,4 @@ R025,9473fd0,pgd_slice_csf,signoff,0.146,0.000,0.073,,0,434966,17445,"SIGNOFF PA
 R025,9473fd0,pgd_top_csf,signoff,0.264,0.000,0.069,,0,588666,13097,"SIGNOFF OPEN with --record; open: frozen (tool item, final DEF equals its start); 29 checks passed"
 R025,9473fd0,pgd_slice_csf,drc extra rules,,,,,0,,,"PASS, 862 rules, no marker, 894 s"
 R025,9473fd0,pgd_top_csf,drc extra rules,,,,,0,,,"PASS, 862 rules, 1705 s; 6 min-area markers in the deck log, all inside slices"
+R025,e6b79dd,all six,signoff --release,,,,,,,,"SIGNOFF PASS at pgd_slice, pgd_top, pgd_slice_eco, pgd_top_eco and pgd_slice_csf against the record; SIGNOFF FAIL at pgd_top_csf on frozen alone (the pending tool item, which a release run does not allow)"
