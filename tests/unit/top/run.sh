@@ -2,7 +2,7 @@
 set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 RTL=$HERE/../../../rtl
-BUILD=${BUILD:-/var/cache/pgd/top-scratch/unit}
+BUILD=${BUILD:-$HERE/../../../build/unit/top}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 COMMON="$RTL/pgd_pkg.sv $RTL/pgd_clock_gate.sv $RTL/pgd_sync.sv $RTL/pgd_reset_sync.sv $HERE/models/sg13g2_slgcp_1.v"
 RAMS="$RTL/pgd_sram_256x32.sv $SRAM/RM_IHPSG13_2P_256x32_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
