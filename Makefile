@@ -196,7 +196,7 @@ eco_spares_list = $(BUILD)/$(1)/eco/handoff/$(1)_spares.csv
 
 define eco_stage
 $(BUILD)/$(1)/eco/$(2).stamp: $(call eco_inputs,$(1),$(2)) FORCE
-	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/eco/$(2).tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl flow/eco/blocks.tcl \
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/eco/$(2).tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl flow/eco/blocks.tcl flow/eco/clusters.tcl \
 	    $(if $(filter repair,$(2)),tools/eco_repair.tcl) $(FLOW_COMMON) \
 	    flow/$(1)/settings.tcl constraints/$(1)/func.sdc constraints/$(1)/shift.sdc $$(filter %.stamp,$$^)
 
@@ -516,3 +516,4 @@ signoff: all eco csf handoff
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 include csf.mk
 include csf_checks.mk
+include sg2.mk

@@ -6,19 +6,31 @@
 # own.
 # With CSF=1 they read release 1.2: the slice's metal-only netlist and DEF, the top's ECO, and
 # the patched RTL.
+# With SG2=1 they read speed grade 2 (release 2.0): its final netlists and DEFs of build/sg2 on
+# the requalified kit, its RTL and its constraints at 7.968 ns.
 CSF ?=
 ECO ?=
-ECO := $(if $(CSF),1,$(ECO))
+SG2 ?=
+ECO := $(if $(CSF)$(SG2),1,$(ECO))
 CHECK_STAGE ?= $(if $(ECO),eco/14_eco,11_droute)
 SLICE_STAGE ?= $(if $(CSF),csf/15_csf,$(CHECK_STAGE))
-CHECKS := build/checks$(if $(CSF),-csf,$(if $(ECO),-eco))
-CHECK_DESIGN := $(if $(CSF),designs/pgd_top_csf.json,design.json)
-RTL_FOLDER := $(if $(CSF),build/csf/src/rtl,rtl)
-CHECK_RTL := $(if $(CSF),build/csf/src/ready,$(wildcard rtl/*.sv))
+CHECKS := build/checks$(if $(SG2),-sg2,$(if $(CSF),-csf,$(if $(ECO),-eco)))
+CHECK_DESIGN := $(if $(SG2),designs/pgd_top_sg2.json,$(if $(CSF),designs/pgd_top_csf.json,design.json))
+RTL_FOLDER := $(if $(SG2),build/sg2/src/rtl,$(if $(CSF),build/csf/src/rtl,rtl))
+CHECK_RTL := $(if $(SG2),build/sg2/src/ready,$(if $(CSF),build/csf/src/ready,$(wildcard rtl/*.sv)))
+CHECK_CONSTRAINTS := constraints/pgd_top$(if $(SG2),_sg2)
+CHECK_PERIOD := $(if $(SG2),7.968,8.573)
+SPOILED_PERIOD := $(if $(SG2),6.968,7.573)
+# Grade 2's final stage, which sg2.mk builds.
+SG2_FINAL := 11_droute
+SG2_FINAL_SLICE := build/sg2/pgd_slice/$(SG2_FINAL)
+SG2_FINAL_TOP := build/sg2/pgd_top/$(SG2_FINAL)
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SLICE_NETLIST := build/pgd_slice/$(SLICE_STAGE).v
-TOP_NETLIST := build/pgd_top/$(CHECK_STAGE).v
+SLICE_DEF := $(if $(SG2),$(SG2_FINAL_SLICE),build/pgd_slice/$(SLICE_STAGE)).def
+TOP_DEF := $(if $(SG2),$(SG2_FINAL_TOP),build/pgd_top/$(CHECK_STAGE)).def
+SLICE_NETLIST := $(SLICE_DEF:.def=.v)
+TOP_NETLIST := $(TOP_DEF:.def=.v)
 NETLIST_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
     $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
@@ -121,23 +133,23 @@ reset-sim-spoiled: $(CHECK_RTL) tests/reset/reset_tb.sv tests/reset/drop_reset.p
 # Each level is extracted from its routed DEF, and the top is timed flat with the slice's
 # netlist and parasitics in every copy, one mode and corner per session.
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
-flat_timing = ECO=$(ECO) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(2) MODE=$(1) SPEF_FOLDER=$(CHECKS)/flat $(3) sta -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl
+flat_timing = ECO=$(ECO) SG2=$(SG2) CONSTRAINTS=$(CHECK_CONSTRAINTS) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(2) MODE=$(1) SPEF_FOLDER=$(CHECKS)/flat $(3) sta -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-spoiled
 flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).log)
 	grep -h '^FLAT' $^
 	test $$(cat $^ | grep -c '^FLAT PASS') -eq $(words $(FLAT_RUNS))
 
-$(CHECKS)/flat/pgd_slice.spef: build/pgd_slice/$(SLICE_STAGE).def
-$(CHECKS)/flat/pgd_top.spef: build/pgd_top/$(CHECK_STAGE).def
+$(CHECKS)/flat/pgd_slice.spef: $(SLICE_DEF)
+$(CHECKS)/flat/pgd_top.spef: $(TOP_DEF)
 $(CHECKS)/flat/%.spef: scripts/extract_spef.tcl
 	@mkdir -p $(CHECKS)/flat
-	ECO=$(ECO) LEVEL=$* DEF=$(filter %.def,$^) SPEF=$@.part openroad -threads 4 -no_init -no_splash -exit scripts/extract_spef.tcl \
+	ECO=$(ECO) SG2=$(SG2) LEVEL=$* DEF=$(filter %.def,$^) SPEF=$@.part openroad -threads 4 -no_init -no_splash -exit scripts/extract_spef.tcl \
 	    > $(CHECKS)/flat/extract_$*.log 2>&1 || { tail -5 $(CHECKS)/flat/extract_$*.log; false; }
 	mv $@.part $@
 
 $(CHECKS)/flat/%.log: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef $(TOP_NETLIST) $(SLICE_NETLIST) \
-        scripts/flat_timing.tcl scripts/flat_setup.tcl constraints/pgd_top/func.sdc constraints/pgd_top/shift.sdc
+        scripts/flat_timing.tcl scripts/flat_setup.tcl $(CHECK_CONSTRAINTS)/func.sdc $(CHECK_CONSTRAINTS)/shift.sdc
 	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) > $@.part 2>&1 || { tail -3 $@.part; false; }
 	mv $@.part $@
 
@@ -145,8 +157,8 @@ $(CHECKS)/flat/%.log: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef 
 # without one internal net and without the reset port's net must fail annotation in every copy.
 flat-timing-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 	@mkdir -p $(CHECKS)/flat/spoiled/constraints $(CHECKS)/flat/spoiled/parasitics
-	sed 's/-period 8.573/-period 7.573/' constraints/pgd_top/func.sdc > $(CHECKS)/flat/spoiled/constraints/func.sdc
-	! grep -q 'period 8.573' $(CHECKS)/flat/spoiled/constraints/func.sdc
+	sed 's/-period $(CHECK_PERIOD)/-period $(SPOILED_PERIOD)/' $(CHECK_CONSTRAINTS)/func.sdc > $(CHECKS)/flat/spoiled/constraints/func.sdc
+	! grep -q 'period $(CHECK_PERIOD)' $(CHECKS)/flat/spoiled/constraints/func.sdc
 	! $(call flat_timing,func,slow,CONSTRAINTS=$(CHECKS)/flat/spoiled/constraints) > $(CHECKS)/flat/spoiled/tight.log 2>&1
 	grep '^FLAT FAIL func slow: negative slack' $(CHECKS)/flat/spoiled/tight.log
 	cp $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/spoiled/parasitics/
@@ -162,7 +174,7 @@ flat-timing-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 # The clock arrival at the registers behind each port group, timed flat on the flat-timing
 # SPEFs in functional mode, one corner per session.
 LATENCY_CORNERS := slow typ fast
-port_latency = ECO=$(ECO) DESIGN=$(if $(CSF),csf,$(if $(ECO),eco,frozen)) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(1) MODE=func SPEF_FOLDER=$(CHECKS)/flat $(2) sta -threads 4 -no_init -no_splash -exit scripts/port_latency.tcl
+port_latency = ECO=$(ECO) SG2=$(SG2) CONSTRAINTS=$(CHECK_CONSTRAINTS) DESIGN=$(if $(SG2),sg2,$(if $(CSF),csf,$(if $(ECO),eco,frozen))) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(1) MODE=func SPEF_FOLDER=$(CHECKS)/flat $(2) sta -threads 4 -no_init -no_splash -exit scripts/port_latency.tcl
 
 .PHONY: port-latency port-latency-spoiled
 port-latency: $(CHECKS)/latency/summary.txt
@@ -175,7 +187,7 @@ $(CHECKS)/latency/summary.txt: $(foreach corner,$(LATENCY_CORNERS),$(CHECKS)/lat
 	mv $@.part $@
 
 $(CHECKS)/latency/%.txt: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef $(TOP_NETLIST) $(SLICE_NETLIST) \
-        scripts/port_latency.tcl scripts/flat_setup.tcl constraints/pgd_top/func.sdc
+        scripts/port_latency.tcl scripts/flat_setup.tcl $(CHECK_CONSTRAINTS)/func.sdc
 	@mkdir -p $(CHECKS)/latency
 	$(call port_latency,$*) > $@.part 2>&1 || { tail -3 $@.part; false; }
 	grep -q '^LATENCY PASS $*:' $@.part || { tail -3 $@.part; false; }
@@ -185,11 +197,11 @@ $(CHECKS)/latency/%.txt: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.sp
 # must leave the port registers without an arrival, and a missing slice SPEF must stop the run.
 port-latency-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 	@mkdir -p $(CHECKS)/latency/spoiled/renamed $(CHECKS)/latency/spoiled/stopped $(CHECKS)/latency/spoiled/parasitics
-	sed 's/get_ports core_clk\]/get_ports core_clock]/' constraints/pgd_top/func.sdc > $(CHECKS)/latency/spoiled/renamed/func.sdc
+	sed 's/get_ports core_clk\]/get_ports core_clock]/' $(CHECK_CONSTRAINTS)/func.sdc > $(CHECKS)/latency/spoiled/renamed/func.sdc
 	grep -q 'get_ports core_clock\]' $(CHECKS)/latency/spoiled/renamed/func.sdc
 	! $(call port_latency,slow,CONSTRAINTS=$(CHECKS)/latency/spoiled/renamed) > $(CHECKS)/latency/spoiled/renamed.log 2>&1
 	grep '^LATENCY FAIL slow: constraints not read: .*core_clk is a virtual clock' $(CHECKS)/latency/spoiled/renamed.log
-	{ cat constraints/pgd_top/func.sdc; echo 'set_case_analysis 0 [get_ports core_clk]'; } > $(CHECKS)/latency/spoiled/stopped/func.sdc
+	{ cat $(CHECK_CONSTRAINTS)/func.sdc; echo 'set_case_analysis 0 [get_ports core_clk]'; } > $(CHECKS)/latency/spoiled/stopped/func.sdc
 	! $(call port_latency,slow,CONSTRAINTS=$(CHECKS)/latency/spoiled/stopped) > $(CHECKS)/latency/spoiled/stopped.log 2>&1
 	grep '^LATENCY FAIL slow: no rising clock arrival at [0-9]* port registers' $(CHECKS)/latency/spoiled/stopped.log
 	cp $(CHECKS)/flat/pgd_top.spef $(CHECKS)/latency/spoiled/parasitics/

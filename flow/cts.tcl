@@ -1,7 +1,7 @@
 source flow/setup.tcl
-read_db $build/8_repair.odb
+read_db $repaired
 read_modes
-source $platform/setRC.tcl
+source $layer_rc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

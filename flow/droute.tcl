@@ -3,7 +3,7 @@ read_db $build/10_groute.odb
 set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $layer_rc
 
 # FILL
 # Plain fill cells only, placed before routing: the kit's decap cells break a Metal1 rule.

@@ -2,14 +2,14 @@ source flow/setup.tcl
 
 # DESIGN
 # The technology and cell views are the flow platform's, which the sign-off reads too; its
-# via rules are named otherwise than the kit's own copy.
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
+# via rules are named otherwise than the kit's own copy. Grade 2 reads the requalified copies.
+read_lef $tech_lef
+read_lef $cell_lef
 foreach macro $srams {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 foreach block $blocks {
-    read_lef build/$block/views/$block.lef
+    read_lef $block_root/$block/views/$block.lef
 }
 read_verilog $build/synth.v
 link_design $level

@@ -3,7 +3,7 @@ read_db $build/9_cts.odb
 set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source $layer_rc
 
 # LAYERS
 # The lower layers lose more capacity than the upper ones, which keeps crowding off Metal2

@@ -10,7 +10,7 @@ file mkdir $handoff
 if {[info exists ::env(HANDOFF_MODE)]} {
     set mode $::env(HANDOFF_MODE)
     set ::clock_tree_built 1
-    read_sdc constraints/$level/$mode.sdc
+    read_sdc $constraints/$mode.sdc
     set_propagated_clock [all_clocks]
     extract_parasitics -for_timing -ext_model_file $extraction_rules
     write_sdc $handoff/${level}_$mode.sdc

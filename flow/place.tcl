@@ -1,13 +1,67 @@
 source flow/setup.tcl
 read_db $build/5_scan.odb
 read_sdc $sdc
-source $platform/setRC.tcl
+source $layer_rc
 
 # HELD PORTS
 # The nets of ports held by case analysis are kept from the placer's buffering; the repair
 # stage gives them trees of their own.
 foreach port $held_ports {
     [[[ord::get_db_block] findBTerm $port] getNet] setDoNotTouch 1
+}
+
+# CAPTURE BOUNDS
+# A level whose settings give a capture bound keeps each SRAM's read-data capture flops (a flop
+# that a DOUT pin drives alone) in a region along the SRAM's pin edge, as wide as the SRAM and
+# as deep as the bound, from global placement on. Grade 2 does this, since its read path leaves
+# about 0.8 ns after the SRAM's clock to DOUT.
+proc capture_flops {macro} {
+    set flops {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set flop [[lindex $loads 0] getInst]
+        if {![$flop isBlock] && [[$flop getMaster] isSequential]} {
+            lappend flops $flop
+        }
+    }
+    return $flops
+}
+if {[info exists capture_bound]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set depth [expr {round($capture_bound * $dbu)}]
+    set bounded 0
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] getName] ni $srams} {
+            continue
+        }
+        set flops [capture_flops $macro]
+        if {[llength $flops] == 0} {
+            continue
+        }
+        set box [$macro getBBox]
+        set below [expr {[$macro getOrient] in {R0 MY}}]
+        set y_low [expr {$below ? max([$core yMin], [$box yMin] - $depth) : [$box yMax]}]
+        set y_high [expr {$below ? [$box yMin] : min([$core yMax], [$box yMax] + $depth)}]
+        set name capture_[regsub -all {[^A-Za-z0-9]} [$macro getName] _]
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region [$box xMin] $y_low [$box xMax] $y_high
+        set group [odb::dbGroup_create $region $name]
+        foreach flop $flops {
+            $group addInst $flop
+        }
+        incr bounded [llength $flops]
+        puts [format "capture bound of %s: %d flops in %.2f to %.2f um" [$macro getName] [llength $flops] \
+                  [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}]]
+    }
+    puts "capture flops under a bound: $bounded"
 }
 
 # GLOBAL PLACEMENT

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 read_db $build/7_stitch.odb
 read_sdc $sdc
-source $platform/setRC.tcl
+source $layer_rc
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own, so that the port sees one known load or driver.

@@ -2,15 +2,46 @@ set level $::env(LEVEL)
 set build build/$level
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sdc constraints/$level/func.sdc
-set shift_sdc constraints/$level/shift.sdc
+set constraints constraints/$level
+set sdc $constraints/func.sdc
+set shift_sdc $constraints/shift.sdc
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set cell_liberty $kit/sg13g2_stdcell/lib
 set layer_rc $platform/setRC.tcl
 set routed $build/11_droute.odb
+set repaired $build/8_repair.odb
 set views $build/views
 set block_views views
+set block_root build
 source flow/$level/settings.tcl
+
+# SPEED GRADE 2
+# Grade 2 is a layout of its own on the requalified kit, in build/sg2, with constraints of its
+# own and the level's grade 2 settings read over the common ones. Its hardened blocks are grade
+# 2's too.
+set grade 1
+if {[info exists ::env(GRADE)]} {
+    if {$::env(GRADE) ne "sg2"} {
+        error "unknown grade $::env(GRADE)"
+    }
+    set grade 2
+    set build build/sg2/$level
+    set constraints constraints/${level}_sg2
+    set sdc $constraints/func.sdc
+    set shift_sdc $constraints/shift.sdc
+    set tech_lef build/kit/sg13g2_tech.lef
+    set cell_lef build/kit/sg13g2_stdcell.lef
+    set cell_liberty build/kit
+    set extraction_rules build/kit/IHP_rcx_patterns.rules
+    set layer_rc build/kit/setRC.tcl
+    set routed $build/11_droute.odb
+    set repaired $build/8_spares.odb
+    set views $build/views
+    set block_root build/sg2
+    source flow/$level/sg2.tcl
+}
 
 # REQUALIFIED KIT
 # The ECO stages read the kit that build/kit holds, derived from the installed one, and time a
@@ -57,7 +88,7 @@ foreach corner $corners {
         lappend files $kit/sg13g2_sram/lib/${macro}_$sram_corner.lib
     }
     foreach block $blocks {
-        lappend files build/$block/$block_views/${block}_$corner.lib
+        lappend files $block_root/$block/$block_views/${block}_$corner.lib
     }
     foreach file $files {
         read_liberty -corner $corner $file

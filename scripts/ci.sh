@@ -58,6 +58,17 @@ step slice-early signoff run signoff/pgd_slice.toml --early build/pgd_slice/8_re
 step top-synth make pgd_top-synth
 step top-early signoff run signoff/pgd_top.toml --early build/pgd_top/synth.v --out build/ci/early-top
 
+# SPEED GRADE 2
+# Release 1.2's function on grade 2's sources and constraints: the bench at 7.968 ns, the slice
+# placed and repaired with its spares on the requalified kit, and both levels' early checks.
+step sg2-src make sg2-src
+signoff_step signoff-top-sg2-function signoff/pgd_top_sg2.toml --only lock,design,bench --out build/ci/signoff-top-sg2
+signoff_step signoff-slice-sg2-function signoff/pgd_slice_sg2.toml --only lock,design,bench --out build/ci/signoff-slice-sg2
+step slice-sg2-place make pgd_slice-sg2-spares
+step slice-sg2-early signoff run signoff/pgd_slice_sg2.toml --early build/sg2/pgd_slice/8_spares.def --out build/ci/early-slice-sg2
+step top-sg2-synth make pgd_top-sg2-synth
+step top-sg2-early signoff run signoff/pgd_top_sg2.toml --early build/sg2/pgd_top/synth.v --out build/ci/early-top-sg2
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

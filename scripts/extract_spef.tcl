@@ -14,6 +14,11 @@ if {$::env(ECO) ne ""} {
     set rules build/kit/IHP_rcx_patterns.rules
     set block_views eco/views
 }
+set block_root build
+if {[info exists ::env(SG2)] && $::env(SG2) ne ""} {
+    set block_root build/sg2
+    set block_views views
+}
 
 # VIEWS
 read_lef $technology
@@ -22,7 +27,7 @@ foreach macro $srams {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 foreach block $blocks {
-    read_lef build/$block/$block_views/$block.lef
+    read_lef $block_root/$block/$block_views/$block.lef
 }
 
 # EXTRACTION

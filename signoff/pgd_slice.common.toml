@@ -1,43 +1,8 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/pgd_slice/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pgd_slice/shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
-
-[[timing.port]]
-name = ["reg_*", "line_*"]
-modes = ["func"]
-input_ns = [0.0, 6.8]
-output_ns = [0.0, 6.8]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = ["*"]
-modes = ["func"]
-input_ns = [0.0, 3.7]
-output_ns = [0.0, 6.8]
-driver = "sg13g2_buf_4"
-load_ff = 20.0
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,4 +1,4 @@
-include = ["signoff/pgd_slice.limits.toml", "signoff/pgd_slice.common.toml", "signoff/requalified_kit.toml"]
+include = ["signoff/pgd_slice.limits.toml", "signoff/pgd_slice.common.toml", "signoff/pgd_slice.grade1.toml", "signoff/requalified_kit.toml"]
 design = "designs/pgd_slice.json"
 
 [files]

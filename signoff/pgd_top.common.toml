@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/pgd_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pgd_top/shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 

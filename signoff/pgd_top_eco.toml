@@ -1,4 +1,4 @@
-include = ["signoff/pgd_top.limits.toml", "signoff/pgd_top.common.toml", "signoff/requalified_kit.toml"]
+include = ["signoff/pgd_top.limits.toml", "signoff/pgd_top.common.toml", "signoff/pgd_top.grade1.toml", "signoff/requalified_kit.toml"]
 design = "design.json"
 
 [[macro]]

@@ -1,0 +1,1 @@
+../pgd_slice/shift.sdc

@@ -1,0 +1,1 @@
+../pgd_top/shift.sdc

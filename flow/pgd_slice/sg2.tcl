@@ -1,0 +1,2 @@
+# SPEED GRADE 2
+# The slice's settings for grade 2, read over its common ones when the flow runs with GRADE=sg2.

@@ -1,0 +1,147 @@
+# SPEED GRADE 2 (RELEASE 2.0)
+# Release 1.2's function laid out anew at 125.50 MHz on the requalified kit, in build/sg2. The
+# stages are grade 1's scripts, run with GRADE=sg2, which reads the requalified kit, the
+# constraints of constraints/LEVEL_sg2 and the level's settings of flow/LEVEL/sg2.tcl over its
+# common ones. A script of flow/sg2 takes the place of the stage's own: the pins are copied from
+# release 1.1's DEF, and the spare cells go in after repair, before the clock tree.
+SG2 := $(BUILD)/sg2
+SG2_STAGES := floorplan macros pins grid scan place stitch repair spares cts groute droute
+SG2_SRC := $(CSF_SRC)
+SG2_PATCHES := $(wildcard eco/sg2_rtl.patch)
+sg2_checkpoint_floorplan := 1_floorplan
+sg2_checkpoint_macros := 2_macros
+sg2_checkpoint_pins := 3_pins
+sg2_checkpoint_grid := 4_grid
+sg2_checkpoint_scan := 5_scan
+sg2_checkpoint_place := 6_place
+sg2_checkpoint_stitch := 7_stitch
+sg2_checkpoint_repair := 8_repair
+sg2_checkpoint_spares := 8_spares
+sg2_checkpoint_cts := 9_cts
+sg2_checkpoint_groute := 10_groute
+sg2_checkpoint_droute := 11_droute
+sg2_previous_floorplan := synth
+sg2_previous_macros := floorplan
+sg2_previous_pins := macros
+sg2_previous_grid := pins
+sg2_previous_scan := grid
+sg2_previous_place := scan
+sg2_previous_stitch := place
+sg2_previous_repair := stitch
+sg2_previous_spares := repair
+sg2_previous_cts := spares
+sg2_previous_groute := cts
+sg2_previous_droute := groute
+sg2_db = $(SG2)/$(1)/$(sg2_checkpoint_$(2)).odb
+sg2_script = $(firstword $(wildcard flow/sg2/$(2).tcl flow/$(1)/$(2).tcl) flow/$(2).tcl)
+sg2_stage_input = $(if $(filter floorplan,$(2)),$(SG2)/$(1)/synth.v,$(call sg2_db,$(1),$(sg2_previous_$(2))))
+sg2_route = $(call route,$(1),$(2),GRADE=sg2 $(3))
+sg2_settings = flow/$(1)/settings.tcl flow/$(1)/sg2.tcl constraints/$(1)_sg2/func.sdc constraints/$(1)_sg2/shift.sdc
+# The pins stage copies release 1.1's pins from its final DEF.
+sg2_frozen_def = $(BUILD)/$(1)/eco/14_eco.def
+
+# SOURCES
+# Release 1.2's patched sources (csf.mk), with grade 2's own RTL patch applied after them where
+# there is one, in a copy of their own.
+$(SG2)/src/ready: $(CSF_SRC)/ready $(SG2_PATCHES)
+	rm -rf $(SG2)/src
+	mkdir -p $(SG2)/src
+	cp -r $(CSF_SRC)/rtl $(SG2)/src/
+	ln -s $(CURDIR)/constraints $(SG2)/src/constraints
+	$(foreach patch,$(SG2_PATCHES),patch -d $(SG2)/src -p1 -F 0 --no-backup-if-mismatch < $(patch) &&) true
+	touch $@
+
+# SYNTHESIS
+# The top is synthesized against grade 2's slice views.
+sg2_level_inputs = $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/views.stamp)
+
+define sg2_synthesis
+$(SG2)/$(1)/synth.stamp: $(SG2)/src/ready $(KIT_STAMP) $(call sg2_level_inputs,$(1)) FORCE
+	@scripts/stamp.sh $$@ '$$(SYNTHESIS_VERSION)' tools/synth.tcl constraints/$(1)_sg2/func.sdc $(SG2)/src/ready \
+	    $$(wildcard $(SG2)/src/rtl/*.sv) $(KIT_STAMP) $(call sg2_level_inputs,$(1))
+
+$(SG2)/$(1)/synth.v: $(SG2)/$(1)/synth.stamp $(BUILD)/kit/manifest.txt $(if $(filter pgd_top,$(1)),$(call sg2_views,pgd_slice))
+	@mkdir -p $(SG2)/$(1)/logs
+	( export SYNTH_KIT=$(CURDIR)/$(BUILD)/kit SYNTH_SDC=constraints/$(1)_sg2/func.sdc \
+	    SLICE_VIEW=$(CURDIR)/$(SG2)/pgd_slice/views/pgd_slice_slow.lib; \
+	  $$(call synthesize_in,$(SG2)/src,$(1),$(CURDIR)/$(SG2)/$(1)) ) > $(SG2)/$(1)/logs/synth.log 2>&1 \
+	    || { tail -20 $(SG2)/$(1)/logs/synth.log; false; }
+
+.PHONY: $(1)-sg2-synth
+$(1)-sg2-synth: $(SG2)/$(1)/synth.v
+endef
+
+# LAYOUT STAGES
+# As grade 1's: each stage's stamp hashes its script, the level's settings of both grades,
+# grade 2's constraints and the previous stamp.
+define sg2_stage
+$(SG2)/$(1)/$(2).stamp: $(SG2)/$(1)/$(sg2_previous_$(2)).stamp $(if $(filter pins,$(2)),$(BUILD)/$(1)/eco/finish.stamp) FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' $(call sg2_script,$(1),$(2)) $(FLOW_COMMON) \
+	    $(call sg2_settings,$(1)) $$(filter %.stamp,$$^)
+
+$(call sg2_db,$(1),$(2)): $(SG2)/$(1)/$(2).stamp $(call sg2_stage_input,$(1),$(2)) $(if $(filter pins,$(2)),$(call sg2_frozen_def,$(1)))
+	@mkdir -p $(SG2)/$(1)/logs $(SG2)/$(1)/reports
+	$$(call sg2_route,$(1),$(call sg2_script,$(1),$(2)),FROZEN_DEF=$(call sg2_frozen_def,$(1))) > $(SG2)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -20 $(SG2)/$(1)/logs/$(2).log; false; }
+
+.PHONY: $(1)-sg2-$(2)
+$(1)-sg2-$(2): $(call sg2_db,$(1),$(2))
+endef
+
+# VIEWS, GDS AND HAND-OFF
+sg2_views = $(SG2)/$(1)/views/$(1).lef $(SG2)/$(1)/views/$(1).pins \
+    $(foreach corner,$(VIEW_CORNERS),$(SG2)/$(1)/views/$(1)_$(corner).lib)
+sg2_handoff = $(foreach corner,$(VIEW_CORNERS),$(SG2)/$(1)/handoff/$(1)_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(SG2)/$(1)/handoff/$(1)_$(mode).sdc)
+sg2_lefs = $(BUILD)/kit/sg13g2_tech.lef $(BUILD)/kit/sg13g2_stdcell.lef \
+    $(KIT)/sg13g2_sram/lef/$(call level_srams,$(1)).lef \
+    $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/views/pgd_slice.lef)
+sg2_gds = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(call level_srams,$(1)).gds \
+    $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/pgd_slice.gds)
+
+define sg2_outputs
+$(SG2)/$(1)/views.stamp: $(SG2)/$(1)/droute.stamp FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) $(call sg2_settings,$(1)) $(SG2)/$(1)/droute.stamp
+
+$(call sg2_views,$(1)) &: $(SG2)/$(1)/views.stamp $(call sg2_db,$(1),droute)
+	@mkdir -p $(SG2)/$(1)/logs $(SG2)/$(1)/views
+	$(foreach corner,$(VIEW_CORNERS),$$(call sg2_route,$(1),flow/views.tcl,VIEW_CORNER=$(corner)) \
+	    > $(SG2)/$(1)/logs/views_$(corner).log 2>&1 || { tail -20 $(SG2)/$(1)/logs/views_$(corner).log; false; }
+	)
+
+$(SG2)/$(1)/gds.stamp: $(SG2)/$(1)/droute.stamp $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/gds.stamp) FORCE
+	@scripts/stamp.sh $$@ '$$(MERGE_VERSION)' flow/gds.py $$(filter %.stamp,$$^)
+
+$(SG2)/$(1)/$(1).gds: $(SG2)/$(1)/gds.stamp $(call sg2_db,$(1),droute) $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/pgd_slice.gds)
+	$$(PYTHON_EXE) flow/gds.py --def $(SG2)/$(1)/11_droute.def --top $(1) --map $(PLATFORM)/sg13g2.map \
+	    --lef $(call sg2_lefs,$(1)) --gds $(call sg2_gds,$(1)) --macros $(call level_macros,$(1)) --out $$@ \
+	    > $(SG2)/$(1)/logs/gds.log 2>&1 || { tail -20 $(SG2)/$(1)/logs/gds.log; false; }
+
+$(SG2)/$(1)/handoff.stamp: $(SG2)/$(1)/droute.stamp FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/handoff.tcl $(FLOW_COMMON) $(call sg2_settings,$(1)) \
+	    $(SG2)/$(1)/droute.stamp
+
+$(call sg2_handoff,$(1)) &: $(SG2)/$(1)/handoff.stamp $(call sg2_db,$(1),droute)
+	@mkdir -p $(SG2)/$(1)/logs $(SG2)/$(1)/handoff
+	$(foreach corner,$(VIEW_CORNERS),$$(call sg2_route,$(1),flow/handoff.tcl,VIEW_CORNER=$(corner)) \
+	    > $(SG2)/$(1)/logs/handoff_$(corner).log 2>&1 || { tail -20 $(SG2)/$(1)/logs/handoff_$(corner).log; false; }
+	)
+	$(foreach mode,$(HANDOFF_MODES),$$(call sg2_route,$(1),flow/handoff.tcl,HANDOFF_MODE=$(mode)) \
+	    > $(SG2)/$(1)/logs/handoff_$(mode).log 2>&1 || { tail -20 $(SG2)/$(1)/logs/handoff_$(mode).log; false; }
+	)
+
+.PHONY: $(1)-sg2 $(1)-sg2-views $(1)-sg2-gds
+$(1)-sg2: $(SG2)/$(1)/$(1).gds $(call sg2_views,$(1))
+$(1)-sg2-views: $(call sg2_views,$(1))
+$(1)-sg2-gds: $(SG2)/$(1)/$(1).gds
+endef
+
+$(foreach level,pgd_slice pgd_top,$(eval $(call sg2_synthesis,$(level))))
+$(foreach level,pgd_slice pgd_top,$(foreach stage,$(SG2_STAGES),$(eval $(call sg2_stage,$(level),$(stage)))))
+$(foreach level,pgd_slice pgd_top,$(eval $(call sg2_outputs,$(level))))
+
+.PHONY: sg2
+sg2: pgd_slice-sg2 pgd_top-sg2
+
+.PHONY: sg2-src
+sg2-src: $(SG2)/src/ready
