@@ -22,7 +22,7 @@ CHECK_CONSTRAINTS := constraints/pgd_top$(if $(SG2),_sg2)
 CHECK_PERIOD := $(if $(SG2),7.968,8.573)
 SPOILED_PERIOD := $(if $(SG2),6.968,7.573)
 # Grade 2's final stage, which sg2.mk builds.
-SG2_FINAL := 11_droute
+SG2_FINAL := 12_eco
 SG2_FINAL_SLICE := build/sg2/pgd_slice/$(SG2_FINAL)
 SG2_FINAL_TOP := build/sg2/pgd_top/$(SG2_FINAL)
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog

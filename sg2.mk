@@ -5,7 +5,7 @@
 # common ones. A script of flow/sg2 takes the place of the stage's own: the pins are copied from
 # release 1.1's DEF, and the spare cells go in after repair, before the clock tree.
 SG2 := $(BUILD)/sg2
-SG2_STAGES := floorplan macros pins grid scan place stitch repair spares cts groute droute
+SG2_STAGES := floorplan macros pins grid scan place stitch repair spares cts groute droute eco
 SG2_SRC := $(CSF_SRC)
 SG2_PATCHES := $(wildcard eco/sg2_rtl.patch)
 sg2_checkpoint_floorplan := 1_floorplan
@@ -20,6 +20,7 @@ sg2_checkpoint_spares := 8_spares
 sg2_checkpoint_cts := 9_cts
 sg2_checkpoint_groute := 10_groute
 sg2_checkpoint_droute := 11_droute
+sg2_checkpoint_eco := 12_eco
 sg2_previous_floorplan := synth
 sg2_previous_macros := floorplan
 sg2_previous_pins := macros
@@ -32,6 +33,7 @@ sg2_previous_spares := repair
 sg2_previous_cts := spares
 sg2_previous_groute := cts
 sg2_previous_droute := groute
+sg2_previous_eco := droute
 sg2_db = $(SG2)/$(1)/$(sg2_checkpoint_$(2)).odb
 sg2_script = $(firstword $(wildcard flow/sg2/$(2).tcl flow/$(1)/$(2).tcl) flow/$(2).tcl)
 sg2_stage_input = $(if $(filter floorplan,$(2)),$(SG2)/$(1)/synth.v,$(call sg2_db,$(1),$(sg2_previous_$(2))))
@@ -77,7 +79,8 @@ endef
 define sg2_stage
 $(SG2)/$(1)/$(2).stamp: $(SG2)/$(1)/$(sg2_previous_$(2)).stamp $(if $(filter pins,$(2)),$(BUILD)/$(1)/eco/finish.stamp) FORCE
 	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' $(call sg2_script,$(1),$(2)) $(FLOW_COMMON) \
-	    $(call sg2_settings,$(1)) $$(filter %.stamp,$$^)
+	    $(call sg2_settings,$(1)) $(if $(filter eco,$(2)),tools/eco_repair.tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl) \
+	    $$(filter %.stamp,$$^)
 
 $(call sg2_db,$(1),$(2)): $(SG2)/$(1)/$(2).stamp $(call sg2_stage_input,$(1),$(2)) $(if $(filter pins,$(2)),$(call sg2_frozen_def,$(1)))
 	@mkdir -p $(SG2)/$(1)/logs $(SG2)/$(1)/reports
@@ -100,28 +103,28 @@ sg2_gds = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(
     $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/pgd_slice.gds)
 
 define sg2_outputs
-$(SG2)/$(1)/views.stamp: $(SG2)/$(1)/droute.stamp FORCE
-	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) $(call sg2_settings,$(1)) $(SG2)/$(1)/droute.stamp
+$(SG2)/$(1)/views.stamp: $(SG2)/$(1)/eco.stamp FORCE
+	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) $(call sg2_settings,$(1)) $(SG2)/$(1)/eco.stamp
 
-$(call sg2_views,$(1)) &: $(SG2)/$(1)/views.stamp $(call sg2_db,$(1),droute)
+$(call sg2_views,$(1)) &: $(SG2)/$(1)/views.stamp $(call sg2_db,$(1),eco)
 	@mkdir -p $(SG2)/$(1)/logs $(SG2)/$(1)/views
 	$(foreach corner,$(VIEW_CORNERS),$$(call sg2_route,$(1),flow/views.tcl,VIEW_CORNER=$(corner)) \
 	    > $(SG2)/$(1)/logs/views_$(corner).log 2>&1 || { tail -20 $(SG2)/$(1)/logs/views_$(corner).log; false; }
 	)
 
-$(SG2)/$(1)/gds.stamp: $(SG2)/$(1)/droute.stamp $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/gds.stamp) FORCE
+$(SG2)/$(1)/gds.stamp: $(SG2)/$(1)/eco.stamp $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/gds.stamp) FORCE
 	@scripts/stamp.sh $$@ '$$(MERGE_VERSION)' flow/gds.py $$(filter %.stamp,$$^)
 
-$(SG2)/$(1)/$(1).gds: $(SG2)/$(1)/gds.stamp $(call sg2_db,$(1),droute) $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/pgd_slice.gds)
-	$$(PYTHON_EXE) flow/gds.py --def $(SG2)/$(1)/11_droute.def --top $(1) --map $(PLATFORM)/sg13g2.map \
+$(SG2)/$(1)/$(1).gds: $(SG2)/$(1)/gds.stamp $(call sg2_db,$(1),eco) $(if $(filter pgd_top,$(1)),$(SG2)/pgd_slice/pgd_slice.gds)
+	$$(PYTHON_EXE) flow/gds.py --def $(SG2)/$(1)/$(SG2_FINAL).def --top $(1) --map $(PLATFORM)/sg13g2.map \
 	    --lef $(call sg2_lefs,$(1)) --gds $(call sg2_gds,$(1)) --macros $(call level_macros,$(1)) --out $$@ \
 	    > $(SG2)/$(1)/logs/gds.log 2>&1 || { tail -20 $(SG2)/$(1)/logs/gds.log; false; }
 
-$(SG2)/$(1)/handoff.stamp: $(SG2)/$(1)/droute.stamp FORCE
+$(SG2)/$(1)/handoff.stamp: $(SG2)/$(1)/eco.stamp FORCE
 	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/handoff.tcl $(FLOW_COMMON) $(call sg2_settings,$(1)) \
-	    $(SG2)/$(1)/droute.stamp
+	    $(SG2)/$(1)/eco.stamp
 
-$(call sg2_handoff,$(1)) &: $(SG2)/$(1)/handoff.stamp $(call sg2_db,$(1),droute)
+$(call sg2_handoff,$(1)) &: $(SG2)/$(1)/handoff.stamp $(call sg2_db,$(1),eco)
 	@mkdir -p $(SG2)/$(1)/logs $(SG2)/$(1)/handoff
 	$(foreach corner,$(VIEW_CORNERS),$$(call sg2_route,$(1),flow/handoff.tcl,VIEW_CORNER=$(corner)) \
 	    > $(SG2)/$(1)/logs/handoff_$(corner).log 2>&1 || { tail -20 $(SG2)/$(1)/logs/handoff_$(corner).log; false; }
@@ -145,3 +148,80 @@ sg2: pgd_slice-sg2 pgd_top-sg2
 
 .PHONY: sg2-src
 sg2-src: $(SG2)/src/ready
+
+# BANNED CELLS
+# Grade 2 must hold no banned cell anywhere: the synthesized and final netlists, the final DEFs
+# and the views of both levels. A copy of the slice's final netlist and DEF with one banned
+# cell each must fail.
+SG2_BANNED_DEFS := $(foreach level,pgd_slice pgd_top,$(SG2)/$(level)/$(SG2_FINAL).def)
+SG2_BANNED_VIEWS := $(foreach level,pgd_slice pgd_top,$(SG2)/$(level)/synth.v $(SG2)/$(level)/$(SG2_FINAL).v) \
+    $(call sg2_views,pgd_slice) $(call sg2_views,pgd_top)
+
+.PHONY: sg2-banned sg2-banned-spoiled
+sg2-banned: scripts/sg2_banned.py scripts/eco_targets.py
+	python3 scripts/sg2_banned.py --def $(SG2_BANNED_DEFS) --views $(SG2_BANNED_VIEWS)
+
+sg2-banned-spoiled: scripts/sg2_banned.py scripts/eco_targets.py
+	@mkdir -p $(SG2)/spoiled
+	sed '0,/ sg13g2_nand2_1 /s// sg13g2_xor2_1 /' $(SG2)/pgd_slice/$(SG2_FINAL).v > $(SG2)/spoiled/pgd_slice.v
+	sed '0,/ sg13g2_nand2_1 + /s// sg13g2_mux2_1 + /' $(SG2)/pgd_slice/$(SG2_FINAL).def > $(SG2)/spoiled/pgd_slice.def
+	! python3 scripts/sg2_banned.py --def $(SG2)/spoiled/pgd_slice.def --views $(SG2)/spoiled/pgd_slice.v \
+	    $(SG2)/pgd_slice/views/pgd_slice.lef > $(SG2)/spoiled/banned.log
+	cat $(SG2)/spoiled/banned.log
+	grep -q "^FAIL banned: the DEF .* holds 1 banned instance (sg13g2_mux2_1 1)" $(SG2)/spoiled/banned.log
+	grep -q "^FAIL banned: the view .*pgd_slice.v holds 1 banned instance (sg13g2_xor2_1 1)" $(SG2)/spoiled/banned.log
+	grep -q "^BANNED COUNT FAIL: 2 of 3 files hold a banned cell" $(SG2)/spoiled/banned.log
+	! python3 scripts/sg2_banned.py --def $(SG2)/spoiled/absent.def > $(SG2)/spoiled/absent.log
+	grep -q "^BANNED COUNT FAIL: the check could not run" $(SG2)/spoiled/absent.log
+	@echo "the banned-cell count failed the spoiled slice and the missing DEF as it must"
+
+# HAND-OFF
+# Grade 2's set beside the earlier ones, in build/handoff/sg2/LEVEL: the frozen design's
+# hand-off scripts run on grade 2's routed database, and the spares list is the ECO's script
+# run on it.
+sg2_spares_list = $(SG2)/$(1)/handoff/$(1)_spares.csv
+
+define sg2_handoff_stage
+$(call sg2_spares_list,$(1)): flow/eco/spares_list.tcl $(call sg2_db,$(1),eco)
+	@mkdir -p $(SG2)/$(1)/logs $(SG2)/$(1)/handoff
+	$$(call sg2_route,$(1),flow/eco/spares_list.tcl) > $(SG2)/$(1)/logs/spares_list.log 2>&1 \
+	    || { tail -20 $(SG2)/$(1)/logs/spares_list.log; false; }
+
+.PHONY: $(1)-sg2-handoff
+$(1)-sg2-handoff: $(SG2)/$(1)/$(1).gds $(call sg2_views,$(1)) $(call sg2_handoff,$(1)) $(call sg2_spares_list,$(1))
+	@rm -rf $(HANDOFF)/sg2/$(1)
+	@mkdir -p $(HANDOFF)/sg2/$(1)
+	cp $(SG2)/$(1)/$(1).gds $(call sg2_views,$(1)) $(call sg2_handoff,$(1)) $(call sg2_spares_list,$(1)) $(HANDOFF)/sg2/$(1)/
+	cp $(SG2)/$(1)/$(SG2_FINAL).v $(HANDOFF)/sg2/$(1)/$(1).v
+endef
+
+$(foreach level,pgd_slice pgd_top,$(eval $(call sg2_handoff_stage,$(level))))
+
+.PHONY: sg2-handoff
+sg2-handoff: pgd_slice-sg2-handoff pgd_top-sg2-handoff
+
+# CAPTURE FLOPS AND FLOORPLAN
+# Every SRAM read-data pin of grade 2's final layout drives one flop, with no cell between,
+# within CAPTURE_LIMIT um of the pin; the same check with a limit of 1 um must fail. The
+# floorplan check of grade 1 runs on grade 2's placed levels with their spares.
+CAPTURE_LIMIT ?= 100
+capture_check = $(call sg2_route,$(1),scripts/capture_check.tcl,DB=$(call sg2_db,$(1),eco) LIMIT=$(2))
+
+.PHONY: sg2-capture sg2-capture-spoiled pgd_slice-sg2-check pgd_top-sg2-check
+sg2-capture: $(call sg2_db,pgd_slice,eco) $(call sg2_db,pgd_top,eco) scripts/capture_check.tcl
+	$(call capture_check,pgd_slice,$(CAPTURE_LIMIT)) > $(SG2)/pgd_slice/logs/capture.log 2>&1 \
+	    || { grep -E '^(FAIL|CAPTURE)' $(SG2)/pgd_slice/logs/capture.log; false; }
+	$(call capture_check,pgd_top,$(CAPTURE_LIMIT)) > $(SG2)/pgd_top/logs/capture.log 2>&1 \
+	    || { grep -E '^(FAIL|CAPTURE)' $(SG2)/pgd_top/logs/capture.log; false; }
+	grep -hE '^(capture|CAPTURE)' $(SG2)/pgd_slice/logs/capture.log $(SG2)/pgd_top/logs/capture.log
+
+sg2-capture-spoiled: $(call sg2_db,pgd_slice,eco) scripts/capture_check.tcl
+	! $(call capture_check,pgd_slice,1) > $(SG2)/pgd_slice/logs/capture_spoiled.log 2>&1
+	grep -q '^CAPTURE FAIL: [0-9]* of 128 read-data pins' $(SG2)/pgd_slice/logs/capture_spoiled.log
+	! $(call sg2_route,pgd_slice,scripts/capture_check.tcl,DB=$(SG2)/pgd_slice/absent.odb LIMIT=100) \
+	    > $(SG2)/pgd_slice/logs/capture_absent.log 2>&1
+	grep -q '^CAPTURE FAIL: missing' $(SG2)/pgd_slice/logs/capture_absent.log
+	@echo "the capture check failed the 1 um limit and the missing checkpoint as it must"
+
+pgd_slice-sg2-check pgd_top-sg2-check: %-sg2-check: $(SG2)/%/8_spares.odb
+	python3 scripts/check_floorplan.py --grade 2 --level $* --def $(SG2)/$*/8_spares.def

@@ -9,59 +9,48 @@ source $layer_rc
 foreach port $held_ports {
     [[[ord::get_db_block] findBTerm $port] getNet] setDoNotTouch 1
 }
-
-# CAPTURE BOUNDS
-# A level whose settings give a capture bound keeps each SRAM's read-data capture flops (a flop
-# that a DOUT pin drives alone) in a region along the SRAM's pin edge, as wide as the SRAM and
-# as deep as the bound, from global placement on. Grade 2 does this, since its read path leaves
-# about 0.8 ns after the SRAM's clock to DOUT.
-proc capture_flops {macro} {
-    set flops {}
-    foreach iterm [$macro getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
-        if {[llength $loads] != 1} {
-            continue
-        }
-        set flop [[lindex $loads 0] getInst]
-        if {![$flop isBlock] && [[$flop getMaster] isSequential]} {
-            lappend flops $flop
-        }
+# So are the reset nets behind the synchronizers' test-mode bypass where the settings give them
+# a tree of their own.
+if {[info exists reset_trees] && $reset_trees} {
+    foreach {net output} [reset_bypass_nets $reset_tree_min] {
+        $net setDoNotTouch 1
+        puts "reset net [$net getName] kept for its tree"
     }
-    return $flops
 }
-if {[info exists capture_bound]} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set depth [expr {round($capture_bound * $dbu)}]
-    set bounded 0
+
+# CAPTURE FLOPS AT THEIR PINS
+# A level whose settings ask for it keeps every SRAM read-data capture flop (a flop that a DOUT
+# pin drives alone) beside its own pin with no buffer between: the DOUT nets are kept from the
+# placer's and the repairs' buffering, and after global placement each flop is moved to the
+# first row beside its pin, legalized and fixed there (FIRM), so that later legalization leaves
+# it. Grade 2 does this, since its read path leaves about 1.3 ns after the SRAM's clock to DOUT.
+# A placement region would have served as a bound, but the legalizer treats one as a fence and
+# cleared the pin channels of every other cell (trial R026).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set captured {}
+if {[info exists capture_at_pins] && $capture_at_pins} {
     foreach macro [$block getInsts] {
-        if {[[$macro getMaster] getName] ni $srams} {
+        if {![[$macro getMaster] isBlock] || [[$macro getMaster] getName] ni $srams} {
             continue
         }
-        set flops [capture_flops $macro]
-        if {[llength $flops] == 0} {
-            continue
+        foreach iterm [$macro getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
+            if {[llength $loads] != 1} {
+                continue
+            }
+            set flop [[lindex $loads 0] getInst]
+            if {[$flop isBlock] || ![[$flop getMaster] isSequential]} {
+                continue
+            }
+            [$iterm getNet] setDoNotTouch 1
+            lappend captured $macro $iterm $flop
         }
-        set box [$macro getBBox]
-        set below [expr {[$macro getOrient] in {R0 MY}}]
-        set y_low [expr {$below ? max([$core yMin], [$box yMin] - $depth) : [$box yMax]}]
-        set y_high [expr {$below ? [$box yMin] : min([$core yMax], [$box yMax] + $depth)}]
-        set name capture_[regsub -all {[^A-Za-z0-9]} [$macro getName] _]
-        set region [odb::dbRegion_create $block $name]
-        odb::dbBox_create $region [$box xMin] $y_low [$box xMax] $y_high
-        set group [odb::dbGroup_create $region $name]
-        foreach flop $flops {
-            $group addInst $flop
-        }
-        incr bounded [llength $flops]
-        puts [format "capture bound of %s: %d flops in %.2f to %.2f um" [$macro getName] [llength $flops] \
-                  [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}]]
     }
-    puts "capture flops under a bound: $bounded"
+    puts "capture flops kept beside their DOUT pins: [expr {[llength $captured] / 3}]"
 }
 
 # GLOBAL PLACEMENT
@@ -108,6 +97,30 @@ foreach macro [expr {[info exists capture_reach] ? [$block getInsts] : {}}] {
     }
 }
 puts "capture flops moved to their SRAMs' pin edges: $moved_flops"
+
+if {[llength $captured] > 0} {
+    set halo [expr {round($sram_halo * $dbu)}]
+    foreach {macro iterm flop} $captured {
+        set box [$macro getBBox]
+        set below [expr {[$macro getOrient] in {R0 MY}}]
+        set pin [$iterm getBBox]
+        set width [[$flop getMaster] getWidth]
+        set height [[$flop getMaster] getHeight]
+        $flop setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}] \
+            [expr {$below ? [$box yMin] - $halo - $height : [$box yMax] + $halo}]
+    }
+    detailed_placement
+    set farthest 0.0
+    foreach {macro iterm flop} $captured {
+        $flop setPlacementStatus FIRM
+        set pin [$iterm getBBox]
+        set cell [$flop getBBox]
+        set distance [expr {(abs(([$pin xMin] + [$pin xMax]) / 2 - ([$cell xMin] + [$cell xMax]) / 2)
+                             + abs(([$pin yMin] + [$pin yMax]) / 2 - ([$cell yMin] + [$cell yMax]) / 2)) / double($dbu)}]
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    puts [format "capture flops fixed beside their DOUT pins, the farthest %.1f um from its pin" $farthest]
+}
 
 estimate_parasitics -placement
 report_worst_slack -max

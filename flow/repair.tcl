@@ -10,6 +10,7 @@ buffer_ports -inputs -outputs
 # A later repair may take a port buffer out again and leave the port on logic, so the net
 # between each port and its buffer is kept as it is. The buffer can still be resized.
 set kept_ports 0
+set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -23,9 +24,31 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {[string match sg13g2_buf* [$master getName]]} {
         set_dont_touch [get_nets [$net getName]]
         incr kept_ports
+        lappend port_buffers $bterm [[lindex $iterms 0] getInst]
     }
 }
 puts "port nets kept with their buffers: $kept_ports"
+
+# A level whose settings ask for it moves each of those buffers onto its port's pin, inside the
+# core, for the legalizer to place beside it: timing-driven placement may have put a buffer of
+# its own on a port net far inside, and the kept net then runs the whole way in one wire (grade
+# 2's top, trial R026: hwdata[5] over 1,170 um of Metal5, an antenna ratio of 1,302 at
+# sign-off).
+if {[info exists port_buffers_at_pins] && $port_buffers_at_pins} {
+    set core [[ord::get_db_block] getCoreArea]
+    set moved_buffers 0
+    foreach {bterm buffer} $port_buffers {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {!$found} {
+            error "port [$bterm getName] has no placed pin"
+        }
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        incr moved_buffers
+    }
+    puts "port buffers moved onto their pins: $moved_buffers"
+}
 
 # HELD PORTS
 # The scan enable and test mode are held by case analysis in both modes, so no repair sees
@@ -81,8 +104,33 @@ proc feed {iterm net from_x from_y x y} {
     $iterm connect $net
 }
 
+set roots {}
 foreach port $held_ports {
     set root [[$block findBTerm $port] getNet]
+    lassign [[lindex [$root getBTerms] 0] getFirstPinLocation] found x y
+    lappend roots $port $root $x $y
+}
+
+# RESET TREES
+# A level whose settings ask for it gives the same kind of tree to each reset net behind a
+# reset synchronizer's test-mode bypass (a cell that test_mode selects and that drives at least
+# reset_tree_min reset pins), which the placement stage kept from buffering. In shift mode the reset port reaches every flop through that
+# net, and repair alone had strung its buffers into a chain of 25 in grade 2's slice, which
+# left the flat reset path 0.014 ns inside its 8.5 ns bound (trial R026).
+if {[info exists reset_trees] && $reset_trees} {
+    set index 0
+    foreach {net output} [reset_bypass_nets $reset_tree_min] {
+        lassign [$output getAvgXY] found x y
+        lappend roots reset_$index $net $x $y
+        puts "reset net [$net getName] from [[$output getInst] getName]: [llength [$net getITerms]] pins"
+        incr index
+    }
+    if {$index == 0} {
+        error "no reset net behind a test-mode bypass"
+    }
+}
+
+foreach {port root root_x root_y} $roots {
     $root setDoNotTouch 0
     set loads {}
     foreach iterm [$root getITerms] {
@@ -114,8 +162,7 @@ foreach port $held_ports {
         set loads $drivers
         incr level
     }
-    lassign [[lindex [$root getBTerms] 0] getFirstPinLocation] found x y
-    feed [lindex $loads 0 0] $root $x $y {*}[lrange [lindex $loads 0] 1 2]
+    feed [lindex $loads 0 0] $root $root_x $root_y {*}[lrange [lindex $loads 0] 1 2]
     lappend held $root
     puts "$port: $level levels"
 }
@@ -123,7 +170,7 @@ foreach object $held {
     $object setDoNotTouch 1
 }
 global_connect
-puts "held port buffers: [expr {([llength $held] - [llength $held_ports]) / 2}], of which repeaters: $repeaters"
+puts "held port buffers: [expr {([llength $held] - [llength $roots] / 4) / 2}], of which repeaters: $repeaters"
 
 # DESIGN RULES
 estimate_parasitics -placement

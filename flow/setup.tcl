@@ -36,7 +36,7 @@ if {[info exists ::env(GRADE)]} {
     set cell_liberty build/kit
     set extraction_rules build/kit/IHP_rcx_patterns.rules
     set layer_rc build/kit/setRC.tcl
-    set routed $build/11_droute.odb
+    set routed $build/12_eco.odb
     set repaired $build/8_spares.odb
     set views $build/views
     set block_root build/sg2
@@ -139,4 +139,28 @@ proc keep_metal1_off_macros {margin} {
         incr count
     }
     puts "Metal1 keep-outs round $count macros"
+}
+
+# Nets behind a reset synchronizer's test-mode bypass: the output of a cell that test_mode
+# selects and that drives at least the given number of reset pins, each as its net and the
+# output pin that drives it.
+proc reset_bypass_nets {minimum} {
+    set found {}
+    foreach select [[[[ord::get_db_block] findBTerm test_mode] getNet] getITerms] {
+        foreach output [[$select getInst] getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set resets 0
+            foreach load [[$output getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "RESET_B"} {
+                    incr resets
+                }
+            }
+            if {$resets >= $minimum} {
+                lappend found [$output getNet] $output
+            }
+        }
+    }
+    return $found
 }

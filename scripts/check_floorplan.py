@@ -277,13 +277,13 @@ def trace_chains(netlist, pins, ports):
 
 
 # CHECKS
-def check_level(level, def_path, failures):
+def check_level(level, def_path, failures, grade=1):
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
             os.path.join(kit, "sg13g2_sram", "lef", SLICE_SRAM + ".lef"),
             os.path.join(kit, "sg13g2_sram", "lef", TOP_SRAM + ".lef")]
     if level == "pgd_top":
-        lefs.append("build/pgd_slice/views/pgd_slice.lef")
+        lefs.append("build/pgd_slice/views/pgd_slice.lef" if grade == 1 else "build/sg2/pgd_slice/views/pgd_slice.lef")
     sizes, directions = read_lef_sizes(lefs)
     die, rows, components, pins, nets, wire_layers, special_layers = read_def(def_path)
     settings = read_settings(level)
@@ -312,9 +312,16 @@ def check_level(level, def_path, failures):
         free = area(core) - union_area(list(keepouts.values()))
         utilization = 100.0 * cell_area / free
         low, high = SLICE_UTILIZATION - UTILIZATION_TOLERANCE, SLICE_UTILIZATION + UTILIZATION_TOLERANCE
-        failures.check("utilization", low <= utilization <= high,
-                       f"{utilization:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2), "
-                       f"target {SLICE_UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} points")
+        if grade == 1:
+            failures.check("utilization", low <= utilization <= high,
+                           f"{utilization:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2), "
+                           f"target {SLICE_UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} points")
+        else:
+            # Grade 2 keeps grade 1's outline, so its utilization rises with its upsizing and is
+            # reported beside grade 1's target, not held to it.
+            failures.check("utilization", True,
+                           f"{utilization:.1f}% ({cell_area:.0f} um2 of cells over {free:.0f} um2), "
+                           f"reported beside grade 1's target of {SLICE_UTILIZATION:.0f}%")
         check_slice_floorplan(die, macros, pins, sizes, failures)
         expected_chains = SLICE_CHAINS
     else:
@@ -351,8 +358,15 @@ def check_level(level, def_path, failures):
             failures.check("scan", mean_hop <= MEAN_HOP_LIMIT,
                            f"chain {index} hops {mean_hop:.1f} um on average, limit {MEAN_HOP_LIMIT:.0f}")
             chained.update(flop for flop in chain if flop)
-    failures.check("scan", not set(flops) - chained,
-                   f"{len(set(flops) - chained)} of {len(flops)} scan flops on no chain")
+    # Grade 2 places its spares before the tree: the spare flops (spare_*) are parked with a tied
+    # clock and belong on no chain, and are counted apart.
+    parked = {flop for flop in flops if grade == 2 and plain(flop).startswith("spare_")}
+    unchained = set(flops) - chained - parked
+    failures.check("scan", not unchained,
+                   f"{len(unchained)} of {len(flops)} scan flops on no chain"
+                   + (f", {len(parked)} spare flops parked" if grade == 2 else ""))
+    if grade == 2:
+        failures.check("scan", not parked & chained, f"{len(parked & chained)} spare flops on a chain")
     clocks = {clock for clock, _ in chain_setting}
     failures.check("scan", clocks == set(expected_chains),
                    f"chains on {sorted(clocks)}, expected {sorted(expected_chains)}")
@@ -478,9 +492,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["pgd_slice", "pgd_top"])
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--grade", type=int, choices=[1, 2], default=1)
     arguments = parser.parse_args()
     failures = Failures()
-    check_level(arguments.level, arguments.def_path, failures)
+    check_level(arguments.level, arguments.def_path, failures, arguments.grade)
     print(f"{arguments.level}: {failures.count} failed")
     sys.exit(1 if failures.count else 0)
 

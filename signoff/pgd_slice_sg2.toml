@@ -3,7 +3,7 @@ design = "designs/pgd_slice_sg2.json"
 
 [files]
 synth = "build/sg2/pgd_slice/synth.v"
-def = "build/sg2/pgd_slice/11_droute.def"
+def = "build/sg2/pgd_slice/12_eco.def"
 gds = "build/sg2/pgd_slice/pgd_slice.gds"
 
 # FROZEN DESIGN

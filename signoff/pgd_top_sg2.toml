@@ -9,7 +9,7 @@ lib = { slow = "build/sg2/pgd_slice/views/pgd_slice_slow.lib", fast = "build/sg2
 
 [files]
 synth = "build/sg2/pgd_top/synth.v"
-def = "build/sg2/pgd_top/11_droute.def"
+def = "build/sg2/pgd_top/12_eco.def"
 gds = "build/sg2/pgd_top/pgd_top.gds"
 
 # FROZEN DESIGN

@@ -16,6 +16,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Functional mode holds test mode low so that the flops take their reset from the synchronizer.
 set_case_analysis 0 [get_ports test_mode]
 
+# DESIGN RULES
+# Every net is held to a 1.0 ns transition, well under the cells' own 2.51 ns, so that no weak
+# cell drives a long wire with a slow edge; the flow's repairs keep a quarter of it in hand from
+# the clock tree on.
+set_max_transition 1.0 [current_design]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -1,2 +1,28 @@
 # SPEED GRADE 2
-# The slice's settings for grade 2, read over its common ones when the flow runs with GRADE=sg2.
+# The slice's settings for grade 2, read over its common ones when the flow runs with GRADE=sg2
+# (Specification, Speed grade 2).
+
+# PLACEMENT
+# Every SRAM read-data capture flop is fixed in the first row beside its DOUT pin after global
+# placement, with no buffer between: the read path leaves about 1.3 ns after the SRAM's clock
+# to DOUT at the slow corner.
+set capture_at_pins 1
+
+# REPAIR
+# Each port's buffer sits at its pin: timing-driven placement left one 1,170 um inside the top,
+# whose port wire then broke the antenna rule (trial R026).
+set port_buffers_at_pins 1
+# Each reset net behind a synchronizer's test-mode bypass gets a tree of its own, as the held
+# ports do, where repair had strung a chain (trial R026).
+set reset_trees 1
+set reset_tree_min 100
+# Setup is repaired to 0.3 ns in hand: the sign-off's extraction, with 12% more capacitance at
+# the slow corner, read the slice's CRC check 0.30 ns worse than the flow's own (trial R026).
+set setup_margin 0.3
+
+# ECO
+# The routed level's last repair keeps these in hand, in ns, on the flow's own extraction.
+set grade2_eco_setup_margin 0.25
+set grade2_eco_hold_margin 0.06
+# and holds every net to this transition, in ns, under the constraints' 1.0 ns.
+set grade2_eco_max_transition 0.85

@@ -1,0 +1,55 @@
+source flow/setup.tcl
+source flow/eco/settings.tcl
+source flow/eco/clock_tree.tcl
+read_db $build/11_droute.odb
+set ::clock_tree_built 1
+read_modes
+set_propagated_clock [all_clocks]
+source $layer_rc
+set_routing_layers -signal $signal_layers
+foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# ECO ON THE ROUTED DATABASE
+# Grade 2's last violations are repaired on the routed level, on extracted wires, by the ECO's
+# repair (the router's own command, which stands in tools/), each round routed and extracted
+# again: at the slice, hold at the SRAMs' write pins, where the routes lose what global route's
+# repair left (trial R026). The clock tree's cells are locked, and the fill goes out for the
+# repair and back in after it.
+# The repair aims under the constraints' 1.0 ns transition by the sign-off's margin on
+# capacitance at the slow corner: on the flow's nominal extraction one net that ended at
+# 0.89 ns read 1.001 ns at sign-off (trial R026).
+set_max_transition $grade2_eco_max_transition [current_design]
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+puts "before the ECO:"
+report_scenes
+remove_fillers
+lock_clock_tree
+set eco_setup_margin $grade2_eco_setup_margin
+set eco_hold_margin $grade2_eco_hold_margin
+source tools/eco_repair.tcl
+release_clock_tree
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+check_antennas -report_file $build/reports/antenna_eco.rpt
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/12_eco.odb
+write_def $build/12_eco.def
+write_verilog $build/12_eco.v
+write_sdc $build/12_eco.sdc
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+puts "after the ECO:"
+report_scenes
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -fields {fanout cap slew} -digits 3
