@@ -166,6 +166,86 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - low
      - The Interface document states the two cycles in which that can be read.
      - bench reads timed against each change (72 reads, 21 of them within a cycle after a change)
+   * - G1
+     - Speed grade 2's work order: a crossing and reset ceiling of 7.9 ns would fail the flat reset path. Release 1.2's flat reset path in shift mode is 7.68 ns, and in functional mode the synchronizer's reset-to-Q adds about 0.4 to 0.5 ns, while each level passes on its own share.
+     - high
+     - Grade 2's limits keep grade 1's 8.5 ns ceiling: the crossings are held handshakes that settle over two core cycles, and the reset asserts asynchronously, so neither bound follows the core period.
+     - flat timing of grade 2 (``make SG2=1 flat-timing``), which reports the longest path from each reset port in both modes against its bound, and the sign-off's ``constrained`` and ``slack`` checks of ``pgd_slice_sg2`` and ``pgd_top_sg2``
+   * - G2
+     - Nothing locked tied grade 2 to the requalified kit: with the kit named only in a project file, a grade 2 configuration without it would sign off on the installed kit, which the 1.1 ECO showed to be 0.34 ns kinder at the top.
+     - high
+     - Grade 2's locked limits name the requalified LEF, Liberty and extraction rules that ``make kit`` derives; the grade 2 configurations include them and not ``signoff/requalified_kit.toml``.
+     - the sign-off's ``lock`` and ``corners`` checks of ``pgd_slice_sg2`` and ``pgd_top_sg2``, which name the requalified files of every corner
+   * - G3
+     - Grade 1's constraints are shared through the level's common sign-off file, so a grade 2 configuration that included it would be timed at 8.573 ns, and tightening those constraints would re-time the released layouts.
+     - high
+     - Grade 2 has constraints of its own (``constraints/pgd_slice_sg2``, ``constraints/pgd_top_sg2``), bound to its modes by ``signoff/LEVEL.grade2.toml``; grade 1's modes moved from the common files to ``signoff/LEVEL.grade1.toml``, and grade 1's constraints are unchanged.
+     - the sign-off's ``sdc`` check of every configuration, and CI's early check of both grade 2 levels
+   * - G4
+     - A combined release run can never pass while release 1.2's tool row stands at ``pgd_top_csf``.
+     - medium
+     - Release 2.0 is judged by the release run at ``pgd_slice_sg2`` and ``pgd_top_sg2``; the FAIL at ``pgd_top_csf`` on its tool row belongs to release 1.2 and stays listed.
+     - the release run of release 2.0 (run R027)
+   * - G5
+     - With the bench locked and the pending list locked to ``*``, the project may list a miss at any configuration, and CI reads OPEN as green.
+     - noted, kept
+     - Kept: a miss must still be listed, and each review reads ``signoff/pending`` row by row.
+     - ``signoff/pending``, whose one row is release 1.2's tool item
+   * - S1
+     - Grade 2's plan bounded each SRAM's read-data capture flops by a placement region along its pin edge. The legalizer treats a region as a fence: on trial R026's slice it cleared 1,615 other cells from the four bounds, the write-data flops among them, and at the top it cleared the counter adders from between the counter SRAMs (their worst path read -8.59 ns before repair). With the band in the flow, global routing of the slice failed with 633 nets across a pin channel's edge for 419 tracks.
+     - high
+     - No region. The DOUT nets are kept from buffering from placement on, and after global placement each capture flop is moved to the first row beside its own pin, legalized with the rest and fixed there (``capture_at_pins``); the write-side flops and the adders stay where the placer puts them.
+     - the project's capture check (``make sg2-capture``: every read-data pin drives one flop within 100 um, no cell between) and global routing of both levels (run R026)
+   * - S2
+     - The planned bound limited how deep a capture flop sat, not how far along the edge: seven trial flops inside it lay 149 to 227 um from their pins behind a buffer, and a 50% capacitance margin would halve the read-data pin's 64 fF limit and buffer them all.
+     - medium
+     - The flop goes to its own pin with its DOUT net kept from repair; the data margins were dropped (S7).
+     - the capture check: median 11.1 um and at most 89.7 um in the slice, 8.1 and 17.4 um at the top (run R026)
+   * - S3
+     - The plan counted on the SRAMs' 0.9 ns clock advance in the slice, but the slice's SRAMs hang on the clock port's net and reach only 0.59 ns ahead of the registers' mean at the slow corner; at the fast corner the lead of 0.21 ns is below the write pins' hold time, so delay cells stay on the write data.
+     - medium
+     - The plan states the measured lead and derives the read budget from it: 1.33 ns for the DOUT wire, any buffer and the flop's setup. With the flops at their pins the path closes.
+     - the sign-off's setup check of ``pgd_slice_sg2`` (the SRAM read into its capture flop) and hold check at the fast corner (run R026)
+   * - S4
+     - The CRC check path read +0.60 ns in the flow's extraction and +0.30 ns at sign-off in trial R026, while the flow repaired setup to 0.05 ns, so a path left at +0.05 would miss at sign-off.
+     - medium
+     - Grade 2 repairs setup to 0.3 ns in hand.
+     - the per-unit slack report of each trial (``scripts/unit_timing.tcl``) and the sign-off's setup check (run R026)
+   * - S5
+     - Trial R026's top failed the sign-off's antenna check on ``hwdata[5]`` (ratio 1,301.5 against 200): timing-driven placement had put the port's only buffer 1,170 um inside, and the kept port net ran there on Metal5.
+     - medium
+     - In grade 2 every kept port buffer is moved onto its pin before legalization (``port_buffers_at_pins``).
+     - the sign-off's antenna check of ``pgd_top_sg2`` (run R026)
+   * - S6
+     - Grade 2 had no floorplan or utilization check, and the slice rises above grade 1's band of 52% within 2 points in the fixed outline.
+     - medium
+     - The floorplan check runs on both grade 2 levels with their spares (``make pgd_slice-sg2-check pgd_top-sg2-check``, in CI for the slice); it holds pins, keep-outs, scan and layers as in grade 1 and reports grade 2's utilization beside grade 1's 52% instead of holding it to that band.
+     - the floorplan check of grade 2 (run R026: 55.2% in the slice, 0 checks failed)
+   * - S7
+     - The planned data margins (70% of slew, 50% of capacitance) would also cut the SRAM pins' own limits, to 0.179 ns and 32 fF.
+     - low
+     - Dropped. Grade 2's constraints set a 1.0 ns transition on every net instead, which the sign-off checks too; the SRAM pins keep their own limits, and the flow keeps a quarter of each in hand from the tree on.
+     - the sign-off's ``electrical`` check of both grade 2 levels and the per-unit report's worst data-net slew (run R026)
+   * - S8
+     - Hold at the fast corner with the requalified kit's capacitance: tightest +0.059 ns in the trial, and no hold repair ran after detailed routing.
+     - noted as sound, watched
+     - Grade 2's layout ends with a scripted ECO stage on the routed database, which repairs hold and setup on extracted wires and routes again (``flow/sg2/eco.tcl``).
+     - the ECO stage's log and the sign-off's hold checks at every corner (run R026)
+   * - S9
+     - The crossings and reset bounds at a core-to-fabric ratio of 1.255: held data crossing into the core has at least 15.9 ns against the 8.5 ns bound, the reverse at least 20 ns, and the flat reset path is 6.87 ns in shift mode.
+     - noted as sound
+     - None needed.
+     - the sign-off's crossings and constrained checks, and flat timing in both modes
+   * - S10
+     - The line stream's split, the write side, the top's SRAM read, scan, spares before the tree and the copied pins, each measured on the trial.
+     - noted as sound
+     - None needed.
+     - the sign-off of both grade 2 levels, the scan trace and shift simulation, and the frozen check
+   * - S11
+     - 209 of the top's cells lie more than 1,100 um from the nearest spare cluster, up to 1,936 um (lane input buffers over slice 0), beyond the reach that release 1.2's metal-only stage allowed.
+     - low
+     - Stated: the run record gives each level's reach, and the top's far cells are port buffers, which a metal-only fix rarely needs.
+     - the spares stage's reach report (run R026)
 
 Status
 ------
@@ -174,4 +254,6 @@ Every bench run named above passes on the RTL (run R005 and later), in Verilator
 
 The second review's bench parts (R11 to R15) fail on the design as it stood and pass on the fixed RTL, in every run from R014 on, together with the back end's unit tests ``long``, ``lengths_flowing`` and ``restart_region`` and the top's unit bench. R14's fix left two gaps that the bench then covered: the frame behind a cut-through frame of 2,049 to 2,064 bytes on every path (part ``long_pairs``), and restarts of a path round its region (part ``restarts``). With several paths on one lane, the frame right behind a long frame can still be lost when another path's frame keeps the read side busy, as the Interface document allows. For a GFP path the mark is not needed with one path, since the 8 header bytes between frames give the read side the same two cycles, so a GFP mark that never comes survives every bench part (run R016). The fixes also moved the outline (20 more rows in the slice) and widened the counter SRAMs' pin channel at the top, which runs R012 to R015 record.
 
-The release 1.2 review's cases (R16 to R24) are covered by the bench run ``csf`` on the patched RTL, which passes from run R025 on, with the sign-off's gate-level check running it on the synthesized and the metal-only netlists, and by the metal-only stage's own checks and the sign-off of ``pgd_slice_csf`` and ``pgd_top_csf`` in run R025. The patched bench, run on the RTL without the patch, fails its ``csf`` run on bit 3 of ``PSTATUS`` and passes its 15 other runs (run R025). In the record run of release 1.2 (run R025, the build of a clean checkout of commit 9473fd0), every check named in R16 to R24 passed at ``pgd_slice_csf`` and ``pgd_top_csf``; the top's frozen check, which none of them names, stays open as a tool item, so release 1.2 is not signed off.
+Speed grade 2's work order came with the findings G1 to G5 of its own review, each answered in the locked limits, the constraints or the release rule. Grade 2's plan (Specification, Speed grade 2) was then reviewed before any RTL or floorplan change by a reviewer who had no part in it, against the requirements, the specification and the plan, on trial R026's layout: S1 to S11. The reviewer read the RTL, the constraints and the trial's reports and ran timing and placement analyses on copies of the trial's layout; it ran no bench, simulation or sign-off. S1, S2, S4, S5, S6 and S7 changed the plan (capture flops at their pins instead of a placement region, setup repaired to 0.3 ns, port buffers at their pins, a floorplan check for grade 2, a transition limit in the constraints instead of repair margins), S3 and S11 changed what it states, and S8 led to the ECO stage on the routed database. The trials that followed are in run R026.
+
+The release 1.2 review's cases (R16 to R24) are covered by the bench run ``csf`` on the patched RTL, which passes from run R025 on, with the sign-off's gate-level check running it on the synthesized and the metal-only netlists, and by the metal-only stage's own checks and the sign-off of ``pgd_slice_csf`` and ``pgd_top_csf`` in run R025. The patched bench, run on the RTL without the patch, fails its ``csf`` run on bit 3 of ``PSTATUS`` and passes its 15 other runs (run R025). In the record run of release 1.2 (run R025, the build of a clean checkout of commit 9473fd0), every check named in R16 to R24 passed at ``pgd_slice_csf`` and ``pgd_top_csf``; the top's frozen check, which none of them names, stays open as a tool item, with which release 1.2 is released.

@@ -432,12 +432,75 @@ database, so that the scripts and their stamps stay as they are. The top's views
 there too, from the 1.1 top's database with the 1.2 slice views. The top's GDS merges the 1.1
 top's DEF with the 1.2 slice's GDS, and its 1.2 DEF is a copy of the 1.1 DEF.
 
+Speed grade 2 (release 2.0)
+---------------------------
+
+``make sg2`` lays out grade 2 (Specification, Speed grade 2) in ``build/sg2``, from synthesis to
+GDS and views at both levels, with the stages of grade 1 run with ``GRADE=sg2`` (``sg2.mk``).
+That setting makes ``flow/setup.tcl`` read the requalified kit's LEFs, Liberty and extraction
+rules from ``build/kit``, grade 2's constraints from ``constraints/LEVEL_sg2``, the slice's grade 2
+views at the top, and ``flow/LEVEL/sg2.tcl`` over the level's settings. A script of ``flow/sg2``
+takes the place of a stage's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - What grade 2 does there
+   * - sources
+     - ``sg2.mk``
+     - copies release 1.2's patched RTL (``build/csf/src``) to ``build/sg2/src`` and applies
+       ``eco/sg2_rtl.patch`` where there is one (there is none)
+   * - synthesis
+     - the synthesis script with ``SYNTH_KIT``, ``SYNTH_SDC`` and ``SLICE_VIEW``
+     - the requalified kit's Liberty with its banned cells ``dont_use``, grade 2's constraints
+   * - pins
+     - ``flow/sg2/pins.tcl``
+     - copies every signal pin from release 1.1's final DEF of the level; a port missing on
+       either side stops the stage
+   * - place
+     - ``flow/place.tcl``
+     - keeps the DOUT nets from buffering, and fixes each capture flop beside its pin after
+       global placement (``capture_at_pins``)
+   * - repair
+     - ``flow/repair.tcl``
+     - moves each kept port buffer onto its pin (``port_buffers_at_pins``), and repairs setup to
+       0.3 ns in hand
+   * - spares
+     - ``flow/sg2/spares.tcl``
+     - puts about 1% of the cells in spare clusters with their ties, by the cluster centres of
+       ``flow/eco/clusters.tcl``, legalizes, and reports each logic cell's distance to its
+       nearest cluster; writes ``8_spares.odb``, which the tree reads
+   * - eco
+     - ``flow/sg2/eco.tcl``
+     - the routed level's last repair of setup and hold on extracted wires, with the ECO's
+       repair hook (``tools/eco_repair.tcl``) and the clock tree locked, then fill; writes
+       ``12_eco.odb``, grade 2's final database
+   * - views, GDS, hand-off
+     - ``flow/views.tcl``, ``flow/gds.py``, ``flow/handoff.tcl``, ``flow/eco/spares_list.tcl``
+     - as in grade 1, from ``12_eco``
+
+Every stage is a target, ``LEVEL-sg2-STAGE`` (``pgd_slice-sg2-place`` and so on), and reruns
+when the content of its inputs changes. ``make sg2-banned`` counts banned cells in grade 2's
+netlists, DEFs and views and must find none (``sg2-banned-spoiled`` must fail on a slice with
+one in its netlist and one in its DEF). ``make sg2-capture`` holds every SRAM read-data pin of the
+final layout to one flop within 100 um with no cell between (``sg2-capture-spoiled`` must fail
+at 1 um and on a missing database). ``make pgd_slice-sg2-check pgd_top-sg2-check`` runs the
+floorplan check on the placed levels with their spares; it reports grade 2's slice utilization
+beside grade 1's target instead of holding it to it, and counts the parked spare flops apart
+from the chains. ``make SG2=1 checks`` runs the project's scan, reset, flat timing and port
+latency checks on grade 2, and ``scripts/unit_timing.tcl`` writes the slack of every endpoint
+by unit with a histogram, the worst path into each unit and the data nets with the worst slew
+and load.
+
 Hand-off
 --------
 
 ``make handoff`` fills ``build/handoff/frozen/LEVEL/`` with the frozen design on the installed
 kit, ``build/handoff/eco/LEVEL/`` with the ECO on the requalified kit, and
-``build/handoff/csf/LEVEL/`` with release 1.2 on the requalified kit, for both levels. The 1.2
+``build/handoff/csf/LEVEL/`` with release 1.2 on the requalified kit, and
+``build/handoff/sg2/LEVEL/`` with speed grade 2 on the requalified kit, for both levels. The 1.2
 spares list adds a column ``used_by`` (``scripts/csf_spares.py``).
 
 .. list-table::
@@ -460,7 +523,8 @@ spares list adds a column ``used_by`` (``scripts/csf_spares.py``).
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the constraints of each mode
    * - ``LEVEL_spares.csv``
-     - the ECO's spare cells, written by ``flow/eco/spares_list.tcl`` from ``14_eco.odb`` (ECO set only)
+     - the spare cells, written by ``flow/eco/spares_list.tcl`` from ``14_eco.odb`` (ECO and 1.2
+       sets) or from grade 2's ``12_eco.odb`` (grade 2 set)
 
 The parasitics are extracted in one session for each corner with the kit's extraction rules,
 the requalified ones for the ECO. Those rules hold a single, nominal model, so the three files carry the same values:

@@ -518,7 +518,7 @@ Sign-off configurations ``pgd_slice_csf`` and ``pgd_top_csf`` take the same lock
 Speed grade 2 (release 2.0)
 ---------------------------
 
-Speed grade 2 runs the block at 125.50 MHz (7.968 ns), 255/237 of 116.64 MHz, the ratio of the OTU2 line rate to STM-64's, so that the block serves behind a deframer clocked at that rate, whose lane valid strobes gap the overhead out. It is release 1.2's function, client signal fail included, laid out anew on every mask on the requalified kit, in release 1.1's outline with its pins and pin order at both levels, so that the chip team swaps views and GDS and moves nothing. Releases 1.0 to 1.2 stay as released, and make still builds them. This plan follows the first trial at the new clock (run R026).
+Speed grade 2 runs the block at 125.50 MHz (7.968 ns), 255/237 of 116.64 MHz, the ratio of the OTU2 line rate to STM-64's, so that the block serves behind a deframer clocked at that rate, whose lane valid strobes gap the overhead out. It is release 1.2's function, client signal fail included, laid out anew on every mask on the requalified kit, in release 1.1's outline with its pins and pin order at both levels, so that the chip team swaps views and GDS and moves nothing. Releases 1.0 to 1.2 stay as released, and make still builds them. The plan below was written from the first trial at the new clock and changed by its review (Design review, S1 to S11); run R026 records the trials.
 
 Clock and constraints
 ~~~~~~~~~~~~~~~~~~~~~
@@ -527,44 +527,47 @@ Clock and constraints
 - Grade 2's functional mode has constraints of its own (``constraints/pgd_slice_sg2`` and ``constraints/pgd_top_sg2``); its shift mode is grade 1's. Grade 1's constraints stay as released, so the released layouts are still timed at 8.573 ns.
 - The top's ports keep their absolute delays: lanes 3.4 ns, packet 3.9 ns, AHB-Lite 5.0 ns. The slice's lanes keep 3.7 ns. Its register port and line stream keep the slice's own share of grade 1, 1.77 ns after the mean clock arrival, so their budget outside the slice falls from 6.8 to 6.2 ns; the top's side of those paths is timed by the slice's views and flat.
 - Crossings and the asynchronous resets keep the 8.5 ns bound: the crossings are held handshakes that settle over two core cycles, and the resets assert asynchronously, so neither bound follows the core period.
+- Every net is held to a 1.0 ns transition, well under the cells' own 2.51 ns, so that no weak cell drives a long wire with a slow edge (release 1.2's worst path spent about 2.5 ns in three drive-1 cells with 0.9 to 1.5 ns edges). The constraints set it, so the sign-off checks it too; the SRAM pins keep their own, tighter limits.
 
 What changes and what stays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Every level is synthesized, placed and routed again from release 1.2's patched RTL, on the requalified kit from the first synthesis on. The banned cells are ``dont_use`` in synthesis and absent from the cell LEF that the layout reads, so none can enter.
+- Every level is synthesized, placed and routed again from release 1.2's patched RTL, on the requalified kit from the first synthesis on. The banned cells are ``dont_use`` in synthesis and absent from the cell LEF that the layout reads, so none can enter; ``make sg2-banned`` counts them in the netlists, DEFs and views.
 - The flow is grade 1's, run with ``GRADE=sg2`` into ``build/sg2`` (Flow notes, Speed grade 2). Its scripts and settings are shared; grade 2's settings (``flow/LEVEL/sg2.tcl``) are read over the level's own.
-- The functions, ports, SRAMs (18), paths (four a slice), register map, scan chains (four a slice) and shares of IR drop are release 1.2's.
+- The functions, ports, SRAMs (18), paths (four a slice), register map, scan chains (four a slice), the tree's settings and the shares of IR drop are release 1.2's.
 
 Floorplan
 ~~~~~~~~~
 
 - The outline of each level is release 1.1's, and every signal pin is copied from release 1.1's final DEF of its level with its layer, shape and place; the supply pins come from the same grid. The sign-off's frozen check of each grade 2 configuration starts from release 1.1's final DEF and keeps ports, pins, pin order and outline.
-- The SRAMs keep grade 1's places: the slice's column of two facing pairs with 50 um pin channels, and the top's counter SRAMs in the centre. Trial R026 gave no path that a move would shorten: the slice's worst path at sign-off was an SRAM read into its capture flop with +0.26 ns.
-- The SRAM read-data capture flops (each flop that a DOUT pin drives alone) get a placement bound: a region as wide as their SRAM and 20 um deep from its pin edge, set before global placement at both levels (``capture_bound``). In trial R026 the placer left capture flops up to 0.19 pF of wire from their pins, behind a buffer.
+- The SRAMs keep grade 1's places, with 50 um pin channels in the slice; no trial showed a path that a move would shorten.
+- The SRAM read-data capture flops sit at their pins. Each DOUT net is kept from buffering from placement on, and after global placement each capture flop is moved to the first row beside its own pin, legalized with the rest and fixed there. A placement region along the pin edge was tried first: the legalizer treats one as a fence, which emptied the pin channels of the write-side flops and the top's counter adders, and global routing of the slice failed (Design review, S1). ``make sg2-capture`` holds every read-data pin to one flop within 100 um and no cell between.
+- The slice's SRAMs hang on the clock port's net, so they lead the registers' mean clock by about 0.6 ns at the slow corner, not the 0.9 ns that the tree aims at. The read path then leaves 1.33 ns for the DOUT wire and the flop's setup after clock to DOUT, derate and uncertainty, which a flop at its pin meets with about 1 ns to spare. At the fast corner the lead is below the write pins' hold time, so the write data keep their delay cells.
+- Utilization rises with the upsizing in the fixed outline: the floorplan check reports it beside grade 1's 52%.
 
-Repair
-~~~~~~
+Repair and ECO
+~~~~~~~~~~~~~~
 
-- The repairs keep more of the slew and capacitance limits in hand on data nets: from the first repair on, grade 2's ``repair_design`` keeps 70% of the cells' 2.51 ns slew limit (0.75 ns) and 50% of their capacitance limit, where grade 1 kept 25% from the tree on. In trial R026 a drive-1 cell drove up to 262 fF with up to 1.66 ns of slew in the routed slice, as in release 1.2's worst path.
-- Setup and hold margins, the tree's settings and the SRAMs' clock advance are grade 1's; trial R026 met hold at the fast corner by 0.059 ns at sign-off with them.
+- Setup is repaired to 0.3 ns in hand, not 0.05 ns: the sign-off's extraction read the CRC check 0.30 ns worse than the flow's own in the trial.
+- Each port's buffer is moved onto its pin before legalization: timing-driven placement had put one 1,170 um inside the top, and the kept port wire broke the antenna rule.
+- The routed level ends with a scripted ECO stage (``flow/sg2/eco.tcl``), which repairs setup and hold on extracted wires with the ECO's repair, routes the changed nets and extracts again each round, and puts the fill back. In the trials it mended the slice's hold at the SRAM write pins, which detailed routing had taken to -0.014 ns in the flow's extraction.
 
 RTL
 ~~~
 
-No RTL change is planned. In trial R026 every unit of both levels met setup at sign-off and in the flow's extraction, so no report calls for one. Should a placed or routed report show a path that cannot close otherwise, the change is a patch of grade 2's own (``eco/sg2_rtl.patch``), applied after release 1.2's patches to the copy in ``build/sg2/src``, and it keeps one-cycle CRC and descrambler updates, the 9-cycle commit, the 17-cycle first beat and the throughput goal.
+No RTL change. In every trial each unit of both levels met setup at sign-off and in the flow's extraction, so no report calls for one. Should one, the change is a patch of grade 2's own (``eco/sg2_rtl.patch``), applied after release 1.2's patches to the copy in ``build/sg2/src``, and it keeps one-cycle CRC and descrambler updates, the 9-cycle commit, the 17-cycle first beat and the throughput goal.
 
 Spares
 ~~~~~~
 
-About 1% of each level's standard cells are spares in clusters of twelve, release 1.1's mix (two scan flops, two each of NAND2, NOR2 and inverter, a buffer, an AOI21, an OAI21 and a MUX2 of drive 2), each input held low by a tie cell of its own, the flop's clock and reset included. They go in after repair and before the clock tree, so that the tree, the repairs and the router see them and legalization moves the logic round them: one cluster in each SRAM pin channel, the units' own counts among their cells (gather, frame buffer and hunt in the slice; merge, counters and register block at the top) and the rest spread over the level by k-means. The stage reports the distance from every logic cell to its nearest cluster (trial R026: median 100 um, at most 434 um in the slice, against 404 and 1,054 um to the nearest spare in release 1.2).
+About 1% of each level's standard cells are spares in clusters of twelve, release 1.1's mix (two scan flops, two each of NAND2, NOR2 and inverter, a buffer, an AOI21, an OAI21 and a MUX2 of drive 2), each input held low by a tie cell of its own, the flop's clock and reset included. They go in after repair and before the clock tree, so that the tree, the repairs and the router see them and legalization moves the logic round them: one cluster in each SRAM pin channel, the units' own counts among their cells (gather, frame buffer and hunt in the slice; merge, counters and register block at the top) and the rest spread over the level by k-means. The spare flops are parked off the chains. The stage reports the distance from every logic cell to its nearest cluster; the top's farthest cells, port buffers over the slices, lie beyond the 1,100 um that release 1.2's metal-only stage allowed (Design review, S11).
 
-Reach and risks at the new clock
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reach at the new clock
+~~~~~~~~~~~~~~~~~~~~~~
 
-- The per-path CRC, descrambler and cHEC loops: the front-end units met setup by 0.27 ns or more at placement in trial R026 (delineator +0.27 ns, descrambler +1.23 ns, hunt +0.68 ns, gather +0.26 ns).
-- The SRAM read path leaves about 0.8 ns after clock to DOUT, derate and uncertainty; the capture bound and the SRAMs' clock advance of 0.9 ns answer it.
-- The top's 128-bit read buses keep a flop at each end and repeaters; the top met setup by 0.85 ns in its own extraction in trial R026.
-- Hold at the fast corner with the requalified kit's capacitance, and the crossings at the new core-to-fabric ratio of 1.255, are read at sign-off and in flat timing.
+- The per-path CRC, descrambler and cHEC loops close at sign-off with back-to-back words of one path: state register to state register, the CRC bank has about 1.2 ns in hand and the delineator's about 1.0 ns; the CRC check into the gather stage's output is the loops' tightest endpoint (trial figures in run R026).
+- The top's 128-bit read buses keep a flop at each end and repeaters; the line stream reaches the centre's FIFOs with over 2 ns in hand.
+- The crossings at the core-to-fabric ratio of 1.255 keep more than 15 ns between a held word's load and its capture, against the 8.5 ns bound.
 
 Risks
 -----

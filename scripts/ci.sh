@@ -65,6 +65,7 @@ step sg2-src make sg2-src
 signoff_step signoff-top-sg2-function signoff/pgd_top_sg2.toml --only lock,design,bench --out build/ci/signoff-top-sg2
 signoff_step signoff-slice-sg2-function signoff/pgd_slice_sg2.toml --only lock,design,bench --out build/ci/signoff-slice-sg2
 step slice-sg2-place make pgd_slice-sg2-spares
+step slice-sg2-floorplan-check make pgd_slice-sg2-check
 step slice-sg2-early signoff run signoff/pgd_slice_sg2.toml --early build/sg2/pgd_slice/8_spares.def --out build/ci/early-slice-sg2
 step top-sg2-synth make pgd_top-sg2-synth
 step top-sg2-early signoff run signoff/pgd_top_sg2.toml --early build/sg2/pgd_top/synth.v --out build/ci/early-top-sg2
