@@ -482,7 +482,8 @@ doc/images/pgd_top_spares.png: $(BUILD)/pgd_top/eco/14_eco.def $(BUILD)/pgd_slic
 
 .PHONY: images
 images: doc/images/pgd_top_routed.png doc/images/pgd_slice_routed.png doc/images/pgd_slice_congestion.png \
-    doc/images/pgd_slice_spares.png doc/images/pgd_top_spares.png doc/images/pgd_slice_csf_spares.png
+    doc/images/pgd_slice_spares.png doc/images/pgd_top_spares.png doc/images/pgd_slice_csf_spares.png \
+    doc/images/pgd_slice_sg2_routed.png doc/images/pgd_top_sg2_routed.png
 
 # The spares of the 1.2 slice, those that the change uses in yellow.
 doc/images/pgd_slice_csf_spares.png: $(BUILD)/pgd_slice/csf/15_csf.def $(BUILD)/pgd_slice/csf/plan.csv scripts/spares_map.py \

@@ -39,7 +39,8 @@ sg2_script = $(firstword $(wildcard flow/sg2/$(2).tcl flow/$(1)/$(2).tcl) flow/$
 sg2_stage_input = $(if $(filter floorplan,$(2)),$(SG2)/$(1)/synth.v,$(call sg2_db,$(1),$(sg2_previous_$(2))))
 sg2_route = $(call route,$(1),$(2),GRADE=sg2 $(3))
 sg2_settings = flow/$(1)/settings.tcl flow/$(1)/sg2.tcl constraints/$(1)_sg2/func.sdc constraints/$(1)_sg2/shift.sdc
-# The pins stage copies release 1.1's pins from its final DEF.
+# The pins stage copies release 1.1's pins from its final DEF, which the ECO's last stage writes
+# beside its database.
 sg2_frozen_def = $(BUILD)/$(1)/eco/14_eco.def
 
 # SOURCES
@@ -82,7 +83,7 @@ $(SG2)/$(1)/$(2).stamp: $(SG2)/$(1)/$(sg2_previous_$(2)).stamp $(if $(filter pin
 	    $(call sg2_settings,$(1)) $(if $(filter eco,$(2)),tools/eco_repair.tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl) \
 	    $$(filter %.stamp,$$^)
 
-$(call sg2_db,$(1),$(2)): $(SG2)/$(1)/$(2).stamp $(call sg2_stage_input,$(1),$(2)) $(if $(filter pins,$(2)),$(call sg2_frozen_def,$(1)))
+$(call sg2_db,$(1),$(2)): $(SG2)/$(1)/$(2).stamp $(call sg2_stage_input,$(1),$(2)) $(if $(filter pins,$(2)),$(call eco_checkpoint,$(1),finish))
 	@mkdir -p $(SG2)/$(1)/logs $(SG2)/$(1)/reports
 	$$(call sg2_route,$(1),$(call sg2_script,$(1),$(2)),FROZEN_DEF=$(call sg2_frozen_def,$(1))) > $(SG2)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(SG2)/$(1)/logs/$(2).log; false; }
@@ -225,3 +226,14 @@ sg2-capture-spoiled: $(call sg2_db,pgd_slice,eco) scripts/capture_check.tcl
 
 pgd_slice-sg2-check pgd_top-sg2-check: %-sg2-check: $(SG2)/%/8_spares.odb
 	python3 scripts/check_floorplan.py --grade 2 --level $* --def $(SG2)/$*/8_spares.def
+
+# PICTURES
+# Grade 2's routed slice and top, drawn as grade 1's.
+doc/images/%_sg2_routed.png: $(SG2)/%/$(SG2_FINAL).odb scripts/layout_image.tcl scripts/palette_png.py
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen GRADE=sg2 LEVEL=$* DEF=$(SG2)/$*/$(SG2_FINAL).def IMAGE=$@ \
+	    openroad -exit scripts/layout_image.tcl > $(SG2)/$*/logs/image.log 2>&1 \
+	    || { tail -20 $(SG2)/$*/logs/image.log; false; }
+
+.PHONY: sg2-images
+sg2-images: doc/images/pgd_slice_sg2_routed.png doc/images/pgd_top_sg2_routed.png

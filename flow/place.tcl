@@ -9,6 +9,24 @@ source $layer_rc
 foreach port $held_ports {
     [[[ord::get_db_block] findBTerm $port] getNet] setDoNotTouch 1
 }
+# A level whose settings ask for it keeps the tie cells' nets from the placer's buffering too:
+# timing-driven placement had strung a chain of buffers and inverters from a tie cell across
+# grade 2's top, whose last inverter drove 360 fF with a 1.5 ns edge, which the flow, timing a
+# constant, did not see (trial R026). The repair stage gives each tied pin a tie cell of its own.
+if {[info exists keep_tie_nets] && $keep_tie_nets} {
+    set tie_nets 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 1
+                    incr tie_nets
+                }
+            }
+        }
+    }
+    puts "tie nets kept from buffering: $tie_nets"
+}
 # So are the reset nets behind the synchronizers' test-mode bypass where the settings give them
 # a tree of their own.
 if {[info exists reset_trees] && $reset_trees} {
@@ -120,6 +138,19 @@ if {[llength $captured] > 0} {
         set farthest [expr {max($farthest, $distance)}]
     }
     puts [format "capture flops fixed beside their DOUT pins, the farthest %.1f um from its pin" $farthest]
+}
+
+# The tie nets are free again once global placement is done; the repair stage splits them.
+if {[info exists keep_tie_nets] && $keep_tie_nets} {
+    foreach inst [$block getInsts] {
+        if {[regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 0
+                }
+            }
+        }
+    }
 }
 
 estimate_parasitics -placement

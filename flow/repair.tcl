@@ -130,7 +130,13 @@ if {[info exists reset_trees] && $reset_trees} {
     }
 }
 
+set held_settings [list $held_leaf_buffer $held_trunk_buffer $held_trunk_fanout $held_reach]
 foreach {port root root_x root_y} $roots {
+    # A reset net's tree may take settings of its own, where the level gives them.
+    lassign $held_settings held_leaf_buffer held_trunk_buffer held_trunk_fanout held_reach
+    if {[string match reset_* $port] && [info exists reset_tree_settings]} {
+        lassign $reset_tree_settings held_leaf_buffer held_trunk_buffer held_trunk_fanout held_reach
+    }
     $root setDoNotTouch 0
     set loads {}
     foreach iterm [$root getITerms] {
@@ -166,6 +172,7 @@ foreach {port root root_x root_y} $roots {
     lappend held $root
     puts "$port: $level levels"
 }
+lassign $held_settings held_leaf_buffer held_trunk_buffer held_trunk_fanout held_reach
 foreach object $held {
     $object setDoNotTouch 1
 }
@@ -174,6 +181,11 @@ puts "held port buffers: [expr {([llength $held] - [llength $roots] / 4) / 2}], 
 
 # DESIGN RULES
 estimate_parasitics -placement
+# Tie nets that placement kept whole are split into a tie cell for each pin first.
+if {[info exists keep_tie_nets] && $keep_tie_nets} {
+    repair_tie_fanout sg13g2_tielo/L_LO
+    repair_tie_fanout sg13g2_tiehi/L_HI
+}
 repair_design
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -5,13 +5,17 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # VIEWS
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
+# With GRADE=sg2, speed grade 2's level on the requalified kit's LEFs and grade 2's slice.
+set grade2 [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "sg2"}]
+set lefs [expr {$grade2 ? "build/kit" : "$platform/lef"}]
+set blocks [expr {$grade2 ? "build/sg2" : "build"}]
+read_lef $lefs/sg13g2_tech.lef
+read_lef $lefs/sg13g2_stdcell.lef
 foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_2P_*x32_c2_bm_bist.lef] {
     read_lef $lef
 }
 if {$level eq "pgd_top"} {
-    read_lef build/pgd_slice/views/pgd_slice.lef
+    read_lef $blocks/pgd_slice/views/pgd_slice.lef
 }
 read_def $::env(DEF)
 
@@ -29,7 +33,7 @@ set options {}
 foreach control $hidden {
     lappend options -display_option [list $control false]
 }
-set rendered build/$level/image_rendered.png
+set rendered $blocks/$level/image_rendered.png
 save_image -width $width {*}$options {*}[expr {[info exists ::env(AREA)] ? [list -area $::env(AREA)] : {}}] $rendered
 
 # The rendering is written again with a palette of 216 colours, at about a sixth of its size.

@@ -93,7 +93,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--configs", nargs="+",
                         default=["pgd_slice", "pgd_top", "pgd_slice_eco", "pgd_top_eco",
-                                 "pgd_slice_csf", "pgd_top_csf"])
+                                 "pgd_slice_csf", "pgd_top_csf", "pgd_slice_sg2", "pgd_top_sg2"])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -110,7 +110,7 @@ def main():
 
     slow = "timing/func/slow_1p08V_125C"
     fast = "timing/func/fast_1p32V_m40C"
-    for config in ("pgd_slice_eco", "pgd_slice_csf"):
+    for config in ("pgd_slice_eco", "pgd_slice_csf", "pgd_slice_sg2", "pgd_top_sg2"):
         if config not in args.configs:
             continue
         folder = os.path.join(args.signoff, config)
@@ -124,12 +124,12 @@ def main():
 
     checks = []
     sources = []
-    for folder in ("checks", "checks-eco", "checks-csf"):
+    for folder in ("checks", "checks-eco", "checks-csf", "checks-sg2"):
         checks.append(f"[{folder}]\n")
         for run in ("func_slow", "func_fast", "shift_slow", "shift_fast"):
             path = os.path.join(args.build, folder, "flat", f"{run}.log")
             sources.append(f"build/{folder}/flat/{run}.log")
-            checks.append(lines_matching(path, r"^FLAT "))
+            checks.append(lines_matching(path, r"^(FLAT |flat reset path)"))
     write("flat_timing.txt", sources, "".join(checks))
 
     targets = os.path.join(args.build, "csf", "targets.log")

@@ -14,6 +14,10 @@ if {![file readable $db_file]} {
     error "missing $db_file"
 }
 read_db $db_file
+# From the tree on, the port budgets count from the registers' mean clock arrival.
+if {$wires ne "placement"} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc
 source $layer_rc
 if {$wires ne "placement"} {

@@ -7,6 +7,8 @@
 # placement, with no buffer between: the read path leaves about 1.3 ns after the SRAM's clock
 # to DOUT at the slow corner.
 set capture_at_pins 1
+# The tie cells' nets are kept from the placer's buffering (trial R026).
+set keep_tie_nets 1
 
 # REPAIR
 # Each port's buffer sits at its pin: timing-driven placement left one 1,170 um inside the top,
@@ -16,13 +18,22 @@ set port_buffers_at_pins 1
 # ports do, where repair had strung a chain (trial R026).
 set reset_trees 1
 set reset_tree_min 100
+# A reset tree is built for speed: leaves of buf_4, trunks of buf_16 with six branches, and a
+# repeater every 800 um. With the held ports' settings the slice's tree took 3.3 ns of the flat
+# reset path in shift mode, which missed its 8.5 ns bound by 0.123 ns (trial R026).
+set reset_tree_settings {sg13g2_buf_4 sg13g2_buf_16 6 800.0}
+# The held ports' and the reset nets' trees take a repeater every 350 um: with grade 1's 500 um
+# a scan-enable repeater of the top saw a 1.06 ns edge at sign-off (trial R026).
+set held_reach 350.0
 # Setup is repaired to 0.3 ns in hand: the sign-off's extraction, with 12% more capacitance at
 # the slow corner, read the slice's CRC check 0.30 ns worse than the flow's own (trial R026).
 set setup_margin 0.3
 
 # ECO
 # The routed level's last repair keeps these in hand, in ns, on the flow's own extraction.
-set grade2_eco_setup_margin 0.25
+# The slice's setup margin is the larger: the sign-off read its CRC check (u_back.u_gather.
+# out_fcs_ok) 0.30 ns worse than the flow did, and it ended at +0.023 ns with 0.25 (trial R026).
+set grade2_eco_setup_margin 0.45
 set grade2_eco_hold_margin 0.06
 # and holds every net to this transition, in ns, under the constraints' 1.0 ns.
 set grade2_eco_max_transition 0.85

@@ -6,6 +6,8 @@
 # Every counter SRAM read-data capture flop is fixed in the first row beside its DOUT pin after
 # global placement, with no buffer between, as in the slice.
 set capture_at_pins 1
+# The tie cells' nets are kept from the placer's buffering (trial R026).
+set keep_tie_nets 1
 # Grade 1's move of the capture flops that lie beyond this reach of their pin edge is left to
 # the step above.
 unset capture_reach
@@ -18,6 +20,13 @@ set port_buffers_at_pins 1
 # ports do, where repair had strung a chain (trial R026).
 set reset_trees 1
 set reset_tree_min 100
+# A reset tree is built for speed: leaves of buf_4, trunks of buf_16 with six branches, and a
+# repeater every 800 um. With the held ports' settings the slice's tree took 3.3 ns of the flat
+# reset path in shift mode, which missed its 8.5 ns bound by 0.123 ns (trial R026).
+set reset_tree_settings {sg13g2_buf_4 sg13g2_buf_16 6 800.0}
+# The held ports' and the reset nets' trees take a repeater every 350 um: with grade 1's 500 um
+# a scan-enable repeater of the top saw a 1.06 ns edge at sign-off (trial R026).
+set held_reach 350.0
 # Setup is repaired to 0.3 ns in hand: the sign-off's extraction, with 12% more capacitance at
 # the slow corner, read the slice's CRC check 0.30 ns worse than the flow's own (trial R026).
 set setup_margin 0.3
