@@ -24,11 +24,30 @@ foreach entry $sram_clock_pins {
     [lindex $entry 0] disconnect
 }
 
+# CLOCK GATES
+# A level whose settings ask for it keeps its clock gates where placement put them while the
+# tree is built: the tree builder had moved one of grade 2's top by over 1,100 um, away from the
+# scan-enable leaf that the repair stage had built beside it, whose wire then gave its SCE pin a
+# 1.41 ns edge at sign-off (trial R026).
+set held_gates {}
+if {[info exists keep_clock_gates] && $keep_clock_gates} {
+    foreach inst [$block getInsts] {
+        if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+            lappend held_gates $inst
+        }
+    }
+    puts "clock gates kept in place: [llength $held_gates]"
+}
+
 # CLOCK TREES
 # Leaves drive at most eight pins, as the cells' fanout limit of 8 binds clock nets too.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
+foreach inst $held_gates {
+    $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # The tree's nets from a clock port down through buffers, with the arrival at each driver.

@@ -184,9 +184,14 @@ The longest flat reset path in shift mode fell to 6.577 ns (+1.690 ns against 8.
 func mode it is 4.533 ns (+3.758 ns). Flat timing passed in both modes: func +0.386 ns setup at
 slow and +0.062 ns hold at fast, shift +0.811 ns. The slice passed every check, but with
 +0.023 ns of setup on the CRC check (``u_back.u_compact.out_path[1]`` to
-``u_back.u_gather.out_fcs_ok``), which the flow's own extraction read at about +0.32 ns.
+``u_back.u_gather.out_fcs_ok``), which the flow's own extraction read at about +0.32 ns. The top
+failed its slew check on 14 scan-enable pins, the worst ``g_fifo[0].u_fifo.u_in_gate.u_icg/SCE``
+at 1.41 ns: the tree builder had moved that clock gate from (1,739, 34) to (2,632, 507) um, away
+from the scan-enable leaf that the repair stage had built beside it.
 
-What followed: the slice's ECO stage repairs setup to 0.45 ns in hand, not 0.25 ns.
+What followed: the slice's ECO stage repairs setup to 0.45 ns in hand, not 0.25 ns, and the clock
+gates stay in place while the tree is built (``keep_clock_gates``). Every held-tree leaf then
+lies within 111 um of its loads at the top and 243 um in the slice.
 
 Trial T10
 ---------

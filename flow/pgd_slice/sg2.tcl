@@ -25,6 +25,8 @@ set reset_tree_settings {sg13g2_buf_4 sg13g2_buf_16 6 800.0}
 # The held ports' and the reset nets' trees take a repeater every 350 um: with grade 1's 500 um
 # a scan-enable repeater of the top saw a 1.06 ns edge at sign-off (trial R026).
 set held_reach 350.0
+# The clock gates stay where placement put them while the tree is built (trial R026).
+set keep_clock_gates 1
 # Setup is repaired to 0.3 ns in hand: the sign-off's extraction, with 12% more capacitance at
 # the slow corner, read the slice's CRC check 0.30 ns worse than the flow's own (trial R026).
 set setup_margin 0.3
