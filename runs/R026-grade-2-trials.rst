@@ -193,7 +193,21 @@ What followed: the slice's ECO stage repairs setup to 0.45 ns in hand, not 0.25 
 gates stay in place while the tree is built (``keep_clock_gates``). Every held-tree leaf then
 lies within 111 um of its loads at the top and 243 um in the slice.
 
-Trial T10
+Trial T10: clock gates in place, slice setup margin
+---------------------------------------------------
+
+The slice passed every check: setup +0.335 ns, hold +0.065 ns at fast, 17.1 mW. Flat timing
+passed, func +0.439 ns at slow, hold +0.076 ns at fast, shift +0.439 ns; the longest flat reset
+path in shift mode is 6.554 ns (+1.741 ns). The top's slew check passed, but its setup check
+failed by 0.163 ns in both modes on the register crossing ``u_ahb_slave.request_addr[4]`` to
+``u_core_regs.response[7]``, bounded at 8.5 ns: a path of weak inverters on 100 to 190 fF of
+wire, which the sign-off read at 8.319 ns and the flow's nominal extraction at 7.713 ns.
+
+What followed: the top's ECO stage repairs the crossings between the two clocks to 7.8 ns, under
+the constraints' 8.5 ns (``grade2_eco_crossing_bound``). The top's slack, slew, antenna and
+bound checks then passed in a run with ``--only``.
+
+Trial T11
 ---------
 
 The layout of the commit that follows this record, signed off in the record run, R027.

@@ -39,3 +39,6 @@ set grade2_eco_setup_margin 0.25
 set grade2_eco_hold_margin 0.06
 # and holds every net to this transition, in ns, under the constraints' 1.0 ns.
 set grade2_eco_max_transition 0.85
+# The crossings between the core and fabric clocks are repaired to this bound, in ns, under the
+# constraints' 8.5 ns, for the sign-off's slower reading of their long wires (trial R026).
+set grade2_eco_crossing_bound 7.8

@@ -21,6 +21,14 @@ foreach {layers adjustment} $layer_adjustments {
 # capacitance at the slow corner: on the flow's nominal extraction one net that ended at
 # 0.89 ns read 1.001 ns at sign-off (trial R026).
 set_max_transition $grade2_eco_max_transition [current_design]
+# Where the level's settings give one, the crossings between the core and fabric clocks are
+# repaired to a shorter bound than the constraints' 8.5 ns: the top's register crossing runs on
+# long wires through weak cells, and the sign-off read it 0.6 ns slower than the flow's nominal
+# extraction, 0.163 ns over its bound (trial R026).
+if {[info exists grade2_eco_crossing_bound]} {
+    set_max_delay $grade2_eco_crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+    set_max_delay $grade2_eco_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+}
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 puts "before the ECO:"
 report_scenes
