@@ -144,6 +144,11 @@ with the clocks propagated. Paths inside the slices, and across their pins, are 
 top's own clock tree, and the port budgets count from the mean arrival of every register of
 the block, slices included.
 
+Each session also reports the longest path from each reset port, ``core_rst_n`` and
+``hresetn``, against its ``set_max_delay`` bound, with its arrival, required time and slack
+(``flat reset path`` lines), since each level passes its share of that bound on its own while
+the flat path adds the two. It fails when no path from a reset port is reported.
+
 It fails on a missing file, on fewer or other slice copies, on negative setup or hold slack,
 and on any driver whose net has a load but no parasitics or only some of them. A driver
 without a load has no wire to extract. There are 599 such drivers in every run: 512
@@ -538,3 +543,40 @@ with a FAIL line, each failing only its own target, and a missing checks folder,
 the run; the mask comparison a slice GDS with a GatPoly box, a Metal2 box and a Metal1 text
 added, which must fail on GatPoly alone and list the other two, and a missing GDS and a layer
 that the kit does not list, which stop it; the top's check a DEF that lacks one Metal3 segment.
+
+Speed grade 2 checks
+--------------------
+
+Speed grade 2 (Specification, Speed grade 2) is held to the checks above with ``SG2=1``, which
+read grade 2's final netlists and DEFs (``build/sg2/LEVEL/12_eco``), its RTL copy and its
+constraints (``constraints/pgd_top_sg2``) on the requalified kit, into ``build/checks-sg2/``; the
+flat timing's spoiled clock is 6.968 ns there. Three checks of its own follow. They read the
+files of ``build/sg2/`` as they stand; the capture check needs the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``sg2-banned`` (``scripts/sg2_banned.py``, with ``scripts/eco_targets.py``'s readers)
+     - grade 2's synthesized and final netlists, final DEFs and views of both levels
+     - no DEF component, netlist instance or view names a banned cell; a file that is
+       missing or that has no COMPONENTS section stops it
+   * - ``sg2-capture`` (``scripts/capture_check.tcl``, run by the router)
+     - each level's ``12_eco.odb``
+     - every SRAM read-data pin with a load drives exactly one flop, with no cell between,
+       within ``CAPTURE_LIMIT`` (100 um, Manhattan, pin centre to cell centre); it prints the
+       median and the farthest distance
+   * - ``pgd_slice-sg2-check``, ``pgd_top-sg2-check`` (``scripts/check_floorplan.py --grade 2``)
+     - each level's ``8_spares.def`` with grade 2's slice abstract at the top
+     - the floorplan check's items, with two changes for grade 2: the slice's utilization is
+       reported beside grade 1's 52% target instead of held to it, since grade 2 keeps grade
+       1's outline, and the spare flops (``spare_*``) are counted apart from the chains, where
+       they must not be
+
+Their spoiled targets must fail: ``sg2-banned-spoiled`` on a copy of the slice's final netlist
+with one ``sg13g2_nand2_1`` turned into ``sg13g2_xor2_1`` and of its DEF with one turned into
+``sg13g2_mux2_1``, each named in the failure, and on a missing DEF; ``sg2-capture-spoiled`` at a
+limit of 1 um, and on a missing database. The floorplan check's own spoiled case is grade 1's.
+

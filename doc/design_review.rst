@@ -200,7 +200,7 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - The planned bound limited how deep a capture flop sat, not how far along the edge: seven trial flops inside it lay 149 to 227 um from their pins behind a buffer, and a 50% capacitance margin would halve the read-data pin's 64 fF limit and buffer them all.
      - medium
      - The flop goes to its own pin with its DOUT net kept from repair; the data margins were dropped (S7).
-     - the capture check: median 11.1 um and at most 89.7 um in the slice, 8.1 and 17.4 um at the top (run R026)
+     - the capture check: median 10.8 um and at most 76.3 um in the slice, 8.1 and 16.0 um at the top (run R027)
    * - S3
      - The plan counted on the SRAMs' 0.9 ns clock advance in the slice, but the slice's SRAMs hang on the clock port's net and reach only 0.59 ns ahead of the registers' mean at the slow corner; at the fast corner the lead of 0.21 ns is below the write pins' hold time, so delay cells stay on the write data.
      - medium
@@ -220,7 +220,7 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - Grade 2 had no floorplan or utilization check, and the slice rises above grade 1's band of 52% within 2 points in the fixed outline.
      - medium
      - The floorplan check runs on both grade 2 levels with their spares (``make pgd_slice-sg2-check pgd_top-sg2-check``, in CI for the slice); it holds pins, keep-outs, scan and layers as in grade 1 and reports grade 2's utilization beside grade 1's 52% instead of holding it to that band.
-     - the floorplan check of grade 2 (run R026: 55.2% in the slice, 0 checks failed)
+     - the floorplan check of grade 2 (run R027: 56.5% in the slice with its spares, 0 checks failed at either level)
    * - S7
      - The planned data margins (70% of slew, 50% of capacitance) would also cut the SRAM pins' own limits, to 0.179 ns and 32 fF.
      - low
@@ -245,7 +245,7 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - 209 of the top's cells lie more than 1,100 um from the nearest spare cluster, up to 1,936 um (lane input buffers over slice 0), beyond the reach that release 1.2's metal-only stage allowed.
      - low
      - Stated: the run record gives each level's reach, and the top's far cells are port buffers, which a metal-only fix rarely needs.
-     - the spares stage's reach report (run R026)
+     - the spares stage's reach report: at most 444 um in the slice and 1,961 um at the top in release 2.0 (run R027)
 
 Status
 ------

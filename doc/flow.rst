@@ -461,22 +461,31 @@ takes the place of a stage's own:
        either side stops the stage
    * - place
      - ``flow/place.tcl``
-     - keeps the DOUT nets from buffering, and fixes each capture flop beside its pin after
-       global placement (``capture_at_pins``)
+     - keeps the DOUT nets, the tie cells' nets and the reset nets behind the test-mode bypass
+       from the placer's buffering, and fixes each capture flop beside its pin after global
+       placement (``capture_at_pins``, ``keep_tie_nets``)
    * - repair
      - ``flow/repair.tcl``
-     - moves each kept port buffer onto its pin (``port_buffers_at_pins``), and repairs setup to
-       0.3 ns in hand
+     - moves each kept port buffer onto its pin (``port_buffers_at_pins``), gives every tied pin a
+       tie cell of its own, builds the held ports' trees with a repeater every 350 um and each
+       reset net behind a test-mode bypass a fast tree of its own (``reset_trees``: ``buf_16``
+       trunks with six branches, ``buf_4`` leaves, a repeater every 800 um), and repairs setup
+       to 0.3 ns in hand
    * - spares
      - ``flow/sg2/spares.tcl``
      - puts about 1% of the cells in spare clusters with their ties, by the cluster centres of
        ``flow/eco/clusters.tcl``, legalizes, and reports each logic cell's distance to its
        nearest cluster; writes ``8_spares.odb``, which the tree reads
+   * - cts
+     - ``flow/cts.tcl``
+     - keeps the clock gates in place while the tree is built (``keep_clock_gates``)
    * - eco
      - ``flow/sg2/eco.tcl``
-     - the routed level's last repair of setup and hold on extracted wires, with the ECO's
-       repair hook (``tools/eco_repair.tcl``) and the clock tree locked, then fill; writes
-       ``12_eco.odb``, grade 2's final database
+     - the routed level's last repair on extracted wires, with the ECO's repair hook
+       (``tools/eco_repair.tcl``) and the clock tree locked, then fill: setup to 0.25 ns in hand
+       (0.45 ns in the slice), hold to 0.06 ns, every net to a 0.85 ns transition, and at the top
+       the crossings between the two clocks to 7.8 ns; writes ``12_eco.odb``, grade 2's final
+       database
    * - views, GDS, hand-off
      - ``flow/views.tcl``, ``flow/gds.py``, ``flow/handoff.tcl``, ``flow/eco/spares_list.tcl``
      - as in grade 1, from ``12_eco``

@@ -545,12 +545,25 @@ Floorplan
 - The slice's SRAMs hang on the clock port's net, so they lead the registers' mean clock by about 0.6 ns at the slow corner, not the 0.9 ns that the tree aims at. The read path then leaves 1.33 ns for the DOUT wire and the flop's setup after clock to DOUT, derate and uncertainty, which a flop at its pin meets with about 1 ns to spare. At the fast corner the lead is below the write pins' hold time, so the write data keep their delay cells.
 - Utilization rises with the upsizing in the fixed outline: the floorplan check reports it beside grade 1's 52%.
 
+.. figure:: images/pgd_slice_sg2_routed.png
+
+   Grade 2's routed slice, drawn as grade 1's: the four frame buffer SRAMs in their column with
+   the capture and write-side flops in the two pin channels, and the logic strip east of them,
+   Metal2 in red (run R027).
+
+.. figure:: images/pgd_top_sg2_routed.png
+
+   Grade 2's routed top, with grade 2's slices drawn as their abstracts (run R027).
+
 Repair and ECO
 ~~~~~~~~~~~~~~
 
 - Setup is repaired to 0.3 ns in hand, not 0.05 ns: the sign-off's extraction read the CRC check 0.30 ns worse than the flow's own in the trial.
 - Each port's buffer is moved onto its pin before legalization: timing-driven placement had put one 1,170 um inside the top, and the kept port wire broke the antenna rule.
-- The routed level ends with a scripted ECO stage (``flow/sg2/eco.tcl``), which repairs setup and hold on extracted wires with the ECO's repair, routes the changed nets and extracts again each round, and puts the fill back. In the trials it mended the slice's hold at the SRAM write pins, which detailed routing had taken to -0.014 ns in the flow's extraction.
+- In shift mode the reset port reaches every flop through the net behind each reset synchronizer's test-mode bypass. That net gets a tree of its own, built for speed (``buf_16`` trunks with six branches, ``buf_4`` leaves, a repeater every 800 um), because repair alone strung the slice's into a chain of 25 buffers and the flat reset path missed its 8.5 ns bound in a later trial (Design review, G1). The held ports' trees take a repeater every 350 um, since their edges are not timed by the flow.
+- The tie cells' nets are kept from the placer's buffering, and every tied pin gets a tie cell of its own: placement had strung buffers from the top's tie-high cell with edges that the flow, timing a constant, never saw.
+- The clock gates stay in place while the tree is built: the tree builder had moved one of the top's 1,100 um from its scan-enable leaf.
+- The routed level ends with a scripted ECO stage (``flow/sg2/eco.tcl``), which repairs on extracted wires with the ECO's repair, routes the changed nets and extracts again each round, and puts the fill back: setup to 0.25 ns in hand (0.45 ns in the slice, whose CRC check the sign-off reads 0.3 ns slower than the flow), hold to 0.06 ns, every net to 0.85 ns, and at the top the crossings between the two clocks to 7.8 ns, since the sign-off read the register crossing's long wires 0.6 ns slower than the flow. In the trials it also mended the slice's hold at the SRAM write pins, which detailed routing had taken to -0.014 ns in the flow's extraction.
 
 RTL
 ~~~

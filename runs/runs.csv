@@ -63,3 +63,15 @@ R025,9473fd0,pgd_top_csf,signoff,0.264,0.000,0.069,,0,588666,13097,"SIGNOFF OPEN
 R025,9473fd0,pgd_slice_csf,drc extra rules,,,,,0,,,"PASS, 862 rules, no marker, 894 s"
 R025,9473fd0,pgd_top_csf,drc extra rules,,,,,0,,,"PASS, 862 rules, 1705 s; 6 min-area markers in the deck log, all inside slices"
 R025,e6b79dd,all six,signoff --release,,,,,,,,"SIGNOFF PASS at pgd_slice, pgd_top, pgd_slice_eco, pgd_top_eco and pgd_slice_csf against the record; SIGNOFF FAIL at pgd_top_csf on frozen alone (the pending tool item, which a release run does not allow)"
+R026,7324ada,pgd_slice_sg2,trial T1 signoff,0.258,0.000,0.059,,0,442402,19779,"grade 2 trial: grade 1's flow at 7.968 ns on the requalified kit; every check passed but record"
+R026,7324ada,pgd_top_sg2,trial T1 signoff,0.504,0.000,0.068,,,588092,13271,"grade 2 trial: failed antenna (hwdata[5], ratio 1301.5), levels and record"
+R026,,pgd_slice_sg2,trial T2 global route,,,,,,,,"capture bound as a placement region: global route failed, 675 nets across a pin channel edge for 419 tracks"
+R026,df8be67,pgd_slice_sg2,trial T3 signoff,0.292,0.000,0.071,,0,450960,19779,"capture flops at their pins, ECO stage; every check passed but record; flat reset path in shift 8.268 ns (+0.014)"
+R026,df8be67,pgd_slice_sg2,trial T4 signoff,,,,,0,,19779,"reset trees: flat reset path in shift 6.976 ns; failed electrical (one net at 1.001 ns against 1.0)"
+R026,df8be67,pgd_slice_sg2,trial T5 signoff,0.243,0.000,0.076,,0,456340,19779,"ECO transition 0.85 ns; every check passed but record"
+R026,df8be67,pgd_top_sg2,trial T5 signoff,,,,,,,13111,"failed electrical: 20 pins on a buffer chain from a tie cell, worst 1.559 ns"
+R026,1c423e6,pgd_top_sg2,trial T8 signoff,,,,,,,,"held-port repeaters every 350 um: electrical passed; recovery in shift missed by 0.243 ns; flat reset path in shift 8.359 ns (-0.123)"
+R026,1c423e6,pgd_slice_sg2,trial T9 signoff,0.023,0.000,0.084,,0,459110,19779,"fast reset trees: flat reset path in shift 6.577 ns; every check passed but record"
+R026,1c423e6,pgd_top_sg2,trial T9 signoff,,,,,,,,"failed electrical: 14 scan-enable pins, worst a clock gate's SCE at 1.41 ns after the tree builder moved it"
+R026,b10cd1f,pgd_slice_sg2,trial T10 signoff,0.335,0.000,0.065,,0,461690,19779,"clock gates kept in place, slice ECO setup margin 0.45; every check passed but record"
+R026,b10cd1f,pgd_top_sg2,trial T10 signoff,-0.163,,,,,,,"failed setup on the register crossing request_addr[4] to response[7], bound 8.5 ns"
