@@ -47,6 +47,22 @@ pgd_slice_eco,setup_slack_ns,0.157986
 pgd_slice_eco,synth_cells,17363
 pgd_slice_eco,timed_endpoints,24443
 pgd_slice_eco,wire_length_um,1.43957e+06
+pgd_slice_sg2,bench_cycles,7241
+pgd_slice_sg2,bench_first_beat_latency_cycles,14
+pgd_slice_sg2,bench_out_beats_per_cycle,1
+pgd_slice_sg2,cell_area_um2,461690
+pgd_slice_sg2,core_area_um2,1.42644e+06
+pgd_slice_sg2,die_area_um2,1.44689e+06
+pgd_slice_sg2,excepted_endpoints,7838
+pgd_slice_sg2,exceptions,8
+pgd_slice_sg2,hold_slack_ns,0.06495
+pgd_slice_sg2,max_delays_ns,8.5
+pgd_slice_sg2,period_ns,7.968
+pgd_slice_sg2,power_mw,17.0955
+pgd_slice_sg2,setup_slack_ns,0.334499
+pgd_slice_sg2,synth_cells,19779
+pgd_slice_sg2,timed_endpoints,24503
+pgd_slice_sg2,wire_length_um,1.53857e+06
 pgd_top,bench_cycles,7049
 pgd_top,bench_first_beat_latency_cycles,14
 pgd_top,bench_out_beats_per_cycle,1
@@ -95,3 +111,19 @@ pgd_top_eco,setup_slack_ns,0.264025
 pgd_top_eco,synth_cells,13097
 pgd_top_eco,timed_endpoints,40380
 pgd_top_eco,wire_length_um,2.41749e+06
+pgd_top_sg2,bench_cycles,7241
+pgd_top_sg2,bench_first_beat_latency_cycles,14
+pgd_top_sg2,bench_out_beats_per_cycle,1
+pgd_top_sg2,cell_area_um2,625658
+pgd_top_sg2,core_area_um2,7.56642e+06
+pgd_top_sg2,die_area_um2,7.56642e+06
+pgd_top_sg2,excepted_endpoints,13592
+pgd_top_sg2,exceptions,18
+pgd_top_sg2,hold_slack_ns,0.084137
+pgd_top_sg2,max_delays_ns,12.5
+pgd_top_sg2,period_ns,7.968
+pgd_top_sg2,power_mw,79.7518
+pgd_top_sg2,setup_slack_ns,0.19321
+pgd_top_sg2,synth_cells,13252
+pgd_top_sg2,timed_endpoints,40380
+pgd_top_sg2,wire_length_um,2.49017e+06
