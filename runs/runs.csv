@@ -75,3 +75,13 @@ R026,1c423e6,pgd_slice_sg2,trial T9 signoff,0.023,0.000,0.084,,0,459110,19779,"f
 R026,1c423e6,pgd_top_sg2,trial T9 signoff,,,,,,,,"failed electrical: 14 scan-enable pins, worst a clock gate's SCE at 1.41 ns after the tree builder moved it"
 R026,b10cd1f,pgd_slice_sg2,trial T10 signoff,0.335,0.000,0.065,,0,461690,19779,"clock gates kept in place, slice ECO setup margin 0.45; every check passed but record"
 R026,b10cd1f,pgd_top_sg2,trial T10 signoff,-0.163,,,,,,,"failed setup on the register crossing request_addr[4] to response[7], bound 8.5 ns"
+R027,d0e7a3f,pgd_slice,signoff,0.267,0.000,0.077,,0,423151,17363,SIGNOFF PASS with --record; frozen design unchanged
+R027,d0e7a3f,pgd_top,signoff,0.603,0.000,0.100,,0,578863,13097,SIGNOFF PASS with --record; frozen design unchanged
+R027,d0e7a3f,pgd_slice_eco,signoff,0.158,0.000,0.077,,0,434966,17363,SIGNOFF PASS with --record; release 1.1 unchanged
+R027,d0e7a3f,pgd_top_eco,signoff,0.264,0.000,0.069,,0,588666,13097,SIGNOFF PASS with --record; release 1.1 unchanged
+R027,d0e7a3f,pgd_slice_csf,signoff,0.146,0.000,0.073,,0,434966,17445,SIGNOFF PASS with --record; release 1.2 unchanged
+R027,d0e7a3f,pgd_top_csf,signoff,0.264,0.000,0.069,,0,588666,13097,"SIGNOFF OPEN with --record; open: frozen (tool item), as in R025"
+R027,d0e7a3f,pgd_slice_sg2,signoff,0.334,0.000,0.065,,0,461690,19779,"SIGNOFF PASS with --record; release 2.0 at 7.968 ns; 240 spares; utilization 56.5%"
+R027,d0e7a3f,pgd_top_sg2,signoff,0.193,0.000,0.084,,0,625658,13252,"SIGNOFF PASS with --record; release 2.0 at 7.968 ns; 204 spares; flat +0.635 ns, reset path in shift 6.549 ns"
+R027,d0e7a3f,pgd_slice_sg2,drc extra rules,,,,,0,,,"PASS, 862 rules, no marker, 615 s (on the same layout in the working build)"
+R027,d0e7a3f,pgd_top_sg2,drc extra rules,,,,,,,,"ERROR: one deck killed by the machine memory limit after 7407 s beside other runs; a second run had not ended at the hand-in; not checked"
