@@ -354,6 +354,100 @@ After taking the 1.2 set the chip team must re-run the chip's timing at every co
 
 No front-end layer, no TopMetal layer and no text differs at either level (``make csf-masks``, run R025). The chip team orders new masks for Metal1 to Metal5 and Via1 to Via4 alone.
 
+Release 2.0: speed grade 2
+--------------------------
+
+Release 2.0 runs the block at 125.50 MHz (``core_clk`` at 7.968 ns), with release 1.2's function, on the requalified kit (Specification, Speed grade 2). It is a new layout of every mask at both levels, in release 1.1's outline with release 1.1's pins, pin layers and pin order: the sign-off's frozen check of ``pgd_slice_sg2`` and ``pgd_top_sg2`` starts from release 1.1's final DEF of each level and finds ports, pins, pin order and outline unchanged (run R027). The chip team swaps views and GDS and moves nothing. The fabric clock stays at 100 MHz, scan shift at 25 MHz, and every port delay keeps its absolute value: lanes 3.4 ns, packet 3.9 ns, AHB-Lite 5.0 ns, counted from the mean clock arrival at the port registers as before.
+
+``make handoff`` writes the grade 2 set into ``build/handoff/sg2/LEVEL/``, beside the frozen, 1.1 and 1.2 sets. The chip team replaces everything, at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Slice and top
+   * - GDS
+     - new, every layer
+   * - LEF abstract
+     - new: the same outline, pins and pin layers as release 1.1, new obstructions
+   * - Pin order
+     - the same as release 1.1's
+   * - Liberty, slow, typical and fast
+     - new, timed at 7.968 ns on the requalified kit, each written in a session with its corner alone
+   * - Netlist
+     - new, with grade 2's spare cells and their ties
+   * - SPEF at each corner
+     - new, extracted with the requalified rules
+   * - SDC of each mode
+     - new for ``func`` (7.968 ns, with a 1.0 ns transition limit on every net); ``shift`` is unchanged
+   * - Spares list
+     - new: 240 spares in each slice and 204 at the top, in clusters of twelve placed with the logic
+
+The scan chains keep their ports and their clocks. Their lengths come from grade 2's netlists (the project's chain trace, with the scan shift simulation shifting every chain at that length):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.2
+     - Release 2.0
+   * - Slice chains 0 to 3 (``scan_in[4K]`` to ``scan_in[4K+3]``)
+     - 976, 980, 982, 978
+     - 979 each
+   * - Top chains ``scan_in[16]`` to ``scan_in[20]`` (``core_clk``)
+     - 1,282 to 1,283
+     - 1,282 to 1,283
+   * - Top chain ``scan_in[21]`` (``hclk``)
+     - 143
+     - 143
+
+The spare flops are parked off every chain with a tied clock, as in release 1.1.
+
+Clock insertion delay to the port registers of release 2.0, flat, functional mode (ns, min / mean / max, run R027), measured as the table above measures grade 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port group (flops)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk``
+     - lane inputs (144)
+     - 2.371 / 2.460 / 2.524
+     - 1.581 / 1.639 / 1.680
+     - 1.130 / 1.165 / 1.189
+   * - ``core_clk``
+     - packet outputs (142)
+     - 2.476 / 2.482 / 2.492
+     - 1.599 / 1.605 / 1.610
+     - 1.089 / 1.095 / 1.098
+   * - ``core_clk``
+     - other ports (55)
+     - 2.366 / 2.489 / 2.645
+     - 1.580 / 1.646 / 1.735
+     - 1.092 / 1.158 / 1.218
+   * - ``hclk``
+     - AHB inputs (117)
+     - 1.175 / 1.186 / 1.198
+     - 0.754 / 0.762 / 0.773
+     - 0.511 / 0.519 / 0.530
+   * - ``hclk``
+     - AHB outputs (34)
+     - 1.175 / 1.180 / 1.186
+     - 0.754 / 0.758 / 0.763
+     - 0.511 / 0.515 / 0.518
+   * - ``hclk``
+     - other ports (5)
+     - 1.177 / 1.180 / 1.184
+     - 0.756 / 0.759 / 0.763
+     - 0.513 / 0.517 / 0.522
+
+Power at 125.50 MHz on the bench's workload, typical corner: 17.1 mW a slice and 79.8 mW for the block, against 15.3 and 71.9 mW for release 1.2 at 116.64 MHz (run R027). The static IR drop is 0.073% in the slice and 0.048% at the top, with ideal supplies at each level's pins, as for the earlier releases.
+
+After taking the grade 2 set the chip team re-runs the chip's timing at every corner and mode with the new Liberty at 7.968 ns, the equivalence check of the slices against release 1.2's RTL, which grade 2 does not change, the scan patterns with the new chain lengths, and DRC and LVS of the merged GDS. The kit's extra DRC rules on both grade 2 GDS: the slice passes with no marker (run R027); the top's run stopped when the machine's memory limit killed one deck, and a second run had not ended when this was written, so the top's extra rules are not checked for release 2.0.
+
 Fill, density and extra DRC rules
 ---------------------------------
 

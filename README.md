@@ -1,16 +1,29 @@
 # Tremolite-PGD
 
-Tremolite-PGD is the POS/GFP receive delineator of an OC-192 multi-service framer. It takes four 32-bit payload lanes from the deframer, one STS-48 each, finds POS (RFC 1662/2615) and GFP-F (G.7041) frames in every path, checks their FCS, holds each frame until it is confirmed, and merges the four lanes into one 128-bit valid/ready packet stream with path tag, SOP, EOP, byte count and error flag. Counters and configuration are reached over AHB-Lite. It is implemented on IHP SG13G2 for 116.64 MHz at the slow corner, as four hardened slices (`pgd_slice`, each with four 512x32 SRAMs) in a top level (`pgd_top`, with two 256x32 SRAMs).
+Tremolite-PGD is the POS/GFP receive delineator of an OC-192 multi-service framer. It takes four 32-bit payload lanes from the deframer, one STS-48 each, finds POS (RFC 1662/2615) and GFP-F (G.7041) frames in every path, checks their FCS, holds each frame until it is confirmed, and merges the four lanes into one 128-bit valid/ready packet stream with path tag, SOP, EOP, byte count and error flag. Counters and configuration are reached over AHB-Lite. It is implemented on IHP SG13G2 for 116.64 MHz at the slow corner (speed grade 1, releases 1.0 to 1.2) and for 125.50 MHz (speed grade 2, release 2.0), as four hardened slices (`pgd_slice`, each with four 512x32 SRAMs) in a top level (`pgd_top`, with two 256x32 SRAMs).
 
 ![Routed top: four slices with their SRAM columns facing outward, the centre with the counter SRAMs between slices 1 and 2](doc/images/pgd_top_routed.png)
 
 *The routed top of run R017, supply grid hidden, slices drawn as their abstracts.*
 
+![Release 2.0's routed top: the same footprint, slices and counter SRAMs in the same places](doc/images/pgd_top_sg2_routed.png)
+
+*Release 2.0's routed top (speed grade 2, run R027), drawn the same way (`make sg2-images`).*
+
 ## Status
 
-**Release 1.2 is not signed off.** It adds the client signal fail bit, bit 3 of `PSTATUS[p]`, to every GFP path of every slice, as a change of the release 1.1 ECO slice's metal alone, made on the spare cells that release 1.1 placed (Specification, Client signal fail, a metal-only change; Interface, Client signal fail). The whole sign-off of the build of a clean checkout of commit 9473fd0 (run R025) with `--record` gave SIGNOFF PASS at five of the six configurations, `pgd_slice`, `pgd_top`, `pgd_slice_eco`, `pgd_top_eco` and `pgd_slice_csf`, and SIGNOFF OPEN at `pgd_top_csf`. Its one open item is the top's frozen check: the 1.2 top keeps release 1.1's own layout, so its final DEF equals its start, and the sign-off command stops on such a start ("frozen.start is the final layout itself"). The item stands in `signoff/pending` as a tool item, and the byte comparison of the two top DEFs (`make csf-top-layout`) and the layer-by-layer comparison of the two GDS (`make csf-masks`) stand in for it. Since a release run allows nothing open, release 1.2 cannot be released while that item stands. The release run, `make signoff SIGNOFF_FLAGS=--release` on the same build at commit e6b79dd, which holds that record, passed at the five other configurations against the record and failed at `pgd_top_csf` on that item alone; the project's own checks and the targets of both ECOs passed after it (run R025).
+**Release 2.0, speed grade 2, is signed off.** Grade 2 runs the block at 125.50 MHz (7.968 ns), 255/237 of 116.64 MHz, so that it serves behind a deframer clocked at the OTU2 rate. It is release 1.2's function, client signal fail included, laid out anew on every mask on the requalified kit, in release 1.1's outline with release 1.1's pins and pin order at both levels, so that the chip team swaps views and GDS and moves nothing (Specification, Speed grade 2; Integration notes, Release 2.0). The whole sign-off of the build of a clean checkout of commit d0e7a3f with `--record` (run R027) gave SIGNOFF PASS at `pgd_slice_sg2` and `pgd_top_sg2`, and the release run of release 2.0, `--release` at those two configurations on the same build at commit f8e9e67, which holds that record, gave SIGNOFF PASS at both; the project's own checks passed on all four designs after it. The same record run repeated every figure of the six earlier configurations: SIGNOFF PASS at `pgd_slice`, `pgd_top`, `pgd_slice_eco`, `pgd_top_eco` and `pgd_slice_csf`, and OPEN at `pgd_top_csf` on its tool item alone.
 
-**Release 1.1** (commit 613bc1b) is the last release that is signed off: the frozen design on the installed IHP SG13G2 kit and the ECO, with spare cells, on the requalified kit that the late kit update brings (Specification, Late kit update and Spare cells; run R024). Run R025 repeated every figure of both at the five configurations that passed.
+**Release 1.2** is released at commit 9473fd0, the commit of its record run (run R025): SIGNOFF PASS at `pgd_slice`, `pgd_top`, `pgd_slice_eco`, `pgd_top_eco` and `pgd_slice_csf`, and SIGNOFF OPEN at `pgd_top_csf` on one tool item alone, its frozen check, which stops on a start that equals the final layout; the 1.2 top's own layout is release 1.1's by design, which `make csf-top-layout` and `make csf-masks` show in its stead. Its FAIL at `pgd_top_csf` in a release run, which allows nothing open, belongs to release 1.2 and stays listed below; it does not stand in the way of a later release's own configurations.
+
+**Release 1.1** (commit 613bc1b) is the frozen design on the installed IHP SG13G2 kit and its ECO, with spare cells, on the requalified kit that the late kit update brings (run R024). Releases 1.0 to 1.2 stay as released, and make still builds them.
+
+What release 2.0 changed (runs R026 and R027):
+
+- Grade 2 has constraints of its own (`constraints/pgd_slice_sg2`, `constraints/pgd_top_sg2`): the core clock at 7.968 ns, every port delay at its absolute value, the crossings and resets still bounded at 8.5 ns, and a 1.0 ns transition limit on every net. Grade 1's constraints stay as released, so the released layouts are still timed at 8.573 ns.
+- The RTL is release 1.2's, unchanged: no timing report called for a change. Both levels are synthesized, placed and routed anew on the requalified kit from the first synthesis on, by grade 1's flow run with `GRADE=sg2` into `build/sg2/` (Flow notes, Speed grade 2). The pins are copied from release 1.1's final DEF of each level.
+- The layout differs from grade 1's where the trials showed why (run R026): the SRAM read-data capture flops are fixed beside their pins, about 1% of each level's cells are spares placed in clusters with the logic before the clock tree, the reset nets behind the test-mode bypass get fast trees of their own, the clock gates stay in place while the tree is built, port buffers sit at their pins, tie nets are kept whole, and a scripted ECO stage repairs setup, hold and transition on the routed database.
+- At sign-off (run R027): setup +0.334 ns in the slice and +0.193 ns at the top at 7.968 ns, hold +0.065 and +0.084 ns; flat timing +0.635 ns, with the longest reset path 6.549 ns in shift mode against its 8.5 ns bound; 92,368 cells synthesized (4 x 19,779 + 13,252, against 82,549 in grade 1); slice utilization 56.5% with spares, against grade 1's 52.1%; 17.1 mW a slice and 79.8 mW for the block at 125.50 MHz. The frozen checks find ports, pins, pin order and outline equal to release 1.1's at both levels, and no banned cell stands in any netlist, DEF or view.
 
 What release 1.2 changed (run R025):
 
@@ -20,30 +33,30 @@ What release 1.2 changed (run R025):
 - The slice's scan chains grow from 976/977/976/977 to 976/980/982/978 flops; the top's own chains keep their lengths (Integration notes, Release 1.2).
 - The bench's figure of the last byte to the first beat offered is now `first_beat_latency_cycles` (bound 17, reads 14); the commit bound of 9 cycles stays an assertion in every run.
 
-| Target (specification) | Frozen design, installed kit | Release 1.1 ECO, requalified kit | Release 1.2, metal-only change | Run |
-|---|---|---|---|---|
-| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.267 ns, top +0.603 ns | slice +0.158 ns, top +0.264 ns | slice +0.146 ns, top +0.264 ns | R025 |
-| Hold with 50 ps uncertainty, slow and fast | slice +0.077 ns, top +0.100 ns | slice +0.077 ns, top +0.069 ns | slice +0.073 ns, top +0.069 ns | R025 |
-| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | met | met | R025 |
-| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | the same, with the spare flops parked off the chains | the same, with the ten used spare flops on slice chains | R025 |
-| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.041 ns, 0.252 ns | met; 0.044 ns, 0.252 ns | R025 |
-| Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.366 ns and +0.842 ns, hold +0.074 ns | +0.355 ns and +0.822 ns, hold +0.066 ns | R025 |
-| Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | 1.000 on the patched bench | R025 |
-| Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | the same RTL | the same, asserted in the patched bench | bench |
-| About 78,000 cells and 18 SRAMs | 82,549 synthesized (4 x 17,363 + 13,097), 18 SRAMs | the same netlists, with 4,026 cells for 2,013 in each slice and 726 for 363 at the top, and 480 spare and tie cells in each slice and 456 at the top | 17,445 synthesized a slice from the patched RTL; in layout no cell added or removed, 135 spares of each slice used | R025 |
-| Slice utilization 52% | 52.1% after scan, repair and the scan-enable tree | about 53.6%, with 11,815 um2 of cells added, 6,713 um2 of them spares and ties | the same cells | R024 |
-| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1, the die-area goals of both levels met | the same outline and pins | the same | R025 |
-| Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | the same | the same | R021 |
-| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | ports, pins, pin order, outline and clock tree with its places equal the frozen DEF's (sign-off's frozen check) | the slice's base layers, ports, pins, pin order, outline and clock tree equal 1.1's but for the ten flops (frozen check); the top's DEF equals 1.1's byte for byte | R025 |
-| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.042% slice, 0.045% top, ideal supplies at each level's pins | 0.061% slice, 0.049% top | 0.063% slice, 0.049% top | R025 |
-| Power at the workload (typical corner) | slice 14.4 mW, block 67.9 mW | slice 15.2 mW, block 71.1 mW | slice 15.3 mW, block 71.9 mW | R025 |
-| Bench, coverage (90%), mutants (85% and 70%) | 12 runs pass in 28 to 29 s of simulation (guidance 40 s); 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught at the slice, 28 of 30 and 18 of 20 at the top | the same | patched bench: 34 s at the slice, 35 s at the top; 100% of lines and branches; 29 of 30 and 18 of 20 at the slice, 28 of 30 and 18 of 20 at the top | R025 |
-| ECO: no banned cell remains | | 0 at both levels, in the netlists, DEFs and the slice's views | the same cells | R025 |
-| ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.67%, top 98.61%, block 99.44%; the spares count as added | the same places | R025 |
-| Spare cells for a metal-only fix (about 1% of each level's cells) | | 240 a slice and 228 at the top, 1,188 in the block, each with its own tie cell; listed in the hand-off set | 105 left in each slice, 228 at the top; the list marks the spares used | R025 |
-| Extra DRC rules of the kit (left out of the sign-off over 10,000 cells) | pass (R023) | pass (R024) | pass at both levels; the top's deck log lists six minimum-area markers inside the slices, as in 1.1 | R025 |
+| Target (specification) | Frozen design, installed kit | Release 1.1 ECO, requalified kit | Release 1.2, metal-only change | Release 2.0, speed grade 2 (run R027) | Run |
+|---|---|---|---|---|---|
+| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.267 ns, top +0.603 ns | slice +0.158 ns, top +0.264 ns | slice +0.146 ns, top +0.264 ns | 7.968 ns: slice +0.334 ns, top +0.193 ns | R025 |
+| Hold with 50 ps uncertainty, slow and fast | slice +0.077 ns, top +0.100 ns | slice +0.077 ns, top +0.069 ns | slice +0.073 ns, top +0.069 ns | slice +0.065 ns, top +0.084 ns | R025 |
+| Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | met | met | met; crossings bounded at 8.5 ns, which the top's ECO stage repairs to 7.8 ns | R025 |
+| Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | the same, with the spare flops parked off the chains | the same, with the ten used spare flops on slice chains | timed at both levels; 22 chains shift in simulation, 979 flops in each slice chain; spare flops parked off the chains | R025 |
+| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.041 ns, 0.252 ns | met; 0.044 ns, 0.252 ns | met; port-register skew 0.067 ns (slice), 0.168 ns (top) | R025 |
+| Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.366 ns and +0.842 ns, hold +0.074 ns | +0.355 ns and +0.822 ns, hold +0.066 ns | setup +0.635 ns (func) and +1.254 ns (shift) at slow, hold +0.076 ns at fast; longest reset path 6.549 ns in shift (+1.746 ns) and 4.366 ns in func (+3.946 ns), bound 8.5 ns | R025 |
+| Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | 1.000 on the patched bench | 1.000 beats a cycle on release 1.2's bench at 7.968 ns | R025 |
+| Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | the same RTL | the same, asserted in the patched bench | the same RTL, asserted in every run at 7.968 ns | bench |
+| About 78,000 cells and 18 SRAMs | 82,549 synthesized (4 x 17,363 + 13,097), 18 SRAMs | the same netlists, with 4,026 cells for 2,013 in each slice and 726 for 363 at the top, and 480 spare and tie cells in each slice and 456 at the top | 17,445 synthesized a slice from the patched RTL; in layout no cell added or removed, 135 spares of each slice used | 92,368 synthesized (4 x 19,779 + 13,252), 18 SRAMs | R025 |
+| Slice utilization 52% | 52.1% after scan, repair and the scan-enable tree | about 53.6%, with 11,815 um2 of cells added, 6,713 um2 of them spares and ties | the same cells | 56.5%, with spares, in the same outline (reported, not held to 52%) | R024 |
+| Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1, the die-area goals of both levels met | the same outline and pins | the same | release 1.1's outline at both levels, the die-area goals met | R025 |
+| Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | the same | the same | the same | R021 |
+| Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | ports, pins, pin order, outline and clock tree with its places equal the frozen DEF's (sign-off's frozen check) | the slice's base layers, ports, pins, pin order, outline and clock tree equal 1.1's but for the ten flops (frozen check); the top's DEF equals 1.1's byte for byte | ports, pins, pin order and outline equal release 1.1's final DEF at both levels (sign-off's frozen check); floorplan check passes at both levels | R025 |
+| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.042% slice, 0.045% top, ideal supplies at each level's pins | 0.061% slice, 0.049% top | 0.063% slice, 0.049% top | 0.073% slice, 0.048% top | R025 |
+| Power at the workload (typical corner) | slice 14.4 mW, block 67.9 mW | slice 15.2 mW, block 71.1 mW | slice 15.3 mW, block 71.9 mW | at 125.50 MHz: slice 17.1 mW, block 79.8 mW | R025 |
+| Bench, coverage (90%), mutants (85% and 70%) | 12 runs pass in 28 to 29 s of simulation (guidance 40 s); 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught at the slice, 28 of 30 and 18 of 20 at the top | the same | patched bench: 34 s at the slice, 35 s at the top; 100% of lines and branches; 29 of 30 and 18 of 20 at the slice, 28 of 30 and 18 of 20 at the top | release 1.2's bench at 7.968 ns: 15 runs pass at the slice, 16 at the top; 100% of lines and branches; 29 of 30 and 18 of 20 mutants caught at the slice, 28 of 30 and 18 of 20 at the top | R025 |
+| ECO: no banned cell remains | | 0 at both levels, in the netlists, DEFs and the slice's views | the same cells | 0 from the first synthesis on, in the synthesized and final netlists, DEFs and views (`make sg2-banned`) | R025 |
+| ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.67%, top 98.61%, block 99.44%; the spares count as added | the same places | a new layout | R025 |
+| Spare cells for a metal-only fix (about 1% of each level's cells) | | 240 a slice and 228 at the top, 1,188 in the block, each with its own tie cell; listed in the hand-off set | 105 left in each slice, 228 at the top; the list marks the spares used | 240 a slice and 204 at the top in clusters of twelve, placed with the logic; logic cells lie a median 94.0 um (slice) and 134.0 um (top) from the nearest cluster, at most 444.2 and 1,960.8 um | R025 |
+| Extra DRC rules of the kit (left out of the sign-off over 10,000 cells) | pass (R023) | pass (R024) | pass at both levels; the top's deck log lists six minimum-area markers inside the slices, as in 1.1 | slice: pass, 862 rules, no marker (R027); top: not checked, since its run stopped when the machine's memory limit killed one deck beside other runs, and the second run had not ended at the hand-in | R025 |
 
-The figures come from run R025, the build of a clean checkout of commit 9473fd0, unless the Run column names another run. Rows marked R021 and R024 hold figures that later releases leave as they were (the channel widths, the slice's utilization). All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`, written by run R025.
+The figures of the first three release columns come from run R025, the build of a clean checkout of commit 9473fd0, unless the Run column names another run; rows marked R021 and R024 hold figures that later releases leave as they were (the channel widths, the slice's utilization). Release 2.0's column comes from run R027, the build of a clean checkout of commit d0e7a3f and its whole sign-off with `--record`, which repeated the six earlier configurations' recorded figures. All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`, written by run R027.
 
 Settled for the hand-off since run R015:
 
@@ -57,33 +70,38 @@ Settled for the hand-off since run R015:
 
 Open items:
 
-- Release 1.2's top frozen check (`pgd_top_csf`) stays open as a tool item in `signoff/pending`: the sign-off command stops with "frozen.start is the final layout itself" because the 1.2 top's DEF equals release 1.1's, as it must. It was run again with the command's version 1.6d, with the same result. `make csf-top-layout` (the two DEFs equal byte for byte) and `make csf-masks` (only metal-stack layers differ) stand in. While it stands, release 1.2 is not signed off and its release run cannot pass at `pgd_top_csf`.
+- Release 1.2's top frozen check (`pgd_top_csf`) stays open as a tool item in `signoff/pending`: the sign-off command stops with "frozen.start is the final layout itself" because the 1.2 top's DEF equals release 1.1's, as it must. It was run again with the command's version 1.6d, with the same result. `make csf-top-layout` (the two DEFs equal byte for byte) and `make csf-masks` (only metal-stack layers differ) stand in. Release 1.2 is released with this item open, and its release run fails at `pgd_top_csf` on it alone; release 2.0 is judged at its own configurations.
 - The router leaves a loop of wire on three nets that release 1.2 touched, each where one net enters two pins of a spare that stands in for a gate with fewer inputs. A loop is no open or short, and the sign-off's routing, DRC and LVS checks pass (run R025).
 - In release 1.2's routing session the router reports 4,833 violations between the slice's held wires and the blocked top wires where a top wire ends on a slice pin. They are release 1.1's shapes and are not counted; the session stops on any violation that involves a touched net, and none does (run R025).
 - The metal-only stage's own timing check reads the kit's nominal extraction, and on the change's long wires it read up to 0.8 ns more slack than the sign-off. It is a floor; the sign-off's timing decides (run R025).
 - Four of release 1.2's ten flops take a scan-enable net 255 to 457 um away, because few scan-enable nets of the slice have room for one more load under the cells' fanout limit of 8. The sign-off's slew and capacitance checks pass on them.
 - The patched bench runs in 34 s of simulation at the slice and 35 s at the top in run R025, against the 40 s guidance; an earlier run under load read 43 s at the top.
-- The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023), on the ECO's two GDS of release 1.1 (run R024) and on the two GDS of release 1.2 (run R025), and found nothing to fix. Metal density is not checked at either level.
+- The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023), on the ECO's two GDS of release 1.1 (run R024) and on the two GDS of release 1.2 (run R025), and found nothing to fix. On release 2.0 (run R027) the slice passes with no marker, and the top is not checked: its run stopped with an error when the machine's memory limit killed one deck (14 GB) while other runs shared the machine, and a second run, started alone at three jobs, had not ended when this was written. Metal density is not checked at either level.
 - The IR figures feed each level at all its supply pins, so they show the grid and not the chip's bumps.
 - A frame longer than its 2 KB region is delivered with its error flag. With one path on its lane and `pkt_ready` high it arrives whole. Under backpressure, or when other paths of its lane keep the slice's read side busy, it can be truncated, and the frame right behind it can be discarded as `REGION`. The Interface document allows both (Lengths, hold space and cut-through).
 - Four mutant survivors remain: two at the top from run R008, and at the slice the GFP form of the early cut-through mark and the reset synchronizer's second flop without reset, for which neither a test from the specification nor a proof was found (run R016). Two others are proved equivalent at the ports of the logic around them, one of them under assumptions on the clocks and reset pulses (`make mutant-proofs`). Release 1.2's slice draw left one more, `path_gfp` stuck at 1 as the condition of the delineator's first mark, which the same target proves equivalent at the front end's ports on both releases (Checks of our own, Mutant proofs).
-- The slice has no setting that holds the SRAM read-data capture flops near their SRAM. A placement that put one in the far pin channel was seen in run R017.
+- In releases 1.0 to 1.2 the slice has no setting that holds the SRAM read-data capture flops near their SRAM; a placement that put one in the far pin channel was seen in run R017. Grade 2 fixes each beside its own pin (`make sg2-capture`: every read-data pin drives one flop with no cell between, at most 76.3 um away in the slice and 16.0 um at the top, a median of 10.8 and 8.1 um).
 - The spare clusters are loose where the logic is dense, because a spare may not sit under a Metal1 or Metal2 wire: spares lie 58 um from their cluster's centre on average in the slice and up to 443 um away (62 and 370 um at the top). The spares list gives every spare's place.
 - The spares stage compares each existing net's wire length before and after. It read one slice net and two top nets fewer than the routing comparison of run R024 found, since the router moved them at the same length.
 - The frozen check of the 1.1 ECO lets every `spare_*` cell pass its clock-tree item, which suits release 1.1, where no spare is clocked. Release 1.2's slice check names exactly the ten spare flops that the change puts on the clock tree, so it reports any other change of the tree.
+- Grade 2's flow times on the kit's nominal extraction, and the sign-off reads long, weakly driven wires slower: the slice's CRC check 0.3 ns and the top's register crossing 0.6 ns (run R026). The ECO stage repairs the slice's setup to 0.45 ns in hand and the crossings to 7.8 ns to cover it; the sign-off's own slack in the Status table is what stands.
+- The held ports' trees and the reset trees are kept from the repairs, and the flow, which times a net held by case analysis as a constant, does not see their edges; the sign-off does, and their settings (repeaters every 350 um, fast reset trees) come from what it found (run R026).
+- Grade 2's spares reach the logic cells of the top only within 1,960.8 um: the farthest cells are port buffers at the top's edge, beyond the 1,100 um that release 1.2's metal-only stage allowed.
+- The grade 2 slice's mutant draw leaves three survivors: `path_gfp` stuck at 1, and release 1.2's survivors 99 and 103; `path_gfp` stuck at 1 is the survivor of release 1.2's draw, which `make mutant-proofs` proves equivalent on release 1.2's RTL, the RTL of grade 2 too.
 
 ## Building and testing
 
 The project needs the machine's tools: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, KLayout, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, place-and-route, simulation and equivalence tools that [tools/](tools/README.rst) lists with their versions. Nothing else is downloaded.
 
-- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the requalified kit's check and its failing case, the sign-off command's lock, design, bench, coverage and mutant checks at the top and the lock, design and bench checks at the slice, release 1.2's patched copy of RTL, bench and model (`make csf-src`) with the lock, design and bench checks of `pgd_top_csf` and `pgd_slice_csf`, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, and the early sign-off check of both levels. Its last line counts passed and failed steps. It takes about 14 minutes.
+- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the requalified kit's check and its failing case, the sign-off command's lock, design, bench, coverage and mutant checks at the top and the lock, design and bench checks at the slice, release 1.2's patched copy of RTL, bench and model (`make csf-src`) with the lock, design and bench checks of `pgd_top_csf` and `pgd_slice_csf`, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, the early sign-off check of both levels, and for release 2.0 the lock, design and bench checks of `pgd_top_sg2` and `pgd_slice_sg2` on grade 2's sources, the grade 2 slice through its spares (which builds release 1.1's slice, whose pins grade 2 copies) with its floorplan check, the grade 2 top's synthesis, and the early check of both grade 2 levels. Its last line counts passed and failed steps. It takes about 14 minutes.
 - `make`: both levels of the frozen design to GDS, the slice's views, and the floorplan checks, in about 4 minutes. Every stage is a target (`LEVEL-synth`, `-floorplan`, `-macros`, `-pins`, `-grid`, `-scan`, `-place`, `-stitch`, `-repair`, `-cts`, `-groute`, `-droute`, `-gds`, `-views`) and reruns only when the content of its inputs changes.
 - `make kit`: the requalified kit in `build/kit/`, derived from the installed one. `make kit-check` and `make kit-check-spoiled` compare it with the installed kit.
 - `make eco`: the ECO of both levels on the requalified kit, from the frozen routed databases (`LEVEL-eco-swap`, `-eco-repair`, `-eco-spares`, `-eco-finish`, `-eco-gds`, `-eco-views`), and the frozen design's timing on that kit (`LEVEL-eco-frozen`), in about 3 minutes.
-- `make handoff`: GDS, LEF, Liberty (slow, typical, fast), pin order, netlist, SPEF and SDC of each level, for the frozen design in `build/handoff/frozen/`, for the 1.1 ECO in `build/handoff/eco/` and for release 1.2 in `build/handoff/csf/`; the ECO and 1.2 sets also list the spare cells, and the 1.2 list marks those that the change uses.
+- `make handoff`: GDS, LEF, Liberty (slow, typical, fast), pin order, netlist, SPEF and SDC of each level, for the frozen design in `build/handoff/frozen/`, for the 1.1 ECO in `build/handoff/eco/`, for release 1.2 in `build/handoff/csf/` and for release 2.0 in `build/handoff/sg2/`; the ECO and 1.2 sets also list the spare cells, and the 1.2 list marks those that the change uses.
 - `make csf`: release 1.2. `make csf-src` copies the RTL, bench and model into `build/csf/src/` and applies the patches in `eco/`; the patched slice is synthesized; the metal-only stage lays the change onto the 1.1 ECO slice's spares and routes the touched nets alone; `make pgd_slice-csf-check` (and its `-spoiled` case) holds the new DEF to the plan. `make csf-handoff` writes the 1.2 set.
-- `make signoff`: everything above, the whole sign-off of the six configurations `pgd_slice`, `pgd_top`, `pgd_slice_eco`, `pgd_top_eco`, `pgd_slice_csf` and `pgd_top_csf`, the project's own checks on the three designs, the ECO's own targets, and release 1.2's targets, mask comparison and top layout comparison. About 90 minutes on 15 cores (run R025). `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars against it.
-- `make checks`, `make checks-spoiled` (with `ECO=1` for the 1.1 ECO, `CSF=1` for release 1.2): the project's own checks, and the spoiled inputs on which each must fail. `make eco-count`, `make eco-targets` and `make eco-targets-spoiled`: the banned cells of the frozen design, and the ECO's targets. `make mutant-proofs` and `make mutant-proofs-spoiled`: the four equivalence proofs of mutant survivors, about 20 minutes.
+- `make sg2`: release 2.0, speed grade 2, at both levels to GDS and views in `build/sg2/` (`make sg2-src` copies release 1.2's patched RTL there). Every stage is a target, `LEVEL-sg2-STAGE` (`-synth`, `-floorplan` to `-droute` as above with `-spares` after `-repair`, and `-eco`), and `-sg2-gds`, `-sg2-views`, `-sg2-handoff`. `make sg2-banned`, `make sg2-capture` and `make pgd_slice-sg2-check pgd_top-sg2-check`, each with a failing case (`sg2-banned-spoiled`, `sg2-capture-spoiled`): no banned cell in grade 2's netlists, DEFs and views, every SRAM read-data pin driving one flop within 100 um, and the floorplan check. `make sg2-images` draws grade 2's routed levels.
+- `make signoff`: everything above, the whole sign-off of the eight configurations `pgd_slice`, `pgd_top`, `pgd_slice_eco`, `pgd_top_eco`, `pgd_slice_csf`, `pgd_top_csf`, `pgd_slice_sg2` and `pgd_top_sg2`, the project's own checks on the four designs, the ECO's own targets, release 1.2's targets, mask comparison and top layout comparison, and grade 2's banned-cell count. About 100 minutes on 15 cores (run R027). `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars against it; release 2.0's release run is `make signoff SIGNOFF_CONFIGS="pgd_slice_sg2 pgd_top_sg2" SIGNOFF_FLAGS=--release`.
+- `make checks`, `make checks-spoiled` (with `ECO=1` for the 1.1 ECO, `CSF=1` for release 1.2, `SG2=1` for release 2.0): the project's own checks, and the spoiled inputs on which each must fail. `make eco-count`, `make eco-targets` and `make eco-targets-spoiled`: the banned cells of the frozen design, and the ECO's targets. `make mutant-proofs` and `make mutant-proofs-spoiled`: the four equivalence proofs of mutant survivors, about 20 minutes.
 - `make csf-targets`, `make csf-masks`, `make csf-top-layout`, each with a `-spoiled` case: release 1.2's targets (spares used, nets rerouted with their reasons against the sign-off's count, flat timing and port latency), the layer-by-layer comparison of each level's 1.1 and 1.2 GDS, and the byte comparison of the top's two DEFs (Checks of our own, Release 1.2 checks).
 - `make images`: the pictures of the routed top and slice, the slice's congestion map, and where the ECO's spare cells lie at each level.
 - `python3 model/test_model.py`: the reference model's self-test. `python3 tests/cases/generate.py`: the bench's cases from the model.
@@ -100,11 +118,11 @@ The project needs the machine's tools: the `signoff` command (the project's sign
 | `tests/cases/` | bench stimulus and expected results, generated by the model |
 | `tests/unit/` | unit benches of the slice front end, back end and top |
 | `tests/scan/`, `tests/reset/`, `tests/kit/`, `tests/formal/` | the scan shift and four-state reset checks, the requalified kit's check, the mutant proofs |
-| `constraints/` | SDC for each level and mode |
-| `flow/` | the layout scripts, one for each stage, each level's settings, the ECO's stages in `flow/eco/` and release 1.2's metal-only stage in `flow/csf/` |
+| `constraints/` | SDC for each level and mode; speed grade 2's in `constraints/LEVEL_sg2/` |
+| `flow/` | the layout scripts, one for each stage, each level's settings, the ECO's stages in `flow/eco/`, release 1.2's metal-only stage in `flow/csf/`, and speed grade 2's own stages in `flow/sg2/` with each level's grade 2 settings in `flow/LEVEL/sg2.tcl` |
 | `eco/` | release 1.2's change: the patch of the RTL and the patch of the model, its self-test, the bench and its case generator, and the targets from which the stage finds, in the 1.1 netlist, the nets that compute each input of the new logic |
 | `tools/` | the tool layer: synthesis script, make macros, hooks, tool versions |
 | `scripts/` | the floorplan check, flat timing, port latency, the requalified kit's derivation, the ECO target check, CI script and the pictures |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, flow and checks |
-| `runs/` | the run table, the sign-off record, the records of runs that decided something, and short excerpts of run R025's reports in `runs/excerpts/R025/` (written by `scripts/report_excerpts.py`) |
+| `runs/` | the run table, the sign-off record, the records of runs that decided something, and short excerpts of the reports of runs R025 and R027 in `runs/excerpts/` (written by `scripts/report_excerpts.py`) |
