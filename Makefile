@@ -520,3 +520,4 @@ signoff: all eco csf sg2 handoff
 include csf.mk
 include csf_checks.mk
 include sg2.mk
+include lp.mk
