@@ -519,5 +519,6 @@ signoff: all eco csf sg2 handoff
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 include csf.mk
 include csf_checks.mk
+include grade2.mk
 include sg2.mk
 include lp.mk
