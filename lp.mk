@@ -15,3 +15,7 @@ $(LP_SRC)/ready: $(CSF_SRC)/ready $(LP_PATCHES)
 
 .PHONY: lp-src
 lp-src: $(LP_SRC)/ready
+
+# LAYOUT
+# Grade 2's stages (grade2.mk) with release 2.1's settings of flow/LEVEL/lp.tcl.
+$(eval $(call g2_release,lp))

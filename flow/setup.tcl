@@ -20,14 +20,15 @@ source flow/$level/settings.tcl
 # SPEED GRADE 2
 # Grade 2 is a layout of its own on the requalified kit, in build/sg2, with constraints of its
 # own and the level's grade 2 settings read over the common ones. Its hardened blocks are grade
-# 2's too.
+# 2's too. Release 2.1 (GRADE=lp) is grade 2 laid out again in build/lp, with its own settings
+# read after grade 2's.
 set grade 1
 if {[info exists ::env(GRADE)]} {
-    if {$::env(GRADE) ne "sg2"} {
+    if {$::env(GRADE) ni {sg2 lp}} {
         error "unknown grade $::env(GRADE)"
     }
     set grade 2
-    set build build/sg2/$level
+    set build build/$::env(GRADE)/$level
     set constraints constraints/${level}_sg2
     set sdc $constraints/func.sdc
     set shift_sdc $constraints/shift.sdc
@@ -39,8 +40,11 @@ if {[info exists ::env(GRADE)]} {
     set routed $build/12_eco.odb
     set repaired $build/8_spares.odb
     set views $build/views
-    set block_root build/sg2
+    set block_root build/$::env(GRADE)
     source flow/$level/sg2.tcl
+    if {$::env(GRADE) eq "lp"} {
+        source flow/$level/lp.tcl
+    }
 }
 
 # REQUALIFIED KIT
