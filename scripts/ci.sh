@@ -70,6 +70,18 @@ step slice-sg2-early signoff run signoff/pgd_slice_sg2.toml --early build/sg2/pg
 step top-sg2-synth make pgd_top-sg2-synth
 step top-sg2-early signoff run signoff/pgd_top_sg2.toml --early build/sg2/pgd_top/synth.v --out build/ci/early-top-sg2
 
+# RELEASE 2.1
+# Grade 2 with release 2.1's RTL patch and settings: the bench at 7.968 ns, the slice placed and
+# repaired with its spares, and both levels' early checks.
+step lp-src make lp-src
+signoff_step signoff-top-lp-function signoff/pgd_top_lp.toml --only lock,design,bench --out build/ci/signoff-top-lp
+signoff_step signoff-slice-lp-function signoff/pgd_slice_lp.toml --only lock,design,bench --out build/ci/signoff-slice-lp
+step slice-lp-place make pgd_slice-lp-spares
+step slice-lp-floorplan-check make pgd_slice-lp-check
+step slice-lp-early signoff run signoff/pgd_slice_lp.toml --early build/lp/pgd_slice/8_spares.def --out build/ci/early-slice-lp
+step top-lp-synth make pgd_top-lp-synth
+step top-lp-early signoff run signoff/pgd_top_lp.toml --early build/lp/pgd_top/synth.v --out build/ci/early-top-lp
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
