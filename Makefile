@@ -157,7 +157,7 @@ endef
 $(foreach level,pgd_slice pgd_top,$(eval $(call handoff_stage,$(level))))
 
 .PHONY: handoff
-handoff: pgd_slice-handoff pgd_top-handoff pgd_slice-eco-handoff pgd_top-eco-handoff csf-handoff sg2-handoff
+handoff: pgd_slice-handoff pgd_top-handoff pgd_slice-eco-handoff pgd_top-eco-handoff csf-handoff sg2-handoff lp-handoff
 
 # ECO
 # The ECO on the requalified kit starts from each level's frozen routed database: the banned
@@ -500,11 +500,12 @@ doc/images/pgd_slice_csf_spares.png: $(BUILD)/pgd_slice/csf/15_csf.def $(BUILD)/
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT := $(BUILD)/signoff
-SIGNOFF_CONFIGS := pgd_slice pgd_top pgd_slice_eco pgd_top_eco pgd_slice_csf pgd_top_csf pgd_slice_sg2 pgd_top_sg2
+SIGNOFF_CONFIGS := pgd_slice pgd_top pgd_slice_eco pgd_top_eco pgd_slice_csf pgd_top_csf pgd_slice_sg2 pgd_top_sg2 \
+    pgd_slice_lp pgd_top_lp
 SIGNOFF_CHECKS := $(if $(wildcard checks.mk),scan-shift reset-sim flat-timing port-latency)
 
 .PHONY: signoff
-signoff: all eco csf sg2 handoff
+signoff: all eco csf sg2 lp handoff
 	@failed=; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || failed="$$failed $$config"; \
@@ -512,10 +513,12 @@ signoff: all eco csf sg2 handoff
 	$(if $(SIGNOFF_CHECKS),$(MAKE) -k $(SIGNOFF_CHECKS) || failed="$$failed checks"; \
 	$(MAKE) -k ECO=1 $(SIGNOFF_CHECKS) || failed="$$failed eco-checks"; \
 	$(MAKE) -k CSF=1 $(SIGNOFF_CHECKS) || failed="$$failed csf-checks"; \
-	$(MAKE) -k SG2=1 $(SIGNOFF_CHECKS) || failed="$$failed sg2-checks";) \
+	$(MAKE) -k SG2=1 $(SIGNOFF_CHECKS) || failed="$$failed sg2-checks"; \
+	$(MAKE) -k LP=1 $(SIGNOFF_CHECKS) || failed="$$failed lp-checks";) \
 	$(MAKE) eco-targets || failed="$$failed eco-targets"; \
 	$(MAKE) -k csf-targets csf-masks csf-top-layout || failed="$$failed csf-targets"; \
 	$(MAKE) sg2-banned || failed="$$failed sg2-banned"; \
+	$(MAKE) -k lp-banned lp-capture || failed="$$failed lp-targets"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 include csf.mk
 include csf_checks.mk

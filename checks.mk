@@ -7,24 +7,29 @@
 # With CSF=1 they read release 1.2: the slice's metal-only netlist and DEF, the top's ECO, and
 # the patched RTL.
 # With SG2=1 they read speed grade 2 (release 2.0): its final netlists and DEFs of build/sg2 on
-# the requalified kit, its RTL and its constraints at 7.968 ns.
+# the requalified kit, its RTL and its constraints at 7.968 ns. With LP=1 they read release 2.1
+# in build/lp the same way.
 CSF ?=
 ECO ?=
 SG2 ?=
+LP ?=
+# Release 2.1 (LP=1) is read as grade 2 is, from build/lp.
+G2 := $(if $(LP),lp,sg2)
+SG2 := $(if $(LP),1,$(SG2))
 ECO := $(if $(CSF)$(SG2),1,$(ECO))
 CHECK_STAGE ?= $(if $(ECO),eco/14_eco,11_droute)
 SLICE_STAGE ?= $(if $(CSF),csf/15_csf,$(CHECK_STAGE))
-CHECKS := build/checks$(if $(SG2),-sg2,$(if $(CSF),-csf,$(if $(ECO),-eco)))
-CHECK_DESIGN := $(if $(SG2),designs/pgd_top_sg2.json,$(if $(CSF),designs/pgd_top_csf.json,design.json))
-RTL_FOLDER := $(if $(SG2),build/sg2/src/rtl,$(if $(CSF),build/csf/src/rtl,rtl))
-CHECK_RTL := $(if $(SG2),build/sg2/src/ready,$(if $(CSF),build/csf/src/ready,$(wildcard rtl/*.sv)))
+CHECKS := build/checks$(if $(SG2),-$(G2),$(if $(CSF),-csf,$(if $(ECO),-eco)))
+CHECK_DESIGN := $(if $(SG2),designs/pgd_top_$(G2).json,$(if $(CSF),designs/pgd_top_csf.json,design.json))
+RTL_FOLDER := $(if $(SG2),build/$(G2)/src/rtl,$(if $(CSF),build/csf/src/rtl,rtl))
+CHECK_RTL := $(if $(SG2),build/$(G2)/src/ready,$(if $(CSF),build/csf/src/ready,$(wildcard rtl/*.sv)))
 CHECK_CONSTRAINTS := constraints/pgd_top$(if $(SG2),_sg2)
 CHECK_PERIOD := $(if $(SG2),7.968,8.573)
 SPOILED_PERIOD := $(if $(SG2),6.968,7.573)
-# Grade 2's final stage, which sg2.mk builds.
+# Grade 2's final stage, which grade2.mk builds.
 SG2_FINAL := 12_eco
-SG2_FINAL_SLICE := build/sg2/pgd_slice/$(SG2_FINAL)
-SG2_FINAL_TOP := build/sg2/pgd_top/$(SG2_FINAL)
+SG2_FINAL_SLICE := build/$(G2)/pgd_slice/$(SG2_FINAL)
+SG2_FINAL_TOP := build/$(G2)/pgd_top/$(SG2_FINAL)
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SLICE_DEF := $(if $(SG2),$(SG2_FINAL_SLICE),build/pgd_slice/$(SLICE_STAGE)).def
@@ -144,7 +149,7 @@ $(CHECKS)/flat/pgd_slice.spef: $(SLICE_DEF)
 $(CHECKS)/flat/pgd_top.spef: $(TOP_DEF)
 $(CHECKS)/flat/%.spef: scripts/extract_spef.tcl
 	@mkdir -p $(CHECKS)/flat
-	ECO=$(ECO) SG2=$(SG2) LEVEL=$* DEF=$(filter %.def,$^) SPEF=$@.part openroad -threads 4 -no_init -no_splash -exit scripts/extract_spef.tcl \
+	ECO=$(ECO) SG2=$(SG2) G2=$(G2) LEVEL=$* DEF=$(filter %.def,$^) SPEF=$@.part openroad -threads 4 -no_init -no_splash -exit scripts/extract_spef.tcl \
 	    > $(CHECKS)/flat/extract_$*.log 2>&1 || { tail -5 $(CHECKS)/flat/extract_$*.log; false; }
 	mv $@.part $@
 
@@ -174,7 +179,7 @@ flat-timing-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 # The clock arrival at the registers behind each port group, timed flat on the flat-timing
 # SPEFs in functional mode, one corner per session.
 LATENCY_CORNERS := slow typ fast
-port_latency = ECO=$(ECO) SG2=$(SG2) CONSTRAINTS=$(CHECK_CONSTRAINTS) DESIGN=$(if $(SG2),sg2,$(if $(CSF),csf,$(if $(ECO),eco,frozen))) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(1) MODE=func SPEF_FOLDER=$(CHECKS)/flat $(2) sta -threads 4 -no_init -no_splash -exit scripts/port_latency.tcl
+port_latency = ECO=$(ECO) SG2=$(SG2) CONSTRAINTS=$(CHECK_CONSTRAINTS) DESIGN=$(if $(SG2),$(G2),$(if $(CSF),csf,$(if $(ECO),eco,frozen))) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(1) MODE=func SPEF_FOLDER=$(CHECKS)/flat $(2) sta -threads 4 -no_init -no_splash -exit scripts/port_latency.tcl
 
 .PHONY: port-latency port-latency-spoiled
 port-latency: $(CHECKS)/latency/summary.txt

@@ -16,7 +16,7 @@ if {$::env(ECO) ne ""} {
 }
 set block_root build
 if {[info exists ::env(SG2)] && $::env(SG2) ne ""} {
-    set block_root build/sg2
+    set block_root build/$::env(G2)
     set block_views views
 }
 
