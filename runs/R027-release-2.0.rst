@@ -133,6 +133,14 @@ record's build and whose GDS differ from them only in the GDS date records:
   checked. A second run, with 3 jobs and nothing else beside it at first, had not ended when this
   record was written. Release 2.0's sign-off does not rest on it: every sign-off run checks the
   main rules, and both grade 2 levels pass them.
+- Top, run again during release 2.1's work with nothing else on the machine and 3 jobs (three
+  decks at once fit the memory; the largest took about 14 GB in the first attempt): PASS, 3 of 3
+  items, in 1,581 s, on the same record build (its DEFs and GDS unchanged since the release run).
+  The slice is read as a black box whose own run passed. The deck logs list two ``M2.d``
+  (minimum area) markers, both inside slice outlines where a top wire ends on a slice pin, at
+  (4001.18, 1170.02) in slice 2 and (2612.54, 76.72) in slice 1. Merged with the slice's own
+  Metal2 in the full GDS each shape is 0.1449 um2 against the rule's 0.144 um2, as for the six
+  such markers of release 1.2, so nothing needs a fix in release 2.1.
 
 Worst paths, first trial and release
 ------------------------------------
