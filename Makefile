@@ -525,3 +525,4 @@ include csf_checks.mk
 include grade2.mk
 include sg2.mk
 include lp.mk
+include power.mk
