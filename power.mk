@@ -37,3 +37,32 @@ power-report-spoiled: scripts/power_report.py
 	grep -q '^POWER REPORT FAIL: .*/between/power/instances.tsv lacks [0-9]* instances of the netlist' $(POWER_SPOILED)/between.log
 	grep -q '^POWER REPORT FAIL: .*/figure/report.json lacks the figures workload_ns$$' $(POWER_SPOILED)/figure.log
 	@echo "the power report stopped on each spoiled run as it must"
+
+# TRAFFIC WINDOW
+# The bench's workload run with a monitor bound into the top, at the period of each grade, on
+# the sources of designs/pgd_top_GRADE.json: the first and last lane word at the top's lane ports
+# and at each slice's, with the clock and the reset that the sign-off's activity run prints. The
+# grade's sources must be there already, since build/csf may be a release's own build that no
+# target here may remake.
+TRAFFIC = $(POWER)/traffic
+TRAFFIC_GRADES ?= csf:8.573 sg2:7.968
+TRAFFIC_MODELS = $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+traffic_sources = python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
+    print('\\n'.join(['+define+FUNCTIONAL'] + design['files'] + sys.argv[2:] + design['bench']['files']))"
+
+.PHONY: traffic-window
+traffic-window: tests/power/traffic_monitor.sv
+	@mkdir -p $(TRAFFIC)
+	for grade in $(TRAFFIC_GRADES); do \
+	    name=$${grade%%:*}; period=$${grade##*:}; \
+	    for source in $$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+	        designs/pgd_top_$$name.json) $(CSF_SRC)/tb/pgd_tb.sv; do test -f $$source || { echo "missing $$source"; exit 1; }; done; \
+	    $(traffic_sources) designs/pgd_top_$$name.json $(TRAFFIC_MODELS) tb/sg13g2_slgcp_1.v tests/power/traffic_monitor.sv \
+	        > $(TRAFFIC)/$$name.f || exit 1; \
+	    $(call simulate,$(TRAFFIC)/$$name.f,pgd_tb) --seed 1 --threads 4 --timescale 1ns/1ps \
+	        +test=workload +cases=$(CSF_SRC)/tests/cases +period_ns=$$period > $(TRAFFIC)/$$name.log 2>&1 \
+	        || { tail -20 $(TRAFFIC)/$$name.log; exit 1; }; \
+	    grep -q '^BENCH PASS' $(TRAFFIC)/$$name.log || { echo "$$name: no BENCH PASS"; exit 1; }; \
+	    echo "$$name at $$period ns:"; grep -E '^(TRAFFIC|FIGURE cycles)' $(TRAFFIC)/$$name.log || exit 1; \
+	done
