@@ -415,12 +415,10 @@ def is_sequential(liberty, cell):
 
 
 class Level:
-    def __init__(self, run, netlist_path, def_path, window_override):
+    def __init__(self, run, netlist_path, def_path):
         self.run = run
         self.name, self.figures = read_figures(run)
         self.window, self.end, self.periods = read_activity_run(run)
-        if window_override:
-            self.window = window_override
         start = self.window.get("from", 0.0)
         stop = self.window.get("to", self.end)
         self.duration = stop - start if self.window else self.figures["workload_ns"]
@@ -447,9 +445,26 @@ class Level:
                     if not cell.startswith("sg13g2_") and not cell.startswith("RM_IHPSG13")]
         if not hardened and abs(self.blocks) > 0.005 * self.figures["power_mw"]:
             fail(f"{self.run}: instances add up to {total:.4f} mW against power_mw {self.figures['power_mw']:.4f}")
-        if hardened and self.blocks < 0:
-            fail(f"{self.run}: instances add up to more than power_mw")
+        if hardened and self.blocks < -0.001 * self.figures["power_mw"]:
+            fail(f"{self.run}: instances add up to {total:.4f} mW, more than power_mw {self.figures['power_mw']:.4f}")
+        self.blocks = max(self.blocks, 0.0)
         self.hardened = hardened
+        self.own = total
+        self.block_power = self.blocks / len(hardened) if hardened else 0.0
+        self.block_source = "what the run counts for it"
+
+    # A hardened block's window power is taken from the block's own window run, which must cover
+    # a window of the same length.
+    def take_blocks(self, run):
+        if not self.hardened:
+            fail(f"{self.run} has no hardened block for {run}")
+        name, figures = read_figures(run)
+        window, end, _ = read_activity_run(run)
+        length = window.get("to", end) - window.get("from", 0.0) if window else figures["workload_ns"]
+        if abs(length - self.duration) > 0.001:
+            fail(f"{run} covers {length:.3f} ns, and {self.run} {self.duration:.3f} ns")
+        self.block_power = figures["power_mw"]
+        self.block_source = name
 
     def cycles(self, clock="core_clk"):
         if clock not in self.activity:
@@ -633,8 +648,8 @@ class Level:
         # top's cells that were traced to a block's pins are listed apart from it.
         for name in self.hardened:
             sums[f"{name} (top cells at its pins)"] = sums.pop(name, [0, 0.0, 0.0, 0.0, 0.0])
-            sums[f"{name} (its own run)"] = [1, 0.0, 0.0, 0.0, self.blocks / len(self.hardened)]
-        total = self.figures["power_mw"]
+            sums[f"{name} ({self.block_source})"] = [1, 0.0, 0.0, 0.0, self.block_power]
+        total = self.own + self.block_power * len(self.hardened)
         return sorted(((unit, *entry, 100.0 * entry[4] / total, self.energy(entry[4])) for unit, entry in sums.items()),
                       key=lambda row: -row[5])
 
@@ -761,7 +776,20 @@ def write_report(levels, labels, markdown_path, csv_path, gate_detail):
     rows = []
     for index, group in enumerate(GROUPS + ["total"]):
         rows.append([group] + [rows_[index][1] for rows_ in group_rows] + [rows_[index][2] for rows_ in group_rows])
+    if any(level.hardened for level in levels):
+        block = [level.own + level.block_power * len(level.hardened) if level.hardened else None for level in levels]
+        rows.append(["own cells + blocks"] + [format_cell(value) if value is not None else "" for value in block]
+                    + [format_cell(level.energy(value)) if value is not None else "" for level, value in zip(levels, block)])
     lines.append(table(header, rows))
+    for level, label in zip(levels, labels):
+        if level.hardened:
+            value = level.own + level.block_power * len(level.hardened)
+            records.append([label, level.name, "group", "own cells + blocks", len(level.hardened), value,
+                            level.energy(value), f"{level.own:.4f} mW own cells, {level.block_power:.4f} mW "
+                            f"a block from {level.block_source}"])
+            lines_note = (f"- {label}: own cells {level.own:.3f} mW, and each of {len(level.hardened)} blocks "
+                          f"{level.block_power:.3f} mW from {level.block_source}")
+            lines.append(lines_note)
     for level, label, grows in zip(levels, labels, group_rows):
         for group, value, energy in grows:
             records.append([label, level.name, "group", group, "", value, energy, ""])
@@ -862,14 +890,23 @@ def main():
     parser.add_argument("--def", dest="defs", action="append", default=[])
     parser.add_argument("--out", required=True, help="report path without its extension")
     parser.add_argument("--gates", action="store_true", help="list every clock gate")
+    parser.add_argument("--blocks", action="append", default=[],
+                        help="LABEL=RUN: the hardened blocks of the run labelled LABEL take RUN's power")
     arguments = parser.parse_args()
     labels = arguments.label + [os.path.basename(run.rstrip("/")) for run in arguments.runs[len(arguments.label):]]
     levels = []
     try:
+        unknown = [pairing for pairing in arguments.blocks if pairing.partition("=")[0] not in labels]
+        if unknown:
+            fail(f"--blocks {unknown[0]} names no run's label")
         for index, run in enumerate(arguments.runs):
             netlist = arguments.netlist[index] if index < len(arguments.netlist) else None
             def_path = arguments.defs[index] if index < len(arguments.defs) else None
-            level = Level(run, netlist, def_path, None)
+            level = Level(run, netlist, def_path)
+            for pairing in arguments.blocks:
+                label, _, block_run = pairing.partition("=")
+                if label == labels[index]:
+                    level.take_blocks(block_run)
             level.trace_clocks()
             level.attribute()
             levels.append(level)
