@@ -538,8 +538,15 @@ class Level:
         netlist, liberty = self.netlist, self.liberty
         self.unit_of = {}
         self.kind_of = {}
+        loaded = {owner for (owner, pin), net in netlist.pins.items()
+                  if owner.startswith("spare_") and any(load[0] != owner and not netlist.cells.get(load[0], "").startswith("sg13g2_tie")
+                                                        for load in netlist.loads.get(net, []))
+                  and liberty[netlist.cells[owner]][re.sub(r"\[.*", "", pin)]["direction"] == "output"}
         for name, cell in netlist.cells.items():
             group = infrastructure_group(name, cell)
+            # A spare that drives a load is logic of a metal-only change, and is traced as such.
+            if group == "spares" and name in loaded:
+                group = None
             if name in self.clock_cells:
                 self.unit_of[name], self.kind_of[name] = "clock tree", "clock tree"
             elif group:
@@ -748,10 +755,8 @@ def format_cell(value):
     if isinstance(value, float):
         if value == 0.0:
             return "0"
-        if abs(value) >= 100:
-            return f"{value:,.1f}"
         if abs(value) >= 1:
-            return f"{value:.3f}"
+            return f"{value:,.3f}"
         return f"{value:.4f}"
     return str(value).replace("|", "\\|")
 
@@ -810,7 +815,6 @@ def write_report(levels, labels, markdown_path, csv_path, gate_detail):
 
         lines.append("\n### Clock gates\n")
         gate_rows = level.gate_rows()
-        grouped = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0])
         grouped = collections.defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0, 0.0, 0.0])
         for gate, flops, duty, gate_power, tree_power, flop_power, energy in gate_rows:
             key = re.sub(r"\[\d+\]", "[*]", gate)
