@@ -112,12 +112,9 @@ def read_instances(path):
 # Only pin directions and clock pins are taken; bus members share their bus's direction.
 def read_liberty(paths):
     cells = {}
-    group = re.compile(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{')
-    attribute = re.compile(r"(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
     for path in paths:
         text = re.sub(r"/\*.*?\*/", "", read_text(path), flags=re.S).replace("\\\n", " ")
         stack = []
-        position = 0
         token = re.compile(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{|(\w+)\s*:\s*"?([^";{}]*)"?\s*;|\}|\{')
         for match in token.finditer(text):
             if match.group(1):
@@ -150,7 +147,6 @@ def read_liberty(paths):
                 stack.pop()
             elif match.group(0) == "{":
                 stack.append(("", ""))
-            position = match.end()
         if stack:
             fail(f"{path}: unbalanced braces at its end")
     for cell, pins in cells.items():
@@ -809,7 +805,6 @@ def write_report(levels, labels, markdown_path, csv_path, gate_detail):
                            unit_rows))
         for row in unit_rows:
             records.append([label, level.name, "unit", row[0], row[1], row[5], row[7], ""])
-        traced = collections.Counter(level.traced.values())
         lines.append(f"\n{len(level.traced)} cells without an RTL name were given the unit of the registers "
                      "that they drive.\n")
 
