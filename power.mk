@@ -66,3 +66,34 @@ traffic-window: tests/power/traffic_monitor.sv
 	    grep -q '^BENCH PASS' $(TRAFFIC)/$$name.log || { echo "$$name: no BENCH PASS"; exit 1; }; \
 	    echo "$$name at $$period ns:"; grep -E '^(TRAFFIC|FIGURE cycles)' $(TRAFFIC)/$$name.log || exit 1; \
 	done
+
+# Each grade's window configurations must carry the simulated window: the slice's that of lane
+# 0, where the slice's power instance sits, and the top's that of all lanes together.
+.PHONY: traffic-window-check traffic-window-check-spoiled
+traffic-window-check: traffic-window scripts/traffic_window.py
+	for grade in $(TRAFFIC_GRADES); do \
+	    name=$${grade%%:*}; period=$${grade##*:}; \
+	    python3 scripts/traffic_window.py --log $(TRAFFIC)/$$name.log --period $$period \
+	        --slice signoff/pgd_slice_$${name}_traffic.toml --top signoff/pgd_top_$${name}_traffic.toml || exit 1; \
+	done
+
+# A copy of grade 2's log whose last lane word comes one cycle later must fail both of grade
+# 2's configurations, and a copy without the monitor's lines must stop the check.
+TRAFFIC_SPOILED = $(TRAFFIC)/spoiled
+traffic-window-check-spoiled: scripts/traffic_window.py
+	test -f $(TRAFFIC)/sg2.log
+	@mkdir -p $(TRAFFIC_SPOILED)
+	sed 's/ to 21429.936/ to 21437.904/' $(TRAFFIC)/sg2.log > $(TRAFFIC_SPOILED)/late.log
+	! python3 scripts/traffic_window.py --log $(TRAFFIC_SPOILED)/late.log --period 7.968 \
+	    --slice signoff/pgd_slice_sg2_traffic.toml --top signoff/pgd_top_sg2_traffic.toml > $(TRAFFIC_SPOILED)/late.out
+	cat $(TRAFFIC_SPOILED)/late.out
+	grep -q '^FAIL signoff/pgd_slice_sg2_traffic.toml: window 330.672 to 21429.936 ns, simulated 330.672 to 21437.904 ns$$' \
+	    $(TRAFFIC_SPOILED)/late.out
+	grep -q '^FAIL signoff/pgd_top_sg2_traffic.toml: window 330.672 to 21429.936 ns, simulated 330.672 to 21437.904 ns$$' \
+	    $(TRAFFIC_SPOILED)/late.out
+	grep -v '^TRAFFIC' $(TRAFFIC)/sg2.log > $(TRAFFIC_SPOILED)/bare.log
+	! python3 scripts/traffic_window.py --log $(TRAFFIC_SPOILED)/bare.log --period 7.968 \
+	    --slice signoff/pgd_slice_sg2_traffic.toml > $(TRAFFIC_SPOILED)/bare.out
+	cat $(TRAFFIC_SPOILED)/bare.out
+	grep -q "^TRAFFIC WINDOW FAIL: .*/bare.log lacks the monitor's lane, top or clock lines$$" $(TRAFFIC_SPOILED)/bare.out
+	@echo "the traffic window check failed both spoiled logs as it must"
