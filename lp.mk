@@ -66,3 +66,52 @@ $(LP_CORNER_RC) &: scripts/corner_rc.py flow/corner_rc.json $(BUILD)/kit/setRC.t
 	python3 scripts/corner_rc.py --layer-rc $(BUILD)/kit/setRC.tcl --scales flow/corner_rc.json --out $(LP_BUILD)/corner_rc
 
 lp-corner-rc: $(LP_CORNER_RC)
+
+# SLACK AGAINST THE SIGN-OFF
+# The flow's slack on the sign-off's 200 worst endpoints of grade 2's routed levels, setup at
+# the slow corner and hold at the fast one, with the flow's parasitics as they are (nominal)
+# and scaled by the fitted factors, one session a level, corner and case. Beside them go the
+# held ports' and reset nets' trees: their worst transition and the worst recovery or removal
+# path into the reset trees. SLACK_COMPARE_BOUND bounds the fitted case's worst disagreement.
+SLACK_COMPARE := $(LP_BUILD)/slack_compare
+SLACK_COMPARE_SIGNOFF ?= $(LP_FIT_SIGNOFF)
+SLACK_COMPARE_COUNT := 200
+SLACK_COMPARE_BOUND ?= 0.15
+SLACK_COMPARE_INPUTS := scripts/compare_slack.tcl flow/corner_parasitics.tcl flow/corner_rc.tcl flow/setup.tcl
+compare_session = LEVEL=$(1) CORNER=$(2) CASE=$(3) SIGNOFF=$(SLACK_COMPARE_SIGNOFF)/$(1)_sg2 \
+    COUNT=$(SLACK_COMPARE_COUNT) OUT=$(4) $(5) openroad -threads 1 -no_init -no_splash -exit scripts/compare_slack.tcl
+
+define slack_compare_session
+$(SLACK_COMPARE)/$(1)_$(2)_$(3).tsv: $(SLACK_COMPARE_INPUTS)
+	@mkdir -p $(SLACK_COMPARE)
+	$$(call compare_session,$(1),$(2),$(3),$(SLACK_COMPARE)) > $(SLACK_COMPARE)/$(1)_$(2)_$(3).log 2>&1 \
+	    || { grep -E 'FAIL|Error' $(SLACK_COMPARE)/$(1)_$(2)_$(3).log | head -5; rm -f $$@; false; }
+endef
+
+$(foreach level,pgd_slice pgd_top,$(foreach corner,slow fast,$(foreach case,nominal fitted, \
+    $(eval $(call slack_compare_session,$(level),$(corner),$(case))))))
+
+.PHONY: slack-compare slack-compare-spoiled
+slack-compare: scripts/compare_slack.py $(foreach level,pgd_slice pgd_top,$(foreach corner,slow fast,$(foreach case,nominal fitted,$(SLACK_COMPARE)/$(level)_$(corner)_$(case).tsv)))
+	python3 scripts/compare_slack.py --out $(SLACK_COMPARE) --levels pgd_slice pgd_top --count $(SLACK_COMPARE_COUNT) \
+	    --bound $(SLACK_COMPARE_BOUND)
+
+# A sign-off table with an endpoint that the design lacks, the comparison held to a bound of
+# 1 ps, and a missing session's table must each fail.
+SLACK_SPOILED := $(LP_BUILD)/slack_spoiled
+slack-compare-spoiled: scripts/compare_slack.py slack-compare
+	@rm -rf $(SLACK_SPOILED)
+	@mkdir -p $(SLACK_SPOILED)
+	cp $(SLACK_COMPARE_SIGNOFF)/pgd_slice_sg2/timing/func/slow_1p08V_125C/sta.tsv $(SLACK_SPOILED)/sta.tsv
+	printf 'slack\tmax\tsetup\t0\t-1.000000\tu_absent.flop$$_DFF_PP0_/D\tu_absent.start$$_DFF_PP0_/Q\n' >> $(SLACK_SPOILED)/sta.tsv
+	! $(call compare_session,pgd_slice,slow,nominal,$(SLACK_SPOILED),SIGNOFF_TABLE=$(SLACK_SPOILED)/sta.tsv) \
+	    > $(SLACK_SPOILED)/absent_endpoint.log 2>&1
+	grep -q '^COMPARE FAIL pgd_slice slow nominal: endpoint u_absent.flop$$_DFF_PP0_/D not found in the design' \
+	    $(SLACK_SPOILED)/absent_endpoint.log
+	! python3 scripts/compare_slack.py --out $(SLACK_COMPARE) --levels pgd_slice pgd_top --count $(SLACK_COMPARE_COUNT) \
+	    --bound 0.001 > $(SLACK_SPOILED)/bound.log
+	grep -q '^SLACK COMPARE FAIL: 8 sessions, 4 over the bound' $(SLACK_SPOILED)/bound.log
+	! python3 scripts/compare_slack.py --out $(SLACK_SPOILED)/absent --levels pgd_slice --count $(SLACK_COMPARE_COUNT) \
+	    > $(SLACK_SPOILED)/missing.log
+	grep -q '^SLACK COMPARE FAIL: missing .*pgd_slice_slow_nominal.tsv' $(SLACK_SPOILED)/missing.log
+	@echo "the slack comparison failed the absent endpoint, the 1 ps bound and the missing table as it must"
