@@ -3,16 +3,42 @@
 # sign-off's SPEFs by scripts/fit_parasitics.py.
 source flow/corner_rc.tcl
 
+# SCENES
+# Each scene of the session with the corner whose factors it takes: its own name, or the name
+# after its mode's prefix (shift_slow takes slow's). A value set with -corner reaches the scene
+# of that name alone, so the shift mode's scenes are set by their own names.
+proc scene_corners {} {
+    set found {}
+    # OpenROAD lists the scenes by name, the router as objects.
+    foreach scene [sta::scenes] {
+        if {[catch {$scene name} name]} {
+            set name $scene
+        }
+        set matches [lsearch -all -inline -exact $::corners $name]
+        if {[llength $matches] == 0} {
+            set matches [lmap corner $::corners {expr {[string match *_$corner $name] ? $corner : [continue]}}]
+        }
+        if {[llength $matches] != 1} {
+            error "scene $name matches corners {$matches}"
+        }
+        lappend found $name [lindex $matches 0]
+    }
+    return $found
+}
+
 # ESTIMATES
-# The kit's layer values scaled per corner, one file a corner from scripts/corner_rc.py, for the
-# corners that the session defines.
+# The kit's layer values scaled per corner, one file a corner from scripts/corner_rc.py, for
+# every scene of the session.
 proc estimate_corner_rc {folder} {
-    foreach corner $::corners {
+    foreach {scene corner} [scene_corners] {
         set file $folder/$corner.tcl
         if {![file readable $file]} {
             error "no layer values for corner $corner: $file"
         }
-        source $file
+        set source [open $file]
+        set commands [string map [list "-corner $corner " "-corner $scene "] [read $source]]
+        close $source
+        eval $commands
     }
 }
 
@@ -45,12 +71,16 @@ proc scale_spef {source target capacitance resistance} {
 }
 
 proc read_corner_spefs {spef} {
-    foreach corner $::corners {
+    set written {}
+    foreach {scene corner} [scene_corners] {
         set scales [dict get $::corner_rc_scales $corner]
         set scaled [file rootname $spef]_$corner.spef
-        scale_spef $spef $scaled [dict get $scales capacitance] [dict get $scales resistance]
-        read_spef -corner $corner $scaled
-        puts "parasitics of corner $corner: capacitance x[dict get $scales capacitance], resistance x[dict get $scales resistance]"
+        if {$corner ni $written} {
+            scale_spef $spef $scaled [dict get $scales capacitance] [dict get $scales resistance]
+            lappend written $corner
+        }
+        read_spef -corner $scene $scaled
+        puts "parasitics of scene $scene: capacitance x[dict get $scales capacitance], resistance x[dict get $scales resistance]"
     }
 }
 
