@@ -46,20 +46,27 @@ lp-arrival-spoiled: scripts/arrival_compare.py
 # CORNER PARASITICS
 # The flow's parasitics scaled per corner to agree with the sign-off's: scripts/fit_parasitics.py
 # fits the factors of flow/corner_rc.json and flow/corner_rc.tcl (both committed) to a sign-off
-# run's SPEFs of grade 2 against the flow's own hand-off SPEFs of the same layouts, and
-# scripts/corner_rc.py writes the kit's layer values for estimates at each corner from them.
+# run's SPEFs of grade 2, against the flow's own hand-off SPEFs of the same layouts for routed
+# stages and against a global-route estimate of them for the estimates, which the router writes
+# first (scripts/estimate_spef.tcl). scripts/corner_rc.py writes the kit's layer values for
+# estimates at each corner from them, for sessions of one corner (flow/corner_parasitics.tcl).
 # LP_FIT_SIGNOFF names the sign-off folder that holds pgd_slice_sg2 and pgd_top_sg2, and
 # LP_FIT_RUN its run. The fit reads release 2.0's build as it stands and does not ask make to
 # bring it up to date, which would rerun grade 2's stages; a missing file stops the fit.
 LP_FIT_SIGNOFF ?= $(BUILD)/signoff
 LP_FIT_RUN ?= R027
+LP_ESTIMATES := $(LP_BUILD)/estimate
 LP_CORNER_RC := $(foreach corner,slow typ fast,$(LP_BUILD)/corner_rc/$(corner).tcl)
 
 .PHONY: lp-fit lp-corner-rc
-lp-fit: scripts/fit_parasitics.py
+lp-fit: scripts/fit_parasitics.py scripts/estimate_spef.tcl
+	@mkdir -p $(LP_ESTIMATES)
+	$(foreach level,pgd_slice pgd_top,$(foreach corner,slow typ fast, \
+	    { $(call sg2_route,$(level),scripts/estimate_spef.tcl,VIEW_CORNER=$(corner) SPEF_FOLDER=$(LP_ESTIMATES)) \
+	    > $(LP_ESTIMATES)/$(level)_$(corner).log 2>&1 || { tail -20 $(LP_ESTIMATES)/$(level)_$(corner).log; false; }; } &&)) true
 	python3 scripts/fit_parasitics.py --run $(LP_FIT_RUN) \
-	    --level pgd_slice $(SG2_BUILD)/pgd_slice/handoff $(LP_FIT_SIGNOFF)/pgd_slice_sg2/parasitics \
-	    --level pgd_top $(SG2_BUILD)/pgd_top/handoff $(LP_FIT_SIGNOFF)/pgd_top_sg2/parasitics \
+	    --level pgd_slice $(SG2_BUILD)/pgd_slice/handoff $(LP_ESTIMATES) $(LP_FIT_SIGNOFF)/pgd_slice_sg2/parasitics \
+	    --level pgd_top $(SG2_BUILD)/pgd_top/handoff $(LP_ESTIMATES) $(LP_FIT_SIGNOFF)/pgd_top_sg2/parasitics \
 	    --json flow/corner_rc.json --tcl flow/corner_rc.tcl
 
 $(LP_CORNER_RC) &: scripts/corner_rc.py flow/corner_rc.json $(BUILD)/kit/setRC.tcl

@@ -28,9 +28,17 @@ proc scene_corners {} {
 
 # ESTIMATES
 # The kit's layer values scaled per corner, one file a corner from scripts/corner_rc.py, for
-# every scene of the session.
+# every scene of the session. A session of one corner only: with slow and fast values in one
+# router session the slow scene's estimate took the fast values into its timing (grade 2's
+# routed slice read -0.309 ns at slow, against +0.310 ns in a session of the slow corner
+# alone), which the SPEFs read per scene below do not do.
 proc estimate_corner_rc {folder} {
-    foreach {scene corner} [scene_corners] {
+    set pairs [scene_corners]
+    set session_corners [lsort -unique [lmap {scene corner} $pairs {set corner}]]
+    if {[llength $session_corners] != 1} {
+        error "per-corner estimates need a session of one corner, not $session_corners"
+    }
+    foreach {scene corner} $pairs {
         set file $folder/$corner.tcl
         if {![file readable $file]} {
             error "no layer values for corner $corner: $file"

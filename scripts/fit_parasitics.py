@@ -127,12 +127,44 @@ def pairs_of(flow, signoff, index, small, floor=0.0):
             if name in signoff and flow[name][index] >= max(small, floor) and signoff[name][index] > 0]
 
 
+# One kind of the flow's parasitics against the sign-off's, each level and corner, and pooled
+# over the levels for each corner.
+def compare(label, levels, result):
+    pooled_corners = {}
+    for corner, signoff_corner in CORNERS.items():
+        pooled = {"capacitance": [], "resistance": [], "long_capacitance": [], "long_resistance": []}
+        for level, flow_folder, signoff_folder in levels:
+            flow = read_spef(os.path.join(flow_folder, f"{level}_{corner}.spef"))
+            signoff = read_spef(os.path.join(signoff_folder, f"{signoff_corner}.spef"))
+            common = set(flow) & set(signoff)
+            if len(common) < 0.99 * len(signoff):
+                raise FitError(f"{label} {level} {corner}: only {len(common)} of the sign-off's {len(signoff)} "
+                               f"nets are in the flow's SPEF")
+            figures = {"nets_flow": len(flow), "nets_signoff": len(signoff), "nets_common": len(common)}
+            for quantity, index, small in (("capacitance", 0, SMALL_CAPACITANCE), ("resistance", 1, SMALL_RESISTANCE)):
+                pairs = pairs_of(flow, signoff, index, small)
+                long_pairs = [(flow[name][index], signoff[name][index]) for name in common
+                              if flow[name][0] >= LONG_CAPACITANCE and flow[name][index] >= small]
+                figures[quantity] = fit(pairs)
+                figures[f"long_{quantity}"] = fit(long_pairs)
+                pooled[quantity] += pairs
+                pooled[f"long_{quantity}"] += long_pairs
+            result["levels"].setdefault(level, {}).setdefault(corner, {})[label] = figures
+            print(f"{label} {level} {corner}: {len(common)} nets in both; capacitance "
+                  f"x{figures['capacitance']['factor']} (median {figures['capacitance']['ratio_median']}, "
+                  f"5-95% {figures['capacitance']['ratio_p05']} to {figures['capacitance']['ratio_p95']}), "
+                  f"resistance x{figures['resistance']['factor']} (median {figures['resistance']['ratio_median']})")
+        pooled_corners[corner] = {quantity: fit(pairs) for quantity, pairs in pooled.items()}
+    return pooled_corners
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="run name of the sign-off, such as R027")
-    parser.add_argument("--level", nargs=3, action="append", required=True,
-                        metavar=("NAME", "FLOW_SPEF_FOLDER", "SIGNOFF_PARASITICS"),
-                        help="level, folder of NAME_CORNER.spef of the flow, sign-off's parasitics folder")
+    parser.add_argument("--level", nargs=4, action="append", required=True,
+                        metavar=("NAME", "EXTRACTED_FOLDER", "ESTIMATED_FOLDER", "SIGNOFF_PARASITICS"),
+                        help="level, folders of NAME_CORNER.spef of the flow's extraction and of its "
+                             "global-route estimate, and the sign-off's parasitics folder")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
     arguments = parser.parse_args()
@@ -146,46 +178,29 @@ def main():
         "corners": {},
         "levels": {},
     }
-    for corner, signoff_corner in CORNERS.items():
-        pooled = {"capacitance": [], "resistance": [], "long_capacitance": [], "long_resistance": []}
-        for level, flow_folder, signoff_folder in arguments.level:
-            flow_path = os.path.join(flow_folder, f"{level}_{corner}.spef")
-            signoff_path = os.path.join(signoff_folder, f"{signoff_corner}.spef")
-            flow = read_spef(flow_path)
-            signoff = read_spef(signoff_path)
-            common = set(flow) & set(signoff)
-            if len(common) < 0.99 * len(signoff):
-                raise FitError(f"{level} {corner}: only {len(common)} of the sign-off's {len(signoff)} nets "
-                               f"are in the flow's SPEF")
-            figures = {
-                "nets_flow": len(flow),
-                "nets_signoff": len(signoff),
-                "nets_common": len(common),
-            }
-            for quantity, index, small in (("capacitance", 0, SMALL_CAPACITANCE), ("resistance", 1, SMALL_RESISTANCE)):
-                pairs = pairs_of(flow, signoff, index, small)
-                long_pairs = [(flow[name][index], signoff[name][index]) for name in common
-                              if flow[name][0] >= LONG_CAPACITANCE and flow[name][index] >= small]
-                figures[quantity] = fit(pairs)
-                figures[f"long_{quantity}"] = fit(long_pairs)
-                pooled[quantity] += pairs
-                pooled[f"long_{quantity}"] += long_pairs
-            result["levels"].setdefault(level, {})[corner] = figures
-            print(f"{level} {corner}: {len(common)} nets in both; capacitance x{figures['capacitance']['factor']} "
-                  f"(median {figures['capacitance']['ratio_median']}, 5-95% {figures['capacitance']['ratio_p05']} to "
-                  f"{figures['capacitance']['ratio_p95']}), resistance x{figures['resistance']['factor']} "
-                  f"(median {figures['resistance']['ratio_median']})")
-        result["corners"][corner] = {quantity: fit(pairs) for quantity, pairs in pooled.items()}
+    extracted = compare("extracted", [(name, folder, signoff) for name, folder, _, signoff in arguments.level], result)
+    estimated = compare("estimated", [(name, folder, signoff) for name, _, folder, signoff in arguments.level], result)
 
     # FLOW'S FACTORS
     # The flow takes the long nets' factors. Resistance is no single multiple of the flow's: the
-    # sign-off's is about 2.3 times the flow's plus 90 ohms a net, mostly vias, so the fit over
-    # all nets (2.75 in run R027) is pulled up by short nets whose delay it hardly moves, and
-    # read the sign-off's slowest edges and setup slack up to 0.34 ns and 0.17 ns too slow.
-    # The router's Tcl has no JSON reader, so the factors go to the flow as a Tcl dict.
-    for figures in result["corners"].values():
-        figures["flow"] = {"capacitance": figures["long_capacitance"]["factor"],
-                           "resistance": figures["long_resistance"]["factor"]}
+    # sign-off's is about 2.3 times the extraction's plus 90 ohms a net, mostly vias, so the fit
+    # over all nets (2.75 in run R027) is pulled up by short nets whose delay it hardly moves,
+    # and read the sign-off's slowest edges and setup slack up to 0.34 ns and 0.17 ns too slow.
+    # Estimates take the same capacitance factor and keep the kit's resistance, which already
+    # gives about twice the sign-off's. The estimate's own fit spreads three to five times as
+    # wide, and its factors (capacitance x1.17, resistance x0.51 at slow in run R027) moved the
+    # global-route estimate of grade 2's routed slice from +0.433 to -0.441 ns at slow, against
+    # the sign-off's +0.334 ns; the capacitance factor alone gave +0.310 ns.
+    for corner in CORNERS:
+        result["corners"][corner] = {
+            "flow": {"capacitance": extracted[corner]["long_capacitance"]["factor"],
+                     "resistance": extracted[corner]["long_resistance"]["factor"]},
+            "estimate": {"capacitance": extracted[corner]["long_capacitance"]["factor"], "resistance": 1.0},
+            "extracted": extracted[corner],
+            "estimated": estimated[corner],
+        }
+
+    # The router's Tcl has no JSON reader, so the routed factors go to the flow as a Tcl dict.
     with open(arguments.tcl, "w") as target:
         target.write(f"# Generated by scripts/fit_parasitics.py from the sign-off SPEFs of run {arguments.run}; "
                      "do not edit. The long nets' fit, with the spread in corner_rc.json.\n")
@@ -198,12 +213,14 @@ def main():
         json.dump(result, target, indent=2)
         target.write("\n")
     for corner, figures in result["corners"].items():
-        print(f"FIT {corner}: all nets capacitance x{figures['capacitance']['factor']} "
-              f"(sd {figures['capacitance']['ratio_sd']}, {figures['capacitance']['nets']} nets), "
-              f"resistance x{figures['resistance']['factor']} (sd {figures['resistance']['ratio_sd']}); "
-              f"flow's, long nets, capacitance x{figures['long_capacitance']['factor']} "
-              f"(sd {figures['long_capacitance']['ratio_sd']}, {figures['long_capacitance']['nets']} nets), "
-              f"resistance x{figures['long_resistance']['factor']} (sd {figures['long_resistance']['ratio_sd']})")
+        for label in ("extracted", "estimated"):
+            fits = figures[label]
+            print(f"FIT {corner} {label}: all nets capacitance x{fits['capacitance']['factor']} "
+                  f"(sd {fits['capacitance']['ratio_sd']}, {fits['capacitance']['nets']} nets), "
+                  f"resistance x{fits['resistance']['factor']} (sd {fits['resistance']['ratio_sd']}); "
+                  f"long nets capacitance x{fits['long_capacitance']['factor']} "
+                  f"(sd {fits['long_capacitance']['ratio_sd']}, {fits['long_capacitance']['nets']} nets), "
+                  f"resistance x{fits['long_resistance']['factor']} (sd {fits['long_resistance']['ratio_sd']})")
     return 0
 
 
