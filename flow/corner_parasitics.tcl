@@ -30,7 +30,7 @@ proc scene_corners {} {
 # The kit's layer values scaled per corner, one file a corner from scripts/corner_rc.py, for
 # every scene of the session. A session of one corner only: with slow and fast values in one
 # router session the slow scene's estimate took the fast values into its timing (grade 2's
-# routed slice read -0.309 ns at slow, against +0.310 ns in a session of the slow corner
+# routed slice read -0.331 ns at slow, against +0.253 ns in a session of the slow corner
 # alone), which the SPEFs read per scene below do not do.
 proc estimate_corner_rc {folder} {
     set pairs [scene_corners]

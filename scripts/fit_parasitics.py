@@ -186,16 +186,17 @@ def main():
     # sign-off's is about 2.3 times the extraction's plus 90 ohms a net, mostly vias, so the fit
     # over all nets (2.75 in run R027) is pulled up by short nets whose delay it hardly moves,
     # and read the sign-off's slowest edges and setup slack up to 0.34 ns and 0.17 ns too slow.
-    # Estimates take the same capacitance factor and keep the kit's resistance, which already
-    # gives about twice the sign-off's. The estimate's own fit spreads three to five times as
-    # wide, and its factors (capacitance x1.17, resistance x0.51 at slow in run R027) moved the
-    # global-route estimate of grade 2's routed slice from +0.433 to -0.441 ns at slow, against
-    # the sign-off's +0.334 ns; the capacitance factor alone gave +0.310 ns.
+    # Estimates take the same factors. Their own capacitance fit spreads fifteen times as wide,
+    # and in a session of the slow corner alone its factors (capacitance x1.17, resistance x0.51 in run
+    # R027) read the global-route estimate of grade 2's routed top +0.406 ns at slow, against
+    # +0.132 ns with the routed factors, +0.154 ns on the fitted extraction and the sign-off's
+    # +0.193 ns (slice: +0.175, +0.253, +0.264 and +0.334 ns).
     for corner in CORNERS:
         result["corners"][corner] = {
             "flow": {"capacitance": extracted[corner]["long_capacitance"]["factor"],
                      "resistance": extracted[corner]["long_resistance"]["factor"]},
-            "estimate": {"capacitance": extracted[corner]["long_capacitance"]["factor"], "resistance": 1.0},
+            "estimate": {"capacitance": extracted[corner]["long_capacitance"]["factor"],
+                         "resistance": extracted[corner]["long_resistance"]["factor"]},
             "extracted": extracted[corner],
             "estimated": estimated[corner],
         }
