@@ -71,7 +71,8 @@ endef
 # As grade 1's: each stage's stamp hashes its script, the level's settings of both grades,
 # grade 2's constraints, the release's own settings and the previous stamp.
 define g2_stage
-$(BUILD)/$(1)/$(2)/$(3).stamp: $(BUILD)/$(1)/$(2)/$(g2_previous_$(3)).stamp $(if $(filter pins,$(3)),$(BUILD)/$(2)/eco/finish.stamp) FORCE
+$(BUILD)/$(1)/$(2)/$(3).stamp: $(BUILD)/$(1)/$(2)/$(g2_previous_$(3)).stamp $(if $(filter pins,$(3)),$(BUILD)/$(2)/eco/finish.stamp) \
+        $(G2_OWN_$(1)) FORCE
 	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' $(call g2_script,$(1),$(2),$(3)) $(FLOW_COMMON) \
 	    $(call g2_settings,$(1),$(2)) $(if $(filter eco,$(3)),tools/eco_repair.tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl) \
 	    $$(filter %.stamp,$$^)
@@ -97,7 +98,7 @@ g2_gds = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(c
     $(if $(filter pgd_top,$(2)),$(BUILD)/$(1)/pgd_slice/pgd_slice.gds)
 
 define g2_outputs
-$(BUILD)/$(1)/$(2)/views.stamp: $(BUILD)/$(1)/$(2)/eco.stamp FORCE
+$(BUILD)/$(1)/$(2)/views.stamp: $(BUILD)/$(1)/$(2)/eco.stamp $(G2_OWN_$(1)) FORCE
 	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/views.tcl $(FLOW_COMMON) $(call g2_settings,$(1),$(2)) $(BUILD)/$(1)/$(2)/eco.stamp
 
 $(call g2_views,$(1),$(2)) &: $(BUILD)/$(1)/$(2)/views.stamp $(call g2_db,$(1),$(2),eco)
@@ -114,7 +115,7 @@ $(BUILD)/$(1)/$(2)/$(2).gds: $(BUILD)/$(1)/$(2)/gds.stamp $(call g2_db,$(1),$(2)
 	    --lef $(call g2_lefs,$(1),$(2)) --gds $(call g2_gds,$(1),$(2)) --macros $(call level_macros,$(2)) --out $$@ \
 	    > $(BUILD)/$(1)/$(2)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/logs/gds.log; false; }
 
-$(BUILD)/$(1)/$(2)/handoff.stamp: $(BUILD)/$(1)/$(2)/eco.stamp FORCE
+$(BUILD)/$(1)/$(2)/handoff.stamp: $(BUILD)/$(1)/$(2)/eco.stamp $(G2_OWN_$(1)) FORCE
 	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' flow/handoff.tcl $(FLOW_COMMON) $(call g2_settings,$(1),$(2)) \
 	    $(BUILD)/$(1)/$(2)/eco.stamp
 

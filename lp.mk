@@ -4,6 +4,7 @@
 LP_BUILD := $(BUILD)/lp
 LP_SRC := $(LP_BUILD)/src
 LP_PATCHES := $(wildcard eco/lp_rtl.patch)
+LP_CORNER_RC := $(foreach corner,slow typ fast,$(LP_BUILD)/corner_rc/$(corner).tcl $(LP_BUILD)/corner_rc/$(corner).rules)
 
 $(LP_SRC)/ready: $(CSF_SRC)/ready $(LP_PATCHES)
 	rm -rf $(LP_SRC)
@@ -17,7 +18,9 @@ $(LP_SRC)/ready: $(CSF_SRC)/ready $(LP_PATCHES)
 lp-src: $(LP_SRC)/ready
 
 # LAYOUT
-# Grade 2's stages (grade2.mk) with release 2.1's settings of flow/LEVEL/lp.tcl.
+# Grade 2's stages (grade2.mk) with release 2.1's settings of flow/LEVEL/lp.tcl and its corner
+# parasitics, whose files every stage's stamp holds.
+G2_OWN_lp = flow/corner_parasitics.tcl flow/extract.tcl flow/corner_rc.tcl flow/lp/layer_rc.tcl $(LP_CORNER_RC)
 $(eval $(call g2_release,lp))
 
 # CLOCK ARRIVAL AT THE PORT REGISTERS
@@ -46,31 +49,39 @@ lp-arrival-spoiled: scripts/arrival_compare.py
 # CORNER PARASITICS
 # The flow's parasitics scaled per corner to agree with the sign-off's: scripts/fit_parasitics.py
 # fits the factors of flow/corner_rc.json and flow/corner_rc.tcl (both committed) to a sign-off
-# run's SPEFs of grade 2, against the flow's own hand-off SPEFs of the same layouts for routed
-# stages and against a global-route estimate of them for the estimates, which the router writes
-# first (scripts/estimate_spef.tcl). scripts/corner_rc.py writes the kit's layer values for
-# estimates at each corner from them, for sessions of one corner (flow/corner_parasitics.tcl).
-# LP_FIT_SIGNOFF names the sign-off folder that holds pgd_slice_sg2 and pgd_top_sg2, and
-# LP_FIT_RUN its run. The fit reads release 2.0's build as it stands and does not ask make to
-# bring it up to date, which would rerun grade 2's stages; a missing file stops the fit.
+# run's SPEFs of grade 2, against the flow's own extraction of the same layouts with the kit's cut
+# resistances (scripts/fit_extract.tcl) for routed stages, and against a global-route estimate of
+# them (scripts/estimate_spef.tcl), which is recorded beside it. scripts/corner_rc.py writes the
+# layer values for estimates from the fitted capacitance, the kit's wire resistance and the
+# technology LEF's cut resistances. LP_FIT_SIGNOFF names the sign-off folder that holds
+# pgd_slice_sg2 and pgd_top_sg2, and LP_FIT_RUN its run. The fit reads release 2.0's build as it
+# stands and does not ask make to bring it up to date, which would rerun grade 2's stages; a
+# missing file stops the fit.
 LP_FIT_SIGNOFF ?= $(BUILD)/signoff
 LP_FIT_RUN ?= R027
-LP_ESTIMATES := $(LP_BUILD)/estimate
-LP_CORNER_RC := $(foreach corner,slow typ fast,$(LP_BUILD)/corner_rc/$(corner).tcl)
+LP_EXTRACTED := $(LP_BUILD)/fit/extracted
+LP_ESTIMATES := $(LP_BUILD)/fit/estimate
+
+$(LP_EXTRACTED)/%.spef: scripts/fit_extract.tcl flow/corner_parasitics.tcl flow/extract.tcl
+	@mkdir -p $(LP_EXTRACTED)
+	$(call g2_route,sg2,$*,scripts/fit_extract.tcl,SPEF_FOLDER=$(LP_EXTRACTED)) > $(LP_EXTRACTED)/$*.log 2>&1 \
+	    || { tail -20 $(LP_EXTRACTED)/$*.log; false; }
+	$(foreach corner,slow typ fast,ln -sf $*.spef $(LP_EXTRACTED)/$*_$(corner).spef &&) true
 
 .PHONY: lp-fit lp-corner-rc
-lp-fit: scripts/fit_parasitics.py scripts/estimate_spef.tcl
+lp-fit: scripts/fit_parasitics.py scripts/estimate_spef.tcl $(LP_EXTRACTED)/pgd_slice.spef $(LP_EXTRACTED)/pgd_top.spef
 	@mkdir -p $(LP_ESTIMATES)
 	$(foreach level,pgd_slice pgd_top,$(foreach corner,slow typ fast, \
-	    { $(call sg2_route,$(level),scripts/estimate_spef.tcl,VIEW_CORNER=$(corner) SPEF_FOLDER=$(LP_ESTIMATES)) \
+	    { $(call g2_route,sg2,$(level),scripts/estimate_spef.tcl,VIEW_CORNER=$(corner) SPEF_FOLDER=$(LP_ESTIMATES)) \
 	    > $(LP_ESTIMATES)/$(level)_$(corner).log 2>&1 || { tail -20 $(LP_ESTIMATES)/$(level)_$(corner).log; false; }; } &&)) true
 	python3 scripts/fit_parasitics.py --run $(LP_FIT_RUN) \
-	    --level pgd_slice $(SG2_BUILD)/pgd_slice/handoff $(LP_ESTIMATES) $(LP_FIT_SIGNOFF)/pgd_slice_sg2/parasitics \
-	    --level pgd_top $(SG2_BUILD)/pgd_top/handoff $(LP_ESTIMATES) $(LP_FIT_SIGNOFF)/pgd_top_sg2/parasitics \
+	    --level pgd_slice $(LP_EXTRACTED) $(LP_ESTIMATES) $(LP_FIT_SIGNOFF)/pgd_slice_sg2/parasitics \
+	    --level pgd_top $(LP_EXTRACTED) $(LP_ESTIMATES) $(LP_FIT_SIGNOFF)/pgd_top_sg2/parasitics \
 	    --json flow/corner_rc.json --tcl flow/corner_rc.tcl
 
-$(LP_CORNER_RC) &: scripts/corner_rc.py flow/corner_rc.json $(BUILD)/kit/setRC.tcl
-	python3 scripts/corner_rc.py --layer-rc $(BUILD)/kit/setRC.tcl --scales flow/corner_rc.json --out $(LP_BUILD)/corner_rc
+$(LP_CORNER_RC) &: scripts/corner_rc.py scripts/requalify_kit.py flow/corner_rc.json $(KIT_STAMP)
+	python3 scripts/corner_rc.py --layer-rc $(BUILD)/kit/setRC.tcl --tech-lef $(BUILD)/kit/sg13g2_tech.lef \
+	    --rules $(BUILD)/kit/IHP_rcx_patterns.rules --scales flow/corner_rc.json --out $(LP_BUILD)/corner_rc
 
 lp-corner-rc: $(LP_CORNER_RC)
 
@@ -89,9 +100,10 @@ compare_session = LEVEL=$(1) CORNER=$(2) CASE=$(3) SIGNOFF=$(SLACK_COMPARE_SIGNO
     COUNT=$(SLACK_COMPARE_COUNT) OUT=$(4) $(5) openroad -threads 1 -no_init -no_splash -exit scripts/compare_slack.tcl
 
 define slack_compare_session
-$(SLACK_COMPARE)/$(1)_$(2)_$(3).tsv: $(SLACK_COMPARE_INPUTS)
+$(SLACK_COMPARE)/$(1)_$(2)_$(3).tsv: $(SLACK_COMPARE_INPUTS) $(if $(filter fitted,$(3)),$(LP_EXTRACTED)/$(1).spef)
 	@mkdir -p $(SLACK_COMPARE)
-	$$(call compare_session,$(1),$(2),$(3),$(SLACK_COMPARE)) > $(SLACK_COMPARE)/$(1)_$(2)_$(3).log 2>&1 \
+	$$(call compare_session,$(1),$(2),$(3),$(SLACK_COMPARE),$(if $(filter fitted,$(3)),SPEF=$(LP_EXTRACTED)/$(1).spef)) \
+	    > $(SLACK_COMPARE)/$(1)_$(2)_$(3).log 2>&1 \
 	    || { grep -E 'FAIL|Error' $(SLACK_COMPARE)/$(1)_$(2)_$(3).log | head -5; rm -f $$@; false; }
 endef
 

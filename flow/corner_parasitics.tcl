@@ -92,8 +92,45 @@ proc read_corner_spefs {spef} {
     }
 }
 
+# Each cut layer's resistance from the technology LEF, as the sign-off extracts. The kit's layer
+# values for estimates set 2 ohm on Via1 to Via4, where the LEF gives 20, and extraction reads
+# the database's value.
+proc kit_cut_resistance {lef} {
+    set technology [ord::get_db_tech]
+    set source [open $lef]
+    set layer ""
+    set type ""
+    set count 0
+    while {[gets $source line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+            set type ""
+        } elseif {[regexp {^\s+TYPE\s+(\S+)} $line -> type]} {
+        } elseif {$type eq "CUT" && [regexp {^\s+RESISTANCE\s+(\S+)} $line -> ohms]} {
+            [$technology findLayer $layer] setResistance $ohms
+            incr count
+        }
+    }
+    close $source
+    if {$count == 0} {
+        error "no cut resistance in $lef"
+    }
+}
+
+# The routed level's DEF is extracted by OpenROAD (flow/extract.tcl), as the sign-off extracts
+# it: the router's own extraction of grade 2's slice gave a median net 6% more
+# capacitance, a twentieth of the nets 23% or more (run R028).
 proc extract_corner_parasitics {rules spef} {
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
+    set def [file rootname $spef].def
+    write_def $def
+    set lefs [list $::tech_lef $::cell_lef]
+    foreach macro $::srams {
+        lappend lefs $::kit/sg13g2_sram/lef/$macro.lef
+    }
+    foreach block $::blocks {
+        lappend lefs $::block_root/$block/$::block_views/$block.lef
+    }
+    exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_RULES=$rules EXTRACT_SPEF=$spef \
+        openroad -threads 4 -no_init -no_splash -exit flow/extract.tcl >@ stdout 2>@ stderr
+    file delete $def
     read_corner_spefs $spef
 }

@@ -32,7 +32,7 @@ write_verilog $build/11_droute.v
 write_sdc $build/11_droute.sdc
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_timing_parasitics
 report_scenes
 report_clock_skew
 report_clock_latency

@@ -12,13 +12,24 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     set ::clock_tree_built 1
     read_sdc $constraints/$mode.sdc
     set_propagated_clock [all_clocks]
-    extract_parasitics -for_timing -ext_model_file $extraction_rules
+    extract_timing_parasitics
     write_sdc $handoff/${level}_$mode.sdc
     exit
 }
 
 # PARASITICS
-# The platform's rules hold one model, which every corner's session extracts.
+# The platform's rules hold one model, which every corner's session extracts. Release 2.1 hands
+# off each corner's SPEF with its fitted factors.
 define_process_corner -ext_model_index 0 $corners
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $handoff/${level}_$corners.spef
+if {[info exists corner_rules]} {
+    kit_cut_resistance $tech_lef
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $handoff/${level}_$corners.nominal.spef
+    set scales [dict get $corner_rc_scales $corners]
+    scale_spef $handoff/${level}_$corners.nominal.spef $handoff/${level}_$corners.spef \
+        [dict get $scales capacitance] [dict get $scales resistance]
+    file delete $handoff/${level}_$corners.nominal.spef
+} else {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $handoff/${level}_$corners.spef
+}

@@ -44,6 +44,9 @@ if {[info exists ::env(GRADE)]} {
     source flow/$level/sg2.tcl
     if {$::env(GRADE) eq "lp"} {
         source flow/$level/lp.tcl
+        source flow/corner_parasitics.tcl
+        set layer_rc flow/lp/layer_rc.tcl
+        set corner_rules build/lp/corner_rc
     }
 }
 
@@ -98,6 +101,20 @@ foreach corner $corners {
         read_liberty -corner $corner $file
     }
     dict set corner_libraries $corner $files
+}
+
+# PARASITICS FOR TIMING
+# Release 2.1 extracts a routed level once with the kit's cut resistances and reads it back for
+# each corner with the fitted factors (flow/corner_parasitics.tcl); the other grades extract on
+# the kit's rules for every corner alike.
+proc extract_timing_parasitics {} {
+    if {![info exists ::corner_rules]} {
+        extract_parasitics -for_timing -ext_model_file $::extraction_rules
+        return
+    }
+    set spef $::build/extracted_[pid].spef
+    extract_corner_parasitics $::extraction_rules $spef
+    file delete {*}[glob -nocomplain [file rootname $spef]*.spef]
 }
 
 # MODES

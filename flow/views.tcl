@@ -17,7 +17,7 @@ close $view_sdc
 set ::clock_tree_built 1
 read_sdc $views/${level}_$corners.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_timing_parasitics
 
 # VIEWS
 write_timing_model -corner $corners -library_name ${level}_$corners $views/${level}_$corners.lib

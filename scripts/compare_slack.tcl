@@ -45,8 +45,9 @@ foreach block $blocks {
 read_def $def
 
 # PARASITICS
-# The flow's hand-off SPEF of the corner is the flow's own extraction. The fitted case reads
-# it through the flow's proc, with its units scaled by the corner's factors.
+# The nominal case reads the flow's hand-off SPEF of the corner, grade 2's own extraction. The
+# fitted case reads release 2.1's extraction, with the kit's cut resistances, through the flow's
+# proc, with its units scaled by the corner's factors.
 if {$case eq "nominal"} {
     read_spef $spef
 } else {

@@ -7,6 +7,9 @@ import re
 import sys
 from decimal import Decimal
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import requalify_kit  # noqa: E402
+
 COMMAND = re.compile(r"^\s*(set_layer_rc|set_wire_rc)\b(.*)$")
 OPTION = re.compile(r"\s-(layer|via|signal|clock|resistance|capacitance)(?:\s+(?!-[a-z])(\S+))?")
 EXPECTED = {("layer", name) for name in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")} \
@@ -16,6 +19,29 @@ EXPECTED = {("layer", name) for name in ("Metal1", "Metal2", "Metal3", "Metal4",
 
 class CornerError(Exception):
     pass
+
+
+# The technology LEF's cut resistances in ohm. The kit's layer values give Via1 to Via4 2 ohm
+# where the LEF gives 20, which the sign-off's extraction reads.
+def read_cut_resistance(path):
+    found = {}
+    layer = kind = None
+    with open(path) as source:
+        for line in source:
+            match = re.match(r"^LAYER\s+(\S+)", line)
+            if match:
+                layer, kind = match.group(1), None
+                continue
+            match = re.match(r"^\s+TYPE\s+(\S+)", line)
+            if match:
+                kind = match.group(1)
+                continue
+            match = re.match(r"^\s+RESISTANCE\s+(\S+)", line)
+            if match and kind == "CUT":
+                found[layer] = Decimal(match.group(1))
+    if not found:
+        raise CornerError(f"{path}: no cut resistance")
+    return found
 
 
 def scaled(token, factor):
@@ -59,6 +85,9 @@ def read_layer_rc(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layer-rc", required=True, help="the kit's setRC.tcl")
+    parser.add_argument("--tech-lef", required=True, help="the technology LEF, for the cut resistances")
+    parser.add_argument("--rules", help="extraction rules to write a copy of for each corner, every capacitance "
+                        "of every layer scaled by its factor")
     parser.add_argument("--scales", required=True, help="corner_rc.json of scripts/fit_parasitics.py")
     parser.add_argument("--out", required=True, help="folder for CORNER.tcl")
     arguments = parser.parse_args()
@@ -66,6 +95,12 @@ def main():
     with open(arguments.scales) as source:
         fitted = json.load(source)
     commands = read_layer_rc(arguments.layer_rc)
+    cuts = read_cut_resistance(arguments.tech_lef)
+    for command, (kind, name), options in commands:
+        if kind == "via":
+            if name not in cuts:
+                raise CornerError(f"{arguments.tech_lef}: no resistance for {name}")
+            options["resistance"] = str(cuts[name] / 1000)
     os.makedirs(arguments.out, exist_ok=True)
     for corner, figures in fitted["corners"].items():
         factors = figures["estimate"]
@@ -80,6 +115,18 @@ def main():
             lines.append(" ".join(words) + "\n")
         with open(os.path.join(arguments.out, f"{corner}.tcl"), "w") as target:
             target.writelines(lines)
+    if arguments.rules:
+        with open(arguments.rules, newline="") as source:
+            rules = source.read().splitlines(keepends=True)
+        for corner, figures in fitted["corners"].items():
+            factor = Decimal(str(figures["flow"]["capacitance"]))
+            try:
+                scaled_rules, count, tables = requalify_kit.requalify_rules(rules, factor, range(1, 8))
+            except requalify_kit.KitError as error:
+                raise CornerError(str(error))
+            with open(os.path.join(arguments.out, f"{corner}.rules"), "w", newline="") as target:
+                target.writelines(scaled_rules)
+            print(f"{corner}.rules: {count} capacitances of {tables} tables x{factor}")
     print(f"corner RC written to {arguments.out}: {len(fitted['corners'])} corners of {len(commands)} lines")
     return 0
 

@@ -25,8 +25,8 @@ def require(condition, text):
 # NUMBERS
 # The product is exact in decimal, so the written value is 1.1 times the installed text to
 # the last digit. It keeps the installed notation (exponent letter and width, or plain).
-def scale(token):
-    value = Decimal(token) * FACTOR
+def scale(token, factor=FACTOR):
+    value = Decimal(token) * factor
     if value == 0:
         return token
     exponent_match = re.search(r"([eE])([-+]?)(\d+)$", token)
@@ -166,7 +166,7 @@ RULES_NUMBER = re.compile(r"^-?\d+(\.\d*)?([eE][-+]?\d+)?$")
 SCALED_RULES_LAYERS = range(1, 6)   # Metal1 to Metal5
 
 
-def requalify_rules(lines):
+def requalify_rules(lines, factor=FACTOR, layers=SCALED_RULES_LAYERS):
     result = []
     scaled = 0
     index = 0
@@ -199,12 +199,12 @@ def requalify_rules(lines):
                 third = Decimal(fields.group(5))
                 require(third == 0 or third == Decimal(fields.group(1)),
                         f"rules: line {index + 3 + offset} of {text} is not a resistance row")
-            elif layer in SCALED_RULES_LAYERS:
+            elif layer in layers:
                 parts = list(fields.groups())
                 for column in (2, 4):
                     if Decimal(parts[column]) != 0:
                         scaled += 1
-                    parts[column] = scale(parts[column])
+                    parts[column] = scale(parts[column], factor)
                 row = "".join(parts) + ending
             result.append(row)
         end = index + 2 + count
@@ -212,7 +212,7 @@ def requalify_rules(lines):
                 f"rules: {text}: no END DIST after {count} rows")
         result.append(lines[end])
         index = end + 1
-        if layer in SCALED_RULES_LAYERS and not resistance_only:
+        if layer in layers and not resistance_only:
             tables += 1
     require(tables > 0, "rules: no capacitance table of Metal1 to Metal5 found")
     return result, scaled, tables

@@ -29,14 +29,26 @@ if {[info exists grade2_eco_crossing_bound]} {
     set_max_delay $grade2_eco_crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
     set_max_delay $grade2_eco_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 }
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_timing_parasitics
 puts "before the ECO:"
 report_scenes
 remove_fillers
 lock_clock_tree
 set eco_setup_margin $grade2_eco_setup_margin
 set eco_hold_margin $grade2_eco_hold_margin
-source tools/eco_repair.tcl
+if {[info exists corner_rules]} {
+    # Release 2.1 repairs setup and limits on the slow corner's fitted wires and then hold on
+    # the fast corner's, since the repair extracts one set of wires for every corner.
+    kit_cut_resistance $tech_lef
+    set eco_rules $corner_rules/slow.rules
+    set eco_skip_hold 1
+    source tools/eco_repair.tcl
+    set eco_rules $corner_rules/fast.rules
+    set eco_skip_hold 0
+    source tools/eco_repair.tcl
+} else {
+    source tools/eco_repair.tcl
+}
 release_clock_tree
 
 # FILL
@@ -52,7 +64,7 @@ write_verilog $build/12_eco.v
 write_sdc $build/12_eco.sdc
 
 # REPORTS
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+extract_timing_parasitics
 puts "after the ECO:"
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout
