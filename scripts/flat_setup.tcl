@@ -48,9 +48,24 @@ set slices [lsort [lmap cell [get_cells -filter "ref_name == pgd_slice" *] {get_
 if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3}} {
     fail "slice copies found: $slices"
 }
+# Release 2.1's checks read both extractions with the corner's fitted factors, as its flow and
+# the sign-off do (flow/corner_parasitics.tcl).
+if {[info exists ::env(G2)] && $::env(G2) eq "lp"} {
+    source flow/corner_parasitics.tcl
+    set scales [dict get $corner_rc_scales $corner]
+    foreach spef [list $top_spef $slice_spef] {
+        set scaled [file rootname $spef]_${corner}_[pid].spef
+        scale_spef $spef $scaled [dict get $scales capacitance] [dict get $scales resistance]
+    }
+    set top_spef [file rootname $top_spef]_${corner}_[pid].spef
+    set slice_spef [file rootname $slice_spef]_${corner}_[pid].spef
+}
 read_spef $top_spef
 foreach slice $slices {
     read_spef -path $slice $slice_spef
+}
+if {[string match *_[pid].spef $top_spef]} {
+    file delete $top_spef $slice_spef
 }
 
 # CONSTRAINTS
