@@ -582,6 +582,101 @@ Reach at the new clock
 - The top's 128-bit read buses keep a flop at each end and repeaters; the line stream reaches the centre's FIFOs with over 2 ns in hand.
 - The crossings at the core-to-fabric ratio of 1.255 keep more than 15 ns between a held word's load and its capture, against the 8.5 ns bound.
 
+Power recovery (release 2.1)
+----------------------------
+
+Speed grade 2 draws 17.1 mW a slice and 79.8 mW for the block on the bench's workload (run R027), against release 1.2's 15.34 and 71.86 mW, which are the chip's power budget for the block. Release 2.1 is grade 2 laid out again at lower power in the same footprint, with the same function, clock, kit, pins and pin order, so that it replaces release 2.0 on the chip. Its sign-off configurations are ``pgd_slice_lp`` and ``pgd_top_lp``, whose locked limits are grade 2's with a power goal of 15.3 mW a slice and 71.8 mW for the block (typical corner, ``func``) and a run of exactly 7,241 cycles.
+
+Budget
+~~~~~~
+
+The figure is the whole workload run, in which the lanes carry words in 2,648 of 7,241 cycles (330.672 to 21,429.936 ns at 7.968 ns, one burst on all four lanes). A loaded line carries words in 237 of 255 cycles, so the traffic window is judged as well: over those cycles release 2.1 must draw no more than release 1.2 over the same cycles (19.259 mW a slice, 91.168 mW for the block, run R028).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice (run R028)
+     - Release 1.2
+     - Release 2.0
+     - Release 2.1 target
+   * - Whole run
+     - 15.34 mW, 927 nJ in 60.44 us
+     - 17.10 mW, 986 nJ in 57.70 us
+     - 15.3 mW, 883 nJ
+   * - Traffic window (2,648 cycles)
+     - 19.26 mW, 437 nJ
+     - 21.40 mW, 451 nJ
+     - 19.26 mW, 406 nJ
+   * - Block, whole run / window
+     - 71.86 / 91.17 mW
+     - 79.75 / 101.18 mW
+     - 71.8 / 91.17 mW
+
+So the slice must lose about 10% of release 2.0's energy in both windows, and the top's own cells about 7%. The SRAMs' own access energy is fixed by the traffic (656 reads and as many lines delivered a slice, no read whose data goes unused).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's groups and its per-instance list, summed by unit and by cell (run R028, ``make power-report``), show where release 2.0's slice spends its 17.1 mW: flops 7.67 mW, of which the 925 flops clocked on every cycle take 6.0 mW; the clock tree 3.78 mW; logic 5.03 mW, of which repair buffers 1.36 mW, mostly on the gather stage's 64-bit window, which toggles on about half its bits every cycle; the SRAMs 0.62 mW. Against release 1.2 the slice's window energy grew by 14 nJ: 10 nJ in the frame buffer's write side and 7 nJ in the clock tree's leaves, which the tree builder drove with ``buf_4`` where release 1.2 had ``buf_2``. At the top the counter engine's 511 flops on the full clock take 2.6 mW and almost never change.
+
+Levers, in order
+~~~~~~~~~~~~~~~~
+
+1. Registers that load on every cycle data that is never used, and the clock they take. Each such group gets a clock gate of the design's own (``pgd_clock_gate``, test enable on ``scan_en``) on a qualifier that already exists. A group of fewer than about eight flops keeps its clock, since the gate costs more than it saves. Comparing a register's new value with its old is not used, because this kit's only XOR cells are the banned ones. The changes are release 2.1's RTL patch (below); the table gives release 2.0's power of each group and the saving expected from its enable's duty.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Group (flops)
+        - Enable
+        - Release 2.0, whole run
+        - Expected saving, whole run / window
+      * - Frame buffer write address and data (4 x 41)
+        - the stripe's write
+        - 1.03 mW
+        - 0.95 / 0.75 mW
+      * - Read-side capture data (128)
+        - a read in the cycle before (DOUT changes only then)
+        - 0.67 mW
+        - 0.60 / 0.50 mW
+      * - Line data (128, slice outputs)
+        - only where its input can differ from it
+        - 0.63 mW
+        - 0.55 / 0.45 mW
+      * - Lane register, stages 2 to 6 (312)
+        - the stage's valid word
+        - 2.60 mW
+        - 1.66 / 0.18 mW
+      * - Event path and reason (24)
+        - any event
+        - 0.15 mW
+        - 0.15 / 0.15 mW
+      * - Top: counter engine's stages, queue and history (490)
+        - the stage's valid or write
+        - 2.53 mW
+        - about 2.4 mW in both
+      * - Top: line FIFOs' pointers (4 x 10)
+        - a push or a pop
+        - 0.22 mW
+        - 0.18 mW
+
+   The gates' leaves lose the same share of the clock tree's leaf power. The capture flops keep their place at the SRAM pins and gain a gate in front of their clock: the read path still leaves over 1 ns after the SRAM's clock to DOUT, since the gate delays the capture edge, which only helps setup there. The write data flops' later clock adds hold margin at the SRAM write pins.
+2. SRAM reads whose data is unused: none (656 read cycles and 656 lines a slice), so nothing changes.
+3. Cell sizes and repeaters on paths with slack. The flow times on the sign-off's wires from this release on (below), so grade 2's repair margins for its nominal extraction go: setup 0.1 ns in hand instead of 0.3 and 0.45 ns, limits 15% instead of 25%, crossings 8.3 ns instead of 7.8 ns. The reset and held-port trees never switch in ``func`` and stay as grade 2 built them.
+4. Wire on the high-activity nets is left to placement; it is taken up only if the levers above fall short.
+
+The SRAM clock branch, the write pins' hold chains and the capture flops' places are kept. Clock gates are placed before the held scan-enable tree is built, as every gate of grade 2 is (trial T9 of run R026). Each port group's mean clock arrival at the port registers stays within 0.1 ns of release 2.0's at every corner (``make lp-arrival``), since the lane register's new gate sits on the lane ports' clock.
+
+Flow timing against the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off extracts each routed level once with OpenROAD, the kit's rules and the technology LEF's cut resistances, and scales the capacitance by 1.12 at the slow corner and 0.88 at the fast one. Grade 2's flow extracted with the router's own engine and the platform's via values (2 ohm where the LEF gives 20) at every corner, and read the slice's CRC check 0.27 ns and the top's register port 0.54 ns more optimistic than the sign-off. Release 2.1's flow extracts the routed DEF with OpenROAD and reads it per corner with factors fitted to a sign-off run (``make lp-fit``, ``flow/corner_rc.json``: capacitance x1.12, x1.0 and x0.88, resistance x1.0, every net of run R027 within 0.0001), and its estimates take the slow corner's values with the LEF's cut resistances. On release 2.0's layouts the flow's slack then equals the sign-off's on each level's 200 worst endpoints at slow setup and fast hold (``make slack-compare``), and the held-port and reset trees' edges and recovery paths read within 0.01 ns of it. The flat timing and port latency checks read the same factors. The ECO repair extracts inside the router, on rules scaled for the slow corner for setup and for the fast corner for hold.
+
+RTL change
+~~~~~~~~~~
+
+The change is a patch of its own (``eco/lp_rtl.patch``), applied after release 1.2's patches to the copy in ``build/lp/src``; ``rtl/`` and release 1.2's patches stay as they are. It keeps every port of both levels cycle for cycle. The locked bench runs on it at 7.968 ns and on both netlists, a lockstep run of every bench test compares every port of release 1.2's top and release 2.1's, with all eight slices' ports, at every cycle (``make lp-lockstep``), and release 2.1's RTL is proved equal to release 1.2's at each level's ports where a proof decides (``make lp-equiv``).
+
 Risks
 -----
 
