@@ -134,3 +134,70 @@ slack-compare-spoiled: scripts/compare_slack.py slack-compare
 	    > $(SLACK_SPOILED)/missing.log
 	grep -q '^SLACK COMPARE FAIL: missing .*pgd_slice_slow_nominal.tsv' $(SLACK_SPOILED)/missing.log
 	@echo "the slack comparison failed the absent endpoint, the 1 ps bound and the missing table as it must"
+
+# EQUIVALENCE WITH RELEASE 1.2
+# Release 2.1's RTL is compared with release 1.2's at the ports of the slice and of the top, in
+# Yosys and ABC, with the SRAMs as stand-ins whose pins are compared only where the macros take
+# them and whose read data change only after a read. The spoiled target runs the same proofs on
+# two wrong gates, the slice's write data loaded a cycle late and the top's counter read data a
+# cycle early, and each must end with a counterexample.
+LP_SPOILED := $(LP_BUILD)/spoiled
+
+.PHONY: lp-equiv lp-equiv-spoiled
+lp-equiv: $(LP_SRC)/ready
+	tests/formal/lp_prove.sh lp_slice pgd_slice $(CSF_SRC)/rtl $(LP_SRC)/rtl equivalent
+	tests/formal/lp_prove.sh lp_top pgd_top $(CSF_SRC)/rtl $(LP_SRC)/rtl equivalent
+	@echo "release 2.1's RTL is equivalent to release 1.2's at the slice and the top"
+
+lp-equiv-spoiled: $(LP_SRC)/ready
+	rm -rf $(LP_SPOILED)
+	mkdir -p $(LP_SPOILED)/slice $(LP_SPOILED)/top
+	cp -r $(LP_SRC)/rtl $(LP_SPOILED)/slice/
+	cp -r $(LP_SRC)/rtl $(LP_SPOILED)/top/
+	sed -i 's/\.enable      (write_next)/.enable      (ram_write[k])/' $(LP_SPOILED)/slice/rtl/pgd_fbm.sv
+	grep -q '\.enable      (ram_write\[k\])' $(LP_SPOILED)/slice/rtl/pgd_fbm.sv
+	sed -i 's/\.enable      (read_stage)/.enable      (issue)/' $(LP_SPOILED)/top/rtl/pgd_counters.sv
+	test $$(grep -c '\.enable      (issue)' $(LP_SPOILED)/top/rtl/pgd_counters.sv) -eq 2
+	tests/formal/lp_prove.sh lp_slice_spoiled pgd_slice $(CSF_SRC)/rtl $(LP_SPOILED)/slice/rtl different
+	tests/formal/lp_prove.sh lp_top_spoiled pgd_top $(CSF_SRC)/rtl $(LP_SPOILED)/top/rtl different
+	@echo "both wrong gates ended with a counterexample as they must"
+
+# The equivalence tool on the same pair, with the SRAMs compared at their pins. Its read data are
+# free in every cycle there, so the gated capture of the slice's read side shows as a difference
+# at line_data that the macro's DOUT never makes; the proofs above are the check of record.
+.PHONY: lp-equiv-tool
+lp-equiv-tool: $(LP_SRC)/ready
+	$(call check_lp_equivalence,pgd_slice,$(CSF_SRC)/rtl,$(LP_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_slice)
+	$(call check_lp_equivalence,pgd_top,$(CSF_SRC)/rtl,$(LP_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_top)
+
+# LOCKSTEP BENCH
+# Every bench run of the top drives release 1.2's top beside release 2.1's, and every port of
+# both tops and of their slices is compared in every cycle. Release 1.2's modules are renamed so
+# that both sit in one simulation. The spoiled target loads the slice's line data only with a
+# valid line, which the bench does not see and the comparison must.
+LP_LOCKSTEP := $(LP_BUILD)/lockstep
+
+$(LP_LOCKSTEP)/release/ready: $(CSF_SRC)/ready
+	rm -rf $(LP_LOCKSTEP)/release
+	mkdir -p $(LP_LOCKSTEP)/release
+	modules=$$(sed -n 's/^module \(pgd_[a-z0-9_]*\).*/\1/p' $(CSF_SRC)/rtl/*.sv | paste -sd'|'); \
+	for file in $$(ls $(CSF_SRC)/rtl/*.sv | grep -v '_pkg.sv$$'); do \
+	  sed -E "s/\b($$modules)\b/lp_release_\1/g" $$file > $(LP_LOCKSTEP)/release/$$(basename $$file) || exit 1; \
+	done
+	grep -q '^module lp_release_pgd_top' $(LP_LOCKSTEP)/release/pgd_top.sv
+	touch $@
+
+.PHONY: lp-lockstep lp-lockstep-spoiled
+lp-lockstep: $(LP_SRC)/ready $(LP_LOCKSTEP)/release/ready
+	$(call simulate_lockstep,$(LP_LOCKSTEP)/release,$(LP_SRC)/rtl,$(LP_LOCKSTEP)/runs)
+
+lp-lockstep-spoiled: $(LP_SRC)/ready $(LP_LOCKSTEP)/release/ready
+	rm -rf $(LP_LOCKSTEP)/spoiled
+	mkdir -p $(LP_LOCKSTEP)/spoiled
+	cp -r $(LP_SRC)/rtl $(LP_LOCKSTEP)/spoiled/
+	sed -i 's/\.enable      (capture_hold || line_follow)/.enable      (capture_valid)/' $(LP_LOCKSTEP)/spoiled/rtl/pgd_line_read.sv
+	grep -q '\.enable      (capture_valid)' $(LP_LOCKSTEP)/spoiled/rtl/pgd_line_read.sv
+	! $(call simulate_lockstep,$(LP_LOCKSTEP)/release,$(LP_LOCKSTEP)/spoiled/rtl,$(LP_LOCKSTEP)/spoiled/runs) > $(LP_LOCKSTEP)/spoiled.log
+	cat $(LP_LOCKSTEP)/spoiled.log
+	grep -q '^FAIL .*BENCH PASS, LOCKSTEP FAIL u_slice[0-3]\.line_data differs' $(LP_LOCKSTEP)/spoiled.log
+	@echo "the comparison failed the line data loaded only with a valid line, which the bench passed"

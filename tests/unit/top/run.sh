@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
-RTL=$HERE/../../../rtl
+RTL=${RTL_DIR:-$HERE/../../../rtl}
 BUILD=${BUILD:-$HERE/../../../build/unit/top}
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 COMMON="$RTL/pgd_pkg.sv $RTL/pgd_clock_gate.sv $RTL/pgd_sync.sv $RTL/pgd_reset_sync.sv $HERE/models/sg13g2_slgcp_1.v"
