@@ -246,6 +246,91 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - low
      - Stated: the run record gives each level's reach, and the top's far cells are port buffers, which a metal-only fix rarely needs.
      - the spares stage's reach report: at most 444 um in the slice and 1,961 um at the top in release 2.0 (run R027)
+   * - P1
+     - Release 2.1's work order: most of the judged run has no lane traffic, so a gate on ``lane_valid`` alone could meet 15.3 mW while a loaded line draws what release 2.0 does.
+     - high
+     - The whole-run goal stays, and release 2.1 must also draw no more than release 1.2 over the traffic window (2,648 cycles with a word on every lane), measured by the project for releases 1.2, 2.0 and 2.1 with the sign-off's power and a window.
+     - the window configurations ``pgd_*_csf_traffic``, ``pgd_*_sg2_traffic`` and ``pgd_*_lp_traffic`` (runs R028 and R030)
+   * - P2
+     - Two listed levers were empty or harmful: the SRAM enables already follow the reads and writes, the reset and held-port trees never switch in ``func``, compare-enables need the banned XOR cells, and the rise is 4.7% frequency at equal energy.
+     - high
+     - The plan states the budget as energy per run and per window, keeps SRAM work to unused reads (none found), leaves the reset and held-port trees as grade 2 built them, uses no compare-enable, and puts the clock and the registers that load unused data first.
+     - the breakdown of run R028 (``make power-report``): 656 reads and 656 lines a slice
+   * - P3
+     - The judged figure depends on files that are not locked: a window, a ``workload`` or a ``macro_mw`` in a release configuration, or a longer idle run, lowers it with no design change.
+     - high
+     - The release configurations ``pgd_slice_lp`` and ``pgd_top_lp`` set no window, workload or ``macro_mw``; the locked limits fix ``bench_cycles`` at 7,241. The window figures come from configurations of their own.
+     - the sign-off's ``goals`` check of ``pgd_slice_lp`` and ``pgd_top_lp`` (run R030), and ``signoff/pgd_*_lp.toml`` read in this review
+   * - P4
+     - Recovery steered by nominal parasitics: the sign-off scales its extraction by 1.12 at slow and 0.88 at fast, and downsizing to the flow's slack would fail on long, weak wires and on the slice's write-pin hold.
+     - high
+     - Release 2.1's flow extracts the routed DEF with OpenROAD and the technology LEF's cut resistances and reads it per corner with factors fitted to a sign-off run; the margins of grade 2 went only once flow and sign-off agreed. The SRAM clock branch, the write pins' hold chains and the capture flops' places are kept.
+     - ``make lp-fit`` and ``make slack-compare``: every net within 0.0001, and the 200 worst endpoints of both levels equal at slow setup and fast hold, against up to +0.536 ns before (run R028)
+   * - P5
+     - A drop-in replacement needs the same clock arrival and the same function at the ports: tree work can move the port registers' arrival by tenths of a nanosecond, and an RTL change can pass the sign-off yet fail the chip team's equivalence check.
+     - medium
+     - Each port group's mean arrival stays within 0.1 ns of release 2.0's at every corner; release 2.1's RTL is compared with release 1.2's at every port of both levels by lockstep runs of the bench, and a proof is sought at each level's ports.
+     - ``make lp-arrival``, ``make lp-lockstep`` and ``make lp-equiv`` (runs R029 and R030)
+   * - L1
+     - The plan called the RTL proved equal to release 1.2's, but no proof had reached a verdict: the slice's stopped at frame 12 after 195 s.
+     - medium
+     - The plan says a proof is sought and that an undecided one is listed as such; the lockstep runs stand as the evidence until a proof decides.
+     - ``make lp-equiv`` and ``make lp-lockstep`` (run R030)
+   * - L2
+     - The window budget did not add up: the table's window savings came to 2.03 mW against 2.14 mW needed, the lane stages' share assumed a duty that the window does not have, the top needs 9.4% in the window, and the plan did not say which reading of the goal it signs.
+     - medium
+     - The plan gives both cuts, signs against plain power at each release's own clock (the stricter reading), and counts the window as met only on the routed layout's own window runs.
+     - ``pgd_slice_lp_traffic`` and ``pgd_top_lp_traffic`` on the routed layouts (runs R029 and R030)
+   * - L3
+     - The plan cited run R028 before its record was in the repository.
+     - low
+     - The record of run R028 is committed with the plan.
+     - ``runs/R028-power-analysis.rst``
+   * - L4
+     - The write flops' gated clock comes 0.13 ns later at slow and 0.03 ns at fast, but the hold repair levels every write pin to its target again: the worst, ``A_DIN[1]`` of stripe 0, read +0.061 ns against release 2.0's +0.065 ns.
+     - low
+     - The plan no longer claims hold margin at the write pins; the sign-off's hold on every write pin must stay positive.
+     - the sign-off's ``slack`` check of ``pgd_slice_lp`` at the fast corner (run R030)
+   * - L5
+     - The ECO's repair extracts inside the router, which read setup 0.09 ns worse and hold 0.006 ns better than OpenROAD's extraction of the same database.
+     - low
+     - The ECO's report and the stages after it time on OpenROAD's extraction, and the sign-off decides; the hold target keeps 0.06 ns, which the final extraction met.
+     - the ECO logs of both levels and the sign-off's hold (runs R029 and R030)
+   * - L6
+     - At the slice the lane group's clock came 0.078 ns and the line data group's 0.091 ns later at slow than release 2.0's, close to the 0.1 ns bound before the top's tree adds anything.
+     - medium
+     - ``make lp-arrival`` runs on the finished top at every corner and must pass.
+     - ``make lp-arrival`` (runs R029 and R030)
+   * - L7
+     - The new gates on the capture and lane paths: capture setup 0.84 ns at slow (0.83 ns in release 2.0), hold 1.94 ns at fast, and 4.60 ns of setup on ``lane_valid`` to its gate.
+     - noted as sound
+     - The plan says that the lane word still goes straight into flops, with a gate on their clock.
+     - the sign-off's timing of both levels
+   * - L8
+     - Scan through the 19 new gates, whose test enable is ``scan_en``: chains shift through gated flops, shift-mode hold is +0.061 ns; the held scan-enable tree reaches the new gates' ``SCE`` pins.
+     - noted as sound, one check owed
+     - The scan trace and shift simulation run on release 2.1's netlists, and the scan-enable tree's transition is in the flow's tree report.
+     - ``make LP=1 scan-shift`` and ``make slack-compare`` (run R030)
+   * - L9
+     - The read side: DOUT of the kit's SRAM model changes only on a read, and skipped reads, read-ahead and hold lines, back-to-back reads and a read just before reset all keep ``line_data`` equal to release 1.2's cycle for cycle.
+     - noted as sound
+     - None needed in the design. Only a proof or a lockstep run with a reset right after a read would catch a wrong reset value of ``capture_load``.
+     - ``make lp-lockstep``, whose bench runs include the core reset tests (run R030)
+   * - L10
+     - The counter engine's ``prior`` on the beat gate: it loads only with ``pkt_valid``, and is read only under ``beat_valid``, whose edge had ``pkt_valid``.
+     - noted as sound
+     - None needed.
+     - ``make lp-lockstep`` (run R030)
+   * - L11
+     - Throughput, the 9-cycle commit and the 17-cycle first beat: the patch adds no register on a data path.
+     - noted as sound
+     - None needed.
+     - the locked bench on the RTL and both netlists: 1 beat a cycle, first beat in 14 cycles, 7,241 cycles (run R030)
+   * - L12
+     - What the SRAM stand-in proof leaves out: scan and test mode, power-up without a reset, the top's unreset registers starting equal by assumption, and the macro itself.
+     - low
+     - The plan states these limits; the scan and reset checks cover shift and the four-state reset.
+     - ``make LP=1 scan-shift reset-sim`` (run R030)
 
 Status
 ------
@@ -257,3 +342,5 @@ The second review's bench parts (R11 to R15) fail on the design as it stood and 
 Speed grade 2's work order came with the findings G1 to G5 of its own review, each answered in the locked limits, the constraints or the release rule. Grade 2's plan (Specification, Speed grade 2) was then reviewed before any RTL or floorplan change by a reviewer who had no part in it, against the requirements, the specification and the plan, on trial R026's layout: S1 to S11. The reviewer read the RTL, the constraints and the trial's reports and ran timing and placement analyses on copies of the trial's layout; it ran no bench, simulation or sign-off. S1, S2, S4, S5, S6 and S7 changed the plan (capture flops at their pins instead of a placement region, setup repaired to 0.3 ns, port buffers at their pins, a floorplan check for grade 2, a transition limit in the constraints instead of repair margins), S3 and S11 changed what it states, and S8 led to the ECO stage on the routed database. The trials that followed are in run R026.
 
 The release 1.2 review's cases (R16 to R24) are covered by the bench run ``csf`` on the patched RTL, which passes from run R025 on, with the sign-off's gate-level check running it on the synthesized and the metal-only netlists, and by the metal-only stage's own checks and the sign-off of ``pgd_slice_csf`` and ``pgd_top_csf`` in run R025. The patched bench, run on the RTL without the patch, fails its ``csf`` run on bit 3 of ``PSTATUS`` and passes its 15 other runs (run R025). In the record run of release 1.2 (run R025, the build of a clean checkout of commit 9473fd0), every check named in R16 to R24 passed at ``pgd_slice_csf`` and ``pgd_top_csf``; the top's frozen check, which none of them names, stays open as a tool item, with which release 1.2 is released.
+
+Release 2.1's work order came with the findings P1 to P5 of its own review, each answered in the locked limits or the plan. Release 2.1's plan (Specification, Power recovery) was then reviewed by a reviewer who had no part in it, against the plan, the RTL patch, the flow's settings and the first routed slice of release 2.1: L1 to L12. The reviewer read the patch and the files that it touches, the kit's SRAM model, the proof scripts and the constraints, ran one timing session on each routed slice of releases 2.0 and 2.1 and traced cases by hand; it ran no simulation, proof or sign-off item, and the top's layout was not yet built. L1 to L4 changed what the plan states, L6 and L8 made checks required before sign-off, and L5 and L9 to L12 were found sound or left as stated limits.

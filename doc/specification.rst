@@ -590,7 +590,7 @@ Speed grade 2 draws 17.1 mW a slice and 79.8 mW for the block on the bench's wor
 Budget
 ~~~~~~
 
-The figure is the whole workload run, in which the lanes carry words in 2,648 of 7,241 cycles (330.672 to 21,429.936 ns at 7.968 ns, one burst on all four lanes). A loaded line carries words in 237 of 255 cycles, so the traffic window is judged as well: over those cycles release 2.1 must draw no more than release 1.2 over the same cycles (19.259 mW a slice, 91.168 mW for the block, run R028).
+The figure is the whole workload run, in which the lanes carry words in 2,648 of 7,241 cycles (330.672 to 21,429.936 ns at 7.968 ns, one burst on all four lanes, a word on every cycle of it). Savings on the idle cycles count in that figure but not on a loaded line, so the traffic window is judged as well: over those 2,648 cycles release 2.1 must draw no more power than release 1.2 over the same cycles at its own clock, 19.259 mW a slice and 91.168 mW for the block (run R028). That is the stricter reading; release 1.2's energy over those cycles at 7.968 ns would allow 20.72 and 98.10 mW.
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +612,7 @@ The figure is the whole workload run, in which the lanes carry words in 2,648 of
      - 79.75 / 101.18 mW
      - 71.8 / 91.17 mW
 
-So the slice must lose about 10% of release 2.0's energy in both windows, and the top's own cells about 7%. The SRAMs' own access energy is fixed by the traffic (656 reads and as many lines delivered a slice, no read whose data goes unused).
+So the slice must lose about 10% of release 2.0's energy in both windows, and the top's own cells 7% over the whole run and 9.4% in the window (15.59 to 14.13 mW). The SRAMs' own access energy is fixed by the traffic (656 reads and as many lines delivered a slice, no read whose data goes unused).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -660,7 +660,7 @@ Levers, in order
         - 0.22 mW
         - 0.18 mW
 
-   The gates' leaves lose the same share of the clock tree's leaf power. The capture flops keep their place at the SRAM pins and gain a gate in front of their clock: the read path still leaves over 1 ns after the SRAM's clock to DOUT, since the gate delays the capture edge, which only helps setup there. The write data flops' later clock adds hold margin at the SRAM write pins.
+   The window savings of the table add to about 1.9 mW a slice, short of the 2.14 mW needed, so the window rests on the measured layout, not on the table: the gates' leaves also lose their share of the clock tree's leaf power, and the lane stages' window share is small, since the window has a word on every cycle. The capture flops keep their place at the SRAM pins and gain a gate in front of their clock, whose later edge only helps the read path there. The write data flops' clock also comes later, but the ECO's hold repair levels every write pin to its target again, so the write pins gain no hold margin. The lane register's gate takes its enable from the ``lane_valid`` port, so the lane word still goes straight into flops, with a gate on their clock.
 2. SRAM reads whose data is unused: none (656 read cycles and 656 lines a slice), so nothing changes.
 3. Cell sizes and repeaters on paths with slack. The flow times on the sign-off's wires from this release on (below), so grade 2's repair margins for its nominal extraction go: setup 0.1 ns in hand instead of 0.3 and 0.45 ns, limits 15% instead of 25%, crossings 8.3 ns instead of 7.8 ns. The reset and held-port trees never switch in ``func`` and stay as grade 2 built them.
 4. Wire on the high-activity nets is left to placement; it is taken up only if the levers above fall short.
@@ -675,7 +675,7 @@ The sign-off extracts each routed level once with OpenROAD, the kit's rules and 
 RTL change
 ~~~~~~~~~~
 
-The change is a patch of its own (``eco/lp_rtl.patch``), applied after release 1.2's patches to the copy in ``build/lp/src``; ``rtl/`` and release 1.2's patches stay as they are. It keeps every port of both levels cycle for cycle. The locked bench runs on it at 7.968 ns and on both netlists, a lockstep run of every bench test compares every port of release 1.2's top and release 2.1's, with all eight slices' ports, at every cycle (``make lp-lockstep``), and release 2.1's RTL is proved equal to release 1.2's at each level's ports where a proof decides (``make lp-equiv``).
+The change is a patch of its own (``eco/lp_rtl.patch``), applied after release 1.2's patches to the copy in ``build/lp/src``; ``rtl/`` and release 1.2's patches stay as they are. It keeps every port of both levels cycle for cycle and adds no register on a data path, so the throughput, the 9-cycle commit and the 17-cycle first beat keep their cycle counts. The locked bench runs on it at 7.968 ns and on both netlists, and a lockstep run of every bench test compares every port of release 1.2's top and release 2.1's, with all eight slices' ports, at every cycle (``make lp-lockstep``). ``make lp-equiv`` seeks a proof that release 2.1's RTL equals release 1.2's at each level's ports, with the SRAMs replaced by a model of the kit's (DOUT changes only after a read) whose inputs are compared only under their enables; a proof that does not end is listed as undecided. Such a proof holds ``scan_en`` and ``test_mode`` at 0 and starts from a reset, so shift, test mode and power-up without a reset are left to the scan and reset checks, and it holds for the kit's SRAM model, not for the macro itself.
 
 Risks
 -----
