@@ -218,9 +218,6 @@ foreach channel $channels {
               [get_property $sram_pin arrival_max_rise]]
     incr index
 }
-if {[info exists gated_branch_lead]} {
-    source flow/gated_branches.tcl
-}
 global_connect
 detailed_placement
 estimate_parasitics -placement

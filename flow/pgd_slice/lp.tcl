@@ -12,12 +12,3 @@ set limit_margin 15
 # ECO
 set grade2_eco_setup_margin 0.1
 set grade2_eco_max_transition 0.9
-
-# CLOCK TREE
-# A clock gate's registers may lead the registers' mean clock by 0.15 ns at most: the tree
-# builder left a gated branch of the top's counter engine 0.47 ns early, which cost a counter
-# path 0.36 ns of setup (run R029).
-set gated_branch_lead 0.15
-set gate_delay_buffer sg13g2_buf_2
-set gate_delay_step 0.1
-set gate_delay_limit 8
