@@ -76,7 +76,7 @@ start=$(date +%s)
 eqcheck --config job.yaml > eqcheck.log 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-grep -E "Verdict:|Found difference for" eqcheck.log | sed "s|^.*\] ||; s|^|$level: |"
+grep -E "Verdict:|Found difference for" eqcheck.log | sed -E "s|^(\[[^]]*\] ){3}||; s|^|$level: |"
 case $status in
   0) verdict=equivalent ;;
   1) verdict=different ;;
