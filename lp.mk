@@ -167,8 +167,10 @@ lp-equiv-spoiled: $(LP_SRC)/ready
 # at line_data that the macro's DOUT never makes; the proofs above are the check of record.
 .PHONY: lp-equiv-tool
 lp-equiv-tool: $(LP_SRC)/ready
-	$(call check_lp_equivalence,pgd_slice,$(CSF_SRC)/rtl,$(LP_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_slice)
-	$(call check_lp_equivalence,pgd_top,$(CSF_SRC)/rtl,$(LP_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_top)
+	status=0; \
+	$(call check_lp_equivalence,pgd_slice,$(CSF_SRC)/rtl,$(LP_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_slice) || status=1; \
+	$(call check_lp_equivalence,pgd_top,$(CSF_SRC)/rtl,$(LP_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_top) || status=1; \
+	exit $$status
 
 # LOCKSTEP BENCH
 # Every bench run of the top drives release 1.2's top beside release 2.1's, and every port of

@@ -34,6 +34,11 @@ proc load_copy {name folder} {
   yosys hierarchy -top $level
   yosys proc
   yosys flatten
+
+  # The x that proc leaves for a full case or a read out of range is made 0, the same in both
+  # copies. Left as x, each copy would take a free value of its own there, and the copies could
+  # not be merged even where their logic is the same.
+  yosys setundef -zero
   yosys opt_clean
   yosys select -set box_out t:lp_ram_dout t:pgd_slice %u %co:+\[DOUT,line_valid,line_data,line_path,line_sop,line_eop,line_bytes,line_error,reg_rdata,scan_out\] w:* %i
   yosys select -set box_in w:*.compare_* w:*.u_masked*.masked %u t:pgd_slice %ci:+\[core_clk,core_rst_n,lane_data,lane_path,lane_valid,reg_valid,reg_write,reg_addr,reg_wdata,scan_en,test_mode,scan_in,line_credit\] w:* %i %u
