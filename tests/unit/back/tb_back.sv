@@ -261,9 +261,16 @@ module tb_back;
   int        idle_percent = 0;
   int        turn = 0;
   bit        source_on = 1'b1;
+  bit        hold_idle = 1'b0;
 
+  // With hold_idle an idle cycle keeps the last word's fields and clears only its valid bit, as
+  // the hunt stage's gated register does.
   always @(posedge clk) begin
-    hunt_word <= '0;
+    if (hold_idle) begin
+      hunt_word.valid <= 1'b0;
+    end else begin
+      hunt_word <= '0;
+    end
     cfg_restart <= extra_restart;
     extra_restart = '0;
     if (rst_n && source_on) begin
@@ -658,6 +665,7 @@ module tb_back;
     shared_flags = 1'b1;
     schedule = ROUND_ROBIN;
     idle_percent = 0;
+    hold_idle = 1'b0;
     pop_percent = 100;
     stall = 1'b0;
     allow_region = 1'b0;

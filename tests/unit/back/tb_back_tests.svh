@@ -246,6 +246,35 @@
     restart_with_word = 1'b0;
   endtask
 
+  // RESTARTS ROUND THE REGION BEFORE AN IDLE GAP
+  // As above, but the source then stays idle for a while, and its idle cycles keep the last
+  // word's fields with the valid bit clear, as the hunt stage's gated register does. The word
+  // that took the frame past its region then stays on the hunt word through the gap, and only
+  // its valid bit keeps it from marking the restarted path again. A short frame follows.
+  task automatic t_restart_region_idle();
+    Frame f;
+    start_test();
+    schedule = ONE_PATH;
+    turn = 2;
+    hold_idle = 1'b1;
+    for (int point = REGION_BYTES - 8; point <= REGION_BYTES + 12; point++) begin
+      f = make_frame(2, REGION_BYTES + 200, 1'b0, 1'b1, 1'b1, CLOSE_END);
+      f.restart_after = point;
+      queue_frame(f);
+      wait_source(100000);
+      repeat (300) @(posedge clk);
+      add(2, 40, 1'b0, 1'b1, 1'b1, CLOSE_END);
+      wait_source(100000);
+    end
+    drain(40000);
+    reconcile();
+    if (count_reason[R_ABORT] == 0) begin
+      $display("FAIL restart round the region before an idle gap: no ABORT counted");
+      failures++;
+    end
+    report("restart_region_idle");
+  endtask
+
   // CLOSE KINDS AND SHORT FRAMES
   task automatic t_kinds();
     start_test();
@@ -330,6 +359,7 @@
     if (selected("restart")) t_restart(1'b1);
     if (selected("restart_region")) t_restart_region(1'b0);
     if (selected("restart_region")) t_restart_region(1'b1);
+    if (selected("restart_region_idle")) t_restart_region_idle();
     if (selected("kinds")) t_kinds();
     if (selected("random")) t_random(3000);
     $display("%0d passed, %0d failed", passed, failed);
