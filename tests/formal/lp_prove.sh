@@ -20,16 +20,25 @@ LEVEL=$level GOLD=$golden GATE=$candidate OUT=$out/model yosys -q -l $out/yosys.
   exit 1
 }
 
+# SEARCH
+# A bounded search looks for a difference first, since PDR is slow to find a deep one.
+depth=${SEARCH_FRAMES:-60}
+timeout $limit yosys-abc -c "read_aiger $out/model.aig; fold; strash; bmc3 -F $depth -T $limit" > $out/bmc.log 2>&1
+
 # PROOF
 # Signal correspondence by induction merges the flops that both copies share, and PDR proves
 # what is left. A run that ends any other way than with a proof or a counterexample is undecided.
-timeout $limit yosys-abc -c "read_aiger $out/model.aig; fold; strash; print_stats; scorr; dc2; print_stats; pdr -v -T $limit" \
-  > $out/abc.log 2>&1
+if ! grep -q "^Output .* was asserted in frame" $out/bmc.log; then
+  timeout $limit yosys-abc -c "read_aiger $out/model.aig; fold; strash; print_stats; scorr; dc2; print_stats; pdr -v -T $limit" \
+    > $out/abc.log 2>&1
+fi
 seconds=$(( $(date +%s) - start ))
-sed 's/\x1b\[[0-9;]*m//g' $out/abc.log | grep -E "i/o =|^Property proved|^Output .* asserted in frame" \
-  | sed "s|^.*: *i/o|i/o|; s|^|$name: |"
+cat $out/bmc.log $out/abc.log 2>/dev/null | sed 's/\x1b\[[0-9;]*m//g' \
+  | grep -E "i/o =|^Property proved|^Output .* asserted in frame|^No output asserted" | sed "s|^.*: *i/o|i/o|; s|^|$name: |"
 
-if grep -q "^Property proved" $out/abc.log; then
+if grep -q "^Output .* was asserted in frame" $out/bmc.log; then
+  verdict=different
+elif grep -q "^Property proved" $out/abc.log; then
   verdict=equivalent
 elif grep -q "^Output .* was asserted in frame" $out/abc.log; then
   verdict=different
