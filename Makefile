@@ -518,7 +518,7 @@ signoff: all eco csf sg2 lp handoff
 	$(MAKE) eco-targets || failed="$$failed eco-targets"; \
 	$(MAKE) -k csf-targets csf-masks csf-top-layout || failed="$$failed csf-targets"; \
 	$(MAKE) sg2-banned || failed="$$failed sg2-banned"; \
-	$(MAKE) -k lp-banned lp-capture || failed="$$failed lp-targets"; \
+	$(MAKE) -k lp-banned lp-capture lp-arrival lp-traffic || failed="$$failed lp-targets"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 include csf.mk
 include csf_checks.mk

@@ -203,3 +203,26 @@ lp-lockstep-spoiled: $(LP_SRC)/ready $(LP_LOCKSTEP)/release/ready
 	cat $(LP_LOCKSTEP)/spoiled.log
 	grep -q '^FAIL .*BENCH PASS, LOCKSTEP FAIL u_slice[0-3]\.line_data differs' $(LP_LOCKSTEP)/spoiled.log
 	@echo "the comparison failed the line data loaded only with a valid line, which the bench passed"
+
+# TRAFFIC WINDOW
+# Release 2.1's power over the traffic window, slice and block, against release 1.2's over the
+# same cycles, from the window configurations' power runs; the comparison the other way round
+# must fail.
+LP_TRAFFIC := $(LP_BUILD)/traffic
+LP_TRAFFIC_CONFIGS := pgd_slice_csf_traffic pgd_top_csf_traffic pgd_slice_lp_traffic pgd_top_lp_traffic
+lp_traffic_runs = --slice $(LP_TRAFFIC)/pgd_slice_$(1)_traffic $(LP_TRAFFIC)/pgd_slice_$(2)_traffic \
+    --top $(LP_TRAFFIC)/pgd_top_$(1)_traffic $(LP_TRAFFIC)/pgd_top_$(2)_traffic --names $(3) $(4)
+
+.PHONY: lp-traffic lp-traffic-spoiled
+lp-traffic: scripts/traffic_compare.py
+	@mkdir -p $(LP_TRAFFIC)
+	$(foreach config,$(LP_TRAFFIC_CONFIGS),signoff run -j 4 signoff/$(config).toml --only power --out $(LP_TRAFFIC)/$(config) \
+	    > $(LP_TRAFFIC)/$(config).log 2>&1 || { tail -5 $(LP_TRAFFIC)/$(config).log; exit 1; };)
+	python3 scripts/traffic_compare.py $(call lp_traffic_runs,csf,lp,release-1.2,release-2.1)
+
+lp-traffic-spoiled: scripts/traffic_compare.py
+	! python3 scripts/traffic_compare.py $(call lp_traffic_runs,lp,csf,release-2.1,release-1.2) > $(LP_TRAFFIC)/spoiled.log
+	grep -q '^TRAFFIC FAIL: release-1.2 draws more than release-2.1 over the window: slice' $(LP_TRAFFIC)/spoiled.log
+	! python3 scripts/traffic_compare.py $(call lp_traffic_runs,csf,absent,release-1.2,absent) > $(LP_TRAFFIC)/absent.log
+	grep -q '^TRAFFIC FAIL: no figures in' $(LP_TRAFFIC)/absent.log
+	@echo "the traffic comparison failed the reversed releases and the missing run as it must"
