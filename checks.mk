@@ -13,13 +13,17 @@ CSF ?=
 ECO ?=
 SG2 ?=
 LP ?=
-# Release 2.1 (LP=1) is read as grade 2 is, from build/lp.
+# Release 2.1 (LP=1) is read as grade 2 is, from build/lp. Its flat timing and port latency read
+# the extractions with the fitted factors of each corner, as its flow and the sign-off do; FIT=1
+# reads another design's so too, into a folder of its own.
 G2 := $(if $(LP),lp,sg2)
 SG2 := $(if $(LP),1,$(SG2))
+FIT ?=
+FIT := $(if $(LP),1,$(FIT))
 ECO := $(if $(CSF)$(SG2),1,$(ECO))
 CHECK_STAGE ?= $(if $(ECO),eco/14_eco,11_droute)
 SLICE_STAGE ?= $(if $(CSF),csf/15_csf,$(CHECK_STAGE))
-CHECKS := build/checks$(if $(SG2),-$(G2),$(if $(CSF),-csf,$(if $(ECO),-eco)))
+CHECKS := build/checks$(if $(SG2),-$(G2),$(if $(CSF),-csf,$(if $(ECO),-eco)))$(if $(LP),,$(if $(FIT),-fit))
 CHECK_DESIGN := $(if $(SG2),designs/pgd_top_$(G2).json,$(if $(CSF),designs/pgd_top_csf.json,design.json))
 RTL_FOLDER := $(if $(SG2),build/$(G2)/src/rtl,$(if $(CSF),build/csf/src/rtl,rtl))
 CHECK_RTL := $(if $(SG2),build/$(G2)/src/ready,$(if $(CSF),build/csf/src/ready,$(wildcard rtl/*.sv)))
@@ -138,7 +142,7 @@ reset-sim-spoiled: $(CHECK_RTL) tests/reset/reset_tb.sv tests/reset/drop_reset.p
 # Each level is extracted from its routed DEF, and the top is timed flat with the slice's
 # netlist and parasitics in every copy, one mode and corner per session.
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
-flat_timing = ECO=$(ECO) SG2=$(SG2) G2=$(G2) CONSTRAINTS=$(CHECK_CONSTRAINTS) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(2) MODE=$(1) SPEF_FOLDER=$(CHECKS)/flat $(3) sta -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl
+flat_timing = ECO=$(ECO) SG2=$(SG2) G2=$(G2) CORNER_FIT=$(FIT) CONSTRAINTS=$(CHECK_CONSTRAINTS) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(2) MODE=$(1) SPEF_FOLDER=$(CHECKS)/flat $(3) sta -threads 4 -no_init -no_splash -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-spoiled
 flat-timing: $(foreach run,$(FLAT_RUNS),$(CHECKS)/flat/$(run).log)
@@ -155,7 +159,7 @@ $(CHECKS)/flat/%.spef: scripts/extract_spef.tcl
 
 $(CHECKS)/flat/%.log: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef $(TOP_NETLIST) $(SLICE_NETLIST) \
         scripts/flat_timing.tcl scripts/flat_setup.tcl $(CHECK_CONSTRAINTS)/func.sdc $(CHECK_CONSTRAINTS)/shift.sdc \
-        $(if $(LP),flow/corner_parasitics.tcl flow/corner_rc.tcl)
+        $(if $(FIT),flow/corner_parasitics.tcl flow/corner_rc.tcl)
 	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) > $@.part 2>&1 || { tail -3 $@.part; false; }
 	mv $@.part $@
 
@@ -180,7 +184,7 @@ flat-timing-spoiled: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef
 # The clock arrival at the registers behind each port group, timed flat on the flat-timing
 # SPEFs in functional mode, one corner per session.
 LATENCY_CORNERS := slow typ fast
-port_latency = ECO=$(ECO) SG2=$(SG2) G2=$(G2) CONSTRAINTS=$(CHECK_CONSTRAINTS) DESIGN=$(if $(SG2),$(G2),$(if $(CSF),csf,$(if $(ECO),eco,frozen))) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(1) MODE=func SPEF_FOLDER=$(CHECKS)/flat $(2) sta -threads 4 -no_init -no_splash -exit scripts/port_latency.tcl
+port_latency = ECO=$(ECO) SG2=$(SG2) G2=$(G2) CORNER_FIT=$(FIT) CONSTRAINTS=$(CHECK_CONSTRAINTS) DESIGN=$(if $(SG2),$(G2),$(if $(CSF),csf,$(if $(ECO),eco,frozen))) NETLISTS='$(SLICE_NETLIST) $(TOP_NETLIST)' CORNER=$(1) MODE=func SPEF_FOLDER=$(CHECKS)/flat $(2) sta -threads 4 -no_init -no_splash -exit scripts/port_latency.tcl
 
 .PHONY: port-latency port-latency-spoiled
 port-latency: $(CHECKS)/latency/summary.txt
@@ -194,7 +198,7 @@ $(CHECKS)/latency/summary.txt: $(foreach corner,$(LATENCY_CORNERS),$(CHECKS)/lat
 
 $(CHECKS)/latency/%.txt: $(CHECKS)/flat/pgd_top.spef $(CHECKS)/flat/pgd_slice.spef $(TOP_NETLIST) $(SLICE_NETLIST) \
         scripts/port_latency.tcl scripts/flat_setup.tcl $(CHECK_CONSTRAINTS)/func.sdc \
-        $(if $(LP),flow/corner_parasitics.tcl flow/corner_rc.tcl)
+        $(if $(FIT),flow/corner_parasitics.tcl flow/corner_rc.tcl)
 	@mkdir -p $(CHECKS)/latency
 	$(call port_latency,$*) > $@.part 2>&1 || { tail -3 $@.part; false; }
 	grep -q '^LATENCY PASS $*:' $@.part || { tail -3 $@.part; false; }

@@ -26,12 +26,14 @@ $(eval $(call g2_release,lp))
 # CLOCK ARRIVAL AT THE PORT REGISTERS
 # Each port group's mean arrival at every corner stays within 0.1 ns of release 2.0's, so that
 # the chip's clock balance holds; a release 2.1 summary with one group moved by 0.2 ns must fail.
+# Both are timed on the fitted factors of each corner: release 2.0's own check, on one
+# extraction for every corner, read its lanes 0.12 ns later at the fast corner (run R029).
 LP_ARRIVAL := build/checks-lp/latency/summary.txt
-SG2_ARRIVAL := build/checks-sg2/latency/summary.txt
+SG2_ARRIVAL := build/checks-sg2-fit/latency/summary.txt
 
 .PHONY: lp-arrival lp-arrival-spoiled
 lp-arrival: scripts/arrival_compare.py
-	$(MAKE) SG2=1 port-latency
+	$(MAKE) SG2=1 FIT=1 port-latency
 	$(MAKE) LP=1 port-latency
 	python3 scripts/arrival_compare.py --reference $(SG2_ARRIVAL) --release $(LP_ARRIVAL)
 

@@ -48,9 +48,9 @@ set slices [lsort [lmap cell [get_cells -filter "ref_name == pgd_slice" *] {get_
 if {$slices ne {u_slice0 u_slice1 u_slice2 u_slice3}} {
     fail "slice copies found: $slices"
 }
-# Release 2.1's checks read both extractions with the corner's fitted factors, as its flow and
-# the sign-off do (flow/corner_parasitics.tcl).
-if {[info exists ::env(G2)] && $::env(G2) eq "lp"} {
+# Release 2.1's checks, and any with CORNER_FIT set, read both extractions with the corner's
+# fitted factors, as release 2.1's flow and the sign-off do (flow/corner_parasitics.tcl).
+if {[info exists ::env(CORNER_FIT)] && $::env(CORNER_FIT) ne ""} {
     source flow/corner_parasitics.tcl
     set scales [dict get $corner_rc_scales $corner]
     foreach spef [list $top_spef $slice_spef] {
