@@ -39,13 +39,16 @@ set eco_hold_margin $grade2_eco_hold_margin
 if {[info exists corner_rules]} {
     # Release 2.1 repairs setup and limits on the slow corner's fitted wires and then hold on
     # the fast corner's, since the repair extracts one set of wires for every corner. Its cells
-    # are no frozen design's, so the repair may swap pins, copy gates, remove buffers and move
-    # cells: held as grade 2's, it left a counter path of the top at -0.188 ns (run R029).
+    # are no frozen design's, so the setup pass may swap pins, copy gates, remove buffers and
+    # move cells: held as grade 2's, it left a counter path of the top at -0.188 ns (run R029).
+    # The hold pass holds them again, since on the fast corner's wires it took out buffers
+    # whose nets then broke the slow corner's 1.0 ns transition (run R029).
     kit_cut_resistance $tech_lef
     set eco_keep {}
     set eco_rules $corner_rules/slow.rules
     set eco_skip_hold 1
     source tools/eco_repair.tcl
+    unset eco_keep
     set eco_rules $corner_rules/fast.rules
     set eco_skip_hold 0
     source tools/eco_repair.tcl
