@@ -228,3 +228,11 @@ lp-traffic-spoiled: scripts/traffic_compare.py
 	! python3 scripts/traffic_compare.py $(call lp_traffic_runs,csf,absent,release-1.2,absent) > $(LP_TRAFFIC)/absent.log
 	grep -q '^TRAFFIC FAIL: no figures in' $(LP_TRAFFIC)/absent.log
 	@echo "the traffic comparison failed the reversed releases and the missing run as it must"
+
+# POWER PICTURE
+# The slice's power over the traffic window, placed cell by cell (after make lp-traffic).
+doc/images/pgd_slice_lp_power.png: $(LP_TRAFFIC)/pgd_slice_lp_traffic/power/instances.tsv $(LP_BUILD)/pgd_slice/$(G2_FINAL).def \
+        scripts/power_map.py scripts/spares_map.py scripts/palette_png.py
+	@mkdir -p doc/images
+	python3 scripts/power_map.py --def $(LP_BUILD)/pgd_slice/$(G2_FINAL).def \
+	    --lef $(KIT)/sg13g2_sram/lef/$(call level_srams,pgd_slice).lef --power $< --um-per-pixel 4 --out $@

@@ -580,3 +580,61 @@ with one ``sg13g2_nand2_1`` turned into ``sg13g2_xor2_1`` and of its DEF with on
 ``sg13g2_mux2_1``, each named in the failure, and on a missing DEF; ``sg2-capture-spoiled`` at a
 limit of 1 um, and on a missing database. The floorplan check's own spoiled case is grade 1's.
 
+
+Release 2.1 checks
+------------------
+
+Release 2.1 (Specification, Power recovery) is held to the checks above with ``LP=1``, which
+read ``build/lp`` as ``SG2=1`` reads ``build/sg2``, into ``build/checks-lp/``, and read both
+levels' extractions with the fitted factors of each corner (``FIT=1`` does the same for another
+design, into a folder of its own). Grade 2's own checks run on it as ``lp-banned``,
+``lp-capture-spoiled`` and so on. The checks below are release 2.1's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Passes when
+   * - ``lp-arrival`` (``scripts/arrival_compare.py``)
+     - the port latency summaries of release 2.0 (``SG2=1 FIT=1``) and release 2.1
+     - every port group of the reference is in the release, and its mean clock arrival at every
+       corner lies within 0.1 ns of the reference's
+   * - ``lp-traffic`` (``scripts/traffic_compare.py``)
+     - the sign-off's power runs of the four window configurations of releases 1.2 and 2.1
+     - the slice's and the block's power over the window are at most release 1.2's, each top
+       run counts its slices with four times its slice run's figure, and both windows are one
+       length
+   * - ``slack-compare`` (``scripts/compare_slack.tcl`` and ``.py``)
+     - release 2.0's routed levels and the sign-off's timing tables of run R027
+     - the flow's slack on each level's 200 worst endpoints at slow setup and fast hold, with
+       the fitted parasitics, lies within ``SLACK_COMPARE_BOUND`` (0.15 ns) of the sign-off's; it
+       also prints the nominal case and the held-port and reset trees' edges
+   * - ``power-report`` (``scripts/power_report.py``)
+     - the sign-off's ``power/instances.tsv``, ``activity/activity.tcl`` and report of a run
+     - every file and figure it needs is there and every line is read; it writes the groups,
+       units, clock gates, ungated flops, clock tree, repeaters and SRAM reads
+   * - ``traffic-window-check`` (``scripts/traffic_window.py``)
+     - a simulation of the locked bench's workload with a monitor bound into the top
+     - the window configurations' ``from_ns`` and ``to_ns`` are the first and last lane word of
+       the simulation, and its clock is the bench's period
+   * - ``lp-lockstep``
+     - every run of the locked bench with release 1.2's top and release 2.1's side by side
+     - every run passes, and every port of both tops and of all eight slices is equal at every
+       cycle, four-state
+   * - ``lp-equiv`` (``tests/formal/lp_prove.sh``, Yosys and ABC)
+     - release 1.2's and release 2.1's RTL at each level, the SRAMs replaced by a stand-in
+       whose read data change only after a read and whose inputs are compared under their enables
+     - the miter's property is proved; a run that ends without a proof fails as undecided
+
+Each has a spoiled target that must fail: ``lp-arrival-spoiled`` a summary with one group moved
+by 0.2 ns and a missing summary, ``lp-traffic-spoiled`` the two releases swapped and a missing
+run, ``slack-compare-spoiled`` an endpoint missing from the design, a 1 ps bound and a missing
+table, ``power-report-spoiled`` an ``instances.tsv`` cut inside a line and at a line's end and a
+report without ``workload_ns``, ``traffic-window-check-spoiled`` a window one cycle late and a log
+without the monitor's lines, ``lp-lockstep-spoiled`` a line-data gate on valid lines alone, which
+the bench passes, and ``lp-equiv-spoiled`` a gate opened a cycle early. ``lp-equiv`` proves the
+top and leaves the slice undecided, and its spoiled case finds no difference at the slice within
+its budget (run R030), so neither target passes as committed. The equivalence tool's own run,
+``lp-equiv-tool``, fails at the slice on the read data that its SRAM boxes leave free and gives no
+answer at the top.
