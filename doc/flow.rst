@@ -503,6 +503,33 @@ latency checks on grade 2, and ``scripts/unit_timing.tcl`` writes the slack of e
 by unit with a histogram, the worst path into each unit and the data nets with the worst slew
 and load.
 
+Release 2.1
+-----------
+
+``make lp`` lays out release 2.1 (Specification, Power recovery) in ``build/lp`` with grade 2's
+stages (``grade2.mk``, which ``sg2.mk`` and ``lp.mk`` both call). ``GRADE=lp`` reads everything
+that ``GRADE=sg2`` reads and then ``flow/LEVEL/lp.tcl`` and ``flow/corner_parasitics.tcl``.
+``make lp-src`` copies release 1.2's patched RTL to ``build/lp/src`` and applies
+``eco/lp_rtl.patch``.
+
+- Parasitics. Estimates take the slow corner's fitted layer values at every corner
+  (``flow/lp/layer_rc.tcl``, from ``scripts/corner_rc.py``: capacitance x1.12, the technology
+  LEF's cut resistances), since a session of two corners mixes values given with ``-corner``.
+  The routed stages (detailed route, ECO, views, hand-off) write the DEF, extract it with
+  OpenROAD (``flow/extract.tcl``) and read the SPEF back for each scene with its corner's factors
+  (``extract_timing_parasitics`` in ``flow/setup.tcl``). ``make lp-fit`` fits the factors to a
+  sign-off run and writes ``flow/corner_rc.json`` and ``flow/corner_rc.tcl``.
+- Margins. Setup 0.1 ns at every stage, limits 15%, the ECO's transition target 0.9 ns and the
+  top's crossings 8.3 ns.
+- ECO. The router's repair extracts inside itself, so it runs twice: setup and limits on rules
+  scaled for the slow corner, with the cells free to swap pins, be copied, lose buffers and move,
+  then hold on rules scaled for the fast corner with the cells held (``flow/sg2/eco.tcl``; the
+  options are the hook's, ``tools/eco_repair.tcl``). The stage then reports on OpenROAD's
+  extraction.
+
+A full build of release 2.1 from its sources takes about 12 minutes on four threads, once
+release 1.1 and the kit are built.
+
 Hand-off
 --------
 

@@ -446,7 +446,144 @@ Clock insertion delay to the port registers of release 2.0, flat, functional mod
 
 Power at 125.50 MHz on the bench's workload, typical corner: 17.1 mW a slice and 79.8 mW for the block, against 15.3 and 71.9 mW for release 1.2 at 116.64 MHz (run R027). The static IR drop is 0.073% in the slice and 0.048% at the top, with ideal supplies at each level's pins, as for the earlier releases.
 
-After taking the grade 2 set the chip team re-runs the chip's timing at every corner and mode with the new Liberty at 7.968 ns, the equivalence check of the slices against release 1.2's RTL, which grade 2 does not change, the scan patterns with the new chain lengths, and DRC and LVS of the merged GDS. The kit's extra DRC rules on both grade 2 GDS: the slice passes with no marker (run R027); the top's run stopped when the machine's memory limit killed one deck, and a second run had not ended when this was written, so the top's extra rules are not checked for release 2.0.
+After taking the grade 2 set the chip team re-runs the chip's timing at every corner and mode with the new Liberty at 7.968 ns, the equivalence check of the slices against release 1.2's RTL, which grade 2 does not change, the scan patterns with the new chain lengths, and DRC and LVS of the merged GDS. The kit's extra DRC rules on both grade 2 GDS: the slice passes with no marker (run R027), and the top passes in a run alone on the machine, whose deck logs list two minimum-area markers inside slice outlines, each 0.1449 um2 once merged with the slice's Metal2 (run R027, run again with release 2.1's work).
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 is speed grade 2 at lower power (Specification, Power recovery): release 1.2's
+function at 125.50 MHz on the requalified kit, with clock gates on the registers that loaded
+unused data on every cycle, laid out anew in release 1.1's outline with release 1.1's pins, pin
+layers and pin order, so that it replaces release 2.0 on the chip. Every port keeps release
+1.2's behaviour cycle for cycle, and every port delay and mode is grade 2's. ``make handoff``
+writes its set into ``build/handoff/lp/LEVEL/``, beside the others. The chip team replaces
+the same files as for release 2.0, at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Slice and top
+   * - GDS
+     - new, every layer
+   * - LEF abstract
+     - new: the same outline, pins and pin layers as release 1.1, new obstructions
+   * - Pin order
+     - the same as release 1.1's
+   * - Liberty, slow, typical and fast
+     - new, timed at 7.968 ns on the sign-off's wires of each corner
+   * - Netlist
+     - new, with 13 more clock gates in each slice and 15 at the top, and spares
+   * - SPEF at each corner
+     - new, OpenROAD's extraction with the technology LEF's cut resistances, scaled as the
+       sign-off scales it (capacitance x1.12 slow, x0.88 fast)
+   * - SDC of each mode
+     - grade 2's
+   * - Spares list
+     - new
+
+The RTL differs from release 1.2's inside both levels (``eco/lp_rtl.patch``): a chip-level
+equivalence check against release 1.2 must compare at the block's ports, where the lockstep runs
+of the bench find every port equal at every cycle; the proof at the ports holds at the top and is
+undecided at the slice (run R030).
+
+Scan chains, from release 2.1's netlists (the chain trace and the shift simulation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Release 2.0
+     - Release 2.1
+   * - Slice chains 0 to 3
+     - 979 each
+     - 979, 980, 979, 980
+   * - Top chains ``scan_in[16]`` to ``scan_in[20]`` (``core_clk``)
+     - 1,282 to 1,283
+     - 1,282 to 1,283
+   * - Top chain ``scan_in[21]`` (``hclk``)
+     - 143
+     - 143
+
+Clock insertion delay to the port registers, flat, functional mode, mean in ns, both releases
+timed on the sign-off's wires of each corner (``make lp-arrival``, run R030). Release 2.0's
+figures in its own section above were timed on one extraction for every corner, which read its
+lanes 0.06 ns late at the fast corner and its packet outputs 0.10 ns early at the slow one
+against these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, port group (flops)
+     - Slow 2.0 / 2.1
+     - Typical 2.0 / 2.1
+     - Fast 2.0 / 2.1
+   * - ``core_clk``, lane inputs (144)
+     - 2.575 / 2.532
+     - 1.639 / 1.589
+     - 1.108 / 1.048
+   * - ``core_clk``, packet outputs (142)
+     - 2.579 / 2.625
+     - 1.605 / 1.642
+     - 1.053 / 1.095
+   * - ``core_clk``, other ports (55)
+     - 2.599 / 2.567
+     - 1.646 / 1.610
+     - 1.105 / 1.069
+   * - ``hclk``, AHB inputs (117)
+     - 1.220 / 1.139
+     - 0.762 / 0.723
+     - 0.503 / 0.486
+   * - ``hclk``, AHB outputs (34)
+     - 1.214 / 1.139
+     - 0.758 / 0.725
+     - 0.499 / 0.487
+   * - ``hclk``, other ports (5)
+     - 1.215 / 1.139
+     - 0.759 / 0.724
+     - 0.500 / 0.487
+
+Power at 125.50 MHz, typical corner (runs R028 and R030):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Release 1.2 (116.64 MHz)
+     - Release 2.0
+     - Release 2.1
+   * - Slice, whole workload run
+     - 15.34
+     - 17.10
+     - 8.72
+   * - Block, whole workload run
+     - 71.86
+     - 79.75
+     - 43.45
+   * - Slice, traffic window
+     - 19.26
+     - 21.40
+     - 18.82
+   * - Block, traffic window
+     - 91.17
+     - 101.18
+     - 88.33
+   * - Slice window: clock / sequential / combinational / SRAMs
+     - 3.46 / 8.51 / 5.05 / 2.25
+     - 4.06 / 8.84 / 6.09 / 2.41
+     - 3.58 / 7.18 / 5.86 / 2.20
+   * - Top's own cells, window: clock / sequential / combinational
+     - 3.99 / 8.15 / 1.99
+     - 4.60 / 8.59 / 2.40
+     - 4.17 / 6.09 / 2.77
+
+On a loaded line the window figures hold; the whole-run figure also counts the idle cycles, in
+which the gated lane pipeline now stands still. The chip's power budget for the block is release
+1.2's: 71.86 mW over the whole run and, over the traffic window, 91.17 mW.
+
+After taking the set the chip team re-runs its timing with the new Liberty, its equivalence
+check at the block's ports, the scan patterns with the new chain lengths, and DRC and LVS of the
+merged GDS.
 
 Fill, density and extra DRC rules
 ---------------------------------

@@ -43,11 +43,17 @@ factors from trial L2 on, which equals the sign-off's (run R028).
      - 43.45 / 88.33
      - slice +0.231 / +0.061, top -0.188 / +0.065
    * - L4
-     - the ECO's repair may swap pins, copy gates, remove buffers and move cells
-     - see run R030
-     - see run R030
-     - see run R030
-     - top +0.286 / +0.068 (trial on L3's routed top)
+     - the ECO's setup pass may swap pins, copy gates, remove buffers and move cells
+     - 8.721 / 18.823
+     - 8.562 / 13.035
+     - 43.45 / 88.33
+     - slice +0.242 / +0.061, top +0.297 / +0.068 at sign-off; the top's transition limit missed at three pins
+   * - L5
+     - the ECO's hold pass holds the cells again (the release's flow, run R030)
+     - the same layouts as L4
+     -
+     -
+     - as L4
 
 L1 met the whole-run goal at once: the write side's 164 flops and the read side's 256 took
 their clock only with data. Over the window the slice was 0.145 mW under release 1.2's
@@ -88,5 +94,58 @@ Three attempts at the top's counter path:
   removal or cell moves), which release 2.1, a new layout, does not need: the top closed at
   +0.286 ns setup and +0.068 ns hold. This is trial L4's setting.
 
-What was not tried: wire on the high-activity nets (the plan's fourth lever), and other tree
-settings.
+Port clock arrival
+------------------
+
+``make lp-arrival`` first compared release 2.1, timed on the sign-off's wires of each corner,
+with release 2.0's port latency check, timed on one extraction for every corner: the lanes read
+0.117 ns early at the fast corner and the packet outputs 0.143 ns late at the slow one, over the
+0.1 ns bound. Timed alike, on the fitted factors of each corner (``make SG2=1 FIT=1
+port-latency``), every group lies within 0.081 ns of release 2.0's (the AHB inputs at the slow
+corner), and the check passes. Release 2.0's lanes read 2.575 ns at slow on the sign-off's wires
+against the 2.460 ns of its own record. A trial that took the gate off the lane register again,
+to put the lanes back on the main tree, was stopped once the like-with-like comparison passed.
+
+Transition at the top
+---------------------
+
+The sign-off of trial L4's top failed its ``electrical`` check: three pins over grade 2's 1.0 ns
+transition limit at the slow corner.
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 3 pins over; worst wire14211/A 1.217 ns (at most 1),
+         _11756_/A_N 1.217 ns (at most 1)
+
+The net ``_05491_`` runs from an ``o21ai_1`` (the kit has no stronger OAI21) about 300 um to the
+ECO's repeater ``wire14211``, partly on TopMetal1 in a staircase of short pieces that detailed
+routing laid down. The flow's own report after the ECO, on OpenROAD's extraction, shows the miss
+(``wire14211/A 0.90 1.22 -0.32 (VIOLATED)``), but the router's extraction, on which its repair
+works, reads the net with no wire at all (``Wire capacitance: 0.00``, slew 0.343 ns), from the
+DEF as from its own database, with or without ``-exact``. The attempts, each an ECO stage run on
+L4's routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - ``-skip_layers`` on the repair, so that it routes no late net again on faster layers
+     - the same layout and the same three pins: the staircase comes from detailed routing
+   * - after the repair, ``repair_design`` on OpenROAD's extraction, routed incrementally
+       (``global_route -start_incremental`` to ``detailed_route``)
+     - the routes in memory overflowed by 250 tracks; setup -0.870 ns, a 2.40 ns edge
+   * - the same repair, then a setup pass of the router's repair to route what it changed
+     - the transition met (worst 0.74 ns) and setup +0.345 ns, but one net was left with a load
+       not joined to its driver; with a ``detailed_route`` after it, setup -1.380 ns
+   * - the net over the limit routed again alone, its wires destroyed, incrementally
+     - 1.09 ns at the same pin, timing unchanged
+   * - the same, with the far repeater moved beside its driver
+     - no free place within 260 um; another net then reached 1.44 ns and setup -0.383 ns
+
+None of these went into the flow. The release's flow is trial L5's, and the miss is listed in
+``signoff/pending`` (``pgd_top_lp:electrical``), so release 2.1 is not signed off.
+
+What was not tried: wire on the high-activity nets (the plan's fourth lever), other tree
+settings, and keeping the top's signal routing below TopMetal1.
