@@ -677,6 +677,11 @@ RTL change
 
 The change is a patch of its own (``eco/lp_rtl.patch``), applied after release 1.2's patches to the copy in ``build/lp/src``; ``rtl/`` and release 1.2's patches stay as they are. It keeps every port of both levels cycle for cycle and adds no register on a data path, so the throughput, the 9-cycle commit and the 17-cycle first beat keep their cycle counts. The locked bench runs on it at 7.968 ns and on both netlists, and a lockstep run of every bench test compares every port of release 1.2's top and release 2.1's, with all eight slices' ports, at every cycle (``make lp-lockstep``). ``make lp-equiv`` seeks a proof that release 2.1's RTL equals release 1.2's at each level's ports, with the SRAMs replaced by a model of the kit's (DOUT changes only after a read) whose inputs are compared only under their enables; a proof that does not end is listed as undecided. Such a proof holds ``scan_en`` and ``test_mode`` at 0 and starts from a reset, so shift, test mode and power-up without a reset are left to the scan and reset checks, and it holds for the kit's SRAM model, not for the macro itself.
 
+Result
+~~~~~~
+
+The whole RTL patch with the flow on the sign-off's wires met the power budget with room (run R030): 8.72 mW a slice and 43.45 mW for the block over the whole run, 18.82 and 88.33 mW over the traffic window, against 15.3 and 71.8 mW and release 1.2's 19.26 and 91.17 mW. The window saving came mostly from the write and read sides' gates and the clock tree's leaves; the margins' reduction changed the slice's power by 0.005 mW, since the placement stage's repair, not the margins, sets the repair buffers (run R029). Both levels met setup and hold at sign-off, but the top missed grade 2's 1.0 ns transition limit at three pins on a net that the router's own extraction reads without wire, which five attempts did not mend (run R029), so release 2.1 is not signed off.
+
 Risks
 -----
 
