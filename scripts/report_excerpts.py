@@ -93,7 +93,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--configs", nargs="+",
                         default=["pgd_slice", "pgd_top", "pgd_slice_eco", "pgd_top_eco",
-                                 "pgd_slice_csf", "pgd_top_csf", "pgd_slice_sg2", "pgd_top_sg2"])
+                                 "pgd_slice_csf", "pgd_top_csf", "pgd_slice_sg2", "pgd_top_sg2",
+                                 "pgd_slice_lp", "pgd_top_lp"])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -110,7 +111,7 @@ def main():
 
     slow = "timing/func/slow_1p08V_125C"
     fast = "timing/func/fast_1p32V_m40C"
-    for config in ("pgd_slice_eco", "pgd_slice_csf", "pgd_slice_sg2", "pgd_top_sg2"):
+    for config in ("pgd_slice_eco", "pgd_slice_csf", "pgd_slice_sg2", "pgd_top_sg2", "pgd_slice_lp", "pgd_top_lp"):
         if config not in args.configs:
             continue
         folder = os.path.join(args.signoff, config)
@@ -119,18 +120,23 @@ def main():
         write(f"{config}_hold.txt", [f"build/signoff/{config}/{fast}/hold.rpt"],
               worst_path(os.path.join(folder, fast, "hold.rpt"), "core_clk"))
         body = "".join(check_items(os.path.join(folder, "report.json"), check)
-                       for check in ("frozen", "equiv", "rtl"))
+                       for check in ("frozen", "equiv", "rtl") + (("power", "electrical") if config.endswith("_lp") else ()))
         write(f"{config}_logic.txt", [f"build/signoff/{config}/report.json"], body)
 
     checks = []
     sources = []
-    for folder in ("checks", "checks-eco", "checks-csf", "checks-sg2"):
+    for folder in ("checks", "checks-eco", "checks-csf", "checks-sg2") + (("checks-lp",) if "pgd_top_lp" in args.configs else ()):
         checks.append(f"[{folder}]\n")
         for run in ("func_slow", "func_fast", "shift_slow", "shift_fast"):
             path = os.path.join(args.build, folder, "flat", f"{run}.log")
             sources.append(f"build/{folder}/flat/{run}.log")
             checks.append(lines_matching(path, r"^(FLAT |flat reset path)"))
     write("flat_timing.txt", sources, "".join(checks))
+
+    if "pgd_top_lp" in args.configs:
+        write("lp_targets.txt", ["the console log of make signoff"],
+              lines_matching(args.log, r"^(ARRIVAL|TRAFFIC|BANNED COUNT|CAPTURE|capture flops|corner +clock|"
+                                       r"(slow|typ|fast) +(core_clk|hclk) |release-1\.2 |release-2\.1 |release +window)"))
 
     targets = os.path.join(args.build, "csf", "targets.log")
     write("csf_targets.txt", ["build/csf/targets.log"], read(targets))
