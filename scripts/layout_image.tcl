@@ -5,10 +5,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # VIEWS
-# With GRADE=sg2, speed grade 2's level on the requalified kit's LEFs and grade 2's slice.
-set grade2 [expr {[info exists ::env(GRADE)] && $::env(GRADE) eq "sg2"}]
+# With GRADE=sg2 or lp, that grade 2 release's level on the requalified kit's LEFs and its own
+# slice.
+set grade2 [expr {[info exists ::env(GRADE)] && $::env(GRADE) in {sg2 lp}}]
 set lefs [expr {$grade2 ? "build/kit" : "$platform/lef"}]
-set blocks [expr {$grade2 ? "build/sg2" : "build"}]
+set blocks [expr {$grade2 ? "build/$::env(GRADE)" : "build"}]
 read_lef $lefs/sg13g2_tech.lef
 read_lef $lefs/sg13g2_stdcell.lef
 foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_2P_*x32_c2_bm_bist.lef] {
