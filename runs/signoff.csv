@@ -47,6 +47,22 @@ pgd_slice_eco,setup_slack_ns,0.157986
 pgd_slice_eco,synth_cells,17363
 pgd_slice_eco,timed_endpoints,24443
 pgd_slice_eco,wire_length_um,1.43957e+06
+pgd_slice_lp,bench_cycles,7241
+pgd_slice_lp,bench_first_beat_latency_cycles,14
+pgd_slice_lp,bench_out_beats_per_cycle,1
+pgd_slice_lp,cell_area_um2,461210
+pgd_slice_lp,core_area_um2,1.42644e+06
+pgd_slice_lp,die_area_um2,1.44689e+06
+pgd_slice_lp,excepted_endpoints,7842
+pgd_slice_lp,exceptions,8
+pgd_slice_lp,hold_slack_ns,0.061274
+pgd_slice_lp,max_delays_ns,8.5
+pgd_slice_lp,period_ns,7.968
+pgd_slice_lp,power_mw,8.7212
+pgd_slice_lp,setup_slack_ns,0.241779
+pgd_slice_lp,synth_cells,19362
+pgd_slice_lp,timed_endpoints,24541
+pgd_slice_lp,wire_length_um,1.51316e+06
 pgd_slice_sg2,bench_cycles,7241
 pgd_slice_sg2,bench_first_beat_latency_cycles,14
 pgd_slice_sg2,bench_out_beats_per_cycle,1
@@ -111,6 +127,22 @@ pgd_top_eco,setup_slack_ns,0.264025
 pgd_top_eco,synth_cells,13097
 pgd_top_eco,timed_endpoints,40380
 pgd_top_eco,wire_length_um,2.41749e+06
+pgd_top_lp,bench_cycles,7241
+pgd_top_lp,bench_first_beat_latency_cycles,14
+pgd_top_lp,bench_out_beats_per_cycle,1
+pgd_top_lp,cell_area_um2,646445
+pgd_top_lp,core_area_um2,7.56642e+06
+pgd_top_lp,die_area_um2,7.56642e+06
+pgd_top_lp,excepted_endpoints,13592
+pgd_top_lp,exceptions,18
+pgd_top_lp,hold_slack_ns,0.0677
+pgd_top_lp,max_delays_ns,12.5
+pgd_top_lp,period_ns,7.968
+pgd_top_lp,power_mw,43.4485
+pgd_top_lp,setup_slack_ns,0.297454
+pgd_top_lp,synth_cells,12910
+pgd_top_lp,timed_endpoints,40410
+pgd_top_lp,wire_length_um,2.57768e+06
 pgd_top_sg2,bench_cycles,7241
 pgd_top_sg2,bench_first_beat_latency_cycles,14
 pgd_top_sg2,bench_out_beats_per_cycle,1
