@@ -85,3 +85,12 @@ R027,d0e7a3f,pgd_slice_sg2,signoff,0.334,0.000,0.065,,0,461690,19779,"SIGNOFF PA
 R027,d0e7a3f,pgd_top_sg2,signoff,0.193,0.000,0.084,,0,625658,13252,"SIGNOFF PASS with --record; release 2.0 at 7.968 ns; 204 spares; flat +0.635 ns, reset path in shift 6.549 ns"
 R027,d0e7a3f,pgd_slice_sg2,drc extra rules,,,,,0,,,"PASS, 862 rules, no marker, 615 s (on the same layout in the working build)"
 R027,d0e7a3f,pgd_top_sg2,drc extra rules,,,,,,,,"ERROR: one deck killed by the machine memory limit after 7407 s beside other runs; a second run had not ended at the hand-in; not checked"
+R028,d0e7a3f,pgd_slice_sg2,power analysis,,,,,,,,"whole run 17.096 mW (986.4 nJ), traffic window 21.395 mW against release 1.2's 19.259 mW over the same 2,648 cycles; 925 ungated flops draw 6.0 mW"
+R028,d0e7a3f,pgd_top_sg2,power analysis,,,,,,,,"block 79.752 mW whole, 101.175 mW in the window against 91.168 mW; top's own cells 11.37 and 15.59 mW"
+R028,d0e7a3f,pgd_slice_sg2,slack comparison,,,,,,,,"flow against sign-off on the 200 worst endpoints: nominal +0.272 ns worst at slow setup, fitted 0.000"
+R029,2634dc0,pgd_slice,trial L1,0.282,0.000,0.073,,,,19479,"first RTL increment; 14.414 mW whole, 19.114 mW window"
+R029,2634dc0,pgd_slice,trial L3,0.231,0.000,0.061,,,,19366,"whole RTL patch; 8.721 mW whole, 18.823 mW window"
+R029,2634dc0,pgd_top,trial L3,-0.188,-0.449,0.065,,,,,"counter path with an early gated capture branch; own cells 8.562 mW whole, 13.035 mW window"
+R029,2634dc0,pgd_top,trial L4,0.297,0.000,0.068,,,,12910,"ECO setup pass with cells free; transition limit missed at 3 pins (1.217 ns)"
+R030,b9ce4ff,pgd_slice_lp,signoff,0.242,0.000,0.061,,0,461210,19362,"SIGNOFF PASS with --record; 8.721 mW whole, 18.823 mW window; utilization 56.6%; 228 spares"
+R030,b9ce4ff,pgd_top_lp,signoff,0.297,0.000,0.068,,0,646445,12910,"SIGNOFF OPEN with --record on electrical (pending row): 3 pins at 1.217 ns against 1.0 ns; block 43.449 mW whole, 88.33 mW window"
