@@ -682,6 +682,15 @@ Result
 
 The whole RTL patch with the flow on the sign-off's wires met the power budget with room (run R030): 8.72 mW a slice and 43.45 mW for the block over the whole run, 18.82 and 88.33 mW over the traffic window, against 15.3 and 71.8 mW and release 1.2's 19.26 and 91.17 mW. The window saving came mostly from the write and read sides' gates and the clock tree's leaves; the margins' reduction changed the slice's power by 0.005 mW, since the placement stage's repair, not the margins, sets the repair buffers (run R029). Both levels met setup and hold at sign-off, but the top missed grade 2's 1.0 ns transition limit at three pins on a net that the router's own extraction reads without wire, which five attempts did not mend (run R029), so release 2.1 is not signed off.
 
+.. figure:: images/pgd_slice_lp_routed.png
+
+   Release 2.1's routed slice, drawn as grade 2's: the same floorplan, with the new clock gates
+   among the logic (run R030).
+
+.. figure:: images/pgd_top_lp_routed.png
+
+   Release 2.1's routed top with its slices as abstracts (run R030).
+
 Risks
 -----
 

@@ -84,7 +84,8 @@ Open items:
 - The sign-off's top mutant draw on release 2.1 leaves a new survivor, 21 (`hunt_word.valid` stuck at 1 in the slice's early mark), which survives because the gated hunt stage now holds its fields in idle cycles; the locked bench has no case for it. The back end's unit bench has a new test (`restart_region_idle`) that kills it and passes on release 1.2's and release 2.1's RTL. The top still meets the mutant bars (27 of 30 and 18 of 20).
 - The top unit bench `tb_slice_regs` fails with 211 errors on release 1.2's RTL and on release 2.1's alike: it predates release 1.2's change of the slice registers and was not updated. It is not part of CI or the sign-off.
 - The router's extraction gives some TopMetal1 signal nets no wire, so the ECO's repair of release 2.1 works on a view that misses them; the flow's reports after the ECO use OpenROAD's extraction and show what it misses.
-- The kit's extra DRC rules on release 2.1's GDS: see run R030.
+- The kit's extra DRC rules on release 2.1's GDS: the slice passed with no marker beside other checks, not alone on the machine; the top's result was lost when the machine was shut down, so it is not checked (run R030).
+- The end of run R030's console log was lost with the machine: `make LP=1 checks`' last steps and `make lp-traffic` have no result from it, and the slice's power picture was not drawn (run R030).
 
 - Release 1.2's top frozen check (`pgd_top_csf`) stays open as a tool item in `signoff/pending`: the sign-off command stops with "frozen.start is the final layout itself" because the 1.2 top's DEF equals release 1.1's, as it must. It was run again with the command's version 1.6d, with the same result. `make csf-top-layout` (the two DEFs equal byte for byte) and `make csf-masks` (only metal-stack layers differ) stand in. Release 1.2 is released with this item open, and its release run fails at `pgd_top_csf` on it alone; release 2.0 is judged at its own configurations.
 - The router leaves a loop of wire on three nets that release 1.2 touched, each where one net enters two pins of a spare that stands in for a gate with fewer inputs. A loop is no open or short, and the sign-off's routing, DRC and LVS checks pass (run R025).
