@@ -255,5 +255,32 @@ mutant-proofs-spoiled: build/csf/src/ready
 	$(call check_mutant,advance_path_gfp_csf,front_csf,different,$(FRONT_FILES),$(RELEASE_RTL))
 	@echo "all four units showed the observable mutants as they must"
 
+# SLICE REGISTER BENCH
+# The top's unit bench of the slice register block, on release 1.2's RTL and on release 2.1's.
+# The spoiled copy of release 1.2's RTL resets client signal fail to 1, so the first read of
+# PSTATUS[0] after the reset must fail; a folder without the RTL must fail too. The folder is
+# named with = because this file is read before the Makefile sets BUILD.
+UNIT_REGS = $(BUILD)/unit-regs
+
+.PHONY: unit-regs unit-regs-spoiled
+unit-regs: csf-src lp-src
+	RTL_DIR=$(CSF_SRC)/rtl BUILD=$(UNIT_REGS)/csf tests/unit/top/run.sh tb_slice_regs
+	RTL_DIR=$(LP_SRC)/rtl BUILD=$(UNIT_REGS)/lp tests/unit/top/run.sh tb_slice_regs
+
+unit-regs-spoiled: csf-src
+	rm -rf $(UNIT_REGS)/spoiled
+	mkdir -p $(UNIT_REGS)/spoiled
+	cp -r $(CSF_SRC)/rtl $(UNIT_REGS)/spoiled/rtl
+	sed -i "/if (!rst_n) begin/{n;s/csf\[p\] <= 1'b0;/csf[p] <= 1'b1;/}" $(UNIT_REGS)/spoiled/rtl/pgd_slice_regs.sv
+	! cmp -s $(CSF_SRC)/rtl/pgd_slice_regs.sv $(UNIT_REGS)/spoiled/rtl/pgd_slice_regs.sv
+	! RTL_DIR=$(UNIT_REGS)/spoiled/rtl BUILD=$(UNIT_REGS)/spoiled tests/unit/top/run.sh tb_slice_regs
+	grep -E '^[0-9]+: rdata|^client signal fail' $(UNIT_REGS)/spoiled/tb_slice_regs.log
+	grep -q '^[0-9]*: rdata 0008, expected 0000, register 10$$' $(UNIT_REGS)/spoiled/tb_slice_regs.log
+	grep -q '^FAIL tb_slice_regs$$' $(UNIT_REGS)/spoiled/tb_slice_regs.log
+	! RTL_DIR=$(UNIT_REGS)/spoiled/absent BUILD=$(UNIT_REGS)/spoiled/unit-absent tests/unit/top/run.sh tb_slice_regs \
+	    > $(UNIT_REGS)/spoiled/absent.log
+	grep -q "^%Error: Cannot find file containing module: '.*/absent/pgd_slice_regs.sv'" $(UNIT_REGS)/spoiled/absent.log
+	@echo "the slice register bench failed the spoiled reset value and the missing RTL as it must"
+
 # The fragment is read ahead of the Makefile's own targets, so it hands the default goal back.
 .DEFAULT_GOAL :=

@@ -544,6 +544,17 @@ the run; the mask comparison a slice GDS with a GatPoly box, a Metal2 box and a 
 added, which must fail on GatPoly alone and list the other two, and a missing GDS and a layer
 that the kit does not list, which stop it; the top's check a DEF that lacks one Metal3 segment.
 
+The top's unit bench of the slice register block (``tests/unit/top/tb_slice_regs.sv``, run by
+Verilator) compares every read with a cycle model of the slice registers as the Interface
+document gives them (Registers; GFP paths, Client signal fail). For ``PSTATUS`` bit 3 it checks
+that the bit reads zero after a core reset, is set only while the path is in ``SYNC``, is
+cleared by a client data header, by a loss at the edge at which ``LOSS`` counts it, by a ``CFG``
+write and by the reset, that a clear wins over a set at the same edge, and that a write leaves
+the bit as it is. ``make unit-regs`` runs it on release 1.2's RTL and on release 2.1's, and CI
+runs it after ``lp-src``. ``unit-regs-spoiled`` must fail on a copy of release 1.2's RTL whose
+bit resets to 1, at the first read of ``PSTATUS[0]`` after the reset, and on a folder without
+the RTL.
+
 Speed grade 2 checks
 --------------------
 

@@ -74,6 +74,8 @@ step top-sg2-early signoff run signoff/pgd_top_sg2.toml --early build/sg2/pgd_to
 # Grade 2 with release 2.1's RTL patch and settings: the bench at 7.968 ns, the slice placed and
 # repaired with its spares, and both levels' early checks.
 step lp-src make lp-src
+step unit-regs make unit-regs
+step unit-regs-fails make unit-regs-spoiled
 signoff_step signoff-top-lp-function signoff/pgd_top_lp.toml --only lock,design,bench --out build/ci/signoff-top-lp
 signoff_step signoff-slice-lp-function signoff/pgd_slice_lp.toml --only lock,design,bench --out build/ci/signoff-slice-lp
 step slice-lp-place make pgd_slice-lp-spares

@@ -76,13 +76,13 @@ Settled for the hand-off since run R015:
 - Bench time: 21 to 27 s of simulation against the 40 s guidance, down from 43 to 46 s, with no check or part dropped (run R016).
 - Pictures of the routed slice and its congestion map, in the Specification's floorplan section.
 - Integration notes: clock insertion delay to the port registers at each corner, power, fill and density, the extra rules, the IR budget left for the chip, and the two hand-off sets.
+- The top unit bench `tb_slice_regs` holds the slice registers to the Interface document's table for release 1.2 (Registers; GFP paths, Client signal fail): `PSTATUS` bit 3 reads zero after a reset, is set only in `SYNC`, is cleared by a client data header, a loss, a `CFG` write and a reset, a clear wins over a set at the same edge, and a write leaves the bit as it is. CI runs it on release 1.2's and release 2.1's RTL (`make unit-regs`), and `make unit-regs-spoiled` must fail on a copy that resets the bit to 1. It takes release 1.2's ports and no longer builds on `rtl/`.
 
 Open items:
 
 - Release 2.1 is not signed off. Its top misses grade 2's 1.0 ns transition limit at three pins at the slow corner (1.217 ns at `wire14211/A` and `_11756_/A_N`, one net driven by an `o21ai_1` about 300 um, partly on TopMetal1 in a staircase of short pieces), and `signoff/pending` lists it (`pgd_top_lp:electrical`). The router's own extraction, on which the ECO's repair works, reads that net with no wire; OpenROAD's, which the flow's reports and the sign-off read, shows the miss. Five attempts are in run R029; none held. No release run of release 2.1 was made.
 - Release 2.1's RTL is proved equal to release 1.2's at the top's ports (Yosys and ABC, with the SRAMs replaced by a model whose read data change only after a read); at the slice the proof did not end (frame 15 after about 37 minutes), and its spoiled case found no difference within its budget, so `make lp-equiv` and `make lp-equiv-spoiled` do not pass at the slice. The equivalence tool could not serve: it compares the SRAMs at their pins with free read data, which release 2.1's gated capture and write data differ on, and it gave no answer at the top. The lockstep runs of the bench (every port of both tops and of all eight slices equal at every cycle) stand as the evidence at the slice.
 - The sign-off's top mutant draw on release 2.1 leaves a new survivor, 21 (`hunt_word.valid` stuck at 1 in the slice's early mark), which survives because the gated hunt stage now holds its fields in idle cycles; the locked bench has no case for it. The back end's unit bench has a new test (`restart_region_idle`) that kills it and passes on release 1.2's and release 2.1's RTL. The top still meets the mutant bars (27 of 30 and 18 of 20).
-- The top unit bench `tb_slice_regs` fails with 211 errors on release 1.2's RTL and on release 2.1's alike: it predates release 1.2's change of the slice registers and was not updated. It is not part of CI or the sign-off.
 - The router's extraction gives some TopMetal1 signal nets no wire, so the ECO's repair of release 2.1 works on a view that misses them; the flow's reports after the ECO use OpenROAD's extraction and show what it misses.
 - The kit's extra DRC rules on release 2.1's GDS: the slice passed with no marker beside other checks, not alone on the machine; the top's result was lost when the machine was shut down, so it is not checked (run R030).
 - The end of run R030's console log was lost with the machine: `make LP=1 checks`' last steps and `make lp-traffic` have no result from it, and the slice's power picture was not drawn (run R030).
