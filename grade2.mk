@@ -74,7 +74,8 @@ define g2_stage
 $(BUILD)/$(1)/$(2)/$(3).stamp: $(BUILD)/$(1)/$(2)/$(g2_previous_$(3)).stamp $(if $(filter pins,$(3)),$(BUILD)/$(2)/eco/finish.stamp) \
         $(G2_OWN_$(1)) FORCE
 	@scripts/stamp.sh $$@ '$$(ROUTER_VERSION)' $(call g2_script,$(1),$(2),$(3)) $(FLOW_COMMON) \
-	    $(call g2_settings,$(1),$(2)) $(if $(filter eco,$(3)),tools/eco_repair.tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl) \
+	    $(call g2_settings,$(1),$(2)) $(if $(filter eco,$(3)),tools/eco_repair.tcl flow/eco/settings.tcl flow/eco/clock_tree.tcl \
+	        $(filter-out $(call g2_script,$(1),$(2),$(3)),flow/sg2/eco.tcl)) \
 	    $$(filter %.stamp,$$^)
 
 $(call g2_db,$(1),$(2),$(3)): $(BUILD)/$(1)/$(2)/$(3).stamp $(call g2_stage_input,$(1),$(2),$(3)) $(if $(filter pins,$(3)),$(call eco_checkpoint,$(2),finish))

@@ -137,6 +137,24 @@ slack-compare-spoiled: scripts/compare_slack.py slack-compare
 	grep -q '^SLACK COMPARE FAIL: missing .*pgd_slice_slow_nominal.tsv' $(SLACK_SPOILED)/missing.log
 	@echo "the slack comparison failed the absent endpoint, the 1 ps bound and the missing table as it must"
 
+# EXTRACTION COMPARISON
+# Each routed level of release 2.1 extracted by the router, as its ECO repair extracts, and by
+# OpenROAD from the DEF, as the flow's reports and the sign-off extract, with each corner's
+# rules. The report lists every net that the router reads without wire or more than 20% (and
+# 1 fF) away from OpenROAD, with its layers, vias, patches and short pieces (run R031).
+LP_COMPARE := $(LP_BUILD)/compare
+
+.PHONY: lp-extraction-compare
+lp-extraction-compare: scripts/extraction_compare.tcl scripts/extraction_compare.py \
+        $(call g2_db,lp,pgd_slice,eco) $(call g2_db,lp,pgd_top,eco)
+	@mkdir -p $(LP_COMPARE)
+	$(foreach level,pgd_slice pgd_top, \
+	    { $(call g2_route,lp,$(level),scripts/extraction_compare.tcl,COMPARE_FOLDER=$(LP_COMPARE)) \
+	    > $(LP_COMPARE)/$(level).log 2>&1 || { tail -20 $(LP_COMPARE)/$(level).log; false; }; } && \
+	    $(foreach corner,slow fast,python3 scripts/extraction_compare.py --def $(LP_COMPARE)/$(level).def \
+	        --router $(LP_COMPARE)/$(level)_router_$(corner).spef --openroad $(LP_COMPARE)/$(level)_openroad_$(corner).spef \
+	        --label "$(level) $(corner)" > $(LP_COMPARE)/$(level)_$(corner).txt && head -1 $(LP_COMPARE)/$(level)_$(corner).txt &&)) true
+
 # EQUIVALENCE WITH RELEASE 1.2
 # Release 2.1's RTL is compared with release 1.2's at the ports of the slice and of the top, in
 # Yosys and ABC, with the SRAMs as stand-ins whose pins are compared only where the macros take
