@@ -74,7 +74,22 @@ foreach inst [$block getInsts] {
 }
 if {$diodes > 0} {
     global_connect
+    # Where the settings ask for it, every other cell holds its place while the diodes are
+    # legalized, so that they go to free sites near their pins. In full rows the legalizer had
+    # pushed other cells up to 327 um away, round the counter SRAMs (run R031).
+    set held {}
+    if {[info exists diodes_in_free_sites] && $diodes_in_free_sites} {
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match block_diode_* [$inst getName]]} {
+                $inst setPlacementStatus FIRM
+                lappend held $inst
+            }
+        }
+    }
     detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     puts "diodes at block pins: $diodes"
 }
 
