@@ -637,6 +637,11 @@ design, into a folder of its own). Grade 2's own checks run on it as ``lp-banned
      - release 1.2's and release 2.1's RTL at each level, the SRAMs replaced by a stand-in
        whose read data change only after a read and whose inputs are compared under their enables
      - the miter's property is proved; a run that ends without a proof fails as undecided
+   * - the ECO stage's limit check (``flow/lp/eco.tcl``)
+     - the routed level after the ECO, extracted by OpenROAD with the fitted factors of each
+       corner, and the constraints' transition limit
+     - no pin is over its slew, capacitance or fanout limit at any corner; otherwise the stage
+       deletes its outputs and stops
 
 Each has a spoiled target that must fail: ``lp-arrival-spoiled`` a summary with one group moved
 by 0.2 ns and a missing summary, ``lp-traffic-spoiled`` the two releases swapped and a missing
@@ -649,3 +654,9 @@ top and leaves the slice undecided, and its spoiled case finds no difference at 
 its budget (run R030), so neither target passes as committed. The equivalence tool's own run,
 ``lp-equiv-tool``, fails at the slice on the read data that its SRAM boxes leave free and gives no
 answer at the top.
+
+The ECO stage's limit check failed on run R030's flow, rebuilt in run R031: three pins at
+1.22 ns against 1.0 ns, the stage's outputs deleted and make stopped. ``make
+lp-extraction-compare`` is a report, not a check: it lists the nets that the router's extraction
+and OpenROAD's read more than 20% apart on both routed levels, and fails only when a file is
+missing or a routed net has no OpenROAD extraction.

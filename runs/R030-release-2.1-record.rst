@@ -4,8 +4,9 @@ R030: release 2.1, record run
 The build of a clean checkout of commit b9ce4ff, then ``make signoff SIGNOFF_FLAGS=--record``
 over all ten configurations (over 2 h 20 min; the machine was shut down before make ended, so its exit status and the console log's last part were lost). Release 2.1's figures in the
 README, the Specification and the Integration notes come from this run. runs/signoff.csv was
-written by it and is committed as 47da873. Short excerpts of the reports are in
-``runs/excerpts/R030/``, written by ``scripts/report_excerpts.py``.
+written by it and is committed as 47da873. Its report excerpts (``runs/excerpts/R030/``) were
+never committed, and the reports they come from were lost with the machine; the excerpts of
+release 2.1's next record run are in ``runs/excerpts/R032/``.
 
 Verdicts
 --------

@@ -1,0 +1,161 @@
+R031: release 2.1, the top's transition miss
+=============================================
+
+Release 2.1's top (run R030) broke grade 2's 1.0 ns transition limit at three pins, on the net
+``_05491_`` from the ``o21ai_1`` ``_11748_`` to the repeater ``wire14211`` about 300 um away.
+This run found why the ECO's repair left it and why a single-drive gate came to drive that far,
+and changed the flow at the cause. Every figure below comes from builds of commit 092070d (the
+flow of run R030) and of its changes, in the working build and in copies of it; the first
+build repeated run R030's top to the pin (``wire14211/A`` 1.22 ns on the flow's extraction,
+1.217 ns at sign-off in run R030).
+
+Why the repair left the net
+---------------------------
+
+Run R029 read the net in a router session after a plain ``extract_parasitics``, which leaves
+the router's timing with no wires at all, so every net read 0 fF there (Tools, the router's
+notes). With the extraction that its repair makes, the router reads the net at 70 fF and
+1.35 ns against OpenROAD's 60.5 fF and 1.22 ns. ``make lp-extraction-compare`` extracts both
+routed levels with the router and with OpenROAD, on each corner's rules, and compares them net
+by net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Routed nets
+     - Read without wire by the router
+     - More than 20% and 1 fF apart
+     - More than 20% apart, any size
+     - Router / OpenROAD, median and 95th percentile
+   * - ``pgd_top``
+     - 27,986
+     - 0
+     - 45 (slow), 42 (fast)
+     - 2,715
+     - 1.060, 1.272
+   * - ``pgd_slice``
+     - 26,292
+     - 0
+     - 30 (slow), 20 (fast)
+     - 2,793
+     - 1.056, 1.273
+
+Every net over 1 fF apart reads higher in the router than in OpenROAD. At the top they are
+clock nets and a few long signal nets: 71% of them run on TopMetal1 (1.1% of all routed nets)
+and 93% have patches (64% of all). The 2,700 more of each level that differ by over 20% are
+short nets, 3.5 um long at the median, where a fraction of a femtofarad is 20%. So the router
+reads every net, and no setting of it was needed for that.
+
+The repair saw the net. From its tenth round on its log names ``_11748_/Y`` among the drivers
+still over the slew target in nearly every round. The one repeater that it kept on the wire
+(``wire14211``) went to where the wire found room, about 300 um from the driver, and every later
+round that buffered the net again was undone, since the path had about 0.1 ns of setup in hand
+(the log's lines are in ``tools/logs/R031-top-eco.txt``, and the Tools notes say more).
+
+The repair returns without an error in that case. Release 2.1's ECO stage (``flow/lp/eco.tcl``)
+now counts, after its reports, every pin over the constraints' slew, capacitance and fanout
+limits at every corner of OpenROAD's extraction, and fails with its outputs deleted if there is
+one. On run R030's flow it failed as it must:
+
+.. code-block:: text
+
+   pins over the constraints' limits: slew 3 capacitance 0 fanout 0
+   wire14211/A                             1.00    1.22   -0.22 (VIOLATED)
+   _11756_/A_N                             1.00    1.22   -0.22 (VIOLATED)
+   _11748_/Y                               1.00    1.22   -0.22 (VIOLATED)
+   pins over the constraints' limits after the ECO: slew 3 capacitance 0 fanout 0
+
+Why the gate drove 300 um
+-------------------------
+
+At the clock tree stage the net was 5 um long: ``_11748_``, ``_11756_`` and the net's other
+load ``_12080_`` sat side by side in the pin channel between the two counter SRAMs. The global
+route stage moved ``_12080_`` 147 um down, past the lower SRAM, and the route then crossed the
+SRAM on Metal5 and TopMetal1, the staircase of run R030. Two things did it:
+
+- The channel was full. Global placement filled it to 75% (its target is 70%), and the
+  SRAMs' 461 tie cells, the spares and the tree's buffers brought it to 98.2% at the tree stage
+  (34,080 of 34,700 um2).
+- The global route stage puts an antenna diode beside every slice pin and every gate that a
+  slice drives (925 diodes) and legalizes them with every other cell free. In full rows the
+  legalizer pushed other cells away, up to 327.5 um: 104 cells moved more than 20 um between the
+  two stages, 25 of them out of the channel round the SRAMs.
+
+Attempts
+--------
+
+Each attempt is a change of the committed flow for release 2.1's top, built from the stage that
+it changes to the end of the ECO stage, and judged at global route and then after the ECO on the
+flow's report, which reads OpenROAD's extraction with the fitted factors. None repeats run
+R029's five, which all worked on the routed database as it was laid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cause it answers
+     - Channel at the tree stage
+     - Cells moved over 20 um at global route
+     - Global route: setup slow / hold fast (ns)
+     - After routing: setup slow (ns)
+     - After the ECO: setup slow / hold fast (ns)
+     - Worst transition after the ECO (ns)
+   * - R030's flow
+     -
+     - 98.2%
+     - 104
+     - +0.267 / +0.031
+     - -0.569
+     - +0.286 / +0.068
+     - 1.22 (``wire14211/A``)
+   * - T1: a placement blockage of 50% density over the SRAM channel during global placement
+     - the placer fills the channel to its target, with no room for what comes after it
+     - 61.2% (41.4% after global placement)
+     - 100
+     - +0.188 / +0.057
+     - +0.072
+     - +0.196 / +0.057
+     - 0.71
+   * - T2: the SRAM pin channel widened from 16 to 24 rows (``sram_channel`` 90.72 um)
+     - the channel is too small for the capture logic, the SRAMs' tie cells and the spares
+     - 73.8%
+     - 34
+     - +0.576 / +0.085
+     - +0.211
+     - +0.312 / +0.088
+     - 0.67
+   * - T3: the slices' diodes legalized with every other cell held in place
+     - the diodes' legalization pushes other cells out of full rows
+     - 98.2%
+     - 130, all by the stage's repair (its rebuilt buffers), none by the diodes; ``_12080_`` stays
+     - +0.322 / -0.037
+     - +0.419
+     - +0.419 / +0.069
+     - 0.83
+   * - T4: T2 and T3 together
+     - both
+     - 73.8%
+     - 26
+     - +0.479 / +0.069
+     - +0.152
+     - +0.367 / +0.055
+     - 0.67
+
+Every attempt met the limit and routed with no violation. T1 held the channel's logic back but
+lost 0.09 ns of setup against R030's flow; the cause was not traced. T3 alone left
+the channel full, so any later insertion there still has no room, and its worst edge was the
+closest to the limit. T4 answers both causes, keeps the most setup with T3 and the lowest
+transition with T2, and went into the flow (``flow/pgd_top/lp.tcl``, ``flow/groute.tcl``). Grade
+1's and release 2.0's flows do not set either setting and are unchanged.
+
+T4's top passed the sign-off's ``frozen``, ``slack``, ``electrical`` and ``power`` checks on the
+working build (``--only``): setup +0.494 ns, hold +0.055 ns, the top's own cells 7.966 mW over
+the whole run, and 87.728 mW for the block over the traffic window against release 1.2's
+91.17 mW. Its ``electrical`` check failed only on the stale pending row
+(``nothing fails under the pending row pgd_top_lp:electrical: remove the row``), which was then
+removed. The record run of the new flow is run R032.
+
+Not tried: keeping the top's short signal nets off TopMetal1, and a wire length bound in the
+placement and tree repairs; with the channel no longer crossed, the net that needed them no
+longer exists.
