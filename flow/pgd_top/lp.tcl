@@ -2,12 +2,6 @@
 # Settings read after grade 2's when the flow runs with GRADE=lp (Specification, Power
 # recovery).
 
-# MACROS
-# The counter SRAMs' pin channel is 24 rows wide, against grade 2's 16. Grade 2's was 98% full
-# once the SRAMs' tie cells, the spares and the tree's buffers came in, and the cells that the
-# slices' diodes pushed out of it went round the SRAMs (run R031).
-set sram_channel 90.72
-
 # REPAIR
 # The flow's wires are the sign-off's at every routed stage and its slow corner's on estimates
 # (flow/corner_parasitics.tcl), so grade 2's margins for the nominal extraction go: setup is
@@ -17,6 +11,8 @@ set limit_margin 15
 
 # GLOBAL ROUTE
 # The slices' antenna diodes take free sites near their pins, and no other cell moves for them.
+# Legalized with the other cells free, they pushed 25 cells out of the full pin channel between
+# the counter SRAMs and round the SRAMs, one of which left an o21ai_1 driving 300 um (run R031).
 set diodes_in_free_sites 1
 
 # ECO
