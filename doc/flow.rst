@@ -521,11 +521,10 @@ that ``GRADE=sg2`` reads and then ``flow/LEVEL/lp.tcl`` and ``flow/corner_parasi
   sign-off run and writes ``flow/corner_rc.json`` and ``flow/corner_rc.tcl``.
 - Margins. Setup 0.1 ns at every stage, limits 15%, the ECO's transition target 0.9 ns and the
   top's crossings 8.3 ns.
-- Top floorplan. The counter SRAMs' pin channel is 90.72 um (24 rows) against grade 2's
-  60.48 um, and the slices' antenna diodes are legalized at global route with every other cell
-  held in place (``diodes_in_free_sites``). Grade 2's channel was 98% full after the clock tree,
-  and the diodes' legalization pushed 25 of its cells round the SRAMs, one of which left an
-  ``o21ai_1`` driving 300 um over an SRAM with a 1.22 ns edge (run R031).
+- Top diodes. The slices' antenna diodes are legalized at global route with every other cell
+  held in place (``diodes_in_free_sites``). With the other cells free, the legalizer pushed 25
+  cells out of the full pin channel between the counter SRAMs and round the SRAMs, one of which
+  left an ``o21ai_1`` driving 300 um over an SRAM with a 1.22 ns edge (run R031).
 - ECO. The router's repair extracts inside itself, so it runs twice: setup and limits on rules
   scaled for the slow corner, with the cells free to swap pins, be copied, lose buffers and move,
   then hold on rules scaled for the fast corner with the cells held (``flow/sg2/eco.tcl``; the

@@ -211,7 +211,7 @@ With those dimensions the slice's core is about 1,260,000 um2, the SRAMs and the
 
 Slices 0 and 1 are placed R0, slices 2 and 3 MY, so every logic strip faces the centre. The slice width is a multiple of the site width, so the mirrored copies stay on the row grid.
 
-Centre. About 900 x 1,050 um. Its FIFOs and skid buffer alone are about 4,700 flops, so its cells are larger on average than the slice's, and 900 um gives it about 52%. The two 256x32 SRAMs (702.8 x 137.0 um) are stacked face to face at its north side, next to the counter engine, with a 60.48 um pin channel between them that holds the DOUT and DIN flops and the counter's adders. A 40 um channel left no room for the adders once the valid flags joined them, and half of each adder was placed beyond the lower SRAM, 3.6 ns short of the cycle (run R012). Release 2.1 widens the channel to 90.72 um, since with grade 2's spares and the SRAMs' tie cells it was 98% full after the clock tree and cells pushed out of it crossed the lower SRAM (run R031). The merge and the skid buffer sit at the south side, above the ``pkt_*`` pins, and the register block between them.
+Centre. About 900 x 1,050 um. Its FIFOs and skid buffer alone are about 4,700 flops, so its cells are larger on average than the slice's, and 900 um gives it about 52%. The two 256x32 SRAMs (702.8 x 137.0 um) are stacked face to face at its north side, next to the counter engine, with a 60.48 um pin channel between them that holds the DOUT and DIN flops and the counter's adders. A 40 um channel left no room for the adders once the valid flags joined them, and half of each adder was placed beyond the lower SRAM, 3.6 ns short of the cycle (run R012). With grade 2's spares and the SRAMs' tie cells the channel is 98% full after the clock tree; release 2.1 keeps its width, since a 90.72 um channel moved the top's clock arrival at the packet outputs 0.102 ns from release 2.0's (run R031). The merge and the skid buffer sit at the south side, above the ``pkt_*`` pins, and the register block between them.
 
 Channels. The vertical channels between slices 0 and 1 and between slices 2 and 3 are 40 um wide, and the gaps beside the centre 20 um. The north and south channels are 50 um. No plain channel is wider than 50 um. The stream's pins sit on each slice's logic-side edge near its south corner, so slices 1 and 2 reach the centre across their 20 um gap, and only the streams of slices 0 and 3 use the south channel (141 wires of its 238 horizontal tracks on Metal3 and Metal5).
 

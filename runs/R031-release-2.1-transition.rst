@@ -143,19 +143,32 @@ R029's five, which all worked on the routed database as it was laid.
      - 0.67
 
 Every attempt met the limit and routed with no violation. T1 held the channel's logic back but
-lost 0.09 ns of setup against R030's flow; the cause was not traced. T3 alone left
-the channel full, so any later insertion there still has no room, and its worst edge was the
-closest to the limit. T4 answers both causes, keeps the most setup with T3 and the lowest
-transition with T2, and went into the flow (``flow/pgd_top/lp.tcl``, ``flow/groute.tcl``). Grade
-1's and release 2.0's flows do not set either setting and are unchanged.
-
-T4's top passed the sign-off's ``frozen``, ``slack``, ``electrical`` and ``power`` checks on the
-working build (``--only``): setup +0.494 ns, hold +0.055 ns, the top's own cells 7.966 mW over
-the whole run, and 87.728 mW for the block over the traffic window against release 1.2's
-91.17 mW. Its ``electrical`` check failed only on the stale pending row
+lost 0.09 ns of setup against R030's flow; the cause was not traced. T3 left the channel full,
+but nothing pushed ``_12080_`` out of it any more. T4 answered both causes and went into the
+flow first (commit f4daa7f). Its top passed the sign-off's ``frozen``, ``slack``, ``electrical``
+and ``power`` checks on the working build (``--only``): setup +0.494 ns, hold +0.055 ns, the
+top's own cells 7.966 mW over the whole run, and 87.728 mW for the block over the traffic window
+against release 1.2's 91.17 mW. Its ``electrical`` check failed only on the stale pending row
 (``nothing fails under the pending row pgd_top_lp:electrical: remove the row``), which was then
-removed. The record run of the new flow is run R032.
+removed. But ``make lp-arrival`` failed it: with the lower SRAM 30 um lower, the top's tree
+reached every ``core_clk`` port group 0.04 to 0.10 ns earlier than release 2.0's, and the packet
+outputs by 0.102 ns at the slow corner, over the 0.1 ns bound. A record run started on T4 was
+stopped in its grade 2 stages.
+
+.. code-block:: text
+
+   slow   core_clk packet_outputs      2.579     2.477  -0.102
+   FAIL arrival: slow core_clk packet_outputs moved by -0.102 ns, over 0.1 ns
+
+T3 builds the same tree as R030's flow, since it changes nothing before global route, and
+passed the same comparison with 0.059 ns at most (the AHB inputs at the slow corner), where R030
+had 0.081 ns. So T3 alone is the release's flow (commit 33c9678, ``flow/groute.tcl`` and
+``diodes_in_free_sites`` in ``flow/pgd_top/lp.tcl``); grade 1's and release 2.0's flows do not
+set it and are unchanged. Its worst edge, 0.83 ns on the flow's extraction, keeps 0.17 ns under
+the limit. The record run of this flow is run R032.
 
 Not tried: keeping the top's short signal nets off TopMetal1, and a wire length bound in the
-placement and tree repairs; with the channel no longer crossed, the net that needed them no
-longer exists.
+placement and tree repairs. With no cell pushed round the SRAMs, the net that needed them no
+longer exists. The channel between the counter SRAMs stays 98% full at the tree stage, so a
+later change that puts cells there has no room. A wider channel gives it room, but moved the
+tree's arrival over its bound in T4.
