@@ -182,6 +182,33 @@ lp-equiv-spoiled: $(LP_SRC)/ready
 	tests/formal/lp_prove.sh lp_top_spoiled pgd_top $(CSF_SRC)/rtl $(LP_SPOILED)/top/rtl different
 	@echo "both wrong gates ended with a counterexample as they must"
 
+# UNIT PROOFS OF THE SLICE
+# Each unit that release 2.1 changes is compared with release 1.2's at its ports, one clock
+# cycle a step with each clock gate taken as its enable, by k-induction in sby with yices. An
+# input that the unit may read only with a valid bit is shared between the copies only while
+# that bit is set, and an output that the next unit reads only with a valid bit is compared only
+# then, so that the units' proofs together cover the slice's ports (tests/formal/lp_units.sh).
+# The spoiled target takes the slice's write data loaded a cycle late, which must end with a
+# counterexample at stage 7.
+LP_UNITS := $(LP_BUILD)/units
+
+.PHONY: lp-equiv-units lp-equiv-units-spoiled
+lp-equiv-units: $(LP_SRC)/ready
+	FORMAL_OUT=$(LP_UNITS)/release tests/formal/lp_units.sh $(CSF_SRC)/rtl $(LP_SRC)/rtl
+
+lp-equiv-units-spoiled: $(LP_SRC)/ready
+	rm -rf $(LP_UNITS)/spoiled
+	mkdir -p $(LP_UNITS)/spoiled
+	cp -r $(LP_SRC)/rtl $(LP_UNITS)/spoiled/
+	sed -i 's/\.enable      (write_next)/.enable      (ram_write[k])/' $(LP_UNITS)/spoiled/rtl/pgd_fbm.sv
+	grep -q '\.enable      (ram_write\[k\])' $(LP_UNITS)/spoiled/rtl/pgd_fbm.sv
+	! FORMAL_OUT=$(LP_UNITS)/spoiled tests/formal/lp_units.sh $(CSF_SRC)/rtl $(LP_UNITS)/spoiled/rtl \
+	    > $(LP_UNITS)/spoiled.log
+	cat $(LP_UNITS)/spoiled.log
+	grep -q '^PROOF lp_unit_pgd_fbm: different' $(LP_UNITS)/spoiled.log
+	grep -q '^UNITS FAIL: ' $(LP_UNITS)/spoiled.log
+	@echo "the write data loaded a cycle late ended with a counterexample as they must"
+
 # The equivalence tool on the same pair, with the SRAMs compared at their pins. Its read data are
 # free in every cycle there, so the gated capture of the slice's read side shows as a difference
 # at line_data that the macro's DOUT never makes; the proofs above are the check of record.

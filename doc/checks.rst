@@ -637,6 +637,10 @@ design, into a folder of its own). Grade 2's own checks run on it as ``lp-banned
      - release 1.2's and release 2.1's RTL at each level, the SRAMs replaced by a stand-in
        whose read data change only after a read and whose inputs are compared under their enables
      - the miter's property is proved; a run that ends without a proof fails as undecided
+   * - ``lp-equiv-units`` (``tests/formal/lp_units.sh``, Yosys, ABC and sby)
+     - release 1.2's and release 2.1's RTL of the eight slice units that release 2.1 changes,
+       one cycle a step with each clock gate taken as its enable
+     - every unit is proved equivalent at its ports; an undecided unit fails the target
    * - the ECO stage's limit check (``flow/lp/eco.tcl``)
      - the routed level after the ECO, extracted by OpenROAD with the fitted factors of each
        corner, and the constraints' transition limit
@@ -654,6 +658,19 @@ top and leaves the slice undecided, and its spoiled case finds no difference at 
 its budget (run R030), so neither target passes as committed. The equivalence tool's own run,
 ``lp-equiv-tool``, fails at the slice on the read data that its SRAM boxes leave free and gives no
 answer at the top.
+
+``lp-equiv-units`` compares each unit at its ports. An input that a unit reads only with a
+valid bit is shared between the copies only while that bit is set, and an output that the next
+unit reads only with a valid bit is compared only then. Each proof is ABC's signal
+correspondence or k-induction with yices over the registers that both copies hold alike; stage 6
+is two proofs, since its CRC trees leave a single one undecided. All eight units are proved
+(run R032, about 2 minutes), and ``lp-equiv-units-spoiled`` ends with a counterexample at stage 7
+for the write data loaded a cycle late. The unit proofs give the slice's ports only through a
+hand argument that joins them (no condition crosses a unit boundary in a combinational loop, so
+each holds in every cycle by induction), with ``lp-equiv``'s SRAM stand-in, the clock gates taken
+as enables, registers starting from reset and functional mode; none of these is checked by the
+target, so the slice's equivalence stays short of a machine proof. The glue modules are checked
+to differ only in their ``scan_en`` lines.
 
 The ECO stage's limit check failed on run R030's flow, rebuilt in run R031: three pins at
 1.22 ns against 1.0 ns, the stage's outputs deleted and make stopped. ``make
