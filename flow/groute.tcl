@@ -34,6 +34,40 @@ if {$open_west_strip} {
     }
 }
 
+# HELD NETS
+# Where the settings give them, each buffer of a held port's tree whose placed pins span more
+# than held_wide_span um becomes held_wide_buffer, legalized below with the diodes. A trunk's
+# loads are grouped with no bound on their extent, and on release 2.1's top one scan-enable
+# trunk fed both channels across slice 2 from a buf_4, with no row for a repeater between them,
+# and read 1.017 ns at sign-off (run R031). The tree is built before the clock tree and this
+# comes after it, so the clock tree stays as it was.
+set widened {}
+if {[info exists held_wide_buffer]} {
+    set wide_master [[ord::get_db] findMaster $held_wide_buffer]
+    foreach inst [$block getInsts] {
+        if {![regexp {_tree_[0-9]+_[0-9]+$|^held_repeater_[0-9]+$} [$inst getName]] || [$inst getMaster] eq $wide_master} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {$span > $held_wide_span} {
+            # The tree is dont_touch, which forbids a new master.
+            $inst setDoNotTouch 0
+            $inst swapMaster $wide_master
+            $inst setDoNotTouch 1
+            lappend widened $inst
+        }
+    }
+    puts "held buffers over $held_wide_span um made $held_wide_buffer: [llength $widened]"
+}
+
 # BLOCK ANTENNAS
 # A hardened block's abstract has no antenna values, so each of its inputs and each gate that
 # it drives gets a diode beside it before routing.
@@ -80,7 +114,8 @@ if {$diodes > 0} {
     set held {}
     if {[info exists diodes_in_free_sites] && $diodes_in_free_sites} {
         foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && ![string match block_diode_* [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![string match block_diode_* [$inst getName]]
+                && $inst ni $widened} {
                 $inst setPlacementStatus FIRM
                 lappend held $inst
             }

@@ -12,6 +12,12 @@ if {!$found} {
     error "no transition limit in $sdc"
 }
 set_max_transition $transition [current_design]
+# The held ports' trees are timed as constants in func, but the sign-off checks their edges: a
+# scan-enable trunk read 1.017 ns there that this count did not see while the ports were held
+# (run R031).
+foreach port $held_ports {
+    unset_case_analysis [get_ports $port]
+}
 set over [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
 puts "pins over the constraints' limits: $over"

@@ -10,6 +10,10 @@ set setup_margin 0.1
 set limit_margin 15
 
 # GLOBAL ROUTE
+# A held net whose pins span more than 1,000 um crosses a slice, with no row for a repeater,
+# and is driven by a buf_16 (run R031).
+set held_wide_span 1000.0
+set held_wide_buffer sg13g2_buf_16
 # The slices' antenna diodes take free sites near their pins, and no other cell moves for them.
 # Legalized with the other cells free, they pushed 25 cells out of the full pin channel between
 # the counter SRAMs and round the SRAMs, one of which left an o21ai_1 driving 300 um (run R031).
