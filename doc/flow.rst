@@ -524,13 +524,18 @@ that ``GRADE=sg2`` reads and then ``flow/LEVEL/lp.tcl`` and ``flow/corner_parasi
 - Top diodes. The slices' antenna diodes are legalized at global route with every other cell
   held in place (``diodes_in_free_sites``). With the other cells free, the legalizer pushed 25
   cells out of the full pin channel between the counter SRAMs and round the SRAMs, one of which
-  left an ``o21ai_1`` driving 300 um over an SRAM with a 1.22 ns edge (run R031).
+  left an ``o21ai_1`` driving 300 um over an SRAM with a 1.22 ns edge (run R031). In the same
+  step each held-port buffer whose placed net spans more than 1,000 um becomes a ``buf_16``
+  (``held_wide_span``, ``held_wide_buffer``): the tree builder groups a trunk's loads with no
+  bound on their extent, and a scan-enable trunk that fed both channels across slice 2 from a
+  ``buf_4`` read 1.017 ns at sign-off. Both come after the clock tree, which stays as it was.
 - ECO. The router's repair extracts inside itself, so it runs twice: setup and limits on rules
   scaled for the slow corner, with the cells free to swap pins, be copied, lose buffers and move,
   then hold on rules scaled for the fast corner with the cells held (``flow/sg2/eco.tcl``; the
   options are the hook's, ``tools/eco_repair.tcl``). The stage then reports on OpenROAD's
   extraction and fails, with its outputs deleted, on any pin over the constraints' slew,
-  capacitance or fanout limits at any corner (``flow/lp/eco.tcl``), since the repair can end
+  capacitance or fanout limits at any corner, the held ports' trees included
+  (``flow/lp/eco.tcl``), since the repair can end
   short of its target without an error (run R031). ``make lp-extraction-compare`` compares the
   router's extraction of both routed levels with OpenROAD's net by net.
 

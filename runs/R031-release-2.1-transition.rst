@@ -162,13 +162,64 @@ stopped in its grade 2 stages.
 
 T3 builds the same tree as R030's flow, since it changes nothing before global route, and
 passed the same comparison with 0.059 ns at most (the AHB inputs at the slow corner), where R030
-had 0.081 ns. So T3 alone is the release's flow (commit 33c9678, ``flow/groute.tcl`` and
-``diodes_in_free_sites`` in ``flow/pgd_top/lp.tcl``); grade 1's and release 2.0's flows do not
-set it and are unchanged. Its worst edge, 0.83 ns on the flow's extraction, keeps 0.17 ns under
-the limit. The record run of this flow is run R032.
+had 0.081 ns. A record run was started on it (commit 33c9678), but the sign-off's ``--only``
+checks of T3's top, run beside it, found another pin over the limit, which the flow had not
+seen:
+
+.. code-block:: text
+
+   OPEN  electrical   18 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst held_repeater_36/A 1.017 ns (at most 1)
+
+``held_repeater_36`` is a repeater of the scan-enable tree. The flow times the held ports as
+constants in ``func``, so neither the repair nor the ECO's new count saw its edge, while the
+sign-off checks it. Its net comes from ``scan_en_tree_4_7``, a ``buf_4`` in the south channel,
+whose loads the tree builder grouped with no bound on their extent: they lie in both channels,
+so the net crosses slice 2 (about 1,200 um) with no row for a repeater. Run R030's top had the
+same tree and routed that net under the limit; T3's routes differed enough to put it 17 ps
+over. The record run was stopped, and the ECO's count now removes the held ports' case
+analysis first, so that it reads their trees as the sign-off does (it reads 1.02 ns on T3's
+top and stops the stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Result
+   * - T5
+     - T3 with every held trunk and repeater of the top a ``buf_8``
+     - the placement changed throughout: global route overflowed (25,747 tracks at first, 59
+       left) and read -2.36 ns at slow; stopped
+   * - T6
+     - T3 with each held buffer whose net spans over 1,000 um made a ``buf_16`` when the tree is
+       built
+     - no change: the five such nets were reset trunks, already ``buf_16``, and the scan-enable
+       trunk spans less until its repeaters are legalized into the channels; the ECO's count
+       stopped the stage on ``held_repeater_36/A`` at 1.02 ns
+   * - T7
+     - T3 with the SRAM pin channel at 75.60 um (20 rows)
+     - no pin over a limit, held trees included, setup +0.478 ns, hold +0.048 ns; but the tree
+       moved every ``core_clk`` port group by 0.19 to 0.36 ns and the ``hclk`` groups by up to
+       0.127 ns (``ARRIVAL FAIL: 11 of 18 port groups``)
+   * - T8
+     - T3 with each held buffer whose placed net spans over 1,000 um made a ``buf_16`` at the
+       global route stage, after the clock tree, legalized with the diodes
+     - eight held buffers made ``buf_16``; no pin over a limit, held trees included; after the
+       ECO setup +0.021 ns and hold +0.075 ns on the flow's extraction; at sign-off
+       (``--only``) ``electrical`` 19 of 19, ``slack`` 45 of 45 with setup +0.034 ns and hold
+       +0.075 ns, ``frozen`` and ``power`` pass; port arrival within 0.060 ns of release 2.0's;
+       no banned cell; the capture flops at most 28.1 um from their pins at the top
+
+T8 went into the flow (commit 5ded5de): T3's diodes and the stronger drivers of the held nets
+that cross a slice, both applied after the clock tree, so that the tree and the port arrival stay
+as in R030's flow. Its setup margin is small (the worst paths are ``scan_out[18]`` and the counter
+engine's byte count, +0.02 to +0.03 ns), since the eight larger cells and the diodes changed the
+routes of the centre; the sign-off reads +0.034 ns. The traffic window reads 88.347 mW for the
+block against release 1.2's 91.17 mW. The record run of this flow is run R032.
 
 Not tried: keeping the top's short signal nets off TopMetal1, and a wire length bound in the
 placement and tree repairs. With no cell pushed round the SRAMs, the net that needed them no
 longer exists. The channel between the counter SRAMs stays 98% full at the tree stage, so a
 later change that puts cells there has no room. A wider channel gives it room, but moved the
-tree's arrival over its bound in T4.
+tree's arrival over its bound in T4 and T7.

@@ -97,5 +97,9 @@ R030,b9ce4ff,pgd_top_lp,signoff,0.297,0.000,0.068,,0,646445,12910,"SIGNOFF OPEN 
 R031,092070d,pgd_top_lp,trial T0 eco,0.286,0.000,0.068,1,0,,,"run R030's flow rebuilt; transition 1.22 ns at wire14211/A; the ECO's new limit check fails on 3 pins"
 R031,092070d,pgd_top_lp,trial T1 eco,0.196,0.000,0.057,4,0,,,"placement blockage of 50% over the counter SRAM channel; channel 61.2% at the tree; worst transition 0.71 ns"
 R031,092070d,pgd_top_lp,trial T2 eco,0.312,0.000,0.088,1,0,,,"SRAM pin channel 90.72 um; channel 73.8% at the tree; worst transition 0.67 ns"
-R031,33c9678,pgd_top_lp,trial T3 eco,0.419,0.000,0.069,1,0,,,"slices' diodes legalized with the other cells held; worst transition 0.83 ns; lp-arrival passes (0.059 ns at most); the release's flow"
+R031,33c9678,pgd_top_lp,trial T3 eco,0.419,0.000,0.069,1,0,,,"slices' diodes legalized with the other cells held; worst transition 0.83 ns; lp-arrival passes (0.059 ns at most); sign-off --only: held_repeater_36/A 1.017 ns"
 R031,f4daa7f,pgd_top_lp,trial T4 eco,0.367,0.000,0.055,5,0,,,"T2 and T3; worst transition 0.67 ns; sign-off --only: setup 0.494, hold 0.055, electrical passes; lp-arrival fails: packet outputs 0.102 ns early at slow"
+R031,33c9678,pgd_top_lp,trial T5 groute,-2.359,-32.314,0.182,59,,,,"T3 with every held trunk and repeater a buf_8; placement changed throughout; stopped"
+R031,33c9678,pgd_top_lp,trial T6 eco,0.419,0.000,0.069,1,0,,,"T3 with held buffers over 1,000 um made buf_16 when the tree is built: no change; the ECO's count stops on held_repeater_36/A at 1.02 ns"
+R031,33c9678,pgd_top_lp,trial T7 eco,0.478,0.000,0.048,0,0,,,"T3 with the SRAM channel at 75.60 um; limits met; lp-arrival fails 11 of 18 groups (up to 0.357 ns)"
+R031,5ded5de,pgd_top_lp,trial T8 eco,0.021,0.000,0.075,1,0,,,"T3 with held buffers over 1,000 um made buf_16 at global route; limits met; sign-off --only setup 0.034, hold 0.075; arrival within 0.060 ns; the release's flow"
