@@ -130,19 +130,19 @@ pgd_top_eco,wire_length_um,2.41749e+06
 pgd_top_lp,bench_cycles,7241
 pgd_top_lp,bench_first_beat_latency_cycles,14
 pgd_top_lp,bench_out_beats_per_cycle,1
-pgd_top_lp,cell_area_um2,646445
+pgd_top_lp,cell_area_um2,646039
 pgd_top_lp,core_area_um2,7.56642e+06
 pgd_top_lp,die_area_um2,7.56642e+06
 pgd_top_lp,excepted_endpoints,13592
 pgd_top_lp,exceptions,18
-pgd_top_lp,hold_slack_ns,0.0677
+pgd_top_lp,hold_slack_ns,0.074514
 pgd_top_lp,max_delays_ns,12.5
 pgd_top_lp,period_ns,7.968
-pgd_top_lp,power_mw,43.4485
-pgd_top_lp,setup_slack_ns,0.297454
+pgd_top_lp,power_mw,43.4797
+pgd_top_lp,setup_slack_ns,0.034152
 pgd_top_lp,synth_cells,12910
 pgd_top_lp,timed_endpoints,40410
-pgd_top_lp,wire_length_um,2.57768e+06
+pgd_top_lp,wire_length_um,2.5736e+06
 pgd_top_sg2,bench_cycles,7241
 pgd_top_sg2,bench_first_beat_latency_cycles,14
 pgd_top_sg2,bench_out_beats_per_cycle,1
