@@ -250,7 +250,7 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - Release 2.1's work order: most of the judged run has no lane traffic, so a gate on ``lane_valid`` alone could meet 15.3 mW while a loaded line draws what release 2.0 does.
      - high
      - The whole-run goal stays, and release 2.1 must also draw no more than release 1.2 over the traffic window (2,648 cycles with a word on every lane), measured by the project for releases 1.2, 2.0 and 2.1 with the sign-off's power and a window.
-     - the window configurations ``pgd_*_csf_traffic``, ``pgd_*_sg2_traffic`` and ``pgd_*_lp_traffic`` (runs R028 and R030)
+     - the window configurations ``pgd_*_csf_traffic``, ``pgd_*_sg2_traffic`` and ``pgd_*_lp_traffic`` (runs R028, R030 and R032)
    * - P2
      - Two listed levers were empty or harmful: the SRAM enables already follow the reads and writes, the reset and held-port trees never switch in ``func``, compare-enables need the banned XOR cells, and the rise is 4.7% frequency at equal energy.
      - high
@@ -260,7 +260,7 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - The judged figure depends on files that are not locked: a window, a ``workload`` or a ``macro_mw`` in a release configuration, or a longer idle run, lowers it with no design change.
      - high
      - The release configurations ``pgd_slice_lp`` and ``pgd_top_lp`` set no window, workload or ``macro_mw``; the locked limits fix ``bench_cycles`` at 7,241. The window figures come from configurations of their own.
-     - the sign-off's ``goals`` check of ``pgd_slice_lp`` and ``pgd_top_lp`` (run R030), and ``signoff/pgd_*_lp.toml`` read in this review
+     - the sign-off's ``goals`` check of ``pgd_slice_lp`` and ``pgd_top_lp`` (runs R030 and R032), and ``signoff/pgd_*_lp.toml`` read in this review
    * - P4
      - Recovery steered by nominal parasitics: the sign-off scales its extraction by 1.12 at slow and 0.88 at fast, and downsizing to the flow's slack would fail on long, weak wires and on the slice's write-pin hold.
      - high
@@ -270,17 +270,17 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - A drop-in replacement needs the same clock arrival and the same function at the ports: tree work can move the port registers' arrival by tenths of a nanosecond, and an RTL change can pass the sign-off yet fail the chip team's equivalence check.
      - medium
      - Each port group's mean arrival stays within 0.1 ns of release 2.0's at every corner; release 2.1's RTL is compared with release 1.2's at every port of both levels by lockstep runs of the bench, and a proof is sought at each level's ports.
-     - ``make lp-arrival``, ``make lp-lockstep`` and ``make lp-equiv`` (runs R029 and R030)
+     - ``make lp-arrival`` (runs R029, R030 and R032), ``make lp-lockstep`` and ``make lp-equiv`` (run R030), and ``make lp-equiv-units`` (run R032)
    * - L1
      - The plan called the RTL proved equal to release 1.2's, but no proof had reached a verdict: the slice's stopped at frame 12 after 195 s.
      - medium
      - The plan says a proof is sought and that an undecided one is listed as such; the lockstep runs stand as the evidence until a proof decides.
-     - ``make lp-equiv`` and ``make lp-lockstep`` (run R030)
+     - ``make lp-equiv`` and ``make lp-lockstep`` (run R030), and the unit proofs of ``make lp-equiv-units``, all eight units proved, joined by argument (run R032)
    * - L2
      - The window budget did not add up: the table's window savings came to 2.03 mW against 2.14 mW needed, the lane stages' share assumed a duty that the window does not have, the top needs 9.4% in the window, and the plan did not say which reading of the goal it signs.
      - medium
      - The plan gives both cuts, signs against plain power at each release's own clock (the stricter reading), and counts the window as met only on the routed layout's own window runs.
-     - ``pgd_slice_lp_traffic`` and ``pgd_top_lp_traffic`` on the routed layouts (runs R029 and R030)
+     - ``pgd_slice_lp_traffic`` and ``pgd_top_lp_traffic`` on the routed layouts (runs R029, R030 and R032)
    * - L3
      - The plan cited run R028 before its record was in the repository.
      - low
@@ -290,17 +290,17 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - The write flops' gated clock comes 0.13 ns later at slow and 0.03 ns at fast, but the hold repair levels every write pin to its target again: the worst, ``A_DIN[1]`` of stripe 0, read +0.061 ns against release 2.0's +0.065 ns.
      - low
      - The plan no longer claims hold margin at the write pins; the sign-off's hold on every write pin must stay positive.
-     - the sign-off's ``slack`` check of ``pgd_slice_lp`` at the fast corner (run R030)
+     - the sign-off's ``slack`` check of ``pgd_slice_lp`` at the fast corner (runs R030 and R032)
    * - L5
      - The ECO's repair extracts inside the router, which read setup 0.09 ns worse and hold 0.006 ns better than OpenROAD's extraction of the same database.
      - low
      - The ECO's report and the stages after it time on OpenROAD's extraction, and the sign-off decides; the hold target keeps 0.06 ns, which the final extraction met.
-     - the ECO logs of both levels and the sign-off's hold (runs R029 and R030)
+     - the ECO logs of both levels and the sign-off's hold (runs R029 and R030); the two extractions compared net by net, and the ECO's count of pins over a limit on OpenROAD's extraction (runs R031 and R032)
    * - L6
      - At the slice the lane group's clock came 0.078 ns and the line data group's 0.091 ns later at slow than release 2.0's, close to the 0.1 ns bound before the top's tree adds anything.
      - medium
      - ``make lp-arrival`` runs on the finished top at every corner and must pass.
-     - ``make lp-arrival`` (runs R029 and R030)
+     - ``make lp-arrival`` (runs R029, R030 and R032)
    * - L7
      - The new gates on the capture and lane paths: capture setup 0.84 ns at slow (0.83 ns in release 2.0), hold 1.94 ns at fast, and 4.60 ns of setup on ``lane_valid`` to its gate.
      - noted as sound
@@ -310,7 +310,7 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - Scan through the 19 new gates, whose test enable is ``scan_en``: chains shift through gated flops, shift-mode hold is +0.061 ns; the held scan-enable tree reaches the new gates' ``SCE`` pins.
      - noted as sound, one check owed
      - The scan trace and shift simulation run on release 2.1's netlists, and the scan-enable tree's transition is in the flow's tree report.
-     - ``make LP=1 scan-shift`` and ``make slack-compare`` (run R030)
+     - ``make LP=1 scan-shift`` (runs R030 and R032) and ``make slack-compare`` (run R030)
    * - L9
      - The read side: DOUT of the kit's SRAM model changes only on a read, and skipped reads, read-ahead and hold lines, back-to-back reads and a read just before reset all keep ``line_data`` equal to release 1.2's cycle for cycle.
      - noted as sound
@@ -325,12 +325,12 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - Throughput, the 9-cycle commit and the 17-cycle first beat: the patch adds no register on a data path.
      - noted as sound
      - None needed.
-     - the locked bench on the RTL and both netlists: 1 beat a cycle, first beat in 14 cycles, 7,241 cycles (run R030)
+     - the locked bench on the RTL and both netlists: 1 beat a cycle, first beat in 14 cycles, 7,241 cycles (runs R030 and R032)
    * - L12
      - What the SRAM stand-in proof leaves out: scan and test mode, power-up without a reset, the top's unreset registers starting equal by assumption, and the macro itself.
      - low
      - The plan states these limits; the scan and reset checks cover shift and the four-state reset.
-     - ``make LP=1 scan-shift reset-sim`` (run R030)
+     - ``make LP=1 scan-shift reset-sim`` (runs R030 and R032)
 
 Status
 ------

@@ -485,7 +485,8 @@ the same files as for release 2.0, at both levels:
 The RTL differs from release 1.2's inside both levels (``eco/lp_rtl.patch``): a chip-level
 equivalence check against release 1.2 must compare at the block's ports, where the lockstep runs
 of the bench find every port equal at every cycle; the proof at the ports holds at the top and is
-undecided at the slice (run R030).
+undecided at the slice (run R030), where each of the eight changed units is proved at its own
+ports and the join of those proofs is argued (run R032).
 
 Scan chains, from release 2.1's netlists (the chain trace and the shift simulation):
 
@@ -506,7 +507,7 @@ Scan chains, from release 2.1's netlists (the chain trace and the shift simulati
      - 143
 
 Clock insertion delay to the port registers, flat, functional mode, mean in ns, both releases
-timed on the sign-off's wires of each corner (``make lp-arrival``, run R030). Release 2.0's
+timed on the sign-off's wires of each corner (``make lp-arrival``, run R032). Release 2.0's
 figures in its own section above were timed on one extraction for every corner, which read its
 lanes 0.06 ns late at the fast corner and its packet outputs 0.10 ns early at the slow one
 against these.
@@ -519,31 +520,31 @@ against these.
      - Typical 2.0 / 2.1
      - Fast 2.0 / 2.1
    * - ``core_clk``, lane inputs (144)
-     - 2.575 / 2.532
-     - 1.639 / 1.589
+     - 2.575 / 2.531
+     - 1.639 / 1.588
      - 1.108 / 1.048
    * - ``core_clk``, packet outputs (142)
-     - 2.579 / 2.625
-     - 1.605 / 1.642
-     - 1.053 / 1.095
+     - 2.579 / 2.611
+     - 1.605 / 1.632
+     - 1.053 / 1.088
    * - ``core_clk``, other ports (55)
-     - 2.599 / 2.567
-     - 1.646 / 1.610
+     - 2.599 / 2.565
+     - 1.646 / 1.609
      - 1.105 / 1.069
    * - ``hclk``, AHB inputs (117)
-     - 1.220 / 1.139
-     - 0.762 / 0.723
-     - 0.503 / 0.486
+     - 1.220 / 1.160
+     - 0.762 / 0.736
+     - 0.503 / 0.495
    * - ``hclk``, AHB outputs (34)
-     - 1.214 / 1.139
-     - 0.758 / 0.725
-     - 0.499 / 0.487
+     - 1.214 / 1.157
+     - 0.758 / 0.736
+     - 0.499 / 0.496
    * - ``hclk``, other ports (5)
-     - 1.215 / 1.139
-     - 0.759 / 0.724
-     - 0.500 / 0.487
+     - 1.215 / 1.158
+     - 0.759 / 0.736
+     - 0.500 / 0.496
 
-Power at 125.50 MHz, typical corner (runs R028 and R030):
+Power at 125.50 MHz, typical corner (runs R028, R030 and R032; the groups' rows are run R030's, whose slice is run R032's too):
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +560,7 @@ Power at 125.50 MHz, typical corner (runs R028 and R030):
    * - Block, whole workload run
      - 71.86
      - 79.75
-     - 43.45
+     - 43.48
    * - Slice, traffic window
      - 19.26
      - 21.40
@@ -567,7 +568,7 @@ Power at 125.50 MHz, typical corner (runs R028 and R030):
    * - Block, traffic window
      - 91.17
      - 101.18
-     - 88.33
+     - 88.35
    * - Slice window: clock / sequential / combinational / SRAMs
      - 3.46 / 8.51 / 5.05 / 2.25
      - 4.06 / 8.84 / 6.09 / 2.41
@@ -590,7 +591,7 @@ Fill, density and extra DRC rules
 
 The block places plain filler cells in every free site of its rows and no metal fill. Metal and Activ density are left to the chip, which fills across the block's edges to one pattern and times the block with its fill in place. The block's signed-off timing has no fill capacitance in it. The sign-off's DRC runs the kit's main rules at both levels and leaves out density.
 
-The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023): the frozen and the ECO slice in 16 minutes each, the frozen and the ECO top in 33 and 32. All four pass. The tops' deck logs list three and four minimum-area markers, each inside a slice, where the merged shape is over the limit and the deck saw only the clipped piece that the black box leaves. The slices' own runs report no marker. The ECO slice and ECO top of release 1.1, with the spares, were run once more (run R024): both pass, and the top's deck log lists six such markers, two of them new, on Metal2 at a slice's south edge by its spares' tie wires, where the merged shapes are over the limit too. The two GDS of release 1.2 were run once (run R025): the slice passes with no marker in 15 minutes, and the top passes in 28 minutes, with six such markers in its deck log, each inside a slice's outline.
+The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023): the frozen and the ECO slice in 16 minutes each, the frozen and the ECO top in 33 and 32. All four pass. The tops' deck logs list three and four minimum-area markers, each inside a slice, where the merged shape is over the limit and the deck saw only the clipped piece that the black box leaves. The slices' own runs report no marker. The ECO slice and ECO top of release 1.1, with the spares, were run once more (run R024): both pass, and the top's deck log lists six such markers, two of them new, on Metal2 at a slice's south edge by its spares' tie wires, where the merged shapes are over the limit too. The two GDS of release 1.2 were run once (run R025): the slice passes with no marker in 15 minutes, and the top passes in 28 minutes, with six such markers in its deck log, each inside a slice's outline. Release 2.0's pass (run R027), the top with two such markers, and so do release 2.1's, each run alone on the machine (run R032): the slice in 10 minutes with no marker, the top in 24 minutes with three, two on Metal2 and one on Metal4, each inside a slice's outline at its north pins; their merged area was not measured.
 
 Supplies and IR drop
 --------------------
