@@ -103,3 +103,5 @@ R031,33c9678,pgd_top_lp,trial T5 groute,-2.359,-32.314,0.182,59,,,,"T3 with ever
 R031,33c9678,pgd_top_lp,trial T6 eco,0.419,0.000,0.069,1,0,,,"T3 with held buffers over 1,000 um made buf_16 when the tree is built: no change; the ECO's count stops on held_repeater_36/A at 1.02 ns"
 R031,33c9678,pgd_top_lp,trial T7 eco,0.478,0.000,0.048,0,0,,,"T3 with the SRAM channel at 75.60 um; limits met; lp-arrival fails 11 of 18 groups (up to 0.357 ns)"
 R031,5ded5de,pgd_top_lp,trial T8 eco,0.021,0.000,0.075,1,0,,,"T3 with held buffers over 1,000 um made buf_16 at global route; limits met; sign-off --only setup 0.034, hold 0.075; arrival within 0.060 ns; the release's flow"
+R032,5ded5de,pgd_slice_lp,signoff,0.242,0.000,0.061,,0,461210,19362,"SIGNOFF PASS with --record and in the release run; extra DRC rules pass alone, no marker"
+R032,5ded5de,pgd_top_lp,signoff,0.034,0.000,0.075,,0,646039,12910,"SIGNOFF PASS with --record and in the release run at bce1443; block 43.48 mW whole, 88.35 mW window; extra DRC rules pass alone, 3 markers inside slices"

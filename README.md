@@ -12,7 +12,7 @@ Tremolite-PGD is the POS/GFP receive delineator of an OC-192 multi-service frame
 
 ## Status
 
-**Release 2.1, speed grade 2 within the block's power budget, is not signed off.** It is grade 2 with clock gates on the registers that loaded unused data on every cycle, laid out again in the same footprint (Specification, Power recovery). It meets the power budget with room: 8.72 mW a slice and 43.45 mW for the block over the whole workload run against 15.3 and 71.8 mW, and over the traffic window 18.82 mW a slice and 88.33 mW for the block against release 1.2's 19.26 and 91.17 mW over the same cycles. In the whole sign-off of the build of a clean checkout of commit b9ce4ff with `--record` (run R030), `pgd_slice_lp` passes and `pgd_top_lp` is OPEN on one item, listed in `signoff/pending`: three pins of the top break grade 2's 1.0 ns transition limit at the slow corner (1.217 ns), on a net that the router's own extraction reads without wire. Five attempts at it (run R029) left it or broke other paths. With that item open no release run of release 2.1 was made, and release 2.0 stays the grade 2 release on the chip.
+**Release 2.1, speed grade 2 within the block's power budget, is signed off.** It is grade 2 with clock gates on the registers that loaded unused data on every cycle, laid out again in the same footprint (Specification, Power recovery). It meets the power budget with room: 8.72 mW a slice and 43.48 mW for the block over the whole workload run against 15.3 and 71.8 mW, and over the traffic window 18.82 mW a slice and 88.35 mW for the block against release 1.2's 19.26 and 91.17 mW over the same cycles. The whole sign-off of the build of a clean checkout of commit 5ded5de with `--record` (run R032) gave SIGNOFF PASS at `pgd_slice_lp` and `pgd_top_lp`, and the project's own checks passed on all five designs. The release run of release 2.1, `--release` at those two configurations on the same build at commit bce1443, which holds that record, gave SIGNOFF PASS at both, and the project's checks passed again after it. Release 2.1 replaces release 2.0 as the grade 2 release. Run R030's top had missed grade 2's 1.0 ns transition limit at three pins; run R031 found the cause (cells pushed out of the full pin channel between the counter SRAMs when the slices' antenna diodes were legalized, and a scan-enable trunk crossing slice 2 from a `buf_4`) and fixed both after the clock tree, so that the port clock arrival stays within 0.060 ns of release 2.0's. Its top keeps only +0.034 ns of setup at the slow corner.
 
 **Release 2.0, speed grade 2, is signed off.** Grade 2 runs the block at 125.50 MHz (7.968 ns), 255/237 of 116.64 MHz, so that it serves behind a deframer clocked at the OTU2 rate. It is release 1.2's function, client signal fail included, laid out anew on every mask on the requalified kit, in release 1.1's outline with release 1.1's pins and pin order at both levels, so that the chip team swaps views and GDS and moves nothing (Specification, Speed grade 2; Integration notes, Release 2.0). The whole sign-off of the build of a clean checkout of commit d0e7a3f with `--record` (run R027) gave SIGNOFF PASS at `pgd_slice_sg2` and `pgd_top_sg2`, and the release run of release 2.0, `--release` at those two configurations on the same build at commit f8e9e67, which holds that record, gave SIGNOFF PASS at both; the project's own checks passed on all four designs after it. The same record run repeated every figure of the six earlier configurations: SIGNOFF PASS at `pgd_slice`, `pgd_top`, `pgd_slice_eco`, `pgd_top_eco` and `pgd_slice_csf`, and OPEN at `pgd_top_csf` on its tool item alone.
 
@@ -20,12 +20,14 @@ Tremolite-PGD is the POS/GFP receive delineator of an OC-192 multi-service frame
 
 **Release 1.1** (commit 613bc1b) is the frozen design on the installed IHP SG13G2 kit and its ECO, with spare cells, on the requalified kit that the late kit update brings (run R024). Releases 1.0 to 1.2 stay as released, and make still builds them.
 
-What release 2.1 changed (runs R028 to R030):
+What release 2.1 changed (runs R028 to R032):
 
 - The power was measured first (run R028): 925 of the slice's 3,956 flops took the clock on every cycle and drew 6.0 of its 17.1 mW, most of them loading data that nothing used: the SRAM write side outside writes, the read side outside reads, and the lane pipeline in the 63% of the workload without lane words; at the top, the counter engine's 511 flops. Release 2.1's RTL patch (`eco/lp_rtl.patch`, applied after release 1.2's to `build/lp/src`) puts 13 clock gates in each slice and 15 at the top on qualifiers that already exist. Every port keeps release 1.2's behaviour cycle for cycle: lockstep runs of the bench with both releases side by side find every port of the top and of all eight slices equal at every cycle (`make lp-lockstep`), and a proof at the ports holds at the top and is undecided at the slice (`make lp-equiv`).
 - The flow now times on the sign-off's wires: routed stages extract the DEF with OpenROAD and the technology LEF's cut resistances and read it per corner with factors fitted to a sign-off run (capacitance x1.12 slow, x0.88 fast), so the flow's slack equals the sign-off's on each level's 200 worst endpoints (`make slack-compare`, against up to +0.536 ns before). Grade 2's repair margins went with that: setup 0.1 ns in hand, limits 15%, crossings 8.3 ns.
 - The ECO's setup pass may swap pins, copy gates, remove buffers and move cells, since release 2.1 is no frozen design; that closed a counter path of the top whose gated capture branch came out 0.36 ns early after routing.
-- At sign-off (run R030): setup +0.242 ns in the slice and +0.297 ns at the top, hold +0.061 and +0.068 ns; flat timing +0.242 ns, hold +0.061 ns, shift +0.498 ns, the longest reset path 6.843 ns in shift mode; 90,358 cells synthesized (4 x 19,362 + 12,910); slice utilization 56.6% with 228 spares; the frozen checks keep ports, pins, pin order and outline; no banned cell; the port groups' clock arrival within 0.081 ns of release 2.0's at every corner, both timed on the sign-off's wires (`make lp-arrival`).
+- The top's layout (run R031): the slices' antenna diodes are legalized at global route with every other cell held, where they had pushed 25 cells out of the full pin channel between the counter SRAMs and round the SRAMs, one of which left an `o21ai_1` driving 300 um with a 1.22 ns edge; and each held-port buffer whose net spans over 1,000 um becomes a `buf_16`, where a scan-enable trunk crossed slice 2 from a `buf_4` with a 1.017 ns edge. The ECO stage now fails on any pin over a slew, capacitance or fanout limit on OpenROAD's extraction at any corner, the held trees included, since the router's repair can end short of its target without an error (Tools). Wider channels between the counter SRAMs gave the cells room but moved the top's clock arrival at the port registers over its 0.1 ns bound.
+- At sign-off (run R032): setup +0.242 ns in the slice and +0.034 ns at the top, hold +0.061 and +0.075 ns, every net within the 1.0 ns transition limit; flat timing +0.034 ns, hold +0.061 ns, shift +0.642 ns; 90,358 cells synthesized (4 x 19,362 + 12,910); slice utilization 56.6% with 228 spares; the frozen checks keep ports, pins, pin order and outline; no banned cell; the port groups' clock arrival within 0.060 ns of release 2.0's at every corner, both timed on the sign-off's wires (`make lp-arrival`).
+- The slice's RTL is proved equal to release 1.2's unit by unit: the eight changed units at their ports, with the clock gates taken as enables (`make lp-equiv-units`); the join of the unit proofs into the slice's ports is argued, not machine-checked.
 
 What release 2.0 changed (runs R026 and R027):
 
@@ -42,14 +44,14 @@ What release 1.2 changed (run R025):
 - The slice's scan chains grow from 976/977/976/977 to 976/980/982/978 flops; the top's own chains keep their lengths (Integration notes, Release 1.2).
 - The bench's figure of the last byte to the first beat offered is now `first_beat_latency_cycles` (bound 17, reads 14); the commit bound of 9 cycles stays an assertion in every run.
 
-| Target (specification) | Frozen design, installed kit | Release 1.1 ECO, requalified kit | Release 1.2, metal-only change | Release 2.0, speed grade 2 (run R027) | Release 2.1, power recovery (run R030) | Run |
+| Target (specification) | Frozen design, installed kit | Release 1.1 ECO, requalified kit | Release 1.2, metal-only change | Release 2.0, speed grade 2 (run R027) | Release 2.1, power recovery (run R032) | Run |
 |---|---|---|---|---|---|---|
-| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.267 ns, top +0.603 ns | slice +0.158 ns, top +0.264 ns | slice +0.146 ns, top +0.264 ns | 7.968 ns: slice +0.334 ns, top +0.193 ns | 7.968 ns: slice +0.242 ns, top +0.297 ns | R025 |
-| Hold with 50 ps uncertainty, slow and fast | slice +0.077 ns, top +0.100 ns | slice +0.077 ns, top +0.069 ns | slice +0.073 ns, top +0.069 ns | slice +0.065 ns, top +0.084 ns | slice +0.061 ns, top +0.068 ns | R025 |
+| Core clock 8.573 ns, setup at slow with 5% OCV | slice +0.267 ns, top +0.603 ns | slice +0.158 ns, top +0.264 ns | slice +0.146 ns, top +0.264 ns | 7.968 ns: slice +0.334 ns, top +0.193 ns | 7.968 ns: slice +0.242 ns, top +0.034 ns | R025 |
+| Hold with 50 ps uncertainty, slow and fast | slice +0.077 ns, top +0.100 ns | slice +0.077 ns, top +0.069 ns | slice +0.073 ns, top +0.069 ns | slice +0.065 ns, top +0.084 ns | slice +0.061 ns, top +0.075 ns | R025 |
 | Fabric clock 10 ns, asynchronous | met; crossings bounded at 8.5 ns and listed | met | met | met; crossings bounded at 8.5 ns, which the top's ECO stage repairs to 7.8 ns | met; crossings bounded at 8.5 ns, repaired to 8.3 ns | R025 |
 | Scan shift at 25 MHz through every chain | timed at both levels; 22 chains shift in simulation | the same, with the spare flops parked off the chains | the same, with the ten used spare flops on slice chains | timed at both levels; 22 chains shift in simulation, 979 flops in each slice chain; spare flops parked off the chains | timed at both levels; 22 chains shift in simulation, 979 and 980 flops in the slice chains | R025 |
-| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.041 ns, 0.252 ns | met; 0.044 ns, 0.252 ns | met; port-register skew 0.067 ns (slice), 0.168 ns (top) | met; port-register skew 0.034 ns (slice), 0.096 ns (top); each port group's clock arrival within 0.081 ns of release 2.0's | R025 |
-| Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.366 ns and +0.842 ns, hold +0.074 ns | +0.355 ns and +0.822 ns, hold +0.066 ns | setup +0.635 ns (func) and +1.254 ns (shift) at slow, hold +0.076 ns at fast; longest reset path 6.549 ns in shift (+1.746 ns) and 4.366 ns in func (+3.946 ns), bound 8.5 ns | setup +0.242 ns (func) and +0.498 ns (shift) at slow, hold +0.061 ns; longest reset path 6.843 ns in shift (+1.432 ns) | R025 |
+| Port budgets (lanes 3.4 ns, packet 3.9 ns, AHB 5.0 ns), skew at port registers | met; port-register skew 0.044 ns (slice), 0.216 ns (top) | met; 0.041 ns, 0.252 ns | met; 0.044 ns, 0.252 ns | met; port-register skew 0.067 ns (slice), 0.168 ns (top) | met; port-register skew 0.034 ns (slice), 0.112 ns (top); each port group's clock arrival within 0.060 ns of release 2.0's | R025 |
+| Flat timing across the hierarchy | setup +0.437 ns (func) and +1.069 ns (shift) at slow, hold +0.070 ns at fast | +0.366 ns and +0.842 ns, hold +0.074 ns | +0.355 ns and +0.822 ns, hold +0.066 ns | setup +0.635 ns (func) and +1.254 ns (shift) at slow, hold +0.076 ns at fast; longest reset path 6.549 ns in shift (+1.746 ns) and 4.366 ns in func (+3.946 ns), bound 8.5 ns | setup +0.034 ns (func) and +0.642 ns (shift) at slow, hold +0.061 ns | R025 |
 | Throughput: one word a cycle per lane, 0.99 beats a cycle out | 1.000 beats a cycle on the bench's workload | the same RTL | 1.000 on the patched bench | 1.000 beats a cycle on release 1.2's bench at 7.968 ns | 1.000 beats a cycle at 7.968 ns | R025 |
 | Commit within 9 cycles of a frame's last byte | 7 cycles by construction, asserted in every run | the same RTL | the same, asserted in the patched bench | the same RTL, asserted in every run at 7.968 ns | the same bound, asserted in every run; the patch adds no register on a data path | bench |
 | About 78,000 cells and 18 SRAMs | 82,549 synthesized (4 x 17,363 + 13,097), 18 SRAMs | the same netlists, with 4,026 cells for 2,013 in each slice and 726 for 363 at the top, and 480 spare and tie cells in each slice and 456 at the top | 17,445 synthesized a slice from the patched RTL; in layout no cell added or removed, 135 spares of each slice used | 92,368 synthesized (4 x 19,779 + 13,252), 18 SRAMs | 90,358 synthesized (4 x 19,362 + 12,910), 18 SRAMs | R025 |
@@ -57,15 +59,15 @@ What release 1.2 changed (run R025):
 | Outline about 5:1, slices in a row, centre between slices 1 and 2 | 6,178.08 x 1,224.72 um, 5.0:1, the die-area goals of both levels met | the same outline and pins | the same | release 1.1's outline at both levels, the die-area goals met | release 1.1's outline, the die-area goals met | R025 |
 | Plain channels no wider than 50 um | 40.3 um between slices, 49.1 um north and south | the same | the same | the same | the same | R021 |
 | Pin edges, routing layers, macro orientation | pass the floorplan check at both levels | ports, pins, pin order, outline and clock tree with its places equal the frozen DEF's (sign-off's frozen check) | the slice's base layers, ports, pins, pin order, outline and clock tree equal 1.1's but for the ten flops (frozen check); the top's DEF equals 1.1's byte for byte | ports, pins, pin order and outline equal release 1.1's final DEF at both levels (sign-off's frozen check); floorplan check passes at both levels | ports, pins, pin order and outline equal release 1.1's (frozen check); floorplan check passes at both levels | R025 |
-| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.042% slice, 0.045% top, ideal supplies at each level's pins | 0.061% slice, 0.049% top | 0.063% slice, 0.049% top | 0.073% slice, 0.048% top | 0.050% slice, 0.049% top | R025 |
-| Power at the workload (typical corner) | slice 14.4 mW, block 67.9 mW | slice 15.2 mW, block 71.1 mW | slice 15.3 mW, block 71.9 mW | at 125.50 MHz: slice 17.1 mW, block 79.8 mW | slice 8.72 mW, block 43.45 mW (goals 15.3 and 71.8 mW); traffic window 18.82 and 88.33 mW against release 1.2's 19.26 and 91.17 mW | R025 |
+| Static IR drop 3% per rail (2.0% slice, 1.0% top) | 0.042% slice, 0.045% top, ideal supplies at each level's pins | 0.061% slice, 0.049% top | 0.063% slice, 0.049% top | 0.073% slice, 0.048% top | 0.050% slice, 0.048% top | R025 |
+| Power at the workload (typical corner) | slice 14.4 mW, block 67.9 mW | slice 15.2 mW, block 71.1 mW | slice 15.3 mW, block 71.9 mW | at 125.50 MHz: slice 17.1 mW, block 79.8 mW | slice 8.72 mW, block 43.48 mW (goals 15.3 and 71.8 mW); traffic window 18.82 and 88.35 mW against release 1.2's 19.26 and 91.17 mW | R025 |
 | Bench, coverage (90%), mutants (85% and 70%) | 12 runs pass in 28 to 29 s of simulation (guidance 40 s); 100% of lines and branches; 30 of 30 and 18 of 20 mutants caught at the slice, 28 of 30 and 18 of 20 at the top | the same | patched bench: 34 s at the slice, 35 s at the top; 100% of lines and branches; 29 of 30 and 18 of 20 at the slice, 28 of 30 and 18 of 20 at the top | release 1.2's bench at 7.968 ns: 15 runs pass at the slice, 16 at the top; 100% of lines and branches; 29 of 30 and 18 of 20 mutants caught at the slice, 28 of 30 and 18 of 20 at the top | the locked bench at 7.968 ns: every run passes; 100% of lines and branches; 29 of 30 and 18 of 20 mutants at the slice, 27 of 30 and 18 of 20 at the top | R025 |
 | ECO: no banned cell remains | | 0 at both levels, in the netlists, DEFs and the slice's views | the same cells | 0 from the first synthesis on, in the synthesized and final netlists, DEFs and views (`make sg2-banned`) | 0 in the synthesized and final netlists, DEFs and views (`make lp-banned`) | R025 |
 | ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.67%, top 98.61%, block 99.44%; the spares count as added | the same places | a new layout | a new layout | R025 |
 | Spare cells for a metal-only fix (about 1% of each level's cells) | | 240 a slice and 228 at the top, 1,188 in the block, each with its own tie cell; listed in the hand-off set | 105 left in each slice, 228 at the top; the list marks the spares used | 240 a slice and 204 at the top in clusters of twelve, placed with the logic; logic cells lie a median 94.0 um (slice) and 134.0 um (top) from the nearest cluster, at most 444.2 and 1,960.8 um | 228 a slice and 204 at the top in clusters of twelve; logic cells a median 96.1 um (slice) and 135.8 um (top) from the nearest cluster, at most 501.5 and 1,678.6 um | R025 |
-| Extra DRC rules of the kit (left out of the sign-off over 10,000 cells) | pass (R023) | pass (R024) | pass at both levels; the top's deck log lists six minimum-area markers inside the slices, as in 1.1 | slice: pass, 862 rules, no marker (R027); top: not checked, since its run stopped when the machine's memory limit killed one deck beside other runs, and the second run had not ended at the hand-in | see the open items | R025 |
+| Extra DRC rules of the kit (left out of the sign-off over 10,000 cells) | pass (R023) | pass (R024) | pass at both levels; the top's deck log lists six minimum-area markers inside the slices, as in 1.1 | slice: pass, 862 rules, no marker (R027); top: pass when run again alone, two minimum-area markers inside the slices (R027's record) | pass at both levels, each run alone; the top's deck log lists three minimum-area markers inside the slices (R032) | R025 |
 
-Release 2.1's column comes from run R030, the build of a clean checkout of commit b9ce4ff and its whole sign-off with `--record`, and from the project's checks on that build. The figures of the first three release columns come from run R025, the build of a clean checkout of commit 9473fd0, unless the Run column names another run; rows marked R021 and R024 hold figures that later releases leave as they were (the channel widths, the slice's utilization). Release 2.0's column comes from run R027, the build of a clean checkout of commit d0e7a3f and its whole sign-off with `--record`, which repeated the six earlier configurations' recorded figures. All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`, written by run R027.
+Release 2.1's column comes from run R032, the build of a clean checkout of commit 5ded5de and its whole sign-off with `--record`, and from the project's checks on that build; its slice figures repeat run R030's. The figures of the first three release columns come from run R025, the build of a clean checkout of commit 9473fd0, unless the Run column names another run; rows marked R021 and R024 hold figures that later releases leave as they were (the channel widths, the slice's utilization). Release 2.0's column comes from run R027, the build of a clean checkout of commit d0e7a3f and its whole sign-off with `--record`, which repeated the six earlier configurations' recorded figures. All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`, last written by run R032.
 
 Settled for the hand-off since run R015:
 
@@ -80,12 +82,10 @@ Settled for the hand-off since run R015:
 
 Open items:
 
-- Release 2.1 is not signed off. Its top misses grade 2's 1.0 ns transition limit at three pins at the slow corner (1.217 ns at `wire14211/A` and `_11756_/A_N`, one net driven by an `o21ai_1` about 300 um, partly on TopMetal1 in a staircase of short pieces), and `signoff/pending` lists it (`pgd_top_lp:electrical`). The router's own extraction, on which the ECO's repair works, reads that net with no wire; OpenROAD's, which the flow's reports and the sign-off read, shows the miss. Five attempts are in run R029; none held. No release run of release 2.1 was made.
-- Release 2.1's RTL is proved equal to release 1.2's at the top's ports (Yosys and ABC, with the SRAMs replaced by a model whose read data change only after a read); at the slice the proof did not end (frame 15 after about 37 minutes), and its spoiled case found no difference within its budget, so `make lp-equiv` and `make lp-equiv-spoiled` do not pass at the slice. The equivalence tool could not serve: it compares the SRAMs at their pins with free read data, which release 2.1's gated capture and write data differ on, and it gave no answer at the top. The lockstep runs of the bench (every port of both tops and of all eight slices equal at every cycle) stand as the evidence at the slice.
+- Release 2.1's RTL is proved equal to release 1.2's at the top's ports (Yosys and ABC, with the SRAMs replaced by a model whose read data change only after a read); at the slice the whole-level proof did not end (frame 15 after about 37 minutes), so `make lp-equiv` and `make lp-equiv-spoiled` do not pass at the slice. The slice's eight changed units are each proved equal at their ports (`make lp-equiv-units`, run R032), but the join of those proofs into the slice's ports is an argument, not a machine proof, and takes the clock gates as enables. The equivalence tool could not serve: it compares the SRAMs at their pins with free read data, which release 2.1's gated capture and write data differ on, and it gave no answer at the top. The lockstep runs of the bench (every port of both tops and of all eight slices equal at every cycle) stand beside them.
 - The sign-off's top mutant draw on release 2.1 leaves a new survivor, 21 (`hunt_word.valid` stuck at 1 in the slice's early mark), which survives because the gated hunt stage now holds its fields in idle cycles; the locked bench has no case for it. The back end's unit bench has a new test (`restart_region_idle`) that kills it and passes on release 1.2's and release 2.1's RTL. The top still meets the mutant bars (27 of 30 and 18 of 20).
-- The router's extraction gives some TopMetal1 signal nets no wire, so the ECO's repair of release 2.1 works on a view that misses them; the flow's reports after the ECO use OpenROAD's extraction and show what it misses.
-- The kit's extra DRC rules on release 2.1's GDS: the slice passed with no marker beside other checks, not alone on the machine; the top's result was lost when the machine was shut down, so it is not checked (run R030).
-- The end of run R030's console log was lost with the machine: `make LP=1 checks`' last steps and `make lp-traffic` have no result from it, and the slice's power picture was not drawn (run R030).
+- The kit's extra DRC rules on release 2.1's GDS, each run alone (run R032): the slice passes with no marker, the top passes with three minimum-area markers in the deck log (two `M2.d`, one `M4.d`), all inside slice outlines where a top wire ends on a slice pin, as in releases 1.2 and 2.0; their merged area was not measured this time. Metal density is not checked.
+- Release 2.1's top keeps +0.034 ns of setup at the slow corner at sign-off (the counter engine's byte count and `scan_out[18]`), the least of any release; the held buffers and diodes of run R031 changed the centre's routes. The pin channel between the counter SRAMs is still 98% full after the clock tree, so a later change there has no room; a wider channel moved the clock arrival at the port registers over its bound (run R031).
 
 - Release 1.2's top frozen check (`pgd_top_csf`) stays open as a tool item in `signoff/pending`: the sign-off command stops with "frozen.start is the final layout itself" because the 1.2 top's DEF equals release 1.1's, as it must. It was run again with the command's version 1.6d, with the same result. `make csf-top-layout` (the two DEFs equal byte for byte) and `make csf-masks` (only metal-stack layers differ) stand in. Release 1.2 is released with this item open, and its release run fails at `pgd_top_csf` on it alone; release 2.0 is judged at its own configurations.
 - The router leaves a loop of wire on three nets that release 1.2 touched, each where one net enters two pins of a spare that stands in for a gate with fewer inputs. A loop is no open or short, and the sign-off's routing, DRC and LVS checks pass (run R025).
@@ -93,7 +93,7 @@ Open items:
 - The metal-only stage's own timing check reads the kit's nominal extraction, and on the change's long wires it read up to 0.8 ns more slack than the sign-off. It is a floor; the sign-off's timing decides (run R025).
 - Four of release 1.2's ten flops take a scan-enable net 255 to 457 um away, because few scan-enable nets of the slice have room for one more load under the cells' fanout limit of 8. The sign-off's slew and capacitance checks pass on them.
 - The patched bench runs in 34 s of simulation at the slice and 35 s at the top in run R025, against the 40 s guidance; an earlier run under load read 43 s at the top.
-- The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023), on the ECO's two GDS of release 1.1 (run R024) and on the two GDS of release 1.2 (run R025), and found nothing to fix. On release 2.0 (run R027) the slice passes with no marker, and the top is not checked: its run stopped with an error when the machine's memory limit killed one deck (14 GB) while other runs shared the machine, and a second run, started alone at three jobs, had not ended when this was written. Metal density is not checked at either level.
+- The kit's extra DRC rules are left out of every sign-off run, as the release bar does over 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023), on the ECO's two GDS of release 1.1 (run R024) and on the two GDS of release 1.2 (run R025), and found nothing to fix. On release 2.0 (run R027) both levels pass; the top's first run stopped when the machine's memory limit killed one deck beside other runs, and its run alone passed with two minimum-area markers inside the slices. Release 2.1's are in the item above. Metal density is not checked at either level.
 - The IR figures feed each level at all its supply pins, so they show the grid and not the chip's bumps.
 - A frame longer than its 2 KB region is delivered with its error flag. With one path on its lane and `pkt_ready` high it arrives whole. Under backpressure, or when other paths of its lane keep the slice's read side busy, it can be truncated, and the frame right behind it can be discarded as `REGION`. The Interface document allows both (Lengths, hold space and cut-through).
 - Four mutant survivors remain: two at the top from run R008, and at the slice the GFP form of the early cut-through mark and the reset synchronizer's second flop without reset, for which neither a test from the specification nor a proof was found (run R016). Two others are proved equivalent at the ports of the logic around them, one of them under assumptions on the clocks and reset pulses (`make mutant-proofs`). Release 1.2's slice draw left one more, `path_gfp` stuck at 1 as the condition of the delineator's first mark, which the same target proves equivalent at the front end's ports on both releases (Checks of our own, Mutant proofs).
@@ -102,7 +102,7 @@ Open items:
 - The spares stage compares each existing net's wire length before and after. It read one slice net and two top nets fewer than the routing comparison of run R024 found, since the router moved them at the same length.
 - The frozen check of the 1.1 ECO lets every `spare_*` cell pass its clock-tree item, which suits release 1.1, where no spare is clocked. Release 1.2's slice check names exactly the ten spare flops that the change puts on the clock tree, so it reports any other change of the tree.
 - Grade 2's flow times on the kit's nominal extraction, and the sign-off reads long, weakly driven wires slower: the slice's CRC check 0.3 ns and the top's register crossing 0.6 ns (run R026). The ECO stage repairs the slice's setup to 0.45 ns in hand and the crossings to 7.8 ns to cover it; the sign-off's own slack in the Status table is what stands.
-- The held ports' trees and the reset trees are kept from the repairs, and the flow, which times a net held by case analysis as a constant, does not see their edges; the sign-off does, and their settings (repeaters every 350 um, fast reset trees) come from what it found (run R026).
+- The held ports' trees and the reset trees are kept from the repairs, and the flow, which times a net held by case analysis as a constant, does not see their edges; the sign-off does, and their settings (repeaters every 350 um, fast reset trees) come from what it found (run R026). Release 2.1's ECO stage counts them with the case analysis removed and fails on any edge over the limit (run R031); the other grades' flows do not.
 - Grade 2's spares reach the logic cells of the top only within 1,960.8 um: the farthest cells are port buffers at the top's edge, beyond the 1,100 um that release 1.2's metal-only stage allowed.
 - The grade 2 slice's mutant draw leaves three survivors: `path_gfp` stuck at 1, and release 1.2's survivors 99 and 103; `path_gfp` stuck at 1 is the survivor of release 1.2's draw, which `make mutant-proofs` proves equivalent on release 1.2's RTL, the RTL of grade 2 too.
 
@@ -110,15 +110,15 @@ Open items:
 
 The project needs the machine's tools: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, KLayout, Verilator, the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, place-and-route, simulation and equivalence tools that [tools/](tools/README.rst) lists with their versions. Nothing else is downloaded.
 
-- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the requalified kit's check and its failing case, the sign-off command's lock, design, bench, coverage and mutant checks at the top and the lock, design and bench checks at the slice, release 1.2's patched copy of RTL, bench and model (`make csf-src`) with the lock, design and bench checks of `pgd_top_csf` and `pgd_slice_csf`, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, the early sign-off check of both levels, for release 2.0 the lock, design and bench checks of `pgd_top_sg2` and `pgd_slice_sg2` on grade 2's sources, the grade 2 slice through its spares (which builds release 1.1's slice, whose pins grade 2 copies) with its floorplan check, the grade 2 top's synthesis, and the early check of both grade 2 levels, and the same for release 2.1 (`pgd_top_lp`, `pgd_slice_lp`). Its last line counts passed and failed steps. It takes about 14 minutes.
+- Test command (what CI runs): `scripts/ci.sh`. It runs the model's self-test, the requalified kit's check and its failing case, the sign-off command's lock, design, bench, coverage and mutant checks at the top and the lock, design and bench checks at the slice, release 1.2's patched copy of RTL, bench and model (`make csf-src`) with the lock, design and bench checks of `pgd_top_csf` and `pgd_slice_csf`, the slice flow through placement repair with the floorplan check and its failing case, the equivalence check of the placed slice, the top's synthesis, the early sign-off check of both levels, for release 2.0 the lock, design and bench checks of `pgd_top_sg2` and `pgd_slice_sg2` on grade 2's sources, the grade 2 slice through its spares (which builds release 1.1's slice, whose pins grade 2 copies) with its floorplan check, the grade 2 top's synthesis, and the early check of both grade 2 levels, the same for release 2.1 (`pgd_top_lp`, `pgd_slice_lp`), and the top's unit bench of the slice registers on release 1.2's and release 2.1's RTL (`make unit-regs`) with its failing case. Its last line counts passed and failed steps. It takes about 20 minutes (33 steps on commit 5ded5de).
 - `make`: both levels of the frozen design to GDS, the slice's views, and the floorplan checks, in about 4 minutes. Every stage is a target (`LEVEL-synth`, `-floorplan`, `-macros`, `-pins`, `-grid`, `-scan`, `-place`, `-stitch`, `-repair`, `-cts`, `-groute`, `-droute`, `-gds`, `-views`) and reruns only when the content of its inputs changes.
 - `make kit`: the requalified kit in `build/kit/`, derived from the installed one. `make kit-check` and `make kit-check-spoiled` compare it with the installed kit.
 - `make eco`: the ECO of both levels on the requalified kit, from the frozen routed databases (`LEVEL-eco-swap`, `-eco-repair`, `-eco-spares`, `-eco-finish`, `-eco-gds`, `-eco-views`), and the frozen design's timing on that kit (`LEVEL-eco-frozen`), in about 3 minutes.
 - `make handoff`: GDS, LEF, Liberty (slow, typical, fast), pin order, netlist, SPEF and SDC of each level, for the frozen design in `build/handoff/frozen/`, for the 1.1 ECO in `build/handoff/eco/`, for release 1.2 in `build/handoff/csf/`, for release 2.0 in `build/handoff/sg2/` and for release 2.1 in `build/handoff/lp/`; the ECO and 1.2 sets also list the spare cells, and the 1.2 list marks those that the change uses.
 - `make csf`: release 1.2. `make csf-src` copies the RTL, bench and model into `build/csf/src/` and applies the patches in `eco/`; the patched slice is synthesized; the metal-only stage lays the change onto the 1.1 ECO slice's spares and routes the touched nets alone; `make pgd_slice-csf-check` (and its `-spoiled` case) holds the new DEF to the plan. `make csf-handoff` writes the 1.2 set.
 - `make sg2`: release 2.0, speed grade 2, at both levels to GDS and views in `build/sg2/` (`make sg2-src` copies release 1.2's patched RTL there). Every stage is a target, `LEVEL-sg2-STAGE` (`-synth`, `-floorplan` to `-droute` as above with `-spares` after `-repair`, and `-eco`), and `-sg2-gds`, `-sg2-views`, `-sg2-handoff`. `make sg2-banned`, `make sg2-capture` and `make pgd_slice-sg2-check pgd_top-sg2-check`, each with a failing case (`sg2-banned-spoiled`, `sg2-capture-spoiled`): no banned cell in grade 2's netlists, DEFs and views, every SRAM read-data pin driving one flop within 100 um, and the floorplan check. `make sg2-images` draws grade 2's routed levels.
-- `make lp`: release 2.1 in `build/lp/`, grade 2's stages with release 2.1's RTL patch (`make lp-src`), corner parasitics and settings; every stage is a target, `LEVEL-lp-STAGE`, and `lp-banned`, `lp-capture`, `pgd_slice-lp-check` and `lp-images` are grade 2's checks and pictures on it. `make lp-fit` fits the flow's parasitics to a sign-off run, `make slack-compare` compares the flow's slack with the sign-off's, `make power-report` breaks a sign-off run's power down, `make traffic-window-check` holds the window configurations to a simulation, `make lp-traffic` compares release 2.1's window power with release 1.2's, `make lp-arrival` its port clock arrival with release 2.0's, `make lp-lockstep` runs the bench with both releases side by side and `make lp-equiv` seeks the proof; each has a `-spoiled` case.
-- `make signoff`: everything above, the whole sign-off of the ten configurations `pgd_slice`, `pgd_top`, `pgd_slice_eco`, `pgd_top_eco`, `pgd_slice_csf`, `pgd_top_csf`, `pgd_slice_sg2`, `pgd_top_sg2`, `pgd_slice_lp` and `pgd_top_lp`, the project's own checks on the five designs, the ECO's own targets, release 1.2's targets, mask comparison and top layout comparison, grade 2's banned-cell count, and release 2.1's banned-cell count, capture check, port arrival and window power. About 100 minutes on 15 cores (run R027). `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars against it; release 2.0's release run is `make signoff SIGNOFF_CONFIGS="pgd_slice_sg2 pgd_top_sg2" SIGNOFF_FLAGS=--release`.
+- `make lp`: release 2.1 in `build/lp/`, grade 2's stages with release 2.1's RTL patch (`make lp-src`), corner parasitics and settings; every stage is a target, `LEVEL-lp-STAGE`, and `lp-banned`, `lp-capture`, `pgd_slice-lp-check` and `lp-images` are grade 2's checks and pictures on it. `make lp-fit` fits the flow's parasitics to a sign-off run, `make slack-compare` compares the flow's slack with the sign-off's, `make power-report` breaks a sign-off run's power down, `make traffic-window-check` holds the window configurations to a simulation, `make lp-traffic` compares release 2.1's window power with release 1.2's, `make lp-arrival` its port clock arrival with release 2.0's, `make lp-lockstep` runs the bench with both releases side by side, `make lp-equiv` seeks the proof and `make lp-equiv-units` proves the slice's changed units one by one; each has a `-spoiled` case. `make lp-extraction-compare` compares the router's extraction of both routed levels with OpenROAD's, net by net.
+- `make signoff`: everything above, the whole sign-off of the ten configurations `pgd_slice`, `pgd_top`, `pgd_slice_eco`, `pgd_top_eco`, `pgd_slice_csf`, `pgd_top_csf`, `pgd_slice_sg2`, `pgd_top_sg2`, `pgd_slice_lp` and `pgd_top_lp`, the project's own checks on the five designs, the ECO's own targets, release 1.2's targets, mask comparison and top layout comparison, grade 2's banned-cell count, and release 2.1's banned-cell count, capture check, port arrival and window power. About 110 minutes on 15 cores (run R032). `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` runs the release bars against it; release 2.0's release run is `make signoff SIGNOFF_CONFIGS="pgd_slice_sg2 pgd_top_sg2" SIGNOFF_FLAGS=--release`.
 - `make checks`, `make checks-spoiled` (with `ECO=1` for the 1.1 ECO, `CSF=1` for release 1.2, `SG2=1` for release 2.0, `LP=1` for release 2.1): the project's own checks, and the spoiled inputs on which each must fail. `make eco-count`, `make eco-targets` and `make eco-targets-spoiled`: the banned cells of the frozen design, and the ECO's targets. `make mutant-proofs` and `make mutant-proofs-spoiled`: the four equivalence proofs of mutant survivors, about 20 minutes.
 - `make csf-targets`, `make csf-masks`, `make csf-top-layout`, each with a `-spoiled` case: release 1.2's targets (spares used, nets rerouted with their reasons against the sign-off's count, flat timing and port latency), the layer-by-layer comparison of each level's 1.1 and 1.2 GDS, and the byte comparison of the top's two DEFs (Checks of our own, Release 1.2 checks).
 - `make images`: the pictures of the routed top and slice, the slice's congestion map, and where the ECO's spare cells lie at each level.
@@ -143,4 +143,4 @@ The project needs the machine's tools: the `signoff` command (the project's sign
 | `scripts/` | the floorplan check, flat timing, port latency, the requalified kit's derivation, the ECO target check, CI script and the pictures |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes, flow and checks |
-| `runs/` | the run table, the sign-off record, the records of runs that decided something, and short excerpts of the reports of runs R025 and R027 in `runs/excerpts/` (written by `scripts/report_excerpts.py`) |
+| `runs/` | the run table, the sign-off record, the records of runs that decided something, and short excerpts of the reports of runs R025, R027 and R032 in `runs/excerpts/` (written by `scripts/report_excerpts.py`) |
