@@ -1,21 +1,31 @@
-# RELEASE 2.1: POWER RECOVERY OF SPEED GRADE 2
-# Release 1.2's patched sources with release 2.1's own RTL patch applied after them, in a copy
-# of their own; rtl/ and release 1.2's patches stay as they are.
+# RELEASES 2.1 AND 2.2: POWER RECOVERY OF SPEED GRADE 2, AND THREE RTL FAULTS MENDED
+# Release 1.2's patched sources with release 2.1's own RTL patch applied after them, and release
+# 2.2's mend after that, each in a copy of its own; rtl/ and the earlier patches stay as they
+# are. Release 2.2 is what the layout takes. Release 2.1's copy is what the proofs and the
+# lockstep runs of its clock gates compare with release 1.2, since the mend changes what the
+# ports do.
 LP_BUILD := $(BUILD)/lp
 LP_SRC := $(LP_BUILD)/src
-LP_PATCHES := $(wildcard eco/lp_rtl.patch)
+LP21_SRC := $(LP_BUILD)/src21
+LP21_PATCHES := eco/lp_rtl.patch
+LP_PATCHES := $(LP21_PATCHES) eco/mend_rtl.patch
 LP_CORNER_RC := $(foreach corner,slow typ fast,$(LP_BUILD)/corner_rc/$(corner).tcl $(LP_BUILD)/corner_rc/$(corner).rules)
 
-$(LP_SRC)/ready: $(CSF_SRC)/ready $(LP_PATCHES)
-	rm -rf $(LP_SRC)
-	mkdir -p $(LP_SRC)
-	cp -r $(CSF_SRC)/rtl $(LP_SRC)/
-	ln -s $(CURDIR)/constraints $(LP_SRC)/constraints
-	$(foreach patch,$(LP_PATCHES),patch -d $(LP_SRC) -p1 -F 0 --no-backup-if-mismatch < $(patch) &&) true
-	touch $@
+define lp_source
+$(1)/ready: $(CSF_SRC)/ready $(2)
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(CSF_SRC)/rtl $(1)/
+	ln -s $(CURDIR)/constraints $(1)/constraints
+	$(foreach patch,$(2),patch -d $(1) -p1 -F 0 --no-backup-if-mismatch < $(patch) &&) true
+	touch $$@
+endef
+
+$(eval $(call lp_source,$(LP_SRC),$(LP_PATCHES)))
+$(eval $(call lp_source,$(LP21_SRC),$(LP21_PATCHES)))
 
 .PHONY: lp-src
-lp-src: $(LP_SRC)/ready
+lp-src: $(LP_SRC)/ready $(LP21_SRC)/ready
 
 # LAYOUT
 # Grade 2's stages (grade2.mk) with release 2.1's settings of flow/LEVEL/lp.tcl and its corner
@@ -164,16 +174,16 @@ lp-extraction-compare: scripts/extraction_compare.tcl scripts/extraction_compare
 LP_SPOILED := $(LP_BUILD)/spoiled
 
 .PHONY: lp-equiv lp-equiv-spoiled
-lp-equiv: $(LP_SRC)/ready
-	tests/formal/lp_prove.sh lp_slice pgd_slice $(CSF_SRC)/rtl $(LP_SRC)/rtl equivalent
-	tests/formal/lp_prove.sh lp_top pgd_top $(CSF_SRC)/rtl $(LP_SRC)/rtl equivalent
+lp-equiv: $(LP21_SRC)/ready
+	tests/formal/lp_prove.sh lp_slice pgd_slice $(CSF_SRC)/rtl $(LP21_SRC)/rtl equivalent
+	tests/formal/lp_prove.sh lp_top pgd_top $(CSF_SRC)/rtl $(LP21_SRC)/rtl equivalent
 	@echo "release 2.1's RTL is equivalent to release 1.2's at the slice and the top"
 
-lp-equiv-spoiled: $(LP_SRC)/ready
+lp-equiv-spoiled: $(LP21_SRC)/ready
 	rm -rf $(LP_SPOILED)
 	mkdir -p $(LP_SPOILED)/slice $(LP_SPOILED)/top
-	cp -r $(LP_SRC)/rtl $(LP_SPOILED)/slice/
-	cp -r $(LP_SRC)/rtl $(LP_SPOILED)/top/
+	cp -r $(LP21_SRC)/rtl $(LP_SPOILED)/slice/
+	cp -r $(LP21_SRC)/rtl $(LP_SPOILED)/top/
 	sed -i 's/\.enable      (write_next)/.enable      (ram_write[k])/' $(LP_SPOILED)/slice/rtl/pgd_fbm.sv
 	grep -q '\.enable      (ram_write\[k\])' $(LP_SPOILED)/slice/rtl/pgd_fbm.sv
 	sed -i 's/\.enable      (read_stage)/.enable      (issue)/' $(LP_SPOILED)/top/rtl/pgd_counters.sv
@@ -193,13 +203,13 @@ lp-equiv-spoiled: $(LP_SRC)/ready
 LP_UNITS := $(LP_BUILD)/units
 
 .PHONY: lp-equiv-units lp-equiv-units-spoiled
-lp-equiv-units: $(LP_SRC)/ready
-	FORMAL_OUT=$(LP_UNITS)/release tests/formal/lp_units.sh $(CSF_SRC)/rtl $(LP_SRC)/rtl
+lp-equiv-units: $(LP21_SRC)/ready
+	FORMAL_OUT=$(LP_UNITS)/release tests/formal/lp_units.sh $(CSF_SRC)/rtl $(LP21_SRC)/rtl
 
-lp-equiv-units-spoiled: $(LP_SRC)/ready
+lp-equiv-units-spoiled: $(LP21_SRC)/ready
 	rm -rf $(LP_UNITS)/spoiled
 	mkdir -p $(LP_UNITS)/spoiled
-	cp -r $(LP_SRC)/rtl $(LP_UNITS)/spoiled/
+	cp -r $(LP21_SRC)/rtl $(LP_UNITS)/spoiled/
 	sed -i 's/\.enable      (write_next)/.enable      (ram_write[k])/' $(LP_UNITS)/spoiled/rtl/pgd_fbm.sv
 	grep -q '\.enable      (ram_write\[k\])' $(LP_UNITS)/spoiled/rtl/pgd_fbm.sv
 	! FORMAL_OUT=$(LP_UNITS)/spoiled tests/formal/lp_units.sh $(CSF_SRC)/rtl $(LP_UNITS)/spoiled/rtl \
@@ -213,10 +223,10 @@ lp-equiv-units-spoiled: $(LP_SRC)/ready
 # free in every cycle there, so the gated capture of the slice's read side shows as a difference
 # at line_data that the macro's DOUT never makes; the proofs above are the check of record.
 .PHONY: lp-equiv-tool
-lp-equiv-tool: $(LP_SRC)/ready
+lp-equiv-tool: $(LP21_SRC)/ready
 	status=0; \
-	$(call check_lp_equivalence,pgd_slice,$(CSF_SRC)/rtl,$(LP_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_slice) || status=1; \
-	$(call check_lp_equivalence,pgd_top,$(CSF_SRC)/rtl,$(LP_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_top) || status=1; \
+	$(call check_lp_equivalence,pgd_slice,$(CSF_SRC)/rtl,$(LP21_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_slice) || status=1; \
+	$(call check_lp_equivalence,pgd_top,$(CSF_SRC)/rtl,$(LP21_SRC)/rtl,$(LP_BUILD)/equivalence/pgd_top) || status=1; \
 	exit $$status
 
 # LOCKSTEP BENCH
@@ -237,13 +247,13 @@ $(LP_LOCKSTEP)/release/ready: $(CSF_SRC)/ready
 	touch $@
 
 .PHONY: lp-lockstep lp-lockstep-spoiled
-lp-lockstep: $(LP_SRC)/ready $(LP_LOCKSTEP)/release/ready
-	$(call simulate_lockstep,$(LP_LOCKSTEP)/release,$(LP_SRC)/rtl,$(LP_LOCKSTEP)/runs)
+lp-lockstep: $(LP21_SRC)/ready $(LP_LOCKSTEP)/release/ready
+	$(call simulate_lockstep,$(LP_LOCKSTEP)/release,$(LP21_SRC)/rtl,$(LP_LOCKSTEP)/runs)
 
-lp-lockstep-spoiled: $(LP_SRC)/ready $(LP_LOCKSTEP)/release/ready
+lp-lockstep-spoiled: $(LP21_SRC)/ready $(LP_LOCKSTEP)/release/ready
 	rm -rf $(LP_LOCKSTEP)/spoiled
 	mkdir -p $(LP_LOCKSTEP)/spoiled
-	cp -r $(LP_SRC)/rtl $(LP_LOCKSTEP)/spoiled/
+	cp -r $(LP21_SRC)/rtl $(LP_LOCKSTEP)/spoiled/
 	sed -i 's/\.enable      (capture_hold || line_follow)/.enable      (capture_valid)/' $(LP_LOCKSTEP)/spoiled/rtl/pgd_line_read.sv
 	grep -q '\.enable      (capture_valid)' $(LP_LOCKSTEP)/spoiled/rtl/pgd_line_read.sv
 	! $(call simulate_lockstep,$(LP_LOCKSTEP)/release,$(LP_LOCKSTEP)/spoiled/rtl,$(LP_LOCKSTEP)/spoiled/runs) > $(LP_LOCKSTEP)/spoiled.log
