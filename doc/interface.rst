@@ -129,7 +129,7 @@ GFP follows ITU-T G.7041 for frame-mapped client data, with the core header's de
 - A payload area is used only when its core header was accepted in ``SYNC``, or was the header that took the path from ``PRESYNC`` to ``SYNC``. Payload areas after a header accepted in ``HUNT`` are skipped.
 - With ``CFG.scramble`` set, payload areas (and only they) are descrambled: every payload area whose core header was accepted, in any state. Core headers and bytes searched in ``HUNT`` do not advance the descrambler, so its state carries across them.
 - PLI = 0 is an idle frame: the next core header follows directly. Idle frames are dropped without a count.
-- PLI = 1, 2 or 3 is a control frame: its payload area is skipped and counted as ``HEADER``.
+- PLI = 1, 2 or 3 is a control frame: its payload area is skipped and counted as ``HEADER``. It is counted when its payload area ends, so a restart inside the area counts nothing.
 - Otherwise the payload area begins with the 4-byte type header: PTI, PFI, EXI and UPI in the first two bytes and tHEC, the same CRC-16 over those two bytes, in the next two. A tHEC mismatch (no correction is tried), EXI other than 0, or PTI other than 000 and 100 makes the frame a ``HEADER`` discard. PTI = 100 (client management) is dropped without a count. PTI = 000 is client data.
 - The client data frame is the payload area after the type header: PLI - 4 bytes, L in this document. With PFI = 1 its last 4 bytes are the pFCS, the CRC-32 of G.7041 (polynomial 0x04C11DB7, starting at all ones, most significant bit first, complemented), over the other L - 4 bytes. The frame passes when the residue over all L bytes is 0xC704DD7B. A frame that fails is discarded and counted as ``FCS``.
 - The delivered frame is L - 4 bytes with PFI = 1 and L bytes with PFI = 0. A frame that would deliver no byte is a runt, discarded and counted as ``RUNT``.
@@ -157,7 +157,7 @@ Each path has its own region of the frame buffer, ``512 / PATHS`` lines of 16 by
 - A frame that ends while its path's descriptor queue is full is discarded and counted as ``QUEUE``.
 - A frame longer than its region (L > 2,048 at ``PATHS`` = 4) cuts through. When it needs a line beyond its region and the region holds nothing else, its lines are released for delivery before it ends. A line is released once at least 5 more bytes of the frame have been stored after it, so FCS bytes are never delivered and the last beat carries at least one byte. The frame goes on storing bytes into lines as they are read out. Each path has a holding line outside its region: once a frame that is alone in its region has filled 127 lines (2,032 bytes stored), its first line is read ahead into the holding line, which frees that line of the region. The read-ahead needs no credit. The holding line is delivered as the frame's first beat, and is dropped if the frame is discarded. If the line that a cut-through frame needs is still unread when a byte must be stored, the frame is truncated: it is closed with every byte stored so far, the rest is dropped, and it is counted as ``TRUNCATED``. A cut-through frame that finds its descriptor queue full when it starts to cut through is discarded as ``QUEUE`` instead.
 - A frame longer than 16,383 bytes, FCS included, is closed as soon as its 16,384th byte arrives, with its first 16,383 bytes, and counted as ``OVERSIZE``. The rest of it is dropped.
-- Every frame that cut through is delivered with ``pkt_error`` set on its EOP beat, whatever its FCS. A cut-through frame that then fails its FCS, aborts, or loses its bytes is still delivered and counted only by its reason. One that ends normally delivers L - 4 bytes (L bytes with GFP PFI = 0). One that is truncated, aborted or oversize delivers every byte that it stored.
+- Every frame that cut through is delivered with ``pkt_error`` set on its EOP beat, whatever its FCS. A cut-through frame that then fails its FCS, aborts, or loses its bytes is still delivered and counted only by its reason. One that ends normally delivers L - 4 bytes (L bytes with GFP PFI = 0). One that is truncated, aborted or oversize delivers every byte that it stored. A cut-through frame aborted in its stream delivers every byte before the ``0x7D``.
 - Every other delivered frame has ``pkt_error`` low. Frames that fail a check before they cut through are never delivered.
 
 Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. While ``pkt_ready`` is high, the other lanes are idle and the lane carries one path, no frame is truncated or discarded for want of a line (``TRUNCATED`` or ``REGION``), even when the path takes every word of the lane. The frame that follows a frame of 2,048 bytes is stored like any other, and so is the frame that starts right behind a cut-through frame of 2,049 to 2,064 bytes, in that frame's second line. With several paths on the lane, the slice reads them out in turn, and whether a long frame or the frame right behind it finds its line in time also depends on the other paths' bursts. A truncated frame is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
@@ -183,7 +183,7 @@ Each lane accepts one word in every cycle. The output can send one beat in every
 Registers
 ---------
 
-The AHB-Lite slave answers 32-bit accesses (``hsize`` = 2) at word-aligned addresses. Any other size or alignment gets an ERROR response. IDLE and BUSY transfers get OKAY with no wait. ERROR is the usual two-cycle response: ``hreadyout`` low with ``hresp`` high, then both high. Reads of unmapped addresses return zero and writes to them are ignored, with OKAY. ``hrdata`` is zero on writes and errors.
+The AHB-Lite slave answers 32-bit accesses (``hsize`` = 2) at word-aligned addresses. A size or alignment fault gets ERROR with no wait state before it, at any address. IDLE and BUSY transfers get OKAY with no wait. ERROR is the usual two-cycle response: ``hreadyout`` low with ``hresp`` high, then both high. Reads of unmapped addresses return zero and writes to them are ignored, with OKAY. ``hrdata`` is zero on writes and errors.
 
 Addresses below ``0x0100`` are fabric registers on ``hclk``. They answer with no wait state, also while the core is in reset. All other addresses are core registers. An access to a core register crosses to ``core_clk`` by a four-phase handshake and takes wait states, about 6 ``hclk`` and 4 ``core_clk`` cycles.
 
@@ -202,7 +202,7 @@ Addresses below ``0x0100`` are fabric registers on ``hclk``. They answer with no
    * - ``0x0004``
      - ``STATUS``
      - RO
-     - [0] the core is in reset, as the fabric sees it. [1] the core is ready: out of reset. It is the inverse of [0] and changes at the same edge. [7:4] ``PATHS``
+     - [0] the core is in reset, as the fabric sees it. [1] the core is ready: out of reset. It is the inverse of [0] and changes at the same edge. [7:4] ``PATHS``. A read returns ``STATUS`` as it stands at the edge that samples the address phase
    * - ``0x0008``
      - ``SCRATCH``
      - RW
@@ -264,11 +264,11 @@ Addresses below ``0x0100`` are fabric registers on ``hclk``. They answer with no
    * - ``0x08 + p``
      - ``CFG[p]``
      - RW
-     - [0] enable, [1] GFP (else POS), [2] scramble. Reset value ``0x0005``: enabled, POS, scrambled. Reads zero for p >= ``PATHS``
+     - [0] enable, [1] GFP (else POS), [2] scramble. [15:3] read zero, and writes to them are ignored. Reset value ``0x0005``: enabled, POS, scrambled
    * - ``0x10 + p``
      - ``PSTATUS[p]``
      - RO
-     - [1:0] GFP state (0 ``HUNT``, 1 ``PRESYNC``, 2 ``SYNC``), [2] POS in frame, [3] GFP client signal fail (release 1.2, below; zero in earlier releases)
+     - [1:0] GFP state (0 ``HUNT``, 1 ``PRESYNC``, 2 ``SYNC``), [2] POS in frame, [3] GFP client signal fail (release 1.2, below; zero in earlier releases). [1:0] takes each new state at the first rising edge after the edge that samples the last byte of the core header that causes it. [2] sets at the third rising edge after the edge that samples the path's first flag, and a write of ``CFG[p]`` clears it before the write completes
    * - ``0x18 + p``
      - ``CORRECT[p]``
      - RC
@@ -282,13 +282,15 @@ Addresses below ``0x0100`` are fabric registers on ``hclk``. They answer with no
      - RC
      - Frames of path p counted under reason r
 
-The reasons r are 0 ``FCS``, 1 ``ABORT``, 2 ``RUNT``, 3 ``REGION``, 4 ``QUEUE``, 5 ``HEADER``, 6 ``TRUNCATED`` and 7 ``OVERSIZE``.
+Registers of a path p >= ``PATHS`` read zero, and writes to them are ignored.
 
-Slice counters (RC above) are 16 bits and saturate at ``0xFFFF``. A write of any value clears one. A count that arrives in the cycle of the write leaves it at 1, so no count is lost. Unlisted slice registers read zero.
+The reasons r are 0 ``FCS``, 1 ``ABORT``, 2 ``RUNT``, 3 ``REGION``, 4 ``QUEUE``, 5 ``HEADER``, 6 ``TRUNCATED`` and 7 ``OVERSIZE``. A discarded frame is counted once, under the first reason that applies in the order ``OVERSIZE``, ``ABORT``, ``RUNT``, ``FCS``, ``QUEUE``.
+
+Slice counters (RC above) are 16 bits and saturate at ``0xFFFF``. A read leaves a slice counter as it is, and a write of any value clears it. A count that arrives in the cycle of the write leaves it at 1, so no count is lost. A slice counter counts an event no more than 8 cycles after the lane samples the word that decides it, and a count that a ``CFG`` write causes is seen by every read that follows the write. Unlisted slice registers read zero.
 
 The output counters are 32 bits and wrap. They count at the EOP beat, when it is taken by ``pkt_ready``, one frame and that frame's bytes. Writes to them are ignored.
 
-Writing ``CFG[p]`` restarts path p: a frame in progress is closed as an abort (discarded, or closed with ``pkt_error`` if it already cut through, in which case it delivers its bytes up to its last whole group of four, since the up to 3 bytes after that group are not yet in the frame buffer), a GFP path returns to ``HUNT``, a POS path waits for a flag, and the descrambler state is cleared. Frames already confirmed are still delivered. Write a path's ``CFG`` only while its lane carries no word of that path: words that reach the lane within 16 cycles of the write's AHB completion may be taken under either configuration.
+Writing ``CFG[p]`` restarts path p: a frame in progress is closed as an abort (discarded, or closed with ``pkt_error`` if it already cut through, in which case it delivers its bytes up to its last whole group of four, since the up to 3 bytes after that group are not yet in the frame buffer), a GFP path returns to ``HUNT``, a POS path waits for a flag, and the descrambler state is cleared. A restart counts ``ABORT`` for a POS frame that holds at least one byte after escape removal, and on a GFP path for a client data frame that holds at least one byte after its type header. Frames already confirmed are still delivered. Write a path's ``CFG`` only while its lane carries no word of that path: words that reach the lane within 16 cycles of the write's AHB completion may be taken under either configuration.
 
 Requests that meet
 ------------------
@@ -316,7 +318,7 @@ Requests that meet
    * - Access to a core register while the core is in reset
      - ERROR, with no wait beyond the ERROR response. The access has no effect.
    * - Core reset asserted during an access to a core register
-     - OKAY if the core side finished first, else ERROR once the fabric sees the reset. A write may or may not have taken effect before the reset cleared the register. A read that completes with OKAY returns the register's value from before the reset. This holds for a reset that lasts at least two ``hclk`` cycles, which the fabric always sees.
+     - OKAY if the core side finished first, else ERROR once the fabric sees the reset. A write may or may not have taken effect before the reset cleared the register. A read that completes with OKAY returns the register's value from before the reset. This holds for a reset that lasts at least two ``hclk`` cycles, which the fabric always sees. After a shorter reset the access can also complete with OKAY after the reset, a read returning the register's value from after the reset and a write taking effect after it.
    * - Fabric reset during an access to a core register
      - The bus sees no response, since the slave is in reset. The core side performs the access once or not at all, with the address and data of the access, and finishes its half of the handshake. No other register and no other value is written. A transfer counts as completed only at a rising ``hclk`` edge with ``hreadyout`` high, so a reset that arrives after ``hreadyout`` rises but before that edge cuts the transfer off like any other. The first core access after the fabric reset waits until it has.
 
