@@ -116,6 +116,34 @@ foreach macro [expr {[info exists capture_reach] ? [$block getInsts] : {}}] {
 }
 puts "capture flops moved to their SRAMs' pin edges: $moved_flops"
 
+# RESET SYNCHRONIZERS AT THEIR PINS
+# A level whose settings name a reset port and its synchronizer has the synchronizer's flops
+# fixed beside the port's pin. The top's budget from its reset port to each slice's reset pin
+# holds the slice's own path from that pin to the flops, which the placer had left 490 um away
+# behind 17 buffers, 1.43 ns of setup at the pin (run R033).
+set synchronized {}
+if {[info exists reset_syncs_at_pins]} {
+    set core [$block getCoreArea]
+    foreach {port prefix} $reset_syncs_at_pins {
+        lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+        if {!$found} {
+            error "port $port has no placed pin"
+        }
+        set flops [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+            expr {[[$inst getMaster] isSequential] ? [$inst getName] : ""}
+        }] "$prefix.*"]
+        if {[llength $flops] == 0} {
+            error "no flop of $prefix"
+        }
+        foreach name $flops {
+            set flop [$block findInst $name]
+            $flop setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$flop getMaster] getWidth])}] \
+                [expr {min(max($y, [$core yMin]), [$core yMax] - [[$flop getMaster] getHeight])}]
+            lappend synchronized $flop
+        }
+    }
+}
+
 if {[llength $captured] > 0} {
     set halo [expr {round($sram_halo * $dbu)}]
     foreach {macro iterm flop} $captured {
@@ -138,6 +166,16 @@ if {[llength $captured] > 0} {
         set farthest [expr {max($farthest, $distance)}]
     }
     puts [format "capture flops fixed beside their DOUT pins, the farthest %.1f um from its pin" $farthest]
+}
+if {[llength $synchronized] > 0} {
+    if {[llength $captured] == 0} {
+        detailed_placement
+    }
+    foreach flop $synchronized {
+        $flop setPlacementStatus FIRM
+        lassign [$flop getLocation] x y
+        puts [format "reset synchronizer flop %s fixed at %.1f %.1f" [$flop getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
 }
 
 # The tie nets are free again once global placement is done; the repair stage splits them.

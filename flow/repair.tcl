@@ -62,13 +62,15 @@ set held {}
 set repeaters 0
 
 # Loads split in halves across their longer extent until each group has at most the given
-# number of loads and lies within the given extent in microns.
+# number of loads and lies within the given extent in microns. A load may carry a weight after
+# its place, the number of pins that it will stand for.
 proc split_loads {loads size extent} {
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
     set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $::dbu}]
     set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $::dbu}]
-    if {[llength $loads] <= $size && ($width + $height <= $extent || [llength $loads] == 1)} {
+    set count [tcl::mathop::+ {*}[lmap load $loads {expr {[llength $load] > 3 ? [lindex $load 3] : 1}}]]
+    if {$count <= $size && ($width + $height <= $extent || [llength $loads] == 1)} {
         return [list $loads]
     }
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
@@ -143,6 +145,12 @@ foreach {port root root_x root_y} $roots {
         if {[$iterm isInputSignal]} {
             lassign [$iterm getAvgXY] found x y
             lappend loads [list $iterm $x $y]
+            # A block's input gets an antenna diode beside it at global route, a second pin on
+            # its leaf, where the settings count it.
+            if {[info exists held_block_diodes] && $held_block_diodes
+                && [[[$iterm getInst] getMaster] getName] in $blocks} {
+                lset loads end [list $iterm $x $y 2]
+            }
         }
     }
     set level 0

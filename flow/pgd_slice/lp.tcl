@@ -1,6 +1,11 @@
-# RELEASE 2.1
+# RELEASES 2.1 AND 2.2
 # Settings read after grade 2's when the flow runs with GRADE=lp (Specification, Power
 # recovery).
+
+# PLACEMENT
+# The reset synchronizer's flops are fixed beside the core_rst_n pin, since the top's budget
+# from its reset port to each slice's pin holds the slice's path from that pin (run R033).
+set reset_syncs_at_pins {core_rst_n u_reset_sync}
 
 # REPAIR
 # The flow's wires are the sign-off's at every routed stage and its slow corner's on estimates

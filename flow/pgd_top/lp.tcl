@@ -1,4 +1,4 @@
-# RELEASE 2.1
+# RELEASES 2.1 AND 2.2
 # Settings read after grade 2's when the flow runs with GRADE=lp (Specification, Power
 # recovery).
 
@@ -8,6 +8,10 @@
 # repaired to 0.1 ns in hand, and the slew and capacitance limits to 15%.
 set setup_margin 0.1
 set limit_margin 15
+# A slice pin counts twice on a held tree's leaf, since its antenna diode joins the leaf at
+# global route: a scan-enable leaf of eight loads with a slice pin ended with nine, over the
+# fanout limit of eight (run R033).
+set held_block_diodes 1
 
 # GLOBAL ROUTE
 # A held net whose pins span more than 1,000 um crosses a slice, with no row for a repeater,
