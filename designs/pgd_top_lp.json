@@ -77,7 +77,11 @@
       "+test=queue,restarts +cases=build/csf/src/tests/cases +period_ns=7.968",
       "+test=regs,csf +cases=build/csf/src/tests/cases +period_ns=7.968",
       "+test=stall,long_pairs +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=release,fairness,long_frames,reset_short +cases=build/csf/src/tests/cases +period_ns=7.968"
+      "+test=release,fairness,long_frames,reset_short +cases=build/csf/src/tests/cases +period_ns=7.968",
+      "+test=region_fill +cases=build/csf/src/tests/cases +period_ns=7.968",
+      "+test=counter_rate +cases=build/csf/src/tests/cases +period_ns=7.968",
+      "+test=counter_load +cases=build/csf/src/tests/cases +period_ns=7.968",
+      "+test=reset_held +cases=build/csf/src/tests/cases +period_ns=7.968"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,10 +3,10 @@
 module pgd_tb;
 
   // SIZES AND CODES
-  localparam int LANE_RECORDS   = 32768;
-  localparam int EXPECT_RECORDS = 16384;
+  localparam int LANE_RECORDS   = 131072;
+  localparam int EXPECT_RECORDS = 262144;
   localparam int CHECK_RECORDS  = 2048;
-  localparam int FRAMES         = 4096;
+  localparam int FRAMES         = 131072;
   localparam int HISTORY        = 128;
   localparam int LOG_CYCLES     = 65536;
   localparam int OUT_PATHS      = 32;
@@ -24,6 +24,7 @@ module pgd_tb;
   localparam int OP_WAIT     = 6;
   localparam int OP_WINDOW   = 16;
   localparam int OP_STEADY   = 17;
+  localparam int OP_RATE     = 22;
   localparam int OP_END      = 255;
 
   localparam int KIND_NORMAL   = 0;
@@ -1177,6 +1178,7 @@ module pgd_tb;
         end
         OP_WINDOW: measure_window(record_cycle[int'(value)] + 24, int'(mask));
         OP_STEADY: check_steady(ready_rise, int'(value));
+        OP_RATE: measure_rate(int'(value));
         default: fail($sformatf("bad check record %0d", check_pointer - 1));
       endcase
     end
@@ -1222,6 +1224,18 @@ module pgd_tb;
     $display("steady output from cycle %0d: %0d of %0d cycles without a beat", first, missed, length);
     if (first >= start + 100 || missed > 0)
       fail($sformatf("%0d of %0d cycles without a beat from cycle %0d, with no counter read", missed, length, first));
+  endtask
+
+  // backlog window from the first beat after pkt_ready rises
+  task automatic measure_rate(input int length);
+    int first;
+    first = ready_rise;
+    while (first < ready_rise + 100 && !beat_log[first % LOG_CYCLES])
+      first++;
+    if (first >= ready_rise + 100)
+      fail("no beat in the 100 cycles after pkt_ready rose");
+    else
+      measure_window(first, length);
   endtask
 
   task automatic run_segment(input int segment);
@@ -1399,6 +1413,32 @@ module pgd_tb;
       end
     if (poll_count == 0)
       fail($sformatf("segment %0d has no frames to poll", segment));
+  endtask
+
+  // Random output counter reads, back to back. Each address phase is at the second hclk edge
+  // after the read before it completed, the fastest that the bench's master issues them.
+  int poll_reads;
+
+  task automatic poll_random_counters();
+    logic [31:0] data;
+    logic error;
+    int waits;
+    real address_time;
+    real done_time;
+    int path;
+    int register;
+    while (polling) begin
+      path = poll_paths[$urandom % poll_count];
+      register = $urandom % 4;
+      ahb_transfer(1'b0, 16'(16'h2000 + 16 * path + 4 * register), 3'd2, 32'd0, data, error, waits, address_time,
+                   done_time);
+      poll_reads++;
+      if (error)
+        fail($sformatf("ERROR on a counter read of path %0d", path));
+      else if (!counter_allowed(path, register, data, address_time, done_time))
+        fail($sformatf("read of counter %0d of path %0d reads %0d, bench counts %0d", register, path, data,
+                       tally[path][register]));
+    end
   endtask
 
   // The last held burst is met by counter writes only.
@@ -2061,6 +2101,193 @@ module pgd_tb;
     run_segment(2);
   endtask
 
+  // COUNTER READS UNDER LOAD
+  // Every path holds 16 one-line frames when pkt_ready rises, and counter reads run back to back
+  // from before the rise until the frames have left. Each round's checks measure the window.
+  localparam int RATE_ROUNDS = 4;
+
+  task automatic run_counter_rate();
+    window_beats = 0.0;
+    window_cycles = 0.0;
+    poll_reads = 0;
+    run_segment(0);
+    for (int round = 1; round <= RATE_ROUNDS; round++) begin
+      ready_mode = READY_LOW;
+      play_segment();
+      repeat (30) @(posedge core_clk);
+      set_poll_paths(round);
+      polling = 1'b1;
+      fork
+        poll_random_counters();
+        begin
+          repeat (40) @(posedge core_clk);
+          ready_mode = READY_HIGH;
+          drain(round);
+          polling = 1'b0;
+        end
+      join
+      run_checks(round);
+    end
+    run_segment(RATE_ROUNDS + 1);
+    if (window_cycles > 0.0) begin
+      $display("counter reads: %0d, %0.4f beats per cycle with every lane backlogged", poll_reads,
+               window_beats / window_cycles);
+      if (window_beats / window_cycles < 0.99)
+        fail("output below 0.99 beats per cycle while counters were read");
+    end else begin
+      fail("no throughput window");
+    end
+  endtask
+
+  // Every lane full of one-line frames with pkt_ready high, met by counter reads throughout.
+  task automatic run_counter_load();
+    int start;
+    poll_reads = 0;
+    run_segment(0);
+    start = cycle;
+    set_poll_paths(1);
+    polling = 1'b1;
+    fork
+      poll_random_counters();
+      begin
+        play_segment();
+        drain(1);
+        polling = 1'b0;
+      end
+    join
+    $display("counter reads: %0d in %0d cycles of traffic", poll_reads, cycle - start);
+    run_checks(1);
+    run_segment(2);
+  endtask
+
+  // FABRIC RESET WITH THE CORE HELD IN RESET
+  // The transfers after the release are given one letter an edge, from the first hclk edge after
+  // hresetn rises: S a STATUS read, R a core register read, W a core register write, and - IDLE.
+  // The first two edges are ignored. From the third the slave answers, STATUS reads the core in
+  // reset and a core access gets ERROR with no wait state. In the first cycle of an ERROR the
+  // master turns its next transfer into IDLE.
+  localparam logic [31:0] STATUS_HELD = 32'h41;
+
+  task automatic held_fabric_reset(input int cycles, input real fall, input real rise, input string kinds,
+                                   input logic [15:0] core_address, input logic core_falls);
+    localparam int NONE = 0;
+    localparam int STATUS_DATA = 1;
+    localparam int ERROR_FIRST = 2;
+    localparam int ERROR_SECOND = 3;
+    int phase;
+    int waits;
+    byte kind;
+    string label;
+    label = $sformatf("fabric reset of %0d cycles (%0.1f to %0.1f ns after hclk edges)%s, transfers %s", cycles, fall,
+                      rise, core_falls ? " with the core reset falling with it" : "", kinds);
+    @(posedge hclk);
+    #(fall);
+    hresetn = 1'b0;
+    if (core_falls) begin
+      core_rst_n = 1'b0;
+      scoreboard_core_reset(reset_segment);
+    end
+    repeat (cycles) @(posedge hclk);
+    #(rise);
+    hresetn = 1'b1;
+    ahb_active = 1'b1;
+    phase = NONE;
+    for (int edge_number = 1; edge_number <= kinds.len() + 2; edge_number++) begin
+      kind = edge_number <= kinds.len() ? kinds[edge_number - 1] : "-";
+      if (phase == ERROR_FIRST)
+        kind = "-";
+      hsel = kind != "-";
+      htrans = kind != "-" ? 2'b10 : 2'b00;
+      haddr = kind == "S" ? 16'h0004 : core_address;
+      hwrite = kind == "W";
+      hsize = 3'd2;
+      @(posedge hclk);
+      if (phase == ERROR_FIRST)
+        phase = ERROR_SECOND;
+      else if (kind == "-" || edge_number <= 2)
+        phase = NONE;
+      else if (kind == "S")
+        phase = STATUS_DATA;
+      else
+        phase = ERROR_FIRST;
+      #1;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      haddr = 16'($urandom);
+      hwdata = kind == "W" ? 32'hC0DEC0DE : 32'($urandom);
+      @(negedge hclk);
+      case (phase)
+        NONE:
+          if (hreadyout !== 1'b1 || hresp !== 1'b0)
+            fail($sformatf("%s: edge %0d answered with ready %b resp %b", label, edge_number, hreadyout, hresp));
+        STATUS_DATA:
+          if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== STATUS_HELD)
+            fail($sformatf("%s: STATUS at edge %0d: ready %b resp %b data %08x, expected %08x", label, edge_number,
+                           hreadyout, hresp, hrdata, STATUS_HELD));
+        ERROR_FIRST:
+          if (hreadyout !== 1'b0 || hresp !== 1'b1 || hrdata !== 32'd0)
+            fail($sformatf("%s: %04x at edge %0d: ready %b resp %b data %08x, expected the first ERROR cycle", label,
+                           core_address, edge_number, hreadyout, hresp, hrdata));
+        default:
+          if (hreadyout !== 1'b1 || hresp !== 1'b1 || hrdata !== 32'd0)
+            fail($sformatf("%s: %04x: ready %b resp %b data %08x, expected the second ERROR cycle", label,
+                           core_address, hreadyout, hresp, hrdata));
+      endcase
+    end
+    // a slave that took wait states is let finish before the next step
+    waits = 0;
+    while (hreadyout !== 1'b1 && waits < 100) begin
+      @(negedge hclk);
+      waits++;
+    end
+    @(posedge hclk);
+    ahb_active = 1'b0;
+  endtask
+
+  task automatic run_reset_held();
+    real release_time;
+    real offsets [4];
+    int counted;
+    offsets = '{1.0, 3.5, 6.0, 8.5};
+    run_segment(0);
+    counted_path(counted);
+    assert_core_reset(1);
+    lane_junk = 1'b1;
+    repeat (4) @(posedge hclk);
+    check_read(16'h0004, STATUS_HELD);
+
+    // the core held in reset since long before, fabric resets of 2 to 4 cycles falling and rising
+    // at every offset within the hclk cycle
+    for (int cycles = 2; cycles <= 4; cycles++)
+      for (int variant = 0; variant < 4; variant++) begin
+        case (variant)
+          0: held_fabric_reset(cycles, offsets[cycles % 4], offsets[(cycles + 1) % 4], "SSSS", 16'h0100, 1'b0);
+          1: held_fabric_reset(cycles, offsets[(cycles + 1) % 4], offsets[(cycles + 3) % 4], "SRR-S", 16'h0100, 1'b0);
+          2: held_fabric_reset(cycles, offsets[(cycles + 2) % 4], offsets[cycles % 4], "WSSW", 16'h0100, 1'b0);
+          default: held_fabric_reset(cycles, offsets[(cycles + 3) % 4], offsets[(cycles + 2) % 4], "RRR-S",
+                                     16'h2000 + 16'(16 * cycles), 1'b0);
+        endcase
+        repeat (variant + cycles) @(posedge core_clk);
+      end
+
+    // power-on order: both resets fall together and the fabric is released first
+    for (int cycles = 2; cycles <= 4; cycles++) begin
+      release_core_reset(1'b0, release_time);
+      check_after_release(counted);
+      check_read(16'h0004, 32'h42);
+      held_fabric_reset(cycles, offsets[(cycles + 1) % 4], offsets[(cycles + 2) % 4], cycles == 3 ? "SSR-S" : "SSSR",
+                        cycles == 3 ? 16'h0104 : 16'h1000 + 16'h400 * 16'(cycles - 1) + 16'h20, 1'b1);
+      check_read(16'h0004, STATUS_HELD);
+    end
+
+    release_core_reset(1'b0, release_time);
+    check_after_release(counted);
+    play_segment();
+    drain(1);
+    run_checks(1);
+    run_segment(2);
+  endtask
+
   // MAIN
   string tests;                     // +test=NAME, or names separated by commas, each run in turn
 
@@ -2139,6 +2366,10 @@ module pgd_tb;
       "reset_sweep": run_reset_sweep();
       "long_pairs": run_generic(18);
       "restarts": run_paused(16);
+      "region_fill": run_generic(16);
+      "counter_rate": run_counter_rate();
+      "counter_load": run_counter_load();
+      "reset_held": run_reset_held();
       default: fail("unknown test");
     endcase
     if (lane_memory[lane_pointer][147:144] != REC_END)
