@@ -67,21 +67,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=pos +cases=build/csf/src/tests/cases +period_ns=7.968",
+      "+test=pos,region_fill +cases=build/csf/src/tests/cases +period_ns=7.968",
       "+test=gfp +cases=build/csf/src/tests/cases +period_ns=7.968",
       "+test=commit +cases=build/csf/src/tests/cases +period_ns=7.968",
       "+test=cutthrough +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=counters +cases=build/csf/src/tests/cases +period_ns=7.968",
+      "+test=counters,counter_rate +cases=build/csf/src/tests/cases +period_ns=7.968",
       "+test=core_reset +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=fabric_reset,reset_sweep +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=queue,restarts +cases=build/csf/src/tests/cases +period_ns=7.968",
+      "+test=fabric_reset,reset_sweep,reset_held +cases=build/csf/src/tests/cases +period_ns=7.968",
+      "+test=queue,restarts,counter_load +cases=build/csf/src/tests/cases +period_ns=7.968",
       "+test=regs,csf +cases=build/csf/src/tests/cases +period_ns=7.968",
       "+test=stall,long_pairs +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=release,fairness,long_frames,reset_short +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=region_fill +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=counter_rate +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=counter_load +cases=build/csf/src/tests/cases +period_ns=7.968",
-      "+test=reset_held +cases=build/csf/src/tests/cases +period_ns=7.968"
+      "+test=release,fairness,long_frames,reset_short +cases=build/csf/src/tests/cases +period_ns=7.968"
     ],
     "timescale": "1ns/1ps"
   },
