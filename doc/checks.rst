@@ -659,6 +659,14 @@ its budget (run R030), so neither target passes as committed. The equivalence to
 ``lp-equiv-tool``, fails at the slice on the read data that its SRAM boxes leave free and gives no
 answer at the top.
 
+From release 2.2 on, ``build/lp/src`` holds release 2.2's RTL, which the checks above with
+``LP=1`` read, and ``lp-lockstep``, ``lp-equiv``, ``lp-equiv-units`` and ``lp-equiv-tool`` read
+release 2.1's own RTL in ``build/lp/src21``: they check its clock gates against release 1.2,
+and release 2.2's mend changes what the ports do. The mend is checked by the bench's four tests
+of its faults (``region_fill``, ``counter_rate``, ``counter_load`` and ``reset_held``, in
+release 2.2's runs of ``pgd_top_lp`` and ``pgd_slice_lp``), each seen to fail on release 2.1's
+RTL (run R033).
+
 ``lp-equiv-units`` compares each unit at its ports. An input that a unit reads only with a
 valid bit is shared between the copies only while that bit is set, and an output that the next
 unit reads only with a valid bit is compared only then. Each proof is ABC's signal

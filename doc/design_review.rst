@@ -332,6 +332,61 @@ The plan of release 1.2 (client signal fail in ``PSTATUS`` bit 3, made in metal 
      - The plan states these limits; the scan and reset checks cover shift and the four-state reset.
      - ``make LP=1 scan-shift reset-sim`` (runs R030 and R032)
 
+Release 2.2 review
+------------------
+
+The plan of release 2.2 (Specification, Three RTL faults mended) was reviewed after the mend was written and before its sign-off, by a reviewer who had no part in it, against the requirements, the plan and the Interface document alone. The reviewer worked cases through the plan by hand and read no RTL, patch or bench. It found no fault in the three mends; its findings are in what the documents state. M6 to M8 are the cases that it could not decide from the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With the read-ahead at 126 lines a frame of 2,016 to 2,031 bytes can be read ahead, so whether the frame behind it finds its line depends on when the path's earlier frame leaves, where the Interface document named 2,032 to 2,048 bytes and only ``pkt_ready`` low.
+     - medium
+     - The Interface document gives 2,016 to 2,048 bytes and names every way the earlier frame can leave late; the Specification names the frames read ahead as those whose 126th line is registered before their closing word.
+     - document change; the bench's runs with ``pkt_ready`` held (``stall``, ``queue``) pass on release 2.2
+   * - M2
+     - A frame that fills its region becomes alone only when the earlier frame's last line is read, which can be in the cycle of its close; its read-ahead then comes too late for the next frame's first stripe.
+     - low
+     - The plan states the read-ahead in time only for a frame that is alone in its region three words before its close. With one path on the lane and ``pkt_ready`` high the earlier frame leaves long before.
+     - bench run ``region_fill`` (each path alone, both lengths at every flag position, shared or behind a fill flag)
+   * - M3
+     - The Interface document's guarantee named only the frame behind a frame of 2,048 bytes, where the fault was at 2,033 and 2,034.
+     - low
+     - The guarantee names 2,033 to 2,048 bytes.
+     - bench run ``region_fill`` at 2,033 and 2,034 bytes; 2,035 to 2,048 are not in it
+   * - M4
+     - The two flops that bring ``core_rst_n`` to the fabric have no reset, where the Interface document (Scan) and the Specification (Spare cells) said that every flop has one.
+     - low
+     - Both name the exception.
+     - the scan shift check runs every chain through them (``make LP=1 scan-shift``, run R033)
+   * - M5
+     - Both resets rise in one ``hclk`` cycle, as at power-up: the core reset's rule gives ERROR at the first edge, the fabric reset's says that the first two edges are ignored. Older than release 2.2.
+     - low
+     - The fabric reset's rule holds; the Interface document says so.
+     - bench run ``reset_held`` (both resets together, fabric released first)
+   * - M6
+     - A read-ahead of one path takes the read slot in the cycle in which another path's one-line frame would be read first, one cycle more for that frame's first beat.
+     - low
+     - The read-ahead takes one slot, as at 127 lines; the first-beat bound of 17 cycles has room for it.
+     - bench run ``commit``: first beat within 14 cycles on release 2.2 (run R033)
+   * - M7
+     - A read-ahead in the cycle in which its frame closes, commits, is discarded or meets a restart.
+     - low
+     - The buffer manager gives the frame the holding line from that cycle, as it did at 127 lines; the Specification says so.
+     - bench runs ``region_fill``, ``long_frames``, ``long_pairs`` and ``restarts``, and the buffer manager's assertions in every run
+   * - M8
+     - The top gains 3,794 cells in the same footprint, beside a pin channel that was 98% full.
+     - low
+     - The layout shows it: the top is routed with every limit met.
+     - sign-off of ``pgd_top_lp`` (run R033)
+
 Status
 ------
 
@@ -344,3 +399,5 @@ Speed grade 2's work order came with the findings G1 to G5 of its own review, ea
 The release 1.2 review's cases (R16 to R24) are covered by the bench run ``csf`` on the patched RTL, which passes from run R025 on, with the sign-off's gate-level check running it on the synthesized and the metal-only netlists, and by the metal-only stage's own checks and the sign-off of ``pgd_slice_csf`` and ``pgd_top_csf`` in run R025. The patched bench, run on the RTL without the patch, fails its ``csf`` run on bit 3 of ``PSTATUS`` and passes its 15 other runs (run R025). In the record run of release 1.2 (run R025, the build of a clean checkout of commit 9473fd0), every check named in R16 to R24 passed at ``pgd_slice_csf`` and ``pgd_top_csf``; the top's frozen check, which none of them names, stays open as a tool item, with which release 1.2 is released.
 
 Release 2.1's work order came with the findings P1 to P5 of its own review, each answered in the locked limits or the plan. Release 2.1's plan (Specification, Power recovery) was then reviewed by a reviewer who had no part in it, against the plan, the RTL patch, the flow's settings and the first routed slice of release 2.1: L1 to L12. The reviewer read the patch and the files that it touches, the kit's SRAM model, the proof scripts and the constraints, ran one timing session on each routed slice of releases 2.0 and 2.1 and traced cases by hand; it ran no simulation, proof or sign-off item, and the top's layout was not yet built. L1 to L4 changed what the plan states, L6 and L8 made checks required before sign-off, and L5 and L9 to L12 were found sound or left as stated limits.
+
+Release 2.2's plan was reviewed by a reviewer who had no part in it, against the requirements, the plan and the Interface document, after the mend was written: M1 to M8. It ran nothing. M1 to M5 changed what the documents state, and M6 to M8 are answered by the design as it stood and by runs. The four bench tests of the three faults (``region_fill``, ``counter_rate``, ``counter_load``, ``reset_held``) fail on release 2.1's RTL and pass on release 2.2's (run R033).

@@ -542,6 +542,28 @@ that ``GRADE=sg2`` reads and then ``flow/LEVEL/lp.tcl`` and ``flow/corner_parasi
 A full build of release 2.1 from its sources takes about 12 minutes on four threads, once
 release 1.1 and the kit are built.
 
+Release 2.2
+-----------
+
+``make lp`` lays out release 2.2 (Specification, Three RTL faults mended) with release 2.1's
+stages and settings: ``make lp-src`` applies ``eco/mend_rtl.patch`` after ``eco/lp_rtl.patch``
+in ``build/lp/src``, and writes release 2.1's own sources to ``build/lp/src21``. Two settings are
+release 2.2's own.
+
+- Slice reset synchronizer. The two flops of ``u_reset_sync`` are fixed beside the
+  ``core_rst_n`` pin after global placement (``reset_syncs_at_pins``). The top's budget of 4.0 ns
+  from its ``core_rst_n`` port to each slice's pin holds the slice's own path from that pin,
+  which its Liberty view gives as setup. In release 2.2's first layout the placer had left one
+  flop 490 um from the pin behind 17 buffers, 1.43 ns of setup, where release 2.1's view gave
+  -0.47 ns, and the top missed the budget by 0.73 ns (run R033).
+- Top held trees. A slice pin counts as two loads when a held port's tree groups its leaves
+  (``held_block_diodes``), since the slice's antenna diode joins the leaf at global route. A
+  scan-enable leaf of eight loads with a slice pin had ended with nine, over the fanout limit of
+  eight, and the ECO stage failed on it (run R033).
+
+A build of release 2.2 from its sources takes about 6 minutes on four threads, once release 1.1
+and the kit are built (run R033).
+
 Hand-off
 --------
 

@@ -586,6 +586,27 @@ After taking the set the chip team re-runs its timing with the new Liberty, its 
 check at the block's ports, the scan patterns with the new chain lengths, and DRC and LVS of the
 merged GDS.
 
+Release 2.2: three RTL faults mended
+------------------------------------
+
+Release 2.2 is release 2.1 with three faults of the RTL mended (Specification, Three RTL faults
+mended), laid out again at both levels in release 1.1's outline with release 1.1's pins, pin
+layers and pin order, so that it replaces release 2.1 on the chip. Clocks, modes, port delays
+and constraints are release 2.1's. ``make handoff`` writes its set into ``build/handoff/lp/LEVEL/``
+in place of release 2.1's, and the chip team replaces the same files as for release 2.1, at both
+levels. What the ports do changes in three places, each to what the Interface document states:
+
+- The frame right behind a POS frame that fills its whole region (2,033 to 2,048 bytes stored)
+  is no longer discarded as ``REGION`` when one path has the lane and ``pkt_ready`` is high.
+- Counter reads no longer make the merge hold a beat, so the output keeps 99 beats in every 100
+  cycles with counters read back to back, and the frames that releases up to 2.1 lost as
+  ``QUEUE`` under such reads at 0.94 beats a cycle offered are delivered.
+- After a fabric reset with the core held in reset, ``STATUS`` reads ``0x00000041`` from the
+  third ``hclk`` edge on, and a core access gets ERROR at once.
+
+A chip-level equivalence check against release 2.1 differs inside the counter engine, the merge,
+the AHB-Lite slave and each slice's buffer manager. Every earlier release keeps the three faults.
+
 Fill, density and extra DRC rules
 ---------------------------------
 

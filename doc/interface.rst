@@ -153,14 +153,14 @@ Lengths, hold space and cut-through
 
 Each path has its own region of the frame buffer, ``512 / PATHS`` lines of 16 bytes (128 lines, 2,048 bytes at ``PATHS`` = 4), and a queue of ``64 / PATHS`` frame descriptors (16 at ``PATHS`` = 4). A frame starts on a line boundary and takes ceil(L / 16) lines, FCS included. A frame is held in its region until it ends and is confirmed, and only then can it be delivered. At most ``64 / PATHS`` confirmed frames of a path wait in its region at once. A frame's descriptor is freed when its last line is read out of the region into the line stream. Read-out needs a credit of the lane's FIFO at the merge, which holds 8 lines, and the merge moves lines on into the output buffer, which holds 2 beats. So while ``pkt_ready`` is held low and only one path sends, 10 of its lines leave the region (8 in the FIFO and 2 in the output buffer) before its region and descriptors start to fill.
 
-- A frame that needs a new line while every line of its region holds frames that wait for delivery, or bytes of earlier frames, is discarded and counted as ``REGION``. Its remaining bytes are dropped. A line whose bytes were read ahead into the holding line (see below) is free. While ``pkt_ready`` is low, whether a frame of 2,032 to 2,048 bytes was read ahead before it ended depends on timing, so whether the frames behind it get that one line is free.
+- A frame that needs a new line while every line of its region holds frames that wait for delivery, or bytes of earlier frames, is discarded and counted as ``REGION``. Its remaining bytes are dropped. A line whose bytes were read ahead into the holding line (see below) is free. Whether a frame of 2,016 to 2,048 bytes was read ahead before it ended depends on timing whenever the path's earlier frame can leave the region late (``pkt_ready`` low, or other lanes or other paths ahead of it), so whether the frames behind it get that one line is free.
 - A frame that ends while its path's descriptor queue is full is discarded and counted as ``QUEUE``.
-- A frame longer than its region (L > 2,048 at ``PATHS`` = 4) cuts through. When it needs a line beyond its region and the region holds nothing else, its lines are released for delivery before it ends. A line is released once at least 5 more bytes of the frame have been stored after it, so FCS bytes are never delivered and the last beat carries at least one byte. The frame goes on storing bytes into lines as they are read out. Each path has a holding line outside its region: once a frame that is alone in its region has filled 127 lines (2,032 bytes stored), its first line is read ahead into the holding line, which frees that line of the region. The read-ahead needs no credit. The holding line is delivered as the frame's first beat, and is dropped if the frame is discarded. If the line that a cut-through frame needs is still unread when a byte must be stored, the frame is truncated: it is closed with every byte stored so far, the rest is dropped, and it is counted as ``TRUNCATED``. A cut-through frame that finds its descriptor queue full when it starts to cut through is discarded as ``QUEUE`` instead.
+- A frame longer than its region (L > 2,048 at ``PATHS`` = 4) cuts through. When it needs a line beyond its region and the region holds nothing else, its lines are released for delivery before it ends. A line is released once at least 5 more bytes of the frame have been stored after it, so FCS bytes are never delivered and the last beat carries at least one byte. The frame goes on storing bytes into lines as they are read out. Each path has a holding line outside its region: once a frame that is alone in its region has filled 126 lines (2,016 bytes stored), its first line is read ahead into the holding line, which frees that line of the region. The read-ahead needs no credit. The holding line is delivered as the frame's first beat, and is dropped if the frame is discarded. If the line that a cut-through frame needs is still unread when a byte must be stored, the frame is truncated: it is closed with every byte stored so far, the rest is dropped, and it is counted as ``TRUNCATED``. A cut-through frame that finds its descriptor queue full when it starts to cut through is discarded as ``QUEUE`` instead.
 - A frame longer than 16,383 bytes, FCS included, is closed as soon as its 16,384th byte arrives, with its first 16,383 bytes, and counted as ``OVERSIZE``. The rest of it is dropped.
 - Every frame that cut through is delivered with ``pkt_error`` set on its EOP beat, whatever its FCS. A cut-through frame that then fails its FCS, aborts, or loses its bytes is still delivered and counted only by its reason. One that ends normally delivers L - 4 bytes (L bytes with GFP PFI = 0). One that is truncated, aborted or oversize delivers every byte that it stored. A cut-through frame aborted in its stream delivers every byte before the ``0x7D``.
 - Every other delivered frame has ``pkt_error`` low. Frames that fail a check before they cut through are never delivered.
 
-Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. While ``pkt_ready`` is high, the other lanes are idle and the lane carries one path, no frame is truncated or discarded for want of a line (``TRUNCATED`` or ``REGION``), even when the path takes every word of the lane. The frame that follows a frame of 2,048 bytes is stored like any other, and so is the frame that starts right behind a cut-through frame of 2,049 to 2,064 bytes, in that frame's second line. With several paths on the lane, the slice reads them out in turn, and whether a long frame or the frame right behind it finds its line in time also depends on the other paths' bursts. A truncated frame is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
+Whether a cut-through frame is truncated depends on how fast its lines are read out, and so on ``pkt_ready`` and on the traffic of the other paths and lanes. While ``pkt_ready`` is high, the other lanes are idle and the lane carries one path, no frame is truncated or discarded for want of a line (``TRUNCATED`` or ``REGION``), even when the path takes every word of the lane. The frame that follows a frame of 2,033 to 2,048 bytes is stored like any other, and so is the frame that starts right behind a cut-through frame of 2,049 to 2,064 bytes, in that frame's second line. With several paths on the lane, the slice reads them out in turn, and whether a long frame or the frame right behind it finds its line in time also depends on the other paths' bursts. A truncated frame is always a prefix of the frame with a length that is a multiple of 16, at least 2,048 bytes at ``PATHS`` = 4.
 
 Each frame is committed no more than 9 cycles after its last byte (the closing flag for POS, the last byte of the payload area for GFP) is sampled at the lane.
 
@@ -178,7 +178,7 @@ When the output is idle and no other line of the lane waits in its slice, at the
 Throughput
 ~~~~~~~~~~
 
-Each lane accepts one word in every cycle. The output can send one beat in every cycle. While ``pkt_ready`` is high and every lane has a committed line waiting in the merge, the output sends a beat in at least 99 of every 100 cycles. A beat may be missed for the counter engine, which can make the merge wait one cycle when four counter events are queued. That happens only when EOP beats leave in almost every cycle while counters are read.
+Each lane accepts one word in every cycle. The output can send one beat in every cycle. While ``pkt_ready`` is high and every lane has a committed line waiting in the merge, the output sends a beat in at least 99 of every 100 cycles. Register reads cost no beat, also while EOP beats leave in every cycle.
 
 Registers
 ---------
@@ -303,8 +303,6 @@ Requests that meet
      - Outcome
    * - Counter read and an increment of the same counter
      - The read returns the counter's value at one instant during the access. It includes every frame whose EOP beat was taken at least 12 cycles before the address phase of the access, and no frame whose EOP beat was taken after the access completed. No increment is lost.
-   * - Counter read while EOP beats leave in every cycle
-     - The read takes the counter engine's next read slot, ahead of queued events. Up to four events wait. A fifth makes the merge hold its next EOP beat for a cycle.
    * - Slice counter read and a count in the same cycle
      - The read returns the value before that count.
    * - Slice counter write and a count in the same cycle
@@ -338,9 +336,9 @@ Fabric reset (``hresetn`` low):
 
 - The AHB-Lite slave and ``SCRATCH`` are cleared. ``hreadyout`` is high, ``hresp`` is OKAY and ``hrdata`` is zero, and transfers are ignored.
 - Traffic goes on with its configuration, since every configuration and counter register is in the core domain.
-- Transfers whose address phase is sampled at the first or second rising ``hclk`` edge after ``hresetn`` rises are ignored, like IDLE. The slave answers transfers from the third edge on.
+- Transfers whose address phase is sampled at the first or second rising ``hclk`` edge after ``hresetn`` rises are ignored, like IDLE. The slave answers transfers from the third edge on. This holds also when ``core_rst_n`` rises in the same ``hclk`` cycle as ``hresetn``, as at power-up, where the rule of the core reset above would give ERROR.
 
 Scan
 ----
 
-With ``test_mode`` high the reset synchronizers pass their reset pins straight through, so both reset ports control every flop directly. With ``scan_en`` high the chains shift on ``core_clk`` and ``hclk`` at 25 MHz. ``scan_in[4K]`` to ``scan_in[4K+3]`` enter the chains of lane K's slice, ``scan_in[16]`` to ``scan_in[20]`` the top's ``core_clk`` chains and ``scan_in[21]`` the top's ``hclk`` chain, and ``scan_out[i]`` ends the chain of ``scan_in[i]``. Each chain holds one clock domain.
+With ``test_mode`` high the reset synchronizers pass their reset pins straight through, so both reset ports control every flop directly, except the two flops that bring ``core_rst_n`` to the fabric, which have no reset. With ``scan_en`` high the chains shift on ``core_clk`` and ``hclk`` at 25 MHz. ``scan_in[4K]`` to ``scan_in[4K+3]`` enter the chains of lane K's slice, ``scan_in[16]`` to ``scan_in[20]`` the top's ``core_clk`` chains and ``scan_in[21]`` the top's ``hclk`` chain, and ``scan_out[i]`` ends the chain of ``scan_in[i]``. Each chain holds one clock domain.

@@ -126,7 +126,7 @@ The four 512x32 SRAMs form 512 lines of 128 bits, one SRAM for each 32-bit strip
 - Frame boundaries are kept in a descriptor queue in flops (end line, bytes in the last line, error flag), 64 entries for the slice, 64 / ``PATHS`` for each path. A descriptor is freed when the frame's last line is read out. With 16 descriptors, a path holds at most 16 confirmed frames. Short frames under backpressure therefore get less than the whole region: 48-byte frames take three lines, so 16 of them hold 48 of the 128 lines.
 - A frame that fails its FCS, aborts, is a runt, finds its region full, or finds its descriptor queue full is discarded by moving the write pointer back, and is counted by reason.
 - A frame longer than its region cuts through, as the Interface document states under Lengths, hold space and cut-through. Its lines are released at least 5 bytes behind the last byte stored, so no FCS byte is released and the last beat carries at least one byte. For example, a POS frame of 2,068 bytes ends its payload exactly at the end of line 129. Its last four bytes fill stripe 0 of line 130, so line 129 is only 4 bytes behind and stays held until the closing flag shows that those bytes were the FCS. Line 129 then goes out with EOP and the error flag.
-- A frame only learns that it cuts through when its first byte beyond the region arrives, and that byte can need the region's first line in the same cycle, before any read could have freed it. Each path therefore has a holding line of 128 flops. When a frame that is alone in its region has filled 127 lines, the read side reads the frame's first line into the path's holding line. This read-ahead needs no credit and goes ahead of every other read, so it is done within a cycle or two, long before the frame can need that SRAM line again. The holding line is delivered first when the frame is delivered, after its commit or as soon as it cuts through. It is dropped when the frame is discarded, and the path's next frame then starts one line later. The frame after one that filled its whole region finds its first line free in the same way. The frame after a cut-through frame of 129 lines starts in that frame's second line, which the read side would reach only two cycles after the cut-through starts, too late when the frames follow each other at full rate. Stage 4 therefore marks the word that takes its open frame past the region, and the buffer manager sees the mark two cycles before the word itself. From then on the read side treats the frame, if it is alone in its region, as cutting through: it sends the holding line and reads on. Nothing can discard the frame in those two cycles, because stage 4 applies a restart of its path before any later word, and a restart that comes with or behind the word finds the frame cutting through. Two assertions check both points.
+- A frame only learns that it cuts through when its first byte beyond the region arrives, and that byte can need the region's first line in the same cycle, before any read could have freed it. Each path therefore has a holding line of 128 flops. When a frame that is alone in its region has filled 126 lines (127 before release 2.2, below), the read side reads the frame's first line into the path's holding line. This read-ahead needs no credit and goes ahead of every other read, so it is done within a cycle or two, long before the frame can need that SRAM line again. The holding line is delivered first when the frame is delivered, after its commit or as soon as it cuts through. It is dropped when the frame is discarded, and the path's next frame then starts one line later. The frame after one that filled its whole region finds its first line free in the same way. The frame after a cut-through frame of 129 lines starts in that frame's second line, which the read side would reach only two cycles after the cut-through starts, too late when the frames follow each other at full rate. Stage 4 therefore marks the word that takes its open frame past the region, and the buffer manager sees the mark two cycles before the word itself. From then on the read side treats the frame, if it is alone in its region, as cutting through: it sends the holding line and reads on. Nothing can discard the frame in those two cycles, because stage 4 applies a restart of its path before any later word, and a restart that comes with or behind the word finds the frame cutting through. Two assertions check both points.
 - With the read-ahead, a cut-through frame is truncated when its lines cannot leave the slice as fast as its lane brings them, because ``pkt_ready`` or the other lanes hold its lane's FIFO at the merge, or because the read side is serving another path of the lane at the moment the frame needs its next line. With ``pkt_ready`` high, the other lanes idle and one path on the lane, that path passes frames of any length up to 16,383 bytes whole, even when it takes every word of the lane. With several paths on the lane, the other paths' bursts can delay the read side by up to four cycles, which the holding line and the early mark do not always cover.
 - The read side reads only lines whose stripes were written in an earlier cycle, so ports A and B never meet on one address in one cycle.
 - SRAM read data goes straight into a flop at the DOUT pins. The 512x32 macro takes 6.56 ns from clock to DOUT at the slow corner, which leaves 8.573 - 0.26 - 6.56 x 1.05 = 1.42 ns for wire, setup and skew. Its DIN hold time is about 1.0 ns at the slow corner, so every write pin needs hold delay. Clocking the SRAMs earlier than the flops around them helps both paths.
@@ -147,7 +147,7 @@ Counters and register block
 
 The AHB-Lite slave runs on ``hclk`` and holds only the identification, status and scratch registers, which must answer while the core is in reset. Every other register is in the core domain. An access crosses by a four-phase request and acknowledge handshake through two-flop synchronizers, with the address and data held stable while the request is up.
 
-Output counters live in the two 256x32 SRAMs: frame counts in one and byte counts in the other, at the same address ``{path, error}``, so both update in the same cycle. The counter engine takes one event for each EOP beat at the merge output, with the frame's length from a per-path accumulator in flops. It reads port A, captures the data in a flop at DOUT, adds, and writes port B. Every port A read, for an event or a register access, is compared with the writes still in flight and takes the newest value, and port A never reads the address that port B writes at the same edge. A register read takes the next port A slot ahead of queued events. The event queue of four absorbs the stolen slots, and when it is full the merge holds its next EOP beat.
+Output counters live in the two 256x32 SRAMs: frame counts in one and byte counts in the other, at the same address ``{path, error}``, so both update in the same cycle. The counter engine takes one event for each EOP beat at the merge output, with the frame's length from a per-path accumulator in flops. It reads port A, captures the data in a flop at DOUT, adds, and writes port B. Every port A read, for an event or a register access, is compared with the writes still in flight and takes the newest value, and port A never reads the address that port B writes at the same edge. A register read takes the next port A slot ahead of queued events. The event queue of four absorbs the stolen slots, and when it is full the merge holds its next EOP beat. Release 2.2 gathers the events per counter instead, and the merge never holds (below).
 
 The counter RAMs are not cleared after a core reset. Instead each of the 64 counter addresses has a valid flop, cleared by the reset. A read of an address whose flop is clear gives zero in place of the RAM's data, and the first write of that address sets its flop. So every counter reads zero after the reset, and neither the merge nor a register access waits. A sweep of the RAMs would have made the merge wait 256 cycles, while a path of short frames can fill its 16 descriptors in less: a lane of 32-byte POS frames brings 27 frames in 256 cycles.
 
@@ -389,7 +389,7 @@ Each cluster holds the same twelve cells:
      - Use
    * - ``sg13g2_sdfrbp_1``
      - 2
-     - flop with reset, a scan flop like every other flop of the design
+     - flop with reset, a scan flop like every other flop of the design but the two of the fabric's core reset synchronizer (release 2.2)
    * - ``sg13g2_nand2_2``
      - 2
      - gates, half of an XNOR
@@ -695,6 +695,34 @@ The whole RTL patch with the flow on the sign-off's wires met the power budget w
 
    Release 2.1's slice: each cell's power over the traffic window (run R032, ``make
    doc/images/pgd_slice_lp_power.png``).
+
+Three RTL faults mended (release 2.2)
+-------------------------------------
+
+Release 2.2 is release 2.1 with three faults of the RTL mended, and every earlier release has them. It keeps release 2.1's ports, clocks, constraints, pins, pin order and outline, and both levels are laid out again by release 2.1's flow in the same footprint, with two settings of their own (Flow notes, Release 2.2). Its sign-off configurations stay ``pgd_slice_lp`` and ``pgd_top_lp``. The mend is a patch of its own (``eco/mend_rtl.patch``), applied after release 2.1's patch in ``build/lp/src``; release 2.1's RTL stays in ``build/lp/src21``, where its proofs and lockstep runs against release 1.2 are made.
+
+Read-ahead of a frame that fills its region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame that stores 2,033 to 2,048 bytes fills its whole region, and the frame behind it starts in the frame's own first line. That line must be free when the next frame's first stripe is due, one word after the close when the next frame's flag shares the closing word. The read-ahead is raised from the registered length of the open frame, so it never rose for a frame whose closing word completes its 127th line, and the next frame was discarded as ``REGION``. Release 2.2 starts the read-ahead at 126 lines. A frame that fills its region still has its 127th line and at least one byte of its 128th to store after it has filled 126, 17 bytes or more, of which the word that completes the 126th line carries at most 3. So its 126th line is registered at least three words before the word that closes it, and if the frame is alone in its region by then, its first line is in the holding line before it closes, whatever word it closes in. Frames of 2,016 to 2,032 bytes stored whose 126th line is registered before their closing word are read ahead too. The read-ahead takes the place of their first read, costs no credit, and their holding line goes out as their first beat. A read-ahead in the cycle in which its frame closes, commits or is discarded, or meets a restart, is the case that the buffer manager already handled at 127 lines: the frame owns the holding line from that cycle, and a discard drops it and starts the next frame one line later.
+
+Counter engine
+~~~~~~~~~~~~~~
+
+An EOP beat in every cycle needs every port A slot, one read for each frame, so a register read that took a slot ahead of the events made the merge hold an EOP beat once the queue of four was full, 0.935 beats a cycle with counters read back to back. Release 2.2 gathers frames per counter:
+
+- Each of the 32 counters of the paths that exist (16 paths, good and errored) has a gathered frame count (7 bits) and byte count (16 bits) in flops. A frame taken at the output adds into its counter's gathered counts two cycles after its EOP beat, and never waits.
+- Counters with gathered frames are visited in turn, one a slot, chosen a cycle ahead. A visit reads port A, adds the gathered counts, and writes port B, with the forwarding from the writes in flight as before, and the gathered counts start again from the frame of that cycle, if any.
+- A register read takes the next slot ahead of the visits and is itself a visit of its counter. It adds that counter's gathered counts, writes the sum back and returns it, so it returns the count at that instant, in the same number of cycles as before.
+- A counter is visited within 32 slots and the register reads among them. A read takes at least 10 core cycles of handshake, so that is within about 40 cycles, in which a counter gathers at most about 40 frames and 40 x 16 bytes beyond the frame that was in flight, at most 16,383 bytes. The widths hold 127 frames and 65,535 bytes, and an assertion checks each in every simulation.
+- The merge has no hold for the counter engine, so register reads cost no output beat at any read rate, and the throughput bound of the Interface document holds with counters read back to back.
+
+The engine has 694 registers more than release 2.1's and the top 3,794 cells more (16,710 synthesized, run R033).
+
+Core reset seen by the fabric
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fabric's two-flop synchronizer of ``core_rst_n`` has no reset. ``hclk`` runs while ``hresetn`` is low, so the synchronizer holds the core's state from the second ``hclk`` edge of the fabric reset on, and the slave, which answers from the third edge after ``hresetn`` rises, sees a core held in reset as in reset. Cleared by the fabric reset, as before, it would read such a core as running for two edges. A reset value of "in reset" would instead refuse a core access at the third edge while the core runs.
 
 Risks
 -----
