@@ -13,7 +13,7 @@ def = "build/lp/pgd_top/12_eco.def"
 gds = "build/lp/pgd_top/pgd_top.gds"
 
 # TRAFFIC WINDOW
-# Release 2.1's block over the lane traffic of the workload run alone, for the power check only.
+# Release 2.2's block over the lane traffic of the workload run alone, for the power check only.
 # Grade 2's limits stand in for release 2.1's, whose power goals hold the whole run and not a
 # window, and the window is release 2.0's (see pgd_slice_lp_traffic). The sign-off counts each
 # slice with its own whole run's power, or with none, and never with its window's; so each slice
@@ -24,4 +24,4 @@ mode = "func"
 corner = "typ_1p20V_25C"
 from_ns = 330.672
 to_ns = 21429.936
-macro_mw.pgd_slice = 18.8233       # mW, pgd_slice_lp_traffic
+macro_mw.pgd_slice = 19.2862       # mW, pgd_slice_lp_traffic (run R033)
