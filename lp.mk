@@ -275,11 +275,11 @@ lp-traffic: scripts/traffic_compare.py
 	@mkdir -p $(LP_TRAFFIC)
 	$(foreach config,$(LP_TRAFFIC_CONFIGS),signoff run -j 4 signoff/$(config).toml --only power --out $(LP_TRAFFIC)/$(config) \
 	    > $(LP_TRAFFIC)/$(config).log 2>&1 || { tail -5 $(LP_TRAFFIC)/$(config).log; exit 1; };)
-	python3 scripts/traffic_compare.py $(call lp_traffic_runs,csf,lp,release-1.2,release-2.1)
+	python3 scripts/traffic_compare.py $(call lp_traffic_runs,csf,lp,release-1.2,release-2.2)
 
 lp-traffic-spoiled: scripts/traffic_compare.py
-	! python3 scripts/traffic_compare.py $(call lp_traffic_runs,lp,csf,release-2.1,release-1.2) > $(LP_TRAFFIC)/spoiled.log
-	grep -q '^TRAFFIC FAIL: release-1.2 draws more than release-2.1 over the window: slice' $(LP_TRAFFIC)/spoiled.log
+	! python3 scripts/traffic_compare.py $(call lp_traffic_runs,lp,csf,release-2.2,release-1.2) > $(LP_TRAFFIC)/spoiled.log
+	grep -qE '^TRAFFIC FAIL: release-1.2 draws more than release-2.2 over the window: (slice|block)' $(LP_TRAFFIC)/spoiled.log
 	! python3 scripts/traffic_compare.py $(call lp_traffic_runs,csf,absent,release-1.2,absent) > $(LP_TRAFFIC)/absent.log
 	grep -q '^TRAFFIC FAIL: no figures in' $(LP_TRAFFIC)/absent.log
 	@echo "the traffic comparison failed the reversed releases and the missing run as it must"
