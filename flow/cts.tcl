@@ -43,8 +43,7 @@ if {[info exists keep_clock_gates] && $keep_clock_gates} {
 # CLOCK TREES
 # Leaves drive at most eight pins, as the cells' fanout limit of 8 binds clock nets too.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-    {*}[expr {[info exists cts_leaf_cells] ? [list -sink_clustering_buffer $cts_leaf_cells] : {}}]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
 foreach inst $held_gates {
     $inst setPlacementStatus PLACED

@@ -50,19 +50,19 @@ pgd_slice_eco,wire_length_um,1.43957e+06
 pgd_slice_lp,bench_cycles,7241
 pgd_slice_lp,bench_first_beat_latency_cycles,14
 pgd_slice_lp,bench_out_beats_per_cycle,1
-pgd_slice_lp,cell_area_um2,462790
+pgd_slice_lp,cell_area_um2,465314
 pgd_slice_lp,core_area_um2,1.42644e+06
 pgd_slice_lp,die_area_um2,1.44689e+06
 pgd_slice_lp,excepted_endpoints,7842
 pgd_slice_lp,exceptions,8
-pgd_slice_lp,hold_slack_ns,0.078964
+pgd_slice_lp,hold_slack_ns,0.063406
 pgd_slice_lp,max_delays_ns,8.5
 pgd_slice_lp,period_ns,7.968
-pgd_slice_lp,power_mw,8.73978
-pgd_slice_lp,setup_slack_ns,0.344079
+pgd_slice_lp,power_mw,8.99919
+pgd_slice_lp,setup_slack_ns,0.298432
 pgd_slice_lp,synth_cells,19488
 pgd_slice_lp,timed_endpoints,24541
-pgd_slice_lp,wire_length_um,1.50409e+06
+pgd_slice_lp,wire_length_um,1.49945e+06
 pgd_slice_sg2,bench_cycles,7241
 pgd_slice_sg2,bench_first_beat_latency_cycles,14
 pgd_slice_sg2,bench_out_beats_per_cycle,1
@@ -130,19 +130,19 @@ pgd_top_eco,wire_length_um,2.41749e+06
 pgd_top_lp,bench_cycles,7241
 pgd_top_lp,bench_first_beat_latency_cycles,14
 pgd_top_lp,bench_out_beats_per_cycle,1
-pgd_top_lp,cell_area_um2,728462
+pgd_top_lp,cell_area_um2,731446
 pgd_top_lp,core_area_um2,7.56642e+06
 pgd_top_lp,die_area_um2,7.56642e+06
 pgd_top_lp,excepted_endpoints,14976
 pgd_top_lp,exceptions,18
-pgd_top_lp,hold_slack_ns,0.072669
+pgd_top_lp,hold_slack_ns,0.072063
 pgd_top_lp,max_delays_ns,12.5
 pgd_top_lp,period_ns,7.968
-pgd_top_lp,power_mw,43.079
-pgd_top_lp,setup_slack_ns,0.30799
-pgd_top_lp,synth_cells,16690
+pgd_top_lp,power_mw,44.2447
+pgd_top_lp,setup_slack_ns,0.181701
+pgd_top_lp,synth_cells,16704
 pgd_top_lp,timed_endpoints,44628
-pgd_top_lp,wire_length_um,2.70031e+06
+pgd_top_lp,wire_length_um,2.74781e+06
 pgd_top_sg2,bench_cycles,7241
 pgd_top_sg2,bench_first_beat_latency_cycles,14
 pgd_top_sg2,bench_out_beats_per_cycle,1

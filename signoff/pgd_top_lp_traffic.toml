@@ -24,4 +24,4 @@ mode = "func"
 corner = "typ_1p20V_25C"
 from_ns = 330.672
 to_ns = 21429.936
-macro_mw.pgd_slice = 18.9589       # mW, pgd_slice_lp_traffic (run R033)
+macro_mw.pgd_slice = 19.2862       # mW, pgd_slice_lp_traffic (run R033)
