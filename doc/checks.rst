@@ -665,7 +665,9 @@ release 2.1's own RTL in ``build/lp/src21``: they check its clock gates against 
 and release 2.2's mend changes what the ports do. The mend is checked by the bench's four tests
 of its faults (``region_fill``, ``counter_rate``, ``counter_load`` and ``reset_held``, in
 release 2.2's runs of ``pgd_top_lp`` and ``pgd_slice_lp``), each seen to fail on release 2.1's
-RTL (run R033).
+RTL (run R033). On release 2.2 ``lp-traffic`` fails at the slice, 19.286 mW over the window
+against release 1.2's 19.259 mW, and passes at the block (run R033); the item stands in
+``signoff/pending``.
 
 ``lp-equiv-units`` compares each unit at its ports. An input that a unit reads only with a
 valid bit is shared between the copies only while that bit is set, and an output that the next

@@ -607,6 +607,18 @@ levels. What the ports do changes in three places, each to what the Interface do
 A chip-level equivalence check against release 2.1 differs inside the counter engine, the merge,
 the AHB-Lite slave and each slice's buffer manager. Every earlier release keeps the three faults.
 
+Release 2.2's figures (run R033) that the chip team reads differently from release 2.1's:
+
+- Scan chains: the slice's are release 2.1's (979, 980, 979, 980 flops); the top's ``core_clk``
+  chains ``scan_in[16]`` to ``scan_in[20]`` hold 1,421 and 1,422 flops, where release 2.1's held
+  1,282 and 1,283; ``scan_in[21]`` (``hclk``) holds 143.
+- Clock insertion delay to the port registers, flat, functional mode, mean: every port group
+  within 0.084 ns of release 2.0's at every corner (``make lp-arrival``); the largest moves are
+  the ``hclk`` groups at the slow corner, 1.131 to 1.136 ns against 1.214 to 1.220 ns.
+- Power at 125.50 MHz, typical corner: 9.00 mW a slice and 44.24 mW for the block over the whole
+  run; 19.29 mW a slice and 89.80 mW for the block over the traffic window, where the block's
+  budget is 91.17 mW.
+
 Fill, density and extra DRC rules
 ---------------------------------
 

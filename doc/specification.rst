@@ -682,15 +682,6 @@ Result
 
 The whole RTL patch with the flow on the sign-off's wires met the power budget with room (run R030): 8.72 mW a slice and 43.45 mW for the block over the whole run, 18.82 and 88.33 mW over the traffic window, against 15.3 and 71.8 mW and release 1.2's 19.26 and 91.17 mW. The window saving came mostly from the write and read sides' gates and the clock tree's leaves; the margins' reduction changed the slice's power by 0.005 mW, since the placement stage's repair, not the margins, sets the repair buffers (run R029). Both levels met setup and hold at sign-off, but the top missed grade 2's 1.0 ns transition limit at three pins (run R030). The cause was in the top's layout after the clock tree (run R031): the pin channel between the counter SRAMs was 98% full, and legalizing the slices' antenna diodes with every cell free pushed 25 of its cells round the SRAMs, so that an ``o21ai_1`` drove 300 um; and a scan-enable trunk whose loads lie in both channels crossed slice 2 from a ``buf_4``. The diodes are now legalized with every other cell held, and a held-port buffer whose net spans over 1,000 um becomes a ``buf_16``, both after the clock tree, which keeps the port clock arrival within 0.060 ns of release 2.0's. A wider channel gave the cells room but moved that arrival by up to 0.36 ns. The record run of that flow (run R032) gave SIGNOFF PASS at both levels: setup +0.242 ns in the slice and +0.034 ns at the top, hold +0.061 and +0.075 ns, 43.48 mW for the block over the whole run and 88.35 mW over the traffic window.
 
-.. figure:: images/pgd_slice_lp_routed.png
-
-   Release 2.1's routed slice, drawn as grade 2's: the same floorplan, with the new clock gates
-   among the logic (run R030; run R032's slice is the same layout).
-
-.. figure:: images/pgd_top_lp_routed.png
-
-   Release 2.1's routed top with its slices as abstracts (run R032).
-
 .. figure:: images/pgd_slice_lp_power.png
 
    Release 2.1's slice: each cell's power over the traffic window (run R032, ``make
@@ -717,12 +708,21 @@ An EOP beat in every cycle needs every port A slot, one read for each frame, so 
 - A counter is visited within 32 slots and the register reads among them. A read takes at least 10 core cycles of handshake, so that is within about 40 cycles, in which a counter gathers at most about 40 frames and 40 x 16 bytes beyond the frame that was in flight, at most 16,383 bytes. The widths hold 127 frames and 65,535 bytes, and an assertion checks each in every simulation.
 - The merge has no hold for the counter engine, so register reads cost no output beat at any read rate, and the throughput bound of the Interface document holds with counters read back to back.
 
-The engine has 694 registers more than release 2.1's and the top 3,794 cells more (16,710 synthesized, run R033).
+The engine has 694 registers more than release 2.1's and the top 3,794 cells more (16,704 synthesized, run R033).
 
 Core reset seen by the fabric
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fabric's two-flop synchronizer of ``core_rst_n`` has no reset. ``hclk`` runs while ``hresetn`` is low, so the synchronizer holds the core's state from the second ``hclk`` edge of the fabric reset on, and the slave, which answers from the third edge after ``hresetn`` rises, sees a core held in reset as in reset. Cleared by the fabric reset, as before, it would read such a core as running for two edges. A reset value of "in reset" would instead refuse a core access at the third edge while the core runs.
+
+.. figure:: images/pgd_slice_lp_routed.png
+
+   Release 2.2's routed slice, drawn as grade 2's (run R033, ``make lp-images``).
+
+.. figure:: images/pgd_top_lp_routed.png
+
+   Release 2.2's routed top with its slices as abstracts, the counter engine's gathered counts
+   in the centre between slices 1 and 2 (run R033).
 
 Risks
 -----

@@ -105,3 +105,10 @@ R031,33c9678,pgd_top_lp,trial T7 eco,0.478,0.000,0.048,0,0,,,"T3 with the SRAM c
 R031,5ded5de,pgd_top_lp,trial T8 eco,0.021,0.000,0.075,1,0,,,"T3 with held buffers over 1,000 um made buf_16 at global route; limits met; sign-off --only setup 0.034, hold 0.075; arrival within 0.060 ns; the release's flow"
 R032,5ded5de,pgd_slice_lp,signoff,0.242,0.000,0.061,,0,461210,19362,"SIGNOFF PASS with --record and in the release run; extra DRC rules pass alone, no marker"
 R032,5ded5de,pgd_top_lp,signoff,0.034,0.000,0.075,,0,646039,12910,"SIGNOFF PASS with --record and in the release run at bce1443; block 43.48 mW whole, 88.35 mW window; extra DRC rules pass alone, 3 markers inside slices"
+R033,d62be57,pgd_top_lp,trial 1 eco,,,0.060,,,,16710,"first layout of release 2.2 on release 2.1's flow; the budget from core_rst_n to the slice pins missed by 0.729 ns, the slice's view giving the pin 1.43 ns of setup"
+R033,d62be57,pgd_top_lp,trial 2 eco,,,,,,,,"the slice's reset synchronizer fixed at its pin: budget met; the ECO's limit count stops on scan_en_tree_0_1059 with 9 loads, a slice pin's diode on a full leaf"
+R033,4eb9e12,pgd_slice_lp,signoff,0.298,0.000,0.063,,0,465314,19488,"trial 3, the release's flow: SIGNOFF PASS with --record (clean checkout of 67d9f79) and in the release run at f5b8aa3; window 19.286 mW, 0.027 mW over release 1.2's"
+R033,4eb9e12,pgd_top_lp,signoff,0.182,0.000,0.072,,0,731446,16704,"trial 3: SIGNOFF PASS with --record and in the release run; block 44.24 mW whole, 89.80 mW over the window; lp-arrival within 0.084 ns"
+R033,4eb9e12,pgd_slice_lp,trial 4 eco,0.052,,0.040,,,,,"trial 3 with a clock tree of inverters alone: window 20.273 mW; dropped"
+R033,bbee7d1,pgd_slice_lp,trial 5 signoff,0.344,0.000,0.079,,0,462790,19488,"trial 3 with leaves of buf_2 and buf_4: window 18.959 mW, SIGNOFF PASS with --record; lp-arrival fails 12 of 18 groups by up to 0.447 ns; dropped, record reverted"
+R033,bbee7d1,pgd_top_lp,trial 5 signoff,0.308,0.000,0.073,,0,728462,16690,"trial 5's top: block window 88.341 mW; dropped with the slice"
