@@ -624,7 +624,7 @@ Fill, density and extra DRC rules
 
 The block places plain filler cells in every free site of its rows and no metal fill. Metal and Activ density are left to the chip, which fills across the block's edges to one pattern and times the block with its fill in place. The block's signed-off timing has no fill capacitance in it. The sign-off's DRC runs the kit's main rules at both levels and leaves out density.
 
-The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023): the frozen and the ECO slice in 16 minutes each, the frozen and the ECO top in 33 and 32. All four pass. The tops' deck logs list three and four minimum-area markers, each inside a slice, where the merged shape is over the limit and the deck saw only the clipped piece that the black box leaves. The slices' own runs report no marker. The ECO slice and ECO top of release 1.1, with the spares, were run once more (run R024): both pass, and the top's deck log lists six such markers, two of them new, on Metal2 at a slice's south edge by its spares' tie wires, where the merged shapes are over the limit too. The two GDS of release 1.2 were run once (run R025): the slice passes with no marker in 15 minutes, and the top passes in 28 minutes, with six such markers in its deck log, each inside a slice's outline. Release 2.0's pass (run R027), the top with two such markers, and so do release 2.1's, each run alone on the machine (run R032): the slice in 10 minutes with no marker, the top in 24 minutes with three, two on Metal2 and one on Metal4, each inside a slice's outline at its north pins; their merged area was not measured.
+The kit's extra DRC rules are left out of every sign-off run, as the release bar does above 10,000 cells. They were run on the four GDS of release 1.0.1 (run R023): the frozen and the ECO slice in 16 minutes each, the frozen and the ECO top in 33 and 32. All four pass. The tops' deck logs list three and four minimum-area markers, each inside a slice, where the merged shape is over the limit and the deck saw only the clipped piece that the black box leaves. The slices' own runs report no marker. The ECO slice and ECO top of release 1.1, with the spares, were run once more (run R024): both pass, and the top's deck log lists six such markers, two of them new, on Metal2 at a slice's south edge by its spares' tie wires, where the merged shapes are over the limit too. The two GDS of release 1.2 were run once (run R025): the slice passes with no marker in 15 minutes, and the top passes in 28 minutes, with six such markers in its deck log, each inside a slice's outline. Release 2.0's pass (run R027), the top with two such markers, and so do release 2.1's, each run alone on the machine (run R032): the slice in 10 minutes with no marker, the top in 24 minutes with three, two on Metal2 and one on Metal4, each inside a slice's outline at its north pins; their merged area was not measured. On release 2.2 the slice passes with no marker (run R033); the top's run was stopped unfinished, so its extra rules are not checked.
 
 Supplies and IR drop
 --------------------

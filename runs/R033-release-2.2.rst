@@ -198,8 +198,9 @@ The kit's extra rules on release 2.2's GDS, from copies of the two configuration
 
 - Slice (``pgd_slice_lp``): PASS, 3 of 3 items, 862 rules, no marker in any deck, 645 s. It ran
   beside the project's checks of the record run.
-- Top (``pgd_top_lp``): run with 3 jobs beside the release run and CI; it had not ended when
-  this record was first committed.
+- Top (``pgd_top_lp``): run with 3 jobs beside the release run and CI, and stopped unfinished
+  after about an hour to land the work: two of its six extra decks had ended, with no marker;
+  the others had not. The top's extra rules are not checked on release 2.2.
 
 Release run
 -----------
@@ -229,5 +230,5 @@ CI
 --
 
 ``.ci/run`` in a clean clone of 67d9f79 with an empty HOME: 33 passed, 0 failed, beside the record
-run at the lowest priority, and in a clean clone of f5b8aa3, the last commit that changes code or
-flow, beside the release run: 33 passed, 0 failed.
+run at the lowest priority, in a clean clone of f5b8aa3, the last commit that changes code or
+flow, beside the release run, and in a clean clone of 65e9809: 33 passed, 0 failed each time.

@@ -80,7 +80,7 @@ What release 1.2 changed (run R025):
 | ECO: no banned cell remains | | 0 at both levels, in the netlists, DEFs and the slice's views | the same cells | 0 from the first synthesis on, in the synthesized and final netlists, DEFs and views (`make sg2-banned`) | 0 in the synthesized and final netlists, DEFs and views (`make lp-banned`) | 0 in the synthesized and final netlists, DEFs and views (`make lp-banned`) | R025 |
 | ECO: 95% of frozen instances without a banned cell unchanged in place | | slice 99.67%, top 98.61%, block 99.44%; the spares count as added | the same places | a new layout | a new layout | a new layout | R025 |
 | Spare cells for a metal-only fix (about 1% of each level's cells) | | 240 a slice and 228 at the top, 1,188 in the block, each with its own tie cell; listed in the hand-off set | 105 left in each slice, 228 at the top; the list marks the spares used | 240 a slice and 204 at the top in clusters of twelve, placed with the logic; logic cells lie a median 94.0 um (slice) and 134.0 um (top) from the nearest cluster, at most 444.2 and 1,960.8 um | 228 a slice and 204 at the top in clusters of twelve; logic cells a median 96.1 um (slice) and 135.8 um (top) from the nearest cluster, at most 501.5 and 1,678.6 um | 228 a slice and 240 at the top | R025 |
-| Extra DRC rules of the kit (left out of the sign-off over 10,000 cells) | pass (R023) | pass (R024) | pass at both levels; the top's deck log lists six minimum-area markers inside the slices, as in 1.1 | slice: pass, 862 rules, no marker (R027); top: pass when run again alone, two minimum-area markers inside the slices (R027's record) | pass at both levels, each run alone; the top's deck log lists three minimum-area markers inside the slices (R032) | the slice passes with no marker, run beside other checks; the top's run had not ended at this commit (R033) | R025 |
+| Extra DRC rules of the kit (left out of the sign-off over 10,000 cells) | pass (R023) | pass (R024) | pass at both levels; the top's deck log lists six minimum-area markers inside the slices, as in 1.1 | slice: pass, 862 rules, no marker (R027); top: pass when run again alone, two minimum-area markers inside the slices (R027's record) | pass at both levels, each run alone; the top's deck log lists three minimum-area markers inside the slices (R032) | the slice passes with no marker (R033); the top's run was stopped unfinished after an hour beside other runs, with no marker in the two of its six extra decks that had ended, so the top's extra rules are not checked on release 2.2 | R025 |
 
 Release 2.2's column comes from run R033, the build of a clean checkout of commit 67d9f79 and its whole sign-off with `--record`, and from the project's checks on that build. Release 2.1's column comes from run R032, the build of a clean checkout of commit 5ded5de and its whole sign-off with `--record`, and from the project's checks on that build; its slice figures repeat run R030's. The figures of the first three release columns come from run R025, the build of a clean checkout of commit 9473fd0, unless the Run column names another run; rows marked R021 and R024 hold figures that later releases leave as they were (the channel widths, the slice's utilization). Release 2.0's column comes from run R027, the build of a clean checkout of commit d0e7a3f and its whole sign-off with `--record`, which repeated the six earlier configurations' recorded figures. All are recorded in `runs/`: the table `runs/runs.csv`, a record for each run that decided something, and the sign-off's own `runs/signoff.csv`, last written by run R033.
 
@@ -105,6 +105,7 @@ Open items:
 - `region_fill` covers frames of 2,033 and 2,034 bytes; 2,035 to 2,048, which passed before the mend, are not in it. The bench's master leaves an idle `hclk` cycle between transfers, so `counter_rate` and `counter_load` read about once in 14 to 15 core cycles, the fastest that the bench drives; the throughput window of `counter_rate` is argued to stay backlogged from the lines queued, not observed at the merge. `counter_load`'s generated cases take 8.1 MB.
 - The top's unit bench `tb_counters` (tests/unit/top) is written for release 1.1's counter engine, with its merge hold, and does not build with release 2.2's ports; no target runs it.
 - The Interface document gives the core clock as 116.64 MHz (8.573 ns), grade 1's; grade 2's releases run it at 125.50 MHz (7.968 ns), which the Specification and the constraints give. The Interface's order of discard reasons leaves out `REGION` and `TRUNCATED`, and a cut-through frame never meets a full descriptor queue, which its `QUEUE` sentence allows (run R033's review and Interface work).
+- The kit's extra DRC rules on release 2.2's GDS: the slice passes with no marker (645 s, run R033). The top's run, with 3 jobs beside the release run and CI, was stopped unfinished after about an hour, when two of its six extra decks had ended with no marker; the top's extra rules are not checked on release 2.2. The sign-off's main rules pass at both levels.
 - The pin channel between the counter SRAMs was 98% full after the clock tree in release 2.1; release 2.2's top has 3,794 more cells and was not measured there. It routes with every limit met.
 
 - Release 1.2's top frozen check (`pgd_top_csf`) stays open as a tool item in `signoff/pending`: the sign-off command stops with "frozen.start is the final layout itself" because the 1.2 top's DEF equals release 1.1's, as it must. It was run again with the command's version 1.6d, with the same result. `make csf-top-layout` (the two DEFs equal byte for byte) and `make csf-masks` (only metal-stack layers differ) stand in. Release 1.2 is released with this item open, and its release run fails at `pgd_top_csf` on it alone; release 2.0 is judged at its own configurations.
